@@ -1,0 +1,78 @@
+Verification plan
+=================
+
+The top-level testbench (``tb/puffin_vld_tb.sv``) drives the ports as the
+sequencer, the stream DMA, the inverse transform and the APB master would, and
+compares every result and every coefficient row with the reference model. The
+model (``model/``) encodes and decodes streams as ``doc/interface.rst`` says,
+and ``tests/gen_cases.py`` writes the cases into ``tests/cases/``. The bench
+reads the cases with ``$readmemh`` and knows nothing of the RTL's insides.
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME/`` of text files, one value a line,
+in hexadecimal without prefix. Counts go first so that the bench can size its
+loops.
+
+============= ===============================================================
+File          Lines
+============= ===============================================================
+counts.hex    beats, commands, coefficient rows, parameter sets, segments
+stream.hex    128-bit beats, bit 127 first
+commands.hex  64-bit commands
+results.hex   expected result, then a mask (two 32-bit words a command);
+              only the bits set in the mask are compared
+coefs.hex     expected rows: 128 bits of data, then ``{tag, 7'b0, last}`` as
+              a 16-bit word
+params.hex    SIZE and CODING for each parameter set (two words a set)
+segments.hex  for each segment: first beat, first command, first result row,
+              first coefficient row, first parameter set
+============= ===============================================================
+
+A segment is a stretch of the case that starts from reset. Most cases have one.
+The resets run has several. The bench feeds each segment's beats and commands
+from its start and, after a core reset, starts the next segment.
+
+Parameter sets go with PICTURE commands. The k-th PICTURE of a segment uses the
+segment's k-th set. The bench's APB master commits set k once the result of
+PICTURE k-1 has come back (at once for the first), and the command driver holds
+PICTURE k back until COMMIT reads idle after that commit. Commands before the
+first PICTURE use the reset values.
+
+After the last beat the bench keeps ``bs_valid`` high with zero beats.
+
+Runs
+----
+
+The bench takes ``+test=NAME`` and an optional ``+seed=N``. Every run ends with
+a STATUS command for counter 0 and prints ``FIGURE block_gap_cycles N`` where it
+decodes blocks. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog
+ends a run that stops making progress.
+
+========== ===================================================================
+Run        Content
+========== ===================================================================
+workload   the first 150 intra macroblocks of a 1920 x 1088 picture at 163
+           bits a macroblock on average, stream and output never stalled;
+           prints ``FIGURE cycles_per_mb``
+shortblk   macroblock rows with only Y0 coded, with DC-only chroma, and
+           sparse left-predicted blocks, with and without left prediction
+stalls     random gaps on ``bs_valid``, ``cmd_valid``, ``res_ready`` and
+           ``coef_ready``
+escapes    AC escape modes 1 to 3 in every coding set, DC escapes in every DC
+           table at quant 1, 2 and 3 or more, both signs
+tables     every entry of every AC and DC table, and every tile code
+headers    GET, SHOW and SKIP of 1 to 32 bits, ALIGN, unknown opcodes
+bitplane   every IMODE, odd and even sizes, both tile shapes with residual
+           rows and columns, FLAG reads, plane 3
+inter      inter blocks of every coding set, with and without symbols, mixed
+           with intra macroblocks in a P picture
+edges      picture edges, width 1, quantizers that differ between neighbours,
+           saturation, run past 63, escape after escape
+apb        commit during decode over several pictures, register reads,
+           unmapped addresses, commit while busy
+resets     core reset, APB reset and both, at the minimum length, mid-traffic
+           and in every cycle of a commit handshake, with an access in the
+           first cycle after each reset
+========== ===================================================================
