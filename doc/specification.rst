@@ -1,0 +1,221 @@
+Puffin-VLD specification
+========================
+
+Puffin-VLD decodes the coefficient and bitplane layers of VC-1 for the video
+decoder of the SoC. The design shipped on IHP SG13G2, and we port it to sky130hd
+as a second source. It closes at 75 MHz (13.33 ns) at ss, 1.60 V, 100 C, with
+about 38,000 standard cells and nine SRAM macros. One RTL serves both kits, and
+only the memory and clock-gate wrappers differ. The build selects them.
+
+The behaviour at the ports is specified in ``interface.rst``. This note gives
+the structure, the memories, the clocks and the budgets that the RTL and the
+layout are built to. The connections between units are in ``units.rst``, the
+floorplan in ``floorplan.rst`` and the test plan in ``verification.rst``.
+
+Configurations
+--------------
+
+============== ============================== ==========================
+Name           Kit                            Use
+============== ============================== ==========================
+puffin_vld     sky130A, sky130_fd_sc_hd       implemented to GDS
+puffin_vld_ihp ihp-sg13g2                     reference, synthesized only
+============== ============================== ==========================
+
+The block is implemented flat, as one level. At this size a flat layout takes
+minutes and needs no budgets between partitions. Synthesis keeps the unit
+hierarchy so that reports and scan chains can be read by unit. The IHP netlist
+must run the top-level testbench with the same results, rows and cycle counts
+as the sky130 netlist.
+
+Units and pipeline
+------------------
+
+Stream beats enter the bit window, which one consumer reads each cycle: the VLC
+decoder, the bitplane decoder or the header reader. The VLC decoder sends
+symbols to the back end, where prediction and inverse scan fill a block
+register. Finished blocks drain through the coefficient FIFO to the output.
+
+- Bit window (``puffin_win``). Two beats of buffer feed a 64-bit window that is
+  held aligned, so bit 63 is always the next stream bit. A cycle consumes 0 to
+  32 bits. The shifter has six levels, the last of which only serves a shift of
+  32. It shifts the 96-bit concatenation of the window and the next 32 buffered
+  bits and keeps the top 64, so the refill stays outside the loop.
+- VLC decode (``puffin_vlc``). Run-level-last decode against the picture's AC
+  coding set (eight tables: intra and inter for high motion, low motion, mid
+  rate and high rate) and DC table set (luma and chroma, low and high motion).
+  A one-hot table select is loaded at block start, outside the loop. Each table
+  entry carries its total length including the sign bit and, for DC, the extra
+  bits that the quantizer asks for. Escape modes 1 and 2 take a second cycle
+  for the second code and the delta tables. Mode 3 takes a second cycle for its
+  fixed-length fields. A DC escape can reach 37 bits with its magnitude and
+  sign, so it also takes two cycles.
+- Bit-pointer loop. The window register feeds the code match, the match gives
+  the length, and the length, through the select between the VLC, bitplane and
+  header lengths, drives the shifter back into the window register. Nothing
+  else sits in this loop. With ss figures for a scan flop (0.65 ns clock to
+  output, 0.48 ns setup) and 0.44 to 0.66 ns a mux level, the loop takes 10.3
+  to 11.8 ns of the 12.3 ns left after uncertainty and 5% OCV. If placed timing
+  leaves less than about 1 ns, the encoded shift becomes a one-hot length
+  select.
+- DC/AC prediction (``puffin_pred``). DC prediction from the left, top-left and
+  top neighbours, scaled to the block's DC step, with the direction chosen by
+  the smaller gradient. AC prediction of the first row or column, scaled where
+  the neighbour's quantizer differs. The scaler has ``AC_LANES`` lanes (4
+  planned, 2 to 8 accepted), each a 12 x 24-bit multiply a cycle, so a block's
+  eight values take 8 / ``AC_LANES`` cycles. The direction also selects the
+  scan of an intra block.
+- Top predictors. For each macroblock column the store keeps the DC and first
+  row of Y2, Y3, Cb and Cr, 120 x 4 = 480 words of 96 bits. Reads are issued
+  when a block's command is accepted, and the data is captured by registers at
+  the macro pins with no logic in between. The sky130 read, which completes
+  after the falling edge, therefore adds no cycle. Left and top-left
+  predictors are kept in registers, which is why the sequencer's availability
+  flags follow the rules in ``interface.rst``.
+- Inverse scan and FIFO (``puffin_scan``). The run of each symbol advances the
+  scan position, the scan table gives row and column, and the level is written
+  into a block register of 8 x 8 x 12 bits. Three banks let the next blocks
+  decode while a block is predicted and written out. The FIFO moves one 96-bit
+  row a cycle, so a bank writes only its non-zero rows, and a left-predicted
+  block writes its first column as one word where that saves writes. A
+  descriptor for each block lets the output rebuild all eight rows. The bank
+  count is derived in ``back.rst``.
+- Bitplane decode (``puffin_bpl``). INVERT, the IMODE code, then raw, Norm-2,
+  Norm-6 with its residual rows and columns, row skip, column skip and the
+  differential variants. A plane is stored 8 flags a word, row-major, 8,160
+  flags in 8,192. The differential modes keep the previous row in a 120-bit
+  register.
+- Control (``puffin_ctl``). A command queue two deep, header reads, block and
+  bitplane decode, flag reads and status. Results return in command order. The
+  active parameter set changes only at PICTURE, in queue order.
+- APB and crossing (``puffin_apb``). The APB3 slave holds the picture
+  parameters on ``pclk``. A commit loads holding registers and starts a
+  four-phase request and acknowledge into ``clk``. The core copies the holding
+  registers into its pending set when it sees the request high and its
+  acknowledge low. See ``apb.rst``.
+
+Memories
+--------
+
+Every wrapper has a read latency of one cycle on both kits. Read data is valid
+only in the cycle after the read, because the sky130 model drives its outputs
+unknown after each clock edge. Unused sky130 ports are held inactive. The
+sky130 macros have typical Liberty only, so figures that rest on them are
+estimates and carry a 10% derate.
+
+================= ================ ========================================= ==============================
+Store             Logical          sky130                                    IHP reference
+================= ================ ========================================= ==============================
+top predictors    512 x 96         3 x sky130_sram_2kbyte_1rw1r_32x512_8,    2 x RM_IHPSG13_1P_512x64
+                                   port 0
+coefficient FIFO  256 x 96, 1W 1R  3 x sky130_sram_1kbyte_1rw1r_32x256_8,    3 x RM_IHPSG13_2P_256x32
+                                   write port 0, read port 1
+flag planes       3 x 1024 x 8     3 x sky130_sram_1kbyte_1rw1r_8x1024_8,    2 x RM_IHPSG13_1P_1024x16,
+                                   port 0                                    planes 0 and 1 in one
+================= ================ ========================================= ==============================
+
+The instance names and the word mapping of each kit are in ``port_record.rst``.
+
+Clocks, resets and test
+-----------------------
+
+================ ========= ============ ============ =========================
+Clock            Source    func         shift        Relation
+================ ========= ============ ============ =========================
+clk              north     13.33 ns     40 ns        core
+pclk             north     20 ns        40 ns        asynchronous to clk
+================ ========= ============ ============ =========================
+
+- Crossings between the clocks are bounded by ``set_max_delay
+  -ignore_clock_latency`` of one destination period with ``set_false_path
+  -hold``, never by clock groups.
+- Clock gating is by unit (window, bitplane decoder, prediction lanes, each
+  block register bank, APB registers) through the clock-gate wrapper
+  (sky130_fd_sc_hd__sdlclkp, IHP sg13g2_slgcp_1), plus register enables that
+  synthesis turns into gates. ``scan_en`` drives every gate's test enable.
+- Each reset has a synchronizer, asserted asynchronously and released
+  synchronously, which ``test_mode`` bypasses. What a reset of one domain alone
+  does, and the minimum length, are in ``interface.rst``.
+- Full scan with eight chains. Chain 0 holds the ``pclk`` flops and chains 1 to
+  7 the ``clk`` flops, so no chain crosses a domain and none needs a lockup
+  latch. Flops are swapped for scan flops after the floorplan and stitched by
+  location after global placement. The scan ports stand in the RTL with
+  ``scan_out`` tied low.
+
+Modes
+-----
+
+====== ========= ========== =====================================
+Mode   scan_en   test_mode  Clocks
+====== ========= ========== =====================================
+func   0         0          clk 13.33 ns, pclk 20 ns
+shift  1         1          clk and pclk 40 ns
+====== ========= ========== =====================================
+
+Budgets
+-------
+
+Port delays count from the mean clock arrival at the registers. The inside
+figure is what is left of the period after the outside delay and the setup
+uncertainty.
+
+===================================== ============ ===================
+Path                                  Outside      Inside
+===================================== ============ ===================
+stream input to register              6.0 ns       6.9 ns
+command input to register             6.7 ns       6.2 ns
+register to result output             5.3 ns       7.6 ns
+register to coefficient output        6.7 ns       6.2 ns
+APB input or output                   9.0 ns       10.4 ns
+top-predictor read to capture         after the falling edge, about 5.5 ns
+===================================== ============ ===================
+
+Every output is driven from a register, and no ready depends on a valid in the
+same cycle, so the inside figures hold a single register stage.
+
+Throughput
+----------
+
+The 1080p workload at 40 Mbit/s and 30 frames per second has 8,160 macroblocks
+a picture, so the stream averages 163 bits a macroblock. An intra macroblock
+then carries about 6 DC and 25 AC symbols, 6 block changes of at most 6 cycles
+and a few header reads of 3 cycles, about 90 cycles against the limit of 300.
+The output sends 48 rows a macroblock and is not the limit. The block
+turnaround, from the cycle that decodes a block's last symbol to the cycle that
+decodes the next block's first symbol, is at most 6 cycles when nothing stalls.
+
+Size
+----
+
+============================================== ===============
+Unit                                           Planned cells
+============================================== ===============
+win                                            2,500
+vlc                                            12,000
+pred at 4 lanes (about 1,600 a lane)           9,000
+scan, three banks and FIFO control             11,000
+bpl                                            2,500
+ctl                                            1,500
+apb and crossing                               1,500
+total                                          40,000
+============================================== ===============
+
+The total is above 38,000 by the third bank. The first synthesis sets
+``AC_LANES`` to the count nearest 38,000. The synthesized counts by unit are in
+``runs/``.
+
+Open items
+----------
+
+- The VLC, DC, tile and scan tables are generated stand-ins
+  (``tables/gen_tables.py``). The contents of the VC-1 tables (SMPTE 421M,
+  VC-1 Compressed Video Bitstream Format and Decoding Process, the AC coding
+  set, DC differential, IMODE, Norm-6 and scan tables of its annex) were not at
+  hand, so the stand-ins are complete prefix codes of comparable entry counts
+  and code lengths, with DC escape codes of 23 to 26 bits as in the real
+  tables. The IMODE and Norm-2 codes are taken as the specification above
+  gives them. The hardware reads the table files through the RTL generators,
+  so the real tables drop in without changes to the decoder's structure, as
+  long as every entry still fits in 32 bits with its sign and extra bits.
+- Inter blocks use the 8x8 transform only. The 8x4, 4x8 and 4x4 sub-block
+  transforms of VC-1 are not decoded by this block.
