@@ -1,3 +1,12 @@
 rtl/puffin_sync.v
 rtl/puffin_reset_sync.v
+rtl/puffin_apb.v
+rtl/puffin_win.v
+rtl/puffin_vlc.v
+rtl/puffin_ctl.v
+rtl/puffin_bpl_tile.v
 rtl/puffin_bpl.v
+rtl/puffin_pred.v
+rtl/puffin_scan_tables.v
+rtl/puffin_scan.v
+rtl/puffin_vld.v
