@@ -1,0 +1,948 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import commands as op  # noqa: E402
+from model.casefile import case_counts, finish, write_case  # noqa: E402
+from model.commands import ParameterSet  # noqa: E402
+from model.encoder import AcSymbol, BlockSpec, Encoder  # noqa: E402
+from model.prediction import choose_direction, scale_dc  # noqa: E402
+from model.tables import ESCAPE, tables  # noqa: E402
+
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+TABLES = tables()
+CASES = {}
+
+
+def case(name):
+    def register(function):
+        CASES[name] = function
+        return function
+    return register
+
+
+class Builder:
+    """Collects the segments of one case, each encoded from reset."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.segments = []
+        self.encoder = None
+        self.notes = []
+
+    def segment(self):
+        self.close()
+        self.encoder = Encoder(TABLES, self.rng)
+        return self.encoder
+
+    def close(self):
+        if self.encoder is not None:
+            self.encoder.status(0)
+            self.segments.append(finish(self.encoder))
+            self.encoder = None
+
+
+# CONTENT HELPERS
+def sparse_symbols(rng, start, count, level_scale=1.0, run_scale=1.0):
+    symbols = []
+    position = start
+    for number in range(count):
+        run = int(rng.expovariate(1.0 / (run_scale * (0.3 + 0.45 * number))))
+        if position + run > 63:
+            break
+        magnitude = 1 + int(rng.expovariate(1.0 / max(0.15, level_scale * (2.2 - 0.35 * number))))
+        symbols.append(AcSymbol(run, magnitude if rng.random() < 0.5 else -magnitude))
+        position += run + 1
+    if symbols:
+        symbols[-1].last = 1
+    return symbols
+
+
+def poisson(rng, mean):
+    count = 0
+    total = rng.expovariate(1.0)
+    while total < mean:
+        count += 1
+        total += rng.expovariate(1.0)
+    return count
+
+
+def small_dc(rng, spread=6.0):
+    return int(round(rng.gauss(0, spread)))
+
+
+def signed(rng, magnitude):
+    return -magnitude if rng.random() < 0.5 else magnitude
+
+
+def random_flags(rng, count, density):
+    return [int(rng.random() < density) for _ in range(count)]
+
+
+def sparse_lines(rng, width, height, rows, invert, lines=6):
+    """A plane whose skip coding sends only a few lines."""
+    flags = [invert] * (width * height)
+    for line in rng.sample(range(height if rows else width), lines):
+        for other in range(width if rows else height):
+            index = line * width + other if rows else other * width + line
+            flags[index] = rng.randint(0, 1)
+    return flags
+
+
+def intra_mb(rng, luma_mean, chroma_mean, acpred, coded_luma=0.9, coded_chroma=0.5):
+    specs = []
+    for block in range(6):
+        chroma = block >= 4
+        coded = rng.random() < (coded_chroma if chroma else coded_luma)
+        count = poisson(rng, chroma_mean if chroma else luma_mean) if coded else 0
+        symbols = sparse_symbols(rng, 1, max(1, count)) if coded else []
+        specs.append(BlockSpec(block, dc=small_dc(rng), symbols=symbols, acpred=acpred))
+    return specs
+
+
+def inter_mb(rng, mean, coded=0.6):
+    specs = []
+    for block in range(6):
+        symbols = sparse_symbols(rng, 0, max(1, poisson(rng, mean))) if rng.random() < coded else []
+        specs.append(BlockSpec(block, intra=False, symbols=symbols))
+    return specs
+
+
+def mb_header(encoder, rng, specs, quant):
+    cbp = sum(1 << (5 - spec.block) for spec in specs if spec.symbols)
+    encoder.get(6, cbp)
+    encoder.get(1, int(any(spec.acpred for spec in specs)))
+    encoder.get(5, quant)
+
+
+def picture_header(encoder, rng, quant):
+    encoder.get(32, 0x0000010D)
+    encoder.get(2, 0)
+    encoder.get(5, quant)
+    encoder.get(3)
+
+
+def escape_symbol(rng, table, mode, position, last, limit=63):
+    """A symbol that needs escape mode 1 or 2, placed at or after position."""
+    choices = []
+    for run, level, entry_last in table.entries:
+        if entry_last != last:
+            continue
+        if mode == "esc1":
+            full = (run, level + table.max_level[(run, last)])
+        else:
+            full = (run + table.max_run[(level, last)] + 1, level)
+        if position + full[0] <= limit and not table.has(full[0], full[1], last):
+            choices.append(full)
+    if not choices:
+        return None
+    run, level = rng.choice(choices)
+    return AcSymbol(run, signed(rng, level), last, mode)
+
+
+# SIZING
+def estimate_cycles(segment):
+    """Decode cycles at one symbol or bitplane code a cycle, plus 6 a block change and at least 8 a block."""
+    cycles = 0
+    blocks = iter(segment.output.blocks)
+    planes = iter(segment.output.planes)
+    for word, (start, end) in zip(segment.commands, segment.output.spans):
+        code = op.opcode(word)
+        if code == op.BLOCK:
+            outcome = next(blocks)
+            escapes = sum(1 for symbol in outcome.syntax.symbols if symbol.mode) + int(outcome.syntax.dc_escape)
+            cycles += max(8, len(outcome.syntax.symbols) + escapes + 7)
+        elif code == op.BITPLANE and word & 3 != 3:
+            _, imode, _, flags = next(planes)
+            if imode in (1, 2):
+                cycles += 4 + len(flags) // 2
+            elif imode in (3, 4):
+                cycles += 4 + len(flags) // 6 + (end - start) // 8
+            else:
+                cycles += 4 + end - start
+        else:
+            cycles += 3
+    return cycles
+
+
+def summary(name, segments, counts, extra=""):
+    cycles = sum(estimate_cycles(segment) for segment in segments)
+    line = "%s: %d beats, %d commands, %d rows, %d parameter sets, %d segments, about %d cycles%s" % (
+        name, counts[0], counts[1], counts[2], counts[3], counts[4], cycles, extra)
+    return line
+
+
+# WORKLOAD
+def workload_picture(density, seed):
+    rng = random.Random(seed)
+    encoder = Encoder(TABLES, rng)
+    quant = 6
+    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=0, dc_set=1))
+    picture_header(encoder, rng, quant)
+    start = encoder.position
+    for number in range(150):
+        if rng.random() < 0.12:
+            quant = max(3, min(10, quant + rng.choice((-2, -1, 1, 2))))
+        acpred = rng.random() < 0.4
+        specs = intra_mb(rng, density, density / 3.0, acpred)
+        mb_header(encoder, rng, specs, quant)
+        encoder.macroblock(number % 120, number // 120, quant, specs)
+    return encoder, (encoder.position - start) / 150.0
+
+
+@case("workload")
+def workload(builder):
+    low, high = 1.0, 20.0
+    best = None
+    for _ in range(30):
+        density = (low + high) / 2
+        encoder, bits = workload_picture(density, 1501)
+        if best is None or abs(bits - 163) < abs(best[1] - 163):
+            best = (density, bits, encoder)
+        if abs(bits - 163) < 0.5:
+            break
+        if bits < 163:
+            low = density
+        else:
+            high = density
+    density, bits, encoder = best
+    encoder.status(1)
+    encoder.status(3)
+    builder.encoder = encoder
+    builder.notes.append("150 intra macroblocks, %.1f bits a macroblock (symbol density %.3f)" % (bits, density))
+    return ", %.1f bits a macroblock" % bits
+
+
+# HEADERS
+@case("headers")
+def headers(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    encoder.picture(ParameterSet(), junk=rng.getrandbits(60))
+    for count in range(1, 33):
+        encoder.get(count)
+    for count in range(1, 33):
+        encoder.show(count)
+        encoder.get(count)
+    for count in range(1, 33):
+        encoder.skip(count)
+        encoder.show(32)
+    for _ in range(4):
+        encoder.get(32)
+        encoder.get(8)
+        encoder.skip(32)
+        encoder.show(8)
+        encoder.get(rng.randint(1, 31))
+
+    # ALIGN at every offset, and twice in a row
+    for offset in list(range(8)) * 2:
+        encoder.get(8 + (offset - encoder.position) % 8 or 8)
+        encoder.align()
+    encoder.align()
+
+    # reads that straddle a beat boundary
+    for count in (1, 2, 7, 8, 9, 16, 17, 24, 31, 32):
+        for before in (1, count // 2, count - 1):
+            if before < 1 or before >= count:
+                continue
+            gap = (-encoder.position - before) % 128
+            while gap:
+                step = min(32, gap)
+                encoder.skip(step)
+                gap -= step
+            kind = rng.choice(("get", "show", "skip"))
+            if kind == "show":
+                encoder.show(count)
+                encoder.get(count)
+            elif kind == "skip":
+                encoder.skip(count)
+            else:
+                encoder.get(count)
+
+    # ignored fields, unknown opcodes, counters
+    for code in (0x0, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF):
+        encoder.unknown(code)
+        encoder.unknown(code, rng.getrandbits(60))
+    encoder.get(13, junk=rng.getrandbits(55) << 5)
+    encoder.show(20, junk=rng.getrandbits(55) << 5)
+    encoder.skip(5, junk=rng.getrandbits(55) << 5)
+    encoder.get(1)
+    encoder.align(junk=rng.getrandbits(60))
+    for counter in range(4):
+        encoder.status(counter)
+        encoder.status(counter, junk=rng.getrandbits(58) << 2)
+
+    # random mix
+    for _ in range(300):
+        choice = rng.random()
+        count = rng.randint(1, 32)
+        if choice < 0.35:
+            encoder.get(count)
+        elif choice < 0.6:
+            encoder.show(count)
+        elif choice < 0.85:
+            encoder.skip(count)
+        elif choice < 0.95:
+            encoder.align()
+        else:
+            encoder.status(3)
+
+    # one macroblock, so that the counters and rows are not empty
+    specs = [BlockSpec(block, dc=small_dc(rng)) for block in range(6)]
+    encoder.macroblock(0, 0, 4, specs)
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+    builder.notes.append("ignored fields are set in some PICTURE, GET, SHOW, SKIP, ALIGN, STATUS and unknown commands")
+
+
+# TABLES
+def pack_entries(rng, entries, start, extra=()):
+    body = [symbol for symbol in list(extra) + entries if not symbol.last]
+    closing = [symbol for symbol in entries if symbol.last]
+    rng.shuffle(body)
+    rng.shuffle(closing)
+    blocks = []
+    while body or closing:
+        end = closing.pop() if closing else AcSymbol(0, 1, 1)
+        room = 64 - start - (end.run + 1)
+        taken = []
+        for symbol in list(body):
+            if symbol.run + 1 <= room and len(taken) < 24:
+                taken.append(symbol)
+                body.remove(symbol)
+                room -= symbol.run + 1
+        blocks.append(taken + [end])
+    return blocks
+
+
+def table_symbols(rng, table):
+    return [AcSymbol(run, signed(rng, level), last, "plain") for run, level, last in table.entries]
+
+
+def dc_for_index(rng, index, quant):
+    if index == 0:
+        return 0, False
+    if index == ESCAPE:
+        bits = {1: 10, 2: 9}.get(quant, 8)
+        return signed(rng, rng.randint(0, (1 << bits) - 1)), True
+    if quant == 1:
+        magnitude = 4 * index + rng.randint(0, 3) - 3
+    elif quant == 2:
+        magnitude = 2 * index + rng.randint(0, 1) - 1
+    else:
+        magnitude = index
+    return signed(rng, magnitude), False
+
+
+def coverage_picture(encoder, rng, parameter_set, intra_rows, inter_mbs):
+    """Intra macroblocks that carry every DC index and every intra AC entry, then inter macroblocks."""
+    encoder.picture(parameter_set)
+    width = parameter_set.width
+    luma_table = TABLES.ac[("intra", parameter_set.ac_luma)]
+    chroma_table = TABLES.ac[("intra", parameter_set.ac_chroma)]
+    inter_table = TABLES.ac[("inter", parameter_set.ac_inter)]
+    dc_indexes = [list(range(119)) + [ESCAPE], list(range(119)) + [ESCAPE]]
+    for indexes in dc_indexes:
+        rng.shuffle(indexes)
+    escape = [AcSymbol(0, signed(rng, 300), 0, "esc3")]
+    luma_blocks = pack_entries(rng, table_symbols(rng, luma_table), 1, escape) if intra_rows else []
+    chroma_blocks = pack_entries(rng, table_symbols(rng, chroma_table), 1, escape) if intra_rows else []
+    inter_blocks = pack_entries(rng, table_symbols(rng, inter_table), 0, escape)
+
+    count = intra_rows
+    slots = {False: [None] * (4 * count), True: [None] * (2 * count)}
+    for chroma, source in ((False, luma_blocks), (True, chroma_blocks)):
+        for slot, symbols in zip(rng.sample(range(len(slots[chroma])), len(source)), source):
+            slots[chroma][slot] = symbols
+    quants = [1, 2, 3, 4, 5, 8, 12, 17, 24, 31]
+    for number in range(count):
+        quant = quants[number % len(quants)]
+        acpred = rng.random() < 0.5
+        specs = []
+        for block in range(6):
+            chroma = block >= 4
+            indexes = dc_indexes[int(chroma)]
+            index = indexes.pop() if indexes else rng.randint(0, 20)
+            dc, forced = dc_for_index(rng, index, quant)
+            slot = 2 * number + block - 4 if chroma else 4 * number + block
+            symbols = slots[chroma][slot] or []
+            specs.append(BlockSpec(block, dc=dc, dc_escape=forced, symbols=symbols, acpred=acpred))
+        encoder.get(5, quant)
+        encoder.macroblock(number % width, number // width, quant, specs)
+    if intra_rows and any(dc_indexes):
+        raise RuntimeError("coverage picture has DC indexes left over")
+
+    first = count
+    number = 0
+    while inter_blocks or number < inter_mbs:
+        specs = []
+        for block in range(6):
+            symbols = inter_blocks.pop() if inter_blocks else []
+            specs.append(BlockSpec(block, intra=False, symbols=symbols))
+        encoder.get(6)
+        position = first + number
+        encoder.macroblock(position % width, position // width, rng.randint(1, 31), specs)
+        number += 1
+
+
+def tile_plane(width, height, values, invert):
+    tile_width, tile_height = (2, 3) if height % 3 == 0 and width % 3 else (3, 2)
+    flags = [[invert] * width for _ in range(height)]
+    values = iter(values)
+    for top in range(height % tile_height, height, tile_height):
+        for left in range(width % tile_width, width, tile_width):
+            value = next(values)
+            for bit in range(6):
+                flags[top + bit // tile_width][left + bit % tile_width] = ((value >> bit) & 1) ^ invert
+    return [flag for line in flags for flag in line]
+
+
+@case("tables")
+def tables_case(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    first = ParameterSet(48, 8, ac_luma=0, ac_chroma=1, ac_inter=0, dc_set=0)
+    coverage_picture(encoder, rng, first, 60, 0)
+    values = list(range(64))
+    rng.shuffle(values)
+    encoder.bitplane(0, tile_plane(48, 8, values, 0), 3, 0)
+    values.reverse()
+    encoder.bitplane(1, tile_plane(48, 8, values, 1), 3, 1)
+    for index in (0, 1, 2, 47, 48, 100, 200, 383):
+        encoder.flag(0, index)
+        encoder.flag(1, index)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1), 60, 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0), 0, 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1), 0, 0)
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+
+
+# ESCAPES
+def escape_block(rng, table, start, fields, modes):
+    """Symbols with the given escape modes, closed by a plain or escaped last symbol."""
+    level_limit = 1 << (fields[0] + 4)
+    run_limit = 1 << (fields[1] + 3)
+    symbols = []
+    position = start
+    for mode in modes:
+        if mode == "esc3":
+            run = rng.randint(0, min(run_limit - 1, 4))
+            level = rng.choice((level_limit - 1, rng.randint(1, level_limit - 1)))
+            symbol = AcSymbol(run, signed(rng, level), 0, "esc3")
+        elif mode == "plain":
+            run, level, last = rng.choice([entry for entry in table.entries if not entry[2] and entry[0] < 3])
+            symbol = AcSymbol(run, signed(rng, level), 0, "plain")
+        else:
+            symbol = escape_symbol(rng, table, mode, position, 0, 55)
+        if symbol is None or position + symbol.run > 62:
+            break
+        symbols.append(symbol)
+        position += symbol.run + 1
+    closing = escape_symbol(rng, table, rng.choice(("esc1", "esc2")), position, 1)
+    if closing is None or rng.random() < 0.3:
+        closing = AcSymbol(0, signed(rng, 1), 1, "plain")
+    return symbols + [closing]
+
+
+def extreme_escapes(rng, table, start):
+    """The largest level of mode 1 and the longest run of mode 2."""
+    symbols = []
+    levels = [(run, 2 * table.max_level[(run, 0)], 0) for run in range(3) if (run, 0) in table.max_level]
+    run, level, last = rng.choice(levels)
+    symbols.append(AcSymbol(run, signed(rng, level), 0, "esc1"))
+    position = start + run + 1
+    runs = [(2 * table.max_run[(level, 1)] + 1, level, 1) for level in (1, 2) if (level, 1) in table.max_run]
+    runs = [entry for entry in runs if position + entry[0] <= 63]
+    if runs:
+        run, level, last = max(runs)
+        symbols.append(AcSymbol(run, signed(rng, level), 1, "esc2"))
+    else:
+        symbols.append(AcSymbol(0, 1, 1, "plain"))
+    return symbols
+
+
+@case("escapes")
+def escapes(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    pictures = [
+        (ParameterSet(120, 68, ac_luma=0, ac_chroma=1, ac_inter=2, dc_set=0), (7, 3)),
+        (ParameterSet(120, 68, ac_luma=2, ac_chroma=3, ac_inter=3, dc_set=1), (0, 0)),
+        (ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=0, dc_set=0), (3, 1)),
+        (ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=1, dc_set=1), (5, 2)),
+    ]
+    mode_lists = [
+        ["esc3", "esc1", "esc2", "plain", "esc3"],
+        ["esc1", "esc1", "esc3", "esc2", "esc2"],
+        ["esc2", "plain", "esc3", "esc1"],
+        ["esc3", "esc3", "esc3"],
+    ]
+    for picture, (parameter_set, fields) in enumerate(pictures):
+        encoder.picture(parameter_set, escape_fields=fields)
+        encoder.get(8)
+        luma = TABLES.ac[("intra", parameter_set.ac_luma)]
+        chroma = TABLES.ac[("intra", parameter_set.ac_chroma)]
+        inter = TABLES.ac[("inter", parameter_set.ac_inter)]
+        dc_quants = [1, 1, 2, 2, 3, 9, 31, 4]
+        for number in range(8):
+            quant = dc_quants[number]
+            specs = []
+            for block in range(6):
+                table = chroma if block >= 4 else luma
+                modes = mode_lists[(number + block + picture) % len(mode_lists)]
+                if number == 7 and block == 0:
+                    symbols = extreme_escapes(rng, table, 1)
+                else:
+                    symbols = escape_block(rng, table, 1, fields, modes)
+                bits = {1: 10, 2: 9}.get(quant, 8)
+                magnitude = rng.choice(((1 << bits) - 1, rng.randint(0, (1 << bits) - 1), rng.randint(1, 30)))
+                specs.append(BlockSpec(block, dc=signed(rng, magnitude), dc_escape=True,
+                                       symbols=symbols if (number + block) % 3 else [], acpred=bool(number & 1)))
+            if number == 0:
+                # longest DC escape: code, 10 bits and sign
+                specs[0] = BlockSpec(0, dc=-1023 if picture & 2 else 1023, dc_escape=True, symbols=specs[0].symbols)
+            encoder.get(5, quant)
+            encoder.macroblock(number, 0, quant, specs)
+        for number in range(3):
+            specs = []
+            for block in range(6):
+                modes = mode_lists[(number + block) % len(mode_lists)]
+                symbols = extreme_escapes(rng, inter, 0) if block == 5 and number == 0 else \
+                    escape_block(rng, inter, 0, fields, modes)
+                specs.append(BlockSpec(block, intra=False, symbols=symbols))
+            encoder.get(6)
+            encoder.macroblock(8 + number, 0, rng.randint(1, 31), specs)
+        encoder.status(3)
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+
+# BITPLANES
+@case("bitplane")
+def bitplane(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    for plane in (0, 1, 2):
+        encoder.flag(plane, rng.randint(0, 100))
+    encoder.flag(3, 0)
+    encoder.bitplane(3, [], 0, 0)
+
+    sizes = [(1, 1), (2, 1), (1, 3), (3, 2), (4, 3), (5, 6), (7, 5), (11, 9), (16, 12), (29, 17),
+             (45, 30), (119, 67), (120, 68)]
+    for size_number, (width, height) in enumerate(sizes):
+        encoder.picture(ParameterSet(width, height, rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1)))
+        count = width * height
+        large = count > 2000
+        if not large:
+            modes = list(range(7))
+        elif width % 2:
+            modes = [4, 6]
+        else:
+            modes = [3, 5]
+        decoded = set()
+        for mode in modes:
+            plane = rng.randint(0, 2)
+            decoded.add(plane)
+            invert = (mode + size_number) % 2
+            density = rng.choice((0.05, 0.95) if large else (0.05, 0.3, 0.5, 0.8, 0.97))
+            if mode in (5, 6) and large:
+                flags = sparse_lines(rng, width, height, mode == 5, invert)
+            else:
+                flags = random_flags(rng, count, density)
+            encoder.bitplane(plane, flags, mode, invert)
+            if mode == 0:
+                for _ in range(min(count, 4)):
+                    encoder.get(1)
+            reads = sorted(set([0, count - 1] + [rng.randrange(count) for _ in range(min(count, 6))]))
+            for index in reads:
+                encoder.flag(plane, index)
+            encoder.flag(plane, count)
+        for plane in sorted(decoded):
+            encoder.flag(plane, rng.randrange(count))
+        encoder.flag(rng.randint(0, 2), 8191)
+        encoder.flag(3, 0)
+        encoder.bitplane(3, [], 0, 0)
+
+    # a FLAG after a new BITPLANE of the same plane
+    encoder.picture(ParameterSet(9, 4, 0, 0, 0, 0))
+    for flags in ([1] * 36, [0] * 36, random_flags(rng, 36, 0.5)):
+        encoder.bitplane(1, flags, 1, 0)
+        encoder.flag(1, 35)
+        encoder.flag(1, 17)
+    encoder.bitplane(1, [], 0, 1)
+    encoder.flag(1, 17)
+    encoder.flag(1, 36)
+    encoder.macroblock(0, 0, 3, [BlockSpec(block, dc=small_dc(rng)) for block in range(6)])
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+
+# SHORT BLOCKS
+@case("shortblk")
+def shortblk(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    encoder.picture(ParameterSet(120, 68, ac_luma=0, ac_chroma=0, ac_inter=0, dc_set=0))
+    picture_header(encoder, rng, 5)
+    width = 40
+
+    # only Y0 coded, with left prediction, then without
+    for row, keep_left in ((0, True), (1, False)):
+        for x in range(width):
+            acpred = rng.random() < 0.5
+            specs = []
+            for block in range(6):
+                symbols = sparse_symbols(rng, 1, rng.randint(25, 50), 1.5, 0.08) if block == 0 else []
+                spec = BlockSpec(block, dc=small_dc(rng, 20), symbols=symbols, acpred=acpred)
+                if not keep_left:
+                    spec.left = 0
+                    spec.corner = 0
+                specs.append(spec)
+            encoder.get(5, 5)
+            encoder.macroblock(x, row, 5, specs)
+
+    # luma coded, DC-only chroma
+    for x in range(width):
+        specs = intra_mb(rng, 4.0, 0.0, rng.random() < 0.5, coded_luma=1.0, coded_chroma=0.0)
+        encoder.get(5, 6)
+        encoder.macroblock(x, 2, 6, specs)
+
+    # a DC and one AC at row 1, column 1, predicted from the left, then from the top
+    for row, keep_left in ((3, True), (4, False)):
+        for x in range(width):
+            specs = []
+            for block in range(6):
+                spec = BlockSpec(block, dc=small_dc(rng, 10), symbols=[AcSymbol(4, signed(rng, rng.randint(1, 3)), 1)],
+                                 acpred=True)
+                if keep_left:
+                    spec.top = 0
+                    spec.corner = 0
+                else:
+                    spec.left = 0
+                    spec.corner = 0
+                specs.append(spec)
+            encoder.get(5, 7)
+            encoder.macroblock(x, row, 7, specs)
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+
+# INTER PICTURES
+@case("inter")
+def inter(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    for ac_inter in range(4):
+        width = 12
+        parameter_set = ParameterSet(width, 2, ac_luma=rng.randint(0, 3), ac_chroma=rng.randint(0, 3),
+                                     ac_inter=ac_inter, dc_set=ac_inter & 1)
+        encoder.picture(parameter_set)
+        picture_header(encoder, rng, 5)
+        skipped = [int(rng.random() < 0.15) for _ in range(2 * width)]
+        encoder.bitplane(0, skipped, rng.choice((1, 2, 3, 4)), rng.randint(0, 1))
+        for number in range(2 * width):
+            x, y = number % width, number // width
+            encoder.flag(0, number)
+            if skipped[number]:
+                continue
+            quant = rng.randint(2, 12)
+            choice = rng.random()
+            if choice < 0.35:
+                specs = intra_mb(rng, 4.0, 1.0, rng.random() < 0.5)
+            elif choice < 0.5:
+                specs = [BlockSpec(block, intra=False) for block in range(6)]
+            else:
+                specs = inter_mb(rng, 4.0)
+                if choice > 0.9:
+                    for block in rng.sample(range(6), 2):
+                        specs[block] = BlockSpec(block, dc=small_dc(rng), symbols=sparse_symbols(rng, 1, 3),
+                                                 acpred=rng.random() < 0.5)
+            if rng.random() < 0.2 and not specs[0].intra:
+                specs[0].symbols = [AcSymbol(rng.randint(0, 10), signed(rng, rng.randint(40, 400)), 1)]
+            encoder.get(8)
+            encoder.get(5, quant)
+            encoder.macroblock(x, y, quant, specs)
+        encoder.status(1)
+    for counter in (2, 3):
+        encoder.status(counter)
+
+
+# EDGES
+def plain_dc_block(block, dc, quant, symbols=(), acpred=False):
+    """A block with its availability cleared, so its DC is its differential."""
+    return BlockSpec(block, dc=dc, dc_escape=abs(dc) > {1: 472, 2: 236}.get(quant, 118), symbols=list(symbols),
+                     acpred=acpred, quant=quant, left=0, top=0, corner=0)
+
+
+def first_row_symbols(values, last=True):
+    """Symbols for raster positions 1 to 7 of row 0 in zigzag order (positions 1, 5, 6, 14, 15, 27, 28)."""
+    positions = [1, 5, 6, 14, 15, 27, 28]
+    symbols = []
+    previous = 0
+    for position, value in zip(positions, values):
+        if value:
+            symbols.append(AcSymbol(position - previous - 1, value, 0, "esc3" if abs(value) > 40 else "auto"))
+            previous = position
+    if symbols and last:
+        symbols[-1].last = 1
+    return symbols
+
+
+def first_column_symbols(values):
+    """Raster rows 1 to 7 of column 0 in zigzag order (positions 2, 3, 9, 10, 20, 21, 35)."""
+    positions = [2, 3, 9, 10, 20, 21, 35]
+    symbols = []
+    previous = 0
+    for position, value in zip(positions, values):
+        if value:
+            symbols.append(AcSymbol(position - previous - 1, value, 0, "esc3" if abs(value) > 40 else "auto"))
+            previous = position
+    if symbols:
+        symbols[-1].last = 1
+    return symbols
+
+
+def scaled_direction_case(rng):
+    """Neighbour DCs and quantizers where scaling turns the prediction direction around."""
+    while True:
+        quants = [rng.choice((1, 2, 3, 5, 9, 14, 20, 27, 31)) for _ in range(4)]
+        dcs = [rng.randint(-200, 200) for _ in range(3)]
+        quant = quants[3]
+        plain = choose_direction(dcs[0], dcs[1], dcs[2])[0]
+        scaled = choose_direction(*(scale_dc(value, q, quant) for value, q in zip(dcs, quants)))[0]
+        limits = [{1: 1023, 2: 511}.get(q, 255) for q in quants]
+        if plain != scaled and all(abs(value) <= limit for value, limit in zip(dcs, limits)):
+            return quants, dcs
+
+
+@case("edges")
+def edges(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+
+    # picture corners
+    encoder.picture(ParameterSet(120, 68, ac_luma=1, ac_chroma=3, ac_inter=2, dc_set=1))
+    for x, y in ((0, 0), (119, 0), (118, 66), (119, 66), (118, 67), (119, 67), (0, 67), (1, 67)):
+        quant = rng.randint(1, 31)
+        encoder.get(5, quant)
+        encoder.macroblock(x, y, quant, intra_mb(rng, 5.0, 2.0, True))
+    encoder.bitplane(2, sparse_lines(rng, 120, 68, True, 0, 3), 5, 0)
+    for index in (0, 119, 120, 8039, 8040, 8159, 8160):
+        encoder.flag(2, index)
+
+    # width 1: every macroblock predicts from the one decoded just before it
+    encoder.picture(ParameterSet(1, 68, ac_luma=2, ac_chroma=0, ac_inter=1, dc_set=0))
+    encoder.bitplane(0, random_flags(rng, 68, 0.5), 3, 1)
+    encoder.bitplane(1, random_flags(rng, 68, 0.3), 4, 0)
+    for y in range(12):
+        quant = rng.choice((2, 4, 7, 31))
+        encoder.flag(0, y)
+        encoder.get(5, quant)
+        encoder.macroblock(0, y, quant, intra_mb(rng, 3.0, 1.0, rng.random() < 0.7))
+    encoder.flag(1, 67)
+    encoder.flag(1, 68)
+
+    # quantizers that differ between neighbours
+    encoder.picture(ParameterSet(120, 68, ac_luma=0, ac_chroma=2, ac_inter=3, dc_set=1))
+    quants = [1, 31, 2, 17, 3, 4, 5, 30, 1, 8, 2, 27]
+    for row in range(2):
+        for x, quant in enumerate(quants[row * 3:] + quants[:row * 3]):
+            specs = intra_mb(rng, 5.0, 3.0, True, 1.0, 1.0)
+            for spec in specs:
+                spec.dc = small_dc(rng, 40 if quant < 3 else 15)
+            encoder.get(5, quant)
+            encoder.macroblock(x, row, quant, specs)
+
+    # direction turned by scaling: Y0, Y1 and Y2 with their own quantizers feed Y3
+    for number in range(6):
+        block_quants, dcs = scaled_direction_case(rng)
+        corner, top, left = dcs[1], dcs[2], dcs[0]
+        row_values = [signed(rng, rng.randint(1, 30)) for _ in range(7)]
+        column_values = [signed(rng, rng.randint(1, 30)) for _ in range(7)]
+        specs = [plain_dc_block(0, corner, block_quants[1]),
+                 plain_dc_block(1, top, block_quants[2], first_row_symbols(row_values)),
+                 plain_dc_block(2, left, block_quants[0], first_column_symbols(column_values)),
+                 BlockSpec(3, dc=small_dc(rng), symbols=sparse_symbols(rng, 1, 2), acpred=True, quant=block_quants[3])]
+        encoder.macroblock(20 + number, 5, block_quants[3], specs)
+
+    # saturation at both ends, by scaling and by sums
+    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=3, ac_inter=0, dc_set=0), escape_fields=(7, 3))
+    for sign in (-1, 1):
+        first = 30 if sign < 0 else 34
+        big = [sign * 2047] * 7
+        specs = [plain_dc_block(0, sign * 255, 31, first_row_symbols(big)),
+                 plain_dc_block(1, sign * 255, 31, first_row_symbols(big)),
+                 plain_dc_block(2, sign * 255, 31, first_column_symbols(big)),
+                 BlockSpec(3, dc=sign * 1000, dc_escape=True, symbols=first_row_symbols([sign * 5] * 7), acpred=True,
+                           quant=1),
+                 plain_dc_block(4, sign * 1023, 1),
+                 plain_dc_block(5, sign * 1023, 1)]
+        encoder.macroblock(first, 10, 1, specs)
+        for x in (first + 1, first + 2):
+            specs = [BlockSpec(block, dc=sign * 1023, dc_escape=True, acpred=True,
+                               symbols=first_column_symbols([sign * 2047] * 7)) for block in range(6)]
+            encoder.macroblock(x, 10, 1, specs)
+
+    # errors: run past 63 and escape after escape, each followed by a realignment
+    error_blocks = [
+        BlockSpec(0, dc=5, symbols=[AcSymbol(40, 1), AcSymbol(30, -2, 1)]),
+        BlockSpec(1, dc=-5, symbols=[AcSymbol(63, 100, 1, "esc3")]),
+        BlockSpec(2, dc=7, symbols=[AcSymbol(2, 3), AcSymbol(0, 1, 0, "esc1_esc")]),
+        BlockSpec(3, dc=-7, symbols=[AcSymbol(0, 1, 0, "esc2_esc")]),
+        BlockSpec(4, intra=False, symbols=[AcSymbol(0, 1)] * 64 + [AcSymbol(0, 1, 1)]),
+        BlockSpec(5, intra=False, symbols=[AcSymbol(1, 2), AcSymbol(0, 1, 0, "esc1_esc")]),
+        BlockSpec(0, intra=False, symbols=[AcSymbol(0, -1, 0, "esc2_esc")]),
+        BlockSpec(1, intra=False, symbols=[AcSymbol(50, 3, 0, "esc3"), AcSymbol(20, 1, 1, "esc3")]),
+    ]
+    for number, spec in enumerate(error_blocks):
+        if spec.intra:
+            spec.left = spec.top = spec.corner = 0
+        encoder.macroblock(40 + number, 20, 6, [spec])
+        encoder.status(2)
+        encoder.align()
+        encoder.get(32, 0x0000010D)
+    full = [AcSymbol(0, signed(rng, rng.randint(1, 3))) for _ in range(63)]
+    full[-1].last = 1
+    encoder.macroblock(50, 20, 6, [BlockSpec(0, dc=1, symbols=full, left=0, top=0, corner=0),
+                                   BlockSpec(1, intra=False, symbols=[AcSymbol(63, 9, 1, "esc3")])])
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+    # block 6 and 7 are Cr, quant 0 is 1
+    encoder.picture(ParameterSet(120, 68, ac_luma=0, ac_chroma=1, ac_inter=0, dc_set=1))
+    specs = intra_mb(rng, 3.0, 2.0, True)
+    specs[5].block = 6
+    encoder.macroblock(0, 0, 4, specs)
+    specs = intra_mb(rng, 3.0, 2.0, True)
+    specs[5].block = 7
+    encoder.macroblock(1, 0, 4, specs)
+    encoder.macroblock(2, 0, 4, intra_mb(rng, 3.0, 2.0, True))
+    encoder.macroblock(3, 0, 0, [plain_dc_block(block, small_dc(rng, 300), 0, sparse_symbols(rng, 1, 3))
+                                 for block in range(6)])
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+
+# APB AND PARAMETER SETS
+APB_SETS = [
+    ParameterSet(45, 30, ac_luma=1, ac_chroma=2, ac_inter=3, dc_set=1),
+    ParameterSet(1, 1, ac_luma=3, ac_chroma=0, ac_inter=1, dc_set=0),
+    ParameterSet(120, 1, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=1),
+    ParameterSet(7, 9, ac_luma=0, ac_chroma=3, ac_inter=2, dc_set=0),
+    ParameterSet(1, 68, ac_luma=3, ac_chroma=3, ac_inter=3, dc_set=1),
+    ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0),
+]
+
+
+def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks):
+    encoder.picture(parameter_set, escape_fields=fields)
+    count = parameter_set.width * parameter_set.height
+    picture_header(encoder, rng, 5)
+    plane = rng.randint(0, 2)
+    encoder.bitplane(plane, random_flags(rng, count, 0.4), rng.choice((1, 2, 3, 4, 5, 6)), rng.randint(0, 1))
+    for index in (0, count - 1, count, rng.randrange(count)):
+        encoder.flag(plane, index)
+    level_limit = 1 << (fields[0] + 4)
+    for number in range(macroblocks):
+        quant = rng.randint(1, 12)
+        specs = intra_mb(rng, 5.0, 2.0, rng.random() < 0.5)
+        specs[number % 4].symbols = [AcSymbol(rng.randint(0, 5), signed(rng, rng.randint(1, level_limit - 1)), 1, "esc3")]
+        specs[4].dc_escape = True
+        encoder.get(5, quant)
+        encoder.macroblock(number, 0, quant, specs)
+    encoder.get(6)
+    encoder.macroblock(macroblocks, 0, 7, inter_mb(rng, 5.0, 0.8))
+
+
+@case("apb")
+def apb(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    for number, parameter_set in enumerate(APB_SETS):
+        set_dependent_picture(encoder, rng, parameter_set, ((number * 3) % 8, number % 4), 6)
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+    builder.notes.append("parameter sets, SIZE and CODING: " + ", ".join(
+        "%08x %08x" % (item.size_word(), item.coding_word()) for item in APB_SETS))
+
+
+# RESETS
+@case("resets")
+def resets(builder):
+    rng = builder.rng
+    for number in range(24):
+        encoder = builder.segment()
+        pictures = 2 if number % 3 == 2 else 1
+        for _ in range(pictures):
+            parameter_set = ParameterSet(rng.randint(1, 20), rng.randint(1, 12), rng.randint(0, 3),
+                                         rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1))
+            set_dependent_picture(encoder, rng, parameter_set, (rng.randint(0, 7), rng.randint(0, 3)), 1)
+        for counter in (1, 2, 3):
+            encoder.status(counter)
+
+
+# STALLS
+@case("stalls")
+def stalls(builder):
+    rng = builder.rng
+    encoder = builder.segment()
+    encoder.picture(ParameterSet(20, 4, ac_luma=2, ac_chroma=1, ac_inter=3, dc_set=1), escape_fields=(6, 3))
+    picture_header(encoder, rng, 4)
+    encoder.bitplane(0, random_flags(rng, 80, 0.4), 3, 0)
+    for number in range(40):
+        x, y = number % 20, number // 20
+        quant = rng.randint(2, 14)
+        specs = intra_mb(rng, 6.0, 2.0, rng.random() < 0.5)
+        if number % 7 == 3:
+            specs[1].symbols = [AcSymbol(2, signed(rng, 900), 0, "esc3"), AcSymbol(0, 1, 1)]
+        encoder.flag(0, number)
+        encoder.get(5, quant)
+        encoder.macroblock(x, y, quant, specs)
+    encoder.picture(ParameterSet(20, 4, ac_luma=0, ac_chroma=3, ac_inter=0, dc_set=0))
+    encoder.bitplane(1, random_flags(rng, 80, 0.2), 6, 1)
+    for number in range(40):
+        x, y = number % 20, number // 20
+        quant = rng.randint(2, 14)
+        specs = inter_mb(rng, 5.0) if rng.random() < 0.6 else intra_mb(rng, 4.0, 1.0, True)
+        encoder.show(16)
+        encoder.get(rng.randint(1, 16))
+        encoder.get(5, quant)
+        encoder.macroblock(x, y, quant, specs)
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+
+# MAIN
+CASE_SEEDS = {name: 1000 + number for number, name in enumerate(
+    ("workload", "headers", "tables", "escapes", "bitplane", "shortblk", "inter", "edges", "apb", "resets", "stalls"))}
+
+
+def build(name):
+    builder = Builder(CASE_SEEDS[name])
+    extra = CASES[name](builder) or ""
+    builder.close()
+    return builder, extra
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--out", default=CASE_DIR, help="folder for the case folders")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASE_SEEDS)
+    for name in names:
+        builder, extra = build(name)
+        line = summary(name, builder.segments, case_counts(builder.segments), extra)
+        write_case(os.path.join(arguments.out, name), builder.segments, [line] + builder.notes)
+        print(line)
+
+
+if __name__ == "__main__":
+    main()

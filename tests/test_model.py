@@ -1,0 +1,576 @@
+import filecmp
+import os
+import random
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import commands as op  # noqa: E402
+from model.bitplane import decode_bitplane  # noqa: E402
+from model.bits import BitReader  # noqa: E402
+from model.blocks import read_ac, read_dc, BlockSyntax  # noqa: E402
+from model.casefile import finish  # noqa: E402
+from model.commands import BlockCommand, ParameterSet  # noqa: E402
+from model.encoder import AcSymbol, BlockSpec, Encoder, bitplane_bits  # noqa: E402
+from model.prediction import dc_step, inverse, scale_ac, scale_dc, choose_direction, LEFT, TOP  # noqa: E402
+from model.puffin_model import AvailabilityError, PuffinModel, FLAG_UNKNOWN_MASK  # noqa: E402
+from model.tables import ESCAPE, tables  # noqa: E402
+
+T = tables()
+HM_INTRA = T.ac[("intra", 0)]
+LM_LUMA = T.dc[(0, 0)]
+
+
+def code(table, value):
+    return table.code(value)
+
+
+def run(bits, words, params=(), check=True):
+    model = PuffinModel(T, check_availability=check)
+    return model.run_segment(bits + "0" * 512, words, list(params))
+
+
+def block_word(**fields):
+    return BlockCommand(**fields).pack()
+
+
+def coefficients(output, number):
+    return output.blocks[number].coefficients
+
+
+class Escapes:
+    sizes = None
+
+
+# TABLES
+def test_table_sizes():
+    sizes = {name: len(table.entries) + 1 for name, table in ((t.name, t) for t in T.ac.values())}
+    assert sizes == {"ac_hm_intra.tbl": 128, "ac_hm_inter.tbl": 179, "ac_lm_intra.tbl": 91, "ac_lm_inter.tbl": 130,
+                     "ac_mr_intra.tbl": 103, "ac_mr_inter.tbl": 103, "ac_hr_intra.tbl": 149, "ac_hr_inter.tbl": 156}
+    for dc in T.dc.values():
+        assert sorted(v for v in dc.values.values() if v != ESCAPE) == list(range(119))
+    assert sorted(T.tile.values.values()) == list(range(64))
+
+
+def test_table_profiles_are_contiguous():
+    # escape modes 1 and 2 rely on levels 1..max for each run and runs 0..max for each level
+    for table in T.ac.values():
+        for (run, last), top in table.max_level.items():
+            assert all(table.has(run, level, last) for level in range(1, top + 1))
+        for (level, last), longest in table.max_run.items():
+            assert all(table.has(run, level, last) for run in range(longest + 1))
+
+
+def test_longest_dc_escape_is_37_bits():
+    reader = BitReader(code(LM_LUMA, ESCAPE) + "1111111111" + "1")
+    assert read_dc(reader, LM_LUMA, 1) == (-1023, True)
+    assert reader.position == 37
+
+
+# DC DIFFERENTIAL
+@pytest.mark.parametrize("quant, tail, value, length", [
+    (1, "10" + "1", -11, 3 + 3),   # 4*3 + 2 - 3
+    (2, "1" + "0", 6, 3 + 2),      # 2*3 + 1 - 1
+    (5, "1", -3, 3 + 1),
+    (31, "0", 3, 3 + 1),
+])
+def test_dc_index_with_extra_bits(quant, tail, value, length):
+    reader = BitReader(code(LM_LUMA, 3) + tail)
+    assert read_dc(reader, LM_LUMA, quant) == (value, False)
+    assert reader.position == length
+
+
+def test_dc_index_zero_has_no_sign():
+    reader = BitReader("000" + "1")
+    assert read_dc(reader, LM_LUMA, 1) == (0, False)
+    assert reader.position == 3
+
+
+@pytest.mark.parametrize("quant, bits", [(1, 10), (2, 9), (3, 8), (30, 8)])
+def test_dc_escape_sizes(quant, bits):
+    reader = BitReader(code(LM_LUMA, ESCAPE) + format(200, "0%db" % bits) + "0")
+    assert read_dc(reader, LM_LUMA, quant) == (200, True)
+    assert reader.position == 26 + bits + 1
+
+
+# AC SYMBOLS
+def test_ac_plain_and_escape_modes():
+    escape = code(HM_INTRA, ESCAPE)
+    bits = (code(HM_INTRA, (0, 1, 0)) + "0"            # level 1 at position 1
+            + escape + "1" + code(HM_INTRA, (1, 1, 0)) + "1"     # mode 1: level 1 + 10, run 1
+            + escape + "01" + code(HM_INTRA, (0, 2, 0)) + "0"    # mode 2: run 0 + 11 + 1
+            + escape + "00" + "010" + "01" + "1" + "0101" + "0" + "101101")  # mode 3: L 2, R 1, run 5, level 45
+    syntax = BlockSyntax()
+    read_ac(BitReader(bits), HM_INTRA, 1, Escapes(), syntax)
+    got = [(s.run, s.level, s.last, s.mode, s.position) for s in syntax.symbols]
+    assert got == [(0, 1, 0, 0, 1), (1, -11, 0, 1, 3), (12, 2, 0, 2, 16), (5, 45, 1, 3, 22)]
+
+
+def test_mode3_sizes_hold_until_picture():
+    escape = code(HM_INTRA, ESCAPE)
+    first = escape + "00" + "000" + "00" + "1" + "001" + "1" + "0111"    # sizes 4 and 3: run 1, level -7
+    again = escape + "00" + "1" + "010" + "0" + "1111"                   # no size fields: run 2, level 15
+    fresh = escape + "00" + "111" + "11" + "1" + "000000" + "0" + "00000000011"
+    dc = code(LM_LUMA, 0)
+    word = block_word(block=0, coded=1, quant=5)
+    output = run(dc + first + dc + again + dc + fresh, [word, word, op.PICTURE << 60, word],
+                 [ParameterSet()])
+    assert coefficients(output, 0)[T.scans["intra_zigzag"][2]] == -7
+    assert coefficients(output, 1)[T.scans["intra_zigzag"][3]] == 15
+    assert coefficients(output, 2)[1] == 3
+
+
+def test_escape_after_escape_is_an_error():
+    escape = code(HM_INTRA, ESCAPE)
+    dc = code(LM_LUMA, 0)
+    bits = (dc + code(HM_INTRA, (0, 2, 0)) + "1" + escape + "1" + escape
+            + dc + escape + "01" + escape
+            + "1" * 16)
+    words = [block_word(tag=7, block=0, coded=1, quant=4), block_word(tag=8, block=1, coded=1, quant=4),
+             op.header_word(op.GET, 16), op.status_word(1), op.status_word(2)]
+    output = run(bits, words)
+    assert [value for value, _ in output.results] == [0x80070001, 0x80080000, 0xFFFF, 2, 2]
+    assert coefficients(output, 0)[1] == -2
+
+
+def test_run_past_63_is_dropped():
+    dc = code(LM_LUMA, 0)
+    escape = code(HM_INTRA, ESCAPE)
+    bits = dc + escape + "00" + "111" + "11" + "0" + "111110" + "0" + "00000000101"  # run 62 to position 63
+    bits += escape + "00" + "0" + "000000" + "1" + "00000000001"                      # position 64
+    bits += "1" * 8
+    output = run(bits, [block_word(tag=3, coded=1, quant=9), op.header_word(op.GET, 8)])
+    assert output.results[0][0] == 0x80030001
+    assert output.results[1][0] == 0xFF
+    assert coefficients(output, 0)[63] == 5
+
+
+def test_inter_block_reads_from_position_zero_and_nothing_when_uncoded():
+    table = T.ac[("inter", 2)]
+    bits = code(table, (0, 3, 0)) + "1" + code(table, (1, 1, 1)) + "0" + "101"
+    words = [block_word(tag=1, intra=0, coded=1), block_word(tag=2, intra=0, coded=0), op.header_word(op.GET, 3)]
+    output = run(bits, [op.PICTURE << 60] + words, [ParameterSet(ac_inter=2)])
+    inter = T.scans["inter_8x8"]
+    assert coefficients(output, 0)[inter[0]] == -3
+    assert coefficients(output, 0)[inter[2]] == 1
+    assert coefficients(output, 1) == [0] * 64
+    assert [value for value, _ in output.results] == [0, 0x10002, 0x20000, 5]
+
+
+def mode3(run, level, last, sizes=""):
+    sign = "1" if level < 0 else "0"
+    return code(HM_INTRA, ESCAPE) + "00" + sizes + str(last) + format(run, "06b") + sign + format(abs(level), "011b")
+
+
+@pytest.mark.parametrize("sign, expected", [(1, 2047), (-1, -2048)])
+def test_ac_sum_saturates(sign, expected):
+    # Y0 puts 2047 at raster 8 (zigzag position 2), Y1 adds its own at vertical position 1 (raster 8)
+    dc = code(LM_LUMA, 0)
+    bits = dc + mode3(1, sign * 2047, 1, "111" + "11") + dc + mode3(0, sign * 2047, 1)
+    words = [block_word(tag=0, block=0, coded=1, quant=9),
+             block_word(tag=1, block=1, coded=1, quant=9, acpred=1, left=1, qleft=9)]
+    output = run(bits, words)
+    assert coefficients(output, 0)[8] == sign * 2047
+    assert coefficients(output, 1)[8] == expected
+
+
+def test_dc_saturates_at_both_ends():
+    words = [block_word(tag=0, block=0, quant=1),
+             block_word(tag=1, block=1, quant=1, left=1, qleft=1),
+             block_word(tag=2, block=2, quant=1, top=1, qtop=1),
+             block_word(tag=3, block=3, quant=1, left=1, qleft=1, top=1, qtop=1, corner=1, qcorner=1)]
+    escape = code(LM_LUMA, ESCAPE)
+    for sign, low, high in (("0", 2046, 2047), ("1", -2046, -2048)):
+        bits = (escape + "1111111111" + sign) * 4
+        output = run(bits, words)
+        assert [coefficients(output, n)[0] for n in range(4)] == [1023 if sign == "0" else -1023, low, low, high]
+
+
+# PREDICTION ARITHMETIC
+def test_dc_step_and_inverse():
+    assert [dc_step(q) for q in (1, 2, 3, 4, 5, 6, 7, 8, 31)] == [2, 4, 8, 8, 8, 9, 9, 10, 21]
+    assert inverse(8) == 32768
+    assert inverse(9) == 29127
+    assert inverse(15) == 17476
+
+
+def test_scaling_examples():
+    # -30 at step 8 to step 9 is -26.67, and the shift rounds it to -27
+    assert scale_dc(-30, 5, 7) == -27
+    assert scale_dc(100, 1, 31) == 10      # 100 * 2 / 21 = 9.52
+    assert scale_dc(-30, 5, 5) == -30
+    # 100 * 7 / 15 = 46.67
+    assert scale_ac(100, 4, 8) == 47
+    assert scale_ac(-100, 4, 8) == -47
+    assert scale_ac(2047, 31, 1) == 2047 * 61
+
+
+def test_direction_rule():
+    assert choose_direction(10, 10, 30) == (TOP, 30)        # |B-A| 0 <= |B-C| 20
+    assert choose_direction(10, 30, 30) == (LEFT, 10)
+    assert choose_direction(10, 20, 30) == (TOP, 30)        # equal gradients go to the top
+    assert choose_direction(10, None, -5) == (LEFT, 10)     # B is 0: 10 > 5
+    assert choose_direction(None, None, 7) == (TOP, 7)
+    assert choose_direction(-4, None, None) == (LEFT, -4)
+    assert choose_direction(None, 9, None) == (TOP, 0)
+
+
+def test_dc_and_ac_prediction_with_scaling():
+    # Y0 at quant 4: DC 40, first row 1..7 all 20, first column 1..7 all -10
+    y0 = [BlockSpec(0, dc=40, quant=4, symbols=[])]
+    encoder = Encoder(T, random.Random(1))
+    encoder.picture(ParameterSet())
+    zigzag = T.scans["intra_zigzag"]
+    row_positions = [zigzag.index(c) for c in range(1, 8)]
+    column_positions = [zigzag.index(8 * r) for r in range(1, 8)]
+    placed = sorted([(p, 20) for p in row_positions] + [(p, -10) for p in column_positions])
+    symbols, previous = [], 0
+    for position, value in placed:
+        symbols.append(AcSymbol(position - previous - 1, value))
+        previous = position
+    symbols[-1].last = 1
+    y0[0].symbols = symbols
+    encoder.macroblock(0, 0, 4, y0)
+    # Y1 at quant 10 predicts from the left with AC prediction: vertical scan
+    encoder.macroblock(0, 0, 10, [BlockSpec(1, dc=1, acpred=True, symbols=[AcSymbol(0, 5, 1)])])
+    output = finish(encoder).output
+    y1 = output.blocks[1]
+    assert y1.direction == LEFT
+    # DC 40 at step 8 to step 11: 29.09, so 29 + 1
+    assert y1.coefficients[0] == 30
+    # column -10 at d 7 to d 19: -3.68 rounds to -4; the symbol lands at raster 8
+    assert [y1.coefficients[8 * r] for r in range(1, 8)] == [5 - 4] + [-4] * 6
+    assert y1.coefficients[1:8] == [0] * 7
+
+
+def test_scan_by_direction():
+    dc = code(LM_LUMA, 0)
+    symbol = code(HM_INTRA, (3, 1, 1)) + "0"              # position 4
+    left = block_word(tag=0, block=0, quant=3)
+    words = [left, block_word(tag=1, block=1, coded=1, acpred=1, quant=3, left=1, qleft=3),
+             block_word(tag=2, block=2, coded=1, acpred=1, quant=3, top=1, qtop=3),
+             block_word(tag=3, block=3, coded=1, acpred=0, quant=3, left=1, qleft=3, top=1, qtop=3, corner=1,
+                        qcorner=3)]
+    output = run(dc + (dc + symbol) * 3, words)
+    assert coefficients(output, 1)[T.scans["intra_vertical"][4]] == 1
+    assert coefficients(output, 2)[T.scans["intra_horizontal"][4]] == 1
+    assert coefficients(output, 3)[T.scans["intra_zigzag"][4]] == 1
+    assert T.scans["intra_vertical"][4] == 1 and T.scans["intra_horizontal"][4] == 8
+
+
+def test_no_neighbour_counts_as_top_without_addition():
+    bits = code(LM_LUMA, 2) + "1" + code(HM_INTRA, (0, 1, 1)) + "0"
+    output = run(bits, [block_word(coded=1, acpred=1, quant=7)])
+    assert output.blocks[0].direction == TOP
+    assert coefficients(output, 0)[0] == -2
+    assert coefficients(output, 0)[1] == 1                   # horizontal scan position 1
+
+
+def test_inter_block_leaves_no_predictor():
+    words = [block_word(tag=0, block=0, quant=3), block_word(tag=1, block=0, intra=0, coded=0),
+             block_word(tag=2, block=1, quant=3, left=1, qleft=3)]
+    with pytest.raises(AvailabilityError):
+        run("000" * 2, words)
+
+
+# AVAILABILITY RULES
+def test_availability_rules_accept_raster_order():
+    encoder = Encoder(T, random.Random(3))
+    encoder.picture(ParameterSet())
+    for number in range(8):
+        encoder.macroblock(number % 4, number // 4, 3 + number % 3,
+                           [BlockSpec(block, dc=number - block) for block in range(6)])
+    output = finish(encoder).output
+    flags = [(b.command.left, b.command.top, b.command.corner) for b in output.blocks]
+    assert flags[0:6] == [(0, 0, 0), (1, 0, 0), (0, 1, 0), (1, 1, 1), (0, 0, 0), (0, 0, 0)]
+    assert flags[6:12] == [(1, 0, 0), (1, 0, 0), (1, 1, 1), (1, 1, 1), (1, 0, 0), (1, 0, 0)]
+    assert flags[4 * 6:4 * 6 + 6] == [(0, 1, 0), (1, 1, 1), (0, 1, 0), (1, 1, 1), (0, 1, 0), (0, 1, 0)]
+    assert flags[5 * 6:5 * 6 + 6] == [(1, 1, 1)] * 6
+
+
+@pytest.mark.parametrize("case", [
+    "left_of_y0_without_previous", "left_after_gap", "top_without_row_above", "corner_without_top",
+    "wrong_quant", "inter_with_flags", "above_overwritten", "corner_of_y2_without_left",
+])
+def test_availability_rules_reject(case):
+    y = lambda **f: block_word(quant=4, **f)  # noqa: E731
+    mb = lambda x, yy: [y(block=b, mb_x=x, mb_y=yy) for b in range(6)]  # noqa: E731
+    words = {
+        "left_of_y0_without_previous": [y(block=0, mb_x=1, left=1, qleft=4)],
+        "left_after_gap": mb(0, 0) + mb(2, 0) + [y(block=0, mb_x=1, left=1, qleft=4)],
+        "top_without_row_above": mb(0, 0) + [y(block=0, mb_x=1, mb_y=1, top=1, qtop=4)],
+        "corner_without_top": mb(0, 0) + [y(block=0, mb_x=1, corner=1, qcorner=4)],
+        "wrong_quant": mb(0, 0) + [y(block=0, mb_x=1, left=1, qleft=5)],
+        "inter_with_flags": mb(0, 0) + [block_word(block=0, mb_x=1, intra=0, left=1, qleft=4)],
+        "above_overwritten": mb(0, 0) + mb(0, 2) + [y(block=0, mb_x=0, mb_y=1, top=1, qtop=4)],
+        "corner_of_y2_without_left": mb(0, 0) + [y(block=0, mb_x=1), y(block=1, mb_x=1, left=1, qleft=4),
+                                                 y(block=2, mb_x=1, corner=1, qcorner=4)],
+    }[case]
+    with pytest.raises(AvailabilityError):
+        run("000" * len(words), words)
+    run("000" * len(words), words, check=False)
+
+
+def test_sequencer_flags_pass_the_checker_in_a_p_picture():
+    rng = random.Random(11)
+    encoder = Encoder(T, rng)
+    encoder.picture(ParameterSet())
+    for number in range(60):
+        kind = rng.random()
+        specs = [BlockSpec(block, intra=kind < 0.5 or (kind > 0.8 and block % 2 == 0), dc=rng.randint(-9, 9))
+                 for block in range(6)]
+        if kind < 0.9:
+            encoder.macroblock(number % 10, number // 10, rng.randint(1, 31), specs)
+    finish(encoder)
+
+
+# HEADER READS AND STATUS
+def test_header_reads():
+    bits = "1011" + "0" * 31 + "1101" + "0" + "1" * 32 + "10100101"
+    words = [op.header_word(op.SHOW, 4), op.header_word(op.GET, 4), op.header_word(op.SKIP, 31),
+             op.header_word(op.GET, 4), op.ALIGN << 60, op.header_word(op.GET, 32), op.header_word(op.GET, 8),
+             op.ALIGN << 60, op.status_word(3), op.status_word(0), op.status_word(1), 0xA << 60,
+             (op.GET << 60) | (0x12345 << 8) | 3]
+    output = run(bits, words)
+    assert [value for value, _ in output.results] == [0b1011, 0b1011, 0, 0b1101, 1, 0xFFFFFFFF, 0xA5, 0, 80, 0, 0,
+                                                      0xFFFFFFFF, 0]
+    assert output.results[9][1] == 0
+
+
+def test_status_counters():
+    escape = code(HM_INTRA, ESCAPE)
+    dc = code(LM_LUMA, 0)
+    bits = dc + dc + escape + "1" + escape
+    words = [block_word(tag=1), block_word(tag=2, block=1, coded=1), op.status_word(1), op.status_word(2),
+             op.status_word(3)]
+    output = run(bits, words)
+    assert [value for value, _ in output.results][2:] == [2, 1, len(bits)]
+
+
+def test_picture_switches_tables():
+    second = T.ac[("intra", 3)]
+    bits = code(T.dc[(1, 0)], 1) + "0" + code(second, (0, 2, 1)) + "0"
+    output = run(bits, [op.PICTURE << 60, block_word(coded=1, quant=3)], [ParameterSet(ac_luma=3, dc_set=1)])
+    assert coefficients(output, 0)[0:2] == [1, 2]
+
+
+# BITPLANES
+def bitplane_flags(width, height, bits):
+    imode, invert, flags = decode_bitplane(BitReader(bits), width, height, T.tile)
+    return imode, invert, flags
+
+
+def test_norm2_odd_count():
+    # 3 x 1, INVERT 0: flag 0 alone, then the pair "100" (1, 0)
+    assert bitplane_flags(3, 1, "0" + "10" + "1" + "100") == (1, 0, [1, 1, 0])
+
+
+def test_norm2_pairs_and_invert():
+    assert bitplane_flags(2, 2, "1" + "10" + "0" + "11") == (1, 1, [1, 1, 0, 0])
+    assert bitplane_flags(4, 1, "0" + "10" + "101" + "100") == (1, 0, [0, 1, 1, 0])
+
+
+def test_diff2_prediction():
+    # INVERT 1, D = 1 0 / 0 1 on 2 x 2: F0 = 1^1 = 0, F1 = 0^F0 = 0, F2 = 0^F0 = 0, F3 = 1^F2 (left == above) = 1
+    assert bitplane_flags(2, 2, "1" + "001" + "100" + "101") == (2, 1, [0, 0, 0, 1])
+    # left and above differ: prediction is INVERT
+    _, _, flags = bitplane_flags(2, 2, "0" + "001" + "101" + "0")
+    assert flags == [0, 1, 0, 0]
+
+
+def test_norm6_three_by_two_with_residuals():
+    # 4 x 5: tiles 3 wide and 2 high, one residual column and one residual row of three flags
+    bits = "0" + "11" + code(T.tile, 5) + code(T.tile, 0) + "1" + "10110" + "1" + "011"
+    _, _, flags = bitplane_flags(4, 5, bits)
+    assert flags == [1, 0, 1, 1,
+                     0, 1, 0, 1,
+                     1, 0, 0, 0,
+                     1, 0, 0, 0,
+                     0, 0, 0, 0]
+
+
+def test_norm6_two_by_three():
+    # 5 x 3: height a multiple of 3 and width not, tiles 2 wide and 3 high, one residual column
+    bits = "0" + "11" + code(T.tile, 1) + code(T.tile, 40) + "0"
+    _, _, flags = bitplane_flags(5, 3, bits)
+    # value 40 = bits 3 and 5: (1,1) and (2,1) of the second tile
+    assert flags == [0, 1, 0, 0, 0,
+                     0, 0, 0, 0, 1,
+                     0, 0, 0, 0, 1]
+
+
+def test_norm6_empty_residual_row_still_has_its_skip_bit():
+    # 1 x 1: no tile, a residual column of one flag, and a residual row with no flags
+    assert bitplane_flags(1, 1, "0" + "11" + "1" + "1" + "0") == (3, 0, [1])
+    reader = BitReader("0" + "11" + "0" + "1" + "1")
+    decode_bitplane(reader, 1, 1, T.tile)
+    assert reader.position == 5
+
+
+def test_rowskip_and_colskip():
+    assert bitplane_flags(3, 2, "0" + "010" + "0" + "1101") == (5, 0, [0, 0, 0, 1, 0, 1])
+    assert bitplane_flags(3, 2, "1" + "011" + "110" + "0" + "101") == (6, 1, [0, 1, 1, 1, 1, 0])
+
+
+def test_raw_plane_and_flags():
+    words = [op.flag_word(0, 3), op.bitplane_word(0), op.flag_word(0, 3), op.flag_word(0, 20),
+             op.bitplane_word(0), op.flag_word(0, 3), op.flag_word(0, 12), op.flag_word(3, 0),
+             op.bitplane_word(3), op.flag_word(1, 1)]
+    bits = "1" + "0000" + "0" + "10" + "0" * 6
+    output = run(bits, [op.PICTURE << 60] + words, [ParameterSet(4, 3)])
+    values = [value for value, _ in output.results][1:]
+    assert values == [0, 0x03, 2, 0x80000000, 0x10, 0, 0x80000000, 0x80000000, 0x80000000, 0]
+    assert output.results[1][1] == FLAG_UNKNOWN_MASK
+    assert output.results[10][1] == FLAG_UNKNOWN_MASK
+    assert output.results[4][1] == 0xFFFFFFFF
+
+
+# ROUND TRIPS
+def random_symbols(rng, start, level_limit):
+    symbols, position = [], start
+    while True:
+        run = rng.choice((0, 0, 1, 2, 5, 12, 30))
+        level = min(level_limit, rng.choice((1, 1, 2, 3, 8, 20, 60, 300, 2000)))
+        if position + run > 63:
+            break
+        symbols.append(AcSymbol(run, rng.choice((1, -1)) * level, 0, rng.choice(("auto",) * 4 + ("esc3",))))
+        position += run + 1
+        if rng.random() < 0.2:
+            break
+    if not symbols:
+        symbols.append(AcSymbol(0, 1))
+    symbols[-1].last = 1
+    return symbols
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_block_round_trip(seed):
+    rng = random.Random(seed)
+    encoder = Encoder(T, rng)
+    written = []
+    for picture in range(4):
+        fields = (rng.randint(0, 7), 3)
+        encoder.picture(ParameterSet(ac_luma=rng.randint(0, 3), ac_chroma=rng.randint(0, 3),
+                                     ac_inter=rng.randint(0, 3), dc_set=rng.randint(0, 1)), escape_fields=fields)
+        for number in range(6):
+            quant = rng.randint(1, 31)
+            specs = []
+            for block in range(6):
+                intra = rng.random() < 0.7
+                limit = {1: 1023, 2: 511}.get(quant, 255)
+                symbols = random_symbols(rng, 1 if intra else 0, (1 << (fields[0] + 4)) - 1)
+                specs.append(BlockSpec(block, intra=intra, dc=rng.randint(-limit, limit),
+                                       dc_escape=rng.random() < 0.2, symbols=symbols if rng.random() < 0.8 else [],
+                                       acpred=rng.random() < 0.5))
+            written.extend(specs)
+            encoder.macroblock(number, picture, quant, specs)
+    segment = finish(encoder)
+    assert len(segment.output.blocks) == len(written)
+    for spec, outcome in zip(written, segment.output.blocks):
+        if outcome.command.intra:
+            assert outcome.syntax.dc_diff == spec.dc
+        got = [(s.run, s.level, s.last) for s in outcome.syntax.symbols]
+        assert got == [(s.run, s.level, s.last) for s in spec.symbols]
+
+
+@pytest.mark.parametrize("width, height", [(1, 1), (2, 1), (1, 2), (3, 3), (4, 3), (5, 6), (7, 5), (6, 9),
+                                           (8, 7), (11, 4), (120, 68), (119, 67)])
+def test_bitplane_round_trip(width, height):
+    rng = random.Random(width * 131 + height)
+    for imode in range(1, 7):
+        for invert in (0, 1):
+            flags = [int(rng.random() < 0.4) for _ in range(width * height)]
+            bits = bitplane_bits(flags, width, height, imode, invert, T.tile)
+            reader = BitReader(bits)
+            assert decode_bitplane(reader, width, height, T.tile) == (imode, invert, flags)
+            assert reader.position == len(bits)
+
+
+# GENERATED CASES
+def test_cases_are_current(tmp_path):
+    subprocess.run([sys.executable, os.path.join(ROOT, "tests", "gen_cases.py"), "--out", str(tmp_path)] + CASE_NAMES,
+                   check=True, capture_output=True)
+    committed = os.path.join(ROOT, "tests", "cases")
+    names = sorted(os.listdir(tmp_path))
+    assert names == sorted(n for n in os.listdir(committed) if os.path.isdir(os.path.join(committed, n)))
+    for name in names:
+        files = sorted(os.listdir(tmp_path / name))
+        match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(committed, name), files,
+                                                   shallow=False)
+        assert not mismatch and not errors, (name, mismatch, errors)
+
+
+def read_hex(folder, name):
+    with open(os.path.join(folder, name)) as source:
+        return [int(line, 16) for line in source if line.strip()]
+
+
+def replay(name, usage=None):
+    """Decodes a committed case from its files and checks every result and row against them."""
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    counts = read_hex(folder, "counts.hex")
+    beats = read_hex(folder, "stream.hex")
+    words = read_hex(folder, "commands.hex")
+    results = read_hex(folder, "results.hex")
+    rows = read_hex(folder, "coefs.hex")
+    params = read_hex(folder, "params.hex")
+    starts = read_hex(folder, "segments.hex")
+    assert counts == [len(beats), len(words), len(rows) // 2, len(params) // 2, len(starts) // 5]
+    segments = [starts[index:index + 5] for index in range(0, len(starts), 5)]
+    ends = segments[1:] + [[len(beats), len(words), len(words), len(rows) // 2, len(params) // 2]]
+    outputs = []
+    for start, end in zip(segments, ends):
+        assert start[1] == start[2]
+        bits = "".join(format(beat, "0128b") for beat in beats[start[0]:end[0]])
+        sets = [ParameterSet.from_words(params[2 * n], params[2 * n + 1]) for n in range(start[4], end[4])]
+        model = PuffinModel(T, usage=usage)
+        output = model.run_segment(bits, words[start[1]:end[1]], sets)
+        expected = [(results[2 * n], results[2 * n + 1]) for n in range(start[1], end[1])]
+        assert output.results == expected
+        got = [value for row in output.rows for value in (row.data, (row.tag << 8) | row.last)]
+        assert got == rows[2 * start[3]:2 * end[3]]
+        assert output.bits_needed + 256 <= len(bits)
+        assert op.opcode(words[end[1] - 1]) == op.STATUS and words[end[1] - 1] & 3 == 0
+        outputs.append((output, words[start[1]:end[1]], sets))
+    return outputs
+
+
+CASE_NAMES = ["workload", "headers"]
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_decode(name):
+    replay(name)
+
+
+def blocks_of(name):
+    return [block for output, _, _ in replay(name) for block in output.blocks]
+
+
+def test_headers_case_covers_counts_and_offsets():
+    (output, words, _), = replay("headers")
+    reads = {(op.opcode(word), (word & 0x1F) + 1) for word in words}
+    for code in (op.GET, op.SHOW, op.SKIP):
+        assert {(code, count) for count in range(1, 33)} <= reads
+    aligns = {value for word, (value, _) in zip(words, output.results) if op.opcode(word) == op.ALIGN}
+    assert aligns == set(range(8))
+    assert {op.opcode(word) for word in words} >= {0x0, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF}
+    pairs = list(zip(words, words[1:]))
+    assert (op.header_word(op.GET, 32), op.header_word(op.GET, 8)) in pairs
+    assert (op.header_word(op.SKIP, 32), op.header_word(op.SHOW, 8)) in pairs
+
+
+def test_workload_case_shape():
+    (output, words, _), = replay("workload")
+    blocks = output.blocks
+    assert len(blocks) == 900 and all(block.command.intra for block in blocks)
+    assert {(block.command.mb_x, block.command.mb_y) for block in blocks} == \
+        {(n % 120, n // 120) for n in range(150)}
+    first = next(n for n, word in enumerate(words) if op.opcode(word) == op.BLOCK)
+    start = output.spans[first - 3][0]
+    end = output.spans[len(words) - 4][1]
+    assert 162.5 <= (end - start) / 150 <= 163.5
