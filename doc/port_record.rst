@@ -1,0 +1,141 @@
+Port record
+===========
+
+The memory and clock-gate wrappers are the only modules that differ between
+the kits. Each kit has its own copy in ``rtl/sky130/`` or ``rtl/ihp/``, listed
+in that folder's ``kit.f``, with the ports of ``doc/units.rst``. This note
+records, for each kit, which macros a wrapper holds, how the logical word is
+spread over them and how the macro pins are tied.
+
+Every wrapper reads with a latency of one cycle. The address and controls are
+registered by the macro at the rising edge, and the user captures the read
+data at the end of the next cycle. The data is valid only in that cycle.
+
+Macro instances
+---------------
+
+The units place the wrappers under these names, so a macro is found in the
+netlist as the unit path followed by the wrapper instance.
+
+================ ======================== ========================== ==========================
+Store            Wrapper instance         sky130 macros              IHP macros
+================ ======================== ========================== ==========================
+top predictors   ``u_pred.u_mem_top``     ``u_sram0`` to ``u_sram2`` ``u_sram0``, ``u_sram1``
+coefficient FIFO ``u_scan.u_mem_fifo``    ``u_sram0`` to ``u_sram2`` ``u_sram0`` to ``u_sram2``
+flag planes      ``u_bpl.u_mem``          ``u_sram0`` to ``u_sram2`` ``u_sram0``, ``u_sram1``
+================ ======================== ========================== ==========================
+
+That makes nine macros on sky130 and seven on IHP.
+
+sky130
+------
+
+Every wrapper uses the dual-port OpenRAM macros of ``sky130_sram_macros``.
+Port 0 is read-write and port 1 is read-only. Chip select and write enable
+are active low.
+
+================= ==================================== ======== ================
+Wrapper           Macro                                Instance Logical bits
+================= ==================================== ======== ================
+puffin_mem_top    sky130_sram_2kbyte_1rw1r_32x512_8    u_sram0  ``[31:0]``
+\                                                      u_sram1  ``[63:32]``
+\                                                      u_sram2  ``[95:64]``
+puffin_mem_fifo   sky130_sram_1kbyte_1rw1r_32x256_8    u_sram0  ``[31:0]``
+\                                                      u_sram1  ``[63:32]``
+\                                                      u_sram2  ``[95:64]``
+puffin_mem_flag   sky130_sram_1kbyte_1rw1r_8x1024_8    u_sram0  plane 0, ``[7:0]``
+\                                                      u_sram1  plane 1, ``[15:8]``
+\                                                      u_sram2  plane 2, ``[23:16]``
+================= ==================================== ======== ================
+
+The logical address goes to every macro of a wrapper unchanged, so all
+macros of a store are accessed at one address in the same cycle.
+
+=============== ============================================ ============================================
+Wrapper         Port 0                                       Port 1
+=============== ============================================ ============================================
+puffin_mem_top  ``csb0 = ~en``, ``web0 = ~we``,              ``clk1`` and ``addr1`` tied low,
+                ``wmask0`` all ones, ``din0`` and ``dout0``  ``csb1`` tied high, ``dout1`` open
+                carry the slice
+puffin_mem_fifo ``csb0 = ~wr_en``, ``web0`` tied low,        ``clk1 = clk``, ``csb1 = ~rd_en``,
+                ``addr0 = wr_addr``, ``wmask0`` all ones,    ``addr1 = rd_addr``, ``dout1`` carries
+                ``dout0`` open                               the slice of ``rd_data``
+puffin_mem_flag ``csb0 = ~en`` on every plane,               ``clk1`` and ``addr1`` tied low,
+                ``web0 = ~we[p]``, ``wmask0`` high           ``csb1`` tied high, ``dout1`` open
+=============== ============================================ ============================================
+
+Every flag plane is selected on each access, so a write to one plane also
+reads the other two. The read data of a plane that was written is unknown in
+the next cycle.
+
+The kit's model drives the read data after the falling edge and makes it
+unknown one time unit after the next rising edge. A simulation must therefore
+set a time unit for these models (``1ns/1ps``, as ``--timescale`` in
+Verilator), and the data must be captured by a register clocked at that
+rising edge with no logic in between.
+
+The model prints every access unless its ``VERBOSE`` parameter is 0. The
+wrappers leave it at its default, because synthesis and Yosys read the macros
+from Liberty, where an instance parameter that the cell does not have is an
+error. A simulation that needs a quiet log can compile a copy of the three
+models, made in its build folder, with the default changed to 0. The
+read-write collision warning of the model stays, but the FIFO never reads the
+word that it writes.
+
+IHP reference
+-------------
+
+The IHP wrappers use the ``sg13g2_sram`` macros. All controls are active
+high. ``A_DLY`` and ``B_DLY`` are tied to 1, as the datasheets require. The
+BIST inputs are tied low, with ``*_BIST_EN`` at 0, so the functional pins are
+always selected.
+
+================= ================================= ======== ======================== =================
+Wrapper           Macro                             Instance Macro bits               Logical bits
+================= ================================= ======== ======================== =================
+puffin_mem_top    RM_IHPSG13_1P_512x64_c2_bm_bist   u_sram0  ``[63:0]``               ``[63:0]``
+\                                                   u_sram1  ``[31:0]``               ``[95:64]``
+puffin_mem_fifo   RM_IHPSG13_2P_256x32_c2_bm_bist   u_sram0  ``[31:0]``               ``[31:0]``
+\                                                   u_sram1  ``[31:0]``               ``[63:32]``
+\                                                   u_sram2  ``[31:0]``               ``[95:64]``
+puffin_mem_flag   RM_IHPSG13_1P_1024x16_c2_bm_bist  u_sram0  ``[7:0]``, ``[15:8]``    planes 0 and 1
+\                                                   u_sram1  ``[7:0]``                plane 2
+================= ================================= ======== ======================== =================
+
+Bits 63 to 32 of the second top-predictor macro and bits 15 to 8 of the
+second flag macro are unused. Their write mask is held at 0 and their data
+inputs are tied low.
+
+=============== ===================================================================
+Wrapper         Pins
+=============== ===================================================================
+puffin_mem_top  ``A_MEN = en``, ``A_WEN = we``, ``A_REN = ~we``, ``A_BM`` all ones
+                on the used bits
+puffin_mem_fifo port A writes: ``A_MEN = wr_en``, ``A_WEN`` high, ``A_REN`` low,
+                ``A_BM`` all ones. Port B reads: ``B_MEN = rd_en``, ``B_WEN`` low,
+                ``B_REN`` high, ``B_BM`` and ``B_DIN`` low
+puffin_mem_flag ``A_MEN = en``. On ``u_sram0``, ``A_WEN = we[0] | we[1]`` and the
+                bit mask is ``we[0]`` on bits 7 to 0 and ``we[1]`` on bits 15 to 8.
+                On ``u_sram1``, ``A_WEN = we[2]`` with ``we[2]`` on bits 7 to 0.
+                ``A_REN`` is the inverse of ``A_WEN``
+=============== ===================================================================
+
+The IHP model keeps its read data until the next read, so it also holds the
+one-cycle contract. Its behavioural view is selected with ``FUNCTIONAL``
+defined.
+
+Clock gate
+----------
+
+``puffin_clock_gate`` holds one latch-based gating cell named ``u_cell``, so a
+gate is found as the instance of the wrapper followed by ``u_cell``.
+
+====== ============================ ======= ========== =============== ========
+Kit    Cell                         ``clk`` ``enable`` ``test_enable`` ``gclk``
+====== ============================ ======= ========== =============== ========
+sky130 sky130_fd_sc_hd__sdlclkp_2   CLK     GATE       SCE             GCLK
+IHP    sg13g2_slgcp_1               CLK     GATE       SCE             GCLK
+====== ============================ ======= ========== =============== ========
+
+Every unit ties ``test_enable`` to ``scan_en``. The sky130 cell is the middle
+drive strength. The router may resize it, and IHP has a single size.
