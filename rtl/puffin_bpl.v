@@ -120,6 +120,8 @@ module puffin_bpl (
     reg  [29:0]  slot_addr;
     reg  [23:0]  slot_data;
     reg  [23:0]  slot_own;
+    reg  [2:0]   slot_whole;      // the slot owns all eight flags of its word
+    reg  [2:0]   slot_room;
 
     reg  [1:0]   eng_state;
     reg  [1:0]   eng_slot;
@@ -279,17 +281,20 @@ module puffin_bpl (
     endgenerate
 
     // WRITE ENGINE
+    wire [31:0] own_by     = {8'd0, slot_own};      // slot 3 never exists
+    wire [31:0] data_by    = {8'd0, slot_data};
+    wire [39:0] addr_by    = {10'd0, slot_addr};
     wire [1:0]  pick       = slot_valid[0] ? 2'd0 : slot_valid[1] ? 2'd1 : 2'd2;
     wire        any_slot   = |slot_valid;
-    wire [7:0]  pick_own   = slot_own[8 * pick +: 8];
-    wire        eng_plain  = (eng_state == EN_IDLE) & any_slot & (&pick_own);
-    wire        eng_read   = (eng_state == EN_IDLE) & any_slot & ~(&pick_own);
+    wire [3:0]  whole_by   = {1'b0, slot_whole};
+    wire        eng_plain  = (eng_state == EN_IDLE) & any_slot & whole_by[pick];
+    wire        eng_read   = (eng_state == EN_IDLE) & any_slot & ~whole_by[pick];
     wire        eng_write  = eng_state == EN_WRITE;
     wire [2:0]  slot_done  = eng_plain ? (3'b001 << pick) : eng_write ? (3'b001 << eng_slot) : 3'b000;
-    wire [2:0]  slot_free  = ~slot_valid | slot_done;
+    wire [2:0]  slot_free  = slot_room;
     wire        drained    = ~any_slot & (eng_state == EN_IDLE);
-    wire [7:0]  merge_own  = slot_own[8 * eng_slot +: 8];
-    wire [7:0]  merge_data = (cap & ~merge_own) | (slot_data[8 * eng_slot +: 8] & merge_own);
+    wire [7:0]  merge_own  = own_by[8 * eng_slot +: 8];
+    wire [7:0]  merge_data = (cap & ~merge_own) | (data_by[8 * eng_slot +: 8] & merge_own);
 
     // STEP CONDITIONS
     wire [2:0] rows_used = {tall, 2'b11};
@@ -336,7 +341,8 @@ module puffin_bpl (
     // DIFFERENTIAL PASS
     wire [2:0] bit_pos  = idx0[2:0];
     wire       d_flag   = cur[bit_pos];
-    wire       above    = row_prev[tap];
+    wire [127:0] prev_by = {8'd0, row_prev};
+    wire       above    = prev_by[tap];
     wire       predict  = (y == 7'd0) ? ((x == 7'd0) ? invert : left)
                         : (x == 7'd0) ? above
                         : (left == above) ? left : invert;
@@ -346,7 +352,8 @@ module puffin_bpl (
     wire       pass_last = idx0_inc == size;
 
     // FLAG STORE PORT
-    wire       flag_go = flag_start & (state == ST_IDLE) & (flag_state == FL_IDLE);
+    wire       flag_go   = flag_start & (state == ST_IDLE) & (flag_state == FL_IDLE);
+    wire [2:0] plane_bit = 3'b001 << plane;
 
     reg        mem_en;
     reg        mem_write;
@@ -355,15 +362,15 @@ module puffin_bpl (
     always @(*) begin
         mem_en    = 1'b0;
         mem_write = 1'b0;
-        mem_addr  = slot_addr[10 * pick +: 10];
-        mem_byte  = slot_data[8 * pick +: 8];
+        mem_addr  = addr_by[10 * pick +: 10];
+        mem_byte  = data_by[8 * pick +: 8];
         if (eng_plain | eng_read) begin
             mem_en    = 1'b1;
             mem_write = eng_plain;
         end else if (eng_write) begin
             mem_en    = 1'b1;
             mem_write = 1'b1;
-            mem_addr  = slot_addr[10 * eng_slot +: 10];
+            mem_addr  = addr_by[10 * eng_slot +: 10];
             mem_byte  = merge_data;
         end else if (state == ST_FILL) begin
             mem_en    = 1'b1;
@@ -394,7 +401,7 @@ module puffin_bpl (
     puffin_mem_flag u_mem (
         .clk   (gclk),
         .en    (mem_en),
-        .we    ({3{mem_write}} & (3'b001 << plane)),
+        .we    ({3{mem_write}} & plane_bit),
         .addr  (mem_addr),
         .wdata ({3{mem_byte}}),
         .rdata (mem_rdata)
@@ -422,29 +429,41 @@ module puffin_bpl (
     wire [7:0] col_put    = {7'd0, col_bit ^ zero_value} << idx0[2:0];
     wire [7:0] col_own    = 8'd1 << idx0[2:0];
 
+    wire [2:0] load_word  = step_rows & acc_full;
+    wire [2:0] slot_load  = load_word | flush_rows | {2'b00, col_write};
+    wire [2:0] whole_load;
+    wire [2:0] valid_next = (slot_valid & ~slot_done) | slot_load;
+    wire [2:0] whole_next = (slot_whole & ~slot_load) | whole_load;
+    wire [1:0] eng_next   = eng_read ? EN_WAIT : (eng_state == EN_WAIT) ? EN_WRITE : EN_IDLE;
+    wire [1:0] eng_slot_next = eng_read ? pick : eng_slot;
+    wire [1:0] pick_next  = valid_next[0] ? 2'd0 : valid_next[1] ? 2'd1 : 2'd2;
+    wire [3:0] whole_next_by = {1'b0, whole_next};
+    wire [2:0] done_next  = ((eng_next == EN_IDLE) & (|valid_next) & whole_next_by[pick_next]) ? (3'b001 << pick_next)
+                          : (eng_next == EN_WRITE) ? (3'b001 << eng_slot_next) : 3'b000;
+
+    // The room flags say which slots can take a word in the next cycle. They
+    // are registered so that the window length waits on no engine logic.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             eng_state  <= EN_IDLE;
             eng_slot   <= 2'd0;
             slot_valid <= 3'b000;
+            slot_whole <= 3'b000;
+            slot_room  <= 3'b111;
         end else begin
-            case (eng_state)
-                EN_IDLE: if (eng_read) begin
-                    eng_state <= EN_WAIT;
-                    eng_slot  <= pick;
-                end
-                EN_WAIT:  eng_state <= EN_WRITE;
-                default:  eng_state <= EN_IDLE;
-            endcase
-            slot_valid <= (slot_valid & ~slot_done)
-                        | (step_rows & acc_full)
-                        | flush_rows
-                        | {2'b00, col_write};
+            eng_state  <= eng_next;
+            eng_slot   <= eng_slot_next;
+            slot_valid <= valid_next;
+            slot_whole <= whole_next;
+            slot_room  <= ~valid_next | done_next;
         end
     end
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_slot
+            assign whole_load[k] = load_word[k] ? &acc_word_own[8 * k +: 8]
+                                 : flush_rows[k] & (&acc_own[8 * k +: 8]);
+
             always @(posedge gclk) begin
                 if (step_rows[k] & acc_full[k]) begin
                     slot_addr[10 * k +: 10] <= idx_all[13 * k + 3 +: 10];
@@ -558,8 +577,7 @@ module puffin_bpl (
                 ST_DRAIN: if (go) begin
                     state    <= ST_IDLE;
                     bpl_done <= 1'b1;
-                    if (plane != 2'd3)
-                        raw[plane] <= imode == IM_RAW;
+                    raw      <= (raw & ~plane_bit) | (plane_bit & {3{imode == IM_RAW}});
                 end
 
                 default: state <= ST_IDLE;
@@ -677,6 +695,8 @@ module puffin_bpl (
     end
 
     // FLAG READ
+    wire [3:0] raw_by = {1'b0, raw};
+
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             flag_state <= FL_IDLE;
@@ -693,8 +713,8 @@ module puffin_bpl (
                     flag_state <= FL_IDLE;
                     flag_done  <= 1'b1;
                     flag_error <= (plane == 2'd3) | (fidx >= size);
-                    flag_raw   <= raw[plane];
-                    flag_bit   <= ~raw[plane] & cap[fidx[2:0]];
+                    flag_raw   <= raw_by[plane];
+                    flag_bit   <= ~raw_by[plane] & cap[fidx[2:0]];
                 end
             endcase
         end

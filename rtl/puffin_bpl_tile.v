@@ -5,11 +5,9 @@ module puffin_bpl_tile (
     output wire [5:0]  value
 );
 
-    wire [63:0] hit;
-    wire ends2, ends3, ends4, ends6, ends8, ends9, ends10, ends11, ends12, ends13;
+    wire [63:1] hit;
 
     // CODES
-    assign hit[0] = bits[12:11] == 2'b00;
     assign hit[1] = bits[12:10] == 3'b010;
     assign hit[2] = bits[12:9] == 4'b0110;
     assign hit[3] = bits[12:7] == 6'b101100;
@@ -75,20 +73,34 @@ module puffin_bpl_tile (
     assign hit[63] = bits[12:0] == 13'b1111111111111;
 
     // LENGTH
-    assign ends2 = hit[0];
-    assign ends3 = hit[1];
-    assign ends4 = hit[2] | hit[4] | hit[8] | hit[16] | hit[32];
-    assign ends6 = hit[3] | hit[5] | hit[6] | hit[9] | hit[10] | hit[12] | hit[17] | hit[18] | hit[20] | hit[24] | hit[33] | hit[34] | hit[36] | hit[40] | hit[48];
-    assign ends8 = hit[7] | hit[11] | hit[13] | hit[14] | hit[19] | hit[21] | hit[22] | hit[25] | hit[26] | hit[28] | hit[35] | hit[37] | hit[38] | hit[41] | hit[42];
-    assign ends9 = hit[44] | hit[49] | hit[50] | hit[52] | hit[56];
-    assign ends10 = hit[15] | hit[23] | hit[27];
-    assign ends11 = hit[29] | hit[30] | hit[39] | hit[43] | hit[45] | hit[46] | hit[51] | hit[53] | hit[54] | hit[57] | hit[58] | hit[60];
-    assign ends12 = hit[31];
-    assign ends13 = hit[47] | hit[55] | hit[59] | hit[61] | hit[62] | hit[63];
-    assign len[0] = ends3 | ends9 | ends11 | ends13;
-    assign len[1] = ends2 | ends3 | ends6 | ends10 | ends11;
-    assign len[2] = ends4 | ends6 | ends12 | ends13;
-    assign len[3] = ends8 | ends9 | ends10 | ends11 | ends12 | ends13;
+    assign len[0] = (bits[12:10] == 3'b010)
+                  | (bits[12:5] == 8'b11111011)
+                  | (bits[12:5] == 8'b11111100)
+                  | (bits[12:4] == 9'b111111010)
+                  | (bits[12:3] == 10'b1111111001)
+                  | (bits[12:4] == 9'b111111101)
+                  | (bits[12:4] == 9'b111111110)
+                  | (bits[12:3] == 10'b1111111110)
+                  | (bits[12:1] == 12'b111111111101)
+                  | (bits[12:2] == 11'b11111111111);
+    assign len[1] = (bits[12:11] == 2'b00)
+                  | (bits[12:10] == 3'b010)
+                  | (bits[12:9] == 4'b1011)
+                  | (bits[12:10] == 3'b110)
+                  | (bits[12:8] == 5'b11100)
+                  | (bits[12:7] == 6'b111010)
+                  | (bits[12:4] == 9'b111111011)
+                  | (bits[12:5] == 8'b11111110)
+                  | (bits[12:4] == 9'b111111110)
+                  | (bits[12:3] == 10'b1111111110);
+    assign len[2] = (bits[12:10] == 3'b011)
+                  | (bits[12:11] == 2'b10)
+                  | (bits[12:10] == 3'b110)
+                  | (bits[12:8] == 5'b11100)
+                  | (bits[12:7] == 6'b111010)
+                  | (bits[12:3] == 10'b1111111111);
+    assign len[3] = (bits[12:7] == 6'b111011)
+                  | (bits[12:9] == 4'b1111);
 
     // FLAGS
     assign value[0] = hit[1] | hit[3] | hit[5] | hit[7] | hit[9] | hit[11] | hit[13] | hit[15] | hit[17] | hit[19] | hit[21] | hit[23] | hit[25] | hit[27] | hit[29] | hit[31] | hit[33] | hit[35] | hit[37] | hit[39] | hit[41] | hit[43] | hit[45] | hit[47] | hit[49] | hit[51] | hit[53] | hit[55] | hit[57] | hit[59] | hit[61] | hit[63];

@@ -54,6 +54,33 @@ def check(path, entries):
         raise TableError("%s: the code is not complete" % path)
 
 
+def cover(entries, chosen):
+    """Fewest prefixes whose codes all lie in chosen, together covering exactly chosen."""
+    codes = [code for code, _ in entries]
+    prefixes = []
+
+    def walk(prefix):
+        under = [code for code in codes if code.startswith(prefix)]
+        if not under:
+            return
+        if all(code in chosen for code in under):
+            prefixes.append(prefix)
+        elif prefix not in codes:
+            walk(prefix + "0")
+            walk(prefix + "1")
+
+    walk("")
+    return prefixes
+
+
+def check_cover(entries, bit, prefixes):
+    for word in range(1 << MATCH_BITS):
+        text = format(word, "0%db" % MATCH_BITS)
+        code = next(code for code, _ in entries if text.startswith(code))
+        if any(text.startswith(prefix) for prefix in prefixes) != bool(len(code) >> bit & 1):
+            raise TableError("length bit %d is wrong for %s" % (bit, text))
+
+
 def or_of(hits):
     return " | ".join("hit[%d]" % number for number in hits) if hits else "1'b0"
 
@@ -69,25 +96,28 @@ def render(entries):
     out.append("    output wire [%d:0]  value" % (VALUE_BITS - 1))
     out.append(");")
     out.append("")
-    out.append("    wire [%d:0] hit;" % (len(entries) - 1))
-    out.append("    wire %s;" % ", ".join("ends%d" % length for length in lengths))
+    # A hit is numbered by its tile value. The all-zero tile needs none.
+    out.append("    wire [%d:1] hit;" % ((1 << VALUE_BITS) - 1))
     out.append("")
     out.append("    // CODES")
-    for number, (code, _) in enumerate(entries):
-        out.append("    assign hit[%d] = bits[%d:%d] == %d'b%s;" % (number, top, top - len(code) + 1, len(code), code))
+    for code, value in sorted(entries, key=lambda entry: entry[1]):
+        if value:
+            out.append("    assign hit[%d] = bits[%d:%d] == %d'b%s;" % (value, top, top - len(code) + 1, len(code), code))
     out.append("")
+    # The length is a flat OR of code prefixes, apart from the hits, because it
+    # closes the bit-pointer loop.
     out.append("    // LENGTH")
-    for length in lengths:
-        members = [number for number, (code, _) in enumerate(entries) if len(code) == length]
-        out.append("    assign ends%d = %s;" % (length, or_of(members)))
     for bit in range(LENGTH_BITS):
-        members = [length for length in lengths if length >> bit & 1]
-        terms = " | ".join("ends%d" % length for length in members) if members else "1'b0"
-        out.append("    assign len[%d] = %s;" % (bit, terms))
+        chosen = {code for code, _ in entries if len(code) >> bit & 1}
+        prefixes = cover(entries, chosen)
+        check_cover(entries, bit, prefixes)
+        terms = ["bits[%d:%d] == %d'b%s" % (top, top - len(prefix) + 1, len(prefix), prefix)
+                 for prefix in prefixes]
+        out.append("    assign len[%d] = %s;" % (bit, "\n                  | ".join("(%s)" % term for term in terms) if terms else "1'b0"))
     out.append("")
     out.append("    // FLAGS")
     for bit in range(VALUE_BITS):
-        members = [number for number, (_, value) in enumerate(entries) if value >> bit & 1]
+        members = [value for _, value in entries if value >> bit & 1]
         out.append("    assign value[%d] = %s;" % (bit, or_of(members)))
     out.append("")
     out.append("endmodule")
