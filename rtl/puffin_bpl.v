@@ -545,7 +545,7 @@ module puffin_bpl (
                 ST_TILE:   if (go && x == last_x) state <= ST_TEND;
                 ST_TEND:   if (go) state <= (y == last_y) ? ST_CSTART : ST_TILE;
 
-                ST_FILL:   if (idx0 + 13'd8 >= size) state <= ST_CSTART;
+                ST_FILL:   if ({1'b0, idx0} + 14'd8 >= {1'b0, size}) state <= ST_CSTART;
                 ST_CSTART: state <= (col_count == 7'd0) ? ST_RSTART : ST_CSKIP;
                 ST_CSKIP: if (go) begin
                     if (win_bits[63] | ~filled)
