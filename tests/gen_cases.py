@@ -630,6 +630,15 @@ def shortblk(builder):
                 specs.append(spec)
             encoder.get(5, 7)
             encoder.macroblock(x, row, 7, specs)
+
+    # DC-only blocks that take a first column from the left, so only column 0 holds values below row 0
+    for x in range(width):
+        specs = []
+        for block in range(6):
+            symbols = first_column_symbols([signed(rng, rng.randint(1, 20)) for _ in range(7)]) if x == 0 else []
+            specs.append(BlockSpec(block, dc=small_dc(rng, 10), symbols=symbols, acpred=x > 0, top=0, corner=0))
+        encoder.get(5, 7)
+        encoder.macroblock(x, 5, 7, specs)
     for counter in (1, 2, 3):
         encoder.status(counter)
 
@@ -681,32 +690,26 @@ def plain_dc_block(block, dc, quant, symbols=(), acpred=False):
                      acpred=acpred, quant=quant, left=0, top=0, corner=0)
 
 
-def first_row_symbols(values, last=True):
-    """Symbols for raster positions 1 to 7 of row 0 in zigzag order (positions 1, 5, 6, 14, 15, 27, 28)."""
-    positions = [1, 5, 6, 14, 15, 27, 28]
+def raster_symbols(values, scan="intra_zigzag", last=True):
+    """Symbols that put values (raster index to value) at their places in the given intra scan."""
+    order = TABLES.scans[scan]
+    places = sorted((order.index(raster), value) for raster, value in values.items() if value)
     symbols = []
     previous = 0
-    for position, value in zip(positions, values):
-        if value:
-            symbols.append(AcSymbol(position - previous - 1, value, 0, "esc3" if abs(value) > 40 else "auto"))
-            previous = position
+    for position, value in places:
+        symbols.append(AcSymbol(position - previous - 1, value, 0, "esc3" if abs(value) > 40 else "auto"))
+        previous = position
     if symbols and last:
         symbols[-1].last = 1
     return symbols
 
 
-def first_column_symbols(values):
-    """Raster rows 1 to 7 of column 0 in zigzag order (positions 2, 3, 9, 10, 20, 21, 35)."""
-    positions = [2, 3, 9, 10, 20, 21, 35]
-    symbols = []
-    previous = 0
-    for position, value in zip(positions, values):
-        if value:
-            symbols.append(AcSymbol(position - previous - 1, value, 0, "esc3" if abs(value) > 40 else "auto"))
-            previous = position
-    if symbols:
-        symbols[-1].last = 1
-    return symbols
+def first_row_symbols(values, scan="intra_zigzag"):
+    return raster_symbols(dict(zip(range(1, 8), values)), scan)
+
+
+def first_column_symbols(values, scan="intra_zigzag"):
+    return raster_symbols(dict(zip(range(8, 64, 8), values)), scan)
 
 
 def scaled_direction_case(rng):
@@ -780,14 +783,14 @@ def edges(builder):
         specs = [plain_dc_block(0, sign * 255, 31, first_row_symbols(big)),
                  plain_dc_block(1, sign * 255, 31, first_row_symbols(big)),
                  plain_dc_block(2, sign * 255, 31, first_column_symbols(big)),
-                 BlockSpec(3, dc=sign * 1000, dc_escape=True, symbols=first_row_symbols([sign * 5] * 7), acpred=True,
-                           quant=1),
+                 BlockSpec(3, dc=sign * 1000, dc_escape=True, symbols=first_row_symbols([sign * 5] * 7, "intra_horizontal"),
+                           acpred=True, quant=1),
                  plain_dc_block(4, sign * 1023, 1),
                  plain_dc_block(5, sign * 1023, 1)]
         encoder.macroblock(first, 10, 1, specs)
         for x in (first + 1, first + 2):
-            specs = [BlockSpec(block, dc=sign * 1023, dc_escape=True, acpred=True,
-                               symbols=first_column_symbols([sign * 2047] * 7)) for block in range(6)]
+            specs = [BlockSpec(block, dc=sign * 1023, dc_escape=True, acpred=True, top=0, corner=0,
+                               symbols=first_column_symbols([sign * 2047] * 7, "intra_vertical")) for block in range(6)]
             encoder.macroblock(x, 10, 1, specs)
 
     # errors: run past 63 and escape after escape, each followed by a realignment

@@ -492,13 +492,15 @@ def test_bitplane_round_trip(width, height):
 
 # GENERATED CASES
 def test_cases_are_current(tmp_path):
-    subprocess.run([sys.executable, os.path.join(ROOT, "tests", "gen_cases.py"), "--out", str(tmp_path)] + CASE_NAMES,
+    subprocess.run([sys.executable, os.path.join(ROOT, "tests", "gen_cases.py"), "--out", str(tmp_path)],
                    check=True, capture_output=True)
     committed = os.path.join(ROOT, "tests", "cases")
     names = sorted(os.listdir(tmp_path))
+    assert names == sorted(CASE_NAMES)
     assert names == sorted(n for n in os.listdir(committed) if os.path.isdir(os.path.join(committed, n)))
     for name in names:
         files = sorted(os.listdir(tmp_path / name))
+        assert files == sorted(os.listdir(os.path.join(committed, name)))
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(committed, name), files,
                                                    shallow=False)
         assert not mismatch and not errors, (name, mismatch, errors)
@@ -539,7 +541,8 @@ def replay(name, usage=None):
     return outputs
 
 
-CASE_NAMES = ["workload", "headers"]
+CASE_NAMES = ["workload", "headers", "tables", "escapes", "bitplane", "shortblk", "inter", "edges", "apb",
+              "resets", "stalls"]
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
@@ -547,8 +550,33 @@ def test_case_files_decode(name):
     replay(name)
 
 
+def test_tables_case_uses_every_code():
+    usage = set()
+    replay("tables", usage)
+    for table in list(T.ac.values()) + list(T.dc.values()) + [T.tile]:
+        missing = [code for code in table.values if (table.name, code) not in usage]
+        assert not missing, (table.name, missing[:5])
+
+
 def blocks_of(name):
     return [block for output, _, _ in replay(name) for block in output.blocks]
+
+
+def test_escapes_case_covers_modes_and_dc_escapes():
+    seen = set()
+    for block in blocks_of("escapes"):
+        for symbol in block.syntax.symbols:
+            seen.add((block.ac_table, symbol.mode))
+        if block.syntax.dc_escape:
+            quant = min(max(block.command.quant, 1), 3)
+            seen.add((block.dc_table, quant, block.syntax.dc_diff < 0))
+            if block.dc_table == "dc_lm_luma.tbl" and quant == 1 and abs(block.syntax.dc_diff) == 1023:
+                seen.add("longest")
+    for table in T.ac.values():
+        assert {(table.name, mode) for mode in (1, 2, 3)} <= seen, table.name
+    for table in T.dc.values():
+        assert {(table.name, quant, negative) for quant in (1, 2, 3) for negative in (False, True)} <= seen
+    assert "longest" in seen
 
 
 def test_headers_case_covers_counts_and_offsets():
@@ -562,6 +590,51 @@ def test_headers_case_covers_counts_and_offsets():
     pairs = list(zip(words, words[1:]))
     assert (op.header_word(op.GET, 32), op.header_word(op.GET, 8)) in pairs
     assert (op.header_word(op.SKIP, 32), op.header_word(op.SHOW, 8)) in pairs
+
+
+def test_bitplane_case_covers_modes_and_shapes():
+    (output, words, sets), = replay("bitplane")
+    seen = set()
+    sizes = iter([ParameterSet()] + sets)
+    size = next(sizes)
+    planes = iter(output.planes)
+    for word, (value, _) in zip(words, output.results):
+        code = op.opcode(word)
+        if code == op.PICTURE:
+            size = next(sizes)
+        elif code == op.BITPLANE and word & 3 == 3:
+            seen.add("plane 3")
+        elif code == op.BITPLANE:
+            _, imode, invert, _ = next(planes)
+            width, height = size.width, size.height
+            seen.add((imode, invert, width * height % 2))
+            if imode in (3, 4):
+                shape = (2, 3) if height % 3 == 0 and width % 3 else (3, 2)
+                seen.add((shape, width % shape[0] > 0, height % shape[1] > 0))
+            seen.add((width, height))
+        elif code == op.FLAG and value == 0x80000000:
+            seen.add("out of range")
+    assert {(imode, invert, odd) for imode in range(7) for invert in (0, 1) for odd in (0, 1)} - seen == set()
+    assert {((3, 2), True, True), ((2, 3), True, False), ((3, 2), False, False)} <= seen
+    assert {(1, 1), (120, 68), "plane 3", "out of range"} <= seen
+
+
+def test_edges_case_saturates_and_errors():
+    blocks = blocks_of("edges")
+    values = {value for block in blocks for value in block.coefficients}
+    assert {2047, -2048} <= values
+    errors = {block.syntax.error for block in blocks}
+    assert {"run past 63", "escape after escape"} <= errors
+    turned = [block for block in blocks if block.command.block == 3 and block.command.quant not in
+              (block.command.qleft, block.command.qtop, block.command.qcorner)]
+    assert turned
+
+
+def test_inter_case_covers_every_set():
+    seen = {(block.ac_table, bool(block.syntax.symbols)) for block in blocks_of("inter") if not block.command.intra}
+    for index in range(4):
+        name = T.ac[("inter", index)].name
+        assert {(name, True), (name, False)} <= seen
 
 
 def test_workload_case_shape():

@@ -1,0 +1,158 @@
+Reference model and test cases
+==============================
+
+The reference model in ``model/`` decodes a stream and a command list as the
+ports of Puffin-VLD would, and gives every result and every coefficient row. It
+is plain Python 3.11 with the standard library only, and it reads the same
+table files as the RTL generator (``tables/*.tbl``). An encoder beside it turns
+a symbol-level description of a picture into a stream and a command list.
+``tests/gen_cases.py`` uses both to write the testbench cases into
+``tests/cases/``.
+
+Model
+-----
+
+======================= ========================================================
+Module                  Content
+======================= ========================================================
+``puffin_model.py``     command execution, results and masks, counters, DC and
+                        AC prediction by picture position, availability checks
+``blocks.py``           DC differential and AC symbol syntax, escape modes 1 to
+                        3, errors
+``prediction.py``       DC step, quantizer scaling, direction rule, saturation
+``bitplane.py``         BITPLANE decode in every IMODE
+``tables.py``           table file reader, largest level and run for the escapes
+``bits.py``             bit reader and writer
+``commands.py``         command words and parameter sets
+``encoder.py``          stream and command encoder, sequencer availability flags
+``casefile.py``         stream padding, encoder cross-check, case file writer
+======================= ========================================================
+
+The model covers every command of the specification. Blocks decode with all
+three escape modes (mode-3 sizes are read at the first mode-3 escape after reset
+or PICTURE), DC escapes, both errors and 12-bit saturation. Prediction keeps the
+final DC, first row and first column of each intra block in a map keyed by block
+position in the picture, so it does not copy the design's registers. STATUS
+counters 1 to 3 are modelled. Counter 0 is a measured figure, so its result has a
+zero mask.
+
+Every BLOCK is checked against the sequencer rules for the availability flags
+before it is decoded. A flag may be set only where the rule of the
+specification holds and the neighbour is an intra block of the same picture
+that ended without an error, and the neighbour quantizer field must equal the
+quantizer that the neighbour was decoded with. A case that breaks a rule stops
+the generator, because the design may then decode it differently.
+
+The encoder is written separately from the decoder. It picks codes from the
+table files in the forward direction, chooses escape modes as a VC-1 encoder
+would (plain, then mode 1, mode 2 and mode 3) unless a mode is forced, and
+derives the availability flags from picture position as a sequencer would.
+The generator decodes every case again with the model and compares each GET,
+ALIGN, BITPLANE and BLOCK result with what the encoder wrote, so a round trip
+checks both sides.
+
+Cases
+-----
+
+Each case folder follows the test plan. Some details that the plan leaves to
+the writer:
+
+- ``coefs.hex`` has two lines a row, the 128-bit data and then the 16-bit
+  ``{tag, 7'b0, last}`` word.
+- ``segments.hex`` has five lines a segment. The first result row is the index
+  of the first result, which equals the first command.
+- A FLAG of a plane that was never decoded since reset has mask
+  ``0xFFFFFFFC``, and STATUS counter 0 has mask 0. Every other mask is
+  ``0xFFFFFFFF``.
+- Each segment stream is padded with random bits to at least 256 bits past the
+  last bit that a command reads, rounded up to a whole beat.
+- Every segment ends with STATUS 0. Every case has a PICTURE and at least one
+  block.
+- ``notes.txt`` names the generator and holds the summary line of the case.
+
+The generator is deterministic. Each run has its own seed, so one case can be
+written alone (``python3 tests/gen_cases.py NAME``) without changing the
+others. ``tests/test_model.py`` regenerates all cases into a scratch folder and
+fails if a committed file differs, replays every committed case from its files,
+and checks the coverage that each run claims.
+
+Sizes
+-----
+
+The testbench runs every case in Verilator on the 38,000-cell design in under
+40 s together. We size each case to about 20,000 cycles of decode at most. The
+generator prints an estimate for each case, made with these assumptions:
+
+- one AC symbol or bitplane code a cycle, one more cycle for an escape,
+- up to 6 cycles a block change and at least 8 cycles a block, for its rows,
+- 3 cycles a header read or FLAG, and one cycle a bit for skip-coded lines.
+
+The workload is fixed by the throughput target. At 40 Mbit/s and 30 frames a
+second, a 1920 x 1088 picture of 8,160 macroblocks gets 163.4 bits a
+macroblock. The generator scales the mean symbol count of the coded blocks and
+bisects until the 150 macroblocks average within half a bit of 163.
+
+======== ====== ======== ====== ==== ======== ==========================
+Run      Beats  Commands Rows   Sets Segments Estimated cycles
+======== ====== ======== ====== ==== ======== ==========================
+workload 194    1358     7200   1    1        10,900 (163.4 bits a MB)
+headers  70     686      48     1    1        2,100
+tables   183    1146     7680   4    1        9,200
+escapes  233    324      2112   4    1        4,100
+bitplane 290    776      48     14   1        17,300
+shortblk 265    1689     11520  1    1        15,800
+inter    68     735      3648   4    1        5,200
+edges    163    462      2864   5    1        5,100
+apb      145    358      2016   6    1        8,600
+resets   176    864      3072   32   24       7,400
+stalls   104    692      3840   2    1        6,000
+======== ====== ======== ====== ==== ======== ==========================
+
+The bitplane case holds the two largest planes (120 x 68 and 119 x 67) in tile
+and skip modes only, with few coded lines, because pair modes on a full plane
+would take about 4,000 cycles each. The resets case has 24 short segments, one
+picture or two each, so that the testbench can place a core reset in every
+cycle of a commit handshake and still start a fresh segment.
+
+Readings of the specification
+-----------------------------
+
+Where the specification is silent we took the reading that a VC-1 decoder
+user would expect. These must be settled in the specification. The cases
+depend on readings 1 to 4, 7 and 8.
+
+#. A Norm-6 residual row with no flags (width 1 or 2, odd height, tiles 3 wide)
+   still has its row-skip bit. The bitplane case has such planes (1 x 1 and
+   2 x 1).
+#. After an error, the AC symbol count in the result counts the symbols written
+   to the block. The dropped symbol is not counted.
+#. An escape code after an escape mode 1 or 2 consumes the first escape, the
+   mode bits and the second escape code, and nothing more.
+#. STATUS counter 1 counts every BLOCK when its result is produced, including
+   blocks that end with an error and inter blocks without symbols.
+#. A block that ends with an error is still predicted, and it leaves its
+   predictors. The cases give such blocks no availability and no AC
+   prediction, and no later block uses them.
+#. FLAG checks its index against the width and height of the active set. The
+   cases never read a plane after a PICTURE that changed the size.
+#. A FLAG of a never-decoded plane is out of range as for a decoded plane, and
+   otherwise returns 0 in bits 31 to 2.
+#. BITPLANE of plane 3 returns ``0x80000000``.
+#. Neighbour quantizer fields of 0 are taken as 1, as for ``quant``. The cases
+   never send 0 with its flag set.
+#. The top rule asks only that the matching block above was intra. The
+   sequencer in the encoder is stricter and takes the top only from a
+   macroblock whose blocks were all intra.
+#. Availability flags of an inter block must be 0. The model rejects others.
+
+Not covered
+-----------
+
+- Register reads, unmapped addresses, commit while busy and the reset timing
+  are driven by the testbench. The cases only supply the parameter sets.
+- BLOCK commands with non-zero reserved bits, ``mb_x`` above 119 or blocks
+  outside the picture size. The other commands are sent with non-zero ignored
+  fields in the headers case.
+- Counter wrap at 2^32, and bit positions past 2^32.
+- Width and height outside their ranges, which give an undefined bitplane.
+- A mode-3 escape with a level of 0.
