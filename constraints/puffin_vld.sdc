@@ -1,0 +1,154 @@
+# Modes: flow (layout, scan_en and test_mode free), func and shift. The mode
+# files set sdc_mode before they read this one.
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
+}
+if {$sdc_mode eq "shift"} {
+    set clk_period  40.0
+    set pclk_period 40.0
+} else {
+    set clk_period  13.33
+    set pclk_period 20.0
+}
+
+# KIT
+set kit sky130
+if {[llength [get_lib_cells -quiet */sg13g2_buf_2]]} {
+    set kit ihp
+}
+if {$kit eq "ihp"} {
+    set driver sg13g2_buf_2
+} else {
+    set driver sky130_fd_sc_hd__buf_2
+}
+
+# CLOCKS
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.4 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# TEST PINS
+# Functional mode holds both test pins low, and shift holds both high.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell $driver -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 0.75 [current_design]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The sky130 SRAMs have a typical view only, so they carry 10% in place of 5%.
+if {$kit eq "sky130"} {
+    set sram_cells [get_lib_cells */sky130_sram_*]
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+
+# PORT BUDGETS
+# Outside delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge  [at_mean_arrival pclk]
+
+if {$sdc_mode eq "shift"} {
+    # Every port has 40% of the shift period outside.
+    set core_inputs  [get_ports {bs_valid bs_data* cmd_valid cmd_data* res_ready coef_ready rst_n scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set core_outputs [get_ports {bs_ready cmd_ready res_valid res_data* coef_valid coef_data* coef_last coef_tag* scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+    set apb_inputs   [get_ports {paddr* psel penable pwrite pwdata* presetn scan_in[0]}]
+    set apb_outputs  [get_ports {prdata* pready pslverr scan_out[0]}]
+    set_input_delay {*}$core_edge -max 16.0 $core_inputs
+    set_input_delay {*}$core_edge -min 0.0 $core_inputs
+    set_output_delay {*}$core_edge -max 16.0 $core_outputs
+    set_output_delay {*}$core_edge -min 0.0 $core_outputs
+    set_input_delay {*}$apb_edge -max 16.0 $apb_inputs
+    set_input_delay {*}$apb_edge -min 0.0 $apb_inputs
+    set_input_delay {*}$apb_edge -max 16.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_edge -min 0.0 -add_delay [get_ports scan_en]
+    set_output_delay {*}$apb_edge -max 16.0 $apb_outputs
+    set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
+} else {
+    # Stream input
+    set_input_delay {*}$core_edge -max 6.0 [get_ports {bs_valid bs_data*}]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports {bs_valid bs_data*}]
+    set_output_delay {*}$core_edge -max 6.0 [get_ports bs_ready]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports bs_ready]
+
+    # Command
+    set_input_delay {*}$core_edge -max 6.7 [get_ports {cmd_valid cmd_data*}]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports {cmd_valid cmd_data*}]
+    set_output_delay {*}$core_edge -max 6.7 [get_ports cmd_ready]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports cmd_ready]
+
+    # Result
+    set_input_delay {*}$core_edge -max 5.3 [get_ports res_ready]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports res_ready]
+    set_output_delay {*}$core_edge -max 5.3 [get_ports {res_valid res_data*}]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports {res_valid res_data*}]
+
+    # Coefficient output
+    set_input_delay {*}$core_edge -max 6.7 [get_ports coef_ready]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports coef_ready]
+    set_output_delay {*}$core_edge -max 6.7 [get_ports {coef_valid coef_data* coef_last coef_tag*}]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports {coef_valid coef_data* coef_last coef_tag*}]
+
+    # APB
+    set_input_delay {*}$apb_edge -max 9.0 [get_ports {paddr* psel penable pwrite pwdata*}]
+    set_input_delay {*}$apb_edge -min 0.0 [get_ports {paddr* psel penable pwrite pwdata*}]
+    set_output_delay {*}$apb_edge -max 9.0 [get_ports {prdata* pready pslverr}]
+    set_output_delay {*}$apb_edge -min 0.0 [get_ports {prdata* pready pslverr}]
+
+    # Scan, 40% of the period outside. Chain 0 runs on pclk and chains 1 to 7 on clk.
+    set clk_scan  [expr {0.4 * $clk_period}]
+    set pclk_scan [expr {0.4 * $pclk_period}]
+    set_input_delay {*}$core_edge -max $clk_scan [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en}]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en}]
+    set_output_delay {*}$core_edge -max $clk_scan [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+    set_input_delay {*}$apb_edge -max $pclk_scan [get_ports scan_in[0]]
+    set_input_delay {*}$apb_edge -min 0.0 [get_ports scan_in[0]]
+    set_input_delay {*}$apb_edge -max $pclk_scan -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_edge -min 0.0 -add_delay [get_ports scan_en]
+    set_output_delay {*}$apb_edge -max $pclk_scan [get_ports scan_out[0]]
+    set_output_delay {*}$apb_edge -min 0.0 [get_ports scan_out[0]]
+}
+
+# CLOCK CROSSINGS
+# The commit handshake and the pending set cross between clk and pclk through
+# synchronizers and a qualified copy. Each path is bounded by one period of the
+# capturing clock, with clock latency left out, and has no hold check.
+set_max_delay -ignore_clock_latency $pclk_period -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ASYNCHRONOUS RESETS
+# Both resets are asserted asynchronously and released through synchronizers,
+# so the port paths are bounded by one period of their clock and have no
+# removal check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# The layout leaves test_mode free, and it then reaches every reset pin
+# through the synchronizer bypass. It is a static pin, bounded like a reset.
+if {$sdc_mode eq "flow"} {
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports test_mode]
+    set_false_path -hold -from [get_ports test_mode]
+}
