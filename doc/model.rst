@@ -104,15 +104,20 @@ shortblk 265    1689     11520  1    1        15,800
 inter    68     735      3648   4    1        5,200
 edges    163    462      2864   5    1        5,100
 apb      145    358      2016   6    1        8,600
-resets   176    864      3072   32   24       7,400
+resets   359    1728     6144   64   48       14,700
 stalls   104    692      3840   2    1        6,000
 ======== ====== ======== ====== ==== ======== ==========================
 
 The bitplane case holds the two largest planes (120 x 68 and 119 x 67) in tile
 and skip modes only, with few coded lines, because pair modes on a full plane
-would take about 4,000 cycles each. The resets case has 24 short segments, one
-picture or two each, so that the testbench can place a core reset in every
-cycle of a commit handshake and still start a fresh segment.
+would take about 4,000 cycles each.
+
+The resets case has 48 short segments of one or two pictures. The testbench
+alternates core and combined resets at the segment boundaries and starts each
+one in a later cycle of a commit handshake, which closes about 11 ``clk``
+cycles after the COMMIT write. Each reset kind then gets 24 boundaries, about
+twice what the sweep needs, and the 64 parameter sets give the APB resets as
+many commits.
 
 Readings of the specification
 -----------------------------

@@ -880,7 +880,7 @@ def apb(builder):
 @case("resets")
 def resets(builder):
     rng = builder.rng
-    for number in range(24):
+    for number in range(48):
         encoder = builder.segment()
         pictures = 2 if number % 3 == 2 else 1
         for _ in range(pictures):

@@ -647,3 +647,10 @@ def test_workload_case_shape():
     start = output.spans[first - 3][0]
     end = output.spans[len(words) - 4][1]
     assert 162.5 <= (end - start) / 150 <= 163.5
+
+
+def test_resets_case_segments_start_with_a_picture():
+    segments = replay("resets")
+    assert len(segments) >= 48
+    for output, words, sets in segments:
+        assert op.opcode(words[0]) == op.PICTURE and sets
