@@ -103,8 +103,8 @@ module puffin_bpl (
     reg  [2:0]   raw;             // plane last decoded as raw
     reg  [12:0]  size;            // flags in the plane
     reg          tall;            // tiles 2 wide and 3 high
-    reg  [1:0]   res_cols;
-    reg          res_row;
+    reg  [1:0]   residual_cols;
+    reg          residual_row;
 
     reg  [12:0]  idx0;            // next flag of row 0, also the pointer of every other phase
     reg  [12:0]  idx1;
@@ -112,6 +112,7 @@ module puffin_bpl (
     reg  [6:0]   x;
     reg  [6:0]   y;
     reg  [3:0]   chunk;           // flags in the next row-skip step
+    reg  [3:0]   chunk_inc;
     reg          has;             // the current skip bit was 1
 
     reg  [23:0]  acc_data;        // partial word of each row, row r in bits 8r+7 to 8r
@@ -121,22 +122,22 @@ module puffin_bpl (
     reg  [23:0]  slot_data;
     reg  [23:0]  slot_own;
     reg  [2:0]   slot_whole;      // the slot owns all eight flags of its word
-    reg  [2:0]   slot_room;
+    reg  [2:0]   slot_held;       // the slot cannot take a word in this cycle
 
-    reg  [1:0]   eng_state;
-    reg  [1:0]   eng_slot;
+    reg  [1:0]   engine_state;
+    reg  [1:0]   engine_slot;
     reg          read_q;          // a read was issued in the last cycle
-    reg  [7:0]   cap;             // read data of the plane
+    reg  [7:0]   read_byte;       // read data of the plane
 
-    reg  [7:0]   cur;             // differential pass, word in work
-    reg  [7:0]   wbuf;
-    reg  [9:0]   wbuf_addr;
-    reg          wbuf_valid;
+    reg  [7:0]   pass_word;       // differential pass, word in work
+    reg  [7:0]   pass_out;
+    reg  [9:0]   pass_addr;
+    reg          pass_full;
     reg          left;
     reg  [119:0] row_prev;
 
     reg  [1:0]   flag_state;
-    reg  [12:0]  fidx;
+    reg  [12:0]  flag_idx;
     reg          flag_error;
     reg          flag_raw;
     reg          flag_bit;
@@ -162,14 +163,17 @@ module puffin_bpl (
     wire filled     = (imode == IM_COLSKIP);
     wire zero_value = invert & ~mode_diff;   // what a decoded 0 is stored as
 
+    wire [1:0]  width_mod3 = mod3(width);
+    wire        tall_tiles = (mod3(height) == 2'd0) & (width_mod3 != 2'd0);
+
     wire [2:0]  tile_w   = tall ? 3'd2 : 3'd3;
     wire [2:0]  tile_h   = tall ? 3'd3 : 3'd2;
     wire [12:0] width2   = {5'd0, width, 1'b0};
-    wire [12:0] row_step = (tall ? width2 : {6'd0, width}) + {11'd0, res_cols};
+    wire [12:0] row_step = (tall ? width2 : {6'd0, width}) + {11'd0, residual_cols};
     wire [6:0]  last_x   = width - {4'd0, tile_w};
     wire [6:0]  last_y   = height - {4'd0, tile_h};
-    wire [6:0]  col_count = filled ? width : {5'd0, res_cols};
-    wire [6:0]  row_start = mode_tiles ? {5'd0, res_cols} : 7'd0;
+    wire [6:0]  col_count = filled ? width : {5'd0, residual_cols};
+    wire [6:0]  row_start = mode_tiles ? {5'd0, residual_cols} : 7'd0;
     wire [6:0]  row_len  = width - row_start;
     wire        last_row = mode_rows ? (y == height - 7'd1) : 1'b1;
     wire [6:0]  tap      = 7'd120 - width;
@@ -187,7 +191,6 @@ module puffin_bpl (
     wire [2:0] head_len  = win_bits[62] ? 3'd3 : (win_bits[61] | win_bits[60]) ? 3'd4 : 3'd5;
     wire [1:0] pair_len  = win_bits[63] ? (win_bits[62] ? 2'd2 : 2'd3) : 2'd1;
     wire [1:0] pair_bits = win_bits[63] ? (win_bits[62] ? 2'b11 : (win_bits[61] ? 2'b10 : 2'b01)) : 2'b00;
-    wire [3:0] chunk_inc = chunk + 4'd1;
 
     reg [2:0] head_mode;
     always @(*) begin
@@ -287,25 +290,25 @@ module puffin_bpl (
     wire [1:0]  pick       = slot_valid[0] ? 2'd0 : slot_valid[1] ? 2'd1 : 2'd2;
     wire        any_slot   = |slot_valid;
     wire [3:0]  whole_by   = {1'b0, slot_whole};
-    wire        eng_plain  = (eng_state == EN_IDLE) & any_slot & whole_by[pick];
-    wire        eng_read   = (eng_state == EN_IDLE) & any_slot & ~whole_by[pick];
-    wire        eng_write  = eng_state == EN_WRITE;
-    wire [2:0]  slot_done  = eng_plain ? (3'b001 << pick) : eng_write ? (3'b001 << eng_slot) : 3'b000;
-    wire [2:0]  slot_free  = slot_room;
-    wire        drained    = ~any_slot & (eng_state == EN_IDLE);
-    wire [7:0]  merge_own  = own_by[8 * eng_slot +: 8];
-    wire [7:0]  merge_data = (cap & ~merge_own) | (data_by[8 * eng_slot +: 8] & merge_own);
+    wire        engine_plain  = (engine_state == EN_IDLE) & any_slot & whole_by[pick];
+    wire        engine_read   = (engine_state == EN_IDLE) & any_slot & ~whole_by[pick];
+    wire        engine_write  = engine_state == EN_WRITE;
+    wire [2:0]  slot_done  = engine_plain ? (3'b001 << pick) : engine_write ? (3'b001 << engine_slot) : 3'b000;
+    wire        drained    = ~any_slot & (engine_state == EN_IDLE);
+    wire [2:0]  slot_room  = ~slot_held;
+    wire [7:0]  merge_own  = own_by[8 * engine_slot +: 8];
+    wire [7:0]  merge_data = (read_byte & ~merge_own) | (data_by[8 * engine_slot +: 8] & merge_own);
 
     // STEP CONDITIONS
     wire [2:0] rows_used = {tall, 2'b11};
-    wire       step_ok0  = ~acc_full[0] | slot_free[0];
-    wire       tile_ok   = &(~rows_used | ~acc_full | slot_free);
+    wire       step_ok0  = ~acc_full[0] | slot_room[0];
+    wire       tile_ok   = &(~rows_used | ~acc_full | slot_room);
     wire [2:0] acc_busy  = {|acc_own[23:16], |acc_own[15:8], |acc_own[7:0]};
-    wire       tend_ok   = &(~rows_used | ~acc_busy | slot_free);
-    wire       flush_ok  = ~acc_busy[0] | slot_free[0];
+    wire       tend_ok   = &(~rows_used | ~acc_busy | slot_room);
+    wire       flush_ok  = ~acc_busy[0] | slot_room[0];
     wire       col_bit   = has & win_bits[63];
     wire       col_need  = col_bit | ~filled;
-    wire       col_ok    = ~col_need | slot_free[0];
+    wire       col_ok    = ~col_need | slot_room[0];
 
     reg go;
     always @(*) begin
@@ -327,6 +330,8 @@ module puffin_bpl (
     end
 
     // WINDOW LENGTH
+    // Zero in every state that reads no stream bits, the cycle of bpl_start
+    // included.
     wire [5:0] skip_len = win_bits[63] ? {2'd0, chunk_inc} : 6'd1;
 
     assign bpl_len = ({6{st_head & (plane != 2'd3)}} & {3'd0, head_len})
@@ -340,14 +345,14 @@ module puffin_bpl (
 
     // DIFFERENTIAL PASS
     wire [2:0] bit_pos  = idx0[2:0];
-    wire       d_flag   = cur[bit_pos];
-    wire [127:0] prev_by = {8'd0, row_prev};
+    wire       d_flag   = pass_word[bit_pos];
+    wire [127:0] prev_by = {8'd0, row_prev};    // the flag above is width flags back
     wire       above    = prev_by[tap];
     wire       predict  = (y == 7'd0) ? ((x == 7'd0) ? invert : left)
                         : (x == 7'd0) ? above
                         : (left == above) ? left : invert;
     wire       f_flag   = d_flag ^ predict;
-    wire [7:0] cur_done = (cur & ~(8'd1 << bit_pos)) | ({7'd0, f_flag} << bit_pos);
+    wire [7:0] pass_done = (pass_word & ~(8'd1 << bit_pos)) | ({7'd0, f_flag} << bit_pos);
     wire [12:0] idx0_inc = idx0 + 13'd1;
     wire       pass_last = idx0_inc == size;
 
@@ -364,13 +369,13 @@ module puffin_bpl (
         mem_write = 1'b0;
         mem_addr  = addr_by[10 * pick +: 10];
         mem_byte  = data_by[8 * pick +: 8];
-        if (eng_plain | eng_read) begin
+        if (engine_plain | engine_read) begin
             mem_en    = 1'b1;
-            mem_write = eng_plain;
-        end else if (eng_write) begin
+            mem_write = engine_plain;
+        end else if (engine_write) begin
             mem_en    = 1'b1;
             mem_write = 1'b1;
-            mem_addr  = addr_by[10 * eng_slot +: 10];
+            mem_addr  = addr_by[10 * engine_slot +: 10];
             mem_byte  = merge_data;
         end else if (state == ST_FILL) begin
             mem_en    = 1'b1;
@@ -381,15 +386,15 @@ module puffin_bpl (
             mem_en    = drained;
             mem_addr  = 10'd0;
         end else if (state == ST_PRUN) begin
-            mem_en    = (bit_pos == 3'd1) | ((bit_pos == 3'd0) & wbuf_valid);
+            mem_en    = (bit_pos == 3'd1) | ((bit_pos == 3'd0) & pass_full);
             mem_write = bit_pos == 3'd0;
-            mem_addr  = (bit_pos == 3'd0) ? wbuf_addr : idx0[12:3] + 10'd1;
-            mem_byte  = wbuf;
+            mem_addr  = (bit_pos == 3'd0) ? pass_addr : idx0[12:3] + 10'd1;
+            mem_byte  = pass_out;
         end else if (state == ST_PEND) begin
             mem_en    = 1'b1;
             mem_write = 1'b1;
-            mem_addr  = wbuf_addr;
-            mem_byte  = wbuf;
+            mem_addr  = pass_addr;
+            mem_byte  = pass_out;
         end else if (flag_go) begin
             mem_en    = 1'b1;
             mem_addr  = flag_index[12:3];
@@ -408,9 +413,11 @@ module puffin_bpl (
     );
 
     // READ CAPTURE
+    // The sky130 macro drives its data after the falling edge, so only the
+    // plane select stands before the capture register.
     always @(posedge gclk) begin
         if (read_q)
-            cap <= plane[1] ? mem_rdata[23:16] : plane[0] ? mem_rdata[15:8] : mem_rdata[7:0];
+            read_byte <= plane[1] ? mem_rdata[23:16] : plane[0] ? mem_rdata[15:8] : mem_rdata[7:0];
     end
 
     always @(posedge gclk or negedge rst_n) begin
@@ -429,33 +436,35 @@ module puffin_bpl (
     wire [7:0] col_put    = {7'd0, col_bit ^ zero_value} << idx0[2:0];
     wire [7:0] col_own    = 8'd1 << idx0[2:0];
 
-    wire [2:0] load_word  = step_rows & acc_full;
-    wire [2:0] slot_load  = load_word | flush_rows | {2'b00, col_write};
+    // A word that a step owns only in part is merged by read, wait and write,
+    // because tile rows, residual columns and the residual row share words.
+    wire [2:0] load_word        = step_rows & acc_full;
+    wire [2:0] slot_load        = load_word | flush_rows | {2'b00, col_write};
     wire [2:0] whole_load;
-    wire [2:0] valid_next = (slot_valid & ~slot_done) | slot_load;
-    wire [2:0] whole_next = (slot_whole & ~slot_load) | whole_load;
-    wire [1:0] eng_next   = eng_read ? EN_WAIT : (eng_state == EN_WAIT) ? EN_WRITE : EN_IDLE;
-    wire [1:0] eng_slot_next = eng_read ? pick : eng_slot;
-    wire [1:0] pick_next  = valid_next[0] ? 2'd0 : valid_next[1] ? 2'd1 : 2'd2;
-    wire [3:0] whole_next_by = {1'b0, whole_next};
-    wire [2:0] done_next  = ((eng_next == EN_IDLE) & (|valid_next) & whole_next_by[pick_next]) ? (3'b001 << pick_next)
-                          : (eng_next == EN_WRITE) ? (3'b001 << eng_slot_next) : 3'b000;
+    wire [2:0] valid_next       = (slot_valid & ~slot_done) | slot_load;
+    wire [2:0] whole_next       = (slot_whole & ~slot_load) | whole_load;
+    wire [1:0] engine_next      = engine_read ? EN_WAIT : (engine_state == EN_WAIT) ? EN_WRITE : EN_IDLE;
+    wire [1:0] engine_slot_next = engine_read ? pick : engine_slot;
+    wire [1:0] pick_next        = valid_next[0] ? 2'd0 : valid_next[1] ? 2'd1 : 2'd2;
+    wire [3:0] whole_next_by    = {1'b0, whole_next};
+    wire [2:0] done_next        = ((engine_next == EN_IDLE) & (|valid_next) & whole_next_by[pick_next]) ? (3'b001 << pick_next)
+                                : (engine_next == EN_WRITE) ? (3'b001 << engine_slot_next) : 3'b000;
 
-    // The room flags say which slots can take a word in the next cycle. They
+    // The held flags say which slots can take no word in the next cycle. They
     // are registered so that the window length waits on no engine logic.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            eng_state  <= EN_IDLE;
-            eng_slot   <= 2'd0;
-            slot_valid <= 3'b000;
-            slot_whole <= 3'b000;
-            slot_room  <= 3'b111;
+            engine_state <= EN_IDLE;
+            engine_slot  <= 2'd0;
+            slot_valid   <= 3'b000;
+            slot_whole   <= 3'b000;
+            slot_held    <= 3'b000;
         end else begin
-            eng_state  <= eng_next;
-            eng_slot   <= eng_slot_next;
-            slot_valid <= valid_next;
-            slot_whole <= whole_next;
-            slot_room  <= ~valid_next | done_next;
+            engine_state <= engine_next;
+            engine_slot  <= engine_slot_next;
+            slot_valid   <= valid_next;
+            slot_whole   <= whole_next;
+            slot_held    <= valid_next & ~done_next;
         end
     end
 
@@ -496,6 +505,9 @@ module puffin_bpl (
     // DECODE CONTROL
     wire [12:0] idx0_step = idx0 + {9'd0, len0};
     wire [6:0]  rem_next  = x - {3'd0, chunk};
+    wire [6:0]  chunk_left = (state == ST_RSTART || rem_next == 7'd0) ? row_len : rem_next;
+    wire [2:0]  chunk_off  = (state == ST_RSTART) ? row_start[2:0] : idx0_step[2:0];
+    wire [3:0]  chunk_next = chunk_for(chunk_off, chunk_left);
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -541,7 +553,7 @@ module puffin_bpl (
                 ST_ODD:  if (go) state <= (size == 13'd1) ? ST_FLUSH : ST_PAIR;
                 ST_PAIR: if (go && idx0_step == size) state <= ST_FLUSH;
 
-                ST_TSTART: state <= (width == {5'd0, res_cols} || height == {6'd0, res_row}) ? ST_CSTART : ST_TILE;
+                ST_TSTART: state <= (width == {5'd0, residual_cols} || height == {6'd0, residual_row}) ? ST_CSTART : ST_TILE;
                 ST_TILE:   if (go && x == last_x) state <= ST_TEND;
                 ST_TEND:   if (go) state <= (y == last_y) ? ST_CSTART : ST_TILE;
 
@@ -556,7 +568,7 @@ module puffin_bpl (
                 ST_CFLAG: if (go && y == height - 7'd1)
                     state <= (x == col_count - 7'd1) ? ST_RSTART : ST_CSKIP;
 
-                ST_RSTART: state <= (mode_rows | (mode_tiles & res_row)) ? ST_RSKIP : ST_FLUSH;
+                ST_RSTART: state <= (mode_rows | (mode_tiles & residual_row)) ? ST_RSKIP : ST_FLUSH;
                 ST_RSKIP, ST_RDATA: if (go) begin
                     if (rem_next != 7'd0)
                         state <= ST_RDATA;
@@ -590,10 +602,10 @@ module puffin_bpl (
     // DECODE DATAPATH
     always @(posedge gclk) begin
         if (bpl_start | flag_go) begin
-            size     <= width * height;
-            tall     <= (mod3(height) == 2'd0) & (mod3(width) != 2'd0);
-            res_cols <= ((mod3(height) == 2'd0) & (mod3(width) != 2'd0)) ? {1'b0, width[0]} : mod3(width);
-            res_row  <= ~((mod3(height) == 2'd0) & (mod3(width) != 2'd0)) & height[0];
+            size          <= width * height;
+            tall          <= tall_tiles;
+            residual_cols <= tall_tiles ? {1'b0, width[0]} : width_mod3;
+            residual_row  <= ~tall_tiles & height[0];
         end
 
         case (state)
@@ -606,11 +618,11 @@ module puffin_bpl (
             ST_ODD, ST_PAIR: if (go) idx0 <= idx0_step;
 
             ST_TSTART: begin
-                idx0 <= (res_row ? {6'd0, width} : 13'd0) + {11'd0, res_cols};
-                idx1 <= (res_row ? width2 : {6'd0, width}) + {11'd0, res_cols};
-                idx2 <= width2 + {11'd0, res_cols};
-                x    <= {5'd0, res_cols};
-                y    <= {6'd0, res_row};
+                idx0 <= (residual_row ? {6'd0, width} : 13'd0) + {11'd0, residual_cols};
+                idx1 <= (residual_row ? width2 : {6'd0, width}) + {11'd0, residual_cols};
+                idx2 <= width2 + {11'd0, residual_cols};
+                x    <= {5'd0, residual_cols};
+                y    <= {6'd0, residual_row};
             end
             ST_TILE: if (go) begin
                 idx0 <= idx0 + {10'd0, tile_w};
@@ -622,10 +634,12 @@ module puffin_bpl (
                 idx0 <= idx0 + row_step;
                 idx1 <= idx1 + row_step;
                 idx2 <= idx2 + row_step;
-                x    <= {5'd0, res_cols};
+                x    <= {5'd0, residual_cols};
                 y    <= y + {4'd0, tile_h};
             end
 
+            // Column skip fills the plane first, so that only decoded ones
+            // need a read-modify-write.
             ST_FILL: idx0 <= idx0 + 13'd8;
             ST_CSTART: x <= 7'd0;
             ST_CSKIP: if (go) begin
@@ -646,19 +660,20 @@ module puffin_bpl (
                 idx0  <= {6'd0, row_start};
                 x     <= row_len;
                 y     <= 7'd0;
-                chunk <= chunk_for(row_start[2:0], row_len);
+                chunk     <= chunk_next;
+                chunk_inc <= chunk_next + 4'd1;
             end
             ST_RSKIP, ST_RDATA: if (go) begin
                 if (st_rskip)
                     has <= win_bits[63];
-                idx0 <= idx0_step;
+                idx0      <= idx0_step;
+                chunk     <= chunk_next;
+                chunk_inc <= chunk_next + 4'd1;
                 if (rem_next != 7'd0) begin
-                    x     <= rem_next;
-                    chunk <= chunk_for(idx0_step[2:0], rem_next);
+                    x <= rem_next;
                 end else begin
-                    x     <= row_len;
-                    y     <= y + 7'd1;
-                    chunk <= chunk_for(idx0_step[2:0], row_len);
+                    x <= row_len;
+                    y <= y + 7'd1;
                 end
             end
 
@@ -666,9 +681,9 @@ module puffin_bpl (
                 idx0       <= 13'd0;
                 x          <= 7'd0;
                 y          <= 7'd0;
-                wbuf_valid <= 1'b0;
+                pass_full  <= 1'b0;
             end
-            ST_PLOAD: cur <= cap;
+            ST_PLOAD: pass_word <= read_byte;
             ST_PRUN: begin
                 left     <= f_flag;
                 row_prev <= {f_flag, row_prev[119:1]};
@@ -680,14 +695,14 @@ module puffin_bpl (
                     x <= x + 7'd1;
                 end
                 if ((bit_pos == 3'd7) | pass_last) begin
-                    wbuf       <= cur_done;
-                    wbuf_addr  <= idx0[12:3];
-                    wbuf_valid <= 1'b1;
-                    cur        <= cap;
+                    pass_out  <= pass_done;
+                    pass_addr <= idx0[12:3];
+                    pass_full <= 1'b1;
+                    pass_word <= read_byte;
                 end else begin
-                    cur <= cur_done;
+                    pass_word <= pass_done;
                     if (bit_pos == 3'd0)
-                        wbuf_valid <= 1'b0;
+                        pass_full <= 1'b0;
                 end
             end
             default: ;
@@ -712,9 +727,9 @@ module puffin_bpl (
                 default: begin
                     flag_state <= FL_IDLE;
                     flag_done  <= 1'b1;
-                    flag_error <= (plane == 2'd3) | (fidx >= size);
+                    flag_error <= (plane == 2'd3) | (flag_idx >= size);
                     flag_raw   <= raw_by[plane];
-                    flag_bit   <= ~raw_by[plane] & cap[fidx[2:0]];
+                    flag_bit   <= ~raw_by[plane] & read_byte[flag_idx[2:0]];
                 end
             endcase
         end
@@ -722,7 +737,7 @@ module puffin_bpl (
 
     always @(posedge gclk) begin
         if (flag_go)
-            fidx <= flag_index;
+            flag_idx <= flag_index;
     end
 
     assign flag_result = {flag_error, 29'd0, flag_raw & ~flag_error, flag_bit & ~flag_error};
