@@ -339,7 +339,7 @@ def dc_for_index(rng, index, quant):
     return signed(rng, magnitude), False
 
 
-def coverage_picture(encoder, rng, parameter_set, intra_rows, inter_mbs):
+def coverage_picture(encoder, rng, parameter_set, intra_mbs):
     """Intra macroblocks that carry every DC index and every intra AC entry, then inter macroblocks."""
     encoder.picture(parameter_set)
     width = parameter_set.width
@@ -350,11 +350,11 @@ def coverage_picture(encoder, rng, parameter_set, intra_rows, inter_mbs):
     for indexes in dc_indexes:
         rng.shuffle(indexes)
     escape = [AcSymbol(0, signed(rng, 300), 0, "esc3")]
-    luma_blocks = pack_entries(rng, table_symbols(rng, luma_table), 1, escape) if intra_rows else []
-    chroma_blocks = pack_entries(rng, table_symbols(rng, chroma_table), 1, escape) if intra_rows else []
+    luma_blocks = pack_entries(rng, table_symbols(rng, luma_table), 1, escape) if intra_mbs else []
+    chroma_blocks = pack_entries(rng, table_symbols(rng, chroma_table), 1, escape) if intra_mbs else []
     inter_blocks = pack_entries(rng, table_symbols(rng, inter_table), 0, escape)
 
-    count = intra_rows
+    count = intra_mbs
     slots = {False: [None] * (4 * count), True: [None] * (2 * count)}
     for chroma, source in ((False, luma_blocks), (True, chroma_blocks)):
         for slot, symbols in zip(rng.sample(range(len(slots[chroma])), len(source)), source):
@@ -374,20 +374,16 @@ def coverage_picture(encoder, rng, parameter_set, intra_rows, inter_mbs):
             specs.append(BlockSpec(block, dc=dc, dc_escape=forced, symbols=symbols, acpred=acpred))
         encoder.get(5, quant)
         encoder.macroblock(number % width, number // width, quant, specs)
-    if intra_rows and any(dc_indexes):
+    if intra_mbs and any(dc_indexes):
         raise RuntimeError("coverage picture has DC indexes left over")
 
-    first = count
-    number = 0
-    while inter_blocks or number < inter_mbs:
-        specs = []
-        for block in range(6):
-            symbols = inter_blocks.pop() if inter_blocks else []
-            specs.append(BlockSpec(block, intra=False, symbols=symbols))
+    position = count
+    while inter_blocks:
+        specs = [BlockSpec(block, intra=False, symbols=inter_blocks.pop() if inter_blocks else [])
+                 for block in range(6)]
         encoder.get(6)
-        position = first + number
         encoder.macroblock(position % width, position // width, rng.randint(1, 31), specs)
-        number += 1
+        position += 1
 
 
 def tile_plane(width, height, values, invert):
@@ -407,7 +403,7 @@ def tables_case(builder):
     rng = builder.rng
     encoder = builder.segment()
     first = ParameterSet(48, 8, ac_luma=0, ac_chroma=1, ac_inter=0, dc_set=0)
-    coverage_picture(encoder, rng, first, 60, 0)
+    coverage_picture(encoder, rng, first, 60)
     values = list(range(64))
     rng.shuffle(values)
     encoder.bitplane(0, tile_plane(48, 8, values, 0), 3, 0)
@@ -416,12 +412,11 @@ def tables_case(builder):
     for index in (0, 1, 2, 47, 48, 100, 200, 383):
         encoder.flag(0, index)
         encoder.flag(1, index)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1), 60, 0)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0), 0, 0)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1), 0, 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1), 60)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0), 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1), 0)
     for counter in (1, 2, 3):
         encoder.status(counter)
-
 
 
 # ESCAPES

@@ -614,9 +614,12 @@ def test_bitplane_case_covers_modes_and_shapes():
             seen.add((width, height))
         elif code == op.FLAG and value == 0x80000000:
             seen.add("out of range")
+        elif code == op.FLAG and not value & 2:
+            seen.add(("flag", word & 3, value & 1))
     assert {(imode, invert, odd) for imode in range(7) for invert in (0, 1) for odd in (0, 1)} - seen == set()
     assert {((3, 2), True, True), ((2, 3), True, False), ((3, 2), False, False)} <= seen
     assert {(1, 1), (120, 68), "plane 3", "out of range"} <= seen
+    assert {("flag", plane, value) for plane in range(3) for value in (0, 1)} <= seen
 
 
 def test_edges_case_saturates_and_errors():
