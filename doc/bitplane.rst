@@ -1,0 +1,128 @@
+Bitplane decoder
+================
+
+``puffin_bpl`` decodes one macroblock-flag plane per BITPLANE command into its
+flag plane and answers FLAG commands from the three planes. It owns the bit
+window from ``bpl_start`` to ``bpl_done`` and holds no flags of its own apart
+from a raw marker per plane. The stream syntax and the result formats are
+those of ``interface.rst``. This note gives the structure, the use of the
+flag store and the cycle counts.
+
+Flag store
+----------
+
+The three planes share ``puffin_mem_flag``, one access a cycle at one address,
+with plane p in byte p of the word. Flag i of a plane, with i = y * width + x,
+is bit i mod 8 of word i / 8. A 120 x 68 plane takes words 0 to 1019. Bits past
+the last flag of the last word are left as they come and are never read,
+because a FLAG past the plane returns the error word.
+
+A raw plane writes nothing. The unit sets the plane's raw marker instead, and
+every other mode clears it.
+
+We capture read data in the cycle after the read with only the plane select in
+front of the register, since the sky130 macro delivers it after the falling
+edge. A read-modify-write therefore takes three cycles (read, capture, write),
+and a plain word write takes one.
+
+Decode
+------
+
+Every mode first reads INVERT and the IMODE code in one cycle. The flags are
+then stored as D xor INVERT in the plain modes and as D in the differential
+modes, which finish with a raster pass.
+
+============ ================================================================
+Mode         Passes
+============ ================================================================
+raw          marker only
+Norm-2       one pair a cycle into the plane
+Norm-6       one tile a cycle, then residual columns, then the residual row
+row skip     up to eight flags a cycle, a skip bit together with the first
+             flags of its row
+column skip  fill the plane with INVERT, then one flag a cycle, writing only
+             the flags decoded as 1
+Diff-2       as Norm-2, then the differential pass
+Diff-6       as Norm-6, then the differential pass
+============ ================================================================
+
+Flags reach the store through per-row accumulators, one for each row of a
+tile (three for 2 x 3 tiles) and one shared by the raster modes. An
+accumulator keeps the partial word of its row with a mask of the bits that it
+owns. A finished word goes to that row's write slot, and a small engine writes
+the slots in order. A word that the accumulator owns whole is written plainly.
+A word shared with another row, with the residual columns or with the residual
+row is merged by read-modify-write, so the order of the three streams of a
+Norm-6 plane does not matter.
+
+The tiles cover the plane right of the residual columns and below the
+residual row. The residual columns then take one read-modify-write per flag,
+at most 2 x 68, and the residual row is written like one row of row skip.
+Column skip is the only mode that pre-fills the plane, because its flags arrive
+one word apart. A column whose skip bit is 0 then costs one cycle.
+
+The differential pass reads each word once and writes it back once, working
+one flag a cycle. The previous 120 flags sit in a shift register, so the flag
+above is a single tap at ``120 - width``. The pass reads the next word while
+it works on the current one, and it writes the finished word in the cycle
+after.
+
+Window use
+----------
+
+``bpl_len`` is 0 in every cycle that reads no stream bits, including the
+cycle of ``bpl_start``, the fill, the tile-row ends, the differential pass and
+the cycle of ``bpl_done``. When a symbol would finish a word whose slot is
+still busy, the unit holds its length at 0 for that cycle. With ``win_ok`` low
+it consumes nothing and keeps its state. The longest length is 13 bits (a
+tile code).
+
+The length path from ``win_bits`` is the tile code match, the pair, IMODE and
+skip decodes, and the select between them. The tile lengths are generated as a
+flat OR of code prefixes (``scripts/gen_tile_rtl.py``), and the slot checks
+that gate a length come from registers. In a scratch synthesis at ss the path
+was nine cells from ``win_bits`` to ``bpl_len``, about 2.7 to 3.1 ns.
+
+Cycle counts
+------------
+
+A count is the number of cycles from the cycle of ``bpl_start`` to that of
+``bpl_done``, with ``win_ok`` held high, so a raw plane, whose ``bpl_done``
+comes three cycles after ``bpl_start``, counts 3. A 120 x 68 plane has 3 x 2
+tiles and no residual flags. A 119 x 66 plane has 2 x 3 tiles and one residual
+column.
+
+============ ============ ============ ======================================
+Mode         120 x 68     119 x 66     Depends on
+============ ============ ============ ======================================
+raw          3            3
+Norm-2       4,084        3,934        flags / 2
+Diff-2       12,248       11,792       flags / 2 + flags
+Norm-6       1,401        1,755        tiles, slot stalls, residual flags x 3
+Diff-6       9,565        9,613        as Norm-6, plus flags
+row skip     1,025        1,047        words plus rows
+column skip  1,146        1,107        plane of zeros: words plus columns
+column skip  14,280       13,848       half the flags set
+column skip  25,506       24,550       every flag set: words + 3 x flags
+============ ============ ============ ======================================
+
+Only column skip depends on the content. Every flag decoded as 1 costs a
+three-cycle read-modify-write, which the unit overlaps with the zero flags
+that follow it.
+
+``flag_done`` comes three cycles after ``flag_start``. It reads the
+word in the cycle of ``flag_start`` and compares the index with the active
+width times height. A FLAG issued in the cycle after ``bpl_done`` sees the new
+plane, because ``bpl_done`` waits until the last write has been made.
+
+Special cases
+-------------
+
+- Plane 3 reads nothing and returns the error result.
+- A plane never decoded since reset returns an unknown flag, but its raw
+  marker is 0 from reset.
+- Sizes outside 1 to 120 by 1 to 68 give an undefined plane, but the decode
+  always ends.
+- The FLAG range check uses the active set at the time of the FLAG. A plane
+  decoded under one PICTURE and read after the next one is checked against the
+  new size.
