@@ -1,5 +1,7 @@
 // Inverse scan into the block banks, coefficient FIFO and row output.
-module puffin_scan (
+module puffin_scan #(
+    parameter DESC_DEPTH = 32
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -38,29 +40,374 @@ module puffin_scan (
     output wire [7:0]   coef_tag
 );
 
-    wire [95:0] fifo_rd_data;
+    localparam DESC_BITS = $clog2(DESC_DEPTH);
 
-    // COEFFICIENT FIFO
+    // BANK STATE
+    // Banks are used in turn: fill takes symbols, edge waits for prediction,
+    // drain writes the block into the FIFO.
+    reg  [2:0] busy;
+    reg  [2:0] done;
+    reg  [2:0] predicted;
+    reg  [1:0] fill_ptr;
+    reg  [1:0] edge_ptr;
+    reg  [1:0] drain_ptr;
+    reg        started;
+    reg  [7:0] bank_tag [0:2];
+
+    wire [767:0] levels  [0:2];
+    wire [63:0]  nonzero [0:2];
+
+    // SYMBOL INTAKE
+    wire       sym_fire = sym_valid & sym_ready;
+    wire [5:0] scan_index;
+
+    assign sym_ready = started ? head_valid : ~busy[fill_ptr];
+
+    puffin_scan_tables u_tables (
+        .order    (head_order),
+        .position (sym_pos),
+        .index    (scan_index)
+    );
+
+    wire [5:0] sym_index = sym_dc ? 6'd0 : scan_index;
+
+    assign head_dc       = sym_fire & sym_dc;
+    assign head_dc_value = sym_value;
+    assign head_end      = sym_fire & sym_end;
+
+    // EDGE HANDOFF
+    wire edge_fire;
+
+    assign edge_valid = done[edge_ptr] & ~predicted[edge_ptr];
+    assign edge_fire  = edge_valid & edge_ready;
+
+    genvar r;
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_edge_row
+            assign edge_row[12*r +: 12] = nonzero[edge_ptr][r] ? levels[edge_ptr][12*r +: 12] : 12'd0;
+        end
+        for (r = 1; r < 8; r = r + 1) begin : g_edge_col
+            assign edge_col[12*r-12 +: 12] = nonzero[edge_ptr][8*r] ? levels[edge_ptr][96*r +: 12] : 12'd0;
+        end
+    endgenerate
+
+    // BANKS
+    genvar b;
+    generate
+        for (b = 0; b < 3; b = b + 1) begin : g_bank
+            wire here = fill_ptr == b;
+
+            puffin_scan_bank u_bank (
+                .clk        (clk),
+                .scan_en    (scan_en),
+                .sym_first  (sym_fire & here & ~started),
+                .sym_write  (sym_fire & here & ~sym_empty),
+                .sym_index  (sym_index),
+                .sym_value  (sym_value),
+                .edge_write (edge_fire && edge_ptr == b),
+                .final_row  (final_row),
+                .final_col  (final_col),
+                .levels     (levels[b]),
+                .nonzero    (nonzero[b])
+            );
+        end
+    endgenerate
+
+    // DRAIN
+    // A block is written as its non-zero rows, or as column 0 in one word plus
+    // the rows with non-zero levels in columns 1 to 7 when that is shorter.
+    wire [63:0] drain_nonzero = nonzero[drain_ptr];
+    wire [7:0]  row_busy;                     // non-zero in columns 1 to 7
+    wire [7:0]  col_busy;                     // non-zero in column 0
+    wire [95:0] column_word;
+
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_drain_row
+            assign row_busy[r] = |drain_nonzero[8*r+1 +: 7];
+            assign col_busy[r] = drain_nonzero[8*r];
+            assign column_word[12*r +: 12] = col_busy[r] ? levels[drain_ptr][96*r +: 12] : 12'd0;
+        end
+    endgenerate
+
+    wire [7:0] col_only    = col_busy & ~row_busy;
+    wire [7:0] col_only_m1 = col_only - 8'd1;
+    wire       use_column  = (col_only & col_only_m1) != 8'd0;
+    wire [7:0] drain_mask  = use_column ? row_busy : (row_busy | col_busy);
+
+    reg  [7:0] rows_sent;
+    reg        column_sent;
+
+    wire [7:0] rows_left   = drain_mask & ~rows_sent;
+    wire       column_left = use_column & ~column_sent;
+    wire [7:0] row_pick    = rows_left & (~rows_left + 8'd1);
+    wire       word_due    = column_left | (rows_left != 8'd0);
+
+    // The row is picked in every bank with one-hot selects and then masked,
+    // which is cheaper than muxing whole banks.
+    reg  [95:0] picked_values;
+    reg  [7:0]  picked_nonzero;
+    wire [95:0] picked_row;
+
+    always @(*) begin : pick_row
+        integer n;
+        integer m;
+        picked_values  = 96'd0;
+        picked_nonzero = 8'd0;
+        for (m = 0; m < 3; m = m + 1) begin
+            for (n = 0; n < 8; n = n + 1) begin
+                if (drain_ptr == m && row_pick[n]) begin
+                    picked_values  = picked_values | levels[m][96*n +: 96];
+                    picked_nonzero = picked_nonzero | nonzero[m][8*n +: 8];
+                end
+            end
+        end
+    end
+
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_picked
+            assign picked_row[12*r +: 12] = picked_nonzero[r] ? picked_values[12*r +: 12] : 12'd0;
+        end
+    endgenerate
+
+    reg  [8:0] fifo_words;
+    reg  [7:0] wr_ptr;
+    reg  [7:0] rd_ptr;
+    reg  [DESC_BITS:0] desc_count;
+
+    wire fifo_room  = fifo_words != 9'd256;
+    wire desc_room  = desc_count != DESC_DEPTH;
+    wire drain_go   = predicted[drain_ptr] & desc_room & (~word_due | fifo_room);
+    wire fifo_write = drain_go & word_due;
+    wire drain_last = drain_go & (column_left ? (rows_left == 8'd0) : ((rows_left & ~row_pick) == 8'd0));
+
+    wire [95:0] fifo_rd_data;
+    wire        fifo_read;
+
     puffin_mem_fifo u_mem_fifo (
         .clk     (clk),
-        .wr_en   (1'b0),
-        .wr_addr (8'd0),
-        .wr_data (96'd0),
-        .rd_en   (1'b0),
-        .rd_addr (8'd0),
+        .wr_en   (fifo_write),
+        .wr_addr (wr_ptr),
+        .wr_data (column_left ? column_word : picked_row),
+        .rd_en   (fifo_read),
+        .rd_addr (rd_ptr),
         .rd_data (fifo_rd_data)
     );
 
-    assign sym_ready     = 1'b0;
-    assign head_dc       = 1'b0;
-    assign head_dc_value = 12'd0;
-    assign head_end      = 1'b0;
-    assign edge_valid    = 1'b0;
-    assign edge_row      = 96'd0;
-    assign edge_col      = 84'd0;
-    assign coef_valid    = 1'b0;
-    assign coef_data     = 128'd0;
-    assign coef_last     = 1'b0;
-    assign coef_tag      = 8'd0;
+    // BANK CONTROL
+    always @(posedge clk or negedge rst_n) begin : bank_control
+        integer n;
+        if (!rst_n) begin
+            busy        <= 3'd0;
+            done        <= 3'd0;
+            predicted   <= 3'd0;
+            fill_ptr    <= 2'd0;
+            edge_ptr    <= 2'd0;
+            drain_ptr   <= 2'd0;
+            started     <= 1'b0;
+            rows_sent   <= 8'd0;
+            column_sent <= 1'b0;
+        end else begin
+            if (sym_fire) begin
+                started        <= ~sym_end;
+                busy[fill_ptr] <= 1'b1;
+                if (sym_end) begin
+                    done[fill_ptr] <= 1'b1;
+                    fill_ptr       <= (fill_ptr == 2'd2) ? 2'd0 : fill_ptr + 2'd1;
+                end
+            end
+
+            if (edge_fire) begin
+                predicted[edge_ptr] <= 1'b1;
+                edge_ptr            <= (edge_ptr == 2'd2) ? 2'd0 : edge_ptr + 2'd1;
+            end
+
+            if (drain_last) begin
+                busy[drain_ptr]      <= 1'b0;
+                done[drain_ptr]      <= 1'b0;
+                predicted[drain_ptr] <= 1'b0;
+                drain_ptr            <= (drain_ptr == 2'd2) ? 2'd0 : drain_ptr + 2'd1;
+                rows_sent            <= 8'd0;
+                column_sent          <= 1'b0;
+            end else if (drain_go) begin
+                if (column_left)
+                    column_sent <= 1'b1;
+                else
+                    rows_sent <= rows_sent | row_pick;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sym_fire && !started)
+            bank_tag[fill_ptr] <= head_tag;
+    end
+
+    // DESCRIPTORS
+    reg [7:0] desc_mask   [0:DESC_DEPTH-1];
+    reg       desc_column [0:DESC_DEPTH-1];
+    reg [7:0] desc_tag    [0:DESC_DEPTH-1];
+    reg [DESC_BITS-1:0] desc_wr_ptr;
+    reg [DESC_BITS-1:0] desc_rd_ptr;
+
+    always @(posedge clk) begin
+        if (drain_last) begin
+            desc_mask[desc_wr_ptr]   <= drain_mask;
+            desc_column[desc_wr_ptr] <= use_column;
+            desc_tag[desc_wr_ptr]    <= bank_tag[drain_ptr];
+        end
+    end
+
+    wire [7:0] head_mask   = desc_mask[desc_rd_ptr];
+    wire       head_column = desc_column[desc_rd_ptr];
+    wire [7:0] head_tag_out = desc_tag[desc_rd_ptr];
+
+    // ROW FETCH
+    // Rows are fetched only while the output register, the two skid entries
+    // and the row in flight leave room, so a fetch never waits on coef_ready.
+    reg        out_valid;
+    reg [1:0]  skid_count;
+    reg        token_valid;
+    reg        token_row;
+    reg        token_word;
+    reg        token_col_read;
+    reg        token_column;
+    reg [2:0]  token_number;
+    reg        token_last;
+    reg [7:0]  token_tag;
+    reg [2:0]  fetch_row;
+    reg        fetch_col_done;
+
+    wire       desc_ready = desc_count != 0;
+    wire [2:0] occupancy  = {2'd0, out_valid} + {1'b0, skid_count} + {2'd0, token_valid & token_row};
+    wire       fetch_go   = desc_ready & (occupancy <= 3'd2);
+    wire       col_pending = head_column & ~fetch_col_done;
+    wire       col_alone  = col_pending & head_mask[0];
+    wire       row_word_needed = head_mask[fetch_row];
+    wire       fetch_row_go = fetch_go & ~col_alone;
+    wire       desc_pop   = fetch_row_go & (fetch_row == 3'd7);
+
+    assign fifo_read = fetch_go & (col_pending | row_word_needed);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            token_valid    <= 1'b0;
+            token_row      <= 1'b0;
+            token_word     <= 1'b0;
+            token_col_read <= 1'b0;
+            fetch_row      <= 3'd0;
+            fetch_col_done <= 1'b0;
+            wr_ptr         <= 8'd0;
+            rd_ptr         <= 8'd0;
+            fifo_words     <= 9'd0;
+            desc_wr_ptr    <= {DESC_BITS{1'b0}};
+            desc_rd_ptr    <= {DESC_BITS{1'b0}};
+            desc_count     <= {(DESC_BITS+1){1'b0}};
+        end else begin
+            token_valid    <= fetch_go;
+            token_row      <= fetch_row_go;
+            token_word     <= fetch_row_go & row_word_needed;
+            token_col_read <= fetch_go & col_pending;
+
+            if (fetch_go && col_pending)
+                fetch_col_done <= 1'b1;
+            if (fetch_row_go) begin
+                fetch_row <= fetch_row + 3'd1;
+                if (desc_pop)
+                    fetch_col_done <= 1'b0;
+            end
+
+            if (fifo_write)
+                wr_ptr <= wr_ptr + 8'd1;
+            if (fifo_read)
+                rd_ptr <= rd_ptr + 8'd1;
+            fifo_words <= fifo_words + {8'd0, fifo_write} - {8'd0, fifo_read};
+
+            if (drain_last)
+                desc_wr_ptr <= desc_wr_ptr + 1'b1;
+            if (desc_pop)
+                desc_rd_ptr <= desc_rd_ptr + 1'b1;
+            desc_count <= desc_count + {{DESC_BITS{1'b0}}, drain_last} - {{DESC_BITS{1'b0}}, desc_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        token_column <= head_column;
+        token_number <= fetch_row;
+        token_last   <= fetch_row == 3'd7;
+        token_tag    <= head_tag_out;
+    end
+
+    // ROW ASSEMBLY
+    // Read data is used only in the cycle after its read.
+    reg  [95:0] column_hold;
+    wire [95:0] column_now = token_col_read ? fifo_rd_data : column_hold;
+    wire [95:0] row_data   = token_word ? fifo_rd_data : 96'd0;
+    wire [11:0] row_first  = token_column ? column_now[12*token_number +: 12] : row_data[11:0];
+    wire [95:0] row_built  = {row_data[95:12], row_first};
+
+    always @(posedge clk) begin
+        if (token_col_read)
+            column_hold <= fifo_rd_data;
+    end
+
+    // OUTPUT REGISTER AND SKID
+    reg [95:0] out_data;
+    reg        out_last;
+    reg [7:0]  out_tag;
+    reg [95:0] skid_data [0:1];
+    reg        skid_last [0:1];
+    reg [7:0]  skid_tag  [0:1];
+
+    wire arrive   = token_valid & token_row;
+    wire out_free = ~out_valid | coef_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid  <= 1'b0;
+            skid_count <= 2'd0;
+        end else if (out_free) begin
+            out_valid  <= arrive | (skid_count != 2'd0);
+            if (skid_count != 2'd0 && !arrive)
+                skid_count <= skid_count - 2'd1;
+        end else if (arrive) begin
+            skid_count <= skid_count + 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (out_free) begin
+            if (skid_count == 2'd0) begin
+                out_data <= row_built;
+                out_last <= token_last;
+                out_tag  <= token_tag;
+            end else begin
+                out_data     <= skid_data[0];
+                out_last     <= skid_last[0];
+                out_tag      <= skid_tag[0];
+                skid_data[0] <= skid_data[1];
+                skid_last[0] <= skid_last[1];
+                skid_tag[0]  <= skid_tag[1];
+                if (arrive) begin
+                    skid_data[skid_count[1]] <= row_built;
+                    skid_last[skid_count[1]] <= token_last;
+                    skid_tag[skid_count[1]]  <= token_tag;
+                end
+            end
+        end else if (arrive) begin
+            skid_data[skid_count[0]] <= row_built;
+            skid_last[skid_count[0]] <= token_last;
+            skid_tag[skid_count[0]]  <= token_tag;
+        end
+    end
+
+    assign coef_valid = out_valid;
+    assign coef_last  = out_last;
+    assign coef_tag   = out_tag;
+
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_coef
+            assign coef_data[16*r +: 16] = {{4{out_data[12*r+11]}}, out_data[12*r +: 12]};
+        end
+    endgenerate
 
 endmodule
