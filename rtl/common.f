@@ -6,7 +6,10 @@ rtl/puffin_vlc.v
 rtl/puffin_ctl.v
 rtl/puffin_bpl_tile.v
 rtl/puffin_bpl.v
+rtl/puffin_pred_inverse.v
+rtl/puffin_pred_lane.v
 rtl/puffin_pred.v
 rtl/puffin_scan_tables.v
+rtl/puffin_scan_bank.v
 rtl/puffin_scan.v
 rtl/puffin_vld.v
