@@ -1,29 +1,137 @@
 // Stream buffer and aligned 64-bit bit window.
 module puffin_win (
-  input  wire         clk,
-  input  wire         rst_n,
-  input  wire         scan_en,
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
 
-  // STREAM INPUT
-  input  wire         bs_valid,
-  output wire         bs_ready,
-  input  wire [127:0] bs_data,
+    // STREAM INPUT
+    input  wire         bs_valid,
+    output reg          bs_ready,
+    input  wire [127:0] bs_data,
 
-  // WINDOW
-  output wire [63:0]  win_bits,
-  output wire         win_ok,
-  output wire [31:0]  win_pos,    // bits consumed since reset
+    // WINDOW
+    output wire [63:0]  win_bits,
+    output reg          win_ok,
+    output reg  [31:0]  win_pos,    // bits consumed since reset
 
-  // OWNER AND LENGTHS
-  input  wire [2:0]   win_owner,  // one-hot: 0 VLC, 1 bitplane, 2 header
-  input  wire [5:0]   vlc_len,
-  input  wire [5:0]   bpl_len,
-  input  wire [5:0]   hdr_len
+    // OWNER AND LENGTHS
+    input  wire [2:0]   win_owner,  // one-hot: 0 VLC, 1 bitplane, 2 header
+    input  wire [5:0]   vlc_len,
+    input  wire [5:0]   bpl_len,
+    input  wire [5:0]   hdr_len
 );
 
-  assign bs_ready = 1'b0;
-  assign win_bits = 64'd0;
-  assign win_ok = 1'b0;
-  assign win_pos = 32'd0;
+    reg  [63:0]  window;
+    reg  [127:0] slot0;
+    reg  [127:0] slot1;
+    reg  [7:0]   read_ptr;      // ring bit that follows the window
+    reg  [8:0]   ring_count;    // unread ring bits
+    reg  [1:0]   slot_count;
+    reg          write_slot;
+    reg          win_half;
+    reg          win_full;
+
+    wire         window_gclk;
+    wire         slot0_gclk;
+    wire         slot1_gclk;
+
+    // OWNER LENGTH
+    wire [5:0] owner_len = ({6{win_owner[0]}} & vlc_len) |
+                           ({6{win_owner[1]}} & bpl_len) |
+                           ({6{win_owner[2]}} & hdr_len);
+    wire [5:0] consume = win_ok ? owner_len : 6'd0;
+
+    // WINDOW FILL AFTER RESET
+    wire ring_has_word = ring_count >= 9'd32;
+    wire fill_step = ~win_full & ring_has_word;
+    wire [5:0] shift = fill_step ? 6'd32 : consume;
+
+    // NEXT 32 RING BITS
+    wire [255:0] ring = {slot0, slot1};
+    wire [2:0] word_ptr = read_ptr[7:5];
+    wire [2:0] word_next = word_ptr + 3'd1;
+    wire [31:0] word_first = ring[255 - 32 * word_ptr -: 32];
+    wire [31:0] word_second = ring[255 - 32 * word_next -: 32];
+    wire [63:0] word_pair = {word_first, word_second} << read_ptr[4:0];
+    wire [31:0] ahead = word_pair[63:32];
+
+    // SHIFTER
+    wire [95:0] level0 = {window, ahead};
+    wire [95:0] level1 = shift[0] ? {level0[94:0], 1'b0} : level0;
+    wire [95:0] level2 = shift[1] ? {level1[93:0], 2'b0} : level1;
+    wire [95:0] level3 = shift[2] ? {level2[91:0], 4'b0} : level2;
+    wire [95:0] level4 = shift[3] ? {level3[87:0], 8'b0} : level3;
+    wire [63:0] level5 = shift[4] ? level4[79:16] : level4[95:32];
+    wire [63:0] window_next = shift[5] ? {window[31:0], ahead} : level5;
+
+    assign win_bits = window;
+
+    // RING POINTERS
+    wire       take = bs_valid & bs_ready;
+    wire [7:0] read_next = read_ptr + {2'b00, shift};
+    wire       slot_free = (read_ptr[6:0] + {1'b0, shift}) >= 8'd128;
+    wire [8:0] ring_next = ring_count + {1'b0, take, 7'd0} - {3'b000, shift};
+    wire [1:0] slot_next = slot_count + {1'b0, take} - {1'b0, slot_free};
+    wire       full_next = win_full | (win_half & fill_step);
+
+    // CLOCK GATES
+    puffin_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (fill_step | win_ok),
+        .test_enable (scan_en),
+        .gclk        (window_gclk)
+    );
+
+    puffin_clock_gate u_slot0_gate (
+        .clk         (clk),
+        .enable      (take & ~write_slot),
+        .test_enable (scan_en),
+        .gclk        (slot0_gclk)
+    );
+
+    puffin_clock_gate u_slot1_gate (
+        .clk         (clk),
+        .enable      (take & write_slot),
+        .test_enable (scan_en),
+        .gclk        (slot1_gclk)
+    );
+
+    // DATA
+    always @(posedge window_gclk) begin
+        window <= window_next;
+    end
+
+    always @(posedge slot0_gclk) begin
+        slot0 <= bs_data;
+    end
+
+    always @(posedge slot1_gclk) begin
+        slot1 <= bs_data;
+    end
+
+    // CONTROL
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bs_ready <= 1'b0;
+            win_ok <= 1'b0;
+            win_pos <= 32'd0;
+            read_ptr <= 8'd0;
+            ring_count <= 9'd0;
+            slot_count <= 2'd0;
+            write_slot <= 1'b0;
+            win_half <= 1'b0;
+            win_full <= 1'b0;
+        end else begin
+            bs_ready <= slot_next != 2'd2;
+            win_ok <= full_next & (ring_next >= 9'd32);
+            win_pos <= win_pos + {26'd0, consume};
+            read_ptr <= read_next;
+            ring_count <= ring_next;
+            slot_count <= slot_next;
+            write_slot <= write_slot ^ take;
+            win_half <= win_half | fill_step;
+            win_full <= full_next;
+        end
+    end
 
 endmodule
