@@ -109,7 +109,8 @@ STATUS returns one of four counters. They are cleared by the core reset only.
 Counter Meaning
 ======= =============================================================
 0       largest unstalled block turnaround seen, in cycles
-1       blocks decoded (BLOCK commands completed), modulo 2^32
+1       BLOCK commands completed (errors and blocks without symbols
+        included), modulo 2^32
 2       blocks that ended with an error, modulo 2^32
 3       bit position, the low 32 bits
 ======= =============================================================
@@ -147,7 +148,9 @@ Bits      Field   Meaning
 
 The result of a BLOCK is sent when its last symbol has been decoded, before the
 block's rows leave. ``[31]`` is the error flag, ``[23:16]`` the tag and
-``[6:0]`` the number of AC symbols decoded. Other bits are 0.
+``[6:0]`` the number of AC symbols decoded, not counting a symbol dropped by an
+error. Other bits are 0. Inter blocks set none of the availability flags, and
+a neighbour quantizer of 0 is taken as 1.
 
 The block always sends exactly eight rows for every BLOCK command, in command
 order, rows 0 to 7, with ``coef_last`` on row 7.
@@ -192,14 +195,16 @@ escape.
   size field L and a 2-bit run size field R come first, and the sizes
   ``L + 4`` and ``R + 3`` hold until the next PICTURE. Then last (1 bit), run
   (``R + 3`` bits), sign (1 bit) and level (``L + 4`` bits) follow.
-- The escape code after an escape mode 1 or 2 is an error.
+- The escape code after an escape mode 1 or 2 is an error. It consumes the
+  first escape, its mode bits and the second escape code, and nothing more.
 
 The symbol's position is the current scan position plus its run. The level,
 with its sign, is written at that position of the block's scan, and the scan
 position moves to the next one. A position past 63 is an error, and the symbol
 is dropped. An error ends the block at that symbol. The bits of the symbol are
 consumed, the error flag is set in the result and the error counter counts
-it, and the rows are sent with what was decoded before. The stream position
+it, and the rows are sent with what was decoded before. The block is still
+predicted and leaves its predictors. The stream position
 after an error is as the syntax above reads it, so the sequencer must realign.
 
 Levels are saturated to the 12-bit range, -2048 to 2047, when written.
@@ -263,7 +268,8 @@ BITPLANE and FLAG commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 BITPLANE decodes one macroblock-flag plane of ``width`` x ``height`` flags from
-the stream into flag plane 0, 1 or 2 (3 is an error and reads nothing). It
+the stream into flag plane 0, 1 or 2. Plane 3 reads nothing and returns
+``0x80000000``. It
 reads INVERT (1 bit) and the IMODE code, then the plane in that mode.
 
 ======== ====== ========================================================
@@ -289,7 +295,8 @@ IMODE    Code   Coding
   top rows of the other columns are residual rows. The tiles come in raster
   order, each as a code from the tile table, whose value holds the tile's
   flags row by row, bit 0 first. Column skip of the residual columns follows,
-  then row skip of the residual rows.
+  then row skip of the residual rows. A residual row with no flags (a plane
+  one or two flags wide) still has its skip bit.
 - Row skip: for each row, a bit 0 means the row is all 0. A bit 1 is followed
   by one bit per flag, left to right. Column skip is the same by columns, top
   to bottom.
@@ -303,9 +310,10 @@ INVERT. In raw mode the sequencer reads the flags from the stream itself.
 
 FLAG returns flag ``index`` of a plane as ``[0]``, and ``[1]`` set where the
 plane was last decoded as raw (``[0]`` is then 0). An index past the plane, or
-plane 3, returns ``0x80000000``. A FLAG after a BITPLANE of the same plane
-returns the new flag. A FLAG of a plane that was never decoded since reset
-returns an unknown flag.
+plane 3, returns ``0x80000000``. The range is that of the active set. A FLAG
+after a BITPLANE of the same plane returns the new flag. A FLAG of a plane that
+was never decoded since reset returns an unknown value in ``[1:0]`` and 0 in
+the other bits.
 
 APB registers
 -------------
