@@ -37,10 +37,9 @@ module puffin_bpl (
     localparam [4:0] ST_FLUSH  = 5'd14;
     localparam [4:0] ST_PREAD  = 5'd15;
     localparam [4:0] ST_PWAIT  = 5'd16;
-    localparam [4:0] ST_PLOAD  = 5'd17;
-    localparam [4:0] ST_PRUN   = 5'd18;
-    localparam [4:0] ST_PEND   = 5'd19;
-    localparam [4:0] ST_DRAIN  = 5'd20;
+    localparam [4:0] ST_PRUN   = 5'd17;
+    localparam [4:0] ST_PEND   = 5'd18;
+    localparam [4:0] ST_DRAIN  = 5'd19;
 
     // WRITE ENGINE STATES
     localparam [1:0] EN_IDLE  = 2'd0;
@@ -75,6 +74,19 @@ module puffin_bpl (
             room = 4'd8 - {1'b0, offset};
             chunk_for = (left < {3'd0, room}) ? left[3:0] : room;
         end
+    endfunction
+
+    function predictor;
+        input first;
+        input top;
+        input first_col;
+        input left_flag;
+        input above_flag;
+        input invert_flag;
+        predictor = first ? invert_flag
+                  : top ? left_flag
+                  : first_col ? above_flag
+                  : (left_flag == above_flag) ? left_flag : invert_flag;
     endfunction
 
     function [1:0] mod3;
@@ -129,7 +141,7 @@ module puffin_bpl (
     reg          read_q;          // a read was issued in the last cycle
     reg  [7:0]   read_byte;       // read data of the plane
 
-    reg  [7:0]   pass_word;       // differential pass, word in work
+    reg  [3:0]   pass_low;        // differential pass, first half of the word
     reg  [7:0]   pass_out;
     reg  [9:0]   pass_addr;
     reg          pass_full;
@@ -344,17 +356,41 @@ module puffin_bpl (
                    | ({6{st_rdata & step_ok0 & has}} & {2'd0, chunk});
 
     // DIFFERENTIAL PASS
-    wire [2:0] bit_pos  = idx0[2:0];
-    wire       d_flag   = pass_word[bit_pos];
-    wire [127:0] prev_by = {8'd0, row_prev};    // the flag above is width flags back
-    wire       above    = prev_by[tap];
-    wire       predict  = (y == 7'd0) ? ((x == 7'd0) ? invert : left)
-                        : (x == 7'd0) ? above
-                        : (left == above) ? left : invert;
-    wire       f_flag   = d_flag ^ predict;
-    wire [7:0] pass_done = (pass_word & ~(8'd1 << bit_pos)) | ({7'd0, f_flag} << bit_pos);
-    wire [12:0] idx0_inc = idx0 + 13'd1;
-    wire       pass_last = idx0_inc == size;
+    // Four flags a cycle, half a word. The pass reads the next word in the
+    // first half and writes the last word in the second, which fills the port.
+    // Here y counts the flags of row 0 still to come, and x is the column of
+    // the first of the four. A row can start within the four only once, or at
+    // every flag for width 1, because x is a multiple of 4 for widths 2 and 4.
+    wire       half     = idx0[2];
+    wire [3:0] coded    = half ? read_byte[7:4] : read_byte[3:0];
+    wire [131:0] prev_by = {12'd0, row_prev};   // the flag above is width flags back
+    wire [3:0] taps     = prev_by[{1'b0, tap} +: 4];
+    wire       narrow1  = width == 7'd1;
+    wire       narrow2  = width == 7'd2;
+    wire       narrow3  = width == 7'd3;
+    wire [3:0] top      = {y > 7'd3, y > 7'd2, y > 7'd1, y != 7'd0};
+    wire [3:0] first_col;
+
+    assign first_col[0] = x == 7'd0;
+    generate
+        for (k = 1; k < 4; k = k + 1) begin : g_edge
+            assign first_col[k] = (x + k == width) | narrow1;
+        end
+    endgenerate
+
+    wire flag0 = coded[0] ^ predictor(idx0 == 13'd0, top[0], first_col[0], left, taps[0], invert);
+    wire flag1 = coded[1] ^ predictor(1'b0, top[1], first_col[1], flag0,
+                                      narrow1 ? flag0 : taps[1], invert);
+    wire flag2 = coded[2] ^ predictor(1'b0, top[2], first_col[2], flag1,
+                                      narrow1 ? flag1 : narrow2 ? flag0 : taps[2], invert);
+    wire flag3 = coded[3] ^ predictor(1'b0, top[3], first_col[3], flag2,
+                                      narrow1 ? flag2 : narrow2 ? flag1 : narrow3 ? flag0 : taps[3], invert);
+    wire [3:0] flags = {flag3, flag2, flag1, flag0};
+
+    wire [6:0]  x_four    = x + 7'd4;
+    wire [6:0]  x_once    = (x_four >= width) ? x_four - width : x_four;
+    wire [6:0]  x_next    = narrow1 ? 7'd0 : (x_once >= width) ? x_once - width : x_once;
+    wire        pass_last = {1'b0, idx0} + 14'd4 >= {1'b0, size};
 
     // FLAG STORE PORT
     wire       flag_go   = flag_start & (state == ST_IDLE) & (flag_state == FL_IDLE);
@@ -386,9 +422,9 @@ module puffin_bpl (
             mem_en    = drained;
             mem_addr  = 10'd0;
         end else if (state == ST_PRUN) begin
-            mem_en    = (bit_pos == 3'd1) | ((bit_pos == 3'd0) & pass_full);
-            mem_write = bit_pos == 3'd0;
-            mem_addr  = (bit_pos == 3'd0) ? pass_addr : idx0[12:3] + 10'd1;
+            mem_en    = ~half | pass_full;
+            mem_write = half;
+            mem_addr  = half ? pass_addr : idx0[12:3] + 10'd1;
             mem_byte  = pass_out;
         end else if (state == ST_PEND) begin
             mem_en    = 1'b1;
@@ -581,9 +617,8 @@ module puffin_bpl (
                 ST_FLUSH: if (go) state <= mode_diff ? ST_PREAD : ST_DRAIN;
 
                 ST_PREAD: if (go) state <= ST_PWAIT;
-                ST_PWAIT: state <= ST_PLOAD;
-                ST_PLOAD: state <= ST_PRUN;
-                ST_PRUN:  if (pass_last) state <= ST_PEND;
+                ST_PWAIT: state <= ST_PRUN;
+                ST_PRUN:  if (half & pass_last) state <= ST_PEND;
                 ST_PEND:  state <= ST_DRAIN;
 
                 ST_DRAIN: if (go) begin
@@ -678,31 +713,23 @@ module puffin_bpl (
             end
 
             ST_PREAD: begin
-                idx0       <= 13'd0;
-                x          <= 7'd0;
-                y          <= 7'd0;
-                pass_full  <= 1'b0;
+                idx0      <= 13'd0;
+                x         <= 7'd0;
+                y         <= width;
+                pass_full <= 1'b0;
             end
-            ST_PLOAD: pass_word <= read_byte;
             ST_PRUN: begin
-                left     <= f_flag;
-                row_prev <= {f_flag, row_prev[119:1]};
-                idx0     <= idx0_inc;
-                if (x == width - 7'd1) begin
-                    x <= 7'd0;
-                    y <= y + 7'd1;
-                end else begin
-                    x <= x + 7'd1;
-                end
-                if ((bit_pos == 3'd7) | pass_last) begin
-                    pass_out  <= pass_done;
+                left     <= flags[3];
+                row_prev <= {flags, row_prev[119:4]};
+                idx0     <= idx0 + 13'd4;
+                x        <= x_next;
+                y        <= (y > 7'd4) ? y - 7'd4 : 7'd0;
+                if (half) begin
+                    pass_out  <= {flags, pass_low};
                     pass_addr <= idx0[12:3];
                     pass_full <= 1'b1;
-                    pass_word <= read_byte;
                 end else begin
-                    pass_word <= pass_done;
-                    if (bit_pos == 3'd0)
-                        pass_full <= 1'b0;
+                    pass_low <= flags;
                 end
             end
             default: ;
