@@ -61,11 +61,13 @@ at most 2 x 68, and the residual row is written like one row of row skip.
 Column skip is the only mode that pre-fills the plane, because its flags arrive
 one word apart. A column whose skip bit is 0 then costs one cycle.
 
-The differential pass reads each word once and writes it back once, working
-one flag a cycle. The previous 120 flags sit in a shift register, so the flag
-above is a single tap at ``120 - width``. The pass reads the next word while
-it works on the current one, and it writes the finished word in the cycle
-after.
+The differential pass reads each word once and writes it back once, which
+fills the single port at two cycles a word, so it works on four flags a cycle.
+The previous 120 flags sit in a shift register that moves by four, and the
+flags above are four taps from ``120 - width`` on. Below width 4 the flag above
+can lie among the same four, and the chain takes it from there. In the first
+cycle of a word the pass reads the next word, and in the second it writes the
+word before.
 
 Window use
 ----------
@@ -75,13 +77,16 @@ cycle of ``bpl_start``, the fill, the tile-row ends, the differential pass and
 the cycle of ``bpl_done``. When a symbol would finish a word whose slot is
 still busy, the unit holds its length at 0 for that cycle. With ``win_ok`` low
 it consumes nothing and keeps its state. The longest length is 13 bits (a
-tile code).
+tile code). The longest stretch without a stream bit is the differential pass,
+about 2,050 cycles for a full plane, and the column-skip fill takes 1,020.
 
 The length path from ``win_bits`` is the tile code match, the pair, IMODE and
 skip decodes, and the select between them. The tile lengths are generated as a
-flat OR of code prefixes (``scripts/gen_tile_rtl.py``), and the slot checks
-that gate a length come from registers. In a scratch synthesis at ss the path
-was nine cells from ``win_bits`` to ``bpl_len``, about 2.7 to 3.1 ns.
+flat OR of code prefixes (``scripts/gen_tile_rtl.py``), an AND of up to 12
+window bits and an OR of up to 10 prefixes, and the slot checks that gate a
+length come from registers. In a scratch synthesis at ss that asked for the
+length 2.8 ns after the window, the path was 9 to 11 cells of two or three
+inputs, 2.7 to 2.8 ns.
 
 Cycle counts
 ------------
@@ -97,9 +102,9 @@ Mode         120 x 68     119 x 66     Depends on
 ============ ============ ============ ======================================
 raw          3            3
 Norm-2       4,084        3,934        flags / 2
-Diff-2       12,248       11,792       flags / 2 + flags
+Diff-2       6,127        5,901        flags / 2 + flags / 4
 Norm-6       1,401        1,755        tiles, slot stalls, residual flags x 3
-Diff-6       9,565        9,613        as Norm-6, plus flags
+Diff-6       3,444        3,722        as Norm-6, plus flags / 4
 row skip     1,025        1,047        words plus rows
 column skip  1,146        1,107        plane of zeros: words plus columns
 column skip  14,280       13,848       half the flags set
