@@ -359,8 +359,8 @@ module puffin_bpl (
     // Four flags a cycle, half a word. The pass reads the next word in the
     // first half and writes the last word in the second, which fills the port.
     // Here y counts the flags of row 0 still to come, and x is the column of
-    // the first of the four. A row can start within the four only once, or at
-    // every flag for width 1, because x is a multiple of 4 for widths 2 and 4.
+    // the first of the four. Among the last three a row starts at most once,
+    // except at width 1, because the four start at column 0 for widths 2 and 4.
     wire       half     = idx0[2];
     wire [3:0] coded    = half ? read_byte[7:4] : read_byte[3:0];
     wire [131:0] prev_by = {12'd0, row_prev};   // the flag above is width flags back
@@ -373,7 +373,7 @@ module puffin_bpl (
 
     assign first_col[0] = x == 7'd0;
     generate
-        for (k = 1; k < 4; k = k + 1) begin : g_edge
+        for (k = 1; k < 4; k = k + 1) begin : g_first_col
             assign first_col[k] = (x + k == width) | narrow1;
         end
     endgenerate
