@@ -123,11 +123,7 @@ plane, because ``bpl_done`` waits until the last write has been made.
 Special cases
 -------------
 
-- Plane 3 reads nothing and returns the error result.
-- A plane never decoded since reset returns an unknown flag, but its raw
-  marker is 0 from reset.
+- The raw markers are cleared by the core reset, so a plane never decoded
+  since reset reads 0 in ``[1]`` and whatever the store holds in ``[0]``.
 - Sizes outside 1 to 120 by 1 to 68 give an undefined plane, but the decode
   always ends.
-- The FLAG range check uses the active set at the time of the FLAG. A plane
-  decoded under one PICTURE and read after the next one is checked against the
-  new size.
