@@ -5,8 +5,7 @@ Bitplane decoder
 flag plane and answers FLAG commands from the three planes. It owns the bit
 window from ``bpl_start`` to ``bpl_done`` and holds no flags of its own apart
 from a raw marker per plane. The stream syntax and the result formats are
-those of ``interface.rst``. This note gives the structure, the use of the
-flag store and the cycle counts.
+those of ``interface.rst``.
 
 Flag store
 ----------
@@ -58,8 +57,9 @@ Norm-6 plane does not matter.
 The tiles cover the plane right of the residual columns and below the
 residual row. The residual columns then take one read-modify-write per flag,
 at most 2 x 68, and the residual row is written like one row of row skip.
-Column skip is the only mode that pre-fills the plane, because its flags arrive
-one word apart. A column whose skip bit is 0 then costs one cycle.
+Column skip is the only mode that pre-fills the plane, because consecutive
+flags of a column lie in different words. A column whose skip bit is 0 then
+costs one cycle.
 
 The differential pass reads each word once and writes it back once, which
 fills the single port at two cycles a word, so it works on four flags a cycle.
@@ -115,10 +115,10 @@ Only column skip depends on the content. Every flag decoded as 1 costs a
 three-cycle read-modify-write, which the unit overlaps with the zero flags
 that follow it.
 
-``flag_done`` comes three cycles after ``flag_start``. It reads the
-word in the cycle of ``flag_start`` and compares the index with the active
-width times height. A FLAG issued in the cycle after ``bpl_done`` sees the new
-plane, because ``bpl_done`` waits until the last write has been made.
+A FLAG reads its word in the cycle of ``flag_start``, and ``flag_done`` comes
+three cycles later. The index is compared with the active width times height.
+A FLAG issued in the cycle after ``bpl_done`` sees the new plane, because
+``bpl_done`` waits until the last write has been made.
 
 Special cases
 -------------
