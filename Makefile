@@ -1,0 +1,146 @@
+# Puffin-VLD implementation: synthesis for sky130 and the IHP reference, then
+# the sky130 layout through placement. The tools' command lines are in
+# tools/tools.mk.
+
+include tools/tools.mk
+
+TOP   := puffin_vld
+SKY   := build/puffin_vld
+IHP   := build/puffin_vld_ihp
+UNITS := puffin_apb puffin_win puffin_ctl puffin_vlc puffin_bpl puffin_pred puffin_scan
+
+SKY_KIT    := $(PDK_ROOT)/sky130A/libs.ref
+IHP_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SKY_SRAMS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+IHP_SRAMS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
+
+SDC        := constraints/puffin_vld.sdc
+SDC_FILES  := $(SDC) constraints/func.sdc constraints/shift.sdc
+SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
+IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
+
+.PHONY: all synth synth-ihp views floorplan place ci-place check-floorplan equiv early early-ihp clean FORCE
+all: place synth-ihp
+
+# CONTENT SUMS
+# Every stage depends on a sum of its inputs. The sum file is written again
+# only when the content changes, so a stage reruns on a real change and not
+# on a new time stamp.
+define sum_of
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS, SKY130
+SKY_LIBS := $(SKY_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+            $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+SKY_LEFS := $(SKY_KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+            $(SKY_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SKY_SYNTH := SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC) SYNTH_UNITS='$(UNITS)' \
+    SYNTH_FILELISTS='$(SKY_LISTS)' SYNTH_LIBS='$(SKY_LIBS)' SYNTH_LEFS='$(SKY_LEFS)' \
+    SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_2 \
+    SYNTH_TIE_LOW='sky130_fd_sc_hd__conb_1 LO' SYNTH_TIE_HIGH='sky130_fd_sc_hd__conb_1 HI' \
+    SYNTH_DONT_USE='*probe* *lpflow*'
+
+synth: $(SKY)/1_synth.v
+
+$(SKY)/1_synth.sum: FORCE
+	$(call sum_of,$(SKY_LISTS) $(shell cat $(SKY_LISTS)) $(SDC) tools/synth.tcl tools/tools.mk,$(SKY_SYNTH))
+
+$(SKY)/1_synth.v: $(SKY)/1_synth.sum
+	$(call synthesize,$(SKY),$(SKY_SYNTH))
+	python3 flow/cell_counts.py $(SKY)/synth_cells_by_unit.rpt > $(SKY)/synth_counts.txt
+	cat $(SKY)/synth_counts.txt
+
+# SYNTHESIS, IHP REFERENCE
+IHP_LIBS := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach sram,$(IHP_SRAMS),$(IHP_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+IHP_LEFS := $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+            $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+IHP_SYNTH := SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC) SYNTH_UNITS='$(UNITS)' \
+    SYNTH_FILELISTS='$(IHP_LISTS)' SYNTH_LIBS='$(IHP_LIBS)' SYNTH_LEFS='$(IHP_LEFS)' \
+    SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
+    SYNTH_TIE_LOW='sg13g2_tielo L_LO' SYNTH_TIE_HIGH='sg13g2_tiehi L_HI' \
+    SYNTH_DONT_USE='sg13g2_sighold sg13g2_antennanp'
+
+synth-ihp: $(IHP)/1_synth.v
+
+$(IHP)/1_synth.sum: FORCE
+	$(call sum_of,$(IHP_LISTS) $(shell cat $(IHP_LISTS)) $(SDC) tools/synth.tcl tools/tools.mk,$(IHP_SYNTH))
+
+$(IHP)/1_synth.v: $(IHP)/1_synth.sum
+	$(call synthesize,$(IHP),$(IHP_SYNTH))
+	python3 flow/cell_counts.py $(IHP)/synth_cells_by_unit.rpt > $(IHP)/synth_counts.txt
+	cat $(IHP)/synth_counts.txt
+
+# MACRO VIEWS
+# Run-time copies of the SRAM views, never committed.
+views: $(SKY)/views/done
+
+$(SKY)/views/done: flow/macro_views.py
+	python3 flow/macro_views.py --kit $(SKY_KIT)/sky130_sram_macros --out $(SKY)/views $(SKY_SRAMS)
+	touch $@
+
+# LAYOUT STAGES
+# $(1): database, $(2): script, $(3): what the script reads.
+export BUILD := $(SKY)
+export TOP
+export SDC
+LAYOUT_INPUTS := flow/config.tcl flow/open.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
+
+define stage
+$(SKY)/$(1).sum: $(3) $(SKY)/views/done FORCE
+	$$(call sum_of,$(LAYOUT_INPUTS) flow/$(2).tcl $(3))
+
+$(SKY)/$(1).odb: $(SKY)/$(1).sum
+	$$(call layout,flow/$(2).tcl,$(SKY)/$(1).log)
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan,$(SKY)/1_synth.v))
+$(eval $(call stage,2_2_tapcell,tapcell,$(SKY)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_pdn,pdn,$(SKY)/2_2_tapcell.odb))
+$(eval $(call stage,2_4_scan_swap,scan_swap,$(SKY)/2_3_pdn.odb))
+$(eval $(call stage,3_1_place_initial,place_initial,$(SKY)/2_4_scan_swap.odb))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(SKY)/3_1_place_initial.odb))
+$(eval $(call stage,3_3_place_global,place_global,$(SKY)/3_2_scan_stitch.odb))
+$(eval $(call stage,3_4_repair,repair,$(SKY)/3_3_place_global.odb))
+$(eval $(call stage,3_5_place_detail,place_detail,$(SKY)/3_4_repair.odb))
+
+floorplan: $(SKY)/2_4_scan_swap.odb
+
+place: $(SKY)/3_place.png
+
+$(SKY)/3_place.def: $(SKY)/3_5_place_detail.odb
+
+$(SKY)/3_place.png: $(SKY)/3_place.def flow/image.tcl
+	$(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
+
+# CHECKS
+# ci-place stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply, and on a miss of the
+# floorplan and scan targets.
+check-floorplan: $(SKY)/3_5_place_detail.odb
+	$(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan.log
+
+ci-place: place
+	$(call layout,flow/check_place.tcl,$(SKY)/check_place.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_place.log
+	$(MAKE) check-floorplan
+
+# EQUIVALENCE
+# The placed netlist, with its scan chains, against the RTL.
+equiv: $(SKY)/3_5_place_detail.odb
+	$(call equivalence,$(realpath build)/puffin_vld/equiv,$(TOP),$(SKY)/3_place.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/stages)
+
+# SIGN-OFF, EARLY
+early: $(SKY)/3_place.def
+	signoff run signoff/puffin_vld.toml --early $(SKY)/3_place.def
+
+early-ihp: $(IHP)/1_synth.v
+	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
+
+clean:
+	rm -rf $(SKY) $(IHP)

@@ -1,0 +1,69 @@
+# KIT
+set pdk_libs    $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef    $pdk_libs/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef    $pdk_libs/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib    $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site        unithd
+set tap_cell    sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell    sky130_fd_sc_hd__conb_1
+set dont_use    {*probe* *lpflow*}
+
+# Run-time copies of the SRAM views, made by flow/macro_views.py
+set build       $::env(BUILD)
+set views       $build/views
+set top_store   sky130_sram_2kbyte_1rw1r_32x512_8
+set fifo_store  sky130_sram_1kbyte_1rw1r_32x256_8
+set flag_store  sky130_sram_1kbyte_1rw1r_8x1024_8
+
+# FLOORPLAN
+# Core of 7174 sites by 607 rows, 3300.04 x 1651.04 um, inside a margin of
+# 22 sites and 4 rows.
+set core_sites  7174
+set core_rows   607
+set margin_x    10.12
+set margin_y    10.88
+
+# Macro columns in core coordinates, west to east, with the instances of each
+# store taken in name order. Every macro side with used pins faces a channel
+# of at least 60 um. The lower row stands on the south band.
+set band_height 519.52
+set top_x       {60.26 803.62 1546.98}
+set flag_x      {60.26 575.92 1091.58}
+set fifo_x      {1679.92 2219.96 2760.00}
+set macro_halo  2.0
+
+# Pins on met2, 10 tracks apart, from the given x (die coordinates) eastwards.
+set pin_layer   met2
+set pin_pitch   4.6
+set pin_width   0.28
+set pin_length  1.0
+set south_pins {
+    {450.0  {bs_valid bs_ready bs_data}}
+    {1150.0 {cmd_valid cmd_ready cmd_data}}
+    {1500.0 {res_valid res_ready res_data}}
+    {2250.0 {coef_valid coef_ready coef_last coef_tag coef_data}}
+}
+set north_pins {
+    {2300.0 {scan_in scan_en test_mode clk rst_n pclk presetn paddr psel penable pwrite pwdata prdata pready pslverr scan_out}}
+}
+
+# POWER GRID
+set rail_width  0.48
+set strap4_width 1.6
+set strap4_pitch 54.28
+set strap5_width 3.2
+set strap5_pitch 54.4
+
+# ROUTING
+set signal_layers met1-met5
+
+# SCAN
+set scan_chains 8
+set scan_band   21.76
+set sync_first_stage {*.stage1[$]*}
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+
+# PLACEMENT
+set place_density 0.45
+set place_seed  1
+set setup_margin 0.0

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Run-time copies of the sky130 SRAM views for the layout flow.
+
+The Liberty copy drops the 0.04 ns max_transition of the address and mask
+pins, which no cell meets at ss and which stops repair. The SDC sets the limit
+that the flow repairs to, and sign-off lists these pins as macro pins.
+
+The LEF copy gives every input pin an ANTENNAGATEAREA, because the kit's LEF
+has none and nets into the macro could otherwise break the antenna rule while
+the router's own check passes.
+"""
+
+import argparse
+import pathlib
+import re
+
+GATE_AREA = "0.06"
+
+
+def copy_liberty(source, target):
+    text = source.read_text()
+    kept = [line for line in text.splitlines(keepends=True)
+            if not re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line)]
+    dropped = len(text.splitlines()) - len(kept)
+    if dropped == 0:
+        raise SystemExit(f"{source}: no 0.04 ns max_transition found")
+    target.write_text(f"/* generated-by: flow/macro_views.py from {source.name} */\n" + "".join(kept))
+    return dropped
+
+
+def copy_lef(source, target):
+    lines = source.read_text().splitlines(keepends=True)
+    out = []
+    added = 0
+    for line in lines:
+        out.append(line)
+        if re.match(r"\s*DIRECTION\s+INPUT\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            out.append(f"{indent}ANTENNAGATEAREA {GATE_AREA} ;\n")
+            added += 1
+    if added == 0:
+        raise SystemExit(f"{source}: no input pin found")
+    target.write_text(f"# generated-by: flow/macro_views.py from {source.name}\n" + "".join(out))
+    return added
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--kit", required=True, help="folder of sky130_sram_macros")
+    parser.add_argument("--out", required=True, help="folder for the copies")
+    parser.add_argument("macros", nargs="+")
+    args = parser.parse_args()
+
+    kit = pathlib.Path(args.kit)
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name in args.macros:
+        libs = sorted((kit / "lib").glob(f"{name}_TT_*.lib"))
+        if len(libs) != 1:
+            raise SystemExit(f"{name}: expected one typical Liberty, found {len(libs)}")
+        dropped = copy_liberty(libs[0], out / libs[0].name)
+        added = copy_lef(kit / "lef" / f"{name}.lef", out / f"{name}.lef")
+        print(f"{name}: {dropped} slew limits dropped, {added} input pins given a gate area")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,18 @@
+source flow/config.tcl
+set database $build/3_3_place_global.odb
+source flow/open.tcl
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# ELECTRICAL REPAIR
+# Slew, capacitance and fan-out first. This also builds the buffer trees of
+# scan_en and of the synchronized resets.
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR
+# The clocks are still ideal. Hold waits for the clock tree.
+repair_timing -setup -setup_margin $setup_margin
+
+write_db $build/3_4_repair.odb
