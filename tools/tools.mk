@@ -39,7 +39,7 @@ define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp -r $(6) $(1)/in/stages
 	python3 flow/remove_ports.py --top $(2) --port scan_out $(3) $(1)/in/net.v
-	gatesyn ref --top $(2) $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(2) $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out --all-boxes \
 	    --findings $(1)/in/ref_findings.txt -o $(1)/in/ref.v $(shell cat $(4)) > $(1)/ref.log 2>&1 \
 	    || { tail -30 $(1)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
