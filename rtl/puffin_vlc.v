@@ -82,13 +82,14 @@ module puffin_vlc (
     reg [2:0]  run_size;        // R + 3
 
     // SYMBOL FIFO
-    reg [1:0]  out_count;
-    reg        spare_dc;
-    reg [5:0]  spare_pos;
-    reg [11:0] spare_value;
-    reg        spare_empty;
-    reg        spare_end;
-    reg        spare_error;
+    localparam RING_BITS = 5;
+    localparam COUNT_BITS = RING_BITS + 1;
+    localparam [COUNT_BITS-1:0] OUT_DEPTH = (1 << RING_BITS) + 1;    // head and ring
+
+    reg [COUNT_BITS-1:0] out_count;
+    reg [21:0]          ring [0:(1<<RING_BITS)-1];
+    reg [RING_BITS-1:0] ring_read;
+    reg [RING_BITS-1:0] ring_write;
 
     // TABLE MATCH
     wire [5:0] match_len;
@@ -139,7 +140,7 @@ module puffin_vlc (
     wire        fixed_cycle = esc_mode3 | esc_dc;
     wire [5:0]  code_len = match_len | ({6{ac_esc}} & esc_total);
     wire [5:0]  symbol_len = fixed_cycle ? fixed_len : code_len;
-    wire        out_room = out_count != 2'd2;
+    wire        out_room = out_count != OUT_DEPTH;
     wire        go = active & ~empty_block & out_room & res_room;
     assign vlc_len = go ? symbol_len : 6'd0;
 
@@ -331,46 +332,40 @@ module puffin_vlc (
     end
 
     // SYMBOL FIFO
-    wire pop = sym_valid & sym_ready;
-    wire to_head = push & ((out_count == 2'd0) | ((out_count == 2'd1) & pop));
-    wire to_spare = push & ~to_head;
+    // The head beat sits in the output registers and the rest in a small ring.
+    wire [21:0] beat = {beat_dc, beat_pos, beat_value, beat_empty, beat_end, fail};
+    wire [21:0] ring_out = ring[ring_read];
+    wire        pop = sym_valid & sym_ready;
+    wire [COUNT_BITS-1:0] out_next = out_count + {{COUNT_BITS-1{1'b0}}, push} - {{COUNT_BITS-1{1'b0}}, pop};
+    wire        to_head = push & ((out_count == 0) | ((out_count == 1) & pop));
+    wire        to_ring = push & ~to_head;
+    wire        from_ring = pop & (out_count > 1);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_count <= 2'd0;
+            out_count <= {COUNT_BITS{1'b0}};
+            ring_read <= {RING_BITS{1'b0}};
+            ring_write <= {RING_BITS{1'b0}};
             sym_valid <= 1'b0;
         end else begin
-            out_count <= out_count + {1'b0, push} - {1'b0, pop};
-            sym_valid <= (out_count + {1'b0, push} - {1'b0, pop}) != 2'd0;
+            out_count <= out_next;
+            ring_read <= ring_read + {{RING_BITS-1{1'b0}}, from_ring};
+            ring_write <= ring_write + {{RING_BITS-1{1'b0}}, to_ring};
+            sym_valid <= out_next != 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (to_ring) begin
+            ring[ring_write] <= beat;
         end
     end
 
     always @(posedge clk) begin
         if (to_head) begin
-            sym_dc <= beat_dc;
-            sym_pos <= beat_pos;
-            sym_value <= beat_value;
-            sym_empty <= beat_empty;
-            sym_end <= beat_end;
-            sym_error <= fail;
-        end else if (pop) begin
-            sym_dc <= spare_dc;
-            sym_pos <= spare_pos;
-            sym_value <= spare_value;
-            sym_empty <= spare_empty;
-            sym_end <= spare_end;
-            sym_error <= spare_error;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (to_spare) begin
-            spare_dc <= beat_dc;
-            spare_pos <= beat_pos;
-            spare_value <= beat_value;
-            spare_empty <= beat_empty;
-            spare_end <= beat_end;
-            spare_error <= fail;
+            {sym_dc, sym_pos, sym_value, sym_empty, sym_end, sym_error} <= beat;
+        end else if (from_ring) begin
+            {sym_dc, sym_pos, sym_value, sym_empty, sym_end, sym_error} <= ring_out;
         end
     end
 
