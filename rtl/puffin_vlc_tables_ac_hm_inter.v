@@ -12,7 +12,6 @@ module puffin_vlc_tables_ac_hm_inter (
 );
 
     wire [178:0] hit;
-    wire [18:0] ends;
 
     // CODES
     assign hit[0] = bits[31:28] == 4'b0000;
@@ -196,25 +195,21 @@ module puffin_vlc_tables_ac_hm_inter (
     assign hit[178] = bits[31:20] == 12'b111111111010;
 
     // CODE LENGTHS
-    assign ends[4] = hit[0] | hit[23] | hit[34];
-    assign ends[5] = hit[1] | hit[2] | hit[24] | hit[35] | hit[42] | hit[49] | hit[101];
-    assign ends[6] = hit[3] | hit[25] | hit[26] | hit[36] | hit[43] | hit[44] | hit[50] | hit[54] | hit[55] | hit[59] | hit[63] | hit[102] | hit[110] | hit[111] | hit[115] | hit[119];
-    assign ends[7] = hit[4] | hit[27] | hit[37] | hit[45] | hit[51] | hit[56] | hit[60] | hit[64] | hit[67] | hit[68] | hit[70] | hit[73] | hit[103] | hit[112] | hit[116] | hit[120] | hit[123] | hit[126] | hit[129];
-    assign ends[8] = hit[5] | hit[28] | hit[38] | hit[39] | hit[46] | hit[52] | hit[53] | hit[57] | hit[61] | hit[62] | hit[65] | hit[69] | hit[71] | hit[74] | hit[76] | hit[79] | hit[81] | hit[104] | hit[105] | hit[113] | hit[117] | hit[118] | hit[121] | hit[124] | hit[125] | hit[127] | hit[130] | hit[132] | hit[134] | hit[136];
-    assign ends[9] = hit[6] | hit[7] | hit[29] | hit[40] | hit[47] | hit[58] | hit[66] | hit[72] | hit[75] | hit[77] | hit[78] | hit[80] | hit[82] | hit[83] | hit[85] | hit[87] | hit[106] | hit[114] | hit[122] | hit[128] | hit[131] | hit[133] | hit[135] | hit[137] | hit[138] | hit[140];
-    assign ends[10] = hit[8] | hit[30] | hit[31] | hit[41] | hit[48] | hit[84] | hit[86] | hit[88] | hit[89] | hit[91] | hit[107] | hit[139] | hit[141] | hit[142] | hit[143] | hit[144] | hit[146];
-    assign ends[11] = hit[9] | hit[32] | hit[90] | hit[92] | hit[93] | hit[94] | hit[95] | hit[108] | hit[145] | hit[147] | hit[148] | hit[149] | hit[150] | hit[152];
-    assign ends[12] = hit[10] | hit[33] | hit[96] | hit[97] | hit[98] | hit[109] | hit[151] | hit[153] | hit[154] | hit[155] | hit[178];
-    assign ends[13] = hit[11] | hit[12] | hit[99] | hit[100] | hit[156] | hit[157];
-    assign ends[14] = hit[13] | hit[158] | hit[159] | hit[160];
-    assign ends[15] = hit[14] | hit[161] | hit[162];
-    assign ends[16] = hit[15] | hit[163] | hit[164] | hit[165];
-    assign ends[17] = hit[16] | hit[17] | hit[166] | hit[167] | hit[168];
-    assign ends[18] = hit[18] | hit[19] | hit[20] | hit[21] | hit[22] | hit[169] | hit[170] | hit[171] | hit[172] | hit[173] | hit[174] | hit[175] | hit[176] | hit[177];
-    assign ends[0] = 1'b0;
-    assign ends[1] = 1'b0;
-    assign ends[2] = 1'b0;
-    assign ends[3] = 1'b0;
+    wire code_len_4 = hit[0] | hit[23] | hit[34];
+    wire code_len_5 = hit[1] | hit[2] | hit[24] | hit[35] | hit[42] | hit[49] | hit[101];
+    wire code_len_6 = hit[3] | hit[25] | hit[26] | hit[36] | hit[43] | hit[44] | hit[50] | hit[54] | hit[55] | hit[59] | hit[63] | hit[102] | hit[110] | hit[111] | hit[115] | hit[119];
+    wire code_len_7 = hit[4] | hit[27] | hit[37] | hit[45] | hit[51] | hit[56] | hit[60] | hit[64] | hit[67] | hit[68] | hit[70] | hit[73] | hit[103] | hit[112] | hit[116] | hit[120] | hit[123] | hit[126] | hit[129];
+    wire code_len_8 = hit[5] | hit[28] | hit[38] | hit[39] | hit[46] | hit[52] | hit[53] | hit[57] | hit[61] | hit[62] | hit[65] | hit[69] | hit[71] | hit[74] | hit[76] | hit[79] | hit[81] | hit[104] | hit[105] | hit[113] | hit[117] | hit[118] | hit[121] | hit[124] | hit[125] | hit[127] | hit[130] | hit[132] | hit[134] | hit[136];
+    wire code_len_9 = hit[6] | hit[7] | hit[29] | hit[40] | hit[47] | hit[58] | hit[66] | hit[72] | hit[75] | hit[77] | hit[78] | hit[80] | hit[82] | hit[83] | hit[85] | hit[87] | hit[106] | hit[114] | hit[122] | hit[128] | hit[131] | hit[133] | hit[135] | hit[137] | hit[138] | hit[140];
+    wire code_len_10 = hit[8] | hit[30] | hit[31] | hit[41] | hit[48] | hit[84] | hit[86] | hit[88] | hit[89] | hit[91] | hit[107] | hit[139] | hit[141] | hit[142] | hit[143] | hit[144] | hit[146];
+    wire code_len_11 = hit[9] | hit[32] | hit[90] | hit[92] | hit[93] | hit[94] | hit[95] | hit[108] | hit[145] | hit[147] | hit[148] | hit[149] | hit[150] | hit[152];
+    wire code_len_12 = hit[10] | hit[33] | hit[96] | hit[97] | hit[98] | hit[109] | hit[151] | hit[153] | hit[154] | hit[155] | hit[178];
+    wire code_len_13 = hit[11] | hit[12] | hit[99] | hit[100] | hit[156] | hit[157];
+    wire code_len_14 = hit[13] | hit[158] | hit[159] | hit[160];
+    wire code_len_15 = hit[14] | hit[161] | hit[162];
+    wire code_len_16 = hit[15] | hit[163] | hit[164] | hit[165];
+    wire code_len_17 = hit[16] | hit[17] | hit[166] | hit[167] | hit[168];
+    wire code_len_18 = hit[18] | hit[19] | hit[20] | hit[21] | hit[22] | hit[169] | hit[170] | hit[171] | hit[172] | hit[173] | hit[174] | hit[175] | hit[176] | hit[177];
 
     // SYMBOL
     assign esc = hit[178];
@@ -1077,20 +1072,20 @@ module puffin_vlc_tables_ac_hm_inter (
         ({7{hit[176]}} & 7'd2) |
         ({7{hit[177]}} & 7'd2);
     assign last = hit[101] | hit[102] | hit[103] | hit[104] | hit[105] | hit[106] | hit[107] | hit[108] | hit[109] | hit[110] | hit[111] | hit[112] | hit[113] | hit[114] | hit[115] | hit[116] | hit[117] | hit[118] | hit[119] | hit[120] | hit[121] | hit[122] | hit[123] | hit[124] | hit[125] | hit[126] | hit[127] | hit[128] | hit[129] | hit[130] | hit[131] | hit[132] | hit[133] | hit[134] | hit[135] | hit[136] | hit[137] | hit[138] | hit[139] | hit[140] | hit[141] | hit[142] | hit[143] | hit[144] | hit[145] | hit[146] | hit[147] | hit[148] | hit[149] | hit[150] | hit[151] | hit[152] | hit[153] | hit[154] | hit[155] | hit[156] | hit[157] | hit[158] | hit[159] | hit[160] | hit[161] | hit[162] | hit[163] | hit[164] | hit[165] | hit[166] | hit[167] | hit[168] | hit[169] | hit[170] | hit[171] | hit[172] | hit[173] | hit[174] | hit[175] | hit[176] | hit[177];
-    assign sign = (ends[4] & bits[27]) |
-        (ends[5] & bits[26]) |
-        (ends[6] & bits[25]) |
-        (ends[7] & bits[24]) |
-        (ends[8] & bits[23]) |
-        (ends[9] & bits[22]) |
-        (ends[10] & bits[21]) |
-        (ends[11] & bits[20]) |
-        (ends[12] & bits[19]) |
-        (ends[13] & bits[18]) |
-        (ends[14] & bits[17]) |
-        (ends[15] & bits[16]) |
-        (ends[16] & bits[15]) |
-        (ends[17] & bits[14]) |
-        (ends[18] & bits[13]);
+    assign sign = (code_len_4 & bits[27]) |
+        (code_len_5 & bits[26]) |
+        (code_len_6 & bits[25]) |
+        (code_len_7 & bits[24]) |
+        (code_len_8 & bits[23]) |
+        (code_len_9 & bits[22]) |
+        (code_len_10 & bits[21]) |
+        (code_len_11 & bits[20]) |
+        (code_len_12 & bits[19]) |
+        (code_len_13 & bits[18]) |
+        (code_len_14 & bits[17]) |
+        (code_len_15 & bits[16]) |
+        (code_len_16 & bits[15]) |
+        (code_len_17 & bits[14]) |
+        (code_len_18 & bits[13]);
 
 endmodule

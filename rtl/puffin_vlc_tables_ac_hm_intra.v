@@ -12,7 +12,6 @@ module puffin_vlc_tables_ac_hm_intra (
 );
 
     wire [127:0] hit;
-    wire [18:0] ends;
 
     // CODES
     assign hit[0] = bits[31:29] == 3'b000;
@@ -145,25 +144,22 @@ module puffin_vlc_tables_ac_hm_intra (
     assign hit[127] = bits[31:21] == 11'b11111111011;
 
     // CODE LENGTHS
-    assign ends[3] = hit[0];
-    assign ends[4] = hit[1] | hit[27] | hit[37];
-    assign ends[5] = hit[2] | hit[28] | hit[38] | hit[44] | hit[49] | hit[77] | hit[85];
-    assign ends[6] = hit[3] | hit[29] | hit[30] | hit[39] | hit[45] | hit[46] | hit[50] | hit[53] | hit[54] | hit[56] | hit[78] | hit[86] | hit[88] | hit[90];
-    assign ends[7] = hit[4] | hit[5] | hit[31] | hit[40] | hit[47] | hit[51] | hit[55] | hit[57] | hit[59] | hit[60] | hit[61] | hit[63] | hit[79] | hit[80] | hit[87] | hit[89] | hit[91] | hit[92] | hit[94];
-    assign ends[8] = hit[6] | hit[32] | hit[41] | hit[42] | hit[48] | hit[52] | hit[58] | hit[62] | hit[64] | hit[65] | hit[67] | hit[81] | hit[93] | hit[95] | hit[96] | hit[97] | hit[98];
-    assign ends[9] = hit[7] | hit[33] | hit[43] | hit[66] | hit[68] | hit[69] | hit[70] | hit[82] | hit[99] | hit[100];
-    assign ends[10] = hit[8] | hit[34] | hit[35] | hit[71] | hit[72] | hit[73] | hit[83] | hit[101] | hit[102];
-    assign ends[11] = hit[9] | hit[10] | hit[36] | hit[74] | hit[75] | hit[84] | hit[103] | hit[104] | hit[105] | hit[127];
-    assign ends[12] = hit[11] | hit[76] | hit[106] | hit[107];
-    assign ends[13] = hit[12] | hit[108] | hit[109] | hit[110];
-    assign ends[14] = hit[13] | hit[14] | hit[111] | hit[112];
-    assign ends[15] = hit[15] | hit[113] | hit[114];
-    assign ends[16] = hit[16] | hit[115] | hit[116] | hit[117];
-    assign ends[17] = hit[17] | hit[18] | hit[118] | hit[119] | hit[120];
-    assign ends[18] = hit[19] | hit[20] | hit[21] | hit[22] | hit[23] | hit[24] | hit[25] | hit[26] | hit[121] | hit[122] | hit[123] | hit[124] | hit[125] | hit[126];
-    assign ends[0] = 1'b0;
-    assign ends[1] = 1'b0;
-    assign ends[2] = 1'b0;
+    wire code_len_3 = hit[0];
+    wire code_len_4 = hit[1] | hit[27] | hit[37];
+    wire code_len_5 = hit[2] | hit[28] | hit[38] | hit[44] | hit[49] | hit[77] | hit[85];
+    wire code_len_6 = hit[3] | hit[29] | hit[30] | hit[39] | hit[45] | hit[46] | hit[50] | hit[53] | hit[54] | hit[56] | hit[78] | hit[86] | hit[88] | hit[90];
+    wire code_len_7 = hit[4] | hit[5] | hit[31] | hit[40] | hit[47] | hit[51] | hit[55] | hit[57] | hit[59] | hit[60] | hit[61] | hit[63] | hit[79] | hit[80] | hit[87] | hit[89] | hit[91] | hit[92] | hit[94];
+    wire code_len_8 = hit[6] | hit[32] | hit[41] | hit[42] | hit[48] | hit[52] | hit[58] | hit[62] | hit[64] | hit[65] | hit[67] | hit[81] | hit[93] | hit[95] | hit[96] | hit[97] | hit[98];
+    wire code_len_9 = hit[7] | hit[33] | hit[43] | hit[66] | hit[68] | hit[69] | hit[70] | hit[82] | hit[99] | hit[100];
+    wire code_len_10 = hit[8] | hit[34] | hit[35] | hit[71] | hit[72] | hit[73] | hit[83] | hit[101] | hit[102];
+    wire code_len_11 = hit[9] | hit[10] | hit[36] | hit[74] | hit[75] | hit[84] | hit[103] | hit[104] | hit[105] | hit[127];
+    wire code_len_12 = hit[11] | hit[76] | hit[106] | hit[107];
+    wire code_len_13 = hit[12] | hit[108] | hit[109] | hit[110];
+    wire code_len_14 = hit[13] | hit[14] | hit[111] | hit[112];
+    wire code_len_15 = hit[15] | hit[113] | hit[114];
+    wire code_len_16 = hit[16] | hit[115] | hit[116] | hit[117];
+    wire code_len_17 = hit[17] | hit[18] | hit[118] | hit[119] | hit[120];
+    wire code_len_18 = hit[19] | hit[20] | hit[21] | hit[22] | hit[23] | hit[24] | hit[25] | hit[26] | hit[121] | hit[122] | hit[123] | hit[124] | hit[125] | hit[126];
 
     // SYMBOL
     assign esc = hit[127];
@@ -768,21 +764,21 @@ module puffin_vlc_tables_ac_hm_intra (
         ({7{hit[125]}} & 7'd2) |
         ({7{hit[126]}} & 7'd2);
     assign last = hit[77] | hit[78] | hit[79] | hit[80] | hit[81] | hit[82] | hit[83] | hit[84] | hit[85] | hit[86] | hit[87] | hit[88] | hit[89] | hit[90] | hit[91] | hit[92] | hit[93] | hit[94] | hit[95] | hit[96] | hit[97] | hit[98] | hit[99] | hit[100] | hit[101] | hit[102] | hit[103] | hit[104] | hit[105] | hit[106] | hit[107] | hit[108] | hit[109] | hit[110] | hit[111] | hit[112] | hit[113] | hit[114] | hit[115] | hit[116] | hit[117] | hit[118] | hit[119] | hit[120] | hit[121] | hit[122] | hit[123] | hit[124] | hit[125] | hit[126];
-    assign sign = (ends[3] & bits[28]) |
-        (ends[4] & bits[27]) |
-        (ends[5] & bits[26]) |
-        (ends[6] & bits[25]) |
-        (ends[7] & bits[24]) |
-        (ends[8] & bits[23]) |
-        (ends[9] & bits[22]) |
-        (ends[10] & bits[21]) |
-        (ends[11] & bits[20]) |
-        (ends[12] & bits[19]) |
-        (ends[13] & bits[18]) |
-        (ends[14] & bits[17]) |
-        (ends[15] & bits[16]) |
-        (ends[16] & bits[15]) |
-        (ends[17] & bits[14]) |
-        (ends[18] & bits[13]);
+    assign sign = (code_len_3 & bits[28]) |
+        (code_len_4 & bits[27]) |
+        (code_len_5 & bits[26]) |
+        (code_len_6 & bits[25]) |
+        (code_len_7 & bits[24]) |
+        (code_len_8 & bits[23]) |
+        (code_len_9 & bits[22]) |
+        (code_len_10 & bits[21]) |
+        (code_len_11 & bits[20]) |
+        (code_len_12 & bits[19]) |
+        (code_len_13 & bits[18]) |
+        (code_len_14 & bits[17]) |
+        (code_len_15 & bits[16]) |
+        (code_len_16 & bits[15]) |
+        (code_len_17 & bits[14]) |
+        (code_len_18 & bits[13]);
 
 endmodule

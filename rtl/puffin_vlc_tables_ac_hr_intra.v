@@ -12,7 +12,6 @@ module puffin_vlc_tables_ac_hr_intra (
 );
 
     wire [148:0] hit;
-    wire [18:0] ends;
 
     // CODES
     assign hit[0] = bits[31:28] == 4'b0000;
@@ -166,25 +165,21 @@ module puffin_vlc_tables_ac_hr_intra (
     assign hit[148] = bits[31:21] == 11'b11111111001;
 
     // CODE LENGTHS
-    assign ends[4] = hit[0] | hit[1] | hit[56];
-    assign ends[5] = hit[2] | hit[3] | hit[57] | hit[58] | hit[76] | hit[77] | hit[84] | hit[110] | hit[111];
-    assign ends[6] = hit[4] | hit[5] | hit[59] | hit[60] | hit[78] | hit[79] | hit[85] | hit[86] | hit[89] | hit[90] | hit[93] | hit[112] | hit[122] | hit[123] | hit[128];
-    assign ends[7] = hit[6] | hit[7] | hit[61] | hit[62] | hit[80] | hit[81] | hit[87] | hit[88] | hit[91] | hit[92] | hit[94] | hit[95] | hit[96] | hit[97] | hit[113] | hit[114] | hit[115] | hit[124] | hit[125] | hit[129] | hit[130] | hit[131] | hit[132] | hit[133];
-    assign ends[8] = hit[8] | hit[9] | hit[63] | hit[64] | hit[82] | hit[83] | hit[98] | hit[99] | hit[100] | hit[101] | hit[116] | hit[117] | hit[126] | hit[127] | hit[134] | hit[135] | hit[136] | hit[137];
-    assign ends[9] = hit[10] | hit[11] | hit[65] | hit[66] | hit[102] | hit[103] | hit[104] | hit[105] | hit[118] | hit[138] | hit[139];
-    assign ends[10] = hit[12] | hit[13] | hit[67] | hit[68] | hit[106] | hit[107] | hit[119] | hit[120] | hit[121] | hit[140] | hit[141];
-    assign ends[11] = hit[14] | hit[15] | hit[69] | hit[70] | hit[108] | hit[142] | hit[143] | hit[148];
-    assign ends[12] = hit[16] | hit[17] | hit[18] | hit[71] | hit[72] | hit[109] | hit[144] | hit[145];
-    assign ends[13] = hit[19] | hit[73] | hit[74] | hit[146];
-    assign ends[14] = hit[20] | hit[21] | hit[22] | hit[75] | hit[147];
-    assign ends[15] = hit[23];
-    assign ends[16] = hit[24] | hit[25];
-    assign ends[17] = hit[26] | hit[27];
-    assign ends[18] = hit[28] | hit[29] | hit[30] | hit[31] | hit[32] | hit[33] | hit[34] | hit[35] | hit[36] | hit[37] | hit[38] | hit[39] | hit[40] | hit[41] | hit[42] | hit[43] | hit[44] | hit[45] | hit[46] | hit[47] | hit[48] | hit[49] | hit[50] | hit[51] | hit[52] | hit[53] | hit[54] | hit[55];
-    assign ends[0] = 1'b0;
-    assign ends[1] = 1'b0;
-    assign ends[2] = 1'b0;
-    assign ends[3] = 1'b0;
+    wire code_len_4 = hit[0] | hit[1] | hit[56];
+    wire code_len_5 = hit[2] | hit[3] | hit[57] | hit[58] | hit[76] | hit[77] | hit[84] | hit[110] | hit[111];
+    wire code_len_6 = hit[4] | hit[5] | hit[59] | hit[60] | hit[78] | hit[79] | hit[85] | hit[86] | hit[89] | hit[90] | hit[93] | hit[112] | hit[122] | hit[123] | hit[128];
+    wire code_len_7 = hit[6] | hit[7] | hit[61] | hit[62] | hit[80] | hit[81] | hit[87] | hit[88] | hit[91] | hit[92] | hit[94] | hit[95] | hit[96] | hit[97] | hit[113] | hit[114] | hit[115] | hit[124] | hit[125] | hit[129] | hit[130] | hit[131] | hit[132] | hit[133];
+    wire code_len_8 = hit[8] | hit[9] | hit[63] | hit[64] | hit[82] | hit[83] | hit[98] | hit[99] | hit[100] | hit[101] | hit[116] | hit[117] | hit[126] | hit[127] | hit[134] | hit[135] | hit[136] | hit[137];
+    wire code_len_9 = hit[10] | hit[11] | hit[65] | hit[66] | hit[102] | hit[103] | hit[104] | hit[105] | hit[118] | hit[138] | hit[139];
+    wire code_len_10 = hit[12] | hit[13] | hit[67] | hit[68] | hit[106] | hit[107] | hit[119] | hit[120] | hit[121] | hit[140] | hit[141];
+    wire code_len_11 = hit[14] | hit[15] | hit[69] | hit[70] | hit[108] | hit[142] | hit[143] | hit[148];
+    wire code_len_12 = hit[16] | hit[17] | hit[18] | hit[71] | hit[72] | hit[109] | hit[144] | hit[145];
+    wire code_len_13 = hit[19] | hit[73] | hit[74] | hit[146];
+    wire code_len_14 = hit[20] | hit[21] | hit[22] | hit[75] | hit[147];
+    wire code_len_15 = hit[23];
+    wire code_len_16 = hit[24] | hit[25];
+    wire code_len_17 = hit[26] | hit[27];
+    wire code_len_18 = hit[28] | hit[29] | hit[30] | hit[31] | hit[32] | hit[33] | hit[34] | hit[35] | hit[36] | hit[37] | hit[38] | hit[39] | hit[40] | hit[41] | hit[42] | hit[43] | hit[44] | hit[45] | hit[46] | hit[47] | hit[48] | hit[49] | hit[50] | hit[51] | hit[52] | hit[53] | hit[54] | hit[55];
 
     // SYMBOL
     assign esc = hit[148];
@@ -861,20 +856,20 @@ module puffin_vlc_tables_ac_hr_intra (
         ({7{hit[146]}} & 7'd2) |
         ({7{hit[147]}} & 7'd2);
     assign last = hit[110] | hit[111] | hit[112] | hit[113] | hit[114] | hit[115] | hit[116] | hit[117] | hit[118] | hit[119] | hit[120] | hit[121] | hit[122] | hit[123] | hit[124] | hit[125] | hit[126] | hit[127] | hit[128] | hit[129] | hit[130] | hit[131] | hit[132] | hit[133] | hit[134] | hit[135] | hit[136] | hit[137] | hit[138] | hit[139] | hit[140] | hit[141] | hit[142] | hit[143] | hit[144] | hit[145] | hit[146] | hit[147];
-    assign sign = (ends[4] & bits[27]) |
-        (ends[5] & bits[26]) |
-        (ends[6] & bits[25]) |
-        (ends[7] & bits[24]) |
-        (ends[8] & bits[23]) |
-        (ends[9] & bits[22]) |
-        (ends[10] & bits[21]) |
-        (ends[11] & bits[20]) |
-        (ends[12] & bits[19]) |
-        (ends[13] & bits[18]) |
-        (ends[14] & bits[17]) |
-        (ends[15] & bits[16]) |
-        (ends[16] & bits[15]) |
-        (ends[17] & bits[14]) |
-        (ends[18] & bits[13]);
+    assign sign = (code_len_4 & bits[27]) |
+        (code_len_5 & bits[26]) |
+        (code_len_6 & bits[25]) |
+        (code_len_7 & bits[24]) |
+        (code_len_8 & bits[23]) |
+        (code_len_9 & bits[22]) |
+        (code_len_10 & bits[21]) |
+        (code_len_11 & bits[20]) |
+        (code_len_12 & bits[19]) |
+        (code_len_13 & bits[18]) |
+        (code_len_14 & bits[17]) |
+        (code_len_15 & bits[16]) |
+        (code_len_16 & bits[15]) |
+        (code_len_17 & bits[14]) |
+        (code_len_18 & bits[13]);
 
 endmodule

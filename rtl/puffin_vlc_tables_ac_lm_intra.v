@@ -12,7 +12,6 @@ module puffin_vlc_tables_ac_lm_intra (
 );
 
     wire [90:0] hit;
-    wire [17:0] ends;
 
     // CODES
     assign hit[0] = bits[31:29] == 3'b000;
@@ -108,24 +107,21 @@ module puffin_vlc_tables_ac_lm_intra (
     assign hit[90] = bits[31:21] == 11'b11111111100;
 
     // CODE LENGTHS
-    assign ends[3] = hit[0];
-    assign ends[4] = hit[1] | hit[16] | hit[17] | hit[26];
-    assign ends[5] = hit[2] | hit[18] | hit[27] | hit[32] | hit[36] | hit[54] | hit[58];
-    assign ends[6] = hit[3] | hit[19] | hit[28] | hit[33] | hit[34] | hit[37] | hit[39] | hit[42] | hit[55] | hit[56] | hit[59] | hit[61] | hit[63];
-    assign ends[7] = hit[4] | hit[5] | hit[20] | hit[29] | hit[35] | hit[38] | hit[40] | hit[41] | hit[43] | hit[44] | hit[46] | hit[57] | hit[60] | hit[62] | hit[64] | hit[65] | hit[67];
-    assign ends[8] = hit[6] | hit[21] | hit[30] | hit[31] | hit[45] | hit[47] | hit[48] | hit[49] | hit[66] | hit[68] | hit[69] | hit[70];
-    assign ends[9] = hit[7] | hit[22] | hit[50] | hit[51] | hit[71] | hit[72];
-    assign ends[10] = hit[8] | hit[23] | hit[24] | hit[52] | hit[53] | hit[73] | hit[74] | hit[75];
-    assign ends[11] = hit[9] | hit[25] | hit[76] | hit[77] | hit[90];
-    assign ends[12] = hit[10] | hit[11] | hit[78];
-    assign ends[13] = hit[12] | hit[79] | hit[80];
-    assign ends[14] = hit[13] | hit[81] | hit[82];
-    assign ends[15] = hit[14] | hit[83] | hit[84] | hit[85];
-    assign ends[16] = hit[15] | hit[86] | hit[87];
-    assign ends[17] = hit[88] | hit[89];
-    assign ends[0] = 1'b0;
-    assign ends[1] = 1'b0;
-    assign ends[2] = 1'b0;
+    wire code_len_3 = hit[0];
+    wire code_len_4 = hit[1] | hit[16] | hit[17] | hit[26];
+    wire code_len_5 = hit[2] | hit[18] | hit[27] | hit[32] | hit[36] | hit[54] | hit[58];
+    wire code_len_6 = hit[3] | hit[19] | hit[28] | hit[33] | hit[34] | hit[37] | hit[39] | hit[42] | hit[55] | hit[56] | hit[59] | hit[61] | hit[63];
+    wire code_len_7 = hit[4] | hit[5] | hit[20] | hit[29] | hit[35] | hit[38] | hit[40] | hit[41] | hit[43] | hit[44] | hit[46] | hit[57] | hit[60] | hit[62] | hit[64] | hit[65] | hit[67];
+    wire code_len_8 = hit[6] | hit[21] | hit[30] | hit[31] | hit[45] | hit[47] | hit[48] | hit[49] | hit[66] | hit[68] | hit[69] | hit[70];
+    wire code_len_9 = hit[7] | hit[22] | hit[50] | hit[51] | hit[71] | hit[72];
+    wire code_len_10 = hit[8] | hit[23] | hit[24] | hit[52] | hit[53] | hit[73] | hit[74] | hit[75];
+    wire code_len_11 = hit[9] | hit[25] | hit[76] | hit[77] | hit[90];
+    wire code_len_12 = hit[10] | hit[11] | hit[78];
+    wire code_len_13 = hit[12] | hit[79] | hit[80];
+    wire code_len_14 = hit[13] | hit[81] | hit[82];
+    wire code_len_15 = hit[14] | hit[83] | hit[84] | hit[85];
+    wire code_len_16 = hit[15] | hit[86] | hit[87];
+    wire code_len_17 = hit[88] | hit[89];
 
     // SYMBOL
     assign esc = hit[90];
@@ -560,20 +556,20 @@ module puffin_vlc_tables_ac_lm_intra (
         ({7{hit[88]}} & 7'd2) |
         ({7{hit[89]}} & 7'd2);
     assign last = hit[54] | hit[55] | hit[56] | hit[57] | hit[58] | hit[59] | hit[60] | hit[61] | hit[62] | hit[63] | hit[64] | hit[65] | hit[66] | hit[67] | hit[68] | hit[69] | hit[70] | hit[71] | hit[72] | hit[73] | hit[74] | hit[75] | hit[76] | hit[77] | hit[78] | hit[79] | hit[80] | hit[81] | hit[82] | hit[83] | hit[84] | hit[85] | hit[86] | hit[87] | hit[88] | hit[89];
-    assign sign = (ends[3] & bits[28]) |
-        (ends[4] & bits[27]) |
-        (ends[5] & bits[26]) |
-        (ends[6] & bits[25]) |
-        (ends[7] & bits[24]) |
-        (ends[8] & bits[23]) |
-        (ends[9] & bits[22]) |
-        (ends[10] & bits[21]) |
-        (ends[11] & bits[20]) |
-        (ends[12] & bits[19]) |
-        (ends[13] & bits[18]) |
-        (ends[14] & bits[17]) |
-        (ends[15] & bits[16]) |
-        (ends[16] & bits[15]) |
-        (ends[17] & bits[14]);
+    assign sign = (code_len_3 & bits[28]) |
+        (code_len_4 & bits[27]) |
+        (code_len_5 & bits[26]) |
+        (code_len_6 & bits[25]) |
+        (code_len_7 & bits[24]) |
+        (code_len_8 & bits[23]) |
+        (code_len_9 & bits[22]) |
+        (code_len_10 & bits[21]) |
+        (code_len_11 & bits[20]) |
+        (code_len_12 & bits[19]) |
+        (code_len_13 & bits[18]) |
+        (code_len_14 & bits[17]) |
+        (code_len_15 & bits[16]) |
+        (code_len_16 & bits[15]) |
+        (code_len_17 & bits[14]);
 
 endmodule

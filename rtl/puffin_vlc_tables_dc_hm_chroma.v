@@ -10,7 +10,6 @@ module puffin_vlc_tables_dc_hm_chroma (
 );
 
     wire [119:0] hit;
-    wire [23:0] ends;
 
     // CODES
     assign hit[0] = bits[31:29] == 3'b000;
@@ -135,30 +134,27 @@ module puffin_vlc_tables_dc_hm_chroma (
     assign hit[119] = bits[31:9] == 23'b11111111111111111111111;
 
     // CODE LENGTHS
-    assign ends[3] = hit[0] | hit[1] | hit[2] | hit[3];
-    assign ends[4] = hit[4] | hit[5] | hit[6] | hit[7];
-    assign ends[5] = hit[8] | hit[9] | hit[10] | hit[11];
-    assign ends[6] = hit[12] | hit[13] | hit[14] | hit[15];
-    assign ends[7] = hit[16] | hit[17] | hit[18] | hit[19];
-    assign ends[8] = hit[20] | hit[21] | hit[22] | hit[23];
-    assign ends[9] = hit[24] | hit[25] | hit[26] | hit[27];
-    assign ends[10] = hit[28] | hit[29] | hit[30] | hit[31];
-    assign ends[11] = hit[32] | hit[33] | hit[34] | hit[35];
-    assign ends[12] = hit[36] | hit[37] | hit[38] | hit[39];
-    assign ends[13] = hit[40] | hit[41] | hit[42] | hit[43];
-    assign ends[14] = hit[44] | hit[45] | hit[46] | hit[47];
-    assign ends[15] = hit[48] | hit[49] | hit[50] | hit[51];
-    assign ends[16] = hit[52] | hit[53] | hit[54] | hit[55];
-    assign ends[17] = hit[56] | hit[57] | hit[58];
-    assign ends[18] = hit[59] | hit[60] | hit[61] | hit[62] | hit[63];
-    assign ends[19] = hit[64] | hit[65] | hit[66] | hit[67];
-    assign ends[20] = hit[68] | hit[69] | hit[70] | hit[71];
-    assign ends[21] = hit[72] | hit[73] | hit[74] | hit[75];
-    assign ends[22] = hit[76] | hit[77] | hit[78] | hit[79];
-    assign ends[23] = hit[80] | hit[81] | hit[82] | hit[83] | hit[84] | hit[85] | hit[86] | hit[87] | hit[88] | hit[89] | hit[90] | hit[91] | hit[92] | hit[93] | hit[94] | hit[95] | hit[96] | hit[97] | hit[98] | hit[99] | hit[100] | hit[101] | hit[102] | hit[103] | hit[104] | hit[105] | hit[106] | hit[107] | hit[108] | hit[109] | hit[110] | hit[111] | hit[112] | hit[113] | hit[114] | hit[115] | hit[116] | hit[117] | hit[118] | hit[119];
-    assign ends[0] = 1'b0;
-    assign ends[1] = 1'b0;
-    assign ends[2] = 1'b0;
+    wire code_len_3 = hit[0] | hit[1] | hit[2] | hit[3];
+    wire code_len_4 = hit[4] | hit[5] | hit[6] | hit[7];
+    wire code_len_5 = hit[8] | hit[9] | hit[10] | hit[11];
+    wire code_len_6 = hit[12] | hit[13] | hit[14] | hit[15];
+    wire code_len_7 = hit[16] | hit[17] | hit[18] | hit[19];
+    wire code_len_8 = hit[20] | hit[21] | hit[22] | hit[23];
+    wire code_len_9 = hit[24] | hit[25] | hit[26] | hit[27];
+    wire code_len_10 = hit[28] | hit[29] | hit[30] | hit[31];
+    wire code_len_11 = hit[32] | hit[33] | hit[34] | hit[35];
+    wire code_len_12 = hit[36] | hit[37] | hit[38] | hit[39];
+    wire code_len_13 = hit[40] | hit[41] | hit[42] | hit[43];
+    wire code_len_14 = hit[44] | hit[45] | hit[46] | hit[47];
+    wire code_len_15 = hit[48] | hit[49] | hit[50] | hit[51];
+    wire code_len_16 = hit[52] | hit[53] | hit[54] | hit[55];
+    wire code_len_17 = hit[56] | hit[57] | hit[58];
+    wire code_len_18 = hit[59] | hit[60] | hit[61] | hit[62] | hit[63];
+    wire code_len_19 = hit[64] | hit[65] | hit[66] | hit[67];
+    wire code_len_20 = hit[68] | hit[69] | hit[70] | hit[71];
+    wire code_len_21 = hit[72] | hit[73] | hit[74] | hit[75];
+    wire code_len_22 = hit[76] | hit[77] | hit[78] | hit[79];
+    wire code_len_23 = hit[80] | hit[81] | hit[82] | hit[83] | hit[84] | hit[85] | hit[86] | hit[87] | hit[88] | hit[89] | hit[90] | hit[91] | hit[92] | hit[93] | hit[94] | hit[95] | hit[96] | hit[97] | hit[98] | hit[99] | hit[100] | hit[101] | hit[102] | hit[103] | hit[104] | hit[105] | hit[106] | hit[107] | hit[108] | hit[109] | hit[110] | hit[111] | hit[112] | hit[113] | hit[114] | hit[115] | hit[116] | hit[117] | hit[118] | hit[119];
 
     // SYMBOL
     assign esc = hit[119];
@@ -640,68 +636,68 @@ module puffin_vlc_tables_dc_hm_chroma (
         ({7{hit[116]}} & 7'd116) |
         ({7{hit[117]}} & 7'd117) |
         ({7{hit[118]}} & 7'd118);
-    assign tail[2] = (ends[3] & bits[28]) |
-        (ends[4] & bits[27]) |
-        (ends[5] & bits[26]) |
-        (ends[6] & bits[25]) |
-        (ends[7] & bits[24]) |
-        (ends[8] & bits[23]) |
-        (ends[9] & bits[22]) |
-        (ends[10] & bits[21]) |
-        (ends[11] & bits[20]) |
-        (ends[12] & bits[19]) |
-        (ends[13] & bits[18]) |
-        (ends[14] & bits[17]) |
-        (ends[15] & bits[16]) |
-        (ends[16] & bits[15]) |
-        (ends[17] & bits[14]) |
-        (ends[18] & bits[13]) |
-        (ends[19] & bits[12]) |
-        (ends[20] & bits[11]) |
-        (ends[21] & bits[10]) |
-        (ends[22] & bits[9]) |
-        (ends[23] & bits[8]);
-    assign tail[1] = (ends[3] & bits[27]) |
-        (ends[4] & bits[26]) |
-        (ends[5] & bits[25]) |
-        (ends[6] & bits[24]) |
-        (ends[7] & bits[23]) |
-        (ends[8] & bits[22]) |
-        (ends[9] & bits[21]) |
-        (ends[10] & bits[20]) |
-        (ends[11] & bits[19]) |
-        (ends[12] & bits[18]) |
-        (ends[13] & bits[17]) |
-        (ends[14] & bits[16]) |
-        (ends[15] & bits[15]) |
-        (ends[16] & bits[14]) |
-        (ends[17] & bits[13]) |
-        (ends[18] & bits[12]) |
-        (ends[19] & bits[11]) |
-        (ends[20] & bits[10]) |
-        (ends[21] & bits[9]) |
-        (ends[22] & bits[8]) |
-        (ends[23] & bits[7]);
-    assign tail[0] = (ends[3] & bits[26]) |
-        (ends[4] & bits[25]) |
-        (ends[5] & bits[24]) |
-        (ends[6] & bits[23]) |
-        (ends[7] & bits[22]) |
-        (ends[8] & bits[21]) |
-        (ends[9] & bits[20]) |
-        (ends[10] & bits[19]) |
-        (ends[11] & bits[18]) |
-        (ends[12] & bits[17]) |
-        (ends[13] & bits[16]) |
-        (ends[14] & bits[15]) |
-        (ends[15] & bits[14]) |
-        (ends[16] & bits[13]) |
-        (ends[17] & bits[12]) |
-        (ends[18] & bits[11]) |
-        (ends[19] & bits[10]) |
-        (ends[20] & bits[9]) |
-        (ends[21] & bits[8]) |
-        (ends[22] & bits[7]) |
-        (ends[23] & bits[6]);
+    assign tail[2] = (code_len_3 & bits[28]) |
+        (code_len_4 & bits[27]) |
+        (code_len_5 & bits[26]) |
+        (code_len_6 & bits[25]) |
+        (code_len_7 & bits[24]) |
+        (code_len_8 & bits[23]) |
+        (code_len_9 & bits[22]) |
+        (code_len_10 & bits[21]) |
+        (code_len_11 & bits[20]) |
+        (code_len_12 & bits[19]) |
+        (code_len_13 & bits[18]) |
+        (code_len_14 & bits[17]) |
+        (code_len_15 & bits[16]) |
+        (code_len_16 & bits[15]) |
+        (code_len_17 & bits[14]) |
+        (code_len_18 & bits[13]) |
+        (code_len_19 & bits[12]) |
+        (code_len_20 & bits[11]) |
+        (code_len_21 & bits[10]) |
+        (code_len_22 & bits[9]) |
+        (code_len_23 & bits[8]);
+    assign tail[1] = (code_len_3 & bits[27]) |
+        (code_len_4 & bits[26]) |
+        (code_len_5 & bits[25]) |
+        (code_len_6 & bits[24]) |
+        (code_len_7 & bits[23]) |
+        (code_len_8 & bits[22]) |
+        (code_len_9 & bits[21]) |
+        (code_len_10 & bits[20]) |
+        (code_len_11 & bits[19]) |
+        (code_len_12 & bits[18]) |
+        (code_len_13 & bits[17]) |
+        (code_len_14 & bits[16]) |
+        (code_len_15 & bits[15]) |
+        (code_len_16 & bits[14]) |
+        (code_len_17 & bits[13]) |
+        (code_len_18 & bits[12]) |
+        (code_len_19 & bits[11]) |
+        (code_len_20 & bits[10]) |
+        (code_len_21 & bits[9]) |
+        (code_len_22 & bits[8]) |
+        (code_len_23 & bits[7]);
+    assign tail[0] = (code_len_3 & bits[26]) |
+        (code_len_4 & bits[25]) |
+        (code_len_5 & bits[24]) |
+        (code_len_6 & bits[23]) |
+        (code_len_7 & bits[22]) |
+        (code_len_8 & bits[21]) |
+        (code_len_9 & bits[20]) |
+        (code_len_10 & bits[19]) |
+        (code_len_11 & bits[18]) |
+        (code_len_12 & bits[17]) |
+        (code_len_13 & bits[16]) |
+        (code_len_14 & bits[15]) |
+        (code_len_15 & bits[14]) |
+        (code_len_16 & bits[13]) |
+        (code_len_17 & bits[12]) |
+        (code_len_18 & bits[11]) |
+        (code_len_19 & bits[10]) |
+        (code_len_20 & bits[9]) |
+        (code_len_21 & bits[8]) |
+        (code_len_22 & bits[7]) |
+        (code_len_23 & bits[6]);
 
 endmodule
