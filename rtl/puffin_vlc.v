@@ -141,7 +141,7 @@ module puffin_vlc (
     wire [5:0]  code_len = match_len | ({6{ac_esc}} & esc_total);
     wire [5:0]  symbol_len = fixed_cycle ? fixed_len : code_len;
     wire        out_room = out_count != OUT_DEPTH;
-    wire        go = active & ~empty_block & out_room & res_room;
+    wire        go = active & ~empty_block & out_room & res_room & win_ok;
     assign vlc_len = go ? symbol_len : 6'd0;
 
     wire step = active & out_room & res_room & vlc_own & (empty_block | win_ok);
