@@ -370,7 +370,12 @@ and 6 of ``clk``.
   the first cycle after it. The core goes on decoding with its sets. A commit
   whose handshake was open is still taken by the core, with the values that
   were committed.
-- Both together: everything above.
+- Both together: everything above, except that a commit whose handshake was
+  open is dropped and the core keeps the reset values. A COMMIT write that an
+  APB reset cuts off before it completes opens no handshake.
+
+At power-up both resets must be asserted together, because the commit handshake
+is cleared only while both are low.
 
 The first access after a reset may start in the first cycle after the reset
 ends, and is completed once the logic is out of reset, because the port

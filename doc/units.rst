@@ -6,10 +6,10 @@ below, one module a file in ``rtl/``. The memory and clock-gate wrappers have
 the same module names in ``rtl/sky130/`` and ``rtl/ihp/``, and the build picks
 one folder.
 
-======== ============== ===================================================
-Instance Module         Content
-======== ============== ===================================================
-u_rst    puffin_reset_sync  core reset synchronizer (one for each clock)
+======== ================== ===============================================
+Instance Module             Content
+======== ================== ===============================================
+u_rst_*  puffin_reset_sync  reset synchronizers (u_rst_core, u_rst_apb)
 u_apb    puffin_apb     APB slave, commit holding registers, crossing
 u_win    puffin_win     stream buffer and bit window
 u_ctl    puffin_ctl     command queue, header reads, results, active set
