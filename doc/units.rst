@@ -10,11 +10,11 @@ one folder.
 Instance Module             Content
 ======== ================== ===============================================
 u_rst_*  puffin_reset_sync  reset synchronizers (u_rst_core, u_rst_apb)
-u_apb    puffin_apb     APB slave, commit holding registers, crossing
-u_win    puffin_win     stream buffer and bit window
-u_ctl    puffin_ctl     command queue, header reads, results, active set
-u_vlc    puffin_vlc     run-level-last and DC decode
-u_bpl    puffin_bpl     bitplane decode, flag planes
+u_apb    puffin_apb         APB slave, commit holding registers, crossing
+u_win    puffin_win         stream buffer and bit window
+u_ctl    puffin_ctl         command queue, header reads, results, active set
+u_vlc    puffin_vlc         run-level-last and DC decode
+u_bpl    puffin_bpl         bitplane decode, flag planes
 u_pred   puffin_pred    DC/AC prediction, top predictors
 u_scan   puffin_scan    inverse scan, banks, coefficient FIFO, output
 ======== ============== ===================================================
@@ -157,7 +157,7 @@ puffin_vlc       ``clk``, ``rst_n``, ``win_bits[63:0]``, ``win_ok``, the
                  symbol stream (``sym_valid`` to ``sym_error``), and
                  front-end ports
 puffin_pred,     ``clk``, ``rst_n``, ``scan_en``, and between them the job
-puffin_scan      (``job_valid``, ``job_ready``, ``job_cmd``), the symbol
+puffin_scan          (``job_valid``, ``job_ready``, ``job_cmd``), the symbol
                  stream and the coefficient port (``coef_valid``,
                  ``coef_ready``, ``coef_data[127:0]``, ``coef_last``,
                  ``coef_tag[7:0]``), and back-end ports
