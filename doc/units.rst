@@ -15,9 +15,9 @@ u_win    puffin_win         stream buffer and bit window
 u_ctl    puffin_ctl         command queue, header reads, results, active set
 u_vlc    puffin_vlc         run-level-last and DC decode
 u_bpl    puffin_bpl         bitplane decode, flag planes
-u_pred   puffin_pred    DC/AC prediction, top predictors
-u_scan   puffin_scan    inverse scan, banks, coefficient FIFO, output
-======== ============== ===================================================
+u_pred   puffin_pred        DC/AC prediction, top predictors
+u_scan   puffin_scan        inverse scan, banks, coefficient FIFO, output
+======== ================== ===============================================
 
 Common wrappers, in ``rtl/``: ``puffin_sync`` (two-stage synchronizer, ports
 ``clk``, ``rst_n``, ``d``, ``q``) and ``puffin_reset_sync`` (ports ``clk``,
