@@ -101,19 +101,19 @@ in the same order.
 
 The decoder then sends the block's symbols on a valid/ready stream:
 
-============== ==============================================================
-Signal         Meaning
-============== ==============================================================
-sym_valid      a beat
-sym_ready      the back end takes it; low on a block's first beat while no
-               bank is free
-sym_dc         the beat is the DC differential of an intra block
-sym_pos[5:0]   scan position of an AC level
-sym_value[11:0] signed level or DC differential, saturated
-sym_empty      the beat carries no value
-sym_end        the block's last beat
-sym_error      with ``sym_end``: the block ended with an error
-============== ==============================================================
+================ ============================================================
+Signal           Meaning
+================ ============================================================
+sym_valid        a beat
+sym_ready        the back end takes it; low on a block's first beat while no
+                 bank is free
+sym_dc           the beat is the DC differential of an intra block
+sym_pos[5:0]     scan position of an AC level
+sym_value[11:0]  signed level or DC differential, saturated
+sym_empty        the beat carries no value
+sym_end          the block's last beat
+sym_error        with ``sym_end``: the block ended with an error
+================ ============================================================
 
 Every block sends at least one beat, and its last beat has ``sym_end``. An
 intra block without AC sends its DC beat with ``sym_end``. An inter block
