@@ -272,17 +272,17 @@ the stream into flag plane 0, 1 or 2. Plane 3 reads nothing and returns
 ``0x80000000``. It
 reads INVERT (1 bit) and the IMODE code, then the plane in that mode.
 
-======== ====== ========================================================
-IMODE    Code   Coding
-======== ====== ========================================================
-0 raw    0000   none: the plane is marked raw
-1 norm2  10     pairs
-2 diff2  001    pairs, then the differential
-3 norm6  11     tiles of six, then residual columns and rows
-4 diff6  0001   tiles of six, then the differential
-5 rowskip 010   row skip
-6 colskip 011   column skip
-======== ====== ========================================================
+========= ====== =======================================================
+IMODE     Code   Coding
+========= ====== =======================================================
+0 raw     0000   none: the plane is marked raw
+1 norm2   10     pairs
+2 diff2   001    pairs, then the differential
+3 norm6   11     tiles of six, then residual columns and rows
+4 diff6   0001   tiles of six, then the differential
+5 rowskip 010    row skip
+6 colskip 011    column skip
+========= ====== =======================================================
 
 - Flags are numbered in raster order, index ``y * width + x``.
 - Pairs: with an odd flag count, flag 0 is sent first as one bit. Then each

@@ -167,7 +167,7 @@ command input to register             6.7 ns       6.2 ns
 register to result output             5.3 ns       7.6 ns
 register to coefficient output        6.7 ns       6.2 ns
 APB input or output                   9.0 ns       10.4 ns
-top-predictor read to capture         after the falling edge, about 5.5 ns
+top-predictor read to capture         falling edge about 5.5 ns
 ===================================== ============ ===================
 
 Every output is driven from a register, and no ready depends on a valid in the
