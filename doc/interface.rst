@@ -119,8 +119,11 @@ The block turnaround is the number of cycles from the cycle in which a block's
 last symbol is decoded to the cycle in which the next block's first symbol is
 decoded (1 when they are back to back). A turnaround counts as unstalled when,
 throughout it, the next block's command was already queued, the window held the
-bits that the decoder needed, and the coefficient path was not stalled by
-``coef_ready``. A BLOCK with no symbols in the stream (an inter block with
+bits that the decoder needed, and neither the coefficient path nor the result
+port was stalled (``coef_valid`` high with ``coef_ready`` low, or ``res_valid``
+high with ``res_ready`` low). A symbol counts as decoded in the cycle that
+consumes its bits, so an escape counts its second cycle at the end of a block
+and its first at the start. A BLOCK with no symbols in the stream (an inter block with
 ``ac_coded`` 0) is not counted.
 
 BLOCK command

@@ -74,7 +74,9 @@ Window
 ------
 
 ``puffin_win`` presents ``win_bits[63:0]`` (bit 63 is the next stream bit) and
-``win_ok``, which is high when all 64 bits are stream bits. In each cycle
+``win_ok``, which is high when all 64 bits are stream bits and at least 32
+more are buffered behind them, so any consumption of up to 32 bits leaves a
+full window. In each cycle
 exactly one unit owns the window, as ``puffin_ctl`` selects: the VLC decoder,
 the bitplane decoder or the header reader. The owner's length (0 to 32) is
 consumed at the next edge, and only when ``win_ok`` is high. A unit that sees
