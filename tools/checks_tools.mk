@@ -1,6 +1,3 @@
-# Command lines of the simulator and the router for the checks in
-# scripts/checks.mk. The check scripts add plusargs and read the logs.
-
 CHECK_THREADS ?= 4
 
 # FOUR-STATE SIMULATION
