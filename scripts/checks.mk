@@ -1,0 +1,79 @@
+CHECK_GOAL := $(.DEFAULT_GOAL)
+
+include tools/checks_tools.mk
+
+# INPUTS
+CHECKS          := build/checks
+CHECK_SKY       := build/puffin_vld
+CHECK_IHP       := build/puffin_vld_ihp
+CHECK_RTL_LISTS := rtl/common.f rtl/sky130/kit.f
+CHECK_SYNTH     := $(CHECK_SKY)/1_synth.v
+CHECK_IHP_SYNTH := $(CHECK_IHP)/1_synth.v
+CHECK_PLACED    := $(or $(wildcard $(CHECK_SKY)/3_place.v),$(CHECKS)/scan/3_place.v)
+CHECK_BENCH     := tb/puffin_vld_tb.sv
+COMPARE_RUNS    ?=
+
+.PHONY: xcheck scan-sim compare-ihp
+
+# CELL AND MEMORY MODELS
+CHECK_SKY_KIT   := $(PDK_ROOT)/sky130A/libs.ref
+CHECK_IHP_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SKY_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+CHECK_IHP_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
+
+CHECK_SRAM_COPIES := $(foreach sram,$(CHECK_SKY_SRAMS),$(CHECKS)/models/$(sram).v)
+CHECK_SKY_MODELS := $(CHECK_SRAM_COPIES) \
+    $(CHECK_SKY_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+    $(CHECK_SKY_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CHECK_IHP_MODELS := $(foreach sram,$(CHECK_IHP_SRAMS),$(CHECK_IHP_KIT)/sg13g2_sram/verilog/$(sram).v) \
+    $(CHECK_IHP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CHECK_IHP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(CHECK_IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(CHECK_IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# The sky130 SRAM models print every access. Run-time copies with VERBOSE
+# at 0 keep the logs readable.
+$(CHECKS)/models/%.v: $(CHECK_SKY_KIT)/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+
+# $(1): list, $(2): files ahead of the file lists, $(3): file lists, $(4): files after them.
+define check_list
+	@mkdir -p $(dir $(1))
+	printf '%s\n' $(2) > $(1)
+	$(if $(3),cat $(3) >> $(1))
+	printf '%s\n' $(4) >> $(1)
+endef
+
+# FOUR-STATE CHECK
+xcheck: $(CHECK_SRAM_COPIES)
+	$(call check_list,$(CHECKS)/xcheck/rtl.f,tb/puffin_vld_xcheck_tb.sv,$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
+	$(call check_list,$(CHECKS)/xcheck/netlist.f,tb/puffin_vld_xcheck_tb.sv $(CHECK_SYNTH),,$(CHECK_SKY_MODELS))
+	python3 scripts/check_xprop.py --out $(CHECKS)/xcheck \
+	    --run rtl $(CHECKS)/xcheck/rtl.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/rtl.f,$(CHECK_THREADS))' \
+	    --run netlist $(CHECKS)/xcheck/netlist.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/netlist.f,$(CHECK_THREADS))'
+
+# SCAN SHIFT
+# The flow writes 3_place.v beside 3_place.def. Where only the DEF is there,
+# the netlist is written from it.
+scan-sim: $(CHECK_SRAM_COPIES)
+	@mkdir -p $(CHECKS)/scan
+ifeq ($(CHECK_PLACED),$(CHECKS)/scan/3_place.v)
+	BUILD=$(CHECK_SKY) CHECK_NETLIST=$(CHECK_PLACED) $(call check_layout,scripts/check_scan_def.tcl,$(CHECKS)/scan/def.log)
+endif
+	$(call check_list,$(CHECKS)/scan/scan.f,tb/puffin_vld_scan_tb.sv $(CHECK_PLACED),,$(CHECK_SKY_MODELS))
+	python3 scripts/check_scan.py --netlist $(CHECK_PLACED) --out $(CHECKS)/scan --list $(CHECKS)/scan/scan.f \
+	    --sim '$(call check_sim,puffin_vld_scan_tb,$(CHECKS)/scan/scan.f,$(CHECK_THREADS))'
+
+# IHP AGAINST SKY130
+# Every bench run of design.json on both synthesized netlists, one thread a
+# simulation. COMPARE_RUNS=workload,headers takes a subset.
+compare-ihp: $(CHECK_SRAM_COPIES)
+	$(call check_list,$(CHECKS)/ihp/sky130.f,$(CHECK_BENCH) $(CHECK_SYNTH),,$(CHECK_SKY_MODELS))
+	$(call check_list,$(CHECKS)/ihp/ihp.f,$(CHECK_BENCH) $(CHECK_IHP_SYNTH),,$(CHECK_IHP_MODELS))
+	python3 scripts/compare_ihp.py --out $(CHECKS)/ihp --jobs $(CHECK_THREADS) $(if $(COMPARE_RUNS),--runs $(COMPARE_RUNS)) \
+	    --sky $(CHECKS)/ihp/sky130.f '$(call check_sim,puffin_vld_tb,$(CHECKS)/ihp/sky130.f,1)' \
+	    --ihp $(CHECKS)/ihp/ihp.f '$(call check_sim,puffin_vld_tb,$(CHECKS)/ihp/ihp.f,1)'
+
+# The include leaves the default goal to the including Makefile.
+.DEFAULT_GOAL := $(CHECK_GOAL)
