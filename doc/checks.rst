@@ -1,0 +1,137 @@
+Four-state, scan and IHP checks
+===============================
+
+Three short checks cover what sign-off does not look at: the block out of
+reset in a four-state simulation, a shift through every scan chain of the
+placed netlist, and the top-level testbench on the IHP reference netlist
+against the sky130 one. They live in ``scripts/checks.mk``, which the main
+Makefile includes, and the command lines of the simulator and the router are
+in ``tools/checks_tools.mk``. Results go to ``build/checks/``, and each check
+uses 4 threads (``CHECK_THREADS``).
+
+=============== ============================== ============================================ =====================================================
+Target          Testbench                      Design                                       Passes when
+=============== ============================== ============================================ =====================================================
+``xcheck``      ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/1_synth.v``       both runs end with ``XCHECK PASS``
+``scan-sim``    ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/3_place.v``               every chain traces from ``scan_in[i]`` to
+                                                                                            ``scan_out[i]`` and shifts 256 bits without error
+``compare-ihp`` ``tb/puffin_vld_tb.sv``        ``build/puffin_vld/1_synth.v`` and           every bench run passes on both netlists and prints
+                                               ``build/puffin_vld_ihp/1_synth.v``           the same lines
+=============== ============================== ============================================ =====================================================
+
+Every simulation is four-state. Netlists start from X and use the kits'
+functional cell models without specify blocks, so they run at zero delay. The
+sky130 SRAM models print every access, so the checks use run-time copies with
+``VERBOSE`` at 0 in ``build/checks/models/``. A check fails when the simulator
+can't be started, when a listed file is missing, and when a line that it reads
+is absent from the log.
+
+Four-state check
+----------------
+
+The testbench drives every input to a known value from time 0. It asserts
+``rst_n`` and ``presetn`` together at 1 ns, holds them for the minimum of
+80 ns (6 ``clk`` and 4 ``pclk`` edges) and releases them between clock edges.
+``clk`` runs at 13.33 ns and ``pclk`` at 20 ns.
+
+After the release, the APB master reads ``ID``, writes ``SIZE`` and ``CODING``
+with the case's first parameter set, commits it, polls ``COMMIT`` until idle,
+reads ``SIZE`` back and reads an unmapped address. The command driver then
+sends the start of ``tests/cases/workload`` (its PICTURE and header reads up to
+and including the first BLOCK), then STATUS of each counter, ALIGN and an
+unknown opcode, 15 commands in all. The stream comes from the case's
+``stream.hex``, and ``res_ready`` and ``coef_ready`` stay high. ``+case=DIR``
+takes another case.
+
+From the release on, every falling ``clk`` edge checks:
+
+* ``bs_ready``, ``cmd_ready``, ``res_valid``, ``coef_valid``, ``coef_last``
+  and ``scan_out`` are neither X nor Z,
+* ``res_data`` is known while ``res_valid`` is high,
+* ``coef_data`` and ``coef_tag`` are known while ``coef_valid`` is high.
+
+Every falling ``pclk`` edge checks ``pready`` and ``pslverr``, and ``prdata``
+where a read completes. The run lasts at least 500 ``clk`` cycles and until
+all 15 results and the block's 8 rows have been taken. It fails if they have
+not arrived after 20,000 cycles. We need that condition because an unknown
+inside the block can stall a handshake while the port still shows 0, since
+RTL simulation takes the ``else`` branch of an ``if`` on X.
+
+The check does not cover:
+
+* unknowns that reach no port in this sequence, which has one block, one
+  parameter set, no bitplane and no stalls,
+* FLAG of a plane never decoded, whose result bits ``[1:0]`` the interface
+  leaves unknown (the sequence issues none),
+* a reset during traffic, or one reset without the other,
+* the IHP netlist and the placed netlist.
+
+Scan shift
+----------
+
+``scripts/check_scan.py`` reads the placed netlist and traces each chain from
+``scan_in[i]``. From a net it follows buffers and inverters to the next
+``SCD`` pin, then goes on from that flop's ``Q``, until it reaches
+``scan_out[i]``. It fails where a net leads to no scan input or to more than
+one, where a chain ends at another chain's output, where a flop is met twice,
+and where a cell with an ``SCD`` pin lies on no chain. It also follows each
+flop's clock back through buffers and clock gates, and the flops of chain 0
+must be clocked from ``pclk`` and those of chains 1 to 7 from ``clk``. The chain
+lengths, and whether a chain inverts, go to the testbench as plusargs, and
+the chain order is written to ``build/checks/scan/chains.txt``. Where the
+flow has left ``3_place.def`` without ``3_place.v``, the router writes the
+netlist from the DEF first.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and both resets high,
+ties the other inputs low and runs ``clk`` and ``pclk`` in phase at the shift
+period of 40 ns. Each chain gets its own 32-bit LFSR sequence for the length
+of the longest chain plus 256 shifts. ``scan_in`` changes and ``scan_out`` is
+read at the falling edge. After shift n, chain i of length L must show bit
+n - L of its sequence, for 256 bits a chain. A chain one flop longer or
+shorter reads about half of those bits wrong.
+
+The check does not cover capture (``scan_en`` low in test mode), the SRAMs,
+fault coverage, or the hold timing of the shift path. The reset bypass and
+the clock-gate test enables are covered only as far as the shift needs them.
+
+IHP against sky130
+------------------
+
+``scripts/compare_ihp.py`` runs the top-level testbench once for each entry of
+``bench.plusargs`` in ``design.json`` (11 runs) on both synthesized netlists,
+four simulations at a time. A run passes when both logs exit 0, end with
+``BENCH PASS`` and hold a ``SUMMARY`` line, and when the lines that the
+testbench prints are the same in both, in the same order. Those are the lines
+that begin with ``CASE``, ``NOTE``, ``ERROR``, ``FIGURE``, ``SUMMARY``,
+``BENCH``, ``APB register``, ``commit handshake``, ``reset`` and ``resets``.
+Lines of the simulator and the models are not compared. The table goes to
+``build/checks/ihp/compare.txt``. ``COMPARE_RUNS=workload,headers`` runs a
+subset, and ``--compare-only`` compares the logs already in the folder.
+
+The testbench's cycle counts are ``FIGURE block_gap_cycles``,
+``FIGURE cycles_per_mb`` (workload run), the ``COMMIT`` handshake length and
+the times on ``ERROR`` lines. It prints no length of the whole run. A line
+``CYCLES N`` ahead of ``BENCH``, with N the ``clk`` cycles from the first
+reset release to the end of the run, would let the comparison catch a shift
+in timing that moves none of the figures.
+
+The check does not cover the IHP layout (the reference is synthesized only),
+timing, or any behaviour that the testbench itself does not compare.
+
+Failure trials
+--------------
+
+Each check was run on a bad scratch copy under ``build/checks/trial/``.
+
+=============== ============================================================== ==========================================
+Target          Bad input                                                      Result
+=============== ============================================================== ==========================================
+``xcheck``      RTL copy, ``res_valid`` left out of the reset branch of        fails, ``res_valid`` X from the first
+                ``puffin_ctl``                                                 check at 93.31 ns on
+``xcheck``      netlist copy, ``u_ctl.res_valid`` as ``dfxtp`` without reset   fails, ``res_valid`` X
+``scan-sim``    ``SCD`` of ``u_vlc.spare_pos[2]`` moved one flop back          fails in the trace, chain 3 after 499
+                                                                               flops reaches two scan inputs
+``scan-sim``    ``SCE`` of ``u_vlc.spare_value[4]`` tied low                   fails, chain 3 reads 256 of 256 bits wrong
+``compare-ihp`` IHP workload log with ``block_gap_cycles`` 11 changed to 12    fails, line 3 differs
+``compare-ihp`` ``SUMMARY`` line removed, or a log removed                     fails
+=============== ============================================================== ==========================================
