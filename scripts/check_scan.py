@@ -11,6 +11,7 @@ from collections import defaultdict, deque
 
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+SCAN_FLOP = re.compile(r"__s[a-z]*df[a-z]*_\d+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.([A-Za-z_]\w*)\s*\(\s*((?:\\\S+\s*(?:\[\d+\])?)|[^()]*?)\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*$", re.S)
@@ -75,8 +76,9 @@ def trace_chains(cells, resolve, chain_count):
     loads = defaultdict(list)
     scan_flops = set()
     for name, (master, pins) in cells.items():
-        if "SCD" in pins:
+        if "SCD" in pins or SCAN_FLOP.search(master):
             scan_flops.add(name)
+        if "SCD" in pins:
             loads[pins["SCD"]].append((name, "SCD"))
         if "A" in pins and (BUFFER.search(master) or INVERTER.search(master)):
             loads[pins["A"]].append((name, "A"))
