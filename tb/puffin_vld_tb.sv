@@ -387,6 +387,10 @@ module puffin_vld_tb;
   longint workload_end_cycle = -1;
   int workload_last_row = -1;
 
+  int stalled_beats = 0;                            // cycles with bs_valid low while the drivers run
+  int stalled_commands = 0;
+  int stalled_results = 0;                          // cycles with res_valid high and res_ready low
+  int stalled_rows = 0;
   int results_checked = 0;
   int rows_checked = 0;
   int beats_taken = 0;
@@ -414,12 +418,17 @@ module puffin_vld_tb;
   endfunction
 
   // STREAM DMA
+  // In the stalls run a source sometimes waits for its ready before raising valid,
+  // so that valid rises at 0.6 of a cycle whose ready is already high. A ready that
+  // follows the valid of its own cycle then changes after the early read.
   initial begin : stream_dma
     bit taken;
     int gap;
+    int patience;
     int unsigned random_state;
     taken = 0;
     gap = 0;
+    patience = 0;
     random_state = 32'h1234_5678;
     #0.1;
     random_state ^= seed * 32'h9e37_79b9 + 1;
@@ -434,6 +443,8 @@ module puffin_vld_tb;
       else if (!bs_valid) begin
         if (gap > 0)
           gap--;
+        else if (patience > 0 && !bs_ready)
+          patience--;
         else begin
           bs_valid = 1;
           bs_data = beat_next < beat_end ? stream[beat_next] : '0;
@@ -447,6 +458,7 @@ module puffin_vld_tb;
         beats_taken++;
         progress_cycle = cycle;
         gap = stall_run ? draw_gap(random_state, 30, 24) : 0;
+        patience = stall_run && next_random(random_state) % 2 == 0 ? 64 : 0;
       end
     end
   end
@@ -466,10 +478,12 @@ module puffin_vld_tb;
     bit taken;
     bit offered_status;
     int gap;
+    int patience;
     int unsigned random_state;
     taken = 0;
     offered_status = 0;
     gap = 0;
+    patience = 0;
     random_state = 32'h2345_6789;
     #0.1;
     random_state ^= seed * 32'h85eb_ca6b + 3;
@@ -484,6 +498,8 @@ module puffin_vld_tb;
       else if (!cmd_valid) begin
         if (gap > 0)
           gap--;
+        else if (patience > 0 && !cmd_ready)
+          patience--;
         else if (command_next < command_stop && command_next < command_end) begin
           if (!picture_held(command_next)) begin
             cmd_valid = 1;
@@ -508,6 +524,7 @@ module puffin_vld_tb;
           first_command_cycle = cycle;
         progress_cycle = cycle;
         gap = stall_run ? draw_gap(random_state, 30, 24) : 0;
+        patience = stall_run && next_random(random_state) % 2 == 0 ? 64 : 0;
       end
     end
   end
@@ -646,6 +663,14 @@ module puffin_vld_tb;
           report_error($sformatf("a clk-domain output changed after 0.25 of the cycle (bs_ready %b cmd_ready %b res_valid %b coef_valid %b, before %b %b %b %b)",
                                  bs_ready, cmd_ready, res_valid, coef_valid,
                                  early[172], early[171], early[170], early[137]));
+        if (core_enable && !bs_valid)
+          stalled_beats++;
+        if (core_enable && !cmd_valid && command_next < command_end)
+          stalled_commands++;
+        if (res_valid && !res_ready)
+          stalled_results++;
+        if (coef_valid && !coef_ready)
+          stalled_rows++;
         if (!rst_n)
           quiet = 2;
         if (quiet > 0) begin
@@ -656,8 +681,9 @@ module puffin_vld_tb;
             quiet--;
         end
         if (cycle - progress_cycle > longint'(IDLE_LIMIT))
-          stop_run($sformatf("watchdog: no transfer for %0d cycles in segment %0d (results %0d of %0d, rows %0d of %0d, commands %0d, beats %0d)",
-                             IDLE_LIMIT, segment, result_next, command_end, row_next, row_end, command_next, beat_next));
+          stop_run($sformatf("watchdog: no transfer for %0d cycles in segment %0d (results %0d of %0d, rows %0d of %0d, commands %0d, beats %0d, valid/ready bs %b%b cmd %b%b res %b%b coef %b%b)",
+                             IDLE_LIMIT, segment, result_next, command_end, row_next, row_end, command_next, beat_next,
+                             bs_valid, bs_ready, cmd_valid, cmd_ready, res_valid, res_ready, coef_valid, coef_ready));
         check_error_budget();
       end
     end
@@ -708,7 +734,10 @@ module puffin_vld_tb;
   int boundary_set = -1;                            // set for the APB master to commit ahead of a boundary reset
   int boundary_kind = 0;
   int boundary_delay = 0;
-  int handshake_cycles = -1;
+  int handshake_cycles = -1;                        // COMMIT reads idle this many clk cycles after the write
+  int open_cycles = -1;                             // a reset this many cycles after the write meets an open handshake
+  bit boundary_recommit = 0;
+  int both_resets = 0;
   int apb_sweep = 0;
   bit swept [0:3][0:MAX_SWEEP-1];
 
@@ -735,6 +764,8 @@ module puffin_vld_tb;
       presetn = 0;
       apb_resets++;
     end
+    if (kind == RESET_BOTH)
+      both_resets++;
     reset_edges++;
     monitors_armed = 1;
     #(length_ns);
@@ -948,60 +979,101 @@ module puffin_vld_tb;
     $display("APB register checks done after %0d accesses", apb_accesses);
   endtask
 
+  // Writes the set and COMMIT, then reads COMMIT until idle. A reset of both
+  // domains drops an open commit, and a core reset after the handshake closed
+  // clears the pending set, so in both cases the set is committed once more.
   task automatic commit_values(input logic [31:0] size, input logic [31:0] coding, input int set_index,
                                input bit boundary);
     logic [31:0] value;
     bit dropped;
-    int resets_before;
-    int polls;
+    bit again;
     bit first_read;
+    bit reset_follows;
+    int attempt;
+    int resets_at_write;
+    int apb_before;
+    int core_before;
+    int both_before;
+    int polls;
     real written_ns;
-    int measured;
+    real busy_ns;
     if (set_index >= 0)
       set_started[set_index] = 1;
-    apb_write(ADDR_SIZE, size, WAITS_ONE);
-    apb_write(ADDR_CODING, coding, WAITS_ONE);
-    apb_expect(ADDR_SIZE, size & SIZE_BITS, "SIZE before COMMIT");
-    apb_expect(ADDR_CODING, coding & CODING_BITS, "CODING before COMMIT");
-
-    resets_before = apb_resets;
-    commit_notify = 1;
-    commit_notify_boundary = boundary;
-    apb_transfer(1, ADDR_COMMIT, 32'h1, WAITS_ONE, value, dropped);
-    written_ns = commit_edge_ns;
-
-    // a second commit at once is held, then SIZE is written while the new handshake runs
-    if (apb_run) begin
-      apb_write(ADDR_COMMIT, 32'h1, WAITS_HELD);
-      apb_expect(ADDR_COMMIT, 32'h1, "COMMIT just after a commit");
+    attempt = 0;
+    busy_ns = 0.0;
+    written_ns = 0.0;
+    do begin
+      if (attempt > 0 && both_resets != both_before)
+        apb_expect(ADDR_COMMIT, 32'h0, "COMMIT after a reset of both domains");
       apb_write(ADDR_SIZE, size, WAITS_ONE);
-    end
+      apb_write(ADDR_CODING, coding, WAITS_ONE);
+      apb_expect(ADDR_SIZE, size & SIZE_BITS, "SIZE before COMMIT");
+      apb_expect(ADDR_CODING, coding & CODING_BITS, "CODING before COMMIT");
 
-    polls = 0;
-    first_read = !apb_run;
-    forever begin
-      apb_transfer(0, ADDR_COMMIT, '0, apb_resets == resets_before ? WAITS_ONE : WAITS_ANY, value, dropped);
-      if (!dropped && first_read && apb_resets == resets_before && value !== 32'h1)
-        report_error($sformatf("COMMIT reads %08h just after a commit, expected busy", value));
-      first_read = 0;
-      if (!dropped && value[0] === 1'b0) begin
-        if (apb_resets == resets_before)
-          break;
-        // An APB reset clears busy while the core may still be taking the set.
-        repeat (handshake_cycles + 16) @(clk_sample);
-        resets_before = apb_resets;
-        continue;
+      apb_before = apb_resets;
+      core_before = core_resets;
+      both_before = both_resets;
+      commit_notify = 1;
+      commit_notify_boundary = boundary && attempt == 0;
+      resets_at_write = resets_done;
+      apb_transfer(1, ADDR_COMMIT, 32'h1, WAITS_ONE, value, dropped);
+      written_ns = commit_edge_ns;
+      reset_follows = (boundary && attempt == 0) || (reset_run && commits_written > 1);
+
+      // a second commit at once is held, then SIZE is written while the new handshake runs
+      if (apb_run) begin
+        apb_write(ADDR_COMMIT, 32'h1, WAITS_HELD);
+        apb_expect(ADDR_COMMIT, 32'h1, "COMMIT just after a commit");
+        apb_write(ADDR_SIZE, size, WAITS_ONE);
       end
-      if (!dropped && value !== 32'h1)
-        report_error($sformatf("COMMIT reads %08h while busy", value));
-      polls++;
-      if (polls > POLL_LIMIT)
-        stop_run($sformatf("COMMIT stays busy after committing SIZE %08h CODING %08h", size, coding));
-    end
+
+      polls = 0;
+      first_read = !apb_run;
+      forever begin
+        apb_transfer(0, ADDR_COMMIT, '0, apb_resets == apb_before ? WAITS_ONE : WAITS_ANY, value, dropped);
+        if (dropped)
+          continue;
+        if (first_read && apb_resets == apb_before && value !== 32'h1)
+          report_error($sformatf("COMMIT reads %08h just after a commit, expected busy", value));
+        first_read = 0;
+        if (value === 32'h1)
+          busy_ns = access_edge_ns;
+        else if (value === 32'h0) begin
+          if (apb_resets == apb_before || both_resets != both_before)
+            break;
+          // An APB reset alone clears busy while the core may still be taking the set.
+          repeat (handshake_cycles + 16) @(clk_sample);
+          apb_before = apb_resets;
+          continue;
+        end else
+          report_error($sformatf("COMMIT reads %08h", value));
+        polls++;
+        if (polls > POLL_LIMIT)
+          stop_run($sformatf("COMMIT stays busy after committing SIZE %08h CODING %08h", size, coding));
+      end
+
+      // the reset planned for this commit may come after COMMIT reads idle
+      if (reset_follows)
+        while (resets_done == resets_at_write) begin
+          @(pclk_drive);
+          if (!presetn)
+            after_apb_reset();
+        end
+
+      again = both_resets != both_before || (core_resets != core_before && boundary_recommit);
+      attempt++;
+    end while (again);
+
     if (handshake_cycles < 0) begin
-      measured = $rtoi((access_edge_ns - written_ns) / clk_ns + 0.999);
-      handshake_cycles = measured < MAX_SWEEP ? measured : MAX_SWEEP - 1;
-      $display("commit handshake: COMMIT reads idle %0d clk cycles after the write", handshake_cycles);
+      handshake_cycles = $rtoi((access_edge_ns - written_ns) / clk_ns + 0.999);
+      if (handshake_cycles >= MAX_SWEEP)
+        handshake_cycles = MAX_SWEEP - 1;
+      // The read data is registered a pclk cycle before pready, and a reset lands up to
+      // 1.6 clk cycles and the pclk margin after its clk drive point.
+      open_cycles = $rtoi($floor((busy_ns - pclk_ns - 3.0 - written_ns) / clk_ns - 1.6)) - 1;
+      if (reset_run)
+        $display("commit handshake: COMMIT reads idle %0d clk cycles after the write, surely busy for %0d",
+                 handshake_cycles, open_cycles + 1);
     end
     if (set_index >= 0)
       set_done[set_index] = 1;
@@ -1102,6 +1174,7 @@ module puffin_vld_tb;
     if (with_commit) begin
       boundary_kind = kind;
       boundary_delay = boundary_count[kind] % (handshake_cycles + 1);
+      boundary_recommit = boundary_delay > open_cycles;
       boundary_set = seg_set[s + 1];
     end else begin
       reset_request_kind = kind;
@@ -1114,7 +1187,7 @@ module puffin_vld_tb;
     if (reset_run)
       $display("reset %0d: %s%s%s, segment %0d gave %0d of %0d results and %0d of %0d rows",
                s, kind_name(kind), mid_traffic ? " mid-traffic" : " after the segment",
-               with_commit ? $sformatf(" in handshake cycle %0d", boundary_delay) : "",
+               with_commit ? $sformatf(" %0d cycles after COMMIT", boundary_delay) : "",
                s, result_next - seg_command[s], command_end - seg_command[s],
                row_next - seg_row[s], row_end - seg_row[s]);
     cut_results_lost += command_end - result_next;
@@ -1167,6 +1240,9 @@ module puffin_vld_tb;
       $display("resets: %0d results and %0d rows were dropped by mid-traffic resets", cut_results_lost, cut_rows_lost);
     end
 
+    if (stall_run)
+      $display("stalls: bs_valid low %0d cycles, cmd_valid low %0d, results held %0d, rows held %0d",
+               stalled_beats, stalled_commands, stalled_results, stalled_rows);
     $display("SUMMARY test %s seed %0d: %0d results, %0d rows, %0d beats, %0d APB accesses, %0d core resets, %0d APB resets, %0d errors",
              test_name, seed, results_checked, rows_checked, beats_taken, apb_accesses, core_resets, apb_resets, error_count);
     if (error_count == 0)
