@@ -1,0 +1,228 @@
+Top-level testbench
+===================
+
+The testbench ``tb/puffin_vld_tb.sv`` (module ``puffin_vld_tb``) places the
+design once as ``dut`` and plays all of its neighbours: the stream DMA, the
+sequencer, the inverse transform and the APB master. It reads one case from
+``tests/cases/NAME/`` with ``$readmemh`` and compares everything that leaves the
+ports with the case. It was written from ``doc/interface.rst`` and the
+verification plan alone, and it uses only the top-level ports. The same file
+therefore runs on the RTL, on the synthesized and routed netlists and on the
+IHP reference netlist.
+
+Structure
+---------
+
+Each interface has its own process.
+
+====================== =========================================================
+Process                Role
+====================== =========================================================
+``stream_dma``         Offers the segment's beats in order, then zero beats with
+                       ``bs_valid`` high.
+``sequencer_commands`` Offers the commands in order and holds PICTURE k back
+                       until set k is committed. Sends the closing STATUS.
+``sequencer_results``  Drives ``res_ready`` and compares every result.
+``inverse_transform``  Drives ``coef_ready`` and compares every row.
+``apb_master``         Commits the parameter sets, runs the register checks and
+                       makes the first access after each APB reset.
+``reset_control``      Drives ``rst_n`` and ``presetn``, including the resets
+                       timed from a COMMIT write.
+``clk_port_monitor``   Protocol checks on the ``clk`` ports and the watchdog.
+``apb_port_monitor``   Protocol checks on the APB port.
+``main``               Loads the case, runs the segments and closes the run.
+====================== =========================================================
+
+Every ``clk`` cycle has three fixed points. Outputs are read at 0.25 and at 0.9
+of the period, and inputs change at 0.6. The read at 0.9 decides the transfers
+of the next rising edge. The ``pclk`` cycle uses 0.25, 0.55 and 0.9 in the same
+way. No input changes near a clock edge and no check relies on zero-delay RTL.
+
+``clk`` takes its period from ``+period_ns`` (13.33 ns by default) and ``pclk``
+runs at 20 ns. The first ``pclk`` edge lies at 3.1 ns plus 1.37 ns times
+(seed mod 11), which is never a whole number of ``clk`` periods. Three ``clk``
+periods are 10 ps shorter than two ``pclk`` periods, so the phase between the
+clocks drifts through every value in a long run.
+
+A reset starts 0.5 ns after a ``clk`` drive point, moved on by 2.5 ns if that
+falls within 1.5 ns of a ``pclk`` edge. The power-up reset asserts both resets
+for 8 ``clk`` cycles. Every later reset lasts 80 ns, the minimum of the
+interface specification.
+
+Random gaps come from one xorshift generator per process, seeded from
+``+seed``. The stimulus therefore does not change with the simulator's own
+random state, which the netlist runs reseed.
+
+Case handling
+-------------
+
+The case format is given in the verification plan. The bench adds these rules:
+
+- Every file must hold exactly the number of lines that ``counts.hex`` gives.
+  A fill value in the last word and in the word after it finds a short or a
+  long file.
+- The first result of a segment must equal its first command.
+- Each segment after the first starts with a core reset. Its beats and
+  commands are offered from the first ``clk`` cycle after that reset.
+- After the last command of the run the bench sends STATUS counter 0 itself.
+
+A commit writes SIZE and CODING, reads both back, writes COMMIT with bit 0 set
+and reads COMMIT until it is idle. PICTURE k of a segment is held until the
+commit of set k has read idle. Set k is committed once PICTURE k-1 has
+returned its result, set 0 at once. A PICTURE without a set of its own is sent
+without a commit, and the bench prints a note.
+
+Checks
+------
+
+==================== ===========================================================
+Check                Rule
+==================== ===========================================================
+Results              ``res_data`` equals the expected value in every bit of the
+                     mask, in command order.
+Rows                 ``coef_data``, ``coef_last`` and ``coef_tag`` equal the
+                     expected row, in order.
+Completeness         The run closes only when every result and row of the last
+                     segment has been taken. No result or row may follow in the
+                     64 cycles after the closing STATUS.
+Registered outputs   No ``clk`` output changes between 0.25 and 0.9 of a cycle,
+                     and no APB output between 0.25 and 0.9 of a ``pclk``
+                     cycle, except in a cycle where a reset is asserted.
+Hold                 ``res_valid`` with ``res_data``, and ``coef_valid`` with
+                     the row, stay unchanged while the ready is low.
+Core reset           ``bs_ready``, ``cmd_ready``, ``res_valid`` and
+                     ``coef_valid`` are low at every read while ``rst_n`` is
+                     low and in the two cycles after its release.
+APB reset            ``pready`` is low while ``presetn`` is low and in the
+                     first ``pclk`` cycle after the release.
+APB access           One wait state, ``pslverr`` high for an unmapped address
+                     only, and an unmapped read returns 0.
+COMMIT               Reads busy just after a commit and idle within 200 reads.
+STATUS counter 0     Printed as ``FIGURE block_gap_cycles``. It must read 0 when
+                     the case has no BLOCK, and at least 1 in workload and
+                     shortblk.
+Watchdog             5000 ``clk`` cycles without a transfer on any port end the
+                     run.
+==================== ===========================================================
+
+Because the bench changes its valids and readies at 0.6 of the cycle, the
+registered-output check also shows that no ready depends on the valid of its
+own cycle. A source that keeps its valid high hides such a path, so in the
+stalls run the stream DMA and the command driver sometimes wait, up to 64
+cycles, for their ready before raising valid.
+
+Every error line gives the time, the result or row number with the command
+word or block number, and the expected value against the one seen. A run stops
+after 20 errors. The last line is ``BENCH PASS`` only with no error.
+
+Runs
+----
+
+The run is chosen with ``+test=NAME``. The sign-off runs are
+``+test=workload``, ``+test=shortblk``, ``+test=stalls +seed=1``,
+``+test=stalls +seed=2``, ``+test=escapes``, ``+test=tables``,
+``+test=headers``, ``+test=bitplane``, ``+test=inter``, ``+test=edges``,
+``+test=apb`` and ``+test=resets``.
+
+========== ====================================================================
+Run        What the bench adds to the case
+========== ====================================================================
+workload   No stalls. Counts ``clk`` cycles from the first command taken to the
+           last row of macroblock 150 (row 7199), prints
+           ``FIGURE cycles_per_mb`` and fails above 300.
+shortblk   No stalls.
+stalls     A gap on ``bs_valid`` or ``cmd_valid`` starts in 30% of the cycles
+           after a transfer. A gap on ``res_ready`` starts in 30% and one on
+           ``coef_ready`` in 40% of the cycles in which it is high. Most gaps
+           are 1 to 4 cycles, and one in 32 lasts up to 24, 40 or 80 cycles.
+           The stall counts are printed.
+escapes    No stalls. The same holds for tables, headers, bitplane, inter and
+           edges.
+apb        Register checks after power-up (below). Every commit is followed at
+           once by a second COMMIT write, which must be held for more than one
+           wait state, then a read of busy and a SIZE write with one wait state
+           while the new handshake runs.
+resets     The reset sweep (below).
+========== ====================================================================
+
+The register checks of the apb run read the reset values (ID 0x50560100, SIZE
+0x00440078, CODING and COMMIT 0), write all ones to SIZE and CODING and read
+0x007F007F and 0x00001333, write ID and read it unchanged, and write COMMIT
+with bit 0 clear, which must leave it idle. They then read and write the
+unmapped addresses 0x00C, 0x014, 0x018, 0x01C, 0x020, 0x104, 0x108, 0x110,
+0x400 and 0xFFC, and read SIZE, CODING and COMMIT back unchanged.
+
+Reset sweep
+-----------
+
+The resets run starts with a commit of the reset values to time the
+handshake. H is the number of ``clk`` cycles from the ``pclk`` edge that
+completes the COMMIT write to the one that completes the first idle read. The
+open part is the number of cycles in which COMMIT surely still reads busy. It
+is taken from the last busy read, less one ``pclk`` cycle for the read register
+and less the placement of the reset. At 13.33 ns the run measures H = 19 and an
+open part of 8 cycles.
+
+At each segment boundary the bench commits the next segment's first set,
+waits d ``clk`` cycles after the COMMIT write and asserts the reset. The
+boundaries alternate between the core reset alone and both resets. Every
+second pair is mid-traffic. The command driver then stops halfway through the
+segment, every PICTURE already sent returns its result, and ``res_ready`` and
+``coef_ready`` are held low, so that the reset meets full queues. For each kind
+d steps through 0 to H.
+
+- Core reset alone, d within the open part: no new commit. The next segment's
+  first PICTURE must get the set, served after the reset.
+- Core reset alone, later d: the set is committed again, because a handshake
+  that closed before the reset leaves the reset values pending.
+- Both resets: COMMIT must read idle after the reset, since the open commit is
+  dropped. The set is committed again, with one wait state.
+
+Every other commit except the first gets an APB reset alone, d ``clk`` cycles
+after its COMMIT write, with d stepping through 0 to H. The first access after
+the release starts in the first ``pclk`` cycle and must read SIZE 0x00440078,
+then CODING 0. Busy returns to 0 with the APB reset while the core may still
+take the set, so the bench waits H + 16 cycles before it reads COMMIT again
+and releases the PICTURE. The blocks after that PICTURE must match the case.
+
+After every core reset the APB master reads SIZE and CODING, which must hold
+the last values written. Results and rows lost in a mid-traffic reset are
+counted and printed. The run fails unless every kind met each d from 0 to H,
+so the case needs at least 2 (H + 1) boundaries and enough commits for H + 1
+APB resets. The resets case has 47 boundaries.
+
+Running it
+----------
+
+From the repository root::
+
+    SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+    CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+    verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+        --top-module puffin_vld_tb -Mdir build/tb/obj -o bench tb/puffin_vld_tb.sv \
+        $(cat rtl/common.f rtl/sky130/kit.f) \
+        $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+        $SRAM/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+        $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+        $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
+    build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
+
+The build takes under a minute, and the twelve runs take about 3 s together.
+
+Not checked
+-----------
+
+- The scan ports. ``scan_out`` carries the chains in a netlist, so it is not
+  read.
+- APB addresses that are not word aligned.
+- A COMMIT write cut off by an APB reset. The bench never resets during the
+  write itself.
+- Whether a core reset alone in the last cycles of a handshake is served. The
+  bench commits again there, so only the open part is checked.
+- The value of STATUS counter 0 beyond the rules above. The sign-off holds it
+  to its limit.
+- The results and rows in flight at a mid-traffic reset.
+- Unknown values. Verilator runs in two states, and the checks compare with
+  ``!==`` so that a four-state simulator reports them.
+- Whether the stalls run fills every queue of the design. The gaps are random
+  and only their counts are printed.
