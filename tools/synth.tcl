@@ -51,6 +51,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # BUILD
 file mkdir $out
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells_by_unit.rpt
 report_cell_usage -flat > $out/synth_cells.rpt

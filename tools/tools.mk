@@ -31,13 +31,16 @@ endef
 
 # EQUIVALENCE
 # $(1): real work folder, $(2): top, $(3): netlist, $(4): RTL file lists,
-# $(5): Liberty files, $(6): stages of the synthesis run.
+# $(5): Liberty files, $(6): hints of the synthesis run.
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with its inputs one level down. Scan is held
-# off, and its outputs are taken off both sides.
+# it runs in the real folder with its inputs one level down. Scan and test
+# mode are held off, and the scan outputs are taken off both sides. Both
+# resets are named, since the datapath registers have none. The RTL reads
+# past the end of some arrays, which the reference gives as x, so an x of
+# the reference may take any value.
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	cp -r $(6) $(1)/in/stages
+	cp -r $(6) $(1)/in/hints
 	python3 flow/remove_ports.py --top $(2) --port scan_out $(3) $(1)/in/net.v
 	gatesyn ref --top $(2) $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out --all-boxes \
 	    --findings $(1)/in/ref_findings.txt -o $(1)/in/ref.v $(shell cat $(4)) > $(1)/ref.log 2>&1 \
@@ -49,13 +52,15 @@ define equivalence
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(5)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, pclk]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {rst_n: 0, presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "clock_gates: as_enables"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/hints']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: equiv_report.json"; \
