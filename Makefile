@@ -133,7 +133,7 @@ ci-place: place
 # EQUIVALENCE
 # The placed netlist, with its scan chains, against the RTL.
 equiv: $(SKY)/3_5_place_detail.odb
-	$(call equivalence,$(realpath build)/puffin_vld/equiv,$(TOP),$(SKY)/3_place.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/stages)
+	$(call equivalence,$(realpath build)/puffin_vld/equiv,$(TOP),$(SKY)/3_place.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/hints)
 
 # SIGN-OFF, EARLY
 early: $(SKY)/3_place.def

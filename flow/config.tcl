@@ -67,3 +67,5 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 set place_density 0.45
 set place_seed  1
 set setup_margin 0.0
+set slew_margin 20
+set cap_margin 20

@@ -7,6 +7,12 @@ source flow/open.tcl
 # each side.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# Repair puts some new cells over a macro, and legalizing moves them by tens
+# of microns. The electrical repair runs again on the legal places.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -16,7 +22,8 @@ write_verilog $build/3_place.v
 
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -endpoint_path_count 1 -format end -digits 3 > $build/3_place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $build/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/3_place_electrical.rpt
 check_setup -verbose > $build/3_place_check_setup.rpt
