@@ -153,8 +153,8 @@ module puffin_vld_tb;
   event pclk_drive;
   event pclk_sample;
 
-  // Every clk cycle is cut into fixed points: outputs are read at 0.25 and 0.9 of
-  // the cycle, inputs change at 0.6. The read at 0.9 decides the transfers of the next edge.
+  // Outputs are read at 0.25 and 0.9 of each clk cycle and inputs change at 0.6.
+  // The read at 0.9 decides the transfers of the next edge.
   initial begin : clk_source
     real period_ns;
     int early_ps;
@@ -345,7 +345,7 @@ module puffin_vld_tb;
       end
       set_in_segment = seg_set[s + 1] - seg_set[s];
       if (pictures_in_segment > set_in_segment)
-        $display("NOTE segment %0d has %0d PICTUREs and %0d parameter sets; the later PICTUREs go without a commit",
+        $display("NOTE segment %0d has %0d PICTUREs and %0d parameter sets, so the later PICTUREs go without a commit",
                  s, pictures_in_segment, set_in_segment);
     end
 
@@ -362,7 +362,7 @@ module puffin_vld_tb;
   int set_first = 0;
   int set_end = 0;
 
-  bit core_enable = 0;                              // drivers run; low from a core reset to its first cycle after
+  bit core_enable = 0;                              // low from a core reset to the first cycle after it
   bit hold_outputs = 0;                             // res_ready and coef_ready held low
   int beat_next = 0;
   int command_next = 0;
