@@ -98,6 +98,8 @@ APB reset            ``pready`` is low while ``presetn`` is low and in the
 APB access           One wait state, ``pslverr`` high for an unmapped address
                      only, and an unmapped read returns 0.
 COMMIT               Reads busy just after a commit and idle within 200 reads.
+Command queue        In workload and shortblk at least two commands must be
+                     taken and still without a result at some point.
 STATUS counter 0     Printed as ``FIGURE block_gap_cycles``. It must read 0 when
                      the case has no BLOCK, and at least 1 in workload and
                      shortblk.

@@ -391,6 +391,7 @@ module puffin_vld_tb;
   int stalled_commands = 0;
   int stalled_results = 0;                          // cycles with res_valid high and res_ready low
   int stalled_rows = 0;
+  int most_outstanding = 0;                         // commands taken and still without a result
   int results_checked = 0;
   int rows_checked = 0;
   int beats_taken = 0;
@@ -520,6 +521,8 @@ module puffin_vld_tb;
           status_sent = 1;
         else
           command_next++;
+        if (command_next - result_next > most_outstanding)
+          most_outstanding = command_next - result_next;
         if (first_command_cycle < 0)
           first_command_cycle = cycle;
         progress_cycle = cycle;
@@ -1210,6 +1213,10 @@ module puffin_vld_tb;
         report_error("STATUS counter 0 reads 0 after unstalled blocks");
     end else if (status_value != 0)
       report_error($sformatf("STATUS counter 0 reads %0d with no blocks decoded", status_value));
+
+    // the queue holds the next command while a block decodes
+    if (unstalled_run && most_outstanding < 2)
+      report_error($sformatf("no more than %0d commands were outstanding in an unstalled run", most_outstanding));
 
     if (workload_run) begin
       if (workload_end_cycle < 0 || first_command_cycle < 0)
