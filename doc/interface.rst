@@ -368,11 +368,13 @@ and 6 of ``clk``.
   with the next beat accepted. The APB registers keep their values. A commit
   whose handshake was open is served after the reset, and the core then holds
   that set as pending.
-- APB reset alone: SIZE, CODING and COMMIT return to their reset values, and an
-  access in progress is dropped. ``pready`` stays low during the reset and for
-  the first cycle after it. The core goes on decoding with its sets. A commit
-  whose handshake was open is still taken by the core, with the values that
-  were committed.
+- APB reset alone: SIZE and CODING return to their reset values, and an access
+  in progress is dropped. ``pready`` stays low during the reset and for the
+  first cycle after it. The core goes on decoding with its sets. A commit whose
+  handshake was open is still taken by the core, with the values that were
+  committed, and COMMIT reads busy until it has been taken, as without the
+  reset. The sequencer can therefore poll COMMIT after an APB reset before it
+  issues the next PICTURE.
 - Both together: everything above, except that a commit whose handshake was
   open is dropped and the core keeps the reset values. A COMMIT write that an
   APB reset cuts off before it completes opens no handshake.
