@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=shortblk",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=escapes",
       "+test=tables",
       "+test=headers",
