@@ -19,22 +19,26 @@ Item                                Count                     Area (um2)
 sky130_sram_2kbyte_1rw1r_32x512_8   3 of 683.10 x 416.54 um   853,620
 sky130_sram_1kbyte_1rw1r_32x256_8   3 of 479.78 x 397.50 um   572,140
 sky130_sram_1kbyte_1rw1r_8x1024_8   3 of 455.30 x 446.46 um   609,820
-Standard cells from synthesis       34,541                    367,854
-Scan flops, added area              7,098                     44,421
+Standard cells from synthesis       37,061                    395,449
+Scan flops, added area              7,759                     48,561
 Tap cells, 14 um apart              45,418                    56,827
-Total                                                         2,504,682
+Total                                                         2,536,417
 =================================== ========================= ============
 
-At 46% the core needs 5.445 mm2, and at 2:1 that is 3300 x 1650 um. We
-round to whole sites and rows: 7174 sites of 0.46 um by 607 rows of
-2.72 um, 3300.04 x 1651.04 um, which gives 45.97%. The die adds 10.12 um
-(22 sites) on the west and east and 10.88 um (4 rows) on the south and north,
-so it is 3320.28 x 1672.80 um. The margin carries the routes to the unused
-port-1 pins on the north side of the top predictors, which stand flush with
-the core edge.
+At 46% the core needs 5.51 mm2, and at 2:1 that is 3320 x 1660 um. We
+set the outline on the first synthesis of the full RTL, which had 412,275
+um2 of cells after scan and gave 3300 x 1650 um, and we keep it until the
+RTL is frozen. Rounded to whole sites and rows it is 7174 sites of 0.46 um
+by 607 rows of 2.72 um, 3300.04 x 1651.04 um. The present netlist fills
+46.6% of it, inside the band of 44 to 48% that the floorplan check allows.
+
+The die adds 10.12 um (22 sites) on the west and east and 10.88 um (4 rows)
+on the south and north, so it is 3320.28 x 1672.80 um. The margin carries
+the routes to the unused port-1 pins on the north side of the top
+predictors, which stand flush with the core edge.
 
 The plan assumed 0.45 mm2 of cells after scan. The scan netlist has
-0.412 mm2 plus 0.057 mm2 of taps, so the outline of the plan holds.
+0.444 mm2 plus 0.057 mm2 of taps, so the outline of the plan holds.
 
 Macros
 ------
@@ -148,7 +152,7 @@ stitched by location into eight chains.
 Chain Clock            Flops     Route
 ===== ================ ========= ==============================================
 0     ``pclk``         85        the APB unit and its synchronizers
-1-7   ``clk``          1001-1003 seven strips by x with equal counts, each run
+1-7   ``clk``          1096-1097 seven strips by x with equal counts, each run
                                  down its west half and up its east half in
                                  bands of 21.76 um of alternating direction
 ===== ================ ========= ==============================================
