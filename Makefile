@@ -144,3 +144,28 @@ early-ihp: $(IHP)/1_synth.v
 
 clean:
 	rm -rf $(SKY) $(IHP)
+
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The landing checks, in the order that finds a fault soonest. The sign-off
+# runs end SIGNOFF OPEN (exit 0) where every miss is listed in signoff/pending.
+CI_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: ci test-model bench bench-ihp
+test-model:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run signoff/puffin_vld.toml --only $(CI_BENCH_CHECKS) -j 8
+
+bench-ihp: $(IHP)/1_synth.v
+	signoff run signoff/puffin_vld_ihp.toml --only lock,design,bench,size -j 8
+
+ci: test-model
+	$(MAKE) ci-place synth-ihp
+	$(MAKE) bench
+	$(MAKE) bench-ihp
+	$(MAKE) equiv
+	$(MAKE) early early-ihp
+	$(MAKE) xcheck
