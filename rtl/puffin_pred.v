@@ -248,10 +248,37 @@ module puffin_pred #(
     wire need_c   = s_intra & s_top & (slot_qtop[s] != slot_quant[s]);
     wire d_scale  = need_a | need_b | need_c;
 
-    // Every older block must have its final DC, because any of them can be a
-    // neighbour of this one.
-    wire older_final = (setup_count == 3'd0) | dc_ok[s - 2'd1];
-    wire d_go = setup_live & older_final & word_ok[s];
+    // An older block still without its final DC holds the setup only where it
+    // is the latest block of a kind that this one takes a DC from.
+    reg  [5:0] kind_pending;
+    reg  [1:0] older;
+
+    always @(*) begin : pending_kinds
+        integer n;
+        kind_pending = 6'd0;
+        older        = fin_ptr;
+        for (n = 0; n < 3; n = n + 1) begin
+            older = fin_ptr + n[1:0];
+            if (n < setup_count && slot_intra[older] && !dc_ok[older])
+                kind_pending[slot_kind[older]] = 1'b1;
+        end
+    end
+
+    reg [5:0] kind_needed;
+
+    always @(*) begin
+        case (s_kind)
+            3'd0: kind_needed = {4'd0, s_left, 1'b0};
+            3'd1: kind_needed = {5'd0, s_left};
+            3'd2: kind_needed = {2'd0, s_left, 2'd0, s_top};
+            3'd3: kind_needed = {3'd0, s_left, s_top, s_corner};
+            3'd4: kind_needed = {1'b0, s_left, 4'd0};
+            default: kind_needed = {s_left, 5'd0};
+        endcase
+    end
+
+    wire older_final = (kind_pending & kind_needed) == 6'd0;
+    wire d_go = setup_live & (older_final | ~s_intra) & word_ok[s];
 
     // FIN SLOT
     wire [1:0] f = fin_ptr;
@@ -494,10 +521,16 @@ module puffin_pred #(
     end
 
     // DC FINAL
+    // The differential is taken straight from the symbol beat when it arrives
+    // for this slot, which saves a cycle on a DC-only block.
     wire [1:0]  x = final_ptr;
-    wire [18:0] dc_sum   = {slot_pred[x][17], slot_pred[x]} + {{7{slot_diff[x][11]}}, slot_diff[x]};
+    wire [1:0]  h = head_ptr;
+    wire        dc_now   = head_dc & (x == h);
+    wire        end_now  = head_end & (x == h);
+    wire [11:0] diff     = dc_now ? head_dc_value : slot_diff[x];
+    wire [18:0] dc_sum   = {slot_pred[x][17], slot_pred[x]} + {{7{diff[11]}}, diff};
     wire [11:0] dc_final = saturate(dc_sum);
-    wire        finalize = final_live & setup_done[x] & (diff_ok[x] | ~slot_intra[x]);
+    wire        finalize = final_live & setup_done[x] & (diff_ok[x] | ~slot_intra[x] | dc_now | end_now);
 
     // EDGE UPDATE
     wire fin_ok = fin_live & dc_ok[f] & (~need_v | v_done);
@@ -523,7 +556,6 @@ module puffin_pred #(
     assign final_row[11:0] = f_intra ? slot_dc[f] : edge_row[11:0];
 
     // HEAD BLOCK
-    wire [1:0] h = head_ptr;
 
     assign head_valid = head_live & (~slot_intra[h] | ~slot_acpred[h] | setup_done[h]);
     assign head_order = ~slot_intra[h] ? 2'd3 : ~slot_acpred[h] ? 2'd0 : slot_dir_top[h] ? 2'd2 : 2'd1;

@@ -43,16 +43,25 @@ module puffin_scan #(
     localparam DESC_BITS = $clog2(DESC_DEPTH);
 
     // BANK STATE
-    // Banks are used in turn: fill takes symbols, edge waits for prediction,
-    // drain writes the block into the FIFO.
+    // A block takes any free bank. The banks of the blocks in flight are kept
+    // in block order, because prediction and FIFO placement go in that order,
+    // while a bank is free again as soon as its own words are written.
     reg  [2:0] busy;
     reg  [2:0] done;
     reg  [2:0] predicted;
-    reg  [1:0] fill_ptr;
-    reg  [1:0] edge_ptr;
-    reg  [1:0] drain_ptr;
+    reg  [2:0] placed;                        // FIFO words and descriptor reserved
+    reg  [1:0] order [0:2];                   // bank of each block in flight
+    reg  [1:0] fill_pos;
+    reg  [1:0] edge_pos;
+    reg  [1:0] place_pos;
+    reg  [1:0] fill_bank;
     reg        started;
     reg  [7:0] bank_tag [0:2];
+
+    wire [1:0] free_bank = ~busy[0] ? 2'd0 : ~busy[1] ? 2'd1 : 2'd2;
+    wire [1:0] cur_bank  = started ? fill_bank : free_bank;
+    wire [1:0] edge_ptr  = order[edge_pos];
+    wire [1:0] place_ptr = order[place_pos];
 
     wire [767:0] levels  [0:2];
     wire [63:0]  nonzero [0:2];
@@ -61,7 +70,7 @@ module puffin_scan #(
     wire       sym_fire = sym_valid & sym_ready;
     wire [5:0] scan_index;
 
-    assign sym_ready = started ? head_valid : ~busy[fill_ptr];
+    assign sym_ready = started ? head_valid : (busy != 3'b111);
 
     puffin_scan_tables u_tables (
         .order    (head_order),
@@ -91,11 +100,27 @@ module puffin_scan #(
         end
     endgenerate
 
-    // BANKS
+    // BANKS AND THEIR WORD LISTS
+    // A block is written as its non-zero rows, or as column 0 in one word plus
+    // the rows with non-zero levels in columns 1 to 7 when that is shorter.
+    // The column word goes first, then the rows from the top.
+    reg  [7:0] rows_sent   [0:2];
+    reg  [2:0] column_sent;
+    reg  [7:0] word_addr   [0:2];
+    reg  [DESC_BITS-1:0] desc_slot [0:2];
+
+    wire [7:0] bank_mask    [0:2];
+    wire [2:0] bank_column;
+    wire [3:0] bank_words   [0:2];            // words of the whole block
+    wire [7:0] rows_left    [0:2];
+    wire [2:0] column_left;
+    wire [7:0] row_pick     [0:2];
+    wire [3:0] words_left   [0:2];
+
     genvar b;
     generate
         for (b = 0; b < 3; b = b + 1) begin : g_bank
-            wire here = fill_ptr == b;
+            wire here = cur_bank == b;
 
             puffin_scan_bank u_bank (
                 .clk        (clk),
@@ -110,75 +135,114 @@ module puffin_scan #(
                 .levels     (levels[b]),
                 .nonzero    (nonzero[b])
             );
+
+            wire [7:0] row_busy;              // non-zero in columns 1 to 7
+            wire [7:0] col_busy;              // non-zero in column 0
+
+            for (r = 0; r < 8; r = r + 1) begin : g_row
+                assign row_busy[r] = |nonzero[b][8*r+1 +: 7];
+                assign col_busy[r] = nonzero[b][8*r];
+            end
+
+            wire [7:0] col_only    = col_busy & ~row_busy;
+            wire [7:0] col_only_m1 = col_only - 8'd1;
+
+            assign bank_column[b] = (col_only & col_only_m1) != 8'd0;
+            assign bank_mask[b]   = bank_column[b] ? row_busy : (row_busy | col_busy);
+            assign rows_left[b]   = bank_mask[b] & ~rows_sent[b];
+            assign column_left[b] = bank_column[b] & ~column_sent[b];
+            assign row_pick[b]    = rows_left[b] & (~rows_left[b] + 8'd1);
+
+            reg [3:0] block_count;
+            reg [3:0] left_count;
+
+            always @(*) begin : count_words
+                integer n;
+                block_count = {3'd0, bank_column[b]};
+                left_count  = {3'd0, column_left[b]};
+                for (n = 0; n < 8; n = n + 1) begin
+                    block_count = block_count + {3'd0, bank_mask[b][n]};
+                    left_count  = left_count + {3'd0, rows_left[b][n]};
+                end
+            end
+
+            assign bank_words[b] = block_count;
+            assign words_left[b] = left_count;
         end
     endgenerate
 
-    // DRAIN
-    // A block is written as its non-zero rows, or as column 0 in one word plus
-    // the rows with non-zero levels in columns 1 to 7 when that is shorter.
-    wire [63:0] drain_nonzero = nonzero[drain_ptr];
-    wire [7:0]  row_busy;                     // non-zero in columns 1 to 7
-    wire [7:0]  col_busy;                     // non-zero in column 0
-    wire [95:0] column_word;
+    // PLACEMENT
+    reg  [8:0] fifo_words;                    // reserved and not yet read
+    reg  [7:0] wr_ptr;
+    reg  [7:0] rd_ptr;
+    reg  [DESC_BITS:0] desc_count;
+    reg  [DESC_BITS-1:0] desc_wr_ptr;
+    reg  [DESC_BITS-1:0] desc_rd_ptr;
+
+    wire [3:0] place_words = bank_words[place_ptr];
+    wire       place_fire  = predicted[place_ptr] & ~placed[place_ptr]
+                             & ({1'b0, fifo_words} + {6'd0, place_words} <= 10'd256)
+                             & (desc_count != DESC_DEPTH);
+
+    // WRITE CHOICE
+    // The bank with the fewest words left writes first, so that short blocks
+    // free their banks while a full block is still draining.
+    wire [2:0] writable;
+    wire [3:0] queue_words [0:2];
 
     generate
-        for (r = 0; r < 8; r = r + 1) begin : g_drain_row
-            assign row_busy[r] = |drain_nonzero[8*r+1 +: 7];
-            assign col_busy[r] = drain_nonzero[8*r];
-            assign column_word[12*r +: 12] = col_busy[r] ? levels[drain_ptr][96*r +: 12] : 12'd0;
+        for (b = 0; b < 3; b = b + 1) begin : g_writable
+            wire placing = place_fire && place_ptr == b;
+            assign writable[b]    = (placed[b] | placing) & (words_left[b] != 4'd0);
+            assign queue_words[b] = writable[b] ? words_left[b] : 4'hf;
         end
     endgenerate
 
-    wire [7:0] col_only    = col_busy & ~row_busy;
-    wire [7:0] col_only_m1 = col_only - 8'd1;
-    wire       use_column  = (col_only & col_only_m1) != 8'd0;
-    wire [7:0] drain_mask  = use_column ? row_busy : (row_busy | col_busy);
+    wire       pick_0_1 = queue_words[0] <= queue_words[1];
+    wire [1:0] pick_a   = pick_0_1 ? 2'd0 : 2'd1;
+    wire [3:0] words_a  = pick_0_1 ? queue_words[0] : queue_words[1];
+    wire [1:0] write_bank = (words_a <= queue_words[2]) ? pick_a : 2'd2;
+    wire       fifo_write = writable != 3'd0;
+    wire       write_column = column_left[write_bank];
+    wire       write_last   = words_left[write_bank] == 4'd1;
+    wire [7:0] write_addr   = placed[write_bank] ? word_addr[write_bank] : wr_ptr;
+    wire [DESC_BITS-1:0] write_slot = placed[write_bank] ? desc_slot[write_bank] : desc_wr_ptr;
 
-    reg  [7:0] rows_sent;
-    reg        column_sent;
-
-    wire [7:0] rows_left   = drain_mask & ~rows_sent;
-    wire       column_left = use_column & ~column_sent;
-    wire [7:0] row_pick    = rows_left & (~rows_left + 8'd1);
-    wire       word_due    = column_left | (rows_left != 8'd0);
-
-    // The row is picked in every bank with one-hot selects and then masked,
-    // which is cheaper than muxing whole banks.
+    // The picked row is selected in every bank with one-hot selects and masked
+    // after the select, which is cheaper than muxing whole banks.
     reg  [95:0] picked_values;
     reg  [7:0]  picked_nonzero;
-    wire [95:0] picked_row;
+    reg  [95:0] column_values;
+    reg  [7:0]  column_nonzero;
+    wire [95:0] write_word;
 
-    always @(*) begin : pick_row
+    always @(*) begin : pick_word
         integer n;
         integer m;
         picked_values  = 96'd0;
         picked_nonzero = 8'd0;
+        column_values  = 96'd0;
+        column_nonzero = 8'd0;
         for (m = 0; m < 3; m = m + 1) begin
             for (n = 0; n < 8; n = n + 1) begin
-                if (drain_ptr == m && row_pick[n]) begin
+                if (write_bank == m && row_pick[m][n]) begin
                     picked_values  = picked_values | levels[m][96*n +: 96];
                     picked_nonzero = picked_nonzero | nonzero[m][8*n +: 8];
+                end
+                if (write_bank == m) begin
+                    column_values[12*n +: 12] = levels[m][96*n +: 12];
+                    column_nonzero[n]         = nonzero[m][8*n];
                 end
             end
         end
     end
 
     generate
-        for (r = 0; r < 8; r = r + 1) begin : g_picked
-            assign picked_row[12*r +: 12] = picked_nonzero[r] ? picked_values[12*r +: 12] : 12'd0;
+        for (r = 0; r < 8; r = r + 1) begin : g_word
+            assign write_word[12*r +: 12] = write_column ? (column_nonzero[r] ? column_values[12*r +: 12] : 12'd0)
+                                                         : (picked_nonzero[r] ? picked_values[12*r +: 12] : 12'd0);
         end
     endgenerate
-
-    reg  [8:0] fifo_words;
-    reg  [7:0] wr_ptr;
-    reg  [7:0] rd_ptr;
-    reg  [DESC_BITS:0] desc_count;
-
-    wire fifo_room  = fifo_words != 9'd256;
-    wire desc_room  = desc_count != DESC_DEPTH;
-    wire drain_go   = predicted[drain_ptr] & desc_room & (~word_due | fifo_room);
-    wire fifo_write = drain_go & word_due;
-    wire drain_last = drain_go & (column_left ? (rows_left == 8'd0) : ((rows_left & ~row_pick) == 8'd0));
 
     wire [95:0] fifo_rd_data;
     wire        fifo_read;
@@ -186,80 +250,109 @@ module puffin_scan #(
     puffin_mem_fifo u_mem_fifo (
         .clk     (clk),
         .wr_en   (fifo_write),
-        .wr_addr (wr_ptr),
-        .wr_data (column_left ? column_word : picked_row),
+        .wr_addr (write_addr),
+        .wr_data (write_word),
         .rd_en   (fifo_read),
         .rd_addr (rd_ptr),
         .rd_data (fifo_rd_data)
     );
 
     // BANK CONTROL
+    // A block without words is complete when it is placed.
+    wire place_empty = place_fire & (place_words == 4'd0);
+
     always @(posedge clk or negedge rst_n) begin : bank_control
         integer n;
         if (!rst_n) begin
             busy        <= 3'd0;
             done        <= 3'd0;
             predicted   <= 3'd0;
-            fill_ptr    <= 2'd0;
-            edge_ptr    <= 2'd0;
-            drain_ptr   <= 2'd0;
+            placed      <= 3'd0;
+            fill_pos    <= 2'd0;
+            edge_pos    <= 2'd0;
+            place_pos   <= 2'd0;
             started     <= 1'b0;
-            rows_sent   <= 8'd0;
-            column_sent <= 1'b0;
+            column_sent <= 3'd0;
+            for (n = 0; n < 3; n = n + 1) begin
+                rows_sent[n] <= 8'd0;
+                order[n]     <= 2'd0;
+            end
         end else begin
+            if (sym_fire && !started)
+                order[fill_pos] <= cur_bank;
+
             if (sym_fire) begin
                 started        <= ~sym_end;
-                busy[fill_ptr] <= 1'b1;
+                busy[cur_bank] <= 1'b1;
                 if (sym_end) begin
-                    done[fill_ptr] <= 1'b1;
-                    fill_ptr       <= (fill_ptr == 2'd2) ? 2'd0 : fill_ptr + 2'd1;
+                    done[cur_bank] <= 1'b1;
+                    fill_pos       <= (fill_pos == 2'd2) ? 2'd0 : fill_pos + 2'd1;
                 end
             end
 
             if (edge_fire) begin
                 predicted[edge_ptr] <= 1'b1;
-                edge_ptr            <= (edge_ptr == 2'd2) ? 2'd0 : edge_ptr + 2'd1;
+                edge_pos            <= (edge_pos == 2'd2) ? 2'd0 : edge_pos + 2'd1;
             end
 
-            if (drain_last) begin
-                busy[drain_ptr]      <= 1'b0;
-                done[drain_ptr]      <= 1'b0;
-                predicted[drain_ptr] <= 1'b0;
-                drain_ptr            <= (drain_ptr == 2'd2) ? 2'd0 : drain_ptr + 2'd1;
-                rows_sent            <= 8'd0;
-                column_sent          <= 1'b0;
-            end else if (drain_go) begin
-                if (column_left)
-                    column_sent <= 1'b1;
+            if (place_fire) begin
+                placed[place_ptr] <= 1'b1;
+                place_pos         <= (place_pos == 2'd2) ? 2'd0 : place_pos + 2'd1;
+            end
+
+            if (fifo_write) begin
+                if (write_column)
+                    column_sent[write_bank] <= 1'b1;
                 else
-                    rows_sent <= rows_sent | row_pick;
+                    rows_sent[write_bank] <= rows_sent[write_bank] | row_pick[write_bank];
+            end
+
+            for (n = 0; n < 3; n = n + 1) begin
+                if ((fifo_write && write_last && write_bank == n) || (place_empty && place_ptr == n)) begin
+                    busy[n]        <= 1'b0;
+                    done[n]        <= 1'b0;
+                    predicted[n]   <= 1'b0;
+                    placed[n]      <= 1'b0;
+                    column_sent[n] <= 1'b0;
+                    rows_sent[n]   <= 8'd0;
+                end
             end
         end
     end
 
     always @(posedge clk) begin
-        if (sym_fire && !started)
-            bank_tag[fill_ptr] <= head_tag;
+        if (sym_fire && !started) begin
+            bank_tag[cur_bank] <= head_tag;
+            fill_bank          <= cur_bank;
+        end
+        if (place_fire) begin
+            word_addr[place_ptr] <= wr_ptr;
+            desc_slot[place_ptr] <= desc_wr_ptr;
+        end
+        if (fifo_write)
+            word_addr[write_bank] <= write_addr + 8'd1;
     end
 
     // DESCRIPTORS
-    reg [7:0] desc_mask   [0:DESC_DEPTH-1];
-    reg       desc_column [0:DESC_DEPTH-1];
-    reg [7:0] desc_tag    [0:DESC_DEPTH-1];
-    reg [DESC_BITS-1:0] desc_wr_ptr;
-    reg [DESC_BITS-1:0] desc_rd_ptr;
+    // Slots are taken in block order and marked complete when the block's
+    // last word is written, which may be out of order.
+    reg [7:0]  desc_mask   [0:DESC_DEPTH-1];
+    reg        desc_column [0:DESC_DEPTH-1];
+    reg [7:0]  desc_tag    [0:DESC_DEPTH-1];
+    reg [DESC_DEPTH-1:0] desc_done;
 
     always @(posedge clk) begin
-        if (drain_last) begin
-            desc_mask[desc_wr_ptr]   <= drain_mask;
-            desc_column[desc_wr_ptr] <= use_column;
-            desc_tag[desc_wr_ptr]    <= bank_tag[drain_ptr];
+        if (place_fire) begin
+            desc_mask[desc_wr_ptr]   <= bank_mask[place_ptr];
+            desc_column[desc_wr_ptr] <= bank_column[place_ptr];
+            desc_tag[desc_wr_ptr]    <= bank_tag[place_ptr];
         end
     end
 
-    wire [7:0] head_mask   = desc_mask[desc_rd_ptr];
-    wire       head_column = desc_column[desc_rd_ptr];
+    wire [7:0] head_mask    = desc_mask[desc_rd_ptr];
+    wire       head_column  = desc_column[desc_rd_ptr];
     wire [7:0] head_tag_out = desc_tag[desc_rd_ptr];
+    wire       desc_ready   = (desc_count != 0) & desc_done[desc_rd_ptr];
 
     // ROW FETCH
     // Rows are fetched only while the output register, the two skid entries
@@ -277,7 +370,6 @@ module puffin_scan #(
     reg [2:0]  fetch_row;
     reg        fetch_col_done;
 
-    wire       desc_ready = desc_count != 0;
     wire [2:0] occupancy  = {2'd0, out_valid} + {1'b0, skid_count} + {2'd0, token_valid & token_row};
     wire       fetch_go   = desc_ready & (occupancy <= 3'd2);
     wire       col_pending = head_column & ~fetch_col_done;
@@ -302,6 +394,7 @@ module puffin_scan #(
             desc_wr_ptr    <= {DESC_BITS{1'b0}};
             desc_rd_ptr    <= {DESC_BITS{1'b0}};
             desc_count     <= {(DESC_BITS+1){1'b0}};
+            desc_done      <= {DESC_DEPTH{1'b0}};
         end else begin
             token_valid    <= fetch_go;
             token_row      <= fetch_row_go;
@@ -316,17 +409,24 @@ module puffin_scan #(
                     fetch_col_done <= 1'b0;
             end
 
-            if (fifo_write)
-                wr_ptr <= wr_ptr + 8'd1;
+            if (place_fire)
+                wr_ptr <= wr_ptr + {4'd0, place_words};
             if (fifo_read)
                 rd_ptr <= rd_ptr + 8'd1;
-            fifo_words <= fifo_words + {8'd0, fifo_write} - {8'd0, fifo_read};
+            fifo_words <= fifo_words + (place_fire ? {5'd0, place_words} : 9'd0) - {8'd0, fifo_read};
 
-            if (drain_last)
+            if (place_fire)
                 desc_wr_ptr <= desc_wr_ptr + 1'b1;
             if (desc_pop)
                 desc_rd_ptr <= desc_rd_ptr + 1'b1;
-            desc_count <= desc_count + {{DESC_BITS{1'b0}}, drain_last} - {{DESC_BITS{1'b0}}, desc_pop};
+            desc_count <= desc_count + {{DESC_BITS{1'b0}}, place_fire} - {{DESC_BITS{1'b0}}, desc_pop};
+
+            if (desc_pop)
+                desc_done[desc_rd_ptr] <= 1'b0;
+            if (place_empty)
+                desc_done[desc_wr_ptr] <= 1'b1;
+            if (fifo_write && write_last)
+                desc_done[write_slot] <= 1'b1;
         end
     end
 
