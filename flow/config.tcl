@@ -3,9 +3,14 @@ set pdk_libs    $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef    $pdk_libs/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef    $pdk_libs/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set slow_lib    $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib    $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set site        unithd
 set tap_cell    sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell    sky130_fd_sc_hd__conb_1
+set diode_cell  sky130_fd_sc_hd__diode_2
+set fill_cells  {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rc_rules    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set dont_use    {*probe* *lpflow*}
 
 # Run-time copies of the SRAM views, made by flow/macro_views.py
@@ -55,7 +60,11 @@ set strap5_width 3.2
 set strap5_pitch 54.4
 
 # ROUTING
+# Global-route capacity is cut most on met1 and met2, where the cell pins
+# and the rails take tracks, so detailed routing finds room there.
 set signal_layers met1-met5
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+set antenna_margin 30
 
 # SCAN
 set scan_chains 8
@@ -69,3 +78,17 @@ set place_seed  1
 set setup_margin 0.0
 set slew_margin 20
 set cap_margin 20
+
+# CLOCK TREE
+# The slew aim at ss leaves the register clock pins near 110 ps at typical,
+# under the limit of 150. The skew bound keeps the port registers near the
+# mean arrival.
+set clock_slew  0.17
+set clock_skew  0.15
+set sram_clock_buffer sky130_fd_sc_hd__buf_8
+
+# TIMING REPAIR
+# Hold is padded to 0.15 ns on estimated wires, and only to 0.05 ns in the
+# ECO on extracted ones.
+set hold_margin 0.15
+set eco_hold_margin 0.05
