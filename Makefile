@@ -1,6 +1,6 @@
 # Puffin-VLD implementation: synthesis for sky130 and the IHP reference, then
-# the sky130 layout through placement. The tools' command lines are in
-# tools/tools.mk.
+# the sky130 layout to GDS, its hand-off views and sign-off. The tools'
+# command lines are in tools/tools.mk.
 
 include tools/tools.mk
 
@@ -19,8 +19,8 @@ SDC_FILES  := $(SDC) constraints/func.sdc constraints/shift.sdc
 SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
 IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
 
-.PHONY: all synth synth-ihp views floorplan place ci-place check-floorplan equiv early early-ihp clean FORCE
-all: place synth-ihp
+.PHONY: all synth synth-ihp views floorplan place cts route handoff signoff ci-place check-floorplan equiv early early-ihp clean FORCE
+all: route handoff synth-ihp
 
 # CONTENT SUMS
 # Every stage depends on a sum of its inputs. The sum file is written again
@@ -88,7 +88,7 @@ $(SKY)/views/done: flow/macro_views.py
 export BUILD := $(SKY)
 export TOP
 export SDC
-LAYOUT_INPUTS := flow/config.tcl flow/open.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
+LAYOUT_INPUTS := flow/config.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
 
 define stage
 $(SKY)/$(1).sum: $(3) $(SKY)/views/done FORCE
@@ -115,7 +115,57 @@ place: $(SKY)/3_place.png
 $(SKY)/3_place.def: $(SKY)/3_5_place_detail.odb
 
 $(SKY)/3_place.png: $(SKY)/3_place.def flow/image.tcl
-	$(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1660 $(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
+
+# CLOCK TREE AND ROUTING
+$(eval $(call stage,4_1_cts,cts,$(SKY)/3_5_place_detail.odb))
+$(eval $(call stage,4_2_cts_repair,cts_repair,$(SKY)/4_1_cts.odb))
+$(eval $(call stage,5_1_grt,global_route,$(SKY)/4_2_cts_repair.odb))
+$(eval $(call stage,5_2_route,detailed_route,$(SKY)/5_1_grt.odb))
+$(eval $(call stage,5_3_eco,eco,$(SKY)/5_2_route.odb))
+$(eval $(call stage,5_4_fill,fill,$(SKY)/5_3_eco.odb))
+$(eval $(call stage,6_final,final,$(SKY)/5_4_fill.odb))
+
+cts: $(SKY)/4_2_cts_repair.odb
+
+route: $(SKY)/6_final.gds $(SKY)/6_final.png
+
+$(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
+
+$(SKY)/6_final.png: $(SKY)/6_final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/6_final_image.log)
+
+# GDS
+# KLayout streams the DEF with the kit's layouts of the cells and SRAMs.
+GDS_LEFS  := $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(SKY)/views/$(sram).lef)
+GDS_CELLS := $(SKY_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+             $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/gds/$(sram).gds)
+
+$(SKY)/6_final.gds: $(SKY)/6_final.def flow/gds.py
+	python3 flow/gds.py --def $< --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/6_final_gds.log 2>&1 \
+	    || { tail -30 $(SKY)/6_final_gds.log; exit 1; }
+	tail -1 $(SKY)/6_final_gds.log
+
+# HAND-OFF VIEWS
+# The netlist, SDC and SPEF files come from the final stage. The abstract and
+# each corner's timing model are written in sessions of their own, so that no
+# view mixes corners.
+VIEW_CORNERS := slow typical fast
+
+handoff: $(SKY)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(SKY)/6_final_$(corner).lib) \
+         $(SKY)/6_final.v $(SKY)/6_final.sdc
+
+$(SKY)/6_final.lef: $(SKY)/6_final.odb flow/abstract.tcl
+	$(call layout,flow/abstract.tcl,$(SKY)/6_final_lef.log)
+
+$(SKY)/6_final_%.lib: $(SKY)/6_final.odb flow/timing_model.tcl
+	VIEW_CORNER=$* $(call layout,flow/timing_model.tcl,$(SKY)/6_final_$*_lib.log)
+
+# SIGN-OFF
+# One whole run at a time on a machine, since it takes most of the memory.
+signoff: route
+	signoff run signoff/puffin_vld.toml -j 8
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
