@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/puffin_vld/1_synth.v"
-def = "build/puffin_vld/3_place.def"
+def = "build/puffin_vld/6_final.def"
+gds = "build/puffin_vld/6_final.gds"
 
 # Modes: the flow SDC with the test pins held by case analysis.
 [[mode]]
