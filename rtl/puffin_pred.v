@@ -12,7 +12,7 @@ module puffin_pred #(
     input  wire [63:0] job_cmd,
 
     // HEAD BLOCK, TO SCAN
-    output wire        head_valid,       // head_order is known
+    output wire        head_valid,       // the head block's next beat can be taken
     output wire [1:0]  head_order,       // 0 zigzag, 1 vertical, 2 horizontal, 3 inter
     output wire [7:0]  head_tag,
     input  wire        head_dc,          // DC beat of the head block taken
@@ -28,8 +28,8 @@ module puffin_pred #(
     output wire [83:0] final_col
 );
 
-    localparam D_CHUNKS = (3 + AC_LANES - 1) / AC_LANES;
-    localparam V_CHUNKS = (7 + AC_LANES - 1) / AC_LANES;
+    localparam [1:0] D_LAST = (3 + AC_LANES - 1) / AC_LANES - 1;
+    localparam [1:0] V_LAST = (7 + AC_LANES - 1) / AC_LANES - 1;
 
     function [11:0] saturate;
         input [18:0] value;
@@ -334,7 +334,7 @@ module puffin_pred #(
     wire issuing = issue_active | start_v | start_d;
     wire lanes_v = issue_active ? issue_v : start_v;
     wire [1:0] chunk = issue_active ? issue_chunk : 2'd0;
-    wire last_chunk = lanes_v ? (chunk == V_CHUNKS - 1) : (chunk == D_CHUNKS - 1);
+    wire last_chunk = lanes_v ? (chunk == V_LAST) : (chunk == D_LAST);
 
     wire [5:0]  setup_dc_step_left;
     wire [5:0]  setup_dc_step_top;
@@ -480,8 +480,8 @@ module puffin_pred #(
         end
     end
 
-    wire stage_last_v = stage_valid & stage_v & (stage_chunk == V_CHUNKS - 1);
-    wire stage_last_d = stage_valid & ~stage_v & (stage_chunk == D_CHUNKS - 1);
+    wire stage_last_v = stage_valid & stage_v & (stage_chunk == V_LAST);
+    wire stage_last_d = stage_valid & ~stage_v & (stage_chunk == D_LAST);
 
     // DIRECTION AND PREDICTED DC
     wire signed [17:0] a_scaled = need_a ? d_result[0] : {{6{a_raw[11]}}, a_raw};
@@ -557,7 +557,9 @@ module puffin_pred #(
 
     // HEAD BLOCK
 
-    assign head_valid = head_live & (~slot_intra[h] | ~slot_acpred[h] | setup_done[h]);
+    // An intra block's first beat is its DC, which needs no scan order, so
+    // only the later beats wait for the direction.
+    assign head_valid = head_live & (~slot_intra[h] | ~slot_acpred[h] | setup_done[h] | ~diff_ok[h]);
     assign head_order = ~slot_intra[h] ? 2'd3 : ~slot_acpred[h] ? 2'd0 : slot_dir_top[h] ? 2'd2 : 2'd1;
     assign head_tag   = slot_tag[h];
 

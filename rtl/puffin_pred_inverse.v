@@ -7,7 +7,7 @@ module puffin_pred_inverse (
     output wire [18:0] ac_inverse
 );
 
-    function integer dc_step_of;
+    function [5:0] dc_step_of;
         input integer q;
         begin
             if (q <= 2)
@@ -19,7 +19,7 @@ module puffin_pred_inverse (
         end
     endfunction
 
-    function integer inverse_of;
+    function [18:0] inverse_of;
         input integer step;
         begin
             inverse_of = (262144 + step / 2) / step;

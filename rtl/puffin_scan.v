@@ -1,5 +1,6 @@
 // Inverse scan into the block banks, coefficient FIFO and row output.
 module puffin_scan #(
+    parameter BANKS      = 3,               // 2 to 4
     parameter DESC_DEPTH = 32
 ) (
     input  wire         clk,
@@ -46,31 +47,40 @@ module puffin_scan #(
     // A block takes any free bank. The banks of the blocks in flight are kept
     // in block order, because prediction and FIFO placement go in that order,
     // while a bank is free again as soon as its own words are written.
-    reg  [2:0] busy;
-    reg  [2:0] done;
-    reg  [2:0] predicted;
-    reg  [2:0] placed;                        // FIFO words and descriptor reserved
-    reg  [1:0] order [0:2];                   // bank of each block in flight
+    reg  [BANKS-1:0] busy;
+    reg  [BANKS-1:0] done;
+    reg  [BANKS-1:0] predicted;
+    reg  [BANKS-1:0] placed;                  // FIFO words and descriptor reserved
+    reg  [1:0] order [0:BANKS-1];             // bank of each block in flight
     reg  [1:0] fill_pos;
     reg  [1:0] edge_pos;
     reg  [1:0] place_pos;
     reg  [1:0] fill_bank;
     reg        started;
-    reg  [7:0] bank_tag [0:2];
+    reg  [7:0] bank_tag [0:BANKS-1];
+    reg  [1:0] free_bank;
 
-    wire [1:0] free_bank = ~busy[0] ? 2'd0 : ~busy[1] ? 2'd1 : 2'd2;
+    always @(*) begin : find_free
+        integer n;
+        free_bank = 2'd0;
+        for (n = BANKS - 1; n >= 0; n = n - 1) begin
+            if (!busy[n])
+                free_bank = n[1:0];
+        end
+    end
+
     wire [1:0] cur_bank  = started ? fill_bank : free_bank;
     wire [1:0] edge_ptr  = order[edge_pos];
     wire [1:0] place_ptr = order[place_pos];
 
-    wire [767:0] levels  [0:2];
-    wire [63:0]  nonzero [0:2];
+    wire [767:0] levels  [0:BANKS-1];
+    wire [63:0]  nonzero [0:BANKS-1];
 
     // SYMBOL INTAKE
     wire       sym_fire = sym_valid & sym_ready;
     wire [5:0] scan_index;
 
-    assign sym_ready = started ? head_valid : (busy != 3'b111);
+    assign sym_ready = head_valid & (started | ~&busy);
 
     puffin_scan_tables u_tables (
         .order    (head_order),
@@ -104,22 +114,22 @@ module puffin_scan #(
     // A block is written as its non-zero rows, or as column 0 in one word plus
     // the rows with non-zero levels in columns 1 to 7 when that is shorter.
     // The column word goes first, then the rows from the top.
-    reg  [7:0] rows_sent   [0:2];
-    reg  [2:0] column_sent;
-    reg  [7:0] word_addr   [0:2];
-    reg  [DESC_BITS-1:0] desc_slot [0:2];
+    reg  [7:0] rows_sent   [0:BANKS-1];
+    reg  [BANKS-1:0] column_sent;
+    reg  [7:0] word_addr   [0:BANKS-1];
+    reg  [DESC_BITS-1:0] desc_slot [0:BANKS-1];
 
-    wire [7:0] bank_mask    [0:2];
-    wire [2:0] bank_column;
-    wire [3:0] bank_words   [0:2];            // words of the whole block
-    wire [7:0] rows_left    [0:2];
-    wire [2:0] column_left;
-    wire [7:0] row_pick     [0:2];
-    wire [3:0] words_left   [0:2];
+    wire [7:0] bank_mask    [0:BANKS-1];
+    wire [BANKS-1:0] bank_column;
+    wire [3:0] bank_words   [0:BANKS-1];      // words of the whole block
+    wire [7:0] rows_left    [0:BANKS-1];
+    wire [BANKS-1:0] column_left;
+    wire [7:0] row_pick     [0:BANKS-1];
+    wire [3:0] words_left   [0:BANKS-1];
 
     genvar b;
     generate
-        for (b = 0; b < 3; b = b + 1) begin : g_bank
+        for (b = 0; b < BANKS; b = b + 1) begin : g_bank
             wire here = cur_bank == b;
 
             puffin_scan_bank u_bank (
@@ -187,22 +197,33 @@ module puffin_scan #(
     // WRITE CHOICE
     // The bank with the fewest words left writes first, so that short blocks
     // free their banks while a full block is still draining.
-    wire [2:0] writable;
-    wire [3:0] queue_words [0:2];
+    wire [BANKS-1:0] writable;
+    wire [3:0] queue_words [0:BANKS-1];
 
     generate
-        for (b = 0; b < 3; b = b + 1) begin : g_writable
+        for (b = 0; b < BANKS; b = b + 1) begin : g_writable
             wire placing = place_fire && place_ptr == b;
             assign writable[b]    = (placed[b] | placing) & (words_left[b] != 4'd0);
             assign queue_words[b] = writable[b] ? words_left[b] : 4'hf;
         end
     endgenerate
 
-    wire       pick_0_1 = queue_words[0] <= queue_words[1];
-    wire [1:0] pick_a   = pick_0_1 ? 2'd0 : 2'd1;
-    wire [3:0] words_a  = pick_0_1 ? queue_words[0] : queue_words[1];
-    wire [1:0] write_bank = (words_a <= queue_words[2]) ? pick_a : 2'd2;
-    wire       fifo_write = writable != 3'd0;
+    reg  [1:0] write_bank;
+    reg  [3:0] fewest;
+
+    always @(*) begin : choose_bank
+        integer n;
+        write_bank = 2'd0;
+        fewest     = queue_words[0];
+        for (n = 1; n < BANKS; n = n + 1) begin
+            if (queue_words[n] < fewest) begin
+                write_bank = n[1:0];
+                fewest     = queue_words[n];
+            end
+        end
+    end
+
+    wire       fifo_write = |writable;
     wire       write_column = column_left[write_bank];
     wire       write_last   = words_left[write_bank] == 4'd1;
     wire [7:0] write_addr   = placed[write_bank] ? word_addr[write_bank] : wr_ptr;
@@ -223,7 +244,7 @@ module puffin_scan #(
         picked_nonzero = 8'd0;
         column_values  = 96'd0;
         column_nonzero = 8'd0;
-        for (m = 0; m < 3; m = m + 1) begin
+        for (m = 0; m < BANKS; m = m + 1) begin
             for (n = 0; n < 8; n = n + 1) begin
                 if (write_bank == m && row_pick[m][n]) begin
                     picked_values  = picked_values | levels[m][96*n +: 96];
@@ -264,16 +285,16 @@ module puffin_scan #(
     always @(posedge clk or negedge rst_n) begin : bank_control
         integer n;
         if (!rst_n) begin
-            busy        <= 3'd0;
-            done        <= 3'd0;
-            predicted   <= 3'd0;
-            placed      <= 3'd0;
+            busy        <= {BANKS{1'b0}};
+            done        <= {BANKS{1'b0}};
+            predicted   <= {BANKS{1'b0}};
+            placed      <= {BANKS{1'b0}};
             fill_pos    <= 2'd0;
             edge_pos    <= 2'd0;
             place_pos   <= 2'd0;
             started     <= 1'b0;
-            column_sent <= 3'd0;
-            for (n = 0; n < 3; n = n + 1) begin
+            column_sent <= {BANKS{1'b0}};
+            for (n = 0; n < BANKS; n = n + 1) begin
                 rows_sent[n] <= 8'd0;
                 order[n]     <= 2'd0;
             end
@@ -286,18 +307,18 @@ module puffin_scan #(
                 busy[cur_bank] <= 1'b1;
                 if (sym_end) begin
                     done[cur_bank] <= 1'b1;
-                    fill_pos       <= (fill_pos == 2'd2) ? 2'd0 : fill_pos + 2'd1;
+                    fill_pos       <= (fill_pos == BANKS - 1) ? 2'd0 : fill_pos + 2'd1;
                 end
             end
 
             if (edge_fire) begin
                 predicted[edge_ptr] <= 1'b1;
-                edge_pos            <= (edge_pos == 2'd2) ? 2'd0 : edge_pos + 2'd1;
+                edge_pos            <= (edge_pos == BANKS - 1) ? 2'd0 : edge_pos + 2'd1;
             end
 
             if (place_fire) begin
                 placed[place_ptr] <= 1'b1;
-                place_pos         <= (place_pos == 2'd2) ? 2'd0 : place_pos + 2'd1;
+                place_pos         <= (place_pos == BANKS - 1) ? 2'd0 : place_pos + 2'd1;
             end
 
             if (fifo_write) begin
@@ -307,7 +328,7 @@ module puffin_scan #(
                     rows_sent[write_bank] <= rows_sent[write_bank] | row_pick[write_bank];
             end
 
-            for (n = 0; n < 3; n = n + 1) begin
+            for (n = 0; n < BANKS; n = n + 1) begin
                 if ((fifo_write && write_last && write_bank == n) || (place_empty && place_ptr == n)) begin
                     busy[n]        <= 1'b0;
                     done[n]        <= 1'b0;
