@@ -110,23 +110,7 @@ module puffin_scan #(
         end
     endgenerate
 
-    // BANKS AND THEIR WORD LISTS
-    // A block is written as its non-zero rows, or as column 0 in one word plus
-    // the rows with non-zero levels in columns 1 to 7 when that is shorter.
-    // The column word goes first, then the rows from the top.
-    reg  [7:0] rows_sent   [0:BANKS-1];
-    reg  [BANKS-1:0] column_sent;
-    reg  [7:0] word_addr   [0:BANKS-1];
-    reg  [DESC_BITS-1:0] desc_slot [0:BANKS-1];
-
-    wire [7:0] bank_mask    [0:BANKS-1];
-    wire [BANKS-1:0] bank_column;
-    wire [3:0] bank_words   [0:BANKS-1];      // words of the whole block
-    wire [7:0] rows_left    [0:BANKS-1];
-    wire [BANKS-1:0] column_left;
-    wire [7:0] row_pick     [0:BANKS-1];
-    wire [3:0] words_left   [0:BANKS-1];
-
+    // BANKS
     genvar b;
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : g_bank
@@ -145,41 +129,37 @@ module puffin_scan #(
                 .levels     (levels[b]),
                 .nonzero    (nonzero[b])
             );
-
-            wire [7:0] row_busy;              // non-zero in columns 1 to 7
-            wire [7:0] col_busy;              // non-zero in column 0
-
-            for (r = 0; r < 8; r = r + 1) begin : g_row
-                assign row_busy[r] = |nonzero[b][8*r+1 +: 7];
-                assign col_busy[r] = nonzero[b][8*r];
-            end
-
-            wire [7:0] col_only    = col_busy & ~row_busy;
-            wire [7:0] col_only_m1 = col_only - 8'd1;
-
-            assign bank_column[b] = (col_only & col_only_m1) != 8'd0;
-            assign bank_mask[b]   = bank_column[b] ? row_busy : (row_busy | col_busy);
-            assign rows_left[b]   = bank_mask[b] & ~rows_sent[b];
-            assign column_left[b] = bank_column[b] & ~column_sent[b];
-            assign row_pick[b]    = rows_left[b] & (~rows_left[b] + 8'd1);
-
-            reg [3:0] block_count;
-            reg [3:0] left_count;
-
-            always @(*) begin : count_words
-                integer n;
-                block_count = {3'd0, bank_column[b]};
-                left_count  = {3'd0, column_left[b]};
-                for (n = 0; n < 8; n = n + 1) begin
-                    block_count = block_count + {3'd0, bank_mask[b][n]};
-                    left_count  = left_count + {3'd0, rows_left[b][n]};
-                end
-            end
-
-            assign bank_words[b] = block_count;
-            assign words_left[b] = left_count;
         end
     endgenerate
+
+    // WORD LIST OF THE PLACED BLOCK
+    // A block is written as its non-zero rows, or as column 0 in one word plus
+    // the rows with non-zero levels in columns 1 to 7 when that is shorter.
+    // The column word goes first, then the rows from the top.
+    wire [63:0] place_nonzero = nonzero[place_ptr];
+    wire [7:0]  row_busy;                     // non-zero in columns 1 to 7
+    wire [7:0]  col_busy;                     // non-zero in column 0
+
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_busy
+            assign row_busy[r] = |place_nonzero[8*r+1 +: 7];
+            assign col_busy[r] = place_nonzero[8*r];
+        end
+    endgenerate
+
+    wire [7:0] col_only     = col_busy & ~row_busy;
+    wire [7:0] col_only_m1  = col_only - 8'd1;
+    wire       place_column = (col_only & col_only_m1) != 8'd0;
+    wire [7:0] place_mask   = place_column ? row_busy : (row_busy | col_busy);
+    wire [7:0] place_pick   = place_mask & (~place_mask + 8'd1);
+    reg  [3:0] place_words;
+
+    always @(*) begin : count_words
+        integer n;
+        place_words = {3'd0, place_column};
+        for (n = 0; n < 8; n = n + 1)
+            place_words = place_words + {3'd0, place_mask[n]};
+    end
 
     // PLACEMENT
     reg  [8:0] fifo_words;                    // reserved and not yet read
@@ -189,52 +169,56 @@ module puffin_scan #(
     reg  [DESC_BITS-1:0] desc_wr_ptr;
     reg  [DESC_BITS-1:0] desc_rd_ptr;
 
-    wire [3:0] place_words = bank_words[place_ptr];
-    wire       place_fire  = predicted[place_ptr] & ~placed[place_ptr]
-                             & ({1'b0, fifo_words} + {6'd0, place_words} <= 10'd256)
-                             & (desc_count != DESC_DEPTH);
+    wire place_fire  = predicted[place_ptr] & ~placed[place_ptr]
+                       & ({1'b0, fifo_words} + {6'd0, place_words} <= 10'd256)
+                       & (desc_count != DESC_DEPTH);
+    wire place_empty = place_fire & (place_words == 4'd0);
 
     // WRITE CHOICE
     // The bank with the fewest words left writes first, so that short blocks
-    // free their banks while a full block is still draining.
-    wire [BANKS-1:0] writable;
-    wire [3:0] queue_words [0:BANKS-1];
+    // free their banks while a full block is still draining. Placed banks keep
+    // their word lists in registers, and only the block being placed in this
+    // cycle is counted from its flags, to keep the path to the FIFO short.
+    reg  [7:0] left_rows   [0:BANKS-1];
+    reg  [BANKS-1:0] left_column;
+    reg  [3:0] left_words  [0:BANKS-1];
+    reg  [7:0] word_addr   [0:BANKS-1];
+    reg  [DESC_BITS-1:0] desc_slot [0:BANKS-1];
 
-    generate
-        for (b = 0; b < BANKS; b = b + 1) begin : g_writable
-            wire placing = place_fire && place_ptr == b;
-            assign writable[b]    = (placed[b] | placing) & (words_left[b] != 4'd0);
-            assign queue_words[b] = writable[b] ? words_left[b] : 4'hf;
-        end
-    endgenerate
+    reg  [1:0] placed_bank;
+    reg  [3:0] placed_fewest;
 
-    reg  [1:0] write_bank;
-    reg  [3:0] fewest;
-
-    always @(*) begin : choose_bank
+    always @(*) begin : choose_placed
         integer n;
-        write_bank = 2'd0;
-        fewest     = queue_words[0];
-        for (n = 1; n < BANKS; n = n + 1) begin
-            if (queue_words[n] < fewest) begin
-                write_bank = n[1:0];
-                fewest     = queue_words[n];
+        placed_bank   = 2'd0;
+        placed_fewest = 4'hf;
+        for (n = 0; n < BANKS; n = n + 1) begin
+            if (placed[n] && left_words[n] < placed_fewest) begin
+                placed_bank   = n[1:0];
+                placed_fewest = left_words[n];
             end
         end
     end
 
-    wire       fifo_write = |writable;
-    wire       write_column = column_left[write_bank];
-    wire       write_last   = words_left[write_bank] == 4'd1;
-    wire [7:0] write_addr   = placed[write_bank] ? word_addr[write_bank] : wr_ptr;
-    wire [DESC_BITS-1:0] write_slot = placed[write_bank] ? desc_slot[write_bank] : desc_wr_ptr;
+    wire       placed_any   = |placed;
+    wire [7:0] placed_left  = left_rows[placed_bank];
+    wire [7:0] placed_pick  = placed_left & (~placed_left + 8'd1);
+    wire       placed_col   = left_column[placed_bank];
+    wire       placing      = place_fire & (place_words != 4'd0);
+    wire       placing_wins = placing & (~placed_any | (place_words < placed_fewest));
 
-    // The picked row is selected in every bank with one-hot selects and masked
-    // after the select, which is cheaper than muxing whole banks.
+    wire       fifo_write   = placing | placed_any;
+    wire [1:0] write_bank   = placing_wins ? place_ptr : placed_bank;
+    wire       write_column = placing_wins ? place_column : placed_col;
+    wire [7:0] write_pick   = placing_wins ? place_pick : placed_pick;
+    wire       write_last   = placing_wins ? (place_words == 4'd1) : (placed_fewest == 4'd1);
+    wire [7:0] write_addr   = placing_wins ? wr_ptr : word_addr[placed_bank];
+    wire [DESC_BITS-1:0] write_slot = placing_wins ? desc_wr_ptr : desc_slot[placed_bank];
+
+    // The word is selected in every bank with one-hot selects and masked after
+    // the select, which is cheaper than muxing whole banks.
     reg  [95:0] picked_values;
     reg  [7:0]  picked_nonzero;
-    reg  [95:0] column_values;
-    reg  [7:0]  column_nonzero;
     wire [95:0] write_word;
 
     always @(*) begin : pick_word
@@ -242,17 +226,15 @@ module puffin_scan #(
         integer m;
         picked_values  = 96'd0;
         picked_nonzero = 8'd0;
-        column_values  = 96'd0;
-        column_nonzero = 8'd0;
         for (m = 0; m < BANKS; m = m + 1) begin
             for (n = 0; n < 8; n = n + 1) begin
-                if (write_bank == m && row_pick[m][n]) begin
+                if (write_bank == m && write_column) begin
+                    picked_values[12*n +: 12] = picked_values[12*n +: 12] | levels[m][96*n +: 12];
+                    picked_nonzero[n]         = picked_nonzero[n] | nonzero[m][8*n];
+                end
+                if (write_bank == m && !write_column && write_pick[n]) begin
                     picked_values  = picked_values | levels[m][96*n +: 96];
                     picked_nonzero = picked_nonzero | nonzero[m][8*n +: 8];
-                end
-                if (write_bank == m) begin
-                    column_values[12*n +: 12] = levels[m][96*n +: 12];
-                    column_nonzero[n]         = nonzero[m][8*n];
                 end
             end
         end
@@ -260,8 +242,7 @@ module puffin_scan #(
 
     generate
         for (r = 0; r < 8; r = r + 1) begin : g_word
-            assign write_word[12*r +: 12] = write_column ? (column_nonzero[r] ? column_values[12*r +: 12] : 12'd0)
-                                                         : (picked_nonzero[r] ? picked_values[12*r +: 12] : 12'd0);
+            assign write_word[12*r +: 12] = picked_nonzero[r] ? picked_values[12*r +: 12] : 12'd0;
         end
     endgenerate
 
@@ -280,24 +261,19 @@ module puffin_scan #(
 
     // BANK CONTROL
     // A block without words is complete when it is placed.
-    wire place_empty = place_fire & (place_words == 4'd0);
-
     always @(posedge clk or negedge rst_n) begin : bank_control
         integer n;
         if (!rst_n) begin
-            busy        <= {BANKS{1'b0}};
-            done        <= {BANKS{1'b0}};
-            predicted   <= {BANKS{1'b0}};
-            placed      <= {BANKS{1'b0}};
-            fill_pos    <= 2'd0;
-            edge_pos    <= 2'd0;
-            place_pos   <= 2'd0;
-            started     <= 1'b0;
-            column_sent <= {BANKS{1'b0}};
-            for (n = 0; n < BANKS; n = n + 1) begin
-                rows_sent[n] <= 8'd0;
-                order[n]     <= 2'd0;
-            end
+            busy      <= {BANKS{1'b0}};
+            done      <= {BANKS{1'b0}};
+            predicted <= {BANKS{1'b0}};
+            placed    <= {BANKS{1'b0}};
+            fill_pos  <= 2'd0;
+            edge_pos  <= 2'd0;
+            place_pos <= 2'd0;
+            started   <= 1'b0;
+            for (n = 0; n < BANKS; n = n + 1)
+                order[n] <= 2'd0;
         end else begin
             if (sym_fire && !started)
                 order[fill_pos] <= cur_bank;
@@ -321,21 +297,12 @@ module puffin_scan #(
                 place_pos         <= (place_pos == BANKS - 1) ? 2'd0 : place_pos + 2'd1;
             end
 
-            if (fifo_write) begin
-                if (write_column)
-                    column_sent[write_bank] <= 1'b1;
-                else
-                    rows_sent[write_bank] <= rows_sent[write_bank] | row_pick[write_bank];
-            end
-
             for (n = 0; n < BANKS; n = n + 1) begin
                 if ((fifo_write && write_last && write_bank == n) || (place_empty && place_ptr == n)) begin
-                    busy[n]        <= 1'b0;
-                    done[n]        <= 1'b0;
-                    predicted[n]   <= 1'b0;
-                    placed[n]      <= 1'b0;
-                    column_sent[n] <= 1'b0;
-                    rows_sent[n]   <= 8'd0;
+                    busy[n]      <= 1'b0;
+                    done[n]      <= 1'b0;
+                    predicted[n] <= 1'b0;
+                    placed[n]    <= 1'b0;
                 end
             end
         end
@@ -346,12 +313,23 @@ module puffin_scan #(
             bank_tag[cur_bank] <= head_tag;
             fill_bank          <= cur_bank;
         end
+
         if (place_fire) begin
-            word_addr[place_ptr] <= wr_ptr;
-            desc_slot[place_ptr] <= desc_wr_ptr;
+            left_rows[place_ptr]   <= place_mask & ~(placing_wins & !place_column ? place_pick : 8'd0);
+            left_column[place_ptr] <= place_column & ~placing_wins;
+            left_words[place_ptr]  <= place_words - {3'd0, placing_wins};
+            word_addr[place_ptr]   <= wr_ptr + {7'd0, placing_wins};
+            desc_slot[place_ptr]   <= desc_wr_ptr;
         end
-        if (fifo_write)
-            word_addr[write_bank] <= write_addr + 8'd1;
+
+        if (fifo_write && !placing_wins) begin
+            if (placed_col)
+                left_column[placed_bank] <= 1'b0;
+            else
+                left_rows[placed_bank] <= placed_left & ~placed_pick;
+            left_words[placed_bank] <= placed_fewest - 4'd1;
+            word_addr[placed_bank]  <= word_addr[placed_bank] + 8'd1;
+        end
     end
 
     // DESCRIPTORS
@@ -364,8 +342,8 @@ module puffin_scan #(
 
     always @(posedge clk) begin
         if (place_fire) begin
-            desc_mask[desc_wr_ptr]   <= bank_mask[place_ptr];
-            desc_column[desc_wr_ptr] <= bank_column[place_ptr];
+            desc_mask[desc_wr_ptr]   <= place_mask;
+            desc_column[desc_wr_ptr] <= place_column;
             desc_tag[desc_wr_ptr]    <= bank_tag[place_ptr];
         end
     end
