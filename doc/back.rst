@@ -411,11 +411,14 @@ prediction functions, at 2, 4 and 8 lanes and 2 to 4 banks: random intra and
 inter pictures with skipped macroblocks and dropped blocks, pictures one and
 two macroblocks wide (top words taken from older jobs, also in the cycle of
 their handoff), random ``coef_ready`` and job gaps, and the directed sequences
-above. The top-level testbench passes all eleven runs with these units.
+above. With the IHP wrappers and memory models the same cases give the same
+rows in the same cycles. The top-level testbench passes all eleven runs with
+these units, and the four-state check passes on the RTL and on a synthesized
+netlist.
 
 Not covered by these checks:
 
 - the sky130 read timing itself (the models give data after the falling edge,
   but no timing was run on the placed capture registers);
-- the IHP wrappers, which were not simulated;
-- reset in the middle of traffic, except through the top-level ``resets`` run.
+- reset in the middle of traffic, except through the top-level ``resets`` run;
+- the equivalence of the back end's netlist, which was not run separately.
