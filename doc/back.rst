@@ -91,7 +91,9 @@ register. The word moves into the slot one cycle later.
 When an older job in the slots will write the same word, the new job does not
 read the store. It waits for that job's edge handoff and takes the final row
 from there, in the same cycle. If that handoff happens in the acceptance cycle,
-the word is taken at once. A picture one macroblock wide depends on this.
+the word is taken at once. This serves pictures one macroblock wide in which
+blocks are left out. When all six blocks are sent, the writer is four jobs
+back and has always left the slots by then.
 
 The edge handoff loads a write buffer, which is written in the next cycle. That
 cycle holds ``job_ready`` low, so a read and a write never meet.
@@ -157,16 +159,18 @@ A setup pass issues the three DC values (A, B, C), and an AC pass issues the
 seven values of the predicting neighbour. A pass issues ``AC_LANES`` values a
 cycle and is issued only where a quantizer differs.
 
-======== ================== ================== ===========================
-Lanes    DC pass, cycles    AC pass, cycles    AC pass to edge ready
-======== ================== ================== ===========================
+======== ================== ================== ===============================
+Lanes    DC pass, cycles    AC pass, cycles    Edge handoff after the older one
+======== ================== ================== ===============================
 2        2                  4                  6
 4        1                  2                  4
 8        1                  1                  3
-======== ================== ================== ===========================
+======== ================== ================== ===============================
 
 The AC pass of a block runs once every older block has had its edge handoff,
-so it always reads final neighbours. It has priority over a setup pass.
+so it always reads final neighbours. It has priority over a setup pass. The
+last column gives the earliest edge handoff of a block with an AC pass, counted
+from the edge handoff of the block before it.
 
 Edge handoff
 ~~~~~~~~~~~~
