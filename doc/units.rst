@@ -107,8 +107,9 @@ The decoder then sends the block's symbols on a valid/ready stream:
 Signal           Meaning
 ================ ============================================================
 sym_valid        a beat
-sym_ready        the back end takes it; low on a block's first beat while no
-                 bank is free
+sym_ready        the back end takes it; low while no bank is free for a
+                 block's first beat, until the block's job is held, and on an
+                 intra block's AC beats until its scan order is known
 sym_dc           the beat is the DC differential of an intra block
 sym_pos[5:0]     scan position of an AC level
 sym_value[11:0]  signed level or DC differential, saturated
@@ -121,8 +122,11 @@ Every block sends at least one beat, and its last beat has ``sym_end``. An
 intra block without AC sends its DC beat with ``sym_end``. An inter block
 without symbols, and a block that ends with an error, end on an empty beat.
 
-``puffin_ctl`` measures the block turnaround (STATUS counter 0). It takes
-``coef_valid & ~coef_ready`` from the top as the coefficient stall.
+``puffin_ctl`` measures the block turnaround (STATUS counter 0) where the
+decoder consumes the symbols' bits. It takes ``coef_valid & ~coef_ready`` from
+the top as the coefficient stall. A 33-beat symbol queue in ``puffin_vlc``
+lets the decoder run ahead of the back end, so a wait of the back end for FIFO
+room shows at its own symbol port but not in the turnaround.
 
 Ports that cross units
 ----------------------
