@@ -76,11 +76,12 @@ $(IHP)/1_synth.v: $(IHP)/1_synth.sum
 	cat $(IHP)/synth_counts.txt
 
 # MACRO VIEWS
-# Run-time copies of the SRAM views, never committed.
+# Run-time copies of the SRAM views and the cell LEF, never committed.
 views: $(SKY)/views/done
 
 $(SKY)/views/done: flow/macro_views.py
-	python3 flow/macro_views.py --kit $(SKY_KIT)/sky130_sram_macros --out $(SKY)/views $(SKY_SRAMS)
+	python3 flow/macro_views.py --kit $(SKY_KIT)/sky130_sram_macros --out $(SKY)/views \
+	    --cell-lef $(SKY_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SKY_SRAMS)
 	touch $@
 
 # LAYOUT STAGES
@@ -200,7 +201,7 @@ include scripts/checks.mk
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
 # runs end SIGNOFF OPEN (exit 0) where every miss is listed in signoff/pending.
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci test-model bench bench-ihp
 test-model:
