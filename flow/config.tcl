@@ -1,7 +1,6 @@
 # KIT
 set pdk_libs    $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef    $pdk_libs/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef    $pdk_libs/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set slow_lib    $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib    $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -13,9 +12,11 @@ set fill_cells  {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd
 set rc_rules    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set dont_use    {*probe* *lpflow*}
 
-# Run-time copies of the SRAM views, made by flow/macro_views.py
+# Run-time copies of the SRAM views and of the cell LEF, made by
+# flow/macro_views.py
 set build       $::env(BUILD)
 set views       $build/views
+set cell_lef    $views/cells/sky130_fd_sc_hd.lef
 set top_store   sky130_sram_2kbyte_1rw1r_32x512_8
 set fifo_store  sky130_sram_1kbyte_1rw1r_32x256_8
 set flag_store  sky130_sram_1kbyte_1rw1r_8x1024_8

@@ -8,6 +8,11 @@ that the flow repairs to, and sign-off lists these pins as macro pins.
 The LEF copy gives every input pin an ANTENNAGATEAREA, because the kit's LEF
 has none and nets into the macro could otherwise break the antenna rule while
 the router's own check passes.
+
+The standard-cell LEF copy drops the ANTENNAGATEAREA of the antenna diodes.
+The kit gives the diode pin a gate area as large as its diffusion, so every
+diode on a net lowered the ratios that the router checked, and sign-off, which
+counts no gate there, found nets over the limit.
 """
 
 import argparse
@@ -44,10 +49,31 @@ def copy_lef(source, target):
     return added
 
 
+def copy_cell_lef(source, target):
+    out = []
+    dropped = 0
+    antenna_cell = False
+    for line in source.read_text().splitlines(keepends=True):
+        if re.match(r"\s*MACRO\s", line):
+            antenna_cell = False
+        if re.match(r"\s*CLASS\s+CORE\s+ANTENNACELL\s*;", line):
+            antenna_cell = True
+        if antenna_cell and re.match(r"\s*ANTENNAGATEAREA\s", line):
+            dropped += 1
+            continue
+        out.append(line)
+    if dropped == 0:
+        raise SystemExit(f"{source}: no gate area on an antenna cell found")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(f"# generated-by: flow/macro_views.py from {source.name}\n" + "".join(out))
+    return dropped
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--kit", required=True, help="folder of sky130_sram_macros")
     parser.add_argument("--out", required=True, help="folder for the copies")
+    parser.add_argument("--cell-lef", required=True, help="standard-cell LEF of the kit")
     parser.add_argument("macros", nargs="+")
     args = parser.parse_args()
 
@@ -61,6 +87,10 @@ def main():
         dropped = copy_liberty(libs[0], out / libs[0].name)
         added = copy_lef(kit / "lef" / f"{name}.lef", out / f"{name}.lef")
         print(f"{name}: {dropped} slew limits dropped, {added} input pins given a gate area")
+
+    cell_lef = pathlib.Path(args.cell_lef)
+    dropped = copy_cell_lef(cell_lef, out / "cells" / cell_lef.name)
+    print(f"{cell_lef.name}: gate area dropped from {dropped} antenna cell pins")
 
 
 if __name__ == "__main__":
