@@ -76,13 +76,14 @@ $(IHP)/1_synth.v: $(IHP)/1_synth.sum
 	cat $(IHP)/synth_counts.txt
 
 # MACRO VIEWS
-# Run-time copies of the SRAM views and the cell LEF, never committed.
+# Run-time copies of the SRAM views and the cell LEF, never committed. The
+# done file holds their sums, so the layout stages follow a change of them.
 views: $(SKY)/views/done
 
 $(SKY)/views/done: flow/macro_views.py
 	python3 flow/macro_views.py --kit $(SKY_KIT)/sky130_sram_macros --out $(SKY)/views \
 	    --cell-lef $(SKY_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SKY_SRAMS)
-	touch $@
+	sha256sum $(SKY)/views/*.lef $(SKY)/views/*.lib $(SKY)/views/cells/*.lef > $@
 
 # LAYOUT STAGES
 # $(1): database, $(2): script, $(3): what the script reads.
