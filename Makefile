@@ -116,8 +116,8 @@ place: $(SKY)/3_place.png
 
 $(SKY)/3_place.def: $(SKY)/3_5_place_detail.odb
 
-$(SKY)/3_place.png: $(SKY)/3_place.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1660 $(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
+$(SKY)/3_place.png: $(SKY)/3_5_place_detail.odb flow/image.tcl
+	IMAGE_DEF=$(SKY)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1660 $(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
 
 # CLOCK TREE AND ROUTING
 $(eval $(call stage,4_1_cts,cts,$(SKY)/3_5_place_detail.odb))
@@ -132,10 +132,12 @@ cts: $(SKY)/4_2_cts_repair.odb
 
 route: $(SKY)/6_final.gds $(SKY)/6_final.png
 
+# The final stage writes these beside its database. Later steps depend on the
+# database, whose time stamp make checks, and read them.
 $(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
 
-$(SKY)/6_final.png: $(SKY)/6_final.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/6_final_image.log)
+$(SKY)/6_final.png: $(SKY)/6_final.odb flow/image.tcl
+	IMAGE_DEF=$(SKY)/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/6_final_image.log)
 
 # GDS
 # KLayout streams the DEF with the kit's layouts of the cells and SRAMs.
@@ -143,8 +145,8 @@ GDS_LEFS  := $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(SKY)/views/$(sram).lef)
 GDS_CELLS := $(SKY_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
              $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/gds/$(sram).gds)
 
-$(SKY)/6_final.gds: $(SKY)/6_final.def flow/gds.py
-	python3 flow/gds.py --def $< --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+$(SKY)/6_final.gds: $(SKY)/6_final.odb flow/gds.py
+	python3 flow/gds.py --def $(SKY)/6_final.def --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/6_final_gds.log 2>&1 \
 	    || { tail -30 $(SKY)/6_final_gds.log; exit 1; }
 	tail -1 $(SKY)/6_final_gds.log
