@@ -171,9 +171,9 @@ Clocking
 and 2355 um, beside the APB unit and both reset synchronizers. The clock
 gates are the RTL's ``puffin_clock_gate`` instances (``sdlclkp_2``) by unit,
 plus the few enables that synthesis gated. Every gate's test enable is on
-``scan_en``. The clock tree is not built at this stage. Placement times the
-clocks as ideal, with 0.4 ns (``clk``) and 0.6 ns (``pclk``) of setup
-uncertainty and 5% OCV.
+``scan_en``. Placement times the clocks as ideal, with 0.4 ns (``clk``) and
+0.6 ns (``pclk``) of setup uncertainty and 5% OCV. The trees, routing and the
+hand-off views are described in ``layout.rst``.
 
 The crossings between the clocks are the commit handshake of the APB unit:
 the request and acknowledge through two-stage synchronizers, and the holding
@@ -189,5 +189,4 @@ front end (window, bitplane decoder, VLC decoder, control) in the band in
 data-flow order, but it puts most of the prediction unit (about 12,000
 cells) in the channel under the top predictors, next to their port 0, rather
 than in the band. The scan banks spread from the band into the FIFO write
-channel. Timing meets with margin this way, so we keep it, and we will look
-at it again once the clock tree and routing are in.
+channel. Timing meets this way after routing too, so we keep it.

@@ -1,0 +1,160 @@
+Puffin-VLD clock tree, routing and hand-off
+===========================================
+
+The placed block (see ``floorplan.rst``) goes through seven more stages to a
+routed database, a DEF and a merged GDS. Each stage is one session of the
+router that reads the database of the stage before it and saves its own in
+``build/puffin_vld/``, and ``make`` reruns a stage when the sum of its inputs
+changes. ``tools/README.rst`` names the tool that runs each step.
+
+=================== ============================= ========================================
+Stage               Script                        Work
+=================== ============================= ========================================
+``4_1_cts``         ``flow/cts.tcl``              clock trees, SRAM clock drivers, SDC
+                                                  read again on the tree
+``4_2_cts_repair``  ``flow/cts_repair.tcl``       slew, setup and hold repair at both
+                                                  corners, legalization
+``5_1_grt``         ``flow/global_route.tcl``     global route, repair on the routes,
+                                                  antenna diodes
+``5_2_route``       ``flow/detailed_route.tcl``   detailed route
+``5_3_eco``         ``flow/eco.tcl``              extraction, repair on the extracted
+                                                  wires, new routes for the nets touched
+``5_4_fill``        ``flow/fill.tcl``             filler cells
+``6_final``         ``flow/final.tcl``            database, DEF, netlist, SDC, SPEF,
+                                                  checks and reports
+=================== ============================= ========================================
+
+``make route`` builds the stages, the GDS and a picture, ``make handoff`` the
+views for the SoC, and ``make signoff`` runs the whole sign-off on the result.
+
+Corners and wires
+-----------------
+
+From the clock tree on, every stage times two corners together.
+
+======== =============== =========== ===================================
+Corner   Library         RC rules    Use
+======== =============== =========== ===================================
+slow     ss_100C_1v60    max         setup, slew and load repair
+fast     ff_n40C_1v95    min         hold repair
+typical  tt_025C_1v80    nom         hand-off view only
+======== =============== =========== ===================================
+
+The SRAMs have a typical view only. It serves both corners, with the 10%
+derate that the SDC sets on it.
+
+Estimates of the wires follow the kit's maximum RC rules
+(``rules.openrcx.sky130A.max.calibre``) in every stage, placement included.
+We started with the wire values of the LEF (met2 for signals, met4 for
+clocks). On those the global route read +0.60 ns at ss, and the extracted
+layout read -3.89 ns, with clock latency up from 2.6 to 3.4 ns. With the
+rules, the extracted slack came out 0.03 to 0.3 ns better than the
+global-route estimate in every build. The fast corner is estimated with the maximum rules too, which reads
+hold a little better than it is until the ECO times it with the minimum
+rules.
+
+Clock tree
+----------
+
+``clk`` and ``pclk`` each get one tree of the ``buf`` family. The SRAM clock
+pins are sinks of the register trees like any flop, so each SRAM is clocked
+with the logic around it rather than ahead of it, which would cost hold
+buffers on every address and data input.
+
+* The slew aim is 0.17 ns at ss. It leaves every register clock pin under
+  110 ps at typical, against the limit of 150 ps. At 0.20 ns the flops were
+  at 126 ps.
+* The channels beside the SRAMs are blocked for cells, so a leaf buffer can
+  stand 240 um from the SRAM clock pin that it drives alone. With ``buf_4``
+  that pin read 153 ps at typical. The stage gives each such buffer ``buf_8``,
+  which brings it to about 100 ps.
+* The skew bound is 0.15 ns, so the registers on port paths stay near the
+  mean clock arrival that the port budgets count from.
+
+After the tree the stage sets ``::clock_tree_built`` and reads the SDC again,
+so that every port delay follows the tree through ``at_mean_arrival``. Every
+later stage does the same when it opens the database.
+
+On the RTL at d7ec242 the tree of ``clk`` has 876 buffers, a latency of 4.23
+to 4.31 ns at ss on estimated wires and a skew of 75 ps. ``pclk`` has 21
+buffers and 1.53 ns.
+
+Repair and margins
+------------------
+
+=========================== =========== =====================================
+Setting                     Value       Reason
+=========================== =========== =====================================
+Slew and load margin        20%         routes run longer than estimates
+Setup margin                0           the estimates agree with extraction
+Hold margin, estimates      0.15 ns     fast-corner hold fell by up to 0.04 ns
+                                        from global route to extraction
+Hold margin, ECO            0.05 ns     wires are final there
+Antenna ratio margin        30%         detailed routes run longer than the
+                                        global routes that are repaired
+=========================== =========== =====================================
+
+The ECO stage extracts the routed design at both corners, repairs slew, load,
+setup and hold on the extracted wires, and legalizes. Every net at a cell
+that is new, resized, moved or removed loses its wires, and the incremental
+global route and the detailed route lay them again. On the present RTL that
+was 27 nets for 42 hold buffers.
+
+Routing
+-------
+
+Signals use met1 to met5. The global router keeps back part of the capacity
+for detailed routing.
+
+===== ========== ===========================================================
+Layer Adjustment Reason
+===== ========== ===========================================================
+met1  0.2        rails and cell pins take tracks
+met2  0.15       vias down to the cell pins take tracks
+met3  0          21% used over the die
+met4  0          9% used, the straps already count as blockages
+met5  0          4% used, the straps already count as blockages
+===== ========== ===========================================================
+
+The VLC tables in the south band need the most horizontal tracks. With cuts
+of 0.45 on met1, 0.35 on met2 and 0.1 above, as used on other sky130 blocks
+to speed up detailed routing, the global route left about 1,400 tracks of
+overflow there. With the values above it leaves none, and the detailed route
+ends with no violation in 10 to 15 s on 8 threads.
+
+Antenna diodes go in on the global routes. The router's own antenna check
+reads the cell LEF, and the kit's LEF gives the pin of ``diode_2`` a gate
+area equal to its diffusion (0.4347 um2). Every diode on a net then lowered
+the ratios that the router computed, by a factor of 8 on an SRAM input. The
+flow reads a run-time copy of the LEF without that gate area, made by
+``flow/macro_views.py`` beside the SRAM views.
+
+Outputs
+-------
+
+=============================== =============================================
+File                            Contents
+=============================== =============================================
+``6_final.odb``, ``.def``       routed and filled layout
+``6_final.gds``                 DEF merged with the kit's cell and SRAM GDS
+``6_final.v``                   netlist without fillers
+``6_final.sdc``                 the constraints as applied on the tree
+``6_final_slow.spef`` and the   parasitics with the max, nom and min rules
+typical and fast ones
+``6_final.lef``                 abstract, each used layer blocked, pins open
+``6_final_slow.lib`` and the    timing model of each corner
+typical and fast ones
+``6_final.png``                 picture of the routed DEF
+=============================== =============================================
+
+``flow/gds.py`` streams the DEF in KLayout with the LEF paths given in full,
+so no via is lost to a path that counts from the DEF's folder, and takes
+every cell from the kit's GDS. The top-level pins come out of the DEF on the
+pin datatype (16) only, so the script copies them to the drawing datatype
+(20), where the routes meet them.
+
+Each timing model is written in a session that loads only its own corner and
+SPEF. A session with several corners gives the fast view the slow
+clock-to-output and hides hold misses at the SoC. The SDC for the views is a
+copy without ``set_driving_cell``, which would otherwise count the port
+driver into every arc.
