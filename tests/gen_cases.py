@@ -398,6 +398,41 @@ def tile_plane(width, height, values, invert):
     return [flag for line in flags for flag in line]
 
 
+def dc_sweep_value(index, quant, ones):
+    """The differential whose extra bits and sign after the code of index are all 0 or all 1."""
+    if index == 0:
+        return 0
+    if index == ESCAPE:
+        magnitude = (1 << {1: 10, 2: 9}[quant]) - 1 if ones else 0
+    elif quant == 1:
+        magnitude = 4 * index + (3 if ones else 0) - 3
+    else:
+        magnitude = 2 * index + (1 if ones else 0) - 1
+    return -magnitude if ones else magnitude
+
+
+def dc_sweep_picture(encoder, rng, parameter_set):
+    """Every code of both DC tables of the set at quant 1 and 2, its extra bits and sign all 0, then all 1."""
+    encoder.picture(parameter_set)
+    items = [(index, quant, ones) for index in list(range(1, 119)) + [ESCAPE] for quant in (1, 2) for ones in (0, 1)]
+    items += [(0, 1, 0), (0, 2, 0)]
+    luma = list(items)
+    chroma = list(items)
+    rng.shuffle(luma)
+    rng.shuffle(chroma)
+    number = 0
+    while luma or chroma:
+        specs = []
+        for block in range(6):
+            queue = chroma if block >= 4 else luma
+            if queue:
+                index, quant, ones = queue.pop()
+                specs.append(BlockSpec(block, dc=dc_sweep_value(index, quant, ones), dc_escape=index == ESCAPE,
+                                       quant=quant, left=0, top=0, corner=0))
+        encoder.macroblock(number % parameter_set.width, number // parameter_set.width, 1, specs)
+        number += 1
+
+
 @case("tables")
 def tables_case(builder):
     rng = builder.rng
@@ -415,6 +450,8 @@ def tables_case(builder):
     coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1), 60)
     coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0), 0)
     coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1), 0)
+    dc_sweep_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=0))
+    dc_sweep_picture(encoder, rng, ParameterSet(48, 8, ac_luma=0, ac_chroma=3, ac_inter=1, dc_set=1))
     for counter in (1, 2, 3):
         encoder.status(counter)
 

@@ -562,6 +562,33 @@ def blocks_of(name):
     return [block for output, _, _ in replay(name) for block in output.blocks]
 
 
+def dc_tail(block):
+    """The index of a DC code and the bits after it, for a DC that is not an escape."""
+    quant = max(block.command.quant, 1)
+    magnitude = abs(block.syntax.dc_diff)
+    negative = int(block.syntax.dc_diff < 0)
+    if magnitude == 0:
+        return 0, ""
+    if quant == 1:
+        return (magnitude + 3) // 4, format((magnitude + 3) % 4, "02b") + str(negative)
+    if quant == 2:
+        return (magnitude + 1) // 2, format((magnitude + 1) % 2, "b") + str(negative)
+    return magnitude, str(negative)
+
+
+def test_tables_case_sweeps_dc_extra_bits():
+    seen = set()
+    for block in blocks_of("tables"):
+        if block.command.intra and not block.syntax.dc_escape and block.command.quant in (1, 2):
+            index, tail = dc_tail(block)
+            seen.add((block.dc_table, block.command.quant, index, tail))
+    for table in T.dc.values():
+        for quant, width in ((1, 3), (2, 2)):
+            for index in range(1, 119):
+                for tail in ("0" * width, "1" * width):
+                    assert (table.name, quant, index, tail) in seen, (table.name, quant, index, tail)
+
+
 def test_escapes_case_covers_modes_and_dc_escapes():
     seen = set()
     for block in blocks_of("escapes"):
