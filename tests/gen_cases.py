@@ -757,6 +757,22 @@ def scaled_direction_case(rng):
             return quants, dcs
 
 
+def narrow_picture(encoder, rng, width, patterns, rows):
+    """Intra macroblocks that send only the given blocks, each pattern for a few rows, mostly with AC prediction."""
+    y = 0
+    for pattern in patterns:
+        for _ in range(rows):
+            for x in range(width):
+                quant = rng.choice((1, 2, 3, 5, 9, 17, 31))
+                specs = []
+                for block in pattern:
+                    symbols = sparse_symbols(rng, 1, 1 + poisson(rng, 3.0), 2.0)
+                    specs.append(BlockSpec(block, dc=small_dc(rng, 40 if quant < 3 else 15), symbols=symbols,
+                                           acpred=rng.random() < 0.85))
+                encoder.macroblock(x, y, quant, specs)
+            y += 1
+
+
 @case("edges")
 def edges(builder):
     rng = builder.rng
@@ -861,6 +877,14 @@ def edges(builder):
     encoder.macroblock(2, 0, 4, intra_mb(rng, 3.0, 2.0, True))
     encoder.macroblock(3, 0, 0, [plain_dc_block(block, small_dc(rng, 300), 0, sparse_symbols(rng, 1, 3))
                                  for block in range(6)])
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+    # narrow pictures that leave blocks out, so a block's top neighbour is at most three blocks back
+    encoder.picture(ParameterSet(1, 68, ac_luma=1, ac_chroma=2, ac_inter=0, dc_set=0))
+    narrow_picture(encoder, rng, 1, [(4, 5), (0, 2), (1, 3), (0, 1, 2, 3), (4,), (5,), (0, 2, 4), (1, 3, 5)], 4)
+    encoder.picture(ParameterSet(2, 68, ac_luma=3, ac_chroma=0, ac_inter=2, dc_set=1))
+    narrow_picture(encoder, rng, 2, [(4,), (0, 2), (5,), (1, 3), (0, 4), (4, 5)], 3)
     for counter in (1, 2, 3):
         encoder.status(counter)
 

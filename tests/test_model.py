@@ -660,6 +660,31 @@ def test_edges_case_saturates_and_errors():
     assert turned
 
 
+def test_edges_case_sends_top_neighbours_close_behind():
+    # a top neighbour fewer than four blocks back is still held by the design when the block arrives
+    close = set()
+    for output, words, sets in replay("edges"):
+        sizes = iter(sets)
+        width = None
+        recent = []
+        for word in words:
+            if op.opcode(word) == op.PICTURE:
+                width = next(sizes).width
+                recent = []
+            if op.opcode(word) != op.BLOCK:
+                continue
+            command = BlockCommand.unpack(word)
+            if command.intra and command.top and command.kind in (0, 1, 4, 5):
+                source = {0: 2, 1: 3}.get(command.kind, command.kind)
+                above = (command.mb_x, command.mb_y - 1, source)
+                if above in recent[-3:]:
+                    close.add((width, command.kind, command.acpred == 1 and command.qtop != command.quant))
+            recent.append((command.mb_x, command.mb_y, command.kind))
+    for width in (1, 2):
+        assert {kind for w, kind, _ in close if w == width} == {0, 1, 4, 5}, width
+    assert (1, 4, True) in close and (2, 4, True) in close
+
+
 def test_inter_case_covers_every_set():
     seen = {(block.ac_table, bool(block.syntax.symbols)) for block in blocks_of("inter") if not block.command.intra}
     for index in range(4):
