@@ -101,8 +101,10 @@ COMMIT               Reads busy just after a commit and idle within 200 reads.
 Command queue        In workload and shortblk at least two commands must be
                      taken and still without a result at some point.
 STATUS counter 0     Printed as ``FIGURE block_gap_cycles``. It must read 0 when
-                     the case has no BLOCK, and at least 1 in workload and
-                     shortblk.
+                     the case has no BLOCK, at least 1 in workload and
+                     shortblk, and at most 6 in every run (the unstalled
+                     turnaround of the Puffin-VLD specification,
+                     Throughput).
 Watchdog             5000 ``clk`` cycles without a transfer on any port end the
                      run.
 ==================== ===========================================================
@@ -137,7 +139,8 @@ stalls     A gap on ``bs_valid`` or ``cmd_valid`` starts in 30% of the cycles
            after a transfer. A gap on ``res_ready`` starts in 30% and one on
            ``coef_ready`` in 40% of the cycles in which it is high. Most gaps
            are 1 to 4 cycles, and one in 32 lasts up to 24, 40 or 80 cycles.
-           The stall counts are printed.
+           From the last PICTURE on, only ``coef_ready`` stalls. It is then
+           high for one cycle in every 3 to 10. The stall counts are printed.
 escapes    No stalls. The same holds for tables, headers, bitplane, inter and
            edges.
 apb        Register checks after power-up (below). Every commit is followed at
@@ -146,6 +149,12 @@ apb        Register checks after power-up (below). Every commit is followed at
            while the new handshake runs.
 resets     The reset sweep (below).
 ========== ====================================================================
+
+The last picture of the stalls case has long blocks (8 to 40 AC symbols), so
+in the stretch where only ``coef_ready`` stalls the output runs far slower than
+the decoder. The decoder backs up and waits at block changes while beats,
+commands and results flow freely. A turnaround measure that took coefficient
+stalls for unstalled time would read far above 6 there.
 
 The register checks of the apb run read the reset values (ID 0x50560100, SIZE
 0x00440078, CODING and COMMIT 0), write all ones to SIZE and CODING and read
@@ -209,7 +218,7 @@ From the repository root::
         $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
     build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
 
-The build takes under a minute, and the twelve runs take about 3 s together.
+The build takes under a minute, and the twelve runs take about 4 s together.
 
 Not checked
 -----------
@@ -221,8 +230,6 @@ Not checked
   write itself.
 - Whether a core reset alone in the last cycles of a handshake is served. The
   bench commits again there, so only the open part is checked.
-- The value of STATUS counter 0 beyond the rules above. The sign-off holds it
-  to its limit.
 - The results and rows in flight at a mid-traffic reset.
 - Unknown values. Verilator runs in two states, and the checks compare with
   ``!==`` so that a four-state simulator reports them.

@@ -13,6 +13,7 @@ module puffin_vld_tb;
   localparam int ROWS_PER_MB = 48;
   localparam int WORKLOAD_MBS = 150;
   localparam real CYCLES_PER_MB_LIMIT = 300.0;
+  localparam int TURNAROUND_LIMIT = 6;              // largest unstalled block turnaround, in clk cycles
   localparam int PRINTED_ERRORS = 20;
   localparam int IDLE_LIMIT = 5000;                 // clk cycles without a transfer on any port
   localparam int POLL_LIMIT = 200;                  // COMMIT reads before a commit is given up
@@ -137,6 +138,7 @@ module puffin_vld_tb;
   int seg_row [0:MAX_SEGMENTS];
   int seg_set [0:MAX_SEGMENTS];
   int picture_rank [0:MAX_COMMANDS];                // k-th PICTURE of its segment, else -1
+  int last_picture = -1;                            // the last PICTURE command of the case
 
   // CLOCKS
   int clk_ps = 13330;
@@ -339,6 +341,7 @@ module puffin_vld_tb;
         if (commands[c][63:60] == OP_PICTURE) begin
           picture_rank[c] = pictures_in_segment;
           pictures_in_segment++;
+          last_picture = c;
         end
         if (commands[c][63:60] == OP_BLOCK)
           block_count++;
@@ -418,6 +421,13 @@ module puffin_vld_tb;
     return result_next >= command_end && row_next >= row_end;
   endfunction
 
+  // From its last PICTURE on, the stalls run stalls coef_ready alone. The decoder
+  // then backs up and waits at block changes while every other port flows, and
+  // STATUS counter 0 must not count those waits.
+  function automatic bit coef_only_stretch();
+    return stall_run && command_next > last_picture;
+  endfunction
+
   // STREAM DMA
   // In the stalls run a source sometimes waits for its ready before raising valid,
   // so that valid rises at 0.6 of a cycle whose ready is already high. A ready that
@@ -458,8 +468,8 @@ module puffin_vld_tb;
         beat_next++;
         beats_taken++;
         progress_cycle = cycle;
-        gap = stall_run ? draw_gap(random_state, 30, 24) : 0;
-        patience = stall_run && next_random(random_state) % 2 == 0 ? 64 : 0;
+        gap = stall_run && !coef_only_stretch() ? draw_gap(random_state, 30, 24) : 0;
+        patience = stall_run && !coef_only_stretch() && next_random(random_state) % 2 == 0 ? 64 : 0;
       end
     end
   end
@@ -526,8 +536,8 @@ module puffin_vld_tb;
         if (first_command_cycle < 0)
           first_command_cycle = cycle;
         progress_cycle = cycle;
-        gap = stall_run ? draw_gap(random_state, 30, 24) : 0;
-        patience = stall_run && next_random(random_state) % 2 == 0 ? 64 : 0;
+        gap = stall_run && !coef_only_stretch() ? draw_gap(random_state, 30, 24) : 0;
+        patience = stall_run && !coef_only_stretch() && next_random(random_state) % 2 == 0 ? 64 : 0;
       end
     end
   end
@@ -557,7 +567,7 @@ module puffin_vld_tb;
         gap--;
       end else begin
         res_ready = 1;
-        gap = stall_run ? draw_gap(random_state, 30, 40) : 0;
+        gap = stall_run && !coef_only_stretch() ? draw_gap(random_state, 30, 40) : 0;
       end
 
       @(clk_sample);
@@ -615,7 +625,10 @@ module puffin_vld_tb;
         gap--;
       end else begin
         coef_ready = 1;
-        gap = stall_run ? draw_gap(random_state, 40, 80) : 0;
+        if (coef_only_stretch())
+          gap = 2 + next_random(random_state) % 8;     // high one cycle in 3 to 10
+        else
+          gap = stall_run ? draw_gap(random_state, 40, 80) : 0;
       end
 
       @(clk_sample);
@@ -1211,6 +1224,8 @@ module puffin_vld_tb;
       $display("FIGURE block_gap_cycles %0d", status_value);
       if (unstalled_run && status_value == 0)
         report_error("STATUS counter 0 reads 0 after unstalled blocks");
+      if (status_value > TURNAROUND_LIMIT)
+        report_error($sformatf("STATUS counter 0 reads %0d, above the limit of %0d cycles", status_value, TURNAROUND_LIMIT));
     end else if (status_value != 0)
       report_error($sformatf("STATUS counter 0 reads %0d with no blocks decoded", status_value));
 

@@ -974,6 +974,15 @@ def stalls(builder):
         encoder.get(rng.randint(1, 16))
         encoder.get(5, quant)
         encoder.macroblock(x, y, quant, specs)
+
+    # long blocks for the stretch in which only coef_ready stalls
+    encoder.picture(ParameterSet(20, 4, ac_luma=3, ac_chroma=2, ac_inter=1, dc_set=0))
+    for number in range(24):
+        quant = rng.randint(2, 8)
+        specs = [BlockSpec(block, dc=small_dc(rng), symbols=sparse_symbols(rng, 1, rng.randint(8, 40), 1.5, 0.08),
+                           acpred=rng.random() < 0.5) for block in range(6)]
+        encoder.get(5, quant)
+        encoder.macroblock(number % 20, number // 20, quant, specs)
     for counter in (1, 2, 3):
         encoder.status(counter)
 

@@ -704,6 +704,15 @@ def test_workload_case_shape():
     assert 162.5 <= (end - start) / 150 <= 163.5
 
 
+def test_stalls_case_ends_with_long_blocks():
+    (output, words, sets), = replay("stalls")
+    last = max(n for n, word in enumerate(words) if op.opcode(word) == op.PICTURE)
+    first_block = sum(1 for word in words[:last] if op.opcode(word) == op.BLOCK)
+    blocks = output.blocks[first_block:]
+    assert len(blocks) >= 120
+    assert all(8 <= len(block.syntax.symbols) <= 40 for block in blocks)
+
+
 def test_resets_case_segments_start_with_a_picture():
     segments = replay("resets")
     assert len(segments) >= 48
