@@ -25,7 +25,8 @@ Process                Role
 ``sequencer_results``  Drives ``res_ready`` and compares every result.
 ``inverse_transform``  Drives ``coef_ready`` and compares every row.
 ``apb_master``         Commits the parameter sets, runs the register checks and
-                       makes the first access after each APB reset.
+                       makes the first access after each APB reset, set up at
+                       the first drive point after the release.
 ``reset_control``      Drives ``rst_n`` and ``presetn``, including the resets
                        timed from a COMMIT write.
 ``clk_port_monitor``   Protocol checks on the ``clk`` ports and the watchdog.
@@ -191,8 +192,11 @@ d steps through 0 to H.
 
 Every other commit except the first gets an APB reset alone, d ``clk`` cycles
 after its COMMIT write, with d stepping through 0 to H. The first access after
-the release starts in the first ``pclk`` cycle and must read SIZE 0x00440078,
-then CODING 0. Busy returns to 0 with the APB reset while the core may still
+the release is set up at the first ``pclk`` drive point after it, which lies in
+the cycle of the release when ``presetn`` rises before 0.55 of that cycle. It
+must read SIZE 0x00440078, then CODING 0 with one wait state. The run prints
+the wait states of these first reads, with those set up in the cycle of the
+release on a line of their own. Busy returns to 0 with the APB reset while the core may still
 take the set, so the bench waits H + 16 cycles before it reads COMMIT again
 and releases the PICTURE. The blocks after that PICTURE must match the case.
 
@@ -230,6 +234,11 @@ Not checked
   write itself.
 - Whether a core reset alone in the last cycles of a handshake is served. The
   bench commits again there, so only the open part is checked.
+- The wait states of the first access after an APB reset. The interface
+  specification says only that it completes once the logic is out of reset.
+  The RTL takes two when the access is set up in the cycle of the release and
+  one otherwise. A bypassed APB reset synchronizer takes one in both cases, so
+  the bench does not tell it from a working one.
 - The results and rows in flight at a mid-traffic reset.
 - Unknown values. Verilator runs in two states, and the checks compare with
   ``!==`` so that a four-state simulator reports them.

@@ -148,6 +148,7 @@ module puffin_vld_tb;
   real pclk_ns = 20.0;
   real reset_ns = 80.0;
   longint cycle = 0;
+  longint pclk_edges = 0;
   event clk_early;
   event clk_drive;
   event clk_sample;
@@ -202,6 +203,7 @@ module puffin_vld_tb;
     #(pclk_start_ps / 1000.0);
     forever begin
       pclk = 1;
+      pclk_edges++;
       #(early_ps / 1000.0) -> pclk_early;
       #((fall_ps - early_ps) / 1000.0) pclk = 0;
       #((drive_ps - fall_ps) / 1000.0) -> pclk_drive;
@@ -736,6 +738,7 @@ module puffin_vld_tb;
   end
 
   // RESET CONTROL
+  longint release_edges = -1;                       // pclk edges seen when presetn last rose
   int reset_requests = 0;
   int reset_request_kind = 0;
   real reset_request_ns = 80.0;
@@ -787,6 +790,8 @@ module puffin_vld_tb;
     #(length_ns);
     rst_n = 1;
     presetn = 1;
+    if ((kind & RESET_APB) != 0)
+      release_edges = pclk_edges;
     if ((kind & RESET_CORE) != 0) begin
       @(posedge clk);
       core_enable = 1;
@@ -849,6 +854,10 @@ module puffin_vld_tb;
   int apb_resets_seen = 0;
   int core_resets_seen = 1;
   bit registers_checked = 0;
+  longint setup_edges = 0;                          // pclk edges seen when the last setup phase began
+  int first_accesses [0:1] = '{0, 0};               // after an APB reset, set up in the cycle of the release or later
+  int fewest_waits [0:1] = '{0, 0};
+  int most_waits [0:1] = '{0, 0};
 
   function automatic bit unmapped(input logic [11:0] address);
     return !(address inside {ADDR_ID, ADDR_SIZE, ADDR_CODING, ADDR_COMMIT});
@@ -869,6 +878,7 @@ module puffin_vld_tb;
     end
     psel = 1;
     penable = 0;
+    setup_edges = pclk_edges;
     pwrite = write;
     paddr = address;
     pwdata = write ? data : '0;
@@ -910,14 +920,22 @@ module puffin_vld_tb;
     end
   endtask
 
-  // The first access starts in the first pclk cycle after the release.
+  function automatic void note_first_access(input bit later, input int waits);
+    if (first_accesses[later] == 0 || waits < fewest_waits[later])
+      fewest_waits[later] = waits;
+    if (first_accesses[later] == 0 || waits > most_waits[later])
+      most_waits[later] = waits;
+    first_accesses[later]++;
+  endfunction
+
+  // The first access is set up at the first drive point after the release. That lies
+  // in the cycle of the release itself when presetn rises before 0.55 of the cycle.
   task automatic after_apb_reset();
     logic [31:0] value;
     bit error_flag;
     int waits;
     bit dropped;
     wait (presetn);
-    @(posedge pclk);
     apb_resets_seen = apb_resets;
     size_value = SIZE_RESET;
     coding_value = CODING_RESET;
@@ -925,6 +943,8 @@ module puffin_vld_tb;
     if (!dropped && (value !== SIZE_RESET || error_flag !== 1'b0))
       report_error($sformatf("first access after an APB reset: SIZE reads %08h pslverr %b, expected %08h",
                              value, error_flag, SIZE_RESET));
+    if (!dropped)
+      note_first_access(setup_edges != release_edges, waits);
     apb_access(0, ADDR_CODING, '0, value, error_flag, waits, dropped);
     if (!dropped && (value !== CODING_RESET || waits != 1))
       report_error($sformatf("after an APB reset: CODING reads %08h with %0d wait states, expected %08h with one",
@@ -1265,6 +1285,12 @@ module puffin_vld_tb;
     if (stall_run)
       $display("stalls: bs_valid low %0d cycles, cmd_valid low %0d, results held %0d, rows held %0d",
                stalled_beats, stalled_commands, stalled_results, stalled_rows);
+    if (first_accesses[0] > 0)
+      $display("APB resets: %0d first accesses set up in the cycle of the release took %0d to %0d wait states",
+               first_accesses[0], fewest_waits[0], most_waits[0]);
+    if (first_accesses[1] > 0)
+      $display("APB resets: %0d first accesses set up in a later cycle took %0d to %0d wait states",
+               first_accesses[1], fewest_waits[1], most_waits[1]);
     $display("SUMMARY test %s seed %0d: %0d results, %0d rows, %0d beats, %0d APB accesses, %0d core resets, %0d APB resets, %0d errors",
              test_name, seed, results_checked, rows_checked, beats_taken, apb_accesses, core_resets, apb_resets, error_count);
     if (error_count == 0)
