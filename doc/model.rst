@@ -70,6 +70,17 @@ the writer:
   block.
 - ``notes.txt`` names the generator and holds the summary line of the case.
 
+Three cases end with parts that the plan does not name:
+
+- tables: two pictures that sweep the DC tables of both DC sets. Every code
+  is sent at quant 1 and at quant 2, once with its extra bits and sign all 0
+  and once all 1, in blocks without neighbours so that the DC leaves as coded.
+- edges: pictures one and two macroblocks wide whose macroblocks send only
+  some of their blocks. A block's top neighbour is then at most three blocks
+  back, and the design still holds it when the block arrives.
+- stalls: a picture of 24 macroblocks with 8 to 40 AC symbols in every block,
+  for the stretch in which the bench stalls ``coef_ready`` alone.
+
 The generator is deterministic. Each run has its own seed, so one case can be
 written alone (``python3 tests/gen_cases.py NAME``) without changing the
 others. ``tests/test_model.py`` regenerates all cases into a scratch folder and
@@ -80,7 +91,7 @@ Sizes
 -----
 
 The testbench runs every case in Verilator on the 38,000-cell design in under
-40 s together. We size each case to about 20,000 cycles of decode at most. The
+40 s together. We size each case to about 25,000 cycles of decode at most. The
 generator prints an estimate for each case, made with these assumptions:
 
 - one AC symbol or bitplane code a cycle, one more cycle for an escape,
@@ -97,15 +108,15 @@ Run      Beats  Commands Rows   Sets Segments Estimated cycles
 ======== ====== ======== ====== ==== ======== ==========================
 workload 194    1358     7200   1    1        10,900 (163.4 bits a MB)
 headers  70     686      48     1    1        2,100
-tables   183    1146     7680   4    1        9,200
+tables   461    3060     22976  6    1        24,500
 escapes  233    324      2112   4    1        4,100
 bitplane 290    776      48     14   1        17,300
 shortblk 265    1689     11520  1    1        15,800
 inter    68     735      3648   4    1        5,200
-edges    163    462      2864   5    1        5,100
+edges    204    599      3920   7    1        6,600
 apb      145    358      2016   6    1        8,600
 resets   359    1728     6144   64   48       14,700
-stalls   104    692      3840   2    1        6,000
+stalls   246    861      4992   3    1        10,500
 ======== ====== ======== ====== ==== ======== ==========================
 
 The bitplane case holds the two largest planes (120 x 68 and 119 x 67) in tile
