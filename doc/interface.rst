@@ -78,7 +78,7 @@ command while a block decodes. A command that needs stream bits waits until the
 block holds them.
 
 The opcode is ``cmd_data[63:60]``. Fields not listed are ignored and should be
-0.
+0. No command uses bits ``[45:44]`` or ``[6:5]``.
 
 ====== ========= ================================================== =============================
 Opcode Name      Fields                                             Result
@@ -139,7 +139,7 @@ Bits      Field   Meaning
 [46]      acpred  intra: AC prediction on
 [45:44]   none    0
 [43:37]   mb_x    macroblock column, 0 to 119
-[36:30]   mb_y    macroblock row, 0 to 67
+[36:30]   mb_y    macroblock row, 0 to 67, not used by the block
 [29:25]   quant   quantizer, 1 to 31 (0 is taken as 1)
 [24]      left    left predictor available
 [23]      top     top predictor available
@@ -340,7 +340,7 @@ Address Name       Type Fields                                     Reset
 
 AC coding sets are 0 high motion, 1 low motion, 2 mid rate, 3 high rate. DC set
 0 is low motion and 1 high motion. Width and height outside their ranges give
-an undefined bitplane decode. Unused bits read 0.
+an undefined bitplane decode. Unused bits are ignored on write and read 0.
 
 A write of COMMIT with bit 0 set copies SIZE and CODING into the commit holding
 registers and opens a handshake to the core, which copies the set into its
