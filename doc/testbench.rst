@@ -196,9 +196,10 @@ the release is set up at the first ``pclk`` drive point after it, which lies in
 the cycle of the release when ``presetn`` rises before 0.55 of that cycle. It
 must read SIZE 0x00440078, then CODING 0 with one wait state. The run prints
 the wait states of these first reads, with those set up in the cycle of the
-release on a line of their own. Busy returns to 0 with the APB reset while the core may still
-take the set, so the bench waits H + 16 cycles before it reads COMMIT again
-and releases the PICTURE. The blocks after that PICTURE must match the case.
+release on a line of their own. Busy returns to 0 with the APB reset while the
+core may still take the set, so the bench waits H + 16 cycles before it reads
+COMMIT again and releases the PICTURE. The blocks after that PICTURE must match
+the case.
 
 After every core reset the APB master reads SIZE and CODING, which must hold
 the last values written. Results and rows lost in a mid-traffic reset are
