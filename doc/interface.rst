@@ -108,7 +108,7 @@ STATUS returns one of four counters. They are cleared by the core reset only.
 ======= =============================================================
 Counter Meaning
 ======= =============================================================
-0       largest unstalled block turnaround seen, in cycles
+0       largest unstalled block turnaround seen, in cycles (at most 6)
 1       BLOCK commands completed (errors and blocks without symbols
         included), modulo 2^32
 2       blocks that ended with an error, modulo 2^32
@@ -370,7 +370,10 @@ and 6 of ``clk``.
   that set as pending.
 - APB reset alone: SIZE and CODING return to their reset values, and an access
   in progress is dropped. ``pready`` stays low during the reset and for the
-  first cycle after it. The core goes on decoding with its sets. A commit whose
+  first cycle after it. The APB port leaves reset on the second rising edge of
+  ``pclk`` after ``presetn`` rises, so an access whose setup phase ends at the
+  first rising edge after the release completes with two wait states, and
+  later accesses with one. The core goes on decoding with its sets. A commit whose
   handshake was open is still taken by the core, with the values that were
   committed, and COMMIT reads busy until it has been taken, as without the
   reset. The sequencer can therefore poll COMMIT after an APB reset before it

@@ -945,6 +945,8 @@ module puffin_vld_tb;
                              value, error_flag, SIZE_RESET));
     if (!dropped)
       note_first_access(setup_edges != release_edges, waits);
+    if (!dropped && setup_edges == release_edges && waits != 2)
+      report_error($sformatf("first access after an APB reset, set up in the cycle of the release: %0d wait states, expected 2", waits));
     apb_access(0, ADDR_CODING, '0, value, error_flag, waits, dropped);
     if (!dropped && (value !== CODING_RESET || waits != 1))
       report_error($sformatf("after an APB reset: CODING reads %08h with %0d wait states, expected %08h with one",
