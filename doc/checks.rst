@@ -102,18 +102,17 @@ IHP against sky130
 four simulations at a time. A run passes when both logs exit 0, end with
 ``BENCH PASS`` and hold a ``SUMMARY`` line, and when the lines that the
 testbench prints are the same in both, in the same order. Those are the lines
-that begin with ``CASE``, ``NOTE``, ``ERROR``, ``FIGURE``, ``SUMMARY``,
+that begin with ``CASE``, ``NOTE``, ``ERROR``, ``FIGURE``, ``CYCLES``, ``SUMMARY``,
 ``BENCH``, ``APB register``, ``commit handshake``, ``reset`` and ``resets``.
 Lines of the simulator and the models are not compared. The table goes to
 ``build/checks/ihp/compare.txt``. ``COMPARE_RUNS=workload,headers`` runs a
 subset, and ``--compare-only`` compares the logs already in the folder.
 
 The testbench's cycle counts are ``FIGURE block_gap_cycles``,
-``FIGURE cycles_per_mb`` (workload run), the ``COMMIT`` handshake length and
-the times on ``ERROR`` lines. It prints no length of the whole run. A line
-``CYCLES N`` ahead of ``BENCH``, with N the ``clk`` cycles from the first
-reset release to the end of the run, would let the comparison catch a shift
-in timing that moves none of the figures.
+``FIGURE cycles_per_mb`` (workload run), the ``COMMIT`` handshake length, the
+times on ``ERROR`` lines and ``CYCLES``, the ``clk`` cycle of the last
+transfer of the run. The last one catches a shift in timing that moves none
+of the figures.
 
 The check does not cover the IHP layout (the reference is synthesized only),
 timing, or any behaviour that the testbench itself does not compare.

@@ -12,7 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 # Lines that the top-level testbench prints. Everything else in a log is the
 # simulator's or a model's own and is not compared.
-BENCH_LINE = re.compile(r"^(CASE|NOTE|ERROR|FIGURE|SUMMARY|BENCH|APB register|commit handshake|resets?\b)")
+BENCH_LINE = re.compile(r"^(CASE|NOTE|ERROR|FIGURE|CYCLES|SUMMARY|BENCH|APB register|commit handshake|resets?\b)")
 
 
 def missing_files(list_path):

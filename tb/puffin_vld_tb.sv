@@ -1293,6 +1293,7 @@ module puffin_vld_tb;
     if (first_accesses[1] > 0)
       $display("APB resets: %0d first accesses set up in a later cycle took %0d to %0d wait states",
                first_accesses[1], fewest_waits[1], most_waits[1]);
+    $display("CYCLES %0d clk cycles from the start to the last transfer", progress_cycle);
     $display("SUMMARY test %s seed %0d: %0d results, %0d rows, %0d beats, %0d APB accesses, %0d core resets, %0d APB resets, %0d errors",
              test_name, seed, results_checked, rows_checked, beats_taken, apb_accesses, core_resets, apb_resets, error_count);
     if (error_count == 0)
