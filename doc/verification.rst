@@ -59,20 +59,44 @@ workload   the first 150 intra macroblocks of a 1920 x 1088 picture at 163
 shortblk   macroblock rows with only Y0 coded, with DC-only chroma, and
            sparse left-predicted blocks, with and without left prediction
 stalls     random gaps on ``bs_valid``, ``cmd_valid``, ``res_ready`` and
-           ``coef_ready``
+           ``coef_ready``, ending with long blocks under ``coef_ready``
+           stalls alone, where STATUS counter 0 must stay at 6 or less
 escapes    AC escape modes 1 to 3 in every coding set, DC escapes in every DC
            table at quant 1, 2 and 3 or more, both signs
-tables     every entry of every AC and DC table, and every tile code
+tables     every entry of every AC and DC table, every tile code, and every
+           DC code at quant 1 and 2 with its extra bits and sign all 0 and
+           all 1
 headers    GET, SHOW and SKIP of 1 to 32 bits, ALIGN, unknown opcodes
 bitplane   every IMODE, odd and even sizes, both tile shapes with residual
            rows and columns, FLAG reads, plane 3
 inter      inter blocks of every coding set, with and without symbols, mixed
            with intra macroblocks in a P picture
 edges      picture edges, width 1, quantizers that differ between neighbours,
-           saturation, run past 63, escape after escape
+           saturation, run past 63, escape after escape, and pictures one
+           and two macroblocks wide that send only some blocks, so top
+           predictors come from blocks still in flight
 apb        commit during decode over several pictures, register reads,
            unmapped addresses, commit while busy
 resets     core reset, APB reset and both, at the minimum length, mid-traffic
            and in every cycle of a commit handshake, with an access in the
            first cycle after each reset
 ========== ===================================================================
+
+Mutants
+-------
+
+The sign-off draws mutants of the RTL and runs every bench run on each. Each
+survivor got a test of its own:
+
+- A stuck tail bit of the low-motion chroma DC codes is caught by the DC sweep
+  of the tables run.
+- A bypassed APB reset synchronizer is caught by the resets run, which checks
+  the two wait states of an access set up in the cycle of the release.
+- A turnaround counter that counts coefficient stalls is caught by the stalls
+  run, which ends under ``coef_ready`` stalls alone.
+- A stuck compare of the top-store writer (``u_pred.slot_word``) still
+  survives. The edges run now forwards top words from blocks in flight 55
+  times and the mutant writes a wrong word 44 times, but the waiting job's
+  true writer is always older than the job and writes its word after the
+  wrong ones, before anything reads it. By that reasoning the mutant changes no output, though the
+  sign-off does not prove it.
