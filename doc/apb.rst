@@ -3,7 +3,7 @@ APB slave and parameter crossing
 
 ``puffin_apb`` holds SIZE and CODING on ``pclk`` and hands a committed set to
 the core as ``pending_set`` on ``clk``. The registers and resets seen at the
-port are in ``interface.rst``. This note covers the commit handshake and the
+port are in *Puffin-VLD interface*. This note covers the commit handshake and the
 crossing structure.
 
 Commit handshake

@@ -6,7 +6,7 @@ built from two units. ``puffin_pred`` takes the BLOCK jobs, keeps the
 predictors and computes the DC and AC prediction. ``puffin_scan`` takes the
 symbol stream, places the levels into block registers (banks), writes finished
 blocks into the coefficient FIFO and sends the rows on the coefficient port.
-The arithmetic follows ``interface.rst`` and the reference model in
+The arithmetic follows *Puffin-VLD interface* and the reference model in
 ``model/``.
 
 A block goes through these steps, all in block order:
@@ -102,7 +102,7 @@ Registers
 ~~~~~~~~~
 
 Left and top-left predictors, and the first rows inside a macroblock, are kept
-in registers, as the availability rules of ``interface.rst`` allow.
+in registers, as the availability rules of *Puffin-VLD interface* allow.
 
 ===================== ====================================== ===================
 Register              Content                                Written at
@@ -380,7 +380,7 @@ about that rate and spend most of their time in this state (the workload takes
 49.3 cycles a macroblock). The front end's symbol queue absorbs the stall, and
 the turnaround that ``puffin_ctl`` counts is measured at the decoder, which
 these runs report as at most 3 cycles. Note that ``coef_ready`` is high in
-these runs, so ``interface.rst`` counts such stretches as unstalled.
+these runs, so *Puffin-VLD interface* counts such stretches as unstalled.
 
 Size
 ----

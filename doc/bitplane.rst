@@ -5,7 +5,7 @@ Bitplane decoder
 flag plane and answers FLAG commands from the three planes. It owns the bit
 window from ``bpl_start`` to ``bpl_done`` and holds no flags of its own apart
 from a raw marker per plane. The stream syntax and the result formats are
-those of ``interface.rst``.
+those of *Puffin-VLD interface*.
 
 Flag store
 ----------

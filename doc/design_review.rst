@@ -12,7 +12,7 @@ Failing case                                       Severity  Fix, or reason for 
 ================================================== ========= ============================================================ ==============================================
 R1. Intra macroblock with AC only in Y0 and        serious   A bank writes only its non-zero rows, and a left-predicted   bench run ``shortblk``; every run prints
 DC-only Y1 to Cr at 4 lanes: two banks and a                 block writes its first column as one word. A descriptor      ``FIGURE block_gap_cycles``; cycle tables in
-one-row-a-cycle FIFO give 8-cycle block                      FIFO lets the output rebuild eight rows. Three banks, with   ``back.rst``
+one-row-a-cycle FIFO give 8-cycle block                      FIFO lets the output rebuild eight rows. Three banks, with   *Back end: prediction, inverse scan and coefficient output*
 changes                                                      the count derived from cycle tables at 2, 4 and 8 lanes.
 R2. A 32-bit GET with a five-level shifter         serious   A sixth shifter level serves the shift of 32. The loop       bench run ``headers`` (GET 32 then GET 8,
 shifts by 0 and returns the start code again                 budget was restated with ss scan-flop figures.               SKIP 32 then SHOW 8); placed setup report of
@@ -31,7 +31,7 @@ C1. A commit lands while picture N's last blocks   serious   Each commit goes in
 are queued, so they decode with picture N+1's                command makes it active in queue order and clears the        several pictures)
 tables; nothing clears the mode-3 escape sizes               mode-3 escape sizes.
 C2. The top neighbour's quantizer and intra state  serious   Availability and the neighbours' quantizers are fields of    bench runs ``inter`` and ``edges``; the model
-are stored nowhere, so a P picture predicts from             the BLOCK command, with the rules in ``interface.rst``.      asserts the availability rules
+are stored nowhere, so a P picture predicts from             the BLOCK command, with the rules in *Puffin-VLD interface*.      asserts the availability rules
 stale words and a quantizer change is lost
 C3. DC predictors are not scaled when the          serious   A, B and C are scaled to the block's DC step before the      bench run ``edges`` (differing quantizers,
 neighbours' quantizers differ, which also picks              direction is chosen, in the lane schedule.                   direction changed by scaling)
@@ -40,6 +40,6 @@ C4. An APB reset between the core's second         serious   The core copies fro
 synchronizer stage and the copy edge loads                   reset, are loaded at commit and stay stable until the        of a commit handshake)
 defaults or a mixed set                                      handshake closes. An accepted commit survives an APB reset.
 C5. Sparse left-predicted blocks (DC and one AC    serious   A left-predicted block writes column 0 as one word plus      bench run ``shortblk`` (sparse left-predicted
-at row 1, column 1) need eight FIFO writes each              only the rows with non-zero values in columns 1 to 7,        blocks); cycle tables in ``back.rst``
+at row 1, column 1) need eight FIFO writes each              only the rows with non-zero values in columns 1 to 7,        blocks); cycle tables in *Back end: prediction, inverse scan and coefficient output*
 and exceed the 6-cycle turnaround                            whenever that takes fewer words.
 ================================================== ========= ============================================================ ==============================================

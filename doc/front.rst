@@ -5,8 +5,8 @@ The front end turns the stream and the sequencer's commands into results and
 into the symbol stream of the back end. ``puffin_win`` holds the stream and the
 aligned bit window, ``puffin_vlc`` decodes DC differentials and run-level-last
 symbols, and ``puffin_ctl`` runs the command queue, the header reads and the
-results. The behaviour at the block's ports is that of ``interface.rst``, and
-the ports shared with other units are listed in ``units.rst``.
+results. The behaviour at the block's ports is that of *Puffin-VLD interface*, and
+the ports shared with other units are listed in *Units and their connections*.
 
 Ports inside the front end
 --------------------------

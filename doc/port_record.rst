@@ -3,7 +3,7 @@ Port record
 
 The memory and clock-gate wrappers are the only modules that differ between
 the kits. Each kit has its own copy in ``rtl/sky130/`` or ``rtl/ihp/``, listed
-in that folder's ``kit.f``, with the ports of ``doc/units.rst``. This note
+in that folder's ``kit.f``, with the ports of *Units and their connections*. This note
 records, for each kit, which macros a wrapper holds, how the logical word is
 spread over them and how the macro pins are tied.
 

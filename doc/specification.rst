@@ -7,10 +7,10 @@ as a second source. It closes at 75 MHz (13.33 ns) at ss, 1.60 V, 100 C, with
 about 38,000 standard cells and nine SRAM macros. One RTL serves both kits, and
 only the memory and clock-gate wrappers differ. The build selects them.
 
-The behaviour at the ports is specified in ``interface.rst``. This note gives
+The behaviour at the ports is specified in *Puffin-VLD interface*. This note gives
 the structure, the memories, the clocks and the budgets that the RTL and the
-layout are built to. The connections between units are in ``units.rst``, the
-floorplan in ``floorplan.rst`` and the test plan in ``verification.rst``.
+layout are built to. The connections between units are in *Units and their connections*, the
+floorplan in *Puffin-VLD floorplan and clocking* and the test plan in *Verification plan*.
 
 Configurations
 --------------
@@ -71,7 +71,7 @@ register. Finished blocks drain through the coefficient FIFO to the output.
   the macro pins with no logic in between. The sky130 read, which completes
   after the falling edge, therefore adds no cycle. Left and top-left
   predictors are kept in registers, which is why the sequencer's availability
-  flags follow the rules in ``interface.rst``.
+  flags follow the rules in *Puffin-VLD interface*.
 - Inverse scan and FIFO (``puffin_scan``). The run of each symbol advances the
   scan position, the scan table gives row and column, and the level is written
   into a block register of 8 x 8 x 12 bits. Three banks let the next blocks
@@ -79,7 +79,7 @@ register. Finished blocks drain through the coefficient FIFO to the output.
   row a cycle, so a bank writes only its non-zero rows, and a left-predicted
   block writes its first column as one word where that saves writes. A
   descriptor for each block lets the output rebuild all eight rows. The bank
-  count is derived in ``back.rst``.
+  count is derived in *Back end: prediction, inverse scan and coefficient output*.
 - Bitplane decode (``puffin_bpl``). INVERT, the IMODE code, then raw, Norm-2,
   Norm-6 with its residual rows and columns, row skip, column skip and the
   differential variants. A plane is stored 8 flags a word, row-major, 8,160
@@ -92,7 +92,7 @@ register. Finished blocks drain through the coefficient FIFO to the output.
   parameters on ``pclk``. A commit loads holding registers and starts a
   four-phase request and acknowledge into ``clk``. The core copies the holding
   registers into its pending set when it sees the request high and its
-  acknowledge low. See ``apb.rst``.
+  acknowledge low. See *APB slave and parameter crossing*.
 
 Memories
 --------
@@ -114,7 +114,7 @@ flag planes       3 x 1024 x 8     3 x sky130_sram_1kbyte_1rw1r_8x1024_8,    2 x
                                    port 0                                    planes 0 and 1 in one
 ================= ================ ========================================= ==============================
 
-The instance names and the word mapping of each kit are in ``port_record.rst``.
+The instance names and the word mapping of each kit are in *Port record*.
 
 Clocks, resets and test
 -----------------------
@@ -135,7 +135,7 @@ pclk             north     20 ns        40 ns        asynchronous to clk
   synthesis turns into gates. ``scan_en`` drives every gate's test enable.
 - Each reset has a synchronizer, asserted asynchronously and released
   synchronously, which ``test_mode`` bypasses. What a reset of one domain alone
-  does, and the minimum length, are in ``interface.rst``.
+  does, and the minimum length, are in *Puffin-VLD interface*.
 - Full scan with eight chains. Chain 0 holds the ``pclk`` flops and chains 1 to
   7 the ``clk`` flops, so no chain crosses a domain and none needs a lockup
   latch. Flops are swapped for scan flops after the floorplan and stitched by

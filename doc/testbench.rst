@@ -5,7 +5,7 @@ The testbench ``tb/puffin_vld_tb.sv`` (module ``puffin_vld_tb``) places the
 design once as ``dut`` and plays all of its neighbours: the stream DMA, the
 sequencer, the inverse transform and the APB master. It reads one case from
 ``tests/cases/NAME/`` with ``$readmemh`` and compares everything that leaves the
-ports with the case. It was written from ``doc/interface.rst`` and the
+ports with the case. It was written from *Puffin-VLD interface* and the
 verification plan alone, and it uses only the top-level ports. The same file
 therefore runs on the RTL, on the synthesized and routed netlists and on the
 IHP reference netlist.

@@ -4,7 +4,7 @@ Verification plan
 The top-level testbench (``tb/puffin_vld_tb.sv``) drives the ports as the
 sequencer, the stream DMA, the inverse transform and the APB master would, and
 compares every result and every coefficient row with the reference model. The
-model (``model/``) encodes and decodes streams as ``doc/interface.rst`` says,
+model (``model/``) encodes and decodes streams as *Puffin-VLD interface* says,
 and ``tests/gen_cases.py`` writes the cases into ``tests/cases/``. The bench
 reads the cases with ``$readmemh`` and knows nothing of the RTL's insides.
 
