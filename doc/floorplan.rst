@@ -173,7 +173,8 @@ gates are the RTL's ``puffin_clock_gate`` instances (``sdlclkp_2``) by unit,
 plus the few enables that synthesis gated. Every gate's test enable is on
 ``scan_en``. Placement times the clocks as ideal, with 0.4 ns (``clk``) and
 0.6 ns (``pclk``) of setup uncertainty and 5% OCV. The trees, routing and the
-hand-off views are described in ``layout.rst``.
+hand-off views are described in *Puffin-VLD clock tree, routing and
+hand-off*.
 
 The crossings between the clocks are the commit handshake of the APB unit:
 the request and acknowledge through two-stage synchronizers, and the holding

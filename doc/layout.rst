@@ -1,11 +1,12 @@
 Puffin-VLD clock tree, routing and hand-off
 ===========================================
 
-The placed block (see ``floorplan.rst``) goes through seven more stages to a
-routed database, a DEF and a merged GDS. Each stage is one session of the
-router that reads the database of the stage before it and saves its own in
-``build/puffin_vld/``, and ``make`` reruns a stage when the sum of its inputs
-changes. ``tools/README.rst`` names the tool that runs each step.
+The placed block (see *Puffin-VLD floorplan and clocking*) goes through
+seven more stages to a routed database, a DEF and a merged GDS. Each stage is
+one session of the router that reads the database of the stage before it and
+saves its own in ``build/puffin_vld/``, and ``make`` reruns a stage when the
+sum of its inputs changes. *Implementation tools* (``tools/README.rst``)
+names the tool that runs each step.
 
 =================== ============================= ========================================
 Stage               Script                        Work
