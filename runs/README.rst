@@ -1,24 +1,34 @@
 Implementation runs
 ===================
 
-Each row is one run of the sky130 flow through placement, on the RTL commit
-named. Timing is at ss_100C_1v60 with ideal clocks, 0.4 ns of setup
-uncertainty on ``clk`` and 5% OCV, on placement estimates of the wires. WNS,
-TNS and hold are in ns, the area (cells, taps and macros) in um2. The
-overflow is the density overflow at the end of the timing-driven global
-placement. No run has been routed, so there is no DRC count yet.
+Each row is one run of the sky130 flow, on the RTL and flow commits named.
+WNS, TNS and hold are in ns, the area (cells, taps and macros) in um2.
 
-=========================== ======= ====== ====== ===== ===== ===== ======== ==== ===================
-Run                         RTL     Stage  Cells  WNS   TNS   Hold  Overflow DRC  Area (util.)
-=========================== ======= ====== ====== ===== ===== ===== ======== ==== ===================
-density 0.62                18c1bfc placed 34,541 1.497 0     0.230 n/r      --   2,543,791 (46.7%)
-density 0.45                18c1bfc placed 34,541 1.906 0     0.325 n/r      --   2,539,723 (46.6%)
-density 0.45, pins moved    18c1bfc placed 34,541 1.524 0     0.321 0.0993   --   2,538,231 (46.6%)
-one repair pass             05b4162 placed 37,061 1.884 0     0.308 0.0998   --   2,567,870 (47.1%)
-second repair after legal.  05b4162 placed 37,061 1.884 0     0.308 0.0998   --   2,567,873 (47.1%)
-=========================== ======= ====== ====== ===== ===== ===== ======== ==== ===================
+* Placed rows time ss_100C_1v60 with ideal clocks, 0.4 ns of setup
+  uncertainty on ``clk`` and 5% OCV, on placement estimates of the wires.
+  The overflow is the density overflow at the end of the timing-driven
+  global placement.
+* Routed rows give sign-off's figures in the functional mode on its own
+  extraction, with propagated clocks: setup at ss_100C_1v60 and hold at
+  ff_n40C_1v95. The overflow is the global route's, in tracks over the
+  adjusted capacity, and DRC counts the markers of the kit's KLayout deck.
 
-The last row is the present flow. n/r: not recorded.
+=========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
+Run                         RTL      Flow    Stage  Cells  WNS    TNS   Hold  Overflow DRC  Area (util.)
+=========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
+density 0.62                18c1bfc  n/r     placed 34,541 1.497  0     0.230 n/r      --   2,543,791 (46.7%)
+density 0.45                18c1bfc  n/r     placed 34,541 1.906  0     0.325 n/r      --   2,539,723 (46.6%)
+density 0.45, pins moved    18c1bfc  n/r     placed 34,541 1.524  0     0.321 0.0993   --   2,538,231 (46.6%)
+one repair pass             05b4162  n/r     placed 37,061 1.884  0     0.308 0.0998   --   2,567,870 (47.1%)
+second repair after legal.  05b4162  9db3b47 placed 37,061 1.884  0     0.308 0.0998   --   2,567,873 (47.1%)
+first sign-off              9dc9bc1+ 6f60a64 routed 37,719 0.870  0     0.135 n/r      0    2,646,725 (48.6%)
+second sign-off             d7ec242  6c683ac routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
+=========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
+
+The last row is the present flow. n/r: not recorded. 9dc9bc1+: edits of the
+RTL on top of 9dc9bc1 that were not yet committed when the layout was built.
+The first sign-off failed on antennas, the second only on 26 unread input
+bits, which stand open in ``signoff/pending``.
 
 Records
 -------
@@ -31,3 +41,9 @@ Records
 * ``equiv_placed.rst``: the equivalence proof of the placed netlist against
   the RTL.
 * ``checks_bad_inputs.rst``: the CI and floorplan checks on damaged inputs.
+* ``route_signoff.rst``: the routed layout, stage times, its figures against
+  sign-off's, and the sign-off runs with what failed and how it was fixed.
+* ``route_wires.rst``: wire estimates by the kit's RC rules, global-route
+  capacity over the VLC tables, and clock-pin slew at the SRAMs.
+* ``layout.png``: the routed layout of the last row.
+* ``signoff.csv``: the sign-off figures that the record check compares.
