@@ -72,3 +72,13 @@ from = ["u_rst_core.u_sync.stage2"]
 to = ["u_apb.req", "u_apb.replay", "u_apb.u_ack_sync.stage1", "u_apb.u_ack_sync.stage2", "u_apb.u_core_seen.stage1", "u_apb.u_core_seen.stage2"]
 reason = "The synchronized core reset clears u_core_seen, a reset synchronizer that brings the end of the core reset into pclk, and clears the pclk side of the handshake only while the APB reset is asserted too (rst_apb_n | rst_core_n). The handshake registers then load their reset values at the release, so an early or late release in pclk changes nothing."
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[36]", "cmd_data[35]", "cmd_data[34]", "cmd_data[33]", "cmd_data[32]", "cmd_data[31]", "cmd_data[30]", "cmd_data[45]", "cmd_data[44]", "cmd_data[6]", "cmd_data[5]"]
+reason = "The interface gives the BLOCK command a macroblock row field (bits 36 to 30) that the block does not use, since the sequencer's availability flags stand for the row, and no command uses bits 45, 44, 6 and 5."
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[31]", "pwdata[30]", "pwdata[29]", "pwdata[28]", "pwdata[27]", "pwdata[26]", "pwdata[25]", "pwdata[24]", "pwdata[23]", "pwdata[15]", "pwdata[14]", "pwdata[13]", "pwdata[11]", "pwdata[10]", "pwdata[7]"]
+reason = "No APB register has a field in these bits, which the interface says are ignored on write."
