@@ -204,7 +204,7 @@ include scripts/checks.mk
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
 # runs end SIGNOFF OPEN (exit 0) where every miss is listed in signoff/pending.
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci test-model bench bench-ihp
 test-model:
