@@ -168,8 +168,11 @@ $(SKY)/6_final_%.lib: $(SKY)/6_final.odb flow/timing_model.tcl
 
 # SIGN-OFF
 # One whole run at a time on a machine, since it takes most of the memory.
-signoff: route
+signoff: route handoff synth-ihp
 	signoff run signoff/puffin_vld.toml -j 8
+	signoff run signoff/puffin_vld_ihp.toml --only lock,design,bench,size -j 8
+	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
+	$(MAKE) xcheck scan-sim compare-ihp
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
