@@ -9,7 +9,7 @@ CHECK_IHP       := build/puffin_vld_ihp
 CHECK_RTL_LISTS := rtl/common.f rtl/sky130/kit.f
 CHECK_SYNTH     := $(CHECK_SKY)/1_synth.v
 CHECK_IHP_SYNTH := $(CHECK_IHP)/1_synth.v
-CHECK_PLACED    := $(or $(wildcard $(CHECK_SKY)/3_place.v),$(CHECKS)/scan/3_place.v)
+CHECK_PLACED    := $(or $(wildcard $(CHECK_SKY)/6_final.v),$(wildcard $(CHECK_SKY)/3_place.v),$(CHECKS)/scan/3_place.v)
 CHECK_BENCH     := tb/puffin_vld_tb.sv
 COMPARE_RUNS    ?=
 
@@ -54,8 +54,8 @@ xcheck: $(CHECK_SRAM_COPIES)
 	    --run netlist $(CHECKS)/xcheck/netlist.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/netlist.f,$(CHECK_THREADS))'
 
 # SCAN SHIFT
-# The flow writes 3_place.v beside 3_place.def. Where only the DEF is there,
-# the netlist is written from it.
+# The routed netlist where there is one, else the placed one. Where only the
+# placed DEF is there, the netlist is written from it.
 scan-sim: $(CHECK_SRAM_COPIES)
 	@mkdir -p $(CHECKS)/scan
 ifeq ($(CHECK_PLACED),$(CHECKS)/scan/3_place.v)
