@@ -92,10 +92,10 @@ The test command, which the landing checks run, is:
     make ci
 
 It runs the model tests, synthesis and the layout through placement with
-its floorplan, scan and constraint checks, the bench and the mutants on RTL
-for both kits, the equivalence check of the placed netlist, the early
-sign-off of both configurations and the four-state check. It takes about
-fifteen minutes on 15 cores.
+its floorplan, scan and constraint checks, the bench on RTL for both kits with
+coverage and mutants for sky130, the equivalence check of the placed netlist, the early
+sign-off of both configurations and the four-state check. It took under
+ten minutes on 15 cores.
 
 Other targets:
 
