@@ -23,12 +23,14 @@ one repair pass             05b4162  n/r     placed 37,061 1.884  0     0.308 0.
 second repair after legal.  05b4162  9db3b47 placed 37,061 1.884  0     0.308 0.0998   --   2,567,873 (47.1%)
 first sign-off              9dc9bc1+ 6f60a64 routed 37,719 0.870  0     0.135 n/r      0    2,646,725 (48.6%)
 second sign-off             d7ec242  6c683ac routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
+third sign-off              d7ec242  23b50ec routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
 =========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last row is the present flow. n/r: not recorded. 9dc9bc1+: edits of the
 RTL on top of 9dc9bc1 that were not yet committed when the layout was built.
 The first sign-off failed on antennas, the second only on 26 unread input
-bits, which stand open in ``signoff/pending``.
+bits, and the third, on the same layout with those bits listed in
+``signoff/pending``, ended open.
 
 Records
 -------

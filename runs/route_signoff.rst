@@ -131,8 +131,16 @@ Second and third runs
 ---------------------
 
 The second run, on the layout of this record, failed only ``structure`` on the
-same 26 inputs, and recorded the figures. With the pending row in place a run
-with ``--only structure`` ends ``SIGNOFF PARTIAL`` with that item open.
+same 26 inputs, and recorded the figures. The third run, with the pending row
+committed (flow at 23b50ec, same layout), ended open::
+
+    OPEN  structure    5 of 6 items passed, 36 s
+    PASS  antenna      1 of 1 items passed, 185 s
+    PASS  slack        45 of 45 items passed, 334 s
+    PASS  lvs          12 of 12 items passed, 1210 s
+    PASS  drc          3 of 3 items passed, 2066 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN puffin_vld (not signed off): 29 passed; open: structure; not applicable: frozen, rebuilt, levels, faults
 
 ================================ ============= ============= =============
 Figure                           Run 1         Run 2         Change
