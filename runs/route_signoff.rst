@@ -158,6 +158,17 @@ Checks failed                    3             1
 The setup slack fell with the RTL. At d7ec242 the worst path runs through the
 FIFO placement logic of ``puffin_scan``, which that commit changed.
 
+Flow checks on bad inputs
+-------------------------
+
+Both guards of the new scripts stop the build on a bad input:
+
+* ``flow/gds.py`` given only the cell GDS and one of the three SRAM GDS files
+  exits 1 with ``cells without a layout: sky130_sram_1kbyte_1rw1r_8x1024_8
+  sky130_sram_2kbyte_1rw1r_32x512_8``.
+* ``flow/macro_views.py`` given the corrected cell LEF in place of the kit's
+  exits 1 with ``no gate area on an antenna cell found``.
+
 Not checked
 -----------
 
