@@ -13,7 +13,6 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 write_sdc $build/6_final.sdc
 
 # CHECKS
-set block [ord::get_db_block]
 check_placement
 foreach net {VDD VSS} {
     check_power_grid -net $net
