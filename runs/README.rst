@@ -30,7 +30,8 @@ The last row is the present flow. n/r: not recorded. 9dc9bc1+: edits of the
 RTL on top of 9dc9bc1 that were not yet committed when the layout was built.
 The first sign-off failed on antennas, the second only on 26 unread input
 bits, and the third, on the same layout with those bits listed in
-``signoff/pending``, ended open.
+``signoff/pending``, ended open. The bits are now allowed in
+``signoff/puffin_vld.toml`` (0579214).
 
 Records
 -------

@@ -117,9 +117,11 @@ Unread inputs
 
 The 26 bits are ``cmd_data[36:30]`` (``mb_y`` of BLOCK), ``cmd_data[45:44]``
 and ``[6:5]``, and ``pwdata`` bits 31 to 23, 15 to 13, 11, 10 and 7. The RTL
-reads none of them. The specification ignores unlisted command fields, but
-``mb_y`` is listed, so we put no ``[[allow]]`` entry in and left the item open
-in ``signoff/pending`` for the RTL owners.
+reads none of them. The specification ignored unlisted command fields, but
+``mb_y`` was listed, so we put no ``[[allow]]`` entry in and left the item open
+in ``signoff/pending`` for the RTL owners. Since 7373309 the interface says
+that the block ignores all 26 bits, and 0579214 lists them under
+``[[allow]]`` in place of the open item.
 
 Record
 ~~~~~~
