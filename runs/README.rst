@@ -24,6 +24,7 @@ second repair after legal.  05b4162  9db3b47 placed 37,061 1.884  0     0.308 0.
 first sign-off              9dc9bc1+ 6f60a64 routed 37,719 0.870  0     0.135 n/r      0    2,646,725 (48.6%)
 second sign-off             d7ec242  6c683ac routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
 third sign-off              d7ec242  23b50ec routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
+fourth sign-off, PASS       d7ec242  ee8e4ae routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
 =========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last row is the present flow. n/r: not recorded. 9dc9bc1+: edits of the
@@ -31,7 +32,8 @@ RTL on top of 9dc9bc1 that were not yet committed when the layout was built.
 The first sign-off failed on antennas, the second only on 26 unread input
 bits, and the third, on the same layout with those bits listed in
 ``signoff/pending``, ended open. The bits are now allowed in
-``signoff/puffin_vld.toml`` (0579214).
+``signoff/puffin_vld.toml`` (0579214), and the fourth run gave SIGNOFF PASS
+on the same layout (``signoff_pass.rst``).
 
 Records
 -------
@@ -49,4 +51,6 @@ Records
 * ``route_wires.rst``: wire estimates by the kit's RC rules, global-route
   capacity over the VLC tables, and clock-pin slew at the SRAMs.
 * ``layout.png``: the routed layout of the last row.
+* ``signoff_pass.rst``: the fourth sign-off, SIGNOFF PASS, with its verdict
+  lines.
 * ``signoff.csv``: the sign-off figures that the record check compares.
