@@ -14,32 +14,33 @@ synthesized only.
 Targets
 -------
 
-Figures are from the runs named, on the commit named. The block is not signed
-off yet: see Status.
+Figures are from the runs named, on the commit named. The sky130 block is
+signed off: the fourth whole run of the sign-off gave SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.266 ns slack | second sign-off |
-| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | second sign-off |
-| Scan shift, setup at ss | 40 ns | +11.715 ns slack | second sign-off |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | +0.133 ns slack | second sign-off |
-| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 93 ps of the mean clock arrival | second sign-off |
-| Starting utilization | 46% | 46.6% at the floorplan, 48.7% routed | second sign-off |
-| Static IR drop per rail, 4 mW a macro | 3% | 0.38% (6.9 mV), fed at the met5 strap ends west and east | second sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | bench, workload run |
-| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all runs) | bench, every run |
+| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.266 ns slack | fourth sign-off |
+| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | fourth sign-off |
+| Scan shift, setup at ss | 40 ns | +11.715 ns slack | fourth sign-off |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | +0.133 ns slack | fourth sign-off |
+| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 93 ps of the mean clock arrival | fourth sign-off |
+| Starting utilization | 46% | 46.6% at the floorplan, 48.7% routed | fourth sign-off |
+| Static IR drop per rail, 4 mW a macro | 3% | 0.38% (6.9 mV), fed at the met5 strap ends west and east | fourth sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | fourth sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all bench runs) | fourth sign-off, bench |
 | Standard cells | about 38,000 (ceiling 76,000) | 37,763 from synthesis, 4 AC prediction lanes | lane count run |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations | second sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.1% | second sign-off |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% | second sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations | fourth sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.1% | fourth sign-off |
+| Mutants caught (all, control) | 85%, 70% | 100%, 95% | fourth sign-off |
 | IHP reference cells | ceiling 106,000 | 55,782 from synthesis | CI run of the IHP configuration |
 | IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical | `make compare-ihp` |
 
-The second sign-off ran on the RTL of commit d7ec242 and the flow of commit
-6c683ac. Its record is "Routed layout and sign-off" in `runs/`, and the lane
-count run is "Lane count at the first synthesis" there. The bench and CI
-figures are from commit aae25f6, whose RTL is that of d7ec242. Power on the
-workload is 86.2 mW. The SRAMs have typical Liberty only, so every figure that
+The fourth sign-off ran on the RTL of commit d7ec242, the flow of commit
+ee8e4ae and the sign-off configuration of commit 0579214. Its record is
+"Fourth sign-off: SIGNOFF PASS" in `runs/`, beside "Routed layout and
+sign-off" for the layout and "Lane count at the first synthesis" for the lane
+count. The IHP figures are from the landing checks at commit aae25f6, whose
+RTL is that of d7ec242. Power on the workload is 86.2 mW. The SRAMs have typical Liberty only, so every figure that
 rests on their timing or power is an estimate with a 10% derate.
 
 Status
@@ -61,17 +62,15 @@ Closed:
   netlists and on the routed netlist from random starts; coverage and
   mutants above their bars.
 - Layout by make from a clean checkout to a routed, filled and merged GDS
-  with the hand-off views, and a whole sign-off in both modes.
+  with the hand-off views, and a whole sign-off in both modes that gave
+  SIGNOFF PASS.
 - The project's own checks: four-state simulation, scan shift through all
   eight chains and the IHP netlist against sky130.
 
 Open:
 
-- The block is not signed off yet. The last whole sign-off (third run, RTL
-  d7ec242) ended SIGNOFF OPEN, with 26 unread input bits as its only open
-  item. The interface now says that the block ignores those bits, they are
-  allowed in the sign-off configuration, and the structure check passes on
-  its own, but no whole run has yet given SIGNOFF PASS.
+- The static IR drop is computed at the typical corner, the sign-off's
+  default, rather than at ss. Its margin (0.38% against 3%) is wide.
 - The VLC, DC, tile and scan tables are generated stand-ins of the real
   VC-1 tables, which were not at hand. The hardware reads them through its
   generators, so the real tables drop in, but until then the block does not
