@@ -51,6 +51,8 @@ Records
 * ``route_wires.rst``: wire estimates by the kit's RC rules, global-route
   capacity over the VLC tables, and clock-pin slew at the SRAMs.
 * ``layout.png``: the routed layout of the last row.
+* ``own_checks.rst``: the four-state, scan shift and IHP checks on the frozen
+  RTL, and the stale IHP netlist that the first comparison found.
 * ``signoff_pass.rst``: the fourth sign-off, SIGNOFF PASS, with its verdict
   lines.
 * ``signoff.csv``: the sign-off figures that the record check compares.

@@ -46,7 +46,7 @@ define check_list
 endef
 
 # FOUR-STATE CHECK
-xcheck: $(CHECK_SRAM_COPIES)
+xcheck: $(CHECK_SRAM_COPIES) $(CHECK_SYNTH)
 	$(call check_list,$(CHECKS)/xcheck/rtl.f,tb/puffin_vld_xcheck_tb.sv,$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
 	$(call check_list,$(CHECKS)/xcheck/netlist.f,tb/puffin_vld_xcheck_tb.sv $(CHECK_SYNTH),,$(CHECK_SKY_MODELS))
 	python3 scripts/check_xprop.py --out $(CHECKS)/xcheck \
@@ -68,7 +68,7 @@ endif
 # IHP AGAINST SKY130
 # Every bench run of design.json on both synthesized netlists, one thread a
 # simulation. COMPARE_RUNS=workload,headers takes a subset.
-compare-ihp: $(CHECK_SRAM_COPIES)
+compare-ihp: $(CHECK_SRAM_COPIES) $(CHECK_SYNTH) $(CHECK_IHP_SYNTH)
 	$(call check_list,$(CHECKS)/ihp/sky130.f,$(CHECK_BENCH) $(CHECK_SYNTH),,$(CHECK_SKY_MODELS))
 	$(call check_list,$(CHECKS)/ihp/ihp.f,$(CHECK_BENCH) $(CHECK_IHP_SYNTH),,$(CHECK_IHP_MODELS))
 	python3 scripts/compare_ihp.py --out $(CHECKS)/ihp --jobs $(CHECK_THREADS) $(if $(COMPARE_RUNS),--runs $(COMPARE_RUNS)) \
