@@ -190,6 +190,7 @@ clean:
 	rm -rf $(SKY) $(IHP)
 
 include scripts/checks.mk
+include scripts/sram.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
