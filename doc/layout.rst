@@ -159,3 +159,83 @@ SPEF. A session with several corners gives the fast view the slow
 clock-to-output and hides hold misses at the SoC. The SDC for the views is a
 copy without ``set_driving_cell``, which would otherwise count the port
 driver into every arc.
+
+SRAM pins and the typical view
+------------------------------
+
+The kit gives the three SRAMs a typical Liberty view only (TT, 1.8 V,
+25 C), and both corners time the macros with it. Every input pin of the
+three macros has a flat setup time of 0.103 ns and a hold time of -0.056 ns.
+``dout`` changes 0.34 to 0.53 ns after the falling clock edge, so a read path
+has half a period to the next rising edge. The SDC derates the SRAM cells by
+10% (0.90 early, 1.10 late) with ``-cell_delay``. That derate scales the
+clock-to-output arcs but not the setup and hold checks, which are timed at
+their typical values. Derating the checks as well (``-cell_check``) takes
+10 ps off the worst path below.
+
+``make sram-report`` (``scripts/sram_pins.tcl``) reads the routed database
+with the functional SDC, times setup at ss on the slow SPEF and hold at ff on
+the fast SPEF, and writes ``build/sram_pins/sram_pins.txt``. For every macro
+and input pin group it gives the worst setup and hold slack, the cell and
+wire share of the worst setup path, and the limit, which is the largest SRAM
+setup or hold time at that corner that keeps the slack at zero (the time now
+used plus the slack). The read paths out of ``dout`` get the same with the
+clock-to-output time. Tied groups are listed as tied: ``wmask0`` on every
+macro, ``addr1`` and ``csb1`` on the top predictors and flag planes, and
+``web0`` on the FIFO. Both corners are timed in one session, since sessions
+of one corner each gave the same figures.
+
+The figures below are from the fourth sign-off layout (RTL d7ec242, flow
+ee8e4ae), read by the script of 92ac109. The run record is *SRAM pin timing
+on the fourth sign-off layout*. They are estimates that rest on a
+typical-only model of the SRAMs. Slacks and limits are in ns.
+
+=============== ================== ====== ======= ================== ====== =======
+Store           Worst setup at ss  Slack  Setup   Worst hold at ff   Slack  Hold
+                                          limit                             limit
+=============== ================== ====== ======= ================== ====== =======
+Top predictors  ``u_sram0/csb0``   +3.437 3.540   ``u_sram2/din0``   +0.183 0.127
+FIFO            ``u_sram0/din0``   +0.146 0.249   ``u_sram1/addr1``  +0.202 0.146
+Flag planes     ``u_sram0/addr0``  +3.878 3.981   ``u_sram2/addr0``  +0.378 0.322
+=============== ================== ====== ======= ================== ====== =======
+
+=============== ================== ====== ================ ================
+Store           Worst read at ss   Slack  Clock-to-output  Clock-to-output
+                                          now (derated)    limit
+=============== ================== ====== ================ ================
+Top predictors  ``u_sram0/dout0``  +4.244 0.444            4.688
+FIFO            ``u_sram1/dout1``  +1.689 0.395            2.084
+Flag planes     ``u_sram0/dout0``  +3.161 0.421            3.582
+=============== ================== ====== ================ ================
+
+These margins of the block rest on the typical view:
+
+* Setup into the SRAMs. The worst setup path of the block runs from
+  ``u_scan.place_pos[0]`` to ``din0[2]`` of the FIFO's ``u_sram0``, +0.146 ns
+  over 12.26 ns. It holds while the FIFO's setup time at ss stays under
+  0.249 ns, 2.4 times the typical value. For scale, the kit's ``dfxtp_1``
+  needs 0.103 ns at tt and 0.260 ns at ss on a sharp data edge, and more on a
+  slow one, and ``din0[2]`` sees 0.48 ns of slew. This is the margin that
+  rests most on the typical view. The FIFO addresses absorb a setup time of
+  1.05 ns, and the other two stores more than 3.5 ns.
+* The read paths. The tightest is the FIFO read port, which holds for a
+  clock-to-output time at ss of up to 2.08 ns, five times the derated value
+  now used. The kit's flops about double their clock-to-output from tt to ss.
+* Hold into the SRAMs. The write data of the top predictors holds for an ff
+  hold time of up to 0.127 ns and the FIFO read address up to 0.146 ns,
+  against -0.056 ns now. The read paths have more than 6.9 ns of hold slack,
+  since they launch at the falling edge.
+
+The report puts 96 to 99.9% of each worst setup path in cells and at most
+4.2% in wires. Its wire delay is the RC delay from driver to pin alone, while
+the charge of a wire's capacitance counts in the delay of the cell that
+drives it. Timed without parasitics, the worst path is 1.85 ns shorter, so
+its wires cost about 15% of it in all.
+
+The worst setup slack here, +0.146 ns, is 0.120 ns below sign-off's
++0.266 ns (func, ss). Sign-off's worst path starts at the same register and
+ends at ``din0[21]`` of the FIFO's ``u_sram1``, which reads +0.223 ns here.
+OpenSTA on the same SPEF gives +0.147 ns for the path to ``u_sram0``, so the
+gap lies in the parasitics, the flow's extraction against sign-off's own,
+and not in the timer. Sign-off reads every path at +0.266 ns or more, so on
+the path to ``u_sram0`` the flow's SPEF is at least 0.12 ns more pessimistic.
