@@ -11,6 +11,7 @@ top_layer = "met5"
 top_supply_layer = "met5"
 
 [power]
+corner = "ss_100C_1v60"             # the corner of the specification's targets
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0, sky130_sram_1kbyte_1rw1r_8x1024_8 = 4.0 }
 
 # Clocks by mode: functional at 75 MHz core and 50 MHz APB, scan shift at 25 MHz on both.
@@ -110,3 +111,8 @@ max = 300
 [[goal]]
 figure = "bench_max_block_gap_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die of 3320.28 x 1672.80 um from 46% starting utilization at about 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 5554200
