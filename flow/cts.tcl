@@ -8,7 +8,8 @@ source flow/open.tcl
 # macros are clocked close to the logic around them.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
-clock_tree_synthesis -max_slew $clock_slew -max_skew $clock_skew
+clock_tree_synthesis -max_slew $clock_slew -max_skew $clock_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCK PINS
