@@ -58,6 +58,10 @@ if {$kit eq "sky130"} {
     set sram_cells [get_lib_cells */sky130_sram_*]
     set_timing_derate -early 0.90 -cell_delay $sram_cells
     set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+    # Their setup times come from the typical view as well, so the checks
+    # carry the late derate too.
+    set_timing_derate -late  1.10 -cell_check $sram_cells
 }
 
 # PORT BUDGETS
