@@ -137,5 +137,41 @@ sky130 sky130_fd_sc_hd__sdlclkp_2   CLK     GATE       SCE             GCLK
 IHP    sg13g2_slgcp_1               CLK     GATE       SCE             GCLK
 ====== ============================ ======= ========== =============== ========
 
-Every unit ties ``test_enable`` to ``scan_en``. The sky130 cell is the middle
-drive strength. The router may resize it, and IHP has a single size.
+Every unit ties ``test_enable`` to ``scan_en``. Synthesis places the sky130
+cell at the middle drive strength, and the repair steps of the layout resize
+some of them to ``sky130_fd_sc_hd__sdlclkp_4``. IHP has a single size.
+
+Synthesis also turns some register enables into gates of the same cell, named
+``clockgate$_N`` under the unit. Their test enable is tied low in both
+synthesized netlists. On sky130 the scan swap after the floorplan connects it
+to ``scan_en``, while the IHP netlist has no scan and keeps it low. In the
+APB unit several of these gates are fed from the gated clock of
+``u_apb.u_cg.u_cell``, so those registers see two gates in series.
+
+The flag-plane macros are clocked from the bitplane decoder's gate
+(``u_bpl.u_gate.u_cell``). The top-predictor and FIFO macros take ``clk``
+ungated, through the tree.
+
+Instances in the netlists
+-------------------------
+
+The netlists are flat. An instance name is its hierarchical path below
+``puffin_vld``, joined with dots, so ``u_scan.g_bank[0].u_bank.u_gate.u_cell``
+is the cell ``u_cell`` of the gate ``u_gate`` in bank 0 of ``u_scan``. A gate
+drives the registers and macros whose clock pin it reaches through buffers
+and inverters. Those behind a further gate are counted with that gate. The
+sky130 counts are given from the routed netlist, with its clock trees, and
+from the synthesized one, and the IHP counts from its synthesized netlist,
+since IHP is not laid out.
+
+The sky130 netlists are those of the layout that the fourth sign-off read
+(RTL d7ec242, flow ee8e4ae, *Fourth sign-off: SIGNOFF PASS*). The
+synthesized netlist has the sha256 that the sign-off report records, and the
+routed netlist was written by the same final stage as the DEF that it
+checked. The IHP netlist is synthesized from the same RTL. ``make
+port-record`` writes the list below from the netlists in the build folder,
+and ``make check-port-record`` writes it again into ``build/port_record/`` and
+fails when it differs from the committed one, so the list must be written
+again and committed whenever a netlist changes.
+
+.. include:: port_record_instances.rst

@@ -58,3 +58,32 @@ and ``bufinv`` cells, which the check now follows.
 Not checked here: the utilization and routing-layer items were not damaged
 on purpose. The utilization item did fail on the skeleton RTL (38.8% against
 46%).
+
+Port record check
+-----------------
+
+``make check-port-record`` writes the macro and clock-gate list again from
+the netlists of the fourth sign-off and the IHP synthesis, and compares it
+with the committed ``doc/port_record_instances.rst``. It passed on the
+committed list and failed on four bad inputs, each given through the
+target's variables.
+
+An edited copy of the list, with the flop count of ``u_bpl.u_gate.u_cell``
+lowered from 406 to 405 in both kits, exited 2::
+
+    -     - 405
+    +     - 406
+    check-port-record: FAIL, build/port_record/edited.rst differs from the netlists (diff in build/port_record/check.diff); run make port-record
+
+A copy of the routed netlist with the clock pin of ``u_bpl.x[0]`` moved onto a
+leaf of the APB gate's tree changed the sha256, moved one flop from
+``u_bpl.u_gate.u_cell`` (406 to 405) to ``u_apb.u_cg.u_cell`` (0 to 1), and
+failed the same way. A missing IHP netlist, and a routed netlist with the
+bitplane gate renamed to a cell that no Liberty file has, stopped the script
+before it wrote anything::
+
+    port_record: FAIL: [Errno 2] No such file or directory: 'build/port_record/missing.v'
+    port_record: FAIL: build/port_record/bad/6_final_cell.v: no Liberty for sky130_fd_sc_hd__sdlclkp_9
+
+The check compares text, so a netlist that gives the same list with another
+sha256 fails too, and the list must be written again after every build.

@@ -1,0 +1,766 @@
+#!/usr/bin/env python3
+
+import argparse
+import hashlib
+import re
+import sys
+from collections import defaultdict, deque
+
+SCRIPT = "scripts/port_record.py"
+
+
+class RecordError(Exception):
+    pass
+
+
+# LIBERTY
+GROUP = re.compile(r"^\s*(\w+)\s*\(\s*([^)]*?)\s*\)\s*\{")
+ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;')
+PIN_ATTRIBUTES = {"direction", "function", "clock", "clock_gate_clock_pin", "clock_gate_out_pin",
+                  "clock_gate_enable_pin", "clock_gate_test_pin"}
+
+
+class LibCell:
+    def __init__(self, name, macro):
+        self.name = name
+        self.macro = macro
+        self.pins = defaultdict(dict)
+        self.gating = False
+        self.flop = False
+        self.latch = False
+
+    def pins_where(self, attribute, value="true"):
+        return [pin for pin, attributes in self.pins.items() if attributes.get(attribute) == value]
+
+    def inputs(self):
+        return self.pins_where("direction", "input")
+
+    def outputs(self):
+        return self.pins_where("direction", "output")
+
+    def is_clock_pin(self, pin):
+        return self.pins.get(pin, {}).get("clock") == "true"
+
+    def single_stage(self):
+        """'buffer' or 'inverter' for a one-input, one-output cell that repeats its input, else None."""
+        if self.gating or self.flop or self.latch or self.macro:
+            return None
+        inputs, outputs = self.inputs(), self.outputs()
+        if len(inputs) != 1 or len(outputs) != 1:
+            return None
+        function = re.sub(r"[\s()]", "", self.pins[outputs[0]].get("function", ""))
+        if function == inputs[0]:
+            return "buffer"
+        if function in ("!" + inputs[0], inputs[0] + "'"):
+            return "inverter"
+        return None
+
+    def is_tie(self):
+        if self.inputs() or not self.outputs():
+            return False
+        return all(re.sub(r"[\s()]", "", self.pins[pin].get("function", "")) in ("0", "1") for pin in self.outputs())
+
+
+def read_liberty(path, cells, macro):
+    stack = []
+    cell = None
+    pin = None
+    in_comment = False
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if in_comment:
+                if "*/" not in line:
+                    continue
+                line = line.split("*/", 1)[1]
+                in_comment = False
+            line = re.sub(r"/\*.*?\*/", "", line)
+            if "/*" in line:
+                line, in_comment = line.split("/*", 1)[0], True
+
+            match = GROUP.match(line)
+            if match:
+                kind, name = match.group(1), match.group(2).strip().strip('"')
+                stack.append(kind)
+                if kind == "cell" and len(stack) == 2:
+                    cell = cells.setdefault(name, LibCell(name, macro))
+                elif cell is not None and kind in ("pin", "bus") and len(stack) == 3:
+                    pin = (re.sub(r"\[.*$", "", name), len(stack))
+                elif cell is not None and len(stack) == 3:
+                    if kind == "ff":
+                        cell.flop = True
+                    elif kind == "latch":
+                        cell.latch = True
+                rest = line[match.end():]
+            else:
+                rest = line
+                attribute = ATTRIBUTE.match(line)
+                if attribute and cell is not None:
+                    key, value = attribute.group(1), attribute.group(2).strip()
+                    if key == "clock_gating_integrated_cell":
+                        cell.gating = True
+                    elif pin is not None and key in PIN_ATTRIBUTES and len(stack) == pin[1]:
+                        cell.pins[pin[0]].setdefault(key, value)
+                    elif pin is not None and key == "direction" and len(stack) > pin[1]:
+                        cell.pins[pin[0]].setdefault(key, value)
+                stack.extend("{" for _ in range(rest.count("{")))
+            for _ in range(rest.count("}")):
+                if not stack:
+                    raise RecordError(f"{path}: unbalanced braces near '{line.strip()}'")
+                stack.pop()
+                if pin is not None and len(stack) < pin[1]:
+                    pin = None
+                if cell is not None and len(stack) < 2:
+                    cell = None
+    if stack:
+        raise RecordError(f"{path}: {len(stack)} groups left open at the end")
+
+
+# NETLIST
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
+DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg"}
+
+
+def tokenize(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    tokens = []
+    for match in TOKEN.finditer(text):
+        escaped, word, literal, number, symbol = match.groups()
+        if escaped is not None:
+            tokens.append(("id", escaped))
+        elif word is not None:
+            tokens.append(("id", word))
+        elif literal is not None:
+            tokens.append(("const", literal))
+        elif number is not None:
+            tokens.append(("num", number))
+        else:
+            tokens.append(("sym", symbol))
+    return tokens
+
+
+def literal_bits(text):
+    size, _, value = text.partition("'")
+    base = value.lstrip("sS")[0].lower()
+    digits = value.lstrip("sS")[1:].replace("_", "").lower()
+    if base == "d":
+        bits = bin(int(digits))[2:]
+    else:
+        width = {"b": 1, "o": 3, "h": 4}[base]
+        bits = "".join(digit * width if digit in "xz" else bin(int(digit, 16))[2:].zfill(width)
+                       for digit in digits)
+    if size:
+        bits = bits[-int(size):].rjust(int(size), "0")
+    return ["<%s>" % bit for bit in bits]
+
+
+class Netlist:
+    def __init__(self, path, top):
+        self.path = path
+        self.instances = {}
+        self.ports = {}
+        self.ranges = {}
+        self.parent = {}
+        with open(path, "rb") as handle:
+            data = handle.read()
+        self.sha256 = hashlib.sha256(data).hexdigest()
+        self.parse(tokenize(data.decode(errors="replace")), top)
+
+    def find(self, net):
+        root = net
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        while self.parent.get(net, net) != root:
+            self.parent[net], net = root, self.parent[net]
+        return root
+
+    def union(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first == second:
+            return
+        if first.startswith("<"):
+            first, second = second, first
+        if first.startswith("<"):
+            raise RecordError(f"{self.path}: constants {first} and {second} are joined")
+        self.parent[first] = second
+
+    def parse(self, tokens, top):
+        position = 0
+
+        def peek(offset=0):
+            return tokens[position + offset] if position + offset < len(tokens) else ("eof", "")
+
+        def take(kind=None, value=None):
+            nonlocal position
+            token = peek()
+            if token[0] == "eof" or (kind and token[0] != kind) or (value and token[1] != value):
+                raise RecordError(f"{self.path}: expected {value or kind} at token {position}, found {token[1]!r}")
+            position += 1
+            return token[1]
+
+        def skip_to(symbol):
+            nonlocal position
+            while peek() != ("sym", symbol):
+                if peek()[0] == "eof":
+                    raise RecordError(f"{self.path}: no '{symbol}' before the end")
+                position += 1
+            position += 1
+
+        def select():
+            take("sym", "[")
+            high = int(take("num"))
+            low = high
+            if peek() == ("sym", ":"):
+                take()
+                low = int(take("num"))
+            take("sym", "]")
+            return high, low
+
+        def expression():
+            if peek() == ("sym", "{"):
+                take()
+                bits = []
+                while True:
+                    bits += expression()
+                    if peek() == ("sym", ","):
+                        take()
+                        continue
+                    take("sym", "}")
+                    return bits
+            if peek()[0] == "const":
+                return literal_bits(take())
+            name = take("id")
+            if peek() == ("sym", "["):
+                high, low = select()
+            elif name in self.ranges:
+                high, low = self.ranges[name]
+            else:
+                return [name]
+            step = -1 if high >= low else 1
+            return [f"{name}[{index}]" for index in range(high, low + step, step)]
+
+        while peek()[0] != "eof" and peek() != ("id", "module"):
+            position += 1
+        found = False
+        while peek()[0] != "eof":
+            take("id", "module")
+            name = take("id")
+            skip_to(";")
+            if name != top:
+                while peek() != ("id", "endmodule"):
+                    take()
+                take()
+                continue
+            found = True
+            while peek() != ("id", "endmodule"):
+                keyword = peek()[1]
+                if keyword in DECLARATIONS:
+                    take()
+                    bounds = select() if peek() == ("sym", "[") else None
+                    while True:
+                        net = take("id")
+                        if bounds:
+                            self.ranges[net] = bounds
+                        if keyword in ("input", "output", "inout"):
+                            self.ports[net] = keyword
+                        if peek() == ("sym", ","):
+                            take()
+                            continue
+                        take("sym", ";")
+                        break
+                elif keyword == "assign":
+                    take()
+                    left = expression()
+                    take("sym", "=")
+                    right = expression()
+                    take("sym", ";")
+                    if len(left) != len(right):
+                        raise RecordError(f"{self.path}: assign of {len(right)} bits to {len(left)}")
+                    for first, second in zip(left, right):
+                        self.union(first, second)
+                else:
+                    master = take("id")
+                    if peek() == ("sym", "#"):
+                        raise RecordError(f"{self.path}: parameters on an instance of {master}")
+                    instance = take("id")
+                    take("sym", "(")
+                    pins = {}
+                    while peek() != ("sym", ")"):
+                        take("sym", ".")
+                        pin = take("id")
+                        take("sym", "(")
+                        bits = expression() if peek() != ("sym", ")") else []
+                        take("sym", ")")
+                        if len(bits) == 1:
+                            pins[pin] = bits[0]
+                        for index, bit in enumerate(bits if len(bits) > 1 else []):
+                            pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                        if peek() == ("sym", ","):
+                            take()
+                    take("sym", ")")
+                    take("sym", ";")
+                    if instance in self.instances:
+                        raise RecordError(f"{self.path}: instance {instance} appears twice")
+                    self.instances[instance] = (master, pins)
+            take("id", "endmodule")
+        if not found:
+            raise RecordError(f"{self.path}: no module {top}")
+
+    def bind(self, library):
+        """Resolve nets and sort every pin into drivers and loads with the Liberty directions."""
+        self.library = library
+        self.drivers = defaultdict(list)
+        self.loads = defaultdict(list)
+        for port, direction in self.ports.items():
+            bits = [f"{port}[{index}]" for index in range(min(self.ranges[port]), max(self.ranges[port]) + 1)] \
+                if port in self.ranges else [port]
+            for bit in bits:
+                if direction == "input":
+                    self.drivers[self.find(bit)].append(("port", bit))
+                elif direction == "output":
+                    self.loads[self.find(bit)].append(("port", bit))
+        # Tap and other physical cells have no Liberty and no connection.
+        physical = [name for name, (master, pins) in self.instances.items() if master not in library and not pins]
+        for name in physical:
+            del self.instances[name]
+        self.physical = len(physical)
+        missing = sorted({master for master, _ in self.instances.values() if master not in library})
+        if missing:
+            raise RecordError(f"{self.path}: no Liberty for {', '.join(missing[:5])}"
+                              + (f" and {len(missing) - 5} more" if len(missing) > 5 else ""))
+        for name, (master, pins) in self.instances.items():
+            cell = library[master]
+            for pin, net in list(pins.items()):
+                net = pins[pin] = self.find(net)
+                base = re.sub(r"\[\d+\]$", "", pin)
+                direction = cell.pins.get(base, {}).get("direction")
+                if direction == "input":
+                    self.loads[net].append((name, pin))
+                elif direction == "output":
+                    self.drivers[net].append((name, pin))
+                elif direction is None:
+                    raise RecordError(f"{self.path}: {name} ({master}) has no pin {base} in Liberty")
+
+    def cell(self, instance):
+        return self.library[self.instances[instance][0]]
+
+    def output_of(self, instance):
+        master, pins = self.instances[instance]
+        outputs = self.library[master].outputs()
+        return pins.get(outputs[0]) if outputs else None
+
+    def sinks(self, net):
+        """Loads behind buffers and inverters, as (instance or 'port', pin, inverted)."""
+        queue = deque([(net, False)])
+        seen = {net}
+        while queue:
+            current, inverted = queue.popleft()
+            for instance, pin in self.loads.get(current, []):
+                stage = None if instance == "port" else self.cell(instance).single_stage()
+                if stage is None:
+                    yield instance, pin, inverted
+                    continue
+                output = self.output_of(instance)
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    queue.append((output, inverted ^ (stage == "inverter")))
+
+    def source(self, net):
+        """What drives a net behind buffers and inverters: (kind, name, inverted)."""
+        inverted = False
+        for _ in range(1000):
+            if net.startswith("<"):
+                return "constant", net[1:-1], inverted
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return ("undriven" if not drivers else "multiple"), net, inverted
+            instance, pin = drivers[0]
+            if instance == "port":
+                return "port", pin, inverted
+            cell = self.cell(instance)
+            if cell.gating:
+                return "gate", instance, inverted
+            if cell.is_tie():
+                return "constant", cell.pins[re.sub(r"\[\d+\]$", "", pin)]["function"], inverted
+            stage = cell.single_stage()
+            if stage is None:
+                return "logic", instance, inverted
+            net = self.instances[instance][1][cell.inputs()[0]]
+            inverted ^= stage == "inverter"
+        raise RecordError(f"{self.path}: a loop of buffers at {net}")
+
+
+# CLOCK TRACING
+def gate_pins(netlist, instance):
+    cell = netlist.cell(instance)
+    pins = netlist.instances[instance][1]
+    roles = {}
+    for role in ("clock_gate_clock_pin", "clock_gate_out_pin", "clock_gate_test_pin", "clock_gate_enable_pin"):
+        found = cell.pins_where(role)
+        if len(found) != 1:
+            raise RecordError(f"{cell.name}: {len(found)} pins with {role}")
+        roles[role] = pins.get(found[0])
+    return roles
+
+
+def fanout(netlist, net):
+    """Registers, macros and gates that a clock net reaches, with anything else it reaches."""
+    result = {"flops": set(), "latches": set(), "macros": set(), "gates": set(),
+              "diodes": set(), "other": [], "inverted": set()}
+    if net is None:
+        return result
+    for instance, pin, inverted in netlist.sinks(net):
+        if instance == "port":
+            result["other"].append(f"port {pin}")
+            continue
+        cell = netlist.cell(instance)
+        if not cell.outputs() and not (cell.macro or cell.flop or cell.latch):
+            result["diodes"].add(instance)
+            continue
+        if cell.gating and pin in cell.pins_where("clock_gate_clock_pin"):
+            result["gates"].add(instance)
+        elif cell.macro and cell.is_clock_pin(re.sub(r"\[\d+\]$", "", pin)):
+            result["macros"].add(instance)
+        elif (cell.flop or cell.latch) and cell.is_clock_pin(pin):
+            result["flops" if cell.flop else "latches"].add(instance)
+        else:
+            result["other"].append(f"{instance}/{pin}")
+            continue
+        if inverted:
+            result["inverted"].add(instance)
+    return result
+
+
+def describe_source(source):
+    kind, name, inverted = source
+    prefix = "inverted " if inverted else ""
+    if kind == "port":
+        return f"{prefix}``{name}``"
+    if kind == "gate":
+        return f"{prefix}gated by ``{name}``"
+    if kind == "constant":
+        value = int(name) ^ inverted if name in ("0", "1") else name
+        return f"tied {value}"
+    if kind == "logic":
+        return f"{prefix}logic (``{name}``)"
+    return f"{kind} (``{name}``)"
+
+
+class ClockView:
+    """Every clock gate and clock port of one netlist with what each drives."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.gates = {}
+        self.roots = {}
+        def traced(net):
+            return netlist.source(net) if net else ("undriven", "none", False)
+
+        for instance, (master, _) in netlist.instances.items():
+            if netlist.library[master].gating:
+                pins = gate_pins(netlist, instance)
+                self.gates[instance] = {
+                    "cell": master,
+                    "clock": traced(pins["clock_gate_clock_pin"]),
+                    "test": traced(pins["clock_gate_test_pin"]),
+                    "fanout": fanout(netlist, pins["clock_gate_out_pin"]),
+                }
+        reached_flops = set()
+        for port, direction in netlist.ports.items():
+            if direction != "input" or port in netlist.ranges:
+                continue
+            result = fanout(netlist, netlist.find(port))
+            if result["flops"] or result["latches"] or result["macros"] or result["gates"]:
+                self.roots[port] = result
+        for gate in self.gates.values():
+            reached_flops |= gate["fanout"]["flops"] | gate["fanout"]["latches"]
+        for root in self.roots.values():
+            reached_flops |= root["flops"] | root["latches"]
+        self.registers = {name for name, (master, _) in netlist.instances.items()
+                          if netlist.library[master].flop or netlist.library[master].latch}
+        self.unclocked = sorted(self.registers - reached_flops)
+
+    def behind(self, gate, key, path=()):
+        """Registers or macros behind a gate, through the gates that it feeds."""
+        if gate in path:
+            raise RecordError(f"{self.netlist.path}: clock gates in a loop at {gate}")
+        result = set(self.gates[gate]["fanout"][key])
+        for child in self.gates[gate]["fanout"]["gates"]:
+            result |= self.behind(child, key, path + (gate,))
+        return result
+
+    def origin(self, gate):
+        return "``puffin_clock_gate``" if gate.endswith(".u_cell") else "synthesis"
+
+    def problems(self):
+        found = []
+        for name, gate in sorted(self.gates.items()):
+            for other in gate["fanout"]["other"]:
+                found.append(f"{name} drives {other}")
+            for inverted in sorted(gate["fanout"]["inverted"]):
+                found.append(f"{name} reaches {inverted} through an odd number of inverters")
+        for port, root in sorted(self.roots.items()):
+            for other in root["other"]:
+                found.append(f"{port} drives {other}")
+        return found
+
+
+# WRITING
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def list_table(rows, header, widths=None):
+    lines = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(str(width) for width in widths))
+    lines.append("")
+    for row in [header] + rows:
+        for column, cell in enumerate(row):
+            lines.append(("   * - " if column == 0 else "     - ") + (str(cell) if str(cell) != "" else "\\"))
+    lines.append("")
+    return lines
+
+
+def ranges_text(pins):
+    """Bits of pins grouped into bus ranges: {'addr1[8]': v, ...} -> ['addr1 = v', ...]."""
+    buses = defaultdict(dict)
+    for pin, value in pins.items():
+        match = re.match(r"^(.*)\[(\d+)\]$", pin)
+        if match:
+            buses[match.group(1)][int(match.group(2))] = value
+        else:
+            buses[pin][None] = value
+    parts = []
+    for bus in sorted(buses, key=natural):
+        bits = buses[bus]
+        if None in bits:
+            parts.append(f"``{bus}`` {bits[None]}")
+            continue
+        runs = []
+        for index in sorted(bits, reverse=True):
+            if runs and runs[-1][2] == bits[index] and runs[-1][1] == index + 1:
+                runs[-1][1] = index
+            else:
+                runs.append([index, index, bits[index]])
+        for high, low, value in runs:
+            parts.append(f"``{bus}[{high}:{low}]`` {value}" if high != low else f"``{bus}[{high}]`` {value}")
+    return parts
+
+
+def macro_rows(view, total_pins):
+    netlist = view.netlist
+    rows = []
+    for instance in sorted(name for name, (master, _) in netlist.instances.items()
+                           if netlist.library[master].macro):
+        master, pins = netlist.instances[instance]
+        cell = netlist.library[master]
+        clocks = []
+        constants = {}
+        open_outputs = {}
+        for pin in sorted(pins, key=natural):
+            base = re.sub(r"\[\d+\]$", "", pin)
+            direction = cell.pins[base].get("direction")
+            net = pins[pin]
+            if cell.is_clock_pin(base):
+                clocks.append(f"``{pin}``: " + describe_source(netlist.source(net)))
+            elif direction == "input":
+                kind, value, inverted = netlist.source(net)
+                if kind == "constant" and value in ("0", "1"):
+                    constants[pin] = int(value) ^ inverted
+            elif direction == "output" and not netlist.loads.get(net):
+                open_outputs[pin] = "open"
+        for base, attributes in cell.pins.items():
+            width = total_pins.get((master, base))
+            if attributes.get("direction") == "output" and width:
+                for index in range(width):
+                    bit = f"{base}[{index}]" if width > 1 else base
+                    if bit not in pins:
+                        open_outputs[bit] = "open"
+        held = ranges_text(constants)
+        opened = [part.rsplit(" ", 1)[0] for part in ranges_text(open_outputs)]
+        rows.append([f"``{instance}``", master, ", ".join(clocks) or "none",
+                     ", ".join(held) or "none", ", ".join(opened) or "none"])
+    return rows
+
+
+def bus_widths(*netlists):
+    widths = {}
+    for master, pins in (instance for netlist in netlists for instance in netlist.instances.values()):
+        for pin in pins:
+            match = re.match(r"^(.*)\[(\d+)\]$", pin)
+            base, index = (match.group(1), int(match.group(2))) if match else (pin, 0)
+            widths[(master, base)] = max(widths.get((master, base), 0), index + 1)
+    return widths
+
+
+def gate_summary(view, gate):
+    fanout = view.gates[gate]["fanout"]
+    fed = ", ".join(f"``{name}``" for name in sorted(fanout["gates"], key=natural)) or "none"
+    return len(fanout["flops"]), len(fanout["latches"]), len(fanout["macros"]), fed
+
+
+def netlist_row(label, view):
+    netlist = view.netlist
+    macros = sum(1 for master, _ in netlist.instances.values() if netlist.library[master].macro)
+    return [f"``{netlist.path}``", label, f"``{netlist.sha256[:16]}``", f"{len(netlist.instances):,}",
+            f"{len(view.registers):,}", macros, len(view.gates)]
+
+
+def root_rows(label, view):
+    rows = []
+    for port in sorted(view.roots):
+        root = view.roots[port]
+        gated_flops = set()
+        gated_macros = set()
+        for gate in root["gates"]:
+            gated_flops |= view.behind(gate, "flops") | view.behind(gate, "latches")
+            gated_macros |= view.behind(gate, "macros")
+        gates = set()
+        for gate in root["gates"]:
+            gates |= {gate} | view.behind(gate, "gates")
+        rows.append([label, f"``{port}``", f"{len(root['flops']) + len(root['latches']):,}",
+                     f"{len(gated_flops):,}", len(root["macros"]), len(gated_macros), len(gates)])
+    if view.unclocked:
+        rows.append([label, "no clock port", f"{len(view.unclocked):,}", "", "", "", ""])
+    return rows
+
+
+def write_record(args, views):
+    sky_synth, sky_routed, ihp_synth = views
+    names = [args.sky130_synth, args.sky130_routed, args.ihp_synth]
+    out = [f".. Generated by {SCRIPT} with 'make port-record' from {names[0]}, {names[1]} and {names[2]}."
+           " Edit the script, not this file.", ""]
+
+    out += ["Netlists read", "~~~~~~~~~~~~~", ""]
+    out += list_table([netlist_row("sky130, synthesized", sky_synth),
+                       netlist_row("sky130, routed", sky_routed),
+                       netlist_row("IHP, synthesized", ihp_synth)],
+                      ["Netlist", "Kit, stage", "sha256, first 16", "Instances", "Registers", "Macros", "Clock gates"])
+    out += ["The instances include the macros and leave out the tap cells, which have no connection.", ""]
+
+    out += ["Macros", "~~~~~~", ""]
+    out += ["sky130, from the routed netlist. A clock pin is traced back through the clock tree to its port.", ""]
+    out += list_table(macro_rows(sky_routed, bus_widths(sky_synth.netlist, sky_routed.netlist)),
+                      ["Instance", "Macro", "Clock pins", "Inputs held constant", "Outputs open"],
+                      [22, 20, 18, 28, 12])
+    out += ["IHP, from the synthesized netlist.", ""]
+    out += list_table(macro_rows(ihp_synth, bus_widths(ihp_synth.netlist)),
+                      ["Instance", "Macro", "Clock pins", "Inputs held constant", "Outputs open"],
+                      [22, 20, 18, 28, 12])
+
+    out += ["Clock gates", "~~~~~~~~~~~", ""]
+    out += ["sky130. The counts are the registers and macros whose clock pin the gate reaches through",
+            "buffers and inverters, without those behind a gate that it feeds. The synthesized netlist has",
+            "no clock tree, and the routed one has the trees, repair and the scan flops.", ""]
+    rows = []
+    for gate in sorted(set(sky_synth.gates) | set(sky_routed.gates), key=natural):
+        synth = sky_synth.gates.get(gate)
+        routed = sky_routed.gates.get(gate)
+        view = sky_routed if routed else sky_synth
+        test = describe_source(routed["test"]) if routed else "not in the netlist"
+        if synth and routed and synth["test"][:2] != routed["test"][:2]:
+            test += f" (synthesis: {describe_source(synth['test'])})"
+        flops_synth = gate_summary(sky_synth, gate) if synth else None
+        flops_routed = gate_summary(sky_routed, gate) if routed else None
+        rows.append([f"``{gate}``", view.origin(gate),
+                     synth["cell"] if synth else "none", routed["cell"] if routed else "none",
+                     describe_source(view.gates[gate]["clock"]), test,
+                     f"{flops_synth[0]:,}" if synth else "none", f"{flops_routed[0]:,}" if routed else "none",
+                     (flops_routed or flops_synth)[2], (flops_routed or flops_synth)[3]])
+    out += list_table(rows, ["Instance", "Origin", "Synthesized cell", "Routed cell", "Clock", "Test enable",
+                             "Flops, synthesized", "Flops, routed", "Macros, routed", "Gates fed, routed"])
+
+    out += ["IHP, from the synthesized netlist.", ""]
+    rows = []
+    for gate in sorted(ihp_synth.gates, key=natural):
+        data = ihp_synth.gates[gate]
+        flops, _, macros, fed = gate_summary(ihp_synth, gate)
+        rows.append([f"``{gate}``", ihp_synth.origin(gate), data["cell"], describe_source(data["clock"]),
+                     describe_source(data["test"]), f"{flops:,}", macros, fed])
+    out += list_table(rows, ["Instance", "Origin", "Cell", "Clock", "Test enable", "Flops", "Macros", "Gates fed"])
+
+    diodes = []
+    for label, view in zip(("sky130 synthesized", "sky130 routed", "IHP synthesized"), views):
+        found = set()
+        for data in list(view.gates.values()) + [{"fanout": root} for root in view.roots.values()]:
+            found |= data["fanout"]["diodes"]
+        if found:
+            diodes.append(f"{len(found)} in the {label} netlist")
+    if diodes:
+        out += ["Antenna diodes on the clock nets are not counted as loads (" + ", ".join(diodes) + ").", ""]
+
+    latches = [view.netlist.path for view in views if any(gate["fanout"]["latches"] for gate in view.gates.values())]
+    if latches:
+        out += ["Latches behind a gate are counted with the flops in " + ", ".join(latches) + ".", ""]
+
+    out += ["Clock ports", "~~~~~~~~~~~", ""]
+    out += ["Registers and macros on each clock port, on its own tree and behind its gates (a gate fed by",
+            "another gate included).", ""]
+    out += list_table(root_rows("sky130, synthesized", sky_synth) + root_rows("sky130, routed", sky_routed)
+                      + root_rows("IHP, synthesized", ihp_synth),
+                      ["Netlist", "Clock", "Registers on the tree", "Registers behind gates",
+                       "Macros on the tree", "Macros behind gates", "Gates"])
+
+    problems = []
+    for label, view in zip(("sky130 synthesized", "sky130 routed", "IHP synthesized"), views):
+        problems += [f"{label}: {problem}" for problem in view.problems()]
+    if problems:
+        out += ["Clock pins reached other than registers, macros and gates:", ""]
+        out += [f"* {problem}" for problem in problems] + [""]
+    return "\n".join(out).rstrip("\n") + "\n", problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="puffin_vld")
+    parser.add_argument("--sky130-synth", required=True)
+    parser.add_argument("--sky130-routed", required=True)
+    parser.add_argument("--ihp-synth", required=True)
+    parser.add_argument("--sky130-lib", action="append", required=True, help="cell Liberty")
+    parser.add_argument("--sky130-macro-lib", action="append", required=True, help="SRAM Liberty")
+    parser.add_argument("--ihp-lib", action="append", required=True)
+    parser.add_argument("--ihp-macro-lib", action="append", required=True)
+    parser.add_argument("-o", "--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        libraries = []
+        for cell_libs, macro_libs in ((args.sky130_lib, args.sky130_macro_lib), (args.ihp_lib, args.ihp_macro_lib)):
+            cells = {}
+            for path in cell_libs:
+                read_liberty(path, cells, macro=False)
+            for path in macro_libs:
+                read_liberty(path, cells, macro=True)
+            if not any(cell.gating for cell in cells.values()):
+                raise RecordError(f"no clock-gating cell in {', '.join(cell_libs)}")
+            libraries.append(cells)
+
+        views = []
+        for path, library in ((args.sky130_synth, libraries[0]), (args.sky130_routed, libraries[0]),
+                              (args.ihp_synth, libraries[1])):
+            netlist = Netlist(path, args.top)
+            netlist.bind(library)
+            view = ClockView(netlist)
+            if not view.gates:
+                raise RecordError(f"{path}: no clock gate")
+            if not any(library[master].macro for master, _ in netlist.instances.values()):
+                raise RecordError(f"{path}: no macro")
+            views.append(view)
+            print(f"port_record: {path}: {len(netlist.instances)} cells, {len(view.registers)} registers, "
+                  f"{len(view.gates)} clock gates")
+        text, problems = write_record(args, views)
+    except (OSError, RecordError) as error:
+        print(f"port_record: FAIL: {error}", file=sys.stderr)
+        return 1
+
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    for problem in problems:
+        print(f"port_record: note: {problem}")
+    print(f"port_record: wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
