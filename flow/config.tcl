@@ -89,11 +89,11 @@ set cap_margin 20
 set clock_slew  0.17
 set clock_skew  0.15
 
-# Leaf clusters of at most 30 sinks within 80 um. Clusters bounded by count
-# alone spread wide, and their leaf nets took 14 to 15 levels and 4.5 ns at ss
-# to balance. These took 11 to 13 levels and 3.3 ns.
+# Leaf clusters of at most 30 sinks within 80 um, which need fewer and
+# smaller clock buffers than clusters bounded by count alone.
 set clock_cluster_size 30
 set clock_cluster_diameter 80
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 set sram_clock_buffer sky130_fd_sc_hd__buf_8
 

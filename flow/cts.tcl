@@ -3,10 +3,39 @@ set database $build/3_5_place_detail.odb
 set corners {slow fast}
 source flow/open.tcl
 
+# CLOCK ROOT
+# The clk pin sits at the north-east end of the pin row, while the centre of
+# its sinks lies in the middle channel. A root buffer at that centre starts
+# the tree there, so the far south-west corner is 1.9 mm from the root in
+# place of 2.9 mm from the pin.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set sum_x 0
+set sum_y 0
+set sinks [$clock_net getITerms]
+foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_root]
+$root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach sink $sinks {
+    $sink disconnect
+    $sink connect $root_net
+}
+[$root findITerm X] connect $root_net
+[$root findITerm A] connect $clock_net
+global_connect
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+
 # CLOCK TREES
 # The SRAM clock pins are sinks of the register trees like any flop, so the
 # macros are clocked close to the logic around them.
-set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -max_slew $clock_slew -max_skew $clock_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
