@@ -2,10 +2,14 @@
 include = "signoff/puffin_vld.limits.toml"
 design = "design.json"
 
+# The layout folder of make. Another can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/puffin_vld"
+
 [files]
-synth = "build/puffin_vld/1_synth.v"
-def = "build/puffin_vld/6_final.def"
-gds = "build/puffin_vld/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes: the flow SDC with the test pins held by case analysis.
 [[mode]]
@@ -19,15 +23,15 @@ sdc = ["constraints/shift.sdc"]
 # SRAMs: the flow's copies of the LEFs add ANTENNAGATEAREA to every input pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/puffin_vld/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/puffin_vld/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/puffin_vld/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_sram*/addr0*", "*u_sram*/addr1*", "*u_sram*/wmask0*"]
