@@ -5,6 +5,12 @@ design = "designs/puffin_vld_ihp.json"
 [files]
 synth = "build/puffin_vld_ihp/1_synth.v"
 
+# The reference is never placed. Sign-off takes the final netlist from a
+# database, so this DEF holds the synthesized netlist without outline or
+# placement (make signoff-ihp writes it). The logic checks judge that netlist,
+# and equiv, which would compare it with itself, is not run.
+def = "build/puffin_vld_ihp/1_synth.def"
+
 # Modes: the flow SDC with the test pins held by case analysis.
 [[mode]]
 name = "func"
@@ -55,3 +61,30 @@ from = ["u_rst_core.u_sync.stage2"]
 to = ["u_apb.req", "u_apb.replay", "u_apb.u_ack_sync.stage1", "u_apb.u_ack_sync.stage2", "u_apb.u_core_seen.stage1", "u_apb.u_core_seen.stage2"]
 reason = "The synchronized core reset clears u_core_seen, a reset synchronizer that brings the end of the core reset into pclk, and clears the pclk side of the handshake only while the APB reset is asserted too (rst_apb_n | rst_core_n). The handshake registers then load their reset values at the release, so an early or late release in pclk changes nothing."
 
+# The reference has no scan chains, so sign-off searches the shift mode too.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "Test mode passes rst_n and presetn straight through puffin_reset_sync, so they reach the reset pins directly. Both are held static during scan shift."
+
+# UNREAD INPUTS AND CONSTANT OUTPUTS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[36]", "cmd_data[35]", "cmd_data[34]", "cmd_data[33]", "cmd_data[32]", "cmd_data[31]", "cmd_data[30]", "cmd_data[45]", "cmd_data[44]", "cmd_data[6]", "cmd_data[5]"]
+reason = "The interface gives the BLOCK command a macroblock row field (bits 36 to 30) that the block does not use, since the sequencer's availability flags stand for the row, and no command uses bits 45, 44, 6 and 5."
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[31]", "pwdata[30]", "pwdata[29]", "pwdata[28]", "pwdata[27]", "pwdata[26]", "pwdata[25]", "pwdata[24]", "pwdata[23]", "pwdata[15]", "pwdata[14]", "pwdata[13]", "pwdata[11]", "pwdata[10]", "pwdata[7]"]
+reason = "No APB register has a field in these bits, which the interface says are ignored on write."
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "Scan chains are stitched at layout, which the IHP reference does not have, so the scan inputs drive nothing."
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "The RTL ties scan_out low until layout stitches the chains, and the IHP reference has no layout."
