@@ -6,8 +6,8 @@ set view_names {func slow func typical func fast shift slow shift fast}
 
 # Largest difference, in ns, between an arc of a view and the block's own
 # timing of it. The two timers and the view's tables differ by up to 13 ps on
-# the present layout, and a table scaled by 1% moves a clock-to-output arc by
-# 20 ps at ff and 60 ps at ss.
+# the present layout, and 20 ps stays under half of the SDC's 50 ps of hold
+# uncertainty.
 set tolerance 0.020
 
 # ALL VIEWS
