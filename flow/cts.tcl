@@ -18,7 +18,7 @@ foreach sink $sinks {
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_root_buffer]
 $root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block clk_root]
