@@ -87,3 +87,24 @@ before it wrote anything::
 
 The check compares text, so a netlist that gives the same list with another
 sha256 fails too, and the list must be written again after every build.
+
+View check
+----------
+
+``make check-views`` (``scripts/check_views.tcl``) compares the port arcs of
+every hand-off Liberty view with the block's own timing in OpenSTA, and
+passes on the views of the fourth sign-off's layout (``handoff_views.rst``).
+In a copy of the hand-off folder we scaled one late ``cell_rise`` table of
+``coef_data[5]`` in the func ss view by 1.01, took the hold arc of
+``bs_valid`` out of the func tt view, cut the func ff view in half and
+removed the shift ff view. The check of e120d87 exited 1::
+
+    $ BUILD=build/handoff_dev TOP=puffin_vld HANDOFF=build/handoff_dev/handoff_bad \
+        CHECK_LOGS=build/handoff_dev/handoff_bad_logs sta -no_init -no_splash -exit scripts/check_views.tcl
+    view func ss_100C_1v60: ... 1 problems, first: coef_data[5] late on clk at rise: view 6.1134, block 6.0511 FAIL
+    view func tt_025C_1v80: ... 2 problems, first: bs_valid has no hold arc on clk at rise FAIL
+    view func ff_n40C_1v95: view not read: unclosed arguments of values FAIL
+    view shift ss_100C_1v60: ... PASS
+    view shift ff_n40C_1v95: view not read: couldn't open "build/handoff_dev/handoff_bad/puffin_vld_shift_ff_n40C_1v95.lib": no such file or directory FAIL
+    check_views: 5 views in 65 s
+    FAIL: 4 views

@@ -1,0 +1,186 @@
+Hand-off views
+==============
+
+The SoC takes the routed sky130 block as a set of files that ``make handoff``
+writes into ``build/puffin_vld/handoff/``, each file a target of its own and
+each named after the block. The timing views are written in the two modes of
+sign-off, func and shift, with the test pins held by case analysis, rather
+than in the layout's own mode, where ``scan_en`` and ``test_mode`` are free.
+
+We built them on a copy of the routed database of the fourth sign-off (RTL
+d7ec242, flow ee8e4ae) in a build folder of our own, with the view scripts of
+e59d924, the check of e120d87, the constraints of d086dab and 4 threads::
+
+    make SKY=build/handoff_dev PNR_THREADS=4 -o build/handoff_dev/6_final.odb \
+        -o build/puffin_vld_ihp/1_synth.v handoff check-views
+
+The two ``-o`` options keep make from rebuilding the layout stages and the
+IHP synthesis behind the copies. ``make handoff`` was not run in
+``build/puffin_vld``, and sign-off was not run.
+
+Files
+-----
+
+Times are those of each target alone, in a second run from an empty hand-off
+folder.
+
+===================================== ====================== ======== ======
+File                                  Target                 Size     Time
+===================================== ====================== ======== ======
+``puffin_vld.gds``                    ``handoff-gds``        143.2 MB 0.1 s
+``puffin_vld.lef``                    ``handoff-lef``        0.20 MB  1.4 s
+``puffin_vld.v``                      ``handoff-netlist``    11.1 MB  0.0 s
+``puffin_vld_pg.v``                   ``handoff-pg-netlist`` 15.5 MB  0.4 s
+``puffin_vld_ss_100C_1v60.spef``      ``handoff-spef``       100.3 MB 0.2 s
+``puffin_vld_tt_025C_1v80.spef``      (three files)          97.4 MB
+``puffin_vld_ff_n40C_1v95.spef``                             93.5 MB
+``puffin_vld_func.sdc``               ``handoff-sdc``        0.20 MB  5.5 s
+``puffin_vld_shift.sdc``              (two files)            0.20 MB
+``puffin_vld_func_ss_100C_1v60.lib``  ``handoff-lib``        1.08 MB  13.6 s
+``puffin_vld_func_tt_025C_1v80.lib``  (five files)           1.19 MB
+``puffin_vld_func_ff_n40C_1v95.lib``                         1.19 MB
+``puffin_vld_shift_ss_100C_1v60.lib``                        1.08 MB
+``puffin_vld_shift_ff_n40C_1v95.lib``                        1.19 MB
+``puffin_vld_ihp.v``                  ``handoff-ihp``        9.2 MB   0.0 s
+===================================== ====================== ======== ======
+
+The GDS, the netlist, the SPEF files and the IHP netlist are copies of what
+the GDS merge, the final stage and ``synth-ihp`` write, and the time that
+they take is spent in those targets. Every target depends on
+``6_final.odb`` (the IHP netlist on its synthesis) and on the script that
+writes it, and a second ``make handoff`` did nothing.
+
+* The netlist with supplies comes from ``write_verilog -include_pwr_gnd`` with
+  the fill cells removed. It has the same 98,580 instances as the plain one,
+  with ``VPWR``, ``VGND``, ``VPB`` and ``VNB`` on ``VDD`` and ``VSS``, and the
+  nine SRAMs with ``vccd1`` and ``vssd1`` on them.
+* Each SDC is written by ``write_sdc`` in a session that has read the three
+  corners' SPEF and then the mode's constraints, so ``at_mean_arrival`` picks
+  its register on the extracted trees of all three corners. Every port budget
+  becomes a number with a reference pin, ``u_pred.col_reg[5][67]$_DFFE_PP_/CLK``
+  for ``clk`` and ``u_apb.prdata[26]$_DFFE_PN0P_/CLK`` for ``pclk``. The
+  driving cells lose their ``-library``, which named the slow library, so that
+  a session at any one corner reads them. The writer stops if the file sources
+  anything, names ``at_mean_arrival`` or holds an absolute path.
+* Each Liberty view is written in a session with one corner and its SPEF, from
+  a copy of the mode's hand-off SDC without ``set_driving_cell``. The library
+  is named ``puffin_vld_<mode>_<corner>``.
+
+We read each hand-off SDC in OpenSTA on the hand-off netlist and SPEF, and
+the mode's constraints on the same, to see that the resolved file times as
+the constraints do.
+
+============= ================== ==================
+Mode, corner  Hand-off SDC       ``constraints/``
+============= ================== ==================
+func, ss      +0.137 / +0.484 ns +0.137 / +0.484 ns
+func, ff      +4.548 / +0.136 ns +4.547 / +0.136 ns
+shift, ss     +11.552 / +0.534   +11.555 / +0.536
+shift, ff     +17.968 / +0.136   +17.968 / +0.136
+============= ================== ==================
+
+The figures are worst setup / hold slack. The reference pin of the
+constraints is picked at the one corner loaded, that of the hand-off SDC at
+all three, which accounts for the 3 ps. The func setup slack is below the
+fourth sign-off's +0.266 ns because d086dab derates the SRAM setup checks,
+and the worst path now ends on ``u_scan.u_mem_fifo.u_sram0/din0[2]``.
+
+View check
+----------
+
+``make check-views`` runs ``scripts/check_views.tcl`` in OpenSTA, a timer
+other than the one that writes the views. For each view it opens a session
+with the view's corner, the hand-off netlist, that corner's SPEF and the
+mode's hand-off SDC, and times every port at 0 against each clock in turn,
+with ideal edges and without clock uncertainty, as the views count. It then
+reads the view with a reader of its own and with OpenSTA's, and compares the
+setup and hold of every input, at rising and falling data, and the late and
+early clock-to-output of every output at the SDC's load. A missing view,
+port or arc, an arc that the block does not time, a table or statement it
+can't read, or a difference over 20 ps fails the view. Two timers and the
+view's tables differ by up to 13 ps here, and 20 ps stays under half of the
+SDC's 50 ps of hold uncertainty.
+
+The whole check took 102 s for the five views on 4 threads::
+
+    view func ss_100C_1v60: 472 ports, 1762 values, worst setup +2.7 ps (coef_ready fall), hold +13.3 ps (pwrite fall), output late +5.5 ps (cmd_ready fall), output early -4.5 ps (scan_out[1] rise) PASS
+    view func tt_025C_1v80: 472 ports, 1762 values, worst setup +1.4 ps (coef_ready rise), hold +10.1 ps (pwrite fall), output late +4.0 ps (bs_ready fall), output early -1.6 ps (pready rise) PASS
+    view func ff_n40C_1v95: 472 ports, 1762 values, worst setup +1.0 ps (coef_ready rise), hold +3.0 ps (paddr[1] fall), output late +2.4 ps (coef_data[75] fall), output early -1.0 ps (scan_out[4] rise) PASS
+    view shift ss_100C_1v60: 472 ports, 1764 values, worst setup +2.6 ps (coef_ready fall), hold +13.3 ps (pwrite fall), output late +5.5 ps (cmd_ready fall), output early -4.5 ps (scan_out[1] rise) PASS
+    view shift ff_n40C_1v95: 472 ports, 1764 values, worst setup +1.0 ps (coef_ready rise), hold +3.0 ps (paddr[1] fall), output late +2.4 ps (coef_data[75] fall), output early -1.0 ps (scan_out[4] rise) PASS
+    check_views: 5 views in 102 s
+    PASS
+
+The worst difference of each kind, view minus block:
+
+================ ======= ======= =========== ============ ======
+View             Setup   Hold    Output late Output early Result
+================ ======= ======= =========== ============ ======
+func, ss         +2.7 ps +13.3   +5.5        -4.5         PASS
+func, tt         +1.4    +10.1   +4.0        -1.6         PASS
+func, ff         +1.0    +3.0    +2.4        -1.0         PASS
+shift, ss        +2.6    +13.3   +5.5        -4.5         PASS
+shift, ff        +1.0    +3.0    +2.4        -1.0         PASS
+================ ======= ======= =========== ============ ======
+
+The 26 input bits that the interface lets the block ignore have no arc in any
+view, and the block times no path from them either. The largest hold
+difference is on ``pwrite`` into ``u_apb.width[0]``, whose clock passes two
+clock gates on ``pclk``. The view asks 13 ps more hold there than the block
+needs, which is on the safe side.
+
+The check first failed on the good views in two ways. OpenSTA reads a slack
+of exactly 0 at a port that has a delay but no path, so the unread bits and
+the test pins looked timed. Such a slack is now taken from the worst path, if
+any. In shift, the SDC joins the bounds of both resets into one
+``set_max_delay -from [list ...]``, which the check did not drop at first, and
+``rst_n`` then read 4.1 ns apart at ss.
+
+On damaged views
+----------------
+
+In a copy of the hand-off folder we scaled one late ``cell_rise`` table of
+``coef_data[5]`` in the func ss view by 1.01, took the hold arc of
+``bs_valid`` out of the func tt view, cut the func ff view in half and
+removed the shift ff view. The check exited 1::
+
+    $ BUILD=build/handoff_dev TOP=puffin_vld HANDOFF=build/handoff_dev/handoff_bad \
+        CHECK_LOGS=build/handoff_dev/handoff_bad_logs sta -no_init -no_splash -exit scripts/check_views.tcl
+    view func ss_100C_1v60: 472 ports, 1762 values, worst setup +2.7 ps (coef_ready fall), hold +13.3 ps (pwrite fall), output late +62.2 ps (coef_data[5] rise), output early -4.5 ps (scan_out[1] rise), 1 problems, first: coef_data[5] late on clk at rise: view 6.1134, block 6.0511 FAIL
+    view func tt_025C_1v80: 472 ports, 1760 values, worst setup +1.4 ps (coef_ready rise), hold +10.1 ps (pwrite fall), output late +4.0 ps (bs_ready fall), output early -1.6 ps (pready rise), 2 problems, first: bs_valid has no hold arc on clk at rise FAIL
+    view func ff_n40C_1v95: view not read: unclosed arguments of values FAIL
+    view shift ss_100C_1v60: 472 ports, 1764 values, worst setup +2.6 ps (coef_ready fall), hold +13.3 ps (pwrite fall), output late +5.5 ps (cmd_ready fall), output early -4.5 ps (scan_out[1] rise) PASS
+    view shift ff_n40C_1v95: view not read: couldn't open "build/handoff_dev/handoff_bad/puffin_vld_shift_ff_n40C_1v95.lib": no such file or directory FAIL
+    check_views: 5 views in 65 s
+    FAIL: 4 views
+
+The SDC writer's test for sources, ``at_mean_arrival`` and absolute paths was
+run alone in ``tclsh`` on copies of the func SDC with each added, and found
+each one. It was not seen to stop the writer itself, since ``write_sdc`` gives
+it nothing to find.
+
+Weaknesses
+----------
+
+* The views carry the block's derates in their setup and hold arcs but not in
+  their clock-to-output arcs. Without a load, ``bs_ready`` at ss reads 6.11 ns
+  in the view, against 6.41 ns late and 5.80 ns early in the block with the
+  SDC's 5%. The
+  SoC must derate the view's delay arcs as those of any cell, and the check
+  compares them after that scaling.
+* The SDC bounds ``rst_n`` and ``presetn`` by one period without clock
+  latency. A Liberty arc can't hold that, so the views give them setup arcs
+  against the clock pin, with the latency counted (-4.16 ns for ``rst_n`` at
+  ss in func), and the check times them the same way.
+* In func the views keep setup and hold on ``scan_in``, since neither timer
+  turns off the scan flops' scan-data checks when ``scan_en`` is held low.
+* The check compares each arc at one point, with ideal edges and the SDC's
+  load. The slopes of the tables and the arcs of the clock pins (pulse width,
+  period, clock tree path) are not compared.
+* Each session finds 416 drivers without parasitics, all of them tie cells or
+  outputs that drive nothing (unused SRAM read ports, adder carries). The
+  check prints the count and does not judge it.
+* The SRAMs have typical Liberty only, so every view leans on it with the
+  SDC's 10% derate.
+* ``flow/timing_model.tcl``, which wrote the views in the layout's own mode,
+  is no longer called by make.
