@@ -155,11 +155,14 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # One whole run at a time on a machine, since it takes most of the memory.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: route handoff synth-ihp
-	signoff run signoff/puffin_vld.toml -j 8
-	signoff run signoff/puffin_vld_ihp.toml --only lock,design,bench,size -j 8
+	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-ihp
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) xcheck scan-sim compare-ihp
+	$(MAKE) check-views check-port-record xcheck scan-sim compare-ihp
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
