@@ -193,6 +193,7 @@ clean:
 	rm -rf $(SKY) $(IHP)
 
 include scripts/checks.mk
+include scripts/cells.mk
 include scripts/ihp.mk
 include scripts/record.mk
 include scripts/sram.mk
