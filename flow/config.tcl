@@ -102,3 +102,8 @@ set sram_clock_buffer sky130_fd_sc_hd__buf_8
 # ECO on extracted ones.
 set hold_margin 0.15
 set eco_hold_margin 0.05
+
+# After the ECO's route, a hold buffer is taken out where the worst hold paths
+# through it keep 0.08 ns without it. Sign-off read hold 14 ps below the
+# flow's extraction.
+set hold_trim_margin 0.08
