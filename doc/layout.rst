@@ -168,10 +168,11 @@ The kit gives the three SRAMs a typical Liberty view only (TT, 1.8 V,
 three macros has a flat setup time of 0.103 ns and a hold time of -0.056 ns.
 ``dout`` changes 0.34 to 0.53 ns after the falling clock edge, so a read path
 has half a period to the next rising edge. The SDC derates the SRAM cells by
-10% (0.90 early, 1.10 late) with ``-cell_delay``. That derate scales the
-clock-to-output arcs but not the setup and hold checks, which are timed at
-their typical values. Derating the checks as well (``-cell_check``) takes
-10 ps off the worst path below.
+10% (0.90 early, 1.10 late) with ``-cell_delay``, which scales the
+clock-to-output arcs. Since d086dab the setup checks carry the late 10% as
+well (``-cell_check``), so every SRAM setup time is timed as 0.113 ns. The
+hold checks keep the typical -0.056 ns. On the worst path below the setup
+derate costs 10 ps (+0.604 ns without it, +0.593 ns with it).
 
 ``make sram-report`` (``scripts/sram_pins.tcl``) reads the routed database
 with the functional SDC, times setup at ss on the slow SPEF and hold at ff on
@@ -179,63 +180,87 @@ the fast SPEF, and writes ``build/sram_pins/sram_pins.txt``. For every macro
 and input pin group it gives the worst setup and hold slack, the cell and
 wire share of the worst setup path, and the limit, which is the largest SRAM
 setup or hold time at that corner that keeps the slack at zero (the time now
-used plus the slack). The read paths out of ``dout`` get the same with the
-clock-to-output time. Tied groups are listed as tied: ``wmask0`` on every
-macro, ``addr1`` and ``csb1`` on the top predictors and flag planes, and
-``web0`` on the FIFO. Both corners are timed in one session, since sessions
-of one corner each gave the same figures.
+used in the check plus the slack). A setup limit therefore includes the
+derate. The read paths out of ``dout`` get the same with the clock-to-output
+time. Tied groups are listed as tied: ``wmask0`` on every macro, ``addr1``
+and ``csb1`` on the top predictors and flag planes, and ``web0`` on the FIFO.
+Both corners are timed in one session, since sessions of one corner each
+gave the same figures.
 
-The figures below are from the fourth sign-off layout (RTL d7ec242, flow
-ee8e4ae), read by the script of 92ac109. The run record is *SRAM pin timing
-on the fourth sign-off layout*. They are estimates that rest on a
-typical-only model of the SRAMs. Slacks and limits are in ns.
+The figures below are from the layout of 37dc932 (RTL d7ec242), read by the
+script of 92ac109. The run record is *SRAM pin timing on the routed layout*.
+They are estimates that rest on a typical-only model of the SRAMs. Slacks and
+limits are in ns.
 
 =============== ================== ====== ======= ================== ====== =======
 Store           Worst setup at ss  Slack  Setup   Worst hold at ff   Slack  Hold
                                           limit                             limit
 =============== ================== ====== ======= ================== ====== =======
-Top predictors  ``u_sram0/csb0``   +3.437 3.540   ``u_sram2/din0``   +0.183 0.127
-FIFO            ``u_sram0/din0``   +0.146 0.249   ``u_sram1/addr1``  +0.202 0.146
-Flag planes     ``u_sram0/addr0``  +3.878 3.981   ``u_sram2/addr0``  +0.378 0.322
+Top predictors  ``u_sram0/csb0``   +3.142 3.255   ``u_sram2/din0``   +0.234 0.178
+FIFO            ``u_sram2/din0``   +0.593 0.706   ``u_sram2/addr1``  +0.301 0.245
+Flag planes     ``u_sram0/addr0``  +3.878 3.991   ``u_sram2/addr0``  +0.461 0.405
 =============== ================== ====== ======= ================== ====== =======
 
 =============== ================== ====== ================ ================
 Store           Worst read at ss   Slack  Clock-to-output  Clock-to-output
                                           now (derated)    limit
 =============== ================== ====== ================ ================
-Top predictors  ``u_sram0/dout0``  +4.244 0.444            4.688
-FIFO            ``u_sram1/dout1``  +1.689 0.395            2.084
-Flag planes     ``u_sram0/dout0``  +3.161 0.421            3.582
+Top predictors  ``u_sram0/dout0``  +4.498 0.468            4.965
+FIFO            ``u_sram1/dout1``  +1.781 0.385            2.167
+Flag planes     ``u_sram0/dout0``  +3.101 0.422            3.523
 =============== ================== ====== ================ ================
+
+The worst rows against the fourth sign-off layout (RTL d7ec242, flow
+ee8e4ae), which had no setup derate on the checks:
+
+============================== ============================= =============================
+Item                           Fourth sign-off layout        Layout of 37dc932
+============================== ============================= =============================
+Worst setup into an SRAM       FIFO ``u_sram0/din0[2]``,     FIFO ``u_sram2/din0[7]``,
+                               +0.146, limit 0.249           +0.593, limit 0.706
+Worst FIFO address setup       +0.946, limit 1.049           +1.753, limit 1.866
+Worst hold into an SRAM        top ``u_sram2/din0``,         top ``u_sram2/din0``,
+                               +0.183, limit 0.127           +0.234, limit 0.178
+Worst read                     FIFO ``u_sram1/dout1``,       FIFO ``u_sram1/dout1``,
+                               +1.689, limit 2.084           +1.781, limit 2.167
+Worst setup of the block,      +0.146, into the FIFO         +0.410, to
+flow's extraction                                            ``u_pred.v_result[4][17]``
+Worst setup of the block,      +0.266                        +0.581, slack check only
+sign-off
+============================== ============================= =============================
+
+The new clock tree (afca0f6) and the synthesis on the derated constraints
+moved the FIFO write data from the worst path of the block to 0.18 ns above
+it. The derate itself took 10 ps.
 
 These margins of the block rest on the typical view:
 
-* Setup into the SRAMs. The worst setup path of the block runs from
-  ``u_scan.place_pos[0]`` to ``din0[2]`` of the FIFO's ``u_sram0``, +0.146 ns
-  over 12.26 ns. It holds while the FIFO's setup time at ss stays under
-  0.249 ns, 2.4 times the typical value. For scale, the kit's ``dfxtp_1``
-  needs 0.103 ns at tt and 0.260 ns at ss on a sharp data edge, and more on a
-  slow one, and ``din0[2]`` sees 0.48 ns of slew. This is the margin that
-  rests most on the typical view. The FIFO addresses absorb a setup time of
-  1.05 ns, and the other two stores more than 3.5 ns.
+* Setup into the SRAMs. The worst setup path into a macro runs from
+  ``u_scan.place_pos[0]`` to ``din0[7]`` of the FIFO's ``u_sram2``, +0.593 ns
+  over 11.95 ns. It holds while the setup time that the check uses stays
+  under 0.706 ns, which is 0.642 ns before the derate, 6.2 times the typical
+  value. For scale, the kit's ``dfxtp_1`` needs 0.103 ns at tt and 0.260 ns
+  at ss on a sharp data edge, and more on a slow one. ``din0[7]`` sees
+  0.16 ns of slew. This is the margin that rests most on the typical view.
+  The FIFO addresses absorb a setup time of 1.87 ns, and the other two
+  stores more than 3.2 ns.
 * The read paths. The tightest is the FIFO read port, which holds for a
-  clock-to-output time at ss of up to 2.08 ns, five times the derated value
+  clock-to-output time at ss of up to 2.17 ns, 5.6 times the derated value
   now used. The kit's flops about double their clock-to-output from tt to ss.
 * Hold into the SRAMs. The write data of the top predictors holds for an ff
-  hold time of up to 0.127 ns and the FIFO read address up to 0.146 ns,
+  hold time of up to 0.178 ns and the FIFO read address up to 0.245 ns,
   against -0.056 ns now. The read paths have more than 6.9 ns of hold slack,
   since they launch at the falling edge.
 
-The report puts 96 to 99.9% of each worst setup path in cells and at most
-4.2% in wires. Its wire delay is the RC delay from driver to pin alone, while
-the charge of a wire's capacitance counts in the delay of the cell that
-drives it. Timed without parasitics, the worst path is 1.85 ns shorter, so
-its wires cost about 15% of it in all.
+The report puts 94 to 99.7% of each worst setup path in cells and at most
+6.2% in wires. The worst read path of the top predictors has 13.5% of its
+1.19 ns in wires, the only path above 10%. The wire delay is the RC delay
+from driver to pin alone, while the charge of a wire's capacitance counts in
+the delay of the cell that drives it. Timed without parasitics, the worst
+path is 1.67 ns shorter, so its wires cost about 14% of it in all.
 
-The worst setup slack here, +0.146 ns, is 0.120 ns below sign-off's
-+0.266 ns (func, ss). Sign-off's worst path starts at the same register and
-ends at ``din0[21]`` of the FIFO's ``u_sram1``, which reads +0.223 ns here.
-OpenSTA on the same SPEF gives +0.147 ns for the path to ``u_sram0``, so the
-gap lies in the parasitics, the flow's extraction against sign-off's own,
-and not in the timer. Sign-off reads every path at +0.266 ns or more, so on
-the path to ``u_sram0`` the flow's SPEF is at least 0.12 ns more pessimistic.
+Sign-off reads the path to ``din0[7]`` of ``u_sram2`` at +0.754 ns, and
+OpenSTA on the flow's slow SPEF at +0.593 ns, the same as the report. The
+0.161 ns gap lies in the parasitics, the flow's extraction against
+sign-off's own, and not in the timer. On the fourth sign-off layout it was
+at least 0.12 ns on the same kind of path.

@@ -1,11 +1,12 @@
-SRAM pin timing on the fourth sign-off layout
-=============================================
+SRAM pin timing on the routed layout
+====================================
 
 The nine SRAMs are timed from the kit's typical Liberty view at every corner.
 This run measures how much of the block's slack at their pins rests on that
-view. It read the fourth sign-off layout in ``build/puffin_vld/`` (RTL
-d7ec242, flow ee8e4ae) with ``scripts/sram_pins.tcl`` of 92ac109. The
-command, on 4 threads, took 5 s::
+view. It read the layout of 37dc932 in ``build/puffin_vld/`` (RTL d7ec242)
+with ``scripts/sram_pins.tcl`` of 92ac109. That layout has the clock root
+buffer and leaf clusters of afca0f6, the hold-buffer trim of e033f68 and the
+SRAM setup derate of d086dab. The command, on 4 threads, took 4 s::
 
     make sram-report
 
@@ -14,19 +15,21 @@ It wrote ``build/sram_pins/sram_pins.txt`` and the sums of its inputs:
 ================================= ==============
 Input                             SHA-256, start
 ================================= ==============
-``6_final.odb``                   6bb8845b1c8c
-``6_final_slow.spef``             541e07c25096
-``6_final_fast.spef``             c2aee6337af1
+``6_final.odb``                   ac69f8dde48b
+``6_final_slow.spef``             56fbc267b1b3
+``6_final_fast.spef``             7404432d90f9
 ================================= ==============
 
 Setup is timed at ss on the slow SPEF and hold at ff on the fast SPEF, in
 the functional mode. A limit is the largest SRAM setup, hold or
 clock-to-output time at that corner that keeps the slack at zero, the time
 now used plus the slack. "t_su now", "t_h now" and "t_co now" are the times
-that the checks and arcs use. Setup and hold are the typical values, since
-the SDC's 10% derate reaches only the delay arcs. The clock-to-output is
-derated. Every figure here rests on the typical-only model and is an
-estimate. The table as written::
+that the checks and arcs use. Since d086dab the SDC derates the SRAM setup
+checks by 10% late (``-cell_check``), so "t_su now" is 0.113 ns, 1.10 times
+the typical 0.103 ns, and every setup limit includes the derate. The hold
+checks are not derated and use the typical -0.056 ns. The clock-to-output is
+derated by ``-cell_delay`` as before. Every figure here rests on the
+typical-only model and is an estimate. The table as written::
 
     Layout build/puffin_vld/6_final.odb, func mode, setup at slow, hold at fast, corners in session: slow fast
     Limits (max) are the largest SRAM setup (ss), hold (ff) or clock-to-output (ss) time at zero slack.
@@ -34,92 +37,92 @@ estimate. The table as written::
     ================================= ========================== ====== ======== ======== ========================== ====== ======== ======== ========================== ======== ========
     Macro kind                        Worst setup                Group  Setup    t_su max Worst hold                 Group  Hold     t_h max  Worst read                 Setup    t_co max
     ================================= ========================== ====== ======== ======== ========================== ====== ======== ======== ========================== ======== ========
-    sky130_sram_2kbyte_1rw1r_32x512_8 u_pred.u_mem_top.u_sram0   csb0   +3.437   3.540    u_pred.u_mem_top.u_sram2   din0   +0.183   0.127    u_pred.u_mem_top.u_sram0   +4.244   4.688
-    sky130_sram_1kbyte_1rw1r_32x256_8 u_scan.u_mem_fifo.u_sram0  din0   +0.146   0.249    u_scan.u_mem_fifo.u_sram1  addr1  +0.202   0.146    u_scan.u_mem_fifo.u_sram1  +1.689   2.084
-    sky130_sram_1kbyte_1rw1r_8x1024_8 u_bpl.u_mem.u_sram0        addr0  +3.878   3.981    u_bpl.u_mem.u_sram2        addr0  +0.378   0.322    u_bpl.u_mem.u_sram0        +3.161   3.582
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_pred.u_mem_top.u_sram0   csb0   +3.142   3.255    u_pred.u_mem_top.u_sram2   din0   +0.234   0.178    u_pred.u_mem_top.u_sram0   +4.498   4.965
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_scan.u_mem_fifo.u_sram2  din0   +0.593   0.706    u_scan.u_mem_fifo.u_sram2  addr1  +0.301   0.245    u_scan.u_mem_fifo.u_sram1  +1.781   2.167
+    sky130_sram_1kbyte_1rw1r_8x1024_8 u_bpl.u_mem.u_sram0        addr0  +3.878   3.991    u_bpl.u_mem.u_sram2        addr0  +0.461   0.405    u_bpl.u_mem.u_sram0        +3.101   3.523
     ================================= ========================== ====== ======== ======== ========================== ====== ======== ======== ========================== ======== ========
-    Worst setup into an SRAM: +0.146 ns from u_scan.place_pos[0]$_DFFE_PN0P_/Q to u_scan.u_mem_fifo.u_sram0/din0[2]
+    Worst setup into an SRAM: +0.593 ns from u_scan.place_pos[0]$_DFFE_PN0P_/Q to u_scan.u_mem_fifo.u_sram2/din0[7]
 
     ========================== ====== ========= ========= ======== ======== ======== ====== ====== ========= ======== ========
     Macro                      Group  Pins      Setup ss  t_su now t_su max Path ns  Cell%  Wire%  Hold ff   t_h now  t_h max
     ========================== ====== ========= ========= ======== ======== ======== ====== ====== ========= ======== ========
-    u_pred.u_mem_top.u_sram0   addr0  9         +6.940    0.103    7.043    5.526    96.4   3.6    +0.677    -0.056   0.621
+    u_pred.u_mem_top.u_sram0   addr0  9         +6.317    0.113    6.430    6.186    98.2   1.8    +0.621    -0.056   0.565
     u_pred.u_mem_top.u_sram0   addr1  tied 9    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram0   din0   32        +10.459   0.103    10.562   2.143    95.8   4.2    +0.391    -0.056   0.335
+    u_pred.u_mem_top.u_sram0   din0   32        +10.411   0.113    10.524   2.082    93.8   6.2    +0.389    -0.056   0.333
     u_pred.u_mem_top.u_sram0   wmask0 tied 4    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram0   csb0   1         +3.437    0.103    3.540    9.037    99.3   0.7    +1.217    -0.056   1.161
+    u_pred.u_mem_top.u_sram0   csb0   1         +3.142    0.113    3.255    9.373    97.4   2.6    +0.708    -0.056   0.652
     u_pred.u_mem_top.u_sram0   csb1   tied 1    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram0   web0   1         +9.218    0.103    9.321    3.270    97.7   2.3    +0.901    -0.056   0.845
-    u_pred.u_mem_top.u_sram1   addr0  9         +7.038    0.103    7.141    5.432    98.1   1.9    +0.637    -0.056   0.581
+    u_pred.u_mem_top.u_sram0   web0   1         +10.594   0.113    10.707   1.910    98.9   1.1    +0.504    -0.056   0.448
+    u_pred.u_mem_top.u_sram1   addr0  9         +6.325    0.113    6.438    6.188    98.1   1.9    +0.575    -0.056   0.519
     u_pred.u_mem_top.u_sram1   addr1  tied 9    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram1   din0   32        +10.414   0.103    10.517   2.191    98.8   1.2    +0.240    -0.056   0.184
+    u_pred.u_mem_top.u_sram1   din0   32        +10.776   0.113    10.889   1.697    98.1   1.9    +0.268    -0.056   0.212
     u_pred.u_mem_top.u_sram1   wmask0 tied 4    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram1   csb0   1         +3.442    0.103    3.545    9.036    99.3   0.7    +1.215    -0.056   1.159
+    u_pred.u_mem_top.u_sram1   csb0   1         +3.154    0.113    3.267    9.371    97.4   2.6    +0.699    -0.056   0.643
     u_pred.u_mem_top.u_sram1   csb1   tied 1    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram1   web0   1         +9.225    0.103    9.328    3.266    97.8   2.2    +0.898    -0.056   0.842
-    u_pred.u_mem_top.u_sram2   addr0  9         +7.831    0.103    7.934    4.642    99.5   0.5    +0.433    -0.056   0.377
+    u_pred.u_mem_top.u_sram1   web0   1         +10.610   0.113    10.723   1.903    99.3   0.7    +0.493    -0.056   0.437
+    u_pred.u_mem_top.u_sram2   addr0  9         +8.061    0.113    8.174    4.609    96.8   3.2    +0.467    -0.056   0.411
     u_pred.u_mem_top.u_sram2   addr1  tied 9    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram2   din0   32        +10.900   0.103    11.003   1.492    99.9   0.1    +0.183    -0.056   0.127
+    u_pred.u_mem_top.u_sram2   din0   32        +11.091   0.113    11.204   1.402    99.5   0.5    +0.234    -0.056   0.178
     u_pred.u_mem_top.u_sram2   wmask0 tied 4    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram2   csb0   1         +4.757    0.103    4.860    7.724    99.7   0.3    +0.804    -0.056   0.748
+    u_pred.u_mem_top.u_sram2   csb0   1         +3.386    0.113    3.499    9.295    97.4   2.6    +0.753    -0.056   0.697
     u_pred.u_mem_top.u_sram2   csb1   tied 1    -         -        -        -        -      -      -         -        -
-    u_pred.u_mem_top.u_sram2   web0   1         +10.016   0.103    10.119   2.479    99.3   0.7    +0.632    -0.056   0.576
-    u_scan.u_mem_fifo.u_sram0  addr0  8         +0.946    0.103    1.049    11.462   98.7   1.3    +0.443    -0.056   0.387
-    u_scan.u_mem_fifo.u_sram0  addr1  8         +10.188   0.103    10.291   2.224    99.5   0.5    +0.337    -0.056   0.281
-    u_scan.u_mem_fifo.u_sram0  din0   32        +0.146    0.103    0.249    12.263   98.6   1.4    +0.327    -0.056   0.271
+    u_pred.u_mem_top.u_sram2   web0   1         +11.355   0.113    11.468   1.315    99.4   0.6    +0.357    -0.056   0.301
+    u_scan.u_mem_fifo.u_sram0  addr0  8         +1.753    0.113    1.866    10.748   99.3   0.7    +0.491    -0.056   0.435
+    u_scan.u_mem_fifo.u_sram0  addr1  8         +10.179   0.113    10.292   2.311    99.6   0.4    +0.464    -0.056   0.408
+    u_scan.u_mem_fifo.u_sram0  din0   32        +0.610    0.113    0.723    11.891   99.2   0.8    +0.410    -0.056   0.354
     u_scan.u_mem_fifo.u_sram0  wmask0 tied 4    -         -        -        -        -      -      -         -        -
-    u_scan.u_mem_fifo.u_sram0  csb0   1         +2.114    0.103    2.217    10.295   98.4   1.6    +0.673    -0.056   0.617
-    u_scan.u_mem_fifo.u_sram0  csb1   1         +5.389    0.103    5.492    7.104    99.6   0.4    +0.491    -0.056   0.435
+    u_scan.u_mem_fifo.u_sram0  csb0   1         +2.863    0.113    2.976    9.638    99.0   1.0    +0.687    -0.056   0.631
+    u_scan.u_mem_fifo.u_sram0  csb1   1         +4.933    0.113    5.046    7.630    99.4   0.6    +0.646    -0.056   0.590
     u_scan.u_mem_fifo.u_sram0  web0   tied 1    -         -        -        -        -      -      -         -        -
-    u_scan.u_mem_fifo.u_sram1  addr0  8         +1.463    0.103    1.566    10.997   98.4   1.6    +0.472    -0.056   0.416
-    u_scan.u_mem_fifo.u_sram1  addr1  8         +10.483   0.103    10.586   2.223    99.6   0.4    +0.202    -0.056   0.146
-    u_scan.u_mem_fifo.u_sram1  din0   32        +0.223    0.103    0.326    12.237   98.7   1.3    +0.370    -0.056   0.314
+    u_scan.u_mem_fifo.u_sram1  addr0  8         +2.473    0.113    2.586    10.069   99.2   0.8    +0.489    -0.056   0.433
+    u_scan.u_mem_fifo.u_sram1  addr1  8         +10.399   0.113    10.512   2.311    99.7   0.3    +0.312    -0.056   0.256
+    u_scan.u_mem_fifo.u_sram1  din0   32        +0.731    0.113    0.844    11.810   98.8   1.2    +0.426    -0.056   0.370
     u_scan.u_mem_fifo.u_sram1  wmask0 tied 4    -         -        -        -        -      -      -         -        -
-    u_scan.u_mem_fifo.u_sram1  csb0   1         +1.894    0.103    1.997    10.566   98.4   1.6    +0.782    -0.056   0.726
-    u_scan.u_mem_fifo.u_sram1  csb1   1         +4.958    0.103    5.061    7.617    99.6   0.4    +0.701    -0.056   0.645
+    u_scan.u_mem_fifo.u_sram1  csb0   1         +2.662    0.113    2.775    9.879    99.0   1.0    +0.757    -0.056   0.701
+    u_scan.u_mem_fifo.u_sram1  csb1   1         +4.271    0.113    4.384    8.370    99.3   0.7    +0.815    -0.056   0.759
     u_scan.u_mem_fifo.u_sram1  web0   tied 1    -         -        -        -        -      -      -         -        -
-    u_scan.u_mem_fifo.u_sram2  addr0  8         +1.722    0.103    1.825    10.829   98.5   1.5    +0.516    -0.056   0.460
-    u_scan.u_mem_fifo.u_sram2  addr1  8         +10.822   0.103    10.925   1.698    98.3   1.7    +0.335    -0.056   0.279
-    u_scan.u_mem_fifo.u_sram2  din0   32        +0.316    0.103    0.419    12.236   98.6   1.4    +0.354    -0.056   0.298
+    u_scan.u_mem_fifo.u_sram2  addr0  8         +2.464    0.113    2.577    10.074   99.2   0.8    +0.453    -0.056   0.397
+    u_scan.u_mem_fifo.u_sram2  addr1  8         +10.940   0.113    11.053   1.831    99.0   1.0    +0.301    -0.056   0.245
+    u_scan.u_mem_fifo.u_sram2  din0   32        +0.593    0.113    0.706    11.945   99.1   0.9    +0.440    -0.056   0.384
     u_scan.u_mem_fifo.u_sram2  wmask0 tied 4    -         -        -        -        -      -      -         -        -
-    u_scan.u_mem_fifo.u_sram2  csb0   1         +1.985    0.103    2.088    10.567   98.4   1.6    +0.811    -0.056   0.755
-    u_scan.u_mem_fifo.u_sram2  csb1   1         +4.974    0.103    5.077    7.619    99.5   0.5    +0.693    -0.056   0.637
+    u_scan.u_mem_fifo.u_sram2  csb0   1         +2.653    0.113    2.766    9.885    99.1   0.9    +0.738    -0.056   0.682
+    u_scan.u_mem_fifo.u_sram2  csb1   1         +4.309    0.113    4.422    8.371    99.3   0.7    +0.798    -0.056   0.742
     u_scan.u_mem_fifo.u_sram2  web0   tied 1    -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram0        addr0  10        +3.878    0.103    3.981    8.880    99.6   0.4    +0.498    -0.056   0.442
+    u_bpl.u_mem.u_sram0        addr0  10        +3.878    0.113    3.991    8.918    99.6   0.4    +0.491    -0.056   0.435
     u_bpl.u_mem.u_sram0        addr1  tied 10   -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram0        din0   8         +6.344    0.103    6.447    6.414    99.0   1.0    +0.645    -0.056   0.589
+    u_bpl.u_mem.u_sram0        din0   8         +5.875    0.113    5.988    6.925    99.4   0.6    +0.638    -0.056   0.582
     u_bpl.u_mem.u_sram0        wmask0 tied 1    -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram0        csb0   1         +6.551    0.103    6.654    6.118    99.6   0.4    +0.664    -0.056   0.608
+    u_bpl.u_mem.u_sram0        csb0   1         +7.226    0.113    7.339    5.471    99.5   0.5    +0.734    -0.056   0.678
     u_bpl.u_mem.u_sram0        csb1   tied 1    -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram0        web0   1         +6.441    0.103    6.544    6.317    98.9   1.1    +1.019    -0.056   0.963
-    u_bpl.u_mem.u_sram1        addr0  10        +3.880    0.103    3.983    8.879    99.6   0.4    +0.497    -0.056   0.441
+    u_bpl.u_mem.u_sram0        web0   1         +6.936    0.113    7.049    5.860    98.9   1.1    +1.021    -0.056   0.965
+    u_bpl.u_mem.u_sram1        addr0  10        +3.883    0.113    3.996    8.913    99.7   0.3    +0.479    -0.056   0.423
     u_bpl.u_mem.u_sram1        addr1  tied 10   -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram1        din0   8         +6.375    0.103    6.478    6.383    99.5   0.5    +0.630    -0.056   0.574
+    u_bpl.u_mem.u_sram1        din0   8         +5.896    0.113    6.009    6.904    99.7   0.3    +0.621    -0.056   0.565
     u_bpl.u_mem.u_sram1        wmask0 tied 1    -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram1        csb0   1         +6.553    0.103    6.656    6.116    99.6   0.4    +0.663    -0.056   0.607
+    u_bpl.u_mem.u_sram1        csb0   1         +7.230    0.113    7.343    5.467    99.6   0.4    +0.732    -0.056   0.676
     u_bpl.u_mem.u_sram1        csb1   tied 1    -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram1        web0   1         +7.063    0.103    7.166    5.695    99.5   0.5    +0.757    -0.056   0.701
-    u_bpl.u_mem.u_sram2        addr0  10        +3.976    0.103    4.079    8.731    99.6   0.4    +0.378    -0.056   0.322
+    u_bpl.u_mem.u_sram1        web0   1         +7.420    0.113    7.533    5.376    99.3   0.7    +0.770    -0.056   0.714
+    u_bpl.u_mem.u_sram2        addr0  10        +4.444    0.113    4.557    8.304    99.7   0.3    +0.461    -0.056   0.405
     u_bpl.u_mem.u_sram2        addr1  tied 10   -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram2        din0   8         +6.812    0.103    6.915    5.895    99.6   0.4    +0.518    -0.056   0.462
+    u_bpl.u_mem.u_sram2        din0   8         +6.264    0.113    6.377    6.484    99.7   0.3    +0.499    -0.056   0.443
     u_bpl.u_mem.u_sram2        wmask0 tied 1    -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram2        csb0   1         +6.974    0.103    7.077    5.593    99.7   0.3    +0.443    -0.056   0.387
+    u_bpl.u_mem.u_sram2        csb0   1         +7.802    0.113    7.915    4.847    99.6   0.4    +0.577    -0.056   0.521
     u_bpl.u_mem.u_sram2        csb1   tied 1    -         -        -        -        -      -      -         -        -
-    u_bpl.u_mem.u_sram2        web0   1         +7.040    0.103    7.143    5.636    99.9   0.1    +0.598    -0.056   0.542
+    u_bpl.u_mem.u_sram2        web0   1         +7.892    0.113    8.005    4.856    99.7   0.3    +0.507    -0.056   0.451
     ========================== ====== ========= ========= ======== ======== ======== ====== ====== ========= ======== ========
 
     ========================== ====== ========= ========= ========= ======== ====== ====== ========= ============================================
     Macro                      Port   Setup ss  t_co now  t_co max  Path ns  Cell%  Wire%  Hold ff   Worst setup endpoint
     ========================== ====== ========= ========= ========= ======== ====== ====== ========= ============================================
-    u_pred.u_mem_top.u_sram0   dout0  +4.244    0.444     4.688     1.457    99.1   0.9    +7.077    u_pred.capture[6]$_DFF_P_/D
-    u_pred.u_mem_top.u_sram1   dout0  +4.954    0.432     5.386     0.782    97.9   2.1    +6.955    u_pred.capture[32]$_DFF_P_/D
-    u_pred.u_mem_top.u_sram2   dout0  +5.008    0.430     5.437     0.678    99.8   0.2    +6.974    u_pred.capture[76]$_DFF_P_/D
-    u_scan.u_mem_fifo.u_sram0  dout1  +1.886    0.394     2.281     3.345    98.8   1.2    +7.088    u_scan.out_data[11]$_DFFE_PP_/D
-    u_scan.u_mem_fifo.u_sram1  dout1  +1.689    0.395     2.084     3.538    99.6   0.4    +7.069    u_scan.out_data[3]$_DFFE_PP_/D
-    u_scan.u_mem_fifo.u_sram2  dout1  +1.956    0.398     2.354     3.257    99.0   1.0    +7.136    u_scan.out_data[3]$_DFFE_PP_/D
-    u_bpl.u_mem.u_sram0        dout0  +3.161    0.421     3.582     2.170    97.7   2.3    +7.311    u_bpl.read_byte[1]$_DFFE_PP_/D
-    u_bpl.u_mem.u_sram1        dout0  +3.675    0.410     4.085     1.640    99.4   0.6    +7.231    u_bpl.read_byte[0]$_DFFE_PP_/D
-    u_bpl.u_mem.u_sram2        dout0  +3.680    0.428     4.108     1.628    99.2   0.8    +7.204    u_bpl.read_byte[7]$_DFFE_PP_/D
+    u_pred.u_mem_top.u_sram0   dout0  +4.498    0.468     4.965     1.187    86.5   13.5   +7.059    u_pred.capture[23]$_DFF_P_/D
+    u_pred.u_mem_top.u_sram1   dout0  +4.766    0.443     5.210     0.978    99.0   1.0    +6.927    u_pred.capture[55]$_DFF_P_/D
+    u_pred.u_mem_top.u_sram2   dout0  +4.972    0.436     5.408     0.680    99.8   0.2    +6.901    u_pred.capture[69]$_DFF_P_/D
+    u_scan.u_mem_fifo.u_sram0  dout1  +1.873    0.427     2.300     3.475    99.0   1.0    +7.116    u_scan.out_data[5]$_DFFE_PP_/D
+    u_scan.u_mem_fifo.u_sram1  dout1  +1.781    0.385     2.167     3.522    99.7   0.3    +7.086    u_scan.out_data[9]$_DFFE_PP_/D
+    u_scan.u_mem_fifo.u_sram2  dout1  +1.901    0.398     2.299     3.373    99.4   0.6    +7.128    u_scan.out_data[9]$_DFFE_PP_/D
+    u_bpl.u_mem.u_sram0        dout0  +3.101    0.422     3.523     2.158    99.1   0.9    +7.396    u_bpl.read_byte[1]$_DFFE_PP_/D
+    u_bpl.u_mem.u_sram1        dout0  +3.461    0.437     3.899     1.785    99.6   0.4    +7.315    u_bpl.read_byte[2]$_DFFE_PP_/D
+    u_bpl.u_mem.u_sram2        dout0  +3.226    0.406     3.632     2.078    99.4   0.6    +7.308    u_bpl.read_byte[7]$_DFFE_PP_/D
     ========================== ====== ========= ========= ========= ======== ====== ====== ========= ============================================
 
     ================================== ====== =============== =============== ===============
@@ -154,11 +157,55 @@ estimate. The table as written::
     sky130_sram_1kbyte_1rw1r_8x1024_8  dout1  -               -               0.363 to 0.508
     ================================== ====== =============== =============== ===============
 
+Against the fourth sign-off layout
+----------------------------------
+
+The same report on the fourth sign-off layout (RTL d7ec242, flow ee8e4ae,
+read at 92ac109 with no derate on the setup checks) gave the figures on the
+left. Its whole table is in this record as committed at 52e657a. Slacks and
+limits in ns:
+
+=========================== ============================= =============================
+Worst of                    Fourth sign-off layout        Layout of 37dc932
+=========================== ============================= =============================
+setup, top predictors       ``u_sram0/csb0`` +3.437,      ``u_sram0/csb0`` +3.142,
+                            limit 3.540                   limit 3.255
+setup, FIFO                 ``u_sram0/din0`` +0.146,      ``u_sram2/din0`` +0.593,
+                            limit 0.249                   limit 0.706
+setup, FIFO addresses       ``u_sram0/addr0`` +0.946,     ``u_sram0/addr0`` +1.753,
+                            limit 1.049                   limit 1.866
+setup, flag planes          ``u_sram0/addr0`` +3.878,     ``u_sram0/addr0`` +3.878,
+                            limit 3.981                   limit 3.991
+hold, top predictors        ``u_sram2/din0`` +0.183,      ``u_sram2/din0`` +0.234,
+                            limit 0.127                   limit 0.178
+hold, FIFO                  ``u_sram1/addr1`` +0.202,     ``u_sram2/addr1`` +0.301,
+                            limit 0.146                   limit 0.245
+hold, flag planes           ``u_sram2/addr0`` +0.378,     ``u_sram2/addr0`` +0.461,
+                            limit 0.322                   limit 0.405
+read, top predictors        ``u_sram0/dout0`` +4.244,     ``u_sram0/dout0`` +4.498,
+                            limit 4.688                   limit 4.965
+read, FIFO                  ``u_sram1/dout1`` +1.689,     ``u_sram1/dout1`` +1.781,
+                            limit 2.084                   limit 2.167
+read, flag planes           ``u_sram0/dout0`` +3.161,     ``u_sram0/dout0`` +3.101,
+                            limit 3.582                   limit 3.523
+=========================== ============================= =============================
+
+The FIFO write data gained 0.45 ns and is no longer the worst path of the
+block. The derate itself takes 10 ps (see below), so the gain comes from
+the new synthesis, placement and clock tree. The top predictors' chip
+selects lost 0.30 ns but keep more than 3 ns. The worst hold rows rose by
+0.05 to 0.10 ns, although the ECO now takes out idle hold buffers down to
+0.08 ns of hold slack.
+
+The worst read path of the top predictors now puts 13.5% of its 1.19 ns in
+wires (0.9% before), the only path of the report above 10%. It has 4.5 ns of
+slack.
+
 Corners in one session
 ----------------------
 
 Sessions of one corner each gave the same figures as the session with both,
-in all 1,740 fields of the two tables::
+in every one of the 870 fields of the pin and read tables::
 
     make sram-report SRAM_CORNERS=slow SRAM_TABLE=build/sram_pins/sram_pins_slow.txt
     make sram-report SRAM_CORNERS=fast SRAM_TABLE=build/sram_pins/sram_pins_fast.txt
@@ -166,27 +213,44 @@ in all 1,740 fields of the two tables::
 The session with both corners warns that each SRAM Liberty "was read before"
 (STA-1140) when the fast corner reads it. The one view then serves both
 corners, as the flow intends. Sessions of one corner still matter for the
-hand-off timing models (*Puffin-VLD clock tree, routing and hand-off*,
-Outputs), but not for these checks.
+hand-off Liberty views (*Hand-off views*), but not for these checks. The
+fourth sign-off layout gave the same result.
 
 Against sign-off
 ----------------
 
-================================== =========== ===============
-Worst setup path at ss, func       This run    Sign-off
-================================== =========== ===============
-to ``u_scan.u_mem_fifo.u_sram0``   +0.146      +0.266 or more
-to ``u_scan.u_mem_fifo.u_sram1``   +0.223      +0.266
-worst of the block                 +0.146      +0.266
-================================== =========== ===============
+Sign-off's slack check on this layout (``--only`` with slack, electrical,
+clocks, routing, antenna, structure, equivalence and placement, all PASS)
+reads:
 
-Both paths start at ``u_scan.place_pos[0]``. OpenSTA (``sta``) on
-``6_final.v`` with the same Liberty, the functional SDC and the slow SPEF
-gives +0.1472 ns for the path to ``din0[2]`` of ``u_sram0``, against
-+0.1455 ns here, and the same arrival at ``din0[21]`` of ``u_sram1`` within
-2 ps. The 0.12 ns gap to sign-off therefore lies in the parasitics, the
-flow's extraction with the kit's maximum rules against sign-off's own
-extraction. The flow's SPEF is the more pessimistic.
+================================== =========== ===========
+Worst setup path at ss, func       This run    Sign-off
+================================== =========== ===========
+to ``u_scan.u_mem_fifo.u_sram2``   +0.593      +0.754
+to any SRAM pin                    +0.593      +0.754
+worst of the block                 +0.410      +0.581
+================================== =========== ===========
+
+================================== =========== ===========
+Worst hold path at ff, func        This run    Sign-off
+================================== =========== ===========
+to any SRAM pin                    +0.234      +0.229
+worst of the block                 +0.100      +0.087
+================================== =========== ===========
+
+The SRAM figures are sign-off's per-endpoint slacks at ``din0[7]`` of
+``u_sram2`` and ``din0[8]`` of the top predictors' ``u_sram2``. The block's
+worst setup path starts at ``u_pred.g_lane[0].u_lane.value_q[2]`` and ends
+at ``u_pred.v_result[4][17]`` in both. The flow's figures for the block are
+those of its final summary (``6_final_summary.txt``).
+
+OpenSTA (``sta``) on ``6_final.v`` with the same Liberty, the functional SDC
+and the slow SPEF gives +0.5934 ns for the path from ``u_scan.place_pos[0]``
+to ``din0[7]`` of ``u_sram2``, the same as the report. The 0.161 ns gap to
+sign-off therefore lies in the parasitics, the flow's extraction with the
+kit's maximum rules against sign-off's own extraction. The flow's SPEF is
+the more pessimistic for setup, as on the fourth sign-off layout (0.12 ns or
+more). For hold into the SRAMs the two agree within 5 ps.
 
 Side measurements
 -----------------
@@ -194,13 +258,17 @@ Side measurements
 These were made once on the same layout and slow SPEF, in sessions of the
 router with the setup of the script, and are not part of it.
 
-* With ``set_timing_derate -late 1.10 -cell_check`` on the SRAM cells, the
-  setup time of the worst path rose from 0.103 to 0.113 ns and its slack fell
-  from +0.146 to +0.135 ns. The SDC's derate does not do this.
-* Without ``read_spef``, the worst path's data path (clock pin to
-  ``din0[2]``) was 10.41 ns against 12.26 ns with it. The report's fields put
-  0.17 ns of it in wires, because a wire's load counts in the driving cell's
-  delay. In all the wires cost about 1.85 ns, 15% of the path.
+* With the setup derate taken off again (``set_timing_derate -late 1.0
+  -cell_check`` on the SRAM cells), the setup time of the worst path fell
+  from 0.113 to 0.103 ns and its slack rose from +0.593 to +0.604 ns.
+* Without ``read_spef``, the worst path's data path (clock pin of
+  ``u_scan.place_pos[0]`` to ``din0[7]``) was 10.28 ns against 11.95 ns with
+  it, so the wires cost about 1.67 ns, 14% of the path. The report's fields
+  put 0.9% of it in wires, because a wire's load counts in the driving
+  cell's delay. On the fourth sign-off layout the same measure gave 1.85 ns
+  (15%).
+* ``din0[7]`` sees 0.158 ns of slew at ss, against 0.48 ns at ``din0[2]``
+  of ``u_sram0`` on the fourth sign-off layout.
 * For scale, the kit's ``dfxtp_1`` has a D setup time of 0.103 ns at
   tt_025C_1v80 and 0.260 ns at ss_100C_1v60 at the sharpest slews of its
   table, and a clock-to-output time of 0.265 and 0.523 ns.
@@ -209,7 +277,8 @@ Bad inputs
 ----------
 
 The report stops with an error, and ``make`` exits 2, on these inputs. Each
-was a copy of the build folder with one fault, read with::
+was a copy of the build folder with one fault, read on the fourth sign-off
+layout with the same script (not repeated here)::
 
     make sram-report SKY=build/sram_pins/bad SRAM_TABLE=build/sram_pins/bad/table.txt
 
@@ -230,7 +299,10 @@ Not checked
 
 * The SRAMs have no ss or ff view, so every limit above is a bound on a time
   that no view characterizes, not a measured margin.
+* The hold checks into the SRAMs carry no derate, only the clock-to-output
+  arcs and the setup checks do.
 * The shift mode and the typical corner were not read.
-* Sign-off's own extraction was not read. Its figure comes from
-  *Fourth sign-off: SIGNOFF PASS*.
+* Sign-off's figures come from its slack check on this layout. The whole
+  sign-off of this layout had not finished when this was written, and its
+  figures are not in this record.
 * Hold is given without a cell and wire split.
