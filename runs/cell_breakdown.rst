@@ -12,8 +12,10 @@ SPEF, and the last table looks for cells that serve no function.
 ``CELLS_FROM`` names another build folder and ``CELLS_OUT`` the folder for
 the tables (``build/cells/<build folder>`` by default). All figures below
 come from that target as committed with this record, run with
-``PNR_THREADS=4`` on ``build/puffin_vld/`` and on the experiment folders
-under ``build/cells_exp/``.
+``PNR_THREADS=4`` on ``build/puffin_vld/`` while it held the fourth sign-off
+layout and on the experiment folders under ``build/cells_exp/``. The layout
+of 37dc932, which has the hold-buffer trim in its ECO, is in its own section
+below.
 
 What 53,153 counts
 ------------------
@@ -39,7 +41,7 @@ flip-flops, scan flip-flops   synthesis name, ``df*`` or ``sdf*`` master        
 scan-out buffers              ``scan_out_buffer_*``                               3_2 stitching
 clock gates, RTL              ``dlclkp`` master, name ends in ``.u_cell``         RTL
 clock gates, synthesis        ``dlclkp`` master, other name (``clockgate*``)      synthesis
-clock tree buffers            ``clkbuf_*``, ``clkload*``                          4_1
+clock tree buffers            ``clkbuf_*``, ``clkload*``, ``clk_root_buffer``     4_1
 port buffers                  ``input*``, ``output*``                             3_4
 tie cells                     ``conb`` master                                     synthesis, 3_4
 electrical repair buffers     ``load_slew*``, ``max_cap*``; ``rebuffer*`` made    3_3, 3_4, 3_5, 4_2
@@ -152,6 +154,103 @@ flop and that port buffer. No scan-out path has a duplicated buffer.
 Apart from the scan swap, 10,835 of the 53,153 cells end on a master other
 than the one they started with.
 
+The layout of 37dc932
+---------------------
+
+The layout was rebuilt at 37dc932 on the same RTL (d7ec242). Since the
+fourth sign-off the constraints derate the SRAM setup checks (d086dab), so
+synthesis changed with them, the clock tree starts at a root buffer at the
+centre of the ``clk`` sinks with leaf clusters of 30 within 80 um (afca0f6),
+and the ECO takes out idle hold buffers (e033f68). The tables were read
+with::
+
+    make cell-breakdown CELLS_FROM=build/puffin_vld CELLS_OUT=build/cells/final PNR_THREADS=4
+
+which took 27 s on 4 threads and wrote ``build/cells/final/``. Cells of
+``6_final`` by kind:
+
+============================= ================= ==============
+Kind                          Fourth sign-off   37dc932
+============================= ================= ==============
+logic from synthesis          27,158            26,522
+logic rebuilt by setup repair 3,222             4,087
+scan flip-flops               7,871             7,871
+scan-out buffers              0                 2
+clock gates, RTL              10                10
+clock gates, synthesis        6                 6
+clock tree buffers            897               1,081
+port buffers                  381               391
+tie cells                     100               101
+electrical repair buffers     10,534            9,383
+setup repair buffers          2,350             3,271
+hold buffers                  448               39
+antenna diodes                69                56
+antenna loads and repeaters   107               112
+unclassified                  0                 0
+standard cells                53,153            52,932
+taps                          45,418            45,418
+fill                          369,593           371,268
+============================= ================= ==============
+
+Standard cells after synthesis, and the net change of each stage that made
+one:
+
+================== ================ ========== =================================================
+Stage              Fourth sign-off  37dc932    Largest changes on 37dc932
+================== ================ ========== =================================================
+synthesis (2_1)    37,763           37,915
+2_4 scan swap      -2               -2         two inverters of the clock-gate test enables
+3_3 global place   +12,478          +12,864    +13,642 electrical repair buffers
+3_4 repair         +1,164           +533       +3,241 rebuilt logic and +2,725 setup buffers,
+                                               -3,887 electrical buffers and -2,033 logic
+3_5 detail place   +4               +2
+4_1 clock tree     +897             +1,081     1,050 buffers for ``clk``, its root
+                                               buffer and 30 buffers for ``pclk``
+4_2 tree repair    +333             +452       +122 hold buffers, +846 rebuilt logic,
+                                               +546 setup buffers, -686 logic
+5_1 global route   +343             +99        +43 hold buffers, +54 antenna loads
+5_2 detail route   +131             +114       +56 antenna diodes, +58 antenna loads
+5_3 ECO            +42              -126       +13 hold buffers, then 139 trimmed
+6_final            53,153           52,932
+================== ================ ========== =================================================
+
+Sign-off's run on this layout counts 52,932 placed cells, the same figure. The
+estimate stages put in fewer hold buffers than before (122 and 43 against
+216 and 190), and setup repair did more (7,358 rebuilt cells and setup
+buffers against 5,572). The clock tree has 184 more buffers, of which the
+root buffer is one.
+
+The trim is the step that this record proposed, now in ``flow/eco.tcl``
+(e033f68). At 5_3 the ECO's repair first put in 13 hold buffers for 2
+endpoints, and the trim then found ``eco: 139 of 178 hold buffers idle``.
+The 13 new ones were among the 139, since 5_3 adds no cell that reaches
+``6_final``. Setup and hold, in ns:
+
+============================== ============== ================
+Figure                         Flow, layout   Sign-off, func,
+                               mode           slack check only
+============================== ============== ================
+Setup WNS, ss                  +0.410         +0.581
+Hold WNS, ff                   +0.100         +0.087
+Hold WNS at the start of the   +0.137         not run
+ECO, before repair and trim
+============================== ============== ================
+
+Sign-off's hold is 13 ps below the flow's, as on the fourth sign-off layout
+(14 ps), so the margin of 0.08 ns held. Of the 39 hold buffers left, 10
+would go at a margin of 0.05 ns. The whole sign-off of this layout had not
+finished when this was written.
+
+On the final database the other findings are 88 antenna loads and repeaters
+with an open output, 50 buffers into one buffer within 20 um (23 of them
+hold buffers), 382 inverters into one inverter within 20 um, 1,916 buffers
+in series with one load before and after, and 54 of those behind a driver
+that was sized up later. Only the counts were read, no cell was removed.
+Two of the eight scan-out buffers of stitching stay. ``scan_out_buffer_5``,
+now a ``buf_4``, still drives the port buffer of ``scan_out[5]``, while
+``scan_out_buffer_3`` drives four gates of ``u_pred`` and is off the scan
+path.
+
 Hold margin
 -----------
 
@@ -234,8 +333,8 @@ through it keeps 0.05 ns after the delays (at the fast corner) of the
 buffers taken from it. Of the 394, 176 came from ``4_2_cts_repair`` (of
 216), 177 from ``5_1_grt`` (of 190) and 41 from the ECO (of 42).
 
-The hold buffers were taken out in the ECO by the step proposed below, from
-the signed-off ``5_2_route.odb`` through ``6_final``. The 116 series buffers
+The hold buffers were taken out in the ECO by the trim described below,
+from the signed-off ``5_2_route.odb`` through ``6_final``. The 116 series buffers
 were removed on a copy of ``5_3_eco.odb`` with ``remove_buffers``, their nets
 routed again as the ECO does, and the layout extracted and timed at both
 corners.
@@ -255,102 +354,22 @@ The 394 hold buffers serve nothing on the routed wires. The 116 series
 buffers are needed, so no repair buffer was found that a later resize made
 redundant.
 
-Proposed flow change
---------------------
+Hold-buffer trim in the ECO
+---------------------------
 
-Not made, for the flow's owner. Keep ``hold_margin`` at 0.15 and
-``eco_hold_margin`` at 0.05. Add to ``flow/config.tcl`` under TIMING REPAIR::
+The trim of the idle hold buffers after the ECO's detailed route, first
+proposed in this record, is in the flow since e033f68: section IDLE HOLD
+BUFFERS of
+``flow/eco.tcl``, with ``hold_trim_margin`` of 0.08 ns in
+``flow/config.tcl``. ``hold_margin`` stays at 0.15 and ``eco_hold_margin``
+at 0.05. The step extracts the routed design again, judges every hold buffer
+by the worst hold paths through it as above, removes the idle ones with
+``remove_buffers`` and routes their nets again. Its figures on the layout of
+37dc932 are in the section above.
 
-    set hold_trim_margin 0.08
-
-and to ``flow/eco.tcl`` after the detailed route, ahead of ``write_db``::
-
-    # IDLE HOLD BUFFERS
-    # Each stage pads hold on its own wires, and later stages pad the same paths
-    # again, so most hold buffers idle on the routed wires. A buffer goes where
-    # the worst hold paths through it keep hold_trim_margin without it.
-    foreach {rules corner} {max slow min fast} {
-        extract_parasitics -ext_model_file $rc_rules.$rules.calibre
-        write_spef $build/5_3_trim_$corner.spef
-    }
-    foreach corner $corners {
-        read_spef -corner $corner $build/5_3_trim_$corner.spef
-    }
-
-    set hold_buffers {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp {^hold[0-9]+$} $name]} continue
-        set delay 0.0
-        foreach edge [get_timing_edges -from $name/A -to $name/X] {
-            set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
-        }
-        set slack 1e9
-        set path {}
-        foreach end [find_timing_paths -through [get_pins $name/X] -path_delay min] {
-            set slack [expr {min($slack, [get_property $end slack])}]
-            foreach point [get_property $end points] {
-                if {[regexp {^(hold[0-9]+)/} [get_full_name [get_property $point pin]] -> other]} {
-                    lappend path $other
-                }
-            }
-        }
-        dict set hold_buffers $name [list $delay [expr {$slack - $hold_trim_margin}] [lsort -unique $path]]
-    }
-
-    # Buffers go shortest delay first, while every worst path that runs through
-    # them keeps the margin.
-    set spare {}
-    set owners {}
-    dict for {name state} $hold_buffers {
-        dict set spare $name [lindex $state 1]
-        dict lappend owners $name
-    }
-    dict for {name state} $hold_buffers {
-        foreach other [lindex $state 2] {
-            dict lappend owners $other $name
-        }
-    }
-    set idle {}
-    foreach item [lsort -real -index 0 [lmap {name state} $hold_buffers { list [lindex $state 0] $name }]] {
-        lassign $item delay name
-        set fits 1
-        foreach owner [dict get $owners $name] {
-            if {[dict get $spare $owner] < $delay} {
-                set fits 0
-            }
-        }
-        if {!$fits} continue
-        foreach owner [dict get $owners $name] {
-            dict set spare $owner [expr {[dict get $spare $owner] - $delay}]
-        }
-        lappend idle $name
-    }
-    puts "eco: [llength $idle] of [dict size $hold_buffers] hold buffers idle"
-
-    # remove_buffers with no instance takes out every buffer of the design.
-    if {[llength $idle]} {
-        set touched {}
-        foreach name $idle {
-            foreach net [signal_nets [$block findInst $name]] {
-                dict set touched $net 1
-            }
-        }
-        global_route -start_incremental
-        remove_buffers [get_cells $idle]
-        foreach name [dict keys $touched] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental -congestion_report_file $build/5_3_congestion.rpt
-        detailed_route -output_drc $build/5_3_route_drc.rpt -verbose 1
-        check_antennas -report_file $build/5_3_antennas.rpt
-    }
-
-These lines, run in the ECO from the signed-off ``5_2_route.odb`` and on
-through ``6_final``, gave:
+Before it entered the flow, the step was run in the ECO from the signed-off
+``5_2_route.odb`` of the fourth sign-off and on through ``6_final``, which
+gave:
 
 ================================ ============ ========= ========= =========
 Figure                           As signed    Trim at   Trim at   Trim at
@@ -374,7 +393,7 @@ hold buffers that drive one another. It missed pairs parted by an inverter
 trimmed at 0.10 ns it ended at +0.074 ns, so the step now groups by the worst
 paths.
 
-Other ways were tried and are not proposed. The router can be told to keep
+Other ways were tried and not taken. The router can be told to keep
 nothing in hand beyond the margin, but that option is its own and not
 OpenROAD's, so it could only enter through ``tools/``. With it in the ECO
 alone, 406 hold buffers stayed and hold ended at +0.062 ns. With it in both
@@ -397,11 +416,11 @@ Checks on bad inputs
 Not run, and weaknesses
 -----------------------
 
-* Sign-off was not run on any of the runs, because it writes into
-  ``build/signoff/``. On the signed-off layout its hold read 14 ps below the
-  flow's (+0.133 against +0.147 ns), so a trim at 0.08 ns should read near
-  +0.08 ns there. Sign-off's slack and electrical checks must pass on the
-  trimmed layout before the change is taken.
+* Sign-off was not run on any of the experiment runs, because it writes
+  into ``build/signoff/``. On the signed-off layout its hold read 14 ps below
+  the flow's (+0.133 against +0.147 ns). On the layout of 37dc932, with the
+  trim in the flow, its slack and electrical checks passed with hold at
+  +0.087 ns, 13 ps below the flow.
 * A hold buffer is judged by the worst hold path through it and by its own
   delay, which leaves out the wire that goes with it, the change of slew at
   the next pin and paths through several hold buffers that are the worst
