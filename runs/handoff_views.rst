@@ -16,7 +16,9 @@ e59d924, the check of e120d87, the constraints of d086dab and 4 threads::
 
 The two ``-o`` options keep make from rebuilding the layout stages and the
 IHP synthesis behind the copies. ``make handoff`` was not run in
-``build/puffin_vld``, and sign-off was not run.
+``build/puffin_vld`` on that layout, and sign-off was not run. The files,
+sizes and SDC figures below are from that build. The views of the layout of
+37dc932 were checked in place (*View check on the layout of 37dc932*).
 
 Files
 -----
@@ -98,36 +100,17 @@ setup and hold of every input, at rising and falling data, and the late and
 early clock-to-output of every output at the SDC's load. A missing view,
 port or arc, an arc that the block does not time, a table or statement it
 can't read, or a difference over 20 ps fails the view. Two timers and the
-view's tables differ by up to 13 ps here, and 20 ps stays under half of the
-SDC's 50 ps of hold uncertainty.
+view's tables differed by up to 13 ps on the fourth sign-off layout, and
+20 ps stays under half of the SDC's 50 ps of hold uncertainty.
 
-The whole check took 102 s for the five views on 4 threads::
-
-    view func ss_100C_1v60: 472 ports, 1762 values, worst setup +2.7 ps (coef_ready fall), hold +13.3 ps (pwrite fall), output late +5.5 ps (cmd_ready fall), output early -4.5 ps (scan_out[1] rise) PASS
-    view func tt_025C_1v80: 472 ports, 1762 values, worst setup +1.4 ps (coef_ready rise), hold +10.1 ps (pwrite fall), output late +4.0 ps (bs_ready fall), output early -1.6 ps (pready rise) PASS
-    view func ff_n40C_1v95: 472 ports, 1762 values, worst setup +1.0 ps (coef_ready rise), hold +3.0 ps (paddr[1] fall), output late +2.4 ps (coef_data[75] fall), output early -1.0 ps (scan_out[4] rise) PASS
-    view shift ss_100C_1v60: 472 ports, 1764 values, worst setup +2.6 ps (coef_ready fall), hold +13.3 ps (pwrite fall), output late +5.5 ps (cmd_ready fall), output early -4.5 ps (scan_out[1] rise) PASS
-    view shift ff_n40C_1v95: 472 ports, 1764 values, worst setup +1.0 ps (coef_ready rise), hold +3.0 ps (paddr[1] fall), output late +2.4 ps (coef_data[75] fall), output early -1.0 ps (scan_out[4] rise) PASS
-    check_views: 5 views in 102 s
-    PASS
-
-The worst difference of each kind, view minus block:
-
-================ ======= ======= =========== ============ ======
-View             Setup   Hold    Output late Output early Result
-================ ======= ======= =========== ============ ======
-func, ss         +2.7 ps +13.3   +5.5        -4.5         PASS
-func, tt         +1.4    +10.1   +4.0        -1.6         PASS
-func, ff         +1.0    +3.0    +2.4        -1.0         PASS
-shift, ss        +2.6    +13.3   +5.5        -4.5         PASS
-shift, ff        +1.0    +3.0    +2.4        -1.0         PASS
-================ ======= ======= =========== ============ ======
-
-The 26 input bits that the interface lets the block ignore have no arc in any
-view, and the block times no path from them either. The largest hold
-difference is on ``pwrite`` into ``u_apb.width[0]``, whose clock passes two
-clock gates on ``pclk``. The view asks 13 ps more hold there than the block
-needs, which is on the safe side.
+On the fourth sign-off layout, in the folder above, the whole check took
+102 s for the five views on 4 threads and passed, with a largest difference
+of 13.3 ps. Its figures are beside those of the layout of 37dc932 below. The
+largest hold difference was on ``pwrite`` into ``u_apb.width[0]``, whose
+clock passes two clock gates on ``pclk``, and the view asked 13 ps more hold
+there than the block needs, which is on the safe side. The 26 input bits that
+the interface lets the block ignore have no arc in any view, and the block
+times no path from them either.
 
 The check first failed on the good views in two ways. OpenSTA reads a slack
 of exactly 0 at a port that has a delay but no path, so the unread bits and
@@ -135,6 +118,56 @@ the test pins looked timed. Such a slack is now taken from the worst path, if
 any. In shift, the SDC joins the bounds of both resets into one
 ``set_max_delay -from [list ...]``, which the check did not drop at first, and
 ``rst_n`` then read 4.1 ns apart at ss.
+
+View check on the layout of 37dc932
+-----------------------------------
+
+The views that ``make handoff`` wrote into ``build/puffin_vld/handoff/`` for
+the layout of 37dc932 (RTL d7ec242) were checked on 4 threads with::
+
+    make check-views HANDOFF_LOGS=build/views_check/logs \
+        -o build/puffin_vld/1_synth.sum -o build/puffin_vld/2_1_floorplan.sum ... -o build/puffin_vld/6_final.sum
+
+with one ``-o`` for each of the 17 stage sums. Every sum, computed again
+outside make, matched the one beside its database, so no stage was out of date,
+and ``make -n`` with the options listed the check alone. The options keep
+make from writing the sums again beside the databases, and
+``HANDOFF_LOGS`` puts the check's logs in ``build/views_check/``. The views
+are those of the final stage: the netlist, the GDS and the slow SPEF are
+byte for byte the files beside ``6_final.odb``. The check took 92 s and
+failed on the two ss views::
+
+    view func ss_100C_1v60: 472 ports, 1762 values, worst setup +3.0 ps (coef_ready fall), hold +30.0 ps (pwrite rise), output late +4.7 ps (res_data[21] fall), output early -5.6 ps (scan_out[4] rise), 1 problems, first: pwrite hold on pclk at rise: view 0.1630, block 0.1331 FAIL
+    view func tt_025C_1v80: 472 ports, 1762 values, worst setup +1.7 ps (coef_ready rise), hold +14.2 ps (pwrite rise), output late +3.4 ps (scan_out[1] fall), output early -1.9 ps (scan_out[2] rise) PASS
+    view func ff_n40C_1v95: 472 ports, 1762 values, worst setup +1.3 ps (paddr[0] rise), hold +6.2 ps (pwrite rise), output late +4.0 ps (scan_out[1] fall), output early -0.9 ps (scan_out[2] rise) PASS
+    view shift ss_100C_1v60: 472 ports, 1764 values, worst setup +3.0 ps (coef_ready fall), hold +30.0 ps (pwrite rise), output late +4.7 ps (res_data[21] fall), output early -5.6 ps (scan_out[4] rise), 1 problems, first: pwrite hold on pclk at rise: view 0.1630, block 0.1331 FAIL
+    view shift ff_n40C_1v95: 472 ports, 1764 values, worst setup +1.3 ps (paddr[2] rise), hold +6.2 ps (pwrite rise), output late +4.0 ps (scan_out[1] fall), output early -0.9 ps (scan_out[2] rise) PASS
+    check_views: 5 views in 92 s
+    FAIL: 2 views
+
+The worst difference of each kind, view minus block, in ps, on the layout of
+37dc932 and, in parentheses, on the fourth sign-off layout:
+
+================ ============ ============= ============ ============ ============
+View             Setup        Hold          Output late  Output early Result
+================ ============ ============= ============ ============ ============
+func, ss         +3.0 (+2.7)  +30.0 (+13.3) +4.7 (+5.5)  -5.6 (-4.5)  FAIL (PASS)
+func, tt         +1.7 (+1.4)  +14.2 (+10.1) +3.4 (+4.0)  -1.9 (-1.6)  PASS (PASS)
+func, ff         +1.3 (+1.0)  +6.2 (+3.0)   +4.0 (+2.4)  -0.9 (-1.0)  PASS (PASS)
+shift, ss        +3.0 (+2.6)  +30.0 (+13.3) +4.7 (+5.5)  -5.6 (-4.5)  FAIL (PASS)
+shift, ff        +1.3 (+1.0)  +6.2 (+3.0)   +4.0 (+2.4)  -0.9 (-1.0)  PASS (PASS)
+================ ============ ============= ============ ============ ============
+
+The port and value counts are those of the fourth sign-off layout, and only
+the hold of ``pwrite`` differs by more than 6 ps in any view. The one
+failure is that hold at a rising edge at ss, where the view asks 0.163 ns
+and the block needs 0.133 ns. In OpenSTA the block's path runs from
+``pwrite`` through its port buffer, ``u_apb._148_`` and ``u_apb._208_``
+into ``u_apb.dc_set``, whose ``pclk`` arrives 1.27 ns after the edge at ss.
+A view that asks more hold than the block needs is on the safe side, but the
+difference is over the check's 20 ps, so these views do not pass it. The
+cause in the view writer was not found. The tolerance, the view scripts and
+the constraints were left as they are, and the views were not written again.
 
 On damaged views
 ----------------
@@ -177,9 +210,14 @@ Weaknesses
 * The check compares each arc at one point, with ideal edges and the SDC's
   load. The slopes of the tables and the arcs of the clock pins (pulse width,
   period, clock tree path) are not compared.
-* Each session finds 416 drivers without parasitics, all of them tie cells or
-  outputs that drive nothing (unused SRAM read ports, adder carries). The
-  check prints the count and does not judge it.
+* Each session finds drivers without parasitics, 416 on the fourth sign-off
+  layout and 426 on that of 37dc932. On the fourth all of them were tie
+  cells or outputs that drive nothing (unused SRAM read ports, adder
+  carries), and the 426 were not looked at one by one. The check prints the
+  count and does not judge it.
+* On the layout of 37dc932 the check fails the two ss views on the hold of
+  ``pwrite`` (30 ps against 20 ps), on the safe side. The views are not
+  accepted by the check until that is resolved.
 * The SRAMs have typical Liberty only, so every view leans on it with the
   SDC's 10% derate.
 * ``flow/timing_model.tcl``, which wrote the views in the layout's own mode,
