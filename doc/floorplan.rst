@@ -152,17 +152,47 @@ stitched by location into eight chains.
 Chain Clock            Flops     Route
 ===== ================ ========= ==============================================
 0     ``pclk``         85        the APB unit and its synchronizers
-1-7   ``clk``          1096-1097 seven strips by x with equal counts, each run
+1-7   ``clk``          1112-1113 seven strips by x with equal counts, each run
                                  down its west half and up its east half in
                                  bands of 21.76 um of alternating direction
 ===== ================ ========= ==============================================
 
+Chains 5 and 6 hold 1,113 flops and the other five ``clk`` chains 1,112,
+7,871 flops in all. These are the lengths that ``scripts/check_scan.py``
+traces in the routed netlist of 37dc932 (RTL d7ec242), and ``make
+scan-sim`` shifted 256 bits through every chain of it with no mismatch.
+
 No chain crosses a domain, so none needs a lockup latch. A synchronizer's
 first stage is always followed in its chain by its own second stage, which it
-already feeds, so it gains no reader and never ends a chain. Each
-``scan_out`` port has its own ``buf_2`` from the last flop, and ``scan_en``
+already feeds, so it gains no reader and never ends a chain. ``scan_en``
 reaches the flops through the buffer tree that repair builds from its port
 buffer.
+
+Stitching drives each ``scan_out`` port from the last flop of its chain
+through a ``buf_2`` of its own (``scan_out_buffer_<chain>``). The repair
+after global placement then puts a ``buf_1`` port buffer on every output
+port and reworks the wire from the last flop. In the routed netlist every
+``scan_out`` port is driven by its port buffer, and only chain 5 still has
+its stitching buffer in the path, sized up to ``buf_4``. The stitching
+buffer of chain 3 is still in the netlist but drives four gates of
+``u_pred`` and is off the scan path. No chain inverts its data between its
+ports.
+
+===== ================================================= =====================================
+Chain Last flop                                         Cells from the last flop to the port
+===== ================================================= =====================================
+0     ``u_apb.prdata[31]``                              ``buf_1``
+1     ``u_pred.capture[54]``                            ``inv_2``, ``inv_1``, ``buf_4``,
+                                                        ``inv_12``, ``inv_6``, ``buf_6``
+                                                        (antenna repeater), ``buf_1``
+2     ``u_pred.slot_word[3][44]``                       ``buf_4``, ``inv_8``, ``inv_6``,
+                                                        ``buf_1``
+3     ``u_pred.capture[84]``                            ``inv_8``, ``inv_8``, ``buf_1``
+4     ``u_scan.g_bank[0].u_bank.value[56][0]``          ``inv_4``, ``inv_4``, ``buf_1``
+5     ``u_rst_core.u_sync.stage2``                      ``buf_4`` (stitching), ``buf_1``
+6     ``u_apb.pending_set[10]``                         ``inv_2``, ``inv_2``, ``buf_1``
+7     ``u_scan.g_bank[1].u_bank.value[61][4]``          ``buf_2``, ``buf_1``
+===== ================================================= =====================================
 
 Clocking
 --------

@@ -11,15 +11,17 @@ names the tool that runs each step.
 =================== ============================= ========================================
 Stage               Script                        Work
 =================== ============================= ========================================
-``4_1_cts``         ``flow/cts.tcl``              clock trees, SRAM clock drivers, SDC
-                                                  read again on the tree
+``4_1_cts``         ``flow/cts.tcl``              clock root buffer, clock trees, SRAM
+                                                  clock drivers, SDC read again on the
+                                                  tree
 ``4_2_cts_repair``  ``flow/cts_repair.tcl``       slew, setup and hold repair at both
                                                   corners, legalization
 ``5_1_grt``         ``flow/global_route.tcl``     global route, repair on the routes,
                                                   antenna diodes
 ``5_2_route``       ``flow/detailed_route.tcl``   detailed route
 ``5_3_eco``         ``flow/eco.tcl``              extraction, repair on the extracted
-                                                  wires, new routes for the nets touched
+                                                  wires, new routes for the nets
+                                                  touched, trim of idle hold buffers
 ``5_4_fill``        ``flow/fill.tcl``             filler cells
 ``6_final``         ``flow/final.tcl``            database, DEF, netlist, SDC, SPEF,
                                                   checks and reports
@@ -57,11 +59,20 @@ rules.
 Clock tree
 ----------
 
-``clk`` and ``pclk`` each get one tree of the ``buf`` family. The SRAM clock
-pins are sinks of the register trees like any flop, so each SRAM is clocked
-with the logic around it rather than ahead of it, which would cost hold
-buffers on every address and data input.
+The ``clk`` pin sits at the north-east end of the north pin row, while the
+centre of its sinks lies in the middle channel. ``flow/cts.tcl`` therefore
+places a root buffer (``clk_root_buffer``, ``clock_root_buffer`` in
+``flow/config.tcl``, a ``clkbuf_16``) at the mean location of the sinks of
+``clk``, legalizes it and moves every sink to its output net
+``clk_root``. The tree of ``clk`` grows from there, which brings the
+south-west corner to 1.9 mm from the root in place of 2.9 mm from the pin.
+``pclk`` gets its tree from the pin. The builder takes buffers and inverters
+of its own choice. The SRAM clock pins are sinks of the register trees like
+any flop, so each SRAM is clocked with the logic around it rather than ahead
+of it, which would cost hold buffers on every address and data input.
 
+* Leaf clusters hold at most 30 sinks within 80 um
+  (``clock_cluster_size``, ``clock_cluster_diameter``).
 * The slew aim is 0.17 ns at ss. It leaves every register clock pin under
   110 ps at typical, against the limit of 150 ps. At 0.20 ns the flops were
   at 126 ps.
@@ -76,8 +87,24 @@ After the tree the stage sets ``::clock_tree_built`` and reads the SDC again,
 so that every port delay follows the tree through ``at_mean_arrival``. Every
 later stage does the same when it opens the database.
 
-On the RTL at d7ec242 the tree of ``clk`` has 876 buffers, a latency of 4.23
-to 4.31 ns at ss on estimated wires and a skew of 75 ps. ``pclk`` has 21
+On the layout of 37dc932 (RTL d7ec242) the builder reports these trees, at
+ss on estimated wires:
+
+============ ======= ======= ====== ======= ================ ====== =========
+Clock        Sinks   Buffers Leaf   Levels  Latency (ns)     Skew   Wire (um)
+============ ======= ======= ====== ======= ================ ====== =========
+``clk``      7,798   1,050   867    10-14   3.553 - 3.638    85 ps  136,216
+``pclk``     85      30      21     4-6     1.431 - 1.447    16 ps  1,892
+============ ======= ======= ====== ======= ================ ====== =========
+
+With the root buffer the final database holds 1,081 clock tree cells, 574
+buffers and 507 inverters. The largest slew at a register is 170 ps for
+``clk`` and 93 ps for ``pclk``. After routing the mean ``clk`` arrival at ss
+is 3.73 ns in the flow's extraction (*Clock tree of clk*), and sign-off's
+slack check reads 3.76 ns with 0.17 ns of skew. On the fourth sign-off layout
+(flow ee8e4ae), whose tree started at the pin without clusters, ``clk`` had
+876 buffers, a latency of 4.23 to 4.31 ns on estimated wires, a skew of
+75 ps and a mean arrival of 4.48 ns after routing, and ``pclk`` had 21
 buffers and 1.53 ns.
 
 Repair and margins
@@ -91,6 +118,10 @@ Setup margin                0           the estimates agree with extraction
 Hold margin, estimates      0.15 ns     fast-corner hold fell by up to 0.04 ns
                                         from global route to extraction
 Hold margin, ECO            0.05 ns     wires are final there
+Hold trim margin            0.08 ns     a hold buffer goes after the ECO's
+                                        route where the worst hold paths
+                                        through it keep this, since sign-off
+                                        read hold 13 to 14 ps below the flow
 Antenna ratio margin        30%         detailed routes run longer than the
                                         global routes that are repaired
 =========================== =========== =====================================
@@ -98,8 +129,18 @@ Antenna ratio margin        30%         detailed routes run longer than the
 The ECO stage extracts the routed design at both corners, repairs slew, load,
 setup and hold on the extracted wires, and legalizes. Every net at a cell
 that is new, resized, moved or removed loses its wires, and the incremental
-global route and the detailed route lay them again. On the present RTL that
-was 27 nets for 42 hold buffers.
+global route and the detailed route lay them again. On the layout of 37dc932
+that was 16 nets, for 13 hold buffers and 10 resized cells.
+
+Each stage from the tree on pads hold on its own wires, and later stages pad
+the same paths again, so most hold buffers idle on the routed wires. After
+its route the ECO therefore extracts again and takes out every hold buffer
+whose worst hold paths keep ``hold_trim_margin`` without it, shortest delay
+first, and routes the touched nets again. On the layout of 37dc932 that took
+139 of 178 hold buffers, the 13 new ones among them. Setup stayed at
++0.410 ns at ss and hold ended at +0.100 ns at ff in the flow's extraction,
++0.581 and +0.087 ns at sign-off's slack check (*Cells by kind and stage,
+and idle hold buffers*).
 
 Routing
 -------
@@ -133,6 +174,9 @@ flow reads a run-time copy of the LEF without that gate area, made by
 Outputs
 -------
 
+The final stage and the GDS merge write the layout into
+``build/puffin_vld/``:
+
 =============================== =============================================
 File                            Contents
 =============================== =============================================
@@ -142,9 +186,8 @@ File                            Contents
 ``6_final.sdc``                 the constraints as applied on the tree
 ``6_final_slow.spef`` and the   parasitics with the max, nom and min rules
 typical and fast ones
-``6_final.lef``                 abstract, each used layer blocked, pins open
-``6_final_slow.lib`` and the    timing model of each corner
-typical and fast ones
+``6_final_*.rpt``,              setup, hold, electrical and clock reports,
+``6_final_summary.txt``         worst and total slack of each corner
 ``6_final.png``                 picture of the routed DEF
 =============================== =============================================
 
@@ -154,11 +197,36 @@ every cell from the kit's GDS. The top-level pins come out of the DEF on the
 pin datatype (16) only, so the script copies them to the drawing datatype
 (20), where the routes meet them.
 
-Each timing model is written in a session that loads only its own corner and
-SPEF. A session with several corners gives the fast view the slow
-clock-to-output and hides hold misses at the SoC. The SDC for the views is a
-copy without ``set_driving_cell``, which would otherwise count the port
-driver into every arc.
+``make handoff`` (``flow/handoff.mk``) puts the views for the SoC into
+``build/puffin_vld/handoff/``, each file a target of its own and named after
+the block:
+
+=========================================== ===================================
+File                                        Contents
+=========================================== ===================================
+``puffin_vld.gds``                          copy of the merged GDS
+``puffin_vld.lef``                          abstract, each used layer blocked,
+                                            pins open (``flow/abstract.tcl``)
+``puffin_vld.v``, ``puffin_vld_pg.v``       netlist, and netlist with supplies
+``puffin_vld_<corner>.spef``                SPEF at ss, tt and ff
+``puffin_vld_func.sdc``, ``_shift.sdc``     constraints of each mode with every
+                                            port budget resolved
+``puffin_vld_func_<corner>.lib``            Liberty at ss, tt and ff
+``puffin_vld_shift_<corner>.lib``           Liberty at ss and ff
+``puffin_vld_ihp.v``                        the IHP reference netlist
+=========================================== ===================================
+
+The timing views are written in the two modes of sign-off, with the test pins
+held by case analysis, rather than in the layout's own mode. Each Liberty
+view is written in a session that loads only its own corner and SPEF, since
+a session with several corners gave the fast view the slow clock-to-output.
+It starts from a copy of the mode's hand-off SDC without
+``set_driving_cell``, which would otherwise count the port driver into every
+arc. ``make check-views`` compares the port arcs of every view with the
+block's own timing in OpenSTA. On the layout of 37dc932 it fails the two ss
+views, which ask 30 ps more hold of ``pwrite`` than the block needs, against
+a tolerance of 20 ps. The views, their sizes and the check are described in
+*Hand-off views*.
 
 SRAM pins and the typical view
 ------------------------------
