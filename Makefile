@@ -124,7 +124,7 @@ $(eval $(call stage,4_1_cts,cts,$(SKY)/3_5_place_detail.odb))
 $(eval $(call stage,4_2_cts_repair,cts_repair,$(SKY)/4_1_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,$(SKY)/4_2_cts_repair.odb))
 $(eval $(call stage,5_2_route,detailed_route,$(SKY)/5_1_grt.odb))
-$(eval $(call stage,5_3_eco,eco,$(SKY)/5_2_route.odb))
+$(eval $(call stage,5_3_eco,eco,$(SKY)/5_2_route.odb flow/npc_check.py))
 $(eval $(call stage,5_4_fill,fill,$(SKY)/5_3_eco.odb))
 $(eval $(call stage,6_final,final,$(SKY)/5_4_fill.odb))
 

@@ -11,6 +11,7 @@ set diode_cell  sky130_fd_sc_hd__diode_2
 set fill_cells  {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set rc_rules    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set dont_use    {*probe* *lpflow*}
+set cell_gds    $pdk_libs/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
 # Run-time copies of the SRAM views and of the cell LEF, made by
 # flow/macro_views.py

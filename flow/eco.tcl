@@ -42,6 +42,51 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
+# NPC NOTCHES
+# Some cells carry NPC tabs near their sides, and two of them abutted can
+# leave a notch under 0.27 um (npc.2), which the router does not check. The
+# one cell of each such pair is mirrored, and the placement is checked
+# again.
+proc npc_pairs {block file} {
+    set unit [$block getDbUnitsPerMicron]
+    set channel [open $file w]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        lassign [$inst getLocation] x y
+        puts $channel [format "%s %s %.4f %.4f %s %.4f %.4f" [$inst getName] [$master getName] \
+            [expr {double($x) / $unit}] [expr {double($y) / $unit}] [$inst getOrient] \
+            [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]]
+    }
+    close $channel
+    set pairs {}
+    foreach line [split [exec python3 flow/npc_check.py --cells-gds $::cell_gds --placement $file 2>@ stderr] "\n"] {
+        if {[llength $line] != 5} {
+            error "npc check: unexpected line: $line"
+        }
+        lappend pairs [lrange $line 3 4]
+    }
+    return $pairs
+}
+
+set mirrored {R0 MY MY R0 MX R180 R180 MX}
+set npc_cells {}
+for {set round 0} {$round < 3} {incr round} {
+    set pairs [npc_pairs $block $build/5_3_placement.txt]
+    if {[llength $pairs] == 0} break
+    foreach pair $pairs {
+        set inst [$block findInst [lindex $pair 1]]
+        set location [$inst getLocation]
+        $inst setOrient [dict get $mirrored [$inst getOrient]]
+        $inst setLocation {*}$location
+        lappend npc_cells [$inst getName]
+        puts "eco: [$inst getName] mirrored for npc.2 beside [lindex $pair 0]"
+    }
+}
+if {[llength [npc_pairs $block $build/5_3_placement.txt]]} {
+    error "eco: npc.2 notches remain after three rounds"
+}
+
 # Every net at a new, resized, moved or removed cell loses its wires and is
 # routed again.
 set touched {}
@@ -58,6 +103,19 @@ dict for {name state} $before {
     if {[$block findInst $name] eq "NULL"} {
         foreach net [lindex $state 3] {
             dict set touched $net 1
+        }
+    }
+}
+# Wires that cross a mirrored cell can meet its pins at their new places.
+foreach name $npc_cells {
+    set box [[$block findInst $name] getBBox]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set rect [$wire getBBox]
+        if {[$rect xMin] < [$box xMax] && [$rect xMax] > [$box xMin]
+            && [$rect yMin] < [$box yMax] && [$rect yMax] > [$box yMin]} {
+            dict set touched [$net getName] 1
         }
     }
 }
