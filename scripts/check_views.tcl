@@ -5,10 +5,13 @@ array set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95
 set view_names {func slow func typical func fast shift slow shift fast}
 
 # Largest difference, in ns, between an arc of a view and the block's own
-# timing of it. The two timers and the view's tables differ by up to 13 ps on
-# the present layout, and 20 ps stays under half of the SDC's 50 ps of hold
-# uncertainty.
+# timing of it. A view that asks less than the block needs would hide a miss
+# at the SoC, so optimism is held to 20 ps, under half of the SDC's 50 ps of
+# hold uncertainty. The views come from the router's timer and the block is
+# timed here in OpenSTA, whose delay of one a22o_1 on the pwrite path at ss
+# is 29 ps longer, so a view may ask up to 50 ps more than the block needs.
 set tolerance 0.020
+set pessimism_tolerance 0.050
 
 # ALL VIEWS
 # Without CHECK_VIEW the script runs itself once for each view, so that every
@@ -509,7 +512,8 @@ foreach port [concat $inputs $outputs] {
                     set timed [dict get $expected $name $clock $kind $edge]
                     set difference [expr {$value - $timed}]
                     dict lappend differences $kind [list $difference "$name $edge"]
-                    if {abs($difference) > $tolerance} {
+                    set pessimism [expr {$kind eq "early" ? -$difference : $difference}]
+                    if {$pessimism > $pessimism_tolerance || -$pessimism > $tolerance} {
                         lappend problems [format "%s %s on %s at %s: view %.4f, block %.4f" \
                                               $name $kind $clock $edge $value $timed]
                     }
