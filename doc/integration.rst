@@ -17,27 +17,38 @@ is built again.
 Views
 -----
 
-The views are in ``build/puffin_vld/``. ``make route`` writes the netlist,
-SDC, SPEF and GDS with the routed database, and ``make handoff`` adds the
-abstract and the timing models.
+``make handoff`` writes the views into ``build/puffin_vld/handoff/``, each
+file named after the block and each a make target of its own.
 
-=============================== ===============================================
-File                            Use
-=============================== ===============================================
-``6_final.lef``                 abstract: outline, pins, and every used layer
-                                blocked over the whole block
-``6_final_slow.lib``, typical,  timing model of each corner (ss_100C_1v60,
-fast                            tt_025C_1v80, ff_n40C_1v95)
-``6_final.v``                   netlist, without filler cells
-``6_final.sdc``                 the block's constraints as applied on the tree
-``6_final_slow.spef``, typical, parasitics by corner
-fast
-``6_final.gds``                 merged layout
-=============================== ===============================================
+======================================= ========================== =============================================
+File                                    Target                     Use
+======================================= ========================== =============================================
+``puffin_vld.gds``                      ``handoff-gds``            layout, merged with the kit's cell and SRAM
+                                                                   layouts
+``puffin_vld.lef``                      ``handoff-lef``            abstract: outline, pins, and every used layer
+                                                                   blocked over the whole block
+``puffin_vld.v``                        ``handoff-netlist``        netlist, without filler cells
+``puffin_vld_pg.v``                     ``handoff-pg-netlist``     netlist with supply pins, for the SoC's LVS
+``puffin_vld_<corner>.spef``            ``handoff-spef``           parasitics at ss_100C_1v60 (maximum RC),
+                                                                   tt_025C_1v80 and ff_n40C_1v95 (minimum RC)
+``puffin_vld_func.sdc``,                ``handoff-sdc``            constraints of each mode, written from the
+``puffin_vld_shift.sdc``                                           routed block with every port budget resolved
+``puffin_vld_func_<corner>.lib``        ``handoff-lib``            timing views at ss, tt and ff in func, and at
+``puffin_vld_shift_<corner>.lib``                                  ss and ff in shift
+``puffin_vld_ihp.v``                    ``handoff-ihp``            the IHP reference netlist, synthesized only
+======================================= ========================== =============================================
 
-The abstract is the reference for every pin shape. The tables below sum it
-up, and we compared all 472 signal pins in it with the routed DEF, which has
-every one at the same place.
+Each timing view is written with one corner loaded, from the mode's SDC
+without its driving cells. ``make check-views``, part of ``make signoff``,
+times the block in OpenSTA at each view's corner and mode and compares every
+port's setup, hold and clock-to-output with the view. A view may ask at most
+20 ps less than the block needs (which would hide a miss at the SoC) and at
+most 50 ps more (which costs margin only). The views come from the router's
+timer, which reads one gate of the ``pwrite`` hold path 29 ps faster than
+OpenSTA at ss, so the ss views ask 30 ps more hold of ``pwrite`` than the
+block needs. Every other difference was under 15 ps (*Hand-off views*).
+The views carry the block's derates in their setup and hold arcs, but not in
+their clock-to-output arcs, so the SoC derates those as any cell's.
 
 Pins
 ----

@@ -108,3 +108,24 @@ removed the shift ff view. The check of e120d87 exited 1::
     view shift ff_n40C_1v95: view not read: couldn't open "build/handoff_dev/handoff_bad/puffin_vld_shift_ff_n40C_1v95.lib": no such file or directory FAIL
     check_views: 5 views in 65 s
     FAIL: 4 views
+
+NPC notch check
+---------------
+
+``flow/npc_check.py`` builds the NPC layer of every placed cell from the
+kit's cell layouts and lists the cell pairs between which it is closer than
+0.27 um. The ECO stage runs it after its legalization, mirrors one cell of
+each pair and runs it again. On the placement of the layout of 37dc932, where
+the closure run's DRC found one npc.2 marker at (1287.46, 246.42), it found
+the same marker and the same pair::
+
+    $ python3 flow/npc_check.py --cells-gds $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+        --placement /tmp/placement.txt
+    npc 1287.460 246.422 u_ctl._1653_ u_ctl._1654_
+    npc_check: 469618 cells, 1 markers
+
+On the layout of e5d935d the ECO mirrored ``u_ctl._1654_``, and the check
+of the final placement, fill and taps included, found no marker. A line that
+it can't read, an orientation it does not handle or a missing NPC layer
+stops it, and a marker that falls between other than two cells stops the
+ECO stage.
