@@ -43,3 +43,44 @@ C5. Sparse left-predicted blocks (DC and one AC    serious   A left-predicted bl
 at row 1, column 1) need eight FIFO writes each              only the rows with non-zero values in columns 1 to 7,        blocks); cycle tables in *Back end: prediction, inverse scan and coefficient output*
 and exceed the 6-cycle turnaround                            whenever that takes fewer words.
 ================================================== ========= ============================================================ ==============================================
+
+Findings on the signed-off layout and its hand-off
+--------------------------------------------------
+
+The fourth sign-off layout (RTL d7ec242, flow ee8e4ae) and its hand-off were
+later worked through in the same way. Each row gives the figures before and
+after, and the record in ``runs/`` that holds them.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+L1. The clk tree has 876 buffers and 4.49 ns of    moderate  A root buffer at the centre of the clk sinks, in the middle  ``runs/clock_tree.rst`` (fifteen trees on two
+mean latency at ss, a third of the period, which             channel, with leaf clusters of 30 within 80 um. Wider and    placements); the closure sign-off's
+the SoC must deliver that much earlier                       farther-spaced upper levels, a clock buffer family and an    ``clock_latency_ns`` and
+                                                             own trunk with six taps were tried and lost. The tree's      ``clock_arrival_*`` figures
+                                                             latency moves by up to 1 ns between placements, and the
+                                                             root gained on both. At sign-off the mean latency fell
+                                                             from 4.49 to 3.76 ns at ss and from 1.66 to 1.40 ns at ff.
+L2. The smallest margin (+0.266 ns at ss into      moderate  The SRAM setup checks carry the 10% late derate too          ``make sram-report``, ``runs/sram_pins.rst``;
+din0 of a FIFO SRAM) rests on the SRAM's typical             (d086dab). A table of setup and hold slack for every input   section *SRAM pins and the typical view* of
+view, timed without derate on its setup time                 pin group of the nine macros, with the cell and wire share   *Puffin-VLD clock tree, routing and hand-off*
+                                                             and the SRAM setup time that each margin absorbs, and the
+                                                             margins that rest on the typical view named in the layout
+                                                             note.
+L3. 37,763 cells from synthesis became 53,153 in   note      Breakdown by kind and stage. Lower hold margins on the       ``make cell-breakdown``,
+the routed design, 448 of them hold buffers that             estimates added hold buffers, since later stages pad the     ``runs/cell_breakdown.rst``
+the routed wires mostly no longer need                       same paths again. The ECO now takes out every hold buffer
+                                                             whose worst hold paths keep 0.08 ns without it (e033f68):
+                                                             139 of 178 went on the closure layout, which holds
+                                                             52,932 standard cells and 39 hold buffers, against 53,153
+                                                             and 448. Sign-off hold went from +0.133 to +0.087 ns.
+H1. The hand-off SDC and Liberty were written in   serious   Self-contained SDC for func and shift, written from the      ``make handoff``, ``make check-views`` in
+the layout's own mode, with scan_en and                      routed design with the mode's case analysis and every port   ``make signoff``, ``runs/handoff_views.rst``
+test_mode free and the SDC sourcing an installed             budget resolved. Liberty at ss, tt and ff in func and at ss
+file                                                         and ff in shift, each written with one corner loaded. An
+                                                             own check compares each view's port arcs with the block's
+                                                             timing: 20 ps of optimism and 50 ps of pessimism at most.
+H2. The port record listed the macros but no       moderate  A generated list of every macro and clock-gate instance of   ``make port-record``;
+clock-gate instance, neither the RTL's nor those             the sky130 and IHP netlists, with its cell and the flops it  ``make check-port-record`` in
+that synthesis inferred                                      drives, included in *Port record*.                           ``make signoff``
+================================================== ========= ============================================================ ==============================================

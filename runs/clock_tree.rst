@@ -48,8 +48,8 @@ with the SRAM setup derate of d086dab, which changed synthesis a little
 (37,915 cells in place of 37,763).
 
 ============================================ ===== ===================== ===================== ====== ====== ======= ====== ====== ====
-Tree                                         Plac. clk at ss (ns)       clk at ff (ns)        Clock  Area   Clock   Setup  Hold   Hold
-                                                                                              bufs.  (um2)  pwr mW  (ns)   (ns)   bufs.
+Tree                                         Plac. clk at ss (ns)        clk at ff (ns)        Clock  Area   Clock   Setup  Hold   Hold
+                                                                                               bufs.  (um2)  pwr mW  (ns)   (ns)   bufs.
 ============================================ ===== ===================== ===================== ====== ====== ======= ====== ====== ====
 builder from the pin (fourth sign-off)       A     4.48 (4.13 - 4.81)    1.63 (1.51 - 1.77)    897    14,121 9.59    +0.146 +0.147 448
 clock buffer family (clkbuf, clkinv only)    A     3.92 (3.62 - 4.47)    1.44 (1.32 - 1.64)    792    15,749 9.25    +0.253 +0.148 953
