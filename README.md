@@ -14,34 +14,38 @@ synthesized only.
 Targets
 -------
 
-Figures are from the runs named, on the commit named. The sky130 block is
-signed off: the fourth whole run of the sign-off gave SIGNOFF PASS.
+The sky130 block is signed off. The closure sign-off, `make signoff` from a
+clean checkout of commit 834e947 with the limits of the RTL freeze, gave
+SIGNOFF PASS (29 checks passed). The figures below are from that run unless
+the last column names another.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.266 ns slack | fourth sign-off |
-| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | fourth sign-off |
-| Scan shift, setup at ss | 40 ns | +11.715 ns slack | fourth sign-off |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | +0.133 ns slack | fourth sign-off |
-| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 93 ps of the mean clock arrival | fourth sign-off |
-| Starting utilization | 46% | 46.6% at the floorplan, 48.7% routed | fourth sign-off |
-| Static IR drop per rail, 4 mW a macro | 3% | 0.38% (6.9 mV), fed at the met5 strap ends west and east | fourth sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | fourth sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all bench runs) | fourth sign-off, bench |
-| Standard cells | about 38,000 (ceiling 76,000) | 37,763 from synthesis, 4 AC prediction lanes | lane count run |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations | fourth sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.1% | fourth sign-off |
-| Mutants caught (all, control) | 85%, 70% | 100%, 95% | fourth sign-off |
-| IHP reference cells | ceiling 106,000 | 55,782 from synthesis | CI run of the IHP configuration |
-| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical | `make compare-ihp` |
+| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.582 ns slack | closure sign-off |
+| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | closure sign-off |
+| Scan shift, setup at ss | 40 ns | +11.415 ns slack | closure sign-off |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | +0.087 ns slack | closure sign-off |
+| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 84 ps of the mean clock arrival | closure sign-off |
+| Clock insertion delay of `clk` (mean arrival) | none; the SoC balances it | 3.76 ns at ss, 2.10 at tt, 1.40 at ff | closure sign-off |
+| Starting utilization | 46% | 46.6% at the floorplan, 48.5% routed | closure sign-off |
+| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | closure sign-off |
+| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.46% (7.3 mV), fed at the met5 strap ends west and east | closure sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | closure sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all bench runs) | closure sign-off, bench |
+| Standard cells | about 38,000 (ceiling 76,000) | 37,915 from synthesis, 52,932 routed | closure sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations | closure sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.1% | closure sign-off |
+| Mutants caught (all, control) | 85%, 70% | 100%, 95% | closure sign-off |
+| IHP reference, function and logic checks | pass | 11 of 11 passed | IHP reference run (`make signoff-ihp`) |
+| IHP reference cells | ceiling 106,000 (size check: 159,000) | 55,782 from synthesis | IHP reference run |
+| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical | `make compare-ihp` in the closure run |
 
-The fourth sign-off ran on the RTL of commit d7ec242, the flow of commit
-ee8e4ae and the sign-off configuration of commit 0579214. Its record is
-"Fourth sign-off: SIGNOFF PASS" in `runs/`, beside "Routed layout and
-sign-off" for the layout and "Lane count at the first synthesis" for the lane
-count. The IHP figures are from the landing checks at commit aae25f6, whose
-RTL is that of d7ec242. Power on the workload is 86.2 mW. The SRAMs have typical Liberty only, so every figure that
-rests on their timing or power is an estimate with a 10% derate.
+Power on the workload is 78.5 mW at ss. The SRAMs have typical Liberty
+only, so every figure that rests on their timing or power is an estimate
+with a 10% derate, setup checks included (section *SRAM pins and the typical
+view* of the layout note). The run's record is `runs/signoff_closure.rst`,
+beside the clock tree record (`runs/clock_tree.rst`), the cell breakdown
+(`runs/cell_breakdown.rst`) and the table of all runs (`runs/README.rst`).
 
 Status
 ------
@@ -55,33 +59,44 @@ and the macros.
 Closed:
 
 - Specification, interface, unit notes and the review table, with a test or
-  run for every finding.
+  run for every finding, the findings on the signed-off layout and its
+  hand-off included.
 - Reference model and test cases, every unit at full size with all nine
   macros, and the IHP reference synthesis.
 - Testbench with twelve runs, all passing on RTL, on both synthesized
   netlists and on the routed netlist from random starts; coverage and
   mutants above their bars.
-- Layout by make from a clean checkout to a routed, filled and merged GDS
-  with the hand-off views, and a whole sign-off in both modes that gave
-  SIGNOFF PASS.
-- The project's own checks: four-state simulation, scan shift through all
-  eight chains and the IHP netlist against sky130.
+- Layout by make from a clean checkout to a routed, filled and merged GDS,
+  with a clock tree grown from the centre of its sinks, idle hold buffers
+  taken out in the ECO and NPC notches mended there, and a whole sign-off in
+  both modes that gave SIGNOFF PASS at the specification's corner for power
+  and IR drop.
+- Hand-off views by make, each file a target of its own, with an own check
+  of the Liberty views against the block's timing; the port record of every
+  macro and clock gate; integration notes for the SoC.
+- The IHP reference on every function and logic check that a synthesized
+  netlist allows, and the project's own checks: four-state simulation, scan
+  shift through all eight chains and the IHP netlist against sky130.
 
 Open:
 
-- The static IR drop is computed at the typical corner, the sign-off's
-  default, rather than at ss. Its margin (0.38% against 3%) is wide.
 - The VLC, DC, tile and scan tables are generated stand-ins of the real
   VC-1 tables, which were not at hand. The hardware reads them through its
   generators, so the real tables drop in, but until then the block does not
   decode a real VC-1 stream.
 - Inter blocks use the 8x8 transform only.
-- One mutant survives (a stuck compare of the top-store writer in
-  `u_pred.slot_word`). A test now drives its path, and by reasoning it changes
-  no output, but that is not proved (Verification plan, "Mutants").
+- One mutant survives on sky130 (a stuck compare of the top-store writer in
+  `u_pred.slot_word`), and on IHP another (the top store's read enable of a
+  write). A test drives each path, and by reasoning neither changes an
+  output, but that is not proved (Verification plan, "Mutants").
 - At 2 lanes with a quantizer change at every block, the block turnaround
   reaches 7 cycles. The built configuration has 4 lanes and reaches 5 in that
   sequence (Back end note, cycle tables).
+- The SRAMs have typical views only, and are black boxes in DRC and LVS.
+  The density rules and metal fill are not checked.
+- The Liberty views come from the router's timer, which reads the hold of
+  `pwrite` at ss 30 ps above OpenSTA. The view check allows the views 50 ps
+  of pessimism and 20 ps of optimism (*Hand-off views* in `runs/`).
 
 Building and testing
 --------------------
@@ -103,9 +118,25 @@ Other targets:
 | `make synth`, `make synth-ihp` | the sky130 and IHP netlists |
 | `make place` | the placed sky130 design and its picture |
 | `make route` | clock trees, routing, fill, the final database, DEF and merged GDS |
-| `make handoff` | LEF abstract, Liberty by corner, SPEF, SDC and netlist |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's own checks |
+| `make handoff` | every hand-off view, listed below |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off of both configurations and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 run |
+| `make signoff-ihp` | the IHP reference on the function and logic checks |
 | `make xcheck`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state, scan shift, IHP against sky130) |
+| `make check-views`, `make check-port-record` | the Liberty views against the block's timing, and the port record against the netlists |
+| `make sram-report`, `make cell-breakdown` | SRAM pin slack and the cells by kind and stage, for the run records |
+
+Hand-off views, in `build/puffin_vld/handoff/`:
+
+| File | Target |
+| --- | --- |
+| `puffin_vld.gds` (merged with the kit's cell and SRAM layouts) | `make handoff-gds` |
+| `puffin_vld.lef` | `make handoff-lef` |
+| `puffin_vld.v` | `make handoff-netlist` |
+| `puffin_vld_pg.v` (supply pins, no fill cells) | `make handoff-pg-netlist` |
+| `puffin_vld_ss_100C_1v60.spef`, `puffin_vld_tt_025C_1v80.spef`, `puffin_vld_ff_n40C_1v95.spef` | `make handoff-spef` |
+| `puffin_vld_func.sdc`, `puffin_vld_shift.sdc` | `make handoff-sdc` |
+| `puffin_vld_func_ss_100C_1v60.lib`, `puffin_vld_func_tt_025C_1v80.lib`, `puffin_vld_func_ff_n40C_1v95.lib`, `puffin_vld_shift_ss_100C_1v60.lib`, `puffin_vld_shift_ff_n40C_1v95.lib` | `make handoff-lib` |
+| `puffin_vld_ihp.v` (IHP reference synthesis) | `make handoff-ihp` |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in the
@@ -127,5 +158,5 @@ Contents
 | `tools/` | everything that names a tool: make include, synthesis script, versions |
 | `scripts/` | the RTL generators and the own checks |
 | `signoff/` | the sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, floorplan, test plan and unit notes |
+| `doc/` | specification, interface, floorplan, test plan, unit notes, port record and the integration notes for the SoC |
 | `runs/` | run records and report excerpts |
