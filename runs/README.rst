@@ -25,9 +25,14 @@ first sign-off              9dc9bc1+ 6f60a64 routed 37,719 0.870  0     0.135 n/
 second sign-off             d7ec242  6c683ac routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
 third sign-off              d7ec242  23b50ec routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
 fourth sign-off, PASS       d7ec242  ee8e4ae routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
+closure, first run          d7ec242  37dc932 routed 37,915 0.581  0     0.087 0        1    2,641,694 (48.5%)
+closure sign-off, PASS      d7ec242  834e947 routed 37,915 0.582  0     0.087 0        0    2,641,694 (48.5%)
 =========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last row is the present flow. n/r: not recorded. 9dc9bc1+: edits of the
+The last row is the present flow. The closure runs are ``make signoff`` in
+a clean checkout, with the limits of the RTL freeze. The first failed on one
+DRC marker (npc.2) and the second gave SIGNOFF PASS
+(``signoff_closure.rst``). n/r: not recorded. 9dc9bc1+: edits of the
 RTL on top of 9dc9bc1 that were not yet committed when the layout was built.
 The first sign-off failed on antennas, the second only on 26 unread input
 bits, and the third, on the same layout with those bits listed in
@@ -55,4 +60,16 @@ Records
   RTL, and the stale IHP netlist that the first comparison found.
 * ``signoff_pass.rst``: the fourth sign-off, SIGNOFF PASS, with its verdict
   lines.
-* ``signoff.csv``: the sign-off figures that the record check compares.
+* ``clock_tree.rst``: the clk tree, fifteen trees on two placements and the
+  one kept.
+* ``sram_pins.rst``: setup and hold at every SRAM input pin group, and the
+  margins that rest on the typical SRAM view.
+* ``cell_breakdown.rst``: the cells by kind and stage, the hold margin runs
+  and the trim of idle hold buffers.
+* ``handoff_views.rst``: the hand-off views, their targets and the view
+  check.
+* ``ihp_reference.rst``: the IHP reference on the function and logic checks.
+* ``signoff_closure.rst``: the closure sign-off, its failed first run and
+  the NPC notch fix.
+* ``signoff.csv``: the sign-off figures that the record check compares,
+  written by the closure sign-off.
