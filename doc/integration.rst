@@ -8,11 +8,12 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
-The figures are those of the fourth sign-off (RTL d7ec242, flow ee8e4ae,
-SIGNOFF PASS, *Fourth sign-off: SIGNOFF PASS*) unless a figure names another
-source. Those that depend on the clock tree, timing or power are kept in the
-two tables of "Figures" below, so they can be replaced as one when the layout
-is built again.
+The figures are those of the closure sign-off (834e947) unless a figure
+names another source. That run of ``make signoff`` from a clean checkout of
+commit 834e947 (RTL d7ec242) gave SIGNOFF PASS with 29 checks passed
+(*Clock tree of clk*, "Sign-off figures"). The figures that depend on the
+clock tree, timing or power are kept in the two tables of "Figures" below,
+so they can be replaced as one when the layout is built again.
 
 Views
 -----
@@ -45,8 +46,9 @@ port's setup, hold and clock-to-output with the view. A view may ask at most
 20 ps less than the block needs (which would hide a miss at the SoC) and at
 most 50 ps more (which costs margin only). The views come from the router's
 timer, which reads one gate of the ``pwrite`` hold path 29 ps faster than
-OpenSTA at ss, so the ss views ask 30 ps more hold of ``pwrite`` than the
-block needs. Every other difference was under 15 ps (*Hand-off views*).
+OpenSTA at ss (*Hand-off views*). On the layout of the closure sign-off
+(834e947) all five views passed. The ss views ask 30 ps more hold of
+``pwrite`` than the block needs, and every other difference was under 15 ps.
 The views carry the block's derates in their setup and hold arcs, but not in
 their clock-to-output arcs, so the SoC derates those as any cell's.
 
@@ -82,10 +84,12 @@ centred at y = 65.28 um plus multiples of 54.4 um up to 1642.88 um, and the
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_2``,
 every output loaded with 20 fF and a maximum transition of 0.75 ns. In the
-routed netlist every output leaves through a ``sky130_fd_sc_hd__buf_1`` (or
-``clkbuf_1``) at its pin, and every input that is read enters one cell near
-its pin, often a hold delay cell. An SoC wire or driver beyond these
-assumptions must therefore be timed with the hand-off Liberty. The 26 command
+routed netlist of the closure sign-off every output leaves through a
+``sky130_fd_sc_hd__buf_1`` at its pin. Every input that is read enters one
+cell, often a hold delay cell, in most cases beside its pin and in all within
+0.3 mm of it, and ``test_mode`` enters two buffers beside its pin. An SoC
+wire or driver beyond these assumptions must therefore be timed with the
+hand-off Liberty. The 26 command
 and APB data bits that the interface ignores have no load inside the block.
 
 Clocks
@@ -114,11 +118,10 @@ clock-tree-path arcs from each clock pin, by input slew.
 
 The arrivals count from the clock edge at the input of the ``buf_2`` that the
 constraints put on every input, clock pins included, so they include the
-delay of that driver. We timed the routed netlist with the flow's slow SPEF
-in OpenSTA and read that delay as about 0.11 ns for ``clk`` and 0.23 ns for
-``pclk`` at ss. A stronger SoC clock driver gives a shorter delay. Note that
-``pclk`` drives the APB unit's clock gate directly as well as the root of its
-tree.
+delay of that driver. The setup reports of the closure sign-off (834e947)
+at ss give that delay as about 0.09 ns for ``clk`` and 0.16 ns for ``pclk``.
+A stronger SoC clock driver gives a shorter delay. Note that ``pclk``
+drives the APB unit's clock gate directly as well as the root of its tree.
 
 The SRAM clock pins are sinks of the same trees, but the mean leaves them
 out, as it does the clock gates.
@@ -201,9 +204,11 @@ the west and east edges, and must connect both ends of every strap, since the
 IR drop of the sign-off was computed with all of them fed.
 
 We computed the current per strap from the sign-off's power figure at its
-power corner, which for the fourth sign-off was tt_025C_1v80 at 1.80 V with
-the workload activity. That figure counts each SRAM at its typical Liberty
-power plus the 4 mW of the sign-off's limits. Divided by the supply of the
+power corner, which for the closure sign-off (834e947) is ss_100C_1v60 at
+1.60 V, the specification's corner, with the workload activity. The IR
+solver takes the cell powers of that run and a 1.60 V supply. The power
+figure counts each SRAM at its typical Liberty power plus the 4 mW of the
+sign-off's limits. Divided by the supply of the
 power corner it gives the current of each net, and each net has 30 met5
 straps in the routed DEF, each fed at both ends. The
 even share is therefore the net current over 30 straps, and half of that
@@ -227,8 +232,8 @@ Scan
 The block has full scan in eight chains, stitched at layout. Every flip-flop
 is a scan flop, and no chain crosses a clock domain, so none has a lockup
 latch. The lengths below are traced in the routed netlist (``6_final.v``) of
-the fourth sign-off, and the shift simulation of the routed netlist passed
-on all eight (*Own checks on the frozen RTL*).
+the closure sign-off (834e947), and the shift simulation of that netlist
+(``make scan-sim``, run by ``make signoff``) passed on all eight.
 
 ===== ======= ================ ================= ========
 Chain Clock   Input            Output            Flops
@@ -254,8 +259,10 @@ The sky130 SRAMs have a typical Liberty view (tt, 1.8 V, 25 C) only. It
 serves every corner with a 10% derate in place of the 5% of the standard
 cells, so every figure that rests on SRAM timing or power is an estimate:
 
-* the setup and hold slack at ss and ff, since the worst setup path of the
-  block ends at a data input of a FIFO SRAM;
+* the setup and hold slack at ss and ff of the paths that start or end at
+  an SRAM. In the closure sign-off (834e947) the worst path into a FIFO SRAM
+  data input has +0.754 ns of setup slack at ss, 0.17 ns above the block's
+  worst path, which runs between two predictor registers;
 * the hand-off timing models at the slow and fast corners, whose paths
   through the SRAMs use the typical view;
 * the power figure, the currents per strap and the IR drop, which take the
@@ -269,8 +276,8 @@ LVS.
 Figures
 -------
 
-Clock arrival at the registers in ns, fourth sign-off (RTL d7ec242, flow
-ee8e4ae). The mean is the sign-off report's ``clock_arrival_<clock>_<mode>_<corner>_ns``,
+Clock arrival at the registers in ns, closure sign-off (834e947, RTL
+d7ec242). The mean is the sign-off report's ``clock_arrival_<clock>_<mode>_<corner>_ns``,
 and the range is over the register clock pins of its timing sessions
 (``timing/<mode>/<corner>/sta.tsv``). Both modes use the same trees and gave
 the same figures.
@@ -278,69 +285,76 @@ the same figures.
 ===== ============ ============ ============= ===============
 Clock Corner       Mean, func   Mean, shift   Range
 ===== ============ ============ ============= ===============
-clk   ss_100C_1v60 4.495        4.495         4.434 - 4.623
-clk   tt_025C_1v80 2.496        2.496         2.439 - 2.607
-clk   ff_n40C_1v95 1.656        1.656         1.606 - 1.738
-pclk  ss_100C_1v60 1.537        1.537         1.522 - 1.563
-pclk  tt_025C_1v80 0.815        0.815         0.789 - 0.842
-pclk  ff_n40C_1v95 0.531        0.531         0.511 - 0.554
+clk   ss_100C_1v60 3.762        3.762         3.679 - 3.854
+clk   tt_025C_1v80 2.099        2.099         2.037 - 2.159
+clk   ff_n40C_1v95 1.402        1.402         1.360 - 1.443
+pclk  ss_100C_1v60 1.436        1.436         1.415 - 1.476
+pclk  tt_025C_1v80 0.768        0.768         0.742 - 0.797
+pclk  ff_n40C_1v95 0.505        0.505         0.483 - 0.525
 ===== ============ ============ ============= ===============
 
-Timing and power, fourth sign-off (RTL d7ec242, flow ee8e4ae). The last
-column names the figure of the sign-off report, or how the value was found.
+The ``clk`` tree was rebuilt with its root buffer at the centre of its sinks
+(*Clock tree of clk*). The fourth sign-off (RTL d7ec242, flow ee8e4ae) gave
+a mean of 4.495, 2.496 and 1.656 ns for ``clk`` and 1.537, 0.815 and 0.531 ns
+for ``pclk`` at ss, tt and ff, so an SoC tree balanced against those figures
+must be balanced again.
+
+Timing and power, closure sign-off (834e947, RTL d7ec242). The last column
+names the figure of the sign-off report, or how the value was found.
 
 ========================================== ===================== =====================================
 Figure                                     Value                 From
 ========================================== ===================== =====================================
-Clock skew, ``clk``, ss                    0.188 ns              ``clock_skew_ns``
-Port registers, farthest from the mean,    93 ps                 ``port_skew_ns``
+Clock skew, ``clk``, ss                    0.174 ns              ``clock_skew_ns``
+Port registers, farthest from the mean,    84 ps                 ``port_skew_ns``
 ``clk``, ss
-Register clock-pin slew, typical           112.8 ps              ``clock_slew_ps``
-Port delay reference register, farthest    12 ps (``pclk``, tt)  ``reference`` and ``sink`` lines of
+Register clock-pin slew, typical           97.1 ps               ``clock_slew_ps``
+Port delay reference register, farthest    10 ps (``pclk``, tt)  ``reference`` and ``sink`` lines of
 from the mean                                                    ``timing/*/*/sta.tsv``
-Setup slack, func, ss                      +0.266 ns             ``setup_slack_func_ss_100C_1v60_ns``
-Setup slack, shift, ss                     +11.715 ns            ``setup_slack_shift_ss_100C_1v60_ns``
-Hold slack, worst mode and corner (ff)     +0.133 ns             ``hold_slack_ns``
-Power, func workload, tt_025C_1v80         86.2 mW               ``power_mw``
-Current of each net at 1.80 V              47.9 mA               power / 1.80 V
+Setup slack, func, ss                      +0.582 ns             ``setup_slack_func_ss_100C_1v60_ns``
+Setup slack, shift, ss                     +11.415 ns            ``setup_slack_shift_ss_100C_1v60_ns``
+Hold slack, worst mode and corner (ff)     +0.087 ns             ``hold_slack_ns``
+Power, func workload, ss_100C_1v60         78.5 mW               ``power_mw``
+Current of each net at 1.60 V              49.0 mA               power / 1.60 V
 met5 straps of each net                    30                    routed DEF, ``SPECIALNETS``
-Current per strap, even share              1.60 mA               47.9 mA / 30
-Current per strap end, even share          0.80 mA               fed at both ends
-Current per strap end, solver              ``VDD`` 0.52 - 2.64   end segments in ``ir/*.current.csv``
+Current per strap, even share              1.63 mA               49.0 mA / 30
+Current per strap end, even share          0.82 mA               fed at both ends
+Current per strap end, solver              ``VDD`` 0.52 - 2.85   end segments in ``ir/*.current.csv``
                                            mA, ``VSS`` 0.48 -
-                                           2.94 mA
-Current of one strap, both ends, solver    at most 4.02 mA       end segments in ``ir/*.current.csv``
-                                           (``VDD``), 4.53 mA
+                                           3.18 mA
+Current of one strap, both ends, solver    at most 4.33 mA       end segments in ``ir/*.current.csv``
+                                           (``VDD``), 4.88 mA
                                            (``VSS``)
-Current into the west and east edges       ``VDD`` 23.1 and      end segments in ``ir/*.current.csv``
-                                           24.8 mA, ``VSS``
-                                           23.7 and 24.2 mA
-Largest current in one grid segment        3.47 mA (``VDD``),    ``ir/VDD.log``, ``ir/VSS.log``
-                                           3.42 mA (``VSS``)
-Static IR drop, worst                      6.9 mV (0.38%)        ``ir_drop_mv``, ``ir_drop_pct``
+Current into the west and east edges       ``VDD`` 24.0 and      end segments in ``ir/*.current.csv``
+                                           25.1 mA, ``VSS``
+                                           24.6 and 24.4 mA
+Largest current in one grid segment        3.77 mA (``VDD``),    ``ir/VDD.log``, ``ir/VSS.log``
+                                           3.70 mA (``VSS``)
+Static IR drop, worst, at 1.60 V           7.3 mV (0.46%)        ``ir_drop_mv``, ``ir_drop_pct``
 ========================================== ===================== =====================================
 
-The solver's end currents of each net add up to 47.9 mA, the current that the
-power figure gives.
+The solver's end currents of each net add up to 49.0 mA, the current that the
+power figure gives. The strap that carries the most is at y = 718.08 um for
+``VDD`` and 745.28 um for ``VSS``, and the worst drop is at the first FIFO
+SRAM (``u_scan.u_mem_fifo.u_sram0``). The fourth sign-off computed power
+and IR drop at tt_025C_1v80 and 1.80 V, where it gave 86.2 mW, 47.9 mA a net
+and 6.9 mV (0.38%). The power is lower at ss, but the lower supply
+raises the current of each net by 2%.
 
 Not checked
 -----------
 
 * Electromigration of the straps and vias against the kit's current limits
   was not checked. The solver's currents are given for that check.
-* Power, IR drop and the strap currents are at tt_025C_1v80, the power
-  corner of the fourth sign-off, and were not computed at ss. The limits now
-  name ss_100C_1v60 (1.60 V) as the power corner, so the next sign-off gives
-  them there.
 * The abstract was not placed in an SoC, and no route from outside has
   reached its pins.
-* The hand-off timing models were not compared with flat timing of the block
-  in an SoC context, and no SoC clock tree was balanced against them.
+* The hand-off timing models are compared with the block's own timing in
+  OpenSTA by ``make check-views``, with 20 ps of optimism and 50 ps of
+  pessimism allowed ("Views"). They were not compared with flat timing of the
+  block in an SoC, and no SoC clock tree was balanced against them.
 * The scan capture (``test_mode`` high, ``scan_en`` low) is not a timed mode,
   and no test patterns or fault coverage were made.
 * SRAM timing and power are from the typical view at every corner.
 * The power figure rests on the activity of a bench workload simulated
   without cell delays.
 * Density rules were not run, and the GDS holds no metal fill.
-* The insertion delays and everything else in "Figures" belong to the present
-  tree, and the layout is to be rebuilt with a new clock tree.
