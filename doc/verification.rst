@@ -100,3 +100,9 @@ survivor got a test of its own:
   true writer is always older than the job and writes its word after the
   wrong ones, before anything reads it. By that reasoning the mutant changes no output, though the
   sign-off does not prove it.
+- On the IHP reference, a stuck write enable in the read enable of the top
+  store (``u_pred.u_mem_top.we`` stuck at 0 in ``~we``, so the macro also
+  reads while it writes) survives. The read data is captured only in the
+  cycle after a read, and no read shares a cycle with a write, so by
+  reasoning no output changes. No test was added for it, and the sign-off
+  does not prove it.

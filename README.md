@@ -86,9 +86,10 @@ Open:
   decode a real VC-1 stream.
 - Inter blocks use the 8x8 transform only.
 - One mutant survives on sky130 (a stuck compare of the top-store writer in
-  `u_pred.slot_word`), and on IHP another (the top store's read enable of a
-  write). A test drives each path, and by reasoning neither changes an
-  output, but that is not proved (Verification plan, "Mutants").
+  `u_pred.slot_word`), and on IHP another (the top store's read enable held
+  on during writes). A test drives the first one's path. By reasoning
+  neither changes an output, but that is not proved (Verification plan,
+  "Mutants").
 - At 2 lanes with a quantizer change at every block, the block turnaround
   reaches 7 cycles. The built configuration has 4 lanes and reaches 5 in that
   sequence (Back end note, cycle tables).
