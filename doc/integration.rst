@@ -11,7 +11,7 @@ hand-off*.
 The figures are those of the closure sign-off (834e947) unless a figure
 names another source. That run of ``make signoff`` from a clean checkout of
 commit 834e947 (RTL d7ec242) gave SIGNOFF PASS with 29 checks passed
-(*Clock tree of clk*, "Sign-off figures"). The figures that depend on the
+(*Closure sign-off*). The figures that depend on the
 clock tree, timing or power are kept in the two tables of "Figures" below,
 so they can be replaced as one when the layout is built again.
 
