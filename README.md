@@ -47,6 +47,37 @@ view* of the layout note). The run's record is `runs/signoff_closure.rst`,
 beside the clock tree record (`runs/clock_tree.rst`), the cell breakdown
 (`runs/cell_breakdown.rst`) and the table of all runs (`runs/README.rst`).
 
+Release 1.0
+-----------
+
+Release 1.0 is commit dc39ffd, on the RTL frozen at d7ec242. `make signoff`
+from a clean checkout of 834e947, whose layout, flow and checks dc39ffd
+keeps unchanged, rebuilt every level and gave SIGNOFF PASS for sky130 with
+the IHP reference and the project's own checks passing (`runs/signoff_closure.rst`).
+`signoff run signoff/puffin_vld.toml --release` on that build at dc39ffd
+gave SIGNOFF PASS with 30 checks passed, the record check among them, in
+34.7 minutes (`runs/release.rst`). Its figures:
+
+| Figure | Release run |
+| --- | --- |
+| Setup slack, func / shift, ss_100C_1v60 | +0.582 ns / +11.415 ns |
+| Hold slack, worst mode and corner (ff_n40C_1v95) | +0.087 ns |
+| Mean `clk` arrival, ss / tt / ff | 3.762 / 2.099 / 1.402 ns |
+| Clock skew, port registers from the mean, clock-pin slew at tt | 0.174 ns, 84 ps, 97.1 ps |
+| Power on the workload at ss, clock power | 78.5 mW, 8.8 mW |
+| Static IR drop at ss | 0.46% (7.3 mV) |
+| Cells from synthesis, routed standard cells | 37,915, 52,932 |
+| Utilization routed, die area | 48.5%, 5,554,164 um2 |
+| DRC markers, LVS, antennas, router violations | 0, clean, 0, 0 |
+| Cycles per macroblock, largest block turnaround | 49.3, 3 cycles |
+| Coverage (lines, branches), mutants (all, control) | 99.8%, 99.1%, 100%, 95% |
+| IHP reference (closure run) | 11 checks passed, 55,782 cells, 12 of 12 bench runs equal to sky130 |
+
+What stays open at the release is listed under Open below: the stand-in VLC
+tables, the 8x8-only inter transform, the two surviving mutants, the
+7-cycle turnaround at 2 lanes, the typical-only SRAM views, and the view
+check's allowance for the router's timer.
+
 Status
 ------
 
