@@ -27,12 +27,14 @@ third sign-off              d7ec242  23b50ec routed 37,763 0.266  0     0.133 0 
 fourth sign-off, PASS       d7ec242  ee8e4ae routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
 closure, first run          d7ec242  37dc932 routed 37,915 0.581  0     0.087 0        1    2,641,694 (48.5%)
 closure sign-off, PASS      d7ec242  834e947 routed 37,915 0.582  0     0.087 0        0    2,641,694 (48.5%)
+release 1.0, PASS           d7ec242  dc39ffd routed 37,915 0.582  0     0.087 0        0    2,641,694 (48.5%)
 =========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last row is the present flow. The closure runs are ``make signoff`` in
 a clean checkout, with the limits of the RTL freeze. The first failed on one
 DRC marker (npc.2) and the second gave SIGNOFF PASS
-(``signoff_closure.rst``). n/r: not recorded. 9dc9bc1+: edits of the
+(``signoff_closure.rst``). The release run judged the second one's build
+again with ``--release`` at dc39ffd (``release.rst``). n/r: not recorded. 9dc9bc1+: edits of the
 RTL on top of 9dc9bc1 that were not yet committed when the layout was built.
 The first sign-off failed on antennas, the second only on 26 unread input
 bits, and the third, on the same layout with those bits listed in
@@ -71,5 +73,7 @@ Records
 * ``ihp_reference.rst``: the IHP reference on the function and logic checks.
 * ``signoff_closure.rst``: the closure sign-off, its failed first run and
   the NPC notch fix.
+* ``release.rst``: the release 1.0 run and what differed from the closure
+  sign-off.
 * ``signoff.csv``: the sign-off figures that the record check compares,
   written by the closure sign-off.
