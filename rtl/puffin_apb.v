@@ -190,15 +190,29 @@ module puffin_apb (
     );
 
     always @(posedge clk or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            ack         <= 1'b0;
-            pending_set <= PENDING_RESET;
-        end else begin
+        if (!rst_core_n)
+            ack <= 1'b0;
+        else
             ack <= req_seen;
-            if (take)
-                pending_set <= {hold_dc_set, 2'd0, hold_ac_inter, hold_ac_chroma, hold_ac_luma,
-                                1'b0, hold_height, 1'b0, hold_width};
-        end
+    end
+
+    // The pending set is clocked only when a commit is taken, and during the
+    // core reset so that a reset held from the start loads it.
+    wire pending_clk;
+
+    puffin_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (take | ~rst_core_n),
+        .test_enable (scan_en),
+        .gclk        (pending_clk)
+    );
+
+    always @(posedge pending_clk or negedge rst_core_n) begin
+        if (!rst_core_n)
+            pending_set <= PENDING_RESET;
+        else
+            pending_set <= {hold_dc_set, 2'd0, hold_ac_inter, hold_ac_chroma, hold_ac_luma,
+                            1'b0, hold_height, 1'b0, hold_width};
     end
 
 endmodule

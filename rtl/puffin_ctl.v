@@ -2,6 +2,7 @@
 module puffin_ctl (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // COMMANDS AND RESULTS
     input  wire        cmd_valid,
@@ -251,16 +252,29 @@ module puffin_ctl (
     end
 
     // ACTIVE SET
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The active set is clocked only when a PICTURE command takes it, and
+    // during reset so that a reset held from the start loads it.
+    wire act_clk;
+
+    puffin_clock_gate u_act_gate (
+        .clk         (clk),
+        .enable      ((head_picture & res_space) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (act_clk)
+    );
+
+    always @(posedge act_clk or negedge rst_n) begin
+        if (!rst_n)
             act_set <= RESET_SET;
+        else
+            act_set <= pending_set;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             pic_clear <= 1'b0;
-        end else begin
+        else
             pic_clear <= head_picture & res_space;
-            if (head_picture & res_space) begin
-                act_set <= pending_set;
-            end
-        end
     end
 
     assign act_width = act_set[6:0];

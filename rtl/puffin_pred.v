@@ -68,7 +68,7 @@ module puffin_pred #(
     reg [4:0]  slot_qleft   [0:3];
     reg [4:0]  slot_qtop    [0:3];
     reg [4:0]  slot_qcorner [0:3];
-    reg [95:0] slot_word    [0:3];           // top neighbour's DC and first row
+    wire [95:0] slot_word   [0:3];           // top neighbour's DC and first row
     reg [1:0]  slot_writer  [0:3];           // slot that will write slot_word
     reg [11:0] slot_diff    [0:3];
     reg [17:0] slot_pred    [0:3];           // predicted DC before the differential
@@ -158,12 +158,13 @@ module puffin_pred #(
     assign read_fire = job_fire & job_reads & ~writer_found;
 
     puffin_mem_top u_mem_top (
-        .clk   (clk),
-        .en    (read_fire | write_valid),
-        .we    (write_valid),
-        .addr  (write_valid ? write_addr : {job_mb_x, job_word}),
-        .wdata (write_data),
-        .rdata (top_rdata)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .en          (read_fire | write_valid),
+        .we          (write_valid),
+        .addr        (write_valid ? write_addr : {job_mb_x, job_word}),
+        .wdata       (write_data),
+        .rdata       (top_rdata)
     );
 
     // The capture register takes the read data straight from the store, on a
@@ -624,7 +625,6 @@ module puffin_pred #(
 
     // SLOT DATA
     always @(posedge clk) begin : slot_data
-        integer n;
         if (job_fire) begin
             slot_tag[in_ptr]     <= job_cmd[59:52];
             slot_kind[in_ptr]    <= job_kind;
@@ -641,14 +641,6 @@ module puffin_pred #(
             slot_writer[in_ptr]  <= writer_slot;
             slot_diff[in_ptr]    <= 12'd0;
         end
-        if (job_fire && writer_now)
-            slot_word[in_ptr] <= final_row;
-        for (n = 0; n < 4; n = n + 1) begin
-            if (edge_fire && word_wait[n] && slot_writer[n] == f)
-                slot_word[n] <= final_row;
-        end
-        if (copy_due)
-            slot_word[copy_slot] <= capture;
         if (head_dc)
             slot_diff[h] <= head_dc_value;
         if (decide) begin
@@ -658,6 +650,34 @@ module puffin_pred #(
         if (finalize)
             slot_dc[x] <= dc_final;
     end
+
+    // SLOT WORDS
+    // Each word is clocked only in the cycles that write it. A copy from the
+    // store takes precedence over a row from the edge path.
+    genvar word_index;
+    generate
+        for (word_index = 0; word_index < 4; word_index = word_index + 1) begin : g_slot_word
+            wire       take_capture = copy_due && copy_slot == word_index;
+            wire       load = (job_fire && writer_now && in_ptr == word_index)
+                           || (edge_fire && word_wait[word_index] && slot_writer[word_index] == f)
+                           || take_capture;
+            wire       word_clk;
+            reg [95:0] word;
+
+            puffin_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gclk        (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= take_capture ? capture : final_row;
+            end
+
+            assign slot_word[word_index] = word;
+        end
+    endgenerate
 
     // PREDICTOR UPDATE
     always @(posedge clk) begin

@@ -250,13 +250,14 @@ module puffin_scan #(
     wire        fifo_read;
 
     puffin_mem_fifo u_mem_fifo (
-        .clk     (clk),
-        .wr_en   (fifo_write),
-        .wr_addr (write_addr),
-        .wr_data (write_word),
-        .rd_en   (fifo_read),
-        .rd_addr (rd_ptr),
-        .rd_data (fifo_rd_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .wr_en       (fifo_write),
+        .wr_addr     (write_addr),
+        .wr_data     (write_word),
+        .rd_en       (fifo_read),
+        .rd_addr     (rd_ptr),
+        .rd_data     (fifo_rd_data)
     );
 
     // BANK CONTROL
@@ -335,18 +336,38 @@ module puffin_scan #(
     // DESCRIPTORS
     // Slots are taken in block order and marked complete when the block's
     // last word is written, which may be out of order.
-    reg [7:0]  desc_mask   [0:DESC_DEPTH-1];
-    reg        desc_column [0:DESC_DEPTH-1];
-    reg [7:0]  desc_tag    [0:DESC_DEPTH-1];
-    reg [DESC_DEPTH-1:0] desc_done;
+    // Each descriptor is clocked only when it is taken.
+    wire [7:0] desc_mask   [0:DESC_DEPTH-1];
+    wire       desc_column [0:DESC_DEPTH-1];
+    wire [7:0] desc_tag    [0:DESC_DEPTH-1];
+    reg  [DESC_DEPTH-1:0] desc_done;
 
-    always @(posedge clk) begin
-        if (place_fire) begin
-            desc_mask[desc_wr_ptr]   <= place_mask;
-            desc_column[desc_wr_ptr] <= place_column;
-            desc_tag[desc_wr_ptr]    <= bank_tag[place_ptr];
+    genvar d;
+    generate
+        for (d = 0; d < DESC_DEPTH; d = d + 1) begin : g_desc
+            wire      desc_clk;
+            reg [7:0] mask;
+            reg       column;
+            reg [7:0] tag;
+
+            puffin_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (place_fire && desc_wr_ptr == d),
+                .test_enable (scan_en),
+                .gclk        (desc_clk)
+            );
+
+            always @(posedge desc_clk) begin
+                mask   <= place_mask;
+                column <= place_column;
+                tag    <= bank_tag[place_ptr];
+            end
+
+            assign desc_mask[d]   = mask;
+            assign desc_column[d] = column;
+            assign desc_tag[d]    = tag;
         end
-    end
+    endgenerate
 
     wire [7:0] head_mask    = desc_mask[desc_rd_ptr];
     wire       head_column  = desc_column[desc_rd_ptr];
@@ -444,18 +465,31 @@ module puffin_scan #(
     wire [11:0] row_first  = token_column ? column_now[12*token_number +: 12] : row_data[11:0];
     wire [95:0] row_built  = {row_data[95:12], row_first};
 
-    always @(posedge clk) begin
-        if (token_col_read)
-            column_hold <= fifo_rd_data;
+    wire column_clk;
+
+    puffin_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (token_col_read),
+        .test_enable (scan_en),
+        .gclk        (column_clk)
+    );
+
+    always @(posedge column_clk) begin
+        column_hold <= fifo_rd_data;
     end
 
     // OUTPUT REGISTER AND SKID
     reg [95:0] out_data;
     reg        out_last;
     reg [7:0]  out_tag;
-    reg [95:0] skid_data [0:1];
-    reg        skid_last [0:1];
-    reg [7:0]  skid_tag  [0:1];
+    reg [95:0] skid0_data;
+    reg        skid0_last;
+    reg [7:0]  skid0_tag;
+    reg [95:0] skid1_data;
+    reg        skid1_last;
+    reg [7:0]  skid1_tag;
+    wire       skid0_clk;
+    wire       skid1_clk;
 
     wire arrive   = token_valid & token_row;
     wire out_free = ~out_valid | coef_ready;
@@ -480,23 +514,45 @@ module puffin_scan #(
                 out_last <= token_last;
                 out_tag  <= token_tag;
             end else begin
-                out_data     <= skid_data[0];
-                out_last     <= skid_last[0];
-                out_tag      <= skid_tag[0];
-                skid_data[0] <= skid_data[1];
-                skid_last[0] <= skid_last[1];
-                skid_tag[0]  <= skid_tag[1];
-                if (arrive) begin
-                    skid_data[skid_count[1]] <= row_built;
-                    skid_last[skid_count[1]] <= token_last;
-                    skid_tag[skid_count[1]]  <= token_tag;
-                end
+                out_data <= skid0_data;
+                out_last <= skid0_last;
+                out_tag  <= skid0_tag;
             end
-        end else if (arrive) begin
-            skid_data[skid_count[0]] <= row_built;
-            skid_last[skid_count[0]] <= token_last;
-            skid_tag[skid_count[0]]  <= token_tag;
         end
+    end
+
+    // Each skid entry is clocked only when it is written. Entry 0 takes
+    // entry 1 as the output register drains it, unless an arriving row
+    // lands in entry 0 in the same cycle.
+    wire skid_shift = out_free & (skid_count != 2'd0);
+    wire skid_load0 = skid_shift | (~out_free & arrive & ~skid_count[0]);
+    wire skid_load1 = arrive & ((skid_shift & skid_count[1]) | (~out_free & skid_count[0]));
+    wire skid_pass  = skid_shift & ~(arrive & ~skid_count[1]);
+
+    puffin_clock_gate u_skid0_gate (
+        .clk         (clk),
+        .enable      (skid_load0),
+        .test_enable (scan_en),
+        .gclk        (skid0_clk)
+    );
+
+    puffin_clock_gate u_skid1_gate (
+        .clk         (clk),
+        .enable      (skid_load1),
+        .test_enable (scan_en),
+        .gclk        (skid1_clk)
+    );
+
+    always @(posedge skid0_clk) begin
+        skid0_data <= skid_pass ? skid1_data : row_built;
+        skid0_last <= skid_pass ? skid1_last : token_last;
+        skid0_tag  <= skid_pass ? skid1_tag  : token_tag;
+    end
+
+    always @(posedge skid1_clk) begin
+        skid1_data <= row_built;
+        skid1_last <= token_last;
+        skid1_tag  <= token_tag;
     end
 
     assign coef_valid = out_valid;

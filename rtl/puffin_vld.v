@@ -133,6 +133,7 @@ module puffin_vld #(
     puffin_ctl u_ctl (
         .clk         (clk),
         .rst_n       (rst_core_n),
+        .scan_en     (scan_en),
         .cmd_valid   (cmd_valid),
         .cmd_ready   (cmd_ready),
         .cmd_data    (cmd_data),

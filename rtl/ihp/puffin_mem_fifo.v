@@ -1,6 +1,7 @@
 // Coefficient FIFO store, 256 x 96, on three IHP two-port macros.
 module puffin_mem_fifo (
     input  wire        clk,
+    input  wire        test_enable,                // unused on this kit
     input  wire        wr_en,
     input  wire [7:0]  wr_addr,
     input  wire [95:0] wr_data,

@@ -1,6 +1,7 @@
 // Top-predictor store, 512 x 96, on two IHP single-port macros.
 module puffin_mem_top (
     input  wire        clk,
+    input  wire        test_enable,                // unused on this kit
     input  wire        en,
     input  wire        we,
     input  wire [8:0]  addr,

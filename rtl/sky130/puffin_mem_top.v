@@ -1,6 +1,7 @@
 // Top-predictor store, 512 x 96, on three sky130 dual-port macros.
 module puffin_mem_top (
     input  wire        clk,
+    input  wire        test_enable,
     input  wire        en,
     input  wire        we,
     input  wire [8:0]  addr,
@@ -8,10 +9,19 @@ module puffin_mem_top (
     output wire [95:0] rdata
 );
 
-    // Port 0 serves every access. Port 1 is held deselected with its clock
-    // tied low.
+    // Port 0 serves every access, on a clock that runs only in cycles with
+    // an access. Port 1 is held deselected with its clock tied low.
+    wire port0_clk;
+
+    puffin_clock_gate u_port0_gate (
+        .clk         (clk),
+        .enable      (en),
+        .test_enable (test_enable),
+        .gclk        (port0_clk)
+    );
+
     sky130_sram_2kbyte_1rw1r_32x512_8 u_sram0 (
-        .clk0   (clk),
+        .clk0   (port0_clk),
         .csb0   (~en),
         .web0   (~we),
         .wmask0 (4'b1111),
@@ -25,7 +35,7 @@ module puffin_mem_top (
     );
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_sram1 (
-        .clk0   (clk),
+        .clk0   (port0_clk),
         .csb0   (~en),
         .web0   (~we),
         .wmask0 (4'b1111),
@@ -39,7 +49,7 @@ module puffin_mem_top (
     );
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_sram2 (
-        .clk0   (clk),
+        .clk0   (port0_clk),
         .csb0   (~en),
         .web0   (~we),
         .wmask0 (4'b1111),
