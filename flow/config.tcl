@@ -98,6 +98,16 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 set sram_clock_buffer sky130_fd_sc_hd__buf_8
 
+# Insertion target: the mean clk arrival of release 1.0 at sign-off, 3.762 ns
+# at ss and 1.402 ns at ff, within 0.10 and 0.05 ns. The tree is judged on
+# placement estimates, which read ss 0.137 ns early and ff 0.035 ns late
+# against sign-off's extraction on the routed layout (first gated tree,
+# RTL ed0f75f), so the aim is set off by as much.
+set clock_arrival_aim    {slow 3.625 fast 1.437}
+set clock_arrival_window {slow 0.10 fast 0.05}
+set clock_delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set clock_delay_limit 6
+
 # TIMING REPAIR
 # Hold is padded to 0.15 ns on estimated wires, and only to 0.05 ns in the
 # ECO on extracted ones.
