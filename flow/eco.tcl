@@ -71,20 +71,36 @@ proc npc_pairs {block file} {
 
 set mirrored {R0 MY MY R0 MX R180 R180 MX}
 set npc_cells {}
-for {set round 0} {$round < 3} {incr round} {
+set tried {}
+for {set round 0} {$round < 2} {incr round} {
     set pairs [npc_pairs $block $build/5_3_placement.txt]
     if {[llength $pairs] == 0} break
     foreach pair $pairs {
-        set inst [$block findInst [lindex $pair 1]]
+        # A pair that stays after its second cell was mirrored gets its first
+        # cell mirrored next.
+        set which [expr {[dict exists $tried $pair] ? 0 : 1}]
+        dict set tried $pair 1
+        set inst [$block findInst [lindex $pair $which]]
         set location [$inst getLocation]
         $inst setOrient [dict get $mirrored [$inst getOrient]]
         $inst setLocation {*}$location
         lappend npc_cells [$inst getName]
-        puts "eco: [$inst getName] mirrored for npc.2 beside [lindex $pair 0]"
+        puts "eco: [$inst getName] mirrored for npc.2 beside [lindex $pair [expr {1 - $which}]]"
     }
 }
+
+# A cell between two others can carry tabs on both sides, so that no
+# mirroring clears both. Such pairs get a free site beside each cell.
+set pairs [npc_pairs $block $build/5_3_placement.txt]
+if {[llength $pairs]} {
+    set padded [lsort -unique [concat {*}$pairs]]
+    set_placement_padding -instances $padded -left 1 -right 1
+    detailed_placement
+    lappend npc_cells {*}$padded
+    puts "eco: [llength $padded] cells kept a site apart for npc.2: $padded"
+}
 if {[llength [npc_pairs $block $build/5_3_placement.txt]]} {
-    error "eco: npc.2 notches remain after three rounds"
+    error "eco: npc.2 notches remain after mirroring and spacing"
 }
 
 # Every net at a new, resized, moved or removed cell loses its wires and is
