@@ -210,6 +210,39 @@ foreach master $masters {
     }
 }
 
+# CLOCK GATE ENABLES
+# Setup at ss and hold at ff at the enable pin of every clock gate, with the
+# flops and SRAM clock pins behind it.
+set gates {}
+foreach cell [get_cells -quiet -filter "ref_name =~ *clkp*"] {
+    set name [get_full_name $cell]
+    set pin [get_pins -quiet $name/GATE]
+    if {![llength $pin]} {
+        error "clock gate $name has no GATE pin"
+    }
+    set row [dict create gate $name master [get_property $cell ref_name]]
+    if {[tied $pin]} {
+        dict set row tied 1
+        lappend gates $row
+        continue
+    }
+    foreach {check corner side} [list setup $setup_corner max hold $hold_corner min] {
+        if {$corner ni $corners} continue
+        set paths [find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1]
+        if {![llength $paths]} {
+            error "clock gate $name: no $check path to its enable at $corner"
+        }
+        dict set row $check [get_property [lindex $paths 0] slack]
+        if {$check eq "setup"} {
+            dict set row start [get_full_name [get_property [lindex $paths 0] startpoint]]
+        }
+    }
+    lappend gates $row
+}
+if {![llength $gates]} {
+    error "no clock gate in the layout"
+}
+
 # TABLES
 proc slack_text {row key} {
     if {[dict exists $row $key]} {
@@ -352,6 +385,24 @@ foreach master $masters {
     }
 }
 lappend output [rule $widths]
+
+lappend output ""
+set widths {48 26 9 9 50}
+lappend output [rule $widths]
+lappend output [line $widths {"Clock gate" Cell "Setup ss" "Hold ff" "Worst setup startpoint"}]
+lappend output [rule $widths]
+foreach row [lsort -command {apply {{a b} {
+        expr {[dict exists $a setup] && [dict exists $b setup] ? ([dict get $a setup] < [dict get $b setup] ? -1 : 1) : 0}}}} $gates] {
+    if {[dict exists $row tied]} {
+        lappend output [line $widths [list [dict get $row gate] [dict get $row master] tied tied -]]
+        continue
+    }
+    lappend output [line $widths [list [dict get $row gate] [dict get $row master] [slack_text $row setup] \
+        [slack_text $row hold] [expr {[dict exists $row start] ? [dict get $row start] : "n/r"}]]]
+}
+lappend output [rule $widths]
+set row [worst $gates setup]
+lappend output "Worst setup at a clock gate enable: [slack_text $row setup] ns at [dict get $row gate], [llength $gates] gates"
 
 set channel [open $table_file w]
 puts $channel [join $output "\n"]
