@@ -197,6 +197,8 @@ include scripts/cells.mk
 include scripts/ihp.mk
 include scripts/record.mk
 include scripts/sram.mk
+include scripts/exceptions.mk
+include scripts/gates.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
