@@ -56,6 +56,93 @@ global-route estimate in every build. The fast corner is estimated with the maxi
 hold a little better than it is until the ECO times it with the minimum
 rules.
 
+Constraints
+-----------
+
+The block is timed in two modes, each with its own file that sets the mode
+and reads the common SDC. The functional mode holds ``scan_en`` and
+``test_mode`` low, and the shift mode holds both high with every period at
+40 ns. The layout itself is built in a third mode with both test pins free.
+Ten lines of the SDC are timing exceptions. Eight run in the functional and
+shift modes, and the two on ``test_mode`` run in the layout's mode only.
+
+Every crossing between ``clk`` and ``pclk`` goes through the commit handshake.
+The request and the acknowledge pass two-stage synchronizers. The pending
+set (``pending_set``) is a qualified copy of the APB hold registers, loaded
+through a clock gate that opens only once the request has been synchronized,
+so the hold registers are stable when it samples them. The core reset also
+clears six ``pclk`` registers of the handshake: its own synchronizer
+(``u_core_seen``), and the request, the replay flag and the acknowledge
+synchronizer, which are reset only while both resets are asserted. Each path is therefore bounded by one period of the
+capturing clock, with clock latency left out, and has no hold check. Both
+resets are asserted asynchronously and released through two-stage
+synchronizers, and their port paths are bounded in the same way. In the shift
+mode ``test_mode`` bypasses the synchronizers, so ``rst_n`` and ``presetn``
+reach every reset pin of their domain directly.
+
+``make exception-report`` (``scripts/exceptions.tcl``) reads a routed
+layout in each mode, ties every exception that runs to its line of the SDC,
+and counts the endpoints under it by group, for setup at ss and hold at ff.
+It stops on an SDC line that it cannot classify, on an exception kind that
+it cannot count, and on totals that do not add up. The counts below are from
+the release 1.0 layout. An endpoint under two exceptions counts in both
+rows. Worst slacks are in ns, and a false path has none.
+
+==== ================================= ==================== ==================== ==================================
+No.  SDC command                       Functional mode      Shift mode           Reason
+==== ================================= ==================== ==================== ==================================
+E1   ``set_max_delay                   clk to pclk: 7       clk to pclk: 1       The acknowledge into its
+     -ignore_clock_latency             (1 data, 6 reset),   (data), +38.511      synchronizer, and the core reset
+     $pclk_period -from clk -to pclk`` +14.446                                   into six pclk registers of the
+                                                                                 handshake
+E2   ``set_false_path -hold            clk to pclk: 7       clk to pclk: 1       Same paths as E1
+     -from clk -to pclk``
+E3   ``set_max_delay                   pclk to clk: 22,     pclk to clk: 22,     The request into its
+     -ignore_clock_latency             +10.659              +37.329              synchronizer, and 21 bits of the
+     $clk_period -from pclk -to clk``                                            qualified copy ``pending_set``
+E4   ``set_false_path -hold            pclk to clk: 22      pclk to clk: 22      Same paths as E3
+     -from pclk -to clk``
+E5   ``set_max_delay                   rst_n to clk: 2      rst_n to clk: 463,   Reset release through the
+     -ignore_clock_latency             (reset), +13.399,    +11.257, rst_n to    synchronizer, and in the shift
+     $clk_period -from rst_n``         and the bypass mux   pclk: 6, +14.872     mode every reset pin through the
+                                       input, +12.991       (all reset)          bypass
+E6   ``set_false_path -hold            no path              rst_n to clk: 463,   Same paths as E5, with no
+     -from rst_n``                                          rst_n to pclk: 6     removal check
+E7   ``set_max_delay                   presetn to pclk: 2   presetn to pclk: 63  As E5, for the APB reset
+     -ignore_clock_latency             (reset), +20.021,    (62 reset, 1 clock
+     $pclk_period -from presetn``      and the bypass mux   gate enable),
+                                       input, +19.680       +20.424
+E8   ``set_false_path -hold            no path              presetn to pclk: 63  Same paths as E7
+     -from presetn``
+E9   ``set_max_delay                   not run              not run              Layout mode only, where the free
+     -ignore_clock_latency                                                       ``test_mode`` reaches every reset
+     $clk_period -from test_mode``                                               pin through the bypass
+E10  ``set_false_path -hold            not run              not run              Same as E9
+     -from test_mode``
+==== ================================= ==================== ==================== ==================================
+
+In the functional mode ``rst_n`` and ``presetn`` have no input delay, so only
+E5 and E7 time them and E6 and E8 find no hold path. E5 and E7 then also end
+at the unused input of the bypass mux (``A1`` of the mux after each
+synchronizer), which case analysis blocks. In the shift mode both ports count
+from the clock edge like every other port. Four reset pins of the APB
+registers are reached from both resets, so they stand under E5 and E7.
+
+========================================= ============ ============ ============ ============
+Endpoints                                 Func setup   Func hold    Shift setup  Shift hold
+========================================= ============ ============ ============ ============
+With a path, false paths included         21,282       21,276       21,280       21,280
+With a check                              21,282       21,272       21,280       20,751
+Under one or more exceptions              35           29           551          551
+Under no exception                        21,247       21,247       20,729       20,729
+Under two exceptions                      0            0            4            4
+========================================= ============ ============ ============ ============
+
+Endpoints are register data and reset pins, SRAM pins, clock gate enables
+and output ports, and in the functional mode the two mux inputs above.
+Every endpoint on a side is either under no exception or under one or more,
+and the report checks that these add up to the endpoints with a path.
+
 Clock tree
 ----------
 
