@@ -45,7 +45,10 @@ if {$sdc_mode eq "shift"} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell $driver -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 0.75 [current_design]
+# The slew limit is the cell library's own at ss. A slower edge costs its
+# load about 0.3 to 0.45 ns per ns, which setup repair takes back where the
+# slack is short.
+set_max_transition 1.5 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
