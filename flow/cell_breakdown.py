@@ -39,7 +39,7 @@ TOOL_NAMES = [
     (re.compile(r"^FILLER_"), "fill"),
     (re.compile(r"^ANTENNA_"), "antenna diodes"),
     (re.compile(r"^(antload|antbuf)\d+$"), "antenna loads and repeaters"),
-    (re.compile(r"^(clkbuf_|clkload\d|clk_root_buffer$)"), "clock tree buffers"),
+    (re.compile(r"^(clkbuf_|clkload\d|clk_delay_\d+$)"), "clock tree buffers"),
     (re.compile(r"^hold\d+$"), "hold buffers"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^scan_out_buffer_\d+$"), "scan-out buffers"),

@@ -80,6 +80,11 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 set place_density 0.45
 set place_seed  1
 set setup_margin 0.0
+
+# Before routing, setup is repaired to 0.3 ns, which the routed wires and the
+# tree's final form take back in part. The ECO and global route repair to 0.
+set place_setup_margin 0.3
+
 # Extracted slews of the routed block stayed within 11% of the placement
 # estimates on 99% of the nets above 0.4 ns, and the ECO repairs the rest on
 # extracted wires.
@@ -97,7 +102,6 @@ set clock_skew  0.15
 # smaller clock buffers than clusters bounded by count alone.
 set clock_cluster_size 30
 set clock_cluster_diameter 80
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 set sram_clock_buffer sky130_fd_sc_hd__buf_8
 

@@ -3,33 +3,7 @@ set database $build/3_5_place_detail.odb
 set corners {slow fast}
 source flow/open.tcl
 
-# CLOCK ROOT
-# The clk pin sits at the north-east end of the pin row, while the centre of
-# its sinks lies in the middle channel. A root buffer at that centre starts
-# the tree there, so the far south-west corner is 1.9 mm from the root in
-# place of 2.9 mm from the pin.
 set block [ord::get_db_block]
-set clock_net [$block findNet clk]
-set sum_x 0
-set sum_y 0
-set sinks [$clock_net getITerms]
-foreach sink $sinks {
-    set box [[$sink getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_root_buffer]
-$root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-$root setPlacementStatus PLACED
-set root_net [odb::dbNet_create $block clk_root]
-$root_net setSigType CLOCK
-foreach sink $sinks {
-    $sink disconnect
-    $sink connect $root_net
-}
-[$root findITerm X] connect $root_net
-[$root findITerm A] connect $clock_net
-global_connect
 
 # CLOCK GATES
 # Each gate stands at the centre of the clock pins that it drives, so that
