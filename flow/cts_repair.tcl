@@ -9,7 +9,7 @@ source flow/open.tcl
 # pass each. Hold keeps a margin for the routed wires to come.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 """Run-time copies of the sky130 SRAM views for the layout flow.
 
-The Liberty copy drops the 0.04 ns max_transition of the address and mask
-pins, which no cell meets at ss and which stops repair. The SDC sets the limit
-that the flow repairs to, and sign-off lists these pins as macro pins.
+The Liberty copy replaces the 0.04 ns max_transition of the address and mask
+pins, which no cell meets at ss and which stops repair, by the macro's own
+default_max_transition (0.5 ns), and gives the data, select and write-enable
+pins the same limit, which the timer would not apply to an input. The views
+are characterized up to 0.04 ns only, so the flow holds every SRAM input to
+that default, well under the design's 1.5 ns. Sign-off lists these pins as
+macro pins held to the SDC's limit.
 
 The LEF copy gives every input pin an ANTENNAGATEAREA, because the kit's LEF
 has none and nets into the macro could otherwise break the antenna rule while
@@ -24,13 +28,36 @@ GATE_AREA = "0.06"
 
 def copy_liberty(source, target):
     text = source.read_text()
-    kept = [line for line in text.splitlines(keepends=True)
-            if not re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line)]
-    dropped = len(text.splitlines()) - len(kept)
-    if dropped == 0:
+    default = re.search(r"default_max_transition\s*:\s*([0-9.]+)\s*;", text)
+    if default is None:
+        raise SystemExit(f"{source}: no default_max_transition")
+    limit = default.group(1)
+    out = []
+    replaced = 0
+    added = 0
+    pending = False
+    for line in text.splitlines(keepends=True):
+        if re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
+            out.append(re.sub(r"0\.04", limit, line))
+            replaced += 1
+            continue
+        group = re.match(r"\s*(bus|pin)\((\w+)", line)
+        if group and not group.group(2).startswith(("din", "csb", "web")):
+            pending = False
+        elif group and not re.search(r"\[", line):
+            pending = True
+        out.append(line)
+        if pending and re.match(r"\s*direction\s*:\s*input\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            out.append(f"{indent}max_transition       : {limit};\n")
+            added += 1
+            pending = False
+    if replaced == 0:
         raise SystemExit(f"{source}: no 0.04 ns max_transition found")
-    target.write_text(f"/* generated-by: flow/macro_views.py from {source.name} */\n" + "".join(kept))
-    return dropped
+    if added == 0:
+        raise SystemExit(f"{source}: no data, select or write-enable input found")
+    target.write_text(f"/* generated-by: flow/macro_views.py from {source.name} */\n" + "".join(out))
+    return replaced + added
 
 
 def copy_lef(source, target):
@@ -84,9 +111,9 @@ def main():
         libs = sorted((kit / "lib").glob(f"{name}_TT_*.lib"))
         if len(libs) != 1:
             raise SystemExit(f"{name}: expected one typical Liberty, found {len(libs)}")
-        dropped = copy_liberty(libs[0], out / libs[0].name)
+        limited = copy_liberty(libs[0], out / libs[0].name)
         added = copy_lef(kit / "lef" / f"{name}.lef", out / f"{name}.lef")
-        print(f"{name}: {dropped} slew limits dropped, {added} input pins given a gate area")
+        print(f"{name}: {limited} input slew limits set, {added} input pins given a gate area")
 
     cell_lef = pathlib.Path(args.cell_lef)
     dropped = copy_cell_lef(cell_lef, out / "cells" / cell_lef.name)
