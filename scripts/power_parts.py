@@ -17,7 +17,7 @@ CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 BUFFER = re.compile(r"__(buf|clkbuf|inv|clkinv|clkinvlp|bufinv|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+$")
 APART = re.compile(r"__(tapvpwrvgnd|fill|decap|diode|conb)_\d+$")
 PARTS = ["flops", "clock tree buffers", "clock gates", "top-store SRAMs", "FIFO SRAMs", "flag-store SRAMs",
-         "buffers and inverters (repair, ports, hold)", "other logic", "taps, diodes, ties"]
+         "buffers and inverters (synthesis, repair, ports, hold)", "other logic", "taps, diodes, ties"]
 
 
 def part_of(name, cell):
@@ -33,7 +33,7 @@ def part_of(name, cell):
     if APART.search(cell):
         return "taps, diodes, ties"
     if BUFFER.search(cell):
-        return "buffers and inverters (repair, ports, hold)"
+        return "buffers and inverters (synthesis, repair, ports, hold)"
     if cell.startswith("sky130_fd_sc_hd__"):
         return "other logic"
     sys.exit(f"power_parts: {name} ({cell}) fits no part")
