@@ -1,16 +1,16 @@
 name,figure,value
 puffin_vld,bench_block_gap_cycles,1
 puffin_vld,bench_cycles_per_mb,49.3
-puffin_vld,cell_area_um2,549294
+puffin_vld,cell_area_um2,500574
 puffin_vld,core_area_um2,5.4485e+06
 puffin_vld,die_area_um2,5.55416e+06
-puffin_vld,excepted_endpoints,1192
+puffin_vld,excepted_endpoints,1196
 puffin_vld,exceptions,12
-puffin_vld,hold_slack_ns,0.086931
+puffin_vld,hold_slack_ns,0.078552
 puffin_vld,max_delays_ns,73.33
 puffin_vld,period_ns,13.33
-puffin_vld,power_mw,78.4585
-puffin_vld,setup_slack_ns,0.58159
-puffin_vld,synth_cells,37915
-puffin_vld,timed_endpoints,42562
-puffin_vld,wire_length_um,3.41667e+06
+puffin_vld,power_mw,61.3081
+puffin_vld,setup_slack_ns,0.704675
+puffin_vld,synth_cells,36007
+puffin_vld,timed_endpoints,41462
+puffin_vld,wire_length_um,3.24075e+06
