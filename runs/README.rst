@@ -13,24 +13,34 @@ WNS, TNS and hold are in ns, the area (cells, taps and macros) in um2.
   ff_n40C_1v95. The overflow is the global route's, in tracks over the
   adjusted capacity, and DRC counts the markers of the kit's KLayout deck.
 
-=========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
-Run                         RTL      Flow    Stage  Cells  WNS    TNS   Hold  Overflow DRC  Area (util.)
-=========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
-density 0.62                18c1bfc  n/r     placed 34,541 1.497  0     0.230 n/r      --   2,543,791 (46.7%)
-density 0.45                18c1bfc  n/r     placed 34,541 1.906  0     0.325 n/r      --   2,539,723 (46.6%)
-density 0.45, pins moved    18c1bfc  n/r     placed 34,541 1.524  0     0.321 0.0993   --   2,538,231 (46.6%)
-one repair pass             05b4162  n/r     placed 37,061 1.884  0     0.308 0.0998   --   2,567,870 (47.1%)
-second repair after legal.  05b4162  9db3b47 placed 37,061 1.884  0     0.308 0.0998   --   2,567,873 (47.1%)
-first sign-off              9dc9bc1+ 6f60a64 routed 37,719 0.870  0     0.135 n/r      0    2,646,725 (48.6%)
-second sign-off             d7ec242  6c683ac routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
-third sign-off              d7ec242  23b50ec routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
-fourth sign-off, PASS       d7ec242  ee8e4ae routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
-closure, first run          d7ec242  37dc932 routed 37,915 0.581  0     0.087 0        1    2,641,694 (48.5%)
-closure sign-off, PASS      d7ec242  834e947 routed 37,915 0.582  0     0.087 0        0    2,641,694 (48.5%)
-release 1.0, PASS           d7ec242  dc39ffd routed 37,915 0.582  0     0.087 0        0    2,641,694 (48.5%)
-=========================== ======== ======= ====== ====== ====== ===== ===== ======== ==== ===================
+=========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
+Run                         RTL      Flow     Stage  Cells  WNS    TNS   Hold  Overflow DRC  Area (util.)
+=========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
+density 0.62                18c1bfc  n/r      placed 34,541 1.497  0     0.230 n/r      --   2,543,791 (46.7%)
+density 0.45                18c1bfc  n/r      placed 34,541 1.906  0     0.325 n/r      --   2,539,723 (46.6%)
+density 0.45, pins moved    18c1bfc  n/r      placed 34,541 1.524  0     0.321 0.0993   --   2,538,231 (46.6%)
+one repair pass             05b4162  n/r      placed 37,061 1.884  0     0.308 0.0998   --   2,567,870 (47.1%)
+second repair after legal.  05b4162  9db3b47  placed 37,061 1.884  0     0.308 0.0998   --   2,567,873 (47.1%)
+first sign-off              9dc9bc1+ 6f60a64  routed 37,719 0.870  0     0.135 n/r      0    2,646,725 (48.6%)
+second sign-off             d7ec242  6c683ac  routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
+third sign-off              d7ec242  23b50ec  routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
+fourth sign-off, PASS       d7ec242  ee8e4ae  routed 37,763 0.266  0     0.133 0        0    2,655,561 (48.7%)
+closure, first run          d7ec242  37dc932  routed 37,915 0.581  0     0.087 0        1    2,641,694 (48.5%)
+closure sign-off, PASS      d7ec242  834e947  routed 37,915 0.582  0     0.087 0        0    2,641,694 (48.5%)
+release 1.0, PASS           d7ec242  dc39ffd  routed 37,915 0.582  0     0.087 0        0    2,641,694 (48.5%)
+gated RTL, insertion target ed0f75f  2c18b85+ routed 36,281 0.356  0     0.080 1        --   2,630,455 (48.3%)
+1.5 ns slew, no root buffer ed0f75f  e63f0c4- routed 36,007 0.747  0     0.066 1        --   2,596,971 (47.7%)
+release 1.1 sign-off, PASS  ed0f75f  90d1c35  routed 36,007 0.705  0     0.079 1        0    2,592,974 (47.6%)
+=========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last row is the present flow. The closure runs are ``make signoff`` in
+The last row is the present flow. The three rows of release 1.1 are runs 3,
+5 and 6 of ``power_recovery.rst``: the first two were judged by sign-off's
+power, clock, slack, electrical and placement checks alone (DRC not run),
+and the last is ``make signoff`` from a clean checkout (``release_1_1.rst``).
+2c18b85+ is that commit with the ECO's NPC spacing (483216d) not yet
+committed, and e63f0c4- that commit without the kept port nets, which is
+why that run failed sign-off's electrical check on two port buffers. Their
+global routes left one track of overflow, which detailed routing cleared. The closure runs are ``make signoff`` in
 a clean checkout, with the limits of the RTL freeze. The first failed on one
 DRC marker (npc.2) and the second gave SIGNOFF PASS
 (``signoff_closure.rst``). The release run judged the second one's build
@@ -75,5 +85,11 @@ Records
   the NPC notch fix.
 * ``release.rst``: the release 1.0 run and what differed from the closure
   sign-off.
+* ``power_recovery.rst``: the power recovery of release 1.1, power by part
+  and cells by kind before and after, the new clock gates with their flops
+  and duty, what each change gained and lost, and what shows that the
+  function did not change.
+* ``release_1_1.rst``: the release 1.1 sign-off from a clean checkout and
+  the release run.
 * ``signoff.csv``: the sign-off figures that the record check compares,
-  written by the closure sign-off.
+  written by the release 1.1 sign-off.
