@@ -243,6 +243,13 @@ output register. Two skid registers sit behind it, and a row is fetched only
 while the output register, the skid registers and the row in flight leave room,
 so the read never waits on ``coef_ready``.
 
+Each descriptor, each skid register and the column word are clocked by a gate
+of their own (``g_desc[i].u_gate``, ``u_skid0_gate``, ``u_skid1_gate``,
+``u_column_gate``), enabled only in the cycles that write them, and so are the
+four slot words of the prediction (``g_slot_word[i].u_gate``). On sky130 the
+FIFO's write and read ports and the top store's port are clocked only in the
+cycles with an access (*Port record*).
+
 Block timing
 ------------
 

@@ -84,3 +84,43 @@ H2. The port record listed the macros but no       moderate  A generated list of
 clock-gate instance, neither the RTL's nor those             the sky130 and IHP netlists, with its cell and the flops it  ``make check-port-record`` in
 that synthesis inferred                                      drives, included in *Port record*.                           ``make signoff``
 ================================================== ========= ============================================================ ==============================================
+
+Release 1.1: power recovery
+---------------------------
+
+The plan for release 1.1 (power recovery with the function, outline, pins,
+macro places, grid and chains of release 1.0) was reviewed in the same way
+before the RTL changed. The SRAM port gating was worked cycle by cycle and
+held, and three faults were found (P1 to P3). The release review of 1.0 added
+two findings on the constraints (X1, X2). The runs are named in
+``runs/power_recovery.rst``.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+P1. An upper bound of 3.76 ns on the mean clk      serious   The tree is built to an insertion target: after the tree,    the release 1.1 sign-off's
+arrival fails the unchanged 1.0 layout by 2 ps,              delay cells go in behind the clk pin until the slow and      ``clock_arrival_clk_*`` figures against 1.0's,
+and a one-sided bound passes a tree 0.36 ns                  fast means are nearest to the aim (``flow/cts.tcl``). The    as goals in ``signoff/puffin_vld.toml``
+early, which takes that much outside setup and               goals hold the arrival within 0.10 ns of 3.762 ns at ss and  (3.662 to 3.862 ns at ss, 1.352 to 1.452 ns
+hold from the SoC                                            0.05 ns of 1.402 ns at ff. The gated tree first reached      at ff)
+                                                             4.55 ns at ss; gates at the centres of their sinks and no
+                                                             root buffer brought it under the aim.
+P2. Register gating by synthesis inference adds    serious   The groups are gated in the RTL through                      ``make gate-duty``, ``make gate-flops``;
+nothing (it inferred gates only in the APB                   ``puffin_clock_gate``: 32 descriptors of 17 flops, four      power by part before and after in
+unit), and the 7.0 mW clock power target was                 slot words of 96, two skid entries of 105, ``column_hold``   ``runs/power_recovery.rst``
+not reachable                                                (96) and the pending and active parameter sets (21 each).
+                                                             The bank registers keep their one gate. The clock power
+                                                             target is 8.0 mW.
+P3. The SRAM gates need ``scan_en``, which the     moderate  Both kits' top-store and FIFO wrappers take a                IHP synthesis and ``make compare-ihp``,
+shared units cannot pass to an IHP wrapper                   ``test_enable`` port, unused on IHP. The three new gates     ``make scan-sim`` through all eight chains,
+without the port                                             (``u_port0_gate``, ``u_write_gate``, ``u_read_gate``) join   ``make check-port-record``, in ``make signoff``
+                                                             the port record.
+X1. 1,192 of 42,562 endpoints are timed under      moderate  ``make exception-report`` ties each exception to its SDC     section *Constraints* of the layout note
+the exceptions, and no document says which                   line and counts its endpoints by group and mode, for setup
+exception covers which                                       at ss and hold at ff, with its reason.
+X2. The maximum transition of 0.75 ns and the      moderate  Derived from the library and measured estimates: 1.5 ns,     section *Repair and margins* of the layout
+20% repair margin had no derivation, and                     the ss library's own limit, with a 10% margin that covers    note; the release
+10,534 electrical repair buffers remained                    99% of the spread of extracted against estimated slew. The   1.1 sign-off's ``placed_cells``
+                                                             SRAM inputs are held to 0.5 ns. Placed cells fell from
+                                                             52,932 to 45,395.
+================================================== ========= ============================================================ ==============================================

@@ -8,12 +8,21 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
-The figures are those of the closure sign-off (834e947) unless a figure
-names another source. That run of ``make signoff`` from a clean checkout of
-commit 834e947 (RTL d7ec242) gave SIGNOFF PASS with 29 checks passed
-(*Closure sign-off*). The figures that depend on the
-clock tree, timing or power are kept in the two tables of "Figures" below,
-so they can be replaced as one when the layout is built again.
+The figures are those of the release 1.1 sign-off (90d1c35) unless a
+figure names another source. That run of ``make signoff`` from a clean
+checkout of commit 90d1c35 (RTL ed0f75f) gave SIGNOFF PASS with 29
+checks passed (*Power recovery for release 1.1*, "Release 1.1 sign-off").
+The figures that depend on the clock tree, timing or power are kept in the
+two tables of "Figures" below, so they can be replaced as one when the
+layout is built again. The tables give the figures of release 1.0, from the
+closure sign-off (834e947, RTL d7ec242), beside them.
+
+Release 1.1 keeps the outline, pins, power grid, eight scan chains and port
+budgets of release 1.0 and draws less power, because the SRAM port clocks
+and the register groups that load on an enable are gated. For the SoC this
+changes the clock arrivals (``clk`` stays within a window of its release
+1.0 figures, ``pclk`` does not), the maximum transition of the constraints,
+the currents of the power feed and the hand-off views.
 
 Views
 -----
@@ -39,16 +48,25 @@ File                                    Target                     Use
 ``puffin_vld_ihp.v``                    ``handoff-ihp``            the IHP reference netlist, synthesized only
 ======================================= ========================== =============================================
 
+The IHP netlist is synthesized from the same RTL. Its top-store and FIFO
+wrappers clock the SRAMs directly and leave their test enable input unused,
+so only the sky130 block gates the SRAM clocks. ``make compare-ihp``, run by
+``make signoff``, gave the same bench results on the IHP and the sky130
+netlists in all 12 runs.
+
 Each timing view is written with one corner loaded, from the mode's SDC
 without its driving cells. ``make check-views``, part of ``make signoff``,
 times the block in OpenSTA at each view's corner and mode and compares every
 port's setup, hold and clock-to-output with the view. A view may ask at most
 20 ps less than the block needs (which would hide a miss at the SoC) and at
 most 50 ps more (which costs margin only). The views come from the router's
-timer, which reads one gate of the ``pwrite`` hold path 29 ps faster than
-OpenSTA at ss (*Hand-off views*). On the layout of the closure sign-off
-(834e947) all five views passed. The ss views ask 30 ps more hold of
-``pwrite`` than the block needs, and every other difference was under 15 ps.
+timer, which on the layout of 37dc932 read one gate of the ``pwrite`` hold
+path 29 ps faster than OpenSTA at ss, so that its views asked 30 ps more
+hold of ``pwrite`` than the block needed (*Hand-off views*). On the layout
+of the release 1.1 sign-off (90d1c35) all five views passed with every
+difference under 8 ps. The largest was 7.6 ps on the late clock-to-output of
+``scan_out[2]`` at ss, and the largest in hold was 2.7 ps less than the
+block needs, on ``scan_in[1]`` at ss.
 The views carry the block's derates in their setup and hold arcs, but not in
 their clock-to-output arcs, so the SoC derates those as any cell's.
 
@@ -83,14 +101,17 @@ centred at y = 65.28 um plus multiples of 54.4 um up to 1642.88 um, and the
 ``VSS`` straps at 38.08 um up to 1615.68 um.
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_2``,
-every output loaded with 20 fF and a maximum transition of 0.75 ns. In the
-routed netlist of the closure sign-off every output leaves through a
-``sky130_fd_sc_hd__buf_1`` at its pin. Every input that is read enters one
-cell, often a hold delay cell, in most cases beside its pin and in all within
-0.3 mm of it, and ``test_mode`` enters two buffers beside its pin. An SoC
-wire or driver beyond these assumptions must therefore be timed with the
-hand-off Liberty. The 26 command
-and APB data bits that the interface ignores have no load inside the block.
+every output loaded with 20 fF and a maximum transition of 1.5 ns (0.75 ns
+in release 1.0). In the routed netlist of the release 1.1 sign-off
+(90d1c35) every output leaves through a ``sky130_fd_sc_hd__buf_1`` within
+14 um of its pin. Every input that is read enters one cell, often a hold
+delay cell, except ``pclk``, which enters two. For all but five inputs that
+cell lies within 20 um of the pin. ``cmd_data[41]`` and ``cmd_data[42]``
+enter a ``buf_2`` 0.42 and 0.43 mm from their pins, ``scan_in[2]`` and
+``scan_in[4]`` a buffer 0.27 and 0.38 mm away, and ``pclk`` drives the APB
+unit's clock gate 0.11 mm away and the root of its tree 0.18 mm away. An SoC wire or driver beyond these assumptions must
+therefore be timed with the hand-off Liberty. The 26 command and APB data
+bits that the interface ignores have no load inside the block.
 
 Clocks
 ------
@@ -106,9 +127,26 @@ clk   13.33 ns     40 ns        7,786 flops and the nine SRAMs
 pclk  20 ns        40 ns        85 flops (APB unit and its synchronizers)
 ===== ============ ============ =========================================
 
-Each clock has one tree inside the block, with the RTL's clock gates and
-those that synthesis inferred (*Port record*, "Instances in the netlists").
-The SoC sees the insertion delay of that tree between the pin and the
+Each clock has one tree inside the block, grown from its pin through the
+RTL's clock gates and those that synthesis inferred (*Port record*,
+"Instances in the netlists"). There are 60 gates, all
+``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on the test enable: 53 on
+``clk`` and 7 on ``pclk`` (the APB unit's own gate and the six that
+synthesis inferred there). 4,812 of the 7,871 flops are behind a gate. The
+SRAM clock pins hang on gates as well, so the SRAMs of the top store and
+the FIFO are clocked only in the cycles with an access. The flag store was
+already behind the bitplane unit's gate in release 1.0.
+
+========== =========== ==========================================
+Store      SRAM port   Gate
+========== =========== ==========================================
+top store  0           ``u_pred.u_mem_top.u_port0_gate``
+FIFO       0 (write)   ``u_scan.u_mem_fifo.u_write_gate``
+FIFO       1 (read)    ``u_scan.u_mem_fifo.u_read_gate``
+flag store 0           ``u_bpl.u_gate``
+========== =========== ==========================================
+
+The SoC sees the insertion delay of the tree between the pin and the
 registers. The first table of "Figures" gives it by clock, corner and mode,
 as the mean arrival at the registers, which the SoC must balance, and as the
 range over the registers. Balance the SoC's tree so that the clock reaches
@@ -116,15 +154,29 @@ range over the registers. Balance the SoC's tree so that the clock reaches
 at the corner being balanced. The hand-off Liberty carries the same tree as
 clock-tree-path arcs from each clock pin, by input slew.
 
+The ``clk`` tree is built to an insertion target, the mean arrival of
+release 1.0 that the SoC balanced to (3.762 ns at ss, 1.402 ns at ff).
+Three delay cells (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_2``) sit between
+the ``clk`` pin and the first buffer of the tree, and sign-off holds the
+mean ``clk`` arrival within 0.10 ns of the target at ss and 0.05 ns at ff.
+The release 1.1 sign-off (90d1c35) read 3.782 ns at ss and 1.424 ns at ff.
+An SoC tree balanced to release 1.0 therefore stays valid for ``clk``, as
+long as the block stays within those windows. ``pclk`` has no target, and
+its mean arrival is later than in release 1.0 by 0.248 ns at ss, 0.128 ns
+at tt and 0.082 ns at ff. An SoC tree balanced to the release 1.0 figures of
+``pclk`` must be balanced again to those of the first table of "Figures",
+or its APB and scan chain 0 paths timed with that difference.
+
 The arrivals count from the clock edge at the input of the ``buf_2`` that the
 constraints put on every input, clock pins included, so they include the
-delay of that driver. The setup reports of the closure sign-off (834e947)
-at ss give that delay as about 0.09 ns for ``clk`` and 0.16 ns for ``pclk``.
-A stronger SoC clock driver gives a shorter delay. Note that ``pclk``
-drives the APB unit's clock gate directly as well as the root of its tree.
+delay of that driver. The timing reports of the release 1.1 sign-off
+(90d1c35) at ss give that delay as about 0.04 ns for ``clk``, whose pin
+drives one ``clkbuf_1`` beside it, and 0.21 to 0.23 ns for ``pclk``, whose
+pin drives the APB unit's clock gate directly as well as the root of its
+tree, a load of 37 fF. A stronger SoC clock driver gives a shorter delay.
 
-The SRAM clock pins are sinks of the same trees, but the mean leaves them
-out, as it does the clock gates.
+The mean and the range count the register clock pins only and leave out
+the SRAM clock pins and the clock gates.
 
 Port budgets
 ------------
@@ -204,8 +256,8 @@ the west and east edges, and must connect both ends of every strap, since the
 IR drop of the sign-off was computed with all of them fed.
 
 We computed the current per strap from the sign-off's power figure at its
-power corner, which for the closure sign-off (834e947) is ss_100C_1v60 at
-1.60 V, the specification's corner, with the workload activity. The IR
+power corner, which for the release 1.1 sign-off (90d1c35) is ss_100C_1v60
+at 1.60 V, the specification's corner, with the workload activity. The IR
 solver takes the cell powers of that run and a 1.60 V supply. The power
 figure counts each SRAM at its typical Liberty power plus the 4 mW of the
 sign-off's limits. Divided by the supply of the
@@ -232,22 +284,28 @@ Scan
 The block has full scan in eight chains, stitched at layout. Every flip-flop
 is a scan flop, and no chain crosses a clock domain, so none has a lockup
 latch. The lengths below are traced in the routed netlist (``6_final.v``) of
-the closure sign-off (834e947), and the shift simulation of that netlist
-(``make scan-sim``, run by ``make signoff``) passed on all eight.
+the release 1.1 sign-off (90d1c35), from each ``scan_in`` pin through the
+scan data inputs and any buffers to its ``scan_out`` pin. The shift
+simulation of that netlist (``make scan-sim``, run by ``make signoff``)
+passed on all eight and found the same lengths.
 
 ===== ======= ================ ================= ========
 Chain Clock   Input            Output            Flops
 ===== ======= ================ ================= ========
 0     pclk    ``scan_in[0]``   ``scan_out[0]``   85
 1-4   clk     ``scan_in[1-4]`` ``scan_out[1-4]`` 1,112
-5, 6  clk     ``scan_in[5-6]`` ``scan_out[5-6]`` 1,113
-7     clk     ``scan_in[7]``   ``scan_out[7]``   1,112
+5     clk     ``scan_in[5]``   ``scan_out[5]``   1,114
+6, 7  clk     ``scan_in[6-7]`` ``scan_out[6-7]`` 1,112
 ===== ======= ================ ================= ========
+
+Chain 5 holds one flop more and chain 6 one fewer than in release 1.0, where
+each held 1,113.
 
 * Shift runs with ``scan_en`` and ``test_mode`` both high and both clocks at
   40 ns (25 MHz). Functional operation holds both low.
-* ``scan_en`` holds every clock gate open, through its test enable, and
-  reaches the flops through a buffer tree inside the block.
+* ``scan_en`` holds every clock gate open through its test enable, the SRAM
+  port gates included, and reaches the flops through a buffer tree inside
+  the block.
 * No chain inverts its data between its ports.
 * ``test_mode`` bypasses both reset synchronizers, so the tester controls the
   resets directly.
@@ -260,86 +318,91 @@ serves every corner with a 10% derate in place of the 5% of the standard
 cells, so every figure that rests on SRAM timing or power is an estimate:
 
 * the setup and hold slack at ss and ff of the paths that start or end at
-  an SRAM. In the closure sign-off (834e947) the worst path into a FIFO SRAM
-  data input has +0.754 ns of setup slack at ss, 0.17 ns above the block's
-  worst path, which runs between two predictor registers;
+  an SRAM. In the release 1.1 sign-off (90d1c35) the worst path into an
+  SRAM, at a FIFO SRAM data input, has +1.005 ns of setup slack at ss,
+  0.30 ns above the block's worst path, which runs between two predictor
+  registers;
 * the hand-off timing models at the slow and fast corners, whose paths
   through the SRAMs use the typical view;
 * the power figure, the currents per strap and the IR drop, which take the
   SRAMs' typical power plus 4 mW each.
 
 The SRAM Liberty also limits the slew at the address and mask pins to
-0.04 ns, which no sky130 cell drives at ss, so sign-off holds those pins to
-the 0.75 ns of the constraints instead. The SRAMs are black boxes in DRC and
-LVS.
+0.04 ns, which no sky130 cell drives at ss (the slowest of those pins reads
+0.33 ns at ss in the release 1.1 sign-off). The layout flow holds every SRAM
+input to 0.5 ns through its own run-time copy of the SRAM Liberty, while
+sign-off holds them to the 1.5 ns of the constraints (*Puffin-VLD clock
+tree, routing and hand-off*, "Repair and margins"). The SRAMs are black
+boxes in DRC and LVS.
 
 Figures
 -------
 
-Clock arrival at the registers in ns, closure sign-off (834e947, RTL
-d7ec242). The mean is the sign-off report's ``clock_arrival_<clock>_<mode>_<corner>_ns``,
-and the range is over the register clock pins of its timing sessions
-(``timing/<mode>/<corner>/sta.tsv``). Both modes use the same trees and gave
-the same figures.
+Clock arrival at the registers in ns, release 1.1 sign-off (90d1c35, RTL
+ed0f75f), with the mean of release 1.0 (closure sign-off, 834e947) beside
+it. The mean is the sign-off report's
+``clock_arrival_<clock>_<mode>_<corner>_ns``, and the range is over the
+register clock pins of its timing sessions (``timing/<mode>/<corner>/sta.tsv``).
+Both modes use the same trees and gave the same figures. The window is the
+one that sign-off holds the ``clk`` arrival to.
 
-===== ============ ============ ============= ===============
-Clock Corner       Mean, func   Mean, shift   Range
-===== ============ ============ ============= ===============
-clk   ss_100C_1v60 3.762        3.762         3.679 - 3.854
-clk   tt_025C_1v80 2.099        2.099         2.037 - 2.159
-clk   ff_n40C_1v95 1.402        1.402         1.360 - 1.443
-pclk  ss_100C_1v60 1.436        1.436         1.415 - 1.476
-pclk  tt_025C_1v80 0.768        0.768         0.742 - 0.797
-pclk  ff_n40C_1v95 0.505        0.505         0.483 - 0.525
-===== ============ ============ ============= ===============
+===== ============ =========== =========== =============== ===============
+Clock Corner       Mean, 1.0   Mean, 1.1   Range, 1.1      Window
+===== ============ =========== =========== =============== ===============
+clk   ss_100C_1v60 3.762       3.782       3.705 - 3.887   3.662 - 3.862
+clk   tt_025C_1v80 2.099       2.117       2.057 - 2.190   none
+clk   ff_n40C_1v95 1.402       1.424       1.373 - 1.478   1.352 - 1.452
+pclk  ss_100C_1v60 1.436       1.684       1.670 - 1.705   none
+pclk  tt_025C_1v80 0.768       0.896       0.872 - 0.930   none
+pclk  ff_n40C_1v95 0.505       0.587       0.570 - 0.612   none
+===== ============ =========== =========== =============== ===============
 
-The ``clk`` tree was rebuilt with its root buffer at the centre of its sinks
-(*Clock tree of clk*). The fourth sign-off (RTL d7ec242, flow ee8e4ae) gave
-a mean of 4.495, 2.496 and 1.656 ns for ``clk`` and 1.537, 0.815 and 0.531 ns
-for ``pclk`` at ss, tt and ff, so an SoC tree balanced against those figures
-must be balanced again.
+Timing and power, release 1.1 sign-off (90d1c35, RTL ed0f75f), with the
+closure sign-off of release 1.0 (834e947, RTL d7ec242) beside it. The last
+column names the figure of the sign-off report, or how the value was found.
 
-Timing and power, closure sign-off (834e947, RTL d7ec242). The last column
-names the figure of the sign-off report, or how the value was found.
+============================== ================== ================== =====================================
+Figure                         Release 1.0        Release 1.1        From
+============================== ================== ================== =====================================
+Clock skew, ``clk``, ss        0.174 ns           0.183 ns           ``clock_skew_ns``
+Port registers, farthest from  84 ps              104 ps             ``port_skew_ns``
+the mean, ``clk``, ss
+Register clock-pin slew,       97.1 ps            110.6 ps           ``clock_slew_ps``
+typical
+Port delay reference register, 10 ps (``pclk``,   10.5 ps (``pclk``, ``reference`` and ``sink`` lines of
+farthest from the mean         tt)                tt)                ``timing/*/*/sta.tsv``
+Setup slack, func, ss          +0.582 ns          +0.705 ns          ``setup_slack_func_ss_100C_1v60_ns``
+Setup slack, shift, ss         +11.415 ns         +11.926 ns         ``setup_slack_shift_ss_100C_1v60_ns``
+Hold slack, worst mode and     +0.087 ns          +0.079 ns          ``hold_slack_ns``
+corner (ff)
+Power, func workload,          78.5 mW            61.3 mW            ``power_mw``
+ss_100C_1v60
+Clock power, same run          8.81 mW            7.41 mW            ``clock_power_mw``
+Current of each net at 1.60 V  49.0 mA            38.3 mA            power / 1.60 V
+met5 straps of each net        30                 30                 routed DEF, ``SPECIALNETS``
+Current per strap, even share  1.63 mA            1.28 mA            current of each net / 30
+Current per strap end, even    0.82 mA            0.64 mA            fed at both ends
+share
+Current per strap end, solver  ``VDD`` 0.52 -     ``VDD`` 0.41 -     end segments in ``ir/*.current.csv``
+                               2.85 mA, ``VSS``   2.09 mA, ``VSS``
+                               0.48 - 3.18 mA     0.39 - 2.30 mA
+Current of one strap, both     at most 4.33 mA    at most 3.43 mA    end segments in ``ir/*.current.csv``
+ends, solver                   (``VDD``),         (``VDD``),
+                               4.88 mA (``VSS``)  3.95 mA (``VSS``)
+Current into the west and      ``VDD`` 24.0 and   ``VDD`` 19.4 and   end segments in ``ir/*.current.csv``
+east edges                     25.1 mA, ``VSS``   18.9 mA, ``VSS``
+                               24.6 and 24.4 mA   19.9 and 18.4 mA
+Largest current in one grid    3.77 mA (``VDD``), 2.74 mA (``VDD``), ``ir/VDD.log``, ``ir/VSS.log``
+segment                        3.70 mA (``VSS``)  2.67 mA (``VSS``)
+Static IR drop, worst, at      7.3 mV (0.46%)     5.6 mV (0.35%)     ``ir_drop_mv``, ``ir_drop_pct``
+1.60 V
+============================== ================== ================== =====================================
 
-========================================== ===================== =====================================
-Figure                                     Value                 From
-========================================== ===================== =====================================
-Clock skew, ``clk``, ss                    0.174 ns              ``clock_skew_ns``
-Port registers, farthest from the mean,    84 ps                 ``port_skew_ns``
-``clk``, ss
-Register clock-pin slew, typical           97.1 ps               ``clock_slew_ps``
-Port delay reference register, farthest    10 ps (``pclk``, tt)  ``reference`` and ``sink`` lines of
-from the mean                                                    ``timing/*/*/sta.tsv``
-Setup slack, func, ss                      +0.582 ns             ``setup_slack_func_ss_100C_1v60_ns``
-Setup slack, shift, ss                     +11.415 ns            ``setup_slack_shift_ss_100C_1v60_ns``
-Hold slack, worst mode and corner (ff)     +0.087 ns             ``hold_slack_ns``
-Power, func workload, ss_100C_1v60         78.5 mW               ``power_mw``
-Current of each net at 1.60 V              49.0 mA               power / 1.60 V
-met5 straps of each net                    30                    routed DEF, ``SPECIALNETS``
-Current per strap, even share              1.63 mA               49.0 mA / 30
-Current per strap end, even share          0.82 mA               fed at both ends
-Current per strap end, solver              ``VDD`` 0.52 - 2.85   end segments in ``ir/*.current.csv``
-                                           mA, ``VSS`` 0.48 -
-                                           3.18 mA
-Current of one strap, both ends, solver    at most 4.33 mA       end segments in ``ir/*.current.csv``
-                                           (``VDD``), 4.88 mA
-                                           (``VSS``)
-Current into the west and east edges       ``VDD`` 24.0 and      end segments in ``ir/*.current.csv``
-                                           25.1 mA, ``VSS``
-                                           24.6 and 24.4 mA
-Largest current in one grid segment        3.77 mA (``VDD``),    ``ir/VDD.log``, ``ir/VSS.log``
-                                           3.70 mA (``VSS``)
-Static IR drop, worst, at 1.60 V           7.3 mV (0.46%)        ``ir_drop_mv``, ``ir_drop_pct``
-========================================== ===================== =====================================
-
-The solver's end currents of each net add up to 49.0 mA, the current that the
-power figure gives. The strap that carries the most is at y = 718.08 um for
-``VDD`` and 745.28 um for ``VSS``, and the worst drop is at the first FIFO
-SRAM (``u_scan.u_mem_fifo.u_sram0``). The fourth sign-off computed power
-and IR drop at tt_025C_1v80 and 1.80 V, where it gave 86.2 mW, 47.9 mA a net
-and 6.9 mV (0.38%). The power is lower at ss, but the lower supply
-raises the current of each net by 2%.
+The solver's end currents of each net add up to 38.3 mA, the current that the
+power figure gives. As in release 1.0, the strap that carries the most is at
+y = 718.08 um for ``VDD`` and 745.28 um for ``VSS``, and the worst drop is at
+the first FIFO SRAM (``u_scan.u_mem_fifo.u_sram0``). Of the 61.3 mW, 36.0 mW
+is the 4 mW that sign-off adds to each of the nine SRAMs.
 
 Not checked
 -----------

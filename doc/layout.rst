@@ -11,9 +11,9 @@ names the tool that runs each step.
 =================== ============================= ========================================
 Stage               Script                        Work
 =================== ============================= ========================================
-``4_1_cts``         ``flow/cts.tcl``              clock root buffer, clock trees, SRAM
-                                                  clock drivers, SDC read again on the
-                                                  tree
+``4_1_cts``         ``flow/cts.tcl``              clock gates at their sinks, clock
+                                                  trees, SRAM clock drivers, insertion
+                                                  target, SDC read again on the tree
 ``4_2_cts_repair``  ``flow/cts_repair.tcl``       slew, setup and hold repair at both
                                                   corners, legalization
 ``5_1_grt``         ``flow/global_route.tcl``     global route, repair on the routes,
@@ -85,33 +85,35 @@ layout in each mode, ties every exception that runs to its line of the SDC,
 and counts the endpoints under it by group, for setup at ss and hold at ff.
 It stops on an SDC line that it cannot classify, on an exception kind that
 it cannot count, and on totals that do not add up. The counts below are from
-the release 1.0 layout. An endpoint under two exceptions counts in both
+the release 1.1 layout. An endpoint under two exceptions counts in both
 rows. Worst slacks are in ns, and a false path has none.
 
 ==== ================================= ==================== ==================== ==================================
 No.  SDC command                       Functional mode      Shift mode           Reason
 ==== ================================= ==================== ==================== ==================================
 E1   ``set_max_delay                   clk to pclk: 7       clk to pclk: 1       The acknowledge into its
-     -ignore_clock_latency             (1 data, 6 reset),   (data), +38.511      synchronizer, and the core reset
-     $pclk_period -from clk -to pclk`` +14.446                                   into six pclk registers of the
+     -ignore_clock_latency             (1 data, 6 reset),   (data), +38.497      synchronizer, and the core reset
+     $pclk_period -from clk -to pclk`` +16.446                                   into six pclk registers of the
                                                                                  handshake
 E2   ``set_false_path -hold            clk to pclk: 7       clk to pclk: 1       Same paths as E1
      -from clk -to pclk``
 E3   ``set_max_delay                   pclk to clk: 22,     pclk to clk: 22,     The request into its
-     -ignore_clock_latency             +10.659              +37.329              synchronizer, and 21 bits of the
+     -ignore_clock_latency             +11.274              +37.944              synchronizer, and 21 bits of the
      $clk_period -from pclk -to clk``                                            qualified copy ``pending_set``
 E4   ``set_false_path -hold            pclk to clk: 22      pclk to clk: 22      Same paths as E3
      -from pclk -to clk``
-E5   ``set_max_delay                   rst_n to clk: 2      rst_n to clk: 463,   Reset release through the
-     -ignore_clock_latency             (reset), +13.399,    +11.257, rst_n to    synchronizer, and in the shift
-     $clk_period -from rst_n``         and the bypass mux   pclk: 6, +14.872     mode every reset pin through the
-                                       input, +12.991       (all reset)          bypass
-E6   ``set_false_path -hold            no path              rst_n to clk: 463,   Same paths as E5, with no
+E5   ``set_max_delay                   rst_n to clk: 2      rst_n to clk: 465    Reset release through the
+     -ignore_clock_latency             (reset), +13.331,    (463 reset, 2 clock  synchronizer, and in the shift
+     $clk_period -from rst_n``         and the bypass mux   gate enables),       mode every reset pin through the
+                                       input, +12.986       +11.853, rst_n to    bypass
+                                                            pclk: 6 (reset),
+                                                            +16.746
+E6   ``set_false_path -hold            no path              rst_n to clk: 465,   Same paths as E5, with no
      -from rst_n``                                          rst_n to pclk: 6     removal check
 E7   ``set_max_delay                   presetn to pclk: 2   presetn to pclk: 63  As E5, for the APB reset
-     -ignore_clock_latency             (reset), +20.021,    (62 reset, 1 clock
+     -ignore_clock_latency             (reset), +20.025,    (62 reset, 1 clock
      $pclk_period -from presetn``      and the bypass mux   gate enable),
-                                       input, +19.680       +20.424
+                                       input, +19.679       +20.709
 E8   ``set_false_path -hold            no path              presetn to pclk: 63  Same paths as E7
      -from presetn``
 E9   ``set_max_delay                   not run              not run              Layout mode only, where the free
@@ -126,15 +128,17 @@ E5 and E7 time them and E6 and E8 find no hold path. E5 and E7 then also end
 at the unused input of the bypass mux (``A1`` of the mux after each
 synchronizer), which case analysis blocks. In the shift mode both ports count
 from the clock edge like every other port. Four reset pins of the APB
-registers are reached from both resets, so they stand under E5 and E7.
+registers are reached from both resets, so they stand under E5 and E7. The
+clock gate enables under E5 and E7 in the shift mode are those held open
+during reset (the APB unit's gate and the two parameter-set gates).
 
 ========================================= ============ ============ ============ ============
 Endpoints                                 Func setup   Func hold    Shift setup  Shift hold
 ========================================= ============ ============ ============ ============
-With a path, false paths included         21,282       21,276       21,280       21,280
-With a check                              21,282       21,272       21,280       20,751
-Under one or more exceptions              35           29           551          551
-Under no exception                        21,247       21,247       20,729       20,729
+With a path, false paths included         20,732       20,726       20,730       20,730
+With a check                              20,732       20,701       20,730       20,180
+Under one or more exceptions              35           29           553          553
+Under no exception                        20,697       20,697       20,177       20,177
 Under two exceptions                      0            0            4            4
 ========================================= ============ ============ ============ ============
 
@@ -142,76 +146,160 @@ Endpoints are register data and reset pins, SRAM pins, clock gate enables
 and output ports, and in the functional mode the two mux inputs above.
 Every endpoint on a side is either under no exception or under one or more,
 and the report checks that these add up to the endpoints with a path.
+Sign-off's own exception check counts differently and reports 12 exceptions
+and 1,192 excepted of 42,562 timed endpoints on the release 1.0 layout. We
+did not reconcile its rule with ours.
 
 Clock tree
 ----------
 
-The ``clk`` pin sits at the north-east end of the north pin row, while the
-centre of its sinks lies in the middle channel. ``flow/cts.tcl`` therefore
-places a root buffer (``clk_root_buffer``, ``clock_root_buffer`` in
-``flow/config.tcl``, a ``clkbuf_16``) at the mean location of the sinks of
-``clk``, legalizes it and moves every sink to its output net
-``clk_root``. The tree of ``clk`` grows from there, which brings the
-south-west corner to 1.9 mm from the root in place of 2.9 mm from the pin.
-``pclk`` gets its tree from the pin. The builder takes buffers and inverters
-of its own choice. The SRAM clock pins are sinks of the register trees like
-any flop, so each SRAM is clocked with the logic around it rather than ahead
-of it, which would cost hold buffers on every address and data input.
+``clk`` drives 60 clock gates, the three SRAM port gates among them, and
+each gate drives a group that loads together: a bank, a descriptor, a slot
+word, a skid entry or the SRAM clock pins of one store's port
+(*Clock gates of clk* in ``runs/power_recovery.rst`` lists them with their
+flops and enable duty). ``flow/cts.tcl`` first moves every gate to the centre
+of the clock pins that it drives and legalizes it, so that a gate's branch is
+short and a closed gate stops its buffers as well as its flops. The builder
+then grows one tree for each clock from its pin and balances the branches
+behind the gates against the free-running ones. It takes buffers and
+inverters of its own choice. The SRAM clock pins hang on their port gates,
+so each SRAM is clocked only in the cycles with an access.
 
 * Leaf clusters hold at most 30 sinks within 80 um
   (``clock_cluster_size``, ``clock_cluster_diameter``).
 * The slew aim is 0.17 ns at ss. It leaves every register clock pin under
-  110 ps at typical, against the limit of 150 ps. At 0.20 ns the flops were
-  at 126 ps.
+  about 110 ps at typical, against the limit of 150 ps.
 * The channels beside the SRAMs are blocked for cells, so a leaf buffer can
-  stand 240 um from the SRAM clock pin that it drives alone. With ``buf_4``
-  that pin read 153 ps at typical. The stage gives each such buffer ``buf_8``,
-  which brings it to about 100 ps.
+  stand 240 um from the SRAM clock pin that it drives alone. The stage gives
+  each such buffer ``buf_8``, which brings that pin to about 100 ps at
+  typical.
 * The skew bound is 0.15 ns, so the registers on port paths stay near the
   mean clock arrival that the port budgets count from.
+
+The SoC balances its own tree to the block's mean ``clk`` arrival of release
+1.0, 3.762 ns at ss and 1.402 ns at ff, so the tree is built to that target
+and must stay within 0.10 ns at ss and 0.05 ns at ff (goals in
+``signoff/puffin_vld.toml``). The builder's latency moves by up to 1 ns
+between placements, so the tree is built short of the target and delay cells
+make up the rest. After the tree the stage reads the mean arrival at both
+corners, then puts cells between the ``clk`` pin and the first buffer of the
+tree one at a time (``clkbuf_1``, ``clkbuf_2`` or ``dlygate4sd1_1``), each
+the kind that brings the slow and fast means nearest to the aim, and stops
+when no kind brings them nearer. Every register sees the same shift, so the
+stage reads each trial at the output of the first buffer. The aim
+(``clock_arrival_aim``) is the target less the difference between the tree's
+estimates and sign-off's extraction, which was +0.137 ns at ss and -0.035 ns
+at ff on the first gated layout. A tree that comes out later than the aim
+gets no delay cell and is reported, since the stage cannot take delay out.
+
+The gated tree first reached a mean arrival of 4.55 ns at ss on estimates,
+with the gates where the placer had left them. Every branch was balanced to
+the long branches behind the SRAM port gates, which each reach three macros
+up to 1.5 mm apart. With the gates at the centres of their sinks it reached
+3.32 ns. The root buffer that release 1.0 placed at the centre of the ``clk``
+sinks then lost: on the placement of the 1.5 ns slew limit the tree reached
+4.13 ns with it, over the aim, and 3.43 ns without it. Clusters of 20 within
+60 um reached 3.53 ns with 1,813 buffers against 1,295, and letting the
+builder copy the gates reached 3.90 ns. On the first gated layout sign-off
+read 3.457 ns at ss and 1.309 ns at ff without delay cells, and 3.755 and
+1.420 ns with two.
+
+On the release 1.1 layout the builder reports these trees, at ss on
+estimated wires and before the delay cells:
+
+============ ======= ======= ====== ======= ================ ====== =========
+Clock        Sinks   Buffers Leaf   Levels  Latency (ns)     Skew   Wire (um)
+============ ======= ======= ====== ======= ================ ====== =========
+``clk``      7,798   1,308   1,017  10-14   3.186 - 3.268    82 ps  155,701
+``pclk``     85      32      23     4-6     1.693 - 1.701    7 ps   1,712
+============ ======= ======= ====== ======= ================ ====== =========
+
+The insertion target then added ``clkbuf_1``, ``clkbuf_2`` and ``clkbuf_2``,
+which moved the estimated mean from 3.206 to 3.701 ns at ss and from 1.288
+to 1.471 ns at ff. The final database holds 1,343 clock tree cells, 752
+buffers and 591 inverters, against 1,081 in release 1.0. Sign-off's figures
+of the release 1.1 layout are in ``runs/power_recovery.rst``.
 
 After the tree the stage sets ``::clock_tree_built`` and reads the SDC again,
 so that every port delay follows the tree through ``at_mean_arrival``. Every
 later stage does the same when it opens the database.
 
-On the layout of 37dc932 (RTL d7ec242) the builder reports these trees, at
-ss on estimated wires:
-
-============ ======= ======= ====== ======= ================ ====== =========
-Clock        Sinks   Buffers Leaf   Levels  Latency (ns)     Skew   Wire (um)
-============ ======= ======= ====== ======= ================ ====== =========
-``clk``      7,798   1,050   867    10-14   3.553 - 3.638    85 ps  136,216
-``pclk``     85      30      21     4-6     1.431 - 1.447    16 ps  1,892
-============ ======= ======= ====== ======= ================ ====== =========
-
-With the root buffer the final database holds 1,081 clock tree cells, 574
-buffers and 507 inverters. The largest slew at a register is 170 ps for
-``clk`` and 93 ps for ``pclk``. After routing the mean ``clk`` arrival at ss
-is 3.73 ns in the flow's extraction (*Clock tree of clk*), and sign-off's
-slack check reads 3.76 ns with 0.17 ns of skew. On the fourth sign-off layout
-(flow ee8e4ae), whose tree started at the pin without clusters, ``clk`` had
-876 buffers, a latency of 4.23 to 4.31 ns on estimated wires, a skew of
-75 ps and a mean arrival of 4.48 ns after routing, and ``pclk`` had 21
-buffers and 1.53 ns.
-
 Repair and margins
 ------------------
 
-=========================== =========== =====================================
-Setting                     Value       Reason
-=========================== =========== =====================================
-Slew and load margin        20%         routes run longer than estimates
-Setup margin                0           the estimates agree with extraction
-Hold margin, estimates      0.15 ns     fast-corner hold fell by up to 0.04 ns
-                                        from global route to extraction
-Hold margin, ECO            0.05 ns     wires are final there
-Hold trim margin            0.08 ns     a hold buffer goes after the ECO's
-                                        route where the worst hold paths
-                                        through it keep this, since sign-off
-                                        read hold 13 to 14 ps below the flow
-Antenna ratio margin        30%         detailed routes run longer than the
-                                        global routes that are repaired
-=========================== =========== =====================================
+Puffin-VLD closes at 13.33 ns at ss with about 38,000 synthesized cells, but
+release 1.0 routed 52,932 standard cells, most of the difference in repair
+buffers and inverters. The slew limit and the repair margins set how many the
+flow puts in.
+
+==================================== ======= ============================================
+Setting                              Value   Reason
+==================================== ======= ============================================
+Maximum transition (SDC)             1.5 ns  the ss library's output max_transition and
+                                             its default_max_transition
+Slew margin                          10%     extracted slew stays within 1.11 times the
+                                             estimate on 99% of the nets above 0.4 ns
+Capacitance margin                   20%     kept from release 1.0, not derived
+SRAM input transition                0.5 ns  the macros' default_max_transition, since
+                                             their views stop at 0.04 ns
+Setup margin, placement and tree     0.3 ns  the routed wires and the final tree take
+                                             part of it back
+Setup margin, global route and ECO   0       the wires are routed there
+Hold margin, estimates               0.15 ns fast-corner hold fell by up to 0.04 ns
+                                             from global route to extraction
+Hold margin, ECO                     0.05 ns wires are final there
+Hold trim margin                     0.08 ns a hold buffer goes after the ECO's
+                                             route where the worst hold paths
+                                             through it keep this, since sign-off
+                                             read hold 13 to 14 ps below the flow
+Antenna ratio margin                 30%     detailed routes run longer than the
+                                             global routes that are repaired
+==================================== ======= ============================================
+
+The SDC limits every transition to 1.5 ns, where release 1.0 used 0.75 ns.
+The input slew tables of the ss library reach 5.0 ns, while the library gives
+its output pins a max_transition of about 1.5 ns and a default_max_transition
+of 1.5 ns. That makes 1.5 ns the highest limit that sign-off allows and the
+lowest one that the library asks for. At 75 MHz a 1.5 ns edge is 11% of the
+period. It costs its load 0.25 to 0.45 ns of delay per ns of slew
+(``nand2_1`` and ``buf_2`` at mid load), and a flop up to 0.4 ns more setup
+(``sdfxtp_1``). Setup repair buys that back on the paths that are short of
+slack, with buffers only there. Hold gets easier with slower data edges at
+ff. At 1.5 ns the load limits bind first, and the slowest pin after the tree
+was 1.0 to 1.2 ns.
+
+The slew margin comes from 43,518 nets of the release 1.0 layout, each
+estimated at placement and extracted after routing. The ratio of extracted to
+estimated slew has a median of 0.99, so the estimate carries no bias and the
+margin only has to cover the spread. Above 0.4 ns of estimated slew, 99% of
+the nets stay within 1.11 and the worst reaches 1.35. Repair to 90% of the
+limit (0.9 times 1.11 is about 1.0) therefore keeps 99% of the slowest nets
+under it after routing, and the ECO repairs the rest on extracted wires. The
+largest slew of release 1.0 was 0.50 ns estimated and 0.56 ns extracted.
+Every ``repair_design`` of the flow uses the 10%. The capacitance margin
+stays at 20%. It was not derived, since we did not compare extracted with
+estimated load.
+
+The SRAM inputs are held to 0.5 ns. Their Liberty views are characterized for
+input slews from 0.00125 to 0.04 ns only, with flat constraint tables, and the
+macros' default_max_transition of 0.5 ns is not applied to input pins by the
+timer. At the 1.5 ns limit alone the SRAM inputs reached 0.7 to 0.97 ns,
+against 0.49 ns in release 1.0. The flow's run-time copy of the SRAM Liberty
+(``flow/macro_views.py``) therefore gives every input pin (address, data,
+mask, select and write enable) a max_transition of 0.5 ns. On the address and
+mask pins this replaces the kit's 0.04 ns, which no cell meets at ss and which
+stops repair. The slowest SRAM pin after the tree then read 0.518 ns. The
+0.5 ns is a limit of the flow only, and sign-off holds these pins to the
+SDC's limit. A buffer placed at each slow SRAM pin in the repair behind the
+tree was tried instead. It cost 305 buffers and left pins at up to 0.74 ns,
+because setup repair slowed other pins again.
+
+Setup is repaired to +0.3 ns (``place_setup_margin``) after placement
+(``flow/repair.tcl``) and behind the clock tree (``flow/cts_repair.tcl``), and
+to 0 at global route and in the ECO. The target costs cells, but holding
+the SRAM inputs to 0.5 ns costs setup. Without a target the run with those inputs held ended at +0.184 ns
+after the tree (table below), and the routed wires and the final tree take
+part of any slack back. Only 0.3 ns was tried.
 
 The ECO stage extracts the routed design at both corners, repairs slew, load,
 setup and hold on the extracted wires, and legalizes. Every net at a cell
@@ -228,6 +316,90 @@ first, and routes the touched nets again. On the layout of 37dc932 that took
 +0.410 ns at ss and hold ended at +0.100 ns at ff in the flow's extraction,
 +0.581 and +0.087 ns at sign-off's slack check (*Cells by kind and stage,
 and idle hold buffers*).
+
+Most repeaters come from the timing-driven placer, which put 13,642 into
+release 1.0 (6,688 inverters). We traced each repeater upstream through
+buffers and inverters to the cell or port that drives its tree, and grouped
+the trees by their loads:
+
+* 6,198 on nets under 8 loads, 2,403 on nets of 8 to 31 loads, and 2,484 on
+  nets of 32 loads and more (the VLC symbol values with up to 199 loads, the
+  predictor enables and the pointers).
+* 758 on ``scan_en`` (7,887 ``SCE`` pins), 585 on nets of 1,000 um and more,
+  455 on SRAM inputs, 266 on SRAM outputs (0.028 pF limit), 428 on ports and
+  64 on the resets (451 ``RESET_B`` pins behind the synchronizer bypass).
+
+Timed on the wire-length placement before any buffering, at the 20% margin of
+release 1.0, 6,169 of these repeaters sat on trees that broke a slew limit
+and about 3,900 on trees that broke a load limit (``scan_en``, the resets and
+the SRAM outputs among them). About 3,500 sat on trees that broke none, 2,547
+of them on nets under 8 loads, so they serve setup or the rough placement in
+which the placer repairs. The first repair then added only 362 buffers. Setup
+repair before the tree took out 4,770 buffers and put in 3,386, and went on
+from +0.32 ns, which sizing alone had reached, to +0.81 ns. Behind the tree
+it took out 528 and put in 916, and the ECO added no repeater. After the tree
+13,453 repeaters were left, 7,616 of them inverters.
+
+We tried the changes on release 1.0's RTL, from synthesis to the clock tree,
+and judged every run after the tree on estimated wires. Cells are standard
+cells, and buffers and inverters include those of synthesis. Setup is the
+functional mode at ss, hold is at ff, and SRAM is the worst SRAM input group
+at ss, all in ns. The shift mode kept +8.7 ns or more, and no run below left
+an electrical violation after the tree. The runs are repeatable, but a small
+change moves the count by up to about 700 cells through setup repair and the
+tree (clock cells alone ranged from 1,055 to 1,385), so only larger
+differences count.
+
+========================================== ====== ======= ========= ====== ====== ====== ======
+Run                                        Cells  Buffers Inverters Clock  Setup  Hold   SRAM
+========================================== ====== ======= ========= ====== ====== ====== ======
+0.75 ns, margin 20% (release 1.0)          52,845 6,379   9,404     1,097  +0.404 +0.143 +0.404
+the same, seed 2                           52,166 6,500   8,763     1,169  +0.295 +0.146 +0.295
+1.5 ns, margin 10%                         45,719 3,400   5,614     1,055  +0.335 +0.138 +0.570
+the same, seed 2                           46,201 3,323   6,066     1,083  +0.430 +0.142 +0.649
+1.5 ns, placer keeps no repair             45,375 3,153   5,332     1,197  +0.169 +0.147 +0.267
+1.5 ns, repair on the legal placement      45,913 3,452   5,673     1,385  +0.455 +0.143 +0.468
+1.5 ns, power recovery before the tree     45,896 3,423   5,691     1,100  +0.245 +0.141 +0.408
+1.5 ns, setup target 0.3 ns                46,259 3,188   5,923     1,203  +0.574 +0.148 +0.620
+1.5 ns, target, slack above it to area     45,301 3,391   5,460     1,125  +0.368 +0.140 +0.391
+1.5 ns, SRAM inputs 0.5 ns, no target      46,212 3,622   5,952     1,202  +0.184 +0.145 +0.184
+1.5 ns, target, slack to area, SRAM 0.5 ns 46,712 3,540   6,450     1,165  +0.438 +0.136 +0.495
+the same, seed 2                           46,375 3,550   6,133     1,321  +0.386 +0.135 +0.412
+========================================== ====== ======= ========= ====== ====== ====== ======
+
+* The limit is the lever. From 0.75 to 1.5 ns the cells fell by 7,126 and
+  5,965 on the two seeds, and inverter pairs (an inverter whose only load is
+  an inverter) from 1,401 to 414. Synthesis follows the limit too, with
+  37,552 cells in place of 37,915. Runs at 1.0 and 1.2 ns fell in between.
+* The placer keeps its own repair. Without it
+  (``global_placement -timing_driven -keep_resize_below_overflow 0``) the
+  first repair needs 8,026 buffers on 6,264 nets, and at 1.5 ns the run saved
+  344 cells, within the noise, but lost setup and left an SRAM group at
+  +0.267 ns. At 0.75 ns it cost 159 cells and setup fell from +0.404 to
+  +0.209 ns. The later repairs replace the placer's buffers, and the
+  placement around them times better.
+* Repair on the legal placement kept setup but saved no cells, and its clock
+  tree came out 330 cells larger. Power recovery before the tree lost setup
+  and saved no cells either.
+* The setup target alone raised setup to +0.574 ns for 540 cells. Giving the
+  slack above the target to area saved 420 to 570 cells over the plain
+  1.5 ns run, but brought the SRAM groups down to +0.31 to +0.39 ns. It is
+  an option of the router and not of OpenROAD's commands, so the flow does
+  not use it.
+* The target brought back the setup that the SRAM limit took. The flow's
+  combination, the target and the SRAM limit without slack given to area,
+  was not among the runs.
+* No option of ``repair_timing`` stopped setup repair from buffering past
+  its target, and ``-skip_buffering`` left the run unchanged.
+
+Power was not judged in these runs, since vectorless power moves with the
+rebuilt logic and not with the repeaters, and none of them was routed. The
+flow's combination was judged on the gated RTL of release 1.1, routed and
+through sign-off's checks: the routed block holds 45,395 standard cells
+against 51,356 with the settings of release 1.0 (4,637 electrical and 1,491
+setup repair buffers against 9,383 and 3,271 in release 1.0), with setup at
++0.705 ns, hold at +0.079 ns, every SRAM input group at +0.795 ns or more
+and 0.6 mW less power (``runs/power_recovery.rst``).
 
 Routing
 -------

@@ -54,11 +54,14 @@ macros of a store are accessed at one address in the same cycle.
 =============== ============================================ ============================================
 Wrapper         Port 0                                       Port 1
 =============== ============================================ ============================================
-puffin_mem_top  ``csb0 = ~en``, ``web0 = ~we``,              ``clk1`` and ``addr1`` tied low,
-                ``wmask0`` all ones, ``din0`` and ``dout0``  ``csb1`` tied high, ``dout1`` open
-                carry the slice
-puffin_mem_fifo ``csb0 = ~wr_en``, ``web0`` tied low,        ``clk1 = clk``, ``csb1 = ~rd_en``,
-                ``addr0 = wr_addr``, ``wmask0`` all ones,    ``addr1 = rd_addr``, ``dout1`` carries
+puffin_mem_top  ``clk0`` from ``u_port0_gate`` (enable       ``clk1`` and ``addr1`` tied low,
+                ``en``), ``csb0 = ~en``, ``web0 = ~we``,     ``csb1`` tied high, ``dout1`` open
+                ``wmask0`` all ones, ``din0`` and
+                ``dout0`` carry the slice
+puffin_mem_fifo ``clk0`` from ``u_write_gate`` (enable       ``clk1`` from ``u_read_gate`` (enable
+                ``wr_en``), ``csb0 = ~wr_en``, ``web0``      ``rd_en``), ``csb1 = ~rd_en``,
+                tied low, ``addr0 = wr_addr``, ``wmask0``    ``addr1 = rd_addr``, ``dout1`` carries
+                all ones,
                 ``dout0`` open                               the slice of ``rd_data``
 puffin_mem_flag ``csb0 = ~en`` on every plane,               ``clk1`` and ``addr1`` tied low,
                 ``web0 = ~we[p]``, ``wmask0`` high           ``csb1`` tied high, ``dout1`` open
@@ -149,8 +152,14 @@ APB unit several of these gates are fed from the gated clock of
 ``u_apb.u_cg.u_cell``, so those registers see two gates in series.
 
 The flag-plane macros are clocked from the bitplane decoder's gate
-(``u_bpl.u_gate.u_cell``). The top-predictor and FIFO macros take ``clk``
-ungated, through the tree.
+(``u_bpl.u_gate.u_cell``). On sky130 the top-predictor and FIFO wrappers gate
+each used port's clock with the port's own request (``u_port0_gate``,
+``u_write_gate``, ``u_read_gate``), so a port is clocked only in the cycles
+with an access, and their ``test_enable`` input, driven by ``scan_en``,
+holds the gates open in shift. A cycle without a pulse leaves the read data
+as it was, and a gated cycle passes the whole pulse, so the read after the
+falling edge is unchanged. The IHP wrappers take ``test_enable`` too and
+leave it unused, so ``clk`` reaches their macros ungated.
 
 Instances in the netlists
 -------------------------

@@ -30,10 +30,11 @@ Kit wrappers, in ``rtl/sky130/`` and ``rtl/ihp/``:
 Module              Ports
 =================== ==========================================================
 puffin_clock_gate   ``clk``, ``enable``, ``test_enable``, ``gclk``
-puffin_mem_top      ``clk``, ``en``, ``we``, ``addr[8:0]``, ``wdata[95:0]``,
-                    ``rdata[95:0]``; one access a cycle
-puffin_mem_fifo     ``clk``, ``wr_en``, ``wr_addr[7:0]``, ``wr_data[95:0]``,
-                    ``rd_en``, ``rd_addr[7:0]``, ``rd_data[95:0]``
+puffin_mem_top      ``clk``, ``test_enable``, ``en``, ``we``, ``addr[8:0]``,
+                    ``wdata[95:0]``, ``rdata[95:0]``; one access a cycle
+puffin_mem_fifo     ``clk``, ``test_enable``, ``wr_en``, ``wr_addr[7:0]``,
+                    ``wr_data[95:0]``, ``rd_en``, ``rd_addr[7:0]``,
+                    ``rd_data[95:0]``
 puffin_mem_flag     ``clk``, ``en``, ``we[2:0]`` (one a plane),
                     ``addr[9:0]``, ``wdata[23:0]``, ``rdata[23:0]``
                     (plane p in bits 8p+7 to 8p)
@@ -150,8 +151,8 @@ puffin_bpl       ``clk``, ``rst_n``, ``scan_en``, ``act_width[6:0]``,
 puffin_win       ``clk``, ``rst_n``, ``scan_en``, ``bs_valid``, ``bs_ready``,
                  ``bs_data[127:0]``, ``win_bits[63:0]``, ``win_ok``,
                  ``bpl_len[5:0]``, and front-end ports
-puffin_ctl       ``clk``, ``rst_n``, ``cmd_valid``, ``cmd_ready``,
-                 ``cmd_data[63:0]``, ``res_valid``, ``res_ready``,
+puffin_ctl       ``clk``, ``rst_n``, ``scan_en``, ``cmd_valid``,
+                 ``cmd_ready``, ``cmd_data[63:0]``, ``res_valid``, ``res_ready``,
                  ``res_data[31:0]``, ``pending_set[24:0]``,
                  ``act_width[6:0]``, ``act_height[6:0]``, ``bpl_start``,
                  ``bpl_plane[1:0]``, ``bpl_done``, ``bpl_result[31:0]``,
@@ -163,7 +164,7 @@ puffin_vlc       ``clk``, ``rst_n``, ``win_bits[63:0]``, ``win_ok``, the
                  symbol stream (``sym_valid`` to ``sym_error``), and
                  front-end ports
 puffin_pred,     ``clk``, ``rst_n``, ``scan_en``, and between them the job
-puffin_scan          (``job_valid``, ``job_ready``, ``job_cmd``), the symbol
+puffin_scan      (``job_valid``, ``job_ready``, ``job_cmd``), the symbol
                  stream and the coefficient port (``coef_valid``,
                  ``coef_ready``, ``coef_data[127:0]``, ``coef_last``,
                  ``coef_tag[7:0]``), and back-end ports

@@ -100,9 +100,14 @@ survivor got a test of its own:
   true writer is always older than the job and writes its word after the
   wrong ones, before anything reads it. By that reasoning the mutant changes no output, though the
   sign-off does not prove it.
+  The draw of release 1.1 (52 mutants of the gated RTL, 50 caught, one
+  proved equivalent and one set aside) did not
+  take this compare, which now sits in the enable of each slot word's clock
+  gate, so it stays open.
 - On the IHP reference, a stuck write enable in the read enable of the top
   store (``u_pred.u_mem_top.we`` stuck at 0 in ``~we``, so the macro also
   reads while it writes) survives. The read data is captured only in the
   cycle after a read, and no read shares a cycle with a write, so by
   reasoning no output changes. No test was added for it, and the sign-off
-  does not prove it.
+  does not prove it. The IHP draw of release 1.1 took it again and set it
+  aside by its rule for unused reads, without proof.

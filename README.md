@@ -14,75 +14,81 @@ synthesized only.
 Targets
 -------
 
-The sky130 block is signed off. The closure sign-off, `make signoff` from a
-clean checkout of commit 834e947 with the limits of the RTL freeze, gave
-SIGNOFF PASS (29 checks passed). The figures below are from that run unless
-the last column names another.
+The sky130 block is signed off at release 1.1. The release 1.1 sign-off,
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 90d1c35
+with the limits of the RTL freeze and the goals of release 1.1, gave SIGNOFF
+PASS (29 checks passed, 10 of 10 goals). The figures below are from that run
+unless the last column names another.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.582 ns slack | closure sign-off |
-| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | closure sign-off |
-| Scan shift, setup at ss | 40 ns | +11.415 ns slack | closure sign-off |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | +0.087 ns slack | closure sign-off |
-| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 84 ps of the mean clock arrival | closure sign-off |
-| Clock insertion delay of `clk` (mean arrival) | none; the SoC balances it | 3.76 ns at ss, 2.10 at tt, 1.40 at ff | closure sign-off |
-| Starting utilization | 46% | 46.6% at the floorplan, 48.5% routed | closure sign-off |
-| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | closure sign-off |
-| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.46% (7.3 mV), fed at the met5 strap ends west and east | closure sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | closure sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all bench runs) | closure sign-off, bench |
-| Standard cells | about 38,000 (ceiling 76,000) | 37,915 from synthesis, 52,932 routed | closure sign-off |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations | closure sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.1% | closure sign-off |
-| Mutants caught (all, control) | 85%, 70% | 100%, 95% | closure sign-off |
-| IHP reference, function and logic checks | pass | 11 of 11 passed | IHP reference run (`make signoff-ihp`) |
-| IHP reference cells | ceiling 106,000 (size check: 159,000) | 55,782 from synthesis | IHP reference run |
-| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical | `make compare-ihp` in the closure run |
+| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.705 ns slack | release 1.1 sign-off |
+| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | release 1.1 sign-off |
+| Scan shift, setup at ss | 40 ns | +11.926 ns slack | release 1.1 sign-off |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.079 ns slack | release 1.1 sign-off |
+| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 104 ps of the mean clock arrival | release 1.1 sign-off |
+| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.782 ns at ss, 2.117 at tt, 1.424 at ff | release 1.1 sign-off |
+| Power on the workload at ss, 4 mW a macro | at most 70.0 mW (release 1.0: 78.5) | 61.3 mW | release 1.1 sign-off |
+| Clock power at ss | at most 8.0 mW (release 1.0: 8.81) | 7.41 mW | release 1.1 sign-off |
+| Placed standard cells | at most 48,000 (release 1.0: 52,932) | 45,395 | release 1.1 sign-off |
+| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns | +0.795 ns (FIFO data input), +1.657 ns (slot-word gate) | `make sram-report` on the same layout |
+| Starting utilization | 46% | 46.4% at the floorplan, 47.6% routed | floorplan stage of the release 1.1 build; release 1.1 sign-off |
+| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 1.1 sign-off |
+| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% (5.6 mV), fed at the met5 strap ends west and east | release 1.1 sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | release 1.1 sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all bench runs) | release 1.1 sign-off, bench |
+| Standard cells | about 38,000 (ceiling 76,000) | 36,007 from synthesis, 45,395 routed | release 1.1 sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 1.1 sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.0% | release 1.1 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | release 1.1 sign-off |
+| IHP reference, function and logic checks | pass | 11 of 11 passed | IHP reference run (`make signoff-ihp`) in the release 1.1 sign-off |
+| IHP reference cells | ceiling 106,000 (size check: 159,000) | 53,360 from synthesis | IHP reference run |
+| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical | `make compare-ihp` in the release 1.1 sign-off |
 
-Power on the workload is 78.5 mW at ss. The SRAMs have typical Liberty
-only, so every figure that rests on their timing or power is an estimate
-with a 10% derate, setup checks included (section *SRAM pins and the typical
-view* of the layout note). The run's record is `runs/signoff_closure.rst`,
-beside the clock tree record (`runs/clock_tree.rst`), the cell breakdown
-(`runs/cell_breakdown.rst`) and the table of all runs (`runs/README.rst`).
+The SRAMs have typical Liberty only, so every figure that rests on their
+timing or power is an estimate with a 10% derate, setup checks included
+(section *SRAM pins and the typical view* of the layout note). The power
+recovery and its runs are recorded in `runs/power_recovery.rst`, the release
+1.1 runs in `runs/release_1_1.rst`, and every run in the table of
+`runs/README.rst`.
 
-Release 1.0
------------
+Releases
+--------
+
+| Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1.1 | signed off at 90d1c35, release run to follow | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns |
+| 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns |
+
+Release 1.1 is a drop-in for release 1.0: the same function, outline, pins,
+macro places, power grid and scan chains, with new views. Its RTL is frozen
+at ed0f75f. The mean `clk` arrival stays within the windows above, so an SoC
+tree balanced to release 1.0 holds for `clk`. The mean `pclk` arrival is
+0.248 ns later at ss, which the SoC must balance again (Open, below). The integration notes (*Puffin-VLD
+integration notes*) give every figure of release 1.1.
+
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 90d1c35 gave
+SIGNOFF PASS for sky130 with every goal of release 1.1, and the IHP
+reference and the project's own checks passed (`runs/release_1_1.rst`).
+The release run, `signoff run signoff/puffin_vld.toml --release` on that
+build with this commit's records, follows.
 
 Release 1.0 is commit dc39ffd, on the RTL frozen at d7ec242. `make signoff`
 from a clean checkout of 834e947, whose layout, flow and checks dc39ffd
 keeps unchanged, rebuilt every level and gave SIGNOFF PASS for sky130 with
-the IHP reference and the project's own checks passing (`runs/signoff_closure.rst`).
-`signoff run signoff/puffin_vld.toml --release` on that build at dc39ffd
-gave SIGNOFF PASS with 30 checks passed, the record check among them, in
-34.7 minutes (`runs/release.rst`). Its figures:
-
-| Figure | Release run |
-| --- | --- |
-| Setup slack, func / shift, ss_100C_1v60 | +0.582 ns / +11.415 ns |
-| Hold slack, worst mode and corner (ff_n40C_1v95) | +0.087 ns |
-| Mean `clk` arrival, ss / tt / ff | 3.762 / 2.099 / 1.402 ns |
-| Clock skew, port registers from the mean, clock-pin slew at tt | 0.174 ns, 84 ps, 97.1 ps |
-| Power on the workload at ss, clock power | 78.5 mW, 8.8 mW |
-| Static IR drop at ss | 0.46% (7.3 mV) |
-| Cells from synthesis, routed standard cells | 37,915, 52,932 |
-| Utilization routed, die area | 48.5%, 5,554,164 um2 |
-| DRC markers, LVS, antennas, router violations | 0, clean, 0, 0 |
-| Cycles per macroblock, largest block turnaround | 49.3, 3 cycles |
-| Coverage (lines, branches), mutants (all, control) | 99.8%, 99.1%, 100%, 95% |
-| IHP reference (closure run) | 11 checks passed, 55,782 cells, 12 of 12 bench runs equal to sky130 |
-
-What stays open at the release is listed under Open below: the stand-in VLC
-tables, the 8x8-only inter transform, the two surviving mutants, the
-7-cycle turnaround at 2 lanes, the typical-only SRAM views, and the view
-check's allowance for the router's timer.
+the IHP reference and the project's own checks passing
+(`runs/signoff_closure.rst`). `signoff run signoff/puffin_vld.toml --release`
+on that build at dc39ffd gave SIGNOFF PASS with 30 checks passed, the record
+check among them, in 34.7 minutes (`runs/release.rst`). To rebuild release
+1.0, check out dc39ffd in a clean clone and run `make signoff`; its figures
+are in the README of that commit.
 
 Status
 ------
 
-The RTL is frozen at commit d7ec242. Later RTL changes need a reason from a
-report, a review or a failing test. The outline at the freeze is a die of
+The RTL of release 1.1 is frozen at commit ed0f75f, and that of release 1.0
+at d7ec242. Later RTL changes need a reason from a report, a review or a
+failing test. The outline at the freeze is a die of
 3320.28 x 1672.80 um (5.554 mm2) around a core of 3300.04 x 1651.04 um
 (5.448 mm2), 46.6% utilized at the floorplan by the scan netlist, its taps
 and the macros.
@@ -98,10 +104,16 @@ Closed:
   netlists and on the routed netlist from random starts; coverage and
   mutants above their bars.
 - Layout by make from a clean checkout to a routed, filled and merged GDS,
-  with a clock tree grown from the centre of its sinks, idle hold buffers
-  taken out in the ECO and NPC notches mended there, and a whole sign-off in
-  both modes that gave SIGNOFF PASS at the specification's corner for power
-  and IR drop.
+  with every clock gate at the centre of its sinks, the clock tree built to
+  the insertion target of release 1.0, a slew limit derived from the library
+  and the measured estimates, idle hold buffers taken out in the ECO and NPC
+  notches mended there, and a whole sign-off in both modes that gave SIGNOFF
+  PASS at the specification's corner for power and IR drop, with the goals
+  of release 1.1.
+- Power recovery of release 1.1: the SRAM port clocks and the enable-loaded
+  register groups gated in the RTL, 78.5 to 61.3 mW at ss, clock power 8.81
+  to 7.41 mW and placed cells 52,932 to 45,395, with every timing figure of
+  release 1.0 kept (`runs/power_recovery.rst`).
 - Hand-off views by make, each file a target of its own, with an own check
   of the Liberty views against the block's timing; the port record of every
   macro and clock gate; integration notes for the SoC.
@@ -116,9 +128,14 @@ Open:
   generators, so the real tables drop in, but until then the block does not
   decode a real VC-1 stream.
 - Inter blocks use the 8x8 transform only.
-- One mutant survives on sky130 (a stuck compare of the top-store writer in
-  `u_pred.slot_word`), and on IHP another (the top store's read enable held
-  on during writes). A test drives the first one's path. By reasoning
+- A mutant of release 1.0 survived on sky130 (a stuck compare of the
+  top-store writer, now in the enable of each slot word's gate), and on IHP
+  another (the top store's read enable held on during writes). The draws of
+  release 1.1 caught every mutant that was neither proved equivalent nor set
+  aside (50 of 52 drawn on sky130, 50 of 53 on IHP). The sky130
+  draw did not take that compare, so it stays listed, and the IHP draw took
+  the read enable again but set it aside by sign-off's rule for unused
+  reads, without proof. A test drives the first one's path. By reasoning
   neither changes an output, but that is not proved (Verification plan,
   "Mutants").
 - At 2 lanes with a quantizer change at every block, the block turnaround
@@ -129,6 +146,27 @@ Open:
 - The Liberty views come from the router's timer, which reads the hold of
   `pwrite` at ss 30 ps above OpenSTA. The view check allows the views 50 ps
   of pessimism and 20 ps of optimism (*Hand-off views* in `runs/`).
+- The insertion target can only add delay. The builder's latency moves by up
+  to 1 ns between placements, and a tree that comes out later than the aim
+  gets no delay cell and is only reported, as on one placement of the power
+  recovery (4.13 ns at ss on estimates, `runs/power_recovery.rst`). The aim
+  carries the difference between the tree's estimates and sign-off's
+  extraction measured on one layout.
+- The mean `pclk` arrival of release 1.1 is 0.248 ns later at ss than that
+  of release 1.0 (1.684 against 1.436 ns), since only `clk` has an insertion
+  target. An SoC that balanced `pclk` to release 1.0 must balance it again
+  (*Puffin-VLD integration notes*, "Clocks").
+- The SRAM inputs are held to 0.5 ns by the flow's copy of their Liberty
+  only. Sign-off holds them to the 1.5 ns of the constraints, so it would
+  not see a slower SRAM input.
+- No equivalence was run between the RTL of release 1.0 and that of 1.1. The
+  equal function rests on the locked bench, the IHP comparison and the
+  equivalence of each 1.1 netlist to the 1.1 RTL (`runs/power_recovery.rst`,
+  "Function").
+- Sign-off's exception check counts 12 exceptions and 1,196 excepted of
+  41,462 timed endpoints on the release 1.1 layout, and the project's
+  exception report counts 10 SDC lines by its own rule. The two counts were
+  not reconciled.
 
 Building and testing
 --------------------
@@ -155,7 +193,9 @@ Other targets:
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
 | `make xcheck`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state, scan shift, IHP against sky130) |
 | `make check-views`, `make check-port-record` | the Liberty views against the block's timing, and the port record against the netlists |
-| `make sram-report`, `make cell-breakdown` | SRAM pin slack and the cells by kind and stage, for the run records |
+| `make sram-report`, `make cell-breakdown` | SRAM pin and clock gate enable slack, and the cells by kind and stage, for the run records |
+| `make gate-duty`, `make gate-flops` | the enable duty of every clock gate on the workload run, and the flops behind each gate |
+| `make exception-report` | the endpoints under each timing exception, by group and mode |
 
 Hand-off views, in `build/puffin_vld/handoff/`:
 
