@@ -31,12 +31,14 @@ release 1.0, PASS           d7ec242  dc39ffd  routed 37,915 0.582  0     0.087 0
 gated RTL, insertion target ed0f75f  2c18b85+ routed 36,281 0.356  0     0.080 1        --   2,630,455 (48.3%)
 1.5 ns slew, no root buffer ed0f75f  e63f0c4- routed 36,007 0.747  0     0.066 1        --   2,596,971 (47.7%)
 release 1.1 sign-off, PASS  ed0f75f  90d1c35  routed 36,007 0.705  0     0.079 1        0    2,592,974 (47.6%)
+release 1.1, PASS           ed0f75f  54ddd0d  routed 36,007 0.705  0     0.079 1        0    2,592,974 (47.6%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last row is the present flow. The three rows of release 1.1 are runs 3,
-5 and 6 of ``power_recovery.rst``: the first two were judged by sign-off's
+The last row is the present flow. The first three rows of release 1.1 are
+runs 3, 5 and 6 of ``power_recovery.rst``: the first two were judged by sign-off's
 power, clock, slack, electrical and placement checks alone (DRC not run),
-and the last is ``make signoff`` from a clean checkout (``release_1_1.rst``).
+and the third is ``make signoff`` from a clean checkout, whose build the
+release run judged again with ``--release`` at 54ddd0d (``release_1_1.rst``).
 2c18b85+ is that commit with the ECO's NPC spacing (483216d) not yet
 committed, and e63f0c4- that commit without the kept port nets, which is
 why that run failed sign-off's electrical check on two port buffers. Their

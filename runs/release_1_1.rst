@@ -49,3 +49,36 @@ IHP reference               11 function and logic checks passed (53,360 cells,
 =========================== ==========================================================
 
 ``runs/signoff.csv`` is the file that this run wrote, committed as it came.
+
+Release run
+-----------
+
+Release 1.1 is commit 54ddd0d. The commits after 90d1c35 up to it change
+only records, notes and a report script, so the same clone was brought up
+to 54ddd0d and judged again, without a new build, with::
+
+    signoff run signoff/puffin_vld.toml --release -j 8
+
+The run took 30.4 minutes (1,826 s) on 8 cores, with the landing checks of
+a fresh clone beside it for the first seven minutes. It ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 183 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  slack        45 of 45 items passed, 272 s
+    PASS  power        4 of 4 items passed, 404 s
+    PASS  clocks       16 of 16 items passed, 450 s
+    PASS  ir           2 of 2 items passed, 620 s
+    PASS  rtl          7 of 7 items passed, 839 s
+    PASS  lvs          12 of 12 items passed, 1034 s
+    PASS  drc          3 of 3 items passed, 1818 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of the report was the same as in the sign-off run, the rtl
+check's random compare points (192 of 24,274) included. The record check
+compared the run with the ``signoff.csv`` that the sign-off run wrote. The
+IHP reference and the project's own checks were not run again for the
+release. They passed in the sign-off run of ``make signoff`` on the same
+build.

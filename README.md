@@ -57,21 +57,26 @@ Releases
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- |
-| 1.1 | signed off at 90d1c35, release run to follow | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns |
+| 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns |
 
 Release 1.1 is a drop-in for release 1.0: the same function, outline, pins,
 macro places, power grid and scan chains, with new views. Its RTL is frozen
 at ed0f75f. The mean `clk` arrival stays within the windows above, so an SoC
 tree balanced to release 1.0 holds for `clk`. The mean `pclk` arrival is
-0.248 ns later at ss, which the SoC must balance again (Open, below). The integration notes (*Puffin-VLD
-integration notes*) give every figure of release 1.1.
+0.248 ns later at ss, which the SoC must balance again (Open, below). The
+integration notes (*Puffin-VLD integration notes*) give every figure of
+release 1.1.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 90d1c35 gave
-SIGNOFF PASS for sky130 with every goal of release 1.1, and the IHP
-reference and the project's own checks passed (`runs/release_1_1.rst`).
-The release run, `signoff run signoff/puffin_vld.toml --release` on that
-build with this commit's records, follows.
+Release 1.1 is commit 54ddd0d, on the RTL frozen at ed0f75f. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 90d1c35, whose layout, flow
+and checks 54ddd0d keeps unchanged, rebuilt every level and gave SIGNOFF PASS
+for sky130 with every goal of release 1.1, and the IHP reference and the
+project's own checks passed. `signoff run signoff/puffin_vld.toml --release`
+on that build at 54ddd0d gave SIGNOFF PASS with 30 checks passed, the record
+check among them, in 30.4 minutes, with every figure equal to the sign-off
+run (`runs/release_1_1.rst`). To rebuild release 1.1, check out 54ddd0d in a
+clean clone and run `make signoff`.
 
 Release 1.0 is commit dc39ffd, on the RTL frozen at d7ec242. `make signoff`
 from a clean checkout of 834e947, whose layout, flow and checks dc39ffd
