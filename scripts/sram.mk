@@ -1,13 +1,17 @@
 # SRAM PIN TIMING
-# Reads the routed layout in build/puffin_vld and never rebuilds it.
-SRAM_BUILD   := build/sram_pins
-SRAM_CORNERS ?= slow fast
+# Setup at ss and hold at ff at the SRAM pins of the final layout, which is
+# read and never rebuilt. Every SRAM input is held to 0.5 ns of slew at ss, tt
+# and ff, and the target fails above it. It failed on a copy of the layout
+# whose u_pred.u_mem_top.u_sram0/addr0[6] had a weaker driver and 0.572 ns.
+SRAM_LAYOUT  ?= $(SKY)/$(FINAL)
+SRAM_BUILD   ?= build/sram_pins
+SRAM_CORNERS ?= slow typical fast
 SRAM_TABLE   ?= $(SRAM_BUILD)/sram_pins.txt
 
 .PHONY: sram-report
 sram-report: PNR_THREADS := 4
 sram-report:
 	@mkdir -p $(SRAM_BUILD)
-	sha256sum $(SKY)/6_final.odb $(foreach corner,$(SRAM_CORNERS),$(SKY)/6_final_$(corner).spef) > $(SRAM_BUILD)/inputs.sha256
-	SRAM_CORNERS='$(SRAM_CORNERS)' SRAM_TABLE=$(SRAM_TABLE) $(call layout,scripts/sram_pins.tcl,$(SRAM_BUILD)/sram_pins.log)
+	sha256sum $(SRAM_LAYOUT).odb $(foreach corner,$(SRAM_CORNERS),$(SRAM_LAYOUT)_$(corner).spef) > $(SRAM_BUILD)/inputs.sha256
+	SRAM_LAYOUT=$(SRAM_LAYOUT) SRAM_CORNERS='$(SRAM_CORNERS)' SRAM_TABLE=$(SRAM_TABLE) $(call layout,scripts/sram_pins.tcl,$(SRAM_BUILD)/sram_pins.log)
 	cat $(SRAM_TABLE)

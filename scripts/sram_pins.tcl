@@ -1,12 +1,13 @@
 source flow/config.tcl
-set database $build/6_final.odb
+set layout $::env(SRAM_LAYOUT)
+set database $layout.odb
 set corners $::env(SRAM_CORNERS)
 set table_file $::env(SRAM_TABLE)
 set ::clock_tree_built 1
 set sdc_file constraints/func.sdc
 source flow/open.tcl
 foreach corner $corners {
-    read_spef -corner $corner $build/6_final_$corner.spef
+    read_spef -corner $corner ${layout}_$corner.spef
 }
 
 set input_groups {addr0 addr1 din0 wmask0 csb0 csb1 web0}
@@ -243,6 +244,117 @@ if {![llength $gates]} {
     error "no clock gate in the layout"
 }
 
+# INPUT SLEW
+# The project's own limit for the SRAM inputs, because their Liberty is
+# characterized to 0.04 ns input slew only.
+set sram_slew_limit 0.5
+set slew_corners {slow typical fast}
+set corner_labels {slow ss typical tt fast ff}
+set clock_groups {clk0 clk1}
+
+proc lef_inputs {file} {
+    set pins {}
+    set name ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} continue
+        if {[regexp {^\s*END\s+(\S+)} $line -> end] && $end eq $name} {
+            set name ""
+        } elseif {$name ne "" && [regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+            lappend pins $name
+        }
+    }
+    close $channel
+    return $pins
+}
+
+# Worst of the rising and falling slew at one pin, empty if unread
+proc pin_slew {pin corner} {
+    with_output_to_variable text [list report_slews -corner $corner -digits 6 $pin]
+    set number {([0-9]+\.[0-9]+)}
+    if {![regexp "^\\s*(\\S+) \\^ $number:$number v $number:$number\\s*\$" $text -> name - rise - fall]
+        || $name ne [get_full_name $pin]} {
+        return ""
+    }
+    expr {max($rise, $fall)}
+}
+
+set failures {}
+foreach corner $slew_corners {
+    if {$corner ni $corners} {
+        lappend failures "corner $corner is not in the session"
+    }
+}
+
+set lef_count {}
+foreach master $masters {
+    set files [glob -nocomplain $views/$master.lef]
+    if {[llength $files] != 1} {
+        error "expected one LEF view of $master in $views, found [llength $files]"
+    }
+    set count 0
+    foreach pin [lef_inputs [lindex $files 0]] {
+        set group [regsub {\[[0-9]+\]$} $pin ""]
+        if {$group in $input_groups} {
+            incr count
+        } elseif {$group ni $clock_groups} {
+            error "input $pin of the LEF view of $master is in no pin group of the report"
+        }
+    }
+    dict set lef_count $master $count
+}
+
+# The first slew read before the delays are found can read zero.
+sta::find_delays
+
+set slews {}
+set above {}
+set worst_slew {}
+set found_pins 0
+set lef_pins 0
+set readings 0
+foreach master $masters {
+    foreach name [dict get $macros $master] {
+        set found 0
+        foreach group $input_groups {
+            set pins [get_pins -quiet $name/$group*]
+            incr found [llength $pins]
+            set tied_pins [lmap pin $pins {expr {[tied $pin] ? $pin : [continue]}}]
+            set row [dict create macro $name group $group pins [llength $pins] tied [llength $tied_pins]]
+            foreach corner $slew_corners {
+                if {$corner ni $corners} continue
+                foreach pin $pins {
+                    set pin_name [get_full_name $pin]
+                    set slew [pin_slew $pin $corner]
+
+                    # An undriven pin reads zero, a tied one may.
+                    if {$slew eq "" || ($slew <= 0.0 && $pin ni $tied_pins)} {
+                        lappend failures "no slew at $pin_name at $corner"
+                        continue
+                    }
+                    incr readings
+                    if {$slew > $sram_slew_limit} {
+                        lappend above [list $corner $pin_name $slew]
+                    }
+                    if {![dict exists $row $corner] || $slew > [lindex [dict get $row $corner] 0]} {
+                        dict set row $corner [list $slew [lindex [split $pin_name /] end]]
+                    }
+                    if {![dict exists $worst_slew $corner] || $slew > [lindex [dict get $worst_slew $corner] 0]} {
+                        dict set worst_slew $corner [list $slew $pin_name]
+                    }
+                }
+            }
+            lappend slews $row
+        }
+        set expected [dict get $lef_count $master]
+        if {$found != $expected} {
+            lappend failures "$name has $found input pins, its LEF view $expected"
+        }
+        incr found_pins $found
+        incr lef_pins $expected
+    }
+}
+
 # TABLES
 proc slack_text {row key} {
     if {[dict exists $row $key]} {
@@ -402,8 +514,67 @@ foreach row [lsort -command {apply {{a b} {
 }
 lappend output [rule $widths]
 set row [worst $gates setup]
-lappend output "Worst setup at a clock gate enable: [slack_text $row setup] ns at [dict get $row gate], [llength $gates] gates"
+if {$row ne ""} {
+    lappend output "Worst setup at a clock gate enable: [slack_text $row setup] ns at [dict get $row gate], [llength $gates] gates"
+}
+
+lappend output ""
+lappend output "SRAM input slew, the worst of rise and fall in each pin group, against the limit of [format %.3f $sram_slew_limit] ns"
+set widths {26 6 9 8 10 8 10 8 10}
+set heading {Macro Group Pins}
+foreach corner $slew_corners {
+    lappend heading "Slew [dict get $corner_labels $corner]" Pin
+}
+lappend output [rule $widths]
+lappend output [line $widths $heading]
+lappend output [rule $widths]
+foreach row $slews {
+    set pins [dict get $row pins]
+    set tied [dict get $row tied]
+    set values [list [dict get $row macro] [dict get $row group] \
+                    [expr {$tied == $pins ? "tied $pins" : ($tied ? "$pins, $tied tied" : $pins)}]]
+    foreach corner $slew_corners {
+        if {[dict exists $row $corner]} {
+            lassign [dict get $row $corner] slew pin
+            lappend values [format %.3f $slew] $pin
+        } else {
+            lappend values n/r n/r
+        }
+    }
+    lappend output [line $widths $values]
+}
+lappend output [rule $widths]
+
+# VERDICT
+set summary {}
+foreach corner $slew_corners {
+    if {[dict exists $worst_slew $corner]} {
+        lassign [dict get $worst_slew $corner] slew pin
+        lappend summary "Worst SRAM input slew at [dict get $corner_labels $corner]: [format %.3f $slew] ns at $pin"
+    }
+}
+foreach item [lsort -real -decreasing -index 2 $above] {
+    lassign $item corner pin slew
+    lappend summary "Above [format %.3f $sram_slew_limit] ns at [dict get $corner_labels $corner]: $pin [format %.3f $slew] ns"
+}
+if {$found_pins != $lef_pins} {
+    lappend failures "$found_pins SRAM input pins found, $lef_pins in the LEF views"
+}
+foreach failure $failures {
+    lappend summary "Incomplete: $failure"
+}
+set labels [join [lmap corner $slew_corners {dict get $corner_labels $corner}] ", "]
+if {![llength $above] && ![llength $failures]} {
+    lappend summary "SRAM input slew PASS: $found_pins input pins of [llength [concat {*}[dict values $macros]]] macros, as in their LEF views, none above [format %.3f $sram_slew_limit] ns at $labels"
+} else {
+    lappend summary "SRAM input slew FAIL: [llength $above] of $readings readings above [format %.3f $sram_slew_limit] ns ($found_pins pins at $labels), [llength $failures] incomplete"
+}
+lappend output {*}$summary
 
 set channel [open $table_file w]
 puts $channel [join $output "\n"]
 close $channel
+puts [join $summary "\n"]
+if {[llength $above] || [llength $failures]} {
+    exit 1
+}
