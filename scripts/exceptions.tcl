@@ -1,5 +1,5 @@
 source flow/config.tcl
-set database $build/6_final.odb
+set database $build/$::env(FINAL).odb
 set mode $::env(EXCEPTION_MODE)
 set table_file $::env(EXCEPTION_TABLE)
 if {[info exists ::env(EXCEPTION_SDC)] && $::env(EXCEPTION_SDC) ne ""} {
@@ -14,10 +14,11 @@ set ::clock_tree_built 1
 
 # COMMAND KINDS
 set path_exceptions {set_false_path set_max_delay set_min_delay set_multicycle_path}
+set mode_exceptions {set_case_analysis}
 set other_exceptions {set_clock_groups set_disable_timing set_data_check set_clock_sense set_sense group_path}
 set settings {
     create_clock create_generated_clock set_clock_uncertainty set_clock_latency
-    set_clock_transition set_propagated_clock set_case_analysis set_driving_cell set_drive
+    set_clock_transition set_propagated_clock set_driving_cell set_drive
     set_load set_max_transition set_max_capacitance set_max_fanout set_timing_derate
     set_input_delay set_output_delay set_input_transition set_units current_design
 }
@@ -55,19 +56,19 @@ proc logical_lines {file} {
 }
 
 proc parse_sdc {file} {
-    global path_exceptions other_exceptions settings sdc_text helper_files
+    global path_exceptions mode_exceptions other_exceptions settings sdc_text helper_files
     set file [file normalize $file]
     if {[dict exists $sdc_text $file]} return
     if {![file readable $file]} {
         error "cannot read $file"
     }
     dict set sdc_text $file {}
-    set names [join [concat $path_exceptions $other_exceptions] |]
+    set names [join [concat $path_exceptions $mode_exceptions $other_exceptions] |]
     foreach {number line} [logical_lines $file] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
         set body [string trim [regsub {^\}\s*(else\s*\{|elseif\s.*\{)?} $line ""]]
         set word [lindex [regexp -inline {^[A-Za-z_]\w*} $body] 0]
-        if {$word in $path_exceptions || $word in $other_exceptions} {
+        if {$word in $path_exceptions || $word in $mode_exceptions || $word in $other_exceptions} {
             dict set sdc_text $file $number [dict create command $word text $body]
             continue
         }
@@ -95,8 +96,13 @@ set sdc_text {}
 set helper_files {}
 parse_sdc $sdc_file
 set written {}
+set case_lines {}
 dict for {file lines} $sdc_text {
     dict for {number entry} $lines {
+        if {[dict get $entry command] in $mode_exceptions} {
+            lappend case_lines [list $file $number]
+            continue
+        }
         if {[dict get $entry command] ni $path_exceptions} {
             error "$file:$number: [dict get $entry command] is an exception this report cannot count"
         }
@@ -108,7 +114,7 @@ dict for {file lines} $sdc_text {
 # The exception commands are wrapped while the SDC is read, so that each call
 # of this mode is tied to its file and line, with its objects resolved.
 set calls {}
-foreach command [concat $path_exceptions $other_exceptions] {
+foreach command [concat $path_exceptions $mode_exceptions $other_exceptions] {
     if {[info commands ::$command] eq ""} continue
     rename ::$command ::recorded_$command
     proc ::$command {args} [string map [list @COMMAND@ $command] {
@@ -126,7 +132,7 @@ foreach command [concat $path_exceptions $other_exceptions] {
 
 source flow/open.tcl
 foreach corner $corners {
-    read_spef -corner $corner $build/6_final_$corner.spef
+    read_spef -corner $corner $build/$::env(FINAL)_$corner.spef
 }
 
 proc object_list {values} {
@@ -191,15 +197,34 @@ proc exception_spec {command arguments} {
 }
 
 set exceptions {}
+set case_calls {}
 foreach call $calls {
     lassign $call command file line arguments
+    set key [list $file $line]
+
+    # Case analysis holds ports of the mode and is counted as a line, with
+    # no endpoints under it.
+    if {$command in $mode_exceptions} {
+        if {[lsearch -exact $case_lines $key] < 0} {
+            error "$command called from $file:$line, which is no case analysis line of the parsed SDC"
+        }
+        if {[dict exists $case_calls $key]} {
+            error "$file:$line runs more than once"
+        }
+        if {[llength $arguments] != 2 || [lindex $arguments 0] ni {0 1 zero one}} {
+            error "$file:$line: $command [join $arguments] is not a constant on objects"
+        }
+        dict set case_calls $key [list [lindex $arguments 0] \
+                                      [lmap object [lindex $arguments 1] {get_full_name $object}]]
+        continue
+    }
+
     if {[lsearch -exact $written [list $file $line]] < 0} {
         error "$command called from $file:$line, which is no exception line of the parsed SDC"
     }
     if {$command ni $path_exceptions} {
         error "$file:$line: $command is an exception this report cannot count"
     }
-    set key [list $file $line]
     if {[dict exists $exceptions $key]} {
         error "$file:$line runs more than once"
     }
@@ -485,7 +510,8 @@ proc slack_text {value} {
 set output {}
 lappend output "Timing exceptions, mode $mode ([file tail $sdc_file]), layout $database"
 lappend output "Setup at $setup_corner, hold at $hold_corner, worst slack in ns."
-lappend output "Exception lines in the SDC: [llength $written], run in this mode: [dict size $exceptions]"
+lappend output "Path exception lines in the SDC: [llength $written], run in this mode: [dict size $exceptions]"
+lappend output "Case analysis lines in the SDC: [llength $case_lines], run in this mode: [dict size $case_calls]"
 lappend output ""
 
 set index 0
@@ -516,6 +542,19 @@ foreach entry $written {
             dict incr row_sums $check [llength $records]
         }
     }
+}
+
+set index 0
+foreach entry $case_lines {
+    lassign $entry file line
+    incr index
+    lappend output "C$index [file tail $file]:$line [dict get $sdc_text $file $line text]"
+    if {![dict exists $case_calls $entry]} {
+        lappend output "    not run in mode $mode"
+        continue
+    }
+    lassign [dict get $case_calls $entry] value objects
+    lappend output "    holds [join $objects {, }] at $value, no endpoint counted"
 }
 lappend output ""
 
@@ -568,3 +607,16 @@ set channel [open $table_file w]
 puts $channel [join $output "\n"]
 close $channel
 puts [join $output "\n"]
+
+# LINES RUN
+# The exception lines that ran in this mode and the row sum of both sides,
+# which the report of all modes adds up.
+if {[info exists ::env(EXCEPTION_LINES)] && $::env(EXCEPTION_LINES) ne ""} {
+    set channel [open $::env(EXCEPTION_LINES) w]
+    foreach key [concat [dict keys $exceptions] [dict keys $case_calls]] {
+        lassign $key file line
+        puts $channel "line [file tail $file]:$line [dict get $sdc_text $file $line command]"
+    }
+    puts $channel "rows [expr {[dict get $row_sums setup] + [dict get $row_sums hold]}]"
+    close $channel
+}
