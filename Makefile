@@ -19,8 +19,8 @@ SDC_FILES  := $(SDC) constraints/func.sdc constraints/shift.sdc
 SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
 IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
 
-.PHONY: all synth synth-ihp views floorplan place cts route handoff signoff ci-place check-floorplan equiv early early-ihp clean FORCE
-all: route handoff synth-ihp
+.PHONY: all synth synth-ihp views floorplan place cts route eco handoff signoff ci-place check-floorplan equiv early early-ihp clean FORCE
+all: route eco handoff synth-ihp
 
 # CONTENT SUMS
 # Every stage depends on a sum of its inputs. The sum file is written again
@@ -90,6 +90,10 @@ $(SKY)/views/done: flow/macro_views.py
 export BUILD := $(SKY)
 export TOP
 export SDC
+
+# The release layout, which the views, the own checks and sign-off read.
+# Release 1.2 is the pclk tree ECO on the routed database of release 1.1.
+export FINAL := 7_final
 LAYOUT_INPUTS := flow/config.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
 
 define stage
@@ -132,12 +136,15 @@ cts: $(SKY)/4_2_cts_repair.odb
 
 route: $(SKY)/6_final.gds $(SKY)/6_final.png
 
-# The final stage writes these beside its database. Later steps depend on the
-# database, whose time stamp make checks, and read them.
-$(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
+include eco/eco.mk
 
-$(SKY)/6_final.png: $(SKY)/6_final.odb flow/image.tcl
-	IMAGE_DEF=$(SKY)/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/6_final_image.log)
+# The final stages write these beside their databases. Later steps depend on
+# the database, whose time stamp make checks, and read them.
+$(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
+$(SKY)/7_final.def $(SKY)/7_final.v $(SKY)/7_final.sdc: $(SKY)/7_final.odb
+
+$(SKY)/6_final.png $(SKY)/7_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
+	IMAGE_DEF=$(SKY)/$*.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/$*_image.log)
 
 # GDS
 # KLayout streams the DEF with the kit's layouts of the cells and SRAMs.
@@ -145,11 +152,11 @@ GDS_LEFS  := $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(SKY)/views/$(sram).lef)
 GDS_CELLS := $(SKY_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
              $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/gds/$(sram).gds)
 
-$(SKY)/6_final.gds: $(SKY)/6_final.odb flow/gds.py
-	python3 flow/gds.py --def $(SKY)/6_final.def --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
-	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/6_final_gds.log 2>&1 \
-	    || { tail -30 $(SKY)/6_final_gds.log; exit 1; }
-	tail -1 $(SKY)/6_final_gds.log
+$(SKY)/6_final.gds $(SKY)/7_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
+	python3 flow/gds.py --def $(SKY)/$*.def --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/$*_gds.log 2>&1 \
+	    || { tail -30 $(SKY)/$*_gds.log; exit 1; }
+	tail -1 $(SKY)/$*_gds.log
 
 include flow/handoff.mk
 
@@ -158,11 +165,12 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: route handoff synth-ihp
-	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS)
+signoff: eco handoff synth-ihp
+	$(MAKE) eco-frozen
+	signoff run signoff/puffin_vld_pclk_eco.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-ihp
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) check-views check-port-record xcheck scan-sim compare-ihp
+	$(MAKE) check-views check-port-record sram-report xcheck scan-sim compare-ihp
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
@@ -199,6 +207,7 @@ include scripts/record.mk
 include scripts/sram.mk
 include scripts/exceptions.mk
 include scripts/gates.mk
+include scripts/margins.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off

@@ -40,18 +40,18 @@ handoff-ihp: $(HANDOFF_IHP)
 # The final stage and the GDS merge write these. Copies rather than links, so
 # that a later run of the stage, which writes the same files in place, can't
 # change a view that was handed off.
-$(HANDOFF_GDS): $(SKY)/6_final.gds
+$(HANDOFF_GDS): $(SKY)/$(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_NETLIST): $(SKY)/6_final.odb
+$(HANDOFF_NETLIST): $(SKY)/$(FINAL).odb
 	@mkdir -p $(@D)
-	cp $(SKY)/6_final.v $@
+	cp $(SKY)/$(FINAL).v $@
 
 define spef_copy
-$(HANDOFF)/$(TOP)_$(CORNER_$(1)).spef: $(SKY)/6_final.odb
+$(HANDOFF)/$(TOP)_$(CORNER_$(1)).spef: $(SKY)/$(FINAL).odb
 	@mkdir -p $$(@D)
-	cp $(SKY)/6_final_$(1).spef $$@
+	cp $(SKY)/$(FINAL)_$(1).spef $$@
 endef
 $(foreach corner,slow typical fast,$(eval $(call spef_copy,$(corner))))
 
@@ -60,29 +60,29 @@ $(HANDOFF_IHP): $(IHP)/1_synth.v
 	cp $< $@
 
 # ABSTRACT
-$(SKY)/6_final.lef: $(SKY)/6_final.odb flow/abstract.tcl
-	$(call layout,flow/abstract.tcl,$(SKY)/6_final_lef.log)
+$(SKY)/$(FINAL).lef: $(SKY)/$(FINAL).odb flow/abstract.tcl
+	$(call layout,flow/abstract.tcl,$(SKY)/$(FINAL)_lef.log)
 
-$(HANDOFF_LEF): $(SKY)/6_final.lef
+$(HANDOFF_LEF): $(SKY)/$(FINAL).lef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # NETLIST WITH SUPPLIES
-$(HANDOFF_PG): $(SKY)/6_final.odb flow/handoff_netlist.tcl
+$(HANDOFF_PG): $(SKY)/$(FINAL).odb flow/handoff_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_NETLIST=$@ $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/$(TOP)_pg.log)
 
 # SDC BY MODE
 # Read on the routed design with the mode's case analysis and written out
 # with every port budget resolved to a number and a reference pin.
-$(HANDOFF)/$(TOP)_%.sdc: $(SKY)/6_final.odb $(SKY)/views/done constraints/%.sdc $(SDC) flow/handoff_sdc.tcl
+$(HANDOFF)/$(TOP)_%.sdc: $(SKY)/$(FINAL).odb $(SKY)/views/done constraints/%.sdc $(SDC) flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_MODE=$* VIEW_SDC=$@ $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_sdc.log)
 
 # LIBERTY BY MODE AND CORNER
 # $(1): mode, $(2): corner of the flow.
 define liberty_view
-$(HANDOFF)/$(TOP)_$(1)_$(CORNER_$(2)).lib: $(SKY)/6_final.odb $(SKY)/views/done $(HANDOFF)/$(TOP)_$(1).sdc flow/handoff_lib.tcl
+$(HANDOFF)/$(TOP)_$(1)_$(CORNER_$(2)).lib: $(SKY)/$(FINAL).odb $(SKY)/views/done $(HANDOFF)/$(TOP)_$(1).sdc flow/handoff_lib.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/$(TOP)_$(1).sdc VIEW_LIB=$$@ \
 	    VIEW_COPY=$(HANDOFF_LOGS)/$(TOP)_$(1)_$(CORNER_$(2)).sdc \

@@ -12,7 +12,7 @@ read_liberty -corner $corner [set ${corner}_lib]
 foreach lib [lsort [glob $views/*.lib]] {
     read_liberty -corner $corner $lib
 }
-read_db $build/6_final.odb
+read_db $build/$::env(FINAL).odb
 
 # CONSTRAINTS
 # The hand-off SDC of the mode without its driving cells, which the model
@@ -31,5 +31,5 @@ close $channel
 read_sdc $sdc_file
 
 # TIMING MODEL
-read_spef -corner $corner $build/6_final_$corner.spef
+read_spef -corner $corner $build/$::env(FINAL)_$corner.spef
 write_timing_model -corner $corner -library_name $name -cell_name $::env(TOP) $::env(VIEW_LIB)

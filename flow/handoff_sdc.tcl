@@ -13,9 +13,9 @@ foreach corner $corners {
 # DESIGN AND PARASITICS
 # The SPEF is read ahead of the constraints, so that at_mean_arrival picks its
 # reference pin on the extracted clock trees of all three corners.
-read_db $build/6_final.odb
+read_db $build/$::env(FINAL).odb
 foreach corner $corners {
-    read_spef -corner $corner $build/6_final_$corner.spef
+    read_spef -corner $corner $build/$::env(FINAL)_$corner.spef
 }
 
 # CONSTRAINTS

@@ -9,7 +9,7 @@ CHECK_IHP       := build/puffin_vld_ihp
 CHECK_RTL_LISTS := rtl/common.f rtl/sky130/kit.f
 CHECK_SYNTH     := $(CHECK_SKY)/1_synth.v
 CHECK_IHP_SYNTH := $(CHECK_IHP)/1_synth.v
-CHECK_PLACED    := $(or $(wildcard $(CHECK_SKY)/6_final.v),$(wildcard $(CHECK_SKY)/3_place.v),$(CHECKS)/scan/3_place.v)
+CHECK_PLACED    := $(or $(wildcard $(CHECK_SKY)/$(FINAL).v),$(wildcard $(CHECK_SKY)/3_place.v),$(CHECKS)/scan/3_place.v)
 CHECK_BENCH     := tb/puffin_vld_tb.sv
 COMPARE_RUNS    ?=
 

@@ -6,7 +6,7 @@ RECORD_GOAL := $(.DEFAULT_GOAL)
 # so run them after the layout and the IHP synthesis.
 RECORD            := build/port_record
 RECORD_SKY_SYNTH  ?= build/puffin_vld/1_synth.v
-RECORD_SKY_ROUTED ?= build/puffin_vld/6_final.v
+RECORD_SKY_ROUTED ?= build/puffin_vld/$(FINAL).v
 RECORD_IHP_SYNTH  ?= build/puffin_vld_ihp/1_synth.v
 RECORD_FILE       ?= doc/port_record_instances.rst
 
