@@ -319,7 +319,30 @@ proc place_new {new_cells} {
         $inst setPlacementStatus PLACED
     }
     check_placement
+    npc_check
     write_def $out/7_1_pclk_placed.def
+}
+
+# Two abutted cells with NPC tabs can leave a notch under npc.2, which the
+# router does not see. The fixed places were chosen clear of them, so a pair
+# stops the stage.
+proc npc_check {} {
+    global block unit out cell_gds
+    set file $out/7_1_placement.txt
+    set channel [open $file w]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        lassign [$inst getLocation] x y
+        puts $channel [format "%s %s %.4f %.4f %s %.4f %.4f" [$inst getName] [$master getName] \
+            [expr {double($x) / $unit}] [expr {double($y) / $unit}] [$inst getOrient] \
+            [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]]
+    }
+    close $channel
+    set pairs [exec python3 flow/npc_check.py --cells-gds $cell_gds --placement $file 2>@ stderr]
+    if {$pairs ne ""} {
+        error "pclk tree: npc.2 notches between [join [split $pairs "\n"] {, }]"
+    }
 }
 proc route_touched {touched} {
     global block out
