@@ -25,10 +25,18 @@ Stage               Script                        Work
 ``5_4_fill``        ``flow/fill.tcl``             filler cells
 ``6_final``         ``flow/final.tcl``            database, DEF, netlist, SDC, SPEF,
                                                   checks and reports
+``7_1_pclk_eco``    ``eco/pclk_tree.tcl``         release 1.2: the ``pclk`` tree taken
+                                                  out and built again, routed and
+                                                  extracted, ``pclk`` hold mended
+``7_final``         ``eco/final.tcl``             filler cells, database, DEF, netlist,
+                                                  SDC, SPEF, checks and reports
 =================== ============================= ========================================
 
-``make route`` builds the stages, the GDS and a picture, ``make handoff`` the
-views for the SoC, and ``make signoff`` runs the whole sign-off on the result.
+``make route`` builds the stages of release 1.1 to ``6_final``, its GDS and a
+picture, and ``make eco`` the two ECO stages of release 1.2 on that database
+(section *pclk tree ECO*). ``make handoff`` writes the views for the SoC from
+the release layout, ``7_final``, and ``make signoff`` runs the whole sign-off
+on it.
 
 Corners and wires
 -----------------
@@ -63,8 +71,9 @@ The block is timed in two modes, each with its own file that sets the mode
 and reads the common SDC. The functional mode holds ``scan_en`` and
 ``test_mode`` low, and the shift mode holds both high with every period at
 40 ns. The layout itself is built in a third mode with both test pins free.
-Ten lines of the SDC are timing exceptions. Eight run in the functional and
-shift modes, and the two on ``test_mode`` run in the layout's mode only.
+Ten lines of the SDC are path exceptions. Eight run in the functional and
+shift modes, and the two on ``test_mode`` run in the layout's mode only. Four
+more lines set case analysis on the test pins, two in each mode.
 
 Every crossing between ``clk`` and ``pclk`` goes through the commit handshake.
 The request and the acknowledge pass two-stage synchronizers. The pending
@@ -83,10 +92,13 @@ reach every reset pin of their domain directly.
 ``make exception-report`` (``scripts/exceptions.tcl``) reads a routed
 layout in each mode, ties every exception that runs to its line of the SDC,
 and counts the endpoints under it by group, for setup at ss and hold at ff.
-It stops on an SDC line that it cannot classify, on an exception kind that
-it cannot count, and on totals that do not add up. The counts below are from
-the release 1.1 layout. An endpoint under two exceptions counts in both
-rows. Worst slacks are in ns, and a false path has none.
+It lists the case analysis lines after the path exceptions (C1 to C4), with
+no endpoints under them, and ends with the lines that run in either mode and
+the row sums of both modes. It stops on an SDC line that it cannot classify,
+on an exception kind that it cannot count, and on totals that do not add up.
+The counts below are from the release 1.1 layout. An endpoint under two
+exceptions counts in both rows. Worst slacks are in ns, and a false path has
+none.
 
 ==== ================================= ==================== ==================== ==================================
 No.  SDC command                       Functional mode      Shift mode           Reason
@@ -146,9 +158,97 @@ Endpoints are register data and reset pins, SRAM pins, clock gate enables
 and output ports, and in the functional mode the two mux inputs above.
 Every endpoint on a side is either under no exception or under one or more,
 and the report checks that these add up to the endpoints with a path.
-Sign-off's own exception check counts differently and reports 12 exceptions
-and 1,192 excepted of 42,562 timed endpoints on the release 1.0 layout. We
-did not reconcile its rule with ours.
+
+Sign-off's exception check counts by other rules. The release 1.1 sign-off
+(the ``--release`` run at 54ddd0d, on the release 1.1 layout of RTL ed0f75f)
+reports 12 exceptions and 1,196 excepted endpoints, of 41,462 timed
+endpoints. The timed endpoints agree with the report (20,732 in the
+functional mode and 20,730 in the shift mode). Its timing logs of that run
+list the SDC lines that it read in each mode and the endpoints under each.
+Sign-off times the two modes and counts every SDC line that runs in either
+of them once. Case analysis
+counts as an exception there, as do disabled arcs, clock groups and clocks
+on inner pins, while a clock created on a port does not. For the endpoints
+it takes each exception in each mode, finds every endpoint that its
+``-from`` and ``-to`` objects reach on the setup or the hold side, and adds
+the counts. An endpoint under two exceptions, or in both modes, is counted
+each time, so 1,196 is a sum and not a number of distinct endpoints. The
+report instead gives each path to the one exception that governs it (a
+named port before a clock), and counts a ``-hold`` false path on the hold
+side only.
+
+==== ================================ ========== ============================ ============================ ========== ==========
+No.  SDC line                         Modes      Counted by sign-off          Counted by the report        Sign-off   Report
+                                                                                                           func +     func +
+                                                                                                           shift      shift
+==== ================================ ========== ============================ ============================ ========== ==========
+E1   ``set_max_delay -from clk        func,      yes, path exception          yes, path exception          7 + 7      7 + 1
+     -to pclk`` (142)                 shift
+E2   ``set_false_path -hold -from     func,      yes, path exception          yes, path exception          7 + 7      7 + 1
+     clk -to pclk`` (143)             shift
+E3   ``set_max_delay -from pclk       func,      yes, path exception          yes, path exception          22 + 22    22 + 22
+     -to clk`` (144)                  shift
+E4   ``set_false_path -hold -from     func,      yes, path exception          yes, path exception          22 + 22    22 + 22
+     pclk -to clk`` (145)             shift
+E5   ``set_max_delay -from rst_n``    func,      yes, path exception          yes, path exception          3 + 471    3 + 471
+     (151)                            shift
+E6   ``set_false_path -hold -from     func,      yes, path exception          yes, path exception          3 + 471    0 + 471
+     rst_n`` (152)                    shift
+E7   ``set_max_delay -from presetn``  func,      yes, path exception          yes, path exception          3 + 63     3 + 63
+     (153)                            shift
+E8   ``set_false_path -hold -from     func,      yes, path exception          yes, path exception          3 + 63     0 + 63
+     presetn`` (154)                  shift
+E9   ``set_max_delay -from            layout     no, runs in neither timed    yes, a line of the SDC, not  none       0 + 0
+     test_mode`` (159)                           mode                         run in either mode
+E10  ``set_false_path -hold -from     layout     no, as E9                    yes, as E9                   none       0 + 0
+     test_mode`` (160)
+C1   ``set_case_analysis 0 scan_en``  func       yes, case analysis           yes, case analysis           0          0
+     (37)
+C2   ``set_case_analysis 0            func       yes, case analysis           yes, as C1                   0          0
+     test_mode`` (38)
+C3   ``set_case_analysis 1 scan_en``  shift      yes, case analysis           yes, as C1                   0          0
+     (41)
+C4   ``set_case_analysis 1            shift      yes, case analysis           yes, as C1                   0          0
+     test_mode`` (42)
+\-   ``create_clock`` clk and pclk    all        no, on ports                 no, a setting                none       none
+     (26, 30)
+==== ================================ ========== ============================ ============================ ========== ==========
+
+The SDC has no multicycle path, disabled arc, clock group or generated
+clock, and the port budget procedure that it reads sets input and output
+delays only. Line numbers above are those of the common SDC. The counts
+then come out as follows:
+
+================================================ ============ =====================
+Count                                            Sign-off     Report
+================================================ ============ =====================
+Path exception lines                             8            10 in the SDC, 8 run
+Case analysis lines                              4            4
+Exceptions, lines run in either mode             12           12
+Endpoints, functional mode                       70           64
+Endpoints, shift mode                            1,126        1,114
+Endpoints, both modes                            1,196        1,178
+================================================ ============ =====================
+
+The 18 endpoints between the two sums come from two cases:
+
+* E6 and E8 in the functional mode (3 each in sign-off, 0 in the report).
+  There ``rst_n`` and ``presetn`` have no input delay, so the false paths
+  find no hold path. Sign-off counts the endpoints that the same ``-from``
+  reaches on the setup side, the two reset pins and the bypass mux input
+  that E5 and E7 time.
+* E1 and E2 in the shift mode (7 each in sign-off, 1 in the report). There
+  ``rst_n`` counts from the ``clk`` edge, so its paths into the six ``pclk``
+  reset pins of the handshake also match ``-from clk -to pclk``. The report
+  gives them to E5 and E6, which name the port, and sign-off counts them
+  under both pairs.
+
+The report used to count 10 lines, the path exceptions of the SDC text with
+the two of the layout mode, and classed case analysis as a setting. It thus
+left out four lines that sign-off calls exceptions. It now lists them (C1 to
+C4) and prints the lines run in either mode, 12 as in sign-off, and the row
+sums of both modes, 1,178. Its endpoint rule stays as it is, because the
+report is meant to show which exception governs each path.
 
 Clock tree
 ----------
@@ -224,6 +324,77 @@ After the tree the stage sets ``::clock_tree_built`` and reads the SDC again,
 so that every port delay follows the tree through ``at_mean_arrival``. Every
 later stage does the same when it opens the database.
 
+pclk tree ECO
+-------------
+
+The builder gave ``pclk`` 32 buffers and inverters in four to six levels,
+balanced to the registers behind two gates in series (``u_apb.u_cg`` and an
+inferred gate), and its mean arrival in release 1.1 was 1.684 ns at ss and
+0.587 ns at ff against 1.436 and 0.505 ns in release 1.0. Release 1.2 takes
+that tree out below the pin and builds a short one as an ECO on the routed
+database of release 1.1 (``eco/pclk_tree.tcl``), so the 1.1 stages and
+scripts stay as they are and ``make`` rebuilds their database first. The
+stage reads the 1.1 database with its extraction, finds every buffer and
+inverter between the pin and the APB registers, takes them out, puts in the
+new cells at fixed places, and legalizes them with every other cell locked.
+It then routes the changed nets again, extracts, and reads the SDC again,
+since the port delays count from the new mean arrival.
+
+The 85 ``pclk`` registers fall into three kinds: 11 free-running ones (the
+APB reset synchronizer, the handshake and the response flops), 32 behind one
+inferred gate (read data) and 42 behind ``u_apb.u_cg`` and an inferred gate
+(commit holding registers, parameters and sizes). The new tree has one
+driver next to the pin for the whole domain. It feeds ``u_apb.u_cg``, a
+buffer ahead of the two read data gates, and the free leaf through a delay
+cell and a ``clkbuf_2``, so that the three kinds arrive together at ff,
+where hold and removal bind. Every gate drives its registers through leaves
+(``clkbuf_8``) clustered on them, one to two a gate, split west to east. The
+holding registers behind gates 1 and 2 get one stage more (``clkbuf_16``),
+because their paths from the APB inputs are long, while the width, height
+and parameter registers behind gates 3 and 4 take ``pwdata`` through one
+cell and are kept near the mean, where their input hold is decided. The
+cells, sizes and places were settled on routed and extracted trials
+(``runs/pclk_eco.rst``) and stand in the script as fixed edits. A delay cell
+moves the ff mean by 0.14 ns or more, wider than the window, so the delay
+cells shape the free branch and the fine steps are ``clkbuf`` stages.
+
+After the route only ``pclk`` paths may be repaired. A ``pclk`` setup miss
+stops the stage. Hold under the ECO margin of 0.05 ns at a ``pclk`` register
+gets a delay cell ahead of the pin, with every cell outside the fan-in of the
+``pclk`` endpoints held by ``dont_touch``, and the stage then routes and
+extracts again. On the release 1.2 layout no pin needed one. The stage was
+seen to insert ten such cells, route them and reach +0.132 ns when its margin
+was raised to 0.12 ns in a trial. It writes its placement before the route,
+and ``make eco-frozen`` runs sign-off's frozen check on it against the
+release 1.1 layout. Its report (``build/puffin_vld/7_1_pclk_eco.rpt``)
+gives the tree, the mean and group arrivals and the worst ``pclk``, APB port
+and ``clk`` paths at each corner, before and after. ``eco/final.tcl`` then
+places the fillers and writes the release database, DEF, netlist, SDC and
+the three SPEF files as ``flow/final.tcl`` does for release 1.1.
+
+On the release 1.2 layout the stage reports, on its own extraction:
+
+================ ========= ======= ====== ======= ========== ============= =============
+Tree             Buffers   Nets    Levels Wire    Mean ss    Mean tt       Mean ff
+================ ========= ======= ====== ======= ========== ============= =============
+release 1.1      32        40      4-6    1,969   1.686      0.891         0.584
+release 1.2      15        23      4-5    1,879   1.437      0.755         0.491
+================ ========= ======= ====== ======= ========== ============= =============
+
+Levels count the cells between the pin and a register, gates included, and
+wire is every net from the pin to the register clock pins in um. The
+registers of each kind arrive at ff at 0.483 ns (free), 0.453 to 0.485 ns
+(one gate, and two gates with gate 3 or 4) and 0.538 ns (holding registers),
+and at ss at 1.346, 1.352 to 1.465 and 1.590 ns. The slowest register clock
+pin reads 99 ps at typical, on the free leaf. Sign-off's figures are in
+``runs/pclk_eco.rst``.
+
+The frozen table of ``signoff/puffin_vld_pclk_eco.toml`` keeps ports,
+logic, pins, pin order, outline, placement and the clock tree of the
+release 1.1 layout. It lets only the 32 removed cells, the new tree cells
+(``pclk_tree_*``) and the 92 ``pclk`` sinks that hang on new drivers (85
+registers and the seven APB gates) differ, each named with its reason.
+
 Repair and margins
 ------------------
 
@@ -239,7 +410,9 @@ Maximum transition (SDC)             1.5 ns  the ss library's output max_transit
                                              its default_max_transition
 Slew margin                          10%     extracted slew stays within 1.11 times the
                                              estimate on 99% of the nets above 0.4 ns
-Capacitance margin                   20%     kept from release 1.0, not derived
+Capacitance margin                   20%     extracted load stays within 1.20 times the
+                                             estimate on 99% of the nets above 25% of
+                                             their limit (17% would do)
 SRAM input transition                0.5 ns  the macros' default_max_transition, since
                                              their views stop at 0.04 ns
 Setup margin, placement and tree     0.3 ns  the routed wires and the final tree take
@@ -276,9 +449,48 @@ the nets stay within 1.11 and the worst reaches 1.35. Repair to 90% of the
 limit (0.9 times 1.11 is about 1.0) therefore keeps 99% of the slowest nets
 under it after routing, and the ECO repairs the rest on extracted wires. The
 largest slew of release 1.0 was 0.50 ns estimated and 0.56 ns extracted.
-Every ``repair_design`` of the flow uses the 10%. The capacitance margin
-stays at 20%. It was not derived, since we did not compare extracted with
-estimated load.
+Every ``repair_design`` of the flow uses the 10%.
+
+The capacitance margin comes from the same comparison of load capacitance,
+made by ``make cap-spread`` on the release 1.1 layout (RTL ed0f75f). The load
+of every signal net is estimated on the detailed placement, with the
+extraction rules of the flow, and read from the slow extraction of the
+routed layout. The limit is the driver pin's max_capacitance at ss. Of 45,390
+nets at placement, 31,993 keep their driver cell and their loads up to the
+routed layout. The others were resized or rebuffered by the repairs after
+placement, were removed, or carry no estimate (clocks and tie cells).
+
+================================== ======= ======== ======= ========
+Estimated load, share of the limit Nets    Median   99%     Worst
+================================== ======= ======== ======= ========
+All                                31,993  0.997    1.261   14.79
+Below 10%                          15,436  1.000    1.324   14.79
+10% to 25%                         10,736  0.991    1.182   2.84
+25% to 40%                         4,666   0.998    1.205   1.88
+40% to 50%                         1,101   1.003    1.197   1.27
+Above 50%                          54      1.002    1.093   1.09
+Above 25%                          5,821   0.999    1.201   1.88
+================================== ======= ======== ======= ========
+
+The ratio of extracted to estimated load has a median of 1.00, so the
+estimate carries no bias, and above a quarter of the limit 99% of the nets
+stay within 1.20. The large ratios belong to nets estimated at a few
+femtofarads whose cells moved after placement. The largest, 14.8, is a net
+of 6 fF whose driving inverter moved 330 um, and it ends at 89 fF, 0.43 of
+its limit. Only 54 nets are estimated above half of their limit, too few
+for a 99th percentile, and the largest of them grows by 1.09. The largest
+estimate on the placement is 0.59 of its limit. After routing the largest load
+is 0.77 of its limit, on an input port buffer (``buf_2``) that was resized
+to a delay cell (``dlygate4sd1_1``) for hold, which halved its limit. No net
+exceeds its limit.
+
+A net repaired to (1 - m) of its limit stays under it after routing as long
+as (1 - m) times its ratio is at most 1. A ratio of 1.20 gives a margin of
+17%. The 20% of the flow therefore covers 99% of the nets near their limit
+(0.8 times 1.20 is 0.96), and the worst net above 40% of its limit would
+reach 1.02 of it, which the ECO repairs on extracted wires. The figures
+support 17%. That value is noted for the next base release and is not
+applied to release 1.1, whose flow keeps 20%.
 
 The SRAM inputs are held to 0.5 ns. Their Liberty views are characterized for
 input slews from 0.00125 to 0.04 ns only, with flat constraint tables, and the
@@ -288,11 +500,17 @@ against 0.49 ns in release 1.0. The flow's run-time copy of the SRAM Liberty
 (``flow/macro_views.py``) therefore gives every input pin (address, data,
 mask, select and write enable) a max_transition of 0.5 ns. On the address and
 mask pins this replaces the kit's 0.04 ns, which no cell meets at ss and which
-stops repair. The slowest SRAM pin after the tree then read 0.518 ns. The
-0.5 ns is a limit of the flow only, and sign-off holds these pins to the
-SDC's limit. A buffer placed at each slow SRAM pin in the repair behind the
-tree was tried instead. It cost 305 buffers and left pins at up to 0.74 ns,
-because setup repair slowed other pins again.
+stops repair. The slowest SRAM pin after the tree then read 0.518 ns. A buffer
+placed at each slow SRAM pin in the repair behind the tree was tried instead.
+It cost 305 buffers and left pins at up to 0.74 ns, because setup repair
+slowed other pins again. Sign-off holds these pins to the SDC's limit only, so
+the 0.5 ns is a project limit. The SRAM pin report (``make sram-report``)
+holds every SRAM input to it at ss, tt and ff on the final layout, and fails
+when any input is above it. On the release 1.1 layout the slowest input reads
+0.345 ns at ss (``csb0`` of ``u_pred.u_mem_top.u_sram2``). The report was seen
+to fail on a copy of that layout in which the driver of
+``u_pred.u_mem_top.u_sram0/addr0[6]`` was swapped from ``buf_12`` to ``buf_4``
+with its wires kept, where that pin read 0.572 ns at ss.
 
 Setup is repaired to +0.3 ns (``place_setup_margin``) after placement
 (``flow/repair.tcl``) and behind the clock tree (``flow/cts_repair.tcl``), and
