@@ -124,3 +124,55 @@ X2. The maximum transition of 0.75 ns and the      moderate  Derived from the li
                                                              SRAM inputs are held to 0.5 ns. Placed cells fell from
                                                              52,932 to 45,395.
 ================================================== ========= ============================================================ ==============================================
+
+Release 1.2: pclk tree ECO
+--------------------------
+
+The plan for release 1.2 (the ``pclk`` tree rebuilt as an ECO on the routed
+database of release 1.1) was reviewed in the same way, with the sign-off
+command's documentation, and five faults were found (Q1 to Q5). The release
+review of 1.1 added four findings, three of which have rows here (X3 to X5).
+The fourth, the equivalence of the RTL of releases 1.0 and 1.1, is open in
+the README. The runs are named in
+``runs/pclk_eco.rst``.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+Q1. APB port hold would be repaired against a      serious   The ECO stage reads the SDC again with the tree marked       the ECO report's APB port slacks before and
+stale reference: the port delays count from the              built after every change to the tree, before any repair      after; the release 1.2 sign-off's hold items
+register nearest the mean arrival, and a new                 or report (``eco/pclk_tree.tcl``). APB input hold at ff is   (APB input hold +0.085 ns in the flow)
+tree that clocks the gated registers later takes             a target of at least +0.05 ns.
+that much hold from the APB inputs
+Q2. Repair and routing in the ECO could change     serious   Only new cells move, every other cell is locked around       ``make eco-frozen`` before the route and the
+clk and fail the frozen check: repair acts on                legalization. Hold is mended only at ``pclk`` register pins  frozen check of the release 1.2 sign-off
+every endpoint under the margin, and                         with every cell outside their fan-in ``dont_touch``, at      (cells added, removed, resized, moved, nets
+legalization moves 1.1 cells                                 0.05 ns, and a ``pclk`` setup miss stops the stage. All of   rerouted); ``clk`` slack before and after
+                                                             ``clk`` is timed again after the route.                      in the ECO report
+Q3. A short tree puts a gate delay between the     moderate  The free leaf gets a delay cell and a ``clkbuf_2``, and the  the group arrivals of the ECO report; the
+free and gated registers, so a reset release                 one-gate branch a buffer, so that free, one-gate and         release 1.2 sign-off's recovery and removal
+from the free synchronizer into gated registers              two-gate registers arrive together at ff. The group          items in both modes
+fails removal by up to 0.08 ns                               arrivals are reported at ss, tt and ff. Removal at ff went
+                                                             from +0.188 to +0.214 ns in the flow.
+Q4. The windows can't be judged on extraction      moderate  The tree was settled on 15 routed and extracted trials, and  the trials in ``runs/pclk_eco.rst``; the
+inside one scripted stage, since every net of                its cells, sizes and places stand in the script as fixed     release 1.2 sign-off's ``clock_arrival_pclk``
+the new tree is new and one delay cell is wider               edits. Delay cells shape the free branch, ``clkbuf``        figures
+than the ff window                                           stages are the fine steps.
+Q5. The planned ways to hold the SRAM inputs to    moderate  Sign-off offers no limit of its own for a pin, so the SRAM   ``make sram-report`` in ``make signoff``, seen
+0.5 ns at sign-off don't work: the kit's view                pin report holds every SRAM input to 0.5 ns at ss, tt and    failing on a layout with one slower address
+brings back its 0.04 ns limit, and SDC's                     ff on the release layout, as a limit of the project's own,   input (0.572 ns at ss)
+``set_max_transition`` takes no pins                         and fails above it.
+X3. Sign-off holds the SRAM inputs to 1.5 ns       moderate  As Q5. The slowest SRAM input of release 1.2 reads 0.345 ns  ``make sram-report``; layout note,
+while the flow closes them to 0.5 ns, so a                   at ss.                                                       *Repair and margins*
+slower SRAM input would not be seen
+X4. Sign-off counts 12 exceptions and 1,196        moderate  Reconciled line by line: sign-off counts the four case       ``make exception-report``; section
+excepted endpoints, the exception report 10                  analysis lines as exceptions and sums endpoints over both    *Constraints* of the layout note
+SDC lines                                                    sides and modes. The report now lists the case analysis
+                                                             lines (12 lines run), and its 1,178 endpoints differ from
+                                                             1,196 by 18, each explained.
+X5. The capacitance margin of 20% had no           minor     Derived from estimated against extracted load on the 1.1     ``make cap-spread``; layout note,
+derivation                                                   layout: 99% of the nets above a quarter of their limit stay  *Repair and margins*
+                                                             within 1.20 times the estimate, which supports 17%. The 20%
+                                                             stays in release 1.1's scripts, and 17% is noted for the
+                                                             next base release.
+================================================== ========= ============================================================ ==============================================

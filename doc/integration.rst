@@ -8,14 +8,15 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
-The figures are those of the release 1.1 sign-off (90d1c35) unless a
+The figures are those of the release 1.2 sign-off (9ea5e99) unless a
 figure names another source. That run of ``make signoff`` from a clean
-checkout of commit 90d1c35 (RTL ed0f75f) gave SIGNOFF PASS with 29
-checks passed (*Power recovery for release 1.1*, "Release 1.1 sign-off").
+checkout of commit 9ea5e99 (RTL ed0f75f) gave SIGNOFF PASS with 30
+checks passed (*pclk tree ECO for release 1.2*, "Sign-off").
 The figures that depend on the clock tree, timing or power are kept in the
 two tables of "Figures" below, so they can be replaced as one when the
-layout is built again. The tables give the figures of release 1.0, from the
-closure sign-off (834e947, RTL d7ec242), beside them.
+layout is built again. The tables give the figures of release 1.1, from its
+sign-off (90d1c35), beside them, and the clock table those of release 1.0
+(closure sign-off, 834e947, RTL d7ec242) as well.
 
 Release 1.1 keeps the outline, pins, power grid, eight scan chains and port
 budgets of release 1.0 and draws less power, because the SRAM port clocks
@@ -23,6 +24,10 @@ and the register groups that load on an enable are gated. For the SoC this
 changes the clock arrivals (``clk`` stays within a window of its release
 1.0 figures, ``pclk`` does not), the maximum transition of the constraints,
 the currents of the power feed and the hand-off views.
+
+Release 1.2 keeps all of release 1.1 but the ``pclk`` tree, which an ECO
+on the 1.1 layout rebuilt to the mean arrival of release 1.0. An SoC tree
+balanced to release 1.0 therefore holds for both clocks again.
 
 Views
 -----
@@ -63,7 +68,7 @@ most 50 ps more (which costs margin only). The views come from the router's
 timer, which on the layout of 37dc932 read one gate of the ``pwrite`` hold
 path 29 ps faster than OpenSTA at ss, so that its views asked 30 ps more
 hold of ``pwrite`` than the block needed (*Hand-off views*). On the layout
-of the release 1.1 sign-off (90d1c35) all five views passed with every
+of the release 1.2 sign-off (9ea5e99) all five views passed with every
 difference under 8 ps. The largest was 7.6 ps on the late clock-to-output of
 ``scan_out[2]`` at ss, and the largest in hold was 2.7 ps less than the
 block needs, on ``scan_in[1]`` at ss.
@@ -102,14 +107,15 @@ centred at y = 65.28 um plus multiples of 54.4 um up to 1642.88 um, and the
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_2``,
 every output loaded with 20 fF and a maximum transition of 1.5 ns (0.75 ns
-in release 1.0). In the routed netlist of the release 1.1 sign-off
-(90d1c35) every output leaves through a ``sky130_fd_sc_hd__buf_1`` within
+in release 1.0). In the routed netlist of the release 1.2 sign-off
+(9ea5e99) every output leaves through a ``sky130_fd_sc_hd__buf_1`` within
 14 um of its pin. Every input that is read enters one cell, often a hold
-delay cell, except ``pclk``, which enters two. For all but five inputs that
-cell lies within 20 um of the pin. ``cmd_data[41]`` and ``cmd_data[42]``
-enter a ``buf_2`` 0.42 and 0.43 mm from their pins, ``scan_in[2]`` and
-``scan_in[4]`` a buffer 0.27 and 0.38 mm away, and ``pclk`` drives the APB
-unit's clock gate 0.11 mm away and the root of its tree 0.18 mm away. An SoC wire or driver beyond these assumptions must
+delay cell. For all but four inputs that cell lies within 20 um of the pin,
+``pclk``'s ``clkbuf_8`` 16 um below it. ``cmd_data[41]`` and
+``cmd_data[42]`` enter a ``buf_2`` 0.42 and 0.43 mm from their pins, and
+``scan_in[2]`` and ``scan_in[4]`` a buffer 0.27 and 0.38 mm away. In
+release 1.1 ``pclk`` drove the APB unit's clock gate 0.11 mm away and the
+root of its tree 0.18 mm away. An SoC wire or driver beyond these assumptions must
 therefore be timed with the hand-off Liberty. The 26 command and APB data
 bits that the interface ignores have no load inside the block.
 
@@ -154,26 +160,33 @@ range over the registers. Balance the SoC's tree so that the clock reaches
 at the corner being balanced. The hand-off Liberty carries the same tree as
 clock-tree-path arcs from each clock pin, by input slew.
 
-The ``clk`` tree is built to an insertion target, the mean arrival of
-release 1.0 that the SoC balanced to (3.762 ns at ss, 1.402 ns at ff).
-Three delay cells (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_2``) sit between
-the ``clk`` pin and the first buffer of the tree, and sign-off holds the
-mean ``clk`` arrival within 0.10 ns of the target at ss and 0.05 ns at ff.
-The release 1.1 sign-off (90d1c35) read 3.782 ns at ss and 1.424 ns at ff.
-An SoC tree balanced to release 1.0 therefore stays valid for ``clk``, as
-long as the block stays within those windows. ``pclk`` has no target, and
-its mean arrival is later than in release 1.0 by 0.248 ns at ss, 0.128 ns
-at tt and 0.082 ns at ff. An SoC tree balanced to the release 1.0 figures of
-``pclk`` must be balanced again to those of the first table of "Figures",
-or its APB and scan chain 0 paths timed with that difference.
+Both trees are built to the mean arrival of release 1.0 that the SoC
+balanced to. For ``clk`` that is 3.762 ns at ss and 1.402 ns at ff, and
+three delay cells (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_2``) sit between
+the ``clk`` pin and the first buffer of the tree. For ``pclk`` it is 1.436
+ns at ss and 0.505 ns at ff, and the tree of release 1.2 was settled on
+routed trials to it (*Puffin-VLD clock tree, routing and hand-off*, "pclk
+tree ECO"). Sign-off holds each mean within 0.10 ns of its target at ss and
+0.05 ns at ff. The release 1.2 sign-off (9ea5e99) read 3.782 and 1.424 ns
+for ``clk`` and 1.425 and 0.491 ns for ``pclk``. An SoC tree balanced to
+release 1.0 therefore stays valid for both clocks, as long as the block
+stays within those windows. Release 1.1 had no ``pclk`` target, and its
+``pclk`` arrival was 0.248 ns later at ss than in release 1.0.
+
+The ``pclk`` registers are not all clocked together. The commit holding
+registers (``u_apb.hold_*``) come one buffer later than the rest, by 0.24
+ns at ss and 0.06 ns at ff, because their paths from the APB inputs are
+long and the registers that take ``pwdata`` through one cell decide the
+input hold. The range column of the first table shows it.
 
 The arrivals count from the clock edge at the input of the ``buf_2`` that the
 constraints put on every input, clock pins included, so they include the
-delay of that driver. The timing reports of the release 1.1 sign-off
-(90d1c35) at ss give that delay as about 0.04 ns for ``clk``, whose pin
-drives one ``clkbuf_1`` beside it, and 0.21 to 0.23 ns for ``pclk``, whose
-pin drives the APB unit's clock gate directly as well as the root of its
-tree, a load of 37 fF. A stronger SoC clock driver gives a shorter delay.
+delay of that driver. The timing reports of the release 1.2 sign-off
+(9ea5e99) at ss give that delay as about 0.04 ns for ``clk``, whose pin
+drives one ``clkbuf_1`` beside it, and 0.04 to 0.05 ns for ``pclk``, whose
+pin drives one ``clkbuf_8`` (6 fF). In release 1.1 the ``pclk`` pin also
+drove the APB unit's clock gate, a load of 37 fF, and took 0.21 to 0.23 ns.
+A stronger SoC clock driver gives a shorter delay.
 
 The mean and the range count the register clock pins only and leave out
 the SRAM clock pins and the clock gates.
@@ -256,7 +269,7 @@ the west and east edges, and must connect both ends of every strap, since the
 IR drop of the sign-off was computed with all of them fed.
 
 We computed the current per strap from the sign-off's power figure at its
-power corner, which for the release 1.1 sign-off (90d1c35) is ss_100C_1v60
+power corner, which for the release 1.2 sign-off (9ea5e99) is ss_100C_1v60
 at 1.60 V, the specification's corner, with the workload activity. The IR
 solver takes the cell powers of that run and a 1.60 V supply. The power
 figure counts each SRAM at its typical Liberty power plus the 4 mW of the
@@ -283,8 +296,8 @@ Scan
 
 The block has full scan in eight chains, stitched at layout. Every flip-flop
 is a scan flop, and no chain crosses a clock domain, so none has a lockup
-latch. The lengths below are traced in the routed netlist (``6_final.v``) of
-the release 1.1 sign-off (90d1c35), from each ``scan_in`` pin through the
+latch. The lengths below are traced in the routed netlist (``7_final.v``) of
+the release 1.2 sign-off (9ea5e99), from each ``scan_in`` pin through the
 scan data inputs and any buffers to its ``scan_out`` pin. The shift
 simulation of that netlist (``make scan-sim``, run by ``make signoff``)
 passed on all eight and found the same lengths.
@@ -318,7 +331,8 @@ serves every corner with a 10% derate in place of the 5% of the standard
 cells, so every figure that rests on SRAM timing or power is an estimate:
 
 * the setup and hold slack at ss and ff of the paths that start or end at
-  an SRAM. In the release 1.1 sign-off (90d1c35) the worst path into an
+  an SRAM. In the release 1.1 sign-off (90d1c35), whose ``clk`` paths
+  release 1.2 left as they were, the worst path into an
   SRAM, at a FIFO SRAM data input, has +1.005 ns of setup slack at ss,
   0.30 ns above the block's worst path, which runs between two predictor
   registers;
@@ -329,75 +343,81 @@ cells, so every figure that rests on SRAM timing or power is an estimate:
 
 The SRAM Liberty also limits the slew at the address and mask pins to
 0.04 ns, which no sky130 cell drives at ss (the slowest of those pins reads
-0.33 ns at ss in the release 1.1 sign-off). The layout flow holds every SRAM
-input to 0.5 ns through its own run-time copy of the SRAM Liberty, while
-sign-off holds them to the 1.5 ns of the constraints (*Puffin-VLD clock
-tree, routing and hand-off*, "Repair and margins"). The SRAMs are black
-boxes in DRC and LVS.
+0.335 ns at ss in the release 1.2 sign-off). The layout flow holds every SRAM
+input to 0.5 ns through its own run-time copy of the SRAM Liberty. Sign-off
+holds them to the 1.5 ns of the constraints only, so the SRAM pin report
+(``make sram-report``, run by ``make signoff``) holds every SRAM input to
+0.5 ns at ss, tt and ff on the release layout (*Puffin-VLD clock tree,
+routing and hand-off*, "Repair and margins"). The SRAMs are black boxes in
+DRC and LVS.
 
 Figures
 -------
 
-Clock arrival at the registers in ns, release 1.1 sign-off (90d1c35, RTL
-ed0f75f), with the mean of release 1.0 (closure sign-off, 834e947) beside
-it. The mean is the sign-off report's
+Clock arrival at the registers in ns, release 1.2 sign-off (9ea5e99, RTL
+ed0f75f), with the means of release 1.0 (closure sign-off, 834e947) and
+release 1.1 (90d1c35) beside it. The mean is the sign-off report's
 ``clock_arrival_<clock>_<mode>_<corner>_ns``, and the range is over the
 register clock pins of its timing sessions (``timing/<mode>/<corner>/sta.tsv``).
 Both modes use the same trees and gave the same figures. The window is the
-one that sign-off holds the ``clk`` arrival to.
+one that sign-off holds the arrival to.
 
-===== ============ =========== =========== =============== ===============
-Clock Corner       Mean, 1.0   Mean, 1.1   Range, 1.1      Window
-===== ============ =========== =========== =============== ===============
-clk   ss_100C_1v60 3.762       3.782       3.705 - 3.887   3.662 - 3.862
-clk   tt_025C_1v80 2.099       2.117       2.057 - 2.190   none
-clk   ff_n40C_1v95 1.402       1.424       1.373 - 1.478   1.352 - 1.452
-pclk  ss_100C_1v60 1.436       1.684       1.670 - 1.705   none
-pclk  tt_025C_1v80 0.768       0.896       0.872 - 0.930   none
-pclk  ff_n40C_1v95 0.505       0.587       0.570 - 0.612   none
-===== ============ =========== =========== =============== ===============
+===== ============ ========= ========= ========= =============== ===============
+Clock Corner       Mean, 1.0 Mean, 1.1 Mean, 1.2 Range, 1.2      Window
+===== ============ ========= ========= ========= =============== ===============
+clk   ss_100C_1v60 3.762     3.782     3.782     3.705 - 3.887   3.662 - 3.862
+clk   tt_025C_1v80 2.099     2.117     2.117     2.057 - 2.190   none
+clk   ff_n40C_1v95 1.402     1.424     1.424     1.373 - 1.478   1.352 - 1.452
+pclk  ss_100C_1v60 1.436     1.684     1.425     1.334 - 1.577   1.336 - 1.536
+pclk  tt_025C_1v80 0.768     0.896     0.753     0.697 - 0.825   none
+pclk  ff_n40C_1v95 0.505     0.587     0.491     0.451 - 0.537   0.455 - 0.555
+===== ============ ========= ========= ========= =============== ===============
 
-Timing and power, release 1.1 sign-off (90d1c35, RTL ed0f75f), with the
-closure sign-off of release 1.0 (834e947, RTL d7ec242) beside it. The last
-column names the figure of the sign-off report, or how the value was found.
+Timing and power, release 1.2 sign-off (9ea5e99, RTL ed0f75f), with the
+sign-off of release 1.1 (90d1c35) beside it. The last column names the
+figure of the sign-off report, or how the value was found.
 
 ============================== ================== ================== =====================================
-Figure                         Release 1.0        Release 1.1        From
+Figure                         Release 1.1        Release 1.2        From
 ============================== ================== ================== =====================================
-Clock skew, ``clk``, ss        0.174 ns           0.183 ns           ``clock_skew_ns``
-Port registers, farthest from  84 ps              104 ps             ``port_skew_ns``
-the mean, ``clk``, ss
-Register clock-pin slew,       97.1 ps            110.6 ps           ``clock_slew_ps``
+Clock skew, worst clock, ss    0.183 ns, ``clk``  0.243 ns, ``pclk`` ``clock_skew_ns``
+Port registers, farthest from  104 ps (``clk``)   152 ps (``pclk``), ``port_skew_ns``
+the mean, ss                                      104 ps (``clk``)
+Register clock-pin slew,       110.6 ps           110.6 ps           ``clock_slew_ps``
 typical
-Port delay reference register, 10 ps (``pclk``,   10.5 ps (``pclk``, ``reference`` and ``sink`` lines of
-farthest from the mean         tt)                tt)                ``timing/*/*/sta.tsv``
-Setup slack, func, ss          +0.582 ns          +0.705 ns          ``setup_slack_func_ss_100C_1v60_ns``
-Setup slack, shift, ss         +11.415 ns         +11.926 ns         ``setup_slack_shift_ss_100C_1v60_ns``
-Hold slack, worst mode and     +0.087 ns          +0.079 ns          ``hold_slack_ns``
+Port delay reference register, 10.5 ps (``pclk``, 18.7 ps (``pclk``, ``reference`` and ``sink`` lines of
+farthest from the mean         tt)                ss)                ``timing/*/*/sta.tsv``
+Setup slack, func, ss          +0.705 ns          +0.705 ns          ``setup_slack_func_ss_100C_1v60_ns``
+Setup slack, shift, ss         +11.926 ns         +11.925 ns         ``setup_slack_shift_ss_100C_1v60_ns``
+Hold slack, worst mode and     +0.079 ns          +0.079 ns          ``hold_slack_ns``
 corner (ff)
-Power, func workload,          78.5 mW            61.3 mW            ``power_mw``
+APB input hold, ff             +0.098 ns          +0.087 ns          ``timing/*/ff_n40C_1v95/hold.rpt``
+APB output hold, ff            +0.269 ns          +0.257 ns          ``output_hold`` items of ``slack``
+Power, func workload,          61.3 mW            61.3 mW            ``power_mw``
 ss_100C_1v60
-Clock power, same run          8.81 mW            7.41 mW            ``clock_power_mw``
-Current of each net at 1.60 V  49.0 mA            38.3 mA            power / 1.60 V
+Clock power, same run          7.41 mW            7.37 mW            ``clock_power_mw``
+Current of each net at 1.60 V  38.3 mA            38.3 mA            power / 1.60 V
 met5 straps of each net        30                 30                 routed DEF, ``SPECIALNETS``
-Current per strap, even share  1.63 mA            1.28 mA            current of each net / 30
-Current per strap end, even    0.82 mA            0.64 mA            fed at both ends
+Current per strap, even share  1.28 mA            1.28 mA            current of each net / 30
+Current per strap end, even    0.64 mA            0.64 mA            fed at both ends
 share
-Current per strap end, solver  ``VDD`` 0.52 -     ``VDD`` 0.41 -     end segments in ``ir/*.current.csv``
-                               2.85 mA, ``VSS``   2.09 mA, ``VSS``
-                               0.48 - 3.18 mA     0.39 - 2.30 mA
-Current of one strap, both     at most 4.33 mA    at most 3.43 mA    end segments in ``ir/*.current.csv``
+Current per strap end, solver  ``VDD`` 0.41 -     ``VDD`` 0.41 -     end segments in ``ir/*.current.csv``
+                               2.09 mA, ``VSS``   2.08 mA, ``VSS``
+                               0.39 - 2.30 mA     0.39 - 2.30 mA
+Current of one strap, both     at most 3.43 mA    at most 3.42 mA    end segments in ``ir/*.current.csv``
 ends, solver                   (``VDD``),         (``VDD``),
-                               4.88 mA (``VSS``)  3.95 mA (``VSS``)
-Current into the west and      ``VDD`` 24.0 and   ``VDD`` 19.4 and   end segments in ``ir/*.current.csv``
-east edges                     25.1 mA, ``VSS``   18.9 mA, ``VSS``
-                               24.6 and 24.4 mA   19.9 and 18.4 mA
-Largest current in one grid    3.77 mA (``VDD``), 2.74 mA (``VDD``), ``ir/VDD.log``, ``ir/VSS.log``
-segment                        3.70 mA (``VSS``)  2.67 mA (``VSS``)
-Static IR drop, worst, at      7.3 mV (0.46%)     5.6 mV (0.35%)     ``ir_drop_mv``, ``ir_drop_pct``
+                               3.95 mA (``VSS``)  3.95 mA (``VSS``)
+Current into the west and      ``VDD`` 19.4 and   ``VDD`` 19.4 and   end segments in ``ir/*.current.csv``
+east edges                     18.9 mA, ``VSS``   18.9 mA, ``VSS``
+                               19.9 and 18.4 mA   19.9 and 18.4 mA
+Largest current in one grid    2.74 mA (``VDD``), 2.74 mA (``VDD``), ``ir/VDD.log``, ``ir/VSS.log``
+segment                        2.67 mA (``VSS``)  2.67 mA (``VSS``)
+Static IR drop, worst, at      5.6 mV (0.35%)     5.6 mV (0.35%)     ``ir_drop_mv``, ``ir_drop_pct``
 1.60 V
 ============================== ================== ================== =====================================
 
+The ``pclk`` skew is the one stage that the holding registers come later
+(section "Clocks"), and the ``clk`` figures are those of release 1.1.
 The solver's end currents of each net add up to 38.3 mA, the current that the
 power figure gives. As in release 1.0, the strap that carries the most is at
 y = 718.08 um for ``VDD`` and 745.28 um for ``VSS``, and the worst drop is at

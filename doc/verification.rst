@@ -110,4 +110,7 @@ survivor got a test of its own:
   cycle after a read, and no read shares a cycle with a write, so by
   reasoning no output changes. No test was added for it, and the sign-off
   does not prove it. The IHP draw of release 1.1 took it again and set it
-  aside by its rule for unused reads, without proof.
+  aside by its rule for unused reads, without proof. The draw of the release
+  1.2 sign-off took it again as a control mutant, and it survived (19 of 20
+  control mutants caught, 95%, above the bar of 70%). The sky130 draw of
+  that run caught 30 of 30, with one set aside.
