@@ -34,6 +34,7 @@ release 1.1 sign-off, PASS  ed0f75f  90d1c35  routed 36,007 0.705  0     0.079 1
 release 1.1, PASS           ed0f75f  54ddd0d  routed 36,007 0.705  0     0.079 1        0    2,592,974 (47.6%)
 pclk ECO, first tree        ed0f75f  0041c49+ routed 36,007 0.705  0     0.079 0        n/r  2,592,486 (47.6%)
 release 1.2 sign-off, PASS  ed0f75f  9ea5e99  routed 36,007 0.705  0     0.079 0        0    2,592,617 (47.6%)
+release 1.2, PASS           ed0f75f  9e8c519  routed 36,007 0.705  0     0.079 0        0    2,592,617 (47.6%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last row is the present flow. The rows of release 1.2 are the ``pclk``
@@ -41,7 +42,8 @@ tree ECO on the release 1.1 database (``pclk_eco.rst``), where the overflow
 is that of the ECO's incremental global route. The first, with the tree of
 trial t4c in the ECO script before it was committed on 0041c49, failed
 sign-off's clock slew check (273.79 ps at typical against 150) and was
-stopped before DRC. The second is ``make signoff`` from a clean checkout. The first three rows of release 1.1 are
+stopped before DRC. The second is ``make signoff`` from a clean checkout, whose build the
+release run judged again with ``--release`` at 9e8c519. The first three rows of release 1.1 are
 runs 3, 5 and 6 of ``power_recovery.rst``: the first two were judged by sign-off's
 power, clock, slack, electrical and placement checks alone (DRC not run),
 and the third is ``make signoff`` from a clean checkout, whose build the

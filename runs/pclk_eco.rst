@@ -251,8 +251,30 @@ IHP reference               11 function and logic checks passed (53,360 cells,
 Release run
 -----------
 
-The ``--release`` run of ``signoff/puffin_vld_pclk_eco.toml`` follows on
-the commit that carries these notes, on the build of the sign-off above.
+Release 1.2 is commit 9e8c519. The commits after 9ea5e99 up to it change
+only records, notes and the tools note, so the same clone was brought up to
+9e8c519 and judged again, without a new build, with::
+
+    signoff run signoff/puffin_vld_pclk_eco.toml --release -j 8
+
+The run took 37.8 minutes on 8 cores. It ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 220 s
+    PASS  slack        45 of 45 items passed, 352 s
+    PASS  frozen       8 of 8 items passed, 517 s
+    PASS  clocks       16 of 16 items passed, 574 s
+    PASS  rtl          7 of 7 items passed, 1240 s
+    PASS  lvs          12 of 12 items passed, 1357 s
+    PASS  drc          3 of 3 items passed, 2234 s
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld_pclk_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure of the report was the same as in the sign-off run, except the
+rtl check's simulation time. That check rested 192 of 24,274 compare points
+on random cycles here, against 2,383 in the sign-off run, and proved 7,689
+of 7,875 register next states against 5,615, on the same netlist and RTL.
 
 What failed or went unchecked
 -----------------------------

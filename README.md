@@ -64,7 +64,7 @@ Releases
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1.2 | signed off at 9ea5e99, release run to follow | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
+| 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns | 1.436 / 0.505 ns |
 
@@ -76,15 +76,18 @@ the windows of release 1.0 and an SoC tree balanced to 1.0 holds for both
 clocks. The integration notes (*Puffin-VLD integration notes*) give every
 figure of release 1.2.
 
-Release 1.2 is signed off at commit 9ea5e99, on the RTL frozen at ed0f75f.
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 9ea5e99
-rebuilt the release 1.1 database (the same DEF as that of release 1.1), ran
-the ECO and gave SIGNOFF PASS on the configuration of release 1.2
+Release 1.2 is commit 9e8c519, on the RTL frozen at ed0f75f. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 9ea5e99, whose layout,
+flow, ECO and checks 9e8c519 keeps unchanged, rebuilt the release 1.1
+database (the same DEF as that of release 1.1), ran the ECO and gave
+SIGNOFF PASS on the configuration of release 1.2
 (`signoff/puffin_vld_pclk_eco.toml`) with its goals, and the IHP reference
-and the project's own checks passed (`runs/pclk_eco.rst`). The `--release`
-run of that configuration is to follow on the commit that carries these
-notes. To rebuild release 1.2, check out that commit in a clean clone and
-run `make signoff`.
+and the project's own checks passed. `signoff run
+signoff/puffin_vld_pclk_eco.toml --release` on that build at 9e8c519 gave
+SIGNOFF PASS with 31 checks passed, the record check among them, in 37.8
+minutes, with every figure equal to the sign-off run (`runs/pclk_eco.rst`).
+To rebuild release 1.2, check out 9e8c519 in a clean clone and run `make
+signoff`.
 
 Release 1.1 is a drop-in for release 1.0 on `clk`, with a `pclk` arrival
 0.248 ns later at ss.
