@@ -208,6 +208,7 @@ include scripts/sram.mk
 include scripts/exceptions.mk
 include scripts/gates.mk
 include scripts/margins.mk
+include scripts/releases.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
