@@ -131,9 +131,7 @@ Release 1.2: pclk tree ECO
 The plan for release 1.2 (the ``pclk`` tree rebuilt as an ECO on the routed
 database of release 1.1) was reviewed in the same way, with the sign-off
 command's documentation, and five faults were found (Q1 to Q5). The release
-review of 1.1 added four findings, three of which have rows here (X3 to X5).
-The fourth, the equivalence of the RTL of releases 1.0 and 1.1, is open in
-the README. The runs are named in
+review of 1.1 added four findings (X3 to X6). The runs are named in
 ``runs/pclk_eco.rst``.
 
 ================================================== ========= ============================================================ ==============================================
@@ -175,4 +173,11 @@ derivation                                                   layout: 99% of the 
                                                              within 1.20 times the estimate, which supports 17%. The 20%
                                                              stays in release 1.1's scripts, and 17% is noted for the
                                                              next base release.
+X6. No equivalence was run between the RTL of      moderate  The checker takes RTL only as the golden, and compares an    ``make equiv-releases``; power recovery
+release 1.0 and that of release 1.1, whose                   SRAM clock pin as a plain input, where the 1.1 port gates    record, "Function"
+registers were renamed and skid writes                       drop idle pulses. The two RTL versions are proved equal
+rewritten                                                    through netlists made for the proof (three runs, all
+                                                             EQUIVALENT), with the 1.1 SRAM wrappers in both, so the port
+                                                             gates stay outside the proof, and a reset clear taken as
+                                                             settled at a clock edge, which the removal checks hold.
 ================================================== ========= ============================================================ ==============================================

@@ -240,10 +240,53 @@ The function was not allowed to change, and these show that it did not:
   in 1.0. That compare is still in the RTL (now in the enable of each slot
   word's gate), so the 1.0 survivor stays listed as open.
 
-What was not checked: no equivalence was run between the 1.0 and the 1.1
-RTL. The register groups were renamed (``g_desc[*]``, ``g_slot_word[*]``,
-``skid0_*`` and ``skid1_*``), and the skid entries' write conditions were
-rewritten per entry, so the argument for equal function rests on the locked
-bench and on the reasoning in the RTL's comments. The workload run never
-stalls the output, so the skid gates are exercised by the ``stalls`` runs
-only.
+The 1.0 and the 1.1 RTL were later compared by sequential equivalence with
+the clock gates taken as enables (``make equiv-releases``, in the work of
+release 1.2). The equivalence checker takes RTL only as the golden, so a
+direct run with both versions as RTL stops at once on the second one
+(``candidate-unparsable``: parameters on an instance). The 1.0 RTL against
+the 1.1 synthesized netlist then fails in 98 s at the clock pin of the first
+top-store SRAM (``u_pred.u_mem_top.u_sram0.clk0``, frame 2): the checker
+takes a clock gate as an enable only for the flip-flops behind it, and
+compares a macro's clock pin as a plain input, where the 1.1 port gates
+leave out the pulses of idle cycles. With the 1.1 SRAM wrappers put into the
+1.0 RTL, three runs of an hour each gave no answer (exit 2): without hints
+no relation was found between the registers (2,064 without a partner, the
+renamed groups among them), with the synthesis hints 32,352 compare points
+were left open, and with a map of the 1,138 renamed bits 20,592 of them were
+proved before one was found false in a state that no run reaches, on a FIFO
+SRAM data pin that an out-of-range array read leaves free in the RTL.
+
+``make equiv-releases`` therefore proves the two RTL versions equal through
+netlists made for the proof, in three steps: the 1.0 RTL (from git, commit
+d7ec242) against its netlist, the present RTL against its netlist, and the
+first netlist against the second. Both netlists are synthesized with every
+register kept and the out-of-range reads fixed by one rule, so they take the
+same values there. All three runs gave EQUIVALENT (exit 0), in 20, 18 and
+37 s, over the 207 outputs (215 with ``scan_out`` in the netlist step), the
+450 SRAM input pins of all nine macros, the gated clock pins among them,
+and the registers by the checker's own relation, from reset, with
+``scan_en`` and ``test_mode`` held low. The netlist step was also run once
+the other way round, and was equivalent. What it leaves out:
+
+* The SRAM port gates (``u_port0_gate``, ``u_write_gate``,
+  ``u_read_gate``). The 1.0 copy takes the 1.1 top-store and FIFO wrappers,
+  so the change of those wrappers is outside the proof, and the equal
+  function of a gated port rests on the port record's reasoning and the
+  bench.
+* The netlist step assumes that a reset clear settles at a clock edge that
+  it meets (``race: hold``). The pending and active parameter sets of 1.1
+  load during reset through their gates' enables, and without the
+  assumption the run fails at ``res_data[0]`` in frame 24, in a trace where
+  the clear ends at an edge. The removal checks of timing hold the design to
+  the assumption.
+* Shift and test mode, glitches on clocks and resets, and the crossings.
+  The proof netlists are not those of the layout, which sign-off and
+  ``make equiv`` prove against the present RTL.
+
+The target was seen to fail twice: with the 1.0 wrappers kept, at the FIFO
+SRAM ``clk0`` in frame 2, and with one mutant in the 1.0 copy (the skid write
+index of ``puffin_scan`` taking ``skid_count[0]`` for ``skid_count[1]``), at
+``coef_data[102]`` in frame 93, a stall case that the workload never
+reaches. The workload run never stalls the output, so in the bench the skid
+gates are exercised by the ``stalls`` runs only.

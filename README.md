@@ -151,9 +151,10 @@ Closed:
   cells only (`runs/pclk_eco.rst`).
 - The findings of the release 1.1 review: the SRAM inputs held to 0.5 ns at
   every corner by the SRAM pin report, the exception counts of sign-off and
-  of the exception report reconciled line by line, and the capacitance
-  margin derived from estimated against extracted load (layout note,
-  *Constraints* and *Repair and margins*).
+  of the exception report reconciled line by line, the capacitance margin
+  derived from estimated against extracted load (layout note, *Constraints*
+  and *Repair and margins*), and the RTL of release 1.0 proved equal to that
+  of 1.1 outside the SRAM wrappers (below).
 - Hand-off views by make, each file a target of its own, with an own check
   of the Liberty views against the block's timing; the port record of every
   macro and clock gate; integration notes for the SoC.
@@ -206,10 +207,13 @@ Open:
   raised margin, and the npc.2 check was not seen to fail in the ECO stage.
 - The capacitance margin supported by the release 1.1 layout is 17%. The flow
   keeps 20% until the next base release.
-- The RTL of release 1.0 and that of release 1.1 (and 1.2) are not proved
-  equal by a sequential equivalence run. The equal function rests on the
-  locked bench, the IHP comparison and the equivalence of each 1.1 netlist
-  to the 1.1 RTL (`runs/power_recovery.rst`, "Function").
+- The RTL of release 1.0 and that of releases 1.1 and 1.2 are proved equal
+  (`make equiv-releases`) only through netlists made for the proof, with the
+  1.1 SRAM wrappers on both sides, so the SRAM port gates are outside the
+  proof, and with a reset clear taken as settled at a clock edge. A direct
+  run gives no answer: the equivalence checker takes RTL only as the golden,
+  and compares an SRAM clock pin as a plain input, where the port gates drop
+  idle pulses (`runs/power_recovery.rst`, "Function").
 
 Building and testing
 --------------------
@@ -240,6 +244,7 @@ Other targets:
 | `make check-views`, `make check-port-record` | the Liberty views against the block's timing, and the port record against the netlists |
 | `make sram-report` | SRAM pin and clock gate enable slack, and every SRAM input's slew against 0.5 ns, failing above it |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
+| `make equiv-releases` | the RTL of release 1.0 against the present RTL, through netlists made for the proof |
 | `make gate-duty`, `make gate-flops` | the enable duty of every clock gate on the workload run, and the flops behind each gate |
 | `make exception-report` | the endpoints under each timing exception, by group and mode |
 
