@@ -4,7 +4,7 @@ Bitplane decoder
 ``puffin_bpl`` decodes one macroblock-flag plane per BITPLANE command into its
 flag plane and answers FLAG commands from the three planes. It owns the bit
 window from ``bpl_start`` to ``bpl_done`` and holds no flags of its own apart
-from a raw marker per plane. The stream syntax and the result formats are
+from a raw marker and a decoded marker per plane. The stream syntax and the result formats are
 those of *Puffin-VLD interface*.
 
 Flag store
@@ -18,6 +18,15 @@ because a FLAG past the plane returns the error word.
 
 A raw plane writes nothing. The unit sets the plane's raw marker instead, and
 every other mode clears it.
+
+Each plane also has a decoded marker, set in the cycle of ``bpl_done`` by a
+BITPLANE of that plane in every mode, an error included. The core reset and
+``pic_clear`` from the control unit, one cycle after a PICTURE is taken, clear
+all three. ``pic_clear`` is part of the unit's clock gate enable, so the clear
+is clocked. A FLAG of a plane whose marker is clear returns the error word,
+because the store may hold flags of an earlier picture, of another size, or
+none at all. The APB reset does not reach the markers. Release 1.2 had no
+decoded markers.
 
 We capture read data in the cycle after the read with only the plane select in
 front of the register, since the sky130 macro delivers it after the falling
@@ -123,7 +132,9 @@ A FLAG issued in the cycle after ``bpl_done`` sees the new plane, because
 Special cases
 -------------
 
-- The raw markers are cleared by the core reset, so a plane never decoded
-  since reset reads 0 in ``[1]`` and whatever the store holds in ``[0]``.
+- The raw and decoded markers are cleared by the core reset, so a plane never
+  decoded since reset returns the error word. In release 1.2, without decoded
+  markers, such a FLAG read 0 in ``[1]`` and whatever the store held in
+  ``[0]``.
 - Sizes outside 1 to 120 by 1 to 68 give an undefined plane, but the decode
   always ends.

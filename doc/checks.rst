@@ -37,11 +37,27 @@ The testbench drives every input to a known value from time 0. It asserts
 After the release, the APB master reads ``ID``, writes ``SIZE`` and ``CODING``
 with the case's first parameter set, commits it, polls ``COMMIT`` until idle,
 reads ``SIZE`` back and reads an unmapped address. The command driver then
-sends the start of ``tests/cases/workload`` (its PICTURE and header reads up to
-and including the first BLOCK), then STATUS of each counter, ALIGN and an
-unknown opcode, 15 commands in all. The stream comes from the case's
-``stream.hex``, and ``res_ready`` and ``coef_ready`` stay high. ``+case=DIR``
-takes another case.
+sends a FLAG of each plane, the start of ``tests/cases/workload`` (its PICTURE
+and header reads up to and including the first BLOCK), STATUS of each counter,
+ALIGN, an unknown opcode and again a FLAG of each plane, 21 commands in all.
+No plane is decoded, so every FLAG must return ``0x80000000``. The stream
+comes from the case's ``stream.hex``, and ``res_ready`` and ``coef_ready`` stay
+high. ``+case=DIR`` takes another case.
+
+Up to release 1.2 the sequence had 15 commands and no FLAG. Release 1.3 adds
+the FLAGs by ``eco/flag_tb.patch``, and its testbench reads the case from
+``build/flag_eco/tests/cases/workload``. ``make flag-checks`` runs it on the
+patched RTL and on the synthesized netlist of the patched RTL, the netlist
+from which the ECO's cones were copied. The layout netlist is not read, since
+its ``scan_out`` pins follow chain flops that have no reset and are unknown
+after reset in the functional mode. Run once on that netlist
+(``build/checks_flag_layout``), the testbench stopped at its limit of 20
+errors at 346.6 ns, every one on ``scan_out``, with the other control outputs
+known up to there.
+
+Both runs ended with ``XCHECK PASS``, 21 of 21 results and 8 of 8 rows in 500
+``clk`` cycles (logs in ``build/checks_flag/xcheck/``). The patched testbench
+on the release 1.2 RTL and netlist fails (failure trials below).
 
 From the release on, every falling ``clk`` edge checks:
 
@@ -61,8 +77,7 @@ The check does not cover:
 
 * unknowns that reach no port in this sequence, which has one block, one
   parameter set, no bitplane and no stalls,
-* FLAG of a plane never decoded, whose result bits ``[1:0]`` the interface
-  leaves unknown (the sequence issues none),
+* FLAG of a decoded plane, whose flag comes from the SRAM,
 * a reset during traffic, or one reset without the other,
 * the IHP netlist and the placed netlist.
 
@@ -133,4 +148,6 @@ Target          Bad input                                                      R
 ``scan-sim``    ``SCE`` of ``u_vlc.spare_value[4]`` tied low                   fails, chain 3 reads 256 of 256 bits wrong
 ``compare-ihp`` IHP workload log with ``block_gap_cycles`` 11 changed to 12    fails, line 3 differs
 ``compare-ihp`` ``SUMMARY`` line removed, or a log removed                     fails
+``xcheck``      release 1.3 testbench on the release 1.2 RTL and netlist       fails in both, every FLAG returns
+                (``build/flag_tb_xtrial/``)                                    ``0000000X``
 =============== ============================================================== ==========================================

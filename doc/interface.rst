@@ -314,9 +314,15 @@ INVERT. In raw mode the sequencer reads the flags from the stream itself.
 FLAG returns flag ``index`` of a plane as ``[0]``, and ``[1]`` set where the
 plane was last decoded as raw (``[0]`` is then 0). An index past the plane, or
 plane 3, returns ``0x80000000``. The range is that of the active set. A FLAG
-after a BITPLANE of the same plane returns the new flag. A FLAG of a plane that
-was never decoded since reset returns an unknown value in ``[1:0]`` and 0 in
-the other bits.
+after a BITPLANE of the same plane in the same picture returns the new flag,
+whether or not that BITPLANE ended in an error.
+
+A plane's flags belong to the picture that decoded them. A FLAG of a plane
+that was not decoded since the last PICTURE or core reset returns
+``0x80000000``, as an index past the plane does. The APB reset alone does not
+change this. Release 1.2 returned an unknown value in ``[1:0]`` for a plane
+never decoded since reset, and the old flag for a plane decoded in an earlier
+picture.
 
 APB registers
 -------------
@@ -329,7 +335,7 @@ completes with ``pslverr`` high, writes nothing and reads 0.
 ======= ========== ==== ========================================== ===========
 Address Name       Type Fields                                     Reset
 ======= ========== ==== ========================================== ===========
-0x000   ID         RO   ``0x50560100``                             
+0x000   ID         RO   ``0x50560101``                             
 0x004   SIZE       RW   ``[6:0]`` width in macroblocks (1 to 120),  ``0x00440078``
                         ``[22:16]`` height (1 to 68)
 0x008   CODING     RW   ``[1:0]`` ac_luma, ``[5:4]`` ac_chroma,     0
@@ -337,6 +343,9 @@ Address Name       Type Fields                                     Reset
 0x010   COMMIT     RW   write: ``[0]`` 1 commits; read: ``[0]``     0
                         busy
 ======= ========== ==== ========================================== ===========
+
+The low byte of ID counts the block's functional revisions. It is 1 from
+release 1.3, which defined the FLAG of an undecoded plane, and was 0 before.
 
 AC coding sets are 0 high motion, 1 low motion, 2 mid rate, 3 high rate. DC set
 0 is low motion and 1 high motion. Width and height outside their ranges give

@@ -23,7 +23,7 @@ Module                  Content
 ``bitplane.py``         BITPLANE decode in every IMODE
 ``tables.py``           table file reader, largest level and run for the escapes
 ``bits.py``             bit reader and writer
-``commands.py``         command words and parameter sets
+``commands.py``         command words, parameter sets, the ID value
 ``encoder.py``          stream and command encoder, sequencer availability flags
 ``casefile.py``         stream padding, encoder cross-check, case file writer
 ======================= ========================================================
@@ -35,6 +35,20 @@ final DC, first row and first column of each intra block in a map keyed by block
 position in the picture, so it does not copy the design's registers. STATUS
 counters 1 to 3 are modelled. Counter 0 is a measured figure, so its result has a
 zero mask.
+
+A FLAG reads a plane only in the picture that decoded it. The model forgets
+the three planes at every PICTURE and at the core reset, with which each
+segment starts, and a FLAG of a plane that it does not hold returns
+``0x80000000`` with a full mask, as an index past the plane does. The APB
+reset alone does not reach the core, so the model has nothing for it. In
+release 1.2 the model kept the planes across pictures, gave a plane never
+decoded since reset the mask ``0xFFFFFFFC``, and stopped the generator on a
+FLAG after a PICTURE that changed the size.
+
+Release 1.3 changes the model, the generator, its tests and the cases by
+patches in ``eco/`` (``flag_model.patch`` and ``flag_tests.patch``), which
+``make patched`` applies to a copy in ``build/flag_eco/``. The released files
+stay as they were.
 
 Every BLOCK is checked against the sequencer rules for the availability flags
 before it is decoded. A flag may be set only where the rule of the
@@ -61,9 +75,9 @@ the writer:
   ``{tag, 7'b0, last}`` word.
 - ``segments.hex`` has five lines a segment. The first result row is the index
   of the first result, which equals the first command.
-- A FLAG of a plane that was never decoded since reset has mask
-  ``0xFFFFFFFC``, and STATUS counter 0 has mask 0. Every other mask is
-  ``0xFFFFFFFF``.
+- STATUS counter 0 has mask 0, and every other mask is ``0xFFFFFFFF``. Up to
+  release 1.2 a FLAG of a plane never decoded since reset had mask
+  ``0xFFFFFFFC``.
 - Each segment stream is padded with random bits to at least 256 bits past the
   last bit that a command reads, rounded up to a whole beat.
 - Every segment ends with STATUS 0. Every case has a PICTURE and at least one
@@ -81,11 +95,29 @@ Three cases end with parts that the plan does not name:
 - stalls: a picture of 24 macroblocks with 8 to 40 AC symbols in every block,
   for the stretch in which the bench stalls ``coef_ready`` alone.
 
+Release 1.3 adds FLAGs of planes that the active picture has not decoded to
+two cases. The other cases read a plane only in its own picture and are
+unchanged.
+
+- bitplane: a FLAG right behind the raw BITPLANE of each size, and a picture
+  of 9 x 4 that first reads the three planes of the pictures before it and
+  reads them again after a BITPLANE of plane 3. A STATUS right behind its
+  PICTURE leaves the bitplane unit idle while the PICTURE clears the planes.
+  A plane of 60 x 34, which fills words 0 to 254, is then read after a
+  PICTURE of 120 x 68 inside and past its old end, before and after a new
+  BITPLANE. The first segment ends with a Diff-2 plane of 120 x 68 that the
+  testbench cuts with a core reset, and the second segment opens with FLAGs
+  of that plane and of plane 0.
+- resets: segments 3, 7, 11 and every fourth after them open with a FLAG of
+  the plane that the segment before decoded, since the testbench resets the
+  core alone in mid-traffic ahead of them.
+
 The generator is deterministic. Each run has its own seed, so one case can be
 written alone (``python3 tests/gen_cases.py NAME``) without changing the
 others. ``tests/test_model.py`` regenerates all cases into a scratch folder and
 fails if a committed file differs, replays every committed case from its files,
-and checks the coverage that each run claims.
+and checks the coverage that each run claims. It also holds the model's ID
+value to that of the RTL and of both testbenches.
 
 Sizes
 -----
@@ -110,18 +142,20 @@ workload 194    1358     7200   1    1        10,900 (163.4 bits a MB)
 headers  70     686      48     1    1        2,100
 tables   461    3060     22976  6    1        24,500
 escapes  233    324      2112   4    1        4,100
-bitplane 290    776      48     14   1        17,300
+bitplane 376    833      96     17   2        23,100
 shortblk 265    1689     11520  1    1        15,800
 inter    68     735      3648   4    1        5,200
 edges    204    599      3920   7    1        6,600
 apb      145    358      2016   6    1        8,600
-resets   359    1728     6144   64   48       14,700
+resets   359    1740     6144   64   48       14,700
 stalls   246    861      4992   3    1        10,500
 ======== ====== ======== ====== ==== ======== ==========================
 
 The bitplane case holds the two largest planes (120 x 68 and 119 x 67) in tile
 and skip modes only, with few coded lines, because pair modes on a full plane
-would take about 4,000 cycles each.
+would take about 4,000 cycles each. The Diff-2 plane of 120 x 68 that ends its
+first segment is the exception. The estimate counts its 4,100 cycles, but the
+core reset cuts it after about 40.
 
 The resets case has 48 short segments of one or two pictures. The testbench
 alternates core and combined resets at the segment boundaries and starts each
@@ -135,7 +169,7 @@ Readings of the specification
 
 Where the specification is silent we took the reading that a VC-1 decoder
 user would expect. These must be settled in the specification. The cases
-depend on readings 1 to 4, 7 and 8.
+depend on readings 1 to 4 and 8. Release 1.3 settled reading 7.
 
 #. A Norm-6 residual row with no flags (width 1 or 2, odd height, tiles 3 wide)
    still has its row-skip bit. The bitplane case has such planes (1 x 1 and
@@ -149,10 +183,13 @@ depend on readings 1 to 4, 7 and 8.
 #. A block that ends with an error is still predicted, and it leaves its
    predictors. The cases give such blocks no availability and no AC
    prediction, and no later block uses them.
-#. FLAG checks its index against the width and height of the active set. The
-   cases never read a plane after a PICTURE that changed the size.
-#. A FLAG of a never-decoded plane is out of range as for a decoded plane, and
-   otherwise returns 0 in bits 31 to 2.
+#. FLAG checks its index against the width and height of the active set.
+   Since release 1.3 a plane is read only in the picture that decoded it, so
+   this is also the size of the plane. The cases of release 1.2 never read a
+   plane after a PICTURE that changed the size.
+#. Settled in release 1.3: a FLAG of a plane not decoded since the last
+   PICTURE or core reset returns ``0x80000000``. Release 1.2 read it as out of
+   range as for a decoded plane, and otherwise as 0 in bits 31 to 2.
 #. BITPLANE of plane 3 returns ``0x80000000``.
 #. Neighbour quantizer fields of 0 are taken as 1, as for ``quant``. The cases
    never send 0 with its flag set.

@@ -10,6 +10,12 @@ verification plan alone, and it uses only the top-level ports. The same file
 therefore runs on the RTL, on the synthesized and routed netlists and on the
 IHP reference netlist.
 
+Release 1.3 changes the testbench by ``eco/flag_tb.patch``, which ``make
+patched`` applies to a copy in ``build/flag_eco/tb/``. The patched testbench
+reads its cases from ``build/flag_eco/tests/cases/NAME/``, expects ID
+``0x50560101`` and adds the FLAG checks below. The released file stays as it
+was.
+
 Structure
 ---------
 
@@ -108,6 +114,15 @@ STATUS counter 0     Printed as ``FIGURE block_gap_cycles``. It must read 0 when
                      Throughput).
 Watchdog             5000 ``clk`` cycles without a transfer on any port end the
                      run.
+FLAG behind          In the bitplane run, a FLAG of the same plane right behind
+BITPLANE             a BITPLANE of plane 0 to 2 must have been taken before the
+                     BITPLANE's result, so that it waited in the queue and
+                     starts as the plane is finished.
+First FLAG           A segment that opens with a FLAG must have it taken in
+                     the first cycle in which ``cmd_ready`` is high after the
+                     core reset.
+Cut BITPLANE         The BITPLANE that the core reset of the bitplane run
+                     meets must not have returned its result.
 ==================== ===========================================================
 
 Because the bench changes its valids and readies at 0.6 of the cycle, the
@@ -144,10 +159,16 @@ stalls     A gap on ``bs_valid`` or ``cmd_valid`` starts in 30% of the cycles
            high for one cycle in every 3 to 10. The stall counts are printed.
 escapes    No stalls. The same holds for tables, headers, bitplane, inter and
            edges.
+bitplane   The core reset between the two segments of the case lands 40
+           cycles into the last BITPLANE of the first, a Diff-2 plane of
+           120 x 68, once every result ahead of it has been taken. The second
+           segment opens with FLAGs of the planes.
 apb        Register checks after power-up (below). Every commit is followed at
            once by a second COMMIT write, which must be held for more than one
            wait state, then a read of busy and a SIZE write with one wait state
-           while the new handshake runs.
+           while the new handshake runs. The FLAGs behind the last BITPLANE of
+           the case wait until an APB reset alone has passed and SIZE, CODING
+           and ID have been read after it, and must still read the plane.
 resets     The reset sweep (below).
 ========== ====================================================================
 
@@ -157,9 +178,9 @@ the decoder. The decoder backs up and waits at block changes while beats,
 commands and results flow freely. A turnaround measure that took coefficient
 stalls for unstalled time would read far above 6 there.
 
-The register checks of the apb run read the reset values (ID 0x50560100, SIZE
-0x00440078, CODING and COMMIT 0), write all ones to SIZE and CODING and read
-0x007F007F and 0x00001333, write ID and read it unchanged, and write COMMIT
+The register checks of the apb run read the reset values (ID 0x50560101, which
+was 0x50560100 up to release 1.2, SIZE 0x00440078, CODING and COMMIT 0), write
+all ones to SIZE and CODING and read 0x007F007F and 0x00001333, write ID and read it unchanged, and write COMMIT
 with bit 0 clear, which must leave it idle. They then read and write the
 unmapped addresses 0x00C, 0x014, 0x018, 0x01C, 0x020, 0x104, 0x108, 0x110,
 0x400 and 0xFFC, and read SIZE, CODING and COMMIT back unchanged.
@@ -224,6 +245,56 @@ From the repository root::
     build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
 
 The build takes under a minute, and the twelve runs take about 4 s together.
+For release 1.3, run ``make patched`` first and build
+``build/flag_eco/tb/puffin_vld_tb.sv`` with ``build/flag_eco/rtl/common.f``
+and ``build/flag_eco/rtl/sky130/kit.f``.
+
+Moved expectations of release 1.3
+---------------------------------
+
+Release 1.3 moves 30 expectations of the testbench. Each is listed with its
+reason in ``eco/flag_moved.txt``, one a line as ``run | expectation |
+reason``. An expectation is named as the testbench's error line names it,
+``result N (command C)`` for a result and the check and register for an APB
+read.
+
+========== ===== ==============================================================
+Run        Moved Expectations
+========== ===== ==============================================================
+bitplane   15    FLAGs of a plane not decoded in the active picture: before any
+                 BITPLANE, after a PICTURE (the plane of 60 x 34 read at
+                 120 x 68 among them), after a BITPLANE error and right after
+                 the core reset that cuts a BITPLANE
+resets     12    the FLAG that opens each segment after a mid-traffic core reset
+                 alone
+apb        3     ID read after power-up, after a write and after the APB reset
+                 alone
+========== ===== ==============================================================
+
+``make flag-moved`` (``scripts/flag_moved.mk`` and ``scripts/flag_moved.py``)
+runs the patched testbench on the release 1.2 RTL in every run of
+``designs/puffin_vld_flag_eco.json``. It uses the four-state simulator of the
+own checks, four runs at a time, and writes its logs and table to
+``build/flag_tb_moved/``. It passes when every run fails on exactly its listed
+expectations, ends with ``BENCH FAIL`` where it has some and ``BENCH PASS``
+where it has none, and prints a ``SUMMARY`` count equal to its error lines. An
+unlisted error, a listed expectation that passes, a run that the testbench
+stops, a missing file and an unreadable list line fail it. A run stops after
+20 errors, so no run may move more than that. ``FLAG_MOVED_RTL`` and
+``FLAG_MOVED_LIST`` take another RTL or list.
+
+On the release 1.2 RTL every run failed exactly as listed, 30 expectations in
+all, in 4 s (``make flag-moved``, table in ``build/flag_tb_moved/flag_moved.txt``).
+Two bad inputs were tried:
+
+=================================================== ==========================================
+Bad input                                           Result
+=================================================== ==========================================
+the release 1.3 RTL (``FLAG_MOVED_RTL`` set to the  fails, the bitplane, apb and resets runs
+lists in ``build/flag_eco/rtl/``)                   end with ``BENCH PASS`` and their 30
+                                                    listed expectations pass
+a list without result 1115 of the resets run        fails, resets: not listed: result 1115
+=================================================== ==========================================
 
 Not checked
 -----------
@@ -245,3 +316,17 @@ Not checked
   ``!==`` so that a four-state simulator reports them.
 - Whether the stalls run fills every queue of the design. The gaps are random
   and only their counts are printed.
+- The cycle in which the FLAG behind a BITPLANE starts. The ports show only
+  that it was taken before the BITPLANE's result, not that it started in the
+  cycle after ``bpl_done``. A decoded marker set one cycle late goes unseen.
+- A BITPLANE of plane 0, 1 or 2 that ends in an error, which the interface
+  does not give. A FLAG after a BITPLANE error is tested only after a BITPLANE
+  of plane 3.
+- Whether the core reset of the bitplane run meets the decode itself. The
+  plane takes about 6,000 cycles and the reset comes 40 cycles after the result
+  ahead of it, but the ports show only that its result has not come.
+- A FLAG first after a core reset alone that ends a segment, or after both
+  resets. Only the mid-traffic core resets alone of the resets run and the
+  core reset of the bitplane run are followed by one.
+- An APB reset alone while a picture's commit is open, followed by a FLAG.
+  The apb run makes its APB reset after the last commit.
