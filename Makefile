@@ -20,7 +20,7 @@ SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
 IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
 
 .PHONY: all synth synth-ihp views floorplan place cts route eco handoff signoff ci-place check-floorplan equiv early early-ihp clean FORCE
-all: route eco handoff synth-ihp
+all: route eco flag-eco handoff synth-ihp synth-flag-ihp
 
 # CONTENT SUMS
 # Every stage depends on a sum of its inputs. The sum file is written again
@@ -92,8 +92,9 @@ export TOP
 export SDC
 
 # The release layout, which the views, the own checks and sign-off read.
-# Release 1.2 is the pclk tree ECO on the routed database of release 1.1.
-export FINAL := 7_final
+# Release 1.2 is the pclk tree ECO on the routed database of release 1.1,
+# and release 1.3 the FLAG ECO on that of release 1.2.
+export FINAL := 8_final
 LAYOUT_INPUTS := flow/config.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
 
 define stage
@@ -137,6 +138,7 @@ cts: $(SKY)/4_2_cts_repair.odb
 route: $(SKY)/6_final.gds $(SKY)/6_final.png
 
 include eco/eco.mk
+include eco/flag.mk
 
 # The final stages write these beside their databases. Later steps depend on
 # the database, whose time stamp make checks, and read them.
@@ -165,12 +167,13 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: eco handoff synth-ihp
-	$(MAKE) eco-frozen
-	signoff run signoff/puffin_vld_pclk_eco.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-ihp
-	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) check-views check-port-record sram-report xcheck scan-sim compare-ihp
+signoff: flag-eco handoff synth-flag-ihp
+	$(MAKE) flag-frozen
+	signoff run signoff/puffin_vld_flag_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-ihp-flag
+	signoff run signoff/puffin_vld_ihp_flag_eco.toml --early $(FLAG_IHP)/1_synth.v
+	$(MAKE) check-views check-port-record sram-report scan-sim
+	$(MAKE) flag-checks flag-moved
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
@@ -209,13 +212,14 @@ include scripts/exceptions.mk
 include scripts/gates.mk
 include scripts/margins.mk
 include scripts/releases.mk
+include scripts/flag_moved.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
 # runs end SIGNOFF OPEN (exit 0) where every miss is listed in signoff/pending.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci test-model bench bench-ihp
+.PHONY: ci test-model bench bench-ihp bench-flag
 test-model:
 	python3 -m pytest -q tests
 
@@ -225,9 +229,14 @@ bench:
 bench-ihp: $(IHP)/1_synth.v
 	signoff run signoff/puffin_vld_ihp.toml --only lock,design,bench,size -j 8
 
+# Release 1.3 judged on the patched copy, beside the released RTL.
+bench-flag: patched
+	signoff run signoff/puffin_vld_flag_eco.toml --only $(CI_BENCH_CHECKS) -j 8 --out build/signoff_flag_bench
+
 ci: test-model
 	$(MAKE) ci-place synth-ihp
 	$(MAKE) bench
+	$(MAKE) test-model-flag bench-flag flag-moved
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp

@@ -55,7 +55,8 @@ $(HANDOFF)/$(TOP)_$(CORNER_$(1)).spef: $(SKY)/$(FINAL).odb
 endef
 $(foreach corner,slow typical fast,$(eval $(call spef_copy,$(corner))))
 
-$(HANDOFF_IHP): $(IHP)/1_synth.v
+# The IHP reference of the release, synthesized from the patched RTL.
+$(HANDOFF_IHP): $(FLAG_IHP)/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -3,14 +3,16 @@ CHECK_GOAL := $(.DEFAULT_GOAL)
 include tools/checks_tools.mk
 
 # INPUTS
-CHECKS          := build/checks
+CHECKS          ?= build/checks
 CHECK_SKY       := build/puffin_vld
 CHECK_IHP       := build/puffin_vld_ihp
-CHECK_RTL_LISTS := rtl/common.f rtl/sky130/kit.f
-CHECK_SYNTH     := $(CHECK_SKY)/1_synth.v
-CHECK_IHP_SYNTH := $(CHECK_IHP)/1_synth.v
+CHECK_RTL_LISTS ?= rtl/common.f rtl/sky130/kit.f
+CHECK_SYNTH     ?= $(CHECK_SKY)/1_synth.v
+CHECK_IHP_SYNTH ?= $(CHECK_IHP)/1_synth.v
 CHECK_PLACED    := $(or $(wildcard $(CHECK_SKY)/$(FINAL).v),$(wildcard $(CHECK_SKY)/3_place.v),$(CHECKS)/scan/3_place.v)
-CHECK_BENCH     := tb/puffin_vld_tb.sv
+CHECK_BENCH     ?= tb/puffin_vld_tb.sv
+CHECK_XBENCH    ?= tb/puffin_vld_xcheck_tb.sv
+CHECK_XNETLIST  ?= $(CHECK_SYNTH)
 COMPARE_RUNS    ?=
 
 .PHONY: xcheck scan-sim compare-ihp
@@ -46,9 +48,9 @@ define check_list
 endef
 
 # FOUR-STATE CHECK
-xcheck: $(CHECK_SRAM_COPIES) $(CHECK_SYNTH)
-	$(call check_list,$(CHECKS)/xcheck/rtl.f,tb/puffin_vld_xcheck_tb.sv,$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
-	$(call check_list,$(CHECKS)/xcheck/netlist.f,tb/puffin_vld_xcheck_tb.sv $(CHECK_SYNTH),,$(CHECK_SKY_MODELS))
+xcheck: $(CHECK_SRAM_COPIES) $(CHECK_XNETLIST)
+	$(call check_list,$(CHECKS)/xcheck/rtl.f,$(CHECK_XBENCH),$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
+	$(call check_list,$(CHECKS)/xcheck/netlist.f,$(CHECK_XBENCH) $(CHECK_XNETLIST),,$(CHECK_SKY_MODELS))
 	python3 scripts/check_xprop.py --out $(CHECKS)/xcheck \
 	    --run rtl $(CHECKS)/xcheck/rtl.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/rtl.f,$(CHECK_THREADS))' \
 	    --run netlist $(CHECKS)/xcheck/netlist.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/netlist.f,$(CHECK_THREADS))'

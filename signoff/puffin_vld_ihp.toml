@@ -1,5 +1,5 @@
 # Puffin-VLD IHP SG13G2 reference: synthesized only.
-include = "signoff/puffin_vld_ihp.limits.toml"
+include = ["signoff/puffin_vld_ihp.limits.toml", "signoff/puffin_vld_ihp_common.toml"]
 design = "designs/puffin_vld_ihp.json"
 
 [files]
@@ -10,81 +10,3 @@ synth = "build/puffin_vld_ihp/1_synth.v"
 # placement (make signoff-ihp writes it). The logic checks judge that netlist,
 # and equiv, which would compare it with itself, is not run.
 def = "build/puffin_vld_ihp/1_synth.def"
-
-# Modes: the flow SDC with the test pins held by case analysis.
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rst_core.u_sync.stage1", "u_rst_core.u_sync.stage2"]
-modes = ["func"]
-reason = "Core reset: asserted asynchronously, released through the two-stage reset synchronizer u_rst_core."
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_rst_apb.u_sync.stage1", "u_rst_apb.u_sync.stage2"]
-modes = ["func"]
-reason = "APB reset: asserted asynchronously, released through the two-stage reset synchronizer u_rst_apb."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.req", "u_apb.ack"]
-reason = "Commit handshake: the request level enters clk and the acknowledge returns to pclk, each through a two-stage synchronizer."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.hold_width", "u_apb.hold_height", "u_apb.hold_ac_luma", "u_apb.hold_ac_chroma", "u_apb.hold_ac_inter", "u_apb.hold_dc_set"]
-to = ["u_apb.pending_set"]
-reason = "Commit holding registers: stable while the request is high, and copied into pending_set only when the synchronized request is seen with the acknowledge low."
-
-[[crossing]]
-scheme = "other"
-from = ["u_rst_core.u_sync.stage2"]
-to = ["u_apb.req", "u_apb.replay", "u_apb.u_ack_sync.stage1", "u_apb.u_ack_sync.stage2", "u_apb.u_core_seen.stage1", "u_apb.u_core_seen.stage2"]
-reason = "The synchronized core reset clears u_core_seen, a reset synchronizer that brings the end of the core reset into pclk, and clears the pclk side of the handshake only while the APB reset is asserted too (rst_apb_n | rst_core_n). The handshake registers then load their reset values at the release, so an early or late release in pclk changes nothing."
-
-# The reference has no scan chains, so sign-off searches the shift mode too.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "Test mode passes rst_n and presetn straight through puffin_reset_sync, so they reach the reset pins directly. Both are held static during scan shift."
-
-# UNREAD INPUTS AND CONSTANT OUTPUTS
-[[allow]]
-what = "unread_input"
-names = ["cmd_data[36]", "cmd_data[35]", "cmd_data[34]", "cmd_data[33]", "cmd_data[32]", "cmd_data[31]", "cmd_data[30]", "cmd_data[45]", "cmd_data[44]", "cmd_data[6]", "cmd_data[5]"]
-reason = "The interface gives the BLOCK command a macroblock row field (bits 36 to 30) that the block does not use, since the sequencer's availability flags stand for the row, and no command uses bits 45, 44, 6 and 5."
-
-[[allow]]
-what = "unread_input"
-names = ["pwdata[31]", "pwdata[30]", "pwdata[29]", "pwdata[28]", "pwdata[27]", "pwdata[26]", "pwdata[25]", "pwdata[24]", "pwdata[23]", "pwdata[15]", "pwdata[14]", "pwdata[13]", "pwdata[11]", "pwdata[10]", "pwdata[7]"]
-reason = "No APB register has a field in these bits, which the interface says are ignored on write."
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "Scan chains are stitched at layout, which the IHP reference does not have, so the scan inputs drive nothing."
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "The RTL ties scan_out low until layout stitches the chains, and the IHP reference has no layout."
