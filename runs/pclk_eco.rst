@@ -105,7 +105,8 @@ The stage's hold repair inserted nothing on the release 1.2 tree. With its
 margin raised to 0.12 ns in a trial it put ten ``dlygate4sd1_1`` ahead of the
 ``width`` and ``height`` pins, routed them, and the worst input hold read
 +0.136 ns. The new placement is checked for npc.2 notches before the route
-(0 pairs); that check was not seen to fail in this stage.
+(0 pairs). It was seen to fail on a doctored tree, section *npc.2 check on
+a bad input*.
 
 The release 1.2 tree
 --------------------
@@ -276,6 +277,34 @@ rtl check's simulation time. That check rested 192 of 24,274 compare points
 on random cycles here, against 2,383 in the sign-off run, and proved 7,689
 of 7,875 register next states against 5,615, on the same netlist and RTL.
 
+npc.2 check on a bad input
+--------------------------
+
+The stage stops when its legalized placement holds two abutted cells whose
+NPC shapes stand closer than 0.27 um. To see it stop once, the trial tree
+``eco/trials/npc_bad_tree.tcl`` turns the free leaf's ``clkbuf_2``
+(``pclk_tree_free_delay_1``) into a ``clkbuf_1`` at (2401.20, 1645.60),
+abutted east of ``u_apb._155_``, a mirrored ``and2_0`` in the row of the
+free leaf. Of the 28 buffers and delay cells with only an ``A`` and an
+``X`` pin, abutted in a row to each of the 222 cell kinds of the layout that
+carry NPC shapes, only ``buf_1`` and ``clkbuf_1`` leave a notch, and only
+west of an ``and2_0``, or east of a mirrored one. The stage ran on the
+release 1.1 database in the router's session of ``tools/tools.mk`` at 4
+threads, with::
+
+    BUILD=build/puffin_vld TOP=puffin_vld SDC=constraints/puffin_vld.sdc
+    ECO_TREE=eco/trials/npc_bad_tree.tcl ECO_OUT=/var/cache/puffin-vld/npc_bad
+
+Legalization left the cell where it was put (total displacement 0.0 u), and
+the stage stopped after 18 s, before the route::
+
+    npc_check: 90796 cells, 1 markers
+    Error: pclk_tree.tcl, 359 pclk tree: npc.2 notches between npc 2401.120 1646.834 pclk_tree_free_delay_1 u_apb._155_
+
+Run in the same way without ``ECO_TREE``, the release 1.2 tree printed
+``npc_check: 90796 cells, 0 markers``, and its placed DEF was the same file
+as that of the release build.
+
 What failed or went unchecked
 -----------------------------
 
@@ -284,11 +313,14 @@ What failed or went unchecked
 * The trial figures are the flow's extraction in the layout mode, not
   sign-off's. For the release tree the flow read a mean of 1.437 / 0.755 /
   0.491 ns at ss / tt / ff and sign-off 1.425 / 0.753 / 0.491 ns.
-* The rtl check rests 2,383 of 24,274 compare points on random cycles, all
-  on FIFO SRAM address pins, against 192 in the release 1.1 sign-off, on the
-  same netlist and RTL. The share moves from run to run.
+* The rtl check rests 2,383 of 24,274 compare points on random cycles
+  against 192 in the release 1.1 sign-off, on the same netlist and RTL. The
+  share moves from run to run. The FIFO SRAM address pins that the check's
+  note names first are 24 of the 2,383 (layout note, *Compare points on
+  random cycles*).
 * The ECO's own hold repair ran only in a trial with a raised margin; on the
-  release tree it had nothing to do. Its npc.2 check did not fail in any run.
+  release tree it had nothing to do. Its npc.2 check failed only on the
+  doctored tree of the section above.
 * The ``pclk`` registers are still not on an insertion target of the tree
   builder: a later base release that builds its tree afresh needs the same
   treatment or a target of its own.

@@ -30,7 +30,8 @@ The ten goals are the two of the bench, the die area of the RTL freeze and
 the five of release 1.1 (power, clock power, placed cells and the ``clk``
 arrival windows at ss and ff), counted with their bounds. The rtl check
 rests 192 of 24,274 compare points on random cycles (2,387 of 24,271 in
-release 1.0), all of them FIFO SRAM address pins.
+release 1.0). The note names FIFO SRAM address pins first, but they are
+6 of the 192 (layout note, *Compare points on random cycles*).
 
 The rest of ``make signoff`` passed:
 

@@ -179,6 +179,7 @@ Not checked
 * Density rules were not run, and the GDS holds no metal fill. Filler cells
   are in place.
 * The rtl check rests on 20,000 random cycles for 2,328 of 24,235 compare
-  points (the FIFO SRAM addresses).
+  points, among them the FIFO SRAM addresses that the check's note names
+  first (layout note, *Compare points on random cycles*).
 * Power and IR drop count the SRAMs as 4 mW each, as the limits state, and
   the activity comes from a run without cell delays.
