@@ -30,13 +30,20 @@ Stage               Script                        Work
                                                   extracted, ``pclk`` hold mended
 ``7_final``         ``eco/final.tcl``             filler cells, database, DEF, netlist,
                                                   SDC, SPEF, checks and reports
+``8_1_flag_eco``    ``eco/flag_eco.tcl``          release 1.3: cones of the patched
+                                                  synthesis copied in, dead logic swept,
+                                                  markers on a scan chain, routed and
+                                                  extracted, changed pins repaired
+``8_final``         ``eco/flag_final.tcl``        filler cells, database, DEF, netlist,
+                                                  SDC, SPEF, checks and reports
 =================== ============================= ========================================
 
 ``make route`` builds the stages of release 1.1 to ``6_final``, its GDS and a
-picture, and ``make eco`` the two ECO stages of release 1.2 on that database
-(section *pclk tree ECO*). ``make handoff`` writes the views for the SoC from
-the release layout, ``7_final``, and ``make signoff`` runs the whole sign-off
-on it.
+picture, ``make eco`` the two ECO stages of release 1.2 on that database
+(section *pclk tree ECO*), and ``make flag-eco`` the two of release 1.3 on
+the database of release 1.2 (section *FLAG ECO*). ``make handoff`` writes the
+views for the SoC from the release layout, ``8_final``, and ``make signoff``
+runs the whole sign-off on it.
 
 Corners and wires
 -----------------
@@ -394,6 +401,86 @@ logic, pins, pin order, outline, placement and the clock tree of the
 release 1.1 layout. It lets only the 32 removed cells, the new tree cells
 (``pclk_tree_*``) and the 92 ``pclk`` sinks that hang on new drivers (85
 registers and the seven APB gates) differ, each named with its reason.
+
+FLAG ECO
+--------
+
+Release 1.3 defines the FLAG of a plane that was not decoded in the present
+picture (*Puffin-VLD interface*, "BITPLANE and FLAG commands"). The RTL
+change adds three decoded markers to the bitplane unit, puts ``pic_clear``
+into its clock gate enable and the FLAG error term, and changes bit 0 of the
+ID. It is ``eco/flag_rtl.patch``, which ``make patched`` applies with the
+model, case and testbench patches to a copy in ``build/flag_eco/``. The RTL,
+constraints and scripts of release 1.2 stay as they are, so ``make`` rebuilds
+the release 1.2 database first, the same DEF as that release's.
+
+The copy is synthesized with the flow's settings
+(``build/puffin_vld_flag_eco/1_synth.v``). ``eco/flag_cones.py`` reads that
+netlist and walks back from each changed input: the D and reset pins of the
+three markers, the D pin of the FLAG error register, the enable of the
+bitplane unit's clock gate and the D pin of ``prdata[0]``. A walk stops at a
+register, macro or gate output, an input port, or a net that also feeds an
+unchanged input of a register whose mapping is the same in both syntheses,
+since that net carries the same function in the release layout. Everything
+else is copied. The script writes the cells and the source of every input as
+a Tcl list, and ``eco/flag_eco.tcl`` applies it to ``7_final``:
+
+#. The markers are created as scan twins of the synthesized flops under
+   their synthesis names, on the gated leaf of the raw markers, beside them.
+#. The cone cells are created, each planned at the mean of what it drives,
+   from the changed pins back. A source that the walk stopped at by function
+   takes, among the pins that carry it, the one nearest the new cell, ahead
+   of a hold buffer if one drives it. An input port is taken after its
+   input buffer.
+#. A register of the release layout that the new cells read from more than
+   200 um away drives them through a ``buf_4`` of its own beside it. On the
+   first trial, unbuffered reads from 459 um and more broke the slew and
+   load limits of their registers and reads from 398 um and less did not.
+#. The changed pins move to the new cones. Logic that then drives nothing is
+   removed, back through the released cones, with registers, gates, macros
+   and the clock tree kept.
+#. The markers join the chain after ``u_bpl.raw[0]``, ahead of the flop that
+   followed it (``u_bpl.state[3]``), which is on the same leaf.
+#. New cells are legalized with every other cell locked, the placement is
+   checked for npc.2 and written for ``make flag-frozen``, the touched nets
+   are routed again, and the layout is extracted and the SDC read again.
+#. A setup miss at a changed pin stops the stage. Hold under the ECO margin
+   of 0.05 ns at a changed pin, a new scan link or the chain flop after the
+   markers gets a delay cell, with every other cell ``dont_touch``. The flow
+   constraints leave the test pins free, so they time both modes' paths.
+#. The report (``build/puffin_vld/8_1_flag_eco.rpt``) gives the changed pins'
+   slack before and after, at each corner and by mode, the electrical
+   violations, the cells added and removed by kind and the markers' place in
+   the chain.
+
+On the release 1.3 layout the stage copied 93 cells (prdata[0] 20, the
+markers 14, the FLAG error 37, the gate enable 22), added 13 buffers and the
+3 markers, and removed 34 cells. No pin needed a hold cell. The changed pins
+read, on the stage's extraction:
+
+========== ================ ================ ================ ================
+Mode       Setup ss         Hold ss          Setup ff         Hold ff
+========== ================ ================ ================ ================
+before     +5.658           +1.279           +8.917           +0.339
+func       +4.121           +1.090           +8.912           +0.291
+shift      +13.359          +1.090           +20.136          +0.291
+========== ================ ================ ================ ================
+
+Before is the release 1.2 layout in the flow's mode, on the changed pins that
+it has. The stage found no slew, load or fanout violation after the route,
+where the first trial without the far-source buffers found 29 on the nets of
+three registers. ``eco/flag_final.tcl`` then places the fillers and writes
+the release database, DEF, netlist, SDC and SPEF files as ``eco/final.tcl``
+does for release 1.2.
+
+The frozen table of ``signoff/puffin_vld_flag_eco.toml`` keeps ports, pins,
+pin order, outline, placement and the clock tree of the release 1.2 layout.
+It names the 34 removed cells and the three markers, which join the clock
+tree. Logic is not kept, since it changes. New cells need no entry. The
+equiv and rtl checks prove the layout against the patched synthesis and the
+patched RTL, and ``make flag-equiv`` proves the layout netlist against the
+patched RTL with the project's own equivalence run. The records are in
+``runs/flag_eco.rst``.
 
 Repair and margins
 ------------------
@@ -809,3 +896,58 @@ OpenSTA on the flow's slow SPEF at +0.593 ns, the same as the report. The
 0.161 ns gap lies in the parasitics, the flow's extraction against
 sign-off's own, and not in the timer. On the fourth sign-off layout it was
 at least 0.12 ns on the same kind of path.
+
+Compare points on random cycles
+-------------------------------
+
+Sign-off's rtl check compares the synthesized netlist with the RTL and rests
+every point that its SAT step leaves open on 64 random runs of 20,000
+cycles. In the runs of release 1.1 and the release run of release 1.2
+(9e8c519), all on the same netlist, 192 of 24,274 points stayed open, the
+same list in both release runs:
+
+================================================ ====== ==================================
+Points                                           Count  Logic in front of them
+================================================ ====== ==================================
+``addr0[0]`` and ``addr0[1]`` of the three FIFO  6      FIFO write address, ``wr_ptr`` or
+macros                                                  the placed bank's ``word_addr``,
+                                                        chosen by ``placing_wins``
+``u_scan.desc_count[0]`` and ``[1]``             2      counts ``place_fire`` in
+``u_pred.d_result``, ``u_pred.v_result``         180    lane product ``value_q * factor_q``
+``u_bpl.size[7]`` to ``[9]``                     3      ``width * height``
+``u_pred.g_slot_word[0].word[19]``               1      predictor word, a sum with
+                                                        ``v_result``
+================================================ ====== ==================================
+
+Names are not the cause. Each of these registers is in the netlist under
+its RTL name with the suffix of synthesis (``u_scan.desc_count[0]$_DFF_PN0_``),
+and the clocks and resets of all 7,871 registers were proved. So were the
+FIFO macros' clock pins behind the wrapper's two clock gates, their read
+address, and bits 2 to 7 of the write address, which pass the same
+multiplexer as bits 0 and 1. The SAT step gives up at 3,000 conflicts, and
+it left 188 outputs undecided (the six address pins are two functions), with
+no counterexample. The FIFO address and ``desc_count`` wait on the FIFO's
+``place_fire`` decision: the popcount of ``place_mask``, the compare of
+``fifo_words`` against 256 and the choice of the bank with the fewest words,
+403 gates and 237 registers in front of ``addr0[0]``. Run again by hand on
+the 188 outputs with 20,000 conflicts, the step proved the eight of the FIFO
+address, ``desc_count``, ``size`` and the predictor word, and left the 180
+lane products open after 9 minutes (the outputs were told apart by the
+registers in their cones). With 100,000 conflicts it had not finished after
+20 minutes. A change of register naming in the synthesis script would
+change none of these cones and prove none of the points.
+
+The sign-off run of release 1.2, and a whole run and an rtl-only run of the
+main build, all on the same netlist, rested 2,383 points instead: 2,260
+register next states and 123 macro inputs, the FIFO's write address, data
+and select (``addr0``, ``din0`` and ``csb0`` of each macro) among them,
+which puts FIFO addresses at the head of the check's note. Only 24 of the
+2,383 and 6 of the 192 are FIFO address pins. In the two of these runs whose
+files remain, the SAT step left an empty log and no reduced AIG. Its input
+was the same AIG as in the 192-point runs, and the same command on it, run
+by hand, finished in 120 s with the same 188 outputs open. From the start of
+the step to the list of points took 429 and 430 s in these two runs, and 376
+and 396 s in the release runs, so the step was stopped before it finished.
+How sign-off stops it was not examined, and a larger ``patience``, which
+stretches every time-out of sign-off, was not tried. The count of a run
+follows from whether that step finished, not from the netlist.
