@@ -212,6 +212,7 @@ include scripts/exceptions.mk
 include scripts/gates.mk
 include scripts/margins.mk
 include scripts/releases.mk
+include scripts/proofs.mk
 include scripts/flag_moved.mk
 
 # CONTINUOUS INTEGRATION

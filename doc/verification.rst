@@ -86,7 +86,7 @@ Mutants
 -------
 
 The sign-off draws mutants of the RTL and runs every bench run on each. Each
-survivor got a test of its own:
+survivor got a test of its own, or a proof where no output can show it:
 
 - A stuck tail bit of the low-motion chroma DC codes is caught by the DC sweep
   of the tables run.
@@ -106,11 +106,16 @@ survivor got a test of its own:
   gate, so it stays open.
 - On the IHP reference, a stuck write enable in the read enable of the top
   store (``u_pred.u_mem_top.we`` stuck at 0 in ``~we``, so the macro also
-  reads while it writes) survives. The read data is captured only in the
-  cycle after a read, and no read shares a cycle with a write, so by
-  reasoning no output changes. No test was added for it, and the sign-off
-  does not prove it. The IHP draw of release 1.1 took it again and set it
-  aside by its rule for unused reads, without proof. The draw of the release
-  1.2 sign-off took it again as a control mutant, and it survived (19 of 20
-  control mutants caught, 95%, above the bar of 70%). The sky130 draw of
-  that run caught 30 of 30, with one set aside.
+  reads while it writes) survives the bench runs and is proved to change no
+  output. The read data is captured only in the cycle after a read, and no
+  read shares a cycle with a write. ``make prove-top-store`` proves the
+  prediction unit equal to a copy whose macros may read during any write,
+  from any common start state and under any inputs, with scan and reset
+  included. A copy of the unit that takes a job while a write waits fails
+  the same proof, as it must. *IHP reference on the function and logic
+  checks* (section Mutants) gives the models and what the proof leaves out.
+  The IHP draw of release 1.1 took it again and set it aside by its rule for
+  unused reads, without proof. The draw of the release 1.2 sign-off took it
+  again as a control mutant, and it survived (19 of 20 control mutants
+  caught, 95%, above the bar of 70%). The sky130 draw of that run caught 30
+  of 30, with one set aside.

@@ -159,8 +159,91 @@ held high the macro also reads during a write and shows the written word on
 ``A_DOUT``. The capture register is clocked only in the cycle after a read,
 and a read never shares a cycle with a write, since a job is taken only while
 no write is waiting. The written-through word is therefore never captured. By
-that reasoning the mutant changes no output, though the sign-off does not
-prove it. The control draw still passes at 90% against 70%.
+that reasoning the mutant changes no output. The sign-off does not prove it,
+but ``make prove-top-store`` does (below). The control draw still passes at
+90% against 70%.
+
+Survivor 94 proved
+~~~~~~~~~~~~~~~~~~
+
+We proved that survivor 94 changes no output of the prediction unit, on
+f402c17. The unit, its lanes and the IHP wrappers are those of release 1.2
+there, and the release 1.3 patch leaves them alone. ``make prove-top-store``
+took 1 min 41 s on one core and ends with one line::
+
+    prove-top-store: PASS (design proved, control failed as it must)
+
+The proof runs in SymbiYosys with ``abc pdr`` and ``aigsmt z3``, so it holds
+for any number of cycles. It compares two copies of ``puffin_pred`` that get
+the same inputs and start in the same state. In the second copy each macro
+may read during any write, in any cycle. That covers the mutant of the
+sign-off (``A_REN`` of ``u_sram0`` held high) as well as the same change on
+``u_sram1`` or on both. In every cycle the proof asserts that the unit's
+outputs, the four inputs of the top store (``en``, ``we``, ``addr`` and
+``wdata``) and all 2,036 register and latch bits of the unit are equal.
+Only ``capture`` and the two macro read words are left out, and they are
+equal at the start. ``scan_en`` and ``rst_n`` are free, so scan mode and a
+reset in any cycle are included.
+
+- The macros are replaced by a model (``scripts/top_store_models.v``) that
+  reads and writes through as the kit's core behavioural model does. The
+  word stored at the address is an input shared by both copies. The store
+  inputs are proved equal in every cycle, so both arrays hold the same words
+  and the shared input stands for any content.
+- The clock gates are a latch and an AND gate, as the Liberty type of
+  ``sg13g2_slgcp_1`` (``latch_posedge_precontrol``) describes, and the clock
+  toggles at every step.
+- The second copy reads the registers of the first instead of its own, and
+  its own registers are only compared. While they are equal this changes
+  nothing, and it lets the two copies share their logic. Two whole copies,
+  lanes included, had no answer from either solver when we stopped them
+  after 3 to 5 minutes.
+
+The control runs first, on a copy of ``rtl/puffin_pred.v`` made in
+``build/proofs/top_store/control`` without ``~write_valid`` in
+``job_ready``, so a job can be taken while a write waits. The proof finds a
+counterexample in three cycles. In the first the job and the write share a
+cycle and ``u_sram1`` shows the written word, ``capture`` takes it in the
+next, and slot word 0 differs after the copy. The target fails unless the
+design is proved and the control fails.
+
+::
+
+    SBY  8:26:17 [top_store_read] summary: engine_0 (abc pdr) returned FAIL
+    SBY  8:26:17 [top_store_read] DONE (FAIL, rc=2)
+    SBY  8:27:26 [top_store_read] engine_0: Property proved.  Time =    57.51 sec
+    SBY  8:27:26 [top_store_read] summary: engine_0 (abc pdr) returned PASS
+    SBY  8:27:26 [top_store_read] DONE (PASS, rc=0)
+
+========================================== ============================== ===========
+Run                                        Result                         Time
+========================================== ============================== ===========
+Equivalence checker, scan free, scan low   no answer (exit 2), twice      17 min each
+Control, job taken while a write waits     FAIL, counterexample at step 5 30 s
+Design, macros reading at will             PASS                           66 s
+Design, the sign-off mutant alone (once)   PASS                           54 s
+Design, ``smtbmc z3`` with depth 7 (once)  PASS                           2 min 21 s
+========================================== ============================== ===========
+
+We tried the equivalence checker first, with the array as a black box and a
+synthesized copy of the mutant on both macros. Both runs ended without an
+answer, as no relation between the registers was found in the budget, so the
+proof runs on the open tools. The two runs marked once were made by hand and
+are not part of the target. The control and design times are those of the
+run quoted above. An earlier run of the target took 87 s for the design, with
+other runs on the machine.
+
+The proof leaves out:
+
+- The macro and clock gate models, which are written from the kit's
+  behavioural model and Liberty type and are not proved against them.
+  The BIST ports and ``A_DLY`` are not modelled, since the wrapper ties them
+  off.
+- Reads past the end of ``col_reg``, which simulation gives as x. Both copies
+  take 0 there.
+- The netlists. The proof is on the RTL only.
+
+The sign-off will go on drawing the mutant and listing it as a survivor.
 
 Not covered
 -----------
