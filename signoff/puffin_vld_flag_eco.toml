@@ -3,6 +3,10 @@
 include = ["signoff/puffin_vld.limits.toml", "signoff/puffin_vld_common.toml"]
 design = "designs/puffin_vld_flag_eco.json"
 
+# The rtl check's SAT step ran out of time on a loaded machine and left
+# 2,393 compare points to random cycles. With twice the time it left 195.
+patience = 2
+
 # The layout folder of make, and its final stage. The placement ahead of the
 # ECO's route is judged with -D final=8_1_flag_placed.
 [vars]
