@@ -173,7 +173,7 @@ signoff: flag-eco handoff synth-flag-ihp
 	$(MAKE) signoff-ihp-flag
 	signoff run signoff/puffin_vld_ihp_flag_eco.toml --early $(FLAG_IHP)/1_synth.v
 	$(MAKE) check-views check-port-record sram-report scan-sim
-	$(MAKE) flag-checks flag-moved prove-top-store
+	$(MAKE) flag-checks flag-moved flag-equiv prove-top-store
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches

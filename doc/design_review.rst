@@ -181,3 +181,59 @@ rewritten                                                    through netlists ma
                                                              gates stay outside the proof, and a reset clear taken as
                                                              settled at a clock edge, which the removal checks hold.
 ================================================== ========= ============================================================ ==============================================
+
+Release 1.3: FLAG of an undecoded plane
+---------------------------------------
+
+The plan for release 1.3 (a defined FLAG result for a plane not decoded in
+the present picture, as a functional ECO on the routed database of release
+1.2) was reviewed in the same way, and seven faults were found (S1 to S7).
+The release review of 1.2 added three findings (X7 to X9). The runs are
+named in ``runs/flag_eco.rst``.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+S1. A FLAG after a smaller picture's BITPLANE is   serious   The decoded markers are cleared by ``pic_clear`` at every    bench run ``bitplane`` (60 x 34, then 120 x
+still unknown: SIZE 60 x 34, PICTURE, BITPLANE               PICTURE as well as by the core reset, and ``pic_clear``      68, FLAG at 4,000, 100, 2,039 and 2,040) on
+of plane 0 (words 0 to 254); SIZE 120 x 68,                  joins the bitplane unit's clock gate enable. A FLAG of a     RTL, the routed netlist and the IHP
+PICTURE; FLAG plane 0 index 4,000 reads word                 plane not decoded since the last PICTURE or core reset       netlist; the four-state check with a FLAG
+500, never written                                           returns ``0x80000000``, and the model does the same.         after a PICTURE
+S2. The patched test cases are never read: the     moderate  The patched bench reads ``build/flag_eco/tests/cases``, and  the release 1.3 configuration's bench check
+bench reads ``tests/cases`` of the project root,             the design description of release 1.3 names the patched
+which stays as released                                      copy, its bench and its cases.
+S3. The IHP reference, own checks and views        moderate  A 1.3 IHP configuration names the patched design. The        ``make signoff`` of release 1.3
+would judge release 1.2: the IHP configuration               IHP comparison runs the patched bench on the layout netlist
+names the released RTL and bench, scan shift                 of 1.3 and the IHP synthesis of the patched RTL. The
+reads ``7_final.v``, the four-state check the                release layout is ``8_final``, from which every view and
+released bench                                               own check reads, and the four-state check runs the patched
+                                                             benches.
+S4. CI never runs release 1.3, so a patch that     moderate  ``make ci`` applies the patches and runs the release 1.3     CI (``make bench-flag``); seen failing on a
+does not apply lands green                                   configuration's lock, design, bench, coverage and mutant     patch with one changed context line
+                                                             checks beside the released ones. A hunk that does not
+                                                             apply exactly, without fuzz, stops the build.
+S5. The lock does not hold the patched bench,      moderate  The bench patch only adds checks and moves the listed        ``make flag-moved``: the patched bench on the
+which could keep the old mask on the FLAGs and               expectations, each with its reason, and ``make flag-moved``  released RTL
+leave the change untested                                    passes only when the patched bench fails on the released
+                                                             RTL at exactly those.
+S6. The chain flop after the new markers is        moderate  Both new scan links, the chain flop after the markers and    the ECO report's hold at the changed pins
+outside the repair, so a shift hold miss there               every changed pin are in the repaired set, at the flow's     (flow constraints, scan pins free) and by
+could not be mended                                          ECO margin of 0.05 ns. That flop is on the markers' own      mode; the sign-off's hold items
+                                                             leaf, so the links see no skew between leaves.
+S7. A chain's length changes, so an SoC test       moderate  The integration notes and the release record give every      ``make scan-sim`` on the release 1.3
+program of 1.2 reads it three bits off                       chain's length. Chain 1 grows from 1,112 to 1,115 flops.     routed netlist
+X7. The ECO stage's npc.2 check was never seen     moderate  A doctored tree through the stage's trial hook abuts a       ``eco/trials/npc_bad_tree.tcl``; the pclk tree
+failing in its stage, so a check that cannot fail            ``clkbuf_1`` east of a mirrored ``and2_0``, and the stage    ECO record, "npc.2 check on a bad input"
+would not be seen                                            stops after legalization with the pair named. The fixed tree
+                                                             passes the same check.
+X8. The rtl check rests 2,383 of 24,274 compare    moderate  Not register names: every point's register is in the netlist the layout note, "Compare points on random
+points on random cycles in one run and 192 in the            under its RTL name. The SAT step gives up at 3,000 conflicts cycles"; an rtl-only run with patience 2 (195
+next, on the same netlist                                    on 192 points (lane products, FIFO write address, ``size``), points); the release 1.3 sign-off
+                                                             and was stopped before it finished in the 2,383-point runs,
+                                                             which came on a loaded machine. The release 1.3
+                                                             configuration sets patience 2.
+X9. The IHP mutant survivor (top store read enable moderate  Proved: ``make prove-top-store`` shows the prediction unit   ``make prove-top-store``; the IHP reference
+held on during writes) stood since 1.0, argued but           equal to a copy whose macros read during any write, for any  record, "Survivor 94 proved"
+neither tested nor proved                                    start state and inputs, and fails on a copy that takes a job
+                                                             while a write waits. No test can show it.
+================================================== ========= ============================================================ ==============================================
