@@ -8,15 +8,17 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
-The figures are those of the release 1.2 sign-off (9ea5e99) unless a
+The figures are those of the release 1.3 sign-off (33fc93e) unless a
 figure names another source. That run of ``make signoff`` from a clean
-checkout of commit 9ea5e99 (RTL ed0f75f) gave SIGNOFF PASS with 30
-checks passed (*pclk tree ECO for release 1.2*, "Sign-off").
+checkout of commit 33fc93e (RTL ed0f75f with the FLAG patches of
+release 1.3) gave SIGNOFF PASS with 30 checks passed (*FLAG ECO for release
+1.3*, "Sign-off").
 The figures that depend on the clock tree, timing or power are kept in the
 two tables of "Figures" below, so they can be replaced as one when the
-layout is built again. The tables give the figures of release 1.1, from its
-sign-off (90d1c35), beside them, and the clock table those of release 1.0
-(closure sign-off, 834e947, RTL d7ec242) as well.
+layout is built again. The tables give the figures of release 1.2, from its
+sign-off (9ea5e99), beside them, and the clock table the means of release
+1.0 (closure sign-off, 834e947, RTL d7ec242) and release 1.1 (90d1c35) as
+well.
 
 Release 1.1 keeps the outline, pins, power grid, eight scan chains and port
 budgets of release 1.0 and draws less power, because the SRAM port clocks
@@ -29,11 +31,28 @@ Release 1.2 keeps all of release 1.1 but the ``pclk`` tree, which an ECO
 on the 1.1 layout rebuilt to the mean arrival of release 1.0. An SoC tree
 balanced to release 1.0 therefore holds for both clocks again.
 
+Release 1.3 is a functional ECO on the routed layout of release 1.2. The
+outline, pins, macro places, power grid and clock trees are those of release
+1.2, and three flops were added to the bitplane unit. For the SoC it changes
+the following:
+
+* A FLAG of a plane that was not decoded since the last PICTURE or core
+  reset returns ``0x80000000`` (*Puffin-VLD interface*, "BITPLANE and FLAG
+  commands"). Release 1.2 returned an unknown value in ``[1:0]`` for a plane
+  never decoded since reset, and the old flag for a plane decoded in an
+  earlier picture.
+* ID reads ``0x50560101`` (``0x50560100`` in release 1.2).
+* Scan chain 1 holds three flops more, 1,115 (section "Scan").
+* Every view is written again from the ECO layout (section "Views").
+* The ``pclk`` arrivals are up to 8 ps later, within the windows of release
+  1.0 (section "Clocks").
+
 Views
 -----
 
-``make handoff`` writes the views into ``build/puffin_vld/handoff/``, each
-file named after the block and each a make target of its own.
+``make handoff`` writes the views from the release layout (``8_final``)
+into ``build/puffin_vld/handoff/``, each file named after the block and each
+a make target of its own.
 
 ======================================= ========================== =============================================
 File                                    Target                     Use
@@ -53,11 +72,12 @@ File                                    Target                     Use
 ``puffin_vld_ihp.v``                    ``handoff-ihp``            the IHP reference netlist, synthesized only
 ======================================= ========================== =============================================
 
-The IHP netlist is synthesized from the same RTL. Its top-store and FIFO
-wrappers clock the SRAMs directly and leave their test enable input unused,
-so only the sky130 block gates the SRAM clocks. ``make compare-ihp``, run by
-``make signoff``, gave the same bench results on the IHP and the sky130
-netlists in all 12 runs.
+The IHP netlist is synthesized from the patched RTL of release 1.3 (the
+copy in ``build/flag_eco/``). Its top-store and FIFO wrappers clock the
+SRAMs directly and leave their test enable input unused, so only the sky130
+block gates the SRAM clocks. ``make compare-ihp``, run by ``make signoff``
+with the patched bench, gave the same bench results on the sky130 layout
+netlist and the IHP netlist in 12 of 12 runs.
 
 Each timing view is written with one corner loaded, from the mode's SDC
 without its driving cells. ``make check-views``, part of ``make signoff``,
@@ -68,10 +88,10 @@ most 50 ps more (which costs margin only). The views come from the router's
 timer, which on the layout of 37dc932 read one gate of the ``pwrite`` hold
 path 29 ps faster than OpenSTA at ss, so that its views asked 30 ps more
 hold of ``pwrite`` than the block needed (*Hand-off views*). On the layout
-of the release 1.2 sign-off (9ea5e99) all five views passed with every
-difference under 8 ps. The largest was 7.6 ps on the late clock-to-output of
-``scan_out[2]`` at ss, and the largest in hold was 2.7 ps less than the
-block needs, on ``scan_in[1]`` at ss.
+of the release 1.3 sign-off (33fc93e) all five views passed with every
+difference under 8 ps, as on that of release 1.2. The largest was 7.6 ps on
+the late clock-to-output of ``scan_out[2]`` at ss, and the largest in hold
+was 2.7 ps less than the block needs, on ``scan_in[1]`` at ss.
 The views carry the block's derates in their setup and hold arcs, but not in
 their clock-to-output arcs, so the SoC derates those as any cell's.
 
@@ -107,15 +127,18 @@ centred at y = 65.28 um plus multiples of 54.4 um up to 1642.88 um, and the
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_2``,
 every output loaded with 20 fF and a maximum transition of 1.5 ns (0.75 ns
-in release 1.0). In the routed netlist of the release 1.2 sign-off
-(9ea5e99) every output leaves through a ``sky130_fd_sc_hd__buf_1`` within
-14 um of its pin. Every input that is read enters one cell, often a hold
-delay cell. For all but four inputs that cell lies within 20 um of the pin,
-``pclk``'s ``clkbuf_8`` 16 um below it. ``cmd_data[41]`` and
+in release 1.0). In the routed netlist of the release 1.3 sign-off
+(33fc93e) every output leaves through a ``sky130_fd_sc_hd__buf_1``
+within 14 um of its pin. Every input that is read enters one cell, often a
+hold delay cell. For all but four inputs that cell lies within 20 um of the
+pin, ``pclk``'s ``clkbuf_8`` 16 um below it. ``cmd_data[41]`` and
 ``cmd_data[42]`` enter a ``buf_2`` 0.42 and 0.43 mm from their pins, and
 ``scan_in[2]`` and ``scan_in[4]`` a buffer 0.27 and 0.38 mm away. In
 release 1.1 ``pclk`` drove the APB unit's clock gate 0.11 mm away and the
-root of its tree 0.18 mm away. An SoC wire or driver beyond these assumptions must
+root of its tree 0.18 mm away. The ECO of release 1.3 left every pin net as
+it was in release 1.2. Its new logic reads each ``paddr`` bit after the
+bit's input buffer, so every ``paddr`` input still enters one cell, within
+15 um of its pin. An SoC wire or driver beyond these assumptions must
 therefore be timed with the hand-off Liberty. The 26 command and APB data
 bits that the interface ignores have no load inside the block.
 
@@ -129,7 +152,7 @@ own crossings between them.
 ===== ============ ============ =========================================
 Clock func         shift        Registers
 ===== ============ ============ =========================================
-clk   13.33 ns     40 ns        7,786 flops and the nine SRAMs
+clk   13.33 ns     40 ns        7,789 flops and the nine SRAMs
 pclk  20 ns        40 ns        85 flops (APB unit and its synchronizers)
 ===== ============ ============ =========================================
 
@@ -138,10 +161,11 @@ RTL's clock gates and those that synthesis inferred (*Port record*,
 "Instances in the netlists"). There are 60 gates, all
 ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on the test enable: 53 on
 ``clk`` and 7 on ``pclk`` (the APB unit's own gate and the six that
-synthesis inferred there). 4,812 of the 7,871 flops are behind a gate. The
+synthesis inferred there). 4,815 of the 7,874 flops are behind a gate. The
 SRAM clock pins hang on gates as well, so the SRAMs of the top store and
 the FIFO are clocked only in the cycles with an access. The flag store was
-already behind the bitplane unit's gate in release 1.0.
+already behind the bitplane unit's gate in release 1.0, and the three
+decoded markers of release 1.3 sit on its leaf.
 
 ========== =========== ==========================================
 Store      SRAM port   Gate
@@ -167,22 +191,28 @@ the ``clk`` pin and the first buffer of the tree. For ``pclk`` it is 1.436
 ns at ss and 0.505 ns at ff, and the tree of release 1.2 was settled on
 routed trials to it (*Puffin-VLD clock tree, routing and hand-off*, "pclk
 tree ECO"). Sign-off holds each mean within 0.10 ns of its target at ss and
-0.05 ns at ff. The release 1.2 sign-off (9ea5e99) read 3.782 and 1.424 ns
-for ``clk`` and 1.425 and 0.491 ns for ``pclk``. An SoC tree balanced to
-release 1.0 therefore stays valid for both clocks, as long as the block
-stays within those windows. Release 1.1 had no ``pclk`` target, and its
+0.05 ns at ff. The release 1.3 sign-off (33fc93e) read 3.782 and
+1.424 ns for ``clk`` and 1.433 and 0.494 ns for ``pclk``. An SoC tree
+balanced to release 1.0 therefore stays valid for both clocks, as long as
+the block stays within those windows. The ``pclk`` tree is that of release
+1.2, but its means are 8 ps (ss) and 3 ps (ff) later than in the release
+1.2 sign-off (1.425 and 0.491 ns). The ECO connected the ``paddr`` bits and
+the ``pready`` register to its new ``prdata[0]`` logic, and their new routes
+beside the root net of the tree raised the load of the root buffer from
+54.3 to 56.4 fF at ss. Release 1.1 had no ``pclk`` target, and its
 ``pclk`` arrival was 0.248 ns later at ss than in release 1.0.
 
 The ``pclk`` registers are not all clocked together. The commit holding
-registers (``u_apb.hold_*``) come one buffer later than the rest, by 0.24
-ns at ss and 0.06 ns at ff, because their paths from the APB inputs are
+registers (``u_apb.hold_*``) come one buffer later than the rest, on
+average by 0.20 ns at ss and 0.06 ns at ff in the release 1.3 sign-off
+(33fc93e), because their paths from the APB inputs are
 long and the registers that take ``pwdata`` through one cell decide the
 input hold. The range column of the first table shows it.
 
 The arrivals count from the clock edge at the input of the ``buf_2`` that the
 constraints put on every input, clock pins included, so they include the
-delay of that driver. The timing reports of the release 1.2 sign-off
-(9ea5e99) at ss give that delay as about 0.04 ns for ``clk``, whose pin
+delay of that driver. The timing reports of the release 1.3 sign-off
+(33fc93e) at ss give that delay as about 0.04 ns for ``clk``, whose pin
 drives one ``clkbuf_1`` beside it, and 0.04 to 0.05 ns for ``pclk``, whose
 pin drives one ``clkbuf_8`` (6 fF). In release 1.1 the ``pclk`` pin also
 drove the APB unit's clock gate, a load of 37 fF, and took 0.21 to 0.23 ns.
@@ -269,18 +299,18 @@ the west and east edges, and must connect both ends of every strap, since the
 IR drop of the sign-off was computed with all of them fed.
 
 We computed the current per strap from the sign-off's power figure at its
-power corner, which for the release 1.2 sign-off (9ea5e99) is ss_100C_1v60
-at 1.60 V, the specification's corner, with the workload activity. The IR
-solver takes the cell powers of that run and a 1.60 V supply. The power
-figure counts each SRAM at its typical Liberty power plus the 4 mW of the
-sign-off's limits. Divided by the supply of the
-power corner it gives the current of each net, and each net has 30 met5
-straps in the routed DEF, each fed at both ends. The
-even share is therefore the net current over 30 straps, and half of that
-at each end. The sign-off's IR solver gives the real split in its current
-file of each net (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and we read
-the current of the end segment of every strap. The straps that cross the
-SRAM rows carry the most. The second table of "Figures" gives both.
+power corner, which for the release 1.3 sign-off (33fc93e) is
+ss_100C_1v60 at 1.60 V, the specification's corner, with the workload
+activity. The IR solver takes the cell powers of that run and a 1.60 V supply.
+The power figure counts each SRAM at its typical Liberty power plus the 4 mW
+of the sign-off's limits. Divided by the supply of the power corner it gives
+the current of each net, and each net has 30 met5 straps in the routed DEF,
+each fed at both ends. The even share is therefore the net current over 30
+straps, and half of that at each end. The sign-off's IR solver gives the real
+split in its current file of each net (``ir/VDD.current.csv``,
+``ir/VSS.current.csv``), and we read the current of the end segment of every
+strap. The straps that cross the SRAM rows carry the most. The second table of
+"Figures" gives both.
 
 Layers
 ------
@@ -296,23 +326,29 @@ Scan
 
 The block has full scan in eight chains, stitched at layout. Every flip-flop
 is a scan flop, and no chain crosses a clock domain, so none has a lockup
-latch. The lengths below are traced in the routed netlist (``7_final.v``) of
-the release 1.2 sign-off (9ea5e99), from each ``scan_in`` pin through the
-scan data inputs and any buffers to its ``scan_out`` pin. The shift
-simulation of that netlist (``make scan-sim``, run by ``make signoff``)
-passed on all eight and found the same lengths.
+latch. The lengths below are traced in the routed netlist (``8_final.v``) of
+the release 1.3 sign-off (33fc93e), from each ``scan_in`` pin through
+the scan data inputs and any buffers and inverter pairs to its ``scan_out``
+pin. The shift simulation of that netlist (``make scan-sim``, run by ``make
+signoff``) passed on all eight and found the same lengths.
 
 ===== ======= ================ ================= ========
 Chain Clock   Input            Output            Flops
 ===== ======= ================ ================= ========
 0     pclk    ``scan_in[0]``   ``scan_out[0]``   85
-1-4   clk     ``scan_in[1-4]`` ``scan_out[1-4]`` 1,112
+1     clk     ``scan_in[1]``   ``scan_out[1]``   1,115
+2-4   clk     ``scan_in[2-4]`` ``scan_out[2-4]`` 1,112
 5     clk     ``scan_in[5]``   ``scan_out[5]``   1,114
 6, 7  clk     ``scan_in[6-7]`` ``scan_out[6-7]`` 1,112
 ===== ======= ================ ================= ========
 
-Chain 5 holds one flop more and chain 6 one fewer than in release 1.0, where
-each held 1,113.
+Chain 1 held 1,112 flops in release 1.2. Release 1.3 puts the bitplane
+unit's three decoded markers (``u_bpl.decoded[0]`` to ``[2]``) after
+``u_bpl.raw[0]``, as flops 563 to 565 from ``scan_in[1]``, and leaves the
+order of every other flop of every chain as it was. An SoC test program
+written for release 1.2 must therefore shift chain 1 for 1,115 cycles, and
+its data for that chain grows by three bits. Chain 5 holds one flop more and
+chain 6 one fewer than in release 1.0, where each held 1,113.
 
 * Shift runs with ``scan_en`` and ``test_mode`` both high and both clocks at
   40 ns (25 MHz). Functional operation holds both low.
@@ -331,9 +367,8 @@ serves every corner with a 10% derate in place of the 5% of the standard
 cells, so every figure that rests on SRAM timing or power is an estimate:
 
 * the setup and hold slack at ss and ff of the paths that start or end at
-  an SRAM. In the release 1.1 sign-off (90d1c35), whose ``clk`` paths
-  release 1.2 left as they were, the worst path into an
-  SRAM, at a FIFO SRAM data input, has +1.005 ns of setup slack at ss,
+  an SRAM. In the release 1.3 sign-off (33fc93e) the worst path into
+  an SRAM, at a FIFO SRAM data input, has +1.005 ns of setup slack at ss,
   0.30 ns above the block's worst path, which runs between two predictor
   registers;
 * the hand-off timing models at the slow and fast corners, whose paths
@@ -343,7 +378,7 @@ cells, so every figure that rests on SRAM timing or power is an estimate:
 
 The SRAM Liberty also limits the slew at the address and mask pins to
 0.04 ns, which no sky130 cell drives at ss (the slowest of those pins reads
-0.335 ns at ss in the release 1.2 sign-off). The layout flow holds every SRAM
+0.335 ns at ss in the release 1.3 sign-off). The layout flow holds every SRAM
 input to 0.5 ns through its own run-time copy of the SRAM Liberty. Sign-off
 holds them to the 1.5 ns of the constraints only, so the SRAM pin report
 (``make sram-report``, run by ``make signoff``) holds every SRAM input to
@@ -354,57 +389,57 @@ DRC and LVS.
 Figures
 -------
 
-Clock arrival at the registers in ns, release 1.2 sign-off (9ea5e99, RTL
-ed0f75f), with the means of release 1.0 (closure sign-off, 834e947) and
-release 1.1 (90d1c35) beside it. The mean is the sign-off report's
-``clock_arrival_<clock>_<mode>_<corner>_ns``, and the range is over the
-register clock pins of its timing sessions (``timing/<mode>/<corner>/sta.tsv``).
-Both modes use the same trees and gave the same figures. The window is the
-one that sign-off holds the arrival to.
+Clock arrival at the registers in ns, release 1.3 sign-off (33fc93e),
+with the means of release 1.0 (closure sign-off, 834e947), release 1.1
+(90d1c35) and release 1.2 (9ea5e99) beside it. The mean is the sign-off
+report's ``clock_arrival_<clock>_<mode>_<corner>_ns``, and the range is over
+the register clock pins of its timing sessions
+(``timing/<mode>/<corner>/sta.tsv``). Both modes use the same trees and gave
+the same figures. The window is the one that sign-off holds the arrival to.
 
-===== ============ ========= ========= ========= =============== ===============
-Clock Corner       Mean, 1.0 Mean, 1.1 Mean, 1.2 Range, 1.2      Window
-===== ============ ========= ========= ========= =============== ===============
-clk   ss_100C_1v60 3.762     3.782     3.782     3.705 - 3.887   3.662 - 3.862
-clk   tt_025C_1v80 2.099     2.117     2.117     2.057 - 2.190   none
-clk   ff_n40C_1v95 1.402     1.424     1.424     1.373 - 1.478   1.352 - 1.452
-pclk  ss_100C_1v60 1.436     1.684     1.425     1.334 - 1.577   1.336 - 1.536
-pclk  tt_025C_1v80 0.768     0.896     0.753     0.697 - 0.825   none
-pclk  ff_n40C_1v95 0.505     0.587     0.491     0.451 - 0.537   0.455 - 0.555
-===== ============ ========= ========= ========= =============== ===============
+===== ============ ========= ========= ========= ========= =============== ===============
+Clock Corner       Mean, 1.0 Mean, 1.1 Mean, 1.2 Mean, 1.3 Range, 1.3      Window
+===== ============ ========= ========= ========= ========= =============== ===============
+clk   ss_100C_1v60 3.762     3.782     3.782     3.782     3.705 - 3.887   3.662 - 3.862
+clk   tt_025C_1v80 2.099     2.117     2.117     2.117     2.057 - 2.190   none
+clk   ff_n40C_1v95 1.402     1.424     1.424     1.424     1.373 - 1.478   1.352 - 1.452
+pclk  ss_100C_1v60 1.436     1.684     1.425     1.433     1.342 - 1.583   1.336 - 1.536
+pclk  tt_025C_1v80 0.768     0.896     0.753     0.758     0.700 - 0.828   none
+pclk  ff_n40C_1v95 0.505     0.587     0.491     0.494     0.452 - 0.539   0.455 - 0.555
+===== ============ ========= ========= ========= ========= =============== ===============
 
-Timing and power, release 1.2 sign-off (9ea5e99, RTL ed0f75f), with the
-sign-off of release 1.1 (90d1c35) beside it. The last column names the
+Timing and power, release 1.3 sign-off (33fc93e), with the sign-off
+of release 1.2 (9ea5e99, RTL ed0f75f) beside it. The last column names the
 figure of the sign-off report, or how the value was found.
 
 ============================== ================== ================== =====================================
-Figure                         Release 1.1        Release 1.2        From
+Figure                         Release 1.2        Release 1.3        From
 ============================== ================== ================== =====================================
-Clock skew, worst clock, ss    0.183 ns, ``clk``  0.243 ns, ``pclk`` ``clock_skew_ns``
-Port registers, farthest from  104 ps (``clk``)   152 ps (``pclk``), ``port_skew_ns``
-the mean, ss                                      104 ps (``clk``)
+Clock skew, worst clock, ss    0.243 ns, ``pclk`` 0.240 ns, ``pclk`` ``clock_skew_ns``
+Port registers, farthest from  152 ps (``pclk``), 150 ps (``pclk``), ``port_skew_ns``, ``port_skew`` items
+the mean, ss                   104 ps (``clk``)   103 ps (``clk``)   of ``clocks``
 Register clock-pin slew,       110.6 ps           110.6 ps           ``clock_slew_ps``
 typical
-Port delay reference register, 10.5 ps (``pclk``, 18.7 ps (``pclk``, ``reference`` and ``sink`` lines of
-farthest from the mean         tt)                ss)                ``timing/*/*/sta.tsv``
+Port delay reference register, 18.7 ps (``pclk``, 15.9 ps (``pclk``, ``reference`` and ``sink`` lines of
+farthest from the mean         ss)                ss)                ``timing/*/*/sta.tsv``
 Setup slack, func, ss          +0.705 ns          +0.705 ns          ``setup_slack_func_ss_100C_1v60_ns``
-Setup slack, shift, ss         +11.926 ns         +11.925 ns         ``setup_slack_shift_ss_100C_1v60_ns``
+Setup slack, shift, ss         +11.925 ns         +11.919 ns         ``setup_slack_shift_ss_100C_1v60_ns``
 Hold slack, worst mode and     +0.079 ns          +0.079 ns          ``hold_slack_ns``
 corner (ff)
-APB input hold, ff             +0.098 ns          +0.087 ns          ``timing/*/ff_n40C_1v95/hold.rpt``
-APB output hold, ff            +0.269 ns          +0.257 ns          ``output_hold`` items of ``slack``
+APB input hold, ff             +0.087 ns          +0.088 ns          ``timing/*/ff_n40C_1v95/hold.rpt``
+APB output hold, ff            +0.257 ns          +0.258 ns          ``output_hold`` items of ``slack``
 Power, func workload,          61.3 mW            61.3 mW            ``power_mw``
 ss_100C_1v60
-Clock power, same run          7.41 mW            7.37 mW            ``clock_power_mw``
+Clock power, same run          7.37 mW            7.37 mW            ``clock_power_mw``
 Current of each net at 1.60 V  38.3 mA            38.3 mA            power / 1.60 V
 met5 straps of each net        30                 30                 routed DEF, ``SPECIALNETS``
 Current per strap, even share  1.28 mA            1.28 mA            current of each net / 30
 Current per strap end, even    0.64 mA            0.64 mA            fed at both ends
 share
 Current per strap end, solver  ``VDD`` 0.41 -     ``VDD`` 0.41 -     end segments in ``ir/*.current.csv``
-                               2.09 mA, ``VSS``   2.08 mA, ``VSS``
+                               2.08 mA, ``VSS``   2.09 mA, ``VSS``
                                0.39 - 2.30 mA     0.39 - 2.30 mA
-Current of one strap, both     at most 3.43 mA    at most 3.42 mA    end segments in ``ir/*.current.csv``
+Current of one strap, both     at most 3.42 mA    at most 3.43 mA    end segments in ``ir/*.current.csv``
 ends, solver                   (``VDD``),         (``VDD``),
                                3.95 mA (``VSS``)  3.95 mA (``VSS``)
 Current into the west and      ``VDD`` 19.4 and   ``VDD`` 19.4 and   end segments in ``ir/*.current.csv``
@@ -417,12 +452,14 @@ Static IR drop, worst, at      5.6 mV (0.35%)     5.6 mV (0.35%)     ``ir_drop_m
 ============================== ================== ================== =====================================
 
 The ``pclk`` skew is the one stage that the holding registers come later
-(section "Clocks"), and the ``clk`` figures are those of release 1.1.
-The solver's end currents of each net add up to 38.3 mA, the current that the
-power figure gives. As in release 1.0, the strap that carries the most is at
-y = 718.08 um for ``VDD`` and 745.28 um for ``VSS``, and the worst drop is at
-the first FIFO SRAM (``u_scan.u_mem_fifo.u_sram0``). Of the 61.3 mW, 36.0 mW
-is the 4 mW that sign-off adds to each of the nine SRAMs.
+(section "Clocks"). The other figures are within 7 ps and 0.01 mA of those
+of release 1.2, since the ECO added only 109 cells and removed 34. The
+solver's end currents of each net add up to
+38.3 mA, the current that the power figure gives. As in release 1.0, the
+strap that carries the most is at y = 718.08 um for ``VDD`` and 745.28 um
+for ``VSS``, and the worst drop is at the first FIFO SRAM
+(``u_scan.u_mem_fifo.u_sram0``). Of the 61.3 mW, 36.0 mW is the 4 mW that
+sign-off adds to each of the nine SRAMs.
 
 Not checked
 -----------
@@ -441,3 +478,14 @@ Not checked
 * The power figure rests on the activity of a bench workload simulated
   without cell delays.
 * Density rules were not run, and the GDS holds no metal fill.
+* The four-state check of release 1.3 reads the patched synthesis, not the
+  layout netlist, whose ``scan_out`` pins follow chain flops without reset
+  and are unknown after reset. An SoC simulation of the layout netlist sees
+  the same. The layout netlist runs the patched bench in the IHP comparison
+  ("Views"), and ``make flag-equiv`` proved it equal to the patched RTL with
+  ``scan_en`` and ``test_mode`` low (*FLAG ECO for release 1.3*, "The ECO").
+  The release 1.3 sign-off (33fc93e) ran that proof among its own checks
+  (EQUIVALENT), and sign-off's rtl check left 195 of 24,283 compare points
+  to random cycles.
+* Release 1.3 leaves nothing new unchecked in the views, which are written
+  and checked as in release 1.2.

@@ -119,3 +119,28 @@ survivor got a test of its own, or a proof where no output can show it:
   again as a control mutant, and it survived (19 of 20 control mutants
   caught, 95%, above the bar of 70%). The sky130 draw of that run caught 30
   of 30, with one set aside.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the result of a FLAG of an undecoded plane and the ID.
+The released bench, model and cases stay as they are and the lock holds
+them. Their changes are patches in ``eco/`` that ``make patched`` applies to
+the copy in ``build/flag_eco/``, and the design description of release 1.3
+(``designs/puffin_vld_flag_eco.json``) names the copy, its bench and its
+cases. The patched bench keeps the twelve runs. It adds checks to
+``bitplane`` (FLAG of every plane before any BITPLANE and after a PICTURE,
+a plane decoded at 60 x 34 read at 120 x 68, a FLAG behind each BITPLANE in
+every mode, a core reset inside a BITPLANE), ``resets`` (a FLAG in the first
+cycle that the command port accepts after a core reset alone) and ``apb``
+(an APB reset alone ahead of FLAGs of a decoded plane, the new ID). It moves
+the 30 expectations that the change moves, each listed with its reason in
+``eco/flag_moved.txt``, and ``make flag-moved`` passes only when the patched
+bench fails on the release 1.2 RTL at exactly those. The patched model tests
+run in ``make test-model-flag``.
+
+The sign-off of release 1.3 runs the patched bench on the patched RTL, on
+the synthesis of the patched RTL and on the layout netlist, and the IHP
+configuration of release 1.3 on the IHP synthesis of the patched RTL.
+``make ci`` runs the lock, design, bench, coverage and mutant checks of
+release 1.3 beside those of the released RTL (``runs/flag_eco.rst``).

@@ -14,6 +14,21 @@ puffin_vld,setup_slack_ns,0.704675
 puffin_vld,synth_cells,36007
 puffin_vld,timed_endpoints,41462
 puffin_vld,wire_length_um,3.24075e+06
+puffin_vld_flag_eco,bench_block_gap_cycles,1
+puffin_vld_flag_eco,bench_cycles_per_mb,49.3
+puffin_vld_flag_eco,cell_area_um2,500709
+puffin_vld_flag_eco,core_area_um2,5.4485e+06
+puffin_vld_flag_eco,die_area_um2,5.55416e+06
+puffin_vld_flag_eco,excepted_endpoints,1202
+puffin_vld_flag_eco,exceptions,12
+puffin_vld_flag_eco,hold_slack_ns,0.078552
+puffin_vld_flag_eco,max_delays_ns,73.33
+puffin_vld_flag_eco,period_ns,13.33
+puffin_vld_flag_eco,power_mw,61.2805
+puffin_vld_flag_eco,setup_slack_ns,0.704675
+puffin_vld_flag_eco,synth_cells,36063
+puffin_vld_flag_eco,timed_endpoints,41480
+puffin_vld_flag_eco,wire_length_um,3.25104e+06
 puffin_vld_pclk_eco,bench_block_gap_cycles,1
 puffin_vld_pclk_eco,bench_cycles_per_mb,49.3
 puffin_vld_pclk_eco,cell_area_um2,500217
