@@ -4,39 +4,25 @@ import argparse
 import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+
+from bench_runs import missing_files, simulate
 
 # Lines that the top-level testbench prints. Everything else in a log is the
 # simulator's or a model's own and is not compared.
 BENCH_LINE = re.compile(r"^(CASE|NOTE|ERROR|FIGURE|CYCLES|SUMMARY|BENCH|APB register|commit handshake|resets?\b)")
 
 
-def missing_files(list_path):
-    if not os.path.isfile(list_path):
-        return [list_path]
-    with open(list_path) as handle:
-        return [line.strip() for line in handle if line.strip() and not os.path.isfile(line.strip())]
-
-
 def log_name(plusargs):
     return re.sub(r"[^A-Za-z0-9]+", "_", plusargs.replace("+test=", "")).strip("_")
 
 
-def simulate(command, plusargs, log_path):
-    started = time.time()
-    with open(log_path, "w") as log:
-        try:
-            status = subprocess.run(shlex.split(command) + plusargs.split(), stdout=log,
-                                    stderr=subprocess.STDOUT).returncode
-        except OSError as error:
-            log.write(f"cannot run {command.split()[0]}: {error}\n")
-            status = 127
+def simulate_run(command, plusargs, log_path):
+    status, seconds = simulate(command, plusargs, log_path)
     with open(log_path + ".status", "w") as handle:
-        handle.write(f"{status} {time.time() - started:.1f}\n")
+        handle.write(f"{status} {seconds:.1f}\n")
 
 
 def read_run(log_path):
@@ -101,7 +87,7 @@ def main():
         jobs = [(command, run, os.path.join(args.out, f"{kit}_{log_name(run)}.log"))
                 for run in runs for kit, (_, command) in kits.items()]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            list(pool.map(lambda job: simulate(*job), jobs))
+            list(pool.map(lambda job: simulate_run(*job), jobs))
 
     # COMPARISON
     rows = []

@@ -4,23 +4,16 @@ import argparse
 import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+
+from bench_runs import missing_files, simulate
 
 ERROR_LINE = re.compile(r"^ERROR [0-9.]+ ns: (.*)$")
 RESULT_KEY = re.compile(r"^(result \d+ \(command [0-9a-f]{16}\)):")
 REGISTER_KEY = re.compile(r"^(.+: register [0-9a-f]{3}) reads ")
 SUMMARY_LINE = re.compile(r"^SUMMARY test .* (\d+) errors( before the stop)?$")
-
-
-def missing_files(list_path):
-    if not os.path.isfile(list_path):
-        return [list_path]
-    with open(list_path) as handle:
-        return [line.strip() for line in handle if line.strip() and not os.path.isfile(line.strip())]
 
 
 def run_name(plusargs):
@@ -48,18 +41,6 @@ def read_list(path, runs):
             else:
                 moved[fields[0]].add(fields[1])
     return moved, problems
-
-
-def simulate(command, plusargs, log_path):
-    started = time.time()
-    with open(log_path, "w") as log:
-        try:
-            status = subprocess.run(shlex.split(command) + plusargs.split(), stdout=log,
-                                    stderr=subprocess.STDOUT).returncode
-        except OSError as error:
-            log.write(f"cannot run {command.split()[0]}: {error}\n")
-            status = 127
-    return status, time.time() - started
 
 
 def judge(log_path, status, listed):
