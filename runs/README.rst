@@ -37,6 +37,7 @@ release 1.2 sign-off, PASS  ed0f75f  9ea5e99  routed 36,007 0.705  0     0.079 0
 release 1.2, PASS           ed0f75f  9e8c519  routed 36,007 0.705  0     0.079 0        0    2,592,617 (47.6%)
 FLAG ECO, first sign-off    ed0f75f+ b19c506  routed 36,063 0.705  0     0.079 0        0    2,593,109 (47.6%)
 release 1.3 sign-off, PASS  ed0f75f+ 33fc93e  routed 36,063 0.705  0     0.079 0        0    2,593,109 (47.6%)
+release 1.3, PASS           ed0f75f+ 9817414  routed 36,063 0.705  0     0.079 0        0    2,593,109 (47.6%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last row is the present flow. The rows of release 1.3 are the FLAG ECO
@@ -45,7 +46,8 @@ on the release 1.2 database (``flag_eco.rst``), with the RTL of ed0f75f and
 The first is ``make signoff`` from a clean checkout of b19c506, before the
 configuration set patience 2, and gave SIGNOFF PASS, with 2,393 compare
 points of the rtl check on random cycles. The second is ``make signoff`` from a clean checkout of 33fc93e, with
-patience 2, and gave the same figures with 195 such points. The rows of release 1.2 are the ``pclk``
+patience 2, and gave the same figures with 195 such points. The release run
+judged its build again with ``--release`` at 9817414. The rows of release 1.2 are the ``pclk``
 tree ECO on the release 1.1 database (``pclk_eco.rst``), where the overflow
 is that of the ECO's incremental global route. The first, with the tree of
 trial t4c in the ECO script before it was committed on 0041c49, failed

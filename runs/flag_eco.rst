@@ -239,8 +239,26 @@ SRAM pin report. Excerpts of the sign-off's report::
     PASS  goals        14 of 14 items passed, 0 s
     SIGNOFF PASS puffin_vld_flag_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The ``--release`` run of the release 1.3 configuration is to follow on the
-commit that carries these notes, on the build of the run at 33fc93e.
+Release
+-------
+
+Release 1.3 is commit 9817414, which carries the notes of the sign-off at
+33fc93e and its rows of ``runs/signoff.csv`` and keeps its layout, flow,
+ECO, configuration and checks. ``signoff run signoff/puffin_vld_flag_eco.toml
+--release -j 8`` at 9817414, on the build of the clean run at 33fc93e, gave::
+
+    PASS  drc          3 of 3 items passed, 1554 s
+    PASS  goals        14 of 14 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld_flag_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+in 26.3 minutes, with every figure of report.json equal to the sign-off run
+but the rtl check's simulation time, and 195 compare points on random
+cycles. After the release, the file-list check and the one-run simulation
+of ``make compare-ihp`` and ``make flag-moved`` moved into
+``scripts/bench_runs.py``. Both checks passed again on the main build of the
+release layout, and ``make flag-moved`` still failed on the patched RTL.
 
 What failed or went unchecked
 -----------------------------

@@ -67,7 +67,7 @@ Releases
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1.3 | signed off at 33fc93e, release run to follow | ed0f75f with `eco/flag_rtl.patch` | FLAG of an undecoded plane defined, ID 0x50560101, by a functional ECO on the 1.2 layout | 61.3 mW | 45,453 | 3.782 / 1.424 ns | 1.433 / 0.494 ns |
+| 1.3 | 9817414 | ed0f75f with `eco/flag_rtl.patch` | FLAG of an undecoded plane defined, ID 0x50560101, by a functional ECO on the 1.2 layout | 61.3 mW | 45,453 | 3.782 / 1.424 ns | 1.433 / 0.494 ns |
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns | 1.436 / 0.505 ns |
@@ -84,17 +84,18 @@ applies to a copy in `build/flag_eco/`, and `rtl/`, `model/`, `tests/` and
 `tb/` stay as released. The integration notes (*Puffin-VLD integration
 notes*) give every figure of release 1.3.
 
-Release 1.3 is signed off at commit 33fc93e, on the RTL frozen at ed0f75f
-with `eco/flag_rtl.patch`. `make signoff SIGNOFF_FLAGS=--record` from a
+Release 1.3 is commit 9817414, on the RTL frozen at ed0f75f with
+`eco/flag_rtl.patch`. `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of 33fc93e rebuilt the release 1.2 database (the same DEF as
 that of release 1.2), ran the ECO and gave SIGNOFF PASS on the configuration
 of release 1.3 (`signoff/puffin_vld_flag_eco.toml`) with its goals, and the
 IHP reference of release 1.3 and the project's own checks passed.
 A first clean run at b19c506, before the configuration set patience 2, gave
-the same figures (`runs/flag_eco.rst`). The `--release` run of that
-configuration is to follow on the commit that carries these notes. To
-rebuild release 1.3, check out that commit in a clean clone and run `make
-signoff`.
+the same figures. `signoff run signoff/puffin_vld_flag_eco.toml --release`
+on the build of 33fc93e at 9817414 gave SIGNOFF PASS with 31 checks passed,
+the record check among them (17 of 17), in 26.3 minutes, with every figure
+equal to the sign-off run (`runs/flag_eco.rst`). To rebuild release 1.3,
+check out 9817414 in a clean clone and run `make signoff`.
 
 Release 1.2 is commit 9e8c519, on the RTL frozen at ed0f75f, and a drop-in
 for release 1.0 and 1.1: release 1.1 with the `pclk` tree taken out and
@@ -128,7 +129,9 @@ Status
 
 The RTL of releases 1.1 and 1.2 is frozen at commit ed0f75f, and that of
 release 1.0 at d7ec242. Release 1.3 keeps `rtl/` at ed0f75f and carries its
-one RTL change as `eco/flag_rtl.patch`. Later RTL changes need a reason from
+one RTL change as `eco/flag_rtl.patch`, for two reasons: the four-state
+check left the FLAG of an undecoded plane out, and review S1 showed that a
+plane decoded at a smaller size leaves words unwritten. Later RTL changes need a reason from
 a report, a review or a failing test. The outline at the freeze is a die of
 3320.28 x 1672.80 um (5.554 mm2) around a core of 3300.04 x 1651.04 um
 (5.448 mm2), 46.6% utilized at the floorplan by the scan netlist, its taps
