@@ -244,7 +244,7 @@ its floorplan, scan and constraint checks, the bench on RTL for both kits with
 coverage and mutants for sky130, the same on the patched copy of release 1.3
 with its model tests and `make flag-moved`, the equivalence check of the
 placed netlist, the early sign-off of both configurations and the four-state
-check. It took 8.4 minutes on 15 cores in a fresh clone of 4c40f93.
+check. It took 7.7 minutes on 15 cores in a fresh clone of a7c9db6.
 
 Other targets:
 
