@@ -19,8 +19,8 @@ SDC_FILES  := $(SDC) constraints/func.sdc constraints/shift.sdc
 SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
 IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
 
-.PHONY: all synth synth-ihp views floorplan place cts route eco handoff signoff ci-place check-floorplan equiv early early-ihp clean FORCE
-all: route eco flag-eco handoff synth-ihp synth-flag-ihp
+.PHONY: all synth synth-ihp views floorplan place cts route handoff signoff ci-place check-floorplan check-floorplan-1.3 equiv early early-ihp clean FORCE
+all: route handoff synth-ihp
 
 # CONTENT SUMS
 # Every stage depends on a sum of its inputs. The sum file is written again
@@ -92,9 +92,7 @@ export TOP
 export SDC
 
 # The release layout, which the views, the own checks and sign-off read.
-# Release 1.2 is the pclk tree ECO on the routed database of release 1.1,
-# and release 1.3 the FLAG ECO on that of release 1.2.
-export FINAL := 8_final
+export FINAL := 6_final
 LAYOUT_INPUTS := flow/config.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
 
 define stage
@@ -112,20 +110,20 @@ $(eval $(call stage,2_4_scan_swap,scan_swap,$(SKY)/2_3_pdn.odb))
 $(eval $(call stage,3_1_place_initial,place_initial,$(SKY)/2_4_scan_swap.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(SKY)/3_1_place_initial.odb))
 $(eval $(call stage,3_3_place_global,place_global,$(SKY)/3_2_scan_stitch.odb))
-$(eval $(call stage,3_4_repair,repair,$(SKY)/3_3_place_global.odb))
-$(eval $(call stage,3_5_place_detail,place_detail,$(SKY)/3_4_repair.odb))
+$(eval $(call stage,3_5_repair,repair,$(SKY)/3_3_place_global.odb))
+$(eval $(call stage,3_6_place_detail,place_detail,$(SKY)/3_5_repair.odb))
 
 floorplan: $(SKY)/2_4_scan_swap.odb
 
 place: $(SKY)/3_place.png
 
-$(SKY)/3_place.def: $(SKY)/3_5_place_detail.odb
+$(SKY)/3_place.def: $(SKY)/3_6_place_detail.odb
 
-$(SKY)/3_place.png: $(SKY)/3_5_place_detail.odb flow/image.tcl
+$(SKY)/3_place.png: $(SKY)/3_6_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(SKY)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1660 $(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
 
 # CLOCK TREE AND ROUTING
-$(eval $(call stage,4_1_cts,cts,$(SKY)/3_5_place_detail.odb))
+$(eval $(call stage,4_1_cts,cts,$(SKY)/3_6_place_detail.odb))
 $(eval $(call stage,4_2_cts_repair,cts_repair,$(SKY)/4_1_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,$(SKY)/4_2_cts_repair.odb))
 $(eval $(call stage,5_2_route,detailed_route,$(SKY)/5_1_grt.odb))
@@ -137,15 +135,11 @@ cts: $(SKY)/4_2_cts_repair.odb
 
 route: $(SKY)/6_final.gds $(SKY)/6_final.png
 
-include eco/eco.mk
-include eco/flag.mk
-
-# The final stages write these beside their databases. Later steps depend on
+# The final stage writes these beside its database. Later steps depend on
 # the database, whose time stamp make checks, and read them.
 $(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
-$(SKY)/7_final.def $(SKY)/7_final.v $(SKY)/7_final.sdc: $(SKY)/7_final.odb
 
-$(SKY)/6_final.png $(SKY)/7_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
+$(SKY)/6_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
 	IMAGE_DEF=$(SKY)/$*.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/$*_image.log)
 
 # GDS
@@ -154,7 +148,7 @@ GDS_LEFS  := $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(SKY)/views/$(sram).lef)
 GDS_CELLS := $(SKY_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
              $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/gds/$(sram).gds)
 
-$(SKY)/6_final.gds $(SKY)/7_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
+$(SKY)/6_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
 	python3 flow/gds.py --def $(SKY)/$*.def --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/$*_gds.log 2>&1 \
 	    || { tail -30 $(SKY)/$*_gds.log; exit 1; }
@@ -167,21 +161,26 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: flag-eco handoff synth-flag-ihp
-	$(MAKE) flag-frozen
-	signoff run signoff/puffin_vld_flag_eco.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-ihp-flag
-	signoff run signoff/puffin_vld_ihp_flag_eco.toml --early $(FLAG_IHP)/1_synth.v
-	$(MAKE) check-views check-port-record sram-report scan-sim
-	$(MAKE) flag-checks flag-moved flag-equiv prove-top-store
+signoff: route handoff synth-ihp release-1.3
+	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-ihp
+	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
+	$(MAKE) check-views check-port-record sram-report scan-sim check-floorplan-1.3
+	$(MAKE) xcheck xcheck-routed compare-ihp prove-top-store
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply, and on a miss of the
 # floorplan and scan targets.
-check-floorplan: $(SKY)/3_5_place_detail.odb
+check-floorplan: $(SKY)/3_6_place_detail.odb
 	$(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan.log)
 	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan.log
+
+# The same on the final layout, with the macros of release 1.3.
+check-floorplan-1.3: $(SKY)/$(FINAL).odb release-1.3
+	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_13)/8_final.def \
+	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_1_3.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_1_3.log
 
 ci-place: place
 	$(call layout,flow/check_place.tcl,$(SKY)/check_place.log)
@@ -190,7 +189,7 @@ ci-place: place
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains, against the RTL.
-equiv: $(SKY)/3_5_place_detail.odb
+equiv: $(SKY)/3_6_place_detail.odb
 	$(call equivalence,$(realpath build)/puffin_vld/equiv,$(TOP),$(SKY)/3_place.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/hints)
 
 # SIGN-OFF, EARLY
@@ -213,14 +212,13 @@ include scripts/gates.mk
 include scripts/margins.mk
 include scripts/releases.mk
 include scripts/proofs.mk
-include scripts/flag_moved.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
 # runs end SIGNOFF OPEN (exit 0) where every miss is listed in signoff/pending.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci test-model bench bench-ihp bench-flag
+.PHONY: ci test-model bench bench-ihp
 test-model:
 	python3 -m pytest -q tests
 
@@ -230,14 +228,9 @@ bench:
 bench-ihp: $(IHP)/1_synth.v
 	signoff run signoff/puffin_vld_ihp.toml --only lock,design,bench,size -j 8
 
-# Release 1.3 judged on the patched copy, beside the released RTL.
-bench-flag: patched
-	signoff run signoff/puffin_vld_flag_eco.toml --only $(CI_BENCH_CHECKS) -j 8 --out build/signoff_flag_bench
-
 ci: test-model
 	$(MAKE) ci-place synth-ihp
 	$(MAKE) bench
-	$(MAKE) test-model-flag bench-flag flag-moved
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp

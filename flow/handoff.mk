@@ -56,7 +56,7 @@ endef
 $(foreach corner,slow typical fast,$(eval $(call spef_copy,$(corner))))
 
 # The IHP reference of the release, synthesized from the patched RTL.
-$(HANDOFF_IHP): $(FLAG_IHP)/1_synth.v
+$(HANDOFF_IHP): $(IHP)/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -111,6 +111,34 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend chains [chain_order $strip $scan_band]
 }
 
+# CHAIN ENDS
+# In the functional mode scan_out follows the last flop of its chain, so each
+# chain ends on a flop that the reset clears and the port is known after
+# reset. The nearest such flop to the end of the chain moves there.
+proc has_reset {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne $::tie_cell} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc end_on_reset {order} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set unit [lindex $order $index]
+        if {[llength $unit] == 1 && [has_reset [lindex $unit 0]]} {
+            return [concat [lreplace $order $index $index] [list $unit]]
+        }
+    }
+    error "scan: no flop with a reset to end the chain"
+}
+set chains [lmap order $chains { end_on_reset $order }]
+
 # STITCH
 proc port_net {name} {
     set block [ord::get_db_block]

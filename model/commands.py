@@ -11,6 +11,7 @@ FLAG = 0x8
 STATUS = 0x9
 UNKNOWN_RESULT = 0xFFFFFFFF
 FLAG_RANGE_RESULT = 0x80000000
+ID_VALUE = 0x50560101                   # APB register ID
 
 
 def opcode(word):

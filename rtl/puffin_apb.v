@@ -16,10 +16,19 @@ module puffin_apb (
     output reg  [24:0] pending_set
 );
 
-    localparam [31:0] ID_VALUE      = 32'h50560100;
+    localparam [23:0] ID_PART       = 24'h505601;
     localparam [6:0]  WIDTH_RESET   = 7'd120;
     localparam [6:0]  HEIGHT_RESET  = 7'd68;
     localparam [24:0] PENDING_RESET = {10'd0, HEIGHT_RESET, 1'b0, WIDTH_RESET};
+
+    // REVISION
+    // The low byte of ID counts functional revisions and is set by the
+    // metal layers of the kit wrapper.
+    wire [7:0] revision;
+
+    puffin_revision u_revision (
+        .revision (revision)
+    );
 
     // ADDRESS DECODE
     wire sel_id     = (paddr == 12'h000);
@@ -111,7 +120,7 @@ module puffin_apb (
     always @(*) begin
         read_value = 32'd0;
         if (sel_id)
-            read_value = ID_VALUE;
+            read_value = {ID_PART, revision};
         if (sel_size)
             read_value = {9'd0, height, 9'd0, width};
         if (sel_coding)

@@ -221,6 +221,7 @@ module puffin_vld #(
         .clk         (clk),
         .rst_n       (rst_core_n),
         .scan_en     (scan_en),
+        .pic_clear   (pic_clear),
         .act_width   (act_width),
         .act_height  (act_height),
         .win_bits    (win_bits),

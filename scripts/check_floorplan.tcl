@@ -1,6 +1,8 @@
 source flow/config.tcl
-if {![info exists database]} {
-    set database $build/3_5_place_detail.odb
+if {[info exists ::env(FLOORPLAN_DATABASE)]} {
+    set database $::env(FLOORPLAN_DATABASE)
+} elseif {![info exists database]} {
+    set database $build/3_6_place_detail.odb
 }
 source flow/open.tcl
 
@@ -111,6 +113,47 @@ dict for {bottom boxes} $rows {
     }
 }
 result "macro places" $problems
+
+# MACROS OF RELEASE 1.3
+# Release 2.0 is a drop-in for release 1.3, so where the final DEF of 1.3 is
+# given, every macro keeps its place and orientation from it.
+if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
+    set channel [open $::env(FLOORPLAN_REFERENCE)]
+    set reference {}
+    set def_units 0
+    foreach line [split [read $channel] "\n"] {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+        if {[regexp {^\s*- (\S+) (sky130_sram_\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
+            dict set reference $name [list $master $x $y $orient]
+        }
+    }
+    close $channel
+    if {$def_units == 0} {
+        error "no DEF units in $::env(FLOORPLAN_REFERENCE)"
+    }
+    set problems {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        incr count
+        set name [$inst getName]
+        if {![dict exists $reference $name]} {
+            lappend problems "$name is not in $::env(FLOORPLAN_REFERENCE)"
+            continue
+        }
+        lassign [dict get $reference $name] master x y orient
+        set scale [expr {double($dbu) / $def_units}]
+        lassign [$inst getLocation] here_x here_y
+        set def_orient [dict get {R0 N R180 S MX FS MY FN R90 W R270 E MXR90 FW MYR90 FE} [$inst getOrient]]
+        if {[[$inst getMaster] getName] ne $master || $here_x != round($x * $scale) || $here_y != round($y * $scale) || $def_orient ne $orient} {
+            lappend problems "$name is [[$inst getMaster] getName] at [microns $here_x] [microns $here_y] $def_orient, release 1.3 has $master at [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] $orient"
+        }
+    }
+    if {$count != [dict size $reference]} {
+        lappend problems "$count macros here, [dict size $reference] in release 1.3"
+    }
+    result "macros of release 1.3" $problems "([dict size $reference] macros)"
+}
 
 # KEEP-OUTS
 # Every narrow channel of a macro row has a soft blockage, and no cell stands

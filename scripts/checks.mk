@@ -15,7 +15,7 @@ CHECK_XBENCH    ?= tb/puffin_vld_xcheck_tb.sv
 CHECK_XNETLIST  ?= $(CHECK_SYNTH)
 COMPARE_RUNS    ?=
 
-.PHONY: xcheck scan-sim compare-ihp
+.PHONY: xcheck xcheck-routed scan-sim compare-ihp
 
 # CELL AND MEMORY MODELS
 CHECK_SKY_KIT   := $(PDK_ROOT)/sky130A/libs.ref
@@ -54,6 +54,11 @@ xcheck: $(CHECK_SRAM_COPIES) $(CHECK_XNETLIST)
 	python3 scripts/check_xprop.py --out $(CHECKS)/xcheck \
 	    --run rtl $(CHECKS)/xcheck/rtl.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/rtl.f,$(CHECK_THREADS))' \
 	    --run netlist $(CHECKS)/xcheck/netlist.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/netlist.f,$(CHECK_THREADS))'
+
+# The same check on the routed netlist, whose scan outputs follow the last
+# flop of each chain.
+xcheck-routed: $(CHECK_SKY)/$(FINAL).odb
+	$(MAKE) xcheck CHECKS=$(CHECKS)/routed CHECK_XNETLIST=$(CHECK_SKY)/$(FINAL).v
 
 # SCAN SHIFT
 # The routed netlist where there is one, else the placed one. Where only the

@@ -19,11 +19,14 @@ module puffin_vld_xcheck_tb;
   localparam logic [11:0] ADDR_CODING = 12'h008;
   localparam logic [11:0] ADDR_COMMIT = 12'h010;
   localparam logic [11:0] ADDR_UNMAPPED = 12'h0fc;
+  localparam logic [31:0] ID_VALUE = 32'h5056_0101;
 
   localparam logic [3:0] OP_BLOCK = 4'h6;
   localparam logic [63:0] OP_STATUS = 64'h9000_0000_0000_0000;
   localparam logic [63:0] OP_ALIGN = 64'h4000_0000_0000_0000;
   localparam logic [63:0] OP_UNKNOWN = 64'hf000_0000_0000_0000;
+  localparam logic [63:0] OP_FLAG = 64'h8000_0000_0000_0000;
+  localparam logic [31:0] FLAG_UNREAD = 32'h8000_0000;   // a plane not decoded since PICTURE or reset
 
   // PORTS
   logic clk = 0;
@@ -125,7 +128,8 @@ module puffin_vld_xcheck_tb;
 
   // CASE DATA
   // The sequence is the start of the case, its PICTURE and header reads up
-  // to the first BLOCK, run with the case's first parameter set.
+  // to the first BLOCK, run with the case's first parameter set. FLAGs of
+  // the three planes come before it and after it.
   string case_dir = "tests/cases/workload/";
   logic [31:0] counts [0:5];
   logic [127:0] stream [0:MAX_BEATS];
@@ -160,19 +164,21 @@ module puffin_vld_xcheck_tb;
     params[0] = 'x;
     params[1] = 'x;
     $readmemh({case_dir, "stream.hex"}, stream, 0, beat_count - 1);
-    $readmemh({case_dir, "commands.hex"}, commands, 0, (counts[1] > MAX_COMMANDS ? MAX_COMMANDS : counts[1]) - 1);
+    $readmemh({case_dir, "commands.hex"}, commands, 3, (counts[1] > MAX_COMMANDS - 3 ? MAX_COMMANDS : counts[1] + 3) - 1);
     $readmemh({case_dir, "params.hex"}, params, 0, 1);
     if (unknown(stream[beat_count - 1]) || unknown(params[1]))
       $fatal(1, "XCHECK FAIL: stream.hex or params.hex in %s unreadable", case_dir);
 
     // up to and including the first BLOCK
-    command_count = 0;
+    for (int i = 0; i < 3; i++)
+      commands[i] = OP_FLAG | i;
+    command_count = 3;
     while (command_count < MAX_COMMANDS && !unknown(commands[command_count])) begin
       command_count++;
       if (commands[command_count - 1][63:60] == OP_BLOCK)
         break;
     end
-    if (command_count == 0 || commands[command_count - 1][63:60] != OP_BLOCK)
+    if (commands[command_count - 1][63:60] != OP_BLOCK)
       $fatal(1, "XCHECK FAIL: no BLOCK command in %scommands.hex", case_dir);
 
     // STATUS of every counter, ALIGN and an unknown opcode close the sequence
@@ -180,6 +186,8 @@ module puffin_vld_xcheck_tb;
       commands[command_count++] = OP_STATUS | i;
     commands[command_count++] = OP_ALIGN;
     commands[command_count++] = OP_UNKNOWN;
+    for (int i = 0; i < 3; i++)
+      commands[command_count++] = OP_FLAG | i;
     $display("XCHECK case %s: %0d commands, one BLOCK", case_dir, command_count);
   endtask
 
@@ -266,7 +274,7 @@ module puffin_vld_xcheck_tb;
     int polls;
     wait (released);
     apb_access(0, ADDR_ID, 0, value, error);
-    if (value !== 32'h5056_0100)
+    if (value !== ID_VALUE)
       $display("XCHECK NOTE: ID reads %h", value);
     apb_access(1, ADDR_SIZE, params[0], value, error);
     apb_access(1, ADDR_CODING, params[1], value, error);
@@ -296,8 +304,11 @@ module puffin_vld_xcheck_tb;
   always @(negedge clk) begin
     beat_taken <= bs_valid && bs_ready === 1'b1;
     command_taken <= cmd_valid && cmd_ready === 1'b1;
-    if (res_valid === 1'b1 && res_ready)
+    if (res_valid === 1'b1 && res_ready) begin
+      if (commands[results_seen][63:60] == OP_FLAG[63:60] && res_data !== FLAG_UNREAD)
+        report_error($sformatf("FLAG command %0d returns %h, expected %h", results_seen, res_data, FLAG_UNREAD));
       results_seen++;
+    end
     if (coef_valid === 1'b1 && coef_ready)
       rows_seen++;
   end

@@ -590,6 +590,7 @@ def bitplane(builder):
                 flags = random_flags(rng, count, density)
             encoder.bitplane(plane, flags, mode, invert)
             if mode == 0:
+                encoder.flag(plane, count - 1)
                 for _ in range(min(count, 4)):
                     encoder.get(1)
             reads = sorted(set([0, count - 1] + [rng.randrange(count) for _ in range(min(count, 6))]))
@@ -602,8 +603,13 @@ def bitplane(builder):
         encoder.flag(3, 0)
         encoder.bitplane(3, [], 0, 0)
 
-    # a FLAG after a new BITPLANE of the same plane
+    # Planes of the previous picture, then a FLAG after a new BITPLANE of the
+    # same plane. A STATUS right behind a PICTURE leaves the bitplane unit idle
+    # while the PICTURE clears its planes.
     encoder.picture(ParameterSet(9, 4, 0, 0, 0, 0))
+    encoder.status(3)
+    for plane in (0, 1, 2):
+        encoder.flag(plane, 0)
     for flags in ([1] * 36, [0] * 36, random_flags(rng, 36, 0.5)):
         encoder.bitplane(1, flags, 1, 0)
         encoder.flag(1, 35)
@@ -611,7 +617,39 @@ def bitplane(builder):
     encoder.bitplane(1, [], 0, 1)
     encoder.flag(1, 17)
     encoder.flag(1, 36)
+    encoder.bitplane(3, [], 0, 0)
+    for plane in (0, 1, 2):
+        encoder.flag(plane, 17)
     encoder.macroblock(0, 0, 3, [BlockSpec(block, dc=small_dc(rng)) for block in range(6)])
+    for counter in (1, 2, 3):
+        encoder.status(counter)
+
+    # a plane decoded at a smaller size leaves the words past its end as they were
+    encoder.picture(ParameterSet(60, 34, 1, 2, 3, 0))
+    encoder.flag(0, 0)
+    encoder.bitplane(0, random_flags(rng, 60 * 34, 0.5), 3, 0)
+    for index in (0, 2039, 2040):
+        encoder.flag(0, index)
+    encoder.picture(ParameterSet(120, 68, 2, 3, 0, 1))
+    encoder.status(3)
+    for index in (4000, 100, 2039, 2040, 8160):
+        encoder.flag(0, index)
+    encoder.bitplane(0, sparse_lines(rng, 120, 68, True, 1), 5, 1)
+    for index in (4000, 100, 2039, 2040, 8160):
+        encoder.flag(0, index)
+
+    # The testbench resets the core alone while this plane decodes, and the
+    # next segment reads the planes in the first command after the reset.
+    encoder.bitplane(2, random_flags(rng, 120 * 68, 0.2), 2, 0)
+    encoder.flag(2, 0)
+    encoder = builder.segment()
+    encoder.flag(2, 0)
+    encoder.flag(0, 4000)
+    encoder.picture(ParameterSet(9, 4, 3, 1, 2, 0))
+    encoder.bitplane(2, random_flags(rng, 36, 0.5), 4, 1)
+    for index in (0, 35, 36):
+        encoder.flag(2, index)
+    encoder.macroblock(0, 0, 5, [BlockSpec(block, dc=small_dc(rng)) for block in range(6)])
     for counter in (1, 2, 3):
         encoder.status(counter)
 
@@ -918,6 +956,7 @@ def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks):
         encoder.macroblock(number, 0, quant, specs)
     encoder.get(6)
     encoder.macroblock(macroblocks, 0, 7, inter_mb(rng, 5.0, 0.8))
+    return plane
 
 
 @case("apb")
@@ -936,13 +975,17 @@ def apb(builder):
 @case("resets")
 def resets(builder):
     rng = builder.rng
+    plane = 0
     for number in range(48):
         encoder = builder.segment()
+        # the testbench resets the core alone, mid-traffic, ahead of segments 3, 7, 11 and so on
+        if number % 4 == 3:
+            encoder.flag(plane, 0)
         pictures = 2 if number % 3 == 2 else 1
         for _ in range(pictures):
             parameter_set = ParameterSet(rng.randint(1, 20), rng.randint(1, 12), rng.randint(0, 3),
                                          rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1))
-            set_dependent_picture(encoder, rng, parameter_set, (rng.randint(0, 7), rng.randint(0, 3)), 1)
+            plane = set_dependent_picture(encoder, rng, parameter_set, (rng.randint(0, 7), rng.randint(0, 3)), 1)
         for counter in (1, 2, 3):
             encoder.status(counter)
 

@@ -1,6 +1,7 @@
 import filecmp
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -17,7 +18,7 @@ from model.casefile import finish  # noqa: E402
 from model.commands import BlockCommand, ParameterSet  # noqa: E402
 from model.encoder import AcSymbol, BlockSpec, Encoder, bitplane_bits  # noqa: E402
 from model.prediction import dc_step, inverse, scale_ac, scale_dc, choose_direction, LEFT, TOP  # noqa: E402
-from model.puffin_model import AvailabilityError, PuffinModel, FLAG_UNKNOWN_MASK  # noqa: E402
+from model.puffin_model import AvailabilityError, PuffinModel  # noqa: E402
 from model.tables import ESCAPE, tables  # noqa: E402
 
 T = tables()
@@ -423,10 +424,71 @@ def test_raw_plane_and_flags():
     bits = "1" + "0000" + "0" + "10" + "0" * 6
     output = run(bits, [op.PICTURE << 60] + words, [ParameterSet(4, 3)])
     values = [value for value, _ in output.results][1:]
-    assert values == [0, 0x03, 2, 0x80000000, 0x10, 0, 0x80000000, 0x80000000, 0x80000000, 0]
-    assert output.results[1][1] == FLAG_UNKNOWN_MASK
-    assert output.results[10][1] == FLAG_UNKNOWN_MASK
-    assert output.results[4][1] == 0xFFFFFFFF
+    assert values == [0x80000000, 0x03, 2, 0x80000000, 0x10, 0, 0x80000000, 0x80000000, 0x80000000, 0x80000000]
+    assert {mask for _, mask in output.results} == {0xFFFFFFFF}
+
+
+def test_flags_belong_to_their_picture():
+    # the example of the interface: words 0 to 254 hold the small plane, and nothing is read from them later
+    rng = random.Random(5)
+    small = [rng.randint(0, 1) for _ in range(60 * 34)]
+    large = [rng.randint(0, 1) for _ in range(120 * 68)]
+    encoder = Encoder(T, rng)
+    encoder.picture(ParameterSet(60, 34))
+    encoder.flag(0, 100)
+    encoder.bitplane(0, small, 3, 0)
+    encoder.flag(0, 100)
+    encoder.picture(ParameterSet(120, 68))
+    for index in (4000, 100):
+        encoder.flag(0, index)
+    encoder.bitplane(0, large, 1, 1)
+    for index in (4000, 100):
+        encoder.flag(0, index)
+    values = [value for value, _ in finish(encoder).output.results]
+    assert [values[1], values[3]] == [0x80000000, small[100]]
+    assert values[5:7] == [0x80000000, 0x80000000]
+    assert values[8:10] == [large[4000], large[100]]
+
+
+def test_bitplane_error_keeps_the_planes_of_the_picture():
+    words = [op.PICTURE << 60, op.bitplane_word(2), op.bitplane_word(3), op.flag_word(2, 5), op.flag_word(0, 5),
+             op.flag_word(3, 5)]
+    output = run("1" + "0000", words, [ParameterSet(4, 3)])
+    assert [value for value, _ in output.results] == [0, 0x03, 0x80000000, 2, 0x80000000, 0x80000000]
+
+
+def test_core_reset_clears_the_planes():
+    model = PuffinModel(T)
+    first = model.run_segment("0" + "0000" + "0" * 256, [op.bitplane_word(1), op.flag_word(1, 7)], [])
+    second = model.run_segment("0" * 256, [op.flag_word(1, 7)], [])
+    assert first.results[1] == (2, 0xFFFFFFFF)
+    assert second.results == [(0x80000000, 0xFFFFFFFF)]
+
+
+def revision_of_the_ties(text):
+    value = 0
+    for bit, output in re.findall(r"u_bit(\d)\s*\(\.HI\s*\((\S*)\s*\)", text):
+        if output.startswith("revision"):
+            value |= 1 << int(bit)
+    return value
+
+
+def test_id_matches_the_rtl_and_the_benches():
+    with open(os.path.join(ROOT, "rtl/puffin_apb.v")) as source:
+        upper = re.findall(r"ID_PART\s*=\s*24'h([0-9a-fA-F_]+)", source.read())
+    assert len(upper) == 1
+    upper = int(upper[0].replace("_", ""), 16)
+    with open(os.path.join(ROOT, "rtl/sky130/puffin_revision.v")) as source:
+        ties = source.read()
+    assert len(re.findall(r"sky130_fd_sc_hd__conb_1 u_bit\d", ties)) == 8
+    assert (upper << 8 | revision_of_the_ties(ties)) == op.ID_VALUE
+    with open(os.path.join(ROOT, "rtl/ihp/puffin_revision.v")) as source:
+        constant = re.findall(r"assign revision = 8'h([0-9a-fA-F]+);", source.read())
+    assert [upper << 8 | int(value, 16) for value in constant] == [op.ID_VALUE]
+    for path in ["tb/puffin_vld_tb.sv", "tb/puffin_vld_xcheck_tb.sv"]:
+        with open(os.path.join(ROOT, path)) as source:
+            found = re.findall(r"ID_VALUE = 32'h([0-9a-fA-F_]+)", source.read())
+        assert [int(value.replace("_", ""), 16) for value in found] == [op.ID_VALUE], path
 
 
 # ROUND TRIPS
@@ -620,7 +682,7 @@ def test_headers_case_covers_counts_and_offsets():
 
 
 def test_bitplane_case_covers_modes_and_shapes():
-    (output, words, sets), = replay("bitplane")
+    (output, words, sets), _ = replay("bitplane")
     seen = set()
     sizes = iter([ParameterSet()] + sets)
     size = next(sizes)
@@ -647,6 +709,72 @@ def test_bitplane_case_covers_modes_and_shapes():
     assert {((3, 2), True, True), ((2, 3), True, False), ((3, 2), False, False)} <= seen
     assert {(1, 1), (120, 68), "plane 3", "out of range"} <= seen
     assert {("flag", plane, value) for plane in range(3) for value in (0, 1)} <= seen
+
+
+def flag_reads(name):
+    """FLAGs of planes 0 to 2 inside the active size, with the state of the plane and the last other command."""
+    reads = []
+    for number, (output, words, sets) in enumerate(replay(name)):
+        sizes = iter(sets)
+        width, height = 120, 68
+        picture = 0
+        decoded = {}
+        previous = (None, None)
+        behind = False
+        for word, (value, _) in zip(words, output.results):
+            code = op.opcode(word)
+            plane = word & 3
+            if code == op.PICTURE:
+                size = next(sizes)
+                width, height = size.width, size.height
+                picture += 1
+            elif code == op.BITPLANE and plane < 3:
+                decoded[plane] = picture
+            elif code == op.FLAG and plane < 3 and (word >> 16) & 0x1FFF < width * height:
+                if plane not in decoded:
+                    state = "not decoded"
+                elif decoded[plane] < picture:
+                    state = "earlier picture"
+                else:
+                    state = "this picture"
+                reads.append((number, plane, (word >> 16) & 0x1FFF, (width, height), state, value, previous, behind))
+            behind = False
+            if code != op.FLAG:
+                previous = (word, value)
+                behind = True
+    return reads
+
+
+def test_bitplane_case_reads_planes_of_earlier_pictures_and_resets():
+    reads = flag_reads("bitplane")
+    for _, _, _, _, state, value, _, _ in reads:
+        assert (value == 0x80000000) == (state != "this picture")
+    first = reads[:3]
+    assert {(number, plane, state) for number, plane, _, _, state, _, _, _ in first} == \
+        {(0, plane, "not decoded") for plane in range(3)}
+    earlier = {plane for _, plane, _, _, state, _, _, _ in reads if state == "earlier picture"}
+    assert earlier == {0, 1, 2}
+    # a plane of 60 x 34 read inside and past its old end after a PICTURE of 120 x 68
+    after_growth = {index for _, plane, index, size, state, _, _, _ in reads
+                    if plane == 0 and size == (120, 68) and state == "earlier picture"}
+    assert {index < 2040 for index in after_growth} == {True, False}
+    # every mode, raw included, with a FLAG of the same plane right behind, and FLAGs after a BITPLANE error
+    modes = {(previous[1] >> 4) & 7 for _, plane, _, _, _, _, previous, behind in reads
+             if behind and op.opcode(previous[0]) == op.BITPLANE and previous[0] & 3 == plane}
+    assert modes == set(range(7))
+    after_error = {(plane, state) for _, plane, _, _, state, _, previous, _ in reads
+                   if previous[0] == op.bitplane_word(3)}
+    assert {state for _, state in after_error} == {"this picture", "earlier picture"}
+    assert {plane for plane, _ in after_error} == {0, 1, 2}
+    # a PICTURE that clears the planes while the bitplane unit is idle, then a FLAG
+    (first_output, first_words, _), (_, words, _) = replay("bitplane")
+    assert any(op.opcode(first_words[n]) == op.PICTURE and op.opcode(first_words[n + 1]) == op.STATUS
+               and op.opcode(first_words[n + 2]) == op.FLAG and first_output.results[n + 2][0] == 0x80000000
+               for n in range(len(first_words) - 2))
+    # the second segment opens with FLAGs of the plane cut by the core reset and of one decoded before it
+    cut = [word for word in first_words if op.opcode(word) == op.BITPLANE][-1] & 3
+    assert op.opcode(words[0]) == op.FLAG and words[0] & 3 == cut
+    assert [state for number, _, _, _, state, _, _, _ in reads if number == 1][:2] == ["not decoded"] * 2
 
 
 def test_edges_case_saturates_and_errors():
@@ -716,5 +844,12 @@ def test_stalls_case_ends_with_long_blocks():
 def test_resets_case_segments_start_with_a_picture():
     segments = replay("resets")
     assert len(segments) >= 48
-    for output, words, sets in segments:
+    plane = None
+    for number, (output, words, sets) in enumerate(segments):
+        # every fourth segment from 3 on first reads the plane decoded before its core reset
+        if number % 4 == 3:
+            assert op.opcode(words[0]) == op.FLAG and words[0] & 3 == plane
+            assert output.results[0] == (0x80000000, 0xFFFFFFFF)
+            words = words[1:]
         assert op.opcode(words[0]) == op.PICTURE and sets
+        plane = [word for word in words if op.opcode(word) == op.BITPLANE][-1] & 3

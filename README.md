@@ -14,6 +14,15 @@ synthesized only.
 Targets
 -------
 
+Main holds the work towards release 2.0, a new base layout with spare cells
+and a metal-programmable revision byte that is a drop-in for release 1.3
+(plan section *Release 2.0*). Release 1.3 is rolled in: `rtl/`, `model/`,
+`tests/` and `tb/` hold its function, and the ID's low byte comes from one
+tie cell a bit (`rtl/sky130/puffin_revision.v`). The ECO stages of releases
+1.2 and 1.3 have left main, so `make` builds the base layout, whose figures
+are not yet signed off. Each release rebuilds from its own commit (table
+below).
+
 The sky130 block is signed off at release 1.3. The release 1.3 sign-off,
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 33fc93e with the limits of the RTL freeze and the goals of release 1.2,
