@@ -123,7 +123,7 @@ $(SKY)/3_place.png: $(SKY)/3_6_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(SKY)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1660 $(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
 
 # CLOCK TREE AND ROUTING
-$(eval $(call stage,4_1_cts,cts,$(SKY)/3_6_place_detail.odb))
+$(eval $(call stage,4_1_cts,cts,$(SKY)/3_6_place_detail.odb flow/pclk_tree.tcl))
 $(eval $(call stage,4_2_cts_repair,cts_repair,$(SKY)/4_1_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,$(SKY)/4_2_cts_repair.odb))
 $(eval $(call stage,5_2_route,detailed_route,$(SKY)/5_1_grt.odb))

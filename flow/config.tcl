@@ -115,6 +115,27 @@ set clock_arrival_window {slow 0.10 fast 0.05}
 set clock_delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_delay_limit 6
 
+# The pclk tree is rebuilt on the structure of release 1.2. Cell kinds are
+# fixed, places follow the sinks, and a leaf takes at most 12 registers. The
+# registers named here come one stage later than the rest.
+set pclk_root_cell        sky130_fd_sc_hd__clkbuf_8
+set pclk_late_cell        sky130_fd_sc_hd__clkbuf_8
+set pclk_holding_cell     sky130_fd_sc_hd__clkbuf_16
+set pclk_leaf_cell        sky130_fd_sc_hd__clkbuf_8
+set pclk_free_delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2}
+set pclk_leaf_sinks       12
+set pclk_holding_registers {u_apb.hold_*}
+
+# Insertion target: the mean pclk arrival of release 1.0 at sign-off, 1.436
+# ns at ss and 0.505 ns at ff, within 0.10 and 0.05 ns. On the release 1.3
+# placement sign-off read the routed tree 0.004 ns earlier than the estimate
+# at ss and 0.018 ns earlier at ff, so the aim is set off by as much. One
+# delay cell behind the pin moves the means by about 0.16 and 0.06 ns.
+set pclk_arrival_aim      {slow 1.440 fast 0.523}
+set pclk_arrival_window   {slow 0.10 fast 0.05}
+set pclk_delay_cells      {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set pclk_delay_limit      4
+
 # TIMING REPAIR
 # Hold is padded to 0.15 ns on estimated wires, and only to 0.05 ns in the
 # ECO on extracted ones.

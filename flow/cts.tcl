@@ -196,6 +196,8 @@ foreach corner {slow fast} {
 }
 close $report
 
+source flow/pclk_tree.tcl
+
 # PORT BUDGETS
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
