@@ -3,21 +3,22 @@ Four-state, scan and IHP checks
 
 Three short checks cover what sign-off does not look at: the block out of
 reset in a four-state simulation, a shift through every scan chain of the
-placed netlist, and the top-level testbench on the IHP reference netlist
+layout netlist, and the top-level testbench on the IHP reference netlist
 against the sky130 one. They live in ``scripts/checks.mk``, which the main
 Makefile includes, and the command lines of the simulator and the router are
 in ``tools/checks_tools.mk``. Results go to ``build/checks/``, and each check
 uses 4 threads (``CHECK_THREADS``).
 
-=============== ============================== ============================================ =====================================================
-Target          Testbench                      Design                                       Passes when
-=============== ============================== ============================================ =====================================================
-``xcheck``      ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/1_synth.v``       both runs end with ``XCHECK PASS``
-``scan-sim``    ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/3_place.v``               every chain traces from ``scan_in[i]`` to
-                                                                                            ``scan_out[i]`` and shifts 256 bits without error
-``compare-ihp`` ``tb/puffin_vld_tb.sv``        ``build/puffin_vld/1_synth.v`` and           every bench run passes on both netlists and prints
-                                               ``build/puffin_vld_ihp/1_synth.v``           the same lines
-=============== ============================== ============================================ =====================================================
+================= ============================== ============================================ =====================================================
+Target            Testbench                      Design                                       Passes when
+================= ============================== ============================================ =====================================================
+``xcheck``        ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/1_synth.v``       both runs end with ``XCHECK PASS``
+``xcheck-routed`` ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/6_final.v``       both runs end with ``XCHECK PASS``
+``scan-sim``      ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/6_final.v``, else         every chain traces from ``scan_in[i]`` to
+                                                 ``build/puffin_vld/3_place.v``               ``scan_out[i]`` and shifts 256 bits without error
+``compare-ihp``   ``tb/puffin_vld_tb.sv``        ``build/puffin_vld/1_synth.v`` and           every bench run passes on both netlists and prints
+                                                 ``build/puffin_vld_ihp/1_synth.v``           the same lines
+================= ============================== ============================================ =====================================================
 
 Every simulation is four-state. Netlists start from X and use the kits'
 functional cell models without specify blocks, so they run at zero delay. The
@@ -44,20 +45,12 @@ No plane is decoded, so every FLAG must return ``0x80000000``. The stream
 comes from the case's ``stream.hex``, and ``res_ready`` and ``coef_ready`` stay
 high. ``+case=DIR`` takes another case.
 
-Up to release 1.2 the sequence had 15 commands and no FLAG. Release 1.3 adds
-the FLAGs by ``eco/flag_tb.patch``, and its testbench reads the case from
-``build/flag_eco/tests/cases/workload``. ``make flag-checks`` runs it on the
-patched RTL and on the synthesized netlist of the patched RTL, the netlist
-from which the ECO's cones were copied. The layout netlist is not read, since
-its ``scan_out`` pins follow chain flops that have no reset and are unknown
-after reset in the functional mode. Run once on that netlist
-(``build/checks_flag_layout``), the testbench stopped at its limit of 20
-errors at 346.6 ns, every one on ``scan_out``, with the other control outputs
-known up to there.
-
-Both runs ended with ``XCHECK PASS``, 21 of 21 results and 8 of 8 rows in 500
-``clk`` cycles (logs in ``build/checks_flag/xcheck/``). The patched testbench
-on the release 1.2 RTL and netlist fails (failure trials below).
+The FLAGs came with release 1.3, and up to release 1.2 the sequence had 15
+commands. ``make xcheck`` runs the testbench on the RTL and on the
+synthesized netlist. Both runs ended with ``XCHECK PASS``, 21 of 21 results
+and 8 of 8 rows in 500 ``clk`` cycles (logs in ``build/checks/xcheck/``).
+The same testbench on the RTL and netlist of release 1.2 fails (failure
+trials below).
 
 From the release on, every falling ``clk`` edge checks:
 
@@ -68,7 +61,7 @@ From the release on, every falling ``clk`` edge checks:
 
 Every falling ``pclk`` edge checks ``pready`` and ``pslverr``, and ``prdata``
 where a read completes. The run lasts at least 500 ``clk`` cycles and until
-all 15 results and the block's 8 rows have been taken. It fails if they have
+all 21 results and the block's 8 rows have been taken. It fails if they have
 not arrived after 20,000 cycles. We need that condition because an unknown
 inside the block can stall a handshake while the port still shows 0, since
 RTL simulation takes the ``else`` branch of an ``if`` on X.
@@ -79,12 +72,42 @@ The check does not cover:
   parameter set, no bitplane and no stalls,
 * FLAG of a decoded plane, whose flag comes from the SRAM,
 * a reset during traffic, or one reset without the other,
-* the IHP netlist and the placed netlist.
+* the IHP netlist and the placed netlist (the routed one has a run of its
+  own, below).
+
+Routed netlist
+--------------
+
+``make xcheck-routed`` runs the four-state check on the routed netlist
+(``build/puffin_vld/6_final.v``) in place of the synthesized one, with the
+RTL run beside it, and writes to ``build/checks/routed/``. In the functional
+mode ``scan_out[i]`` follows the last flop of chain i, so the port is known
+after reset only when that flop has a reset. The scan stitch stage therefore
+moves the flop with a reset that lies nearest the end of each chain to its
+end, and fails when a chain has none. On the routed netlist of the present
+flow both runs ended with ``XCHECK PASS``, 21 of 21 results and 8 of 8 rows
+in 500 ``clk`` cycles.
+
+The bad input is the layout netlist of release 1.3, whose chains end on
+flops without reset. ``make release-1.3`` builds it from commit 9817414, and
+the trial runs it with::
+
+    make xcheck CHECKS=build/checks/xbad \
+        CHECK_XNETLIST=build/release_1_3/source/build/puffin_vld/8_final.v
+
+Every result and row arrived, but the netlist run failed with 500 errors,
+and the 20 that it printed all name ``scan_out``. The first was::
+
+    XCHECK ERROR 93.310 ns: control unknown: bs_ready 0 cmd_ready 0 res_valid 0 coef_valid 0 coef_last 0 scan_out xx0xxxx0
+
+For this reason release 1.3 was checked on its patched RTL and the synthesis
+of it (``make flag-checks`` at commit 9817414), and not on its layout
+netlist.
 
 Scan shift
 ----------
 
-``scripts/check_scan.py`` reads the placed netlist and traces each chain from
+``scripts/check_scan.py`` reads the layout netlist and traces each chain from
 ``scan_in[i]``. From a net it follows buffers and inverters to the next
 ``SCD`` pin, then goes on from that flop's ``Q``, until it reaches
 ``scan_out[i]``. It fails where a net leads to no scan input or to more than
@@ -113,7 +136,7 @@ IHP against sky130
 ------------------
 
 ``scripts/compare_ihp.py`` runs the top-level testbench once for each entry of
-``bench.plusargs`` in ``design.json`` (11 runs) on both synthesized netlists,
+``bench.plusargs`` in ``design.json`` (12 runs) on both synthesized netlists,
 four simulations at a time. A run passes when both logs exit 0, end with
 ``BENCH PASS`` and hold a ``SUMMARY`` line, and when the lines that the
 testbench prints are the same in both, in the same order. Those are the lines
@@ -135,19 +158,22 @@ timing, or any behaviour that the testbench itself does not compare.
 Failure trials
 --------------
 
-Each check was run on a bad scratch copy under ``build/checks/trial/``.
+Each check was run on a bad input, most of them scratch copies under
+``build/checks/trial/``.
 
-=============== ============================================================== ==========================================
-Target          Bad input                                                      Result
-=============== ============================================================== ==========================================
-``xcheck``      RTL copy, ``res_valid`` left out of the reset branch of        fails, ``res_valid`` X from the first
-                ``puffin_ctl``                                                 check at 93.31 ns on
-``xcheck``      netlist copy, ``u_ctl.res_valid`` as ``dfxtp`` without reset   fails, ``res_valid`` X
-``scan-sim``    ``SCD`` of ``u_vlc.spare_pos[2]`` moved one flop back          fails in the trace, chain 3 after 499
-                                                                               flops reaches two scan inputs
-``scan-sim``    ``SCE`` of ``u_vlc.spare_value[4]`` tied low                   fails, chain 3 reads 256 of 256 bits wrong
-``compare-ihp`` IHP workload log with ``block_gap_cycles`` 11 changed to 12    fails, line 3 differs
-``compare-ihp`` ``SUMMARY`` line removed, or a log removed                     fails
-``xcheck``      release 1.3 testbench on the release 1.2 RTL and netlist       fails in both, every FLAG returns
-                (``build/flag_tb_xtrial/``)                                    ``0000000X``
-=============== ============================================================== ==========================================
+================= ============================================================== ==========================================
+Target            Bad input                                                      Result
+================= ============================================================== ==========================================
+``xcheck``        RTL copy, ``res_valid`` left out of the reset branch of        fails, ``res_valid`` X from the first
+                  ``puffin_ctl``                                                 check at 93.31 ns on
+``xcheck``        netlist copy, ``u_ctl.res_valid`` as ``dfxtp`` without reset   fails, ``res_valid`` X
+``xcheck``        the present testbench on the RTL and netlist of release 1.2    fails in both, every FLAG returns
+                  (``build/flag_tb_xtrial/``)                                    ``0000000X``
+``xcheck-routed`` the layout netlist of release 1.3 (``build/checks/xbad/``)     fails, ``scan_out`` X from the first
+                                                                                 check at 93.310 ns, 500 errors
+``scan-sim``      ``SCD`` of ``u_vlc.spare_pos[2]`` moved one flop back          fails in the trace, chain 3 after 499
+                                                                                 flops reaches two scan inputs
+``scan-sim``      ``SCE`` of ``u_vlc.spare_value[4]`` tied low                   fails, chain 3 reads 256 of 256 bits wrong
+``compare-ihp``   IHP workload log with ``block_gap_cycles`` 11 changed to 12    fails, line 3 differs
+``compare-ihp``   ``SUMMARY`` line removed, or a log removed                     fails
+================= ============================================================== ==========================================

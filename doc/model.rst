@@ -45,10 +45,10 @@ release 1.2 the model kept the planes across pictures, gave a plane never
 decoded since reset the mask ``0xFFFFFFFC``, and stopped the generator on a
 FLAG after a PICTURE that changed the size.
 
-Release 1.3 changes the model, the generator, its tests and the cases by
-patches in ``eco/`` (``flag_model.patch`` and ``flag_tests.patch``), which
-``make patched`` applies to a copy in ``build/flag_eco/``. The released files
-stay as they were.
+This FLAG behaviour came with release 1.3. At that release (commit 9817414)
+the changes of the model, the generator, its tests and the cases were
+patches applied to a copy, and ``model/`` and ``tests/`` stayed as released.
+The patches are in that commit.
 
 Every BLOCK is checked against the sequencer rules for the availability flags
 before it is decoded. A flag may be set only where the rule of the
@@ -95,9 +95,8 @@ Three cases end with parts that the plan does not name:
 - stalls: a picture of 24 macroblocks with 8 to 40 AC symbols in every block,
   for the stretch in which the bench stalls ``coef_ready`` alone.
 
-Release 1.3 adds FLAGs of planes that the active picture has not decoded to
-two cases. The other cases read a plane only in its own picture and are
-unchanged.
+Two cases read planes that the active picture has not decoded, which
+release 1.3 added. The other cases read a plane only in its own picture.
 
 - bitplane: a FLAG right behind the raw BITPLANE of each size, and a picture
   of 9 x 4 that first reads the three planes of the pictures before it and
@@ -117,7 +116,11 @@ written alone (``python3 tests/gen_cases.py NAME``) without changing the
 others. ``tests/test_model.py`` regenerates all cases into a scratch folder and
 fails if a committed file differs, replays every committed case from its files,
 and checks the coverage that each run claims. It also holds the model's ID
-value to that of the RTL and of both testbenches.
+value to the RTL and to both testbenches. The upper three bytes come from
+``ID_PART`` in ``rtl/puffin_apb.v`` and the low byte from the tie outputs of
+the sky130 revision wrapper, where a bit is 1 when its cell drives it from
+``HI``, and from the constant of the IHP wrapper. The test was seen to fail
+with bit 1 of the sky130 wrapper moved to ``HI``.
 
 Sizes
 -----

@@ -10,12 +10,6 @@ verification plan alone, and it uses only the top-level ports. The same file
 therefore runs on the RTL, on the synthesized and routed netlists and on the
 IHP reference netlist.
 
-Release 1.3 changes the testbench by ``eco/flag_tb.patch``, which ``make
-patched`` applies to a copy in ``build/flag_eco/tb/``. The patched testbench
-reads its cases from ``build/flag_eco/tests/cases/NAME/``, expects ID
-``0x50560101`` and adds the FLAG checks below. The released file stays as it
-was.
-
 Structure
 ---------
 
@@ -180,10 +174,16 @@ stalls for unstalled time would read far above 6 there.
 
 The register checks of the apb run read the reset values (ID 0x50560101, which
 was 0x50560100 up to release 1.2, SIZE 0x00440078, CODING and COMMIT 0), write
-all ones to SIZE and CODING and read 0x007F007F and 0x00001333, write ID and read it unchanged, and write COMMIT
-with bit 0 clear, which must leave it idle. They then read and write the
-unmapped addresses 0x00C, 0x014, 0x018, 0x01C, 0x020, 0x104, 0x108, 0x110,
-0x400 and 0xFFC, and read SIZE, CODING and COMMIT back unchanged.
+all ones to SIZE and CODING and read 0x007F007F and 0x00001333, write ID and
+read it unchanged, and write COMMIT with bit 0 clear, which must leave it
+idle. They then read and write the unmapped addresses 0x00C, 0x014, 0x018,
+0x01C, 0x020, 0x104, 0x108, 0x110, 0x400 and 0xFFC, and read SIZE, CODING and
+COMMIT back unchanged.
+
+The low byte of ID is the revision byte, which the tie cells of the sky130
+revision wrapper set. A metal change of that byte must therefore also change
+``ID_VALUE`` here and in the four-state testbench, and the model tests fail
+until the model and both testbenches agree with the RTL.
 
 Reset sweep
 -----------
@@ -245,56 +245,19 @@ From the repository root::
     build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
 
 The build takes under a minute, and the twelve runs take about 4 s together.
-For release 1.3, run ``make patched`` first and build
-``build/flag_eco/tb/puffin_vld_tb.sv`` with ``build/flag_eco/rtl/common.f``
-and ``build/flag_eco/rtl/sky130/kit.f``.
 
-Moved expectations of release 1.3
----------------------------------
+Release 1.3
+-----------
 
-Release 1.3 moves 30 expectations of the testbench. Each is listed with its
-reason in ``eco/flag_moved.txt``, one a line as ``run | expectation |
-reason``. An expectation is named as the testbench's error line names it,
-``result N (command C)`` for a result and the check and register for an APB
-read.
-
-========== ===== ==============================================================
-Run        Moved Expectations
-========== ===== ==============================================================
-bitplane   15    FLAGs of a plane not decoded in the active picture: before any
-                 BITPLANE, after a PICTURE (the plane of 60 x 34 read at
-                 120 x 68 among them), after a BITPLANE error and right after
-                 the core reset that cuts a BITPLANE
-resets     12    the FLAG that opens each segment after a mid-traffic core reset
-                 alone
-apb        3     ID read after power-up, after a write and after the APB reset
-                 alone
-========== ===== ==============================================================
-
-``make flag-moved`` (``scripts/flag_moved.mk`` and ``scripts/flag_moved.py``)
-runs the patched testbench on the release 1.2 RTL in every run of
-``designs/puffin_vld_flag_eco.json``. It uses the four-state simulator of the
-own checks, four runs at a time, and writes its logs and table to
-``build/flag_tb_moved/``. It passes when every run fails on exactly its listed
-expectations, ends with ``BENCH FAIL`` where it has some and ``BENCH PASS``
-where it has none, and prints a ``SUMMARY`` count equal to its error lines. An
-unlisted error, a listed expectation that passes, a run that the testbench
-stops, a missing file and an unreadable list line fail it. A run stops after
-20 errors, so no run may move more than that. ``FLAG_MOVED_RTL`` and
-``FLAG_MOVED_LIST`` take another RTL or list.
-
-On the release 1.2 RTL every run failed exactly as listed, 30 expectations in
-all, in 4 s (``make flag-moved``, table in ``build/flag_tb_moved/flag_moved.txt``).
-Two bad inputs were tried:
-
-=================================================== ==========================================
-Bad input                                           Result
-=================================================== ==========================================
-the release 1.3 RTL (``FLAG_MOVED_RTL`` set to the  fails, the bitplane, apb and resets runs
-lists in ``build/flag_eco/rtl/``)                   end with ``BENCH PASS`` and their 30
-                                                    listed expectations pass
-a list without result 1115 of the resets run        fails, resets: not listed: result 1115
-=================================================== ==========================================
+The FLAG and ID checks came with release 1.3. At that release (commit
+9817414) they were a patch, applied with the other changes of the release
+to a copy of the bench and the cases, while the released bench stayed as it
+was. ``make flag-moved`` ran the patched bench on the release 1.2 RTL and
+passed because every run failed at exactly the expectations that the change
+moved, 30 in all (15 in bitplane, 12 in resets and 3 in apb), each listed
+with its reason. It failed as it must on the release 1.3 RTL and on a list
+with one line left out. The patch, the list and the check are in that
+commit. The present bench equals the patched one except for the case folder.
 
 Not checked
 -----------

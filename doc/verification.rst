@@ -68,7 +68,10 @@ tables     every entry of every AC and DC table, every tile code, and every
            all 1
 headers    GET, SHOW and SKIP of 1 to 32 bits, ALIGN, unknown opcodes
 bitplane   every IMODE, odd and even sizes, both tile shapes with residual
-           rows and columns, FLAG reads, plane 3
+           rows and columns, plane 3, FLAG reads of planes decoded in the
+           active picture, in an earlier picture or not at all, a FLAG right
+           behind a BITPLANE in every mode, and a core reset inside a
+           BITPLANE
 inter      inter blocks of every coding set, with and without symbols, mixed
            with intra macroblocks in a P picture
 edges      picture edges, width 1, quantizers that differ between neighbours,
@@ -76,10 +79,12 @@ edges      picture edges, width 1, quantizers that differ between neighbours,
            and two macroblocks wide that send only some blocks, so top
            predictors come from blocks still in flight
 apb        commit during decode over several pictures, register reads,
-           unmapped addresses, commit while busy
+           unmapped addresses, commit while busy, and an APB reset alone
+           ahead of FLAGs of a decoded plane
 resets     core reset, APB reset and both, at the minimum length, mid-traffic
            and in every cycle of a commit handshake, with an access in the
-           first cycle after each reset
+           first cycle after each reset and a FLAG first after some core
+           resets alone
 ========== ===================================================================
 
 Mutants
@@ -123,24 +128,11 @@ survivor got a test of its own, or a proof where no output can show it:
 Release 1.3
 -----------
 
-Release 1.3 changes the result of a FLAG of an undecoded plane and the ID.
-The released bench, model and cases stay as they are and the lock holds
-them. Their changes are patches in ``eco/`` that ``make patched`` applies to
-the copy in ``build/flag_eco/``, and the design description of release 1.3
-(``designs/puffin_vld_flag_eco.json``) names the copy, its bench and its
-cases. The patched bench keeps the twelve runs. It adds checks to
-``bitplane`` (FLAG of every plane before any BITPLANE and after a PICTURE,
-a plane decoded at 60 x 34 read at 120 x 68, a FLAG behind each BITPLANE in
-every mode, a core reset inside a BITPLANE), ``resets`` (a FLAG in the first
-cycle that the command port accepts after a core reset alone) and ``apb``
-(an APB reset alone ahead of FLAGs of a decoded plane, the new ID). It moves
-the 30 expectations that the change moves, each listed with its reason in
-``eco/flag_moved.txt``, and ``make flag-moved`` passes only when the patched
-bench fails on the release 1.2 RTL at exactly those. The patched model tests
-run in ``make test-model-flag``.
-
-The sign-off of release 1.3 runs the patched bench on the patched RTL, on
-the synthesis of the patched RTL and on the layout netlist, and the IHP
-configuration of release 1.3 on the IHP synthesis of the patched RTL.
-``make ci`` runs the lock, design, bench, coverage and mutant checks of
-release 1.3 beside those of the released RTL (``runs/flag_eco.rst``).
+Release 1.3 changed the result of a FLAG of an undecoded plane and the ID,
+and the runs above include its checks. At that release (commit 9817414) the
+bench, model and case changes were patches applied to a copy, judged in CI
+and sign-off beside the released RTL, which stayed as it was. ``make
+flag-moved`` showed that the patched bench failed on the release 1.2 RTL at
+exactly the 30 expectations that the change moved, each listed with its
+reason. The patches, the list and the design description of the copy are in
+that commit.
