@@ -110,28 +110,29 @@ $(eval $(call stage,2_4_scan_swap,scan_swap,$(SKY)/2_3_pdn.odb))
 $(eval $(call stage,3_1_place_initial,place_initial,$(SKY)/2_4_scan_swap.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(SKY)/3_1_place_initial.odb))
 $(eval $(call stage,3_3_place_global,place_global,$(SKY)/3_2_scan_stitch.odb))
-$(eval $(call stage,3_5_repair,repair,$(SKY)/3_3_place_global.odb))
-$(eval $(call stage,3_6_place_detail,place_detail,$(SKY)/3_5_repair.odb))
+$(eval $(call stage,3_4_repair,repair,$(SKY)/3_3_place_global.odb))
+$(eval $(call stage,3_5_place_detail,place_detail,$(SKY)/3_4_repair.odb))
 
 floorplan: $(SKY)/2_4_scan_swap.odb
 
 place: $(SKY)/3_place.png
 
-$(SKY)/3_place.def: $(SKY)/3_6_place_detail.odb
+$(SKY)/3_place.def: $(SKY)/3_5_place_detail.odb
 
-$(SKY)/3_place.png: $(SKY)/3_6_place_detail.odb flow/image.tcl
+$(SKY)/3_place.png: $(SKY)/3_5_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(SKY)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1660 $(call picture,flow/image.tcl,$(SKY)/3_place_image.log)
 
 # CLOCK TREE AND ROUTING
-$(eval $(call stage,4_1_cts,cts,$(SKY)/3_6_place_detail.odb flow/pclk_tree.tcl))
-$(eval $(call stage,4_2_cts_repair,cts_repair,$(SKY)/4_1_cts.odb))
-$(eval $(call stage,5_1_grt,global_route,$(SKY)/4_2_cts_repair.odb))
+$(eval $(call stage,4_1_cts,cts,$(SKY)/3_5_place_detail.odb flow/pclk_tree.tcl))
+$(eval $(call stage,4_2_spares,spares,$(SKY)/4_1_cts.odb flow/spare_points.py))
+$(eval $(call stage,4_3_cts_repair,cts_repair,$(SKY)/4_2_spares.odb))
+$(eval $(call stage,5_1_grt,global_route,$(SKY)/4_3_cts_repair.odb))
 $(eval $(call stage,5_2_route,detailed_route,$(SKY)/5_1_grt.odb))
 $(eval $(call stage,5_3_eco,eco,$(SKY)/5_2_route.odb flow/npc_check.py))
 $(eval $(call stage,5_4_fill,fill,$(SKY)/5_3_eco.odb))
 $(eval $(call stage,6_final,final,$(SKY)/5_4_fill.odb))
 
-cts: $(SKY)/4_2_cts_repair.odb
+cts: $(SKY)/4_3_cts_repair.odb
 
 route: $(SKY)/6_final.gds $(SKY)/6_final.png
 
@@ -172,7 +173,7 @@ signoff: route handoff synth-ihp release-1.3
 # ci-place stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply, and on a miss of the
 # floorplan and scan targets.
-check-floorplan: $(SKY)/3_6_place_detail.odb
+check-floorplan: $(SKY)/3_5_place_detail.odb
 	$(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan.log)
 	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan.log
 
@@ -189,7 +190,7 @@ ci-place: place
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains, against the RTL.
-equiv: $(SKY)/3_6_place_detail.odb
+equiv: $(SKY)/3_5_place_detail.odb
 	$(call equivalence,$(realpath build)/puffin_vld/equiv,$(TOP),$(SKY)/3_place.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/hints)
 
 # SIGN-OFF, EARLY
@@ -212,6 +213,7 @@ include scripts/gates.mk
 include scripts/margins.mk
 include scripts/releases.mk
 include scripts/proofs.mk
+include scripts/spares.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off

@@ -1,5 +1,5 @@
 source flow/config.tcl
-set database $build/3_6_place_detail.odb
+set database $build/3_5_place_detail.odb
 source flow/open.tcl
 
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 source flow/config.tcl
-set database $build/3_6_place_detail.odb
+set database $build/3_5_place_detail.odb
 set corners {slow fast}
 source flow/open.tcl
 

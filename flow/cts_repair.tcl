@@ -1,5 +1,5 @@
 source flow/config.tcl
-set database $build/4_1_cts.odb
+set database $build/4_2_spares.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -9,7 +9,7 @@ source flow/open.tcl
 # pass each. Hold keeps a margin for the routed wires to come.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
@@ -26,4 +26,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_
 source flow/report.tcl
 write_summary $build/4_cts_summary.txt $corners
 
-write_db $build/4_2_cts_repair.odb
+write_db $build/4_3_cts_repair.odb

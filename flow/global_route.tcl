@@ -1,5 +1,5 @@
 source flow/config.tcl
-set database $build/4_2_cts_repair.odb
+set database $build/4_3_cts_repair.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl

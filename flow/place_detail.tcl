@@ -1,5 +1,5 @@
 source flow/config.tcl
-set database $build/3_5_repair.odb
+set database $build/3_4_repair.odb
 source flow/open.tcl
 
 # DETAILED PLACEMENT
@@ -16,7 +16,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db $build/3_6_place_detail.odb
+write_db $build/3_5_place_detail.odb
 write_def $build/3_place.def
 write_verilog $build/3_place.v
 

@@ -29,4 +29,4 @@ repair_timing -setup -setup_margin $place_setup_margin
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-write_db $build/3_5_repair.odb
+write_db $build/3_4_repair.odb

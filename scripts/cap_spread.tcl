@@ -8,7 +8,7 @@ set table_file $::env(CAP_SPREAD_TABLE)
 # flow/open.tcl sets, and the routed loads come from the slow extraction.
 switch $stage {
     place {
-        set database $build/3_6_place_detail.odb
+        set database $build/3_5_place_detail.odb
         source flow/open.tcl
         estimate_parasitics -placement
     }

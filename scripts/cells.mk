@@ -6,7 +6,7 @@ CELLS_FROM   ?= $(SKY)
 CELLS_OUT    ?= build/cells/$(notdir $(CELLS_FROM))
 CELLS_TIMED  ?= $(FINAL)
 CELLS_STAGES ?= 2_1_floorplan 2_2_tapcell 2_3_pdn 2_4_scan_swap 3_1_place_initial 3_2_scan_stitch \
-                3_3_place_global 3_5_repair 3_6_place_detail 4_1_cts 4_2_cts_repair 5_1_grt \
+                3_3_place_global 3_4_repair 3_5_place_detail 4_1_cts 4_2_spares 4_3_cts_repair 5_1_grt \
                 5_2_route 5_3_eco 5_4_fill 6_final
 
 .PHONY: cell-breakdown

@@ -2,7 +2,7 @@ source flow/config.tcl
 if {[info exists ::env(FLOORPLAN_DATABASE)]} {
     set database $::env(FLOORPLAN_DATABASE)
 } elseif {![info exists database]} {
-    set database $build/3_6_place_detail.odb
+    set database $build/3_5_place_detail.odb
 }
 source flow/open.tcl
 
@@ -29,13 +29,15 @@ proc result {name problems {figure ""}} {
 
 # UTILIZATION
 # The scan netlist fills 46% of the core, macros and taps included, within
-# two points. Placement repair may add up to ten more.
+# two points. Placement repair may add up to ten more. Fill and decap cells
+# of a final layout do not count.
 set channel [open $build/2_4_utilization.txt]
 set start [string trim [read $channel]]
 close $channel
 set area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match *__fill_* [$master getName]] || [string match *__decap_* [$master getName]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]

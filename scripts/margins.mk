@@ -15,7 +15,7 @@ cap-spread: PNR_THREADS := 4
 cap-spread:
 	@mkdir -p $(MARGIN_BUILD)
 	rm -f $(CAP_SPREAD) $(MARGIN_BUILD)/cap_place.tsv $(MARGIN_BUILD)/cap_route.tsv $(MARGIN_BUILD)/cap_nets.tsv
-	sha256sum $(MARGIN_LAYOUT)/3_6_place_detail.odb $(MARGIN_LAYOUT)/6_final.odb \
+	sha256sum $(MARGIN_LAYOUT)/3_5_place_detail.odb $(MARGIN_LAYOUT)/6_final.odb \
 	    $(MARGIN_LAYOUT)/6_final_slow.spef $(SDC) > $(MARGIN_BUILD)/inputs.sha256
 	$(call cap_spread_stage,place)
 	$(call cap_spread_stage,route)

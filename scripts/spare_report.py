@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+import numpy
+
+GATE_KINDS = ["inv", "nand2", "nor2", "nand3", "nor3", "a21oi", "o21ai", "o22ai", "mux2", "buf"]
+CONTENTS = {
+    "standard": {"inv": 2, "nand2": 1, "nor2": 1, "nand3": 1, "nor3": 1, "a21oi": 1, "o21ai": 1,
+                 "o22ai": 1, "mux2": 1, "buf": 2, "flop": 1, "tie": 1},
+    "large": {"inv": 4, "nand2": 3, "nor2": 3, "nand3": 2, "nor3": 2, "a21oi": 2, "o21ai": 2,
+              "o22ai": 2, "mux2": 2, "buf": 3, "flop": 3, "tie": 1},
+}
+CONTENTS["apb"] = CONTENTS["large"]
+CLOCK = {"standard": "clk", "large": "clk", "apb": "pclk"}
+
+SPARE = re.compile(r"^spare_(\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
+LIBRARY = "sky130_fd_sc_hd__"
+MACRO = re.compile(r"^sky130_sram_")
+NOT_LOGIC = re.compile(r"__(tapvpwrvgnd|fill|decap|conb)_")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+SCAN_FLOP = re.compile(r"__s[a-z]*df[a-z]*_\d+$")
+TIE = LIBRARY + "conb_1"
+
+
+class ReportError(Exception):
+    pass
+
+
+class Layout:
+    def __init__(self, path):
+        self.units = None
+        self.cells = {}
+        self.pins = defaultdict(dict)
+        self.loads = defaultdict(list)
+        self.drivers = defaultdict(list)
+        self.ports = {}
+        self.dont_touch_nets = set()
+        ended = False
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.rstrip("\n").split("\t")
+                if ended:
+                    raise ReportError(f"{path}:{number}: text after the end line")
+                try:
+                    ended = self.take(fields)
+                except (ValueError, IndexError) as error:
+                    raise ReportError(f"{path}:{number}: unparsed line ({error}): {line.strip()}")
+        if not ended:
+            raise ReportError(f"{path}: no end line, the dump is cut short")
+        if self.units is None or not self.cells:
+            raise ReportError(f"{path}: no units or no cells")
+
+    def take(self, fields):
+        kind = fields[0]
+        if kind == "units" and len(fields) == 2:
+            self.units = float(fields[1])
+        elif kind == "inst" and len(fields) == 9:
+            name, master = fields[1], fields[2]
+            box = [int(value) for value in fields[3:7]]
+            if fields[8] not in ("0", "1"):
+                raise ValueError("do-not-touch is not 0 or 1")
+            self.cells[name] = {"master": master, "box": box, "status": fields[7],
+                                "dont_touch": fields[8] == "1"}
+        elif kind == "pin" and len(fields) == 5:
+            inst, pin, direction, net = fields[1:]
+            if inst not in self.cells:
+                raise ValueError(f"pin of unknown cell {inst}")
+            self.pins[inst][pin] = (direction, net)
+            if net != "-":
+                if direction == "OUTPUT":
+                    self.drivers[net].append((inst, pin))
+                else:
+                    self.loads[net].append((inst, pin))
+        elif kind == "port" and len(fields) == 4:
+            name, direction, net = fields[1:]
+            self.ports[name] = (direction, net)
+            if net != "-":
+                if direction == "INPUT":
+                    self.drivers[net].append((None, name))
+                else:
+                    self.loads[net].append((None, name))
+        elif kind == "dont_touch" and len(fields) == 2:
+            self.dont_touch_nets.add(fields[1])
+        elif kind == "end" and len(fields) == 1:
+            return True
+        else:
+            raise ValueError(f"unknown record {kind} with {len(fields)} fields")
+        return False
+
+    def net(self, inst, pin):
+        return self.pins.get(inst, {}).get(pin, (None, "-"))[1]
+
+    def master(self, inst):
+        return self.cells[inst]["master"]
+
+    def centre(self, inst):
+        x1, y1, x2, y2 = self.cells[inst]["box"]
+        return (x1 + x2) / 2 / self.units, (y1 + y2) / 2 / self.units
+
+    def one_input(self, inst):
+        inputs = [pin for pin, (direction, _) in self.pins[inst].items() if direction == "INPUT"]
+        return inputs[0] if len(inputs) == 1 else None
+
+    def source(self, net):
+        """Port that drives net through buffers and inverters, and the inversion count."""
+        inversions = 0
+        for _ in range(200):
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, inversions
+            inst, pin = drivers[0]
+            if inst is None:
+                return pin, inversions
+            master = self.master(inst)
+            if not (BUFFER.search(master) or INVERTER.search(master)) or not self.one_input(inst):
+                return None, inversions
+            if INVERTER.search(master):
+                inversions += 1
+            net = self.net(inst, self.one_input(inst))
+        return None, inversions
+
+    def scan_next(self, net):
+        """SCD pins and scan_out ports reached from net through buffers and inverters."""
+        found = []
+        for inst, pin in self.loads.get(net, []):
+            if inst is None:
+                if pin.startswith("scan_out["):
+                    found.append((None, pin))
+            elif pin == "SCD" and SCAN_FLOP.search(self.master(inst)):
+                found.append((inst, pin))
+            elif (BUFFER.search(self.master(inst)) or INVERTER.search(self.master(inst))) \
+                    and self.one_input(inst) == pin:
+                outputs = [out for out, (direction, _) in self.pins[inst].items() if direction == "OUTPUT"]
+                found.extend(self.scan_next(self.net(inst, outputs[0])))
+        return found
+
+
+def read_plan(path):
+    plan = {}
+    clusters = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            try:
+                if len(fields) != 6:
+                    raise ValueError(f"{len(fields)} fields, not 6")
+                cluster, kind, x, y, name, master = fields
+                cluster = int(cluster)
+                point = (float(x), float(y))
+                if kind not in CONTENTS:
+                    raise ValueError(f"unknown cluster kind {kind}")
+                match = SPARE.match(name)
+                if not match or int(match.group(1)) != cluster:
+                    raise ValueError(f"name {name} is not spare_{cluster}_<kind><n>")
+            except ValueError as error:
+                raise ReportError(f"{path}:{number}: unparsed line ({error}): {line.strip()}")
+            if clusters.setdefault(cluster, (kind, point)) != (kind, point):
+                raise ReportError(f"{path}:{number}: cluster {cluster} has a second kind or point")
+            if name in plan:
+                raise ReportError(f"{path}:{number}: {name} is planned twice")
+            plan[name] = (cluster, master)
+    if not plan:
+        raise ReportError(f"{path}: no spare cells planned")
+    return plan, clusters
+
+
+def read_chains(path):
+    chains = defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 2 or not fields[0].isdigit():
+                raise ReportError(f"{path}:{number}: unparsed line: {line.strip()}")
+            chains[int(fields[0])].append(fields[1])
+    if not chains:
+        raise ReportError(f"{path}: no chains")
+    return chains
+
+
+def same_family(master, planned):
+    """Free spare flops may be sized by repair: the same cell in another drive strength."""
+    return re.sub(r"_\d+$", "", master) == re.sub(r"_\d+$", "", planned)
+
+
+def spare_kind(name):
+    match = SPARE.match(name)
+    if not match:
+        return None, None
+    return int(match.group(1)), match.group(2) or match.group(3)
+
+
+def check(layout, plan, clusters, chains, first_stage, limit):
+    faults = defaultdict(list)
+    members = defaultdict(lambda: defaultdict(list))
+
+    # PLAN
+    for name, (cluster, master) in sorted(plan.items()):
+        if name not in layout.cells:
+            faults["plan"].append(f"{name} is planned but not in the layout")
+        elif layout.master(name) != master and not (spare_kind(name)[1] == "flop" and same_family(layout.master(name), master)):
+            faults["plan"].append(f"{name} is {layout.master(name)}, planned {master}")
+    for name in sorted(layout.cells):
+        cluster, kind = spare_kind(name)
+        if cluster is None:
+            continue
+        if name not in plan:
+            faults["plan"].append(f"{name} is in the layout but not in the plan")
+            continue
+        members[cluster][kind].append(name)
+        if layout.cells[name]["status"] not in ("PLACED", "FIXED", "LOCKED"):
+            faults["plan"].append(f"{name} is {layout.cells[name]['status']}")
+
+    # TIES
+    tie_nets = {}
+    for cluster in sorted(clusters):
+        tie = f"spare_{cluster}_tie"
+        if tie not in layout.cells:
+            continue
+        low, high = layout.net(tie, "LO"), layout.net(tie, "HI")
+        tie_nets[cluster] = (low, high)
+        if layout.master(tie) != TIE:
+            faults["ties"].append(f"{tie} is {layout.master(tie)}")
+        if not layout.cells[tie]["dont_touch"]:
+            faults["ties"].append(f"{tie} is not dont_touch")
+        for net in (low, high):
+            if net == "-":
+                continue
+            if net not in layout.dont_touch_nets:
+                faults["ties"].append(f"tie net {net} is not dont_touch")
+            for inst, pin in layout.loads.get(net, []):
+                if inst is None or spare_kind(inst)[0] != cluster:
+                    faults["ties"].append(f"tie net {net} of cluster {cluster} drives {inst or 'port'}/{pin}")
+
+    # GATES
+    for cluster in sorted(members):
+        low = tie_nets.get(cluster, ("-", "-"))[0]
+        for kind in GATE_KINDS:
+            for name in members[cluster].get(kind, []):
+                if not layout.cells[name]["dont_touch"]:
+                    faults["gates"].append(f"{name} is not dont_touch")
+                for pin, (direction, net) in sorted(layout.pins[name].items()):
+                    if direction == "INPUT" and (net == "-" or net != low):
+                        faults["gates"].append(f"{name}/{pin} is on {net}, not on the tie LO net {low}")
+                    elif direction == "OUTPUT" and net != "-":
+                        faults["gates"].append(f"{name}/{pin} drives {net}")
+
+    # FLOPS
+    successors = {}
+    for cluster in sorted(members):
+        low, high = tie_nets.get(cluster, ("-", "-"))
+        clock = CLOCK[clusters[cluster][0]]
+        for name in members[cluster].get("flop", []):
+            wrong = []
+            if not SCAN_FLOP.search(layout.master(name)):
+                wrong.append(f"is {layout.master(name)}, not a scan flop")
+            if layout.cells[name]["dont_touch"]:
+                wrong.append("is dont_touch, which stops the clock tree")
+            if layout.net(name, "D") != low or low == "-":
+                wrong.append(f"D is on {layout.net(name, 'D')}, not on the tie LO net")
+            if layout.net(name, "RESET_B") != high or high == "-":
+                wrong.append(f"RESET_B is on {layout.net(name, 'RESET_B')}, not on the tie HI net")
+            port, _ = layout.source(layout.net(name, "CLK"))
+            if port != clock:
+                wrong.append(f"CLK comes from {port or 'no port'}, not {clock}")
+            port, inversions = layout.source(layout.net(name, "SCE"))
+            if port != "scan_en" or inversions % 2:
+                wrong.append(f"SCE comes from {port or 'no port'} through {inversions} inversions")
+            q = layout.net(name, "Q")
+            loads = layout.loads.get(q, []) if q != "-" else []
+            if len(loads) != 1:
+                wrong.append(f"Q drives {len(loads)} pins")
+            else:
+                reached = layout.scan_next(q)
+                if len(reached) != 1 or reached[0][0] is None:
+                    wrong.append(f"Q reaches {[inst or port for inst, port in reached]}, not one SCD")
+                else:
+                    successors[name] = reached[0][0]
+            for pin, (direction, net) in layout.pins[name].items():
+                if direction == "INPUT" and net == "-":
+                    wrong.append(f"{pin} is open")
+            faults["flops"].extend(f"{name} {text}" for text in wrong)
+
+    # CHAINS
+    spare_flops = {name for cluster in members for name in members[cluster].get("flop", [])}
+    listed = {name: (chain, index, order) for chain, order in chains.items() for index, name in enumerate(order)}
+    for chain, order in sorted(chains.items()):
+        traced = []
+        net = layout.ports.get(f"scan_in[{chain}]", (None, "-"))[1]
+        while net != "-" and len(traced) <= len(layout.cells):
+            reached = layout.scan_next(net)
+            if len(reached) != 1:
+                faults["chains"].append(f"chain {chain} forks or stops after {len(traced)} flops")
+                break
+            inst, _ = reached[0]
+            if inst is None:
+                break
+            traced.append(inst)
+            net = layout.net(inst, "Q")
+        if traced != order:
+            where = next((index for index, pair in enumerate(zip(traced, order)) if pair[0] != pair[1]),
+                         min(len(traced), len(order)))
+            faults["chains"].append(f"chain {chain} differs from the chain list at flop {where}")
+        if traced and traced[-1] in spare_flops:
+            faults["chains"].append(f"chain {chain} ends on the spare flop {traced[-1]}")
+        for index in range(1, len(traced)):
+            if traced[index] in spare_flops and fnmatch.fnmatchcase(traced[index - 1], first_stage):
+                faults["chains"].append(f"{traced[index]} follows the first stage {traced[index - 1]}")
+    for name in sorted(spare_flops):
+        if name not in listed:
+            faults["chains"].append(f"{name} is in no chain of the list")
+
+    # CLUSTERS
+    complete = []
+    for cluster, (kind, _) in sorted(clusters.items()):
+        missing = [f"{kind_name} {len(members[cluster].get(kind_name, []))} of {count}"
+                   for kind_name, count in CONTENTS[kind].items()
+                   if len(members[cluster].get(kind_name, [])) < count]
+        if missing:
+            faults["clusters"].append(f"cluster {cluster} ({kind}) lacks {', '.join(missing)}")
+        else:
+            complete.append(cluster)
+
+    # DISTANCE
+    logic = []
+    for name, cell in layout.cells.items():
+        master = cell["master"]
+        if MACRO.match(master) or NOT_LOGIC.search(master):
+            continue
+        if not master.startswith(LIBRARY):
+            raise ReportError(f"cell {name} has the unknown master {master}")
+        logic.append(name)
+    if not logic:
+        raise ReportError("no logic cells")
+    centres = numpy.array([layout.centre(name) for name in logic])
+    worst = numpy.full(len(logic), numpy.inf)
+    spreads = {}
+    for cluster in complete:
+        cells = [name for kind in members[cluster].values() for name in kind]
+        points = numpy.array([layout.centre(name) for name in cells])
+        farthest = numpy.zeros(len(logic))
+        for x, y in points:
+            farthest = numpy.maximum(farthest, numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y))
+        worst = numpy.minimum(worst, farthest)
+        px, py = clusters[cluster][1]
+        spreads[cluster] = float(numpy.max(numpy.abs(points[:, 0] - px) + numpy.abs(points[:, 1] - py)))
+    index = int(numpy.argmax(worst))
+    distance = {"cell": logic[index], "value": float(worst[index]), "at": centres[index],
+                "count": len(logic), "over": int(numpy.sum(worst > limit))}
+    if distance["value"] > limit:
+        faults["distance"].append(f"{distance['over']} logic cells are farther than {limit:g} um from "
+                                  f"every complete cluster, worst {logic[index]} at {distance['value']:.1f} um")
+    return faults, members, complete, distance, spreads
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell report on a placed or routed layout.")
+    parser.add_argument("--dump", required=True, help="connectivity dump of scripts/spare_report.tcl")
+    parser.add_argument("--plan", required=True, help="spares.txt of the spares stage")
+    parser.add_argument("--chains", required=True, help="scan_chains.txt of the layout")
+    parser.add_argument("--first-stage", default="*.stage1[$]*", help="synchronizer first stages")
+    parser.add_argument("--limit", type=float, default=200.0, help="distance limit in um")
+    parser.add_argument("--clusters", action="store_true", help="list every cluster")
+    args = parser.parse_args()
+
+    try:
+        layout = Layout(args.dump)
+        plan, clusters = read_plan(args.plan)
+        chains = read_chains(args.chains)
+        faults, members, complete, distance, spreads = check(
+            layout, plan, clusters, chains, args.first_stage, args.limit)
+    except (OSError, ReportError) as error:
+        print(f"spare_report: FAIL, {error}")
+        return 2
+
+    kinds = defaultdict(int)
+    for cluster in members.values():
+        for kind, names in cluster.items():
+            kinds[kind] += len(names)
+    by_kind = defaultdict(int)
+    for kind, _ in clusters.values():
+        by_kind[kind] += 1
+
+    print(f"spare report on {args.dump}")
+    print(f"clusters: {len(clusters)} ({', '.join(f'{by_kind[kind]} {kind}' for kind in CONTENTS)}), "
+          f"{len(complete)} complete, {sum(kinds.values())} cells")
+    print("cells:    " + ", ".join(f"{kind} {kinds[kind]}" for kind in GATE_KINDS + ["flop", "tie"]))
+    if spreads:
+        cluster = max(spreads, key=spreads.get)
+        print(f"spread:   farthest cell {spreads[cluster]:.1f} um from its point (cluster {cluster})")
+    x, y = distance["at"]
+    print(f"distance: worst {distance['value']:.1f} um, {distance['cell']} at ({x:.1f}, {y:.1f}), "
+          f"over {distance['count']} logic cells, limit {args.limit:g} um")
+    if args.clusters:
+        print()
+        print(f"{'cluster':>7} {'kind':8} {'x':>8} {'y':>8} {'cells':>5} {'flops':>5} {'spread':>6}")
+        for cluster, (kind, (px, py)) in sorted(clusters.items()):
+            count = sum(len(names) for names in members[cluster].values())
+            print(f"{cluster:7d} {kind:8} {px:8.1f} {py:8.1f} {count:5d} "
+                  f"{len(members[cluster].get('flop', [])):5d} {spreads.get(cluster, float('nan')):6.1f}")
+    print()
+    print(f"{'rule':10} {'result':6} faults")
+    for rule in ("plan", "ties", "gates", "flops", "chains", "clusters", "distance"):
+        print(f"{rule:10} {'FAIL' if faults[rule] else 'PASS':6} {len(faults[rule])}")
+    failed = [rule for rule in faults if faults[rule]]
+    for rule in failed:
+        for text in faults[rule][:10]:
+            print(f"  {rule}: {text}")
+        if len(faults[rule]) > 10:
+            print(f"  {rule}: ... {len(faults[rule]) - 10} more")
+    print(f"spare_report: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,34 @@
+source flow/config.tcl
+set database $::env(SPARE_DATABASE)
+source flow/open.tcl
+
+# CONNECTIVITY
+# One line per cell, per signal pin and per port, tab separated, for
+# scripts/spare_report.py. Do-not-touch is kept only in the database.
+set block [ord::get_db_block]
+set dump [open $::env(SPARE_DUMP) w]
+puts $dump "units\t[$block getDbUnitsPerMicron]"
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    puts $dump [join [list inst [$inst getName] [[$inst getMaster] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getPlacementStatus] [$inst isDoNotTouch]] \t]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        puts $dump [join [list pin [$inst getName] [$mterm getName] [$mterm getIoType] $net_name] \t]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    puts $dump [join [list port [$bterm getName] [$bterm getIoType] $net_name] \t]
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $dump [join [list dont_touch [$net getName]] \t]
+    }
+}
+puts $dump "end"
+close $dump
