@@ -27,6 +27,9 @@ set large_cells {
     {flop sdfrtp_1 3}
 }
 set spare_library sky130_fd_sc_hd__
+set spare_clock_root clkbuf_8
+set spare_delay_cell dlygate4sd3_1
+set spare_delay_step 0.8
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -495,60 +498,120 @@ foreach inst $locked {
 check_placement -verbose
 
 # CLOCKS
-# The tree is built without the spares, since the builder balanced every
-# register to the far ones and came out up to 1.8 ns later. A spare flop
-# joins the nearest leaf net of the free-running tree of its clock, whose
-# driver is of size 4 or more and takes at most three spares, so that the
-# leaf's own registers stay on time.
-proc free_leaves {net} {
-    set leaves {}
-    set registers 0
+# The main tree is built without the spares, since the builder balanced
+# every register to the far ones and came out up to 1.8 ns later. Most
+# registers sit behind clock gates, so the free-running tree does not reach
+# the spares either. The clk spares get a tree of their own from the clk pin,
+# with delay cells ahead of its root that bring their mean arrival to that of
+# the registers. The pclk spares stand beside the APB unit and take the
+# nearest pin of its free-running leaf net.
+proc free_pins {net} {
+    set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend leaves {*}[free_leaves [$output getNet]]
+                    lappend found {*}[free_pins [$output getNet]]
                 }
             }
         } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
-            incr registers
+            lappend found [list $net {*}[$inst getLocation]]
         }
     }
-    set driver [$net getFirstOutput]
-    if {$registers && $driver ne "NULL" && [regexp {_(4|6|8|12|16)$} [[[$driver getInst] getMaster] getName]]} {
-        lappend leaves [list $net {*}[[$driver getInst] getLocation]]
-    }
-    return $leaves
+    return $found
 }
 
-foreach clock {clk pclk} {
-    set leaves($clock) [free_leaves [[$block findBTerm $clock] getNet]]
-    if {![llength $leaves($clock)]} {
-        error "spares: no leaf of the free-running $clock tree"
-    }
-}
-set spares_on {}
+set pclk_pins [free_pins [[$block findBTerm pclk] getNet]]
+set clk_spares {}
 foreach item $spare_flops {
     lassign $item inst clock
+    if {$clock eq "clk"} {
+        lappend clk_spares $inst
+        continue
+    }
     lassign [$inst getLocation] x y
     set best Inf
-    foreach leaf $leaves($clock) {
-        lassign $leaf net leaf_x leaf_y
-        if {[dict exists $spares_on [$net getName]] && [dict get $spares_on [$net getName]] >= 3} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach pin $pclk_pins {
+        lassign $pin net pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
         if {$distance < $best} {
             set best $distance
             set nearest $net
         }
     }
     if {$best == Inf} {
-        error "spares: no leaf left for [$inst getName]"
+        error "spares: no free-running pclk register for [$inst getName]"
     }
     [$inst findITerm CLK] connect $nearest
-    dict incr spares_on [$nearest getName]
+    puts [format "spares: %s on %s, %.0f um from its nearest register" [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
+
+set clk_port [[$block findBTerm clk] getNet]
+set spare_root [odb::dbInst_create $block [spare_master $spare_clock_root] clk_spare_root]
+lassign [[[lindex [$clk_port getITerms] 0] getInst] getLocation] x y
+$spare_root setLocation $x $y
+$spare_root setPlacementStatus PLACED
+set spare_clock [odb::dbNet_create $block clk_spare]
+$spare_clock setSigType CLOCK
+[$spare_root findITerm A] connect $clk_port
+[$spare_root findITerm X] connect $spare_clock
+foreach inst $clk_spares {
+    [$inst findITerm CLK] connect $spare_clock
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets clk_spare -max_slew $clock_slew -max_skew $clock_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+
+proc spare_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+            error "spares: no clk arrival at $pin in $corner"
+        }
+        set sum [expr {$sum + ($early + $late) / 2}]
+    }
+    expr {$sum / [llength $pins]}
+}
+set spare_pins [lmap inst $clk_spares {string cat [$inst getName] /CLK}]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+set delays 0
+while {1} {
+    set spare_mean [spare_arrival $spare_pins slow]
+    puts [format "spares: mean clk arrival %.3f ns at the spares, %.3f at all registers, ss" $spare_mean $register_mean]
+    if {$spare_mean + $spare_delay_step / 2 > $register_mean || $delays >= 12} break
+    set input [$spare_root findITerm A]
+    set source [$input getNet]
+    set cell [odb::dbInst_create $block [spare_master $spare_delay_cell] clk_spare_delay_$delays]
+    $cell setLocation {*}[$spare_root getLocation]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_spare_delay_net_$delays]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$cell findITerm X] connect $net
+    [$cell findITerm A] connect $source
+    incr delays
+    estimate_parasitics -placement
+}
+
+# The spare tree's cells are legalized with every other cell locked.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[string match clk_spare_* [$inst getName]] || [string match *clk_spare* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 set large_count [llength [lsearch -all $kinds large]]
 puts [format "spares: %d clusters (%d standard, %d large, 1 apb), %d cells, %d flops" [llength $points] \
