@@ -237,3 +237,51 @@ held on during writes) stood since 1.0, argued but           equal to a copy who
 neither tested nor proved                                    start state and inputs, and fails on a copy that takes a job
                                                              while a write waits. No test can show it.
 ================================================== ========= ============================================================ ==============================================
+
+Release 2.0: a new base with spare cells
+----------------------------------------
+
+The plan for release 2.0 (a new base layout that carries the function of
+release 1.3 in the RTL, spare clusters, a metal-programmable revision byte
+and a ``pclk`` tree built by the flow, as a drop-in for release 1.3) was
+reviewed in the same way, and five faults were found (T1 to T5), all
+serious. The runs are named in ``runs/spare_plan.rst``, ``runs/pclk_tree.rst``,
+``runs/spare_capacity.rst`` and ``runs/metal_trial.rst``.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+T1. The spare rule and density target fail on      serious   Gates and flops have rules of their own. Gates have every    ``make spare-report`` on the routed base:
+every build: a spare flop's clock and scan pins              input on the cluster tie's LO output, no output net and      122 complete clusters, worst logic cell
+are not tied, and with one cluster per 200 um                ``dont_touch``. Flops have D and reset tied, the clock on    187.6 um from a complete cluster; the bad
+tile a cell at a tile corner is exactly 200 um               a free-running tree, SCE on the scan enable tree and Q on    inputs in ``scripts/trials/spare_bad``
+from it                                                      the next scan input only. Clusters stand on a diamond        (a gate input on a logic net, a flop Q on
+                                                             lattice of 170 um pitch whose offset is searched for the     two pins, a cluster removed, a dump cut
+                                                             fewest points, with points added where a row sample is       short) each fail it
+                                                             farther than 175 um, and the distance is measured from
+                                                             every logic cell to the farthest cell of a complete
+                                                             cluster.
+T2. The roll-in cannot land against the lock as    serious   The lock holds the release 1.3 bench in its rolled-in form,  CI's lock, design and bench checks on the
+it stood                                                     and the roll-in with the revision wrapper is the first       landing 4eb85d9, the RTL freeze of release
+                                                             landing of the job. The RTL freeze moves to that commit,     2.0
+                                                             for release 1.3's change and the metal-only revision byte.
+T3. The ``pclk`` window cannot be met on placement serious   The clock tree stage builds ``pclk`` on the structure of     the base's sign-off goals for the ``pclk``
+estimates                                                    release 1.2 from rules and brings it to an aim settled on a  window at ss and ff (1.427 and 0.494 ns on
+                                                             routed, extracted trial, written into the flow as fixed      the base of 8656e87); ``runs/pclk_tree.rst``
+                                                             values. On the 2.0 base sign-off read 0.014 ns later than
+                                                             the estimate at ss and 0.009 ns earlier at ff, inside the
+                                                             windows, so the aim stands.
+T4. The revision trial cannot give 0x02 with one   serious   The trial sets 0x03 by moving bit 1 to its cell's HI         the trial's frozen, DRC, LVS and
+move, and its checks cannot see the value                    output, and is judged by equivalence against a copy of the   equivalence runs and the ID read,
+                                                             RTL whose wrapper gives 0x03 and by an ID read in a          ``runs/metal_trial.rst``
+                                                             simulation of the trial netlist, besides the frozen check
+                                                             with base layers, DRC and LVS.
+T5. The spares cannot carry a change the size of   serious   Clusters hold nand3, nor3, o22ai and two buffers, and those  the capacity table in the layout note, from
+release 1.3                                                  in and beside the bitplane, control, VLC and APB units hold  ``make spare-capacity`` on the routed base
+                                                             more gates, three flops and three buffers. Worked on paper,
+                                                             the 1.3 change still does not fit: it maps onto 154 spare
+                                                             cells, 51 of them more than 200 um and the farthest 504 um
+                                                             from its cone, since the base has few clusters near the
+                                                             bitplane unit and one ``a21oi`` in ten spare gates. The
+                                                             layout note states the largest change each unit takes.
+================================================== ========= ============================================================ ==============================================

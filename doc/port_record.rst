@@ -1,8 +1,8 @@
 Port record
 ===========
 
-The memory and clock-gate wrappers are the only modules that differ between
-the kits. Each kit has its own copy in ``rtl/sky130/`` or ``rtl/ihp/``, listed
+The memory, clock-gate and revision wrappers are the only modules that differ
+between the kits. Each kit has its own copy in ``rtl/sky130/`` or ``rtl/ihp/``, listed
 in that folder's ``kit.f``, with the ports of *Units and their connections*. This note
 records, for each kit, which macros a wrapper holds, how the logical word is
 spread over them and how the macro pins are tied.
@@ -161,6 +161,60 @@ as it was, and a gated cycle passes the whole pulse, so the read after the
 falling edge is unchanged. The IHP wrappers take ``test_enable`` too and
 leave it unused, so ``clk`` reaches their macros ungated.
 
+Revision byte
+-------------
+
+The low byte of the ID register comes from ``puffin_revision`` in the APB
+unit. On sky130 the wrapper holds one ``sky130_fd_sc_hd__conb_1`` tie cell for
+each bit, ``u_apb.u_revision.u_bit0`` to ``u_bit7``. A bit takes the HI output
+of its cell for a 1 and the LO output for a 0.
+
+====== =========================================== ====== =====
+Bit    Instance                                    Output Value
+====== =========================================== ====== =====
+0      ``u_apb.u_revision.u_bit0``                 HI     1
+1 to 7 ``u_apb.u_revision.u_bit1`` to ``u_bit7``   LO     0
+====== =========================================== ====== =====
+
+The byte is therefore 0x01 and ID reads ``0x50560101``. Both outputs of every
+cell have a net, and the cells and their nets are dont_touch, so a change of
+the metal layers alone can move a bit's net to the other output of its cell
+and set a new revision. The cells are placed beside the read data registers
+of their bits. On IHP the wrapper assigns the constant, and the
+synthesized netlist has no revision cell.
+
+The generated tables under *Revision cells* give, for each bit, the output
+that it takes in the routed and in the synthesized netlist and the loads of
+its net. The script stops when a cell is missing or when its bit is on
+neither or on both of its outputs, since the byte can then not be set by a
+metal change. A bit that moves to the other output changes the record, so
+``make check-port-record`` fails until the record is written again.
+
+Spare cells
+-----------
+
+The routed sky130 netlist holds spare clusters for later metal-only changes.
+The synthesized netlists have none. An integrator sees them as extra cells:
+
+* Every cluster has a tie cell ``spare_<cluster>_tie`` and cells named
+  ``spare_<cluster>_<kind>_<n>``.
+* The gates have every input on the LO net of their cluster's tie and no
+  output net, so they are idle and load nothing.
+* The spare flops hold D on LO and RESET_B on HI. Those on ``clk`` hang on a
+  tree of their own below ``clk_spare_root``, and those of the cluster beside
+  the APB unit on its free-running ``pclk`` leaf.
+* Every spare flop is stitched into a scan chain with SCE on ``scan_en``, so
+  a chain is longer than its design registers by the spare flops in it.
+
+The tables under *Spare clusters* give the clusters and cells by kind, the
+spare flops by clock, and how many cells keep the rules above.
+
+We tried the record on altered copies of the routed netlist. With the net of
+``u_bit1`` moved from LO to HI the record reads 0x03 and ``make
+check-port-record`` fails, and with ``u_bit3`` removed, or with the load of
+bit 2 moved onto the LO net of ``u_bit3``, the script stops. The edits are
+kept as patches of the routed netlist in ``scripts/trials/port_record_bad/``.
+
 Instances in the netlists
 -------------------------
 
@@ -173,11 +227,9 @@ sky130 counts are given from the routed netlist, with its clock trees, and
 from the synthesized one, and the IHP counts from its synthesized netlist,
 since IHP is not laid out.
 
-The sky130 netlists are those of the layout that the fourth sign-off read
-(RTL d7ec242, flow ee8e4ae, *Fourth sign-off: SIGNOFF PASS*). The
-synthesized netlist has the sha256 that the sign-off report records, and the
-routed netlist was written by the same final stage as the DEF that it
-checked. The IHP netlist is synthesized from the same RTL. ``make
+The netlists are those of the release 2.0 base in the build folder, with
+the spare clusters in the routed one, and the first table gives their
+sha256. The IHP netlist is synthesized from the same RTL. ``make
 port-record`` writes the list below from the netlists in the build folder,
 and ``make check-port-record`` writes it again into ``build/port_record/`` and
 fails when it differs from the committed one, so the list must be written

@@ -403,6 +403,10 @@ def gate_pins(netlist, instance):
     return roles
 
 
+def is_diode(cell):
+    return not cell.outputs() and not (cell.macro or cell.flop or cell.latch)
+
+
 def fanout(netlist, net):
     """Registers, macros and gates that a clock net reaches, with anything else it reaches."""
     result = {"flops": set(), "latches": set(), "macros": set(), "gates": set(),
@@ -414,7 +418,7 @@ def fanout(netlist, net):
             result["other"].append(f"port {pin}")
             continue
         cell = netlist.cell(instance)
-        if not cell.outputs() and not (cell.macro or cell.flop or cell.latch):
+        if is_diode(cell):
             result["diodes"].add(instance)
             continue
         if cell.gating and pin in cell.pins_where("clock_gate_clock_pin"):
@@ -503,6 +507,167 @@ class ClockView:
             for other in root["other"]:
                 found.append(f"{port} drives {other}")
         return found
+
+
+# REVISION BYTE
+REVISION_CELLS = [f"u_apb.u_revision.u_bit{bit}" for bit in range(8)]
+
+
+def revision_bits(netlist):
+    """Output, value and loads of each revision bit, from the tie cell of that bit."""
+    bits = []
+    for bit, name in enumerate(REVISION_CELLS):
+        if name not in netlist.instances:
+            raise RecordError(f"{netlist.path}: revision cell {name} is missing")
+        master, pins = netlist.instances[name]
+        cell = netlist.library[master]
+        if not cell.is_tie():
+            raise RecordError(f"{netlist.path}: revision cell {name} is a {master}, not a tie cell")
+        used = []
+        for pin in sorted(cell.outputs()):
+            net = pins.get(pin)
+            if net is None or not netlist.loads.get(net):
+                continue
+            if net.startswith("<"):
+                raise RecordError(f"{netlist.path}: {name}/{pin} is joined to the constant {net}")
+            others = [f"{instance}/{other}" for instance, other in netlist.drivers[net] if instance != name]
+            if others:
+                raise RecordError(f"{netlist.path}: the bit {bit} net on {name}/{pin} is also driven by "
+                                  + ", ".join(others))
+            used.append(pin)
+        if len(used) != 1:
+            where = "none of the outputs" if not used else "both outputs " + " and ".join(used)
+            raise RecordError(f"{netlist.path}: revision bit {bit} is on {where} of {name}")
+        net = pins[used[0]]
+        function = re.sub(r"[\s()]", "", cell.pins[used[0]].get("function", ""))
+        bits.append({"cell": name, "master": master, "output": used[0], "value": int(function),
+                     "loads": sorted(netlist.loads[net])})
+    return bits
+
+
+def byte_value(bits):
+    return sum(bit["value"] << index for index, bit in enumerate(bits))
+
+
+# SPARE CLUSTERS
+SPARE_KINDS = ("inv", "nand2", "nor2", "nand3", "nor3", "a21oi", "o21ai", "o22ai", "mux2", "buf", "flop")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(?:tie|(\w+)_(\d+))$")
+
+
+def spare_cells(netlist):
+    """Spare cells by cluster: {cluster: {'tie': name, 'cells': {kind: [names]}}}."""
+    clusters = defaultdict(lambda: {"tie": None, "cells": defaultdict(list)})
+    for name in netlist.instances:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or (match.group(2) and match.group(2) not in SPARE_KINDS):
+            raise RecordError(f"{netlist.path}: spare cell {name} has no known kind")
+        cluster = clusters[int(match.group(1))]
+        if match.group(2):
+            cluster["cells"][match.group(2)].append(name)
+        else:
+            cluster["tie"] = name
+    return clusters
+
+
+def upstream(netlist, net):
+    """Buffers and inverters above a net, nearest first."""
+    chain = []
+    for _ in range(1000):
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1 or drivers[0][0] == "port":
+            return chain
+        instance = drivers[0][0]
+        cell = netlist.cell(instance)
+        if cell.single_stage() is None:
+            return chain
+        chain.append(instance)
+        net = netlist.instances[instance][1][cell.inputs()[0]]
+    raise RecordError(f"{netlist.path}: a loop of buffers at {net}")
+
+
+class SpareView:
+    """Spare clusters of the routed netlist, their kinds, flop clocks and the rules their pins keep."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.clusters = spare_cells(netlist)
+        self.flops = {name for cluster in self.clusters.values() for name in cluster["cells"].get("flop", [])}
+        self.problems = []
+        self.rules = {"gates": [0, 0], "flop ties": [0, 0], "scan enable": [0, 0], "chain": [0, 0]}
+        self.clocks = {}
+        self.reached = {}
+        for number in sorted(self.clusters):
+            self.check_cluster(number, self.clusters[number])
+
+    def keep(self, rule, passed, problem):
+        self.rules[rule][0] += 1
+        if passed:
+            self.rules[rule][1] += 1
+        else:
+            self.problems.append(problem)
+
+    def check_cluster(self, number, cluster):
+        netlist = self.netlist
+        if cluster["tie"] is None:
+            raise RecordError(f"{netlist.path}: spare cluster {number} has no tie cell")
+        tie_pins = netlist.instances[cluster["tie"]][1]
+        low, high = tie_pins.get("LO"), tie_pins.get("HI")
+
+        for kind, names in cluster["cells"].items():
+            for name in names:
+                master, pins = netlist.instances[name]
+                cell = netlist.library[master]
+                if kind != "flop":
+                    tied = all(pins.get(pin) == low for pin in cell.inputs())
+                    open_output = all(pin not in pins for pin in cell.outputs())
+                    self.keep("gates", tied and open_output, f"{name}: inputs " + ("on LO" if tied else "not all on LO")
+                              + ", output " + ("open" if open_output else "connected"))
+                    continue
+                self.keep("flop ties", pins.get("D") == low and pins.get("RESET_B") == high,
+                          f"{name}: D or RESET_B not on the tie of cluster {number}")
+                enable = netlist.source(pins["SCE"]) if pins.get("SCE") else ("undriven", "SCE", False)
+                self.keep("scan enable", enable == ("port", "scan_en", False),
+                          f"{name}: SCE from {describe_source(enable)}")
+                sinks = [sink for sink in (netlist.sinks(pins["Q"]) if pins.get("Q") else [])
+                         if sink[0] == "port" or not is_diode(netlist.cell(sink[0]))]
+                chained = (len(sinks) == 1 and sinks[0][1] == "SCD" and not sinks[0][2]
+                           and sinks[0][0] != "port" and netlist.cell(sinks[0][0]).flop)
+                self.keep("chain", chained, f"{name}: Q reaches " + (", ".join(
+                    f"{instance}/{pin}" for instance, pin, _ in sinks) or "nothing"))
+                self.clocks[name] = self.clock_of(pins.get("CLK"))
+
+    def clock_of(self, net):
+        """Port, buffers from the port, and the top of the tree that clocks spare flops only."""
+        netlist = self.netlist
+        if net is None:
+            return ("undriven", "CLK", False), 0, None, 0
+        chain = upstream(netlist, net)
+        own = None
+        for buffer in chain:
+            if buffer not in self.reached:
+                self.reached[buffer] = fanout(netlist, netlist.output_of(buffer))["flops"]
+            if self.reached[buffer] <= self.flops:
+                own = buffer
+            else:
+                break
+        shared = len(fanout(netlist, net)["flops"] - self.flops)
+        return netlist.source(net), len(chain), own, shared
+
+    def kind(self, number):
+        """standard, large or apb, read from the contents and the flop clock."""
+        clocks = {self.clocks[name][0] for name in self.clusters[number]["cells"].get("flop", [])}
+        if clocks == {("port", "pclk", False)}:
+            return "apb"
+        on_clk = [self.size(other) for other in self.clusters
+                  if {self.clocks[name][0] for name in self.clusters[other]["cells"].get("flop", [])}
+                  != {("port", "pclk", False)}]
+        smallest = min(on_clk, default=self.size(number))
+        return "standard" if self.size(number) == smallest else "large"
+
+    def size(self, number):
+        return 1 + sum(len(names) for names in self.clusters[number]["cells"].values())
 
 
 # WRITING
@@ -626,6 +791,110 @@ def root_rows(label, view):
     return rows
 
 
+def short(master):
+    return master.split("__")[-1]
+
+
+def loads_text(netlist, loads):
+    masters = defaultdict(int)
+    for instance, pin in loads:
+        masters["port" if instance == "port" else short(netlist.instances[instance][0])] += 1
+    return f"{len(loads)} (" + ", ".join(f"{master}" + (f" x{count}" if count > 1 else "")
+                                         for master, count in sorted(masters.items())) + ")"
+
+
+def revision_section(sky_synth, sky_routed, ihp_synth):
+    routed = revision_bits(sky_routed.netlist)
+    synth = revision_bits(sky_synth.netlist)
+    out = ["Revision cells", "~~~~~~~~~~~~~~", ""]
+    out += ["sky130, from the routed netlist. Each bit of the revision byte comes from its own tie cell,",
+            "HI for a 1 and LO for a 0. The loads are the pins on the bit net.", ""]
+    rows = []
+    for index, (bit, before) in enumerate(zip(routed, synth)):
+        rows.append([index, f"``{bit['cell']}``", bit["master"], bit["output"], bit["value"],
+                     loads_text(sky_routed.netlist, bit["loads"]), before["output"]])
+    out += list_table(rows, ["Bit", "Instance", "Cell", "Output", "Value", "Loads", "Output, synthesized"],
+                      [6, 28, 22, 8, 7, 19, 10])
+    changed = [str(index) for index, (bit, before) in enumerate(zip(routed, synth))
+               if bit["output"] != before["output"]]
+    out += [f"The byte reads 0x{byte_value(routed):02X} in the routed netlist and 0x{byte_value(synth):02X}"
+            " in the synthesized one"
+            + (f", which differ in bit{'s' if len(changed) > 1 else ''} {', '.join(changed)}." if changed
+               else ", and every bit takes the same output in both."), ""]
+    ihp_cells = sorted(name for name in ihp_synth.netlist.instances if name.startswith("u_apb.u_revision."))
+    if ihp_cells:
+        out += [f"IHP: the synthesized netlist has {len(ihp_cells)} cells under ``u_apb.u_revision``: "
+                + ", ".join(f"``{name}``" for name in ihp_cells) + ".", ""]
+    else:
+        out += ["IHP: the revision byte is a constant of the RTL, so the synthesized netlist has no cell",
+                "under ``u_apb.u_revision``.", ""]
+    return out
+
+
+def spare_section(sky_synth, spares):
+    netlist = spares.netlist
+    out = ["Spare clusters", "~~~~~~~~~~~~~~", ""]
+    in_synth = sum(1 for name in sky_synth.netlist.instances if name.startswith("spare_"))
+    if not spares.clusters:
+        return out + ["The routed netlist has no spare cell.", ""]
+    out += ["sky130, from the routed netlist. A spare cell is named ``spare_<cluster>_<kind>_<n>``, and the tie",
+            "cell of its cluster ``spare_<cluster>_tie``. The kind of a cluster is read from its contents. A",
+            "cluster with its flops on ``pclk`` is the APB one, and of those on ``clk`` the smallest are",
+            "standard and the others large. "
+            + ("The synthesized netlist has no spare cell." if not in_synth
+               else f"The synthesized netlist has {in_synth} cells named ``spare_``."), ""]
+
+    groups = defaultdict(list)
+    for number, cluster in spares.clusters.items():
+        contents = tuple(sorted((kind, len(names)) for kind, names in cluster["cells"].items()))
+        clocks = sorted({describe_source(spares.clocks[name][0]) for name in cluster["cells"].get("flop", [])})
+        groups[(spares.kind(number), contents, ", ".join(clocks) or "none")].append(number)
+    rows = []
+    for (kind, contents, clocks), numbers in sorted(groups.items(), key=lambda item: min(item[1])):
+        flops = dict(contents).get("flop", 0)
+        rows.append([kind, len(numbers), spares.size(numbers[0]), flops, clocks])
+    out += list_table(rows, ["Kind", "Clusters", "Cells each, tie included", "Flops each", "Flop clock"])
+
+    rows = []
+    masters = defaultdict(lambda: defaultdict(int))
+    for cluster in spares.clusters.values():
+        masters["tie"][netlist.instances[cluster["tie"]][0]] += 1
+        for kind, names in cluster["cells"].items():
+            for name in names:
+                masters[kind][netlist.instances[name][0]] += 1
+    for kind in SPARE_KINDS + ("tie",):
+        if kind in masters:
+            rows.append([kind, ", ".join(sorted(masters[kind])), f"{sum(masters[kind].values()):,}"])
+    rows.append(["all", "", f"{sum(sum(counts.values()) for counts in masters.values()):,}"])
+    out += ["Spare cells by kind.", ""]
+    out += list_table(rows, ["Kind", "Cell", "Cells"])
+
+    out += ["Spare flops by clock. The clock pin is traced back through the clock tree to its port. The tree",
+            "of its own starts at the highest buffer that clocks spare flops only.", ""]
+    groups = defaultdict(list)
+    for name, (source, depth, own, shared) in spares.clocks.items():
+        groups[(describe_source(source), f"``{own}``" if own else "none",
+                f"{shared:,} other registers" if shared else "none")].append(depth)
+    rows = [[clock, len(depths), f"{min(depths)} to {max(depths)}" if min(depths) != max(depths) else min(depths),
+             own, shared] for (clock, own, shared), depths in sorted(groups.items())]
+    out += list_table(rows, ["Clock", "Flops", "Buffers from the port", "Tree of its own from", "Leaf shared with"])
+
+    labels = {"gates": "Gate with every input on its cluster's LO net and no output net",
+              "flop ties": "Flop with D on LO and RESET_B on HI of its cluster's tie",
+              "scan enable": "Flop with SCE on the ``scan_en`` tree",
+              "chain": "Flop with Q driving exactly one SCD, that of a flop"}
+    rows = [[labels[rule], f"{total:,}", f"{kept:,}"] for rule, (total, kept) in spares.rules.items()]
+    out += ["Antenna diodes are not counted as loads of a flop output.", ""]
+    out += list_table(rows, ["Rule", "Cells", "Keeping it"], [60, 20, 20])
+    if spares.problems:
+        out += ["Spare cells off these rules:", ""]
+        out += [f"* {problem}" for problem in spares.problems[:20]]
+        if len(spares.problems) > 20:
+            out += [f"* and {len(spares.problems) - 20} more"]
+        out += [""]
+    return out
+
+
 def write_record(args, views):
     sky_synth, sky_routed, ihp_synth = views
     names = [args.sky130_synth, args.sky130_routed, args.ihp_synth]
@@ -701,6 +970,9 @@ def write_record(args, views):
                       + root_rows("IHP, synthesized", ihp_synth),
                       ["Netlist", "Clock", "Registers on the tree", "Registers behind gates",
                        "Macros on the tree", "Macros behind gates", "Gates"])
+
+    out += revision_section(sky_synth, sky_routed, ihp_synth)
+    out += spare_section(sky_synth, SpareView(sky_routed.netlist))
 
     problems = []
     for label, view in zip(("sky130 synthesized", "sky130 routed", "IHP synthesized"), views):
