@@ -2,19 +2,24 @@ Puffin-VLD clock tree, routing and hand-off
 ===========================================
 
 The placed block (see *Puffin-VLD floorplan and clocking*) goes through
-seven more stages to a routed database, a DEF and a merged GDS. Each stage is
+eight more stages to a routed database, a DEF and a merged GDS. Each stage is
 one session of the router that reads the database of the stage before it and
 saves its own in ``build/puffin_vld/``, and ``make`` reruns a stage when the
-sum of its inputs changes. *Implementation tools* (``tools/README.rst``)
-names the tool that runs each step.
+sum of its inputs changes. *Implementation tools* names the tool that runs
+each step.
 
 =================== ============================= ========================================
 Stage               Script                        Work
 =================== ============================= ========================================
-``4_1_cts``         ``flow/cts.tcl``              clock gates at their sinks, clock
-                                                  trees, SRAM clock drivers, insertion
-                                                  target, SDC read again on the tree
-``4_2_cts_repair``  ``flow/cts_repair.tcl``       slew, setup and hold repair at both
+``4_1_cts``         ``flow/cts.tcl``,             clock gates at their sinks, clock
+                    ``flow/pclk_tree.tcl``        trees, SRAM clock drivers, ``clk``
+                                                  insertion target, ``pclk`` tree
+                                                  rebuilt and brought to its target,
+                                                  SDC read again on the tree
+``4_2_spares``      ``flow/spares.tcl``,          spare clusters placed and locked,
+                    ``flow/spare_points.py``      spare flops stitched into the scan
+                                                  chains, their clocks
+``4_3_cts_repair``  ``flow/cts_repair.tcl``       slew, setup and hold repair at both
                                                   corners, legalization
 ``5_1_grt``         ``flow/global_route.tcl``     global route, repair on the routes,
                                                   antenna diodes
@@ -25,25 +30,17 @@ Stage               Script                        Work
 ``5_4_fill``        ``flow/fill.tcl``             filler cells
 ``6_final``         ``flow/final.tcl``            database, DEF, netlist, SDC, SPEF,
                                                   checks and reports
-``7_1_pclk_eco``    ``eco/pclk_tree.tcl``         release 1.2: the ``pclk`` tree taken
-                                                  out and built again, routed and
-                                                  extracted, ``pclk`` hold mended
-``7_final``         ``eco/final.tcl``             filler cells, database, DEF, netlist,
-                                                  SDC, SPEF, checks and reports
-``8_1_flag_eco``    ``eco/flag_eco.tcl``          release 1.3: cones of the patched
-                                                  synthesis copied in, dead logic swept,
-                                                  markers on a scan chain, routed and
-                                                  extracted, changed pins repaired
-``8_final``         ``eco/flag_final.tcl``        filler cells, database, DEF, netlist,
-                                                  SDC, SPEF, checks and reports
 =================== ============================= ========================================
 
-``make route`` builds the stages of release 1.1 to ``6_final``, its GDS and a
-picture, ``make eco`` the two ECO stages of release 1.2 on that database
-(section *pclk tree ECO*), and ``make flag-eco`` the two of release 1.3 on
-the database of release 1.2 (section *FLAG ECO*). ``make handoff`` writes the
-views for the SoC from the release layout, ``8_final``, and ``make signoff``
-runs the whole sign-off on it.
+``make route`` builds the stages to ``6_final``, its GDS and a picture.
+``6_final`` is the release layout (``FINAL`` in the Makefile), from which
+``make handoff`` writes the views for the SoC and on which ``make signoff``
+runs the whole sign-off. Releases 1.2 and 1.3 were ECO stages on the routed
+layouts of their own commits, 9e8c519 and 9817414, and are rebuilt from
+those commits (sections *pclk tree ECO* and *FLAG ECO*). ``make release-1.3``
+builds the release 1.3 DEF from its commit into ``build/release_1_3/``, the
+same bytes as the release, which the floorplan check and the spare capacity
+count read.
 
 Corners and wires
 -----------------
@@ -263,10 +260,11 @@ Clock tree
 ``clk`` drives 60 clock gates, the three SRAM port gates among them, and
 each gate drives a group that loads together: a bank, a descriptor, a slot
 word, a skid entry or the SRAM clock pins of one store's port
-(*Clock gates of clk* in ``runs/power_recovery.rst`` lists them with their
-flops and enable duty). ``flow/cts.tcl`` first moves every gate to the centre
-of the clock pins that it drives and legalizes it, so that a gate's branch is
-short and a closed gate stops its buffers as well as its flops. The builder
+(section *Clock gates of clk* of *Power recovery for release 1.1* lists
+them with their flops and enable duty). ``flow/cts.tcl`` first moves every
+gate to the centre of the clock pins that it drives and legalizes it, so
+that a gate's branch is short and a closed gate stops its buffers as well as
+its flops. The builder
 then grows one tree for each clock from its pin and balances the branches
 behind the gates against the free-running ones. It takes buffers and
 inverters of its own choice. The SRAM clock pins hang on their port gates,
@@ -325,162 +323,273 @@ The insertion target then added ``clkbuf_1``, ``clkbuf_2`` and ``clkbuf_2``,
 which moved the estimated mean from 3.206 to 3.701 ns at ss and from 1.288
 to 1.471 ns at ff. The final database holds 1,343 clock tree cells, 752
 buffers and 591 inverters, against 1,081 in release 1.0. Sign-off's figures
-of the release 1.1 layout are in ``runs/power_recovery.rst``.
+of the release 1.1 layout are in *Power recovery for release 1.1*.
+
+After the ``clk`` target the stage rebuilds ``pclk`` (``flow/pclk_tree.tcl``).
+The builder balances ``pclk`` to the registers behind two gates in series,
+and on a routed trial of the release 1.3 placement the flow's extraction
+read its tree at 1.686 ns at ss and 0.584 ns at ff, against the 1.436 and
+0.505 ns of release 1.0 that the SoC balances to. The script takes out the
+builder's buffers and inverters between the pin and the APB registers and
+builds the structure that release 1.2 made as an ECO, from rules that read
+the gates and registers of the new placement:
+
+* One ``clkbuf_8`` root under the pin drives the whole domain.
+* The commit holding registers (``u_apb.hold_*``) come one stage later,
+  behind a ``clkbuf_16``, since their paths from the APB inputs are long.
+* The free-running registers hang on the root through a delay cell and a
+  ``clkbuf_2``.
+* Every register group gets ``clkbuf_8`` leaves of at most 12 registers.
+
+``clkbuf_1`` or ``clkbuf_2`` cells behind the pin then bring the mean to
+``pclk_arrival_aim``, 1.440 ns at ss and 0.523 ns at ff. The aim was
+settled on the routed trial, where sign-off read 0.004 ns earlier than the
+estimate at ss and 0.018 ns earlier at ff. On the 2.0 base sign-off read
+the tree 0.014 ns later than the estimate at ss and 0.009 ns earlier at ff,
+both well inside the windows, so the aim stands. The rules, the trials and
+the settings are in *pclk tree in the clock tree stage*.
+
+On the release 2.0 base (8656e87) neither target added a delay cell. The
+means of the registers, on the stage's estimates and at sign-off, in ns:
+
+======== ============= ======== ======== ======== ============== ==============
+Clock    Estimate      Sign-off Sign-off Sign-off Window ss      Window ff
+         ss / ff       ss       tt       ff
+======== ============= ======== ======== ======== ============== ==============
+``clk``  3.605 / 1.451 3.770    2.109    1.415    3.662 to 3.862 1.352 to 1.452
+``pclk`` 1.413 / 0.503 1.427    0.758    0.494    1.336 to 1.536 0.455 to 0.555
+======== ============= ======== ======== ======== ============== ==============
+
+Sign-off's clocks check passes all 16 items on that layout. The slowest
+register clock pin reads 122 ps at tt, and the ``clk`` port registers lie
+at most 0.237 ns from the mean at ss (limit 0.5 ns).
 
 After the tree the stage sets ``::clock_tree_built`` and reads the SDC again,
 so that every port delay follows the tree through ``at_mean_arrival``. Every
 later stage does the same when it opens the database.
 
-pclk tree ECO
+The spare flops (section *Spare cells*) are clocked in ``4_2_spares``,
+after both trees. They never join the main ``clk`` tree, since with them in
+it the builder balanced every register to the far spares. Most registers sit behind the
+60 clock gates, so the free-running part of the ``clk`` tree is sparse, and
+its nearest pin lay 276 um from a spare on average and 1,408 um at worst.
+Spares hung on those nets broke sign-off's clock pin slew (552 ps at tt)
+and the ``clk`` port skew. The 147 ``clk`` spares therefore get a tree of
+their own:
+
+* A ``clkbuf_8`` (``clk_spare_root``) on the net of the ``clk`` pin drives
+  ``clk_spare``, which the builder grows into a tree with the stage's slew,
+  skew and leaf settings (169 buffers in six levels on the base).
+* Delay cells (``dlygate4sd3_1``) go in ahead of the root one at a time
+  until the spares' mean arrival at ss is less than 0.4 ns short of the
+  registers'. On the base one cell moved the spares from 2.703 to
+  3.768 ns, against 3.643 ns for all registers.
+
+The spare tree adds one input to the pin's net and leaves the main tree and
+its target as they are. Its arrival is held near the registers' mean
+because a spare flop shifts with its chain neighbours now and will launch
+and capture with registers of the main tree once a fix uses it. The three
+``pclk`` spares stand beside the APB unit and take the free-running
+``pclk`` leaf (``pclk_tree_leaf_free_0_clk``), 10 to 22 um from its
+nearest register.
+
+Spare cells
+-----------
+
+The base carries spare cells so that a later functional fix can be made in
+metal and vias alone. ``4_2_spares`` adds them in clusters, one at each
+point of a lattice that brings every logic cell within 200 um of a complete
+cluster, and writes the plan (``spares.txt``, one line a cell) and the chain
+list (``scan_chains.txt``) beside its database. The run record is *Spare
+cell clusters*.
+
+Plan
+~~~~
+
+======== ===== ================================================== ========
+Cluster  Cells Contents                                           Clusters
+======== ===== ================================================== ========
+standard 14    2 ``inv_2``, 1 each of ``nand2_1``, ``nor2_1``,    108
+               ``nand3_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``,
+               ``o22ai_1`` and ``mux2_1``, 2 ``buf_4``,
+               1 ``sdfrtp_1``, 1 ``conb_1``
+large    29    4 ``inv_2``, 3 each of ``nand2_1`` and ``nor2_1``, 13
+               2 each of ``nand3_1``, ``nor3_1``, ``a21oi_1``,
+               ``o21ai_1``, ``o22ai_1`` and ``mux2_1``,
+               3 ``buf_4``, 3 ``sdfrtp_1``, 1 ``conb_1``
+apb      29    as large, with the flops on ``pclk``               1
+======== ===== ================================================== ========
+
+A point gets a large cluster where the cells of ``u_bpl``, ``u_ctl``,
+``u_vlc`` and ``u_apb`` are the majority of the logic cells within the
+pitch. The point nearest the APB read data registers gets the apb
+cluster (cluster 70, at (2465.1, 1655.9) um). The base holds 1,918 spare
+cells, 150 of them flops (147 on ``clk``, 3 on ``pclk``) and 122 tie cells.
+
+* Every input of a spare gate is on the LO output of its cluster's tie
+  cell and every output is open. Gates, tie cells and both tie nets are
+  ``dont_touch``, so repair neither sizes nor removes them.
+* A spare flop takes D on LO, RESET_B on HI and SCE from the scan enable
+  net of the chain flop that it joins, and its Q drives only the next SCD.
+  It joins the chain of its own clock after the nearest chain flop, never
+  at the end of a chain (each chain ends on a flop with a reset) and never
+  between the two stages of a synchronizer. The flops are not
+  ``dont_touch``, since a ``dont_touch`` sink stops the clock tree, and
+  repair may size them.
+
+The chains then hold 8,024 flops, 7,874 functional ones and 150 spares.
+
+Points
+~~~~~~
+
+Cluster points stand on a diamond lattice with a pitch of 170 um
+(``spare_pitch``), which covers the plane within 170 um (Manhattan). The
+rows are sampled every 10 um, 33,786 samples of which 31,044 lie outside
+the soft blockages. ``flow/spare_points.py`` tries every offset of the
+lattice over one lattice cell in 20 um steps. For each it moves points that
+fall on a macro or a blockage to the nearest free sample, drops points that
+only cover what others cover, and adds a point wherever a row sample is
+left more than 175 um (``spare_reach``) from every point. The samples in
+the soft-blocked channels between the macros count too, since repair fills
+the channels with buffers. The offset with the fewest points wins. On the
+base that is (80, 0) um, with 97 lattice points and 25 added, most of them
+deep in the macro channels, for 122 clusters. The search takes about 20 s.
+The remaining 25 um of the budget is for the spread of a cluster.
+
+Order and placement
+~~~~~~~~~~~~~~~~~~~
+
+The spares go in after the clock tree and not after global placement.
+With the clusters in place before the tree, the builder's ``clk`` tree came
+out 0.5 to 1.8 ns later, and the insertion target can only add delay:
+
+================================================ ======================
+Placement at the tree                            Mean ``clk`` at ss (ns)
+================================================ ======================
+No spares                                        3.17 to 3.31
+Spares after global placement                    4.18 to 4.40
+The same, every spare cell removed               3.174
+The same, spare flops removed, gates kept        5.1
+The same, spare gates removed, flops kept        3.74 to 3.90
+Spares after the tree (the base)                 3.605
+================================================ ======================
+
+The figures are the stage's estimates, against an aim of 3.625 ns. The
+spare cells disturb the tree as cells in the rows as much as the flops do
+as sinks. With the spare ``buf_4`` cells present the builder also switched
+its tree to the ``buf`` family, at 27% more latency by its own note.
+
+Each cell of a cluster, the largest first, takes the free stretch of row
+nearest its point, and the tie cell keeps a free site on each side. The
+spares are then legalized with every other cell locked, which moved no cell
+on the base, and they stay LOCKED for the rest of the flow. Clusters placed
+as blocks and legalized with the rest had spread up to 153 um, and repair
+had moved a free spare flop 150 um towards its scan neighbours. The clocks
+of the spare flops are described in section *Clock tree*.
+
+Report
+~~~~~~
+
+``make spare-report`` dumps the release layout (``scripts/spare_report.tcl``)
+and judges the dump (``scripts/spare_report.py``). It checks the plan, the
+ties, gates, flops, chains and clusters by the rules above. For every logic
+cell it measures, from cell centres, the distance within which some complete
+cluster lies whole, and it fails above 200 um. On ``6_final`` of 8656e87
+every rule passes:
+
+============================== ============================================
+Item                           Value
+============================== ============================================
+Worst logic cell               187.6 um, ``output11138`` at (1605.6, 12.2)
+                               um, an output port buffer on the south edge
+Logic cells                    46,611
+Spread of a cluster            6.9 to 26.4 um from its point, the most in
+                               cluster 37
+============================== ============================================
+
+Cell budget
+~~~~~~~~~~~
+
+The sign-off goal is at most 48,000 placed cells. The base without spares, with the
+repair margins of release 1.3, reached 47,191 placed cells against 45,453
+in release 1.3. Setup repair to 0.3 ns at placement rebuilt about 1,000
+cells more than in release 1.1, and the repair behind the tree another
+1,100, set off by a single endpoint at +0.286 ns after the tree. Setup is
+now repaired to 0.1 ns at placement and to 0 behind the tree (section
+*Repair and margins*). With the spares and their tree the base holds 46,841
+placed cells, with setup at +0.443 ns at ss and hold at +0.081 ns at ff
+(sign-off at 8656e87), where release 1.3 had +0.705 ns of setup.
+
+Capacity
+~~~~~~~~
+
+``make spare-capacity`` (``scripts/spare_capacity.py``) works the release
+1.3 change onto the spares of the release layout, stand-ins and rebuilds
+included (*Spare capacity against the release 1.3 change* gives the
+method). For each unit it also finds the largest change with the mix of
+release 1.3 that the spares within 200 um (unbuffered reach) and 400 um of
+the unit's centroid can take, and the kind that stops a larger one. On
+``6_final`` of 8656e87:
+
+====== ============ ======== ====== ======= ======== ====== =======
+Unit   Centroid     Clusters Change Limit   Clusters Change Limit
+       (um)         200 um   200 um 200 um  400 um   400 um 400 um
+====== ============ ======== ====== ======= ======== ====== =======
+u_bpl  (1048, 362)  2        13     a21oi   7        74     a21oi
+u_ctl  (1335, 107)  2        13     a21oi   5        61     a21oi
+u_vlc  (1527, 297)  2        19     gates   7        95     a21oi
+u_apb  (2465, 1590) 1        13     a21oi   5        34     a21oi
+u_pred (1500, 1100) 9        54     a21oi   15       102    a21oi
+u_scan (2428, 891)  2        13     a21oi   5        27     a21oi
+u_win  (1003, 107)  2        6      a21oi   5        47     a21oi
+====== ============ ======== ====== ======= ======== ====== =======
+
+Changes are in cells of the release 1.3 mix (109 cells on 154 spares).
+``gates`` means the spare gates run out together before any single kind
+does.
+
+The release 1.3 change itself does not fit. It needs 154 spares, 45 of
+them stand-ins, from 15 clusters (1 apb, 9 large, 5 standard), and the
+farthest wire runs 503.9 um, with 51 spares beyond 200 um, where the limit
+is 400 um:
+
+=========== ====== ==== ===========
+Spare kind  Needed Used In the base
+=========== ====== ==== ===========
+inv         55     24   272
+nand2       26     17   150
+nor2        15     16   150
+nand3       8      15   136
+nor3        7      14   136
+a21oi       16     16   136
+o21ai       4      13   136
+o22ai       7      11   136
+mux2        0      12   136
+buf         13     13   258
+flop        3      3    147
+pclk flop   0      0    3
+=========== ====== ==== ===========
+
+Two things stop it. Nothing stands in for an ``a21oi``, and the change needs
+16 of them, while a standard cluster holds one and a large one two. And
+three of its four cones end near the bitplane unit, at (1037, 408),
+(1048, 236) and (1133, 212) um, where only two clusters lie within 200 um
+of the unit's centroid. The FLAG error cone reaches 504 um and the gate
+enable cone 363 um, against 21 um and 16 um in release 1.3.
+
+Revision byte
 -------------
 
-The builder gave ``pclk`` 32 buffers and inverters in four to six levels,
-balanced to the registers behind two gates in series (``u_apb.u_cg`` and an
-inferred gate), and its mean arrival in release 1.1 was 1.684 ns at ss and
-0.587 ns at ff against 1.436 and 0.505 ns in release 1.0. Release 1.2 takes
-that tree out below the pin and builds a short one as an ECO on the routed
-database of release 1.1 (``eco/pclk_tree.tcl``), so the 1.1 stages and
-scripts stay as they are and ``make`` rebuilds their database first. The
-stage reads the 1.1 database with its extraction, finds every buffer and
-inverter between the pin and the APB registers, takes them out, puts in the
-new cells at fixed places, and legalizes them with every other cell locked.
-It then routes the changed nets again, extracts, and reads the SDC again,
-since the port delays count from the new mean arrival.
-
-The 85 ``pclk`` registers fall into three kinds: 11 free-running ones (the
-APB reset synchronizer, the handshake and the response flops), 32 behind one
-inferred gate (read data) and 42 behind ``u_apb.u_cg`` and an inferred gate
-(commit holding registers, parameters and sizes). The new tree has one
-driver next to the pin for the whole domain. It feeds ``u_apb.u_cg``, a
-buffer ahead of the two read data gates, and the free leaf through a delay
-cell and a ``clkbuf_2``, so that the three kinds arrive together at ff,
-where hold and removal bind. Every gate drives its registers through leaves
-(``clkbuf_8``) clustered on them, one to two a gate, split west to east. The
-holding registers behind gates 1 and 2 get one stage more (``clkbuf_16``),
-because their paths from the APB inputs are long, while the width, height
-and parameter registers behind gates 3 and 4 take ``pwdata`` through one
-cell and are kept near the mean, where their input hold is decided. The
-cells, sizes and places were settled on routed and extracted trials
-(``runs/pclk_eco.rst``) and stand in the script as fixed edits. A delay cell
-moves the ff mean by 0.14 ns or more, wider than the window, so the delay
-cells shape the free branch and the fine steps are ``clkbuf`` stages.
-
-After the route only ``pclk`` paths may be repaired. A ``pclk`` setup miss
-stops the stage. Hold under the ECO margin of 0.05 ns at a ``pclk`` register
-gets a delay cell ahead of the pin, with every cell outside the fan-in of the
-``pclk`` endpoints held by ``dont_touch``, and the stage then routes and
-extracts again. On the release 1.2 layout no pin needed one. The stage was
-seen to insert ten such cells, route them and reach +0.132 ns when its margin
-was raised to 0.12 ns in a trial. It writes its placement before the route,
-and ``make eco-frozen`` runs sign-off's frozen check on it against the
-release 1.1 layout. Its report (``build/puffin_vld/7_1_pclk_eco.rpt``)
-gives the tree, the mean and group arrivals and the worst ``pclk``, APB port
-and ``clk`` paths at each corner, before and after. ``eco/final.tcl`` then
-places the fillers and writes the release database, DEF, netlist, SDC and
-the three SPEF files as ``flow/final.tcl`` does for release 1.1.
-
-On the release 1.2 layout the stage reports, on its own extraction:
-
-================ ========= ======= ====== ======= ========== ============= =============
-Tree             Buffers   Nets    Levels Wire    Mean ss    Mean tt       Mean ff
-================ ========= ======= ====== ======= ========== ============= =============
-release 1.1      32        40      4-6    1,969   1.686      0.891         0.584
-release 1.2      15        23      4-5    1,879   1.437      0.755         0.491
-================ ========= ======= ====== ======= ========== ============= =============
-
-Levels count the cells between the pin and a register, gates included, and
-wire is every net from the pin to the register clock pins in um. The
-registers of each kind arrive at ff at 0.483 ns (free), 0.453 to 0.485 ns
-(one gate, and two gates with gate 3 or 4) and 0.538 ns (holding registers),
-and at ss at 1.346, 1.352 to 1.465 and 1.590 ns. The slowest register clock
-pin reads 99 ps at typical, on the free leaf. Sign-off's figures are in
-``runs/pclk_eco.rst``.
-
-The frozen table of ``signoff/puffin_vld_pclk_eco.toml`` keeps ports,
-logic, pins, pin order, outline, placement and the clock tree of the
-release 1.1 layout. It lets only the 32 removed cells, the new tree cells
-(``pclk_tree_*``) and the 92 ``pclk`` sinks that hang on new drivers (85
-registers and the seven APB gates) differ, each named with its reason.
-
-FLAG ECO
---------
-
-Release 1.3 defines the FLAG of a plane that was not decoded in the present
-picture (*Puffin-VLD interface*, "BITPLANE and FLAG commands"). The RTL
-change adds three decoded markers to the bitplane unit, puts ``pic_clear``
-into its clock gate enable and the FLAG error term, and changes bit 0 of the
-ID. It is ``eco/flag_rtl.patch``, which ``make patched`` applies with the
-model, case and testbench patches to a copy in ``build/flag_eco/``. The RTL,
-constraints and scripts of release 1.2 stay as they are, so ``make`` rebuilds
-the release 1.2 database first, the same DEF as that release's.
-
-The copy is synthesized with the flow's settings
-(``build/puffin_vld_flag_eco/1_synth.v``). ``eco/flag_cones.py`` reads that
-netlist and walks back from each changed input: the D and reset pins of the
-three markers, the D pin of the FLAG error register, the enable of the
-bitplane unit's clock gate and the D pin of ``prdata[0]``. A walk stops at a
-register, macro or gate output, an input port, or a net that also feeds an
-unchanged input of a register whose mapping is the same in both syntheses,
-since that net carries the same function in the release layout. Everything
-else is copied. The script writes the cells and the source of every input as
-a Tcl list, and ``eco/flag_eco.tcl`` applies it to ``7_final``:
-
-#. The markers are created as scan twins of the synthesized flops under
-   their synthesis names, on the gated leaf of the raw markers, beside them.
-#. The cone cells are created, each planned at the mean of what it drives,
-   from the changed pins back. A source that the walk stopped at by function
-   takes, among the pins that carry it, the one nearest the new cell, ahead
-   of a hold buffer if one drives it. An input port is taken after its
-   input buffer.
-#. A register of the release layout that the new cells read from more than
-   200 um away drives them through a ``buf_4`` of its own beside it. On the
-   first trial, unbuffered reads from 459 um and more broke the slew and
-   load limits of their registers and reads from 398 um and less did not.
-#. The changed pins move to the new cones. Logic that then drives nothing is
-   removed, back through the released cones, with registers, gates, macros
-   and the clock tree kept.
-#. The markers join the chain after ``u_bpl.raw[0]``, ahead of the flop that
-   followed it (``u_bpl.state[3]``), which is on the same leaf.
-#. New cells are legalized with every other cell locked, the placement is
-   checked for npc.2 and written for ``make flag-frozen``, the touched nets
-   are routed again, and the layout is extracted and the SDC read again.
-#. A setup miss at a changed pin stops the stage. Hold under the ECO margin
-   of 0.05 ns at a changed pin, a new scan link or the chain flop after the
-   markers gets a delay cell, with every other cell ``dont_touch``. The flow
-   constraints leave the test pins free, so they time both modes' paths.
-#. The report (``build/puffin_vld/8_1_flag_eco.rpt``) gives the changed pins'
-   slack before and after, at each corner and by mode, the electrical
-   violations, the cells added and removed by kind and the markers' place in
-   the chain.
-
-On the release 1.3 layout the stage copied 93 cells (prdata[0] 20, the
-markers 14, the FLAG error 37, the gate enable 22), added 13 buffers and the
-3 markers, and removed 34 cells. No pin needed a hold cell. The changed pins
-read, on the stage's extraction:
-
-========== ================ ================ ================ ================
-Mode       Setup ss         Hold ss          Setup ff         Hold ff
-========== ================ ================ ================ ================
-before     +5.658           +1.279           +8.917           +0.339
-func       +4.121           +1.090           +8.912           +0.291
-shift      +13.359          +1.090           +20.136          +0.291
-========== ================ ================ ================ ================
-
-Before is the release 1.2 layout in the flow's mode, on the changed pins that
-it has. The stage found no slew, load or fanout violation after the route,
-where the first trial without the far-source buffers found 29 on the nets of
-three registers. ``eco/flag_final.tcl`` then places the fillers and writes
-the release database, DEF, netlist, SDC and SPEF files as ``eco/final.tcl``
-does for release 1.2.
-
-The frozen table of ``signoff/puffin_vld_flag_eco.toml`` keeps ports, pins,
-pin order, outline, placement and the clock tree of the release 1.2 layout.
-It names the 34 removed cells and the three markers, which join the clock
-tree. Logic is not kept, since it changes. New cells need no entry. The
-equiv and rtl checks prove the layout against the patched synthesis and the
-patched RTL, and ``make flag-equiv`` proves the layout netlist against the
-patched RTL with the project's own equivalence run. The records are in
-``runs/flag_eco.rst``.
+The low byte of ID (*Puffin-VLD interface*) comes from eight ``conb_1``
+cells, ``u_apb.u_revision.u_bit0`` to ``u_bit7``, one for each bit. A bit
+takes the HI or the LO output of its own cell, so that a change of the
+metal layers alone sets the byte. The byte reads 0x01, with bit 0 on HI.
+Global placement puts each cell one site west of the read data register of
+its bit (``u_apb.prdata[k]``) and sets the cell and its nets
+``dont_touch``, so that repair leaves them. A metal change moves a bit's
+net from one output of its cell to the other. A trial edit on the 2.0 base
+sets the byte to 0x03 by moving bit 1 from LO to HI, one move where 0x02
+would need two. Its run record is *Metal-only trial edits on the release 2.0 base*.
 
 Repair and margins
 ------------------
@@ -502,8 +611,11 @@ Capacitance margin                   20%     extracted load stays within 1.20 ti
                                              their limit (17% would do)
 SRAM input transition                0.5 ns  the macros' default_max_transition, since
                                              their views stop at 0.04 ns
-Setup margin, placement and tree     0.3 ns  the routed wires and the final tree take
-                                             part of it back
+Setup margin, placement              0.1 ns  the routed wires and the final tree take
+                                             part of it back, and 0.3 ns cost
+                                             too many cells with the spares
+Setup margin, tree                   0       a margin here rebuilt much logic for
+                                             one endpoint just under it
 Setup margin, global route and ECO   0       the wires are routed there
 Hold margin, estimates               0.15 ns fast-corner hold fell by up to 0.04 ns
                                              from global route to extraction
@@ -599,12 +711,16 @@ to fail on a copy of that layout in which the driver of
 ``u_pred.u_mem_top.u_sram0/addr0[6]`` was swapped from ``buf_12`` to ``buf_4``
 with its wires kept, where that pin read 0.572 ns at ss.
 
-Setup is repaired to +0.3 ns (``place_setup_margin``) after placement
-(``flow/repair.tcl``) and behind the clock tree (``flow/cts_repair.tcl``), and
-to 0 at global route and in the ECO. The target costs cells, but holding
-the SRAM inputs to 0.5 ns costs setup. Without a target the run with those inputs held ended at +0.184 ns
-after the tree (table below), and the routed wires and the final tree take
-part of any slack back. Only 0.3 ns was tried.
+Setup is repaired to +0.1 ns (``place_setup_margin``) after placement
+(``flow/repair.tcl``), and to 0 behind the clock tree (``tree_setup_margin``,
+``flow/cts_repair.tcl``), at global route and in the ECO. Up to release 1.3
+both steps before routing repaired to +0.3 ns. A target costs cells, but
+holding the SRAM inputs to 0.5 ns costs setup. Without a target the run with
+those inputs held ended at +0.184 ns after the tree (table below), and the
+routed wires and the final tree take part of any slack back. On the 2.0 base
+the 0.3 ns target cost more cells than the cell goal leaves beside the
+spares (section *Spare cells*), and the routed base keeps +0.443 ns at ss
+with the lower margins.
 
 The ECO stage extracts the routed design at both corners, repairs slew, load,
 setup and hold on the extracted wires, and legalizes. Every net at a cell
@@ -704,7 +820,7 @@ through sign-off's checks: the routed block holds 45,395 standard cells
 against 51,356 with the settings of release 1.0 (4,637 electrical and 1,491
 setup repair buffers against 9,383 and 3,271 in release 1.0), with setup at
 +0.705 ns, hold at +0.079 ns, every SRAM input group at +0.795 ns or more
-and 0.6 mW less power (``runs/power_recovery.rst``).
+and 0.6 mW less power (*Power recovery for release 1.1*).
 
 Routing
 -------
@@ -951,3 +1067,32 @@ and 396 s in the release runs, so the step was stopped before it finished.
 How sign-off stops it was not examined, and a larger ``patience``, which
 stretches every time-out of sign-off, was not tried. The count of a run
 follows from whether that step finished, not from the netlist.
+
+pclk tree ECO
+-------------
+
+Release 1.2 brought ``pclk`` back to the arrival of release 1.0 with an ECO
+on the routed layout of release 1.1, at commit 9e8c519. Its stage
+``7_1_pclk_eco`` took out the builder's 32 ``pclk`` buffers and inverters,
+put in 15 new cells at fixed places, routed and extracted the changed nets
+and mended ``pclk`` hold, and ``7_final`` wrote the release layout. The mean
+arrival went from 1.686 to 1.437 ns at ss and from 0.584 to 0.491 ns at ff
+on the stage's own extraction. The ECO stages left main with the RTL freeze
+of release 2.0, and the clock tree stage now builds the same structure
+(section *Clock tree*). The run record is *pclk tree ECO for release 1.2*.
+
+FLAG ECO
+--------
+
+Release 1.3 defined the FLAG of a plane that was not decoded in the present
+picture and set ID to ``0x50560101``, as an ECO on the routed layout of
+release 1.2, at commit 9817414. A patched copy of the RTL was synthesized,
+and the stage ``8_1_flag_eco`` copied the cones of the changed registers
+and of the bitplane unit's clock gate enable from that synthesis into the
+layout: 93 cells, 13 buffers beside far source registers and three marker
+flops on the raw markers' leaf and scan chain, with 34 cells of dead logic
+swept. ``8_final`` wrote the release layout. The change is in the RTL since
+the freeze of release 2.0, whose base is built afresh, and the patches,
+stages and their sign-off configurations left main. The run record is *FLAG
+ECO for release 1.3*, and *Spare capacity against the release 1.3 change*
+works the same change onto the spares of the base.
