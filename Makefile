@@ -166,7 +166,7 @@ signoff: route handoff synth-ihp release-1.3
 	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-ihp
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) check-views check-port-record sram-report scan-sim check-floorplan-1.3
+	$(MAKE) check-views check-port-record sram-report scan-sim check-floorplan-1.3 spare-report spare-capacity
 	$(MAKE) xcheck xcheck-routed compare-ihp prove-top-store
 
 # CHECKS
@@ -214,6 +214,7 @@ include scripts/margins.mk
 include scripts/releases.mk
 include scripts/proofs.mk
 include scripts/spares.mk
+include trial/trial.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off

@@ -27,7 +27,7 @@ set large_cells {
     {flop sdfrtp_1 3}
 }
 set spare_library sky130_fd_sc_hd__
-set spare_clock_root clkbuf_8
+set spare_clock_gate sdlclkp_2
 set spare_delay_cell dlygate4sd3_1
 set spare_delay_step 0.8
 
@@ -503,8 +503,12 @@ check_placement -verbose
 # registers sit behind clock gates, so the free-running tree does not reach
 # the spares either. The clk spares get a tree of their own from the clk pin,
 # with delay cells ahead of its root that bring their mean arrival to that of
-# the registers. The pclk spares stand beside the APB unit and take the
-# nearest pin of its free-running leaf net.
+# the registers. That tree cost 2.9 mW of clock power against a goal with
+# 0.6 mW to spare, so its root is a clock gate whose enable is tied low and
+# whose test enable is scan_en: the spares shift with the chains, and a
+# metal change that moves the enable to the tie's HI output clocks them in
+# the functional mode. The pclk spares stand beside the APB unit and take
+# the nearest pin of its free-running leaf net.
 proc free_pins {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -549,14 +553,32 @@ foreach item $spare_flops {
 }
 
 set clk_port [[$block findBTerm clk] getNet]
-set spare_root [odb::dbInst_create $block [spare_master $spare_clock_root] clk_spare_root]
 lassign [[[lindex [$clk_port getITerms] 0] getInst] getLocation] x y
-$spare_root setLocation $x $y
-$spare_root setPlacementStatus PLACED
+set spare_gate [odb::dbInst_create $block [spare_master $spare_clock_gate] clk_spare_gate]
+$spare_gate setLocation $x $y
+$spare_gate setPlacementStatus PLACED
+set enable_tie [odb::dbInst_create $block [spare_master conb_1] clk_spare_enable]
+$enable_tie setLocation $x $y
+$enable_tie setPlacementStatus PLACED
+set enable [new_net clk_spare_enable_lo]
+[$enable_tie findITerm LO] connect $enable
+[$spare_gate findITerm GATE] connect $enable
+set scan_enable ""
+foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]] && $inst ne $spare_gate} {
+        set scan_enable [[$inst findITerm SCE] getNet]
+        break
+    }
+}
+if {$scan_enable eq ""} {
+    error "spares: no clock gate to take the scan enable from"
+}
+[$spare_gate findITerm SCE] connect $scan_enable
+set spare_root $spare_gate
 set spare_clock [odb::dbNet_create $block clk_spare]
 $spare_clock setSigType CLOCK
-[$spare_root findITerm A] connect $clk_port
-[$spare_root findITerm X] connect $spare_clock
+[$spare_gate findITerm CLK] connect $clk_port
+[$spare_gate findITerm GCLK] connect $spare_clock
 foreach inst $clk_spares {
     [$inst findITerm CLK] connect $spare_clock
 }
@@ -584,7 +606,7 @@ while {1} {
     set spare_mean [spare_arrival $spare_pins slow]
     puts [format "spares: mean clk arrival %.3f ns at the spares, %.3f at all registers, ss" $spare_mean $register_mean]
     if {$spare_mean + $spare_delay_step / 2 > $register_mean || $delays >= 12} break
-    set input [$spare_root findITerm A]
+    set input [$spare_root findITerm CLK]
     set source [$input getNet]
     set cell [odb::dbInst_create $block [spare_master $spare_delay_cell] clk_spare_delay_$delays]
     $cell setLocation {*}[$spare_root getLocation]
@@ -598,6 +620,13 @@ while {1} {
     incr delays
     estimate_parasitics -placement
 }
+
+# The gate and its enable tie keep their connections, so that the enable
+# stays on the tie for a metal change to move.
+foreach inst [list $spare_gate $enable_tie] {
+    $inst setDoNotTouch 1
+}
+$enable setDoNotTouch 1
 
 # The spare tree's cells are legalized with every other cell locked.
 set locked {}

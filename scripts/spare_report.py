@@ -25,6 +25,8 @@ NOT_LOGIC = re.compile(r"__(tapvpwrvgnd|fill|decap|conb)_")
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOP = re.compile(r"__s[a-z]*df[a-z]*_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+SPARE_GATE = "clk_spare_gate"
 TIE = LIBRARY + "conb_1"
 
 
@@ -124,6 +126,34 @@ class Layout:
                 inversions += 1
             net = self.net(inst, self.one_input(inst))
         return None, inversions
+
+    def clock_source(self, net):
+        """Port that clocks net, through buffers, inverters and the spare clock
+        gate, and the gate's enable net where the path passes it."""
+        enable = None
+        for _ in range(50):
+            port, _ = self.source(net)
+            if port is not None:
+                return port, enable
+            inst = self.last_stop(net)
+            if inst is None or inst != SPARE_GATE or not CLOCK_GATE.search(self.master(inst)):
+                return None, enable
+            enable = self.net(inst, "GATE")
+            net = self.net(inst, "CLK")
+        return None, enable
+
+    def last_stop(self, net):
+        """The cell at which source() stops on its way back from net."""
+        for _ in range(200):
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1 or drivers[0][0] is None:
+                return None
+            inst = drivers[0][0]
+            master = self.master(inst)
+            if not (BUFFER.search(master) or INVERTER.search(master)) or not self.one_input(inst):
+                return inst
+            net = self.net(inst, self.one_input(inst))
+        return None
 
     def scan_next(self, net):
         """SCD pins and scan_out ports reached from net through buffers and inverters."""
@@ -251,6 +281,13 @@ def check(layout, plan, clusters, chains, first_stage, limit):
                         faults["gates"].append(f"{name}/{pin} drives {net}")
 
     # FLOPS
+    # The clk spares hang on a tree of their own behind one clock gate, whose
+    # enable is tied, so that they cost no clock power until a metal change
+    # moves the enable to the tie's HI output.
+    tie_outputs = {net for net, drivers in layout.drivers.items()
+                   if len(drivers) == 1 and drivers[0][0] is not None
+                   and layout.master(drivers[0][0]) == TIE and drivers[0][1] == "LO"}
+    gated = set()
     successors = {}
     for cluster in sorted(members):
         low, high = tie_nets.get(cluster, ("-", "-"))
@@ -265,9 +302,13 @@ def check(layout, plan, clusters, chains, first_stage, limit):
                 wrong.append(f"D is on {layout.net(name, 'D')}, not on the tie LO net")
             if layout.net(name, "RESET_B") != high or high == "-":
                 wrong.append(f"RESET_B is on {layout.net(name, 'RESET_B')}, not on the tie HI net")
-            port, _ = layout.source(layout.net(name, "CLK"))
+            port, enable = layout.clock_source(layout.net(name, "CLK"))
             if port != clock:
                 wrong.append(f"CLK comes from {port or 'no port'}, not {clock}")
+            if enable is not None:
+                gated.add(name)
+                if enable not in tie_outputs:
+                    wrong.append(f"CLK passes {SPARE_GATE}, whose enable {enable} is not on a tie cell")
             port, inversions = layout.source(layout.net(name, "SCE"))
             if port != "scan_en" or inversions % 2:
                 wrong.append(f"SCE comes from {port or 'no port'} through {inversions} inversions")
@@ -355,6 +396,7 @@ def check(layout, plan, clusters, chains, first_stage, limit):
     if distance["value"] > limit:
         faults["distance"].append(f"{distance['over']} logic cells are farther than {limit:g} um from "
                                   f"every complete cluster, worst {logic[index]} at {distance['value']:.1f} um")
+    distance["gated"] = len(gated)
     return faults, members, complete, distance, spreads
 
 
@@ -394,6 +436,7 @@ def main():
         cluster = max(spreads, key=spreads.get)
         print(f"spread:   farthest cell {spreads[cluster]:.1f} um from its point (cluster {cluster})")
     x, y = distance["at"]
+    print(f"clocks:   {distance['gated']} spare flops behind {SPARE_GATE}")
     print(f"distance: worst {distance['value']:.1f} um, {distance['cell']} at ({x:.1f}, {y:.1f}), "
           f"over {distance['count']} logic cells, limit {args.limit:g} um")
     if args.clusters:
