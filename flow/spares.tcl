@@ -504,10 +504,11 @@ check_placement -verbose
 # the spares either. The clk spares get a tree of their own from the clk pin,
 # with delay cells ahead of its root that bring their mean arrival to that of
 # the registers. That tree cost 2.9 mW of clock power against a goal with
-# 0.6 mW to spare, so its root is a clock gate whose enable is tied low and
-# whose test enable is scan_en: the spares shift with the chains, and a
-# metal change that moves the enable to the tie's HI output clocks them in
-# the functional mode. The pclk spares stand beside the APB unit and take
+# 0.6 mW to spare, so its root is a clock gate enabled by scan_en alone,
+# with its test enable tied low: the spares shift with the chains, and a
+# metal change that moves the enable to the HI output of the tie beside the
+# gate clocks them in the functional mode. With the enable tied and scan_en
+# on the test enable, sign-off's timer found the spares clocked in no mode. The pclk spares stand beside the APB unit and take
 # the nearest pin of its free-running leaf net.
 proc free_pins {net} {
     set found {}
@@ -562,7 +563,7 @@ $enable_tie setLocation $x $y
 $enable_tie setPlacementStatus PLACED
 set enable [new_net clk_spare_enable_lo]
 [$enable_tie findITerm LO] connect $enable
-[$spare_gate findITerm GATE] connect $enable
+[$spare_gate findITerm SCE] connect $enable
 set scan_enable ""
 foreach inst [$block getInsts] {
     if {[string match *dlclkp* [[$inst getMaster] getName]] && $inst ne $spare_gate} {
@@ -573,7 +574,7 @@ foreach inst [$block getInsts] {
 if {$scan_enable eq ""} {
     error "spares: no clock gate to take the scan enable from"
 }
-[$spare_gate findITerm SCE] connect $scan_enable
+[$spare_gate findITerm GATE] connect $scan_enable
 set spare_root $spare_gate
 set spare_clock [odb::dbNet_create $block clk_spare]
 $spare_clock setSigType CLOCK
@@ -621,8 +622,7 @@ while {1} {
     estimate_parasitics -placement
 }
 
-# The gate and its enable tie keep their connections, so that the enable
-# stays on the tie for a metal change to move.
+# The gate and its tie keep their connections for a metal change to move.
 foreach inst [list $spare_gate $enable_tie] {
     $inst setDoNotTouch 1
 }

@@ -138,7 +138,7 @@ class Layout:
             inst = self.last_stop(net)
             if inst is None or inst != SPARE_GATE or not CLOCK_GATE.search(self.master(inst)):
                 return None, enable
-            enable = self.net(inst, "GATE")
+            enable = (self.net(inst, "GATE"), self.net(inst, "SCE"))
             net = self.net(inst, "CLK")
         return None, enable
 
@@ -281,9 +281,9 @@ def check(layout, plan, clusters, chains, first_stage, limit):
                         faults["gates"].append(f"{name}/{pin} drives {net}")
 
     # FLOPS
-    # The clk spares hang on a tree of their own behind one clock gate, whose
-    # enable is tied, so that they cost no clock power until a metal change
-    # moves the enable to the tie's HI output.
+    # The clk spares hang on a tree of their own behind one clock gate, which
+    # scan_en enables and whose test enable is tied low, so that they cost no
+    # clock power until a metal change moves the enable to a tie's HI output.
     tie_outputs = {net for net, drivers in layout.drivers.items()
                    if len(drivers) == 1 and drivers[0][0] is not None
                    and layout.master(drivers[0][0]) == TIE and drivers[0][1] == "LO"}
@@ -307,8 +307,13 @@ def check(layout, plan, clusters, chains, first_stage, limit):
                 wrong.append(f"CLK comes from {port or 'no port'}, not {clock}")
             if enable is not None:
                 gated.add(name)
-                if enable not in tie_outputs:
-                    wrong.append(f"CLK passes {SPARE_GATE}, whose enable {enable} is not on a tie cell")
+                gate_enable, test_enable = enable
+                if layout.source(gate_enable) != ("scan_en", 0) and layout.source(gate_enable)[0] != "scan_en":
+                    wrong.append(f"CLK passes {SPARE_GATE}, whose enable {gate_enable} does not follow scan_en")
+                elif layout.source(gate_enable)[1] % 2:
+                    wrong.append(f"CLK passes {SPARE_GATE}, whose enable follows scan_en inverted")
+                if test_enable not in tie_outputs:
+                    wrong.append(f"CLK passes {SPARE_GATE}, whose test enable {test_enable} is not on a tie cell")
             port, inversions = layout.source(layout.net(name, "SCE"))
             if port != "scan_en" or inversions % 2:
                 wrong.append(f"SCE comes from {port or 'no port'} through {inversions} inversions")
