@@ -201,8 +201,11 @@ The synthesized netlists have none. An integrator sees them as extra cells:
 * The gates have every input on the LO net of their cluster's tie and no
   output net, so they are idle and load nothing.
 * The spare flops hold D on LO and RESET_B on HI. Those on ``clk`` hang on a
-  tree of their own below ``clk_spare_root``, and those of the cluster beside
-  the APB unit on its free-running ``pclk`` leaf.
+  tree of their own below the clock gate ``clk_spare_gate``, which
+  ``scan_en`` enables and whose test enable is tied low, so they are clocked
+  in the shift mode only until a metal change moves the gate's enable to the
+  HI output of the tie ``clk_spare_enable`` beside it. Those of the cluster
+  beside the APB unit hang on its free-running ``pclk`` leaf.
 * Every spare flop is stitched into a scan chain with SCE on ``scan_en``, so
   a chain is longer than its design registers by the spare flops in it.
 

@@ -494,7 +494,11 @@ class ClockView:
         return result
 
     def origin(self, gate):
-        return "``puffin_clock_gate``" if gate.endswith(".u_cell") else "synthesis"
+        if gate.endswith(".u_cell"):
+            return "``puffin_clock_gate``"
+        if gate.startswith("clk_spare"):
+            return "spare stage"
+        return "synthesis"
 
     def problems(self):
         found = []
