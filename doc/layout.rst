@@ -375,15 +375,30 @@ it the builder balanced every register to the far spares. Most registers sit beh
 its nearest pin lay 276 um from a spare on average and 1,408 um at worst.
 Spares hung on those nets broke sign-off's clock pin slew (552 ps at tt)
 and the ``clk`` port skew. The 147 ``clk`` spares therefore get a tree of
-their own:
+their own, behind one clock gate:
 
-* A ``clkbuf_8`` (``clk_spare_root``) on the net of the ``clk`` pin drives
-  ``clk_spare``, which the builder grows into a tree with the stage's slew,
-  skew and leaf settings (169 buffers in six levels on the base).
-* Delay cells (``dlygate4sd3_1``) go in ahead of the root one at a time
+* A clock gate (``clk_spare_gate``, ``sdlclkp_2``) on the net of the
+  ``clk`` pin drives ``clk_spare``, which the builder grows into a tree
+  with the stage's slew, skew and leaf settings (169 buffers in six levels
+  on the base).
+* ``scan_en`` enables the gate, and its test enable is on the LO output of
+  a tie cell beside it (``clk_spare_enable``). The spares therefore shift
+  with the chains and are idle in the functional mode. A metal change that
+  moves the enable, or the test enable, to the tie's HI output clocks them
+  in every cycle, which a fix that takes a spare flop must include.
+* Delay cells (``dlygate4sd3_1``) go in ahead of the gate one at a time
   until the spares' mean arrival at ss is less than 0.4 ns short of the
-  registers'. On the base one cell moved the spares from 2.703 to
-  3.768 ns, against 3.643 ns for all registers.
+  registers'. On the base one cell moved the spares from 2.720 to 3.779 ns,
+  against 3.651 ns for all registers.
+
+A free-running spare tree cost 2.9 mW of clock power at ss on the workload
+(sign-off on the base of 8656e87: clock power 10.59 mW against the goal of
+8.0 mW, 1.37 mW in the tree's cells and 1.52 mW in its wires), and the
+goal left 0.6 mW for the spares, so the plan's free-running spare flops
+were given up for the gate. With the gate's enable tied low and ``scan_en``
+on its test enable, sign-off's timer took the spares as clocked in no mode
+and left 80 scan inputs unconstrained, so ``scan_en`` drives the enable.
+With the gate the clock power is 7.72 mW (partial sign-off of d27a740).
 
 The spare tree adds one input to the pin's net and leaves the main tree and
 its target as they are. Its arrival is held near the registers' mean
@@ -391,7 +406,7 @@ because a spare flop shifts with its chain neighbours now and will launch
 and capture with registers of the main tree once a fix uses it. The three
 ``pclk`` spares stand beside the APB unit and take the free-running
 ``pclk`` leaf (``pclk_tree_leaf_free_0_clk``), 10 to 22 um from its
-nearest register.
+nearest register, at a cost of three clock pins.
 
 Spare cells
 -----------

@@ -131,7 +131,32 @@ APB leaf::
     spares: 122 clusters (108 standard, 13 large, 1 apb), 1918 cells, 150 flops
 
 The spare tree has 169 buffers in six levels. Sign-off's clocks check then
-passed all 16 items.
+passed all 16 items, but the whole run (8656e87) failed the clock power
+goal, at 10.59 mW against 8.0 mW::
+
+    goals clock_power_mw 10.592 (at most 8)
+
+The spare tree took 2.89 mW (1.37 mW in its cells, 1.52 mW in its wires)
+and the spare flops' clock pins 0.43 mW, against 7.60 mW for the main tree.
+Every flop of a cluster on a free-running clock cannot meet that goal.
+
+**Spare clock gate.** In 51e5c79 the tree hangs below one clock gate
+(``clk_spare_gate``) with its enable tied low and ``scan_en`` on its test
+enable. The clock power fell to 7.72 mW, but sign-off's timer took the
+spares as clocked in no mode::
+
+    fail endpoints/func: 80 endpoints are unconstrained: u_apb.pending_set[5]$_DFF_PN1_/SCD, ...
+    fail endpoints/shift: 80 endpoints are unconstrained: u_apb.pending_set[5]$_DFF_PN1_/SCD, ...
+
+In d27a740 ``scan_en`` drives the gate's enable and the test enable is on
+the LO output of a tie cell beside the gate (``clk_spare_enable``). The
+partial sign-off (constrained, clocks, power, slack, structure, equiv, sdc,
+exceptions) then passed: clock power 7.72 mW, power 61.73 mW, setup
++0.533 ns, hold +0.074 ns, ``clk`` 3.822 / 1.442 ns and ``pclk`` 1.405 /
+0.486 ns at ss / ff. The spare flops now shift with the chains and are idle
+in the functional mode, which departs from the plan's free-running spare
+flops. A fix that takes a spare flop must also move the gate's enable to
+the tie's HI output, a change of metal alone.
 
 **Cell budget and margins.** The goal is at most 48,000 placed cells. The
 base without spares and with the repair margins of release 1.3 reached
@@ -246,6 +271,9 @@ What failed or went unchecked
 * The spare tree costs 169 clock buffers for 147 flops. A sparser tree, or
   leaves shared with the main tree where a free-running net is near, was
   not tried.
+* The spare flops are not free-running, as the plan asks, but behind a
+  gate that ``scan_en`` enables. Opening it for a fix is a metal change
+  that no trial has made.
 * The cause of the drop from 47,536 to 46,841 placed cells between the two
   integration runs was not traced.
 * No bad input covers the two report fixes of the integration (a
