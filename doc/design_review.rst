@@ -245,8 +245,9 @@ The plan for release 2.0 (a new base layout that carries the function of
 release 1.3 in the RTL, spare clusters, a metal-programmable revision byte
 and a ``pclk`` tree built by the flow, as a drop-in for release 1.3) was
 reviewed in the same way, and five faults were found (T1 to T5), all
-serious. The runs are named in ``runs/spare_plan.rst``, ``runs/pclk_tree.rst``,
-``runs/spare_capacity.rst`` and ``runs/metal_trial.rst``.
+serious. The runs are named in the run records *Spare cell clusters*, *pclk
+tree in the clock tree stage*, *Spare capacity against the release 1.3
+change* and *Metal-only trial edits on the release 2.0 base*.
 
 ================================================== ========= ============================================================ ==============================================
 Failing case                                       Severity  Fix, or reason for none                                      Test or run
@@ -267,13 +268,13 @@ it stood                                                     and the roll-in wit
                                                              for release 1.3's change and the metal-only revision byte.
 T3. The ``pclk`` window cannot be met on placement serious   The clock tree stage builds ``pclk`` on the structure of     the base's sign-off goals for the ``pclk``
 estimates                                                    release 1.2 from rules and brings it to an aim settled on a  window at ss and ff (1.427 and 0.494 ns on
-                                                             routed, extracted trial, written into the flow as fixed      the base of 8656e87); ``runs/pclk_tree.rst``
+                                                             routed, extracted trial, written into the flow as fixed      the base of 8656e87); *pclk tree in the clock tree stage*
                                                              values. On the 2.0 base sign-off read 0.014 ns later than
                                                              the estimate at ss and 0.009 ns earlier at ff, inside the
                                                              windows, so the aim stands.
 T4. The revision trial cannot give 0x02 with one   serious   The trial sets 0x03 by moving bit 1 to its cell's HI         the trial's frozen, DRC, LVS and
 move, and its checks cannot see the value                    output, and is judged by equivalence against a copy of the   equivalence runs and the ID read,
-                                                             RTL whose wrapper gives 0x03 and by an ID read in a          ``runs/metal_trial.rst``
+                                                             RTL whose wrapper gives 0x03 and by an ID read in a          *Metal-only trial edits*
                                                              simulation of the trial netlist, besides the frozen check
                                                              with base layers, DRC and LVS.
 T5. The spares cannot carry a change the size of   serious   Clusters hold nand3, nor3, o22ai and two buffers, and those  the capacity table in the layout note, from

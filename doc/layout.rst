@@ -544,19 +544,19 @@ included (*Spare capacity against the release 1.3 change* gives the
 method). For each unit it also finds the largest change with the mix of
 release 1.3 that the spares within 200 um (unbuffered reach) and 400 um of
 the unit's centroid can take, and the kind that stops a larger one. On
-``6_final`` of 8656e87:
+``6_final`` of the release 2.0 base (flow of d27a740):
 
 ====== ============ ======== ====== ======= ======== ====== =======
 Unit   Centroid     Clusters Change Limit   Clusters Change Limit
        (um)         200 um   200 um 200 um  400 um   400 um 400 um
 ====== ============ ======== ====== ======= ======== ====== =======
-u_bpl  (1048, 362)  2        13     a21oi   7        74     a21oi
+u_bpl  (1049, 362)  2        13     a21oi   7        74     a21oi
 u_ctl  (1335, 107)  2        13     a21oi   5        61     a21oi
-u_vlc  (1527, 297)  2        19     gates   7        95     a21oi
-u_apb  (2465, 1590) 1        13     a21oi   5        34     a21oi
-u_pred (1500, 1100) 9        54     a21oi   15       102    a21oi
-u_scan (2428, 891)  2        13     a21oi   5        27     a21oi
-u_win  (1003, 107)  2        6      a21oi   5        47     a21oi
+u_vlc  (1525, 297)  2        16     gates   7        95     a21oi
+u_apb  (2465, 1589) 1        13     a21oi   5        34     a21oi
+u_pred (1503, 1100) 9        54     a21oi   15       102    a21oi
+u_scan (2428, 890)  2        13     a21oi   5        27     a21oi
+u_win  (1003, 107)  2        12     gates   5        47     a21oi
 ====== ============ ======== ====== ======= ======== ====== =======
 
 Changes are in cells of the release 1.3 mix (109 cells on 154 spares).
@@ -574,11 +574,11 @@ Spare kind  Needed Used In the base
 inv         55     24   272
 nand2       26     17   150
 nor2        15     16   150
-nand3       8      15   136
+nand3       8      14   136
 nor3        7      14   136
 a21oi       16     16   136
 o21ai       4      13   136
-o22ai       7      11   136
+o22ai       7      12   136
 mux2        0      12   136
 buf         13     13   258
 flop        3      3    147
