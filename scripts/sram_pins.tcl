@@ -110,6 +110,28 @@ proc endpoint_paths {pins side corner} {
         -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1
 }
 
+# The port that drives a pin through buffers and inverters, if any
+proc source_port {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    for {set step 0} {$step < 50 && $net ne ""} {incr step} {
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $ports]} {
+            return [get_full_name [lindex $ports 0]]
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} [get_property $cell ref_name]] || [llength $input] != 1} {
+            return ""
+        }
+        set net [get_nets -quiet -of_objects $input]
+    }
+    return ""
+}
+
 proc tied {pin} {
     global tie_cell
     set net [get_nets -quiet -of_objects $pin]
@@ -224,6 +246,14 @@ foreach cell [get_cells -quiet -filter "ref_name =~ *clkp*"] {
     set row [dict create gate $name master [get_property $cell ref_name]]
     if {[tied $pin]} {
         dict set row tied 1
+        lappend gates $row
+        continue
+    }
+
+    # The spare clock gate takes scan_en as its enable, which the functional
+    # mode holds low, so it has no path to time there.
+    if {[source_port $pin] eq "scan_en"} {
+        dict set row scan_en 1
         lappend gates $row
         continue
     }
@@ -507,6 +537,10 @@ foreach row [lsort -command {apply {{a b} {
         expr {[dict exists $a setup] && [dict exists $b setup] ? ([dict get $a setup] < [dict get $b setup] ? -1 : 1) : 0}}}} $gates] {
     if {[dict exists $row tied]} {
         lappend output [line $widths [list [dict get $row gate] [dict get $row master] tied tied -]]
+        continue
+    }
+    if {[dict exists $row scan_en]} {
+        lappend output [line $widths [list [dict get $row gate] [dict get $row master] scan_en scan_en scan_en]]
         continue
     }
     lappend output [line $widths [list [dict get $row gate] [dict get $row master] [slack_text $row setup] \
