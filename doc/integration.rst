@@ -8,49 +8,90 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
-The figures are those of the release 1.3 sign-off (33fc93e) unless a
-figure names another source. That run of ``make signoff`` from a clean
-checkout of commit 33fc93e (RTL ed0f75f with the FLAG patches of
-release 1.3) gave SIGNOFF PASS with 30 checks passed (*FLAG ECO for release
-1.3*, "Sign-off").
-The figures that depend on the clock tree, timing or power are kept in the
-two tables of "Figures" below, so they can be replaced as one when the
-layout is built again. The tables give the figures of release 1.2, from its
-sign-off (9ea5e99), beside them, and the clock table the means of release
-1.0 (closure sign-off, 834e947, RTL d7ec242) and release 1.1 (90d1c35) as
-well.
+Release 2.0 is a new base layout with spare cells and a revision byte that
+is set in metal. It is a drop-in for release 1.3. The function and the ID
+(``0x50560101``) are those of release 1.3, and so are the ports, the pin
+shapes and their order, the outline, the macro places and orientations and
+the power grid. The mean arrivals of ``clk`` and ``pclk`` stay within the
+windows of release 1.0 that the SoC balanced to. Every standard cell was
+placed and routed again, so the scan chains, the cells at the pins, the
+timing and the power are new.
+
+The release 2.0 figures are from its sign-off, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of 7f93182, which gave
+SIGNOFF PASS (30 checks, 14 of 14 goals). Its layout is the same DEF as that
+of the base of d27a740, whose partial run some figures below name, and
+whose every figure equals the sign-off's. Earlier, the full sign-off of the
+base at commit 8656e87 clocked the spare flops from a free-running tree of
+their own and failed the clock power goal (10.59 mW).
+
+The release 1.3 figures are from its
+sign-off (33fc93e), and the clock table gives the means of releases 1.0,
+1.1 and 1.2 as well.
+
+Releases
+--------
 
 Release 1.1 keeps the outline, pins, power grid, eight scan chains and port
-budgets of release 1.0 and draws less power, because the SRAM port clocks
-and the register groups that load on an enable are gated. For the SoC this
-changes the clock arrivals (``clk`` stays within a window of its release
-1.0 figures, ``pclk`` does not), the maximum transition of the constraints,
-the currents of the power feed and the hand-off views.
+budgets of release 1.0 and gates the SRAM port clocks and the register
+groups that load on an enable. Its ``pclk`` arrival was 0.248 ns later at ss
+than in release 1.0. Release 1.2 rebuilt the ``pclk`` tree by an ECO on the
+1.1 layout to the arrival of release 1.0, so an SoC tree balanced to release
+1.0 holds for both clocks again.
 
-Release 1.2 keeps all of release 1.1 but the ``pclk`` tree, which an ECO
-on the 1.1 layout rebuilt to the mean arrival of release 1.0. An SoC tree
-balanced to release 1.0 therefore holds for both clocks again.
-
-Release 1.3 is a functional ECO on the routed layout of release 1.2. The
-outline, pins, macro places, power grid and clock trees are those of release
-1.2, and three flops were added to the bitplane unit. For the SoC it changes
-the following:
+Release 1.3 is a functional ECO on the routed layout of release 1.2:
 
 * A FLAG of a plane that was not decoded since the last PICTURE or core
   reset returns ``0x80000000`` (*Puffin-VLD interface*, "BITPLANE and FLAG
-  commands"). Release 1.2 returned an unknown value in ``[1:0]`` for a plane
-  never decoded since reset, and the old flag for a plane decoded in an
-  earlier picture.
+  commands").
 * ID reads ``0x50560101`` (``0x50560100`` in release 1.2).
-* Scan chain 1 holds three flops more, 1,115 (section "Scan").
-* Every view is written again from the ECO layout (section "Views").
-* The ``pclk`` arrivals are up to 8 ps later, within the windows of release
-  1.0 (section "Clocks").
+* Scan chain 1 holds three flops more, 1,115.
+
+Release 2.0 keeps the function of release 1.3. For the SoC it changes the
+following:
+
+* The routed netlist holds 122 clusters of spare cells with open outputs
+  and one spare clock gate (section "Spare cells").
+* Every scan chain is longer, by 150 spare flops in all, and its flops are
+  in a new order (section "Scan").
+* Every chain ends on a flop with a reset, so ``scan_out`` is known after
+  reset in the functional mode.
+* The ID's low byte comes from eight tie cells, so a later metal-only
+  release can set it (section "ID register").
+* The ``clk`` pin drives the root of the tree and the delay cell of the
+  spare clock gate, with no delay cell of the insertion target between
+  (section "Clocks").
+* Every view is written again from the new layout (section "Views").
+
+Drop-in
+-------
+
+Sign-off and the floorplan check hold release 2.0 to release 1.3 as
+follows. The release 1.3 DEF for both is built by ``make release-1.3``
+from commit 9817414, the same bytes as the release.
+
+===================================== ============================================ ==============================================
+Kept from release 1.3                 Held by                                      Result
+===================================== ============================================ ==============================================
+ports, pin shapes, pin order on each  sign-off's frozen check against the          0 changes in each of the four items (full
+edge, die and core outline            release 1.3 DEF                              sign-off of the base at 8656e87)
+macro places and orientations         ``make check-floorplan-1.3``                 9 macros as in release 1.3, with the pins and
+                                                                                   keep-outs, on the routed base
+mean ``clk`` and ``pclk`` arrival at  the goals of sign-off (windows of release    all four within their windows (d27a740,
+ss and ff                             1.0)                                         sign-off partial run)
+function                              the bench of release 1.3, rolled in, and     bench runs of the landing checks on the RTL
+                                      sign-off's equiv check of the layout         freeze 4eb85d9, equiv passed in the d27a740
+                                      netlist                                      partial run
+===================================== ============================================ ==============================================
+
+The power grid is built by the same floorplan script as in release 1.3, and
+the 30 met5 straps of each net end at the same places (section "Power
+feed").
 
 Views
 -----
 
-``make handoff`` writes the views from the release layout (``8_final``)
+``make handoff`` writes the views from the release layout (``6_final``)
 into ``build/puffin_vld/handoff/``, each file named after the block and each
 a make target of its own.
 
@@ -61,7 +102,8 @@ File                                    Target                     Use
                                                                    layouts
 ``puffin_vld.lef``                      ``handoff-lef``            abstract: outline, pins, and every used layer
                                                                    blocked over the whole block
-``puffin_vld.v``                        ``handoff-netlist``        netlist, without filler cells
+``puffin_vld.v``                        ``handoff-netlist``        netlist, without filler cells, spare cells
+                                                                   included
 ``puffin_vld_pg.v``                     ``handoff-pg-netlist``     netlist with supply pins, for the SoC's LVS
 ``puffin_vld_<corner>.spef``            ``handoff-spef``           parasitics at ss_100C_1v60 (maximum RC),
                                                                    tt_025C_1v80 and ff_n40C_1v95 (minimum RC)
@@ -72,12 +114,13 @@ File                                    Target                     Use
 ``puffin_vld_ihp.v``                    ``handoff-ihp``            the IHP reference netlist, synthesized only
 ======================================= ========================== =============================================
 
-The IHP netlist is synthesized from the patched RTL of release 1.3 (the
-copy in ``build/flag_eco/``). Its top-store and FIFO wrappers clock the
-SRAMs directly and leave their test enable input unused, so only the sky130
-block gates the SRAM clocks. ``make compare-ihp``, run by ``make signoff``
-with the patched bench, gave the same bench results on the sky130 layout
-netlist and the IHP netlist in 12 of 12 runs.
+The IHP netlist is synthesized from ``rtl/``, which holds the function of
+release 1.3 since the RTL freeze of release 2.0 (4eb85d9). Its revision
+wrapper assigns the byte as a constant. Its top-store and FIFO wrappers
+clock the SRAMs directly and leave their test enable input unused, so only
+the sky130 block gates the SRAM clocks. ``make compare-ihp`` gave the same
+bench results on the sky130 and IHP synthesized netlists of the RTL freeze
+in 12 of 12 runs.
 
 Each timing view is written with one corner loaded, from the mode's SDC
 without its driving cells. ``make check-views``, part of ``make signoff``,
@@ -85,15 +128,14 @@ times the block in OpenSTA at each view's corner and mode and compares every
 port's setup, hold and clock-to-output with the view. A view may ask at most
 20 ps less than the block needs (which would hide a miss at the SoC) and at
 most 50 ps more (which costs margin only). The views come from the router's
-timer, which on the layout of 37dc932 read one gate of the ``pwrite`` hold
-path 29 ps faster than OpenSTA at ss, so that its views asked 30 ps more
-hold of ``pwrite`` than the block needed (*Hand-off views*). On the layout
-of the release 1.3 sign-off (33fc93e) all five views passed with every
-difference under 8 ps, as on that of release 1.2. The largest was 7.6 ps on
-the late clock-to-output of ``scan_out[2]`` at ss, and the largest in hold
-was 2.7 ps less than the block needs, on ``scan_in[1]`` at ss.
-The views carry the block's derates in their setup and hold arcs, but not in
-their clock-to-output arcs, so the SoC derates those as any cell's.
+timer, which on an earlier layout read one gate of the ``pwrite`` hold path
+29 ps faster than OpenSTA at ss (*Hand-off views*). On the layout of the
+release 1.3 sign-off all five views passed with every difference under
+8 ps. On the release 2.0 layout all five views passed, and the largest
+difference was 32.0 ps of hold on ``pwrite`` at ss, on the pessimistic
+side (``make check-views`` in the release 2.0 sign-off). The views carry the block's
+derates in their setup and hold arcs, but not in their clock-to-output
+arcs, so the SoC derates those as any cell's.
 
 Pins
 ----
@@ -127,18 +169,30 @@ centred at y = 65.28 um plus multiples of 54.4 um up to 1642.88 um, and the
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_2``,
 every output loaded with 20 fF and a maximum transition of 1.5 ns (0.75 ns
-in release 1.0). In the routed netlist of the release 1.3 sign-off
-(33fc93e) every output leaves through a ``sky130_fd_sc_hd__buf_1``
-within 14 um of its pin. Every input that is read enters one cell, often a
-hold delay cell. For all but four inputs that cell lies within 20 um of the
-pin, ``pclk``'s ``clkbuf_8`` 16 um below it. ``cmd_data[41]`` and
-``cmd_data[42]`` enter a ``buf_2`` 0.42 and 0.43 mm from their pins, and
-``scan_in[2]`` and ``scan_in[4]`` a buffer 0.27 and 0.38 mm away. In
-release 1.1 ``pclk`` drove the APB unit's clock gate 0.11 mm away and the
-root of its tree 0.18 mm away. The ECO of release 1.3 left every pin net as
-it was in release 1.2. Its new logic reads each ``paddr`` bit after the
-bit's input buffer, so every ``paddr`` input still enters one cell, within
-15 um of its pin. An SoC wire or driver beyond these assumptions must
+in release 1.0). In the routed DEF of the d27a740 partial run every output
+leaves through a ``sky130_fd_sc_hd__buf_1`` within 17 um of its pin. Every
+input that is read enters one cell, often a hold delay cell, within 20 um
+of the pin for all but these:
+
+=================================== ================================= ================
+Input                               First cell                        From the pin
+=================================== ================================= ================
+``cmd_data[37]`` to ``[41]``        one buffer each (``buf_1``,       0.51 to 0.69 mm
+                                    ``buf_2``, ``clkbuf_1``)
+``scan_in[3]``                      ``clkbuf_4``                      0.28 mm
+``cmd_data[60]``                    ``clkbuf_1``                      0.13 mm
+``clk``                             tree root (``buf_12``) and the    61 and 50 um
+                                    spare gate's delay cell
+``coef_ready``                      ``clkbuf_2``                      61 um
+``test_mode``                       two buffers                       35 and 41 um
+``paddr[1]``, ``bs_data[66]``       one cell each                     30 and 23 um
+=================================== ================================= ================
+
+The distances are measured from the pin to the origin of the cell. In
+release 1.3 four inputs had their first cell farther than 20 um
+(``cmd_data[41]``, ``cmd_data[42]``, ``scan_in[2]`` and ``scan_in[4]``, up
+to 0.43 mm). ``pclk`` enters the root of its tree, a ``clkbuf_8`` about
+15 um below the pin. An SoC wire or driver beyond these assumptions must
 therefore be timed with the hand-off Liberty. The 26 command and APB data
 bits that the interface ignores have no load inside the block.
 
@@ -149,23 +203,22 @@ Both clocks enter on the north edge, ``clk`` at x = 2346.23 um and ``pclk`` at
 x = 2355.43 um. They are asynchronous to each other, and the block bounds its
 own crossings between them.
 
-===== ============ ============ =========================================
+===== ============ ============ =================================================
 Clock func         shift        Registers
-===== ============ ============ =========================================
-clk   13.33 ns     40 ns        7,789 flops and the nine SRAMs
-pclk  20 ns        40 ns        85 flops (APB unit and its synchronizers)
-===== ============ ============ =========================================
+===== ============ ============ =================================================
+clk   13.33 ns     40 ns        7,789 flops and the nine SRAMs, and 147 spare
+                                flops clocked in the shift mode only
+pclk  20 ns        40 ns        85 flops (APB unit and its synchronizers) and
+                                3 spare flops
+===== ============ ============ =================================================
 
 Each clock has one tree inside the block, grown from its pin through the
 RTL's clock gates and those that synthesis inferred (*Port record*,
-"Instances in the netlists"). There are 60 gates, all
-``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on the test enable: 53 on
-``clk`` and 7 on ``pclk`` (the APB unit's own gate and the six that
-synthesis inferred there). 4,815 of the 7,874 flops are behind a gate. The
-SRAM clock pins hang on gates as well, so the SRAMs of the top store and
-the FIFO are clocked only in the cycles with an access. The flag store was
-already behind the bitplane unit's gate in release 1.0, and the three
-decoded markers of release 1.3 sit on its leaf.
+"Instances in the netlists"). All of them are
+``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on the test enable, and
+most flops are behind one. The SRAM clock pins hang on gates as well, so
+the SRAMs of the top store and the FIFO are clocked only in the cycles with
+an access, and the flag store is behind the bitplane unit's gate.
 
 ========== =========== ==========================================
 Store      SRAM port   Gate
@@ -176,50 +229,54 @@ FIFO       1 (read)    ``u_scan.u_mem_fifo.u_read_gate``
 flag store 0           ``u_bpl.u_gate``
 ========== =========== ==========================================
 
+The ``clk`` spare flops hang on a tree of their own behind one more gate,
+``clk_spare_gate``, which ``scan_en`` enables. Its test enable is on the LO
+output of the tie cell ``clk_spare_enable``. The gate is closed in the
+functional mode and open in shift. A delay cell (``dlygate4sd3_1``) ahead
+of the gate brings the spares' mean arrival near that of the registers
+(section "Spare cells").
+
 The SoC sees the insertion delay of the tree between the pin and the
-registers. The first table of "Figures" gives it by clock, corner and mode,
-as the mean arrival at the registers, which the SoC must balance, and as the
+registers. The first table of "Figures" gives it by clock and corner, as
+the mean arrival at the registers, which the SoC must balance, and as the
 range over the registers. Balance the SoC's tree so that the clock reaches
 ``clk`` and ``pclk`` earlier than the SoC's own registers by the mean arrival
 at the corner being balanced. The hand-off Liberty carries the same tree as
 clock-tree-path arcs from each clock pin, by input slew.
 
 Both trees are built to the mean arrival of release 1.0 that the SoC
-balanced to. For ``clk`` that is 3.762 ns at ss and 1.402 ns at ff, and
-three delay cells (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_2``) sit between
-the ``clk`` pin and the first buffer of the tree. For ``pclk`` it is 1.436
-ns at ss and 0.505 ns at ff, and the tree of release 1.2 was settled on
-routed trials to it (*Puffin-VLD clock tree, routing and hand-off*, "pclk
-tree ECO"). Sign-off holds each mean within 0.10 ns of its target at ss and
-0.05 ns at ff. The release 1.3 sign-off (33fc93e) read 3.782 and
-1.424 ns for ``clk`` and 1.433 and 0.494 ns for ``pclk``. An SoC tree
-balanced to release 1.0 therefore stays valid for both clocks, as long as
-the block stays within those windows. The ``pclk`` tree is that of release
-1.2, but its means are 8 ps (ss) and 3 ps (ff) later than in the release
-1.2 sign-off (1.425 and 0.491 ns). The ECO connected the ``paddr`` bits and
-the ``pready`` register to its new ``prdata[0]`` logic, and their new routes
-beside the root net of the tree raised the load of the root buffer from
-54.3 to 56.4 fF at ss. Release 1.1 had no ``pclk`` target, and its
-``pclk`` arrival was 0.248 ns later at ss than in release 1.0.
+balanced to, 3.762 ns at ss and 1.402 ns at ff for ``clk``, and 1.436 ns at
+ss and 0.505 ns at ff for ``pclk``. Sign-off's goals hold each mean within
+0.10 ns of its target at ss and 0.05 ns at ff. The d27a740 partial run read
+3.822 and 1.442 ns for ``clk`` and 1.405 and 0.486 ns for ``pclk``, so an
+SoC tree balanced to release 1.0 stays valid for both clocks. Note that
+``clk`` sits 0.060 ns above its target at ss and 0.040 ns at ff, closer to
+the upper edge of its windows than in release 1.3 (3.782 and 1.424 ns).
 
-The ``pclk`` registers are not all clocked together. The commit holding
-registers (``u_apb.hold_*``) come one buffer later than the rest, on
-average by 0.20 ns at ss and 0.06 ns at ff in the release 1.3 sign-off
-(33fc93e), because their paths from the APB inputs are
+The ``clk`` tree is built afresh, and the insertion target added no delay
+cell on the base, where release 1.3 had three between the pin and the
+tree. The ``pclk`` tree is built by the clock tree stage on the structure
+of release 1.2 (*pclk tree in the clock tree stage*), again without a
+delay cell. The commit holding registers (``u_apb.hold_*``) come one
+buffer later than the rest, on average by 0.21 ns at ss and 0.06 ns at ff
+in the d27a740 partial run, because their paths from the APB inputs are
 long and the registers that take ``pwdata`` through one cell decide the
 input hold. The range column of the first table shows it.
 
 The arrivals count from the clock edge at the input of the ``buf_2`` that the
 constraints put on every input, clock pins included, so they include the
-delay of that driver. The timing reports of the release 1.3 sign-off
-(33fc93e) at ss give that delay as about 0.04 ns for ``clk``, whose pin
-drives one ``clkbuf_1`` beside it, and 0.04 to 0.05 ns for ``pclk``, whose
-pin drives one ``clkbuf_8`` (6 fF). In release 1.1 the ``pclk`` pin also
-drove the APB unit's clock gate, a load of 37 fF, and took 0.21 to 0.23 ns.
-A stronger SoC clock driver gives a shorter delay.
+delay of that driver. In the d27a740 partial run at ss it is 0.11 to
+0.12 ns for ``clk``, whose pin now drives two cells 50 and 61 um away
+(17.7 fF), and about 0.04 ns for ``pclk``, whose pin drives the
+``clkbuf_8`` of its root (5.5 fF). In release 1.3 the ``clk`` pin drove one
+``clkbuf_1`` beside it and took about 0.04 ns. A stronger SoC clock driver
+gives a shorter delay.
 
 The mean and the range count the register clock pins only and leave out
-the SRAM clock pins and the clock gates.
+the SRAM clock pins and the clock gates. In the functional mode they leave
+out the ``clk`` spare flops as well, whose gate is closed. In the shift mode
+they count them, which moved the mean by 1 ps and the low end of the ``clk``
+range at ff from 1.382 to 1.369 ns.
 
 Port budgets
 ------------
@@ -294,23 +351,25 @@ Power feed
 The grid has met1 rails under every row, vertical met4 straps (1.6 um at a
 54.28 um pitch, cut at the macros) and horizontal met5 straps (3.2 um at a
 54.4 um pitch) across the whole width. The met5 straps drop onto the met4
-rings of the SRAMs. The SoC feeds the block only at the met5 strap ends on
-the west and east edges, and must connect both ends of every strap, since the
-IR drop of the sign-off was computed with all of them fed.
+rings of the SRAMs. The met4 and met5 straps of the routed DEF of release
+2.0 are those of release 1.3, shape for shape. The SoC feeds the block only
+at the met5 strap ends on the west and east edges, and must connect both
+ends of every strap, since the IR drop of the sign-off was computed with
+all of them fed.
 
 We computed the current per strap from the sign-off's power figure at its
-power corner, which for the release 1.3 sign-off (33fc93e) is
-ss_100C_1v60 at 1.60 V, the specification's corner, with the workload
-activity. The IR solver takes the cell powers of that run and a 1.60 V supply.
-The power figure counts each SRAM at its typical Liberty power plus the 4 mW
-of the sign-off's limits. Divided by the supply of the power corner it gives
-the current of each net, and each net has 30 met5 straps in the routed DEF,
-each fed at both ends. The even share is therefore the net current over 30
-straps, and half of that at each end. The sign-off's IR solver gives the real
-split in its current file of each net (``ir/VDD.current.csv``,
-``ir/VSS.current.csv``), and we read the current of the end segment of every
-strap. The straps that cross the SRAM rows carry the most. The second table of
-"Figures" gives both.
+power corner, ss_100C_1v60 at 1.60 V, the specification's corner, with the
+workload activity. The IR solver takes the cell powers of that run and a
+1.60 V supply. The power figure counts each SRAM at its typical Liberty
+power plus the 4 mW of the sign-off's limits. Divided by the supply of the
+power corner it gives the current of each net, and each net has 30 met5
+straps in the routed DEF, each fed at both ends. The even share is
+therefore the net current over 30 straps, and half of that at each end.
+The sign-off's IR solver gives the real split in its current file of each
+net (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and we read the
+current of the end segment of every strap. The straps that cross the SRAM
+rows carry the most. The second table of "Figures" gives both. The solver's
+figures of release 2.0 come from the ir check of the release run.
 
 Layers
 ------
@@ -321,40 +380,121 @@ met1 to met5 over the whole outline and leaves only the pins open. No SoC
 signal route or strap may cross the block, and the SoC's met5 power straps
 stop at the west and east edges, where they meet the block's strap pins.
 
+ID register
+-----------
+
+ID (``0x000``) reads ``0x50560101`` in release 2.0, as in release 1.3. The
+upper three bytes are fixed in the RTL. The low byte counts the functional
+revisions (*Puffin-VLD interface*, "APB registers") and comes from eight
+``sky130_fd_sc_hd__conb_1`` tie cells in the APB unit, one for each bit
+(*Port record*, "Revision byte"):
+
+====== =========================================== ========== =====
+Bit    Cell                                        Output     Value
+====== =========================================== ========== =====
+0      ``u_apb.u_revision.u_bit0``                 HI         1
+1 to 7 ``u_apb.u_revision.u_bit1`` to ``u_bit7``   LO         0
+====== =========================================== ========== =====
+
+Each cell stands one site west of the read data register of its bit
+(``u_apb.prdata[k]``). Both outputs of every cell have a net, the unused
+one alone on a net of its own, and the cells and their nets are
+``dont_touch``. A later release that changes only the metal and via layers
+sets a bit by moving the bit's net from one output of its cell to the
+other. Every other property in these notes then stays as it is, unless the
+fix itself uses spare cells on a port path. The SoC's software can read ID
+to tell the revisions apart.
+
+A trial edit on the routed base moved the net of bit 1 (``u_apb._075_``)
+from LO to HI and left every other cell and net in place. The byte read
+0x03, because 0x02 would need two moves. The trial layout passed sign-off's
+frozen check with the base layers kept, DRC and LVS, its netlist was
+proved equal to a copy of the RTL whose wrapper gives 0x03, and a
+gate-level simulation of it read ``0x50560103``, where the base netlist reads
+``0x50560101`` (*Metal-only trial edits on the release 2.0 base*). The
+trial is not a release.
+
+Spare cells
+-----------
+
+The base carries spare cells so that a later functional fix can be made in
+metal and vias alone. They are in the routed netlist and the hand-off
+netlists, and not in the synthesized netlists (*Port record*, "Spare
+cells"). For the SoC they are extra cells that change nothing at the
+ports:
+
+* 122 clusters (108 standard, 13 large and one beside the APB unit) hold
+  1,918 cells, 122 of them tie cells and 150 of them flops. The cells are
+  named ``spare_<cluster>_<kind>_<n>``, with the tie cell
+  ``spare_<cluster>_tie``.
+* Every input of a spare gate is on the LO output of its cluster's tie
+  cell, and every output is open, so the gates load nothing and switch
+  never.
+* The spare flops hold D on LO and RESET_B on HI. They are scan flops, and
+  each one is stitched into the scan chain of its clock, so the chains are
+  150 flops longer than their design registers (section "Scan"). A spare
+  flop is never the last flop of a chain.
+* The 147 ``clk`` spares are clocked through ``clk_spare_gate``, which
+  ``scan_en`` enables, so they shift with the chains and hold their value
+  in the functional mode. The three ``pclk`` spares beside the APB unit hang
+  on its free-running leaf and load their D (0) in every ``pclk`` cycle
+  outside shift.
+* The gate, its tie cell ``clk_spare_enable`` and the enable net are
+  ``dont_touch``. A fix that takes a ``clk`` spare flop moves the gate's
+  enable or test enable to the tie's HI output, which clocks the spares in
+  every cycle.
+
+The spare clock gate and its tree draw no clock power in the functional
+mode. The clock power of 7.72 mW in the d27a740 partial run is within the
+goal of 8.0 mW, where a free-running spare tree had drawn 10.59 mW at
+8656e87.
+
 Scan
 ----
 
 The block has full scan in eight chains, stitched at layout. Every flip-flop
 is a scan flop, and no chain crosses a clock domain, so none has a lockup
-latch. The lengths below are traced in the routed netlist (``8_final.v``) of
-the release 1.3 sign-off (33fc93e), from each ``scan_in`` pin through
-the scan data inputs and any buffers and inverter pairs to its ``scan_out``
-pin. The shift simulation of that netlist (``make scan-sim``, run by ``make
-signoff``) passed on all eight and found the same lengths.
+latch. The chains are stitched afresh on the placement of release 2.0, so
+the order of the flops differs from release 1.3, and the spare flops join
+the chain of their clock after the nearest chain flop. The lengths below
+are traced in the routed netlist from each ``scan_in`` pin through the scan
+data inputs and any buffers and inverter pairs to its ``scan_out`` pin.
+The 2.0 lengths are those of the routed base of d27a740 (``make scan-sim``
+passed on all eight), which ``make check-floorplan-1.3`` found as well.
 
-===== ======= ================ ================= ========
-Chain Clock   Input            Output            Flops
-===== ======= ================ ================= ========
-0     pclk    ``scan_in[0]``   ``scan_out[0]``   85
-1     clk     ``scan_in[1]``   ``scan_out[1]``   1,115
-2-4   clk     ``scan_in[2-4]`` ``scan_out[2-4]`` 1,112
-5     clk     ``scan_in[5]``   ``scan_out[5]``   1,114
-6, 7  clk     ``scan_in[6-7]`` ``scan_out[6-7]`` 1,112
-===== ======= ================ ================= ========
+===== ======= ============= ============= ==================================
+Chain Clock   Flops, 1.3    Flops, 2.0    Last flop in 2.0
+===== ======= ============= ============= ==================================
+0     pclk    85            88            ``u_apb.prdata[31]``
+1     clk     1,115         1,173         ``u_pred.issue_v``
+2     clk     1,112         1,140         ``u_pred.setup_count[1]``
+3     clk     1,112         1,122         ``u_vlc.ring_write[1]``
+4     clk     1,112         1,123         ``u_ctl.act_set[19]``
+5     clk     1,114         1,120         ``u_apb.pending_set[14]``
+6     clk     1,112         1,118         ``u_scan.fetch_col_done``
+7     clk     1,112         1,140         ``u_scan.rd_ptr[6]``
+All           7,874         8,024
+===== ======= ============= ============= ==================================
 
-Chain 1 held 1,112 flops in release 1.2. Release 1.3 puts the bitplane
-unit's three decoded markers (``u_bpl.decoded[0]`` to ``[2]``) after
-``u_bpl.raw[0]``, as flops 563 to 565 from ``scan_in[1]``, and leaves the
-order of every other flop of every chain as it was. An SoC test program
-written for release 1.2 must therefore shift chain 1 for 1,115 cycles, and
-its data for that chain grows by three bits. Chain 5 holds one flop more and
-chain 6 one fewer than in release 1.0, where each held 1,113.
+Chain 0 gains the three ``pclk`` spare flops. The other chains gain the 147
+``clk`` spares and move design flops between them. An SoC test program
+written for release 1.3 must therefore shift each chain for its 2.0 length
+and take the chain order of release 2.0 (``scan_chains.txt`` beside the
+spare stage's database), and the spare flops shift as any other flop.
+
+Every chain ends on a flop with a reset. The scan stitch moves the flop
+with a reset nearest the end of each chain to its end, so ``scan_out[i]``,
+which follows the last flop of chain i in the functional mode, is known
+after reset. In release 1.3 chain 2 ended on ``u_pred.row_y0[48]``, which
+has no reset, and a four-state simulation of its layout netlist saw
+``scan_out`` unknown after reset. ``make xcheck-routed`` passes on the
+routed netlist of release 2.0 and fails on that of release 1.3.
 
 * Shift runs with ``scan_en`` and ``test_mode`` both high and both clocks at
   40 ns (25 MHz). Functional operation holds both low.
 * ``scan_en`` holds every clock gate open through its test enable, the SRAM
-  port gates included, and reaches the flops through a buffer tree inside
-  the block.
+  port gates included, opens the spare clock gate through its enable, and
+  reaches the flops through a buffer tree inside the block.
 * No chain inverts its data between its ports.
 * ``test_mode`` bypasses both reset synchronizers, so the tester controls the
   resets directly.
@@ -367,18 +507,17 @@ serves every corner with a 10% derate in place of the 5% of the standard
 cells, so every figure that rests on SRAM timing or power is an estimate:
 
 * the setup and hold slack at ss and ff of the paths that start or end at
-  an SRAM. In the release 1.3 sign-off (33fc93e) the worst path into
-  an SRAM, at a FIFO SRAM data input, has +1.005 ns of setup slack at ss,
-  0.30 ns above the block's worst path, which runs between two predictor
-  registers;
+  an SRAM. In the d27a740 partial run the worst path into an SRAM, at a
+  FIFO SRAM data input, has +0.789 ns of setup slack at ss, 0.26 ns above
+  the block's worst path, which runs between two registers of the window
+  unit;
 * the hand-off timing models at the slow and fast corners, whose paths
   through the SRAMs use the typical view;
 * the power figure, the currents per strap and the IR drop, which take the
   SRAMs' typical power plus 4 mW each.
 
 The SRAM Liberty also limits the slew at the address and mask pins to
-0.04 ns, which no sky130 cell drives at ss (the slowest of those pins reads
-0.335 ns at ss in the release 1.3 sign-off). The layout flow holds every SRAM
+0.04 ns, which no sky130 cell drives at ss. The layout flow holds every SRAM
 input to 0.5 ns through its own run-time copy of the SRAM Liberty. Sign-off
 holds them to the 1.5 ns of the constraints only, so the SRAM pin report
 (``make sram-report``, run by ``make signoff``) holds every SRAM input to
@@ -389,77 +528,90 @@ DRC and LVS.
 Figures
 -------
 
-Clock arrival at the registers in ns, release 1.3 sign-off (33fc93e),
-with the means of release 1.0 (closure sign-off, 834e947), release 1.1
-(90d1c35) and release 1.2 (9ea5e99) beside it. The mean is the sign-off
-report's ``clock_arrival_<clock>_<mode>_<corner>_ns``, and the range is over
-the register clock pins of its timing sessions
-(``timing/<mode>/<corner>/sta.tsv``). Both modes use the same trees and gave
-the same figures. The window is the one that sign-off holds the arrival to.
+Clock arrival at the registers in ns, release 2.0 base (d27a740, sign-off
+partial run), with the means of release 1.0 (closure sign-off, 834e947),
+release 1.1 (90d1c35), release 1.2 (9ea5e99) and release 1.3 (33fc93e)
+beside it. The mean is the sign-off report's
+``clock_arrival_<clock>_<mode>_<corner>_ns`` in the functional mode, and the
+range is over the register clock pins of its timing sessions
+(``timing/<mode>/<corner>/sta.tsv``). The window is the one that sign-off
+holds the arrival to.
 
-===== ============ ========= ========= ========= ========= =============== ===============
-Clock Corner       Mean, 1.0 Mean, 1.1 Mean, 1.2 Mean, 1.3 Range, 1.3      Window
-===== ============ ========= ========= ========= ========= =============== ===============
-clk   ss_100C_1v60 3.762     3.782     3.782     3.782     3.705 - 3.887   3.662 - 3.862
-clk   tt_025C_1v80 2.099     2.117     2.117     2.117     2.057 - 2.190   none
-clk   ff_n40C_1v95 1.402     1.424     1.424     1.424     1.373 - 1.478   1.352 - 1.452
-pclk  ss_100C_1v60 1.436     1.684     1.425     1.433     1.342 - 1.583   1.336 - 1.536
-pclk  tt_025C_1v80 0.768     0.896     0.753     0.758     0.700 - 0.828   none
-pclk  ff_n40C_1v95 0.505     0.587     0.491     0.494     0.452 - 0.539   0.455 - 0.555
-===== ============ ========= ========= ========= ========= =============== ===============
+===== ============ ===== ===== ===== ===== ===== =============== ===============
+Clock Corner       Mean  Mean  Mean  Mean  Mean  Range, 2.0      Window
+                   1.0   1.1   1.2   1.3   2.0
+===== ============ ===== ===== ===== ===== ===== =============== ===============
+clk   ss_100C_1v60 3.762 3.782 3.782 3.782 3.822 3.733 - 4.068   3.662 - 3.862
+clk   tt_025C_1v80 2.099 2.117 2.117 2.117 2.139 2.074 - 2.260   none
+clk   ff_n40C_1v95 1.402 1.424 1.424 1.424 1.442 1.382 - 1.508   1.352 - 1.452
+pclk  ss_100C_1v60 1.436 1.684 1.425 1.433 1.405 1.292 - 1.572   1.336 - 1.536
+pclk  tt_025C_1v80 0.768 0.896 0.753 0.758 0.744 0.690 - 0.822   none
+pclk  ff_n40C_1v95 0.505 0.587 0.491 0.494 0.486 0.451 - 0.537   0.455 - 0.555
+===== ============ ===== ===== ===== ===== ===== =============== ===============
 
-Timing and power, release 1.3 sign-off (33fc93e), with the sign-off
-of release 1.2 (9ea5e99, RTL ed0f75f) beside it. The last column names the
-figure of the sign-off report, or how the value was found.
+Timing and power of the release 2.0 base, with the release 1.3 sign-off
+(33fc93e) beside it. The last column names the figure of the sign-off
+report, or how the value was found. The 2.0 column is the d27a740 partial
+run, except for the rows that the IR solver gives, which come from the ir
+check of the release run.
 
 ============================== ================== ================== =====================================
-Figure                         Release 1.2        Release 1.3        From
+Figure                         Release 1.3        Release 2.0        From
 ============================== ================== ================== =====================================
-Clock skew, worst clock, ss    0.243 ns, ``pclk`` 0.240 ns, ``pclk`` ``clock_skew_ns``
-Port registers, farthest from  152 ps (``pclk``), 150 ps (``pclk``), ``port_skew_ns``, ``port_skew`` items
-the mean, ss                   104 ps (``clk``)   103 ps (``clk``)   of ``clocks``
-Register clock-pin slew,       110.6 ps           110.6 ps           ``clock_slew_ps``
+Clock skew, worst clock, ss    0.240 ns, ``pclk`` 0.335 ns, ``clk``  ``clock_skew_ns``
+Port registers, farthest from  150 ps (``pclk``), 167 ps (``pclk``), ``port_skew_ns``, ``port_skew`` items
+the mean, ss                   103 ps (``clk``)   246 ps (``clk``)   of ``clocks``
+Register clock-pin slew,       110.6 ps           121.1 ps           ``clock_slew_ps``
 typical
-Port delay reference register, 18.7 ps (``pclk``, 15.9 ps (``pclk``, ``reference`` and ``sink`` lines of
+Port delay reference register, 15.9 ps (``pclk``, 39.6 ps (``pclk``, ``reference`` and ``sink`` lines of
 farthest from the mean         ss)                ss)                ``timing/*/*/sta.tsv``
-Setup slack, func, ss          +0.705 ns          +0.705 ns          ``setup_slack_func_ss_100C_1v60_ns``
-Setup slack, shift, ss         +11.925 ns         +11.919 ns         ``setup_slack_shift_ss_100C_1v60_ns``
-Hold slack, worst mode and     +0.079 ns          +0.079 ns          ``hold_slack_ns``
+Setup slack, func, ss          +0.705 ns          +0.533 ns          ``setup_slack_func_ss_100C_1v60_ns``
+Setup slack, shift, ss         +11.919 ns         +10.369 ns         ``setup_slack_shift_ss_100C_1v60_ns``
+Hold slack, worst mode and     +0.079 ns          +0.074 ns          ``hold_slack_ns``
 corner (ff)
-APB input hold, ff             +0.087 ns          +0.088 ns          ``timing/*/ff_n40C_1v95/hold.rpt``
-APB output hold, ff            +0.257 ns          +0.258 ns          ``output_hold`` items of ``slack``
-Power, func workload,          61.3 mW            61.3 mW            ``power_mw``
+APB input hold, ff             +0.088 ns          +0.090 ns          ``hold`` lines of ``sta.tsv`` from
+                                                                     ``paddr``, ``psel``, ``penable``,
+                                                                     ``pwrite``, ``pwdata``
+APB output hold, ff            +0.258 ns          +0.237 ns          ``output_hold`` items of ``slack``
+Power, func workload,          61.3 mW            61.7 mW            ``power_mw``
 ss_100C_1v60
-Clock power, same run          7.37 mW            7.37 mW            ``clock_power_mw``
-Current of each net at 1.60 V  38.3 mA            38.3 mA            power / 1.60 V
+Clock power, same run          7.37 mW            7.72 mW            ``clock_power_mw``
+Current of each net at 1.60 V  38.3 mA            38.6 mA            power / 1.60 V
 met5 straps of each net        30                 30                 routed DEF, ``SPECIALNETS``
-Current per strap, even share  1.28 mA            1.28 mA            current of each net / 30
+Current per strap, even share  1.28 mA            1.29 mA            current of each net / 30
 Current per strap end, even    0.64 mA            0.64 mA            fed at both ends
 share
 Current per strap end, solver  ``VDD`` 0.41 -     ``VDD`` 0.41 -     end segments in ``ir/*.current.csv``
-                               2.08 mA, ``VSS``   2.09 mA, ``VSS``
-                               0.39 - 2.30 mA     0.39 - 2.30 mA
-Current of one strap, both     at most 3.42 mA    at most 3.43 mA    end segments in ``ir/*.current.csv``
+                               2.09 mA, ``VSS``   2.09 mA, ``VSS``
+                               0.39 - 2.30 mA     0.40 - 2.29 mA
+Current of one strap, both     at most 3.43 mA    at most 3.43 mA    end segments in ``ir/*.current.csv``
 ends, solver                   (``VDD``),         (``VDD``),
                                3.95 mA (``VSS``)  3.95 mA (``VSS``)
-Current into the west and      ``VDD`` 19.4 and   ``VDD`` 19.4 and   end segments in ``ir/*.current.csv``
-east edges                     18.9 mA, ``VSS``   18.9 mA, ``VSS``
-                               19.9 and 18.4 mA   19.9 and 18.4 mA
-Largest current in one grid    2.74 mA (``VDD``), 2.74 mA (``VDD``), ``ir/VDD.log``, ``ir/VSS.log``
-segment                        2.67 mA (``VSS``)  2.67 mA (``VSS``)
+Current into the west and      ``VDD`` 19.4 and   ``VDD`` 19.6 and   end segments in ``ir/*.current.csv``
+east edges                     18.9 mA, ``VSS``   19.0 mA, ``VSS``
+                               19.9 and 18.4 mA   20.1 and 18.5 mA
+Largest current in one grid    2.74 mA (``VDD``), 2.75 mA (``VDD``), ``ir/VDD.log``, ``ir/VSS.log``
+segment                        2.67 mA (``VSS``)  2.66 mA (``VSS``)
 Static IR drop, worst, at      5.6 mV (0.35%)     5.6 mV (0.35%)     ``ir_drop_mv``, ``ir_drop_pct``
 1.60 V
 ============================== ================== ================== =====================================
 
-The ``pclk`` skew is the one stage that the holding registers come later
-(section "Clocks"). The other figures are within 7 ps and 0.01 mA of those
-of release 1.2, since the ECO added only 109 cells and removed 34. The
-solver's end currents of each net add up to
-38.3 mA, the current that the power figure gives. As in release 1.0, the
-strap that carries the most is at y = 718.08 um for ``VDD`` and 745.28 um
-for ``VSS``, and the worst drop is at the first FIFO SRAM
-(``u_scan.u_mem_fifo.u_sram0``). Of the 61.3 mW, 36.0 mW is the 4 mW that
-sign-off adds to each of the nine SRAMs.
+The ``clk`` tree is wider than in release 1.3. Its latest registers are
+port registers of the control unit (``u_ctl.act_set``, 4.068 ns at ss),
+0.246 ns from the mean against the limit of 0.5 ns. The ``pclk`` reference
+register of the port delays at ss (``u_apb.height[2]``, 1.444 ns) lies
+39.6 ps after the mean, which is one more reason to count from the mean of
+the first table. The power and clock power are 0.4 mW and 0.35 mW above
+those of release 1.3, within the goals of 70.0 and 8.0 mW.
+
+The solver's end currents of each net add up to the current that the power
+figure gives. In release 1.3 the strap that carried the most was at
+y = 718.08 um for ``VDD`` and 745.28 um for ``VSS``, and the worst drop was
+at the first FIFO SRAM (``u_scan.u_mem_fifo.u_sram0``). The release 2.0
+sign-off read a worst drop of 5.64 mV (0.35%), and the full sign-off of the
+base at 8656e87, which drew 65.1 mW with its free-running spare tree, 5.81
+mV (0.36%). Of the 61.7 mW, 36.0 mW is the 4 mW
+that sign-off adds to each of the nine SRAMs.
 
 Not checked
 -----------
@@ -473,19 +625,12 @@ Not checked
   pessimism allowed ("Views"). They were not compared with flat timing of the
   block in an SoC, and no SoC clock tree was balanced against them.
 * The scan capture (``test_mode`` high, ``scan_en`` low) is not a timed mode,
-  and no test patterns or fault coverage were made.
+  and no test patterns or fault coverage were made. In capture the ``clk``
+  spare flops are not clocked and the ``pclk`` spares load 0.
 * SRAM timing and power are from the typical view at every corner.
 * The power figure rests on the activity of a bench workload simulated
   without cell delays.
 * Density rules were not run, and the GDS holds no metal fill.
-* The four-state check of release 1.3 reads the patched synthesis, not the
-  layout netlist, whose ``scan_out`` pins follow chain flops without reset
-  and are unknown after reset. An SoC simulation of the layout netlist sees
-  the same. The layout netlist runs the patched bench in the IHP comparison
-  ("Views"), and ``make flag-equiv`` proved it equal to the patched RTL with
-  ``scan_en`` and ``test_mode`` low (*FLAG ECO for release 1.3*, "The ECO").
-  The release 1.3 sign-off (33fc93e) ran that proof among its own checks
-  (EQUIVALENT), and sign-off's rtl check left 195 of 24,283 compare points
-  to random cycles.
-* Release 1.3 leaves nothing new unchecked in the views, which are written
-  and checked as in release 1.2.
+* No metal-only release has been made. The revision and spare trials were
+  made on the routed base and judged by sign-off's frozen, DRC and LVS
+  checks, equivalence and an ID read, but neither was timed.

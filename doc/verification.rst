@@ -136,3 +136,50 @@ flag-moved`` showed that the patched bench failed on the release 1.2 RTL at
 exactly the 30 expectations that the change moved, each listed with its
 reason. The patches, the list and the design description of the copy are in
 that commit.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the function of release 1.3 on a new base layout with
+spare cells and a revision byte set by tie cells. The roll-in put the
+release 1.3 RTL, model, cases and bench into ``rtl/``, ``model/``,
+``tests/`` and ``tb/``, and the testbench lock now holds the bench in that
+rolled-in form. The lock, design and bench checks passed on the first
+landing, 4eb85d9, which is the RTL freeze of release 2.0. The runs above
+are those of release 1.3, and the ``apb`` run reads ID through the
+revision wrapper.
+
+The base is checked as follows:
+
+* ``make spare-report`` judges the spare clusters, their ties, gates,
+  flops, chains and clock gate, and the distance from every logic cell to a
+  complete cluster (at most 200 um). Its bad inputs each fail it: a gate
+  input on a logic net, a flop output on two pins, a cluster removed, a dump
+  cut short, and the spare clock gate's enable moved to its tie (147 flop
+  faults). *Spare cell clusters* gives the runs.
+* ``make xcheck-routed`` runs the four-state check on the routed netlist.
+  It passes on the base, and fails on the layout netlist of release 1.3,
+  whose chains end on flops without reset (``scan_out`` unknown from
+  93.31 ns).
+* ``make scan-sim`` shifts through all eight chains of the routed netlist,
+  which hold 8,024 flops with the 150 spare flops, and checks each length.
+* ``make check-port-record`` holds the port record to the netlists, with
+  the revision cells and the spare clusters. It fails when a revision bit
+  moves and stops on a missing or doubly tied revision cell, as its trial
+  edits of the routed netlist show (*Port record*, "Spare cells").
+* ``make check-floorplan-1.3`` holds the macro places and orientations to
+  the release 1.3 DEF, which ``make release-1.3`` builds from its commit.
+* Sign-off's frozen check holds the ports, pins, pin order and outline to
+  the same DEF.
+
+A metal-only trial on the routed base checks that a fix in metal can be
+made and judged (*Metal-only trial edits on the release 2.0 base*).
+``make trial-checks`` runs, on each trial edit:
+
+* sign-off's frozen check with the base layers kept, DRC and LVS,
+* equivalence of the revision trial with a copy of the RTL whose wrapper
+  gives 0x03, which must hold, and with the released RTL, which must fail
+  at ``prdata[1]``, and of the spare pair with the released RTL,
+* an ID read in a gate-level simulation, which must give ``0x50560103`` on
+  the revision trial and fail on the base netlist, which reads
+  ``0x50560101``.

@@ -38,9 +38,18 @@ release 1.2, PASS           ed0f75f  9e8c519  routed 36,007 0.705  0     0.079 0
 FLAG ECO, first sign-off    ed0f75f+ b19c506  routed 36,063 0.705  0     0.079 0        0    2,593,109 (47.6%)
 release 1.3 sign-off, PASS  ed0f75f+ 33fc93e  routed 36,063 0.705  0     0.079 0        0    2,593,109 (47.6%)
 release 1.3, PASS           ed0f75f+ 9817414  routed 36,063 0.705  0     0.079 0        0    2,593,109 (47.6%)
+2.0 base, own spare tree    4eb85d9  8656e87  routed 36,332 0.443  0     0.081 1        0    2,606,298 (47.8%)
+release 2.0 sign-off, PASS  4eb85d9  7f93182  routed 36,332 0.533  0     0.074 1        0    2,607,245 (47.9%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last row is the present flow. The rows of release 1.3 are the FLAG ECO
+The last row is the present flow. The rows of release 2.0 are the new base
+with its spares (``spare_plan.rst``, ``release_2_0.rst``). The first is the
+whole sign-off of the base whose spare flops had a free-running tree of
+their own, which failed the clock power goal (10.59 mW against 8.0) and
+the record check, whose rows were still those of release 1.1. The second is
+``make signoff`` from a clean checkout of 7f93182, with the spare flops
+behind a clock gate. Cells are
+those of synthesis. The rows of release 1.3 are the FLAG ECO
 on the release 1.2 database (``flag_eco.rst``), with the RTL of ed0f75f and
 ``eco/flag_rtl.patch`` (ed0f75f+) and the cells of the patched synthesis.
 The first is ``make signoff`` from a clean checkout of b19c506, before the
@@ -114,6 +123,11 @@ Records
   the release run.
 * ``pclk_eco.rst``: the ``pclk`` tree ECO of release 1.2, its trials, the
   release 1.2 sign-off from a clean checkout and the release run.
+* ``spare_plan.rst``, ``pclk_tree.rst``, ``spare_capacity.rst``,
+  ``metal_trial.rst``, ``release_2_0.rst``: the release 2.0 base (spares,
+  the ``pclk`` tree of the flow, the capacity of the spares, the metal-only
+  trial and the release runs).
 * ``signoff.csv``: the sign-off figures that the record check compares,
-  written by the release 1.1 sign-off (``puffin_vld``) and the release 1.2
-  sign-off (``puffin_vld_pclk_eco``).
+  written by the release 2.0 sign-off (``puffin_vld``), and by the release
+  1.3 and 1.2 sign-offs (``puffin_vld_flag_eco``, ``puffin_vld_pclk_eco``),
+  whose configurations are in their commits.

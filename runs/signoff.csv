@@ -1,19 +1,19 @@
 name,figure,value
 puffin_vld,bench_block_gap_cycles,1
 puffin_vld,bench_cycles_per_mb,49.3
-puffin_vld,cell_area_um2,500574
+puffin_vld,cell_area_um2,514845
 puffin_vld,core_area_um2,5.4485e+06
 puffin_vld,die_area_um2,5.55416e+06
-puffin_vld,excepted_endpoints,1196
+puffin_vld,excepted_endpoints,1202
 puffin_vld,exceptions,12
-puffin_vld,hold_slack_ns,0.078552
+puffin_vld,hold_slack_ns,0.074144
 puffin_vld,max_delays_ns,73.33
 puffin_vld,period_ns,13.33
-puffin_vld,power_mw,61.3081
-puffin_vld,setup_slack_ns,0.704675
-puffin_vld,synth_cells,36007
-puffin_vld,timed_endpoints,41462
-puffin_vld,wire_length_um,3.24075e+06
+puffin_vld,power_mw,61.7283
+puffin_vld,setup_slack_ns,0.532559
+puffin_vld,synth_cells,36332
+puffin_vld,timed_endpoints,41553
+puffin_vld,wire_length_um,3.3658e+06
 puffin_vld_flag_eco,bench_block_gap_cycles,1
 puffin_vld_flag_eco,bench_cycles_per_mb,49.3
 puffin_vld_flag_eco,cell_area_um2,500709

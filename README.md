@@ -14,184 +14,171 @@ synthesized only.
 Targets
 -------
 
-Main holds the work towards release 2.0, a new base layout with spare cells
-and a metal-programmable revision byte that is a drop-in for release 1.3
-(plan section *Release 2.0*). Release 1.3 is rolled in: `rtl/`, `model/`,
-`tests/` and `tb/` hold its function, and the ID's low byte comes from one
-tie cell a bit (`rtl/sky130/puffin_revision.v`). The ECO stages of releases
-1.2 and 1.3 have left main, so `make` builds the base layout, whose figures
-are not yet signed off. Each release rebuilds from its own commit (table
-below).
-
-The sky130 block is signed off at release 1.3. The release 1.3 sign-off,
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-33fc93e with the limits of the RTL freeze and the goals of release 1.2,
-rebuilt the release 1.2 database, ran the FLAG ECO on it and gave SIGNOFF
-PASS (30 checks passed, 14 of 14 goals). The figures below are from that
-run unless the last column names another.
+The sky130 block is signed off at release 2.0, a new base layout with spare
+cells and a metal-programmable revision byte that is a drop-in for release
+1.3 (plan section *Release 2.0*). Release 1.3's function is rolled into
+`rtl/`, `model/`, `tests/` and `tb/`. The release 2.0 sign-off, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 7f93182, built the
+base, built the release 1.3 DEF from its commit for the frozen check, and
+gave SIGNOFF PASS on `signoff/puffin_vld.toml` (30 checks passed, 14 of 14
+goals), with the IHP reference and the project's own checks passing. The
+figures below are from that run unless the last column names another.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| FLAG of a plane not decoded since the last PICTURE or core reset | `0x80000000` (release 1.3) | `0x80000000` on RTL, the routed netlist and the IHP netlist | release 1.3 sign-off, bench and gate-level runs `bitplane` and `resets`; IHP 1.3 run; `make flag-checks` |
-| ID register | `0x50560101` (release 1.3) | `0x50560101` | bench run `apb` in the same runs |
-| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.705 ns slack | release 1.3 sign-off |
-| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | release 1.3 sign-off |
-| Scan shift, setup at ss | 40 ns | +11.919 ns slack | release 1.3 sign-off |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.079 ns slack | release 1.3 sign-off |
-| APB port hold at ff | at least +0.05 ns | +0.088 ns (inputs), +0.258 ns (outputs) | release 1.3 sign-off, `timing/func/ff_n40C_1v95/hold.rpt` |
-| Recovery and removal, both modes | not negative | removal +0.208 ns at ff, recovery +4.201 ns at ss | release 1.3 sign-off |
-| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 103 ps (`clk`) and 150 ps (`pclk`) of the mean clock arrival | release 1.3 sign-off |
-| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.782 ns at ss, 2.117 at tt, 1.424 at ff | release 1.3 sign-off |
-| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.433 ns at ss, 0.758 at tt, 0.494 at ff | release 1.3 sign-off |
-| Frozen against release 1.2 | only the named removed cells and new markers change | 34 cells removed, 109 added, 0 resized, 0 moved, 264 nets rerouted | release 1.3 sign-off; `make flag-frozen` before the route (34 nets rerouted) |
-| Power on the workload at ss, 4 mW a macro | at most 70.0 mW (release 1.0: 78.5) | 61.3 mW | release 1.3 sign-off |
-| Clock power at ss | at most 8.0 mW (release 1.0: 8.81) | 7.37 mW | release 1.3 sign-off |
-| Placed standard cells | at most 48,000 (release 1.0: 52,932) | 45,453 | release 1.3 sign-off |
-| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns | +0.795 ns (FIFO data input), +1.652 ns (slot-word gate); the bitplane unit's gate +7.275 ns | `make sram-report` in the release 1.3 sign-off |
-| SRAM input slew, ss / tt / ff | at most 0.5 ns (the project's limit) | 0.345 / 0.212 / 0.157 ns | `make sram-report` in the release 1.3 sign-off |
-| Starting utilization | 46% | 46.4% at the floorplan, 47.6% routed | floorplan stage of the release 1.3 build; release 1.3 sign-off |
-| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 1.3 sign-off |
-| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% (5.6 mV), fed at the met5 strap ends west and east | release 1.3 sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | release 1.3 sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all bench runs) | release 1.3 sign-off, bench |
-| Standard cells | about 38,000 (ceiling 76,000) | 36,063 from synthesis of the patched RTL, 45,453 routed | release 1.3 sign-off |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 1.3 sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.1% | release 1.3 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 100%, 100% | release 1.3 sign-off |
-| Scan shift through every chain | 8 chains | 8 of 8, 7,874 flops, chain 1 1,115 long (1,112 in release 1.2) | `make scan-sim` in the release 1.3 sign-off |
-| IHP reference, function and logic checks | pass | 11 of 11 passed | IHP 1.3 run (`make signoff-ihp-flag`) in the release 1.3 sign-off |
-| IHP reference cells | ceiling 106,000 (size check: 159,000) | 53,358 from synthesis of the patched RTL | IHP 1.3 run |
-| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical (patched bench, sky130 layout netlist) | `make flag-checks` in the release 1.3 sign-off |
+| FLAG of a plane not decoded since the last PICTURE or core reset | `0x80000000` (release 1.3) | `0x80000000` on RTL, the routed netlist and the IHP netlist | release 2.0 sign-off, bench and gate-level runs `bitplane` and `resets`; IHP run |
+| ID register | `0x50560101` | `0x50560101`, low byte from eight tie cells | bench run `apb` in the same runs; `make check-port-record` |
+| Revision byte set by metal alone | a trial sets 0x03 | 0x50560103 read on the trial netlist, frozen with base layers, DRC, LVS and equivalence with the 0x03 RTL passing | metal-only trial (`runs/metal_trial.rst`) |
+| Core clock, setup at ss_100C_1v60 (func) | 13.33 ns | +0.533 ns slack | release 2.0 sign-off |
+| APB clock, setup at ss (func) | 20 ns | met, no path of any clock has negative slack | release 2.0 sign-off |
+| Scan shift, setup at ss | 40 ns | +10.369 ns slack | release 2.0 sign-off |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.074 ns slack | release 2.0 sign-off |
+| APB port hold at ff | at least +0.05 ns | +0.090 ns (inputs), +0.237 ns (outputs) | release 2.0 sign-off, `timing/func/ff_n40C_1v95` |
+| Recovery and removal, both modes | not negative | removal +0.163 ns at ff, recovery +2.732 ns at ss | release 2.0 sign-off |
+| Port budgets (stream, command, result, coefficient, APB) | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 246 ps (`clk`) and 167 ps (`pclk`) of the mean clock arrival | release 2.0 sign-off |
+| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.822 ns at ss, 2.139 at tt, 1.442 at ff | release 2.0 sign-off |
+| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.405 ns at ss, 0.744 at tt, 0.486 at ff | release 2.0 sign-off |
+| Drop-in for release 1.3 | ports, pins, pin order, outline and macros of release 1.3 | frozen check against the release 1.3 DEF: 0 changes of ports, pins, pin order and outline; the nine macros at the places and orientations of release 1.3 | release 2.0 sign-off; `make check-floorplan-1.3` |
+| Spare density | every logic cell within 200 um of every cell of a complete cluster | 122 complete clusters, worst 188.9 um (an output buffer on the south edge) | `make spare-report` in the release 2.0 sign-off |
+| Outputs known after reset | none unknown on the routed netlist | every chain ends on a flop with a reset; four-state check passes on the routed netlist | `make xcheck-routed` in the release 2.0 sign-off |
+| Power on the workload at ss, 4 mW a macro | at most 70.0 mW (release 1.0: 78.5) | 61.7 mW | release 2.0 sign-off |
+| Clock power at ss | at most 8.0 mW (release 1.0: 8.81) | 7.72 mW | release 2.0 sign-off |
+| Placed standard cells | at most 48,000 with the spares (release 1.0: 52,932) | 47,677, of them 1,918 spare cells | release 2.0 sign-off |
+| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns | +0.666 ns (FIFO data input), +1.314 ns (slot-word gate); the bitplane unit's gate +4.901 ns; the spare clock gate has `scan_en` as its enable | `make sram-report` in the release 2.0 sign-off |
+| SRAM input slew, ss / tt / ff | at most 0.5 ns (the project's limit) | 0.366 / 0.218 / 0.161 ns | `make sram-report` in the release 2.0 sign-off |
+| Starting utilization | 46% | 46.4% at the floorplan, 47.9% routed | floorplan stage; release 2.0 sign-off |
+| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 2.0 sign-off |
+| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% (5.6 mV), fed at the met5 strap ends west and east | release 2.0 sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 | release 2.0 sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles | 3 (largest over all bench runs) | release 2.0 sign-off, bench |
+| Standard cells | about 38,000 (ceiling 76,000) | 36,332 from synthesis, 47,677 routed | release 2.0 sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 2.0 sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.1% | release 2.0 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | release 2.0 sign-off |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,024 flops (7,874 and 150 spare flops), longest 1,173 | `make scan-sim` in the release 2.0 sign-off |
+| IHP reference, function and logic checks | pass | 11 of 11 passed; constraints 4 of 4 on the early run | `make signoff-ihp` in the release 2.0 sign-off |
+| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical, on the synthesized netlists of both kits | `make compare-ihp` in the release 2.0 sign-off |
 
 The SRAMs have typical Liberty only, so every figure that rests on their
 timing or power is an estimate with a 10% derate, setup checks included
-(section *SRAM pins and the typical view* of the layout note). The FLAG ECO,
-its patches and the release 1.3 runs are recorded in `runs/flag_eco.rst`,
-the `pclk` tree ECO of release 1.2 in `runs/pclk_eco.rst`, the power
-recovery of release 1.1 in `runs/power_recovery.rst` and
-`runs/release_1_1.rst`, and every run in the table of `runs/README.rst`.
+(section *SRAM pins and the typical view* of the layout note). The base and
+its spares are recorded in `runs/spare_plan.rst`, the `pclk` tree of the
+flow in `runs/pclk_tree.rst`, the capacity of the spares in
+`runs/spare_capacity.rst`, the metal-only trial in `runs/metal_trial.rst`
+and the release runs in `runs/release_2_0.rst`. The layout note gives the
+spare plan, density, capacity table and clock trees, and the integration
+notes what the SoC sees. Every run is in the table of `runs/README.rst`.
 
 Releases
 --------
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
+| 2.0 | this commit | 4eb85d9 | new base: release 1.3 rolled in, 122 spare clusters, revision byte of eight tie cells, `pclk` tree built by the flow, chains ending on flops with a reset | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.486 ns |
 | 1.3 | 9817414 | ed0f75f with `eco/flag_rtl.patch` | FLAG of an undecoded plane defined, ID 0x50560101, by a functional ECO on the 1.2 layout | 61.3 mW | 45,453 | 3.782 / 1.424 ns | 1.433 / 0.494 ns |
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns | 1.436 / 0.505 ns |
 
-Release 1.3 changes the function at one point and keeps all else of release
-1.2. A FLAG of a plane that was not decoded since the last PICTURE or core
-reset returns `0x80000000`, where release 1.2 gave an unknown value in bits
-`[1:0]` for a plane never decoded, and the old flag for a plane decoded in an
-earlier picture. ID reads `0x50560101`. The outline, pins, macro places,
-power grid and clock trees are those of release 1.2, and scan chain 1 holds
-three flops more. The change is a functional ECO on the routed 1.2 database:
-the RTL, model, case and testbench changes are patches in `eco/` that make
-applies to a copy in `build/flag_eco/`, and `rtl/`, `model/`, `tests/` and
-`tb/` stay as released. The integration notes (*Puffin-VLD integration
-notes*) give every figure of release 1.3.
+Release 2.0 is a new base and a drop-in for release 1.3: the same function
+and ID, ports, pin shapes and order, outline, macro places and
+orientations, power grid and clock arrival windows, with every standard
+cell placed and routed again. It adds 122 spare clusters (1,918 cells: 108
+standard clusters of 14 cells, 13 large ones of 29 cells in and beside the
+bitplane, control, VLC and APB units, and one on `pclk` beside the APB
+unit), an ID whose low byte comes from one tie cell a bit, a `pclk` tree
+built by the clock tree stage to the windows of release 1.0, and scan
+chains that end on flops with a reset, 150 spare flops longer in all. The
+spare flops on `clk` are behind one clock gate that `scan_en` enables, so
+that they shift with the chains and draw no clock power in the functional
+mode; a fix that takes one must also move that gate's enable to a tie's HI
+output, a metal change. `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of 7f93182 gave SIGNOFF PASS with the goals of release 2.0, and
+the release run, `signoff run signoff/puffin_vld.toml --release` on that
+build at the commit of these notes, follows (`runs/release_2_0.rst`). The first
+attempt of the sign-off stopped on a full disk after the build; it ran
+again in the same checkout, from the sign-off step, and the own checks
+from the SRAM report on ran at fdd989d, whose SRAM report takes the spare
+clock gate (it had stopped on it at 7f93182). To rebuild release 2.0,
+check out its commit in a clean clone and run `make signoff`.
 
-Release 1.3 is commit 9817414, on the RTL frozen at ed0f75f with
-`eco/flag_rtl.patch`. `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of 33fc93e rebuilt the release 1.2 database (the same DEF as
-that of release 1.2), ran the ECO and gave SIGNOFF PASS on the configuration
-of release 1.3 (`signoff/puffin_vld_flag_eco.toml`) with its goals, and the
-IHP reference of release 1.3 and the project's own checks passed.
-A first clean run at b19c506, before the configuration set patience 2, gave
-the same figures. `signoff run signoff/puffin_vld_flag_eco.toml --release`
-on the build of 33fc93e at 9817414 gave SIGNOFF PASS with 31 checks passed,
-the record check among them (17 of 17), in 26.3 minutes, with every figure
-equal to the sign-off run (`runs/flag_eco.rst`). To rebuild release 1.3,
-check out 9817414 in a clean clone and run `make signoff`.
-
-Release 1.2 is commit 9e8c519, on the RTL frozen at ed0f75f, and a drop-in
-for release 1.0 and 1.1: release 1.1 with the `pclk` tree taken out and
-built again by an ECO on the routed 1.1 database, so that both mean clock
-arrivals are back within the windows of release 1.0. `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 9ea5e99 gave SIGNOFF PASS
-on `signoff/puffin_vld_pclk_eco.toml`, and `signoff run
-signoff/puffin_vld_pclk_eco.toml --release` on that build at 9e8c519 gave
-SIGNOFF PASS with 31 checks passed in 37.8 minutes (`runs/pclk_eco.rst`).
-To rebuild release 1.2, check out 9e8c519 in a clean clone and run `make
-signoff`.
-
-Release 1.1 is commit 54ddd0d, on the RTL frozen at ed0f75f, and a drop-in
-for release 1.0 on `clk`, with a `pclk` arrival 0.248 ns later at ss. `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of 90d1c35 gave SIGNOFF
-PASS, and `signoff run signoff/puffin_vld.toml --release` on that build at
-54ddd0d gave SIGNOFF PASS with 30 checks passed in 30.4 minutes
-(`runs/release_1_1.rst`). To rebuild release 1.1, check out 54ddd0d in a
-clean clone and run `make signoff`.
-
-Release 1.0 is commit dc39ffd, on the RTL frozen at d7ec242. `make signoff`
-from a clean checkout of 834e947 gave SIGNOFF PASS
-(`runs/signoff_closure.rst`), and `signoff run signoff/puffin_vld.toml
---release` on that build at dc39ffd gave SIGNOFF PASS with 30 checks passed
-in 34.7 minutes (`runs/release.rst`). To rebuild release 1.0, check out
-dc39ffd in a clean clone and run `make signoff`; its figures are in the
-README of that commit.
+Release 1.3 is commit 9817414, release 1.2 9e8c519, release 1.1 54ddd0d and
+release 1.0 dc39ffd. Releases 1.2 and 1.3 were ECO stages on the routed
+databases of the release before, whose scripts, patches and configurations
+stay in those commits. Each rebuilds by `make signoff` in a clean clone of
+its commit, and `make release-1.3` on main builds the release 1.3 DEF that
+way for the frozen check of release 2.0. Their sign-off and release runs are
+in `runs/flag_eco.rst`, `runs/pclk_eco.rst`, `runs/release_1_1.rst`,
+`runs/power_recovery.rst`, `runs/signoff_closure.rst` and `runs/release.rst`.
 
 Status
 ------
 
-The RTL of releases 1.1 and 1.2 is frozen at commit ed0f75f, and that of
-release 1.0 at d7ec242. Release 1.3 keeps `rtl/` at ed0f75f and carries its
-one RTL change as `eco/flag_rtl.patch`, for two reasons: the four-state
-check left the FLAG of an undecoded plane out, and review S1 showed that a
-plane decoded at a smaller size leaves words unwritten. Later RTL changes need a reason from
-a report, a review or a failing test. The outline at the freeze is a die of
-3320.28 x 1672.80 um (5.554 mm2) around a core of 3300.04 x 1651.04 um
-(5.448 mm2), 46.6% utilized at the floorplan by the scan netlist, its taps
-and the macros.
+The RTL of release 2.0 is frozen at commit 4eb85d9, which rolled in the
+function of release 1.3 and added the revision wrapper, for those two
+reasons. That of releases 1.1 to 1.3 was frozen at ed0f75f (with
+`eco/flag_rtl.patch` for 1.3) and that of release 1.0 at d7ec242. Later RTL
+changes need a reason from a report, a review or a failing test. The outline
+is a die of 3320.28 x 1672.80 um (5.554 mm2) around a core of 3300.04 x
+1651.04 um (5.448 mm2), 46.4% utilized at the floorplan by the scan netlist,
+its taps and the macros.
 
 Closed:
 
 - Specification, interface, unit notes and the review table, with a test or
-  run for every finding, the findings on the signed-off layout and its
-  hand-off included.
+  run for every finding, the five findings of the release 2.0 review (T1 to
+  T5) included.
 - Reference model and test cases, every unit at full size with all nine
   macros, and the IHP reference synthesis.
 - Testbench with twelve runs, all passing on RTL, on both synthesized
   netlists and on the routed netlist from random starts; coverage and
-  mutants above their bars.
+  mutants above their bars. The testbench lock holds the release 1.3 bench
+  in its rolled-in form.
 - Layout by make from a clean checkout to a routed, filled and merged GDS,
-  with every clock gate at the centre of its sinks, the clock tree built to
-  the insertion target of release 1.0, a slew limit derived from the library
-  and the measured estimates, idle hold buffers taken out in the ECO and NPC
-  notches mended there, and a whole sign-off in both modes that gave SIGNOFF
-  PASS at the specification's corner for power and IR drop, with the goals
-  of release 1.2.
-- Power recovery of release 1.1: 78.5 to 61.3 mW at ss, clock power 8.81 to
-  7.41 mW and placed cells 52,932 to 45,395, with every timing figure of
-  release 1.0 kept (`runs/power_recovery.rst`).
-- The `pclk` tree ECO of release 1.2 on the routed 1.1 database, the mean
-  `pclk` arrival back within the windows of release 1.0 (`runs/pclk_eco.rst`).
-- The FLAG ECO of release 1.3 on the routed 1.2 database: the fan-in cones of
-  the three decoded markers, the FLAG error register, the bitplane unit's
-  gate enable and `prdata[0]` copied from the synthesis of the patched RTL
-  (93 cells, 13 buffers at far sources, 3 marker flops on a scan chain), 34
-  dead cells swept, every other cell in place, the layout proved equal to the
-  patched RTL, and every figure of release 1.2 kept (`runs/flag_eco.rst`).
-  The patched bench fails on the release 1.2 RTL at exactly the 30 moved
-  expectations (`make flag-moved`), and CI runs the patched copy beside the
-  released one.
-- The findings of the release 1.2 review: the ECO stage's npc.2 check seen
-  failing on a doctored tree, the cause of the compare points that the rtl
-  check leaves to random cycles (the SAT step's limits and a time-out, not
-  register names; patience 2 in the release 1.3 configuration), and the IHP
-  mutant survivor in the top store's read enable proved to change no output
-  (`make prove-top-store`).
+  with every clock gate at the centre of its sinks, the `clk` tree built to
+  the insertion target of release 1.0, the `pclk` tree built by the flow on
+  the structure of release 1.2 to the windows of release 1.0, spare clusters
+  on a lattice for 170 um added after the tree, and a whole sign-off in
+  both modes that gave SIGNOFF PASS with the goals of release 2.0.
+- Spares: 122 complete clusters, every logic cell within 188.9 um of one,
+  gates tied with open outputs, flops in the scan chains behind a clock gate
+  that a metal change opens, a spare report that fails on bad inputs, and
+  the capacity of the spares worked on paper for the release 1.3 change.
+- Revision byte: eight tie cells beside the APB read data registers, and a
+  metal-only trial that sets 0x03 with every cell, fill cell and other net
+  held (frozen with base layers, DRC, LVS, equivalence, ID read), beside a
+  trial that puts a pair of spare inverters into a net.
+- Every scan chain ends on a flop with a reset, and the four-state check
+  passes on the routed netlist.
 - Hand-off views by make, each file a target of its own, with an own check
   of the Liberty views against the block's timing; the port record of every
-  macro and clock gate; integration notes for the SoC.
+  macro, clock gate, revision cell and spare cluster; integration notes for
+  the SoC.
 - The IHP reference on every function and logic check that a synthesized
   netlist allows, and the project's own checks: four-state simulation, scan
   shift through all eight chains and the IHP netlist against sky130.
+- Releases 1.0 to 1.3 as before, each rebuilding from its own commit.
 
 Open:
 
+- The release 1.3 change does not fit on the spares of release 2.0. Worked
+  on paper, it maps onto 154 spare cells from 15 clusters and needs spares
+  up to 504 um from its cones, where 400 um is the limit. The clusters hold
+  one `a21oi` in ten spare gates, and few stand near the bitplane unit. The
+  layout note states the largest change each unit takes (13 to 54 cells of
+  that mix within 200 um, 27 to 102 within 400 um).
+- The spare flops on `clk` are not free-running, as the plan asks, but
+  behind a clock gate that `scan_en` enables: a free-running spare tree cost
+  2.9 mW of clock power, and the goal of 8.0 mW left 0.6 mW. Opening the
+  gate for a fix is a metal change that no trial has made.
+- The spares are placed after the clock tree, not after global placement as
+  the plan asks, since with them in place the builder's `clk` tree came out
+  0.5 to 1.8 ns later than the target allows. Their clusters take the free
+  row sites next to their points.
+- Setup at ss is +0.533 ns against +0.705 ns in release 1.3, since the
+  placement and tree repair margins were lowered (0.3 to 0.1 and 0 ns) to
+  keep the base with its spares under 48,000 placed cells. Removal and
+  recovery keep +0.163 and +2.732 ns against +0.208 and +4.201.
 - The VLC, DC, tile and scan tables are generated stand-ins of the real
   VC-1 tables, which were not at hand. The hardware reads them through its
   generators, so the real tables drop in, but until then the block does not
@@ -200,14 +187,10 @@ Open:
 - A mutant of release 1.0 survived on sky130 (a stuck compare of the
   top-store writer, now in the enable of each slot word's gate). A test
   drives its path, and by reasoning it changes no output, but that is not
-  proved (Verification plan, "Mutants"). The release 1.1 to 1.3 draws did
-  not take it.
-- No mutant of sign-off's draw fell in the new marker logic of release 1.3.
+  proved (Verification plan, "Mutants"). Later draws did not take it.
+- No mutant of sign-off's draw fell in the marker logic of release 1.3.
   Hand mutants there were caught but for a marker set one cycle late, which
-  by reasoning no port can see (`runs/flag_eco.rst`).
-- The four-state check of release 1.3 reads the synthesis of the patched
-  RTL, not the layout netlist, whose scan outputs follow chain flops without
-  reset and are unknown after reset (checks note).
+  by reasoning no port can see (`runs/flag_eco.rst` at 9817414).
 - At 2 lanes with a quantizer change at every block, the block turnaround
   reaches 7 cycles. The built configuration has 4 lanes and reaches 5 in that
   sequence (Back end note, cycle tables).
@@ -216,30 +199,24 @@ Open:
 - The Liberty views come from the router's timer, which reads the hold of
   `pwrite` at ss 30 ps above OpenSTA. The view check allows the views 50 ps
   of pessimism and 20 ps of optimism (*Hand-off views* in `runs/`).
-- The insertion target can only add delay, and the `pclk` tree of release
-  1.2 is fixed edits on the 1.1 layout, so a new base release that builds
-  its trees afresh has no `pclk` target until one is added to the flow.
 - The `pclk` registers are clocked apart on purpose: the commit holding
-  registers come 0.20 ns after the others on average at ss, which makes the
-  worst clock skew of the block 0.240 ns (`pclk`, ss).
-- The hold repair of both ECO stages had nothing to do on their release
-  layouts. The `pclk` stage's repair was seen to work in a trial with a
-  raised margin; that of the FLAG stage was not seen to act.
-- The capacitance margin supported by the release 1.1 layout is 17%. The flow
-  keeps 20% until the next base release.
-- The rtl check leaves some compare points to random cycles: 2,393 of 24,283
-  in the first release 1.3 sign-off, which ran without patience, and 195 in
-  the release 1.3 sign-off, with patience 2.
-  About 190 of them (the lane products above all) stay open at any effort
-  tried.
+  registers come one stage after the others, which makes the `pclk` port
+  registers lie up to 167 ps from the mean at ss.
+- The pclk aim was settled on a routed trial of the release 1.3 placement.
+  On the 2.0 base sign-off read 1.405 / 0.486 ns against estimates of 1.413
+  / 0.503 ns, inside the windows, so the fixed values stand.
+- The rtl check leaves some compare points to random cycles (about 190 at
+  any effort tried, the lane products above all).
 - The RTL of release 1.0 and that of releases 1.1 and 1.2 are proved equal
   (`make equiv-releases`) only through netlists made for the proof, with the
   1.1 SRAM wrappers on both sides, so the SRAM port gates are outside the
   proof (`runs/power_recovery.rst`, "Function").
-- Repeated code: `eco/final.tcl` and `eco/flag_final.tcl` repeat
-  `flow/final.tcl`, part of `eco/flag_eco.tcl` repeats `eco/pclk_tree.tcl`,
-  and `tools/releases_tools.mk` repeats job lines of `tools/tools.mk`,
-  because the scripts of released stages stay unchanged.
+- Repeated code: `tools/releases_tools.mk` repeats job lines of
+  `tools/tools.mk`; the delay cells that `flow/pclk_tree.tcl` and
+  `flow/spares.tcl` put ahead of a tree repeat the insertion target of
+  `flow/cts.tcl`; the ID bench of the trial (`trial/id_read_tb.sv`) repeats
+  the block's instance and APB read of the locked benches.
+- The locked limits were not found to misstate the requirements.
 
 Building and testing
 --------------------
@@ -250,10 +227,10 @@ The test command, which the landing checks run, is:
 
 It runs the model tests, synthesis and the layout through placement with
 its floorplan, scan and constraint checks, the bench on RTL for both kits with
-coverage and mutants for sky130, the same on the patched copy of release 1.3
-with its model tests and `make flag-moved`, the equivalence check of the
-placed netlist, the early sign-off of both configurations and the four-state
-check. It took 7.7 minutes on 15 cores in a fresh clone of a7c9db6.
+coverage and mutants for sky130, the equivalence check of the placed
+netlist, the early sign-off of both configurations and the four-state check.
+It took 6.0 minutes on 15 cores at the first landing of release 2.0
+(4eb85d9), in the working checkout.
 
 Other targets:
 
@@ -261,30 +238,24 @@ Other targets:
 | --- | --- |
 | `make synth`, `make synth-ihp` | the sky130 and IHP netlists |
 | `make place` | the placed sky130 design and its picture |
-| `make route` | clock trees, routing, fill, the final database, DEF and merged GDS of release 1.1 |
-| `make eco` | the `pclk` tree ECO of release 1.2 on that database, with its final database, DEF and merged GDS |
-| `make eco-frozen` | sign-off's frozen check of the `pclk` ECO's placement before its route |
-| `make patched` | the copy of `rtl/`, `model/`, `tests/`, `tb/` and `tables/` in `build/flag_eco/` with the patches of release 1.3 applied |
-| `make synth-flag`, `make synth-flag-ihp` | the sky130 and IHP netlists of the patched RTL |
-| `make flag-eco` | the FLAG ECO of release 1.3 on the release 1.2 database, with its final database, DEF and merged GDS |
-| `make flag-frozen` | sign-off's frozen check of the FLAG ECO's placement before its route |
-| `make flag-equiv` | the layout netlist of release 1.3 against the patched RTL |
+| `make route` | clock trees, spare clusters, routing, fill, the final database, DEF and merged GDS of the release layout |
 | `make handoff` | every hand-off view, listed below |
-| `make signoff` | every level from a clean checkout to GDS, both ECOs included, then the sign-off of release 1.3 and of its IHP reference and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 run |
-| `make signoff-ihp`, `make signoff-ihp-flag` | the IHP reference of the released RTL and of release 1.3 on the function and logic checks |
-| `make xcheck`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state, scan shift, IHP against sky130) |
-| `make flag-checks` | the four-state check and the IHP comparison of release 1.3, on the patched benches |
-| `make flag-moved` | the patched bench on the release 1.2 RTL, passing only where exactly the listed expectations fail |
-| `make test-model-flag`, `make bench-flag` | the model tests and the bench, coverage and mutant checks of the patched copy |
+| `make signoff` | every level from a clean checkout to GDS and the release 1.3 DEF, then the sign-off of release 2.0 and of its IHP reference and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 run |
+| `make release-1.3` | the final DEF of release 1.3, built by its own Makefile from a copy of its commit |
+| `make signoff-ihp` | the IHP reference on the function and logic checks |
+| `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) |
+| `make spare-report`, `make spare-capacity` | the spare rules and density on the release layout, and the release 1.3 change worked onto the spares |
+| `make check-floorplan-1.3` | the floorplan checks on the release layout, with the macro places and orientations of release 1.3 |
+| `make trial-revision`, `make trial-spare-pair`, `make trial-checks` | the metal-only trial edits on the release layout and their checks (frozen with base layers, DRC, LVS, equivalence, ID reads), outside the release sign-off |
 | `make prove-top-store` | the proof that the IHP top store's read during writes changes no output of the prediction unit |
 | `make check-views`, `make check-port-record` | the Liberty views against the block's timing, and the port record against the netlists |
 | `make sram-report` | SRAM pin and clock gate enable slack, and every SRAM input's slew against 0.5 ns, failing above it |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
-| `make equiv-releases` | the RTL of release 1.0 against the present RTL, through netlists made for the proof |
+| `make equiv-releases` | the RTL of release 1.0 against the present RTL, through netlists made for the proof; it held for releases 1.1 and 1.2 and was not run since, as release 1.3 changed the function |
 | `make gate-duty`, `make gate-flops` | the enable duty of every clock gate on the workload run, and the flops behind each gate |
 | `make exception-report` | the endpoints under each timing exception, by group and mode |
 
-Hand-off views of release 1.3, from `8_final`, in `build/puffin_vld/handoff/`:
+Hand-off views of release 2.0, from `6_final`, in `build/puffin_vld/handoff/`:
 
 | File | Target |
 | --- | --- |
@@ -295,7 +266,7 @@ Hand-off views of release 1.3, from `8_final`, in `build/puffin_vld/handoff/`:
 | `puffin_vld_ss_100C_1v60.spef`, `puffin_vld_tt_025C_1v80.spef`, `puffin_vld_ff_n40C_1v95.spef` | `make handoff-spef` |
 | `puffin_vld_func.sdc`, `puffin_vld_shift.sdc` | `make handoff-sdc` |
 | `puffin_vld_func_ss_100C_1v60.lib`, `puffin_vld_func_tt_025C_1v80.lib`, `puffin_vld_func_ff_n40C_1v95.lib`, `puffin_vld_shift_ss_100C_1v60.lib`, `puffin_vld_shift_ff_n40C_1v95.lib` | `make handoff-lib` |
-| `puffin_vld_ihp.v` (IHP reference synthesis of the patched RTL) | `make handoff-ihp` |
+| `puffin_vld_ihp.v` (IHP reference synthesis) | `make handoff-ihp` |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in the
@@ -308,11 +279,11 @@ Contents
 
 | Folder | Content |
 | --- | --- |
-| `rtl/` | the RTL, one module a file; `rtl/sky130/` and `rtl/ihp/` hold the memory and clock-gate wrappers of each kit |
+| `rtl/` | the RTL, one module a file; `rtl/sky130/` and `rtl/ihp/` hold the memory, clock-gate and revision wrappers of each kit |
 | `tb/` | the top-level testbench and the benches of the own checks |
 | `model/`, `tests/` | the reference model, its tests and the case generator with its cases |
-| `eco/` | the ECO stages of releases 1.2 and 1.3, and the patches of release 1.3 |
-| `designs/` | the design descriptions of the IHP reference and of the patched copy |
+| `trial/` | the metal-only trial stage and its bench |
+| `designs/` | the design description of the IHP reference |
 | `tables/` | the VLC, tile and scan tables with their generator |
 | `constraints/` | SDC by mode |
 | `flow/` | the layout scripts by stage |
