@@ -110,9 +110,9 @@ against the base DEF. drc and lvs read the trial's own DEF and GDS.
 ================================ ============================ ============================
 Check                            revision                     spare_pair
 ================================ ============================ ============================
-frozen                           PASS, 5 of 5                 PASS, 5 of 5
-drc                              running at this commit       running at this commit
-lvs                              running at this commit       running at this commit
+frozen                           PASS, 5 of 5, 192 s          PASS, 5 of 5, 188 s
+drc                              PASS, 3 of 3, 1742 s         PASS, 3 of 3, 1709 s
+lvs                              PASS, 12 of 12, 881 s        PASS, 12 of 12, 879 s
 equivalence                      EQUIVALENT against the 0x03  EQUIVALENT against ``rtl/``
                                  copy (about 30 s)            (about 20 s)
 equivalence, must fail           NOT-EQUIVALENT against
@@ -204,7 +204,7 @@ Not checked
   runs in two calls once the edits are made. Two calls started together
   both wrote the base copy's sum, and one of them failed on a missing file.
 * The first run of the trial's sign-off stopped when the disk filled up,
-  and ran again.
+  and ran again, the two edits side by side in two make calls.
 
 How to run
 ----------
