@@ -40,6 +40,7 @@ release 1.3 sign-off, PASS  ed0f75f+ 33fc93e  routed 36,063 0.705  0     0.079 0
 release 1.3, PASS           ed0f75f+ 9817414  routed 36,063 0.705  0     0.079 0        0    2,593,109 (47.6%)
 2.0 base, own spare tree    4eb85d9  8656e87  routed 36,332 0.443  0     0.081 1        0    2,606,298 (47.8%)
 release 2.0 sign-off, PASS  4eb85d9  7f93182  routed 36,332 0.533  0     0.074 1        0    2,607,245 (47.9%)
+release 2.0, PASS           4eb85d9  ae25f15  routed 36,332 0.533  0     0.074 1        0    2,607,245 (47.9%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last row is the present flow. The rows of release 2.0 are the new base
@@ -48,7 +49,8 @@ whole sign-off of the base whose spare flops had a free-running tree of
 their own, which failed the clock power goal (10.59 mW against 8.0) and
 the record check, whose rows were still those of release 1.1. The second is
 ``make signoff`` from a clean checkout of 7f93182, with the spare flops
-behind a clock gate. Cells are
+behind a clock gate, and the third the release run on its build at
+ae25f15. Cells are
 those of synthesis. The rows of release 1.3 are the FLAG ECO
 on the release 1.2 database (``flag_eco.rst``), with the RTL of ed0f75f and
 ``eco/flag_rtl.patch`` (ed0f75f+) and the cells of the patched synthesis.

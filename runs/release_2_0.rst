@@ -90,8 +90,20 @@ are those of 7f93182.
 Release run
 -----------
 
-The release run, ``signoff run signoff/puffin_vld.toml --release`` on the
-build of this sign-off at the commit of these notes, comes after them.
+``signoff run signoff/puffin_vld.toml --release -j 8`` on the build of
+this sign-off at ae25f15, the commit of the release notes, judged the same
+layout with the release bars, nothing open::
+
+    PASS  drc          3 of 3 items passed, 2038 s
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 34.1 minutes, beside the two sign-off runs of the metal-only trial,
+and every figure equals that of the sign-off run (setup +0.533 ns, hold
++0.074 ns, power 61.728 mW, clock power 7.718 mW, 47,677 placed cells).
+Release 2.0 is commit ae25f15. The landing checks (``make ci``) passed in
+a fresh clone of ae25f15 in 8.1 minutes.
 
 What failed or went unchecked
 -----------------------------

@@ -14,7 +14,7 @@ synthesized only.
 Targets
 -------
 
-The sky130 block is signed off at release 2.0, a new base layout with spare
+The sky130 block is signed off at release 2.0 (commit ae25f15), a new base layout with spare
 cells and a metal-programmable revision byte that is a drop-in for release
 1.3 (plan section *Release 2.0*). Release 1.3's function is rolled into
 `rtl/`, `model/`, `tests/` and `tb/`. The release 2.0 sign-off, `make signoff
@@ -74,7 +74,7 @@ Releases
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 2.0 | this commit | 4eb85d9 | new base: release 1.3 rolled in, 122 spare clusters, revision byte of eight tie cells, `pclk` tree built by the flow, chains ending on flops with a reset | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.486 ns |
+| 2.0 | ae25f15 | 4eb85d9 | new base: release 1.3 rolled in, 122 spare clusters, revision byte of eight tie cells, `pclk` tree built by the flow, chains ending on flops with a reset | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.486 ns |
 | 1.3 | 9817414 | ed0f75f with `eco/flag_rtl.patch` | FLAG of an undecoded plane defined, ID 0x50560101, by a functional ECO on the 1.2 layout | 61.3 mW | 45,453 | 3.782 / 1.424 ns | 1.433 / 0.494 ns |
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
@@ -94,8 +94,10 @@ that they shift with the chains and draw no clock power in the functional
 mode; a fix that takes one must also move that gate's enable to a tie's HI
 output, a metal change. `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of 7f93182 gave SIGNOFF PASS with the goals of release 2.0, and
-the release run, `signoff run signoff/puffin_vld.toml --release` on that
-build at the commit of these notes, follows (`runs/release_2_0.rst`). The first
+`signoff run signoff/puffin_vld.toml --release` on that build at ae25f15
+gave SIGNOFF PASS with 31 checks passed, the record check among them (17
+of 17), in 34.1 minutes, with every figure equal to the sign-off run
+(`runs/release_2_0.rst`). The first
 attempt of the sign-off stopped on a full disk after the build; it ran
 again in the same checkout, from the sign-off step, and the own checks
 from the SRAM report on ran at fdd989d, whose SRAM report takes the spare
@@ -229,8 +231,7 @@ It runs the model tests, synthesis and the layout through placement with
 its floorplan, scan and constraint checks, the bench on RTL for both kits with
 coverage and mutants for sky130, the equivalence check of the placed
 netlist, the early sign-off of both configurations and the four-state check.
-It took 6.0 minutes on 15 cores at the first landing of release 2.0
-(4eb85d9), in the working checkout.
+It took 8.1 minutes on 15 cores in a fresh clone of ae25f15.
 
 Other targets:
 
