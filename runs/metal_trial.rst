@@ -12,7 +12,11 @@ simulation. Neither trial is a release.
 The stage
 ---------
 
-``trial/trial.mk`` runs each edit in three steps:
+``trial/trial.mk`` runs each edit in three steps. The scripts of steps 1
+and 2, the rectangle reader and the DEF comparison have since moved to
+``eco/`` (``metal_route.tcl``, ``splice_def.py``, ``def_rects.py``,
+``def_diff.py``, ``def_text.py``), where the release 2.1 ECO uses them too,
+and the trial calls them from there.
 
 1. A scratch router session (``trial/trial_route.tcl``) reads the base DEF,
    makes the edit from an edit file, and turns every other signal net into
@@ -78,7 +82,8 @@ What held and what moved
 
 Base: the release 2.0 layout (``6_final.def`` of the flow of d27a740, the
 same DEF as that of the release sign-off from a clean checkout of 7f93182,
-sha256 f8f0b2d0...), 466,811 components and 47,315 nets. ``def_diff.py``
+sha256 f8f0b2d0afcd56576bd7bc337ec1ce4efd9fa6371863006c60e9357454388264),
+466,811 components and 47,315 nets. ``def_diff.py``
 found BLOCKAGES, COMPONENTS, PINS, SPECIALNETS, VIAS, NONDEFAULTRULES and
 the head of the file unchanged in both trials, and 47,313 nets held.
 

@@ -3,8 +3,11 @@
 
 import argparse
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 
 from def_text import read_sections, net_entries, net_name
 

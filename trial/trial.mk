@@ -10,7 +10,8 @@ TRIAL_JOBS   ?= 4
 TRIAL_COPY    = $(TRIAL)/base
 TRIAL_START   = $(TRIAL_COPY)/6_final.def
 TRIAL_VIEWS   = $(TRIAL_COPY)/views
-TRIAL_ENV     = TRIAL_BASE=$(TRIAL_START) TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_RECTS=$(TRIAL_COPY)/rects.txt
+TRIAL_ENV     = TRIAL_BASE=$(TRIAL_START) TRIAL_VIEWS=$(TRIAL_VIEWS) \
+                METAL_BASE=$(TRIAL_START) METAL_VIEWS=$(TRIAL_VIEWS) METAL_RECTS=$(TRIAL_COPY)/rects.txt
 TRIAL_LEFS    = $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(TRIAL_VIEWS)/$(sram).lef)
 TRIAL_FILES   = 6_final.def 6_final.v 6_final.sdc 6_final_slow.spef 6_final_fast.spef
 
@@ -20,11 +21,11 @@ TRIAL_FILES   = 6_final.def 6_final.v 6_final.sdc 6_final_slow.spef 6_final_fast
 $(TRIAL)/base.sum: FORCE
 	$(call sum_of,$(addprefix $(TRIAL_BASE)/,$(TRIAL_FILES)) $(TRIAL_BASE)/views/done $(wildcard $(TRIAL_BASE)/hints/*),$(TRIAL_BASE))
 
-$(TRIAL_COPY)/done: $(TRIAL)/base.sum trial/def_rects.py
+$(TRIAL_COPY)/done: $(TRIAL)/base.sum eco/def_rects.py
 	rm -rf $(TRIAL_COPY) && mkdir -p $(TRIAL_COPY)
 	cp $(addprefix $(TRIAL_BASE)/,$(TRIAL_FILES)) $(TRIAL_COPY)/
 	cp -rL $(TRIAL_BASE)/views $(TRIAL_BASE)/hints $(TRIAL_COPY)/
-	python3 trial/def_rects.py $(TRIAL_START) -o $(TRIAL_COPY)/rects.txt
+	python3 eco/def_rects.py $(TRIAL_START) -o $(TRIAL_COPY)/rects.txt
 	touch $@
 
 $(TRIAL_COPY)/spares.txt: $(TRIAL_COPY)/done
@@ -46,13 +47,13 @@ $(TRIAL)/models/%.v: $(SKY_KIT)/sky130_sram_macros/verilog/%.v
 # EDIT, ROUTE AND SPLICE
 # $(1): edit, $(2): its edit file.
 define trial_edit
-$(TRIAL)/$(1)/route.def: $(TRIAL_COPY)/done $(2) trial/trial_route.tcl
+$(TRIAL)/$(1)/route.def: $(TRIAL_COPY)/done $(2) eco/metal_route.tcl
 	@mkdir -p $(TRIAL)/$(1)
-	$(TRIAL_ENV) TRIAL_OUT=$(TRIAL)/$(1) TRIAL_EDIT=$(2) $$(call check_layout,trial/trial_route.tcl,$(TRIAL)/$(1)/route.log)
-	grep '^trial:' $(TRIAL)/$(1)/route.log
+	$(TRIAL_ENV) METAL_OUT=$(TRIAL)/$(1) METAL_EDIT=$(2) $$(call check_layout,eco/metal_route.tcl,$(TRIAL)/$(1)/route.log)
+	grep '^metal:' $(TRIAL)/$(1)/route.log
 
-$(TRIAL)/$(1)/trial.def: $(TRIAL)/$(1)/route.def trial/splice_def.py trial/def_text.py
-	python3 trial/splice_def.py --base $(TRIAL_START) --route $$< --nets $(TRIAL)/$(1)/edited_nets.txt \
+$(TRIAL)/$(1)/trial.def: $(TRIAL)/$(1)/route.def eco/splice_def.py eco/def_text.py
+	python3 eco/splice_def.py --base $(TRIAL_START) --route $$< --nets $(TRIAL)/$(1)/edited_nets.txt \
 	    --drc $(TRIAL)/$(1)/route_drc.rpt -o $$@.new
 	mv $$@.new $$@
 
@@ -67,8 +68,8 @@ $(TRIAL)/$(1)/trial.gds: $(TRIAL)/$(1)/trial.def flow/gds.py
 	    || { tail -30 $(TRIAL)/$(1)/gds.log; exit 1; }
 	tail -1 $(TRIAL)/$(1)/gds.log
 
-$(TRIAL)/$(1)/moved.txt: $(TRIAL)/$(1)/trial.def trial/def_diff.py trial/def_text.py
-	python3 trial/def_diff.py --base $(TRIAL_START) --trial $$< --edited $(TRIAL)/$(1)/edited_nets.txt > $$@.new \
+$(TRIAL)/$(1)/moved.txt: $(TRIAL)/$(1)/trial.def eco/def_diff.py eco/def_text.py
+	python3 eco/def_diff.py --base $(TRIAL_START) --edit $$< --edited $(TRIAL)/$(1)/edited_nets.txt > $$@.new \
 	    || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
 	cat $$@
@@ -94,7 +95,7 @@ trial-surrogate: $(TRIAL)/surrogate/done
 # SPARE INVERTER PAIR
 # A data net with slack to spare, whose driver and load sit beside one
 # cluster of spare cells, gets two of the cluster's inverters in series.
-$(TRIAL)/spare_pair/candidates.txt: $(TRIAL_COPY)/spares.txt trial/spare_pair.py trial/def_text.py
+$(TRIAL)/spare_pair/candidates.txt: $(TRIAL_COPY)/spares.txt trial/spare_pair.py eco/def_text.py
 	@mkdir -p $(@D)
 	python3 trial/spare_pair.py candidates --def $(TRIAL_START) --spares $(TRIAL_COPY)/spares.txt -o $@
 

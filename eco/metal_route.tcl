@@ -1,9 +1,9 @@
 source flow/config.tcl
-set base   $::env(TRIAL_BASE)
-set views  $::env(TRIAL_VIEWS)
-set out    $::env(TRIAL_OUT)
-set edit   $::env(TRIAL_EDIT)
-set rects  $::env(TRIAL_RECTS)
+set base   $::env(METAL_BASE)
+set views  $::env(METAL_VIEWS)
+set out    $::env(METAL_OUT)
+set edit   $::env(METAL_EDIT)
+set rects  $::env(METAL_RECTS)
 
 # SCRATCH SESSION
 # The base is read from its DEF, since the router stops on the routed
@@ -25,11 +25,11 @@ set edited {}
 proc find_iterm {inst_name pin} {
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} {
-        error "trial: no instance $inst_name"
+        error "metal: no instance $inst_name"
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-        error "trial: no pin $inst_name/$pin"
+        error "metal: no pin $inst_name/$pin"
     }
     return $iterm
 }
@@ -44,7 +44,7 @@ proc detach_pin {inst_name pin} {
     set iterm [find_iterm $inst_name $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        error "trial: $inst_name/$pin has no net"
+        error "metal: $inst_name/$pin has no net"
     }
     note_net $net
     $iterm disconnect
@@ -57,7 +57,7 @@ proc attach_pin {inst_name pin net_name} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         if {[llength [$old getITerms]] > 1 || [llength [$old getBTerms]] > 0} {
-            error "trial: $inst_name/$pin is on [$old getName] already"
+            error "metal: $inst_name/$pin is on [$old getName] already"
         }
         note_net $old
         $iterm disconnect
@@ -75,9 +75,52 @@ proc move_pin {inst_name from to} {
     attach_pin $inst_name $to [detach_pin $inst_name $from]
 }
 
+proc net_of {inst_name pin} {
+    set net [[find_iterm $inst_name $pin] getNet]
+    if {$net eq "NULL"} {
+        error "metal: $inst_name/$pin has no net"
+    }
+    return [$net getName]
+}
+
+# A pin that must be on a known net before the edit, so that an edit never
+# lands on another base.
+proc expect_net {inst_name pin net_name} {
+    set found [net_of $inst_name $pin]
+    if {$found ne $net_name} {
+        error "metal: $inst_name/$pin is on $found, not on $net_name"
+    }
+    return $found
+}
+
+proc rewire {inst_name pin net_name} {
+    if {[[find_iterm $inst_name $pin] getNet] ne "NULL"} {
+        detach_pin $inst_name $pin
+    }
+    attach_pin $inst_name $pin $net_name
+}
+
+# SPARES TAKEN
+# Only spare gates and buffers may be taken, never a spare flop.
+set spares_used {}
+
+proc use_spare {inst_name} {
+    if {![regexp {^spare_\d+_(inv|nand2|nor2|nand3|nor3|a21oi|o21ai|o22ai|mux2|buf)_\d+$} $inst_name]} {
+        error "metal: $inst_name is not a spare gate or buffer"
+    }
+    if {[$::block findInst $inst_name] eq "NULL"} {
+        error "metal: no instance $inst_name"
+    }
+    if {[lsearch -exact $::spares_used $inst_name] >= 0} {
+        error "metal: $inst_name is taken twice"
+    }
+    lappend ::spares_used $inst_name
+    return $inst_name
+}
+
 source $edit
 if {[llength $edited] == 0} {
-    error "trial: the edit changes no net"
+    error "metal: the edit changes no net"
 }
 foreach name $edited {
     set net [$block findNet $name]
@@ -85,7 +128,7 @@ foreach name $edited {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    puts "trial: edited net $name, [llength [$net getITerms]] pins"
+    puts "metal: edited net $name, [llength [$net getITerms]] pins"
 }
 
 # HELD NETS
@@ -142,7 +185,7 @@ while {[gets $source line] >= 0} {
     set net [$block findNet $name]
     set layer [[$block getTech] findLayer $layer_name]
     if {$net eq "NULL" || $layer eq "NULL"} {
-        error "trial: patch of unknown net or layer: $line"
+        error "metal: patch of unknown net or layer: $line"
     }
     set swire [$net getFirstSWire]
     if {$swire eq "NULL"} {
@@ -152,16 +195,16 @@ while {[gets $source line] >= 0} {
     incr patches
 }
 close $source
-puts "trial: held $held nets as $boxes special shapes and $patches patches in [expr {[clock seconds] - $started}] s"
+puts "metal: held $held nets as $boxes special shapes and $patches patches in [expr {[clock seconds] - $started}] s"
 
 # ROUTE
 set_routing_layers -signal $signal_layers
 global_route -verbose
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
-puts "trial: routed in [expr {[clock seconds] - $started}] s"
+puts "metal: routed in [expr {[clock seconds] - $started}] s"
 
 # OUTPUTS
-# Only the edited nets are taken from this DEF into the trial's. The held
+# Only the edited nets are taken from this DEF into the edited DEF. The held
 # shapes go first, since DEF cannot write a patch of odd width as a special
 # wire, and the write stops on it.
 foreach net [$block getNets] {
@@ -174,5 +217,10 @@ foreach net [$block getNets] {
 }
 set channel [open $out/edited_nets.txt w]
 puts $channel [join $edited "\n"]
+close $channel
+set channel [open $out/spares_used.txt w]
+foreach name $spares_used {
+    puts $channel $name
+}
 close $channel
 write_def $out/route.def

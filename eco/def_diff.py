@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare a trial DEF with its base: what held and what moved."""
+"""Compare a metal-only edit's DEF with its base: what held and what moved."""
 
 import argparse
 import re
@@ -43,27 +43,27 @@ def wire_figures(wiring):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True)
-    parser.add_argument("--trial", required=True)
+    parser.add_argument("--edit", required=True)
     parser.add_argument("--edited", required=True, help="nets the edit may change, one a line")
     args = parser.parse_args()
 
     with open(args.edited) as handle:
         edited = {line.strip() for line in handle if line.strip()}
     base = read_sections(args.base)
-    trial = read_sections(args.trial)
+    edit = read_sections(args.edit)
     failures = []
 
     # SECTIONS BESIDE THE NETS
-    print("| section | entries | trial |")
+    print("| section | entries | edit |")
     print("|---|---|---|")
-    for name in sorted(set(base) | set(trial)):
+    for name in sorted(set(base) | set(edit)):
         if name == "NETS":
             continue
-        if name not in base or name not in trial:
+        if name not in base or name not in edit:
             failures.append(f"section {name} is in one file only")
             continue
         if name == "VIAS":
-            old, new = via_names(base[name]), via_names(trial[name])
+            old, new = via_names(base[name]), via_names(edit[name])
             changed = [via for via in old if old[via] != new.get(via)]
             added = sorted(set(new) - set(old))
             verdict = "same" if not changed and not added else f"{len(added)} added"
@@ -71,7 +71,7 @@ def main():
                 failures.append(f"vias changed: {' '.join(changed)}")
                 verdict = "changed"
         else:
-            verdict = "same" if base[name] == trial[name] else "changed"
+            verdict = "same" if base[name] == edit[name] else "changed"
             if verdict == "changed":
                 failures.append(f"section {name} changed")
         entries = len(base[name]) if name == "HEAD" else len(net_entries(base[name]))
@@ -79,14 +79,14 @@ def main():
 
     # NETS
     old_nets = {net_name(entry): split_net(entry) for entry in net_entries(base["NETS"])}
-    new_nets = {net_name(entry): split_net(entry) for entry in net_entries(trial["NETS"])}
+    new_nets = {net_name(entry): split_net(entry) for entry in net_entries(edit["NETS"])}
     removed = sorted(set(old_nets) - set(new_nets))
     if removed:
         failures.append(f"nets removed: {' '.join(removed[:10])}")
     moved = sorted(name for name in new_nets if old_nets.get(name) != new_nets[name])
     held = len(new_nets) - len(moved)
     print()
-    print(f"nets: {len(old_nets)} in the base, {len(new_nets)} in the trial, {held} held, {len(moved)} changed")
+    print(f"nets: {len(old_nets)} in the base, {len(new_nets)} in the edit, {held} held, {len(moved)} changed")
     print()
     print("| net | pins | wires | layers before | layers after | vias after | length um before | after |")
     print("|---|---|---|---|---|---|---|---|")
