@@ -94,7 +94,7 @@ Opcode Name      Fields                                             Result
 0x6    BLOCK     see below                                          see below
 0x7    BITPLANE  ``[1:0]`` plane                                    see below
 0x8    FLAG      ``[1:0]`` plane, ``[28:16]`` macroblock index      see below
-0x9    STATUS    ``[1:0]`` counter                                  the counter
+0x9    STATUS    ``[1:0]`` counter, ``[2]`` clear (counter 0)         the counter
 others none      none                                               ``0xFFFFFFFF``
 ====== ========= ================================================== =============================
 
@@ -103,7 +103,11 @@ forgets the mode-3 escape field sizes, so that the next mode-3 escape reads
 them again. Every command after PICTURE uses the new set, and every command
 before it the old one, including blocks that are still being predicted or sent.
 
-STATUS returns one of four counters. They are cleared by the core reset only.
+STATUS returns one of four counters. The core reset clears all four. A STATUS
+of counter 0 with bit 2 set (a read-and-clear) returns the counter as any other
+STATUS does and clears it to 0 as the STATUS leaves the command queue, so that
+the sequencer can read the largest turnaround of each picture. Bit 2 is ignored
+for counters 1 to 3.
 
 ======= =============================================================
 Counter Meaning
@@ -125,6 +129,14 @@ high with ``res_ready`` low). A symbol counts as decoded in the cycle that
 consumes its bits, so an escape counts its second cycle at the end of a block
 and its first at the start. A BLOCK with no symbols in the stream (an inter block with
 ``ac_coded`` 0) is not counted.
+
+A turnaround is counted at the next block's first symbol. A turnaround that
+spans a read-and-clear (the block before the STATUS ends, the block after it
+begins) is therefore counted after the clear and lands in the new maximum. It
+is one cycle longer than the same turnaround between two adjacent blocks,
+because the STATUS leaves the queue between them. A count and a clear never
+fall in the same cycle, because a count needs the first symbol of a block and a
+STATUS leaves the queue at least one cycle apart from it.
 
 BLOCK command
 ~~~~~~~~~~~~~
@@ -335,7 +347,7 @@ completes with ``pslverr`` high, writes nothing and reads 0.
 ======= ========== ==== ========================================== ===========
 Address Name       Type Fields                                     Reset
 ======= ========== ==== ========================================== ===========
-0x000   ID         RO   ``0x50560101``                             
+0x000   ID         RO   ``0x50560102``                             
 0x004   SIZE       RW   ``[6:0]`` width in macroblocks (1 to 120),  ``0x00440078``
                         ``[22:16]`` height (1 to 68)
 0x008   CODING     RW   ``[1:0]`` ac_luma, ``[5:4]`` ac_chroma,     0
@@ -344,8 +356,16 @@ Address Name       Type Fields                                     Reset
                         busy
 ======= ========== ==== ========================================== ===========
 
-The low byte of ID counts the block's functional revisions. It is 1 from
-release 1.3, which defined the FLAG of an undecoded plane, and was 0 before.
+The low byte of ID counts the block's functional revisions.
+
+======== ======= ==========================================================
+ID       Release Change
+======== ======= ==========================================================
+50560100 1.0     first release
+50560101 1.3     FLAG of a plane not decoded since the last PICTURE or core
+                 reset returns 0x80000000
+50560102 2.1     read-and-clear of STATUS counter 0
+======== ======= ==========================================================
 
 AC coding sets are 0 high motion, 1 low motion, 2 mid rate, 3 high rate. DC set
 0 is low motion and 1 high motion. Width and height outside their ranges give
