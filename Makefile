@@ -20,7 +20,7 @@ SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
 IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
 
 .PHONY: all synth synth-ihp views floorplan place cts route handoff signoff ci-place check-floorplan check-floorplan-1.3 equiv early early-ihp clean FORCE
-all: route handoff synth-ihp
+all: eco-clear handoff synth-clear-ihp
 
 # CONTENT SUMS
 # Every stage depends on a sum of its inputs. The sum file is written again
@@ -92,7 +92,9 @@ export TOP
 export SDC
 
 # The release layout, which the views, the own checks and sign-off read.
-export FINAL := 6_final
+# The release layout: 7_final, the metal-only ECO of release 2.1 on the
+# routed base of release 2.0 (6_final).
+export FINAL := 7_final
 LAYOUT_INPUTS := flow/config.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
 
 define stage
@@ -140,7 +142,7 @@ route: $(SKY)/6_final.gds $(SKY)/6_final.png
 # the database, whose time stamp make checks, and read them.
 $(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
 
-$(SKY)/6_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
+$(SKY)/6_final.png $(SKY)/7_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
 	IMAGE_DEF=$(SKY)/$*.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/$*_image.log)
 
 # GDS
@@ -149,7 +151,7 @@ GDS_LEFS  := $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(SKY)/views/$(sram).lef)
 GDS_CELLS := $(SKY_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
              $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/gds/$(sram).gds)
 
-$(SKY)/6_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
+$(SKY)/6_final.gds $(SKY)/7_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
 	python3 flow/gds.py --def $(SKY)/$*.def --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/$*_gds.log 2>&1 \
 	    || { tail -30 $(SKY)/$*_gds.log; exit 1; }
@@ -162,12 +164,13 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: route handoff synth-ihp release-1.3
-	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-ihp
-	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) check-views check-port-record sram-report scan-sim check-floorplan-1.3 spare-report spare-capacity
-	$(MAKE) xcheck xcheck-routed compare-ihp prove-top-store
+signoff: eco-clear eco-paths handoff synth-clear synth-clear-ihp
+	signoff run signoff/puffin_vld_clear_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-ihp-clear
+	signoff run signoff/puffin_vld_ihp_clear_eco.toml --early $(CLEAR_IHP)/1_synth.v
+	$(MAKE) eco-base-moved check-views check-port-record sram-report scan-sim spare-report spare-used-trials
+	$(MAKE) clear-checks bench-moved-clear clear-equiv prove-top-store
+	$(MAKE) xcheck-routed $(CLEAR_CHECKS)
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
@@ -203,6 +206,7 @@ early-ihp: $(IHP)/1_synth.v
 clean:
 	rm -rf $(SKY) $(IHP)
 
+include eco/clear.mk
 include scripts/checks.mk
 include scripts/cells.mk
 include scripts/ihp.mk
@@ -214,7 +218,9 @@ include scripts/margins.mk
 include scripts/releases.mk
 include scripts/proofs.mk
 include scripts/spares.mk
+include scripts/bench_moved.mk
 include trial/trial.mk
+include eco/layout.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
@@ -234,6 +240,7 @@ bench-ihp: $(IHP)/1_synth.v
 ci: test-model
 	$(MAKE) ci-place synth-ihp
 	$(MAKE) bench
+	$(MAKE) test-model-clear bench-clear bench-moved-clear
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp
