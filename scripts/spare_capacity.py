@@ -285,6 +285,30 @@ def centroid(points):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
+# UNITS
+def unit_centroids(cells, units, path):
+    """Centroid of each unit's placed logic cells, from cells name -> (master, position)."""
+    middles = {}
+    for unit in units:
+        points = [position for name, (master, position) in cells.items()
+                  if name.startswith(unit + ".") and position and logic_cell(master)]
+        if not points:
+            raise InputError(f"{path}: no placed cell of {unit}")
+        middles[unit] = centroid(points)
+    return middles
+
+
+def spares_within(spares, unit, middle, radius):
+    """Spares within radius of a unit's centroid, and their count by kind.
+    The flops of the APB cluster count for u_apb only, since they run on pclk."""
+    near = [spare for spare in spares if distance(spare["position"], middle) <= radius]
+    available = Counter(spare["kind"] for spare in near)
+    pclk_flops = available.pop("pclk flop", 0)
+    if unit == "u_apb":
+        available["flop"] += pclk_flops
+    return near, available
+
+
 # RELEASE 1.3 CHANGE
 def added_cells(before_path, after_path):
     before = read_components(before_path)
@@ -614,20 +638,11 @@ def main():
     print()
 
     # CAPACITY BY UNIT
-    # The flops of the APB cluster count for u_apb only, since they run on pclk.
-    middles = {}
-    for unit in UNITS:
-        points = [position for name, (master, position) in base.items()
-                  if name.startswith(unit + ".") and position and logic_cell(master)]
-        if not points:
-            raise InputError(f"{base_path}: no placed cell of {unit}")
-        middles[unit] = centroid(points)
+    middles = unit_centroids(base, UNITS, base_path)
     for radius in (options.reach, options.far):
         rows = []
         for unit in UNITS:
-            near = [spare for spare in spares if distance(spare["position"], middles[unit]) <= radius]
-            available = Counter(spare["kind"] for spare in near)
-            available["flop"] += available.pop("pclk flop", 0) if unit == "u_apb" else 0
+            near, available = spares_within(spares, unit, middles[unit], radius)
             change, limit = largest_change(available, total_need, len(added))
             rows.append([unit, "({:.0f}, {:.0f})".format(*middles[unit]), len({s["cluster"] for s in near})]
                         + [available.get(kind, 0) for kind in GATE_KINDS]

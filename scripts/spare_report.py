@@ -4,9 +4,11 @@ import argparse
 import fnmatch
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import numpy
+
+import spare_capacity as capacity
 
 GATE_KINDS = ["inv", "nand2", "nor2", "nand3", "nor3", "a21oi", "o21ai", "o22ai", "mux2", "buf"]
 CONTENTS = {
@@ -28,6 +30,7 @@ SCAN_FLOP = re.compile(r"__s[a-z]*df[a-z]*_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 SPARE_GATE = "clk_spare_gate"
 TIE = LIBRARY + "conb_1"
+CAPACITY_RADII = (200.0, 400.0)
 
 
 class ReportError(Exception):
@@ -36,6 +39,7 @@ class ReportError(Exception):
 
 class Layout:
     def __init__(self, path):
+        self.path = path
         self.units = None
         self.cells = {}
         self.pins = defaultdict(dict)
@@ -104,6 +108,15 @@ class Layout:
     def centre(self, inst):
         x1, y1, x2, y2 = self.cells[inst]["box"]
         return (x1 + x2) / 2 / self.units, (y1 + y2) / 2 / self.units
+
+    def origin(self, inst):
+        x1, y1, _, _ = self.cells[inst]["box"]
+        return x1 / self.units, y1 / self.units
+
+    def in_use(self, inst):
+        """Output pins of inst whose net has at least one load."""
+        return [pin for pin, (direction, net) in sorted(self.pins[inst].items())
+                if direction == "OUTPUT" and net != "-" and self.loads.get(net)]
 
     def one_input(self, inst):
         inputs = [pin for pin, (direction, _) in self.pins[inst].items() if direction == "INPUT"]
@@ -213,6 +226,20 @@ def read_chains(path):
     return chains
 
 
+def read_used(path):
+    """Spare cells that a metal change has taken, one name a line, '#' comments."""
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 1:
+                raise ReportError(f"{path}:{number}: unparsed line, one cell name a line: {line.strip()}")
+            names.append(fields[0])
+    return names
+
+
 def same_family(master, planned):
     """Free spare flops may be sized by repair: the same cell in another drive strength."""
     return re.sub(r"_\d+$", "", master) == re.sub(r"_\d+$", "", planned)
@@ -225,9 +252,10 @@ def spare_kind(name):
     return int(match.group(1)), match.group(2) or match.group(3)
 
 
-def check(layout, plan, clusters, chains, first_stage, limit):
+def check(layout, plan, clusters, chains, first_stage, limit, listed=()):
     faults = defaultdict(list)
     members = defaultdict(lambda: defaultdict(list))
+    used = set(listed)
 
     # PLAN
     for name, (cluster, master) in sorted(plan.items()):
@@ -243,7 +271,8 @@ def check(layout, plan, clusters, chains, first_stage, limit):
             faults["plan"].append(f"{name} is in the layout but not in the plan")
             continue
         members[cluster][kind].append(name)
-        if layout.cells[name]["status"] not in ("PLACED", "FIXED", "LOCKED"):
+        # A database read from DEF holds FIXED cells as FIRM.
+        if layout.cells[name]["status"] not in ("PLACED", "FIXED", "FIRM", "LOCKED"):
             faults["plan"].append(f"{name} is {layout.cells[name]['status']}")
 
     # TIES
@@ -267,6 +296,36 @@ def check(layout, plan, clusters, chains, first_stage, limit):
                 if inst is None or spare_kind(inst)[0] != cluster:
                     faults["ties"].append(f"tie net {net} of cluster {cluster} drives {inst or 'port'}/{pin}")
 
+    # USED SPARES
+    # A listed gate must drive a load, and its inputs may stay on the tie.
+    for name, count in sorted(Counter(listed).items()):
+        cluster, kind = spare_kind(name)
+        if count > 1:
+            faults["used"].append(f"{name} is listed {count} times")
+        if name not in plan:
+            where = f", a {layout.master(name)} in the layout" if name in layout.cells else ""
+            faults["used"].append(f"{name} is not a spare of the plan{where}")
+        elif kind == "flop":
+            faults["used"].append(f"{name} is a spare flop, which the change may not take")
+        elif kind == "tie":
+            faults["used"].append(f"{name} is the tie cell of cluster {cluster}, not a spare gate")
+        elif name not in layout.cells:
+            faults["used"].append(f"{name} is listed but not in the layout")
+        else:
+            if not layout.in_use(name):
+                faults["used"].append(f"{name} is listed but its output drives no load in the layout")
+            for pin, (direction, net) in sorted(layout.pins[name].items()):
+                if direction == "INPUT" and net == "-":
+                    faults["used"].append(f"{name}/{pin} is open")
+    if used:
+        for cluster in sorted(members):
+            for kind in GATE_KINDS:
+                for name in members[cluster].get(kind, []):
+                    outputs = layout.in_use(name)
+                    if name not in used and outputs:
+                        faults["used"].append(f"{name} is in use, its {outputs[0]} drives "
+                                              f"{layout.net(name, outputs[0])}, but it is not on the used list")
+
     # GATES
     for cluster in sorted(members):
         low = tie_nets.get(cluster, ("-", "-"))[0]
@@ -274,6 +333,8 @@ def check(layout, plan, clusters, chains, first_stage, limit):
             for name in members[cluster].get(kind, []):
                 if not layout.cells[name]["dont_touch"]:
                     faults["gates"].append(f"{name} is not dont_touch")
+                if name in used:
+                    continue
                 for pin, (direction, net) in sorted(layout.pins[name].items()):
                     if direction == "INPUT" and (net == "-" or net != low):
                         faults["gates"].append(f"{name}/{pin} is on {net}, not on the tie LO net {low}")
@@ -385,24 +446,75 @@ def check(layout, plan, clusters, chains, first_stage, limit):
         raise ReportError("no logic cells")
     centres = numpy.array([layout.centre(name) for name in logic])
     worst = numpy.full(len(logic), numpy.inf)
+    worst_used = numpy.full(len(logic), numpy.inf)
     spreads = {}
+    # A cluster with a used cell is no longer complete.
+    used_clusters = {spare_kind(name)[0] for name in used if name in plan}
     for cluster in complete:
         cells = [name for kind in members[cluster].values() for name in kind]
         points = numpy.array([layout.centre(name) for name in cells])
         farthest = numpy.zeros(len(logic))
         for x, y in points:
             farthest = numpy.maximum(farthest, numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y))
-        worst = numpy.minimum(worst, farthest)
+        if cluster in used_clusters:
+            worst_used = numpy.minimum(worst_used, farthest)
+        else:
+            worst = numpy.minimum(worst, farthest)
         px, py = clusters[cluster][1]
         spreads[cluster] = float(numpy.max(numpy.abs(points[:, 0] - px) + numpy.abs(points[:, 1] - py)))
     index = int(numpy.argmax(worst))
     distance = {"cell": logic[index], "value": float(worst[index]), "at": centres[index],
                 "count": len(logic), "over": int(numpy.sum(worst > limit))}
-    if distance["value"] > limit:
-        faults["distance"].append(f"{distance['over']} logic cells are farther than {limit:g} um from "
-                                  f"every complete cluster, worst {logic[index]} at {distance['value']:.1f} um")
+    if not used:
+        if distance["value"] > limit:
+            faults["distance"].append(f"{distance['over']} logic cells are farther than {limit:g} um from "
+                                      f"every complete cluster, worst {logic[index]} at {distance['value']:.1f} um")
+    elif not numpy.isfinite(distance["value"]):
+        faults["distance"].append("no complete cluster is left, so the distance cannot be measured")
+    else:
+        # The figure with every cluster complete is the release 2.0 figure on
+        # the same placement, and the cells beyond it are the ones that lost
+        # their nearest complete cluster to the change.
+        before = float(numpy.max(numpy.minimum(worst, worst_used)))
+        order = numpy.argsort(-worst, kind="stable")
+        lost = [int(number) for number in order if worst[number] > before]
+        distance["before"] = before
+        distance["lost"] = [(logic[number], float(worst[number]), centres[number]) for number in lost]
     distance["gated"] = len(gated)
+    complete = [cluster for cluster in complete if cluster not in used_clusters]
     return faults, members, complete, distance, spreads
+
+
+def capacity_left(layout, plan, clusters, used):
+    """Unused spares by kind within each radius of every unit's centroid, as
+    the capacity check counts them: from the centroid of the unit's logic
+    cells to the origin of each spare cell, Manhattan."""
+    spares = []
+    for name, (cluster, _) in sorted(plan.items()):
+        if name not in layout.cells or name in used:
+            continue
+        spare = {"cluster": cluster, "cluster_kind": clusters[cluster][0], "cell": name,
+                 "master": layout.master(name), "position": layout.origin(name)}
+        spare["kind"] = capacity.spare_kind(spare)
+        if spare["kind"] != "tie":
+            spares.append(spare)
+    taken = [layout.origin(name) for name in used if name in plan and name in layout.cells]
+    units = {name.split(".", 1)[0] for name in layout.cells if "." in name}
+    units = capacity.UNITS + sorted(units - set(capacity.UNITS))
+    cells = {name: (cell["master"], layout.origin(name)) for name, cell in layout.cells.items()}
+    middles = capacity.unit_centroids(cells, units, layout.path)
+    tables = []
+    for radius in CAPACITY_RADII:
+        rows = []
+        for unit in units:
+            near, available = capacity.spares_within(spares, unit, middles[unit], radius)
+            gone = sum(1 for position in taken if capacity.distance(position, middles[unit]) <= radius)
+            rows.append([unit, "({:.0f}, {:.0f})".format(*middles[unit]), len({s["cluster"] for s in near})]
+                        + [available.get(kind, 0) for kind in capacity.GATE_KINDS]
+                        + [available.get("flop", 0), available.get("buf", 0), gone])
+        tables.append((radius, capacity.table(
+            ["unit", "centroid", "clusters"] + capacity.GATE_KINDS + ["flops", "buf", "used"], rows)))
+    return tables
 
 
 def main():
@@ -413,15 +525,19 @@ def main():
     parser.add_argument("--first-stage", default="*.stage1[$]*", help="synchronizer first stages")
     parser.add_argument("--limit", type=float, default=200.0, help="distance limit in um")
     parser.add_argument("--clusters", action="store_true", help="list every cluster")
+    parser.add_argument("--used", help="spare cells that a metal change has taken, one a line")
     args = parser.parse_args()
 
     try:
         layout = Layout(args.dump)
         plan, clusters = read_plan(args.plan)
         chains = read_chains(args.chains)
+        listed = read_used(args.used) if args.used else []
+        used = set(listed)
         faults, members, complete, distance, spreads = check(
-            layout, plan, clusters, chains, args.first_stage, args.limit)
-    except (OSError, ReportError) as error:
+            layout, plan, clusters, chains, args.first_stage, args.limit, listed)
+        capacity_tables = capacity_left(layout, plan, clusters, used) if used else []
+    except (OSError, ReportError, capacity.InputError) as error:
         print(f"spare_report: FAIL, {error}")
         return 2
 
@@ -433,27 +549,63 @@ def main():
     for kind, _ in clusters.values():
         by_kind[kind] += 1
 
+    used_by_cluster = defaultdict(list)
+    for name in sorted(used):
+        if name in plan:
+            used_by_cluster[plan[name][0]].append(name)
+
     print(f"spare report on {args.dump}")
     print(f"clusters: {len(clusters)} ({', '.join(f'{by_kind[kind]} {kind}' for kind in CONTENTS)}), "
           f"{len(complete)} complete, {sum(kinds.values())} cells")
+    if used:
+        print(f"used:     {len(used)} cells listed in {args.used}, "
+              + "; ".join(f"cluster {cluster}: {', '.join(names)}" for cluster, names in sorted(used_by_cluster.items())))
     print("cells:    " + ", ".join(f"{kind} {kinds[kind]}" for kind in GATE_KINDS + ["flop", "tie"]))
     if spreads:
         cluster = max(spreads, key=spreads.get)
         print(f"spread:   farthest cell {spreads[cluster]:.1f} um from its point (cluster {cluster})")
     x, y = distance["at"]
     print(f"clocks:   {distance['gated']} spare flops behind {SPARE_GATE}")
-    print(f"distance: worst {distance['value']:.1f} um, {distance['cell']} at ({x:.1f}, {y:.1f}), "
-          f"over {distance['count']} logic cells, limit {args.limit:g} um")
+    if not used:
+        print(f"distance: worst {distance['value']:.1f} um, {distance['cell']} at ({x:.1f}, {y:.1f}), "
+              f"over {distance['count']} logic cells, limit {args.limit:g} um")
+    else:
+        print(f"distance: worst {distance['value']:.1f} um, {distance['cell']} at ({x:.1f}, {y:.1f}), "
+              f"over {distance['count']} logic cells and the {len(complete)} complete clusters left")
+        print(f"          The {args.limit:g} um limit was the release 2.0 target. With spares in use the "
+              f"figure is stated and not judged, and the rule fails only where it cannot be measured.")
+    if "before" in distance:
+        lost = distance["lost"]
+        print(f"lost:     {len(lost)} logic cells have no complete cluster left within {distance['before']:.1f} um, "
+              f"the figure with every cluster complete"
+              + (f", worst {lost[0][1]:.1f} um ({lost[0][0]})" if lost else ""))
+        if lost:
+            units = Counter(name.split(".", 1)[0] if "." in name else "top level" for name, _, _ in lost)
+            print("          by unit: " + ", ".join(f"{unit} {count}" for unit, count in units.most_common()))
     if args.clusters:
         print()
-        print(f"{'cluster':>7} {'kind':8} {'x':>8} {'y':>8} {'cells':>5} {'flops':>5} {'spread':>6}")
+        print(f"{'cluster':>7} {'kind':8} {'x':>8} {'y':>8} {'cells':>5} {'flops':>5} {'spread':>6}"
+              + (f" {'used':>4}" if used else ""))
         for cluster, (kind, (px, py)) in sorted(clusters.items()):
             count = sum(len(names) for names in members[cluster].values())
             print(f"{cluster:7d} {kind:8} {px:8.1f} {py:8.1f} {count:5d} "
-                  f"{len(members[cluster].get('flop', [])):5d} {spreads.get(cluster, float('nan')):6.1f}")
+                  f"{len(members[cluster].get('flop', [])):5d} {spreads.get(cluster, float('nan')):6.1f}"
+                  + (f" {len(used_by_cluster.get(cluster, [])):4d}" if used else ""))
+    if distance.get("lost"):
+        print()
+        print(f"cells without a complete cluster within {distance['before']:.1f} um, the farthest first:")
+        for name, value, (x, y) in distance["lost"][:10]:
+            print(f"  {value:6.1f} um  {name} at ({x:.1f}, {y:.1f})")
+        if len(distance["lost"]) > 10:
+            print(f"  ... {len(distance['lost']) - 10} more")
+    for radius, text in capacity_tables:
+        print()
+        print(f"unused spares within {radius:.0f} um of the unit's centroid "
+              f"(centroid of its logic cells to each spare's origin, Manhattan):")
+        print(text)
     print()
     print(f"{'rule':10} {'result':6} faults")
-    for rule in ("plan", "ties", "gates", "flops", "chains", "clusters", "distance"):
+    for rule in ("plan", "ties") + (("used",) if used else ()) + ("gates", "flops", "chains", "clusters", "distance"):
         print(f"{rule:10} {'FAIL' if faults[rule] else 'PASS':6} {len(faults[rule])}")
     failed = [rule for rule in faults if faults[rule]]
     for rule in failed:
