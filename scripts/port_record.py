@@ -28,6 +28,7 @@ class LibCell:
         self.gating = False
         self.flop = False
         self.latch = False
+        self.state = {}
 
     def pins_where(self, attribute, value="true"):
         return [pin for pin, attributes in self.pins.items() if attributes.get(attribute) == value]
@@ -65,6 +66,7 @@ def read_liberty(path, cells, macro):
     stack = []
     cell = None
     pin = None
+    state = None
     in_comment = False
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -90,6 +92,9 @@ def read_liberty(path, cells, macro):
                         cell.flop = True
                     elif kind == "latch":
                         cell.latch = True
+                    if kind in ("ff", "latch"):
+                        state = len(stack)
+                        cell.state["variables"] = re.findall(r"\w+", name)
                 rest = line[match.end():]
             else:
                 rest = line
@@ -102,6 +107,8 @@ def read_liberty(path, cells, macro):
                         cell.pins[pin[0]].setdefault(key, value)
                     elif pin is not None and key == "direction" and len(stack) > pin[1]:
                         cell.pins[pin[0]].setdefault(key, value)
+                    elif state is not None and len(stack) == state and key in ("clear", "preset", "next_state"):
+                        cell.state.setdefault(key, value)
                 stack.extend("{" for _ in range(rest.count("{")))
             for _ in range(rest.count("}")):
                 if not stack:
@@ -109,6 +116,8 @@ def read_liberty(path, cells, macro):
                 stack.pop()
                 if pin is not None and len(stack) < pin[1]:
                     pin = None
+                if state is not None and len(stack) < state:
+                    state = None
                 if cell is not None and len(stack) < 2:
                     cell = None
     if stack:
@@ -553,6 +562,279 @@ def byte_value(bits):
     return sum(bit["value"] << index for index, bit in enumerate(bits))
 
 
+def open_outputs(netlist):
+    """Revision cells with an output that has no net, as (cell, pin)."""
+    found = []
+    for name in REVISION_CELLS:
+        master, pins = netlist.instances[name]
+        found += [(name, pin) for pin in sorted(netlist.library[master].outputs()) if pins.get(pin) is None]
+    return found
+
+
+# LIBERTY FUNCTIONS
+FUNCTION_TOKEN = re.compile(r"\s*(\w+|[!'&*|+^()])")
+
+
+def parse_function(text):
+    """A Liberty function as a tree of ('var', name), ('const', v), ('not', t) and ('and'|'or'|'xor', [t])."""
+    tokens = FUNCTION_TOKEN.findall(text)
+    if "".join(tokens) != re.sub(r"\s", "", text):
+        raise RecordError(f"function '{text}' has an unknown operator")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        terms = [both()]
+        while peek() in ("|", "+"):
+            take()
+            terms.append(both())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    # Operands side by side are an AND.
+    def both():
+        terms = [exclusive()]
+        while peek() not in (None, "|", "+", ")"):
+            if peek() in ("&", "*"):
+                take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def exclusive():
+        terms = [unary()]
+        while peek() == "^":
+            take()
+            terms.append(unary())
+        return terms[0] if len(terms) == 1 else ("xor", terms)
+
+    def unary():
+        if peek() == "!":
+            take()
+            return ("not", unary())
+        token = take() if peek() is not None else None
+        if token == "(":
+            tree = either()
+            if peek() != ")":
+                raise RecordError(f"function '{text}' has an open parenthesis")
+            take()
+        elif token in ("0", "1"):
+            tree = ("const", int(token))
+        elif token is not None and re.match(r"^\w+$", token):
+            tree = ("var", token)
+        else:
+            raise RecordError(f"function '{text}' is cut short")
+        while peek() == "'":
+            take()
+            tree = ("not", tree)
+        return tree
+
+    tree = either()
+    if position != len(tokens):
+        raise RecordError(f"function '{text}' has '{tokens[position]}' left over")
+    return tree
+
+
+def evaluate(tree, values):
+    """Three-valued: 0, 1 or None for unknown."""
+    kind, body = tree
+    if kind == "const":
+        return body
+    if kind == "var":
+        return values.get(body)
+    if kind == "not":
+        value = evaluate(body, values)
+        return None if value is None else 1 - value
+    terms = [evaluate(term, values) for term in body]
+    if kind == "and":
+        return 0 if 0 in terms else (1 if all(term == 1 for term in terms) else None)
+    if kind == "or":
+        return 1 if 1 in terms else (0 if all(term == 0 for term in terms) else None)
+    return None if None in terms else sum(terms) % 2
+
+
+# ID READ
+# An APB read of ID (address 0x000) in its access phase, with the resets
+# released and scan off. Every other input is unknown.
+ID_PORTS = {"paddr": 0, "psel": 1, "penable": 1, "pwrite": 0, "presetn": 1, "rst_n": 1, "scan_en": 0, "test_mode": 0}
+
+
+class Evaluator:
+    """Net values with the ports of ID_PORTS and every register at its reset value."""
+
+    def __init__(self, netlist, ports):
+        self.netlist = netlist
+        self.ports = ports
+        self.values = {}
+        self.trees = {}
+
+    def tree(self, cell, key, text):
+        if (cell.name, key) not in self.trees:
+            self.trees[(cell.name, key)] = parse_function(text)
+        return self.trees[(cell.name, key)]
+
+    def driver(self, net):
+        drivers = self.netlist.drivers.get(net, [])
+        return drivers[0] if len(drivers) == 1 else None
+
+    def combinational(self, net):
+        driver = self.driver(net)
+        if driver is None or driver[0] == "port":
+            return None
+        cell = self.netlist.cell(driver[0])
+        if cell.flop or cell.latch or cell.gating or cell.macro or cell.is_tie():
+            return None
+        return driver
+
+    def state(self, instance):
+        """Reset value of a register, or None without a reset or with its reset pin tied off."""
+        cell = self.netlist.cell(instance)
+        if not cell.flop:
+            return None
+        pins = self.netlist.instances[instance][1]
+        clear, preset = cell.state.get("clear"), cell.state.get("preset")
+        if bool(clear) == bool(preset):
+            return None
+        for pin in re.findall(r"\w+", clear or preset):
+            if pin in pins and self.netlist.source(pins[pin])[0] == "constant":
+                return None
+        return 0 if clear else 1
+
+    def output(self, instance, pin, state):
+        cell = self.netlist.cell(instance)
+        variables = cell.state.get("variables", [])
+        values = {}
+        if len(variables) == 2 and state is not None:
+            values = {variables[0]: state, variables[1]: 1 - state}
+        function = cell.pins[pin].get("function")
+        return evaluate(self.tree(cell, pin, function), values) if function else None
+
+    def compute(self, net):
+        if net.startswith("<"):
+            return int(net[1]) if net[1] in "01" else None
+        driver = self.driver(net)
+        if driver is None:
+            return None
+        instance, pin = driver
+        if instance == "port":
+            match = re.match(r"^(\w+)(?:\[(\d+)\])?$", pin)
+            if match.group(1) not in self.ports:
+                return None
+            return (self.ports[match.group(1)] >> int(match.group(2) or 0)) & 1
+        cell = self.netlist.cell(instance)
+        if cell.is_tie():
+            return int(cell.pins[pin]["function"].strip("()"))
+        if cell.flop:
+            return self.output(instance, pin, self.state(instance))
+        if cell.latch or cell.gating or cell.macro:
+            return None
+        pins = self.netlist.instances[instance][1]
+        values = {name: self.values.get(pins[name]) for name in cell.inputs() if name in pins}
+        function = cell.pins[pin].get("function")
+        return evaluate(self.tree(cell, pin, function), values) if function else None
+
+    def value(self, net):
+        """Evaluated in depth order without recursion. A net met again on its own path is unknown."""
+        stack = [(net, False)]
+        open_nets = set()
+        while stack:
+            current, ready = stack.pop()
+            if current in self.values:
+                continue
+            if ready:
+                self.values[current] = self.compute(current)
+                open_nets.discard(current)
+                continue
+            open_nets.add(current)
+            stack.append((current, True))
+            driver = self.combinational(current)
+            if driver is None:
+                continue
+            pins = self.netlist.instances[driver[0]][1]
+            for name in self.netlist.cell(driver[0]).inputs():
+                other = pins.get(name)
+                if other is None or other in self.values:
+                    continue
+                if other in open_nets:
+                    self.values[other] = None
+                    continue
+                stack.append((other, False))
+        return self.values[net]
+
+    def register_input(self, net):
+        """Value that a port, through buffers and inverters from a register, takes after the next edge."""
+        inverted = False
+        for _ in range(1000):
+            driver = self.driver(net)
+            if driver is None or driver[0] == "port":
+                return None
+            instance, pin = driver
+            cell = self.netlist.cell(instance)
+            stage = cell.single_stage()
+            if stage is None:
+                break
+            net = self.netlist.instances[instance][1][cell.inputs()[0]]
+            inverted ^= stage == "inverter"
+        else:
+            raise RecordError(f"{self.netlist.path}: a loop of buffers at {net}")
+        if not cell.flop or "next_state" not in cell.state:
+            return None
+        pins = self.netlist.instances[instance][1]
+        inputs = {name: self.value(pins[name]) for name in cell.inputs() if name in pins}
+        state = self.state(instance)
+        variables = cell.state.get("variables", [])
+        if len(variables) == 2:
+            inputs.update({variables[0]: state, variables[1]: None if state is None else 1 - state})
+        after = evaluate(self.tree(cell, "next_state", cell.state["next_state"]), inputs)
+        clocks = cell.pins_where("clock")
+        enabled = self.enabled(pins.get(clocks[0])) if len(clocks) == 1 else None
+        if enabled == 0 or after == state:
+            after = state
+        elif enabled is None:
+            after = None
+        value = self.output(instance, pin, after)
+        return None if value is None else value ^ inverted
+
+    def enabled(self, net):
+        """1 when a clock net passes every gate above it, 0 when a gate holds it, None when unknown."""
+        if net is None:
+            return None
+        kind, name, _ = self.netlist.source(net)
+        if kind == "port":
+            return 1
+        if kind != "gate":
+            return None
+        pins = gate_pins(self.netlist, name)
+        opened = evaluate(("or", [("const", self.value(pins[role])) if pins[role] else ("const", None)
+                                  for role in ("clock_gate_enable_pin", "clock_gate_test_pin")]), {})
+        return evaluate(("and", [("const", opened), ("const", self.enabled(pins["clock_gate_clock_pin"]))]), {})
+
+
+def id_read(netlist):
+    """The 32 bits of prdata after an ID read, bit 0 first, each 0, 1 or None."""
+    if "prdata" not in netlist.ports or netlist.ranges.get("prdata") not in ((31, 0), (0, 31)):
+        raise RecordError(f"{netlist.path}: no output prdata[31:0]")
+    missing = [port for port in ID_PORTS if port not in netlist.ports]
+    if missing:
+        raise RecordError(f"{netlist.path}: no port {', '.join(missing)} for the ID read")
+    evaluator = Evaluator(netlist, ID_PORTS)
+    return [evaluator.register_input(netlist.find(f"prdata[{bit}]")) for bit in range(32)]
+
+
+def hex_text(bits):
+    """0x followed by hex digits, x for a digit with an unknown bit."""
+    digits = []
+    for start in range(len(bits) - 4, -1, -4):
+        nibble = bits[start:start + 4]
+        digits.append("x" if None in nibble else "%X" % sum(bit << index for index, bit in enumerate(nibble)))
+    return "0x" + "".join(digits)
+
+
 # SPARE CLUSTERS
 SPARE_KINDS = ("inv", "nand2", "nor2", "nand3", "nor3", "a21oi", "o21ai", "o22ai", "mux2", "buf", "flop")
 SPARE_NAME = re.compile(r"^spare_(\d+)_(?:tie|(\w+)_(\d+))$")
@@ -591,10 +873,24 @@ def upstream(netlist, net):
     raise RecordError(f"{netlist.path}: a loop of buffers at {net}")
 
 
+def read_used(path):
+    """Spare cells that a metal change took, one instance a line, '#' comments."""
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if len(fields) > 1:
+                raise RecordError(f"{path}:{number}: one cell name a line, found '{line.strip()}'")
+            if fields and fields[0] in names:
+                raise RecordError(f"{path}:{number}: {fields[0]} is listed twice")
+            names += fields
+    return names
+
+
 class SpareView:
     """Spare clusters of the routed netlist, their kinds, flop clocks and the rules their pins keep."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, used=None, used_path=None):
         self.netlist = netlist
         self.clusters = spare_cells(netlist)
         self.flops = {name for cluster in self.clusters.values() for name in cluster["cells"].get("flop", [])}
@@ -602,8 +898,90 @@ class SpareView:
         self.rules = {"gates": [0, 0], "flop ties": [0, 0], "scan enable": [0, 0], "chain": [0, 0]}
         self.clocks = {}
         self.reached = {}
+        self.used = used
+        self.used_rows = []
+        self.stops = []
+        if used is not None:
+            self.rules["used"] = [0, 0]
+            self.check_listed()
         for number in sorted(self.clusters):
             self.check_cluster(number, self.clusters[number])
+        if self.stops:
+            raise RecordError(f"{netlist.path}: {len(self.stops)} fault{'s' if len(self.stops) > 1 else ''}"
+                              f" of the spares against the used list {used_path}:\n  " + "\n  ".join(self.stops))
+
+    def check_listed(self):
+        """Listed names that are no spare gate of the netlist."""
+        netlist = self.netlist
+        for name in self.used:
+            match = SPARE_NAME.match(name)
+            if name not in netlist.instances:
+                self.stops.append(f"{name} is on the used list but not in the netlist")
+            elif not match:
+                self.stops.append(f"{name} is on the used list but is not a spare cell"
+                                  f" ({netlist.instances[name][0]})")
+            elif not match.group(2):
+                self.stops.append(f"{name} is on the used list but is the tie cell of cluster {match.group(1)}")
+            elif match.group(2) == "flop":
+                self.stops.append(f"{name} is on the used list but is a spare flop, which a metal change"
+                                  " may not take")
+
+    def loads_of(self, net):
+        """Loads of a net other than antenna diodes."""
+        if net is None:
+            return []
+        return [load for load in self.netlist.loads.get(net, [])
+                if load[0] == "port" or not is_diode(self.netlist.cell(load[0]))]
+
+    def check_used(self, name, cell, pins, tie):
+        netlist = self.netlist
+        before = len(self.stops)
+        inputs = []
+        for pin in sorted(cell.inputs(), key=natural):
+            net = pins.get(pin)
+            if net is None:
+                self.stops.append(f"{name}/{pin} is open")
+            elif net in tie:
+                inputs.append(f"``{pin}``: tie {tie[net]}")
+            elif net.startswith("<") or not netlist.drivers.get(net):
+                self.stops.append(f"{name}/{pin} reads {net}, which has no driver")
+            else:
+                inputs.append(f"``{pin}``: ``{net}``")
+        outputs = []
+        for pin in sorted(cell.outputs()):
+            net = pins.get(pin)
+            loads = self.loads_of(net)
+            if not loads:
+                self.stops.append(f"{name} is on the used list but its {pin} drives no load")
+                continue
+            others = [f"{instance}/{other}" for instance, other in netlist.drivers[net] if instance != name]
+            if others:
+                self.stops.append(f"{name}/{pin} drives {net} together with {', '.join(others)}")
+            listed = ", ".join(f"``{instance}``/{other}" for instance, other in sorted(loads, key=str)) \
+                if len(loads) <= 3 else ""
+            outputs.append((f"``{pin}``: ``{net}``", loads_text(netlist, loads) + (f": {listed}" if listed else "")))
+        self.keep("used", len(self.stops) == before, f"{name}: not a used gate")
+        if outputs:
+            self.used_rows.append([f"``{name}``", cell.name, ", ".join(inputs),
+                                   ", ".join(text for text, _ in outputs), "; ".join(loads for _, loads in outputs)])
+
+    def in_use(self, name, kind, pins, low):
+        """How an unlisted spare is in use: an output with a load, or a flop's D or Q taken."""
+        netlist = self.netlist
+        cell = netlist.cell(name)
+        if kind != "flop":
+            for pin in sorted(cell.outputs()):
+                loads = self.loads_of(pins.get(pin))
+                if loads:
+                    return f"its {pin} drives {pins[pin]} ({len(loads)} load{'s' if len(loads) > 1 else ''})"
+            return None
+        if pins.get("D") != low:
+            return f"its D reads {pins.get('D', 'nothing')}"
+        sinks = [sink for sink in (netlist.sinks(pins["Q"]) if pins.get("Q") else [])
+                 if sink[0] == "port" or not is_diode(netlist.cell(sink[0]))]
+        taken = [f"{instance}/{pin}" for instance, pin, _ in sinks
+                 if instance == "port" or pin != "SCD" or not netlist.cell(instance).flop]
+        return f"its Q reaches {', '.join(taken)}" if taken else None
 
     def keep(self, rule, passed, problem):
         self.rules[rule][0] += 1
@@ -623,6 +1001,14 @@ class SpareView:
             for name in names:
                 master, pins = netlist.instances[name]
                 cell = netlist.library[master]
+                if self.used is not None and name in self.used:
+                    if kind != "flop":
+                        self.check_used(name, cell, pins, {low: "LO", high: "HI"})
+                        continue
+                elif self.used is not None:
+                    use = self.in_use(name, kind, pins, low)
+                    if use:
+                        self.stops.append(f"{name} is in use, {use}, but it is not on the used list")
                 if kind != "flop":
                     tied = all(pins.get(pin) == low for pin in cell.inputs())
                     open_output = all(pin not in pins for pin in cell.outputs())
@@ -807,7 +1193,7 @@ def loads_text(netlist, loads):
                                          for master, count in sorted(masters.items())) + ")"
 
 
-def revision_section(sky_synth, sky_routed, ihp_synth):
+def revision_section(sky_synth, sky_routed, ihp_synth, eco=False):
     routed = revision_bits(sky_routed.netlist)
     synth = revision_bits(sky_synth.netlist)
     out = ["Revision cells", "~~~~~~~~~~~~~~", ""]
@@ -832,10 +1218,45 @@ def revision_section(sky_synth, sky_routed, ihp_synth):
     else:
         out += ["IHP: the revision byte is a constant of the RTL, so the synthesized netlist has no cell",
                 "under ``u_apb.u_revision``.", ""]
+    if eco:
+        out += id_section(sky_synth, sky_routed, ihp_synth, byte_value(synth), byte_value(routed))
     return out
 
 
-def spare_section(sky_synth, spares):
+def id_section(sky_synth, sky_routed, ihp_synth, synth_byte, routed_byte):
+    """The ID that each netlist reads, evaluated from its cells, against the byte of the tie cells."""
+    out = []
+    opened = []
+    for label, view in (("routed", sky_routed), ("synthesized", sky_synth)):
+        cells = open_outputs(view.netlist)
+        opened.append(f"{len(cells)} in the {label} netlist"
+                      + (" (" + ", ".join(f"``{name.rsplit('.', 1)[1]}`` {pin}" for name, pin in cells) + ")"
+                         if cells else ""))
+    out += ["Outputs of the revision cells without a net: " + opened[0], "and " + opened[1] + ".", ""]
+
+    out += ["ID read, evaluated in each netlist from the Liberty functions of its cells: an APB read of",
+            "address 0x000 in its access phase, with the resets released and scan off, every register",
+            "with a reset at its reset value and every other input unknown. The value is the one that the",
+            "read data registers take at the next ``pclk`` edge.", ""]
+    rows = []
+    for label, view, ties in (("sky130, synthesized", sky_synth, synth_byte), ("sky130, routed", sky_routed, routed_byte),
+                              ("IHP, synthesized", ihp_synth, None)):
+        bits = id_read(view.netlist)
+        if None in bits:
+            unknown = [str(index) for index, bit in enumerate(bits) if bit is None]
+            raise RecordError(f"{view.netlist.path}: the ID read leaves bit{'s' if len(unknown) > 1 else ''} "
+                              f"{', '.join(unknown)} unknown")
+        value = sum(bit << index for index, bit in enumerate(bits))
+        if ties is not None and value & 0xFF != ties:
+            raise RecordError(f"{view.netlist.path}: the ID read gives 0x{value:08X}, whose low byte is not the "
+                              f"0x{ties:02X} of the revision cells")
+        rows.append([f"``{view.netlist.path}``", label, hex_text(bits), f"0x{value & 0xFF:02X}",
+                     f"0x{ties:02X}" if ties is not None else "no cell"])
+    out += list_table(rows, ["Netlist", "Kit, stage", "ID read", "Low byte", "Byte of the revision cells"])
+    return out
+
+
+def spare_section(sky_synth, spares, used_path=None):
     netlist = spares.netlist
     out = ["Spare clusters", "~~~~~~~~~~~~~~", ""]
     in_synth = sum(1 for name in sky_synth.netlist.instances if name.startswith("spare_"))
@@ -847,6 +1268,13 @@ def spare_section(sky_synth, spares):
             "standard and the others large. "
             + ("The synthesized netlist has no spare cell." if not in_synth
                else f"The synthesized netlist has {in_synth} cells named ``spare_``."), ""]
+    if spares.used is not None:
+        clusters = sorted({int(SPARE_NAME.match(name).group(1)) for name in spares.used})
+        out += [f"A metal change took the {len(spares.used)} spare gates of ``{used_path}``"
+                + (f", in cluster{'s' if len(clusters) > 1 else ''} {', '.join(map(str, clusters))}."
+                   if clusters else "."),
+                "They are counted in the tables of clusters and kinds, and held to the rule of a used gate",
+                "instead of those of an idle one.", ""]
 
     groups = defaultdict(list)
     for number, cluster in spares.clusters.items():
@@ -886,7 +1314,9 @@ def spare_section(sky_synth, spares):
     labels = {"gates": "Gate with every input on its cluster's LO net and no output net",
               "flop ties": "Flop with D on LO and RESET_B on HI of its cluster's tie",
               "scan enable": "Flop with SCE on the ``scan_en`` tree",
-              "chain": "Flop with Q driving exactly one SCD, that of a flop"}
+              "chain": "Flop with Q driving exactly one SCD, that of a flop",
+              "used": "Used gate with every input on a driven net or its cluster's tie, and its output"
+                      " driving a load, its net alone"}
     rows = [[labels[rule], f"{total:,}", f"{kept:,}"] for rule, (total, kept) in spares.rules.items()]
     out += ["Antenna diodes are not counted as loads of a flop output.", ""]
     out += list_table(rows, ["Rule", "Cells", "Keeping it"], [60, 20, 20])
@@ -896,13 +1326,20 @@ def spare_section(sky_synth, spares):
         if len(spares.problems) > 20:
             out += [f"* and {len(spares.problems) - 20} more"]
         out += [""]
+    if spares.used_rows:
+        order = {name: index for index, name in enumerate(spares.used)}
+        rows = sorted(spares.used_rows, key=lambda row: order[row[0].strip("`")])
+        out += ["Used spares, in the order of the list, with the nets that each reads and drives. The loads of",
+                "its output leave out antenna diodes.", ""]
+        out += list_table(rows, ["Instance", "Cell", "Inputs", "Output", "Loads"], [18, 18, 30, 16, 18])
     return out
 
 
 def write_record(args, views):
     sky_synth, sky_routed, ihp_synth = views
     names = [args.sky130_synth, args.sky130_routed, args.ihp_synth]
-    out = [f".. Generated by {SCRIPT} with 'make port-record' from {names[0]}, {names[1]} and {names[2]}."
+    used = f", with the used spares of {args.spares_used}" if args.spares_used else ""
+    out = [f".. Generated by {SCRIPT} with 'make port-record' from {names[0]}, {names[1]} and {names[2]}{used}."
            " Edit the script, not this file.", ""]
 
     out += ["Netlists read", "~~~~~~~~~~~~~", ""]
@@ -975,8 +1412,10 @@ def write_record(args, views):
                       ["Netlist", "Clock", "Registers on the tree", "Registers behind gates",
                        "Macros on the tree", "Macros behind gates", "Gates"])
 
-    out += revision_section(sky_synth, sky_routed, ihp_synth)
-    out += spare_section(sky_synth, SpareView(sky_routed.netlist))
+    eco = args.spares_used is not None
+    out += revision_section(sky_synth, sky_routed, ihp_synth, eco)
+    spares = SpareView(sky_routed.netlist, read_used(args.spares_used) if eco else None, args.spares_used)
+    out += spare_section(sky_synth, spares, args.spares_used)
 
     problems = []
     for label, view in zip(("sky130 synthesized", "sky130 routed", "IHP synthesized"), views):
@@ -997,6 +1436,7 @@ def main():
     parser.add_argument("--sky130-macro-lib", action="append", required=True, help="SRAM Liberty")
     parser.add_argument("--ihp-lib", action="append", required=True)
     parser.add_argument("--ihp-macro-lib", action="append", required=True)
+    parser.add_argument("--spares-used", help="spare cells taken by a metal change, one a line")
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
 
