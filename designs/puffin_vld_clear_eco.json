@@ -66,9 +66,6 @@
       "build/clear_eco/tb/puffin_vld_tb.sv"
     ],
     "inc": [],
-    "defines": [
-      "PUFFIN_VLD_PORTS_ONLY"
-    ],
     "data": [
       "build/clear_eco/tests/cases"
     ],

@@ -112,7 +112,8 @@ for counters 1 to 3.
 ======= =============================================================
 Counter Meaning
 ======= =============================================================
-0       largest unstalled block turnaround seen, in cycles (at most 6)
+0       largest unstalled block turnaround seen, in cycles (at most 6
+        between adjacent blocks)
 1       BLOCK commands completed (errors and blocks without symbols
         included), modulo 2^32
 2       blocks that ended with an error, modulo 2^32
@@ -133,8 +134,9 @@ and its first at the start. A BLOCK with no symbols in the stream (an inter bloc
 A turnaround is counted at the next block's first symbol. A turnaround that
 spans a read-and-clear (the block before the STATUS ends, the block after it
 begins) is therefore counted after the clear and lands in the new maximum. It
-is one cycle longer than the same turnaround between two adjacent blocks,
-because the STATUS leaves the queue between them. A count and a clear never
+is two cycles longer than the same turnaround between two adjacent blocks,
+because the block behind a STATUS is handed to the decoder only once the
+STATUS is at the head of the queue. A count and a clear never
 fall in the same cycle, because a count needs the first symbol of a block and a
 STATUS leaves the queue at least one cycle apart from it.
 

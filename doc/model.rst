@@ -34,7 +34,9 @@ or PICTURE), DC escapes, both errors and 12-bit saturation. Prediction keeps the
 final DC, first row and first column of each intra block in a map keyed by block
 position in the picture, so it does not copy the design's registers. STATUS
 counters 1 to 3 are modelled. Counter 0 is a measured figure, so its result has a
-zero mask.
+zero mask. In the patched copy of release 2.1 the model also knows counter 0
+where it must be 0, after a core reset or a read-and-clear and before the next
+BLOCK with symbols, and gives it with a full mask there.
 
 A FLAG reads a plane only in the picture that decoded it. The model forgets
 the three planes at every PICTURE and at the core reset, with which each
@@ -75,7 +77,8 @@ the writer:
   ``{tag, 7'b0, last}`` word.
 - ``segments.hex`` has five lines a segment. The first result row is the index
   of the first result, which equals the first command.
-- STATUS counter 0 has mask 0, and every other mask is ``0xFFFFFFFF``. Up to
+- STATUS counter 0 has mask 0, except where release 2.1's model knows it is 0,
+  and every other mask is ``0xFFFFFFFF``. Up to
   release 1.2 a FLAG of a plane never decoded since reset had mask
   ``0xFFFFFFFC``.
 - Each segment stream is padded with random bits to at least 256 bits past the

@@ -259,6 +259,86 @@ with its reason. It failed as it must on the release 1.3 RTL and on a list
 with one line left out. The patch, the list and the check are in that
 commit. The present bench equals the patched one except for the case folder.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the read-and-clear of STATUS counter 0 and sets ID to
+0x50560102. As in release 1.3, the bench changes are a patch
+(``eco/clear_tb.patch``) that ``make patched-clear`` applies with the RTL,
+model and case patches to the copy ``build/clear_eco``. The patched bench
+reads its cases from ``build/clear_eco/tests/cases/``, and ``tb/`` stays the
+release 2.0 bench. The patch changes ``ID_VALUE`` here and in the four-state
+testbench, and otherwise only adds checks.
+
+A read of counter 0 is a STATUS of the case with ``[1:0]`` at 0, or the
+closing STATUS, which counts as the result after the last command. Its window
+runs from the core reset or the last read-and-clear. A BLOCK with symbols
+(intra, or with ``coded`` set) counts the turnaround from the block with
+symbols before it in the segment. That turnaround lies across a
+read-and-clear when the read-and-clear is the only command between the two
+blocks. The bench works out each read's window from the case when it loads
+it, and checks each read as it arrives:
+
+==================== ===========================================================
+Check                Rule
+==================== ===========================================================
+Limit                At most 6, or 6 plus ``SPAN_CYCLES`` (2, so 8) when the
+                     window holds a turnaround across a read-and-clear.
+Unchanged            Two reads with neither a BLOCK with symbols nor a
+                     read-and-clear between them give the same value.
+Counted              In workload and shortblk, a read whose window holds a
+                     turnaround between adjacent blocks or across a
+                     read-and-clear gives at least 1.
+Across a             A read-and-clear whose window holds only the turnaround
+read-and-clear       across the read-and-clear before it gives ``SPAN_CYCLES``
+                     more than that one, when that one held only a turnaround
+                     between adjacent blocks and all three blocks have the same
+                     command word apart from tag and position.
+==================== ===========================================================
+
+The value 0 after a core reset or a read-and-clear comes from the case, whose
+mask is then full. ``FIGURE block_gap_cycles`` prints the largest value read
+in the run, so the read-and-clear at the end of the workload's picture leaves
+the figure as it was (1), and the rule that workload and shortblk read at
+least 1 applies to that largest value. An error of a read names its result
+and command, as other result errors do.
+
+A count and a clear in the same cycle are caught by an assertion in the
+control unit's RTL, not by the bench, because the sign-off's design check
+does not allow a bench to reach inside the design. The assertion runs in
+every simulation of the patched RTL, the sign-off's bench and coverage runs
+included, and is left out of synthesis and of the mutant draw. It stopped
+eleven of the twelve runs on a copy of the RTL whose clear is forced in
+every cycle whose count raises the maximum, a fault that no port shows,
+since the count wins in that cycle.
+
+``make bench-moved-clear`` runs the patched bench on the release 2.0 RTL.
+Every run must fail at exactly the expectations that ``eco/clear_moved.txt``
+lists with their reasons: 20 in all, the three ID reads of apb and 17 reads
+of counter 0 that follow a read-and-clear with no block between (12 in
+resets, 3 in shortblk, 1 in apb and 1 in workload). Release 2.0 does not
+clear, so these read the largest turnaround of the run instead of 0. The
+check failed as it must on the release 2.1 RTL and on a list with one line
+left out.
+
+``SPAN_CYCLES`` is 2. A STATUS leaves the queue in the cycle after the
+last symbol, and the next block's first symbol follows two cycles later,
+while a block right behind another decodes its first symbol in the cycle
+after the last one. A plain STATUS between two blocks gives the same 3 in
+release 2.0. In the two shortblk segments that start from a core reset, the
+turnaround between adjacent blocks reads 1 and the one across the
+read-and-clear reads 3 (results 1705 and 1713).
+
+Not checked in release 2.1:
+
+- The cycle of the clear. The ports show only the values read before and
+  after it.
+- A turnaround across a read-and-clear with other commands between the
+  blocks. A read-and-clear stands between two blocks in the cases only as
+  the one command between them.
+- The count and clear rule on the netlists, which are checked at the ports
+  only.
+
 Not checked
 -----------
 

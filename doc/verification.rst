@@ -183,3 +183,63 @@ made and judged (*Metal-only trial edits on the release 2.0 base*).
 * an ID read in a gate-level simulation, which must give ``0x50560103`` on
   the revision trial and fail on the base netlist, which reads
   ``0x50560101``.
+
+Release 2.1
+-----------
+
+Release 2.1 adds a read-and-clear of STATUS counter 0 and reads ID
+0x50560102, as a metal change of the release 2.0 layout. As at release 1.3,
+the model, case and bench changes are patches in ``eco/`` that ``make
+patched-clear`` applies with the RTL patch to ``build/clear_eco``, while
+``model/``, ``tests/`` and ``tb/`` stay those of release 2.0.
+
+The model cannot know counter 0, which is timing. It gives 0 with a full mask
+after a core reset or a read-and-clear, until the next BLOCK with symbols,
+and masks the value otherwise. Bit 2 changes nothing for counters 1 to 3, and
+the encoder writes the read-and-clear as ``status(0, clear=True)``. The cases
+read counter 0 as follows:
+
+========== ===================================================================
+Run        Reads of counter 0
+========== ===================================================================
+workload   a read-and-clear after the last block of the picture, which must
+           give 1 to 6, and a STATUS after it that reads 0
+shortblk   a read-and-clear before any turnaround (0), STATUS of counters 1
+           to 3 with bit 2 set between two reads of counter 0 that must
+           agree, a read-and-clear between Y3 and Cb of one macroblock in
+           mid-traffic, one after the last block, and two segments from a
+           core reset with three blocks of one shape, where the turnaround
+           across a read-and-clear must be two cycles longer than between
+           the adjacent blocks
+stalls     in each of the first two pictures, four read-and-clears between
+           two blocks and eight behind four STATUS results, which
+           ``res_ready`` stalls may hold, none once only ``coef_ready``
+           stalls
+apb        a read-and-clear before the last BITPLANE and one after its
+           FLAGs, so the APB reset alone falls between them; the second
+           reads 0
+resets     a read-and-clear at the start of every segment (0 after a core
+           reset alone or both resets), and after the last block of segments
+           0, 1, 8, 9 and so on, ahead of the reset, with a STATUS after it
+           that reads 0
+========== ===================================================================
+
+The testbench's rules for these reads are given in *Top-level testbench*,
+section "Release 2.1". An assertion in the control unit's RTL holds that a
+count and a clear never fall in one cycle, in every simulation of the
+patched RTL. The release is checked as follows:
+
+* ``make test-model-clear`` runs the model tests on the copy. They failed
+  with a model in which any block left counter 0 known, and with a
+  read-and-clear of any counter.
+* ``make bench-clear`` runs the sign-off's function checks on the copy. The
+  checks of the reads failed on RTL copies with a clear that also takes
+  bit 2 of counters 1 to 3 (shortblk, at reads 286 and 290), a clear that
+  never happens (workload, shortblk, apb and resets), a clear that does not
+  wait for room in the result queue (both stalls runs, for which the reads
+  behind held results were added) and turnarounds counted from 6 (apb,
+  edges, escapes, resets and tables).
+* ``make bench-moved-clear`` passes when the patched bench fails on the
+  release 2.0 RTL at exactly the 20 listed expectations.
+* The four-state check also reads counter 0 right after a read-and-clear,
+  which must give 0, and failed on a clear that writes 1.

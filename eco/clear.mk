@@ -89,17 +89,6 @@ signoff-ihp-clear: $(CLEAR_IHP)/1_synth.def $(CLEAR_COPY)/done
 	signoff run signoff/puffin_vld_ihp_clear_eco.toml --only $(IHP_SIGNOFF_CHECKS) -j $(IHP_SIGNOFF_JOBS) \
 	    --out build/signoff_clear_ihp
 
-# PORTS-ONLY BENCH
-# The patched bench reads nets inside the control unit unless
-# PUFFIN_VLD_PORTS_ONLY is defined. Netlists and the release 2.0 RTL have no
-# such nets, so their runs take this header ahead of the bench in the file
-# list. The sign-off runs get the define from the design description.
-CLEAR_PORTS_ONLY := build/clear_eco_defines/ports_only.vh
-
-$(CLEAR_PORTS_ONLY):
-	@mkdir -p $(@D)
-	echo '`define PUFFIN_VLD_PORTS_ONLY' > $@
-
 # EQUIVALENCE
 # The layout netlist of the ECO, with its scan chains, against the patched
 # RTL, with the hints of the patched synthesis.
@@ -118,10 +107,10 @@ clear-equiv: $(CLEAR_SKY)/1_synth.v
 CLEAR_CHECKS = CHECKS=build/clear_eco_checks CHECK_RTL_LISTS='$(CLEAR_SKY_LISTS)' \
     CHECK_XNETLIST=$(CLEAR_SKY)/1_synth.v CHECK_XBENCH=$(CLEAR_COPY)/tb/puffin_vld_xcheck_tb.sv \
     CHECK_SYNTH=$(CLEAR_NETLIST) CHECK_IHP_SYNTH=$(CLEAR_IHP)/1_synth.v \
-    CHECK_BENCH='$(CLEAR_PORTS_ONLY) $(CLEAR_COPY)/tb/puffin_vld_tb.sv'
+    CHECK_BENCH=$(CLEAR_COPY)/tb/puffin_vld_tb.sv
 
 .PHONY: clear-checks
-clear-checks: $(CLEAR_COPY)/done $(CLEAR_PORTS_ONLY) $(CLEAR_SKY)/1_synth.v $(CLEAR_IHP)/1_synth.v
+clear-checks: $(CLEAR_COPY)/done $(CLEAR_SKY)/1_synth.v $(CLEAR_IHP)/1_synth.v
 	@test -f $(CLEAR_NETLIST) || { echo "clear-checks: no layout netlist $(CLEAR_NETLIST)"; exit 1; }
 	$(MAKE) -o $(CLEAR_NETLIST) xcheck compare-ihp $(CLEAR_CHECKS)
 

@@ -20,12 +20,8 @@ diff -ruN a/rtl/puffin_ctl.v b/rtl/puffin_ctl.v
      wire [31:0] status_value = head_low[1:0] == 2'd0 ? {24'd0, gap_max} :
                                 head_low[1:0] == 2'd1 ? blocks_done :
                                 head_low[1:0] == 2'd2 ? blocks_failed : win_pos;
-@@ -329,8 +330,12 @@
-                 gap_clean <= gap_clean & flowing & waiting;
-                 gap_cycles <= gap_cycles + {7'd0, gap_cycles != 8'hFF};
+@@ -331,10 +332,20 @@
              end
-+            // A count and a clear never meet, since a count needs a
-+            // block's first symbol and a STATUS pops apart from it.
              if (gap_counts & (gap_cycles > gap_max)) begin
                  gap_max <= gap_cycles;
 +            end else if (gap_clear) begin
@@ -33,6 +29,18 @@ diff -ruN a/rtl/puffin_ctl.v b/rtl/puffin_ctl.v
              end
              blocks_done <= blocks_done + {31'd0, blk_done};
              blocks_failed <= blocks_failed + {31'd0, blk_done & blk_error};
+         end
+     end
+ 
++    // A count needs a block's first symbol, and a STATUS leaves the queue
++    // at least a cycle apart from it, so a count and a clear never meet.
++    always @(posedge clk) begin
++        if (rst_n) begin
++            assert (!(gap_counts & gap_clear));
++        end
++    end
++
+ endmodule
 diff -ruN a/rtl/sky130/puffin_revision.v b/rtl/sky130/puffin_revision.v
 --- a/rtl/sky130/puffin_revision.v
 +++ b/rtl/sky130/puffin_revision.v

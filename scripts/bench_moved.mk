@@ -16,8 +16,8 @@ $(CLEAR_MOVED)/models/%.v: $(CHECK_SKY_KIT)/sky130_sram_macros/verilog/%.v
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 
-bench-moved-clear: $(CLEAR_COPY)/done $(CLEAR_PORTS_ONLY) $(filter $(CLEAR_MOVED)/models/%,$(CLEAR_MOVED_MODELS))
-	$(call check_list,$(CLEAR_MOVED)/bench.f,$(CLEAR_PORTS_ONLY) $(CLEAR_COPY)/tb/puffin_vld_tb.sv,$(CLEAR_MOVED_RTL),$(CLEAR_MOVED_MODELS))
+bench-moved-clear: $(CLEAR_COPY)/done $(filter $(CLEAR_MOVED)/models/%,$(CLEAR_MOVED_MODELS))
+	$(call check_list,$(CLEAR_MOVED)/bench.f,$(CLEAR_COPY)/tb/puffin_vld_tb.sv,$(CLEAR_MOVED_RTL),$(CLEAR_MOVED_MODELS))
 	python3 scripts/bench_moved.py --design designs/puffin_vld_clear_eco.json --list $(CLEAR_MOVED_LIST) \
 	    --out $(CLEAR_MOVED) --jobs $(CHECK_THREADS) \
 	    --sim $(CLEAR_MOVED)/bench.f '$(call check_sim,puffin_vld_tb,$(CLEAR_MOVED)/bench.f,1)'
