@@ -169,19 +169,24 @@ unit. On sky130 the wrapper holds one ``sky130_fd_sc_hd__conb_1`` tie cell for
 each bit, ``u_apb.u_revision.u_bit0`` to ``u_bit7``. A bit takes the HI output
 of its cell for a 1 and the LO output for a 0.
 
-====== =========================================== ====== =====
-Bit    Instance                                    Output Value
-====== =========================================== ====== =====
-0      ``u_apb.u_revision.u_bit0``                 HI     1
-1 to 7 ``u_apb.u_revision.u_bit1`` to ``u_bit7``   LO     0
-====== =========================================== ====== =====
+====== =========================================== =========== ===========
+Bit    Instance                                    Release 2.0 Release 2.1
+====== =========================================== =========== ===========
+0      ``u_apb.u_revision.u_bit0``                 HI, 1       LO, 0
+1      ``u_apb.u_revision.u_bit1``                 LO, 0       HI, 1
+2 to 7 ``u_apb.u_revision.u_bit2`` to ``u_bit7``   LO, 0       LO, 0
+====== =========================================== =========== ===========
 
-The byte is therefore 0x01 and ID reads ``0x50560101``. Both outputs of every
-cell have a net, and the cells and their nets are dont_touch, so a change of
-the metal layers alone can move a bit's net to the other output of its cell
-and set a new revision. The cells are placed beside the read data registers
-of their bits. On IHP the wrapper assigns the constant, and the
-synthesized netlist has no revision cell.
+Release 2.0 reads 0x01 (ID ``0x50560101``). Release 2.1 moved bits 0 and 1
+in the metal layers of the 2.0 layout, so its byte is 0x02 and ID reads
+``0x50560102``. The cells and their nets are dont_touch, and in the
+synthesized netlists both outputs of every cell have a net, so a change of
+the metal layers alone can move a bit's net to the other output of its cell.
+In the routed netlist of release 2.1 the outputs that bits 0 and 1 left (HI
+of ``u_bit0``, LO of ``u_bit1``) have no net, and a later change must route a
+new one to the pin. The cells are placed beside the read data registers of
+their bits. On IHP the wrapper assigns the constant (``8'h02`` in release
+2.1), and the synthesized netlist has no revision cell.
 
 The generated tables under *Revision cells* give, for each bit, the output
 that it takes in the routed and in the synthesized netlist and the loads of
@@ -189,6 +194,16 @@ its net. The script stops when a cell is missing or when its bit is on
 neither or on both of its outputs, since the byte can then not be set by a
 metal change. A bit that moves to the other output changes the record, so
 ``make check-port-record`` fails until the record is written again.
+
+A record written with a used spare list (below) also evaluates the ID read
+in each of the three netlists from the Liberty functions of their cells. The
+read is an APB read of address 0x000 in its access phase, with the resets
+released, scan off, every register with a reset at its reset value and
+every other input unknown. The script stops when a bit of the result is
+unknown, or when the low byte of a sky130 netlist is not the byte of its tie
+cells. Because the IHP netlist has no cell to read, this evaluation is the
+only record of its byte. In release 2.1 all three netlists read
+``0x50560102``.
 
 Spare cells
 -----------
@@ -212,11 +227,40 @@ The synthesized netlists have none. An integrator sees them as extra cells:
 The tables under *Spare clusters* give the clusters and cells by kind, the
 spare flops by clock, and how many cells keep the rules above.
 
-We tried the record on altered copies of the routed netlist. With the net of
-``u_bit1`` moved from LO to HI the record reads 0x03 and ``make
-check-port-record`` fails, and with ``u_bit3`` removed, or with the load of
-bit 2 moved onto the LO net of ``u_bit3``, the script stops. The edits are
-kept as patches of the routed netlist in ``scripts/trials/port_record_bad/``.
+Release 2.1 took five gates of cluster 33, beside ``u_ctl``, for the
+read-and-clear of STATUS counter 0: ``spare_33_nand3_0``,
+``spare_33_o21ai_0``, ``spare_33_inv_0``, ``spare_33_buf_0`` and
+``spare_33_mux2_0``. The mux keeps A0 on the tie LO net of the cluster. The
+ECO stage lists them in ``build/puffin_vld/7_1_clear_eco/spares_used.txt``,
+which the record takes as its used list (``RECORD_SPARES_USED``, or
+``--spares-used`` of the script). With the list, the table *Used spares*
+gives each listed gate with the nets that it reads and drives, and the
+script stops on any of these:
+
+* a listed name that is not in the netlist, or is a design cell, a tie cell
+  or a spare flop,
+* a listed gate with an open input, an input on a net without a driver, an
+  output that drives no load other than antenna diodes, or an output net
+  with a second driver,
+* a spare that is not listed but is in use: a gate whose output drives a
+  load, or a flop whose D leaves the tie LO net or whose Q reaches more than
+  the scan input of a flop.
+
+Every spare that is not listed is held to the rules above, as in release
+2.0. Without a list the record is written as for release 2.0, so the gates
+that a metal change took show up only as cells off the idle rules.
+
+We keep bad inputs of the record in ``scripts/trials/port_record_bad/``, as
+patches of the netlists and as used lists. Each line of its ``cases.txt``
+gives the release, the patches and the list of a case, with the exit status
+and a line of the record or message that the case must give. ``make
+port-record-trials`` runs the 19 cases in about 3.5 minutes and fails on any
+case that gives another result. The cases cover every stop named above, a
+bit moved to its other output (the record then reads 0x03), a spare output
+given a net on release 2.0, and release 2.1 without its list. In the case
+``id_moved`` the read of bit 0 is moved onto a spare tie HI net while
+``u_bit0`` keeps a load, so the tie cells still give 0x02, the ID read gives
+``0x50560103`` and the script stops.
 
 Instances in the netlists
 -------------------------
@@ -230,12 +274,20 @@ sky130 counts are given from the routed netlist, with its clock trees, and
 from the synthesized one, and the IHP counts from its synthesized netlist,
 since IHP is not laid out.
 
-The netlists are those of the release 2.0 base in the build folder, with
-the spare clusters in the routed one, and the first table gives their
-sha256. The IHP netlist is synthesized from the same RTL. ``make
-port-record`` writes the list below from the netlists in the build folder,
-and ``make check-port-record`` writes it again into ``build/port_record/`` and
-fails when it differs from the committed one, so the list must be written
-again and committed whenever a netlist changes.
+The netlists are those of release 2.1 in the build folder: the routed
+netlist of the ECO, with the spare clusters, and the synthesis of the
+patched RTL for both kits. The first table gives their sha256. The list
+below is written with::
+
+   make port-record FINAL=7_final \
+       RECORD_SKY_SYNTH=build/puffin_vld_clear_eco/1_synth.v \
+       RECORD_IHP_SYNTH=build/puffin_vld_ihp_clear_eco/1_synth.v \
+       RECORD_SPARES_USED=build/puffin_vld/7_1_clear_eco/spares_used.txt
+
+and ``make check-port-record`` with the same variables writes it again into
+``build/port_record/`` and fails when it differs from the committed one, so
+the list must be written again and committed whenever a netlist changes. The
+record of release 2.0 came from ``6_final.v`` and the synthesis of the
+released RTL, without a list.
 
 .. include:: port_record_instances.rst
