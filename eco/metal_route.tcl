@@ -27,11 +27,20 @@ proc find_iterm {inst_name pin} {
     if {$inst eq "NULL"} {
         error "metal: no instance $inst_name"
     }
+    note_inst $inst_name
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "metal: no pin $inst_name/$pin"
     }
     return $iterm
+}
+
+set touched {}
+
+proc note_inst {inst_name} {
+    if {[lsearch -exact $::touched $inst_name] < 0} {
+        lappend ::touched $inst_name
+    }
 }
 
 proc note_net {net} {
@@ -221,6 +230,32 @@ close $channel
 set channel [open $out/spares_used.txt w]
 foreach name $spares_used {
     puts $channel $name
+}
+close $channel
+
+# OUTPUTS WITHOUT A LOAD
+# Outputs of the cells that the edit touched which now drive nothing.
+set channel [open $out/outputs_unloaded.txt w]
+foreach name $touched {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                }
+            }
+            incr loads [llength [$net getBTerms]]
+        }
+        if {$loads == 0} {
+            puts $channel "$name/[[$iterm getMTerm] getName]"
+            puts "metal: output without a load: $name/[[$iterm getMTerm] getName]"
+        }
+    }
 }
 close $channel
 write_def $out/route.def
