@@ -286,3 +286,57 @@ release 1.3                                                  in and beside the b
                                                              bitplane unit and one ``a21oi`` in ten spare gates. The
                                                              layout note states the largest change each unit takes.
 ================================================== ========= ============================================================ ==============================================
+
+Release 2.1: a read-and-clear as a metal-only ECO
+-------------------------------------------------
+
+The plan for release 2.1 (a read-and-clear of STATUS counter 0 and revision
+0x02 in metal and vias alone on the release 2.0 layout) was reviewed in the
+same way, and five faults were found (V1 to V5), two of them serious. Two
+findings of release 2.0 were carried with it (U1 and U2). The runs are named
+in the run records *Read-and-clear ECO for release 2.1*, *Spare report with
+used spares* and *Release 2.1*.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+V1. The change takes clusters beside ``u_ctl``, so serious   The change was worked onto kinds on paper first: the a22o    ``make spare-report`` with the used list on
+the release 2.0 density and tied-gate rules fail             loaders of ``gap_max`` hold through one input, so five       ``7_final``; ``make spare-used-trials`` (a
+on the ECO layout                                            spares of cluster 33 serve where a gate per bit would take   non-spare, an unused spare, an unlisted used
+                                                             12 to 17. The spare report takes the stage's list of used    spare and a flop on the list each fail);
+                                                             spares, exempts them from the tied-gate and open-output      *Spare report with used spares*
+                                                             rules, holds every other spare to the 2.0 rules, measures
+                                                             density over the 121 complete clusters left (344.8 um, 2,472
+                                                             cells beyond the 188.9 um of 2.0, stated and not judged) and
+                                                             tables the capacity left per unit at 200 and 400 um.
+V2. A rebuild of the base that differs from the    serious   The stage stops unless ``6_final.def`` has the sha256 of the ``make eco-base-moved``: the stage stops on a
+released 2.0 build would pass the frozen check               release 2.0 build, committed in full in                      copy with ``u_ctl._0948_`` one site east;
+against a base that was never released                       ``eco/base_2_0.sha256``, and the [frozen] table of the 2.1   *Read-and-clear ECO for release 2.1*
+                                                             configuration names that DEF.
+V3. Spare cells drive the clear, which fans out to moderate  Nets that a spare drives stay within 200 um, and the eight   sign-off's electrical check (slew,
+nine inputs                                                  hold inputs go through a spare ``buf_4``. The longest such   capacitance, fanout) on the extracted ECO
+                                                             net is 186 um routed, with 0.061 pF.                         layout in the release 2.1 sign-off
+V4. The plan's count and clear in one cycle cannot moderate  The clear takes effect as the STATUS leaves the queue and    bench runs shortblk (turnaround across a read-
+occur, and the case that does, a turnaround across           clears to 0, and the count keeps priority. The specification and-clear, 3 against 1) and stalls; the
+the STATUS, was not stated                                   states the turnaround across a read-and-clear, two cycles    assertion stopped 11 of 12 runs on an RTL copy
+                                                             longer than between adjacent blocks (the plan said one, the  with a forced clear
+                                                             queue takes two), and that a count and a clear never meet.
+                                                             An RTL assertion holds the latter in every simulation of the
+                                                             patched RTL, since sign-off does not let a bench reach
+                                                             inside the design.
+V5. The gap_max D nets, the spare tie nets and the moderate  The stage writes the 16 edited nets (``edited_nets.txt``)    ``eco/def_diff.py`` in the stage (every other
+revision nets all change, so not every other net             and the spares it takes (``spares_used.txt``), holds every   section and net as in the base); sign-off's
+can be held                                                  other net as special wiring and splices the edited ones      frozen check with base layers
+                                                             alone into the base DEF.
+U1. Opening the spare clock gate for a fix clocks  serious   Stated in the README, the layout note and the integration    none built; the spare report's used list
+all 147 ``clk`` spares through the 169-buffer                notes with the figures of the run at 8656e87 (2.89 mW in the refuses a flop
+spare tree                                                   spare tree, 0.43 mW at the flop pins, clock power near 11 mW
+                                                             against 8.0 mW): a fix that takes a spare flop moves that
+                                                             flop's clock pin in metal to a suitable leaf of the ``clk``
+                                                             tree, about 3 uW. Release 2.1 takes no spare flop, and
+                                                             nothing is built for such a fix.
+U2. The lowered repair margins of release 2.0      moderate  Stated in the README: setup +0.533 ns against +0.705 ns in   the release 2.1 sign-off's slack and cell
+cannot be raised by a metal ECO                              release 1.3, from placement and tree repair margins of 0.1   figures
+                                                             and 0 ns, with 323 cells of headroom under the 48,000 goal
+                                                             for a later full-layer release.
+================================================== ========= ============================================================ ==============================================

@@ -440,9 +440,14 @@ ports:
   on its free-running leaf and load their D (0) in every ``pclk`` cycle
   outside shift.
 * The gate, its tie cell ``clk_spare_enable`` and the enable net are
-  ``dont_touch``. A fix that takes a ``clk`` spare flop moves the gate's
-  enable or test enable to the tie's HI output, which clocks the spares in
-  every cycle.
+  ``dont_touch``. A fix must not take a ``clk`` spare flop by moving the
+  gate's enable or test enable to the tie's HI output: that clocks all 147
+  spares through the 169 buffers of the spare tree, which drew 2.89 mW in
+  its cells and wires and 0.43 mW at the flop pins in the run at 8656e87,
+  and brings the clock power near 11 mW against the goal of 8.0 mW. Such a
+  fix instead moves the taken flop's clock pin in metal to the nearest
+  suitable leaf of the ``clk`` tree, about 3 uW at ss. No release so far
+  takes a spare flop.
 
 The spare clock gate and its tree draw no clock power in the functional
 mode. The clock power of 7.72 mW in the d27a740 partial run is within the

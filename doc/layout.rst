@@ -30,10 +30,17 @@ Stage               Script                        Work
 ``5_4_fill``        ``flow/fill.tcl``             filler cells
 ``6_final``         ``flow/final.tcl``            database, DEF, netlist, SDC, SPEF,
                                                   checks and reports
+``7_1_clear_eco``   ``eco/metal_route.tcl``,      release 2.1: base sum checked, edit,
+                    ``eco/clear_edit.tcl``        route of the edited nets alone
+``7_final``         ``eco/splice_def.py``,        edited nets spliced into the base
+                    ``eco/clear_final.tcl``       DEF, base marks set again, database,
+                                                  netlist, SDC, SPEF and reports
 =================== ============================= ========================================
 
 ``make route`` builds the stages to ``6_final``, its GDS and a picture.
-``6_final`` is the release layout (``FINAL`` in the Makefile), from which
+``6_final`` is the layout of release 2.0, the base. ``make eco-clear`` makes
+the metal-only ECO of release 2.1 on it (section *Read-and-clear ECO*), and
+``7_final`` is the release layout (``FINAL`` in the Makefile), from which
 ``make handoff`` writes the views for the SoC and on which ``make signoff``
 runs the whole sign-off. Releases 1.2 and 1.3 were ECO stages on the routed
 layouts of their own commits, 9e8c519 and 9817414, and are rebuilt from
@@ -383,9 +390,7 @@ their own, behind one clock gate:
   on the base).
 * ``scan_en`` enables the gate, and its test enable is on the LO output of
   a tie cell beside it (``clk_spare_enable``). The spares therefore shift
-  with the chains and are idle in the functional mode. A metal change that
-  moves the enable, or the test enable, to the tie's HI output clocks them
-  in every cycle, which a fix that takes a spare flop must include.
+  with the chains and are idle in the functional mode.
 * Delay cells (``dlygate4sd3_1``) go in ahead of the gate one at a time
   until the spares' mean arrival at ss is less than 0.4 ns short of the
   registers'. On the base one cell moved the spares from 2.720 to 3.779 ns,
@@ -399,6 +404,21 @@ were given up for the gate. With the gate's enable tied low and ``scan_en``
 on its test enable, sign-off's timer took the spares as clocked in no mode
 and left 80 scan inputs unconstrained, so ``scan_en`` drives the enable.
 With the gate the clock power is 7.72 mW (partial sign-off of d27a740).
+
+A fix that takes a spare flop must not open the gate for it. A metal change
+that moves the gate's enable, or its test enable, to the tie's HI output
+clocks all 147 ``clk`` spares through the 169 buffers of the spare tree in
+every cycle. In the sign-off of 8656e87, where the spares were clocked so,
+the tree's cells and wires drew 2.89 mW and the spare flops' clock pins 0.43
+mW, which would bring the clock power near 11 mW against the goal of 8.0 mW.
+Such a fix instead moves the clock pin of the flop it takes, in metal, from
+the spare tree to the nearest leaf net of the ``clk`` tree whose gate suits
+the new register (a free-running leaf for a register without an enable).
+That adds one clock pin to the leaf, about 3 uW at ss by the figures above,
+and a few um of leaf wire, and moves the leaf's arrival by picoseconds, which
+sign-off's clock and slack checks then judge. The flop keeps its place in
+its scan chain. Release 2.1 takes no spare flop, and nothing is built for
+such a fix.
 
 The spare tree adds one input to the pin's net and leaves the main tree and
 its target as they are. Its arrival is held near the registers' mean
@@ -603,8 +623,9 @@ Global placement puts each cell one site west of the read data register of
 its bit (``u_apb.prdata[k]``) and sets the cell and its nets
 ``dont_touch``, so that repair leaves them. A metal change moves a bit's
 net from one output of its cell to the other. A trial edit on the 2.0 base
-sets the byte to 0x03 by moving bit 1 from LO to HI, one move where 0x02
-would need two. Its run record is *Metal-only trial edits on the release 2.0 base*.
+set the byte to 0x03 by moving bit 1 from LO to HI (*Metal-only trial edits
+on the release 2.0 base*). The ECO of release 2.1 sets it to 0x02 by moving
+bit 0 from HI to LO and bit 1 from LO to HI.
 
 Repair and margins
 ------------------
@@ -1082,6 +1103,49 @@ and 396 s in the release runs, so the step was stopped before it finished.
 How sign-off stops it was not examined, and a larger ``patience``, which
 stretches every time-out of sign-off, was not tried. The count of a run
 follows from whether that step finished, not from the netlist.
+
+Read-and-clear ECO
+------------------
+
+Release 2.1 adds the read-and-clear of STATUS counter 0 and ID 0x50560102
+in metal and vias alone, on the routed 2.0 base. ``eco/layout.mk`` runs it:
+
+* The stage stops unless ``6_final.def`` has the sha256 of the release 2.0
+  build, which ``eco/base_2_0.sha256`` holds. ``make eco-base-moved`` sees it
+  stop on a copy with one cell moved by a site.
+* A scratch router session reads the base DEF, makes the edit of
+  ``eco/clear_edit.tcl``, holds every other signal net as special wiring
+  and routes the edited nets alone. It writes the edited nets
+  (``edited_nets.txt``) and the spares taken (``spares_used.txt``) in
+  ``7_1_clear_eco/``.
+* ``eco/splice_def.py`` puts those nets into the base DEF as
+  ``7_final.def``, and ``eco/def_diff.py`` fails if any other section or net
+  differs from the base.
+* ``eco/clear_final.tcl`` reads the DEF, sets the base's ``dont_touch``
+  marks and LOCKED cells again, since DEF carries neither, and writes the
+  database, netlist, SDC and SPEF. ``make eco-paths`` times the changed
+  registers on the base and on the ECO, each on its own extraction.
+
+The release 2.0 netlist holds ``gap_max`` through the A1 input of seven
+``a22o`` cells and the B1_N input of one ``o21bai``. The edit drives those
+inputs from a hold signal that is low on a count or a clear, made by five
+spares of cluster 33: a ``nand3`` and an ``o21ai`` for the decode, an
+``inv``, a ``buf_4`` for the eight loads, and a ``mux2`` that gates
+``gap_max[7]``. No cell is added, moved, resized or replaced. The edit
+changes 16 nets, the longest net that a spare drives runs 186 um, and the
+slack at the ``gap_max`` registers went from +7.759 to +5.918 ns of setup at
+ss at the worst, with hold at ff unchanged at +0.281 ns or more. The run
+record is *Read-and-clear ECO for release 2.1*.
+
+Taking the five cells leaves cluster 33 incomplete. Over the 121 complete
+clusters left, the worst distance from a logic cell to a complete cluster is
+344.8 um, and 2,472 logic cells (925 in ``u_vlc``, 828 at the top level, 577
+in ``u_ctl``, 129 in ``u_win`` and 13 in ``u_bpl``) have none within the
+188.9 um of release 2.0. The unused gates of cluster 33 stay within reach of
+those cells. The capacity left to each unit is tabled in *Spare report with
+used spares*. Against release 2.0, ``u_ctl`` has one ``inv``, ``nand3``,
+``o21ai``, ``mux2`` and ``buf_4`` fewer within 200 um, and ``u_vlc`` and
+``u_win`` lose the same five within 400 um.
 
 pclk tree ECO
 -------------
