@@ -13,8 +13,8 @@ uses 4 threads (``CHECK_THREADS``).
 Target            Testbench                      Design                                       Passes when
 ================= ============================== ============================================ =====================================================
 ``xcheck``        ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/1_synth.v``       both runs end with ``XCHECK PASS``
-``xcheck-routed`` ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/6_final.v``       both runs end with ``XCHECK PASS``
-``scan-sim``      ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/6_final.v``, else         every chain traces from ``scan_in[i]`` to
+``xcheck-routed`` ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/7_final.v``       both runs end with ``XCHECK PASS``
+``scan-sim``      ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/7_final.v``, else         every chain traces from ``scan_in[i]`` to
                                                  ``build/puffin_vld/3_place.v``               ``scan_out[i]`` and shifts 256 bits without error
 ``compare-ihp``   ``tb/puffin_vld_tb.sv``        ``build/puffin_vld/1_synth.v`` and           every bench run passes on both netlists and prints
                                                  ``build/puffin_vld_ihp/1_synth.v``           the same lines
@@ -177,3 +177,32 @@ Target            Bad input                                                     
 ``compare-ihp``   IHP workload log with ``block_gap_cycles`` 11 changed to 12    fails, line 3 differs
 ``compare-ihp``   ``SUMMARY`` line removed, or a log removed                     fails
 ================= ============================================================== ==========================================
+
+Release 2.1
+-----------
+
+The checks of release 2.1 read the patched copy of the RTL and benches
+(``build/clear_eco``), its syntheses and the layout netlist of the ECO,
+``build/puffin_vld/7_final.v``. ``make signoff`` runs them after the
+sign-off and the IHP reference.
+
+======================== ================================================= ================================================
+Target                   Checks                                            Bad input seen failing
+======================== ================================================= ================================================
+``clear-checks``         four-state check on the patched RTL and its       as the targets above
+                         synthesis, and the patched bench on the layout
+                         netlist against the IHP synthesis of the patched
+                         RTL, every run
+``xcheck-routed``        the four-state check on ``7_final.v`` with the    as above
+                         patched RTL and bench (given ``CLEAR_CHECKS``)
+``bench-moved-clear``    the patched bench on the release 2.0 RTL fails    the release 2.1 RTL, and a list with one line
+                         at exactly the 20 expectations of                 left out
+                         ``eco/clear_moved.txt``
+``clear-equiv``          the layout netlist equals the patched RTL         the release 2.0 netlist, NOT-EQUIVALENT at
+                                                                           ``prdata[0]``
+``eco-base-moved``       the ECO stage stops on a base DEF with one cell   itself a bad input
+                         moved by a site
+``spare-used-trials``    the spare report fails on bad used lists          itself a set of bad inputs
+``port-record-trials``   the port record stops on bad used lists and       itself a set of bad inputs (not part of
+                         netlists                                          ``make signoff``)
+======================== ================================================= ================================================

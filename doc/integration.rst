@@ -8,6 +8,13 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
+Release 2.1 is a metal-only ECO on the routed layout of release 2.0 and a
+drop-in for it. A STATUS of counter 0 with bit 2 set reads and clears the
+largest block turnaround, so the sequencer can read it for each picture, and
+ID reads ``0x50560102``. Every cell, fill cell and tap, the ports, pins,
+outline, macros, power grid, clock trees and scan chains are those of
+release 2.0, and only metal and vias changed (section "Release 2.1").
+
 Release 2.0 is a new base layout with spare cells and a revision byte that
 is set in metal. It is a drop-in for release 1.3. The function and the ID
 (``0x50560101``) are those of release 1.3, and so are the ports, the pin
@@ -63,6 +70,34 @@ following:
   (section "Clocks").
 * Every view is written again from the new layout (section "Views").
 
+Release 2.1
+-----------
+
+Release 2.1 changes the following for the SoC:
+
+* STATUS counter 0 with ``cmd_data[2]`` set returns the largest unstalled
+  turnaround, as before, and clears it to 0 as the STATUS leaves the command
+  queue (*Puffin-VLD interface*, "Commands and results"). A turnaround across
+  it lands in the new maximum and is two cycles longer than between adjacent
+  blocks. Firmware that leaves bit 2 at 0 sees no change, and bit 2 is
+  ignored for counters 1 to 3.
+* ID reads ``0x50560102`` (section "ID register").
+* Five spare gates of cluster 33 are in use (section "Spare cells").
+
+It keeps from release 2.0, held by the checks named:
+
+===================================== ============================================ ==============================================
+Kept from release 2.0                 Held by                                      Result
+===================================== ============================================ ==============================================
+every cell, fill cell and tap, ports, sign-off's frozen check against the          passed with ports, pins, pin order, outline
+pin shapes, pin order, outline and    release 2.0 DEF (its sha256 checked by the   and base layers kept (release 2.1 sign-off)
+every layer below the metal           ECO stage)
+clock trees, scan chains, power grid  the same check, since only the 16 edited     unchanged; ``make scan-sim`` shifts the same
+                                      nets were routed again                       8 chains of 8,024 flops
+timing at the ports                   sign-off's slack and the views               the port figures of release 2.0 (release 2.1
+                                                                                   sign-off)
+===================================== ============================================ ==============================================
+
 Drop-in
 -------
 
@@ -91,7 +126,7 @@ feed").
 Views
 -----
 
-``make handoff`` writes the views from the release layout (``6_final``)
+``make handoff`` writes the views from the release layout (``7_final``)
 into ``build/puffin_vld/handoff/``, each file named after the block and each
 a make target of its own.
 
@@ -383,23 +418,25 @@ stop at the west and east edges, where they meet the block's strap pins.
 ID register
 -----------
 
-ID (``0x000``) reads ``0x50560101`` in release 2.0, as in release 1.3. The
-upper three bytes are fixed in the RTL. The low byte counts the functional
-revisions (*Puffin-VLD interface*, "APB registers") and comes from eight
-``sky130_fd_sc_hd__conb_1`` tie cells in the APB unit, one for each bit
-(*Port record*, "Revision byte"):
+ID (``0x000``) reads ``0x50560102`` in release 2.1 and ``0x50560101`` in
+release 2.0, as in release 1.3. The upper three bytes are fixed in the RTL.
+The low byte counts the functional revisions (*Puffin-VLD interface*, "APB
+registers") and comes from eight ``sky130_fd_sc_hd__conb_1`` tie cells in
+the APB unit, one for each bit (*Port record*, "Revision byte"):
 
-====== =========================================== ========== =====
-Bit    Cell                                        Output     Value
-====== =========================================== ========== =====
-0      ``u_apb.u_revision.u_bit0``                 HI         1
-1 to 7 ``u_apb.u_revision.u_bit1`` to ``u_bit7``   LO         0
-====== =========================================== ========== =====
+====== =========================================== ============= =============
+Bit    Cell                                        Release 2.0   Release 2.1
+====== =========================================== ============= =============
+0      ``u_apb.u_revision.u_bit0``                 HI, 1         LO, 0
+1      ``u_apb.u_revision.u_bit1``                 LO, 0         HI, 1
+2 to 7 ``u_apb.u_revision.u_bit2`` to ``u_bit7``   LO, 0         LO, 0
+====== =========================================== ============= =============
 
 Each cell stands one site west of the read data register of its bit
-(``u_apb.prdata[k]``). Both outputs of every cell have a net, the unused
-one alone on a net of its own, and the cells and their nets are
-``dont_touch``. A later release that changes only the metal and via layers
+(``u_apb.prdata[k]``). In release 2.0 both outputs of every cell have a net,
+the unused one alone on a net of its own, and the cells and their nets are
+``dont_touch``. The ECO of release 2.1 left the freed outputs of bits 0 and
+1 open. A later release that changes only the metal and via layers
 sets a bit by moving the bit's net from one output of its cell to the
 other. Every other property in these notes then stays as it is, unless the
 fix itself uses spare cells on a port path. The SoC's software can read ID
@@ -421,7 +458,10 @@ The base carries spare cells so that a later functional fix can be made in
 metal and vias alone. They are in the routed netlist and the hand-off
 netlists, and not in the synthesized netlists (*Port record*, "Spare
 cells"). For the SoC they are extra cells that change nothing at the
-ports:
+ports. Release 2.1 uses five gates of cluster 33 (``spare_33_nand3_0``,
+``spare_33_o21ai_0``, ``spare_33_inv_0``, ``spare_33_buf_0`` and
+``spare_33_mux2_0``) for the read-and-clear. Every other spare is as in
+release 2.0:
 
 * 122 clusters (108 standard, 13 large and one beside the APB unit) hold
   1,918 cells, 122 of them tie cells and 150 of them flops. The cells are
