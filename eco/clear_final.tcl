@@ -4,19 +4,8 @@ source flow/report.tcl
 # LAYOUT
 # The spliced DEF is the layout. The database, netlist and parasitics are
 # written from it, so that the views and checks read what sign-off judges.
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner [set ${corner}_lib]
-    foreach lib [lsort [glob $views/*.lib]] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [lsort [glob $views/*.lef]] {
-    read_lef $lef
-}
-read_def $build/7_final.def
+set layout_def $build/7_final.def
+source eco/open_def.tcl
 
 # The DEF carries neither dont_touch nor the LOCKED status, so both are set
 # again as the base database had them.

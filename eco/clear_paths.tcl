@@ -4,23 +4,10 @@ source flow/config.tcl
 # Setup at the slow corner and hold at the fast one, at the D pin of each
 # gap_max register, and the slew, load and fanout of the nets that the edit
 # made, on the extraction of the layout in PATHS_DEF.
-set layout $::env(PATHS_DEF)
+set layout_def $::env(PATHS_DEF)
 set spef   $::env(PATHS_SPEF)
 set table  $::env(PATHS_TABLE)
-
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner [set ${corner}_lib]
-    foreach lib [lsort [glob $views/*.lib]] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [lsort [glob $views/*.lef]] {
-    read_lef $lef
-}
-read_def $layout
+source eco/open_def.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner ${spef}_$corner.spef
 }

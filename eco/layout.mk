@@ -52,7 +52,7 @@ $(ECO)/base_marks.txt: $(ECO)/base.ok eco/base_marks.tcl
 	MARKS=$@ $(call layout,eco/base_marks.tcl,$(ECO)/base_marks.log)
 	grep -c . $@
 
-$(SKY)/7_final.odb: $(SKY)/7_final.def $(ECO)/moved.txt $(ECO)/base_marks.txt eco/clear_final.tcl flow/report.tcl
+$(SKY)/7_final.odb: $(SKY)/7_final.def $(ECO)/moved.txt $(ECO)/base_marks.txt eco/clear_final.tcl eco/open_def.tcl flow/report.tcl
 	MARKS=$(ECO)/base_marks.txt $(call layout,eco/clear_final.tcl,$(SKY)/7_final.log)
 	grep '^eco:' $(SKY)/7_final.log
 	grep -q 'Found 0 net violations' $(SKY)/7_final.log || { grep ANT- $(SKY)/7_final.log; exit 1; }
@@ -65,11 +65,11 @@ eco-clear: $(SKY)/7_final.gds $(SKY)/7_final.png
 # CHANGED REGISTERS
 # Slack at the gap_max registers before and after, each on its own
 # extraction.
-$(ECO)/paths_before.md: $(ECO)/base.ok eco/clear_paths.tcl
+$(ECO)/paths_before.md: $(ECO)/base.ok eco/clear_paths.tcl eco/open_def.tcl
 	PATHS_DEF=$(ECO_BASE) PATHS_SPEF=$(SKY)/6_final PATHS_TABLE=$@ \
 	    $(call layout,eco/clear_paths.tcl,$(ECO)/paths_before.log)
 
-$(ECO)/paths_after.md: $(SKY)/7_final.odb eco/clear_paths.tcl
+$(ECO)/paths_after.md: $(SKY)/7_final.odb eco/clear_paths.tcl eco/open_def.tcl
 	PATHS_DEF=$(SKY)/7_final.def PATHS_SPEF=$(SKY)/7_final PATHS_TABLE=$@ \
 	    $(call layout,eco/clear_paths.tcl,$(ECO)/paths_after.log)
 

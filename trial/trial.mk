@@ -99,7 +99,7 @@ $(TRIAL)/spare_pair/candidates.txt: $(TRIAL_COPY)/spares.txt trial/spare_pair.py
 	@mkdir -p $(@D)
 	python3 trial/spare_pair.py candidates --def $(TRIAL_START) --spares $(TRIAL_COPY)/spares.txt -o $@
 
-$(TRIAL)/spare_pair/slack.txt: $(TRIAL)/spare_pair/candidates.txt trial/trial_slack.tcl
+$(TRIAL)/spare_pair/slack.txt: $(TRIAL)/spare_pair/candidates.txt trial/trial_slack.tcl eco/open_def.tcl
 	$(TRIAL_ENV) TRIAL_OUT=$(TRIAL)/spare_pair TRIAL_SPEF=$(TRIAL_COPY)/6_final \
 	    $(call check_layout,trial/trial_slack.tcl,$(TRIAL)/spare_pair/slack.log)
 

@@ -6,19 +6,8 @@ set spef  $::env(TRIAL_SPEF)
 # BASE TIMING
 # Functional mode, the slow corner's setup and the fast corner's hold, on
 # the base's own extraction.
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner [set ${corner}_lib]
-    foreach lib [lsort [glob $views/*.lib]] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_lef $tech_lef
-read_lef $views/cells/sky130_fd_sc_hd.lef
-foreach lef [lsort [glob $views/*.lef]] {
-    read_lef $lef
-}
-read_def $::env(TRIAL_BASE)
+set layout_def $::env(TRIAL_BASE)
+source eco/open_def.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner ${spef}_$corner.spef
 }
