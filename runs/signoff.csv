@@ -14,6 +14,21 @@ puffin_vld,setup_slack_ns,0.532559
 puffin_vld,synth_cells,36332
 puffin_vld,timed_endpoints,41553
 puffin_vld,wire_length_um,3.3658e+06
+puffin_vld_clear_eco,bench_block_gap_cycles,1
+puffin_vld_clear_eco,bench_cycles_per_mb,49.3
+puffin_vld_clear_eco,cell_area_um2,514845
+puffin_vld_clear_eco,core_area_um2,5.4485e+06
+puffin_vld_clear_eco,die_area_um2,5.55416e+06
+puffin_vld_clear_eco,excepted_endpoints,1202
+puffin_vld_clear_eco,exceptions,12
+puffin_vld_clear_eco,hold_slack_ns,0.074144
+puffin_vld_clear_eco,max_delays_ns,73.33
+puffin_vld_clear_eco,period_ns,13.33
+puffin_vld_clear_eco,power_mw,61.7298
+puffin_vld_clear_eco,setup_slack_ns,0.53244
+puffin_vld_clear_eco,synth_cells,36472
+puffin_vld_clear_eco,timed_endpoints,41553
+puffin_vld_clear_eco,wire_length_um,3.36673e+06
 puffin_vld_flag_eco,bench_block_gap_cycles,1
 puffin_vld_flag_eco,bench_cycles_per_mb,49.3
 puffin_vld_flag_eco,cell_area_um2,500709
