@@ -42,14 +42,16 @@ release 1.3, PASS           ed0f75f+ 9817414  routed 36,063 0.705  0     0.079 0
 release 2.0 sign-off, PASS  4eb85d9  7f93182  routed 36,332 0.533  0     0.074 1        0    2,607,245 (47.9%)
 release 2.0, PASS           4eb85d9  ae25f15  routed 36,332 0.533  0     0.074 1        0    2,607,245 (47.9%)
 release 2.1 sign-off, PASS  4eb85d9+ 6703679  routed 36,472 0.532  0     0.074 0        0    2,607,245 (47.9%)
+release 2.1, PASS           4eb85d9+ 0027dd0  routed 36,472 0.532  0     0.074 0        0    2,607,245 (47.9%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last row is the present flow. It is release 2.1, the read-and-clear ECO
+The last two rows are the present flow, release 2.1, the read-and-clear ECO
 in metal on the release 2.0 layout (``clear_eco.rst``, ``release_2_1.rst``),
 with the RTL of 4eb85d9 and ``eco/clear_rtl.patch`` (4eb85d9+) and the cells
-of the patched synthesis: ``make signoff`` from a clean checkout of
-6703679, which built the base, checked its DEF against the sum of the
-release 2.0 build and made the ECO. Its overflow is that of the ECO's own
+of the patched synthesis. The first is ``make signoff`` from a clean
+checkout of 6703679, which built the base, checked its DEF against the sum
+of the release 2.0 build and made the ECO, and the second the release run on
+its build at 0027dd0. Its overflow is that of the ECO's own
 global route of the 16 edited nets. The rows of release 2.0 are the new base
 with its spares (``spare_plan.rst``, ``release_2_0.rst``). The first is the
 whole sign-off of the base whose spare flops had a free-running tree of

@@ -92,8 +92,22 @@ figures of this run for ``puffin_vld_clear_eco``.
 Release run
 -----------
 
-``signoff run signoff/puffin_vld_clear_eco.toml --release -j 8`` judges the
-build of this sign-off at the commit of the release notes.
+``signoff run signoff/puffin_vld_clear_eco.toml --release -j 8`` on the
+build of this sign-off at 0027dd0, the commit of the release notes, judged
+the same layout with the release bars, nothing open::
+
+    PASS  rtl          7 of 7 items passed, 1167 s
+    PASS  lvs          12 of 12 items passed, 1350 s
+    PASS  drc          3 of 3 items passed, 2260 s
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld_clear_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 38.2 minutes, beside the landing checks in a fresh clone of
+0027dd0, and every figure equals that of the sign-off run (setup +0.532 ns,
+hold +0.074 ns, power 61.730 mW, 47,677 placed cells). Release 2.1 is
+commit 0027dd0. The landing checks (``make ci``) passed in that fresh clone
+in 10.6 minutes.
 
 What failed or went unchecked
 -----------------------------

@@ -14,7 +14,7 @@ synthesized only.
 Targets
 -------
 
-The sky130 block is signed off at release 2.1 (the commit of these notes), a
+The sky130 block is signed off at release 2.1 (commit 0027dd0), a
 read-and-clear of STATUS counter 0 and revision byte 0x02 made in metal and
 vias alone on the routed layout of release 2.0 (plan section *Release 2.1*).
 The RTL, model, case and bench changes are the patches in `eco/`, applied to
@@ -77,7 +77,7 @@ Releases
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 2.1 | the commit of these notes | 4eb85d9 with `eco/clear_rtl.patch` | read-and-clear of STATUS counter 0 and ID 0x50560102, by a metal-only ECO on the 2.0 layout (5 spare gates) | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.487 ns |
+| 2.1 | 0027dd0 | 4eb85d9 with `eco/clear_rtl.patch` | read-and-clear of STATUS counter 0 and ID 0x50560102, by a metal-only ECO on the 2.0 layout (5 spare gates) | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.487 ns |
 | 2.0 | ae25f15 | 4eb85d9 | new base: release 1.3 rolled in, 122 spare clusters, revision byte of eight tie cells, `pclk` tree built by the flow, chains ending on flops with a reset | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.486 ns |
 | 1.3 | 9817414 | ed0f75f with `eco/flag_rtl.patch` | FLAG of an undecoded plane defined, ID 0x50560101, by a functional ECO on the 1.2 layout | 61.3 mW | 45,453 | 3.782 / 1.424 ns | 1.433 / 0.494 ns |
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
@@ -92,8 +92,11 @@ turnaround across it lands in the new maximum two cycles longer than
 between adjacent blocks, and ID reads 0x50560102. To rebuild release 2.1,
 check out its commit in a clean clone and run `make signoff`: it builds the
 2.0 base from the 2.0 scripts, stops unless the base DEF has the sha256 of
-the release 2.0 build (`eco/base_2_0.sha256`), and makes the ECO. The
-release runs are in `runs/release_2_1.rst`.
+the release 2.0 build (`eco/base_2_0.sha256`), and makes the ECO.
+`signoff run signoff/puffin_vld_clear_eco.toml --release` on the build of
+the release 2.1 sign-off at 0027dd0 gave SIGNOFF PASS with 31 checks
+passed, the record check among them (17 of 17), in 38.2 minutes, with every
+figure equal to the sign-off run (`runs/release_2_1.rst`).
 
 Release 2.0 is a new base and a drop-in for release 1.3: the same function
 and ID, ports, pin shapes and order, outline, macro places and
@@ -261,7 +264,8 @@ Open:
   On the 2.0 base sign-off read 1.405 / 0.486 ns against estimates of 1.413
   / 0.503 ns, inside the windows, so the fixed values stand.
 - The rtl check leaves some compare points to random cycles (about 190 at
-  any effort tried, the lane products above all).
+  any effort tried, the lane products above all; 218 of 24,283 in the
+  release 2.1 sign-off).
 - The RTL of release 1.0 and that of releases 1.1 and 1.2 are proved equal
   (`make equiv-releases`) only through netlists made for the proof, with the
   1.1 SRAM wrappers on both sides, so the SRAM port gates are outside the
@@ -289,8 +293,8 @@ its floorplan, scan and constraint checks, the bench on RTL for both kits with
 coverage and mutants for sky130, the model tests, bench, coverage and
 mutants of the release 2.1 patched copy with its moved expectations, the
 equivalence check of the placed netlist, the early sign-off of both
-configurations and the four-state check. It took 10.0 minutes on 15 cores
-in a fresh clone of 570e8c8.
+configurations and the four-state check. It took 10.6 minutes on 15 cores
+in a fresh clone of 0027dd0.
 
 Other targets:
 
