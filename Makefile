@@ -15,12 +15,12 @@ SKY_SRAMS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 IHP_SRAMS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
 
 SDC        := constraints/puffin_vld.sdc
-SDC_FILES  := $(SDC) constraints/func.sdc constraints/shift.sdc
+SDC_FILES  := $(SDC) $(foreach mode,func shift,$(foreach grade,75 83,constraints/$(mode)_$(grade).sdc))
 SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
 IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
 
-.PHONY: all synth synth-ihp views floorplan place cts route handoff signoff ci-place check-floorplan check-floorplan-1.3 equiv early early-ihp clean FORCE
-all: eco-clear handoff synth-clear-ihp
+.PHONY: all synth synth-ihp views floorplan place cts route handoff signoff ci-place check-floorplan check-floorplan-2.1 equiv early early-ihp clean FORCE
+all: handoff synth-ihp
 
 # CONTENT SUMS
 # Every stage depends on a sum of its inputs. The sum file is written again
@@ -55,11 +55,13 @@ $(SKY)/1_synth.v: $(SKY)/1_synth.sum
 	cat $(SKY)/synth_counts.txt
 
 # SYNTHESIS, IHP REFERENCE
+# The reference is synthesized on its own limits, at 75 MHz.
+IHP_SDC  := constraints/flow_75.sdc
 IHP_LIBS := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach sram,$(IHP_SRAMS),$(IHP_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 IHP_LEFS := $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
             $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-IHP_SYNTH := SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC) SYNTH_UNITS='$(UNITS)' \
+IHP_SYNTH := SYNTH_TOP=$(TOP) SYNTH_SDC=$(IHP_SDC) SYNTH_UNITS='$(UNITS)' \
     SYNTH_FILELISTS='$(IHP_LISTS)' SYNTH_LIBS='$(IHP_LIBS)' SYNTH_LEFS='$(IHP_LEFS)' \
     SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
     SYNTH_TIE_LOW='sg13g2_tielo L_LO' SYNTH_TIE_HIGH='sg13g2_tiehi L_HI' \
@@ -68,7 +70,7 @@ IHP_SYNTH := SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC) SYNTH_UNITS='$(UNITS)' \
 synth-ihp: $(IHP)/1_synth.v
 
 $(IHP)/1_synth.sum: FORCE
-	$(call sum_of,$(IHP_LISTS) $(shell cat $(IHP_LISTS)) $(SDC) tools/synth.tcl tools/tools.mk,$(IHP_SYNTH))
+	$(call sum_of,$(IHP_LISTS) $(shell cat $(IHP_LISTS)) $(IHP_SDC) $(SDC) tools/synth.tcl tools/tools.mk,$(IHP_SYNTH))
 
 $(IHP)/1_synth.v: $(IHP)/1_synth.sum
 	$(call synthesize,$(IHP),$(IHP_SYNTH))
@@ -92,9 +94,7 @@ export TOP
 export SDC
 
 # The release layout, which the views, the own checks and sign-off read.
-# The release layout: 7_final, the metal-only ECO of release 2.1 on the
-# routed base of release 2.0 (6_final).
-export FINAL := 7_final
+export FINAL := 6_final
 LAYOUT_INPUTS := flow/config.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
 
 define stage
@@ -142,7 +142,7 @@ route: $(SKY)/6_final.gds $(SKY)/6_final.png
 # the database, whose time stamp make checks, and read them.
 $(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
 
-$(SKY)/6_final.png $(SKY)/7_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
+$(SKY)/6_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
 	IMAGE_DEF=$(SKY)/$*.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/$*_image.log)
 
 # GDS
@@ -151,7 +151,7 @@ GDS_LEFS  := $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(SKY)/views/$(sram).lef)
 GDS_CELLS := $(SKY_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
              $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/gds/$(sram).gds)
 
-$(SKY)/6_final.gds $(SKY)/7_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
+$(SKY)/6_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
 	python3 flow/gds.py --def $(SKY)/$*.def --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/$*_gds.log 2>&1 \
 	    || { tail -30 $(SKY)/$*_gds.log; exit 1; }
@@ -164,13 +164,14 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-clear eco-paths handoff synth-clear synth-clear-ihp
-	signoff run signoff/puffin_vld_clear_eco.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-ihp-clear
-	signoff run signoff/puffin_vld_ihp_clear_eco.toml --early $(CLEAR_IHP)/1_synth.v
-	$(MAKE) eco-base-moved check-views check-port-record sram-report scan-sim spare-report spare-used-trials
-	$(MAKE) clear-checks bench-moved-clear clear-equiv prove-top-store
-	$(MAKE) xcheck-routed $(CLEAR_CHECKS)
+# Both grades judge the same layout.
+signoff: handoff synth-ihp release-2.1
+	signoff run signoff/puffin_vld_83.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/puffin_vld_83
+	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/puffin_vld
+	$(MAKE) signoff-ihp
+	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
+	$(MAKE) check-floorplan-2.1 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
+	$(MAKE) xcheck xcheck-routed compare-ihp prove-top-store
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches
@@ -180,11 +181,11 @@ check-floorplan: $(SKY)/3_5_place_detail.odb
 	$(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan.log)
 	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan.log
 
-# The same on the final layout, with the macros of release 1.3.
-check-floorplan-1.3: $(SKY)/$(FINAL).odb release-1.3
-	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_13)/8_final.def \
-	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_1_3.log)
-	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_1_3.log
+# The same on the final layout, with the macros of release 2.1.
+check-floorplan-2.1: $(SKY)/$(FINAL).odb release-2.1
+	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_21)/7_final.def \
+	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_2_1.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_2_1.log
 
 ci-place: place
 	$(call layout,flow/check_place.tcl,$(SKY)/check_place.log)
@@ -197,8 +198,10 @@ equiv: $(SKY)/3_5_place_detail.odb
 	$(call equivalence,$(realpath build)/puffin_vld/equiv,$(TOP),$(SKY)/3_place.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/hints)
 
 # SIGN-OFF, EARLY
+# Both grades on the placed DEF.
 early: $(SKY)/3_place.def
-	signoff run signoff/puffin_vld.toml --early $(SKY)/3_place.def
+	signoff run signoff/puffin_vld_83.toml --early $(SKY)/3_place.def --out build/signoff/puffin_vld_83
+	signoff run signoff/puffin_vld.toml --early $(SKY)/3_place.def --out build/signoff/puffin_vld
 
 early-ihp: $(IHP)/1_synth.v
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
@@ -206,7 +209,6 @@ early-ihp: $(IHP)/1_synth.v
 clean:
 	rm -rf $(SKY) $(IHP)
 
-include eco/clear.mk
 include scripts/checks.mk
 include scripts/cells.mk
 include scripts/ihp.mk
@@ -218,9 +220,7 @@ include scripts/margins.mk
 include scripts/releases.mk
 include scripts/proofs.mk
 include scripts/spares.mk
-include scripts/bench_moved.mk
 include trial/trial.mk
-include eco/layout.mk
 
 # CONTINUOUS INTEGRATION
 # The landing checks, in the order that finds a fault soonest. The sign-off
@@ -231,8 +231,10 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 test-model:
 	python3 -m pytest -q tests
 
+# The bench at each grade's period, coverage and mutants at 12.0 ns.
 bench:
-	signoff run signoff/puffin_vld.toml --only $(CI_BENCH_CHECKS) -j 8
+	signoff run signoff/puffin_vld_83.toml --only $(CI_BENCH_CHECKS) -j 8 --out build/signoff/puffin_vld_83
+	signoff run signoff/puffin_vld.toml --only lock,design,bench -j 8 --out build/signoff/puffin_vld
 
 bench-ihp: $(IHP)/1_synth.v
 	signoff run signoff/puffin_vld_ihp.toml --only lock,design,bench,size -j 8
@@ -240,7 +242,6 @@ bench-ihp: $(IHP)/1_synth.v
 ci: test-model
 	$(MAKE) ci-place synth-ihp
 	$(MAKE) bench
-	$(MAKE) test-model-clear bench-clear bench-moved-clear
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp

@@ -1,13 +1,27 @@
-# Modes: flow (layout, scan_en and test_mode free), func and shift. The mode
-# files set sdc_mode before they read this one.
+# Modes: flow (layout, scan_en and test_mode free), func and shift. Grades:
+# 83 (12.0 ns) and 75 (13.33 ns). The files of each mode and grade set
+# sdc_mode and sdc_grade before they read this one. The layout is built at
+# the 83 MHz grade.
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
+if {![info exists sdc_grade]} {
+    set sdc_grade 83
+}
+
+# The 83 MHz budgets are those of 75 MHz times 12.0 / 13.33, rounded up to
+# 10 ps, so the stream DMA and sequencer keep their share of the period.
+set grades {
+    75 {clk 13.33 stream 6.0  command 6.7  result 5.3  coefficients 6.7}
+    83 {clk 12.0  stream 5.41 command 6.04 result 4.78 coefficients 6.04}
+}
+set grade [dict get $grades $sdc_grade]
+
 if {$sdc_mode eq "shift"} {
     set clk_period  40.0
     set pclk_period 40.0
 } else {
-    set clk_period  13.33
+    set clk_period  [dict get $grade clk]
     set pclk_period 20.0
 }
 
@@ -91,27 +105,27 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 } else {
     # Stream input
-    set_input_delay {*}$core_edge -max 6.0 [get_ports {bs_valid bs_data*}]
+    set_input_delay {*}$core_edge -max [dict get $grade stream] [get_ports {bs_valid bs_data*}]
     set_input_delay {*}$core_edge -min 0.0 [get_ports {bs_valid bs_data*}]
-    set_output_delay {*}$core_edge -max 6.0 [get_ports bs_ready]
+    set_output_delay {*}$core_edge -max [dict get $grade stream] [get_ports bs_ready]
     set_output_delay {*}$core_edge -min 0.0 [get_ports bs_ready]
 
     # Command
-    set_input_delay {*}$core_edge -max 6.7 [get_ports {cmd_valid cmd_data*}]
+    set_input_delay {*}$core_edge -max [dict get $grade command] [get_ports {cmd_valid cmd_data*}]
     set_input_delay {*}$core_edge -min 0.0 [get_ports {cmd_valid cmd_data*}]
-    set_output_delay {*}$core_edge -max 6.7 [get_ports cmd_ready]
+    set_output_delay {*}$core_edge -max [dict get $grade command] [get_ports cmd_ready]
     set_output_delay {*}$core_edge -min 0.0 [get_ports cmd_ready]
 
     # Result
-    set_input_delay {*}$core_edge -max 5.3 [get_ports res_ready]
+    set_input_delay {*}$core_edge -max [dict get $grade result] [get_ports res_ready]
     set_input_delay {*}$core_edge -min 0.0 [get_ports res_ready]
-    set_output_delay {*}$core_edge -max 5.3 [get_ports {res_valid res_data*}]
+    set_output_delay {*}$core_edge -max [dict get $grade result] [get_ports {res_valid res_data*}]
     set_output_delay {*}$core_edge -min 0.0 [get_ports {res_valid res_data*}]
 
     # Coefficient output
-    set_input_delay {*}$core_edge -max 6.7 [get_ports coef_ready]
+    set_input_delay {*}$core_edge -max [dict get $grade coefficients] [get_ports coef_ready]
     set_input_delay {*}$core_edge -min 0.0 [get_ports coef_ready]
-    set_output_delay {*}$core_edge -max 6.7 [get_ports {coef_valid coef_data* coef_last coef_tag*}]
+    set_output_delay {*}$core_edge -max [dict get $grade coefficients] [get_ports {coef_valid coef_data* coef_last coef_tag*}]
     set_output_delay {*}$core_edge -min 0.0 [get_ports {coef_valid coef_data* coef_last coef_tag*}]
 
     # APB
@@ -155,7 +169,12 @@ set_false_path -hold -from [get_ports presetn]
 
 # The layout leaves test_mode free, and it then reaches every reset pin
 # through the synchronizer bypass. It is a static pin, bounded like a reset.
+# scan_en is held low in the functional mode and changes only in scan shift,
+# whose 40 ns period sign-off times in the shift mode. At 12.0 ns its 40%
+# budget left the enable tree of 8,000 scan inputs as the worst path of the
+# layout, so here it is bounded by one period. Its hold stays.
 if {$sdc_mode eq "flow"} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
 }

@@ -96,7 +96,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/puffin_vld.sdc"
+      "constraints/flow_75.sdc"
     ]
   },
   "goal": {

@@ -81,12 +81,11 @@ set place_density 0.45
 set place_seed  1
 set setup_margin 0.0
 
-# At placement setup is repaired to 0.1 ns, and on the tree only to 0. The
-# ECO and global route repair to 0 as well. A margin of 0.3 ns at both steps
-# cost some 1,700 cells, which the cell goal with the spares cannot take,
-# and the routed block kept 0.4 ns of slack without it.
-set place_setup_margin 0.1
-set tree_setup_margin 0.0
+# Setup is repaired to 0.3 ns at placement and on the tree, which the routed
+# wires and the tree's final form take back in part. The ECO and global route
+# repair to 0.
+set place_setup_margin 0.3
+set tree_setup_margin 0.3
 
 # Extracted slews of the routed block stayed within 11% of the placement
 # estimates on 99% of the nets above 0.4 ns, and the ECO repairs the rest on

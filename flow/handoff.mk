@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Everything that the SoC takes, in one folder and under the block's name.
-# Timing views are written in the two modes of sign-off, func and shift, from
-# the routed database. Each Liberty view is written in a session of its own
+# Timing views are written in the two modes of sign-off, func and shift, at
+# each grade (83 for 12.0 ns, 75 for 13.33 ns), from the routed database. Each Liberty view is written in a session of its own
 # with one corner loaded, since with several the fast view took the slow
 # clock-to-output.
 HANDOFF      := $(SKY)/handoff
@@ -10,9 +10,11 @@ HANDOFF_LOGS := $(SKY)/handoff_logs
 CORNER_slow    := ss_100C_1v60
 CORNER_typical := tt_025C_1v80
 CORNER_fast    := ff_n40C_1v95
-VIEW_MODES     := func shift
-VIEWS_func     := slow typical fast
-VIEWS_shift    := slow fast
+VIEW_MODES     := func_83 func_75 shift_83 shift_75
+VIEWS_func_83  := slow typical fast
+VIEWS_func_75  := slow typical fast
+VIEWS_shift_83 := slow fast
+VIEWS_shift_75 := slow fast
 
 HANDOFF_GDS     := $(HANDOFF)/$(TOP).gds
 HANDOFF_LEF     := $(HANDOFF)/$(TOP).lef
@@ -55,7 +57,7 @@ $(HANDOFF)/$(TOP)_$(CORNER_$(1)).spef: $(SKY)/$(FINAL).odb
 endef
 $(foreach corner,slow typical fast,$(eval $(call spef_copy,$(corner))))
 
-# The IHP reference of the release, synthesized from the patched RTL.
+# The IHP reference of the release.
 $(HANDOFF_IHP): $(IHP)/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -73,14 +75,14 @@ $(HANDOFF_PG): $(SKY)/$(FINAL).odb flow/handoff_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_NETLIST=$@ $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/$(TOP)_pg.log)
 
-# SDC BY MODE
+# SDC BY MODE AND GRADE
 # Read on the routed design with the mode's case analysis and written out
 # with every port budget resolved to a number and a reference pin.
 $(HANDOFF)/$(TOP)_%.sdc: $(SKY)/$(FINAL).odb $(SKY)/views/done constraints/%.sdc $(SDC) flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_MODE=$* VIEW_SDC=$@ $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_sdc.log)
 
-# LIBERTY BY MODE AND CORNER
+# LIBERTY BY MODE, GRADE AND CORNER
 # $(1): mode, $(2): corner of the flow.
 define liberty_view
 $(HANDOFF)/$(TOP)_$(1)_$(CORNER_$(2)).lib: $(SKY)/$(FINAL).odb $(SKY)/views/done $(HANDOFF)/$(TOP)_$(1).sdc flow/handoff_lib.tcl

@@ -11,7 +11,7 @@ FLAG = 0x8
 STATUS = 0x9
 UNKNOWN_RESULT = 0xFFFFFFFF
 FLAG_RANGE_RESULT = 0x80000000
-ID_VALUE = 0x50560101                   # APB register ID
+ID_VALUE = 0x50560102                   # APB register ID
 
 
 def opcode(word):
@@ -35,8 +35,13 @@ def flag_word(plane, index):
     return (FLAG << 60) | ((index & 0x1FFF) << 16) | (plane & 3)
 
 
-def status_word(counter):
-    return (STATUS << 60) | (counter & 3)
+def status_word(counter, clear=False):
+    return (STATUS << 60) | (4 if clear else 0) | (counter & 3)
+
+
+def clears_turnaround(word):
+    """A STATUS of counter 0 with bit 2 set, which clears the counter as it leaves the queue."""
+    return opcode(word) == STATUS and word & 7 == 4
 
 
 # BLOCK FIELDS

@@ -241,8 +241,8 @@ class Encoder:
     def unknown(self, code, junk=0):
         self._command((code << 60) | junk, Expected("value", op.UNKNOWN_RESULT))
 
-    def status(self, counter, junk=0):
-        self._command(op.status_word(counter) | junk, Expected("status"))
+    def status(self, counter, junk=0, clear=False):
+        self._command(op.status_word(counter, clear) | junk, Expected("status"))
 
     def fill(self, count):
         self.writer.write(self.random_bits(count), count)

@@ -189,6 +189,7 @@ class PuffinModel:
         self.active = RESET_SET
         self.escape = EscapeState()
         self.counters = [0, 0, 0, 0]
+        self.turnaround_known = True
         self.planes = [None, None, None]
         self.predictors = {}
         self.checker = AvailabilityChecker()
@@ -248,10 +249,22 @@ class PuffinModel:
         if code == op.FLAG:
             return self._flag(word & 3, (word >> 16) & 0x1FFF)
         if code == op.STATUS:
-            counter = word & 3
-            self.counters[3] = reader.position & 0xFFFFFFFF
-            return self.counters[counter], (0 if counter == 0 else FULL_MASK)
+            return self._status(word)
         return op.UNKNOWN_RESULT, FULL_MASK
+
+    # Counter 0 is timing, which the model does not know. It reads 0 only while
+    # no block with symbols has been decoded since the core reset or the last
+    # read-and-clear, since the first symbol of such a block may count the
+    # turnaround ahead of it, across the read-and-clear too.
+    def _status(self, word):
+        counter = word & 3
+        self.counters[3] = self.reader.position & 0xFFFFFFFF
+        if counter != 0:
+            return self.counters[counter], FULL_MASK
+        result = (0, FULL_MASK) if self.turnaround_known else (0, 0)
+        if op.clears_turnaround(word):
+            self.turnaround_known = True
+        return result
 
     def _bitplane(self, plane, output):
         if plane == 3:
@@ -350,6 +363,8 @@ class PuffinModel:
             self.predictors.pop(key, None)
         self.checker.record(command, error)
 
+        if command.intra or command.coded:
+            self.turnaround_known = False
         self.counters[1] = (self.counters[1] + 1) & 0xFFFFFFFF
         if error:
             self.counters[2] = (self.counters[2] + 1) & 0xFFFFFFFF

@@ -157,6 +157,7 @@ module puffin_ctl (
     reg  [31:0] blocks_done;
     reg  [31:0] blocks_failed;
     reg  [7:0]  gap_max;
+    wire        gap_clear = head_status & res_space & (head_low[2:0] == 3'b100);
     wire [31:0] status_value = head_low[1:0] == 2'd0 ? {24'd0, gap_max} :
                                head_low[1:0] == 2'd1 ? blocks_done :
                                head_low[1:0] == 2'd2 ? blocks_failed : win_pos;
@@ -331,9 +332,19 @@ module puffin_ctl (
             end
             if (gap_counts & (gap_cycles > gap_max)) begin
                 gap_max <= gap_cycles;
+            end else if (gap_clear) begin
+                gap_max <= 8'd0;
             end
             blocks_done <= blocks_done + {31'd0, blk_done};
             blocks_failed <= blocks_failed + {31'd0, blk_done & blk_error};
+        end
+    end
+
+    // A count needs a block's first symbol, and a STATUS leaves the queue
+    // at least a cycle apart from it, so a count and a clear never meet.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(gap_counts & gap_clear));
         end
     end
 

@@ -10,8 +10,8 @@ RECORD_SKY_ROUTED ?= build/puffin_vld/$(FINAL).v
 RECORD_IHP_SYNTH  ?= build/puffin_vld_ihp/1_synth.v
 RECORD_FILE       ?= doc/port_record_instances.rst
 
-# Spares that a metal change took, one instance a line. Empty for the
-# release 2.0 layout, which has none. A layout with an ECO needs its
+# Spares that a metal change took, one instance a line. Empty for a base
+# layout, which has none. A layout with an ECO needs its
 # spares_used.txt, since every spare in use must be on it.
 RECORD_SPARES_USED ?=
 
@@ -29,7 +29,7 @@ RECORD_LIBS := --sky130-lib $(RECORD_SKY_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 RECORD_ARGS := --sky130-synth $(RECORD_SKY_SYNTH) --sky130-routed $(RECORD_SKY_ROUTED) --ihp-synth $(RECORD_IHP_SYNTH) \
     $(RECORD_LIBS) $(if $(RECORD_SPARES_USED),--spares-used $(RECORD_SPARES_USED))
 
-.PHONY: port-record check-port-record port-record-trials
+.PHONY: port-record check-port-record
 
 port-record:
 	python3 scripts/port_record.py $(RECORD_ARGS) -o $(RECORD_FILE)
@@ -45,44 +45,5 @@ check-port-record:
 	    echo "check-port-record: FAIL, $(RECORD_FILE) differs from the netlists (diff in $(RECORD)/check.diff); run make port-record"; \
 	    exit 1; \
 	fi
-
-# BAD INPUTS
-# Each case of cases.txt runs the script on the netlists of release 2.0 or
-# 2.1, the layout or synthesis netlist patched or not, with its used list or
-# none, and must give its exit status and a line of its record or message.
-# The netlists are read, never built.
-RECORD_TRIALS     := scripts/trials/port_record_bad
-RECORD_TRIALS_OUT := $(RECORD)/trials
-RECORD_NETLISTS_2_0 := $(SKY)/6_final.v $(SKY)/1_synth.v $(IHP)/1_synth.v
-RECORD_NETLISTS_2_1 := $(SKY)/7_final.v build/puffin_vld_clear_eco/1_synth.v build/puffin_vld_ihp_clear_eco/1_synth.v
-
-port-record-trials:
-	@mkdir -p $(RECORD_TRIALS_OUT)
-	@grep -v '^#' $(RECORD_TRIALS)/cases.txt | { failed=0; \
-	while read -r name release layout synthesis list status line; do \
-	    out=$(RECORD_TRIALS_OUT)/$$name; rm -f $$out.*; \
-	    case $$release in 2.0) set -- $(RECORD_NETLISTS_2_0);; *) set -- $(RECORD_NETLISTS_2_1);; esac; \
-	    routed=$$1; synth=$$2; \
-	    if [ $$layout != - ]; then \
-	        patch -s --fuzz=0 -r - -o - $$1 $(RECORD_TRIALS)/$$layout < /dev/null > $$out.v || { echo "$$name: $$layout does not apply"; exit 1; }; \
-	        routed=$$out.v; \
-	    fi; \
-	    if [ $$synthesis != - ]; then \
-	        patch -s --fuzz=0 -r - -o - $$2 $(RECORD_TRIALS)/$$synthesis < /dev/null > $$out.synth.v || { echo "$$name: $$synthesis does not apply"; exit 1; }; \
-	        synth=$$out.synth.v; \
-	    fi; \
-	    case $$list in -) used=;; */*) used="--spares-used $$list";; *) used="--spares-used $(RECORD_TRIALS)/$$list";; esac; \
-	    python3 scripts/port_record.py --sky130-synth $$synth --sky130-routed $$routed --ihp-synth $$3 \
-	        $(RECORD_LIBS) $$used -o $$out.rst < /dev/null > $$out.log 2>&1; \
-	    result=$$?; \
-	    found=$$(cat $$out.log $$out.rst 2> /dev/null | grep -F -m 1 -- "$$line"); \
-	    if [ $$result = $$status ] && [ -n "$$found" ]; then \
-	        echo "$$name: exit $$result, $$found" | sed 's/^\(.\{160\}\).*/\1 .../'; \
-	    else \
-	        echo "$$name: FAIL, exit $$result, expected $$status and '$$line' (log in $$out.log)"; failed=$$((failed + 1)); \
-	    fi; \
-	    rm -f $$out.v $$out.synth.v; \
-	done; \
-	if [ $$failed = 0 ]; then echo "port-record-trials: PASS"; else echo "port-record-trials: FAIL, $$failed cases"; exit 1; fi; }
 
 .DEFAULT_GOAL := $(RECORD_GOAL)

@@ -36,18 +36,19 @@ equiv-releases: release-base
 	$(call equivalence,$(realpath $(RELEASES))/present_rtl,$(TOP),$(RELEASES)/present_net/net.v,$(SKY_LISTS),$(SKY_LIBS),$(RELEASES)/present_net/hints)
 	$(call netlist_equivalence,$(realpath $(RELEASES))/releases,$(TOP),$(RELEASES)/base_net/net.v,$(RELEASES)/present_net/net.v,$(SKY_LIBS))
 
-# RELEASE 1.3 LAYOUT
-# The start of the frozen check of release 2.0: the final DEF of release 1.3,
-# built by its own Makefile from a copy of its commit.
-RELEASE_13_COMMIT := 9817414
-RELEASE_13        := build/release_1_3
+# RELEASE 2.1 LAYOUT
+# The start of the frozen checks of release 3.0: the final DEF of release 2.1
+# (the metal-only ECO on the release 2.0 base), built by its own Makefile
+# from a copy of its commit.
+RELEASE_21_COMMIT := 0027dd0
+RELEASE_21        := build/release_2_1
 
-.PHONY: release-1.3
-release-1.3: $(RELEASE_13)/8_final.def
+.PHONY: release-2.1
+release-2.1: $(RELEASE_21)/7_final.def
 
-$(RELEASE_13)/8_final.def:
-	rm -rf $(RELEASE_13)/source && mkdir -p $(RELEASE_13)/source
-	git archive $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13)/source
-	env -u MAKEFLAGS -u PNR_THREADS -u SYNTH_THREADS -u EQUIV_THREADS $(MAKE) -C $(RELEASE_13)/source flag-eco > $(RELEASE_13)/build.log 2>&1 \
-	    || { tail -30 $(RELEASE_13)/build.log; exit 1; }
-	cp $(RELEASE_13)/source/build/puffin_vld/8_final.def $@
+$(RELEASE_21)/7_final.def:
+	rm -rf $(RELEASE_21)/source && mkdir -p $(RELEASE_21)/source
+	git archive $(RELEASE_21_COMMIT) | tar -x -C $(RELEASE_21)/source
+	env -u MAKEFLAGS -u PNR_THREADS -u SYNTH_THREADS -u EQUIV_THREADS $(MAKE) -C $(RELEASE_21)/source eco-clear > $(RELEASE_21)/build.log 2>&1 \
+	    || { tail -30 $(RELEASE_21)/build.log; exit 1; }
+	cp $(RELEASE_21)/source/build/puffin_vld/7_final.def $@

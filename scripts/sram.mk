@@ -7,11 +7,17 @@ SRAM_LAYOUT  ?= $(SKY)/$(FINAL)
 SRAM_BUILD   ?= build/sram_pins
 SRAM_CORNERS ?= slow typical fast
 SRAM_TABLE   ?= $(SRAM_BUILD)/sram_pins.txt
+SRAM_SDC     ?= constraints/func_83.sdc
 
-.PHONY: sram-report
+# sram-report reads the layout at 12.0 ns and sram-report-75 at 13.33 ns.
+.PHONY: sram-report sram-report-75
 sram-report: PNR_THREADS := 4
 sram-report:
 	@mkdir -p $(SRAM_BUILD)
 	sha256sum $(SRAM_LAYOUT).odb $(foreach corner,$(SRAM_CORNERS),$(SRAM_LAYOUT)_$(corner).spef) > $(SRAM_BUILD)/inputs.sha256
-	SRAM_LAYOUT=$(SRAM_LAYOUT) SRAM_CORNERS='$(SRAM_CORNERS)' SRAM_TABLE=$(SRAM_TABLE) $(call layout,scripts/sram_pins.tcl,$(SRAM_BUILD)/sram_pins.log)
+	SRAM_LAYOUT=$(SRAM_LAYOUT) SRAM_CORNERS='$(SRAM_CORNERS)' SRAM_TABLE=$(SRAM_TABLE) SRAM_SDC=$(SRAM_SDC) \
+	    $(call layout,scripts/sram_pins.tcl,$(SRAM_BUILD)/sram_pins.log)
 	cat $(SRAM_TABLE)
+
+sram-report-75:
+	$(MAKE) sram-report SRAM_SDC=constraints/func_75.sdc SRAM_BUILD=build/sram_pins_75

@@ -4,7 +4,11 @@ set database $layout.odb
 set corners $::env(SRAM_CORNERS)
 set table_file $::env(SRAM_TABLE)
 set ::clock_tree_built 1
-set sdc_file constraints/func.sdc
+# The grade comes from SRAM_SDC, 12.0 ns unless set.
+set sdc_file constraints/func_83.sdc
+if {[info exists ::env(SRAM_SDC)]} {
+    set sdc_file $::env(SRAM_SDC)
+}
 source flow/open.tcl
 foreach corner $corners {
     read_spef -corner $corner ${layout}_$corner.spef

@@ -1,5 +1,5 @@
-# Puffin-VLD on sky130hd, release 2.0: the base with spare clusters and the
-# revision byte, a drop-in for release 1.3.
+# Puffin-VLD on sky130hd, release 3.0 at 75 MHz: the base of both grades,
+# judged at 13.33 ns, a drop-in for release 2.1.
 include = ["signoff/puffin_vld.limits.toml", "signoff/puffin_vld_common.toml"]
 design = "design.json"
 
@@ -16,15 +16,45 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# The final DEF of release 1.3, which make release-1.3 builds from its commit.
-[frozen]
-start = "build/release_1_3/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 2.0 is a new base layout and a drop-in for release 1.3: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 1.3, while every cell may change. make check-floorplan-1.3 holds the macro places and orientations to release 1.3."
+# Modes: the flow SDC at this grade, with the test pins held by case analysis.
+[[mode]]
+name = "func"
+sdc = ["constraints/func_75.sdc"]
 
-# RELEASE 1.2 GOALS
-# The mean pclk arrival of release 1.0 (1.436 ns at ss, 0.505 ns at ff), to
-# which the SoC balanced its APB clock.
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_75.sdc"]
+
+# The final DEF of release 2.1, which make release-2.1 builds from its commit.
+[frozen]
+start = "build/release_2_1/7_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "Release 3.0 is a new base layout and a drop-in for release 2.1: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 2.1, while every cell may change. make check-floorplan-2.1 holds the macro places and orientations to release 2.1."
+
+# GOALS OF BOTH GRADES
+# The SoC's tree is the same in both bins, so the clk and pclk arrivals stay
+# in the windows around the release 1.0 means (clk 3.762 ns at ss and 1.402
+# ns at ff, pclk 1.436 and 0.505 ns). The cell goal is the release 2.0 base
+# with the release 1.3 repair margins and its spares (49,109) plus 10% for
+# the grade.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "placed_cells"
+max = 54000
+
+[[goal]]
+figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
+min = 3.662
+max = 3.862
+
+[[goal]]
+figure = "clock_arrival_clk_func_ff_n40C_1v95_ns"
+min = 1.352
+max = 1.452
+
 [[goal]]
 figure = "clock_arrival_pclk_func_ss_100C_1v60_ns"
 min = 1.336
@@ -34,3 +64,7 @@ max = 1.536
 figure = "clock_arrival_pclk_func_ff_n40C_1v95_ns"
 min = 0.455
 max = 0.555
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.0

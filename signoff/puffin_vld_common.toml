@@ -1,12 +1,3 @@
-# Modes: the flow SDC with the test pins held by case analysis.
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # SRAMs: the flow's copies of the LEFs add ANTENNAGATEAREA to every input pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -73,30 +64,3 @@ reason = "The interface gives the BLOCK command a macroblock row field (bits 36 
 what = "unread_input"
 names = ["pwdata[31]", "pwdata[30]", "pwdata[29]", "pwdata[28]", "pwdata[27]", "pwdata[26]", "pwdata[25]", "pwdata[24]", "pwdata[23]", "pwdata[15]", "pwdata[14]", "pwdata[13]", "pwdata[11]", "pwdata[10]", "pwdata[7]"]
 reason = "No APB register has a field in these bits, which the interface says are ignored on write."
-
-# RELEASE 1.1 GOALS
-# Power recovery with the function, outline, pins, macros, grid and chains of
-# release 1.0. The SoC balances its tree to the 1.0 mean clk arrival (3.762 ns
-# at ss, 1.402 ns at ff), so the arrival stays in a window around it. Every
-# later release keeps them.
-[[goal]]
-figure = "power_mw"
-max = 70.0
-
-[[goal]]
-figure = "clock_power_mw"
-max = 8.0
-
-[[goal]]
-figure = "placed_cells"
-max = 48000
-
-[[goal]]
-figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
-min = 3.662
-max = 3.862
-
-[[goal]]
-figure = "clock_arrival_clk_func_ff_n40C_1v95_ns"
-min = 1.352
-max = 1.452

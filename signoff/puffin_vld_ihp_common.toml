@@ -1,11 +1,12 @@
-# Modes: the flow SDC with the test pins held by case analysis.
+# Modes: the flow SDC at 75 MHz, the grade of the reference, with the test
+# pins held by case analysis.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_75.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_75.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

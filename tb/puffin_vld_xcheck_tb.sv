@@ -19,7 +19,7 @@ module puffin_vld_xcheck_tb;
   localparam logic [11:0] ADDR_CODING = 12'h008;
   localparam logic [11:0] ADDR_COMMIT = 12'h010;
   localparam logic [11:0] ADDR_UNMAPPED = 12'h0fc;
-  localparam logic [31:0] ID_VALUE = 32'h5056_0101;
+  localparam logic [31:0] ID_VALUE = 32'h5056_0102;
 
   localparam logic [3:0] OP_BLOCK = 4'h6;
   localparam logic [63:0] OP_STATUS = 64'h9000_0000_0000_0000;
@@ -131,6 +131,7 @@ module puffin_vld_xcheck_tb;
   // to the first BLOCK, run with the case's first parameter set. FLAGs of
   // the three planes come before it and after it.
   string case_dir = "tests/cases/workload/";
+  int cleared_read = -1;                            // STATUS of counter 0 right after the read-and-clear
   logic [31:0] counts [0:5];
   logic [127:0] stream [0:MAX_BEATS];
   logic [63:0] commands [0:MAX_COMMANDS];
@@ -181,9 +182,12 @@ module puffin_vld_xcheck_tb;
     if (commands[command_count - 1][63:60] != OP_BLOCK)
       $fatal(1, "XCHECK FAIL: no BLOCK command in %scommands.hex", case_dir);
 
-    // STATUS of every counter, ALIGN and an unknown opcode close the sequence
+    // STATUS of every counter, a read-and-clear, ALIGN and an unknown opcode close the sequence
     for (int i = 0; i < 4; i++)
       commands[command_count++] = OP_STATUS | i;
+    commands[command_count++] = OP_STATUS | 4;
+    cleared_read = command_count;
+    commands[command_count++] = OP_STATUS;
     commands[command_count++] = OP_ALIGN;
     commands[command_count++] = OP_UNKNOWN;
     for (int i = 0; i < 3; i++)
@@ -307,6 +311,8 @@ module puffin_vld_xcheck_tb;
     if (res_valid === 1'b1 && res_ready) begin
       if (commands[results_seen][63:60] == OP_FLAG[63:60] && res_data !== FLAG_UNREAD)
         report_error($sformatf("FLAG command %0d returns %h, expected %h", results_seen, res_data, FLAG_UNREAD));
+      if (results_seen == cleared_read && res_data !== 32'h0)
+        report_error($sformatf("STATUS counter 0 after a read-and-clear returns %h, expected 0", res_data));
       results_seen++;
     end
     if (coef_valid === 1'b1 && coef_ready)

@@ -211,6 +211,7 @@ def workload(builder):
         else:
             high = density
     density, bits, encoder = best
+    encoder.status(0, clear=True)
     encoder.status(1)
     encoder.status(3)
     builder.encoder = encoder
@@ -654,12 +655,60 @@ def bitplane(builder):
         encoder.status(counter)
 
 
+# READ-AND-CLEAR OF COUNTER 0
+TURNAROUND_SHAPES = [
+    (ParameterSet(120, 68, ac_luma=0, ac_chroma=0, ac_inter=0, dc_set=0),
+     BlockSpec(0, dc=9, symbols=[AcSymbol(run, level) for run, level in
+                                 ((0, 3), (1, -2), (0, 1), (2, 1), (0, -1), (3, 2), (1, 1), (0, -1), (4, 1))]
+               + [AcSymbol(2, 1, 1)], left=0, top=0, corner=0), 5),
+    (ParameterSet(120, 68, ac_luma=2, ac_chroma=1, ac_inter=3, dc_set=1),
+     BlockSpec(2, intra=False, symbols=[AcSymbol(run, level) for run, level in
+                                        ((0, -4), (0, 2), (1, 1), (0, 1), (2, -1), (0, 1), (5, 1), (1, -2))]
+               + [AcSymbol(3, 1, 1)]), 9),
+]
+
+
+def spanned_turnaround(encoder, spec, quant):
+    encoder.status(0, clear=True)
+    for x in range(2):
+        encoder.macroblock(x, 0, quant, [spec])
+    encoder.status(0, clear=True)
+    encoder.macroblock(2, 0, quant, [spec])
+    encoder.status(0, clear=True)
+
+
+def split_by_clear(encoder, x, y, quant, specs, split):
+    """A macroblock, with a read-and-clear between its second and third block where asked."""
+    if split:
+        encoder.macroblock(x, y, quant, specs[:2])
+        encoder.status(0, clear=True)
+        specs = specs[2:]
+    encoder.macroblock(x, y, quant, specs)
+
+
+def clear_behind_results(encoder):
+    """Two reads of counter 0 that must agree, the second a read-and-clear behind results that res_ready holds."""
+    for counter in (0, 1, 2, 3):
+        encoder.status(counter)
+    encoder.status(0, clear=True)
+
+
+def bit_two_on_other_counters(encoder):
+    """Bit 2 on counters 1 to 3 between two reads of counter 0, which must agree."""
+    encoder.status(0)
+    for counter in (1, 2, 3):
+        encoder.status(counter, clear=True)
+    encoder.status(0)
+    encoder.status(1)
+
+
 # SHORT BLOCKS
 @case("shortblk")
 def shortblk(builder):
     rng = builder.rng
     encoder = builder.segment()
     encoder.picture(ParameterSet(120, 68, ac_luma=0, ac_chroma=0, ac_inter=0, dc_set=0))
+    encoder.status(0, clear=True)
     picture_header(encoder, rng, 5)
     width = 40
 
@@ -677,12 +726,20 @@ def shortblk(builder):
                 specs.append(spec)
             encoder.get(5, 5)
             encoder.macroblock(x, row, 5, specs)
+        if row == 0:
+            bit_two_on_other_counters(encoder)
 
-    # luma coded, DC-only chroma
+    # luma coded, DC-only chroma, with a read-and-clear between two blocks of one macroblock
     for x in range(width):
         specs = intra_mb(rng, 4.0, 0.0, rng.random() < 0.5, coded_luma=1.0, coded_chroma=0.0)
         encoder.get(5, 6)
-        encoder.macroblock(x, 2, 6, specs)
+        if x == width // 2:
+            encoder.macroblock(x, 2, 6, specs[:4])
+            encoder.status(0, clear=True)
+            encoder.macroblock(x, 2, 6, specs[4:])
+        else:
+            encoder.macroblock(x, 2, 6, specs)
+    encoder.status(0)
 
     # a DC and one AC at row 1, column 1, predicted from the left, then from the top
     for row, keep_left in ((3, True), (4, False)):
@@ -709,8 +766,17 @@ def shortblk(builder):
             specs.append(BlockSpec(block, dc=small_dc(rng, 10), symbols=symbols, acpred=x > 0, top=0, corner=0))
         encoder.get(5, 7)
         encoder.macroblock(x, 5, 7, specs)
+    encoder.status(0, clear=True)
     for counter in (1, 2, 3):
         encoder.status(counter)
+
+    # Each segment starts from a core reset with three blocks of one shape, so
+    # the first read-and-clear holds one turnaround between adjacent blocks and
+    # the second one the turnaround across the first.
+    for parameter_set, spec, quant in TURNAROUND_SHAPES:
+        encoder = builder.segment()
+        encoder.picture(parameter_set)
+        spanned_turnaround(encoder, spec, quant)
 
 
 # INTER PICTURES
@@ -938,14 +1004,18 @@ APB_SETS = [
 ]
 
 
-def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks):
+def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks, clears=False):
     encoder.picture(parameter_set, escape_fields=fields)
     count = parameter_set.width * parameter_set.height
     picture_header(encoder, rng, 5)
     plane = rng.randint(0, 2)
+    if clears:
+        encoder.status(0, clear=True)
     encoder.bitplane(plane, random_flags(rng, count, 0.4), rng.choice((1, 2, 3, 4, 5, 6)), rng.randint(0, 1))
     for index in (0, count - 1, count, rng.randrange(count)):
         encoder.flag(plane, index)
+    if clears:
+        encoder.status(0, clear=True)
     level_limit = 1 << (fields[0] + 4)
     for number in range(macroblocks):
         quant = rng.randint(1, 12)
@@ -963,8 +1033,11 @@ def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks):
 def apb(builder):
     rng = builder.rng
     encoder = builder.segment()
+    # The testbench holds the FLAGs behind the last BITPLANE until an APB reset
+    # alone has passed, so that reset falls between two read-and-clears.
     for number, parameter_set in enumerate(APB_SETS):
-        set_dependent_picture(encoder, rng, parameter_set, ((number * 3) % 8, number % 4), 6)
+        set_dependent_picture(encoder, rng, parameter_set, ((number * 3) % 8, number % 4), 6,
+                              number == len(APB_SETS) - 1)
     for counter in (1, 2, 3):
         encoder.status(counter)
     builder.notes.append("parameter sets, SIZE and CODING: " + ", ".join(
@@ -981,11 +1054,15 @@ def resets(builder):
         # the testbench resets the core alone, mid-traffic, ahead of segments 3, 7, 11 and so on
         if number % 4 == 3:
             encoder.flag(plane, 0)
+        encoder.status(0, clear=True)
         pictures = 2 if number % 3 == 2 else 1
         for _ in range(pictures):
             parameter_set = ParameterSet(rng.randint(1, 20), rng.randint(1, 12), rng.randint(0, 3),
                                          rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1))
             plane = set_dependent_picture(encoder, rng, parameter_set, (rng.randint(0, 7), rng.randint(0, 3)), 1)
+        # the core reset alone or both resets follow segments 0, 1, 8, 9 and so on
+        if number % 8 < 2:
+            encoder.status(0, clear=True)
         for counter in (1, 2, 3):
             encoder.status(counter)
 
@@ -1006,7 +1083,9 @@ def stalls(builder):
             specs[1].symbols = [AcSymbol(2, signed(rng, 900), 0, "esc3"), AcSymbol(0, 1, 1)]
         encoder.flag(0, number)
         encoder.get(5, quant)
-        encoder.macroblock(x, y, quant, specs)
+        split_by_clear(encoder, x, y, quant, specs, number % 10 == 5)
+        if number % 5 == 3:
+            clear_behind_results(encoder)
     encoder.picture(ParameterSet(20, 4, ac_luma=0, ac_chroma=3, ac_inter=0, dc_set=0))
     encoder.bitplane(1, random_flags(rng, 80, 0.2), 6, 1)
     for number in range(40):
@@ -1016,7 +1095,9 @@ def stalls(builder):
         encoder.show(16)
         encoder.get(rng.randint(1, 16))
         encoder.get(5, quant)
-        encoder.macroblock(x, y, quant, specs)
+        split_by_clear(encoder, x, y, quant, specs, number % 10 == 5)
+        if number % 5 == 3:
+            clear_behind_results(encoder)
 
     # long blocks for the stretch in which only coef_ready stalls
     encoder.picture(ParameterSet(20, 4, ac_luma=3, ac_chroma=2, ac_inter=1, dc_set=0))

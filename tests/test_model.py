@@ -339,7 +339,7 @@ def test_header_reads():
     output = run(bits, words)
     assert [value for value, _ in output.results] == [0b1011, 0b1011, 0, 0b1101, 1, 0xFFFFFFFF, 0xA5, 0, 80, 0, 0,
                                                       0xFFFFFFFF, 0]
-    assert output.results[9][1] == 0
+    assert output.results[9] == (0, 0xFFFFFFFF)
 
 
 def test_status_counters():
@@ -350,6 +350,48 @@ def test_status_counters():
              op.status_word(3)]
     output = run(bits, words)
     assert [value for value, _ in output.results][2:] == [2, 1, len(bits)]
+
+
+# READ-AND-CLEAR OF COUNTER 0
+def test_counter_0_is_known_only_until_a_block_with_symbols():
+    dc = code(LM_LUMA, 0)
+    words = [op.status_word(0), op.status_word(0, True), block_word(tag=1, intra=0, coded=0), op.status_word(0),
+             block_word(tag=2), op.status_word(0), op.status_word(0, True), op.status_word(0), op.status_word(0),
+             block_word(tag=3, block=1), op.status_word(0, True), op.status_word(0)]
+    output = run(dc + dc, words)
+    masks = [mask for _, mask in output.results]
+    assert [value for value, _ in output.results] == [0, 0, 0x10000, 0, 0x20000, 0, 0, 0, 0, 0x30000, 0, 0]
+    assert masks == [0xFFFFFFFF] * 5 + [0, 0] + [0xFFFFFFFF] * 3 + [0, 0xFFFFFFFF]
+
+
+def test_bit_2_is_ignored_for_counters_1_to_3():
+    dc = code(LM_LUMA, 0)
+    words = [block_word(tag=1), op.status_word(1, True), op.status_word(2, True), op.status_word(3, True),
+             op.status_word(0), op.status_word(1)]
+    output = run(dc, words)
+    assert output.results[1:] == [(1, 0xFFFFFFFF), (0, 0xFFFFFFFF), (len(dc), 0xFFFFFFFF), (0, 0), (1, 0xFFFFFFFF)]
+
+
+def test_read_and_clear_takes_ignored_fields_and_only_counter_0():
+    assert op.status_word(0, True) == 0x9000000000000004
+    assert op.status_word(3, True) == 0x9000000000000007
+    assert op.clears_turnaround(0x9ABCDEF012345678 & ~7 | 4)
+    assert not op.clears_turnaround(op.status_word(2, True))
+    assert not op.clears_turnaround(op.status_word(0))
+    assert not op.clears_turnaround((op.FLAG << 60) | 4)
+    encoder = Encoder(T, random.Random(2))
+    encoder.status(0, clear=True)
+    encoder.status(1, junk=0x40, clear=True)
+    assert encoder.commands == [0x9000000000000004, 0x9000000000000045]
+
+
+def test_core_reset_makes_counter_0_known():
+    model = PuffinModel(T)
+    dc = code(LM_LUMA, 0)
+    first = model.run_segment(dc + "0" * 256, [block_word(tag=1), op.status_word(0)], [])
+    second = model.run_segment("0" * 256, [op.status_word(0), op.status_word(0, True)], [])
+    assert first.results[1] == (0, 0)
+    assert second.results == [(0, 0xFFFFFFFF), (0, 0xFFFFFFFF)]
 
 
 def test_picture_switches_tables():
@@ -828,7 +870,7 @@ def test_workload_case_shape():
         {(n % 120, n // 120) for n in range(150)}
     first = next(n for n, word in enumerate(words) if op.opcode(word) == op.BLOCK)
     start = output.spans[first - 3][0]
-    end = output.spans[len(words) - 4][1]
+    end = output.spans[len(words) - 5][1]
     assert 162.5 <= (end - start) / 150 <= 163.5
 
 
@@ -847,9 +889,98 @@ def test_resets_case_segments_start_with_a_picture():
     plane = None
     for number, (output, words, sets) in enumerate(segments):
         # every fourth segment from 3 on first reads the plane decoded before its core reset
+        results = output.results
         if number % 4 == 3:
             assert op.opcode(words[0]) == op.FLAG and words[0] & 3 == plane
-            assert output.results[0] == (0x80000000, 0xFFFFFFFF)
-            words = words[1:]
-        assert op.opcode(words[0]) == op.PICTURE and sets
+            assert results[0] == (0x80000000, 0xFFFFFFFF)
+            words, results = words[1:], results[1:]
+        # a read-and-clear before any turnaround reads 0
+        assert op.clears_turnaround(words[0]) and results[0] == (0, 0xFFFFFFFF)
+        assert op.opcode(words[1]) == op.PICTURE and sets
         plane = [word for word in words if op.opcode(word) == op.BITPLANE][-1] & 3
+
+
+def turnaround_reads(output, words):
+    """Reads of counter 0 as (command, clears, result, blocks with symbols since the last read)."""
+    reads = []
+    blocks = 0
+    for number, (word, result) in enumerate(zip(words, output.results)):
+        if op.opcode(word) == op.BLOCK and (word >> 47) & 3:
+            blocks += 1
+        elif op.opcode(word) == op.STATUS and word & 3 == 0:
+            reads.append((number, op.clears_turnaround(word), result, blocks))
+            blocks = 0
+    return reads
+
+
+def symbol_block(word):
+    return op.opcode(word) == op.BLOCK and (word >> 47) & 3 != 0
+
+
+def test_workload_case_clears_once_a_picture():
+    (output, words, _), = replay("workload")
+    pictures = [n for n, word in enumerate(words) if op.opcode(word) == op.PICTURE] + [len(words)]
+    for start, end in zip(pictures, pictures[1:]):
+        clears = [n for n in range(start, end) if op.clears_turnaround(words[n])]
+        last_block = max(n for n in range(start, end) if op.opcode(words[n]) == op.BLOCK)
+        assert len(clears) == 1 and clears[0] > last_block
+        assert output.results[clears[0]][1] == 0
+    assert output.results[-1] == (0, 0xFFFFFFFF)
+
+
+def test_shortblk_case_reads_and_clears():
+    segments = replay("shortblk")
+    (output, words, _) = segments[0]
+    reads = turnaround_reads(output, words)
+    # before any turnaround, and between two blocks of one macroblock
+    assert reads[0][1] and reads[0][2] == (0, 0xFFFFFFFF) and reads[0][0] < min(
+        n for n, word in enumerate(words) if op.opcode(word) == op.BLOCK)
+    assert any(op.clears_turnaround(words[n]) and symbol_block(words[n - 1]) and symbol_block(words[n + 1])
+               and BlockCommand.unpack(words[n - 1]).position == BlockCommand.unpack(words[n + 1]).position
+               for n in range(1, len(words) - 1))
+    # bit 2 on counters 1 to 3 between two reads of counter 0 with no block between
+    other = [op.status_word(counter, True) for counter in (1, 2, 3)]
+    assert any(words[n:n + 5] == [op.status_word(0)] + other + [op.status_word(0)] for n in range(len(words)))
+    # from a core reset: adjacent blocks, a read-and-clear, a block of the same shape, a read-and-clear
+    shape = ~((0xFF << 52) | (0x3FFF << 30))
+    assert len(segments) >= 3
+    for output, words, _ in segments[1:]:
+        blocks = [n for n, word in enumerate(words) if symbol_block(word)]
+        first, second, third = blocks[:3]
+        assert second == first + 1 and op.clears_turnaround(words[second + 1]) and third == second + 2
+        assert op.clears_turnaround(words[third + 1])
+        assert len({words[n] & shape for n in (first, second, third)}) == 1
+        assert [read[3] for read in turnaround_reads(output, words)] == [0, 2, 1, 0]
+
+
+def test_resets_case_clears_ahead_of_resets():
+    cleared = 0
+    for number, (output, words, _) in enumerate(replay("resets")):
+        reads = turnaround_reads(output, words)
+        last_block = max(n for n, word in enumerate(words) if symbol_block(word))
+        late = [read for read in reads if read[1] and read[0] > last_block]
+        assert bool(late) == (number % 8 < 2)
+        if late:
+            cleared += 1
+            assert reads[-1][0] > late[0][0] and reads[-1][2] == (0, 0xFFFFFFFF)
+    assert cleared == 12
+
+
+def test_apb_case_clears_around_the_apb_reset():
+    (output, words, _), = replay("apb")
+    behind = [n for n in range(len(words) - 1) if op.opcode(words[n]) == op.BITPLANE
+              and op.opcode(words[n + 1]) == op.FLAG and words[n] & 3 == words[n + 1] & 3][-1]
+    assert op.clears_turnaround(words[behind - 1]) and output.results[behind - 1][1] == 0
+    after = next(n for n in range(behind + 1, len(words)) if op.opcode(words[n]) != op.FLAG)
+    assert op.clears_turnaround(words[after]) and output.results[after] == (0, 0xFFFFFFFF)
+
+
+def test_stalls_case_clears_before_the_last_picture():
+    (output, words, _), = replay("stalls")
+    clears = [n for n, word in enumerate(words) if op.clears_turnaround(word)]
+    last = max(n for n, word in enumerate(words) if op.opcode(word) == op.PICTURE)
+    assert max(clears) < last
+    between = [n for n in clears if op.opcode(words[n - 1]) == op.BLOCK and op.opcode(words[n + 1]) == op.BLOCK]
+    behind = [n for n in clears if words[n - 4:n] == [op.status_word(counter) for counter in range(4)]]
+    assert len(between) >= 4 and len(behind) >= 4 and len(between) + len(behind) == len(clears)
+    assert sum(symbol_block(words[n - 1]) and symbol_block(words[n + 1]) for n in between) >= 2

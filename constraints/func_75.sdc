@@ -1,2 +1,3 @@
 set sdc_mode func
+set sdc_grade 75
 source constraints/puffin_vld.sdc

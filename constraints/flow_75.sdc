@@ -1,0 +1,3 @@
+set sdc_mode flow
+set sdc_grade 75
+source constraints/puffin_vld.sdc
