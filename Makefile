@@ -217,6 +217,7 @@ include scripts/sram.mk
 include scripts/exceptions.mk
 include scripts/gates.mk
 include scripts/margins.mk
+include scripts/speed.mk
 include scripts/releases.mk
 include scripts/proofs.mk
 include scripts/spares.mk

@@ -170,11 +170,12 @@ set_false_path -hold -from [get_ports presetn]
 # The layout leaves test_mode free, and it then reaches every reset pin
 # through the synchronizer bypass. It is a static pin, bounded like a reset.
 # scan_en is held low in the functional mode and changes only in scan shift,
-# whose 40 ns period sign-off times in the shift mode. At 12.0 ns its 40%
-# budget left the enable tree of 8,000 scan inputs as the worst path of the
-# layout, so here it is bounded by one period. Its hold stays.
+# so here it gets the room that the shift mode leaves it: 60% of the 40 ns
+# period. At 12.0 ns a budget of 40% of the period left the enable tree of
+# 8,000 scan inputs and the spare flops as the worst path of the layout, and
+# repair then gave up on the rest. Its hold stays.
 if {$sdc_mode eq "flow"} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
-    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency 24.0 -from [get_ports scan_en]
 }

@@ -1,6 +1,3 @@
-# Worst setup endpoints of a placed or clocked database at ss, by unit, at the
-# clock gate enables and at the SRAM input groups, with the worst paths in
-# full. SPEED_DATABASE, SPEED_SDC, SPEED_OUT.
 source flow/config.tcl
 set database $::env(SPEED_DATABASE)
 set sdc_file $::env(SPEED_SDC)
