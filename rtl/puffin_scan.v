@@ -73,8 +73,11 @@ module puffin_scan #(
     wire [1:0] edge_ptr  = order[edge_pos];
     wire [1:0] place_ptr = order[place_pos];
 
-    wire [767:0] levels  [0:BANKS-1];
-    wire [63:0]  nonzero [0:BANKS-1];
+    wire [767:0] levels    [0:BANKS-1];
+    wire [63:0]  held      [0:BANKS-1];
+    wire [7:0]   row_any   [0:BANKS-1];
+    wire [7:0]   row_rest  [0:BANKS-1];
+    wire [7:0]   col_any   [0:BANKS-1];
 
     // SYMBOL INTAKE
     wire       sym_fire = sym_valid & sym_ready;
@@ -103,10 +106,10 @@ module puffin_scan #(
     genvar r;
     generate
         for (r = 0; r < 8; r = r + 1) begin : g_edge_row
-            assign edge_row[12*r +: 12] = nonzero[edge_ptr][r] ? levels[edge_ptr][12*r +: 12] : 12'd0;
+            assign edge_row[12*r +: 12] = held[edge_ptr][r] ? levels[edge_ptr][12*r +: 12] : 12'd0;
         end
         for (r = 1; r < 8; r = r + 1) begin : g_edge_col
-            assign edge_col[12*r-12 +: 12] = nonzero[edge_ptr][8*r] ? levels[edge_ptr][96*r +: 12] : 12'd0;
+            assign edge_col[12*r-12 +: 12] = held[edge_ptr][8*r] ? levels[edge_ptr][96*r +: 12] : 12'd0;
         end
     endgenerate
 
@@ -127,7 +130,10 @@ module puffin_scan #(
                 .final_row  (final_row),
                 .final_col  (final_col),
                 .levels     (levels[b]),
-                .nonzero    (nonzero[b])
+                .held       (held[b]),
+                .row_any    (row_any[b]),
+                .row_rest   (row_rest[b]),
+                .col_any    (col_any[b])
             );
         end
     endgenerate
@@ -135,31 +141,31 @@ module puffin_scan #(
     // WORD LIST OF THE PLACED BLOCK
     // A block is written as its non-zero rows, or as column 0 in one word plus
     // the rows with non-zero levels in columns 1 to 7 when that is shorter.
-    // The column word goes first, then the rows from the top.
-    wire [63:0] place_nonzero = nonzero[place_ptr];
-    wire [7:0]  row_busy;                     // non-zero in columns 1 to 7
-    wire [7:0]  col_busy;                     // non-zero in column 0
-
-    generate
-        for (r = 0; r < 8; r = r + 1) begin : g_busy
-            assign row_busy[r] = |place_nonzero[8*r+1 +: 7];
-            assign col_busy[r] = place_nonzero[8*r];
-        end
-    endgenerate
-
+    // The column word goes first, then the rows from the top. Both word counts
+    // are formed side by side, so the tests against the FIFO room and the
+    // placed banks need not wait for the choice of form.
+    wire [7:0] place_any    = row_any[place_ptr];
+    wire [7:0] row_busy     = row_rest[place_ptr];     // non-zero in columns 1 to 7
+    wire [7:0] col_busy     = col_any[place_ptr];      // non-zero in column 0
     wire [7:0] col_only     = col_busy & ~row_busy;
     wire [7:0] col_only_m1  = col_only - 8'd1;
     wire       place_column = (col_only & col_only_m1) != 8'd0;
-    wire [7:0] place_mask   = place_column ? row_busy : (row_busy | col_busy);
-    wire [7:0] place_pick   = place_mask & (~place_mask + 8'd1);
-    reg  [3:0] place_words;
+    wire [7:0] place_mask   = place_column ? row_busy : place_any;
+    wire [7:0] place_top    = place_any & (~place_any + 8'd1);
+    reg  [3:0] rows_words;
+    reg  [3:0] column_words;
 
     always @(*) begin : count_words
         integer n;
-        place_words = {3'd0, place_column};
-        for (n = 0; n < 8; n = n + 1)
-            place_words = place_words + {3'd0, place_mask[n]};
+        rows_words   = 4'd0;
+        column_words = 4'd1;
+        for (n = 0; n < 8; n = n + 1) begin
+            rows_words   = rows_words + {3'd0, place_any[n]};
+            column_words = column_words + {3'd0, row_busy[n]};
+        end
     end
+
+    wire [3:0] place_words = place_column ? column_words : rows_words;
 
     // PLACEMENT
     reg  [8:0] fifo_words;                    // reserved and not yet read
@@ -169,10 +175,12 @@ module puffin_scan #(
     reg  [DESC_BITS-1:0] desc_wr_ptr;
     reg  [DESC_BITS-1:0] desc_rd_ptr;
 
-    wire place_fire  = predicted[place_ptr] & ~placed[place_ptr]
-                       & ({1'b0, fifo_words} + {6'd0, place_words} <= 10'd256)
-                       & (desc_count != DESC_DEPTH);
-    wire place_empty = place_fire & (place_words == 4'd0);
+    wire [8:0] fifo_room   = 9'd256 - fifo_words;
+    wire       place_fits  = ({5'd0, rows_words} <= fifo_room) | ({5'd0, column_words} <= fifo_room);
+    wire       place_some  = |place_any;
+    wire       place_fire  = predicted[place_ptr] & ~placed[place_ptr] & place_fits
+                             & (desc_count != DESC_DEPTH);
+    wire       place_empty = place_fire & ~place_some;
 
     // WRITE CHOICE
     // The bank with the fewest words left writes first, so that short blocks
@@ -200,41 +208,57 @@ module puffin_scan #(
         end
     end
 
-    wire       placed_any   = |placed;
-    wire [7:0] placed_left  = left_rows[placed_bank];
-    wire [7:0] placed_pick  = placed_left & (~placed_left + 8'd1);
-    wire       placed_col   = left_column[placed_bank];
-    wire       placing      = place_fire & (place_words != 4'd0);
-    wire       placing_wins = placing & (~placed_any | (place_words < placed_fewest));
+    wire       placed_any    = |placed;
+    wire [7:0] placed_left   = left_rows[placed_bank];
+    wire [7:0] placed_pick   = placed_left & (~placed_left + 8'd1);
+    wire       placed_col    = left_column[placed_bank];
+    wire       place_shorter = (rows_words < placed_fewest) | (column_words < placed_fewest);
+    wire       placing       = place_fire & place_some;
+    wire       placing_wins  = placing & place_shorter;
 
     wire       fifo_write   = placing | placed_any;
     wire [1:0] write_bank   = placing_wins ? place_ptr : placed_bank;
-    wire       write_column = placing_wins ? place_column : placed_col;
-    wire [7:0] write_pick   = placing_wins ? place_pick : placed_pick;
     wire       write_last   = placing_wins ? (place_words == 4'd1) : (placed_fewest == 4'd1);
     wire [7:0] write_addr   = placing_wins ? wr_ptr : word_addr[placed_bank];
     wire [DESC_BITS-1:0] write_slot = placing_wins ? desc_wr_ptr : desc_slot[placed_bank];
 
     // The word is selected in every bank with one-hot selects and masked after
-    // the select, which is cheaper than muxing whole banks.
-    reg  [95:0] picked_values;
-    reg  [7:0]  picked_nonzero;
-    wire [95:0] write_word;
+    // the select, which is cheaper than muxing whole banks. The placing block
+    // and the placed banks form their selects apart, and the winner is chosen
+    // last.
+    reg  [BANKS-1:0] column_select;
+    reg  [7:0]       row_select [0:BANKS-1];
+    reg  [95:0]      picked_values;
+    reg  [7:0]       picked_held;
+    wire [95:0]      write_word;
+
+    always @(*) begin : select_word
+        integer m;
+        for (m = 0; m < BANKS; m = m + 1) begin
+            if (placing_wins) begin
+                column_select[m] = place_ptr == m && place_column;
+                row_select[m]    = (place_ptr == m && !place_column) ? place_top : 8'd0;
+            end else begin
+                column_select[m] = placed_bank == m && placed_col;
+                row_select[m]    = (placed_bank == m && !placed_col) ? placed_pick : 8'd0;
+            end
+        end
+    end
 
     always @(*) begin : pick_word
         integer n;
         integer m;
-        picked_values  = 96'd0;
-        picked_nonzero = 8'd0;
+        picked_values = 96'd0;
+        picked_held   = 8'd0;
         for (m = 0; m < BANKS; m = m + 1) begin
             for (n = 0; n < 8; n = n + 1) begin
-                if (write_bank == m && write_column) begin
+                if (column_select[m]) begin
                     picked_values[12*n +: 12] = picked_values[12*n +: 12] | levels[m][96*n +: 12];
-                    picked_nonzero[n]         = picked_nonzero[n] | nonzero[m][8*n];
+                    picked_held[n]            = picked_held[n] | held[m][8*n];
                 end
-                if (write_bank == m && !write_column && write_pick[n]) begin
-                    picked_values  = picked_values | levels[m][96*n +: 96];
-                    picked_nonzero = picked_nonzero | nonzero[m][8*n +: 8];
+                if (row_select[m][n]) begin
+                    picked_values = picked_values | levels[m][96*n +: 96];
+                    picked_held   = picked_held | held[m][8*n +: 8];
                 end
             end
         end
@@ -242,7 +266,7 @@ module puffin_scan #(
 
     generate
         for (r = 0; r < 8; r = r + 1) begin : g_word
-            assign write_word[12*r +: 12] = picked_nonzero[r] ? picked_values[12*r +: 12] : 12'd0;
+            assign write_word[12*r +: 12] = picked_held[r] ? picked_values[12*r +: 12] : 12'd0;
         end
     endgenerate
 
@@ -316,7 +340,7 @@ module puffin_scan #(
         end
 
         if (place_fire) begin
-            left_rows[place_ptr]   <= place_mask & ~(placing_wins & !place_column ? place_pick : 8'd0);
+            left_rows[place_ptr]   <= place_mask & ~(placing_wins & !place_column ? place_top : 8'd0);
             left_column[place_ptr] <= place_column & ~placing_wins;
             left_words[place_ptr]  <= place_words - {3'd0, placing_wins};
             word_addr[place_ptr]   <= wr_ptr + {7'd0, placing_wins};
