@@ -109,10 +109,11 @@ set sram_clock_buffer sky130_fd_sc_hd__buf_8
 
 # Insertion target: the mean clk arrival of release 1.0 at sign-off, 3.762 ns
 # at ss and 1.402 ns at ff, within 0.10 and 0.05 ns. The tree is judged on
-# placement estimates, which read ss 0.137 ns early and ff 0.035 ns late
-# against sign-off's extraction on the routed layout (first gated tree,
-# RTL ed0f75f), so the aim is set off by as much.
-set clock_arrival_aim    {slow 3.625 fast 1.437}
+# placement estimates, which read ss 0.341 ns early and ff 0.055 ns early
+# against sign-off's extraction on the routed layout of the first 12.0 ns
+# trial (3.862 and 1.502 ns for an aim of 3.521 and 1.447 ns), so the aim is
+# set off by as much.
+set clock_arrival_aim    {slow 3.421 fast 1.347}
 set clock_arrival_window {slow 0.10 fast 0.05}
 set clock_delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_delay_limit 6
@@ -139,12 +140,12 @@ set pclk_delay_cells      {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set pclk_delay_limit      4
 
 # TIMING REPAIR
-# Hold is padded to 0.15 ns on estimated wires, and only to 0.05 ns in the
-# ECO on extracted ones.
+# Hold is padded to 0.15 ns on estimated wires, and to 0.10 ns in the ECO on
+# extracted ones. At 0.05 ns sign-off read 0.049 ns at a top store data
+# input, 43 ps below the flow's extraction.
 set hold_margin 0.15
-set eco_hold_margin 0.05
+set eco_hold_margin 0.10
 
 # After the ECO's route, a hold buffer is taken out where the worst hold paths
-# through it keep 0.08 ns without it. Sign-off read hold 14 ps below the
-# flow's extraction.
-set hold_trim_margin 0.08
+# through it keep 0.12 ns without it.
+set hold_trim_margin 0.12
