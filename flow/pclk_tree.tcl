@@ -26,7 +26,7 @@ proc pclk_walk {net gate} {
             pclk_walk [[pclk_output $inst] getNet] [$inst getName]
         } elseif {[regexp {__(s?e?df|dlx|dlr)} $master]} {
             dict lappend pclk_registers $gate $iterm
-        } elseif {[regexp {__(clk)?(buf|inv|bufbuf)_[0-9]+$} $master]} {
+        } elseif {[regexp {__(clk)?(buf|inv|bufbuf|invlp|bufinv)_[0-9]+$} $master]} {
             lappend pclk_old_cells $inst
             pclk_walk [[pclk_output $inst] getNet] $gate
         } else {
