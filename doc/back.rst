@@ -151,9 +151,14 @@ Lanes
 
 Each of the ``AC_LANES`` lanes multiplies a 12-bit value by a 24-bit factor
 in a cycle. The factor is the neighbour's step times the rounded inverse of the
-block's own step, formed in the lane's first stage. The product, plus 2^17 and
-shifted right by 18, is the scaled value, at most 18 bits. Results are
-registered at the end of the second stage.
+block's own step. It is formed once for all lanes in the issue cycle, from
+copies of the setup and fin slots' steps and inverses that are registered a
+cycle earlier, already looked up. The lane takes its value as six radix-4
+digits, formed ahead of the lane register. The product, plus 2^17 and shifted
+right by 18, is the scaled value, at most 18 bits. Results are registered at
+the end of the second stage, in chunks that each have a clock gate, so the
+result registers carry no enable multiplexer. Release 3.0 moved the factor
+and the digits out of the lane's cycle for the 12.0 ns grade.
 
 A setup pass issues the three DC values (A, B, C), and an AC pass issues the
 seven values of the predicting neighbour. A pass issues ``AC_LANES`` values a
@@ -187,7 +192,10 @@ Inverse scan and banks
 A bank holds 64 levels of 12 bits and a non-zero flag for each. A block's first
 beat clears the flags, so a bank needs no clearing cycle, and values are only
 used where their flag is set. Each bank has its own clock gate, enabled in the
-cycles in which it is written.
+cycles in which it is written. At the edge handoff the flags of row 0 and
+column 0 mark a valid level, not a non-zero one, and the zero test of those
+levels is made where the word list is formed. The bank gives flags per row
+(any level, any level past the first) to the word count.
 
 A block takes any free bank. The banks of the blocks in flight are kept in a
 list in block order, which the edge handoff and the placement follow. A bank is
@@ -221,6 +229,13 @@ the placed bank with the fewest words left writes first. A full block therefore
 drains while short blocks behind it write their one or two words and free their
 banks. A descriptor is marked complete with its block's last word, and the
 output takes descriptors in order once they are complete.
+
+The word counts of both forms are formed side by side, so the room test and
+the race against the placed banks do not wait for the choice of form, and the
+word select takes one-hot selects from the placing block and the placed banks
+and chooses between them last. This keeps the FIFO data inputs within the
+12.0 ns grade without a register in front of them, which would write a block's
+first word a cycle later than its first read can take it.
 
 ======================= ======= =========================================
 Store                   Depth   Note
