@@ -55,24 +55,57 @@ module puffin_win (
     wire [63:0] word_pair = {word_first, word_second} << read_ptr[4:0];
     wire [31:0] ahead = word_pair[63:32];
 
+    // SHIFT SELECTS
+    // Each owner's length is decoded on its own into a coarse part of whole
+    // bytes and a fine part of 0 to 7 bits. The owner, win_ok and the fill
+    // come from registers, so the shifter is two AND-OR levels behind a
+    // one-level decode of the length.
+    wire       hold = ~fill_step & ~win_ok;
+    wire [2:0] use_len = {3{~fill_step & win_ok}} & win_owner;
+    wire [7:0] coarse = ({8{use_len[0]}} & (8'd1 << vlc_len[5:3])) |
+                        ({8{use_len[1]}} & (8'd1 << bpl_len[5:3])) |
+                        ({8{use_len[2]}} & (8'd1 << hdr_len[5:3])) |
+                        {3'd0, fill_step, 3'd0, hold};
+    wire [7:0] fine = ({8{use_len[0]}} & (8'd1 << vlc_len[2:0])) |
+                      ({8{use_len[1]}} & (8'd1 << bpl_len[2:0])) |
+                      ({8{use_len[2]}} & (8'd1 << hdr_len[2:0])) |
+                      {7'd0, fill_step | hold};
+
     // SHIFTER
     wire [95:0] level0 = {window, ahead};
-    wire [95:0] level1 = shift[0] ? {level0[94:0], 1'b0} : level0;
-    wire [95:0] level2 = shift[1] ? {level1[93:0], 2'b0} : level1;
-    wire [95:0] level3 = shift[2] ? {level2[91:0], 4'b0} : level2;
-    wire [95:0] level4 = shift[3] ? {level3[87:0], 8'b0} : level3;
-    wire [63:0] level5 = shift[4] ? level4[79:16] : level4[95:32];
-    wire [63:0] window_next = shift[5] ? {window[31:0], ahead} : level5;
+    wire [95:0] coarse_terms [0:4];
+    wire [63:0] fine_terms [0:7];
+    genvar step;
+    generate
+        for (step = 0; step < 5; step = step + 1) begin : g_coarse
+            assign coarse_terms[step] = {96{coarse[step]}} & (level0 << (8 * step));
+        end
+    endgenerate
+    wire [95:0] by_bytes = coarse_terms[0] | coarse_terms[1] | coarse_terms[2] | coarse_terms[3] | coarse_terms[4];
+    generate
+        for (step = 0; step < 8; step = step + 1) begin : g_fine
+            assign fine_terms[step] = {64{fine[step]}} & by_bytes[95 - step -: 64];
+        end
+    endgenerate
+    wire [63:0] window_next = fine_terms[0] | fine_terms[1] | fine_terms[2] | fine_terms[3] |
+                              fine_terms[4] | fine_terms[5] | fine_terms[6] | fine_terms[7];
 
     assign win_bits = window;
 
     // RING POINTERS
+    // The consumed length comes late, so each test compares it with a bound
+    // that does not wait for it.
     wire       take = bs_valid & bs_ready;
     wire [7:0] read_next = read_ptr + {2'b00, shift};
-    wire       slot_free = (read_ptr[6:0] + {1'b0, shift}) >= 8'd128;
-    wire [8:0] ring_next = ring_count + {1'b0, take, 7'd0} - {3'b000, shift};
+    wire [7:0] slot_room = 8'd128 - {1'b0, read_ptr[6:0]};
+    wire       slot_free = {2'b00, shift} >= slot_room;
+    wire [8:0] ring_after = ring_count + {1'b0, take, 7'd0};
+    wire [8:0] ring_next = ring_after - {3'b000, shift};
+    wire       keep_ok = (ring_after >= 9'd32) & ({3'b000, shift} <= ring_after - 9'd32);
     wire [1:0] slot_next = slot_count + {1'b0, take} - {1'b0, slot_free};
     wire       full_next = win_full | (win_half & fill_step);
+    wire [6:0] pos_low = {1'b0, win_pos[5:0]} + {1'b0, consume};
+    wire [25:0] pos_high = pos_low[6] ? win_pos[31:6] + 26'd1 : win_pos[31:6];
 
     // CLOCK GATES
     puffin_clock_gate u_window_gate (
@@ -123,8 +156,8 @@ module puffin_win (
             win_full <= 1'b0;
         end else begin
             bs_ready <= slot_next != 2'd2;
-            win_ok <= full_next & (ring_next >= 9'd32);
-            win_pos <= win_pos + {26'd0, consume};
+            win_ok <= full_next & keep_ok;
+            win_pos <= {pos_high, pos_low[5:0]};
             read_ptr <= read_next;
             ring_count <= ring_next;
             slot_count <= slot_next;
