@@ -97,30 +97,36 @@ module puffin_vlc (
     wire       ac_esc;
     wire [5:0] ac_run;
     wire [5:0] ac_level;
+    wire [5:0] ac_level_minus;
     wire       ac_last;
     wire [6:0] ac_run2;
     wire [6:0] ac_level1;
+    wire [6:0] ac_level1_minus;
     wire       ac_sign;
     wire       dc_esc;
     wire [6:0] dc_index;
+    wire [6:0] dc_index_minus;
     wire [2:0] dc_tail;
 
     puffin_vlc_tables u_tables (
-        .bits    (bits),
-        .sel_ac  (sel_ac),
-        .sel_dc  (sel_dc),
-        .len     (match_len),
-        .esc_len (esc_len),
-        .ac_esc  (ac_esc),
-        .run     (ac_run),
-        .level   (ac_level),
-        .last    (ac_last),
-        .run2    (ac_run2),
-        .level1  (ac_level1),
-        .sign    (ac_sign),
-        .dc_esc  (dc_esc),
-        .index   (dc_index),
-        .tail    (dc_tail)
+        .bits         (bits),
+        .sel_ac       (sel_ac),
+        .sel_dc       (sel_dc),
+        .len          (match_len),
+        .esc_len      (esc_len),
+        .ac_esc       (ac_esc),
+        .run          (ac_run),
+        .level        (ac_level),
+        .level_minus  (ac_level_minus),
+        .last         (ac_last),
+        .run2         (ac_run2),
+        .level1       (ac_level1),
+        .level1_minus (ac_level1_minus),
+        .sign         (ac_sign),
+        .dc_esc       (dc_esc),
+        .index        (dc_index),
+        .index_minus  (dc_index_minus),
+        .tail         (dc_tail)
     );
 
     // ESCAPE HEADER
@@ -157,26 +163,38 @@ module puffin_vlc (
     wire        plain_ac = ~dc_phase & ~esc_mode3;
     wire        ac_symbol = ~empty_block & (plain_ac ? ~ac_esc : esc_mode3);
     wire [6:0]  run_value = esc_mode3 ? {1'b0, m3_run} : esc_mode2 ? ac_run2 : {1'b0, ac_run};
-    wire [10:0] level_value = esc_mode3 ? m3_level : esc_mode1 ? {4'd0, ac_level1} : {5'd0, ac_level};
-    wire        sign_value = esc_mode3 ? m3_sign : ac_sign;
     wire        last_value = esc_mode3 ? m3_last : ac_last;
+
+    // SIGNED VALUES
+    // The tables give each level and index less one as well, and -m is
+    // ~(m - 1), so a table value needs no carry after the match.
+    wire [6:0]  table_level = esc_mode1 ? ac_level1 : {1'b0, ac_level};
+    wire [6:0]  table_minus = esc_mode1 ? ac_level1_minus : {1'b0, ac_level_minus};
+    wire [11:0] table_value = ac_sign ? ~{5'd0, table_minus} : {5'd0, table_level};
+    wire [11:0] m3_value = m3_sign ? -{1'b0, m3_level} : {1'b0, m3_level};
+    wire [11:0] level_value = esc_mode3 ? m3_value : table_value;
     wire [7:0]  target = {1'b0, scan_pos} + {1'b0, run_value};
     wire        past_end = target > 8'd63;
     wire        esc_error = second_code & ac_esc;
     wire        esc_header = step & ~empty_block & plain_ac & ~second_code & ac_esc;
 
     // DC DIFFERENTIAL
-    wire [8:0]  dc_class1 = {dc_index, 2'b00} + {7'd0, dc_tail[2:1]} - 9'd3;
-    wire [8:0]  dc_class2 = {1'b0, dc_index, 1'b0} + {8'd0, dc_tail[2]} - 9'd1;
+    // Class 1 is 4 * index + tail - 3 and class 2 is 2 * index + tail - 1, so
+    // the magnitude less one is the index less one with the tail bits below it.
     wire        dc_zero = dc_index == 7'd0;
+    wire [8:0]  dc_class1 = (dc_tail[2:1] == 2'd3) ? {dc_index, 2'b00} : {dc_index_minus, dc_tail[2:1] + 2'd1};
+    wire [7:0]  dc_class2 = dc_tail[2] ? {dc_index, 1'b0} : {dc_index_minus, 1'b1};
     wire [9:0]  dc_table_mag = dc_zero ? 10'd0 :
                                quant_class[0] ? {1'b0, dc_class1} :
-                               quant_class[1] ? {1'b0, dc_class2} : {3'd0, dc_index};
-    wire        dc_table_sign = quant_class[0] ? dc_tail[0] : quant_class[1] ? dc_tail[1] : dc_tail[2];
+                               quant_class[1] ? {2'd0, dc_class2} : {3'd0, dc_index};
+    wire [9:0]  dc_table_minus = quant_class[0] ? {1'b0, dc_index_minus, dc_tail[2:1]} :
+                                 quant_class[1] ? {2'd0, dc_index_minus, dc_tail[2]} : {3'd0, dc_index_minus};
+    wire        dc_table_sign = (quant_class[0] ? dc_tail[0] : quant_class[1] ? dc_tail[1] : dc_tail[2]) & ~dc_zero;
+    wire [11:0] dc_table_value = dc_table_sign ? ~{2'd0, dc_table_minus} : {2'd0, dc_table_mag};
     wire [9:0]  dc_esc_mag = quant_class[0] ? bits[31:22] : quant_class[1] ? {1'b0, bits[31:23]} : {2'd0, bits[31:24]};
     wire        dc_esc_sign = quant_class[0] ? bits[21] : quant_class[1] ? bits[22] : bits[23];
-    wire [9:0]  dc_mag = esc_dc ? dc_esc_mag : dc_table_mag;
-    wire        dc_sign = esc_dc ? dc_esc_sign : dc_table_sign & ~dc_zero;
+    wire [11:0] dc_esc_value = dc_esc_sign ? -{2'd0, dc_esc_mag} : {2'd0, dc_esc_mag};
+    wire [11:0] dc_value = esc_dc ? dc_esc_value : dc_table_value;
     wire [5:0]  dc_tail_len = quant_class[0] ? 6'd11 : quant_class[1] ? 6'd10 : 6'd9;
 
     // BEAT
@@ -186,10 +204,10 @@ module puffin_vlc (
     wire        ac_beat = ac_symbol & ~fail;
     wire        push = step & (empty_block | dc_beat | ac_beat | fail);
     wire        beat_dc = dc_beat;
-    wire [5:0]  beat_pos = ac_beat ? target[5:0] : 6'd0;
-    wire [10:0] beat_mag = dc_beat ? {1'b0, dc_mag} : ac_beat ? level_value : 11'd0;
-    wire        beat_sign = dc_beat ? dc_sign : sign_value;
-    wire [11:0] beat_value = beat_sign ? -{1'b0, beat_mag} : {1'b0, beat_mag};
+    // A failed symbol ends on an empty beat, whose position and value no one
+    // reads, so these wait for the symbol alone and not for the end check.
+    wire [5:0]  beat_pos = ac_symbol ? target[5:0] : 6'd0;
+    wire [11:0] beat_value = dc_beat ? dc_value : ac_symbol ? level_value : 12'd0;
     wire        beat_empty = empty_block | fail;
     wire        beat_end = empty_block | fail | (dc_beat & ~coded) | (ac_beat & last_value);
     wire        ending = push & beat_end;

@@ -8,12 +8,15 @@ module puffin_vlc_tables (
     output wire        ac_esc,
     output wire [5:0]  run,
     output wire [5:0]  level,
+    output wire [5:0]  level_minus,
     output wire        last,
     output wire [6:0]  run2,
     output wire [6:0]  level1,
+    output wire [6:0]  level1_minus,
     output wire        sign,
     output wire        dc_esc,
     output wire [6:0]  index,
+    output wire [6:0]  index_minus,
     output wire [2:0]  tail
 );
 
@@ -21,228 +24,268 @@ module puffin_vlc_tables (
     wire         ac0_esc;
     wire [5:0]   ac0_run;
     wire [5:0]   ac0_level;
+    wire [5:0]   ac0_level_minus;
     wire         ac0_last;
     wire [6:0]   ac0_run2;
     wire [6:0]   ac0_level1;
+    wire [6:0]   ac0_level1_minus;
     wire         ac0_sign;
     wire [5:0]   ac1_len;
     wire         ac1_esc;
     wire [5:0]   ac1_run;
     wire [5:0]   ac1_level;
+    wire [5:0]   ac1_level_minus;
     wire         ac1_last;
     wire [6:0]   ac1_run2;
     wire [6:0]   ac1_level1;
+    wire [6:0]   ac1_level1_minus;
     wire         ac1_sign;
     wire [5:0]   ac2_len;
     wire         ac2_esc;
     wire [5:0]   ac2_run;
     wire [5:0]   ac2_level;
+    wire [5:0]   ac2_level_minus;
     wire         ac2_last;
     wire [6:0]   ac2_run2;
     wire [6:0]   ac2_level1;
+    wire [6:0]   ac2_level1_minus;
     wire         ac2_sign;
     wire [5:0]   ac3_len;
     wire         ac3_esc;
     wire [5:0]   ac3_run;
     wire [5:0]   ac3_level;
+    wire [5:0]   ac3_level_minus;
     wire         ac3_last;
     wire [6:0]   ac3_run2;
     wire [6:0]   ac3_level1;
+    wire [6:0]   ac3_level1_minus;
     wire         ac3_sign;
     wire [5:0]   ac4_len;
     wire         ac4_esc;
     wire [5:0]   ac4_run;
     wire [5:0]   ac4_level;
+    wire [5:0]   ac4_level_minus;
     wire         ac4_last;
     wire [6:0]   ac4_run2;
     wire [6:0]   ac4_level1;
+    wire [6:0]   ac4_level1_minus;
     wire         ac4_sign;
     wire [5:0]   ac5_len;
     wire         ac5_esc;
     wire [5:0]   ac5_run;
     wire [5:0]   ac5_level;
+    wire [5:0]   ac5_level_minus;
     wire         ac5_last;
     wire [6:0]   ac5_run2;
     wire [6:0]   ac5_level1;
+    wire [6:0]   ac5_level1_minus;
     wire         ac5_sign;
     wire [5:0]   ac6_len;
     wire         ac6_esc;
     wire [5:0]   ac6_run;
     wire [5:0]   ac6_level;
+    wire [5:0]   ac6_level_minus;
     wire         ac6_last;
     wire [6:0]   ac6_run2;
     wire [6:0]   ac6_level1;
+    wire [6:0]   ac6_level1_minus;
     wire         ac6_sign;
     wire [5:0]   ac7_len;
     wire         ac7_esc;
     wire [5:0]   ac7_run;
     wire [5:0]   ac7_level;
+    wire [5:0]   ac7_level_minus;
     wire         ac7_last;
     wire [6:0]   ac7_run2;
     wire [6:0]   ac7_level1;
+    wire [6:0]   ac7_level1_minus;
     wire         ac7_sign;
     wire [5:0]   dc0_len1;
     wire [5:0]   dc0_len2;
     wire [5:0]   dc0_len3;
     wire         dc0_esc;
     wire [6:0]   dc0_index;
+    wire [6:0]   dc0_index_minus;
     wire [2:0]   dc0_tail;
     wire [5:0]   dc1_len1;
     wire [5:0]   dc1_len2;
     wire [5:0]   dc1_len3;
     wire         dc1_esc;
     wire [6:0]   dc1_index;
+    wire [6:0]   dc1_index_minus;
     wire [2:0]   dc1_tail;
     wire [5:0]   dc2_len1;
     wire [5:0]   dc2_len2;
     wire [5:0]   dc2_len3;
     wire         dc2_esc;
     wire [6:0]   dc2_index;
+    wire [6:0]   dc2_index_minus;
     wire [2:0]   dc2_tail;
     wire [5:0]   dc3_len1;
     wire [5:0]   dc3_len2;
     wire [5:0]   dc3_len3;
     wire         dc3_esc;
     wire [6:0]   dc3_index;
+    wire [6:0]   dc3_index_minus;
     wire [2:0]   dc3_tail;
     wire [3:0] sel_dc_table;
 
     // AC TABLES
     puffin_vlc_tables_ac_hm_intra u_ac_hm_intra (
-        .bits   (bits),
-        .len    (ac0_len),
-        .esc    (ac0_esc),
-        .run    (ac0_run),
-        .level  (ac0_level),
-        .last   (ac0_last),
-        .run2   (ac0_run2),
-        .level1 (ac0_level1),
-        .sign   (ac0_sign)
+        .bits         (bits),
+        .len          (ac0_len),
+        .esc          (ac0_esc),
+        .run          (ac0_run),
+        .level        (ac0_level),
+        .level_minus  (ac0_level_minus),
+        .last         (ac0_last),
+        .run2         (ac0_run2),
+        .level1       (ac0_level1),
+        .level1_minus (ac0_level1_minus),
+        .sign         (ac0_sign)
     );
 
     puffin_vlc_tables_ac_hm_inter u_ac_hm_inter (
-        .bits   (bits),
-        .len    (ac1_len),
-        .esc    (ac1_esc),
-        .run    (ac1_run),
-        .level  (ac1_level),
-        .last   (ac1_last),
-        .run2   (ac1_run2),
-        .level1 (ac1_level1),
-        .sign   (ac1_sign)
+        .bits         (bits),
+        .len          (ac1_len),
+        .esc          (ac1_esc),
+        .run          (ac1_run),
+        .level        (ac1_level),
+        .level_minus  (ac1_level_minus),
+        .last         (ac1_last),
+        .run2         (ac1_run2),
+        .level1       (ac1_level1),
+        .level1_minus (ac1_level1_minus),
+        .sign         (ac1_sign)
     );
 
     puffin_vlc_tables_ac_lm_intra u_ac_lm_intra (
-        .bits   (bits),
-        .len    (ac2_len),
-        .esc    (ac2_esc),
-        .run    (ac2_run),
-        .level  (ac2_level),
-        .last   (ac2_last),
-        .run2   (ac2_run2),
-        .level1 (ac2_level1),
-        .sign   (ac2_sign)
+        .bits         (bits),
+        .len          (ac2_len),
+        .esc          (ac2_esc),
+        .run          (ac2_run),
+        .level        (ac2_level),
+        .level_minus  (ac2_level_minus),
+        .last         (ac2_last),
+        .run2         (ac2_run2),
+        .level1       (ac2_level1),
+        .level1_minus (ac2_level1_minus),
+        .sign         (ac2_sign)
     );
 
     puffin_vlc_tables_ac_lm_inter u_ac_lm_inter (
-        .bits   (bits),
-        .len    (ac3_len),
-        .esc    (ac3_esc),
-        .run    (ac3_run),
-        .level  (ac3_level),
-        .last   (ac3_last),
-        .run2   (ac3_run2),
-        .level1 (ac3_level1),
-        .sign   (ac3_sign)
+        .bits         (bits),
+        .len          (ac3_len),
+        .esc          (ac3_esc),
+        .run          (ac3_run),
+        .level        (ac3_level),
+        .level_minus  (ac3_level_minus),
+        .last         (ac3_last),
+        .run2         (ac3_run2),
+        .level1       (ac3_level1),
+        .level1_minus (ac3_level1_minus),
+        .sign         (ac3_sign)
     );
 
     puffin_vlc_tables_ac_mr_intra u_ac_mr_intra (
-        .bits   (bits),
-        .len    (ac4_len),
-        .esc    (ac4_esc),
-        .run    (ac4_run),
-        .level  (ac4_level),
-        .last   (ac4_last),
-        .run2   (ac4_run2),
-        .level1 (ac4_level1),
-        .sign   (ac4_sign)
+        .bits         (bits),
+        .len          (ac4_len),
+        .esc          (ac4_esc),
+        .run          (ac4_run),
+        .level        (ac4_level),
+        .level_minus  (ac4_level_minus),
+        .last         (ac4_last),
+        .run2         (ac4_run2),
+        .level1       (ac4_level1),
+        .level1_minus (ac4_level1_minus),
+        .sign         (ac4_sign)
     );
 
     puffin_vlc_tables_ac_mr_inter u_ac_mr_inter (
-        .bits   (bits),
-        .len    (ac5_len),
-        .esc    (ac5_esc),
-        .run    (ac5_run),
-        .level  (ac5_level),
-        .last   (ac5_last),
-        .run2   (ac5_run2),
-        .level1 (ac5_level1),
-        .sign   (ac5_sign)
+        .bits         (bits),
+        .len          (ac5_len),
+        .esc          (ac5_esc),
+        .run          (ac5_run),
+        .level        (ac5_level),
+        .level_minus  (ac5_level_minus),
+        .last         (ac5_last),
+        .run2         (ac5_run2),
+        .level1       (ac5_level1),
+        .level1_minus (ac5_level1_minus),
+        .sign         (ac5_sign)
     );
 
     puffin_vlc_tables_ac_hr_intra u_ac_hr_intra (
-        .bits   (bits),
-        .len    (ac6_len),
-        .esc    (ac6_esc),
-        .run    (ac6_run),
-        .level  (ac6_level),
-        .last   (ac6_last),
-        .run2   (ac6_run2),
-        .level1 (ac6_level1),
-        .sign   (ac6_sign)
+        .bits         (bits),
+        .len          (ac6_len),
+        .esc          (ac6_esc),
+        .run          (ac6_run),
+        .level        (ac6_level),
+        .level_minus  (ac6_level_minus),
+        .last         (ac6_last),
+        .run2         (ac6_run2),
+        .level1       (ac6_level1),
+        .level1_minus (ac6_level1_minus),
+        .sign         (ac6_sign)
     );
 
     puffin_vlc_tables_ac_hr_inter u_ac_hr_inter (
-        .bits   (bits),
-        .len    (ac7_len),
-        .esc    (ac7_esc),
-        .run    (ac7_run),
-        .level  (ac7_level),
-        .last   (ac7_last),
-        .run2   (ac7_run2),
-        .level1 (ac7_level1),
-        .sign   (ac7_sign)
+        .bits         (bits),
+        .len          (ac7_len),
+        .esc          (ac7_esc),
+        .run          (ac7_run),
+        .level        (ac7_level),
+        .level_minus  (ac7_level_minus),
+        .last         (ac7_last),
+        .run2         (ac7_run2),
+        .level1       (ac7_level1),
+        .level1_minus (ac7_level1_minus),
+        .sign         (ac7_sign)
     );
 
     // DC TABLES
     puffin_vlc_tables_dc_lm_luma u_dc_lm_luma (
-        .bits  (bits),
-        .len1  (dc0_len1),
-        .len2  (dc0_len2),
-        .len3  (dc0_len3),
-        .esc   (dc0_esc),
-        .index (dc0_index),
-        .tail  (dc0_tail)
+        .bits        (bits),
+        .len1        (dc0_len1),
+        .len2        (dc0_len2),
+        .len3        (dc0_len3),
+        .esc         (dc0_esc),
+        .index       (dc0_index),
+        .index_minus (dc0_index_minus),
+        .tail        (dc0_tail)
     );
 
     puffin_vlc_tables_dc_lm_chroma u_dc_lm_chroma (
-        .bits  (bits),
-        .len1  (dc1_len1),
-        .len2  (dc1_len2),
-        .len3  (dc1_len3),
-        .esc   (dc1_esc),
-        .index (dc1_index),
-        .tail  (dc1_tail)
+        .bits        (bits),
+        .len1        (dc1_len1),
+        .len2        (dc1_len2),
+        .len3        (dc1_len3),
+        .esc         (dc1_esc),
+        .index       (dc1_index),
+        .index_minus (dc1_index_minus),
+        .tail        (dc1_tail)
     );
 
     puffin_vlc_tables_dc_hm_luma u_dc_hm_luma (
-        .bits  (bits),
-        .len1  (dc2_len1),
-        .len2  (dc2_len2),
-        .len3  (dc2_len3),
-        .esc   (dc2_esc),
-        .index (dc2_index),
-        .tail  (dc2_tail)
+        .bits        (bits),
+        .len1        (dc2_len1),
+        .len2        (dc2_len2),
+        .len3        (dc2_len3),
+        .esc         (dc2_esc),
+        .index       (dc2_index),
+        .index_minus (dc2_index_minus),
+        .tail        (dc2_tail)
     );
 
     puffin_vlc_tables_dc_hm_chroma u_dc_hm_chroma (
-        .bits  (bits),
-        .len1  (dc3_len1),
-        .len2  (dc3_len2),
-        .len3  (dc3_len3),
-        .esc   (dc3_esc),
-        .index (dc3_index),
-        .tail  (dc3_tail)
+        .bits        (bits),
+        .len1        (dc3_len1),
+        .len2        (dc3_len2),
+        .len3        (dc3_len3),
+        .esc         (dc3_esc),
+        .index       (dc3_index),
+        .index_minus (dc3_index_minus),
+        .tail        (dc3_tail)
     );
 
     // SELECT
@@ -302,6 +345,14 @@ module puffin_vlc_tables (
         ({6{sel_ac[5]}} & ac5_level) |
         ({6{sel_ac[6]}} & ac6_level) |
         ({6{sel_ac[7]}} & ac7_level);
+    assign level_minus = ({6{sel_ac[0]}} & ac0_level_minus) |
+        ({6{sel_ac[1]}} & ac1_level_minus) |
+        ({6{sel_ac[2]}} & ac2_level_minus) |
+        ({6{sel_ac[3]}} & ac3_level_minus) |
+        ({6{sel_ac[4]}} & ac4_level_minus) |
+        ({6{sel_ac[5]}} & ac5_level_minus) |
+        ({6{sel_ac[6]}} & ac6_level_minus) |
+        ({6{sel_ac[7]}} & ac7_level_minus);
     assign last = (sel_ac[0] & ac0_last) |
         (sel_ac[1] & ac1_last) |
         (sel_ac[2] & ac2_last) |
@@ -326,6 +377,14 @@ module puffin_vlc_tables (
         ({7{sel_ac[5]}} & ac5_level1) |
         ({7{sel_ac[6]}} & ac6_level1) |
         ({7{sel_ac[7]}} & ac7_level1);
+    assign level1_minus = ({7{sel_ac[0]}} & ac0_level1_minus) |
+        ({7{sel_ac[1]}} & ac1_level1_minus) |
+        ({7{sel_ac[2]}} & ac2_level1_minus) |
+        ({7{sel_ac[3]}} & ac3_level1_minus) |
+        ({7{sel_ac[4]}} & ac4_level1_minus) |
+        ({7{sel_ac[5]}} & ac5_level1_minus) |
+        ({7{sel_ac[6]}} & ac6_level1_minus) |
+        ({7{sel_ac[7]}} & ac7_level1_minus);
     assign sign = (sel_ac[0] & ac0_sign) |
         (sel_ac[1] & ac1_sign) |
         (sel_ac[2] & ac2_sign) |
@@ -342,6 +401,10 @@ module puffin_vlc_tables (
         ({7{sel_dc_table[1]}} & dc1_index) |
         ({7{sel_dc_table[2]}} & dc2_index) |
         ({7{sel_dc_table[3]}} & dc3_index);
+    assign index_minus = ({7{sel_dc_table[0]}} & dc0_index_minus) |
+        ({7{sel_dc_table[1]}} & dc1_index_minus) |
+        ({7{sel_dc_table[2]}} & dc2_index_minus) |
+        ({7{sel_dc_table[3]}} & dc3_index_minus);
     assign tail = ({3{sel_dc_table[0]}} & dc0_tail) |
         ({3{sel_dc_table[1]}} & dc1_tail) |
         ({3{sel_dc_table[2]}} & dc2_tail) |
