@@ -115,7 +115,12 @@ module puffin_bpl (
     reg          bpl_error;
     reg  [2:0]   raw;             // plane last decoded as raw
     reg  [2:0]   decoded;         // plane decoded since the last PICTURE
-    reg  [12:0]  size;            // flags in the plane
+    reg  [6:0]   width;           // active size, a cycle late
+    reg  [6:0]   height;
+    reg  [6:0]   tap;             // row_prev bit of the flag above
+    reg  [7:0]   wrap;            // 4 - width
+    reg  [12:0]  size;            // flags in the plane, valid from the second cycle
+    reg  [9:0]   last_word;       // word of the last flag, valid from the third cycle
     reg          tall;            // tiles 2 wide and 3 high
     reg  [1:0]   residual_cols;
     reg          residual_row;
@@ -168,17 +173,14 @@ module puffin_bpl (
     );
 
     // MODE AND GEOMETRY
-    wire [6:0] width  = act_width;
-    wire [6:0] height = act_height;
-
     wire mode_tiles = (imode == IM_NORM6) | (imode == IM_DIFF6);
     wire mode_diff  = (imode == IM_DIFF2) | (imode == IM_DIFF6);
     wire mode_rows  = (imode == IM_ROWSKIP);
     wire filled     = (imode == IM_COLSKIP);
     wire zero_value = invert & ~mode_diff;   // what a decoded 0 is stored as
 
-    wire [1:0]  width_mod3 = mod3(width);
-    wire        tall_tiles = (mod3(height) == 2'd0) & (width_mod3 != 2'd0);
+    wire [1:0]  width_mod3 = mod3(act_width);
+    wire        tall_tiles = (mod3(act_height) == 2'd0) & (width_mod3 != 2'd0);
 
     wire [2:0]  tile_w   = tall ? 3'd2 : 3'd3;
     wire [2:0]  tile_h   = tall ? 3'd3 : 3'd2;
@@ -190,7 +192,6 @@ module puffin_bpl (
     wire [6:0]  row_start = mode_tiles ? {5'd0, residual_cols} : 7'd0;
     wire [6:0]  row_len  = width - row_start;
     wire        last_row = mode_rows ? (y == height - 7'd1) : 1'b1;
-    wire [6:0]  tap      = 7'd120 - width;
 
     // CODE MATCH
     wire [3:0] tile_len;
@@ -389,10 +390,19 @@ module puffin_bpl (
                                       narrow1 ? flag2 : narrow2 ? flag1 : narrow3 ? flag0 : taps[3], invert);
     wire [3:0] flags = {flag3, flag2, flag1, flag0};
 
-    wire [6:0]  x_four    = x + 7'd4;
-    wire [6:0]  x_once    = (x_four >= width) ? x_four - width : x_four;
-    wire [6:0]  x_next    = narrow1 ? 7'd0 : (x_once >= width) ? x_once - width : x_once;
-    wire        pass_last = {1'b0, idx0} + 14'd4 >= {1'b0, size};
+    // The column moves on by four and wraps once, except below width 4.
+    wire [7:0]  x_wrapped = {1'b0, x} + wrap;
+    wire [6:0]  x_narrow3 = (x == 7'd2) ? 7'd0 : x + 7'd1;
+    wire [6:0]  x_next    = narrow1 ? 7'd0 :
+                            narrow2 ? x :
+                            narrow3 ? x_narrow3 :
+                            x_wrapped[7] ? x + 7'd4 : x_wrapped[6:0];
+
+    // The fill and the pass end on the word of the last flag. Only the first
+    // fill step comes before last_word is known.
+    wire [12:0] last_flag = size - 13'd1;
+    wire        fill_last = (idx0[12:3] == 10'd0) ? (size <= 13'd8) : (idx0[12:3] == last_word);
+    wire        pass_last = idx0[12:3] == last_word;
 
     // FLAG STORE PORT
     wire       flag_go   = flag_start & (state == ST_IDLE) & (flag_state == FL_IDLE);
@@ -579,7 +589,7 @@ module puffin_bpl (
                         imode     <= head_mode;
                         invert    <= win_bits[63];
                         case (head_mode)
-                            IM_NORM2, IM_DIFF2: state <= size[0] ? ST_ODD : ST_PAIR;
+                            IM_NORM2, IM_DIFF2: state <= (width[0] & height[0]) ? ST_ODD : ST_PAIR;
                             IM_NORM6, IM_DIFF6: state <= ST_TSTART;
                             IM_ROWSKIP:         state <= ST_RSTART;
                             IM_COLSKIP:         state <= ST_FILL;
@@ -595,7 +605,7 @@ module puffin_bpl (
                 ST_TILE:   if (go && x == last_x) state <= ST_TEND;
                 ST_TEND:   if (go) state <= (y == last_y) ? ST_CSTART : ST_TILE;
 
-                ST_FILL:   if ({1'b0, idx0} + 14'd8 >= {1'b0, size}) state <= ST_CSTART;
+                ST_FILL:   if (fill_last) state <= ST_CSTART;
                 ST_CSTART: state <= (col_count == 7'd0) ? ST_RSTART : ST_CSKIP;
                 ST_CSKIP: if (go) begin
                     if (win_bits[63] | ~filled)
@@ -651,11 +661,19 @@ module puffin_bpl (
     // DECODE DATAPATH
     always @(posedge gclk) begin
         if (bpl_start | flag_go) begin
-            size          <= width * height;
             tall          <= tall_tiles;
-            residual_cols <= tall_tiles ? {1'b0, width[0]} : width_mod3;
-            residual_row  <= ~tall_tiles & height[0];
+            residual_cols <= tall_tiles ? {1'b0, act_width[0]} : width_mod3;
+            residual_row  <= ~tall_tiles & act_height[0];
         end
+
+        // The active set holds still through a command, so these follow it
+        // a cycle or two late.
+        width     <= act_width;
+        height    <= act_height;
+        tap       <= 7'd120 - width;
+        wrap      <= 8'd4 - {1'b0, width};
+        size      <= width * height;
+        last_word <= last_flag[12:3];
 
         case (state)
             ST_HEAD: begin
