@@ -28,6 +28,11 @@ foreach path $paths {
     if {$slack < 0.3} {
         incr unit_count($unit)
     }
+
+    # An output port ends a path on no instance.
+    if {$inst eq "NULL" || $inst eq ""} {
+        continue
+    }
     set master [get_property [get_cells [get_full_name $inst]] ref_name]
     if {[string match *dlclkp* $master]} {
         lappend gate_lines [format "%8.3f %s" $slack $name]
