@@ -46,10 +46,8 @@ a 64-bit register with the next stream bit in bit 63.
 
 Each cycle the window takes the top 64 bits of ``{window, look-ahead}``
 shifted left by the consumed length, and the read pointer moves by the same
-length. The shifter has five levels for shifts of 1 to 16 and a sixth that
-only serves a shift of 32, where the result is ``{window[31:0], look-ahead}``.
-Refill therefore never enters the loop. A slot is freed when the read pointer
-leaves it, and ``bs_ready`` is registered from the slot count.
+length. Refill therefore never enters the loop. A slot is freed when the read
+pointer leaves it, and ``bs_ready`` is registered from the slot count.
 
 After reset the window fills in two steps of 32 bits. ``win_ok`` is high when
 the window is full and the ring holds at least 32 more bits, so any length up
@@ -58,57 +56,128 @@ partly filled again after the first fill.
 
 The window register and each ring slot have their own ``puffin_clock_gate``.
 The window clock runs only while it fills or ``win_ok`` is high, and a slot
-clock only in the cycle that writes a beat into it.
+clock only in the cycle that writes a beat into it. The window register maps
+to plain flops behind its gate, so no enable multiplexer sits in the loop.
 
 Bit-pointer loop
 ----------------
 
 The loop runs from the window register through the code match, the length of
-the matched entry, the owner select and the shifter back into the window
-register. Everything that only depends on registers is set up beside it:
-the one-hot table select, the position of the escape mode bits, the length
-of a second escape cycle, the owner select and the look-ahead.
+the matched code, the shift selects and the shifter back into the window
+register. It must close in one cycle, because the decoder takes one symbol a
+cycle. Everything that only depends on registers is set up beside it: the
+one-hot table select, the position of the escape mode bits, the length of a
+second escape cycle, the owner, ``win_ok``, the fill step and the look-ahead.
 
-We kept the encoded six-level shifter, because the loop has far more than the
-1 ns that would call for a one-hot length select. Figures at
-ss_100C_1v60 with 0.4 ns uncertainty and 5% derate, on the front end alone:
+Release 3.0 reshaped the match and the shifter for the 12.0 ns grade, because
+the loop's path through per-entry code hits, an owner select and an encoded
+six-level shifter left too little slack at that period.
 
-=============================================== ==============
-Run                                             Loop slack
-=============================================== ==============
-synthesis, area recovery on, ideal clock        -0.15 to 0.33 ns
-synthesis for speed, ideal clock                4.34 ns
-placed, clock tree built, after timing repair   1.8 to 2.5 ns
-=============================================== ==============
+The window decodes each owner's length on its own, without waiting for an
+owner select, into a one-hot byte select and a one-hot bit select. The owner,
+``win_ok`` and the fill step come from registers and only gate these decodes,
+and the gated selects of the three owners are ORed.
 
-In the placed path the window flop's clock to output takes 0.70 ns, the match
-and length 5.5 ns, the owner select and shifter 3.9 ns and setup 0.30 ns. The
-synthesis figure moves with how much slack the area recovery spends, so it is
-the placed figure that counts. Scan flops were not swapped in for these runs.
+=============================== ======================== ==================
+Cycle                           Byte select              Bit select
+=============================== ======================== ==================
+owner consumes n bits           ``n[5:3]`` (0 to 4)      ``n[2:0]``
+fill step                       4 (32 bits)              0
+no fill step, ``win_ok`` low    0                        0
+=============================== ======================== ==================
+
+The shifter is then two AND-OR levels. The byte select picks one of five
+shifts of ``{window, look-ahead}`` by 0 to 32 bits in steps of 8, and the bit
+select picks one of eight shifts of that by 0 to 7 bits.
+
+``win_owner`` must be one-hot in every cycle. With no owner bit set and
+``win_ok`` high, both selects are empty and the window loads zeros. ctl gives
+the window to the header reader whenever the head is neither a BLOCK nor a
+BITPLANE, so an owner always exists. Every length must also stay within 32,
+the largest shift that the selects are built for.
+
+The ring pointer logic sees the length as late as the shifter does, so each
+of its tests compares the shift with a bound that does not wait for it. A slot
+is freed when the shift reaches 128 less the pointer's offset in its slot,
+and ``win_ok`` stays high when the shift is at most the unread ring bits
+(including a beat taken in the cycle) less 32. ``win_pos`` adds the length
+to its low six bits only, and the carry picks the upper 26 bits or their
+increment, which is formed ahead.
+
+The match side of the loop is described under `Table match`_. The bitplane
+decoder's length path is described in section *Window use* of *Bitplane
+decoder*.
+
+In the 12.0 ns trial layout after the clock tree, the window unit's worst
+endpoint was +0.081 ns before the release 3.0 changes to the window, the VLC
+match and the bitplane decoder, and +0.622 ns after them. In the same trial
+the length reaches the window about 5 ns after the window clock, down from
+7.7 ns. These are placement estimates, not sign-off figures.
 
 Table match
 -----------
 
 ``scripts/gen_vlc_rtl.py`` reads the eight AC and four DC table files and
 writes one match module per table plus ``puffin_vlc_tables``, which combines
-them under the one-hot select. Run it again whenever a table file changes,
-and use ``--check`` to see that the committed RTL matches the tables.
+them under the one-hot select. Run it again whenever a table file or the
+generator changes, and use ``--check`` to see that the committed RTL matches
+the tables.
 
 The generator stops on a table that is not a complete prefix code, on more or
-less than one escape code, and on any entry that does not fit in 32 bits:
+less than one escape code, on a field value too wide for its output, and on
+any entry that does not fit in 32 bits:
 
 - an AC code and its sign,
 - an AC escape code with two mode bits and the five mode-3 size bits,
 - a DC code with the extra bits of quantizer class 1 and its sign,
+- a DC code and the three bits after it,
 - a DC escape code alone, and 10 magnitude bits with the sign.
 
-Every AC entry carries its length with the sign, run, level and last, the
-level for escape mode 1 (level plus the largest level of the same run and
-last) and the run for escape mode 2 (run plus the largest run of the same
-level and last, plus 1). The sign bit is taken at the entry's own position.
-Every DC entry carries its index, its length for each of the three quantizer
-classes and the three bits after the code. The escape entries have length 0,
-and the decoder adds the escape length.
+Every output bit of a match module is a flat OR of code prefixes, each prefix
+being an AND of leading window bits. The generator picks the fewest prefixes
+that together cover exactly the codes that set the bit. Because the code is
+complete and prefix-free, it can check each cover against every code of the
+table, and it stops when a prefix runs past a code or a cover takes a wrong
+code. The same covers give one wire per code length, and the AC sign and the
+DC tail are the window bits after the code, selected by those wires.
+
+AC match outputs:
+
+============== ===== =========================================================
+Output         Bits  Value
+============== ===== =========================================================
+len            6     code length plus the sign bit, 0 for the escape
+esc            1     the escape code
+run            6     run
+level          6     level
+level_minus    6     level less one
+last           1     last
+run2           7     run for escape mode 2: run plus the largest run of the
+                     same level and last, plus 1
+level1         7     level for escape mode 1: level plus the largest level of
+                     the same run and last
+level1_minus   7     ``level1`` less one
+sign           1     the bit after the code
+============== ===== =========================================================
+
+DC match outputs:
+
+============== ===== =========================================================
+Output         Bits  Value
+============== ===== =========================================================
+len1           6     length with quantizer class 1: code, two extra bits, sign
+len2           6     length with quantizer class 2: code, one extra bit, sign
+len3           6     length with any other quantizer: code and sign
+esc            1     the escape code
+index          7     index, 0 to 118
+index_minus    7     index less one, 0 at index 0
+tail           3     the three bits after the code
+============== ===== =========================================================
+
+The AC escape gives 0 in every other field, and the decoder adds the escape
+code length and the mode bits. The DC escape and index 0 give the code length
+alone in all three DC lengths. ``puffin_vlc_tables`` also gives the escape code
+length of the selected AC table, which is a constant per table.
 
 The select has 8 AC bits (coding set and intra or inter) and 12 DC bits (DC
 set, luma or chroma, quantizer class 1, 2 or other). It is loaded when a block
@@ -125,9 +194,9 @@ constant, the mode bits are read at a position known before the match.
 Escape       First cycle                    Second cycle
 ============ ============================== =================================
 AC mode 1    code and ``1``                 table code with sign, level from
-                                            the mode-1 column
-AC mode 2    code and ``01``                table code with sign, run from the
-                                            mode-2 column
+                                            ``level1``
+AC mode 2    code and ``01``                table code with sign, run from
+                                            ``run2``
 AC mode 3    code and ``00``, plus L and R  last, R + 3 run bits, sign,
              when no sizes are held         L + 4 level bits
 DC           code                           10, 9 or 8 magnitude bits and sign
@@ -138,10 +207,26 @@ until ``pic_clear``. The length of each fixed second cycle is registered in the
 first. An escape code in the second cycle of mode 1 or 2 ends the block with
 an error after consuming that escape code alone, and a symbol whose position
 passes 63 ends it after consuming its code and sign. Both end on an empty beat
-with ``sym_error`` and are not counted in ``blk_count``.
+with ``sym_error`` and are not counted in ``blk_count``. The position and value
+of that beat are taken from the symbol without waiting for the end check, so
+they can hold what the failed symbol decoded. The back end reads neither on
+an empty beat.
 
-Levels never need saturation in the decoder, because the widest mode-3 level
-has 11 bits.
+Levels and DC differentials
+---------------------------
+
+The match gives each level and DC index less one as well. Because -m equals
+``~(m - 1)``, a negative table level is an inversion and no carry follows the
+match. With quantizer class 1 the DC magnitude less one is the index less one
+with the two extra bits appended, and with class 2 the index less one with
+the one extra bit appended, so a negative DC differential is an inversion too.
+The positive magnitude comes from the same fields with at most a two-bit
+increment of the extra bits, so the DC path needs no adder. Index 0 gives 0
+with no sign.
+
+Mode-3 levels and DC escape magnitudes come straight from the window and are
+negated in the usual way. Levels never need saturation in the decoder,
+because the widest mode-3 level has 11 bits.
 
 Symbol stream
 -------------
