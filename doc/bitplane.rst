@@ -97,6 +97,13 @@ length come from registers. In a scratch synthesis at ss that asked for the
 length 2.8 ns after the window, the path was 9 to 11 cells of two or three
 inputs, 2.7 to 2.8 ns.
 
+For the 12.0 ns grade the unit keeps the width and height of the active set in
+registers of its own, and the row tap, 4 - width, the plane size and the word
+of the last flag follow them one cycle behind. The active set does not change
+during a command, so they are ready in time. The fill and the differential
+pass end on an equality test, and the column update is one add. Paths then no
+longer start at the control unit's active set.
+
 Cycle counts
 ------------
 
@@ -125,7 +132,8 @@ three-cycle read-modify-write, which the unit overlaps with the zero flags
 that follow it.
 
 A FLAG reads its word in the cycle of ``flag_start``, and ``flag_done`` comes
-three cycles later. The index is compared with the active width times height.
+three cycles later. The index is compared with the plane size, the active
+width times height, which the unit keeps in registers of its own.
 A FLAG issued in the cycle after ``bpl_done`` sees the new plane, because
 ``bpl_done`` waits until the last write has been made.
 

@@ -16,7 +16,7 @@ All ports except the APB port and ``pclk``/``presetn`` are synchronous to
 ============== ===== ===== ======================================================
 Port           Dir   Bits  Meaning
 ============== ===== ===== ======================================================
-clk            in    1     core clock, 75 MHz
+clk            in    1     core clock, 83 MHz or 75 MHz by grade
 rst_n          in    1     core reset, active low, asynchronous assertion
 pclk           in    1     APB clock, 50 MHz, asynchronous to ``clk``
 presetn        in    1     APB reset, active low, asynchronous assertion
