@@ -117,8 +117,8 @@ dict for {bottom boxes} $rows {
 result "macro places" $problems
 
 # MACROS OF RELEASE 1.3
-# Release 2.0 is a drop-in for release 1.3, so where the final DEF of 1.3 is
-# given, every macro keeps its place and orientation from it.
+# A release that is a drop-in for an earlier one keeps every macro's place
+# and orientation from the earlier final DEF, where one is given.
 if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
     set channel [open $::env(FLOORPLAN_REFERENCE)]
     set reference {}
@@ -148,13 +148,13 @@ if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
         lassign [$inst getLocation] here_x here_y
         set def_orient [dict get {R0 N R180 S MX FS MY FN R90 W R270 E MXR90 FW MYR90 FE} [$inst getOrient]]
         if {[[$inst getMaster] getName] ne $master || $here_x != round($x * $scale) || $here_y != round($y * $scale) || $def_orient ne $orient} {
-            lappend problems "$name is [[$inst getMaster] getName] at [microns $here_x] [microns $here_y] $def_orient, release 1.3 has $master at [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] $orient"
+            lappend problems "$name is [[$inst getMaster] getName] at [microns $here_x] [microns $here_y] $def_orient, the reference has $master at [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] $orient"
         }
     }
     if {$count != [dict size $reference]} {
-        lappend problems "$count macros here, [dict size $reference] in release 1.3"
+        lappend problems "$count macros here, [dict size $reference] in the reference"
     }
-    result "macros of release 1.3" $problems "([dict size $reference] macros)"
+    result "macros of the reference" $problems "([dict size $reference] macros)"
 }
 
 # KEEP-OUTS
