@@ -2,12 +2,14 @@
 """Run-time copies of the sky130 SRAM views for the layout flow.
 
 The Liberty copy replaces the 0.04 ns max_transition of the address and mask
-pins, which no cell meets at ss and which stops repair, by the macro's own
-default_max_transition (0.5 ns), and gives the data, select and write-enable
-pins the same limit, which the timer would not apply to an input. The views
-are characterized up to 0.04 ns only, so the flow holds every SRAM input to
-that default, well under the design's 1.5 ns. Sign-off lists these pins as
-macro pins held to the SDC's limit.
+pins, which no cell meets at ss and which stops repair, by 0.4 ns, and gives
+the data, select and write-enable pins the same limit, which the timer would
+not apply to an input. The views are characterized up to 0.04 ns only, so the
+project holds every SRAM input to the macro's own default_max_transition (0.5
+ns), well under the design's 1.5 ns. The flow repairs to 0.4 ns, since on the
+first 12.0 ns layout a hold buffer's net into a top store data input read
+0.501 ns extracted where the router estimated 0.45 ns or less. Sign-off lists
+these pins as macro pins held to the SDC's limit.
 
 The LEF copy gives every input pin an ANTENNAGATEAREA, because the kit's LEF
 has none and nets into the macro could otherwise break the antenna rule while
@@ -24,6 +26,7 @@ import pathlib
 import re
 
 GATE_AREA = "0.06"
+INPUT_SLEW = 0.4
 
 
 def copy_liberty(source, target):
@@ -31,7 +34,9 @@ def copy_liberty(source, target):
     default = re.search(r"default_max_transition\s*:\s*([0-9.]+)\s*;", text)
     if default is None:
         raise SystemExit(f"{source}: no default_max_transition")
-    limit = default.group(1)
+    if float(default.group(1)) < INPUT_SLEW:
+        raise SystemExit(f"{source}: default_max_transition {default.group(1)} is below {INPUT_SLEW}")
+    limit = f"{INPUT_SLEW}"
     out = []
     replaced = 0
     added = 0
