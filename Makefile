@@ -130,7 +130,7 @@ $(eval $(call stage,4_2_spares,spares,$(SKY)/4_1_cts.odb flow/spare_points.py))
 $(eval $(call stage,4_3_cts_repair,cts_repair,$(SKY)/4_2_spares.odb))
 $(eval $(call stage,5_1_grt,global_route,$(SKY)/4_3_cts_repair.odb))
 $(eval $(call stage,5_2_route,detailed_route,$(SKY)/5_1_grt.odb))
-$(eval $(call stage,5_3_eco,eco,$(SKY)/5_2_route.odb flow/npc_check.py))
+$(eval $(call stage,5_3_eco,eco,$(SKY)/5_2_route.odb flow/npc_check.py flow/clock_target.tcl))
 $(eval $(call stage,5_4_fill,fill,$(SKY)/5_3_eco.odb))
 $(eval $(call stage,6_final,final,$(SKY)/5_4_fill.odb))
 
@@ -172,6 +172,8 @@ signoff: handoff synth-ihp release-2.1
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
 	$(MAKE) check-floorplan-2.1 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
 	$(MAKE) xcheck xcheck-routed compare-ihp prove-top-store
+	$(MAKE) cell-reference
+	$(MAKE) cell-table
 
 # CHECKS
 # ci-place stops on an unconstrained endpoint, a constraint that matches

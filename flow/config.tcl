@@ -108,15 +108,15 @@ set clock_cluster_diameter 80
 set sram_clock_buffer sky130_fd_sc_hd__buf_8
 
 # Insertion target: the mean clk arrival of release 1.0 at sign-off, 3.762 ns
-# at ss and 1.402 ns at ff, within 0.10 and 0.05 ns. The tree is judged on
-# placement estimates, which read ss 0.341 ns early and ff 0.055 ns early
-# against sign-off's extraction on the routed layout of the first 12.0 ns
-# trial (3.862 and 1.502 ns for an aim of 3.521 and 1.447 ns), so the aim is
-# set off by as much.
-set clock_arrival_aim    {slow 3.421 fast 1.347}
+# at ss and 1.402 ns at ff, within 0.10 and 0.05 ns. Estimates on the placed
+# tree missed sign-off by -0.005 to +0.341 ns from one build to the next, so
+# the target is met in the ECO on extracted wires, which sign-off read 0.036
+# ns (ss) and 0.033 ns (ff) later on the first such layout. The aim is set
+# off by as much.
+set clock_arrival_aim    {slow 3.726 fast 1.369}
 set clock_arrival_window {slow 0.10 fast 0.05}
-set clock_delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-set clock_delay_limit 6
+set clock_delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
+set clock_delay_limit 3
 
 # The pclk tree is rebuilt on the structure of release 1.2. Cell kinds are
 # fixed, places follow the sinks, and a leaf takes at most 12 registers. The

@@ -73,128 +73,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# INSERTION TARGET
-# The SoC balances its tree to the block's mean clk arrival, so the tree is
-# built to a target. Delay cells go in right behind the clk pin one at a
-# time, each the kind that brings the slow and fast means nearest to the
-# aim, until none brings them nearer. The pin's net drives the tree through
-# one buffer, so every register sees the shift at that buffer's output.
+# The mean clk arrival is set later, on extracted wires, by delay cells
+# behind the clk pin (flow/eco.tcl).
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set port_net [$block findNet clk]
-set port_loads {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend port_loads $iterm
-    }
-}
-if {[llength $port_loads] != 1} {
-    error "insertion target: the clk pin drives [llength $port_loads] cells, not one buffer"
-}
-set first_buffer [[lindex $port_loads 0] getInst]
-foreach iterm [$first_buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set reference [$first_buffer getName]/[[$iterm getMTerm] getName]
-    } elseif {[$iterm isInputSignal]} {
-        set first_input [[$iterm getMTerm] getName]
-    }
-}
-
-proc reference_arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-    # Behind an inverter the rising clock edge falls at the pin.
-    if {[regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
-        foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
-            if {[string is double -strict $early] && [string is double -strict $late]} {
-                return [expr {($early + $late) / 2}]
-            }
-        }
-    }
-    error "insertion target: no clk arrival at $pin in $corner"
-}
-
-proc target_error {shift} {
-    global clock_arrival_aim clock_arrival_window base
-    set error 0.0
-    foreach corner {slow fast} {
-        set miss [expr {[dict get $base $corner] + [dict get $shift $corner] - [dict get $clock_arrival_aim $corner]}]
-        set error [expr {$error + pow($miss / [dict get $clock_arrival_window $corner], 2)}]
-    }
-    return $error
-}
-
-# The chain ends at the buffer's input, and each new cell goes in ahead of
-# the buffer, next to it.
-proc add_delay_cell {master index} {
-    global block first_buffer first_input
-    set input [$first_buffer findITerm $first_input]
-    set source [$input getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_delay_$index]
-    $cell setLocation {*}[$first_buffer getLocation]
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_delay_net_$index]
-    $net setSigType CLOCK
-    $input disconnect
-    $input connect $net
-    [$cell findITerm X] connect $net
-    [$cell findITerm A] connect $source
-    return [list $cell $net $source $input]
-}
-
-proc remove_delay_cell {added} {
-    lassign $added cell net source input
-    $input disconnect
-    $input connect $source
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-}
-
-set base {}
-set reference_base {}
-foreach corner {slow fast} {
-    dict set base $corner [mean_clock_arrival clk $corner]
-    dict set reference_base $corner [reference_arrival $reference $corner]
-}
-set shift {slow 0.0 fast 0.0}
-set best [target_error $shift]
-set delay_cells {}
-for {set count 0} {$count < $clock_delay_limit} {incr count} {
-    set choice ""
-    foreach master $clock_delay_cells {
-        set added [add_delay_cell $master $count]
-        estimate_parasitics -placement
-        set trial {}
-        foreach corner {slow fast} {
-            dict set trial $corner [expr {[reference_arrival $reference $corner] - [dict get $reference_base $corner]}]
-        }
-        set error [target_error $trial]
-        puts [format "insertion target: %s as cell %d shifts ss %.3f ff %.3f, error %.2f" $master $count \
-                  [dict get $trial slow] [dict get $trial fast] $error]
-        if {$error < $best} {
-            set best $error
-            set choice $master
-            set choice_shift $trial
-        }
-        remove_delay_cell $added
-    }
-    if {$choice eq ""} break
-    add_delay_cell $choice $count
-    lappend delay_cells $choice
-    set shift $choice_shift
-}
 global_connect
 detailed_placement
 estimate_parasitics -placement
-set report [open $build/4_1_cts_target.rpt w]
-puts $report "delay cells behind the clk pin: [llength $delay_cells] ($delay_cells)"
-foreach corner {slow fast} {
-    puts $report [format "%s: mean clk arrival %.3f ns before, %.3f after, aim %.3f" $corner \
-        [dict get $base $corner] [mean_clock_arrival clk $corner] [dict get $clock_arrival_aim $corner]]
-}
-close $report
 
 source flow/pclk_tree.tcl
 

@@ -33,9 +33,24 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
 }
 
+# INSERTION TARGET ON EXTRACTED WIRES
+# Delay cells go in behind the clk pin until the means on the extracted
+# tree are nearest the aim. The new cells' own wires are a few microns long
+# and carry no parasitics in this reading.
+global_route -start_incremental
+source flow/clock_target.tcl
+lassign [meet_clock_target $clock_arrival_aim $clock_arrival_window $clock_delay_cells $clock_delay_limit \
+             clk_delay_ {}] delay_cells base
+set report [open $build/5_3_clock_target.rpt w]
+puts $report "delay cells behind the clk pin: [llength $delay_cells] ($delay_cells)"
+foreach corner {slow fast} {
+    puts $report [format "%s: mean clk arrival %.3f ns before, %.3f after, aim %.3f" $corner \
+        [dict get $base $corner] [mean_clock_arrival clk $corner] [dict get $clock_arrival_aim $corner]]
+}
+close $report
+
 # REPAIR ON EXTRACTED WIRES
 # The wires are final here, so hold is kept only a little above zero.
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
