@@ -7,14 +7,15 @@ layout netlist, and the top-level testbench on the IHP reference netlist
 against the sky130 one. They live in ``scripts/checks.mk``, which the main
 Makefile includes, and the command lines of the simulator and the router are
 in ``tools/checks_tools.mk``. Results go to ``build/checks/``, and each check
-uses 4 threads (``CHECK_THREADS``).
+uses 4 threads (``CHECK_THREADS``). Section "Release 3.0" lists every other
+check of the project's own that CI and sign-off run, with its bad inputs.
 
 ================= ============================== ============================================ =====================================================
 Target            Testbench                      Design                                       Passes when
 ================= ============================== ============================================ =====================================================
 ``xcheck``        ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/1_synth.v``       both runs end with ``XCHECK PASS``
-``xcheck-routed`` ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/7_final.v``       both runs end with ``XCHECK PASS``
-``scan-sim``      ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/7_final.v``, else         every chain traces from ``scan_in[i]`` to
+``xcheck-routed`` ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/6_final.v``       both runs end with ``XCHECK PASS``
+``scan-sim``      ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/6_final.v``, else         every chain traces from ``scan_in[i]`` to
                                                  ``build/puffin_vld/3_place.v``               ``scan_out[i]`` and shifts 256 bits without error
 ``compare-ihp``   ``tb/puffin_vld_tb.sv``        ``build/puffin_vld/1_synth.v`` and           every bench run passes on both netlists and prints
                                                  ``build/puffin_vld_ihp/1_synth.v``           the same lines
@@ -33,24 +34,28 @@ Four-state check
 The testbench drives every input to a known value from time 0. It asserts
 ``rst_n`` and ``presetn`` together at 1 ns, holds them for the minimum of
 80 ns (6 ``clk`` and 4 ``pclk`` edges) and releases them between clock edges.
-``clk`` runs at 13.33 ns and ``pclk`` at 20 ns.
+``clk`` runs at 13.33 ns and ``pclk`` at 20 ns. The simulation has zero
+delay, so the same run serves both grades.
 
 After the release, the APB master reads ``ID``, writes ``SIZE`` and ``CODING``
 with the case's first parameter set, commits it, polls ``COMMIT`` until idle,
 reads ``SIZE`` back and reads an unmapped address. The command driver then
 sends a FLAG of each plane, the start of ``tests/cases/workload`` (its PICTURE
 and header reads up to and including the first BLOCK), STATUS of each counter,
-ALIGN, an unknown opcode and again a FLAG of each plane, 21 commands in all.
-No plane is decoded, so every FLAG must return ``0x80000000``. The stream
-comes from the case's ``stream.hex``, and ``res_ready`` and ``coef_ready`` stay
-high. ``+case=DIR`` takes another case.
+a read-and-clear of counter 0 and a STATUS of counter 0 behind it, ALIGN, an
+unknown opcode and again a FLAG of each plane, 23 commands in all. No plane
+is decoded, so every FLAG must return ``0x80000000``, and the STATUS behind
+the read-and-clear must return 0. The stream comes from the case's
+``stream.hex``, and ``res_ready`` and ``coef_ready`` stay high.
+``+case=DIR`` takes another case.
 
-The FLAGs came with release 1.3, and up to release 1.2 the sequence had 15
-commands. ``make xcheck`` runs the testbench on the RTL and on the
-synthesized netlist. Both runs ended with ``XCHECK PASS``, 21 of 21 results
-and 8 of 8 rows in 500 ``clk`` cycles (logs in ``build/checks/xcheck/``).
-The same testbench on the RTL and netlist of release 1.2 fails (failure
-trials below).
+The FLAGs came with release 1.3 and the read-and-clear with release 2.1. Up
+to release 1.2 the sequence had 15 commands, and from release 1.3 to 2.0 it
+had 21. ``make xcheck`` runs the testbench on the RTL and on the synthesized
+netlist (logs in ``build/checks/xcheck/``). With the 21 commands of the
+release 2.0 roll-in (0bfa205) both runs ended with ``XCHECK PASS``, 21 of 21
+results and 8 of 8 rows in 500 ``clk`` cycles. The testbench of that time
+failed on the RTL and netlist of release 1.2 (failure trials below).
 
 From the release on, every falling ``clk`` edge checks:
 
@@ -84,13 +89,14 @@ RTL run beside it, and writes to ``build/checks/routed/``. In the functional
 mode ``scan_out[i]`` follows the last flop of chain i, so the port is known
 after reset only when that flop has a reset. The scan stitch stage therefore
 moves the flop with a reset that lies nearest the end of each chain to its
-end, and fails when a chain has none. On the routed netlist of the present
-flow both runs ended with ``XCHECK PASS``, 21 of 21 results and 8 of 8 rows
-in 500 ``clk`` cycles.
+end, and fails when a chain has none. On the routed netlist of the release
+2.0 flow (0bfa205) both runs ended with ``XCHECK PASS``, 21 of 21 results
+and 8 of 8 rows in 500 ``clk`` cycles.
 
 The bad input is the layout netlist of release 1.3, whose chains end on
-flops without reset. ``make release-1.3`` builds it from commit 9817414, and
-the trial runs it with::
+flops without reset. ``make release-1.3``, a target of releases 2.0 and 2.1
+(it is still in commit 0027dd0), built it from commit 9817414, and the trial
+ran it with::
 
     make xcheck CHECKS=build/checks/xbad \
         CHECK_XNETLIST=build/release_1_3/source/build/puffin_vld/8_final.v
@@ -165,10 +171,12 @@ Each check was run on a bad input, most of them scratch copies under
 Target            Bad input                                                      Result
 ================= ============================================================== ==========================================
 ``xcheck``        RTL copy, ``res_valid`` left out of the reset branch of        fails, ``res_valid`` X from the first
-                  ``puffin_ctl``                                                 check at 93.31 ns on
+                  ``puffin_ctl``                                                 check at 93.31 ns
 ``xcheck``        netlist copy, ``u_ctl.res_valid`` as ``dfxtp`` without reset   fails, ``res_valid`` X
-``xcheck``        the present testbench on the RTL and netlist of release 1.2    fails in both, every FLAG returns
-                  (``build/flag_tb_xtrial/``)                                    ``0000000X``
+``xcheck``        the testbench of release 1.3 on the RTL and netlist of         fails in both, every FLAG returns
+                  release 1.2 (``build/flag_tb_xtrial/``)                        ``0000000X``
+``xcheck``        RTL copy of release 2.1 whose read-and-clear writes 1          fails at the STATUS behind the
+                                                                                 read-and-clear
 ``xcheck-routed`` the layout netlist of release 1.3 (``build/checks/xbad/``)     fails, ``scan_out`` X from the first
                                                                                  check at 93.310 ns, 500 errors
 ``scan-sim``      ``SCD`` of ``u_vlc.spare_pos[2]`` moved one flop back          fails in the trace, chain 3 after 499
@@ -181,13 +189,14 @@ Target            Bad input                                                     
 Release 2.1
 -----------
 
-The checks of release 2.1 read the patched copy of the RTL and benches
+The checks of release 2.1 read a patched copy of the RTL and benches
 (``build/clear_eco``), its syntheses and the layout netlist of the ECO,
-``build/puffin_vld/7_final.v``. ``make signoff`` runs them after the
-sign-off and the IHP reference.
+``build/puffin_vld/7_final.v``. ``make signoff`` ran them after the sign-off
+and the IHP reference. These targets left main with release 3.0 and stay in
+commit 0027dd0, which rebuilds release 2.1.
 
 ======================== ================================================= ================================================
-Target                   Checks                                            Bad input seen failing
+Target                   Checked                                           Bad input seen failing
 ======================== ================================================= ================================================
 ``clear-checks``         four-state check on the patched RTL and its       as the targets above
                          synthesis, and the patched bench on the layout
@@ -195,14 +204,87 @@ Target                   Checks                                            Bad i
                          RTL, every run
 ``xcheck-routed``        the four-state check on ``7_final.v`` with the    as above
                          patched RTL and bench (given ``CLEAR_CHECKS``)
-``bench-moved-clear``    the patched bench on the release 2.0 RTL fails    the release 2.1 RTL, and a list with one line
+``bench-moved-clear``    the patched bench on the release 2.0 RTL failed   the release 2.1 RTL, and a list with one line
                          at exactly the 20 expectations of                 left out
                          ``eco/clear_moved.txt``
-``clear-equiv``          the layout netlist equals the patched RTL         the release 2.0 netlist, NOT-EQUIVALENT at
+``clear-equiv``          the layout netlist equalled the patched RTL       the release 2.0 netlist, NOT-EQUIVALENT at
                                                                            ``prdata[0]``
-``eco-base-moved``       the ECO stage stops on a base DEF with one cell   itself a bad input
-                         moved by a site
-``spare-used-trials``    the spare report fails on bad used lists          itself a set of bad inputs
-``port-record-trials``   the port record stops on bad used lists and       itself a set of bad inputs (not part of
+``eco-base-moved``       the ECO stage stopped on a base DEF with one      itself a bad input
+                         cell moved by a site
+``spare-used-trials``    the spare report failed on bad used lists         itself a set of bad inputs
+``port-record-trials``   the port record stopped on bad used lists and     itself a set of bad inputs (not part of
                          netlists                                          ``make signoff``)
 ======================== ================================================= ================================================
+
+Release 3.0
+-----------
+
+Release 3.0 is one layout (``build/puffin_vld/6_final``) judged at both
+grades. The four checks above run as described, on ``6_final.v`` where they
+read a layout netlist. The table holds every check of the project's own that
+``make ci`` and ``make signoff`` run, as the Makefile and ``scripts/*.mk``
+give them today. The runs named in the last column hold the failing output.
+
+======================= ============ ============================================ ==============================================
+Target                  Run by       Checks                                       Bad input seen failing
+======================= ============ ============================================ ==============================================
+``test-model``          CI           model tests, cases current, ID against the   ID bit 1 of the sky130 revision wrapper on
+                                     RTL and both testbenches                     ``HI``; at release 2.1 a model that knew
+                                                                                  counter 0 after any block, and a
+                                                                                  read-and-clear of any counter
+``ci-place``            CI           placement and floorplan checks at 12.0 ns    a moved macro, a cut supply pin, a bad SDC,
+                                                                                  swapped pins, a chain on a first synchronizer
+                                                                                  stage (*Checks on damaged inputs*)
+``equiv``               CI           placed netlist against the RTL               a ``nand2_1`` made a ``nor2_1``
+                                                                                  (*Equivalence of the placed netlist*)
+``xcheck``              CI, sign-off four-state, RTL and synthesis                failure trials above
+``check-floorplan-2.1`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; the
+                                     macros of the release 2.1 DEF                comparison with the reference has no recorded
+                                                                                  run on a bad input
+``check-views``         sign-off     ten hand-off views (``func_83``,             damaged views of the one-grade form at
+                                     ``func_75``, ``shift_83``, ``shift_75``)     e120d87 (*Checks on damaged inputs*); the
+                                     against the block's timing                   ten-view list has not run on a bad input
+``check-port-record``   sign-off     committed port record against the netlists   an edited list, a moved clock pin, a missing
+                                                                                  netlist, an unknown cell (*Checks on damaged
+                                                                                  inputs*)
+``sram-report``         sign-off     SRAM pin timing and slew at 12.0 ns          a missing setup group, a bad number, a
+                                                                                  missing SPEF (*SRAM pin timing on the routed
+                                                                                  layout*), a weaker driver at 0.572 ns
+``sram-report-75``      sign-off     the same at 13.33 ns                         none of its own, it shares the script of
+                                                                                  ``sram-report``
+``scan-sim``            sign-off     shift through every chain of ``6_final.v``   failure trials above
+``spare-report``        sign-off     spare clusters and the 200 um distance       ``scripts/trials/spare_bad/`` (*Spare cell
+                                                                                  clusters*)
+``xcheck-routed``       sign-off     four-state, RTL and ``6_final.v``            failure trials above
+``compare-ihp``         sign-off     bench runs on both synthesized netlists      failure trials above
+``prove-top-store``     sign-off     top store read enable on IHP                 its control copy, which must fail every run
+``cell-reference``      sign-off     the release 2.0 copy differs in the two      margins applied to cee9cf3, which has them
+                                     margin lines alone                           already (*Placed cells by unit and cause
+                                                                                  against the release 2.0 base*)
+``cell-table``          sign-off     placed cells by unit and cause               a missing database, an unclassified cell, a
+                                                                                  stale dump, an unknown stage (same run)
+======================= ============ ============================================ ==============================================
+
+``make release-2.1`` builds the final DEF of release 2.1 from a copy of
+commit 0027dd0 for the frozen check of both configurations and for
+``check-floorplan-2.1``. It is a build, not a check.
+
+``make speed-paths`` (``scripts/speed_paths.tcl``) reads a placed or clocked
+stage (``SPEED_STAGE``, by default ``4_3_cts_repair``) at one grade
+(``SPEED_GRADE``, 83 or 75) on placement estimates and lists the worst
+endpoint of each unit, every clock gate enable and every SRAM input group. It
+is a report and passes or fails nothing, so it has no bad input. The same
+holds for ``cell-breakdown``, ``exception-report``, ``cap-spread``,
+``gate-duty``, ``gate-flops`` and ``port-record``, which are run by hand.
+``equiv-releases`` is also run by hand, and its bad inputs are in *Power
+recovery for release 1.1*. The targets under ``trial/`` belong to the spare
+flop trial and are not part of the release.
+
+Not checked at release 3.0:
+
+* The four-state check and the IHP comparison run at 13.33 ns and zero
+  delay only. Neither sees the 12.0 ns grade, which sign-off's timing
+  covers.
+* The floorplan check's comparison with a reference DEF (added for release
+  2.0) and the ten-view list of the view check (release 3.0) have never run
+  on a bad input, since no damaged copy was made for them.

@@ -340,3 +340,46 @@ cannot be raised by a metal ECO                              release 1.3, from p
                                                              and 0 ns, with 323 cells of headroom under the 48,000 goal
                                                              for a later full-layer release.
 ================================================== ========= ============================================================ ==============================================
+
+Release 3.0: an 83 MHz grade on a new base
+------------------------------------------
+
+The plan for release 3.0 (one new base layout that signs off at 12.0 ns on
+the grade's limits and at 13.33 ns on the original ones, a drop-in for
+release 2.1) and the grade's limits were reviewed in the same way, and five
+faults were found (W1 to W5), three of them serious. U1 and U2 of release
+2.1 close here. The runs are named in the run records *12.0 ns trial and the
+speed changes of release 3.0*, *Placed cells by unit and cause against the
+release 2.0 base*, *Spare flop trial on the release 3.0 base* and *Release
+3.0*.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+W1. A regional spare clock gate opened by a fix    serious   The spare flops stay behind the one gate that ``scan_en``    the spare flop trial: frozen with base
+would take 0.5 mW, and the goals leave about                 enables. A fix that takes a spare flop moves its clock pin   layers, DRC, LVS, equivalence with the 3.0
+0.3 mW at either grade                                       in metal to the nearest leaf net of the free-running ``clk`` RTL, clocks, electrical, scan shift through
+                                                             tree, as the trial does for one flop beside ``u_ctl``.       its chain and clock power before and after
+                                                                                                                          at both grades (*Spare flop trial on the
+                                                                                                                          release 3.0 base*)
+W2. The cell goal of 52,000 left too little room   serious   The goal is 54,000 with the spares, 10% over the 2.0 base at the cell goal of both sign-off configurations;
+for the closure at 12.0 ns                                   the 1.3 margins. The cells are tabled by unit and cause      ``make cell-table`` against ``make
+                                                             against that base, built again from its commit.              cell-reference``
+W3. The slot-word gate enable would miss its       serious   Speed decisions were made on a 12.0 ns trial through the     ``make speed-paths`` on the trial and the
++0.3 ns at 12.0 ns, and placement with ideal                 clock tree and its repair, reading every unit's worst        final layout, ``make sram-report`` at both
+clocks hides a gate's early clock                            endpoint, every gate enable and every SRAM input group. The  grades on the final layout
+                                                             slot-word enables are formed from registered per-word flags
+                                                             (at least +1.44 ns in the trial). The trial also found a
+                                                             constraint fault: ``scan_en`` had 40% of the period in the
+                                                             layout's SDC, which stopped repair.
+W4. Command and coefficient budgets of 6.0 ns at   moderate  Every 83 MHz budget is the 75 MHz one times 12.0 / 13.33,    sign-off's port budget items (sdc, slack) at
+83 MHz took 30 ps of the sequencer's share                   rounded up to 10 ps (5.41, 6.04, 4.78, 6.04 ns), in the      12.0 ns
+                                                             locked limits and in the SDC of the grade.
+W5. A new placement restitches every chain, so a   moderate  The drop-in keeps eight chains with their ports, clocks and  ``make scan-sim`` on the routed netlist; the
+test program written for 2.1 fails on 3.0                    shift protocol. Lengths and order are in the integration     chain table of the integration notes
+                                                             notes, from ``scan_chains.txt`` of the layout.
+U1. A fix that takes a spare flop must not open    serious   Closed by the spare flop trial of W1, which moves one        as W1
+the spare clock gate                                         flop's clock pin to the nearest ``clk`` leaf in metal alone.
+U2. The lowered repair margins of release 2.0      moderate  Closed: placement and tree repair are back at 0.3 ns, the    the release 3.0 sign-offs' slack and cell
+                                                             margins of release 1.3, in the new base.                     figures
+================================================== ========= ============================================================ ==============================================

@@ -8,6 +8,12 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
+Release 3.0 is a new base layout, a drop-in for release 2.1, that serves
+the SoC's 83 MHz bin (12.0 ns) and its 75 MHz bin (13.33 ns) with the same
+masks. The function, the ID, the ports, pins, outline, macros, power grid,
+clock windows, scan protocol and spare plan are those of release 2.1
+(section "Release 3.0").
+
 Release 2.1 is a metal-only ECO on the routed layout of release 2.0 and a
 drop-in for it. A STATUS of counter 0 with bit 2 set reads and clears the
 largest block turnaround, so the sequencer can read it for each picture, and
@@ -98,10 +104,56 @@ timing at the ports                   sign-off's slack and the views            
                                                                                    sign-off)
 ===================================== ============================================ ==============================================
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout that serves two grades: the same masks sign
+off at 12.0 ns (83 MHz) against the grade's limits and at 13.33 ns (75 MHz)
+against the original ones. It is a drop-in for release 2.1. For the SoC it
+changes the following:
+
+* ``clk`` may run at 12.0 ns. The core port budgets of the 83 MHz grade are
+  those of 75 MHz times 12.0 / 13.33, rounded up to 10 ps (section "Port
+  budgets"). APB and scan shift keep their clocks and budgets.
+* Every standard cell was placed and routed again, so the cells at the pins,
+  the timing and the power are new, and so are the scan chains' lengths and
+  order (section "Scan").
+* The views come in both grades (section "Views").
+* The ``clk`` pin drives three ``clkbuf_4`` cells in a chain, and behind them
+  the root of the tree and the spare clock gate, which set the mean arrival
+  on extracted wires (section "Clocks").
+
+No cycle count changed. The bench of release 2.1, which the testbench lock
+holds, passes unchanged on the new RTL, with 49.3 cycles a macroblock and a
+block turnaround of 1 cycle in the workload run. The function and the ID
+(``0x50560102``, the revision cells of release 2.0 with bit 1 on HI) are
+those of release 2.1.
+
+It keeps from release 2.1, held by the checks named (release 3.0 sign-off
+runs, below):
+
+===================================== ============================================ ==============================================
+Kept from release 2.1                 Held by                                      Result
+===================================== ============================================ ==============================================
+ports, pin shapes, pin order on each  sign-off's frozen check against the          0 changes in each of the four items, in both
+edge, die and core outline            release 2.1 DEF, which ``make release-2.1``  configurations
+                                      builds from commit 0027dd0
+macro places and orientations         ``make check-floorplan-2.1``                 9 macros as in release 2.1
+mean ``clk`` and ``pclk`` arrival at  the goals of both configurations (windows    all four within their windows at both grades
+ss and ff                             of release 1.0)
+function                              the bench of release 2.1, rolled in, and     every bench run, equiv and rtl pass
+                                      sign-off's equiv and rtl checks
+eight scan chains, their ports,       ``make scan-sim`` on the routed netlist      8 chains, 8,219 flops, shifted through
+clocks and shift protocol
+spare plan: 122 clusters, kinds, tie  ``make spare-report``                        passes; no spare in use
+rules, 200 um density
+power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
+===================================== ============================================ ==============================================
+
 Drop-in
 -------
 
-Sign-off and the floorplan check hold release 2.0 to release 1.3 as
+Sign-off and the floorplan check held release 2.0 to release 1.3 as
 follows. The release 1.3 DEF for both is built by ``make release-1.3``
 from commit 9817414, the same bytes as the release.
 
@@ -126,28 +178,30 @@ feed").
 Views
 -----
 
-``make handoff`` writes the views from the release layout (``7_final``)
+``make handoff`` writes the views from the release layout (``6_final``)
 into ``build/puffin_vld/handoff/``, each file named after the block and each
-a make target of its own.
+a make target of its own. From release 3.0 the constraints and timing views
+come in both grades: ``83`` for 12.0 ns and ``75`` for 13.33 ns.
 
-======================================= ========================== =============================================
-File                                    Target                     Use
-======================================= ========================== =============================================
-``puffin_vld.gds``                      ``handoff-gds``            layout, merged with the kit's cell and SRAM
-                                                                   layouts
-``puffin_vld.lef``                      ``handoff-lef``            abstract: outline, pins, and every used layer
-                                                                   blocked over the whole block
-``puffin_vld.v``                        ``handoff-netlist``        netlist, without filler cells, spare cells
-                                                                   included
-``puffin_vld_pg.v``                     ``handoff-pg-netlist``     netlist with supply pins, for the SoC's LVS
-``puffin_vld_<corner>.spef``            ``handoff-spef``           parasitics at ss_100C_1v60 (maximum RC),
-                                                                   tt_025C_1v80 and ff_n40C_1v95 (minimum RC)
-``puffin_vld_func.sdc``,                ``handoff-sdc``            constraints of each mode, written from the
-``puffin_vld_shift.sdc``                                           routed block with every port budget resolved
-``puffin_vld_func_<corner>.lib``        ``handoff-lib``            timing views at ss, tt and ff in func, and at
-``puffin_vld_shift_<corner>.lib``                                  ss and ff in shift
-``puffin_vld_ihp.v``                    ``handoff-ihp``            the IHP reference netlist, synthesized only
-======================================= ========================== =============================================
+========================================== ========================== =============================================
+File                                       Target                     Use
+========================================== ========================== =============================================
+``puffin_vld.gds``                         ``handoff-gds``            layout, merged with the kit's cell and SRAM
+                                                                      layouts
+``puffin_vld.lef``                         ``handoff-lef``            abstract: outline, pins, and every used layer
+                                                                      blocked over the whole block
+``puffin_vld.v``                           ``handoff-netlist``        netlist, without filler cells, spare cells
+                                                                      included
+``puffin_vld_pg.v``                        ``handoff-pg-netlist``     netlist with supply pins, for the SoC's LVS
+``puffin_vld_<corner>.spef``               ``handoff-spef``           parasitics at ss_100C_1v60 (maximum RC),
+                                                                      tt_025C_1v80 and ff_n40C_1v95 (minimum RC)
+``puffin_vld_func_<grade>.sdc``,           ``handoff-sdc``            constraints of each mode and grade, written
+``puffin_vld_shift_<grade>.sdc``                                      from the routed block with every port budget
+                                                                      resolved
+``puffin_vld_func_<grade>_<corner>.lib``   ``handoff-lib``            timing views at ss, tt and ff in func, and at
+``puffin_vld_shift_<grade>_<corner>.lib``                             ss and ff in shift, at each grade
+``puffin_vld_ihp.v``                       ``handoff-ihp``            the IHP reference netlist, synthesized only
+========================================== ========================== =============================================
 
 The IHP netlist is synthesized from ``rtl/``, which holds the function of
 release 1.3 since the RTL freeze of release 2.0 (4eb85d9). Its revision
@@ -324,6 +378,11 @@ is chosen again in each timing session, so the SoC should count from the mean
 of the first table of "Figures" rather than from a register name. The second
 table gives how far the chosen registers were from the mean.
 
+From release 3.0 the block runs at either grade. At 83 MHz (12.0 ns) the
+stream DMA and the sequencer keep their share of the period, so each core
+budget is the 75 MHz one times 12.0 / 13.33, rounded up to 10 ps. APB keeps
+its own clock and budget at both grades.
+
 For an input, the outside figure is the latest time after that edge at which
 the data may reach the pin. For an output, it is the time that the SoC may
 spend from the pin to its capturing register, setup included. Every minimum
@@ -331,24 +390,25 @@ delay is 0, so an input must hold until the edge and an output changes no
 sooner than the edge. The inside figure is what the block keeps, after the
 setup uncertainty (0.4 ns on ``clk``, 0.6 ns on ``pclk``).
 
-================================================= ===== ===== ======= =======
-Ports                                             Dir   Clock Outside Inside
-================================================= ===== ===== ======= =======
-``bs_valid``, ``bs_data``                         in    clk   6.0 ns  6.9 ns
-``bs_ready``                                      out   clk   6.0 ns  6.9 ns
-``cmd_valid``, ``cmd_data``                       in    clk   6.7 ns  6.2 ns
-``cmd_ready``                                     out   clk   6.7 ns  6.2 ns
-``res_valid``, ``res_data``                       out   clk   5.3 ns  7.6 ns
-``res_ready``                                     in    clk   5.3 ns  7.6 ns
-``coef_valid``, ``coef_data``, ``coef_last``,     out   clk   6.7 ns  6.2 ns
+================================================= ===== ===== ================ ================
+Ports                                             Dir   Clock 75 MHz: outside, 83 MHz: outside,
+                                                              inside           inside
+================================================= ===== ===== ================ ================
+``bs_valid``, ``bs_data``                         in    clk   6.0, 6.9 ns      5.41, 6.19 ns
+``bs_ready``                                      out   clk   6.0, 6.9 ns      5.41, 6.19 ns
+``cmd_valid``, ``cmd_data``                       in    clk   6.7, 6.2 ns      6.04, 5.56 ns
+``cmd_ready``                                     out   clk   6.7, 6.2 ns      6.04, 5.56 ns
+``res_valid``, ``res_data``                       out   clk   5.3, 7.6 ns      4.78, 6.82 ns
+``res_ready``                                     in    clk   5.3, 7.6 ns      4.78, 6.82 ns
+``coef_valid``, ``coef_data``, ``coef_last``,     out   clk   6.7, 6.2 ns      6.04, 5.56 ns
 ``coef_tag``
-``coef_ready``                                    in    clk   6.7 ns  6.2 ns
-``paddr``, ``psel``, ``penable``, ``pwrite``,     in    pclk  9.0 ns  10.4 ns
+``coef_ready``                                    in    clk   6.7, 6.2 ns      6.04, 5.56 ns
+``paddr``, ``psel``, ``penable``, ``pwrite``,     in    pclk  9.0, 10.4 ns     9.0, 10.4 ns
 ``pwdata``
-``prdata``, ``pready``, ``pslverr``               out   pclk  9.0 ns  10.4 ns
-``scan_in[7:1]``, ``scan_out[7:1]``, ``scan_en``  both  clk   5.33 ns 7.6 ns
-``scan_in[0]``, ``scan_out[0]``, ``scan_en``      both  pclk  8.0 ns  11.4 ns
-================================================= ===== ===== ======= =======
+``prdata``, ``pready``, ``pslverr``               out   pclk  9.0, 10.4 ns     9.0, 10.4 ns
+``scan_in[7:1]``, ``scan_out[7:1]``, ``scan_en``  both  clk   5.33, 7.6 ns     4.8, 6.8 ns
+``scan_in[0]``, ``scan_out[0]``, ``scan_en``      both  pclk  8.0, 11.4 ns     8.0, 11.4 ns
+================================================= ===== ===== ================ ================
 
 These are the specification's budgets (*Puffin-VLD specification*,
 "Budgets"), with 40% of the period outside on the scan ports. ``scan_en`` is
@@ -499,27 +559,32 @@ Scan
 
 The block has full scan in eight chains, stitched at layout. Every flip-flop
 is a scan flop, and no chain crosses a clock domain, so none has a lockup
-latch. The chains are stitched afresh on the placement of release 2.0, so
-the order of the flops differs from release 1.3, and the spare flops join
-the chain of their clock after the nearest chain flop. The lengths below
-are traced in the routed netlist from each ``scan_in`` pin through the scan
-data inputs and any buffers and inverter pairs to its ``scan_out`` pin.
-The 2.0 lengths are those of the routed base of d27a740 (``make scan-sim``
-passed on all eight), which ``make check-floorplan-1.3`` found as well.
+latch. The chains are stitched afresh on each new placement, so the order of
+the flops changes from one base to the next, and the spare flops join the
+chain of their clock after the nearest chain flop. The lengths below are
+traced in the routed netlist from each ``scan_in`` pin through the scan data
+inputs and any buffers and inverter pairs to its ``scan_out`` pin. Release
+2.1 has the chains of release 2.0 (routed base of d27a740, ``make
+scan-sim`` passed on all eight). The 3.0 lengths are those of its layout
+(``make scan-sim`` and ``make check-floorplan-2.1``), which holds 8,067
+design flops and 152 spare flops. An SoC test program written for
+release 2.1 must shift each chain for its 3.0 length and take the chain
+order of release 3.0 (``scan_chains.txt`` beside the spare stage's
+database).
 
-===== ======= ============= ============= ==================================
-Chain Clock   Flops, 1.3    Flops, 2.0    Last flop in 2.0
-===== ======= ============= ============= ==================================
-0     pclk    85            88            ``u_apb.prdata[31]``
-1     clk     1,115         1,173         ``u_pred.issue_v``
-2     clk     1,112         1,140         ``u_pred.setup_count[1]``
-3     clk     1,112         1,122         ``u_vlc.ring_write[1]``
-4     clk     1,112         1,123         ``u_ctl.act_set[19]``
-5     clk     1,114         1,120         ``u_apb.pending_set[14]``
-6     clk     1,112         1,118         ``u_scan.fetch_col_done``
-7     clk     1,112         1,140         ``u_scan.rd_ptr[6]``
-All           7,874         8,024
-===== ======= ============= ============= ==================================
+===== ======= ============= ============= ============= ==================================
+Chain Clock   Flops, 1.3    Flops, 2.1    Flops, 3.0    Last flop in 3.0
+===== ======= ============= ============= ============= ==================================
+0     pclk    85            88            88            ``u_apb.prdata[31]``
+1     clk     1,115         1,173         1,190         ``u_bpl.read_q``
+2     clk     1,112         1,140         1,171         ``u_pred.issue_active``
+3     clk     1,112         1,122         1,155         ``u_ctl.act_set[6]``
+4     clk     1,112         1,123         1,153         ``u_scan.done[1]``
+5     clk     1,114         1,120         1,148         ``u_apb.pending_set[4]``
+6     clk     1,112         1,118         1,146         ``u_scan.fetch_row[1]``
+7     clk     1,112         1,140         1,168         ``u_scan.rd_ptr[7]``
+All           7,874         8,024         8,219
+===== ======= ============= ============= ============= ==================================
 
 Chain 0 gains the three ``pclk`` spare flops. The other chains gain the 147
 ``clk`` spares and move design flops between them. An SoC test program

@@ -12,10 +12,9 @@ each step.
 Stage               Script                        Work
 =================== ============================= ========================================
 ``4_1_cts``         ``flow/cts.tcl``,             clock gates at their sinks, clock
-                    ``flow/pclk_tree.tcl``        trees, SRAM clock drivers, ``clk``
-                                                  insertion target, ``pclk`` tree
-                                                  rebuilt and brought to its target,
-                                                  SDC read again on the tree
+                    ``flow/pclk_tree.tcl``        trees, SRAM clock drivers, ``pclk``
+                                                  tree rebuilt and brought to its
+                                                  target, SDC read again on the tree
 ``4_2_spares``      ``flow/spares.tcl``,          spare clusters placed and locked,
                     ``flow/spare_points.py``      spare flops stitched into the scan
                                                   chains, their clocks
@@ -24,30 +23,26 @@ Stage               Script                        Work
 ``5_1_grt``         ``flow/global_route.tcl``     global route, repair on the routes,
                                                   antenna diodes
 ``5_2_route``       ``flow/detailed_route.tcl``   detailed route
-``5_3_eco``         ``flow/eco.tcl``              extraction, repair on the extracted
-                                                  wires, new routes for the nets
-                                                  touched, trim of idle hold buffers
+``5_3_eco``         ``flow/eco.tcl``,             extraction, ``clk`` insertion target
+                    ``flow/clock_target.tcl``     on the extracted tree, repair on the
+                                                  extracted wires, new routes for the
+                                                  nets touched, trim of idle hold
+                                                  buffers
 ``5_4_fill``        ``flow/fill.tcl``             filler cells
 ``6_final``         ``flow/final.tcl``            database, DEF, netlist, SDC, SPEF,
                                                   checks and reports
-``7_1_clear_eco``   ``eco/metal_route.tcl``,      release 2.1: base sum checked, edit,
-                    ``eco/clear_edit.tcl``        route of the edited nets alone
-``7_final``         ``eco/splice_def.py``,        edited nets spliced into the base
-                    ``eco/clear_final.tcl``       DEF, base marks set again, database,
-                                                  netlist, SDC, SPEF and reports
 =================== ============================= ========================================
 
 ``make route`` builds the stages to ``6_final``, its GDS and a picture.
-``6_final`` is the layout of release 2.0, the base. ``make eco-clear`` makes
-the metal-only ECO of release 2.1 on it (section *Read-and-clear ECO*), and
-``7_final`` is the release layout (``FINAL`` in the Makefile), from which
-``make handoff`` writes the views for the SoC and on which ``make signoff``
-runs the whole sign-off. Releases 1.2 and 1.3 were ECO stages on the routed
-layouts of their own commits, 9e8c519 and 9817414, and are rebuilt from
-those commits (sections *pclk tree ECO* and *FLAG ECO*). ``make release-1.3``
-builds the release 1.3 DEF from its commit into ``build/release_1_3/``, the
-same bytes as the release, which the floorplan check and the spare capacity
-count read.
+``6_final`` is the layout of release 3.0 (``FINAL`` in the Makefile), built
+and repaired at 12.0 ns, from which ``make handoff`` writes the views for the
+SoC and on which ``make signoff`` runs the whole sign-off at both grades
+(section *Release 3.0*). Releases 1.2, 1.3 and 2.1 were ECO stages on the
+routed layouts of their own commits, 9e8c519, 9817414 and 0027dd0, and are
+rebuilt from those commits (sections *pclk tree ECO*, *FLAG ECO* and
+*Read-and-clear ECO*). ``make release-2.1`` builds the release 2.1 DEF from
+its commit into ``build/release_2_1/``, the same bytes as the release, which
+sign-off's frozen check and the floorplan check read.
 
 Corners and wires
 -----------------
@@ -290,19 +285,26 @@ so each SRAM is clocked only in the cycles with an access.
 
 The SoC balances its own tree to the block's mean ``clk`` arrival of release
 1.0, 3.762 ns at ss and 1.402 ns at ff, so the tree is built to that target
-and must stay within 0.10 ns at ss and 0.05 ns at ff (goals in
-``signoff/puffin_vld.toml``). The builder's latency moves by up to 1 ns
-between placements, so the tree is built short of the target and delay cells
-make up the rest. After the tree the stage reads the mean arrival at both
-corners, then puts cells between the ``clk`` pin and the first buffer of the
-tree one at a time (``clkbuf_1``, ``clkbuf_2`` or ``dlygate4sd1_1``), each
-the kind that brings the slow and fast means nearest to the aim, and stops
-when no kind brings them nearer. Every register sees the same shift, so the
-stage reads each trial at the output of the first buffer. The aim
-(``clock_arrival_aim``) is the target less the difference between the tree's
-estimates and sign-off's extraction, which was +0.137 ns at ss and -0.035 ns
-at ff on the first gated layout. A tree that comes out later than the aim
-gets no delay cell and is reported, since the stage cannot take delay out.
+and must stay within 0.10 ns at ss and 0.05 ns at ff (goals of both sign-off
+configurations). The builder's latency moves by up to 1 ns between
+placements, so the tree is built short of the target and delay cells make up
+the rest. Up to release 2.0 the clock tree stage did that on estimated wires.
+At 12.0 ns the estimates missed sign-off by -0.005 to +0.341 ns at ss from
+one build to the next (*12.0 ns trial and the speed changes of release 3.0*),
+so from release 3.0 the ECO stage does it on the extracted tree
+(``flow/clock_target.tcl``). It reads the mean arrival at both corners on
+the extraction, then tries every chain of up to three cells (``clkbuf_1``,
+``clkbuf_2``, ``clkbuf_4`` or ``dlygate4sd1_1``) between the ``clk`` pin and
+all its loads, the root buffer of the tree and the spare clock gate alike,
+and keeps the chain whose slow and fast means come nearest the aim. Every
+register sees the same shift, so each trial is read at the output of the
+root buffer. The aim (``clock_arrival_aim``, 3.726 and 1.369 ns) is the
+target less the difference between the flow's extraction and sign-off's,
++0.036 ns at ss and +0.033 ns at ff on the first 12.0 ns layout of the speed
+RTL. On the release 3.0 layout the stage found 3.201 and 1.206 ns, chose
+three ``clkbuf_4`` (3.672 and 1.374 ns), and sign-off read 3.689 and 1.398
+ns. Greedy, one cell at a time, it had chosen one ``clkbuf_1``, 0.11 ns over
+the aim at ss.
 
 The gated tree first reached a mean arrival of 4.55 ns at ss on estimates,
 with the gates where the placer had left them. Every branch was balanced to
@@ -558,9 +560,10 @@ placed cells, with setup at +0.443 ns at ss and hold at +0.081 ns at ff
 Capacity
 ~~~~~~~~
 
-``make spare-capacity`` (``scripts/spare_capacity.py``) works the release
-1.3 change onto the spares of the release layout, stand-ins and rebuilds
-included (*Spare capacity against the release 1.3 change* gives the
+In release 2.0, ``make spare-capacity`` worked the release 1.3 change onto
+the spares of the release layout, stand-ins and rebuilds included. It read
+the release 1.3 layouts, which no longer build from main, so the target and
+its script stay in the commits of releases 2.0 and 2.1 (*Spare capacity against the release 1.3 change* gives the
 method). For each unit it also finds the largest change with the mix of
 release 1.3 that the spares within 200 um (unbuffered reach) and 400 um of
 the unit's centroid can take, and the kind that stops a larger one. On
@@ -645,21 +648,25 @@ Slew margin                          10%     extracted slew stays within 1.11 ti
 Capacitance margin                   20%     extracted load stays within 1.20 times the
                                              estimate on 99% of the nets above 25% of
                                              their limit (17% would do)
-SRAM input transition                0.5 ns  the macros' default_max_transition, since
-                                             their views stop at 0.04 ns
-Setup margin, placement              0.1 ns  the routed wires and the final tree take
-                                             part of it back, and 0.3 ns cost
-                                             too many cells with the spares
-Setup margin, tree                   0       a margin here rebuilt much logic for
-                                             one endpoint just under it
+SRAM input transition                0.4 ns  under the project's 0.5 ns (the macros'
+                                             default_max_transition), since their
+                                             views stop at 0.04 ns and a hold
+                                             buffer's net read 0.501 ns extracted
+                                             against 0.45 ns or less estimated
+Setup margin, placement              0.3 ns  the routed wires and the final tree take
+                                             part of it back (release 1.3's margin,
+                                             back in release 3.0)
+Setup margin, tree                   0.3 ns  as at placement; release 2.0 had 0.1
+                                             and 0 ns to fit its cell goal
 Setup margin, global route and ECO   0       the wires are routed there
 Hold margin, estimates               0.15 ns fast-corner hold fell by up to 0.04 ns
                                              from global route to extraction
-Hold margin, ECO                     0.05 ns wires are final there
-Hold trim margin                     0.08 ns a hold buffer goes after the ECO's
+Hold margin, ECO                     0.10 ns wires are final there; at 0.05 ns
+                                             sign-off read 0.049 ns at a top store
+                                             input, 43 ps under the flow
+Hold trim margin                     0.12 ns a hold buffer goes after the ECO's
                                              route where the worst hold paths
-                                             through it keep this, since sign-off
-                                             read hold 13 to 14 ps below the flow
+                                             through it keep this
 Antenna ratio margin                 30%     detailed routes run longer than the
                                              global routes that are repaired
 ==================================== ======= ============================================

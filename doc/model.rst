@@ -34,9 +34,10 @@ or PICTURE), DC escapes, both errors and 12-bit saturation. Prediction keeps the
 final DC, first row and first column of each intra block in a map keyed by block
 position in the picture, so it does not copy the design's registers. STATUS
 counters 1 to 3 are modelled. Counter 0 is a measured figure, so its result has a
-zero mask. In the patched copy of release 2.1 the model also knows counter 0
-where it must be 0, after a core reset or a read-and-clear and before the next
-BLOCK with symbols, and gives it with a full mask there.
+zero mask. The model knows counter 0 only where it must be 0, after a core
+reset or a read-and-clear and before the next BLOCK with symbols, and gives it
+with a full mask there. A STATUS with bit 2 set is a read-and-clear for
+counter 0 and a plain STATUS for counters 1 to 3.
 
 A FLAG reads a plane only in the picture that decoded it. The model forgets
 the three planes at every PICTURE and at the core reset, with which each
@@ -77,10 +78,9 @@ the writer:
   ``{tag, 7'b0, last}`` word.
 - ``segments.hex`` has five lines a segment. The first result row is the index
   of the first result, which equals the first command.
-- STATUS counter 0 has mask 0, except where release 2.1's model knows it is 0,
-  and every other mask is ``0xFFFFFFFF``. Up to
-  release 1.2 a FLAG of a plane never decoded since reset had mask
-  ``0xFFFFFFFC``.
+- STATUS counter 0 has mask 0, except where the model knows it is 0, and
+  every other mask is ``0xFFFFFFFF``. Up to release 1.2 a FLAG of a plane
+  never decoded since reset had mask ``0xFFFFFFFC``.
 - Each segment stream is padded with random bits to at least 256 bits past the
   last bit that a command reads, rounded up to a whole beat.
 - Every segment ends with STATUS 0. Every case has a PICTURE and at least one
@@ -97,6 +97,10 @@ Three cases end with parts that the plan does not name:
   back, and the design still holds it when the block arrives.
 - stalls: a picture of 24 macroblocks with 8 to 40 AC symbols in every block,
   for the stretch in which the bench stalls ``coef_ready`` alone.
+
+The reads of counter 0 that release 2.1 added to the workload, shortblk,
+stalls, apb and resets cases are listed in the verification plan, section
+"Reads of counter 0".
 
 Two cases read planes that the active picture has not decoded, which
 release 1.3 added. The other cases read a plane only in its own picture.
@@ -123,14 +127,17 @@ value to the RTL and to both testbenches. The upper three bytes come from
 ``ID_PART`` in ``rtl/puffin_apb.v`` and the low byte from the tie outputs of
 the sky130 revision wrapper, where a bit is 1 when its cell drives it from
 ``HI``, and from the constant of the IHP wrapper. The test was seen to fail
-with bit 1 of the sky130 wrapper moved to ``HI``.
+with bit 1 of the sky130 wrapper moved to ``HI``. The tests of counter 0
+were seen to fail at release 2.1 with a model in which any block left
+counter 0 known, and with a read-and-clear of any counter.
 
 Sizes
 -----
 
 The testbench runs every case in Verilator on the 38,000-cell design in under
 40 s together. We size each case to about 25,000 cycles of decode at most. The
-generator prints an estimate for each case, made with these assumptions:
+generator prints an estimate for each case into its ``notes.txt``, made with
+these assumptions:
 
 - one AC symbol or bitplane code a cycle, one more cycle for an escape,
 - up to 6 cycles a block change and at least 8 cycles a block, for its rows,
@@ -141,20 +148,23 @@ second, a 1920 x 1088 picture of 8,160 macroblocks gets 163.4 bits a
 macroblock. The generator scales the mean symbol count of the coded blocks and
 bisects until the 150 macroblocks average within half a bit of 163.
 
+The table gives the committed cases of release 3.0, which are those of
+release 2.1 (cee9cf3).
+
 ======== ====== ======== ====== ==== ======== ==========================
 Run      Beats  Commands Rows   Sets Segments Estimated cycles
 ======== ====== ======== ====== ==== ======== ==========================
-workload 194    1358     7200   1    1        10,900 (163.4 bits a MB)
+workload 194    1359     7200   1    1        10,900 (163.4 bits a MB)
 headers  70     686      48     1    1        2,100
 tables   461    3060     22976  6    1        24,500
 escapes  233    324      2112   4    1        4,100
 bitplane 376    833      96     17   2        23,100
-shortblk 265    1689     11520  1    1        15,800
+shortblk 273    1715     11568  3    3        15,900
 inter    68     735      3648   4    1        5,200
 edges    204    599      3920   7    1        6,600
-apb      145    358      2016   6    1        8,600
-resets   359    1740     6144   64   48       14,700
-stalls   246    861      4992   3    1        10,500
+apb      145    360      2016   6    1        8,600
+resets   359    1800     6144   64   48       14,900
+stalls   246    949      4992   3    1        10,800
 ======== ====== ======== ====== ==== ======== ==========================
 
 The bitplane case holds the two largest planes (120 x 68 and 119 x 67) in tile
@@ -169,6 +179,24 @@ one in a later cycle of a commit handshake, which closes about 11 ``clk``
 cycles after the COMMIT write. Each reset kind then gets 24 boundaries, about
 twice what the sweep needs, and the 64 parameter sets give the APB resets as
 many commits.
+
+Release 2.1
+-----------
+
+At release 2.1 the changes of the model, the generator, its tests and the
+cases were patches (``eco/clear_model.patch`` and ``eco/clear_tests.patch``)
+applied to the copy ``build/clear_eco``, and ``model/`` and ``tests/`` stayed
+those of release 2.0. ``make test-model-clear`` ran the model tests on that
+copy. The patches and the target are in commit 0027dd0.
+
+Release 3.0
+-----------
+
+Release 3.0 rolled the release 2.1 model, generator, tests and cases into
+``model/`` and ``tests/`` (cee9cf3), and ``make test-model`` runs the tests
+in CI. The speed changes of release 3.0 changed no cycle count and left the
+model, the table files and the cases as they were. The VLC tables of the RTL
+were generated again from the same table files.
 
 Readings of the specification
 -----------------------------

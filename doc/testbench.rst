@@ -40,10 +40,14 @@ of the next rising edge. The ``pclk`` cycle uses 0.25, 0.55 and 0.9 in the same
 way. No input changes near a clock edge and no check relies on zero-delay RTL.
 
 ``clk`` takes its period from ``+period_ns`` (13.33 ns by default) and ``pclk``
-runs at 20 ns. The first ``pclk`` edge lies at 3.1 ns plus 1.37 ns times
-(seed mod 11), which is never a whole number of ``clk`` periods. Three ``clk``
-periods are 10 ps shorter than two ``pclk`` periods, so the phase between the
-clocks drifts through every value in a long run.
+runs at 20 ns. Sign-off runs the bench at the ``clk`` period of each
+configuration's design description, 12.0 ns or 13.33 ns. The first ``pclk``
+edge lies at 3.1 ns plus 1.37 ns times (seed mod 11), which is never a whole
+number of ``clk`` periods. At 13.33 ns three ``clk`` periods are 10 ps
+shorter than two ``pclk`` periods, so the phase between the clocks drifts
+through every value in a long run. At 12.0 ns five ``clk`` periods equal
+three ``pclk`` periods, so a run meets the ``pclk`` edges at only three
+``clk`` phases, which the seed sets.
 
 A reset starts 0.5 ns after a ``clk`` drive point, moved on by 2.5 ns if that
 falls within 1.5 ns of a ``pclk`` edge. The power-up reset asserts both resets
@@ -101,11 +105,13 @@ APB access           One wait state, ``pslverr`` high for an unmapped address
 COMMIT               Reads busy just after a commit and idle within 200 reads.
 Command queue        In workload and shortblk at least two commands must be
                      taken and still without a result at some point.
-STATUS counter 0     Printed as ``FIGURE block_gap_cycles``. It must read 0 when
-                     the case has no BLOCK, at least 1 in workload and
-                     shortblk, and at most 6 in every run (the unstalled
-                     turnaround of the Puffin-VLD specification,
-                     Throughput).
+STATUS counter 0     The largest value read is printed as
+                     ``FIGURE block_gap_cycles``. It must read 0 when the
+                     case has no BLOCK, at least 1 in workload and shortblk,
+                     and at most 6 (the unstalled turnaround of the
+                     Puffin-VLD specification, Throughput), or 8 across a
+                     read-and-clear. Section "Reads of counter 0" gives the
+                     rule of each read.
 Watchdog             5000 ``clk`` cycles without a transfer on any port end the
                      run.
 FLAG behind          In the bitplane run, a FLAG of the same plane right behind
@@ -172,8 +178,9 @@ the decoder. The decoder backs up and waits at block changes while beats,
 commands and results flow freely. A turnaround measure that took coefficient
 stalls for unstalled time would read far above 6 there.
 
-The register checks of the apb run read the reset values (ID 0x50560101, which
-was 0x50560100 up to release 1.2, SIZE 0x00440078, CODING and COMMIT 0), write
+The register checks of the apb run read the reset values (ID 0x50560102,
+which was 0x50560101 in releases 1.3 and 2.0 and 0x50560100 up to release
+1.2, SIZE 0x00440078, CODING and COMMIT 0), write
 all ones to SIZE and CODING and read 0x007F007F and 0x00001333, write ID and
 read it unchanged, and write COMMIT with bit 0 clear, which must leave it
 idle. They then read and write the unmapped addresses 0x00C, 0x014, 0x018,
@@ -228,53 +235,15 @@ counted and printed. The run fails unless every kind met each d from 0 to H,
 so the case needs at least 2 (H + 1) boundaries and enough commits for H + 1
 APB resets. The resets case has 47 boundaries.
 
-Running it
-----------
+Reads of counter 0
+------------------
 
-From the repository root::
-
-    SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
-    CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-    verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
-        --top-module puffin_vld_tb -Mdir build/tb/obj -o bench tb/puffin_vld_tb.sv \
-        $(cat rtl/common.f rtl/sky130/kit.f) \
-        $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-        $SRAM/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
-        $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-        $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
-    build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
-
-The build takes under a minute, and the twelve runs take about 4 s together.
-
-Release 1.3
------------
-
-The FLAG and ID checks came with release 1.3. At that release (commit
-9817414) they were a patch, applied with the other changes of the release
-to a copy of the bench and the cases, while the released bench stayed as it
-was. ``make flag-moved`` ran the patched bench on the release 1.2 RTL and
-passed because every run failed at exactly the expectations that the change
-moved, 30 in all (15 in bitplane, 12 in resets and 3 in apb), each listed
-with its reason. It failed as it must on the release 1.3 RTL and on a list
-with one line left out. The patch, the list and the check are in that
-commit. The present bench equals the patched one except for the case folder.
-
-Release 2.1
------------
-
-Release 2.1 adds the read-and-clear of STATUS counter 0 and sets ID to
-0x50560102. As in release 1.3, the bench changes are a patch
-(``eco/clear_tb.patch``) that ``make patched-clear`` applies with the RTL,
-model and case patches to the copy ``build/clear_eco``. The patched bench
-reads its cases from ``build/clear_eco/tests/cases/``, and ``tb/`` stays the
-release 2.0 bench. The patch changes ``ID_VALUE`` here and in the four-state
-testbench, and otherwise only adds checks.
-
-A read of counter 0 is a STATUS of the case with ``[1:0]`` at 0, or the
-closing STATUS, which counts as the result after the last command. Its window
-runs from the core reset or the last read-and-clear. A BLOCK with symbols
-(intra, or with ``coded`` set) counts the turnaround from the block with
-symbols before it in the segment. That turnaround lies across a
+A STATUS of counter 0 with bit 2 set reads the largest block turnaround and
+clears it. A read of counter 0 is a STATUS of the case with ``[1:0]`` at 0,
+or the closing STATUS, which counts as the result after the last command.
+Its window runs from the core reset or the last read-and-clear. A BLOCK with
+symbols (intra, or with ``coded`` set) counts the turnaround from the block
+with symbols before it in the segment. That turnaround lies across a
 read-and-clear when the read-and-clear is the only command between the two
 blocks. The bench works out each read's window from the case when it loads
 it, and checks each read as it arrives:
@@ -303,33 +272,24 @@ the figure as it was (1), and the rule that workload and shortblk read at
 least 1 applies to that largest value. An error of a read names its result
 and command, as other result errors do.
 
-A count and a clear in the same cycle are caught by an assertion in the
-control unit's RTL, not by the bench, because the sign-off's design check
-does not allow a bench to reach inside the design. The assertion runs in
-every simulation of the patched RTL, the sign-off's bench and coverage runs
-included, and is left out of synthesis and of the mutant draw. It stopped
-eleven of the twelve runs on a copy of the RTL whose clear is forced in
-every cycle whose count raises the maximum, a fault that no port shows,
-since the count wins in that cycle.
-
-``make bench-moved-clear`` runs the patched bench on the release 2.0 RTL.
-Every run must fail at exactly the expectations that ``eco/clear_moved.txt``
-lists with their reasons: 20 in all, the three ID reads of apb and 17 reads
-of counter 0 that follow a read-and-clear with no block between (12 in
-resets, 3 in shortblk, 1 in apb and 1 in workload). Release 2.0 does not
-clear, so these read the largest turnaround of the run instead of 0. The
-check failed as it must on the release 2.1 RTL and on a list with one line
-left out.
-
 ``SPAN_CYCLES`` is 2. A STATUS leaves the queue in the cycle after the
 last symbol, and the next block's first symbol follows two cycles later,
 while a block right behind another decodes its first symbol in the cycle
-after the last one. A plain STATUS between two blocks gives the same 3 in
-release 2.0. In the two shortblk segments that start from a core reset, the
-turnaround between adjacent blocks reads 1 and the one across the
-read-and-clear reads 3 (results 1705 and 1713).
+after the last one. A plain STATUS between two blocks gave the same 3 in
+release 2.0. In the release 2.1 runs of the two shortblk segments that start
+from a core reset, the turnaround between adjacent blocks read 1 and the one
+across the read-and-clear read 3 (results 1705 and 1713).
 
-Not checked in release 2.1:
+A count and a clear in the same cycle are caught by an assertion in the
+control unit's RTL (``rtl/puffin_ctl.v``), not by the bench, because the
+sign-off's design check does not allow a bench to reach inside the design.
+The assertion runs in every RTL simulation, the sign-off's bench and
+coverage runs included, and is left out of synthesis and of the mutant
+draw. At release 2.1 it stopped eleven of the twelve runs on a copy of the
+RTL whose clear is forced in every cycle whose count raises the maximum, a
+fault that no port shows, since the count wins in that cycle.
+
+Not checked for counter 0:
 
 - The cycle of the clear. The ports show only the values read before and
   after it.
@@ -338,6 +298,73 @@ Not checked in release 2.1:
   the one command between them.
 - The count and clear rule on the netlists, which are checked at the ports
   only.
+
+Running it
+----------
+
+From the repository root::
+
+    SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+    CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+    verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+        --top-module puffin_vld_tb -Mdir build/tb/obj -o bench tb/puffin_vld_tb.sv \
+        $(cat rtl/common.f rtl/sky130/kit.f) \
+        $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+        $SRAM/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+        $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+        $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
+    build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
+
+``+period_ns=12.0`` runs it at the 83 MHz grade. The build takes under a
+minute, and the twelve runs take about 4 s together.
+
+Release 1.3
+-----------
+
+The FLAG and ID checks came with release 1.3. At that release (commit
+9817414) they were a patch, applied with the other changes of the release
+to a copy of the bench and the cases, while the released bench stayed as it
+was. ``make flag-moved`` ran the patched bench on the release 1.2 RTL and
+passed because every run failed at exactly the expectations that the change
+moved, 30 in all (15 in bitplane, 12 in resets and 3 in apb), each listed
+with its reason. It failed as it must on the release 1.3 RTL and on a list
+with one line left out. The patch, the list and the check are in that
+commit. The bench of release 2.0 equalled the patched one except for the
+case folder.
+
+Release 2.1
+-----------
+
+Release 2.1 added the read-and-clear of STATUS counter 0 and set ID to
+0x50560102. As in release 1.3, the bench changes were a patch
+(``eco/clear_tb.patch``) that ``make patched-clear`` applied with the RTL,
+model and case patches to the copy ``build/clear_eco``. The patched bench
+read its cases from ``build/clear_eco/tests/cases/``, and ``tb/`` stayed the
+release 2.0 bench. The patch changed ``ID_VALUE`` here and in the
+four-state testbench, and otherwise only added the checks of section "Reads
+of counter 0".
+
+``make bench-moved-clear`` ran the patched bench on the release 2.0 RTL.
+Every run had to fail at exactly the expectations that
+``eco/clear_moved.txt`` listed with their reasons: 20 in all, the three ID
+reads of apb and 17 reads of counter 0 that follow a read-and-clear with no
+block between (12 in resets, 3 in shortblk, 1 in apb and 1 in workload).
+Release 2.0 does not clear, so these read the largest turnaround of the run
+instead of 0. The check failed as it must on the release 2.1 RTL and on a
+list with one line left out. The patch, the list and the check are in
+commit 0027dd0.
+
+Release 3.0
+-----------
+
+Release 3.0 rolled the release 2.1 bench into ``tb/`` (cee9cf3). It reads
+``tests/cases/`` again and equals the testbench lock, which holds both
+``tb/puffin_vld_tb.sv`` and ``tb/puffin_vld_xcheck_tb.sv``. The speed
+changes of release 3.0 left the bench and the cases as they were, and the
+locked bench passed unchanged on each of them, with 49.3 cycles a
+macroblock and a block turnaround of 1 in the workload run (*12.0 ns trial
+and the speed changes of release 3.0*). Sign-off runs it at 12.0 ns and at
+13.33 ns.
 
 Not checked
 -----------
@@ -373,3 +400,5 @@ Not checked
   core reset of the bitplane run are followed by one.
 - An APB reset alone while a picture's commit is open, followed by a FLAG.
   The apb run makes its APB reset after the last commit.
+- At 12.0 ns, the ``pclk`` edges at other ``clk`` phases than the three of
+  each run (section "Structure").

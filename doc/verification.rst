@@ -30,8 +30,8 @@ segments.hex  for each segment: first beat, first command, first result row,
               first coefficient row, first parameter set
 ============= ===============================================================
 
-A segment is a stretch of the case that starts from reset. Most cases have one.
-The resets run has several. The bench feeds each segment's beats and commands
+A segment is a stretch of the case that starts from reset. Most cases have one,
+and the bitplane, shortblk and resets cases have several. The bench feeds each segment's beats and commands
 from its start and, after a core reset, starts the next segment.
 
 Parameter sets go with PICTURE commands. The k-th PICTURE of a segment uses the
@@ -87,6 +87,46 @@ resets     core reset, APB reset and both, at the minimum length, mid-traffic
            resets alone
 ========== ===================================================================
 
+Reads of counter 0
+------------------
+
+A STATUS of counter 0 with bit 2 set reads the largest block turnaround and
+clears it. The model cannot know counter 0, which is timing. It gives 0 with
+a full mask after a core reset or a read-and-clear, until the next BLOCK with
+symbols, and masks the value otherwise. Bit 2 changes nothing for counters 1
+to 3, and the encoder writes the read-and-clear as ``status(0, clear=True)``.
+The cases read counter 0 as follows:
+
+========== ===================================================================
+Run        Reads of counter 0
+========== ===================================================================
+workload   a read-and-clear after the last block of the picture, which must
+           give 1 to 6, and a STATUS after it that reads 0
+shortblk   a read-and-clear before any turnaround (0), STATUS of counters 1
+           to 3 with bit 2 set between two reads of counter 0 that must
+           agree, a read-and-clear between Y3 and Cb of one macroblock in
+           mid-traffic, one after the last block, and two segments from a
+           core reset with three blocks of one shape, where the turnaround
+           across a read-and-clear must be two cycles longer than between
+           the adjacent blocks
+stalls     in each of the first two pictures, four read-and-clears between
+           two blocks and eight behind four STATUS results, which
+           ``res_ready`` stalls may hold, none once only ``coef_ready``
+           stalls
+apb        a read-and-clear before the last BITPLANE and one after its
+           FLAGs, so the APB reset alone falls between them, and the second
+           reads 0
+resets     a read-and-clear at the start of every segment (0 after a core
+           reset alone or both resets), and after the last block of segments
+           0, 1, 8, 9 and so on, ahead of the reset, with a STATUS after it
+           that reads 0
+========== ===================================================================
+
+The testbench's rules for these reads are given in *Top-level testbench*,
+section "Reads of counter 0". An assertion in the control unit's RTL
+(``rtl/puffin_ctl.v``) holds that a count and a clear never fall in one
+cycle, in every RTL simulation.
+
 Mutants
 -------
 
@@ -140,16 +180,16 @@ that commit.
 Release 2.0
 -----------
 
-Release 2.0 keeps the function of release 1.3 on a new base layout with
+Release 2.0 kept the function of release 1.3 on a new base layout with
 spare cells and a revision byte set by tie cells. The roll-in put the
 release 1.3 RTL, model, cases and bench into ``rtl/``, ``model/``,
-``tests/`` and ``tb/``, and the testbench lock now holds the bench in that
+``tests/`` and ``tb/``, and the testbench lock then held the bench in that
 rolled-in form. The lock, design and bench checks passed on the first
-landing, 4eb85d9, which is the RTL freeze of release 2.0. The runs above
-are those of release 1.3, and the ``apb`` run reads ID through the
-revision wrapper.
+landing, 4eb85d9, which was the RTL freeze of release 2.0. The runs were
+those of release 1.3, and the ``apb`` run read ID through the revision
+wrapper.
 
-The base is checked as follows:
+The base was checked as follows:
 
 * ``make spare-report`` judges the spare clusters, their ties, gates,
   flops, chains and clock gate, and the distance from every logic cell to a
@@ -158,23 +198,24 @@ The base is checked as follows:
   cut short, and the spare clock gate's enable moved to its tie (147 flop
   faults). *Spare cell clusters* gives the runs.
 * ``make xcheck-routed`` runs the four-state check on the routed netlist.
-  It passes on the base, and fails on the layout netlist of release 1.3,
+  It passed on the base, and failed on the layout netlist of release 1.3,
   whose chains end on flops without reset (``scan_out`` unknown from
   93.31 ns).
-* ``make scan-sim`` shifts through all eight chains of the routed netlist,
-  which hold 8,024 flops with the 150 spare flops, and checks each length.
+* ``make scan-sim`` shifted through all eight chains of the routed netlist,
+  which held 8,024 flops with the 150 spare flops, and checked each length.
 * ``make check-port-record`` holds the port record to the netlists, with
-  the revision cells and the spare clusters. It fails when a revision bit
-  moves and stops on a missing or doubly tied revision cell, as its trial
+  the revision cells and the spare clusters. It failed when a revision bit
+  moved and stopped on a missing or doubly tied revision cell, as its trial
   edits of the routed netlist show (*Port record*, "Spare cells").
-* ``make check-floorplan-1.3`` holds the macro places and orientations to
-  the release 1.3 DEF, which ``make release-1.3`` builds from its commit.
-* Sign-off's frozen check holds the ports, pins, pin order and outline to
+* ``make check-floorplan-1.3`` held the macro places and orientations to
+  the release 1.3 DEF, which ``make release-1.3`` built from its commit.
+  Both targets are in commit 0027dd0 and left main with release 3.0.
+* Sign-off's frozen check held the ports, pins, pin order and outline to
   the same DEF.
 
-A metal-only trial on the routed base checks that a fix in metal can be
-made and judged (*Metal-only trial edits on the release 2.0 base*).
-``make trial-checks`` runs, on each trial edit:
+A metal-only trial on the routed base checked that a fix in metal can be
+made and judged (*Metal-only trial edits on the release 2.0 base*). At
+release 2.0 (ae25f15) ``make trial-checks`` ran, on each trial edit:
 
 * sign-off's frozen check with the base layers kept, DRC and LVS,
 * equivalence of the revision trial with a copy of the RTL whose wrapper
@@ -187,59 +228,112 @@ made and judged (*Metal-only trial edits on the release 2.0 base*).
 Release 2.1
 -----------
 
-Release 2.1 adds a read-and-clear of STATUS counter 0 and reads ID
+Release 2.1 added the read-and-clear of STATUS counter 0 and set ID to
 0x50560102, as a metal change of the release 2.0 layout. As at release 1.3,
-the model, case and bench changes are patches in ``eco/`` that ``make
-patched-clear`` applies with the RTL patch to ``build/clear_eco``, while
-``model/``, ``tests/`` and ``tb/`` stay those of release 2.0.
+the RTL, model, case and bench changes were patches in ``eco/``
+(``clear_*.patch``) that ``make patched-clear`` applied to the copy
+``build/clear_eco``, while ``rtl/``, ``model/``, ``tests/`` and ``tb/``
+stayed those of release 2.0. The reads of counter 0 above and the assertion
+came with it. The release was checked as follows:
 
-The model cannot know counter 0, which is timing. It gives 0 with a full mask
-after a core reset or a read-and-clear, until the next BLOCK with symbols,
-and masks the value otherwise. Bit 2 changes nothing for counters 1 to 3, and
-the encoder writes the read-and-clear as ``status(0, clear=True)``. The cases
-read counter 0 as follows:
-
-========== ===================================================================
-Run        Reads of counter 0
-========== ===================================================================
-workload   a read-and-clear after the last block of the picture, which must
-           give 1 to 6, and a STATUS after it that reads 0
-shortblk   a read-and-clear before any turnaround (0), STATUS of counters 1
-           to 3 with bit 2 set between two reads of counter 0 that must
-           agree, a read-and-clear between Y3 and Cb of one macroblock in
-           mid-traffic, one after the last block, and two segments from a
-           core reset with three blocks of one shape, where the turnaround
-           across a read-and-clear must be two cycles longer than between
-           the adjacent blocks
-stalls     in each of the first two pictures, four read-and-clears between
-           two blocks and eight behind four STATUS results, which
-           ``res_ready`` stalls may hold, none once only ``coef_ready``
-           stalls
-apb        a read-and-clear before the last BITPLANE and one after its
-           FLAGs, so the APB reset alone falls between them; the second
-           reads 0
-resets     a read-and-clear at the start of every segment (0 after a core
-           reset alone or both resets), and after the last block of segments
-           0, 1, 8, 9 and so on, ahead of the reset, with a STATUS after it
-           that reads 0
-========== ===================================================================
-
-The testbench's rules for these reads are given in *Top-level testbench*,
-section "Release 2.1". An assertion in the control unit's RTL holds that a
-count and a clear never fall in one cycle, in every simulation of the
-patched RTL. The release is checked as follows:
-
-* ``make test-model-clear`` runs the model tests on the copy. They failed
+* ``make test-model-clear`` ran the model tests on the copy. They failed
   with a model in which any block left counter 0 known, and with a
   read-and-clear of any counter.
-* ``make bench-clear`` runs the sign-off's function checks on the copy. The
+* ``make bench-clear`` ran the sign-off's function checks on the copy. The
   checks of the reads failed on RTL copies with a clear that also takes
   bit 2 of counters 1 to 3 (shortblk, at reads 286 and 290), a clear that
   never happens (workload, shortblk, apb and resets), a clear that does not
   wait for room in the result queue (both stalls runs, for which the reads
   behind held results were added) and turnarounds counted from 6 (apb,
   edges, escapes, resets and tables).
-* ``make bench-moved-clear`` passes when the patched bench fails on the
-  release 2.0 RTL at exactly the 20 listed expectations.
-* The four-state check also reads counter 0 right after a read-and-clear,
+* ``make bench-moved-clear`` passed when the patched bench failed on the
+  release 2.0 RTL at exactly the 20 expectations listed in
+  ``eco/clear_moved.txt``.
+* The four-state check also read counter 0 right after a read-and-clear,
   which must give 0, and failed on a clear that writes 1.
+
+These targets, the patches and the list left main with release 3.0 (section
+"Release 3.0"). They stay in commit 0027dd0, which rebuilds release 2.1.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps the function of release 2.1 and signs off one new layout
+(``build/puffin_vld/6_final``) at two grades, 83 MHz (12.0 ns) and 75 MHz
+(13.33 ns). The roll-in (cee9cf3) put the release 2.1 RTL, model, cases and
+bench into ``rtl/``, ``model/``, ``tests/`` and ``tb/``. The bench reads
+``tests/cases/`` again and equals the testbench lock, which holds the 2.1
+bench in exactly that form (``tb/puffin_vld_tb.sv`` and
+``tb/puffin_vld_xcheck_tb.sv``). The assertion that a count and a
+read-and-clear never meet is now in ``rtl/puffin_ctl.v`` and runs in every
+RTL simulation.
+
+The window, VLC, bitplane, prediction and inverse-scan units were changed
+for speed (merges b2ee2da, 49059a5 and fd681b2). The RTL freeze of release
+3.0 is fd681b2. No cycle count changed. The locked bench passed unchanged on
+each change, with 49.3 cycles a macroblock and a block turnaround of 1 in
+the workload run (*12.0 ns trial and the speed changes of release 3.0*). The
+old and new RTL of each unit were also compared cycle by cycle in
+simulations that are not kept in the project.
+
+Mutants were drawn on each unit's branch:
+
+============================== =============== ===================================================
+Branch                         Caught          Survivor
+============================== =============== ===================================================
+inverse scan (b2ee2da)         29 of 30,       bit 1 of ``left_words[n]`` stuck at 1 where
+                               20 of 20        ``placed_bank`` is chosen, in unchanged logic. It
+                                               changes only the order of writes.
+prediction (49059a5)           30 of 30,       ``need_b`` stuck at 1. By reasoning it only adds a
+                               19 of 20        lane pass, which was not run.
+window, VLC, bitplane          30 of 30,       an unchanged line, ``blk_first`` in
+(fd681b2)                      19 of 20        ``puffin_vlc.v``
+============================== =============== ===================================================
+
+Two sign-off configurations judge the same layout:
+
+============================== ======== ============================== =================================
+Configuration                  Period   Design description             Constraints
+============================== ======== ============================== =================================
+``signoff/puffin_vld_83.toml`` 12.0 ns  ``designs/puffin_vld_83.json`` ``func_83.sdc``, ``shift_83.sdc``
+``signoff/puffin_vld.toml``    13.33 ns ``design.json``                ``func_75.sdc``, ``shift_75.sdc``
+============================== ======== ============================== =================================
+
+The limits are in ``signoff/puffin_vld_83.limits.toml`` and
+``signoff/puffin_vld.limits.toml``. The ``clk`` period of each design
+description is the period at which the bench runs and the workload's power
+activity is taken, so both run at 12.0 ns in the 83 MHz configuration. Each
+constraint file in ``constraints/`` sets ``sdc_mode`` and ``sdc_grade`` and
+reads ``constraints/puffin_vld.sdc``. ``constraints/flow_75.sdc`` serves
+the IHP synthesis.
+
+``make ci`` runs, in this order:
+
+* ``test-model``,
+* ``ci-place`` (the flow through placement at 12.0 ns, with the floorplan
+  and scan check) and ``synth-ihp``,
+* ``bench``, which runs sign-off's lock, design, bench, coverage and
+  mutants checks on the 12.0 ns configuration and its lock, design and
+  bench checks on the 13.33 ns one,
+* ``bench-ihp``,
+* ``equiv``, the placed netlist against the RTL,
+* ``early`` on both configurations, and ``early-ihp``,
+* ``xcheck``.
+
+``make signoff`` builds the hand-off, the IHP synthesis and the release 2.1
+DEF (``make release-2.1``, from commit 0027dd0, for the frozen checks),
+runs the full sign-off of both configurations, the IHP reference and its
+early run, and then the project's own checks. *Four-state, scan and IHP
+checks*, section "Release 3.0", lists those checks with their bad inputs.
+
+Not checked in release 3.0:
+
+* The cycle-by-cycle comparisons of old and new RTL were not kept and can't
+  be run again. The bench, coverage, mutants and equivalence checks judge
+  the new RTL.
+* No survivor of the branch draws got a test or a proof. The prediction
+  survivor (``need_b``) rests on reasoning alone.
+* At 12.0 ns five ``clk`` periods equal three ``pclk`` periods, so a bench
+  run meets the ``pclk`` edges at only three ``clk`` phases, set by its
+  seed. The drift through every phase (*Top-level testbench*, section
+  "Structure") holds at 13.33 ns only.

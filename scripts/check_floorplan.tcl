@@ -116,7 +116,7 @@ dict for {bottom boxes} $rows {
 }
 result "macro places" $problems
 
-# MACROS OF RELEASE 1.3
+# MACROS OF THE REFERENCE
 # A release that is a drop-in for an earlier one keeps every macro's place
 # and orientation from the earlier final DEF, where one is given.
 if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
