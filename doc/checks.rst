@@ -238,12 +238,14 @@ Target                  Run by       Checks                                     
 ``equiv``               CI           placed netlist against the RTL               a ``nand2_1`` made a ``nor2_1``
                                                                                   (*Equivalence of the placed netlist*)
 ``xcheck``              CI, sign-off four-state, RTL and synthesis                failure trials above
-``check-floorplan-2.1`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; the
-                                     macros of the release 2.1 DEF                comparison with the reference has no recorded
-                                                                                  run on a bad input
+``check-floorplan-2.1`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; a
+                                     macros of the release 2.1 DEF                copy of the 2.1 DEF with ``u_pred.u_mem_top.
+                                                                                  u_sram0`` 0.46 um east (FAIL on that macro)
 ``check-views``         sign-off     ten hand-off views (``func_83``,             damaged views of the one-grade form at
-                                     ``func_75``, ``shift_83``, ``shift_75``)     e120d87 (*Checks on damaged inputs*); the
-                                     against the block's timing                   ten-view list has not run on a bad input
+                                     ``func_75``, ``shift_83``, ``shift_75``)     e120d87 (*Checks on damaged inputs*); a copy
+                                     against the block's timing                   of the 3.0 views with one setup table of
+                                                                                  ``func_83`` at ss 0.2 ns low (FAIL, setup
+                                                                                  -198.4 ps at ``bs_valid``)
 ``check-port-record``   sign-off     committed port record against the netlists   an edited list, a moved clock pin, a missing
                                                                                   netlist, an unknown cell (*Checks on damaged
                                                                                   inputs*)
@@ -285,6 +287,5 @@ Not checked at release 3.0:
 * The four-state check and the IHP comparison run at 13.33 ns and zero
   delay only. Neither sees the 12.0 ns grade, which sign-off's timing
   covers.
-* The floorplan check's comparison with a reference DEF (added for release
-  2.0) and the ten-view list of the view check (release 3.0) have never run
-  on a bad input, since no damaged copy was made for them.
+* The damaged inputs of ``check-floorplan-2.1`` and ``check-views`` were
+  run by hand on the layout of 1c9e221 and are not make targets.
