@@ -1,20 +1,30 @@
-# Puffin-VLD on sky130hd: a metal-only trial edit on the routed base, judged
-# by frozen, drc and lvs alone. It is no release.
+# Puffin-VLD on sky130hd: a metal-only trial edit on the routed base at the
+# 75 MHz grade. It is no release.
 include = ["signoff/puffin_vld.limits.toml", "signoff/puffin_vld_common.toml"]
 design = "design.json"
 
-# The base's layout folder of make, the trial folder, and the edit. Another
-# edit is judged with -D edit=spare_pair.
+# The copy of the base with its views, the trial folder, the edit and its
+# final stage. The base itself is judged with -D edit=base -D final=6_final.
 [vars]
-layout = "build/puffin_vld"
+layout = "build/puffin_vld_trial/base"
 trial = "build/puffin_vld_trial"
-edit = "revision"
-start = "build/puffin_vld/6_final.def"
+edit = "spare_flop"
+final = "trial"
+start = "build/puffin_vld_trial/base/6_final.def"
 
 [files]
 synth = "$layout/1_synth.v"
-def = "$trial/$edit/trial.def"
-gds = "$trial/$edit/trial.gds"
+def = "$trial/$edit/$final.def"
+gds = "$trial/$edit/$final.gds"
+
+# Modes at this grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func_75.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_75.sdc"]
 
 [frozen]
 start = "$start"

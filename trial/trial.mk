@@ -2,18 +2,18 @@
 # Scripted edits on the routed base outside the release sign-off. Every cell
 # and every other net's wires are held, and only the edited nets are routed
 # again, in a scratch session whose wiring of those nets is spliced into the
-# base DEF. TRIAL_BASE=build/ref13 TRIAL=build/trial_dev runs the surrogate
-# on the copy of release 1.3, whose 6_final stage has no revision cells.
+# base DEF. TRIAL_BASE names a folder with the routed base under its 6_final
+# names, its views, the hints of its synthesis and its spare plan.
 TRIAL        ?= build/puffin_vld_trial
 TRIAL_BASE   ?= $(SKY)
 TRIAL_JOBS   ?= 4
 TRIAL_COPY    = $(TRIAL)/base
 TRIAL_START   = $(TRIAL_COPY)/6_final.def
 TRIAL_VIEWS   = $(TRIAL_COPY)/views
-TRIAL_ENV     = TRIAL_BASE=$(TRIAL_START) TRIAL_VIEWS=$(TRIAL_VIEWS) \
+TRIAL_ENV     = TRIAL_BASE=$(TRIAL_START) TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_SPARES=$(TRIAL_COPY)/spares.txt \
                 METAL_BASE=$(TRIAL_START) METAL_VIEWS=$(TRIAL_VIEWS) METAL_RECTS=$(TRIAL_COPY)/rects.txt
 TRIAL_LEFS    = $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(TRIAL_VIEWS)/$(sram).lef)
-TRIAL_FILES   = 6_final.def 6_final.v 6_final.sdc 6_final_slow.spef 6_final_fast.spef
+TRIAL_FILES   = 6_final.def 6_final.v 6_final.sdc 6_final_slow.spef 6_final_fast.spef spares.txt
 
 # BASE COPY
 # The trial reads a copy of the base in its own folder. The base is named by
@@ -28,21 +28,7 @@ $(TRIAL_COPY)/done: $(TRIAL)/base.sum eco/def_rects.py
 	python3 eco/def_rects.py $(TRIAL_START) -o $(TRIAL_COPY)/rects.txt
 	touch $@
 
-$(TRIAL_COPY)/spares.txt: $(TRIAL_COPY)/done
-	cp $(TRIAL_BASE)/spares.txt $@
-
-# CELL AND MEMORY MODELS
-# As in the project's own checks, with the SRAM models kept quiet.
-TRIAL_SRAM_MODELS := $(foreach sram,$(SKY_SRAMS),$(TRIAL)/models/$(sram).v)
-TRIAL_MODELS := $(TRIAL_SRAM_MODELS) \
-    $(SKY_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
-    $(SKY_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-
-$(TRIAL)/models/%.v: $(SKY_KIT)/sky130_sram_macros/verilog/%.v
-	@mkdir -p $(@D)
-	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
-
-.PHONY: trial-revision trial-spare-pair trial-surrogate trial-checks trial-id-base trial-id-rtl
+.PHONY: trial-spare-flop trial-checks
 
 # EDIT, ROUTE AND SPLICE
 # $(1): edit, $(2): its edit file.
@@ -77,120 +63,126 @@ $(TRIAL)/$(1)/moved.txt: $(TRIAL)/$(1)/trial.def eco/def_diff.py eco/def_text.py
 $(TRIAL)/$(1)/done: $(TRIAL)/$(1)/trial.gds $(TRIAL)/$(1)/trial.v $(TRIAL)/$(1)/moved.txt
 	touch $$@
 
-# FROZEN, DRC AND LVS
+# SIGN-OFF
+# Frozen against the base DEF, the decks, and the clock, electrical and
+# slack checks at the 75 MHz grade.
 .PHONY: trial-signoff-$(1)
 trial-signoff-$(1): $(TRIAL)/$(1)/done
-	signoff run signoff/puffin_vld_trial.toml --only frozen,drc,lvs -j $(TRIAL_JOBS) \
+	signoff run signoff/puffin_vld_trial.toml --only frozen,drc,lvs,clocks,electrical,slack -j $(TRIAL_JOBS) \
 	    -D layout=$(TRIAL_COPY) -D trial=$(TRIAL) -D edit=$(1) -D start=$(TRIAL_START) --out $(TRIAL)/$(1)/signoff
 endef
 
-$(eval $(call trial_edit,revision,trial/revision.tcl))
-$(eval $(call trial_edit,spare_pair,$(TRIAL)/spare_pair/edit.tcl))
-$(eval $(call trial_edit,surrogate,trial/surrogate.tcl))
+$(eval $(call trial_edit,spare_flop,trial/spare_flop.tcl))
 
-trial-revision: $(TRIAL)/revision/done
-trial-spare-pair: $(TRIAL)/spare_pair/done
-trial-surrogate: $(TRIAL)/surrogate/done
+trial-spare-flop: $(TRIAL)/spare_flop/done $(TRIAL)/spare_flop/check_flop.txt
 
-# SPARE INVERTER PAIR
-# A data net with slack to spare, whose driver and load sit beside one
-# cluster of spare cells, gets two of the cluster's inverters in series.
-$(TRIAL)/spare_pair/candidates.txt: $(TRIAL_COPY)/spares.txt trial/spare_pair.py eco/def_text.py
-	@mkdir -p $(@D)
-	python3 trial/spare_pair.py candidates --def $(TRIAL_START) --spares $(TRIAL_COPY)/spares.txt -o $@
+# SPARE FLOP ON THE CLK TREE
+# The edit takes the complete clk spare flop nearest to the control unit and
+# moves its CLK pin from the spare tree to the nearest leaf of the
+# free-running clk tree. The check reads the trial's netlist against the
+# base netlist.
+TRIAL_FLOP := $(TRIAL)/spare_flop
+FLOP_CHECK  = python3 trial/check_flop.py --base $(TRIAL_COPY)/6_final.v --record $(TRIAL_FLOP)/spare_flop.txt \
+              --plan $(TRIAL_COPY)/spares.txt
 
-$(TRIAL)/spare_pair/slack.txt: $(TRIAL)/spare_pair/candidates.txt trial/trial_slack.tcl eco/open_def.tcl
-	$(TRIAL_ENV) TRIAL_OUT=$(TRIAL)/spare_pair TRIAL_SPEF=$(TRIAL_COPY)/6_final \
-	    $(call check_layout,trial/trial_slack.tcl,$(TRIAL)/spare_pair/slack.log)
-
-$(TRIAL)/spare_pair/edit.tcl: $(TRIAL)/spare_pair/slack.txt trial/spare_pair.py
-	python3 trial/spare_pair.py pick --candidates $(TRIAL)/spare_pair/candidates.txt \
-	    --slack $< -o $@
+$(TRIAL_FLOP)/check_flop.txt: $(TRIAL_FLOP)/done trial/check_flop.py
+	$(FLOP_CHECK) --netlist $(TRIAL_FLOP)/trial.v > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
 	cat $@
 
-# RTL WITH REVISION 0x03
-# A copy of rtl/ in which bit 1 takes its tie cell's HI pin. The sed must
-# change exactly that one line.
-TRIAL_RTL       := $(TRIAL)/rtl_revision
-TRIAL_RTL_LISTS := $(TRIAL_RTL)/rtl/common.f $(TRIAL_RTL)/rtl/sky130/kit.f
-
-$(TRIAL_RTL)/done: $(shell find rtl -type f | sort)
-	rm -rf $(TRIAL_RTL) && mkdir -p $(TRIAL_RTL)
-	cp -r rtl $(TRIAL_RTL)/
-	sed -i -e 's/u_bit1 (\.HI (), \.LO (revision\[1\]));/u_bit1 (.HI (revision[1]), .LO ());/' \
-	    -e 's/The byte reads 0x01\./The byte reads 0x03./' $(TRIAL_RTL)/rtl/sky130/puffin_revision.v
-	test "$$(diff rtl/sky130/puffin_revision.v $(TRIAL_RTL)/rtl/sky130/puffin_revision.v | grep -c '^>')" = 2
-	grep -q 'u_bit1 (.HI (revision\[1\]), .LO ());' $(TRIAL_RTL)/rtl/sky130/puffin_revision.v
-	for list in rtl/common.f rtl/sky130/kit.f; do \
-	    sed 's|^rtl/|$(TRIAL_RTL)/rtl/|' $$list > $(TRIAL_RTL)/$$list || exit 1; \
-	done
-	touch $@
-
-# SYNTHESIS OF THE COPY
-# The checker follows a synthesis of the RTL it is given. With the hints of
-# the base synthesis it found no proof in 2,381 s, so the copy is
-# synthesized with the flow's settings for hints of its own.
-TRIAL_RTL_SYNTH := $(TRIAL)/rtl_revision_synth
-
-$(TRIAL_RTL_SYNTH)/1_synth.v: $(TRIAL_RTL)/done $(SDC) tools/synth.tcl tools/tools.mk
-	@mkdir -p $(TRIAL_RTL_SYNTH)
-	$(call synthesize,$(TRIAL_RTL_SYNTH),$(subst SYNTH_FILELISTS='$(SKY_LISTS)',SYNTH_FILELISTS='$(TRIAL_RTL_LISTS)',$(SKY_SYNTH)))
-
 # EQUIVALENCE
-# The revision trial against the copy with 0x03, the spare pair against
-# rtl/ as it is.
-.PHONY: trial-equiv-revision trial-equiv-spare-pair trial-equiv-surrogate
-trial-equiv-revision trial-equiv-spare-pair trial-equiv-surrogate: EQUIV_THREADS = $(TRIAL_JOBS)
+# Against rtl/ as it is, with the hints of the base synthesis. A base of
+# another release is proved against that release's RTL (TRIAL_RTL_LISTS).
+TRIAL_RTL_LISTS ?= $(SKY_LISTS)
 
-trial-equiv-revision: $(TRIAL)/revision/done $(TRIAL_RTL_SYNTH)/1_synth.v
-	$(call equivalence,$(realpath build)/$(patsubst build/%,%,$(TRIAL))/revision/equiv,$(TOP),$(TRIAL)/revision/trial.v,$(TRIAL_RTL_LISTS),$(SKY_LIBS),$(TRIAL_RTL_SYNTH)/hints)
+.PHONY: trial-equiv-spare-flop
+trial-equiv-spare-flop trial-equiv-flop-against: EQUIV_THREADS = $(TRIAL_JOBS)
+trial-equiv-spare-flop: $(TRIAL_FLOP)/done
+	$(call equivalence,$(realpath build)/$(patsubst build/%,%,$(TRIAL_FLOP))/equiv,$(TOP),$(TRIAL_FLOP)/trial.v,$(TRIAL_RTL_LISTS),$(SKY_LIBS),$(TRIAL_COPY)/hints)
 
-# The same trial netlist against rtl/ as it is must differ, at ID bit 1.
-.PHONY: trial-equiv-revision-released
-trial-equiv-revision-released: EQUIV_THREADS = $(TRIAL_JOBS)
-trial-equiv-revision-released: $(TRIAL)/revision/done $(SKY)/1_synth.v
-	if $(MAKE) --no-print-directory trial-equiv-revision-against > $(TRIAL)/equiv_revision_released.log 2>&1; then \
-	    echo "the revision trial passed against the released RTL"; exit 1; fi
-	grep -E 'Verdict|differ' $(TRIAL)/equiv_revision_released.log | head -5
+# SCAN SHIFT
+# The project's shift simulation on the trial's netlist, in a folder of its
+# own.
+.PHONY: trial-scan-spare-flop
+trial-scan-spare-flop: $(TRIAL_FLOP)/done
+	$(MAKE) --no-print-directory scan-sim CHECKS=$(TRIAL_FLOP)/checks CHECK_PLACED=$(TRIAL_FLOP)/trial.v
 
-.PHONY: trial-equiv-revision-against
-trial-equiv-revision-against:
-	$(call equivalence,$(realpath build)/$(patsubst build/%,%,$(TRIAL))/revision/equiv_released,$(TOP),$(TRIAL)/revision/trial.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/hints)
+# CLOCK POWER
+# Sign-off's power check on the base and on the trial at each grade, each
+# run in a folder of its own. The base is judged as the edit named base,
+# whose final stage is 6_final.
+TRIAL_POWER := $(TRIAL)/power
+trial_config_75 := signoff/puffin_vld_trial.toml
+trial_config_83 := signoff/puffin_vld_83_trial.toml
 
-TRIAL_SPARE_LISTS ?= $(SKY_LISTS)
-trial-equiv-spare-pair: $(TRIAL)/spare_pair/done
-	$(call equivalence,$(realpath build)/$(patsubst build/%,%,$(TRIAL))/spare_pair/equiv,$(TOP),$(TRIAL)/spare_pair/trial.v,$(TRIAL_SPARE_LISTS),$(SKY_LIBS),$(TRIAL_COPY)/hints)
+# $(1): base or the edit, $(2): grade.
+define trial_power
+$(TRIAL_POWER)/$(1)_$(2)/report.json: $(if $(filter base,$(1)),$(TRIAL_COPY)/done,$(TRIAL)/$(1)/done) $(trial_config_$(2))
+	signoff run $(trial_config_$(2)) --only power -j $(TRIAL_JOBS) -D layout=$(TRIAL_COPY) -D trial=$(TRIAL) \
+	    -D edit=$(1) -D final=$(if $(filter base,$(1)),6_final,trial) -D start=$(TRIAL_START) \
+	    --out $(TRIAL_POWER)/$(1)_$(2) || { rm -f $$@; exit 1; }
+endef
 
-TRIAL_SURROGATE_LISTS ?= $(SKY_LISTS)
-trial-equiv-surrogate: $(TRIAL)/surrogate/done
-	$(call equivalence,$(realpath build)/$(patsubst build/%,%,$(TRIAL))/surrogate/equiv,$(TOP),$(TRIAL)/surrogate/trial.v,$(TRIAL_SURROGATE_LISTS),$(SKY_LIBS),$(TRIAL_COPY)/hints)
+$(foreach grade,75 83,$(foreach layout,base spare_flop,$(eval $(call trial_power,$(layout),$(grade)))))
 
-# ID READ
-# The bench reads ID after reset and expects 0x50560103. On the base netlist
-# it must fail, and it must say what it read.
-.PHONY: trial-id-revision
-trial-id-revision: $(TRIAL)/revision/done $(TRIAL_SRAM_MODELS)
-	$(call check_list,$(TRIAL)/id_read/revision.f,trial/id_read_tb.sv $(TRIAL)/revision/trial.v,,$(TRIAL_MODELS))
-	$(call check_sim,id_read_tb,$(TRIAL)/id_read/revision.f,$(TRIAL_JOBS)) > $(TRIAL)/id_read/revision.log 2>&1 \
-	    || { tail -20 $(TRIAL)/id_read/revision.log; exit 1; }
-	grep 'ID reads' $(TRIAL)/id_read/revision.log
+.PHONY: trial-power-spare-flop
+trial-power-spare-flop: trial/power_table.py
+	$(MAKE) --no-print-directory $(TRIAL_POWER)/base_75/report.json
+	$(MAKE) --no-print-directory $(TRIAL_POWER)/spare_flop_75/report.json
+	$(MAKE) --no-print-directory $(TRIAL_POWER)/base_83/report.json
+	$(MAKE) --no-print-directory $(TRIAL_POWER)/spare_flop_83/report.json
+	python3 trial/power_table.py --record $(TRIAL_FLOP)/spare_flop.txt \
+	    $(foreach grade,75 83,--runs $(TRIAL_POWER)/base_$(grade) $(TRIAL_POWER)/spare_flop_$(grade)) \
+	    > $(TRIAL_POWER)/clock_power.txt || { cat $(TRIAL_POWER)/clock_power.txt; exit 1; }
+	cat $(TRIAL_POWER)/clock_power.txt
 
-trial-id-base: $(TRIAL_COPY)/done $(TRIAL_SRAM_MODELS)
-	$(call check_list,$(TRIAL)/id_read/base.f,trial/id_read_tb.sv $(TRIAL_COPY)/6_final.v,,$(TRIAL_MODELS))
-	if $(call check_sim,id_read_tb,$(TRIAL)/id_read/base.f,$(TRIAL_JOBS)) > $(TRIAL)/id_read/base.log 2>&1; then \
-	    echo "the ID bench passed on the base netlist"; exit 1; fi
-	grep 'ID reads .* expected 50560103' $(TRIAL)/id_read/base.log
+# BAD INPUTS
+# Each must be refused: the base netlist and three moved pins by the flop
+# check, the flop on pclk by the shift simulation, and a gated control unit
+# register on the clk leaf by the equivalence checker.
+TRIAL_BAD := $(TRIAL)/bad
 
-trial-id-rtl: $(TRIAL_RTL)/done $(TRIAL_SRAM_MODELS)
-	$(call check_list,$(TRIAL)/id_read/rtl.f,trial/id_read_tb.sv,$(TRIAL_RTL_LISTS),$(TRIAL_MODELS))
-	$(call check_sim,id_read_tb,$(TRIAL)/id_read/rtl.f,$(TRIAL_JOBS)) > $(TRIAL)/id_read/rtl.log 2>&1 \
-	    || { tail -20 $(TRIAL)/id_read/rtl.log; exit 1; }
-	grep 'ID reads' $(TRIAL)/id_read/rtl.log
+$(TRIAL_BAD)/%.v: $(TRIAL_FLOP)/done trial/bad_netlist.py
+	@mkdir -p $(@D)
+	python3 trial/bad_netlist.py $* --netlist $(TRIAL_FLOP)/trial.v --record $(TRIAL_FLOP)/spare_flop.txt -o $@
+
+.PHONY: trial-bad-spare-flop trial-bad-equiv-spare-flop trial-bad-power-spare-flop trial-equiv-flop-against
+trial-bad-spare-flop: $(TRIAL_FLOP)/done $(foreach case,gated pclk gate_open,$(TRIAL_BAD)/$(case).v)
+	for case in base:$(TRIAL_COPY)/6_final.v:'which the clk tree does not reach' \
+	            gated:$(TRIAL_BAD)/gated.v:'which the clk tree does not reach' \
+	            pclk:$(TRIAL_BAD)/pclk.v:'which the clk tree does not reach' \
+	            gate_open:$(TRIAL_BAD)/gate_open.v:'clk_spare_gate/GATE is on'; do \
+	    name=$${case%%:*}; rest=$${case#*:}; netlist=$${rest%%:*}; line=$${rest#*:}; \
+	    if $(FLOP_CHECK) --netlist $$netlist > $(TRIAL_BAD)/$$name.txt; then \
+	        echo "$$name: the flop check passed"; exit 1; fi; \
+	    grep -qF -- "$$line" $(TRIAL_BAD)/$$name.txt || { cat $(TRIAL_BAD)/$$name.txt; exit 1; }; \
+	    echo "$$name: $$(grep -F -m 1 -- "$$line" $(TRIAL_BAD)/$$name.txt)"; \
+	done
+	if $(MAKE) --no-print-directory scan-sim CHECKS=$(TRIAL_BAD)/scan CHECK_PLACED=$(TRIAL_BAD)/pclk.v \
+	    > $(TRIAL_BAD)/scan_pclk.log 2>&1; then echo "pclk: the shift simulation passed"; exit 1; fi
+	grep -m 1 'is clocked from pclk, not clk' $(TRIAL_BAD)/scan_pclk.log
+
+trial-bad-equiv-spare-flop: $(TRIAL_BAD)/design_flop.v
+	if $(MAKE) --no-print-directory trial-equiv-flop-against TRIAL_AGAINST=$< > $(TRIAL_BAD)/equiv_design_flop.log 2>&1; then \
+	    echo "design_flop: the equivalence passed"; exit 1; fi
+	grep -E 'Verdict: NOT-EQUIVALENT|Found difference' $(TRIAL_BAD)/equiv_design_flop.log
+
+# The power table must refuse the trial's layout sign-off, which has no
+# power check.
+trial-bad-power-spare-flop: trial/power_table.py
+	@mkdir -p $(TRIAL_BAD)
+	if python3 trial/power_table.py --record $(TRIAL_FLOP)/spare_flop.txt \
+	    --runs $(TRIAL_POWER)/base_75 $(TRIAL_FLOP)/signoff > $(TRIAL_BAD)/power.txt; then \
+	    echo "power: the table passed"; exit 1; fi
+	grep 'signoff/report.json: no power check' $(TRIAL_BAD)/power.txt
+
+trial-equiv-flop-against:
+	$(call equivalence,$(realpath build)/$(patsubst build/%,%,$(TRIAL_BAD))/equiv,$(TOP),$(TRIAL_AGAINST),$(TRIAL_RTL_LISTS),$(SKY_LIBS),$(TRIAL_COPY)/hints)
 
 # ALL CHECKS
 # One sign-off run at a time, since drc takes most of the machine.
-trial-checks: trial-revision trial-spare-pair
-	$(MAKE) trial-signoff-revision
-	$(MAKE) trial-signoff-spare_pair
-	$(MAKE) trial-equiv-revision trial-equiv-spare-pair trial-equiv-revision-released
-	$(MAKE) trial-id-rtl trial-id-revision trial-id-base
+trial-checks: trial-spare-flop
+	$(MAKE) trial-signoff-spare_flop
+	$(MAKE) trial-power-spare-flop
+	$(MAKE) trial-equiv-spare-flop trial-scan-spare-flop
+	$(MAKE) trial-bad-spare-flop trial-bad-equiv-spare-flop trial-bad-power-spare-flop
