@@ -1111,6 +1111,48 @@ How sign-off stops it was not examined, and a larger ``patience``, which
 stretches every time-out of sign-off, was not tried. The count of a run
 follows from whether that step finished, not from the netlist.
 
+Release 3.0
+-----------
+
+Release 3.0 is one layout for two grades. It is built, repaired and judged at
+12.0 ns in both modes, from the constraints of the 83 MHz grade
+(``constraints/func_83.sdc`` and ``shift_83.sdc`` for sign-off, and the
+layout's own ``constraints/puffin_vld.sdc``, whose grade is 83 unless a file
+sets it), and the same routed database is signed off at 13.33 ns as well.
+The views are written at both grades.
+
+The speed decisions were made on a 12.0 ns trial of the rolled-in RTL taken
+through the clock tree and its repair, at ss with scan flops, clock gates, 5%
+OCV, the setup uncertainty and the repair margins of release 1.3, reading
+every unit's worst endpoint, every clock gate enable and every SRAM input
+group (``make speed-paths``). The run record *12.0 ns trial and the speed
+changes of release 3.0* gives the paths and the figures before and after.
+In short:
+
+* The layout's SDC gave ``scan_en`` 40% of the period outside, as in the
+  functional mode. At 12.0 ns its enable tree of 8,000 scan inputs could not
+  meet that and stopped repair short of everything else, so the layout now
+  bounds it by the 24 ns that the shift mode leaves it. With that alone the
+  trial came within 5 ps of the period after the tree.
+* The FIFO write path (the word counts of both forms side by side, one-hot
+  word selects), the prediction scaler (factors formed once from registered
+  slot copies, radix-4 lane digits, results on clock gates per chunk) and
+  the window, VLC and bitplane units (a byte and bit select shifter, flat
+  prefix ORs for the table outputs, local copies of the bitplane limits)
+  took every unit to at least +0.46 ns after the tree, and the slot-word
+  gate enables to at least +0.80 ns.
+* Setup repair is back at 0.3 ns at placement and on the tree, the margins of
+  release 1.3 (section *Repair and margins*).
+* The ``clk`` target is met on the extracted tree in the ECO stage (section
+  *Clock tree*), since the tree estimates moved by up to 0.34 ns from one
+  build to the next at 12.0 ns.
+* The flow holds SRAM inputs to 0.4 ns of slew.
+
+The cells that the grade costs are tabled by unit and by cause in the run
+record *Placed cells by unit and cause against the release 2.0 base*,
+against the release 2.0 base built again with the 1.3 margins (``make
+cell-reference``, 48,637 placed cells with its spares).
+
 Read-and-clear ECO
 ------------------
 

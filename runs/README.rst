@@ -12,6 +12,11 @@ WNS, TNS and hold are in ns, the area (cells, taps and macros) in um2.
   extraction, with propagated clocks: setup at ss_100C_1v60 and hold at
   ff_n40C_1v95. The overflow is the global route's, in tracks over the
   adjusted capacity, and DRC counts the markers of the kit's KLayout deck.
+* Tree rows (release 3.0) time ss_100C_1v60 after the clock tree and its
+  repair, with propagated clocks on placement estimates, in the flow's own
+  report (flow SDC, ``scan_en`` free).
+* From release 3.0 the routed rows give the 12.0 ns figures unless the run
+  names 75 MHz.
 
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 Run                         RTL      Flow     Stage  Cells  WNS    TNS   Hold  Overflow DRC  Area (util.)
@@ -43,9 +48,30 @@ release 2.0 sign-off, PASS  4eb85d9  7f93182  routed 36,332 0.533  0     0.074 1
 release 2.0, PASS           4eb85d9  ae25f15  routed 36,332 0.533  0     0.074 1        0    2,607,245 (47.9%)
 release 2.1 sign-off, PASS  4eb85d9+ 6703679  routed 36,472 0.532  0     0.074 0        0    2,607,245 (47.9%)
 release 2.1, PASS           4eb85d9+ 0027dd0  routed 36,472 0.532  0     0.074 0        0    2,607,245 (47.9%)
+12.0 ns trial, first        cee9cf3  cee9cf3  tree   37,702 -0.761 -2314 0.318 n/r      --   2,623,890 (48.2%)
+12.0 ns trial, scan_en      cee9cf3  e0bbef4  tree   37,834 -0.005 -0.01 0.357 n/r      --   2,625,575 (48.2%)
+12.0 ns trial, routed       cee9cf3  e0bbef4  routed 37,834 0.104  0     0.049 n/r      --   2,626,939 (48.2%)
+aim and hold margin         cee9cf3  fcc4855  routed 37,834 0.211  0     0.112 n/r      --   2,631,340 (48.3%)
+FIFO and prediction speed   49059a5  182561b  routed 37,335 0.653  0     0.102 n/r      --   2,637,367 (48.4%)
+speed RTL, whole sign-off   fd681b2  95da777  routed 36,882 0.973  0     0.114 1        0    2,625,461 (48.2%)
+release 3.0 sign-off, PASS  fd681b2  1c9e221  routed 36,882 0.958  0     0.104 1        0    2,618,950 (48.1%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last two rows are the present flow, release 2.1, the read-and-clear ECO
+The rows from "12.0 ns trial, first" on are release 3.0, the new base of
+both grades (``speed_trial.rst``, ``cell_table.rst``, ``release_3_0.rst``).
+The two trial rows are the 12.0 ns trial of the rolled-in RTL before and
+after the layout's SDC gave ``scan_en`` the room of the shift mode, read in
+the flow's report after the tree. The next three routed rows are partial
+sign-off runs (slack, clocks, and placement and power in the first) on the
+rolled-in RTL and on the RTL with the FIFO and prediction changes. The whole
+sign-off of the speed RTL at 95da777 failed only the goals of the ``clk``
+windows (3.544 and 1.334 ns, under both), which the insertion target on the
+extracted tree then met. The release 3.0 rows are ``make signoff`` from a
+clean checkout of 1c9e221 and the release runs on its build. Cells are those
+of synthesis. The trials' cells are the flow's synthesis counts and the
+routed rows' the sign-off's.
+
+The two rows of release 2.1 are the read-and-clear ECO
 in metal on the release 2.0 layout (``clear_eco.rst``, ``release_2_1.rst``),
 with the RTL of 4eb85d9 and ``eco/clear_rtl.patch`` (4eb85d9+) and the cells
 of the patched synthesis. The first is ``make signoff`` from a clean
@@ -141,7 +167,12 @@ Records
 * ``clear_eco.rst``, ``spare_used.rst``, ``release_2_1.rst``: the release
   2.1 ECO (the change on paper, the stage and its run, the spare report with
   the used spares, the release runs).
+* ``speed_trial.rst``, ``cell_table.rst``, ``spare_flop_trial.rst``,
+  ``release_3_0.rst``: the release 3.0 base (the 12.0 ns trial and the speed
+  changes, the cells by unit and cause, the spare flop trial and the release
+  runs).
 * ``signoff.csv``: the sign-off figures that the record check compares,
-  written by the release 2.0 sign-off (``puffin_vld``), and by the release
-  1.3 and 1.2 sign-offs (``puffin_vld_flag_eco``, ``puffin_vld_pclk_eco``),
-  whose configurations are in their commits.
+  written by the release 3.0 sign-off (``puffin_vld_83`` and, on the same
+  name as release 2.0, ``puffin_vld``), and by the release 2.1, 1.3 and 1.2
+  sign-offs (``puffin_vld_clear_eco``, ``puffin_vld_flag_eco``,
+  ``puffin_vld_pclk_eco``), whose configurations are in their commits.
