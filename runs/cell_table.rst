@@ -1,0 +1,191 @@
+Placed cells by unit and cause against the release 2.0 base
+============================================================
+
+Release 3.0 signs off at 12.0 ns and 13.33 ns on one layout, with a goal of
+54,000 placed cells, spares included. We table what the faster grade costs
+against the release 2.0 base built again with the repair margins of release
+1.3, by unit and by cause. ``make cell-table`` reads every stage database of
+a layout folder (``CELL_TABLE_FROM``, by default ``build/puffin_vld``) and of
+the reference up to ``CELL_TABLE_STAGE`` (by default ``6_final``), dumps each
+with ``scripts/cell_table.tcl`` into ``build/cells/table/`` and writes the
+tables with ``scripts/cell_table.py``. It never builds a database. The
+reference comes from ``make cell-reference``. All figures below were made
+with ``PNR_THREADS=4 SYNTH_THREADS=4``.
+
+Reference build
+---------------
+
+``make cell-reference`` extracts commit ae25f15 (release 2.0) into
+``build/cells_ref20/source`` and builds ``6_final`` there with that commit's
+own Makefile, so the main build folder is never touched. Before the build,
+sed sets ``place_setup_margin`` from 0.1 to 0.3 ns and ``tree_setup_margin``
+from 0 to 0.3 ns in the copy's ``flow/config.tcl``. The target then compares
+the copy with its commit and stops unless exactly these two lines differ.
+The build took under five minutes.
+
+=============================== ========= ============== ===========
+Figure at ``6_final``           This run  Earlier figure Difference
+=============================== ========= ============== ===========
+Placed cells without spares     46,546    47,191         -645
+Spare clusters                  1,918     1,918          0
+Spare clock tree and gate       173       not counted
+Placed cells with spares        48,637    49,109         -472
+Clusters alone added to 46,546  48,464    49,109         -645
+=============================== ========= ============== ===========
+
+The earlier figures come from *Spare cell clusters*, section *Integration on
+the 2.0 base*. The 47,191 run had no spare stage, and 49,109 is 47,191 plus
+the 1,918 cluster cells. Its placement is the same as ours: both hold
+45,181 cells after detailed placement and 46,616 after the tree. The two
+runs part at the repair behind the tree, which in the 2.0 flow runs after
+the spares are in:
+
+* Without spares, the tree repair added 527 cells (46,616 to 47,143),
+  set off by one endpoint at +0.286 ns.
+* With spares, its worst endpoints were the scan enable pins of spare
+  flops (``spare_9_flop_0/SCE`` at -0.181 ns against the margin). The
+  repair removed 1,630 buffers and inserted 1,482, and the stage ended 91
+  cells lighter (48,707 to 48,616).
+
+Routing and the ECO then added 21 cells, against 48 in the earlier run.
+The 618 cells at the tree repair and the 27 after it make up the 645. The
+reference's final stage summary reads setup +0.415 ns at ss and hold
++0.090 ns at ff on the flow's extraction.
+
+How cells are counted
+---------------------
+
+Taps, fill and the SRAMs are left out, and neither layout holds a decap
+cell. Every other cell of the tabled stage gets a kind from the cell
+breakdown (``flow/cell_breakdown.py``, imported) and a cause from its kind:
+
+============= ===============================================================
+Cause         Kinds
+============= ===============================================================
+synthesis     logic from synthesis, flip-flops, scan flip-flops, clock gates,
+              tie cells
+setup repair  logic rebuilt by setup repair, setup repair buffers, electrical
+              repair buffers
+hold repair   hold buffers
+clock tree    clock tree buffers, and the ``pclk_tree_*`` cells
+spares        ``spare_*``, the spare clock tree and ``clk_spare_gate``
+other         port buffers, scan-out buffers, antenna diodes, antenna loads
+              and repeaters
+============= ===============================================================
+
+The cell breakdown has no kind for the spares or for the ``pclk`` tree,
+which the clock tree stage builds by name, so the table script sorts those
+two out by name first. Any other cell without a kind stops the script.
+
+A synthesis cell carries its unit in its name (``u_pred._12345_``), and a
+synthesis cell without a unit prefix belongs to the top level, the reset
+synchronizers included. A cell that the layout added takes the unit that
+most of its loads belong to, followed through other added cells. A tie is
+settled by the unit of its drivers. A cell whose loads reach no unit (an
+output port buffer, an antenna diode) takes the unit of its drivers in the
+same way. Ports count for no unit. The spares form a row of their own, and
+repair buffers whose loads are spare flops (the scan enable and scan-in
+nets of the spares) fall into that row by the same rule.
+
+The netlist column counts the cells of the floorplan database, which is the
+synthesized netlist. It stays out of the total. The synthesis column is what
+is left of it at the tabled stage, so the difference between the two is
+logic that repair took out or rebuilt.
+
+Release 3.0
+-----------
+
+The tables are from ``make cell-table`` in the release 3.0 sign-off (``make
+signoff`` from a clean checkout of 1c9e221), on ``6_final`` of the release
+layout, which was synthesized and laid out at 12.0 ns. The reference was
+synthesized at 13.33 ns.
+
+Release 3.0, ``build/puffin_vld/6_final.odb``, 48,817 placed cells, 46,726
+without spares:
+
+========= ======= ========= ============ =========== ========== ====== ===== =====
+unit      netlist synthesis setup repair hold repair clock tree spares other total
+========= ======= ========= ============ =========== ========== ====== ===== =====
+u_apb         237       236           29          10         40      0    71   386
+u_win        1867      1781          289          40         59      0   139  2308
+u_ctl        1205      1159          240          36         75      0   101  1611
+u_vlc        8166      6580         3785           0         94      0    36 10495
+u_bpl        2810      2734          421           0         50      0    12  3217
+u_pred      11794     10986         3073          43        478      0    27 14607
+u_scan      10729     10329         2652          28        757      0   206 13972
+top level      74        20            4           2          1      0    16    43
+spares          0         0           26          60          0   2091     1  2178
+total       36882     33825        10519         219       1554   2091   609 48817
+========= ======= ========= ============ =========== ========== ====== ===== =====
+
+Difference, release 3.0 less reference:
+
+========= ======= ========= ============ =========== ========== ====== ===== =====
+unit      netlist synthesis setup repair hold repair clock tree spares other total
+========= ======= ========= ============ =========== ========== ====== ===== =====
+u_apb          -2         0          -34         +10        +10      0    -9   -23
+u_win        -127       -52         -253         +38         -8      0    +5  -270
+u_ctl         +11       -10          +19         +28        +12      0    +1   +50
+u_vlc        +185      -290         +556          -4        -10      0    -8  +244
+u_bpl         +36        -5          -68          -5         +8      0    -3   -73
+u_pred       -222       +49         -795         +31        +63      0   -25  -677
+u_scan       +681      +524         +287         +17        +43      0   +10  +881
+top level     -12        -2            0          +2         +1      0   +10   +11
+spares          0         0          -18         +54          0      0    +1   +37
+total        +550      +214         -306        +171       +119      0   -18  +180
+========= ======= ========= ============ =========== ========== ====== ===== =====
+
+Release 3.0 holds 180 cells more than the reference, and 5,183 fewer than the
+goal of 54,000.
+
+* The synthesized netlist grew by 550 cells, 681 of them in ``u_scan`` (the
+  FIFO word counts of both forms side by side), while ``u_pred`` lost 222
+  and ``u_win`` 127 to their speed changes. This column holds the RTL change
+  and the shorter period of synthesis together.
+* Setup repair took 306 cells fewer than in the reference, though both
+  repaired to 0.3 ns: the speed changes left less to repair in ``u_pred``
+  (-795) and ``u_win`` (-253), while ``u_vlc`` (+556) and ``u_scan`` (+287)
+  took more at 12.0 ns.
+* Hold repair added 171 cells, 54 of them on the spares' scan inputs and
+  most of the rest in ``u_win``, ``u_pred`` and ``u_ctl``, with the ECO's
+  hold margin of 0.10 ns on extracted wires (0.05 ns in the reference).
+* The clock tree has 119 cells more, the three delay cells of the insertion
+  target among them. The spares are the same 2,091 cells.
+
+The 12.0 ns trial of the rolled-in RTL before the speed changes
+(``build/t12`` at 9ce2a15, 49,821 placed cells) held 1,184 cells more than
+the reference, +1,502 of them in its netlist.
+
+Bad inputs
+----------
+
+Each run below failed with the message shown, exit 2 from make and 1 from
+the script.
+
+====================================== ==============================================================
+Input                                  Message
+====================================== ==============================================================
+layout folder without databases        ``cell table: no database build/cells/table/no_layout/2_1_floorplan.odb``
+(``make cell-table``)
+the script on a dump folder without    ``cell table: no database build/cells/table/t12/2_1_floorplan.odb``
+databases
+a dump with a cell ``mystery_1`` that  ``cell table: 1 unclassified cells in build/t12/4_3_cts_repair: mystery_N 1``
+no kind matches
+a dump older than its database         ``cell table: build/cells/table/bad_kind/3_4_repair.tsv is older than build/t12/3_4_repair.odb``
+``CELL_TABLE_STAGE=4_3_tree``          ``cell table: 4_3_tree is not a stage``
+margins applied to a commit that       ``margins: the copy must differ from cee9cf3 in the two margin lines alone``
+already has 0.3 ns (cee9cf3)
+====================================== ==============================================================
+
+What failed or went unchecked
+-----------------------------
+
+* The reference lands 645 cells below 47,191 without spares. The cause
+  above is read from the stage counts and the repair log. No run of the
+  reference without its spare stage was made to confirm it.
+* The unit of an added cell is a convention. A buffer that serves two units
+  evenly goes to its driver's unit, and the clock tree's upper levels go to
+  the unit with the most subtrees, not the most sinks.
+* The netlist column does not separate the RTL change from the effect of
+  the shorter period on synthesis. A synthesis of the 3.0 RTL at 13.33 ns
+  would part them and was not made.
