@@ -293,10 +293,10 @@ x = 2355.43 um. They are asynchronous to each other, and the block bounds its
 own crossings between them.
 
 ===== ============ ============ =================================================
-Clock func         shift        Registers
+Clock func         shift        Registers (release 3.0)
 ===== ============ ============ =================================================
-clk   13.33 ns     40 ns        7,789 flops and the nine SRAMs, and 147 spare
-                                flops clocked in the shift mode only
+clk   12.0 ns or   40 ns        7,982 flops and the nine SRAMs, and 149 spare
+      13.33 ns                  flops clocked in the shift mode only
 pclk  20 ns        40 ns        85 flops (APB unit and its synchronizers) and
                                 3 spare flops
 ===== ============ ============ =================================================
@@ -342,9 +342,13 @@ SoC tree balanced to release 1.0 stays valid for both clocks. Note that
 ``clk`` sits 0.060 ns above its target at ss and 0.040 ns at ff, closer to
 the upper edge of its windows than in release 1.3 (3.782 and 1.424 ns).
 
-The ``clk`` tree is built afresh, and the insertion target added no delay
-cell on the base, where release 1.3 had three between the pin and the
-tree. The ``pclk`` tree is built by the clock tree stage on the structure
+In release 3.0 the ``clk`` pin drives three ``clkbuf_4`` cells in a chain
+(``clk_delay_0`` to ``clk_delay_2``), and behind them the root of the tree
+and the spare clock gate's branch. The ECO stage chose them on the extracted
+tree to meet the target, and the release 3.0 sign-off read 3.689 and 1.398
+ns for ``clk`` and 1.420 and 0.493 ns for ``pclk`` at both grades, inside
+the windows. On the 2.0 base the insertion target added no delay cell,
+where release 1.3 had three between the pin and the tree. The ``pclk`` tree is built by the clock tree stage on the structure
 of release 1.2 (*pclk tree in the clock tree stage*), again without a
 delay cell. The commit holding registers (``u_apb.hold_*``) come one
 buffer later than the rest, on average by 0.21 ns at ss and 0.06 ns at ff
@@ -705,6 +709,40 @@ segment                        2.67 mA (``VSS``)  2.66 mA (``VSS``)
 Static IR drop, worst, at      5.6 mV (0.35%)     5.6 mV (0.35%)     ``ir_drop_mv``, ``ir_drop_pct``
 1.60 V
 ============================== ================== ================== =====================================
+
+Release 3.0, from its sign-off at both grades (``make signoff`` from a
+clean checkout of 1c9e221), on the figures of the same reports:
+
+============================== ================== ================== =====================================
+Figure                         12.0 ns            13.33 ns           From
+============================== ================== ================== =====================================
+Mean ``clk`` arrival, ss / tt  3.689 / 2.066 /    the same           ``clock_arrival_clk_func_*``
+/ ff                           1.398 ns
+Mean ``pclk`` arrival, ss / tt 1.420 / 0.757 /    the same           ``clock_arrival_pclk_func_*``
+/ ff                           0.493 ns
+Clock skew, worst clock, ss    0.660 ns           0.660 ns           ``clock_skew_ns``
+Port registers, farthest from  163 ps             163 ps             ``port_skew_ns``
+the mean, ss
+Register clock-pin slew,       122.9 ps           122.9 ps           ``clock_slew_ps``
+typical
+Setup slack, func, ss          +0.958 ns          +1.760 ns          ``setup_slack_func_ss_100C_1v60_ns``
+Setup slack, shift, ss         +11.055 ns         +11.055 ns         ``setup_slack_shift_ss_100C_1v60_ns``
+Hold slack, worst mode and     +0.104 ns          +0.104 ns          ``hold_slack_ns``
+corner (ff)
+APB input hold, ff             +0.131 ns          +0.131 ns          ``hold.rpt`` of ``func`` at ff, from
+                                                                     ``pwdata[5]``
+APB output hold, ff            +0.251 ns          +0.251 ns          ``output_hold`` items of ``slack``
+Power, func workload,          64.0 mW            61.3 mW            ``power_mw``
+ss_100C_1v60
+Clock power, same run          8.23 mW            7.41 mW            ``clock_power_mw``
+Static IR drop, worst, at      5.8 mV (0.36%)     5.6 mV (0.35%)     ``ir_drop_mv``, ``ir_drop_pct``
+1.60 V
+============================== ================== ================== =====================================
+
+The clock windows hold at both grades, since the SoC's tree is the same in
+both bins. The port registers lie within 163 ps of the mean, so the port
+budgets of each grade count from the mean as before. The grid and its feed
+are those of release 2.0, and the strap currents were not read again.
 
 The ``clk`` tree is wider than in release 1.3. Its latest registers are
 port registers of the control unit (``u_ctl.act_set``, 4.068 ns at ss),
