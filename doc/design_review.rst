@@ -379,7 +379,18 @@ W5. A new placement restitches every chain, so a   moderate  The drop-in keeps e
 test program written for 2.1 fails on 3.0                    shift protocol. Lengths and order are in the integration     chain table of the integration notes
                                                              notes, from ``scan_chains.txt`` of the layout.
 U1. A fix that takes a spare flop must not open    serious   Closed by the spare flop trial of W1, which moves one        as W1
-the spare clock gate                                         flop's clock pin to the nearest ``clk`` leaf in metal alone.
+the spare clock gate                                         flop's clock pin to the nearest ``clk`` leaf in metal alone:
+                                                             +1.35 uW of clock power at 13.33 ns and +1.50 uW at 12.0
+                                                             ns, every check passing.
 U2. The lowered repair margins of release 2.0      moderate  Closed: placement and tree repair are back at 0.3 ns, the    the release 3.0 sign-offs' slack and cell
-                                                             margins of release 1.3, in the new base.                     figures
+                                                             margins of release 1.3, in the new base. Setup is +0.958 ns  figures
+                                                             at 12.0 ns and +1.760 ns at 13.33 ns (+0.532 in 2.1), with
+                                                             48,817 placed cells against the goal of 54,000.
 ================================================== ========= ============================================================ ==============================================
+
+In the release 3.0 sign-off (``make signoff`` from a clean checkout of
+1c9e221) both configurations passed with every goal: 48,817 placed cells
+(W2), the worst gate enable at +1.200 ns and the worst SRAM input group at
++0.796 ns at 12.0 ns (+2.530 and +2.126 ns at 13.33 ns, W3), the port budget
+and slack items at 12.0 ns (W4), and scan shift through all eight chains of
+8,219 flops (W5).
