@@ -165,7 +165,7 @@ trial-bad-spare-flop: $(TRIAL_FLOP)/done $(foreach case,gated pclk gate_open,$(T
 trial-bad-equiv-spare-flop: $(TRIAL_BAD)/design_flop.v
 	if $(MAKE) --no-print-directory trial-equiv-flop-against TRIAL_AGAINST=$< > $(TRIAL_BAD)/equiv_design_flop.log 2>&1; then \
 	    echo "design_flop: the equivalence passed"; exit 1; fi
-	grep -E 'Verdict: NOT-EQUIVALENT|Found difference' $(TRIAL_BAD)/equiv_design_flop.log
+	grep -E 'Verdict: NOT-EQUIVALENT' $(TRIAL_BAD)/equiv_design_flop.log
 
 # The power table must refuse the trial's layout sign-off, which has no
 # power check.

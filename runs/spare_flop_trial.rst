@@ -1,0 +1,187 @@
+Metal-only trial taking a spare flop
+====================================
+
+A later metal fix may need a register, and the base carries 147 ``clk``
+spare flops for that. They are clocked through ``clk_spare_gate``, which
+only ``scan_en`` opens, so they shift with the chains and stand still in
+the functional mode. Opening that gate for one flop would clock the whole
+spare tree in every cycle and break the clock power goal (*Puffin-VLD
+integration notes*, "Spare cells"). A fix that takes a spare flop instead
+moves its CLK pin in metal onto the nearest leaf of the free-running
+``clk`` tree. We made that move once, as a trial outside any release, and
+judged it as a real fix would be judged.
+
+The figures below come from ``make trial-checks`` on the release 3.0
+layout (``build/puffin_vld`` at 1c9e221, whose ``6_final.def`` equals that
+of the release sign-off). The script was first developed on the release 2.1
+layout, whose figures close this record.
+
+The edit
+--------
+
+``trial/spare_flop.tcl`` is an edit file for the metal-only stage of
+``eco/metal_route.tcl`` and chooses by rule, not by name or place:
+
+* The flop is the complete ``clk`` spare flop of the plan nearest to the
+  centroid of the ``u_ctl`` logic cells, measured to the cell origin as the
+  spare capacity tables do. Complete means D and RESET_B on its cluster's
+  tie, CLK on the spare tree and Q on exactly one scan input, behind the
+  hold buffers of the flow where there are any.
+* The leaf is the net of the ``clk`` tree nearest to that flop, measured to
+  any cell on it. The tree is walked from the ``clk`` pin through buffers,
+  inverters and delay cells, so no leaf lies behind a clock gate. A leaf
+  drives register clock pins and no further tree cell, and has the phase of
+  ``clk``. The 2.1 tree is built of inverter pairs, so buffers alone would
+  not reach any leaf.
+
+D, RESET_B, SCE and Q keep their nets, so the flop loads 0 in every cycle
+and drives only the next scan input. Scan shift is unchanged.
+
+============================ =================================================
+Item                         Release 3.0 base
+============================ =================================================
+flop taken                   ``spare_33_flop_0`` (cluster 33), 20.6 um from the
+                             ``u_ctl`` centroid, on scan chain 2
+leaf                         ``clknet_leaf_47_clk`` (``clkbuf_leaf_47_clk``,
+                             9 registers), 4.6 um away
+spare leaf left              ``clknet_leaf_2_clk_spare``
+============================ =================================================
+
+The stage held 48,441 nets as special wiring, routed the two edited nets in
+7 s with no router marker, and every other section of the DEF came out
+unchanged:
+
+=========================== ======== ============= ============= ===============
+Net                         Pins     Layers before Layers after  Length um
+=========================== ======== ============= ============= ===============
+``clknet_leaf_47_clk``      9 to 10  li1 to met4   li1 to met4   85.89 to 97.51
+``clknet_leaf_2_clk_spare`` 4 to 3   li1 to met3   li1 to met4   28.86 to 22.43
+=========================== ======== ============= ============= ===============
+
+Results
+-------
+
+Sign-off ran ``frozen`` (ports, pins, pin order, outline and base layers
+against the base DEF), ``drc``, ``lvs``, ``clocks``, ``electrical`` and
+``slack`` with ``signoff/puffin_vld_trial.toml`` (13.33 ns) in
+``build/puffin_vld_trial/spare_flop/signoff``, on its own extraction of the
+trial DEF.
+
+============================ ==================================================
+Check                        Result
+============================ ==================================================
+own flop check               PASS: CLK on the leaf, 94,244 cells compared
+frozen                       PASS, 5 of 5, 205 s, 0 cells added, removed or
+                             moved, 2 nets routed again
+drc                          PASS, 3 of 3, 0 markers, 1,833 s
+lvs                          PASS, 12 of 12, 970 s
+clocks                       PASS, 16 of 16, 439 s: ``clk`` port skew 0.163 ns
+                             at ss, clock slew 122.9 ps at tt
+electrical                   PASS, 19 of 19, 237 s
+slack                        PASS, 45 of 45, 239 s: setup +1.776 ns at ss,
+                             hold +0.104 ns at ff, neither at the moved flop
+antennas (router)            0 net violations
+equivalence, ``rtl/``        EQUIVALENT (the RTL of release 3.0, with the hints
+                             of the release synthesis)
+scan shift (``scan-sim``)    PASS, 8 chains, 8,219 flops, chain 2 of 1,171
+                             with ``spare_33_flop_0``
+============================ ==================================================
+
+Clock power
+-----------
+
+Sign-off's power check runs the workload on the netlist of the DEF with its
+own extraction, so it runs on the trial as it does on the base. We ran it
+four times with ``--only power``: on the base (``-D edit=base -D
+final=6_final``) and on the trial, with ``signoff/puffin_vld_trial.toml``
+(13.33 ns) and ``signoff/puffin_vld_83_trial.toml`` (12.0 ns, the 83 MHz
+design file). Power is at ss_100C_1v60, in ``build/puffin_vld_trial/power``.
+
+======== ============ ============= ======== ============ ======== ============ =============
+clk ns   Clock, base  Clock, trial  Clock    Sequential   Total    Flop, trial  Leaf driver
+         mW           mW            change   change       change   uW           uW
+======== ============ ============= ======== ============ ======== ============ =============
+13.33    7.4129       7.4143        +1.35 uW +2.84 uW     +4.22 uW 2.850        12.93 to 14.26
+12.00    8.2274       8.2289        +1.50 uW +3.15 uW     +4.68 uW 3.164        14.37 to 15.84
+======== ============ ============= ======== ============ ======== ============ =============
+
+The clock group takes the leaf's wire and the new pin, and the flop's own
+clock power of about 3 uW lands in the sequential group, under the 3 uW a
+flop that the plan allowed for each. The base figures equal those of the
+release sign-off at each grade (7.41 and 8.23 mW), so the trial leaves
+0.59 mW and 0.67 mW under the clock power goals.
+
+Bad inputs
+----------
+
+``make trial-bad-spare-flop``, ``trial-bad-equiv-spare-flop`` and
+``trial-bad-power-spare-flop`` feed each check an input that it must
+refuse. The netlists come from ``trial/bad_netlist.py``, which moves one
+pin of the trial netlist.
+
+=================================== ============ =========================================================
+Input                               Check        Seen on the release 3.0 base
+=================================== ============ =========================================================
+base netlist                        flop check   FAIL: CLK on ``clknet_leaf_2_clk_spare``, which the
+                                                 ``clk`` tree does not reach without a clock gate
+flop on a ``u_ctl`` gated leaf      flop check   FAIL: CLK on ``clknet_leaf_0_u_ctl__0001_``, the same
+flop on a ``pclk`` leaf             flop check   FAIL: CLK on ``pclk_tree_leaf_free_0_clk``, the same
+spare gate enabled from a tie HI    flop check   FAIL: ``clk_spare_gate/GATE is on spare_33_tie_hi,
+                                                 was on net5569``
+flop on a ``pclk`` leaf             scan shift   FAIL: ``chain 2: spare_33_flop_0 is clocked from pclk,
+                                                 not clk``
+``u_ctl.act_set[14]`` moved from    equivalence  no answer: INCONCLUSIVE (exit 2), the wall budget of
+its gated leaf to the ``clk`` leaf               3,600 s spent
+the layout run in place of a power  power table  FAIL: ``no power check``
+run
+=================================== ============ =========================================================
+
+The equivalence's bad input gave no answer on the 3.0 base. The target
+first took any line with ``Found difference`` as the refusal, which the
+checker also prints before an inconclusive verdict, so it passed the run
+above. It now takes only ``Verdict: NOT-EQUIVALENT``, and on the 3.0 base it
+fails. On the development base the same kind of netlist (``u_ctl.act_set[2]``
+on the ``clk`` leaf) was refused, NOT-EQUIVALENT at
+``u_bpl.u_mem.u_sram0.csb0`` against the release 2.1 RTL. The equivalence of
+the trial itself is a proof (EQUIVALENT), so only its bad input is open.
+
+Not checked
+-----------
+
+* The equivalence's bad input on the 3.0 base (above).
+* Clocks, electrical and slack were judged at 13.33 ns only, and clock
+  power at both grades.
+* The spare report was not run on the trial. Its flop rules, like
+  ``use_spare`` of the metal stage, refuse a taken flop, so the trial does
+  not list the flop as a spare in use. A release that takes one must change
+  both.
+* The leaf is chosen by distance, not by its slack or its load.
+* The activity of the power check comes from a run without cell delays.
+
+Development base
+----------------
+
+The script was developed on the release 2.1 layout (``7_final``, copied
+under the ``6_final`` names), which has the function of the present RTL. It
+took ``spare_33_flop_2`` onto ``clknet_leaf_146_clk`` (22.3 um), passed the
+same sign-off checks (setup +0.532 ns, hold +0.074 ns at 13.33 ns) and scan
+shift, and added 3.16 uW of clock power at 13.33 ns and 3.50 uW at 12.0 ns.
+Its equivalence was proved against the release 2.1 RTL in 71 s. Against the
+3.0 RTL, whose registers differ from those of the 2.1 synthesis that gave
+the hints, the checker ended INCONCLUSIVE after 2,356 s.
+
+How to run
+----------
+
+::
+
+    make trial-checks TRIAL_BASE=FOLDER TRIAL=build/NAME
+
+``TRIAL_BASE`` holds the routed base as ``6_final.{def,v,sdc}`` and
+``6_final_{slow,fast}.spef``, with ``views/``, ``hints/`` and
+``spares.txt``; it defaults to the main build. ``trial-checks`` runs the
+edit and the flop check, the layout sign-off, the four power runs and their
+table, equivalence, scan shift and the bad inputs, one sign-off run at a
+time. On the 3.0 base the layout sign-off took 31 minutes with ``-j 4``,
+each power run about 4, and the whole run 109 minutes, an hour of it in the
+equivalence of the bad input.
