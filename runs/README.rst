@@ -55,6 +55,8 @@ aim and hold margin         cee9cf3  fcc4855  routed 37,834 0.211  0     0.112 n
 FIFO and prediction speed   49059a5  182561b  routed 37,335 0.653  0     0.102 n/r      --   2,637,367 (48.4%)
 speed RTL, whole sign-off   fd681b2  95da777  routed 36,882 0.973  0     0.114 1        0    2,625,461 (48.2%)
 release 3.0 sign-off, PASS  fd681b2  1c9e221  routed 36,882 0.958  0     0.104 1        0    2,618,950 (48.1%)
+release 3.0, 75 MHz, PASS   fd681b2  1c9e221  routed 36,882 1.760  0     0.104 1        0    2,618,950 (48.1%)
+release 3.0, PASS           fd681b2  7eaa9fc  routed 36,882 0.958  0     0.104 1        0    2,618,950 (48.1%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
 The rows from "12.0 ns trial, first" on are release 3.0, the new base of
@@ -67,7 +69,8 @@ rolled-in RTL and on the RTL with the FIFO and prediction changes. The whole
 sign-off of the speed RTL at 95da777 failed only the goals of the ``clk``
 windows (3.544 and 1.334 ns, under both), which the insertion target on the
 extracted tree then met. The release 3.0 rows are ``make signoff`` from a
-clean checkout of 1c9e221 and the release runs on its build. Cells are those
+clean checkout of 1c9e221 at 12.0 ns and at 13.33 ns, and the release runs
+of both configurations on its build at 7eaa9fc (the 12.0 ns figures shown). Cells are those
 of synthesis. The trials' cells are the flow's synthesis counts and the
 routed rows' the sign-off's.
 

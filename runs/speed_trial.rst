@@ -100,9 +100,9 @@ the repair stops near its margin, so the separate and joint figures differ.
 Mutants on each unit's branch: 29 of 30 and 20 of 20 (scan), 30 of 30 and 19
 of 20 (prediction, survivor ``need_b`` stuck at 1, which by reasoning only
 adds a lane pass), 30 of 30 and 19 of 20 (window, survivor an unchanged line
-``blk_first`` of ``puffin_vlc.v``). The engineers of each unit also compared
-the old and new RTL cycle by cycle in simulations of their own, which are not
-kept in the project; the sign-off's bench, gate-level and equivalence checks
+``blk_first`` of ``puffin_vlc.v``). Each change was also compared with the old RTL
+cycle by cycle in simulations made for it, which are not kept in the
+project; the sign-off's bench, gate-level and equivalence checks
 judge the result.
 
 Clock tree aim and hold
