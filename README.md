@@ -241,8 +241,8 @@ It runs the model tests, synthesis and the layout through placement at
 12.0 ns with its floorplan, scan and constraint checks, the bench on RTL at
 both grades and for both kits with coverage and mutants at 12.0 ns, the
 equivalence check of the placed netlist, the early sign-off of both sky130
-configurations and of the IHP reference, and the four-state check. It took 13.9 minutes
-on 15 cores, beside two sign-off runs, in a fresh clone of 6d10a22.
+configurations and of the IHP reference, and the four-state check. It took 14.8 minutes
+on 15 cores in a fresh clone of 6368202.
 
 Other targets:
 
