@@ -28,14 +28,47 @@ sky130 SRAM models print every access, so the checks use run-time copies with
 can't be started, when a listed file is missing, and when a line that it reads
 is absent from the log.
 
+Grades
+------
+
+The benches run ``clk`` at the period of a design file, ``CHECK_DESIGN``,
+which is ``design.json`` (13.33 ns, 75 MHz) unless a target sets it.
+``pclk`` runs at 20 ns at both grades. ``xcheck-83``, ``xcheck-routed-83``
+and ``compare-ihp-83`` run the same checks with
+``designs/puffin_vld_83.json`` (12.0 ns, 83 MHz), the grade the layout was
+built for. A design file other than ``design.json`` writes to a folder named
+after it, so the results of both grades are kept:
+
+================= ================================ ===========================================
+Target            13.33 ns                         12.0 ns (``-83``)
+================= ================================ ===========================================
+``xcheck``        ``build/checks/xcheck/``         ``build/checks/puffin_vld_83/xcheck/``
+``xcheck-routed`` ``build/checks/routed/xcheck/``  ``build/checks/puffin_vld_83/routed/xcheck/``
+``compare-ihp``   ``build/checks/ihp/``            ``build/checks/puffin_vld_83/ihp/``
+================= ================================ ===========================================
+
+We keep the 13.33 ns runs because there the ``pclk`` edges drift through
+every ``clk`` phase in a long run. At 12.0 ns five ``clk`` periods equal
+three ``pclk`` periods, so a run meets only three phases. Neither grade's
+runs say anything about timing, which sign-off covers at both.
+
 Four-state check
 ----------------
 
 The testbench drives every input to a known value from time 0. It asserts
 ``rst_n`` and ``presetn`` together at 1 ns, holds them for the minimum of
 80 ns (6 ``clk`` and 4 ``pclk`` edges) and releases them between clock edges.
-``clk`` runs at 13.33 ns and ``pclk`` at 20 ns. The simulation has zero
-delay, so the same run serves both grades.
+``clk`` runs at the grade's period and ``pclk`` at 20 ns. The 80 ns reset
+is still the minimum at 12.0 ns, where ``pclk`` sets it, and the release at
+81 ns falls between edges of both clocks at both grades.
+
+The testbench sets ``clk`` by a constant, ``CLK_HALF`` (6.665 ns), and the
+testbench lock holds it in that form. ``scripts/check_xprop.py`` therefore
+writes a copy with half the design file's period into the result folder,
+and both file lists name the copy. The script fails before any run when the
+design file gives no single ``clk`` period, and when the constant's line
+is not found exactly once as ``localparam real CLK_HALF =`` and a number,
+alone on its line. At 13.33 ns the copy equals the testbench.
 
 After the release, the APB master reads ``ID``, writes ``SIZE`` and ``CODING``
 with the case's first parameter set, commits it, polls ``COMMIT`` until idle,
@@ -142,14 +175,17 @@ IHP against sky130
 ------------------
 
 ``scripts/compare_ihp.py`` runs the top-level testbench once for each entry of
-``bench.plusargs`` in ``design.json`` (12 runs) on both synthesized netlists,
-four simulations at a time. A run passes when both logs exit 0, end with
+``bench.plusargs`` in the design file (12 runs at each grade) on both
+synthesized netlists, four simulations at a time. Every run gets
+``+period_ns`` with the file's ``clk`` period, also at 13.33 ns, so the
+testbench's default never sets it. The period goes into each run's status
+file beside the log, and a log of another period fails the run. A run passes when both logs exit 0, end with
 ``BENCH PASS`` and hold a ``SUMMARY`` line, and when the lines that the
 testbench prints are the same in both, in the same order. Those are the lines
 that begin with ``CASE``, ``NOTE``, ``ERROR``, ``FIGURE``, ``CYCLES``, ``SUMMARY``,
 ``BENCH``, ``APB register``, ``commit handshake``, ``reset`` and ``resets``.
 Lines of the simulator and the models are not compared. The table goes to
-``build/checks/ihp/compare.txt``. ``COMPARE_RUNS=workload,headers`` runs a
+``compare.txt`` in the result folder. ``COMPARE_RUNS=workload,headers`` runs a
 subset, and ``--compare-only`` compares the logs already in the folder.
 
 The testbench's cycle counts are ``FIGURE block_gap_cycles``,
@@ -185,6 +221,32 @@ Target            Bad input                                                     
 ``compare-ihp``   IHP workload log with ``block_gap_cycles`` 11 changed to 12    fails, line 3 differs
 ``compare-ihp``   ``SUMMARY`` line removed, or a log removed                     fails
 ================= ============================================================== ==========================================
+
+With release 3.0 the checks take their grade from a design file, so the
+trials below ran on the scripts in that form, under
+``build/checks/trial/grade/`` unless the table names a folder. The release
+1.3 netlist ran at 12.0 ns with::
+
+    make xcheck-83 CHECKS=build/checks/xbad \
+        CHECK_XNETLIST=build/release_1_3/source/build/puffin_vld/8_final.v
+
+===================== ========================================================= ==========================================
+Target                Bad input                                                 Result
+===================== ========================================================= ==========================================
+``xcheck-routed-83``  the layout netlist of release 1.3 at 12.0 ns              fails, ``scan_out`` X from the first
+                      (``build/checks/xbad/puffin_vld_83/``)                    check at 84.000 ns, then every 12 ns,
+                                                                                500 errors
+``xcheck-routed``     the same at 13.33 ns                                      fails as before, first at 93.310 ns
+``xcheck-83``         a testbench copy with a comment after ``CLK_HALF``        fails before any run, the constant
+                                                                                found 0 times
+``xcheck``,           a copy of ``designs/puffin_vld_83.json`` with the         fails before any run, 0 ``clk`` periods
+``compare-ihp``       ``clk`` entry named ``core_clk``
+``xcheck``            a design file that does not exist                         make stops, no rule for the file
+``compare-ihp-83``    the 13.33 ns logs compared at 12.0 ns                     fails every run, "ran at clk 13.33 ns"
+                      (``--compare-only``)
+``compare-ihp-83``    IHP workload log of 12.0 ns with ``block_gap_cycles`` 1   fails, line 2 differs
+                      changed to 2 (``--compare-only``)
+===================== ========================================================= ==========================================
 
 Release 2.1
 -----------
@@ -237,7 +299,8 @@ Target                  Run by       Checks                                     
                                                                                   stage (*Checks on damaged inputs*)
 ``equiv``               CI           placed netlist against the RTL               a ``nand2_1`` made a ``nor2_1``
                                                                                   (*Equivalence of the placed netlist*)
-``xcheck``              CI, sign-off four-state, RTL and synthesis                failure trials above
+``xcheck``              CI, sign-off four-state, RTL and synthesis, 13.33 ns      failure trials above
+``xcheck-83``           CI, sign-off the same at 12.0 ns                          failure trials above
 ``check-floorplan-2.1`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; a
                                      macros of the release 2.1 DEF                copy of the 2.1 DEF with ``u_pred.u_mem_top.
                                                                                   u_sram0`` 0.46 um east (FAIL on that macro)
@@ -257,8 +320,11 @@ Target                  Run by       Checks                                     
 ``scan-sim``            sign-off     shift through every chain of ``6_final.v``   failure trials above
 ``spare-report``        sign-off     spare clusters and the 200 um distance       ``scripts/trials/spare_bad/`` (*Spare cell
                                                                                   clusters*)
-``xcheck-routed``       sign-off     four-state, RTL and ``6_final.v``            failure trials above
-``compare-ihp``         sign-off     bench runs on both synthesized netlists      failure trials above
+``xcheck-routed``       sign-off     four-state, RTL and ``6_final.v``, 13.33 ns  failure trials above
+``xcheck-routed-83``    sign-off     the same at 12.0 ns                          failure trials above
+``compare-ihp``         sign-off     bench runs on both synthesized netlists,     failure trials above
+                                     13.33 ns
+``compare-ihp-83``      sign-off     the same at 12.0 ns                          failure trials above
 ``prove-top-store``     sign-off     top store read enable on IHP                 its control copy, which must fail every run
 ``cell-reference``      sign-off     the release 2.0 copy differs in the two      margins applied to cee9cf3, which has them
                                      margin lines alone                           already (*Placed cells by unit and cause
@@ -284,8 +350,14 @@ flop trial and are not part of the release.
 
 Not checked at release 3.0:
 
-* The four-state check and the IHP comparison run at 13.33 ns and zero
-  delay only. Neither sees the 12.0 ns grade, which sign-off's timing
-  covers.
+* The four-state check and the IHP comparison run at zero delay at both
+  grades. At 12.0 ns the four-state check meets the ``pclk`` edges at three
+  ``clk`` phases only, and the IHP comparison at three phases a seed, with
+  seeds 1 and 2 alone in its runs.
+* The top-level testbench does not print its period, so no log shows it.
+  That the runs took ``+period_ns`` was seen once, on release 3.0, in their
+  ``CYCLES`` lines, which differ between the grades in 10 of the 12 runs,
+  and in the ``stalls`` lines of the other two (*Own checks on the frozen
+  RTL*, section "Both grades").
 * The damaged inputs of ``check-floorplan-2.1`` and ``check-views`` were
   run by hand on the layout of 1c9e221 and are not make targets.

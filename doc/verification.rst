@@ -318,13 +318,16 @@ the IHP synthesis.
 * ``bench-ihp``,
 * ``equiv``, the placed netlist against the RTL,
 * ``early`` on both configurations, and ``early-ihp``,
-* ``xcheck``.
+* ``xcheck`` and ``xcheck-83``, the four-state check at 13.33 ns and at
+  12.0 ns.
 
 ``make signoff`` builds the hand-off, the IHP synthesis and the release 2.1
 DEF (``make release-2.1``, from commit 0027dd0, for the frozen checks),
 runs the full sign-off of both configurations, the IHP reference and its
-early run, and then the project's own checks. *Four-state, scan and IHP
-checks*, section "Release 3.0", lists those checks with their bad inputs.
+early run, and then the project's own checks. The four-state checks and
+the IHP comparison run at both grades, with ``clk`` at the period of each
+design description. *Four-state, scan and IHP checks*, section "Release
+3.0", lists those checks with their bad inputs.
 
 Not checked in release 3.0:
 

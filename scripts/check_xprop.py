@@ -8,12 +8,29 @@ import subprocess
 import sys
 import time
 
+from bench_runs import clk_period, missing_files
 
-def missing_files(list_path):
-    if not os.path.isfile(list_path):
-        return [list_path]
-    with open(list_path) as handle:
-        return [line.strip() for line in handle if line.strip() and not os.path.isfile(line.strip())]
+# The testbench lock holds the four-state bench with clk set by this
+# constant, so each grade runs a copy that has the grade's half period.
+CLK_HALF = re.compile(r"^(\s*localparam real CLK_HALF = )[0-9.]+;$", re.MULTILINE)
+
+
+def bench_copy(design_path, bench_path, copy_path):
+    """Writes the bench at the design's clk period, and gives the period or a reason it can't."""
+    try:
+        period = clk_period(design_path)
+        with open(bench_path) as handle:
+            source = handle.read()
+    except (OSError, ValueError) as error:
+        return None, str(error)
+    half = round(period / 2, 6)
+    source, count = CLK_HALF.subn(lambda match: f"{match.group(1)}{half!r};", source)
+    if count != 1:
+        return None, f"{bench_path} sets CLK_HALF {count} times, not once"
+    os.makedirs(os.path.dirname(copy_path) or ".", exist_ok=True)
+    with open(copy_path, "w") as handle:
+        handle.write(source)
+    return period, None
 
 
 def run(command, log_path):
@@ -53,8 +70,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "LIST", "COMMAND"),
                         help="a name, the file list that the command reads, and the simulator command line")
+    parser.add_argument("--design", required=True, help="the design file whose clk period the bench takes")
+    parser.add_argument("--bench", nargs=2, required=True, metavar=("BENCH", "COPY"),
+                        help="the four-state bench, and its copy at the design's period that the lists name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    period, reason = bench_copy(args.design, *args.bench)
+    if reason:
+        print(f"check_xprop: FAIL: {reason}")
+        return 1
+    print(f"check_xprop: clk {period} ns from {args.design}")
 
     failed = []
     for name, list_path, command in args.run:
@@ -76,9 +102,9 @@ def main():
             failed.append(name)
 
     if failed:
-        print(f"check_xprop: FAIL ({', '.join(failed)})")
+        print(f"check_xprop: FAIL at clk {period} ns ({', '.join(failed)})")
         return 1
-    print("check_xprop: PASS")
+    print(f"check_xprop: PASS at clk {period} ns")
     return 0
 
 

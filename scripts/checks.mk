@@ -15,7 +15,15 @@ CHECK_XBENCH    ?= tb/puffin_vld_xcheck_tb.sv
 CHECK_XNETLIST  ?= $(CHECK_SYNTH)
 COMPARE_RUNS    ?=
 
-.PHONY: xcheck xcheck-routed scan-sim compare-ihp
+# GRADE
+# The benches run at the clk period of CHECK_DESIGN. Any design file but
+# design.json writes to a folder of its own, named after it.
+CHECK_DESIGN    ?= design.json
+CHECK_OUT       := $(CHECKS)$(if $(filter-out design.json,$(CHECK_DESIGN)),/$(basename $(notdir $(CHECK_DESIGN))))
+CHECK_XRUN      ?= xcheck
+CHECK_DESIGN_83 := designs/puffin_vld_83.json
+
+.PHONY: xcheck xcheck-routed scan-sim compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83
 
 # CELL AND MEMORY MODELS
 CHECK_SKY_KIT   := $(PDK_ROOT)/sky130A/libs.ref
@@ -48,17 +56,22 @@ define check_list
 endef
 
 # FOUR-STATE CHECK
-xcheck: $(CHECK_SRAM_COPIES) $(CHECK_XNETLIST)
-	$(call check_list,$(CHECKS)/xcheck/rtl.f,$(CHECK_XBENCH),$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
-	$(call check_list,$(CHECKS)/xcheck/netlist.f,$(CHECK_XBENCH) $(CHECK_XNETLIST),,$(CHECK_SKY_MODELS))
-	python3 scripts/check_xprop.py --out $(CHECKS)/xcheck \
-	    --run rtl $(CHECKS)/xcheck/rtl.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/rtl.f,$(CHECK_THREADS))' \
-	    --run netlist $(CHECKS)/xcheck/netlist.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECKS)/xcheck/netlist.f,$(CHECK_THREADS))'
+# The lists name the bench's copy at the grade's period, which the script
+# writes before the runs.
+CHECK_XDIR  := $(CHECK_OUT)/$(CHECK_XRUN)
+CHECK_XCOPY := $(CHECK_XDIR)/$(notdir $(CHECK_XBENCH))
+
+xcheck: $(CHECK_SRAM_COPIES) $(CHECK_XNETLIST) $(CHECK_XBENCH) $(CHECK_DESIGN)
+	$(call check_list,$(CHECK_XDIR)/rtl.f,$(CHECK_XCOPY),$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
+	$(call check_list,$(CHECK_XDIR)/netlist.f,$(CHECK_XCOPY) $(CHECK_XNETLIST),,$(CHECK_SKY_MODELS))
+	python3 scripts/check_xprop.py --out $(CHECK_XDIR) --design $(CHECK_DESIGN) --bench $(CHECK_XBENCH) $(CHECK_XCOPY) \
+	    --run rtl $(CHECK_XDIR)/rtl.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECK_XDIR)/rtl.f,$(CHECK_THREADS))' \
+	    --run netlist $(CHECK_XDIR)/netlist.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECK_XDIR)/netlist.f,$(CHECK_THREADS))'
 
 # The same check on the routed netlist, whose scan outputs follow the last
 # flop of each chain.
 xcheck-routed: $(CHECK_SKY)/$(FINAL).odb
-	$(MAKE) xcheck CHECKS=$(CHECKS)/routed CHECK_XNETLIST=$(CHECK_SKY)/$(FINAL).v
+	$(MAKE) xcheck CHECK_XRUN=routed/xcheck CHECK_XNETLIST=$(CHECK_SKY)/$(FINAL).v
 
 # SCAN SHIFT
 # The routed netlist where there is one, else the placed one. Where only the
@@ -73,14 +86,18 @@ endif
 	    --sim '$(call check_sim,puffin_vld_scan_tb,$(CHECKS)/scan/scan.f,$(CHECK_THREADS))'
 
 # IHP AGAINST SKY130
-# Every bench run of design.json on both synthesized netlists, one thread a
-# simulation. COMPARE_RUNS=workload,headers takes a subset.
-compare-ihp: $(CHECK_SRAM_COPIES) $(CHECK_SYNTH) $(CHECK_IHP_SYNTH)
-	$(call check_list,$(CHECKS)/ihp/sky130.f,$(CHECK_BENCH) $(CHECK_SYNTH),,$(CHECK_SKY_MODELS))
-	$(call check_list,$(CHECKS)/ihp/ihp.f,$(CHECK_BENCH) $(CHECK_IHP_SYNTH),,$(CHECK_IHP_MODELS))
-	python3 scripts/compare_ihp.py --out $(CHECKS)/ihp --jobs $(CHECK_THREADS) $(if $(COMPARE_RUNS),--runs $(COMPARE_RUNS)) \
-	    --sky $(CHECKS)/ihp/sky130.f '$(call check_sim,puffin_vld_tb,$(CHECKS)/ihp/sky130.f,1)' \
-	    --ihp $(CHECKS)/ihp/ihp.f '$(call check_sim,puffin_vld_tb,$(CHECKS)/ihp/ihp.f,1)'
+# Every bench run of the design file on both synthesized netlists, one
+# thread a simulation. COMPARE_RUNS=workload,headers takes a subset.
+compare-ihp: $(CHECK_SRAM_COPIES) $(CHECK_SYNTH) $(CHECK_IHP_SYNTH) $(CHECK_DESIGN)
+	$(call check_list,$(CHECK_OUT)/ihp/sky130.f,$(CHECK_BENCH) $(CHECK_SYNTH),,$(CHECK_SKY_MODELS))
+	$(call check_list,$(CHECK_OUT)/ihp/ihp.f,$(CHECK_BENCH) $(CHECK_IHP_SYNTH),,$(CHECK_IHP_MODELS))
+	python3 scripts/compare_ihp.py --out $(CHECK_OUT)/ihp --design $(CHECK_DESIGN) --jobs $(CHECK_THREADS) $(if $(COMPARE_RUNS),--runs $(COMPARE_RUNS)) \
+	    --sky $(CHECK_OUT)/ihp/sky130.f '$(call check_sim,puffin_vld_tb,$(CHECK_OUT)/ihp/sky130.f,1)' \
+	    --ihp $(CHECK_OUT)/ihp/ihp.f '$(call check_sim,puffin_vld_tb,$(CHECK_OUT)/ihp/ihp.f,1)'
+
+# 83 MHz GRADE
+xcheck-83 xcheck-routed-83 compare-ihp-83:
+	$(MAKE) $(@:-83=) CHECK_DESIGN=$(CHECK_DESIGN_83)
 
 # The include leaves the default goal to the including Makefile.
 .DEFAULT_GOAL := $(CHECK_GOAL)

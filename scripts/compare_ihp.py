@@ -8,7 +8,7 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-from bench_runs import missing_files, simulate
+from bench_runs import clk_period, missing_files, simulate
 
 # Lines that the top-level testbench prints. Everything else in a log is the
 # simulator's or a model's own and is not compared.
@@ -19,22 +19,25 @@ def log_name(plusargs):
     return re.sub(r"[^A-Za-z0-9]+", "_", plusargs.replace("+test=", "")).strip("_")
 
 
-def simulate_run(command, plusargs, log_path):
-    status, seconds = simulate(command, plusargs, log_path)
+def simulate_run(command, run, period, log_path):
+    # Every run names its period, so the bench's default never decides it.
+    status, seconds = simulate(command, f"{run} +period_ns={period}", log_path)
     with open(log_path + ".status", "w") as handle:
-        handle.write(f"{status} {seconds:.1f}\n")
+        handle.write(f"{status} {seconds:.1f} {period}\n")
 
 
-def read_run(log_path):
-    """Bench lines, exit status and seconds of one run, or a reason it can't be read."""
+def read_run(log_path, period):
+    """Bench lines, exit status and seconds of one run at the period, or a reason it can't be read."""
     try:
         with open(log_path + ".status") as handle:
             fields = handle.read().split()
-        status, seconds = int(fields[0]), float(fields[1])
+        status, seconds, ran_at = int(fields[0]), float(fields[1]), float(fields[2])
         with open(log_path, errors="replace") as log:
             lines = [line.rstrip("\n") for line in log if BENCH_LINE.match(line)]
     except (OSError, ValueError, IndexError) as error:
         return None, None, None, f"unreadable: {error}"
+    if ran_at != period:
+        return None, None, None, f"ran at clk {ran_at} ns"
     return lines, status, seconds, None
 
 
@@ -68,6 +71,11 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"compare_ihp: FAIL: no bench runs in {args.design}: {error}")
         return 1
+    try:
+        period = clk_period(args.design)
+    except ValueError as error:
+        print(f"compare_ihp: FAIL: {error}")
+        return 1
     if args.runs:
         wanted = args.runs.split(",")
         runs = [run for run in runs if run.split()[0].replace("+test=", "") in wanted]
@@ -84,7 +92,7 @@ def main():
         if missing:
             print(f"compare_ihp: FAIL: missing {', '.join(missing)}")
             return 1
-        jobs = [(command, run, os.path.join(args.out, f"{kit}_{log_name(run)}.log"))
+        jobs = [(command, run, period, os.path.join(args.out, f"{kit}_{log_name(run)}.log"))
                 for run in runs for kit, (_, command) in kits.items()]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             list(pool.map(lambda job: simulate_run(*job), jobs))
@@ -93,7 +101,7 @@ def main():
     rows = []
     failures = 0
     for run in runs:
-        found = {kit: read_run(os.path.join(args.out, f"{kit}_{log_name(run)}.log")) for kit in kits}
+        found = {kit: read_run(os.path.join(args.out, f"{kit}_{log_name(run)}.log"), period) for kit in kits}
         notes = []
         for kit, (lines, status, _, unreadable) in found.items():
             reason = unreadable or judge(lines, status)
@@ -117,7 +125,7 @@ def main():
     report += [f"{run:24} {result:6} {figures:44} {seconds:11} {notes}" for run, result, figures, seconds, notes in rows]
     verdict = "FAIL" if failures else "PASS"
     report.append(f"compare_ihp: {verdict}, {len(runs) - failures} of {len(runs)} runs pass on both kits "
-                  f"with the same bench lines, in {time.time() - started:.0f} s")
+                  f"with the same bench lines at clk {period} ns, in {time.time() - started:.0f} s")
     with open(os.path.join(args.out, "compare.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
