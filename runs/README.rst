@@ -139,7 +139,8 @@ Records
   capacity over the VLC tables, and clock-pin slew at the SRAMs.
 * ``layout.png``: the routed layout of the last row.
 * ``own_checks.rst``: the four-state, scan shift and IHP checks on the frozen
-  RTL, and the stale IHP netlist that the first comparison found.
+  RTL, the stale IHP netlist that the first comparison found, and the
+  four-state checks and the IHP comparison of release 3.0 at both grades.
 * ``signoff_pass.rst``: the fourth sign-off, SIGNOFF PASS, with its verdict
   lines.
 * ``clock_tree.rst``: the clk tree, fifteen trees on two placements and the

@@ -31,3 +31,91 @@ the IHP netlist (55,782 cells) and passed. The scan chains have the lengths
 Not covered: the four-state check runs one block at zero delay, the scan check
 covers shift only (no capture or fault coverage), and the comparison is at
 zero delay on the synthesized netlists.
+
+Both grades
+-----------
+
+Release 3.0 is signed off at 12.0 ns and at 13.33 ns, but the four-state
+check and the IHP comparison ran ``clk`` at 13.33 ns alone. The four-state
+testbench sets its clock by a constant (``CLK_HALF``, 6.665 ns), and the IHP
+comparison passed no period, so the top-level testbench took its default of
+13.33 ns.
+
+The checks now take the ``clk`` period from a design file (``CHECK_DESIGN``,
+by default ``design.json``). The IHP comparison passes ``+period_ns`` on
+every run and writes the period beside each log. The four-state check runs
+a copy of the testbench with ``CLK_HALF`` at half the period, because the
+testbench lock holds the testbench itself. ``xcheck-83``,
+``xcheck-routed-83`` and ``compare-ihp-83`` run with
+``designs/puffin_vld_83.json`` and write to ``build/checks/puffin_vld_83/``,
+next to the 13.33 ns folders. ``make signoff`` runs all six targets and
+``make ci`` runs ``xcheck`` and ``xcheck-83``.
+
+We ran the six targets one after the other on the release 3.0 build (RTL
+of fd681b2, ``6_final`` and both syntheses), with 4 threads. Times are those
+of the make target:
+
+==================== ======== ===================================================== ======
+Target               ``clk``  Result line                                           Time
+==================== ======== ===================================================== ======
+``xcheck``           13.33 ns ``check_xprop: PASS at clk 13.33 ns``                  0.9 s
+``xcheck-83``        12.0 ns  ``check_xprop: PASS at clk 12.0 ns``                   1.0 s
+``xcheck-routed``    13.33 ns ``check_xprop: PASS at clk 13.33 ns``                  3.5 s
+``xcheck-routed-83`` 12.0 ns  ``check_xprop: PASS at clk 12.0 ns``                   3.5 s
+``compare-ihp``      13.33 ns 12 of 12 runs pass on both kits with the same bench   12.0 s
+                              lines at clk 13.33 ns, in 12 s
+``compare-ihp-83``   12.0 ns  12 of 12 runs pass on both kits with the same bench   14.1 s
+                              lines at clk 12.0 ns, in 14 s
+==================== ======== ===================================================== ======
+
+Every four-state run, on the RTL, the synthesized and the routed netlist at
+both grades, ended with::
+
+    XCHECK 500 clk cycles checked, 23 of 23 results, 8 of 8 rows, 3 beats
+    XCHECK PASS
+
+The figures of the IHP comparison are the same at both grades
+(``cycles_per_mb`` 49.3 and ``block_gap_cycles`` 1 in the workload run). The
+APB side runs at 20 ns at both grades, so an access takes more ``clk``
+cycles at 12.0 ns, and the last transfer of a run comes later:
+
+=================== ============================ ===========================
+Run                 ``CYCLES`` at 13.33 ns       ``CYCLES`` at 12.0 ns
+=================== ============================ ===========================
+workload            7,468                        7,475
+shortblk            11,925                       11,945
+stalls, seed 1      18,373                       18,373
+stalls, seed 2      18,274                       18,274
+escapes             2,459                        2,466
+tables              23,062                       23,069
+headers             806                          813
+bitplane            21,620                       21,634
+inter               3,786                        3,793
+edges               5,474                        5,481
+apb                 6,428                        6,462
+resets              15,775                       16,562
+=================== ============================ ===========================
+
+The two ``stalls`` runs end on the same cycle at both grades, and their
+``stalls`` lines differ (``results held 1011`` at 13.33 ns, 1062 at
+12.0 ns). The commit handshake of the ``resets`` run reads idle after 19
+``clk`` cycles at 13.33 ns and after 20 at 12.0 ns.
+
+The bad inputs ran on the new scripts (*Four-state, scan and IHP checks*,
+section "Failure trials"). The release 1.3 layout netlist failed at 12.0 ns
+with ``scan_out`` unknown from the first check, every 12 ns after it::
+
+    check_xprop netlist: XCHECK ERROR 84.000 ns: control unknown: bs_ready 0 cmd_ready 0 res_valid 0 coef_valid 0 coef_last 0 scan_out xx0xxxx0
+    check_xprop netlist: XCHECK ERROR 96.000 ns: control unknown: bs_ready 0 cmd_ready 0 res_valid 0 coef_valid 0 coef_last 0 scan_out xx0xxxx0
+    check_xprop: FAIL at clk 12.0 ns (netlist)
+
+At 13.33 ns it failed as before, first at 93.310 ns. A testbench copy whose
+``CLK_HALF`` line had a comment, and a design file with no ``clk`` entry,
+stopped both checks before any run. The 13.33 ns logs compared at 12.0 ns
+failed every run (``sky130 ran at clk 13.33 ns``), and a 12.0 ns IHP log
+with ``block_gap_cycles`` 1 changed to 2 failed at line 2.
+
+Not covered: both grades run at zero delay, and at 12.0 ns the ``pclk``
+edges meet only three ``clk`` phases a seed. No log of the top-level
+testbench names its period, so the table above is the only sign that the
+runs took it.
