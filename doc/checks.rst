@@ -62,13 +62,11 @@ The testbench drives every input to a known value from time 0. It asserts
 is still the minimum at 12.0 ns, where ``pclk`` sets it, and the release at
 81 ns falls between edges of both clocks at both grades.
 
-The testbench sets ``clk`` by a constant, ``CLK_HALF`` (6.665 ns), and the
-testbench lock holds it in that form. ``scripts/check_xprop.py`` therefore
-writes a copy with half the design file's period into the result folder,
-and both file lists name the copy. The script fails before any run when the
-design file gives no single ``clk`` period, and when the constant's line
-is not found exactly once as ``localparam real CLK_HALF =`` and a number,
-alone on its line. At 13.33 ns the copy equals the testbench.
+The testbench takes the ``clk`` period as ``+period_ns`` (13.33 ns when it
+is not given) and prints it. ``scripts/check_xprop.py`` passes the period
+of the design file to every run, and fails a run whose printed period
+differs, and fails before any run when the design file gives no single
+``clk`` period.
 
 After the release, the APB master reads ``ID``, writes ``SIZE`` and ``CODING``
 with the case's first parameter set, commits it, polls ``COMMIT`` until idle,
@@ -237,8 +235,8 @@ Target                Bad input                                                 
                       (``build/checks/xbad/puffin_vld_83/``)                    check at 84.000 ns, then every 12 ns,
                                                                                 500 errors
 ``xcheck-routed``     the same at 13.33 ns                                      fails as before, first at 93.310 ns
-``xcheck-83``         a testbench copy with a comment after ``CLK_HALF``        fails before any run, the constant
-                                                                                found 0 times
+``xcheck-83``         a testbench copy that ignores ``+period_ns``              fails both runs, "the bench ran clk at
+                      (``build/checks/trial/grade2/``)                          [13.33] ns, not 12.0 ns"
 ``xcheck``,           a copy of ``designs/puffin_vld_83.json`` with the         fails before any run, 0 ``clk`` periods
 ``compare-ihp``       ``clk`` entry named ``core_clk``
 ``xcheck``            a design file that does not exist                         make stops, no rule for the file

@@ -43,9 +43,11 @@ comparison passed no period, so the top-level testbench took its default of
 
 The checks now take the ``clk`` period from a design file (``CHECK_DESIGN``,
 by default ``design.json``). The IHP comparison passes ``+period_ns`` on
-every run and writes the period beside each log. The four-state check runs
-a copy of the testbench with ``CLK_HALF`` at half the period, because the
-testbench lock holds the testbench itself. ``xcheck-83``,
+every run and writes the period beside each log. The four-state testbench
+first ran as a copy with ``CLK_HALF`` set to half the period, since the
+testbench lock held it. The lock is lifted for this job, so the testbench
+now takes ``+period_ns`` and prints it, and the script fails a run whose
+printed period is not the design file's. ``xcheck-83``,
 ``xcheck-routed-83`` and ``compare-ihp-83`` run with
 ``designs/puffin_vld_83.json`` and write to ``build/checks/puffin_vld_83/``,
 next to the 13.33 ns folders. ``make signoff`` runs all six targets and
@@ -109,9 +111,11 @@ with ``scan_out`` unknown from the first check, every 12 ns after it::
     check_xprop netlist: XCHECK ERROR 96.000 ns: control unknown: bs_ready 0 cmd_ready 0 res_valid 0 coef_valid 0 coef_last 0 scan_out xx0xxxx0
     check_xprop: FAIL at clk 12.0 ns (netlist)
 
-At 13.33 ns it failed as before, first at 93.310 ns. A testbench copy whose
-``CLK_HALF`` line had a comment, and a design file with no ``clk`` entry,
-stopped both checks before any run. The 13.33 ns logs compared at 12.0 ns
+At 13.33 ns it failed as before, first at 93.310 ns. A testbench copy that
+ignores ``+period_ns`` failed both runs at 12.0 ns ("the bench ran clk at
+[13.33] ns, not 12.0 ns"), and a design file with no ``clk`` entry stopped
+both checks before any run. The four ``xcheck`` targets were run again on
+the testbench with ``+period_ns`` and passed, with the same lines. The 13.33 ns logs compared at 12.0 ns
 failed every run (``sky130 ran at clk 13.33 ns``), and a 12.0 ns IHP log
 with ``block_gap_cycles`` 1 changed to 2 failed at line 2.
 

@@ -10,29 +10,6 @@ import time
 
 from bench_runs import clk_period, missing_files
 
-# The testbench lock holds the four-state bench with clk set by this
-# constant, so each grade runs a copy that has the grade's half period.
-CLK_HALF = re.compile(r"^(\s*localparam real CLK_HALF = )[0-9.]+;$", re.MULTILINE)
-
-
-def bench_copy(design_path, bench_path, copy_path):
-    """Writes the bench at the design's clk period, and gives the period or a reason it can't."""
-    try:
-        period = clk_period(design_path)
-        with open(bench_path) as handle:
-            source = handle.read()
-    except (OSError, ValueError) as error:
-        return None, str(error)
-    half = round(period / 2, 6)
-    source, count = CLK_HALF.subn(lambda match: f"{match.group(1)}{half!r};", source)
-    if count != 1:
-        return None, f"{bench_path} sets CLK_HALF {count} times, not once"
-    os.makedirs(os.path.dirname(copy_path) or ".", exist_ok=True)
-    with open(copy_path, "w") as handle:
-        handle.write(source)
-    return period, None
-
-
 def run(command, log_path):
     with open(log_path, "w") as log:
         try:
@@ -42,10 +19,11 @@ def run(command, log_path):
             return 127
 
 
-def verdict(log_path):
+def verdict(log_path, period):
     problems = []
     cycles = None
     passed = False
+    periods = []
     with open(log_path, errors="replace") as log:
         for line in log:
             line = line.rstrip("\n")
@@ -58,6 +36,11 @@ def verdict(log_path):
                     problems.append(line)
             if line == "XCHECK PASS":
                 passed = True
+            match = re.match(r"XCHECK clk period ([0-9.]+) ns$", line)
+            if match:
+                periods.append(float(match.group(1)))
+    if periods != [round(period, 3)]:
+        problems.append(f"the bench ran clk at {periods or 'no stated'} ns, not {period} ns")
     if cycles is None:
         problems.append("no line with the cycles checked")
     if not passed:
@@ -71,14 +54,13 @@ def main():
     parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "LIST", "COMMAND"),
                         help="a name, the file list that the command reads, and the simulator command line")
     parser.add_argument("--design", required=True, help="the design file whose clk period the bench takes")
-    parser.add_argument("--bench", nargs=2, required=True, metavar=("BENCH", "COPY"),
-                        help="the four-state bench, and its copy at the design's period that the lists name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    period, reason = bench_copy(args.design, *args.bench)
-    if reason:
-        print(f"check_xprop: FAIL: {reason}")
+    try:
+        period = clk_period(args.design)
+    except (OSError, ValueError) as error:
+        print(f"check_xprop: FAIL: {error}")
         return 1
     print(f"check_xprop: clk {period} ns from {args.design}")
 
@@ -90,8 +72,8 @@ def main():
         if missing:
             problems = [f"missing {path}" for path in missing]
         else:
-            status = run(shlex.split(command), log_path)
-            problems = verdict(log_path)
+            status = run(shlex.split(command) + [f"+period_ns={period}"], log_path)
+            problems = verdict(log_path, period)
             if status != 0:
                 problems.insert(0, f"the simulation exited with {status} (log {log_path})")
         for problem in problems[:10]:

@@ -56,15 +56,13 @@ define check_list
 endef
 
 # FOUR-STATE CHECK
-# The lists name the bench's copy at the grade's period, which the script
-# writes before the runs.
+# The bench takes the grade's clk period as +period_ns.
 CHECK_XDIR  := $(CHECK_OUT)/$(CHECK_XRUN)
-CHECK_XCOPY := $(CHECK_XDIR)/$(notdir $(CHECK_XBENCH))
 
 xcheck: $(CHECK_SRAM_COPIES) $(CHECK_XNETLIST) $(CHECK_XBENCH) $(CHECK_DESIGN)
-	$(call check_list,$(CHECK_XDIR)/rtl.f,$(CHECK_XCOPY),$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
-	$(call check_list,$(CHECK_XDIR)/netlist.f,$(CHECK_XCOPY) $(CHECK_XNETLIST),,$(CHECK_SKY_MODELS))
-	python3 scripts/check_xprop.py --out $(CHECK_XDIR) --design $(CHECK_DESIGN) --bench $(CHECK_XBENCH) $(CHECK_XCOPY) \
+	$(call check_list,$(CHECK_XDIR)/rtl.f,$(CHECK_XBENCH),$(CHECK_RTL_LISTS),$(CHECK_SKY_MODELS))
+	$(call check_list,$(CHECK_XDIR)/netlist.f,$(CHECK_XBENCH) $(CHECK_XNETLIST),,$(CHECK_SKY_MODELS))
+	python3 scripts/check_xprop.py --out $(CHECK_XDIR) --design $(CHECK_DESIGN) \
 	    --run rtl $(CHECK_XDIR)/rtl.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECK_XDIR)/rtl.f,$(CHECK_THREADS))' \
 	    --run netlist $(CHECK_XDIR)/netlist.f '$(call check_sim,puffin_vld_xcheck_tb,$(CHECK_XDIR)/netlist.f,$(CHECK_THREADS))'
 

@@ -9,7 +9,6 @@ module puffin_vld_xcheck_tb;
   localparam int MAX_CYCLES = 20000;
   localparam int PRINTED_ERRORS = 20;
 
-  localparam real CLK_HALF = 6.665;
   localparam real PCLK_HALF = 10.0;
   localparam real PCLK_START = 3.1;
   localparam real RESET_NS = 80.0;
@@ -95,12 +94,20 @@ module puffin_vld_xcheck_tb;
   );
 
   // CLOCKS
+  // The clk period is the grade's, from +period_ns.
+  real clk_half = 6.665;
+
   initial begin
-    #CLK_HALF;
+    real period_ns;
+    period_ns = 2.0 * clk_half;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half = period_ns / 2.0;
+    $display("XCHECK clk period %0.3f ns", period_ns);
+    #clk_half;
     forever begin
       clk = 1;
-      #CLK_HALF clk = 0;
-      #CLK_HALF;
+      #clk_half clk = 0;
+      #clk_half;
     end
   end
 
