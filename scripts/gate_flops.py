@@ -10,6 +10,7 @@ from collections import defaultdict, deque
 CELL_PREFIX = "sky130_fd_sc_hd__"
 GATE_CELL = re.compile(r"^s?dlclkp_\d+$")
 SRAM_PREFIX = "sky130_sram_"
+SPARE_FLOP = re.compile(r"^spare_\d+_flop_\d+$")
 POWER_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
 
 
@@ -348,7 +349,7 @@ def trace(module, cells, roots):
             if len(pins.get("CLK", [])) != 1 or len(pins.get("GCLK", [])) != 1:
                 raise NetlistError(f"{name}: gate {cell} has no CLK or GCLK")
             gates[name] = dict(cell=cell, output=find(pins["GCLK"][0]), fed_by=None, flops=0, srams=0,
-                               buffers=0, others=[])
+                               buffers=[], others=[])
         elif cell.startswith(SRAM_PREFIX):
             for pin, (_, clock, _) in library.items():
                 if clock:
@@ -358,7 +359,7 @@ def trace(module, cells, roots):
     for port in roots:
         if module.ports.get(port) != "input":
             raise NetlistError(f"the netlist has no input port {port}")
-    trees = {port: dict(cell="", output=find(port), fed_by=None, flops=0, srams=0, buffers=0, others=[])
+    trees = {port: dict(cell="", output=find(port), fed_by=None, flops=0, srams=0, buffers=[], others=[])
              for port in roots}
     trees.update(gates)
 
@@ -390,7 +391,7 @@ def trace(module, cells, roots):
                     sram_owner[(name, pin)] = owner
                     tree["srams"] += 1
                 elif name not in gates and name not in flops and is_buffer(library):
-                    tree["buffers"] += 1
+                    tree["buffers"].append(name)
                     output = next(pin for pin, (direction, _, _) in library.items() if direction == "output")
                     queue.extend(find(bit) for bit in connections[name].get(output, []) if bit != "<const>")
                 else:
@@ -411,6 +412,33 @@ def inner_flops(trees, owner, memo):
         memo[owner] = trees[owner]["flops"] + sum(inner_flops(trees, child, memo) for child, tree in trees.items()
                                                   if tree["fed_by"] == owner)
     return memo[owner]
+
+
+def unit_of(name):
+    if SPARE_FLOP.match(name):
+        return "spares"
+    return name.split(".", 1)[0] if "." in name else "top level"
+
+
+def unit_rows(flops, roots):
+    """Flops of every unit on each free-running clock and behind gates."""
+    counts = defaultdict(lambda: defaultdict(int))
+    for name, owner in flops.items():
+        column = owner if owner in roots else "gated"
+        counts[unit_of(name)][column] += 1
+        counts["all"][column] += 1
+
+    def ungated(unit):
+        return sum(counts[unit][root] for root in roots)
+
+    units = sorted((unit for unit in counts if unit != "all"), key=lambda unit: (-ungated(unit), natural_key(unit)))
+    rows = []
+    for unit in units + ["all"]:
+        total = sum(counts[unit].values())
+        rows.append([unit, str(total)] + [str(counts[unit][root]) for root in roots]
+                    + [str(counts[unit]["gated"]), str(ungated(unit)), f"{100.0 * ungated(unit) / total:.1f}%"])
+    header = ["unit", "flops"] + [f"on {root}" for root in roots] + ["behind a gate", "behind no gate", "share"]
+    return header, rows
 
 
 def rst_table(header, rows):
@@ -437,7 +465,10 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     table_path = os.path.join(args.out, "gate_flops.txt")
     rst_path = os.path.join(args.out, "gate_flops.rst")
-    for path in (table_path, rst_path):
+    units_path = os.path.join(args.out, "gate_flops_units.txt")
+    units_rst_path = os.path.join(args.out, "gate_flops_units.rst")
+    cells_path = os.path.join(args.out, "gate_flops_cells.txt")
+    for path in (table_path, rst_path, units_path, units_rst_path, cells_path):
         if os.path.exists(path):
             os.remove(path)
 
@@ -496,7 +527,7 @@ def main():
         tree = trees[name]
         body.append((name, short(tree["cell"]) if tree["cell"] else "port", clock_of(trees, name),
                      tree["fed_by"] or "-", str(tree["flops"]), str(inner_flops(trees, name, memo)),
-                     str(tree["srams"]), str(tree["buffers"]), str(len(tree["others"]))))
+                     str(tree["srams"]), str(len(tree["buffers"])), str(len(tree["others"]))))
     with open(table_path, "w") as handle:
         handle.write("\t".join(header) + "\n")
         handle.writelines("\t".join(row) + "\n" for row in body)
@@ -504,6 +535,25 @@ def main():
         handle.write(rst_table(header, body))
     with open(rst_path) as handle:
         print(handle.read(), end="")
+
+    # FLOPS BY UNIT
+    header, body = unit_rows(flops, roots)
+    with open(units_path, "w") as handle:
+        handle.write("\t".join(header) + "\n")
+        handle.writelines("\t".join(row) + "\n" for row in body)
+    with open(units_rst_path, "w") as handle:
+        handle.write(rst_table(header, body))
+    with open(units_rst_path) as handle:
+        print(handle.read(), end="")
+
+    # EVERY FLOP, GATE AND TREE BUFFER
+    listed = [(name, "flop", owner) for name, owner in flops.items()]
+    listed += [(name, "gate", trees[name]["fed_by"]) for name in gates]
+    listed += [(name, "buffer", owner) for owner, tree in trees.items() for name in tree["buffers"]]
+    with open(cells_path, "w") as handle:
+        handle.write("instance\tkind\tunit\tclock tree\tclock\n")
+        for name, kind, owner in sorted(listed, key=lambda item: natural_key(item[0])):
+            handle.write(f"{name}\t{kind}\t{unit_of(name)}\t{owner}\t{clock_of(trees, owner)}\n")
     for name, tree in trees.items():
         for load in tree["others"][:5]:
             print(f"gate_flops: other load on {name}: {load}")

@@ -1,7 +1,7 @@
 # CLOCK GATES
 # Enable duty of every clock gate and SRAM port on the workload run, and the
-# flops behind every gate cell of a netlist. Both read build/puffin_vld and
-# never rebuild it.
+# flops and tree buffers behind every gate cell of a netlist, with the flops
+# of each unit. Both read build/puffin_vld and never rebuild it.
 GATES          := build/gates
 GATE_PROBE     ?= scripts/gate_duty.sv
 GATE_RUN       ?= +test=workload
