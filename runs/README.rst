@@ -174,6 +174,9 @@ Records
   ``release_3_0.rst``: the release 3.0 base (the 12.0 ns trial and the speed
   changes, the cells by unit and cause, the spare flop trial and the release
   runs).
+* ``power_parts_3_0.rst``: the power of the release 3.0 layout by part at
+  both grades against release 1.1, the clock tree by branch, the flops
+  behind no clock gate by unit and the enable duty of every gate.
 * ``signoff.csv``: the sign-off figures that the record check compares,
   written by the release 3.0 sign-off (``puffin_vld_83`` and, on the same
   name as release 2.0, ``puffin_vld``), and by the release 2.1, 1.3 and 1.2
