@@ -45,7 +45,7 @@ The checks now take the ``clk`` period from a design file (``CHECK_DESIGN``,
 by default ``design.json``). The IHP comparison passes ``+period_ns`` on
 every run and writes the period beside each log. The four-state testbench
 first ran as a copy with ``CLK_HALF`` set to half the period, since the
-testbench lock held it. The lock is lifted for this job, so the testbench
+testbench lock held it. The lock no longer holds the testbenches, so the testbench
 now takes ``+period_ns`` and prints it, and the script fails a run whose
 printed period is not the design file's. ``xcheck-83``,
 ``xcheck-routed-83`` and ``compare-ihp-83`` run with
