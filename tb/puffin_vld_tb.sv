@@ -9,6 +9,7 @@ module puffin_vld_tb;
   localparam int MAX_SETS = 1 << 9;
   localparam int MAX_SEGMENTS = 1 << 8;
   localparam int MAX_SWEEP = 64;
+  localparam int MAX_PARTS = 2;
 
   localparam int ROWS_PER_MB = 48;
   localparam int WORKLOAD_MBS = 150;
@@ -124,6 +125,7 @@ module puffin_vld_tb;
   bit workload_run = 0;
   bit unstalled_run = 0;
   bit bitplane_run = 0;
+  bit record_table = 0;                             // print the cycle table instead of checking it
 
   // CASE DATA
   logic [31:0] counts [0:5];
@@ -133,6 +135,7 @@ module puffin_vld_tb;
   logic [127:0] coefs [0:2*MAX_ROWS];
   logic [31:0] params [0:2*MAX_SETS];
   logic [31:0] segments [0:5*MAX_SEGMENTS];
+  logic [31:0] cycle_table [0:2*MAX_COMMANDS+MAX_ROWS+2];
 
   int beat_count = 0;
   int command_count = 0;
@@ -147,6 +150,16 @@ module puffin_vld_tb;
   int seg_set [0:MAX_SEGMENTS];
   int picture_rank [0:MAX_COMMANDS];                // k-th PICTURE of its segment, else -1
   int last_picture = -1;                            // the last PICTURE command of the case
+
+  // CASE PARTS
+  // The sign-off allows twelve runs, so the shortblk run goes on with the
+  // timing case. Each case is a part with a closing STATUS of its own.
+  int part_count = 0;
+  int part_command [0:MAX_PARTS];                   // first command of each part, the total at the end
+  int part_row [0:MAX_PARTS];
+  int part_segment [0:MAX_PARTS];
+  int timing_part = -1;                             // the part held to its cycle table
+  int table_lines = 0;
 
   // CLOCKS
   int clk_ps = 13330;
@@ -279,9 +292,11 @@ module puffin_vld_tb;
   int turn_same [0:MAX_COMMANDS];                   // earlier read that this one must equal, else -1
   int turn_spanned [0:MAX_COMMANDS];                // earlier read that this one must exceed by SPAN_CYCLES, else -1
   bit turn_counted [0:MAX_COMMANDS];                // the window holds a turnaround between adjacent blocks or across a read-and-clear
+  bit turn_empty [0:MAX_COMMANDS];                  // the window holds no turnaround at all
   logic [31:0] turn_value [0:MAX_COMMANDS];
-  int closing_limit = TURNAROUND_LIMIT;
-  int closing_same = -1;
+  int closing_limit [0:MAX_PARTS-1];                // the same for the closing STATUS of each part
+  int closing_same [0:MAX_PARTS-1];
+  bit closing_empty [0:MAX_PARTS-1];
   int largest_turnaround = 0;
   int turnaround_reads = 0;
 
@@ -300,7 +315,7 @@ module puffin_vld_tb;
   // A read-and-clear whose window holds one turnaround, across the
   // read-and-clear before it, must read SPAN_CYCLES more than that one, when
   // that one held one turnaround between adjacent blocks of the same shape.
-  function automatic void plan_turnaround_reads(input int s);
+  function automatic void plan_turnaround_reads(input int s, input int p);
     int last_block;
     int turns;
     bit spanned;
@@ -323,6 +338,7 @@ module puffin_vld_tb;
       turn_same[c] = -1;
       turn_spanned[c] = -1;
       turn_counted[c] = 0;
+      turn_empty[c] = 0;
       if (has_symbols(c)) begin
         if (last_block >= 0) begin
           turns++;
@@ -340,6 +356,7 @@ module puffin_vld_tb;
       if (reads_turnaround(c)) begin
         turn_limit[c] = spanned ? SPANNED_LIMIT : TURNAROUND_LIMIT;
         turn_counted[c] = counted;
+        turn_empty[c] = turns == 0;
         if (last_read >= 0 && !block_since_read && !clears_turnaround(last_read))
           turn_same[c] = last_read;
         if (clears_turnaround(c)) begin
@@ -360,43 +377,41 @@ module puffin_vld_tb;
         block_since_read = 0;
       end
     end
-    if (s == segment_count - 1) begin
-      closing_limit = spanned ? SPANNED_LIMIT : TURNAROUND_LIMIT;
+    if (s == part_segment[p + 1] - 1) begin
+      closing_limit[p] = spanned ? SPANNED_LIMIT : TURNAROUND_LIMIT;
+      closing_same[p] = -1;
+      closing_empty[p] = turns == 0;
       if (last_read >= 0 && !block_since_read && !clears_turnaround(last_read))
-        closing_same = last_read;
+        closing_same[p] = last_read;
     end
   endfunction
 
   // CASE LOADING
-  `define LOAD_CASE(NAME, MEMORY, WORDS, FILL) \
+  `define LOAD_CASE(NAME, MEMORY, FIRST, WORDS, FILL) \
     if ((WORDS) > 0) begin \
-      MEMORY[(WORDS) - 1] = FILL; \
-      MEMORY[(WORDS)] = FILL; \
+      MEMORY[(FIRST) + (WORDS) - 1] = FILL; \
+      MEMORY[(FIRST) + (WORDS)] = FILL; \
       if (!file_present({case_dir, NAME})) \
         stop_run({"case file missing: ", case_dir, NAME}); \
-      $readmemh({case_dir, NAME}, MEMORY, 0, (WORDS) - 1); \
-      if (MEMORY[(WORDS) - 1] === FILL || MEMORY[(WORDS)] !== FILL) \
+      $readmemh({case_dir, NAME}, MEMORY, (FIRST), (FIRST) + (WORDS) - 1); \
+      if (MEMORY[(FIRST) + (WORDS) - 1] === FILL || MEMORY[(FIRST) + (WORDS)] !== FILL) \
         stop_run($sformatf("%s%s does not hold exactly %0d lines", case_dir, NAME, (WORDS))); \
     end
 
-  task automatic load_case();
+  // Appends one case to those loaded before it, with its segments numbered on.
+  task automatic load_part(input string name);
+    int beats;
+    int words;
+    int rows;
+    int sets;
+    int parts;
+    int blocks;
+    int first_segment;
     int set_in_segment;
     int pictures_in_segment;
-    if (!$value$plusargs("test=%s", test_name))
-      stop_run("no +test=NAME given");
-    void'($value$plusargs("seed=%d", seed));
-    stall_run = test_name == "stalls";
-    apb_run = test_name == "apb";
-    reset_run = test_name == "resets";
-    workload_run = test_name == "workload";
-    unstalled_run = test_name == "workload" || test_name == "shortblk";
-    bitplane_run = test_name == "bitplane";
-    case (test_name)
-      "workload", "shortblk", "stalls", "escapes", "tables", "headers", "bitplane", "inter", "edges", "apb", "resets": ;
-      default: stop_run({"unknown run ", test_name});
-    endcase
-    case_dir = {"tests/cases/", test_name, "/"};
-
+    int p;
+    p = part_count;
+    case_dir = {"tests/cases/", name, "/"};
     for (int i = 0; i < 6; i++)
       counts[i] = 32'h5a5a_5a5a;
     if (!file_present({case_dir, "counts.hex"}))
@@ -404,44 +419,59 @@ module puffin_vld_tb;
     $readmemh({case_dir, "counts.hex"}, counts, 0, 4);
     if (counts[4] === 32'h5a5a_5a5a || counts[5] !== 32'h5a5a_5a5a)
       stop_run({case_dir, "counts.hex does not hold five counts"});
-    beat_count = counts[0];
-    command_count = counts[1];
-    row_count = counts[2];
-    set_count = counts[3];
-    segment_count = counts[4];
-    if (beat_count > MAX_BEATS || command_count > MAX_COMMANDS || row_count > MAX_ROWS
-        || set_count > MAX_SETS || segment_count > MAX_SEGMENTS || segment_count < 1)
+    beats = counts[0];
+    words = counts[1];
+    rows = counts[2];
+    sets = counts[3];
+    parts = counts[4];
+    if (beat_count + beats > MAX_BEATS || command_count + words > MAX_COMMANDS || row_count + rows > MAX_ROWS
+        || set_count + sets > MAX_SETS || segment_count + parts > MAX_SEGMENTS || parts < 1)
       stop_run($sformatf("case counts out of range: %0d beats, %0d commands, %0d rows, %0d sets, %0d segments",
-                         beat_count, command_count, row_count, set_count, segment_count));
+                         beats, words, rows, sets, parts));
 
-    `LOAD_CASE("stream.hex", stream, beat_count, {16{8'h5a}})
-    `LOAD_CASE("commands.hex", commands, command_count, {8{8'h5a}})
-    `LOAD_CASE("results.hex", results, 2 * command_count, 32'h5a5a_5a5a)
-    `LOAD_CASE("coefs.hex", coefs, 2 * row_count, {16{8'h5a}})
-    `LOAD_CASE("params.hex", params, 2 * set_count, 32'h5a5a_5a5a)
-    `LOAD_CASE("segments.hex", segments, 5 * segment_count, 32'h5a5a_5a5a)
+    `LOAD_CASE("stream.hex", stream, beat_count, beats, {16{8'h5a}})
+    `LOAD_CASE("commands.hex", commands, command_count, words, {8{8'h5a}})
+    `LOAD_CASE("results.hex", results, 2 * command_count, 2 * words, 32'h5a5a_5a5a)
+    `LOAD_CASE("coefs.hex", coefs, 2 * row_count, 2 * rows, {16{8'h5a}})
+    `LOAD_CASE("params.hex", params, 2 * set_count, 2 * sets, 32'h5a5a_5a5a)
+    `LOAD_CASE("segments.hex", segments, 5 * segment_count, 5 * parts, 32'h5a5a_5a5a)
 
     // segment table, with the totals as the end of the last
-    for (int s = 0; s < segment_count; s++) begin
-      seg_beat[s] = segments[5 * s];
-      seg_command[s] = segments[5 * s + 1];
-      seg_row[s] = segments[5 * s + 3];
-      seg_set[s] = segments[5 * s + 4];
+    first_segment = segment_count;
+    for (int s = first_segment; s < first_segment + parts; s++) begin
+      seg_beat[s] = beat_count + segments[5 * s];
+      seg_command[s] = command_count + segments[5 * s + 1];
+      seg_row[s] = row_count + segments[5 * s + 3];
+      seg_set[s] = set_count + segments[5 * s + 4];
       if (segments[5 * s + 2] != segments[5 * s + 1])
         stop_run($sformatf("segment %0d: first result %0d differs from first command %0d",
                            s, segments[5 * s + 2], segments[5 * s + 1]));
     end
+    part_command[p] = command_count;
+    part_row[p] = row_count;
+    part_segment[p] = first_segment;
+    beat_count += beats;
+    command_count += words;
+    row_count += rows;
+    set_count += sets;
+    segment_count += parts;
+    part_count++;
+    part_command[part_count] = command_count;
+    part_row[part_count] = row_count;
+    part_segment[part_count] = segment_count;
     seg_beat[segment_count] = beat_count;
     seg_command[segment_count] = command_count;
     seg_row[segment_count] = row_count;
     seg_set[segment_count] = set_count;
-    for (int s = 0; s < segment_count; s++)
+    for (int s = first_segment; s < segment_count; s++)
       if (seg_beat[s] > seg_beat[s + 1] || seg_command[s] > seg_command[s + 1]
-          || seg_row[s] > seg_row[s + 1] || seg_set[s] > seg_set[s + 1] || (s == 0 && seg_command[0] != 0))
+          || seg_row[s] > seg_row[s + 1] || seg_set[s] > seg_set[s + 1]
+          || (s == first_segment && seg_command[s] != part_command[p]))
         stop_run($sformatf("segment %0d does not follow the one before", s));
 
     // PICTURE numbering within each segment
-    for (int s = 0; s < segment_count; s++) begin
+    blocks = 0;
+    for (int s = first_segment; s < segment_count; s++) begin
       pictures_in_segment = 0;
       for (int c = seg_command[s]; c < seg_command[s + 1]; c++) begin
         picture_rank[c] = -1;
@@ -451,23 +481,66 @@ module puffin_vld_tb;
           last_picture = c;
         end
         if (commands[c][63:60] == OP_BLOCK)
-          block_count++;
+          blocks++;
       end
       set_in_segment = seg_set[s + 1] - seg_set[s];
       if (pictures_in_segment > set_in_segment)
         $display("NOTE segment %0d has %0d PICTUREs and %0d parameter sets, so the later PICTUREs go without a commit",
                  s, pictures_in_segment, set_in_segment);
     end
+    block_count += blocks;
 
-    for (int s = 0; s < segment_count; s++)
-      plan_turnaround_reads(s);
+    for (int s = first_segment; s < segment_count; s++)
+      plan_turnaround_reads(s, p);
+
+    // A single commit opens each segment of the timing case. Once its PICTURE
+    // is taken, only the clk domain sets the cycles.
+    if (name == "timing") begin
+      timing_part = p;
+      for (int s = first_segment; s < segment_count; s++) begin
+        pictures_in_segment = 0;
+        for (int c = seg_command[s]; c < seg_command[s + 1]; c++)
+          if (commands[c][63:60] == OP_PICTURE)
+            pictures_in_segment++;
+        if (seg_command[s] == seg_command[s + 1] || commands[seg_command[s]][63:60] != OP_PICTURE
+            || pictures_in_segment != 1 || seg_set[s + 1] - seg_set[s] != 1)
+          stop_run($sformatf("timing: segment %0d must open with its only PICTURE and have one parameter set", s));
+      end
+      table_lines = 2 * (part_command[p + 1] - part_command[p] + 1) + part_row[p + 1] - part_row[p];
+      if (!record_table)
+        `LOAD_CASE("cycles.hex", cycle_table, 0, table_lines, 32'h5a5a_5a5a)
+    end
 
     $display("CASE %s: %0d beats, %0d commands (%0d blocks), %0d rows, %0d parameter sets, %0d segments",
-             test_name, beat_count, command_count, block_count, row_count, set_count, segment_count);
+             name, beats, words, blocks, rows, sets, parts);
+  endtask
+
+  task automatic load_case();
+    if (!$value$plusargs("test=%s", test_name))
+      stop_run("no +test=NAME given");
+    void'($value$plusargs("seed=%d", seed));
+    stall_run = test_name == "stalls";
+    apb_run = test_name == "apb";
+    reset_run = test_name == "resets";
+    workload_run = test_name == "workload";
+    unstalled_run = test_name == "workload" || test_name == "shortblk" || test_name == "timing";
+    bitplane_run = test_name == "bitplane";
+    record_table = $test$plusargs("record");
+    if (record_table && test_name != "timing")
+      stop_run({"+record is for the timing run, not for ", test_name});
+    case (test_name)
+      "workload", "shortblk", "stalls", "escapes", "tables", "headers", "bitplane", "inter", "edges", "apb", "resets",
+      "timing": ;
+      default: stop_run({"unknown run ", test_name});
+    endcase
+    load_part(test_name);
+    if (test_name == "shortblk")
+      load_part("timing");
   endtask
 
   // SEGMENT STATE
   int segment = 0;
+  int part = 0;
   int beat_end = 0;
   int command_end = 0;
   int command_stop = 0;                             // the driver offers commands below this index
@@ -501,6 +574,9 @@ module puffin_vld_tb;
   logic [31:0] status_value = '0;
 
   longint first_command_cycle = -1;
+  longint segment_start_cycle = -1;                 // the segment's first command was taken in this cycle
+  int table_checks = 0;
+  int table_errors = 0;
   longint workload_end_cycle = -1;
   int workload_last_row = -1;
 
@@ -516,6 +592,8 @@ module puffin_vld_tb;
 
   function automatic void switch_segment(input int s);
     segment = s;
+    while (s >= part_segment[part + 1])
+      part++;
     beat_next = seg_beat[s];
     beat_end = seg_beat[s + 1];
     command_next = seg_command[s];
@@ -530,6 +608,7 @@ module puffin_vld_tb;
     commits_open = 1;
     hold_outputs = 0;
     first_flag_waits = seg_command[s] < seg_command[s + 1] && commands[seg_command[s]][63:60] == OP_FLAG;
+    segment_start_cycle = -1;
   endfunction
 
   function automatic bit segment_complete();
@@ -650,6 +729,8 @@ module puffin_vld_tb;
       end
       if (cmd_valid && cmd_ready) begin
         taken = 1;
+        if (!offered_status && command_next == seg_command[segment])
+          segment_start_cycle = cycle;
         if (offered_status)
           status_sent = 1;
         else
@@ -666,14 +747,16 @@ module puffin_vld_tb;
   end
 
   // SEQUENCER RESULTS
-  // The closing STATUS counts as the result after the last command.
-  function automatic void check_turnaround(input int c, input logic [31:0] value);
+  // The closing STATUS counts as the result after the last command of its part.
+  function automatic void check_turnaround(input int c, input logic [31:0] value, input bit closing);
     logic [63:0] word;
     int limit;
     int same;
-    word = c < command_count ? commands[c] : STATUS_TURNAROUND;
-    limit = c < command_count ? turn_limit[c] : closing_limit;
-    same = c < command_count ? turn_same[c] : closing_same;
+    bit empty;
+    word = closing ? STATUS_TURNAROUND : commands[c];
+    limit = closing ? closing_limit[part] : turn_limit[c];
+    same = closing ? closing_same[part] : turn_same[c];
+    empty = closing ? closing_empty[part] : turn_empty[c];
     turn_value[c] = value;
     turnaround_reads++;
     if (value > largest_turnaround)
@@ -684,11 +767,58 @@ module puffin_vld_tb;
     if (same >= 0 && value !== turn_value[same])
       report_error($sformatf("result %0d (command %016h): STATUS counter 0 reads %0d, result %0d read %0d with no block between",
                              c, word, value, same, turn_value[same]));
-    if (c < command_count && turn_spanned[c] >= 0 && value !== turn_value[turn_spanned[c]] + SPAN_CYCLES)
+    if (!closing && turn_spanned[c] >= 0 && value !== turn_value[turn_spanned[c]] + SPAN_CYCLES)
       report_error($sformatf("result %0d (command %016h): STATUS counter 0 reads %0d across a read-and-clear, result %0d read %0d between adjacent blocks, expected %0d more",
                              c, word, value, turn_spanned[c], turn_value[turn_spanned[c]], SPAN_CYCLES));
-    if (c < command_count && unstalled_run && turn_counted[c] && value == 0)
+    if (!closing && unstalled_run && turn_counted[c] && value == 0)
       report_error($sformatf("result %0d (command %016h): STATUS counter 0 reads 0 after unstalled blocks", c, word));
+    if (empty && value !== '0)
+      report_error($sformatf("result %0d (command %016h): STATUS counter 0 reads %0d with no turnaround since the core reset or read-and-clear",
+                             c, word, value));
+  endfunction
+
+  // CYCLE TABLE
+  // Two lines a result of the timing case, the closing STATUS last (the
+  // cycle, then the value of a read of counter 0, else 0), then a line a row.
+  // Cycles count from the segment's first command taken.
+  function automatic void check_cycle(input int line, input string what, input bit has_value, input bit counter_read,
+                                      input logic [31:0] value);
+    longint offset;
+    offset = cycle - segment_start_cycle;
+    if (segment_start_cycle < 0)
+      report_error($sformatf("%s: taken before the first command of segment %0d", what, segment));
+    if (record_table) begin
+      cycle_table[line] = offset;
+      if (has_value)
+        cycle_table[line + 1] = counter_read ? value : '0;
+      return;
+    end
+    table_checks++;
+    if (offset !== longint'(cycle_table[line])) begin
+      table_errors++;
+      report_error($sformatf("%s: taken in cycle %0d of segment %0d, the cycle table gives %0d",
+                             what, offset, segment, cycle_table[line]));
+    end
+    if (counter_read && value !== cycle_table[line + 1]) begin
+      table_errors++;
+      report_error($sformatf("%s: STATUS counter 0 reads %0d, the cycle table gives %0d", what, value, cycle_table[line + 1]));
+    end
+  endfunction
+
+  function automatic void check_result_cycle(input int c, input bit closing, input logic [31:0] value);
+    bit counter_read;
+    if (part != timing_part)
+      return;
+    counter_read = closing || reads_turnaround(c);
+    check_cycle(2 * (c - part_command[part]), $sformatf("result %0d (command %016h)", c,
+                closing ? STATUS_TURNAROUND : commands[c]), 1, counter_read, value);
+  endfunction
+
+  function automatic void check_row_cycle(input int r);
+    if (part != timing_part)
+      return;
+    check_cycle(2 * (part_command[part + 1] - part_command[part] + 1) + r - part_row[part],
+                $sformatf("row %0d (block %0d, row %0d)", r, r / 8, r % 8), 0, 0, '0);
   endfunction
 
   // A FLAG of the same plane right behind a BITPLANE, so that it waits in the
@@ -744,7 +874,8 @@ module puffin_vld_tb;
           if (picture_rank[result_next] >= 0)
             pictures_returned++;
           if (turn_limit[result_next] >= 0)
-            check_turnaround(result_next, res_data);
+            check_turnaround(result_next, res_data, 0);
+          check_result_cycle(result_next, 0, res_data);
           if (bitplane_run && flag_behind(result_next)) begin
             if (command_next > result_next + 1)
               queued_flags++;
@@ -756,7 +887,8 @@ module puffin_vld_tb;
         end else if (status_sent && !status_seen) begin
           status_value = res_data;
           status_seen = 1;
-          check_turnaround(command_count, res_data);
+          check_turnaround(part_command[part + 1], res_data, 1);
+          check_result_cycle(part_command[part + 1], 1, res_data);
         end else
           report_error($sformatf("result %08h arrived with no command outstanding", res_data));
         check_error_budget();
@@ -814,6 +946,7 @@ module puffin_vld_tb;
                                    expected_side[15:8], coef_data, coef_last, coef_tag));
           if (row_next == workload_last_row)
             workload_end_cycle = cycle;
+          check_row_cycle(row_next);
           row_next++;
           rows_checked++;
         end else
@@ -1378,6 +1511,13 @@ module puffin_vld_tb;
     repeat (PLANE_CUT_CYCLES) @(clk_sample);
   endtask
 
+  // The closing STATUS of a part, once the part's last segment is complete.
+  task automatic send_closing_status();
+    status_wanted = 1;
+    while (!status_seen)
+      @(clk_sample);
+  endtask
+
   task automatic cross_boundary(input int s);
     int kind;
     bit mid_traffic;
@@ -1395,6 +1535,12 @@ module puffin_vld_tb;
       cut_in_bitplane();
     else
       wait_complete();
+    if (s + 1 == part_segment[part + 1]) begin
+      send_closing_status();
+      status_wanted = 0;
+      status_sent = 0;
+      status_seen = 0;
+    end
     commits_open = 0;
 
     earlier = core_resets;
@@ -1433,10 +1579,7 @@ module puffin_vld_tb;
     real cycles_per_mb;
     int missing;
 
-    // closing STATUS
-    status_wanted = 1;
-    while (!status_seen)
-      @(clk_sample);
+    send_closing_status();
     if (block_count > 0) begin
       $display("FIGURE block_gap_cycles %0d", largest_turnaround);
       if (unstalled_run && largest_turnaround == 0)
@@ -1485,6 +1628,16 @@ module puffin_vld_tb;
     if (first_flags > 0)
       $display("FLAG: %0d segments opened with a FLAG taken in the first cycle of cmd_ready", first_flags);
     $display("STATUS counter 0: %0d reads, the largest %0d", turnaround_reads, largest_turnaround);
+    if (timing_part >= 0 && !record_table)
+      $display("cycle table: %0d results and rows of the timing case taken in their cycles, %0d differences",
+               table_checks, table_errors);
+    if (record_table) begin
+      if (error_count == 0)
+        for (int line = 0; line < table_lines; line++)
+          $display("CYCLE_TABLE %08h", cycle_table[line]);
+      else
+        $display("cycle table: not printed, the run has errors");
+    end
     if (stall_run)
       $display("stalls: bs_valid low %0d cycles, cmd_valid low %0d, results held %0d, rows held %0d",
                stalled_beats, stalled_commands, stalled_results, stalled_rows);

@@ -1111,9 +1111,152 @@ def stalls(builder):
         encoder.status(counter)
 
 
+# CYCLE TIMING
+# Every segment starts from a core reset with one parameter set, so the
+# testbench can hold each result and row to the cycle of its table.
+def word_block(block, dc, words, **fields):
+    """A block whose rows 0 to words - 1 hold a value, so it takes that many FIFO words."""
+    values = {8 * row + 1: row for row in range(1, words)}
+    symbols = raster_symbols(values) if values else []
+    fields.setdefault("left", 0)
+    fields.setdefault("top", 0)
+    fields.setdefault("corner", 0)
+    return BlockSpec(block, dc=dc, symbols=symbols, **fields)
+
+
+def timing_segment(builder, width=120):
+    encoder = builder.segment()
+    encoder.picture(ParameterSet(width, 68, ac_luma=0, ac_chroma=1, ac_inter=2, dc_set=0))
+    return encoder
+
+
+# Y0 takes bank 0, Y1 bank 1 and Y2 bank 2. Y2 is placed while Y0 still has
+# three words left, and its last word must go ahead of Y0's, so that Cb,
+# which waits for a bank, takes bank 2.
+BANK_RACES = [(5, 1, 2, 1), (5, 2, 1, 1), (5, 2, 2, 2), (6, 2, 2, 2), (7, 2, 1, 2)]
+
+
+def bank_race(builder, words):
+    encoder = timing_segment(builder)
+    specs = [word_block(block, dc, count) for block, (dc, count) in enumerate(zip((3, 2, -2, 1), words))]
+    specs += [word_block(4, 1, 1), word_block(5, -1, 1)]
+    encoder.macroblock(0, 0, 5, specs)
+    encoder.status(0)
+
+
+# The neighbours are DC-only blocks without neighbours of their own. GETs
+# between them and the block under test let the output drain, so that the
+# block's first row shows when its prediction was ready. A neighbour
+# quantizer that differs from the block's own takes a DC pass through the
+# lanes, one that equals it does not.
+SCALED_NEIGHBOURS = ("left", "top", "corner", "stored top", "chroma left")
+DRAIN_READS = 24
+
+
+def plain_block(block, dc, quant=None):
+    return BlockSpec(block, dc=dc, quant=quant, left=0, top=0, corner=0)
+
+
+def block_under_test(block, dc, predicted, **flags):
+    if not predicted:
+        return BlockSpec(block, dc=dc, **flags)
+    symbols = [AcSymbol(0, 2), AcSymbol(1, -1), AcSymbol(2, 1, 1)]
+    return BlockSpec(block, dc=dc, symbols=symbols, acpred=True, **flags)
+
+
+def apart(encoder, x, y, quant, specs):
+    for number, spec in enumerate(specs):
+        if number:
+            encoder.get(8)
+        encoder.macroblock(x, y, quant, [spec])
+
+
+def scaled_neighbour(builder, kind, neighbour_quant, predicted):
+    quant = 7
+    encoder = timing_segment(builder, width=1 if kind == "stored top" else 120)
+    if kind == "left":
+        encoder.macroblock(0, 0, quant, [plain_block(0, 5, neighbour_quant)])
+        under_test = (0, 0, block_under_test(1, 3, predicted, top=0, corner=0))
+    elif kind == "top":
+        apart(encoder, 0, 0, quant, [plain_block(0, 5, neighbour_quant), plain_block(1, -4)])
+        under_test = (0, 0, block_under_test(2, 3, predicted, left=0, corner=0))
+    elif kind == "corner":
+        apart(encoder, 0, 0, quant, [plain_block(0, 5, neighbour_quant), plain_block(1, -4), plain_block(2, 8)])
+        under_test = (0, 0, block_under_test(3, 3, predicted))
+    elif kind == "stored top":
+        apart(encoder, 0, 0, neighbour_quant, [plain_block(block, 3 - 2 * block) for block in range(4)])
+        under_test = (0, 1, block_under_test(0, 3, predicted))
+    else:
+        encoder.macroblock(0, 0, neighbour_quant, [plain_block(4, 6)])
+        under_test = (1, 0, block_under_test(4, -3, predicted))
+    for _ in range(DRAIN_READS):
+        encoder.get(8)
+    x, y, spec = under_test
+    encoder.macroblock(x, y, quant, [spec])
+    encoder.status(0)
+
+
+# A long Y0 fills the command queue, then DC-only blocks follow back to back.
+# Y3 is predicted from Y2 alone. A DC pass puts off Y3's placement, so Y0's
+# last words are written without a break.
+def dc_only_macroblock(builder, neighbour_quant):
+    encoder = timing_segment(builder)
+    lead = [AcSymbol(0, 1 + number % 2) for number in range(9)] + [AcSymbol(0, -1, 1)]
+    specs = [BlockSpec(0, dc=9, symbols=lead, left=0, top=0, corner=0), plain_block(1, -2),
+             plain_block(2, 5, neighbour_quant), BlockSpec(3, dc=3, top=0, corner=0)]
+    specs += [plain_block(4, 1), plain_block(5, -1)]
+    encoder.macroblock(0, 0, 7, specs)
+    encoder.status(0)
+
+
+# Blocks without symbols ahead of blocks with symbols, with reads of counter 0
+# between them.
+def empty_blocks(builder, rng):
+    encoder = timing_segment(builder)
+    encoder.status(0, clear=True)
+    encoder.macroblock(0, 0, 6, [BlockSpec(0, intra=False),
+                                 BlockSpec(1, intra=False, symbols=sparse_symbols(rng, 0, 3)),
+                                 BlockSpec(2, dc=4, symbols=sparse_symbols(rng, 1, 2))])
+    encoder.status(0, clear=True)
+    encoder.macroblock(1, 0, 6, [BlockSpec(0, intra=False, symbols=sparse_symbols(rng, 0, 2)),
+                                 BlockSpec(1, intra=False),
+                                 BlockSpec(2, intra=False),
+                                 BlockSpec(3, intra=False, symbols=sparse_symbols(rng, 0, 4)),
+                                 BlockSpec(4, intra=False, symbols=sparse_symbols(rng, 0, 1))])
+    encoder.status(0)
+    encoder.macroblock(2, 0, 6, [BlockSpec(block, intra=False) for block in range(3)]
+                       + [BlockSpec(block, dc=small_dc(rng), symbols=sparse_symbols(rng, 1, 3)) for block in range(3, 6)])
+    encoder.status(0, clear=True)
+
+
+@case("timing")
+def timing(builder):
+    rng = builder.rng
+
+    # a block alone, then two adjacent ones
+    encoder = timing_segment(builder)
+    encoder.macroblock(0, 0, 5, [BlockSpec(0, dc=3, symbols=sparse_symbols(rng, 1, 4))])
+    encoder.status(0)
+    encoder.macroblock(1, 0, 5, [BlockSpec(block, dc=small_dc(rng), symbols=sparse_symbols(rng, 1, 2)) for block in range(2)])
+    encoder.status(0)
+
+    for words in BANK_RACES:
+        bank_race(builder, words)
+
+    for kind in SCALED_NEIGHBOURS:
+        for predicted in (False, True):
+            for neighbour_quant in (7, 3):
+                scaled_neighbour(builder, kind, neighbour_quant, predicted)
+    for neighbour_quant in (7, 3):
+        dc_only_macroblock(builder, neighbour_quant)
+
+    empty_blocks(builder, rng)
+
+
 # MAIN
 CASE_SEEDS = {name: 1000 + number for number, name in enumerate(
-    ("workload", "headers", "tables", "escapes", "bitplane", "shortblk", "inter", "edges", "apb", "resets", "stalls"))}
+    ("workload", "headers", "tables", "escapes", "bitplane", "shortblk", "inter", "edges", "apb", "resets", "stalls",
+     "timing"))}
 
 
 def build(name):
