@@ -149,7 +149,9 @@ macroblock. The generator scales the mean symbol count of the coded blocks and
 bisects until the 150 macroblocks average within half a bit of 163.
 
 The table gives the committed cases of release 3.0, which are those of
-release 2.1 (cee9cf3).
+release 2.1 (cee9cf3), and the timing case that came after it. The timing
+case runs inside the shortblk run, and its seed follows those of the other
+cases, so adding it changed none of them.
 
 ======== ====== ======== ====== ==== ======== ==========================
 Run      Beats  Commands Rows   Sets Segments Estimated cycles
@@ -165,6 +167,7 @@ edges    204    599      3920   7    1        6,600
 apb      145    360      2016   6    1        8,600
 resets   359    1800     6144   64   48       14,900
 stalls   246    949      4992   3    1        10,800
+timing   108    718      984    29   29       2,900
 ======== ====== ======== ====== ==== ======== ==========================
 
 The bitplane case holds the two largest planes (120 x 68 and 119 x 67) in tile

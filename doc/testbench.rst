@@ -69,7 +69,11 @@ The case format is given in the verification plan. The bench adds these rules:
 - The first result of a segment must equal its first command.
 - Each segment after the first starts with a core reset. Its beats and
   commands are offered from the first ``clk`` cycle after that reset.
-- After the last command of the run the bench sends STATUS counter 0 itself.
+- After the last command of a case the bench sends STATUS counter 0 itself.
+- The shortblk run goes on with the timing case, from a core reset, once its
+  own case is complete, because the sign-off allows no more than twelve runs.
+  Result, row and segment numbers of the timing case count on from those of
+  the shortblk case.
 
 A commit writes SIZE and CODING, reads both back, writes COMMIT with bit 0 set
 and reads COMMIT until it is idle. PICTURE k of a segment is held until the
@@ -103,12 +107,12 @@ APB reset            ``pready`` is low while ``presetn`` is low and in the
 APB access           One wait state, ``pslverr`` high for an unmapped address
                      only, and an unmapped read returns 0.
 COMMIT               Reads busy just after a commit and idle within 200 reads.
-Command queue        In workload and shortblk at least two commands must be
-                     taken and still without a result at some point.
+Command queue        In workload, shortblk and timing at least two commands
+                     must be taken and still without a result at some point.
 STATUS counter 0     The largest value read is printed as
                      ``FIGURE block_gap_cycles``. It must read 0 when the
-                     case has no BLOCK, at least 1 in workload and shortblk,
-                     and at most 6 (the unstalled turnaround of the
+                     case has no BLOCK, at least 1 in workload, shortblk and
+                     timing, and at most 6 (the unstalled turnaround of the
                      Puffin-VLD specification, Throughput), or 8 across a
                      read-and-clear. Section "Reads of counter 0" gives the
                      rule of each read.
@@ -123,6 +127,9 @@ First FLAG           A segment that opens with a FLAG must have it taken in
                      core reset.
 Cut BITPLANE         The BITPLANE that the core reset of the bitplane run
                      meets must not have returned its result.
+Cycle table          Every result and row of the timing case is taken in the
+                     cycle that its table gives, and every read of counter 0
+                     in it gives the table's value (section "Cycle table").
 ==================== ===========================================================
 
 Because the bench changes its valids and readies at 0.6 of the cycle, the
@@ -142,7 +149,8 @@ The run is chosen with ``+test=NAME``. The sign-off runs are
 ``+test=workload``, ``+test=shortblk``, ``+test=stalls +seed=1``,
 ``+test=stalls +seed=2``, ``+test=escapes``, ``+test=tables``,
 ``+test=headers``, ``+test=bitplane``, ``+test=inter``, ``+test=edges``,
-``+test=apb`` and ``+test=resets``.
+``+test=apb`` and ``+test=resets``, the twelve that the sign-off allows.
+``+test=timing`` runs the timing case alone, as ``make cycle-table`` does.
 
 ========== ====================================================================
 Run        What the bench adds to the case
@@ -150,7 +158,7 @@ Run        What the bench adds to the case
 workload   No stalls. Counts ``clk`` cycles from the first command taken to the
            last row of macroblock 150 (row 7199), prints
            ``FIGURE cycles_per_mb`` and fails above 300.
-shortblk   No stalls.
+shortblk   No stalls. The run then goes on with the timing case.
 stalls     A gap on ``bs_valid`` or ``cmd_valid`` starts in 30% of the cycles
            after a transfer. A gap on ``res_ready`` starts in 30% and one on
            ``coef_ready`` in 40% of the cycles in which it is high. Most gaps
@@ -170,6 +178,7 @@ apb        Register checks after power-up (below). Every commit is followed at
            the case wait until an APB reset alone has passed and SIZE, CODING
            and ID have been read after it, and must still read the plane.
 resets     The reset sweep (below).
+timing     The timing case alone, without stalls. Not a sign-off run.
 ========== ====================================================================
 
 The last picture of the stalls case has long blocks (8 to 40 AC symbols), so
@@ -240,7 +249,8 @@ Reads of counter 0
 
 A STATUS of counter 0 with bit 2 set reads the largest block turnaround and
 clears it. A read of counter 0 is a STATUS of the case with ``[1:0]`` at 0,
-or the closing STATUS, which counts as the result after the last command.
+or the closing STATUS, which counts as the result after the last command of
+its case.
 Its window runs from the core reset or the last read-and-clear. A BLOCK with
 symbols (intra, or with ``coded`` set) counts the turnaround from the block
 with symbols before it in the segment. That turnaround lies across a
@@ -255,9 +265,10 @@ Limit                At most 6, or 6 plus ``SPAN_CYCLES`` (2, so 8) when the
                      window holds a turnaround across a read-and-clear.
 Unchanged            Two reads with neither a BLOCK with symbols nor a
                      read-and-clear between them give the same value.
-Counted              In workload and shortblk, a read whose window holds a
-                     turnaround between adjacent blocks or across a
+Counted              In workload, shortblk and timing, a read whose window
+                     holds a turnaround between adjacent blocks or across a
                      read-and-clear gives at least 1.
+Empty                A read whose window holds no turnaround at all gives 0.
 Across a             A read-and-clear whose window holds only the turnaround
 read-and-clear       across the read-and-clear before it gives ``SPAN_CYCLES``
                      more than that one, when that one held only a turnaround
@@ -266,11 +277,20 @@ read-and-clear       across the read-and-clear before it gives ``SPAN_CYCLES``
 ==================== ===========================================================
 
 The value 0 after a core reset or a read-and-clear comes from the case, whose
-mask is then full. ``FIGURE block_gap_cycles`` prints the largest value read
+mask is then full until the next BLOCK with symbols. The Empty rule adds the
+reads behind the first block with symbols of a segment and the closing STATUS
+after a read-and-clear. ``FIGURE block_gap_cycles`` prints the largest value read
 in the run, so the read-and-clear at the end of the workload's picture leaves
 the figure as it was (1), and the rule that workload and shortblk read at
 least 1 applies to that largest value. An error of a read names its result
 and command, as other result errors do.
+
+The Counted rule needs the next block's command in the queue when the block
+before it ends. From a core reset the queue takes a command every other
+cycle, so DC-only blocks sent back to back at the start of a segment read 0.
+The timing case therefore sends its DC-only neighbours apart, one GET between
+two of them, or behind a block with ten or more symbols, during which the
+queue fills.
 
 ``SPAN_CYCLES`` is 2. A STATUS leaves the queue in the cycle after the
 last symbol, and the next block's first symbol follows two cycles later,
@@ -299,6 +319,115 @@ Not checked for counter 0:
 - The count and clear rule on the netlists, which are checked at the ports
   only.
 
+Cycle table
+-----------
+
+*Puffin-VLD interface* leaves internal timing free, but the cycle counts are
+binding. The IHP netlist must run the bench with the same cycle counts as
+the sky130 netlist (*Puffin-VLD specification*, Configurations), and each
+release states whether a count changed. The timing case
+(``tests/cases/timing``) turns this into a check. Each of its 29 segments
+starts from a core reset, commits its one parameter set and opens with its
+only PICTURE, and no port stalls. From the cycle in which the segment's
+first command is taken, only the ``clk`` domain sets the cycle of each
+transfer, so the counts are the same at 12.0 ns and 13.33 ns and at every
+``pclk`` phase. The bench stops when a segment of the case breaks this form.
+
+``tests/cases/timing/cycles.hex`` holds, after a comment line, two lines for
+each result and for the closing STATUS (the cycle in which it is taken,
+counted from the segment's first command taken, then the value of a read of
+counter 0, else 0) and one line for each row, 2,422 lines in all. The bench
+compares all 1,703 results and rows and the 63 reads of counter 0, and stops
+when the file is missing or holds another number of lines.
+
+``make cycle-table`` records the table from the RTL. It runs ``+test=timing
++record``, in which the bench prints each line as ``CYCLE_TABLE`` once every
+other check of the run has passed, since a sign-off bench may not write
+files. The target writes the lines behind the comment line and runs the
+timing run again against the new table. An RTL change that moves a count
+records the table again and states the change.
+
+The sequences and the rules of *Back end: prediction, inverse scan and
+coefficient output* that fix their cycles:
+
+- A block alone, then two adjacent blocks (segment 0). The first read has no
+  turnaround in its window and gives 0 (Empty), the second gives 3.
+- Bank races (segments 1 to 5). Y0 has five to seven row words, Y1 to Y3 one
+  or two, and Cb and Cr are DC-only, none with neighbours. Y0, Y1 and Y2
+  take banks 0, 1 and 2. Y2 is placed while Y0 still has three words left,
+  writes its first word at once and has one left in the next cycle, against
+  Y0's three. There the rule "the placed bank with the fewest words left
+  writes first" (section "Coefficient FIFO") sends Y2's last word, and Cb,
+  which waits for a free bank in that cycle, takes bank 2 in the next one.
+  Y0's rows leave only once its last word has marked its descriptor
+  complete. In the first race Y0 is placed 2 cycles after its last beat and
+  Y2 3 cycles after Y0. Y0's last word follows 5 cycles after the race, with
+  the words of Y3 and Cb between.
+- Scaled neighbours (segments 6 to 25). For each neighbour, left (Y1 from
+  Y0), top (Y2 from Y0), corner (Y3 from Y0, with Y1 and Y2 at its own
+  quantizer), stored top (Y0 from the Y2 above, in a picture one macroblock
+  wide) and chroma left (Cb from the Cb to the left), a DC-only block and an
+  AC-predicted block with three ACs are each sent with the neighbour at the
+  block's quantizer (7) and at 3. The neighbours are DC-only, without
+  neighbours of their own. 24 GETs between them and the block under test let
+  the output drain, so the block's first row leaves as soon as its
+  prediction allows (section "Block timing"). A quantizer
+  that differs takes a pass through the lanes (section "Lanes"), and the
+  differential is added only in the cycle after setup (section "Setup"). The
+  first row then leaves 2 cycles later for the DC-only block and 1 cycle
+  later for the AC-predicted one.
+- DC-only macroblock (segments 26 and 27). A Y0 with ten AC symbols lets the
+  queue fill, and DC-only Y1 to Cr follow back to back. Y3 predicts from Y2
+  alone, at Y2's quantizer or another. Y3's DC pass puts its edge handoff
+  two cycles later, so Y3 is not placed between Y0's last words, and every
+  row of the segment leaves one cycle earlier.
+- Blocks without symbols (segment 28). Inter blocks with ``coded`` 0 stand
+  ahead of adjacent blocks with symbols, between read-and-clears. Such a
+  block is not counted (*Puffin-VLD interface*, Commands and results) and
+  leaves the turnarounds behind it counted. The reads give 0 ahead of the
+  blocks, then 1, 3 and 3, and 0 after the last read-and-clear.
+
+On the release 3.0 RTL the table held at 12.0 ns and 13.33 ns with seeds 1,
+2 and 5. It also held, in four-state simulation from unknown flop values, on
+the synthesized and routed sky130 netlists and the IHP netlist of release
+3.0 at both periods. The shortblk run failed, as it must, on copies of the
+RTL in which
+
+- bit 1 of the words left of bank 2 reads as 1 where the writing bank is
+  chosen: ``row 11592 (block 1449, row 0): taken in cycle 21 of segment 4,
+  the cycle table gives 23``;
+- every block takes a DC pass (``need_b`` stuck at 1): ``row 11592 (block
+  1449, row 0): taken in cycle 22 of segment 4, the cycle table gives 23``;
+- a block without symbols counts as begun (``blk_first`` of
+  ``rtl/puffin_vlc.v`` without ``~empty_block``): ``result 2418 (command
+  9000000000000004): STATUS counter 0 reads 0 after unstalled blocks``
+  (Counted) and ``... reads 0, the cycle table gives 1``;
+- the first block after a core reset is counted from the reset: ``result
+  1717 (command 9000000000000000): STATUS counter 0 reads 1 with no
+  turnaround since the core reset or read-and-clear`` (Empty) and ``...
+  reads 1, the cycle table gives 0``.
+
+These are the same at both periods. The bench also stopped on a missing table,
+a table one line short, a segment with a second PICTURE, and ``+record`` on
+another run.
+
+The table does not tell apart:
+
+- changes that move no result or row. The cycles of command and beat
+  transfers are not in the table, and a different order of FIFO writes or a
+  different bank goes unseen where no block waits for the bank and the output
+  is busy with older rows anyway.
+- bank races other than one word left against two or three. A race of four
+  words left against five or six needs bank 2 to hold five words when a
+  younger block of five or six words is placed, which the sequences above
+  do not build.
+- whether a count is the right one. The table is recorded from the RTL, so
+  it holds later changes and the netlists to the RTL of the recording. It
+  also fixes choices that the back-end notes leave open, such as the lowest
+  free bank for a new block and the lower bank on a tie of words left.
+- anything outside the timing case. The other runs are held to cycles only
+  through the ``CYCLES`` line that the IHP comparison reads.
+
 Running it
 ----------
 
@@ -316,7 +445,10 @@ From the repository root::
     build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
 
 ``+period_ns=12.0`` runs it at the 83 MHz grade. The build takes under a
-minute, and the twelve runs take about 4 s together.
+minute. With the timing case in the shortblk run, the twelve runs took
+4.28 s together at 12.0 ns and 4.45 s at 13.33 ns in the sign-off's bench
+check. ``make cycle-table`` records the cycle table (section "Cycle
+table").
 
 Release 1.3
 -----------
@@ -365,6 +497,16 @@ locked bench passed unchanged on each of them, with 49.3 cycles a
 macroblock and a block turnaround of 1 in the workload run (*12.0 ns trial
 and the speed changes of release 3.0*). Sign-off runs it at 12.0 ns and at
 13.33 ns.
+
+After release 3.0
+-----------------
+
+The bench then gained the timing case inside the shortblk run, the cycle
+table, the Empty rule for reads of counter 0 and the Counted rule for the
+timing case, to catch three mutants that the release 3.0 draws left (section
+"Cycle table"). It no longer equals the testbench lock of release 3.0. Every
+expectation of the twelve runs stayed as it was, and the shortblk case's own
+results and rows are taken in the same cycles as before.
 
 Not checked
 -----------

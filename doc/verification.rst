@@ -28,10 +28,13 @@ coefs.hex     expected rows: 128 bits of data, then ``{tag, 7'b0, last}`` as
 params.hex    SIZE and CODING for each parameter set (two words a set)
 segments.hex  for each segment: first beat, first command, first result row,
               first coefficient row, first parameter set
+cycles.hex    timing case only: the cycle in which each result and row is
+              taken and the value of each read of counter 0, recorded from
+              the RTL by ``make cycle-table``, not by the generator
 ============= ===============================================================
 
 A segment is a stretch of the case that starts from reset. Most cases have one,
-and the bitplane, shortblk and resets cases have several. The bench feeds each segment's beats and commands
+and the bitplane, shortblk, resets and timing cases have several. The bench feeds each segment's beats and commands
 from its start and, after a core reset, starts the next segment.
 
 Parameter sets go with PICTURE commands. The k-th PICTURE of a segment uses the
@@ -57,7 +60,12 @@ workload   the first 150 intra macroblocks of a 1920 x 1088 picture at 163
            bits a macroblock on average, stream and output never stalled;
            prints ``FIGURE cycles_per_mb``
 shortblk   macroblock rows with only Y0 coded, with DC-only chroma, and
-           sparse left-predicted blocks, with and without left prediction
+           sparse left-predicted blocks, with and without left prediction,
+           then the timing case
+timing     short sequences from a core reset, each result and row held to
+           the cycle of its table: bank races, DC prediction from each
+           neighbour with and without scaling, and blocks without symbols
+           ahead of blocks with symbols; run inside shortblk
 stalls     random gaps on ``bs_valid``, ``cmd_valid``, ``res_ready`` and
            ``coef_ready``, ending with long blocks under ``coef_ready``
            stalls alone, where STATUS counter 0 must stay at 6 or less
@@ -120,6 +128,9 @@ resets     a read-and-clear at the start of every segment (0 after a core
            reset alone or both resets), and after the last block of segments
            0, 1, 8, 9 and so on, ahead of the reset, with a STATUS after it
            that reads 0
+timing     a read after a segment's first block alone (0), a read after
+           every sequence, and read-and-clears around inter blocks without
+           symbols that stand ahead of adjacent blocks with symbols
 ========== ===================================================================
 
 The testbench's rules for these reads are given in *Top-level testbench*,
