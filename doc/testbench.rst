@@ -446,7 +446,7 @@ From the repository root::
 
 ``+period_ns=12.0`` runs it at the 83 MHz grade. The build takes under a
 minute. With the timing case in the shortblk run, the twelve runs took
-4.28 s together at 12.0 ns and 4.45 s at 13.33 ns in the sign-off's bench
+4.3 s together at 12.0 ns and 4.6 s at 13.33 ns in the sign-off's bench
 check. ``make cycle-table`` records the cycle table (section "Cycle
 table").
 
