@@ -388,9 +388,11 @@ coefficient output* that fix their cycles:
   blocks, then 1, 3 and 3, and 0 after the last read-and-clear.
 
 On the release 3.0 RTL the table held at 12.0 ns and 13.33 ns with seeds 1,
-2 and 5. It also held, in four-state simulation from unknown flop values, on
-the synthesized and routed sky130 netlists and the IHP netlist of release
-3.0 at both periods. The shortblk run failed, as it must, on copies of the
+2 and 5, and with the IHP wrappers and memory models. It also held, in
+four-state simulation from unknown flop values, on the synthesized and
+routed sky130 netlists and the IHP netlist of release 3.0 at both periods,
+and in the sign-off's gate simulations of both sky130 netlists from three
+random starts and from all ones, at both periods. The shortblk run failed, as it must, on copies of the
 RTL in which
 
 - bit 1 of the words left of bank 2 reads as 1 where the writing bank is
