@@ -171,7 +171,7 @@ signoff: handoff synth-ihp release-2.1
 	$(MAKE) signoff-ihp
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
 	$(MAKE) check-floorplan-2.1 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
-	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store
+	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store mutant-checks
 	$(MAKE) cell-reference
 	$(MAKE) cell-table
 
@@ -222,6 +222,7 @@ include scripts/margins.mk
 include scripts/speed.mk
 include scripts/releases.mk
 include scripts/proofs.mk
+include scripts/mutants.mk
 include scripts/spares.mk
 include trial/trial.mk
 
@@ -248,4 +249,4 @@ ci: test-model
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp
-	$(MAKE) xcheck xcheck-83
+	$(MAKE) xcheck xcheck-83 mutant-checks
