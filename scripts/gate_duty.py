@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+from gate_flops import write_tables
+
 PROBE_LINE = re.compile(r"^GATE_DUTY (\S+) module=(\w+) port=(\w+) clock=(\w+) enabled=(\d+) edges=(\d+) "
                         r"root_edges=(\d+) unknown=(\d+) test=(\d+) pulses=(-?\d+)\s*$")
 BIND = re.compile(r"\bbind\s+(\w+)\s+(\w+)\s*#\s*\((.*?)\)\s*(\w+)\s*\(", re.S)
@@ -135,16 +137,6 @@ def table_rows(rows, binds):
     return result
 
 
-def rst_table(header, rows):
-    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(cells):
-        return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
-
-    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule]) + "\n"
-
-
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
@@ -198,13 +190,7 @@ def main():
     # TABLES
     header = ("instance", "module", "enable", "clock", "enable cycles", "clock cycles", "duty")
     body = table_rows(rows, binds)
-    with open(table_path, "w") as handle:
-        handle.write("\t".join(header) + "\n")
-        handle.writelines("\t".join(row) + "\n" for row in body)
-    with open(rst_path, "w") as handle:
-        handle.write(rst_table(header, body))
-    with open(rst_path) as handle:
-        print(handle.read(), end="")
+    write_tables(header, body, table_path, rst_path)
     modules = list(dict.fromkeys(module for module, _, _ in binds))
     counts = ", ".join(f"{sum(row['module'] == module for row in rows.values())} of {module}" for module in modules)
     print(f"gate_duty: PASS, {len(rows)} enables ({counts}) on {' '.join(args.plusargs)}, "

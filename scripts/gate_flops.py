@@ -451,6 +451,16 @@ def rst_table(header, rows):
     return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule]) + "\n"
 
 
+
+def write_tables(header, body, table_path, rst_path):
+    """Writes a table as tab-separated text and as RST, and prints the RST."""
+    with open(table_path, "w") as handle:
+        handle.write("\t".join(header) + "\n")
+        handle.writelines("\t".join(row) + "\n" for row in body)
+    with open(rst_path, "w") as handle:
+        handle.write(rst_table(header, body))
+    print(rst_table(header, body), end="")
+
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
@@ -528,23 +538,11 @@ def main():
         body.append((name, short(tree["cell"]) if tree["cell"] else "port", clock_of(trees, name),
                      tree["fed_by"] or "-", str(tree["flops"]), str(inner_flops(trees, name, memo)),
                      str(tree["srams"]), str(len(tree["buffers"])), str(len(tree["others"]))))
-    with open(table_path, "w") as handle:
-        handle.write("\t".join(header) + "\n")
-        handle.writelines("\t".join(row) + "\n" for row in body)
-    with open(rst_path, "w") as handle:
-        handle.write(rst_table(header, body))
-    with open(rst_path) as handle:
-        print(handle.read(), end="")
+    write_tables(header, body, table_path, rst_path)
 
     # FLOPS BY UNIT
     header, body = unit_rows(flops, roots)
-    with open(units_path, "w") as handle:
-        handle.write("\t".join(header) + "\n")
-        handle.writelines("\t".join(row) + "\n" for row in body)
-    with open(units_rst_path, "w") as handle:
-        handle.write(rst_table(header, body))
-    with open(units_rst_path) as handle:
-        print(handle.read(), end="")
+    write_tables(header, body, units_path, units_rst_path)
 
     # EVERY FLOP, GATE AND TREE BUFFER
     listed = [(name, "flop", owner) for name, owner in flops.items()]
