@@ -246,6 +246,44 @@ Target                Bad input                                                 
                       changed to 2 (``--compare-only``)
 ===================== ========================================================= ==========================================
 
+Mutant checks
+-------------
+
+Sign-off draws its mutants afresh for each run and counts the survivors
+against its bars, so a survivor that a better test has since caught is not
+seen again until the draw takes it. ``make mutant-checks`` keeps each such
+survivor as a standing check. ``scripts/mutants.json`` gives each one as a
+single changed line of one RTL file, the bench runs that must catch it and a
+pattern of the error line that names the check. ``scripts/mutant_checks.py``
+copies the RTL under ``build/mutants`` once for each mutant and once
+unchanged, runs the named runs at the periods of ``design.json`` and
+``designs/puffin_vld_83.json`` in the simulator, and passes only when every
+mutant fails every named run with a line of its named check and the
+unchanged copy passes the same runs. The table is in ``build/mutants/
+mutants.txt``. It fails before any run when a line to change is not found
+exactly once.
+
+=========================== =================== ==========================================================
+Mutant                      Runs                Named check
+=========================== =================== ==========================================================
+``scan_left_words``         shortblk            cycle table (a row of the timing case in another cycle)
+``pred_need_b``             shortblk            cycle table
+``vlc_blk_first``           shortblk            Counted (counter 0 reads 0 after unstalled blocks)
+``pred_slot_writer_0`` to 3 edges               row values (one mutant for each slot word)
+=========================== =================== ==========================================================
+
+Its bad inputs are copies of the table under ``build/mutants_bad``:
+
+=================================================== ==========================================================
+Bad input                                           Result
+=================================================== ==========================================================
+``pred_slot_writer_0`` named for the headers run    fails, "survives: the run passes" at both periods
+``pred_need_b`` with a line that the RTL does not   fails before any run, "holds the line to change 0 times,
+hold (one space less)                               not once"
+``vlc_blk_first`` named for the watchdog            fails, "fails, but not at the named check" with the
+                                                    Counted line, at both periods
+=================================================== ==========================================================
+
 Release 2.1
 -----------
 
@@ -324,6 +362,8 @@ Target                  Run by       Checks                                     
                                      13.33 ns
 ``compare-ihp-83``      sign-off     the same at 12.0 ns                          failure trials above
 ``prove-top-store``     sign-off     top store read enable on IHP                 its control copy, which must fail every run
+``mutant-checks``       CI, sign-off survivors of the sign-off draws on RTL       a survivor, a line not in the RTL, a failure
+                                     copies, at both grades                       at another check (section "Mutant checks")
 ``cell-reference``      sign-off     the release 2.0 copy differs in the two      margins applied to cee9cf3, which has them
                                      margin lines alone                           already (*Placed cells by unit and cause
                                                                                   against the release 2.0 base*)

@@ -150,16 +150,40 @@ survivor got a test of its own, or a proof where no output can show it:
   the two wait states of an access set up in the cycle of the release.
 - A turnaround counter that counts coefficient stalls is caught by the stalls
   run, which ends under ``coef_ready`` stalls alone.
-- A stuck compare of the top-store writer (``u_pred.slot_word``) still
-  survives. The edges run now forwards top words from blocks in flight 55
-  times and the mutant writes a wrong word 44 times, but the waiting job's
-  true writer is always older than the job and writes its word after the
-  wrong ones, before anything reads it. By that reasoning the mutant changes no output, though the
-  sign-off does not prove it.
-  The draw of release 1.1 (52 mutants of the gated RTL, 50 caught, one
-  proved equivalent and one set aside) did not
-  take this compare, which now sits in the enable of each slot word's clock
-  gate, so it stays open.
+- A stuck compare of the top-store writer (release 1.0, ``'slot_writer[n] ==
+  f'`` stuck at 1 in the logic of ``u_pred.slot_word``) survived the bench of
+  that release. In the RTL as it now stands the compare is
+  ``slot_writer[n] == fin_next`` in the load of each slot word, and the same
+  stuck compare, for any one of the four slot words, makes the edges run
+  fail its row check: a waiting job's word is loaded at the edge of a block
+  that is not its writer, and its writer's edge then finds nothing waiting.
+  ``make mutant-checks`` applies it for each word (21, 8, 21 and 21 errors).
+  The reasoning of release 1.0, that the true writer always writes last,
+  held for the RTL of that release only and was never proved.
+- Bit 1 of ``left_words[2]`` stuck at 1 where ``placed_bank`` is chosen
+  (release 3.0 draw). Bank 2 then loses the race of the placed banks while
+  it has 1, 4, 5, 8 or 9 words left and another bank has up to two more, so
+  a bank is freed later than *Back end: prediction, inverse scan and
+  coefficient output* (Coefficient FIFO) states, and where all three banks
+  are busy the next block waits. No run of release 3.0 had two banks placed
+  in that way. The timing case has such bank races, and the mutant moves a
+  row of it two cycles early, which the cycle table catches.
+- ``need_b`` stuck at 1 (release 3.0 draw). Every block then takes a DC
+  scaling pass through the lanes, about two cycles, even where no neighbour
+  has another quantizer. Scaling by an equal step is exact, so no value
+  changes, and back to back the pass never delays the next block's beats.
+  It moves the cycle in which a block's first row leaves, which the timing
+  case shows on blocks whose output has drained, and the cycle table
+  catches it (one cycle late).
+- ``~empty_block`` stuck at 1 in ``blk_first`` (release 3.0 draw). A block
+  without symbols then counts as begun, and the control unit's count of
+  queued blocks that have begun stays one too high, so later turnarounds
+  stop counting. The runs with such blocks (inter, apb, stalls) hold no
+  unstalled turnaround that the bench may require, and the unstalled runs
+  held no block without symbols. The timing case has blocks without symbols
+  ahead of adjacent blocks with symbols, and its read gives 0 where the
+  Counted rule requires at least 1.
+
 - On the IHP reference, a stuck write enable in the read enable of the top
   store (``u_pred.u_mem_top.we`` stuck at 0 in ``~we``, so the macro also
   reads while it writes) survives the bench runs and is proved to change no
@@ -175,6 +199,10 @@ survivor got a test of its own, or a proof where no output can show it:
   again as a control mutant, and it survived (19 of 20 control mutants
   caught, 95%, above the bar of 70%). The sky130 draw of that run caught 30
   of 30, with one set aside.
+
+The slot-word compare and the three survivors of the release 3.0 draw are
+each a standing check in ``make mutant-checks`` (*Four-state, scan and IHP checks*, section "Mutant
+checks"), run by CI and by ``make signoff`` at both grades.
 
 Release 1.3
 -----------
