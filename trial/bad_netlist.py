@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write a copy of the spare flop trial's netlist with one pin moved, as a bad
-input that a check of the trial must refuse."""
+"""Write a copy of the spare flop trial's netlist with one pin moved or one
+gate swapped, as a bad input that a check of the trial must refuse."""
 
 import argparse
 import os
@@ -15,12 +15,18 @@ from check_scan import ScanError, read_netlist
 REPEATER = re.compile(r"__(clk)?(buf|inv|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 PLAIN = re.compile(r"^[A-Za-z_][\w$]*$")
+SWAPPABLE = re.compile(r"^(\w+__)(and2|or2|nand2|nor2)(_\d+)$")
+OPPOSITE = {"and2": "or2", "or2": "and2", "nand2": "nor2", "nor2": "nand2"}
+DRIVING = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
+
+# The equivalence holds these at constants, so a path from them is no path.
+HELD = {"scan_en", "test_mode"}
 
 CASES = {
     "gated": "the taken flop's CLK on a clk leaf behind a control unit clock gate",
     "pclk": "the taken flop's CLK on a leaf of the pclk tree",
     "gate_open": "the spare clock gate's GATE on its cluster tie's HI net",
-    "design_flop": "a control unit register behind a clock gate moved to the chosen clk leaf",
+    "swapped_gate": "the two-input gate at the D pin of an output port's register swapped",
 }
 
 
@@ -60,6 +66,76 @@ def move_pin(text, instance, pin, net):
     return text[:start.start()] + moved + text[end:]
 
 
+def ports(text, top, direction):
+    """Bit names of the top's ports of one direction."""
+    body = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule" % re.escape(top), text, re.S).group(1)
+    names = []
+    for high, low, name in re.findall(r"(?m)^\s*%s\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;" % direction, body):
+        if high:
+            names.extend(f"{name}[{bit}]" for bit in range(int(low), int(high) + 1))
+        else:
+            names.append(name)
+    return sorted(names)
+
+
+def swap_candidates(cells, resolve, outputs, inputs):
+    """(input depth, port, gate, register) for each output port whose register
+    has a swappable gate at its D pin. The depth counts the logic cells from
+    the gate's inputs back to the nearest input port, buffers and inverters
+    not counted, and stops at registers and macros."""
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in DRIVING or pin.startswith("dout"):
+                drivers[net] = name
+    sources = {resolve(port) for port in inputs}
+
+    def through_repeaters(net):
+        while net in drivers and REPEATER.search(cells[drivers[net]][0]):
+            net = cells[drivers[net]][1]["A"]
+        return net
+
+    def input_depth(gate):
+        level = [(net, 0) for pin, net in cells[gate][1].items() if pin in ("A", "B")]
+        seen = set()
+        while level:
+            net, depth = level.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in sources:
+                return depth
+            cell = drivers.get(net)
+            if cell is None or "CLK" in cells[cell][1] or not any(p in DRIVING for p in cells[cell][1]):
+                continue
+            step = 0 if REPEATER.search(cells[cell][0]) else 1
+            level.extend((pin_net, depth + step) for pin, pin_net in cells[cell][1].items()
+                         if pin not in DRIVING)
+            level.sort(key=lambda item: item[1])
+        return None
+
+    found = []
+    for port in outputs:
+        register = drivers.get(through_repeaters(resolve(port)))
+        if register is None or "CLK" not in cells[register][1] or "D" not in cells[register][1]:
+            continue
+        gate = drivers.get(cells[register][1]["D"])
+        if gate is None or not SWAPPABLE.match(cells[gate][0]):
+            continue
+        depth = input_depth(gate)
+        if depth is not None:
+            found.append((depth, port, gate, register))
+    return sorted(found)
+
+
+def swap_master(text, instance, master):
+    """Give one instance another master, in the netlist's text."""
+    start = re.search(r"(?m)^(\s*)\S+(\s+" + re.escape(written(instance)) + r"\s*\()", text)
+    if not start:
+        raise ScanError(f"no instance {instance}")
+    return text[:start.start()] + start.group(1) + master + start.group(2) + text[start.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", choices=sorted(CASES))
@@ -72,10 +148,10 @@ def main():
     try:
         with open(args.record) as handle:
             record = {line.split()[0]: line.split()[1:] for line in handle if line.strip()}
-        flop, cluster, leaf = record["flop"][0], record["cluster"][0], record["leaf"][0]
+        flop, cluster = record["flop"][0], record["cluster"][0]
         with open(args.netlist) as handle:
             text = handle.read()
-        cells, _ = read_netlist(args.netlist, args.top)
+        cells, resolve = read_netlist(args.netlist, args.top)
 
         gates = sorted(name for name, (master, _) in cells.items()
                        if CLOCK_GATE.search(master) and name.startswith("u_ctl."))
@@ -86,16 +162,28 @@ def main():
             instance, pin, net = flop, "CLK", leaves(cells, "pclk")[0][0]
         elif args.case == "gate_open":
             instance, pin, net = "clk_spare_gate", "GATE", f"spare_{cluster}_tie_hi"
+
+        # The gate nearest the input ports is taken, so that the checker finds
+        # the difference at the port in a short search. A control unit register
+        # moved to the clk leaf gave no answer in 3,600 s.
+        if args.case == "swapped_gate":
+            outputs = [port for port in ports(text, args.top, "output") if not port.startswith("scan_out")]
+            inputs = [port for port in ports(text, args.top, "input") if port not in HELD]
+            depth, port, instance, register = swap_candidates(cells, resolve, outputs, inputs)[0]
+            master = cells[instance][0]
+            prefix, function, size = SWAPPABLE.match(master).groups()
+            swapped = prefix + OPPOSITE[function] + size
+            text = swap_master(text, instance, swapped)
+            change = f"{instance} {master} to {swapped}, at {register}/D for {port}, input depth {depth}"
         else:
-            registers = [name for net, names in gated for name in names if name.startswith("u_ctl.")]
-            instance, pin, net = registers[0], "CLK", leaf
-        text = move_pin(text, instance, pin, net)
-    except (OSError, KeyError, IndexError, ScanError) as error:
+            text = move_pin(text, instance, pin, net)
+            change = f"{instance}/{pin} to {net}"
+    except (OSError, KeyError, IndexError, AttributeError, ScanError) as error:
         sys.exit(f"bad_netlist: {args.case}: {error!r}")
 
     with open(args.output, "w") as handle:
         handle.write(text)
-    print(f"bad_netlist: {args.case}: {CASES[args.case]}: {instance}/{pin} to {net}")
+    print(f"bad_netlist: {args.case}: {CASES[args.case]}: {change}")
 
 
 if __name__ == "__main__":

@@ -138,8 +138,8 @@ trial-power-spare-flop: trial/power_table.py
 
 # BAD INPUTS
 # Each must be refused: the base netlist and three moved pins by the flop
-# check, the flop on pclk by the shift simulation, and a gated control unit
-# register on the clk leaf by the equivalence checker.
+# check, the flop on pclk by the shift simulation, and one swapped gate
+# before an output register by the equivalence checker.
 TRIAL_BAD := $(TRIAL)/bad
 
 $(TRIAL_BAD)/%.v: $(TRIAL_FLOP)/done trial/bad_netlist.py
@@ -162,10 +162,10 @@ trial-bad-spare-flop: $(TRIAL_FLOP)/done $(foreach case,gated pclk gate_open,$(T
 	    > $(TRIAL_BAD)/scan_pclk.log 2>&1; then echo "pclk: the shift simulation passed"; exit 1; fi
 	grep -m 1 'is clocked from pclk, not clk' $(TRIAL_BAD)/scan_pclk.log
 
-trial-bad-equiv-spare-flop: $(TRIAL_BAD)/design_flop.v
-	if $(MAKE) --no-print-directory trial-equiv-flop-against TRIAL_AGAINST=$< > $(TRIAL_BAD)/equiv_design_flop.log 2>&1; then \
-	    echo "design_flop: the equivalence passed"; exit 1; fi
-	grep -E 'Verdict: NOT-EQUIVALENT' $(TRIAL_BAD)/equiv_design_flop.log
+trial-bad-equiv-spare-flop: $(TRIAL_BAD)/swapped_gate.v
+	if $(MAKE) --no-print-directory trial-equiv-flop-against TRIAL_AGAINST=$< > $(TRIAL_BAD)/equiv_swapped_gate.log 2>&1; then \
+	    echo "swapped_gate: the equivalence passed"; exit 1; fi
+	grep -E 'Verdict: NOT-EQUIVALENT' $(TRIAL_BAD)/equiv_swapped_gate.log
 
 # The power table must refuse the trial's layout sign-off, which has no
 # power check.
