@@ -117,7 +117,7 @@ Bad inputs
 ``make trial-bad-spare-flop``, ``trial-bad-equiv-spare-flop`` and
 ``trial-bad-power-spare-flop`` feed each check an input that it must
 refuse. The netlists come from ``trial/bad_netlist.py``, which moves one
-pin of the trial netlist.
+pin of the trial netlist or swaps one gate in it.
 
 =================================== ============ =========================================================
 Input                               Check        Seen on the release 3.0 base
@@ -130,25 +130,35 @@ spare gate enabled from a tie HI    flop check   FAIL: ``clk_spare_gate/GATE is 
                                                  was on net5569``
 flop on a ``pclk`` leaf             scan shift   FAIL: ``chain 2: spare_33_flop_0 is clocked from pclk,
                                                  not clk``
-``u_ctl.act_set[14]`` moved from    equivalence  no answer: INCONCLUSIVE (exit 2), the wall budget of
-its gated leaf to the ``clk`` leaf               3,600 s spent
+``u_apb._186_`` swapped from        equivalence  FAIL: ``Verdict: NOT-EQUIVALENT (exit 1)``, difference
+``nor2_1`` to ``nand2_1``                        at ``pready`` with ``u_apb._186_`` as the suspect, in
+                                                 190 s and 194 s of the 3,600 s budget
 the layout run in place of a power  power table  FAIL: ``no power check``
 run
 =================================== ============ =========================================================
 
-The equivalence's bad input gave no answer on the 3.0 base. The target
-first took any line with ``Found difference`` as the refusal, which the
-checker also prints before an inconclusive verdict, so it passed the run
-above. It now takes only ``Verdict: NOT-EQUIVALENT``, and on the 3.0 base it
-fails. On the development base the same kind of netlist (``u_ctl.act_set[2]``
-on the ``clk`` leaf) was refused, NOT-EQUIVALENT at
-``u_bpl.u_mem.u_sram0.csb0`` against the release 2.1 RTL. The equivalence of
-the trial itself is a proof (EQUIVALENT), so only its bad input is open.
+The equivalence's bad input gives one gate of the trial netlist the other
+function of its pair (``and2`` and ``or2``, ``nand2`` and ``nor2``) at the
+same drive. The gate is chosen by rule: of the output ports whose register
+has such a gate at its D pin, the port whose gate is fewest logic cells from
+an input port is taken, buffers and inverters not counted, and ``scan_en``
+and ``test_mode`` are left out because the equivalence holds them at 0. On
+the 3.0 base that is the ``nor2_1`` at the D pin of the ``pready`` register,
+one cell from ``psel`` and ``penable``. The checker decided it in 190 s when
+run alone and in 194 s within ``make trial-checks``. The target takes only a
+``Verdict: NOT-EQUIVALENT`` line as the refusal, because the checker also
+prints ``Found difference`` before an inconclusive verdict.
+
+The bad input used before moved the clock pin of a ``u_ctl`` register
+(``u_ctl.act_set[14]``) from its gated leaf to the ``clk`` leaf. On the 3.0
+base the checker gave no answer on it (INCONCLUSIVE, exit 2, the wall budget
+of 3,600 s spent), although on the development base the same kind of netlist
+was refused at ``u_bpl.u_mem.u_sram0.csb0``. Nothing else used that case, so
+it was removed from ``trial/bad_netlist.py``.
 
 Not checked
 -----------
 
-* The equivalence's bad input on the 3.0 base (above).
 * Clocks, electrical and slack were judged at 13.33 ns only, and clock
   power at both grades.
 * The spare report was not run on the trial. Its flop rules, like
@@ -182,6 +192,9 @@ How to run
 ``spares.txt``; it defaults to the main build. ``trial-checks`` runs the
 edit and the flop check, the layout sign-off, the four power runs and their
 table, equivalence, scan shift and the bad inputs, one sign-off run at a
-time. On the 3.0 base the layout sign-off took 31 minutes with ``-j 4``,
-each power run about 4, and the whole run 109 minutes, an hour of it in the
-equivalence of the bad input.
+time. On the 3.0 base, at c84203f with ``TRIAL_JOBS=4``, the layout
+sign-off took 34 minutes, each power run about 4.5, and the whole run 57
+minutes. That run also built the edit again, since the checkout was newer
+than the trial folder. Its DEF and netlist came out byte for byte as before,
+and the sign-off figures (run times aside) and the power table were
+unchanged.
