@@ -169,7 +169,10 @@ def main():
         if args.case == "swapped_gate":
             outputs = [port for port in ports(text, args.top, "output") if not port.startswith("scan_out")]
             inputs = [port for port in ports(text, args.top, "input") if port not in HELD]
-            depth, port, instance, register = swap_candidates(cells, resolve, outputs, inputs)[0]
+            candidates = swap_candidates(cells, resolve, outputs, inputs)
+            if not candidates:
+                raise ScanError("no output port's register has a two-input gate of a swapped pair at its D pin")
+            depth, port, instance, register = candidates[0]
             master = cells[instance][0]
             prefix, function, size = SWAPPABLE.match(master).groups()
             swapped = prefix + OPPOSITE[function] + size
