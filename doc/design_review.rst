@@ -394,3 +394,33 @@ In the release 3.0 sign-off (``make signoff`` from a clean checkout of
 +0.796 ns at 12.0 ns (+2.530 and +2.126 ns at 13.33 ns, W3), the port budget
 and slack items at 12.0 ns (W4), and scan shift through all eight chains of
 8,219 flops (W5).
+
+Release 3.0, as landed
+----------------------
+
+The reading of release 3.0 as landed found three faults in its
+verification (Y1 to Y3), none of them in the layout. They were closed
+without changing the RTL, the constraints, the flow or the 3.0 database.
+The runs are in *Verification of release 3.0*, *Metal-only trial taking a
+spare flop* and *Own checks on the frozen RTL*.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+Y1. The 3.0 draw left three mutants with neither a moderate  The bench holds a timing case, run inside shortblk, to a     make mutant-checks at both grades (7 of 7
+test nor a proof (bit 1 of left_words[2] in the              cycle table recorded from the RTL, applies the Counted rule  caught); the sign-off draw, 30 of 30 and 20 of
+placed_bank choice, need_b stuck at 1, blk_first             to it and the Empty rule to every run. The left_words and    20 at both grades (Verification of release
+of a block without symbols), and the release 1.0             need_b mutants move a row of it (2 cycles early, 1 late),    3.0)
+slot-word writer compare was unproved                        blk_first loses a count (Counted). The slot-word compare,
+                                                             applied to the present RTL for each word, fails the edges
+                                                             run's row check.
+Y2. The spare flop trial's equivalence bad input   moderate  A bad input that the checker decides: one two-input gate     make trial-checks on the 3.0 base:
+ran INCONCLUSIVE for 3,600 s on the 3.0 base, so             swapped for the other of its pair (nor2 to nand2) at the D   NOT-EQUIVALENT at pready in 190 s, every step
+make trial-checks failed there                               pin of the pready register, the output register gate nearest passing (Metal-only trial taking a spare flop)
+                                                             an input port, chosen by rule. The target still takes only a
+                                                             NOT-EQUIVALENT verdict as a refusal.
+Y3. The four-state check and the IHP comparison    minor     Both take the clk period of a design file, the four-state    the six runs on the 3.0 build, all passing
+ran at 13.33 ns only                                         testbench as +period_ns; xcheck-83, xcheck-routed-83 and     (Own checks on the frozen RTL, section Both
+                                                             compare-ihp-83 run at 12.0 ns beside the 13.33 ns runs,      grades); make signoff and CI run both grades
+                                                             which keep the drifting clk and pclk phase.
+================================================== ========= ============================================================ ==============================================

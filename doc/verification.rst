@@ -202,7 +202,10 @@ survivor got a test of its own, or a proof where no output can show it:
 
 The slot-word compare and the three survivors of the release 3.0 draw are
 each a standing check in ``make mutant-checks`` (*Four-state, scan and IHP checks*, section "Mutant
-checks"), run by CI and by ``make signoff`` at both grades.
+checks"), run by CI and by ``make signoff`` at both grades. The sign-off
+draw of 88d6a4f, the release 3.0 draw since the RTL is unchanged,
+caught 30 of 30 and 20 of 20 at both grades, mutants 7, 101 and 109 in the
+shortblk run (*Verification of release 3.0*).
 
 Release 1.3
 -----------

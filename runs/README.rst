@@ -178,6 +178,9 @@ Records
 * ``power_parts_3_0.rst``: the power of the release 3.0 layout by part at
   both grades against release 1.1, the clock tree by branch, the flops
   behind no clock gate by unit and the enable duty of every gate.
+* ``verification_3_0.rst``: the verification of release 3.0 (what each
+  mutant survivor changed at the ports, the timing case and its cycle table,
+  the mutant checks and the sign-off draw of the final commit).
 * ``signoff.csv``: the sign-off figures that the record check compares,
   written by the release 3.0 sign-off (``puffin_vld_83`` and, on the same
   name as release 2.0, ``puffin_vld``), and by the release 2.1, 1.3 and 1.2

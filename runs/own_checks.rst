@@ -85,7 +85,8 @@ cycles at 12.0 ns, and the last transfer of a run comes later:
 Run                 ``CYCLES`` at 13.33 ns       ``CYCLES`` at 12.0 ns
 =================== ============================ ===========================
 workload            7,468                        7,475
-shortblk            11,925                       11,945
+shortblk            11,925 (15,455 with the      11,945 (15,674 with the
+                    timing case)                 timing case)
 stalls, seed 1      18,373                       18,373
 stalls, seed 2      18,274                       18,274
 escapes             2,459                        2,466
@@ -97,6 +98,11 @@ edges               5,474                        5,481
 apb                 6,428                        6,462
 resets              15,775                       16,562
 =================== ============================ ===========================
+
+The shortblk run later went on with the timing case (*Verification of
+release 3.0*). At 88d6a4f all six targets passed again on that bench,
+the IHP comparison in 20 s at 13.33 ns and 19 s at 12.0 ns, with the
+shortblk counts in parentheses above and every other count as before.
 
 The two ``stalls`` runs end on the same cycle at both grades, and their
 ``stalls`` lines differ (``results held 1011`` at 13.33 ns, 1062 at

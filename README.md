@@ -53,14 +53,15 @@ grades are given (12.0 ns first).
 | Standard cells | about 38,000 (ceiling 76,000) | 36,882 from synthesis, 48,817 placed | release 3.0 sign-off |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 3.0 sign-off |
 | Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 3.0 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 90.0% at 12.0 ns; 96.7%, 90.0% at 13.33 ns | release 3.0 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% at both grades (30 of 30 with 1 set aside, 20 of 20 with 1 proved); the release 3.0 sign-off caught 29 of 30 and 18 of 20 | verification records (`--only design,bench,coverage,mutants --record`) at 88d6a4f |
+| Survivors of earlier draws | a test that fails on each, or a proof | the three of the release 3.0 draw and the release 1.0 slot-word compare (for each of four words) each fail a named bench check at both grades, 7 of 7 | `make mutant-checks` (`runs/verification_3_0.rst`) |
 | Scan shift through every chain | 8 chains | 8 of 8, 8,219 flops (8,067 design and 152 spare flops), longest 1,190 | `make scan-sim` in the release 3.0 sign-off |
-| Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both | `make xcheck`, `make xcheck-routed` in the release 3.0 sign-off |
+| Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at 12.0 and 13.33 ns | `make xcheck`, `make xcheck-routed` in the release 3.0 sign-off; `make xcheck-83`, `make xcheck-routed-83` on the 3.0 build (`runs/own_checks.rst`) |
 | Spares | 122 clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster | 122 complete clusters (107 standard, 14 large, 1 on pclk), 1,933 cells; the worst logic cell 184.2 um from a complete cluster; no spare in use | `make spare-report` in the release 3.0 sign-off |
-| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest `clk` leaf; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at both grades | `spare_33_flop_0` onto the leaf net `clknet_leaf_47_clk`, 4.6 um away: frozen with base layers 5 of 5, DRC, LVS, clocks, electrical and slack pass; equivalent to the RTL; scan shift passes; clock power +1.35 uW at 13.33 ns and +1.50 uW at 12.0 ns (+4.2 and +4.7 uW with the flop's own) | `make trial-checks` (`runs/spare_flop_trial.rst`) |
+| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest `clk` leaf; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at both grades | `spare_33_flop_0` onto the leaf net `clknet_leaf_47_clk`, 4.6 um away: frozen with base layers 5 of 5, DRC, LVS, clocks, electrical and slack pass; equivalent to the RTL; scan shift passes; clock power +1.35 uW at 13.33 ns and +1.50 uW at 12.0 ns (+4.2 and +4.7 uW with the flop's own); the equivalence refuses its bad input (one swapped gate at the `pready` register) NOT-EQUIVALENT in 190 s | `make trial-checks` on the 3.0 base, passing end to end in 57 minutes (`runs/spare_flop_trial.rst`) |
 | Cells by unit and cause | tabled against the 2.0 base at the 1.3 margins | 48,817 placed cells against 48,637 of the reference (+180): synthesis +214, setup repair -306, hold repair +171, clock tree +119, spares 0, other -18 | `make cell-reference`, `make cell-table` in the release 3.0 sign-off (`runs/cell_table.rst`) |
 | IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 3.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` in the release 3.0 sign-off |
-| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical, on the sky130 and IHP syntheses of the 3.0 RTL | `make compare-ihp` in the release 3.0 sign-off |
+| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical, on the sky130 and IHP syntheses of the 3.0 RTL, at 13.33 and 12.0 ns | `make compare-ihp` in the release 3.0 sign-off; `make compare-ihp-83` on the 3.0 build |
 
 The SRAMs have typical Liberty only, so every figure that rests on their
 timing or power is an estimate with a 10% derate, setup checks included
@@ -94,7 +95,11 @@ and `signoff run ... --release` on that build at 7eaa9fc, the commit of its
 sign-off records, gave SIGNOFF PASS with 31 checks passed on each, the
 record check among them (17 of 17), in 42.8 minutes at 12.0 ns and 41.0
 minutes at 13.33 ns (`runs/release_3_0.rst`). To rebuild release 3.0, check
-out its commit in a clean clone and run `make signoff`.
+out its commit in a clean clone and run `make signoff`. Its verification
+was completed at 88d6a4f, which changed the bench, the own checks and
+the trial's bad input but not the RTL, the flow or the layout
+(`6_final.def` keeps its sha256), so the release stays 7eaa9fc
+(`runs/verification_3_0.rst`).
 
 Release 2.1 is commit 0027dd0, a metal-only ECO on the routed layout of
 release 2.0: a STATUS of counter 0 with bit 2 set clears the largest
@@ -137,13 +142,25 @@ Closed:
   held to 2.1; views of both grades; the spare flop trial; the cell table;
   the review findings W1 to W5, and U1 and U2 of release 2.1, each with a
   test or run.
+- Verification of release 3.0 (review rows Y1 to Y3), with the layout,
+  RTL, constraints and flow unchanged: a timing case run inside shortblk and
+  held to a recorded cycle table, the Counted rule on it and a rule that a
+  read of counter 0 with no turnaround in its window gives 0; every
+  survivor of the sign-off draws failing a named check in `make
+  mutant-checks`, and the draw of the final commit catching 30 of 30 and 20
+  of 20 at both grades; the four-state check and the IHP comparison at 12.0
+  ns beside 13.33 ns; the spare flop trial's equivalence refusing a decided
+  bad input on the 3.0 base; the power parts of the 3.0 layout at both
+  grades (`runs/power_parts_3_0.rst`). The figures are from 88d6a4f
+  (`runs/verification_3_0.rst`).
 - Specification, interface, unit notes and the review table, with a test or
   run for every finding.
 - Reference model and test cases, every unit at full size with all nine
   macros, and the IHP reference synthesis.
-- Testbench with twelve runs, all passing on RTL at both grades, on both
-  synthesized netlists and on the routed netlist from random starts;
-  coverage and mutants above their bars.
+- Testbench with twelve runs, the shortblk run going on with the timing
+  case, all passing on RTL at both grades, on both synthesized netlists and
+  on the routed netlist from random starts; coverage and mutants above their
+  bars.
 - Layout by make from a clean checkout to a routed, filled and merged GDS,
   with every clock gate at the centre of its sinks, the `pclk` tree built by
   the flow, spare clusters on a lattice for 170 um added after the tree,
@@ -177,21 +194,20 @@ Open:
 - At 12.0 ns five `clk` periods equal three `pclk` periods, so a bench run at
   that grade meets `pclk` at few `clk` phases. The runs at 13.33 ns, where
   the phase drifts, cover the crossing.
-- The four-state check and the IHP comparison run at 13.33 ns and without
-  delays. Sign-off's timing and gate-level runs cover the 12.0 ns grade.
-- Mutants: the sign-off draw at 12.0 ns caught 29 of 30 and 18 of 20 in control
-  logic (the same at 13.33 ns). Three survive, two of them in logic that the
-  speed changes left as it was, and by reasoning none changes what the bench
-  can see (`runs/release_3_0.rst`). The testbench lock holds the bench, so a
-  better test for them cannot be added to it here. Each speed change was
-  also compared with the old RTL cycle by cycle in simulations made for the
-  change, which are not kept.
+- The four-state check and the IHP comparison run without delays.
+- The cycle table of the timing case is recorded from the RTL, not derived
+  by hand, and holds choices that the back-end notes leave open (the lowest
+  free bank, ties to the lower bank). Only the timing case is held to
+  cycles, and only its results and rows, so a change that moves command or
+  beat cycles alone, or cycles of another run, is not seen. Its bank races
+  have 1 word left against 2 or 3, not 4 against 5 or 6
+  (`runs/verification_3_0.rst`).
 - The spare flop trial judged clocks, electrical and slack at 13.33 ns and
   clock power at both grades; the spare report and the port record still
   refuse a taken flop, so a release that takes one must change both. Its
-  equivalence check was seen refusing a bad netlist on the development base
-  only: on the 3.0 base that bad input ended INCONCLUSIVE after the 3,600 s
-  budget, so `make trial-checks` now fails there at that step.
+  equivalence check is seen refusing a swapped gate in the APB domain; a
+  moved clock pin, the earlier bad input, gave no answer in 3,600 s on the
+  3.0 base, so a clock-pin fault is not shown to be decided there.
 - The spares are placed after the clock tree, not after global placement as
   the plan asks, since with them in place the builder's `clk` tree came out
   0.5 to 1.8 ns later than the target allows.
@@ -203,9 +219,6 @@ Open:
   generators, so the real tables drop in, but until then the block does not
   decode a real VC-1 stream.
 - Inter blocks use the 8x8 transform only.
-- A mutant of release 1.0 survived on sky130 (a stuck compare of the
-  top-store writer). By reasoning it changes no output, but that is not
-  proved (Verification plan, "Mutants").
 - At 2 lanes with a quantizer change at every block, the block turnaround
   reaches 7 cycles. The built configuration has 4 lanes and reaches 5 in that
   sequence (Back end note, cycle tables).
@@ -241,7 +254,8 @@ It runs the model tests, synthesis and the layout through placement at
 12.0 ns with its floorplan, scan and constraint checks, the bench on RTL at
 both grades and for both kits with coverage and mutants at 12.0 ns, the
 equivalence check of the placed netlist, the early sign-off of both sky130
-configurations and of the IHP reference, and the four-state check. It took 14.8 minutes
+configurations and of the IHP reference, the four-state check at both
+grades and the mutant checks. It took 14.8 minutes
 on 15 cores in a fresh clone of 6368202.
 
 Other targets:
@@ -255,7 +269,9 @@ Other targets:
 | `make signoff` | every level from a clean checkout to the layout and its GDS, the release 2.1 DEF, the sign-off of both grades and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
 | `make release-2.1` | the final DEF of release 2.1, built by its own Makefile from a copy of its commit |
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
-| `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) |
+| `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns |
+| `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades |
+| `make cycle-table` | the cycle table of the timing case, recorded from the RTL, and the timing run against it |
 | `make spare-report` | the spare rules and density on the release layout |
 | `make check-floorplan-2.1` | the floorplan checks on the release layout, with the macro places and orientations of release 2.1 |
 | `make trial-checks` | the spare flop trial on the release layout and its checks (frozen with base layers, DRC, LVS, clocks, electrical, slack, equivalence, scan shift, clock power at both grades), outside the release sign-off |
