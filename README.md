@@ -255,8 +255,8 @@ It runs the model tests, synthesis and the layout through placement at
 both grades and for both kits with coverage and mutants at 12.0 ns, the
 equivalence check of the placed netlist, the early sign-off of both sky130
 configurations and of the IHP reference, the four-state check at both
-grades and the mutant checks. It took 14.8 minutes
-on 15 cores in a fresh clone of 6368202.
+grades and the mutant checks. It took 12.1 minutes
+on 15 cores in a fresh clone of 5602f04.
 
 Other targets:
 
