@@ -318,6 +318,20 @@ the workload run (*12.0 ns trial and the speed changes of release 3.0*). The
 old and new RTL of each unit were also compared cycle by cycle in
 simulations that are not kept in the project.
 
+After release 3.0
+-----------------
+
+Release 3.0 stays as it was signed off, and its verification was completed
+at 88d6a4f. The bench gained the timing case inside the shortblk run, its
+cycle table and two rules for reads of counter 0 (*Top-level testbench*,
+section "Cycle table"), the four-state testbench takes the grade's period as
+``+period_ns``, and the four-state check and the IHP comparison run at both
+grades (*Four-state, scan and IHP checks*, section "Grades"). Neither
+testbench equals the testbench lock of release 3.0 any more, and no
+expectation of the earlier runs moved. Section "Mutants" above gives the
+check that catches each survivor of the draws (*Verification of release
+3.0*).
+
 Mutants were drawn on each unit's branch:
 
 ============================== =============== ===================================================

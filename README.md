@@ -77,7 +77,7 @@ Releases
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 3.0 | 7eaa9fc | fd681b2 | new base for the 83 MHz grade (12.0 ns) that also signs off at 75 MHz: release 2.1 rolled in, speed changes in five units, repair margins of 1.3, `clk` target met on the extracted tree | 63.99 mW at 12.0 ns, 61.25 mW at 13.33 ns | 48,817 | 3.689 / 1.398 ns | 1.420 / 0.493 ns |
+| 3.0 | 7eaa9fc | fd681b2 | new base for the 83 MHz grade (12.0 ns) that also signs off at 75 MHz: release 2.1 rolled in, speed changes in five units, repair margins of 1.3, `clk` target met on the extracted tree; verification completed at 88d6a4f (bench, own checks, trial bad input; layout unchanged) | 63.99 mW at 12.0 ns, 61.25 mW at 13.33 ns | 48,817 | 3.689 / 1.398 ns | 1.420 / 0.493 ns |
 | 2.1 | 0027dd0 | 4eb85d9 with `eco/clear_rtl.patch` | read-and-clear of STATUS counter 0 and ID 0x50560102, by a metal-only ECO on the 2.0 layout (5 spare gates) | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.487 ns |
 | 2.0 | ae25f15 | 4eb85d9 | new base: release 1.3 rolled in, 122 spare clusters, revision byte of eight tie cells, `pclk` tree built by the flow, chains ending on flops with a reset | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.486 ns |
 | 1.3 | 9817414 | ed0f75f with `eco/flag_rtl.patch` | FLAG of an undecoded plane defined, ID 0x50560101, by a functional ECO on the 1.2 layout | 61.3 mW | 45,453 | 3.782 / 1.424 ns | 1.433 / 0.494 ns |
