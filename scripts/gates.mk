@@ -4,11 +4,12 @@
 # of each unit. Both read build/puffin_vld and never rebuild it.
 GATES          := build/gates
 GATE_PROBE     ?= scripts/gate_duty.sv
+GATE_MODULE    := scripts/gate_duty.sv
 GATE_RUN       ?= +test=workload
 GATE_TIMEOUT_S ?= 600
 GATE_NETLIST   ?= $(CHECK_SKY)/1_synth.v
 
-.PHONY: gate-duty gate-flops
+.PHONY: gate-duty gate-flops gate-candidates
 
 # The SRAM models get their own quiet copies, so this target writes only
 # under build/gates.
@@ -20,10 +21,16 @@ $(GATES)/models/%.v: $(CHECK_SKY_KIT)/sky130_sram_macros/verilog/%.v
 
 # ENABLE DUTY
 gate-duty: $(filter $(GATES)/models/%,$(GATE_MODELS))
-	$(call check_list,$(GATES)/duty.f,$(CHECK_BENCH),$(CHECK_RTL_LISTS),$(GATE_MODELS) $(GATE_PROBE))
+	$(call check_list,$(GATES)/duty.f,$(CHECK_BENCH),$(CHECK_RTL_LISTS),$(GATE_MODELS) $(filter-out $(GATE_PROBE),$(GATE_MODULE)) $(GATE_PROBE))
 	python3 scripts/gate_duty.py --probe $(GATE_PROBE) --list $(GATES)/duty.f --out $(GATES) \
 	    --scope puffin_vld_tb.dut --timeout $(GATE_TIMEOUT_S) \
 	    --sim '$(call check_sim,puffin_vld_tb,$(GATES)/duty.f,$(CHECK_THREADS))' $(GATE_RUN)
+
+# CANDIDATE GROUPS
+# The write duty of the largest free-running register groups and of the
+# enables that a gate would take for them, on the same run.
+gate-candidates:
+	$(MAKE) gate-duty GATE_PROBE=scripts/gate_candidates.sv GATES=$(GATES)/candidates
 
 # FLOPS PER GATE
 gate-flops:
