@@ -907,15 +907,47 @@ module puffin_pred #(
         end
         if (decide && s_intra && s_left && setup_kind[0])
             corner_y2 <= a_raw;
-
-        if (edge_fire && f_intra) begin
-            col_reg[f_kind] <= final_col;
-            if (f_kind == 3'd0)
-                row_y0 <= final_row[95:12];
-            if (f_kind == 3'd1)
-                row_y1 <= final_row[95:12];
-        end
     end
+
+    // COLUMN AND ROW REGISTERS
+    // Each column is clocked only while the edge stage holds an intra block
+    // of its kind and is ready. The edge's valid settles late, so it stays
+    // the registers' own enable. Kinds 0 and 1 take their rows too.
+    genvar column;
+    generate
+        for (column = 0; column < 6; column = column + 1) begin : g_column
+            wire open = fin_ok & f_intra & (f_kind == column);
+            wire column_clk;
+
+            puffin_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (open),
+                .test_enable (scan_en),
+                .gclk        (column_clk)
+            );
+
+            wire write = edge_fire & f_intra & (f_kind == column);
+
+            always @(posedge column_clk) begin
+                if (write)
+                    col_reg[column] <= final_col;
+            end
+
+            if (column == 0) begin : g_row_y0
+                always @(posedge column_clk) begin
+                    if (write)
+                        row_y0 <= final_row[95:12];
+                end
+            end
+
+            if (column == 1) begin : g_row_y1
+                always @(posedge column_clk) begin
+                    if (write)
+                        row_y1 <= final_row[95:12];
+                end
+            end
+        end
+    endgenerate
 
     // WRITE BUFFER
     // Loaded at every edge handoff and written into the store in the next

@@ -2,6 +2,7 @@
 module puffin_vlc (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // WINDOW
     input  wire [63:0] win_bits,
@@ -373,11 +374,29 @@ module puffin_vlc (
         end
     end
 
-    always @(posedge clk) begin
-        if (to_ring) begin
-            ring[ring_write] <= beat;
+    // Each entry is clocked only while the write pointer rests on it and the
+    // head is full, which to_ring needs. to_ring itself settles late, so it
+    // stays the entry's own enable.
+    genvar entry;
+    generate
+        for (entry = 0; entry < (1 << RING_BITS); entry = entry + 1) begin : g_ring
+            wire open = (out_count != {COUNT_BITS{1'b0}}) & (ring_write == entry);
+            wire entry_clk;
+
+            puffin_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (open),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (to_ring && ring_write == entry) begin
+                    ring[entry] <= beat;
+                end
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (to_head) begin

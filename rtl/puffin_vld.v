@@ -189,6 +189,7 @@ module puffin_vld #(
     puffin_vlc u_vlc (
         .clk        (clk),
         .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
         .win_bits   (win_bits),
         .win_ok     (win_ok),
         .vlc_own    (win_owner[0]),
