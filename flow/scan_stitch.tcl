@@ -135,9 +135,58 @@ proc end_on_reset {order} {
             return [concat [lreplace $order $index $index] [list $unit]]
         }
     }
-    error "scan: no flop with a reset to end the chain"
+    return {}
 }
-set chains [lmap order $chains { end_on_reset $order }]
+
+# A strip with no such flop takes the nearest one of another core strip
+# that keeps one of its own, other than the end of that chain.
+proc reset_units {order} {
+    lmap unit $order {
+        if {[llength $unit] == 1 && [has_reset [lindex $unit 0]]} { set unit } else continue
+    }
+}
+
+proc borrow_reset {chains index} {
+    lassign [location [lindex [lindex $chains $index end] 0]] x y
+    set best {}
+    set best_distance {}
+    for {set other 1} {$other < [llength $chains]} {incr other} {
+        if {$other == $index} continue
+        set candidates [reset_units [lindex $chains $other]]
+        if {[llength $candidates] < 2} continue
+        foreach unit $candidates {
+            if {$unit eq [lindex $chains $other end]} continue
+            lassign [location [lindex $unit 0]] ux uy
+            set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+            if {$best_distance eq {} || $distance < $best_distance} {
+                set best [list $other $unit]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "scan: no flop with a reset to end chain $index"
+    }
+    lassign $best other unit
+    set from [lindex $chains $other]
+    set from [lreplace $from [lsearch -exact $from $unit] [lsearch -exact $from $unit]]
+    lset chains $other $from
+    lset chains $index [concat [lindex $chains $index] [list $unit]]
+    puts "scan: chain $index ends on [lindex $unit 0] of chain $other, $best_distance um away"
+    return $chains
+}
+
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set ended [end_on_reset [lindex $chains $index]]
+    if {$ended eq {}} {
+        if {$index == 0} {
+            error "scan: no flop with a reset to end chain 0"
+        }
+        set chains [borrow_reset $chains $index]
+    } else {
+        lset chains $index $ended
+    }
+}
 
 # STITCH
 proc port_net {name} {
