@@ -37,9 +37,13 @@ reason = "Release 3.0 is a new base layout and a drop-in for release 2.1: the po
 # ns at ff, pclk 1.436 and 0.505 ns). The cell goal is the release 2.0 base
 # with the release 1.3 repair margins and its spares (49,109) plus 10% for
 # the grade.
+# The power goals of release 4.0 are those of 12.0 ns scaled by the clock
+# rate (25.28 mW of the block's own dynamic power times 0.90, plus 36.42 mW
+# of fixed SRAM power and leakage, and 7.72 x 0.90 mW of clock), with a
+# little room.
 [[goal]]
 figure = "power_mw"
-max = 70.0
+max = 59.5
 
 [[goal]]
 figure = "placed_cells"
@@ -67,4 +71,4 @@ max = 0.555
 
 [[goal]]
 figure = "clock_power_mw"
-max = 8.0
+max = 7.0

@@ -38,9 +38,12 @@ reason = "Release 3.0 is a new base layout and a drop-in for release 2.1: the po
 # ns at ff, pclk 1.436 and 0.505 ns). The cell goal is the release 2.0 base
 # with the release 1.3 repair margins and its spares (49,109) plus 10% for
 # the grade.
+# Release 4.0 brings the 83 MHz grade within the power of the 75 MHz part
+# of release 2.1 (61.7 mW, 7.72 mW of clock), and keeps 5% of the period as
+# setup slack so the power is not bought with the grade's margin.
 [[goal]]
 figure = "power_mw"
-max = 70.0
+max = 61.7
 
 [[goal]]
 figure = "placed_cells"
@@ -68,4 +71,8 @@ max = 0.555
 
 [[goal]]
 figure = "clock_power_mw"
-max = 8.9
+max = 7.72
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.6
