@@ -52,3 +52,41 @@ $(RELEASE_21)/7_final.def:
 	env -u MAKEFLAGS -u PNR_THREADS -u SYNTH_THREADS -u EQUIV_THREADS $(MAKE) -C $(RELEASE_21)/source eco-clear > $(RELEASE_21)/build.log 2>&1 \
 	    || { tail -30 $(RELEASE_21)/build.log; exit 1; }
 	cp $(RELEASE_21)/source/build/puffin_vld/7_final.def $@
+
+# RELEASE 3.0 LAYOUT
+# The start of the frozen checks of release 4.0: the final DEF of release 3.0,
+# built by its own Makefile from a copy of its commit. The copy keeps its
+# stage databases, which the cell table reads as its reference.
+RELEASE_30_COMMIT := 7eaa9fc
+RELEASE_30_SHA256 := 34a6bd2fc8814a7fde9604aeb145503ff41dfbc103d9c6dd74a508efaf1d4045
+RELEASE_30        := build/release_3_0
+RELEASE_30_BUILD  := $(RELEASE_30)/source/build/puffin_vld
+
+.PHONY: release-3.0 check-floorplan-3.0
+release-3.0: $(RELEASE_30)/6_final.def
+
+# The inner make is called by name, not as $(MAKE), so that make -n does not
+# start the build.
+$(RELEASE_30_BUILD)/6_final.odb:
+	rm -rf $(RELEASE_30)/source && mkdir -p $(RELEASE_30)/source
+	git archive $(RELEASE_30_COMMIT) | tar -x -C $(RELEASE_30)/source
+	env -u MAKEFLAGS make -C $(RELEASE_30)/source PNR_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    build/puffin_vld/6_final.odb > $(RELEASE_30)/build.log 2>&1 \
+	    || { tail -30 $(RELEASE_30)/build.log; exit 1; }
+
+# The DEF must hold the bytes of the release build, or the copy was not
+# built as the release was.
+$(RELEASE_30)/6_final.def: $(RELEASE_30_BUILD)/6_final.odb
+	@sum=$$(sha256sum < $(RELEASE_30_BUILD)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_30_SHA256)" ]; then \
+	    echo "release 3.0: $(RELEASE_30_BUILD)/6_final.def has sha256 $$sum, the release has $(RELEASE_30_SHA256)"; \
+	    exit 1; \
+	fi; \
+	echo "release 3.0: sha256 $$sum as released"
+	cp $(RELEASE_30_BUILD)/6_final.def $@
+
+# The floorplan checks on the final layout, with the macros of release 3.0.
+check-floorplan-3.0: $(SKY)/$(FINAL).odb release-3.0
+	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_30)/6_final.def \
+	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_3_0.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_3_0.log
