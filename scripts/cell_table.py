@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from cell_breakdown import APART, Classifier, read_table, rst_table  # noqa: E402
+from cell_breakdown import APART, BUFFER, INVERTER, Classifier, read_table, rst_table  # noqa: E402
 
 UNITS = ["u_apb", "u_win", "u_ctl", "u_vlc", "u_bpl", "u_pred", "u_scan"]
 TOP = "top level"
@@ -15,7 +15,7 @@ SPARES = "spares"
 ROWS = UNITS + [TOP, SPARES]
 OPEN = object()
 
-CAUSES = ["synthesis", "setup repair", "hold repair", "clock tree", "spares", "other"]
+CAUSES = ["synthesis", "setup repair", "hold repair", "ports", "clock tree", "spares", "other"]
 CAUSE_OF_KIND = {
     "logic from synthesis": "synthesis",
     "flip-flops": "synthesis",
@@ -28,8 +28,8 @@ CAUSE_OF_KIND = {
     "electrical repair buffers": "setup repair",
     "hold buffers": "hold repair",
     "clock tree buffers": "clock tree",
-    "port buffers": "other",
-    "scan-out buffers": "other",
+    "port buffers": "ports",
+    "scan-out buffers": "ports",
     "antenna diodes": "other",
     "antenna loads and repeaters": "other",
 }
@@ -41,7 +41,16 @@ SPARE = re.compile(r"^spare_|clk_spare")
 PCLK_TREE = re.compile(r"^pclk_tree_")
 
 
+# A dump folder names the layout folder it was made from, so that the dumps
+# of another folder of the same name are never taken.
 def stage_tables(layout, dumps, stages):
+    source = f"{dumps}/source"
+    if not os.path.isfile(source):
+        sys.exit(f"cell table: {dumps} does not name its layout folder")
+    with open(source) as named:
+        folder = named.read().strip()
+    if folder != os.path.realpath(layout):
+        sys.exit(f"cell table: the dumps in {dumps} are of {folder}, not {os.path.realpath(layout)}")
     tables = {}
     for stage in stages:
         database = f"{layout}/{stage}.odb"
@@ -136,6 +145,17 @@ class Units:
             or self.follow(name, "drivers", self.backward) or TOP
 
 
+# GROUPS
+# Every cell, and the buffers and inverters among them, delay cells included.
+GROUPS = ["cells", "buffers and inverters"]
+
+
+def groups_of(master):
+    if BUFFER.search(master) or INVERTER.search(master):
+        return GROUPS
+    return GROUPS[:1]
+
+
 def count(layout, dumps, stages):
     tables = stage_tables(layout, dumps, stages)
     classifier = Classifier(stages, tables)
@@ -150,10 +170,11 @@ def count(layout, dumps, stages):
 
     spare = {name for name, kind in kinds.items() if kind == "spares"}
     units = Units(table, classifier.synthesis, spare)
-    counts = collections.Counter()
+    counts = {group: collections.Counter() for group in GROUPS}
     for name, row in tables[stages[0]].items():
         if classifier.kind(row) not in APART:
-            counts[units.own(name), "netlist"] += 1
+            for group in groups_of(row["master"]):
+                counts[group][units.own(name), "netlist"] += 1
     apart = collections.Counter()
     cells = []
     for name in sorted(table):
@@ -163,7 +184,8 @@ def count(layout, dumps, stages):
             continue
         cause = "spares" if kind == "spares" else CAUSE_OF_KIND[kind]
         unit = units.unit(name)
-        counts[unit, cause] += 1
+        for group in groups_of(table[name]["master"]):
+            counts[group][unit, cause] += 1
         cells.append((name, table[name]["master"], kind, cause, unit))
     return counts, apart, cells
 
@@ -198,19 +220,22 @@ def main():
     layout, layout_apart, cells = count(arguments.layout, arguments.layout_dumps, arguments.stages)
     header = ["unit", "netlist"] + CAUSES + ["total"]
 
-    for title, counts, apart, folder in (("Reference", reference, reference_apart, arguments.reference),
-                                         ("Layout", layout, layout_apart, arguments.layout)):
-        total = sum(value for (unit, cause), value in counts.items() if cause in CAUSES)
-        spares = sum(value for (unit, cause), value in counts.items() if cause == "spares")
-        print(f"{title}: ``{folder}/{stage}.odb``, {total} placed cells, {total - spares} without spares "
-              f"({', '.join(f'{kind} {apart[kind]}' for kind in APART)} apart)\n")
-        print(rst_table(header, grid(counts)))
-        print()
+    for group in GROUPS:
+        for title, by_group, apart, folder in (("Reference", reference, reference_apart, arguments.reference),
+                                               ("Layout", layout, layout_apart, arguments.layout)):
+            counts = by_group[group]
+            total = sum(value for (unit, cause), value in counts.items() if cause in CAUSES)
+            spares = sum(value for (unit, cause), value in counts.items() if cause == "spares")
+            aside = f" ({', '.join(f'{kind} {apart[kind]}' for kind in APART)} apart)" if group == GROUPS[0] else ""
+            print(f"{title}, {group}: ``{folder}/{stage}.odb``, {total} placed, {total - spares} without spares{aside}\n")
+            print(rst_table(header, grid(counts)))
+            print()
 
-    print(f"Difference, layout less reference, at {stage}\n")
-    rows = [[row[0]] + [signed(value - base) for value, base in zip(row[1:], base_row[1:])]
-            for row, base_row in zip(grid(layout), grid(reference))]
-    print(rst_table(header, rows))
+        print(f"Difference in {group}, layout less reference, at {stage}\n")
+        rows = [[row[0]] + [signed(value - base) for value, base in zip(row[1:], base_row[1:])]
+                for row, base_row in zip(grid(layout[group]), grid(reference[group]))]
+        print(rst_table(header, rows))
+        print()
 
     if arguments.cells:
         with open(arguments.cells, "w") as output:

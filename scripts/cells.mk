@@ -23,36 +23,46 @@ cell-breakdown:
 	cat $(CELLS_OUT)/cell_breakdown.txt
 
 # CELL TABLE
-# Placed cells by unit and by cause, for a layout against the release 2.0
-# base built again at the repair margins of release 1.3. The reference has
-# its own Makefile in a copy of its commit, so that it never touches $(SKY).
-CELLS_REFERENCE_COMMIT := ae25f15
-CELLS_REFERENCE        := build/cells_ref20
-CELLS_REFERENCE_BUILD  ?= $(CELLS_REFERENCE)/source/build/puffin_vld
+# Placed cells by unit and by cause, for a layout against release 3.0. The
+# reference is the copy of release 3.0 that make release-3.0 builds by its
+# own Makefile, whose stage databases the table reads, so it needs no build
+# of its own.
+CELLS_REFERENCE_BUILD ?= $(RELEASE_30_BUILD)
 
-.PHONY: cell-reference cell-table
-cell-reference: $(CELLS_REFERENCE)/source/build/puffin_vld/6_final.odb
+.PHONY: cell-reference cell-reference-2.0 cell-table
+cell-reference: release-3.0
+
+# The release 2.0 base built again at the repair margins of release 1.3, the
+# reference of release 3.0. A table against it takes
+# CELLS_REFERENCE_BUILD=$(CELLS_REFERENCE_20)/source/build/puffin_vld.
+CELLS_REFERENCE_20_COMMIT := ae25f15
+CELLS_REFERENCE_20        := build/cells_ref20
+
+cell-reference-2.0: $(CELLS_REFERENCE_20)/source/build/puffin_vld/6_final.odb
 
 # Both margins go from 0.1 and 0 to 0.3 ns. The copy must differ from its
 # commit in exactly these two lines, or the sed missed its mark.
-$(CELLS_REFERENCE)/source/build/puffin_vld/6_final.odb:
-	rm -rf $(CELLS_REFERENCE)/source && mkdir -p $(CELLS_REFERENCE)/source
-	git archive $(CELLS_REFERENCE_COMMIT) | tar -x -C $(CELLS_REFERENCE)/source
+$(CELLS_REFERENCE_20)/source/build/puffin_vld/6_final.odb:
+	rm -rf $(CELLS_REFERENCE_20)/source && mkdir -p $(CELLS_REFERENCE_20)/source
+	git archive $(CELLS_REFERENCE_20_COMMIT) | tar -x -C $(CELLS_REFERENCE_20)/source
 	sed -i -e 's/^set place_setup_margin 0\.1$$/set place_setup_margin 0.3/' \
-	    -e 's/^set tree_setup_margin 0\.0$$/set tree_setup_margin 0.3/' $(CELLS_REFERENCE)/source/flow/config.tcl
-	git show $(CELLS_REFERENCE_COMMIT):flow/config.tcl | diff - $(CELLS_REFERENCE)/source/flow/config.tcl \
-	    | grep '^[<>]' > $(CELLS_REFERENCE)/margins.diff || true
+	    -e 's/^set tree_setup_margin 0\.0$$/set tree_setup_margin 0.3/' $(CELLS_REFERENCE_20)/source/flow/config.tcl
+	git show $(CELLS_REFERENCE_20_COMMIT):flow/config.tcl | diff - $(CELLS_REFERENCE_20)/source/flow/config.tcl \
+	    | grep '^[<>]' > $(CELLS_REFERENCE_20)/margins.diff || true
 	printf '%s\n' '< set place_setup_margin 0.1' '< set tree_setup_margin 0.0' \
-	    '> set place_setup_margin 0.3' '> set tree_setup_margin 0.3' | cmp -s - $(CELLS_REFERENCE)/margins.diff \
-	    || { echo "margins: the copy must differ from $(CELLS_REFERENCE_COMMIT) in the two margin lines alone"; \
-	         cat $(CELLS_REFERENCE)/margins.diff; exit 1; }
-	env -u MAKEFLAGS $(MAKE) -C $(CELLS_REFERENCE)/source PNR_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
-	    build/puffin_vld/6_final.odb > $(CELLS_REFERENCE)/build.log 2>&1 \
-	    || { tail -30 $(CELLS_REFERENCE)/build.log; exit 1; }
+	    '> set place_setup_margin 0.3' '> set tree_setup_margin 0.3' | cmp -s - $(CELLS_REFERENCE_20)/margins.diff \
+	    || { echo "margins: the copy must differ from $(CELLS_REFERENCE_20_COMMIT) in the two margin lines alone"; \
+	         cat $(CELLS_REFERENCE_20)/margins.diff; exit 1; }
+	env -u MAKEFLAGS make -C $(CELLS_REFERENCE_20)/source PNR_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    build/puffin_vld/6_final.odb > $(CELLS_REFERENCE_20)/build.log 2>&1 \
+	    || { tail -30 $(CELLS_REFERENCE_20)/build.log; exit 1; }
 
 # The table reads the stage databases of both folders, from the floorplan to
 # CELL_TABLE_STAGE, and never builds one. A dump is made again only when its
-# database is newer.
+# database is newer. Each dump folder names the layout folder it holds, and
+# is emptied when another folder takes its place, because two layout folders
+# often share a name (puffin_vld) and a dump of one may be newer than the
+# databases of the other.
 CELL_TABLE_FROM   ?= $(SKY)
 CELL_TABLE_STAGE  ?= 6_final
 CELL_TABLE_OUT    ?= build/cells/table
@@ -60,7 +70,8 @@ CELL_TABLE_NAME   := $(notdir $(CELL_TABLE_FROM))
 CELL_TABLE_STAGES := $(shell echo " $(CELLS_STAGES) " | sed -n 's/^ \(.* $(CELL_TABLE_STAGE)\) .*/\1/p')
 
 define cell_dumps
-	@mkdir -p $(2)
+	@folder=$$(realpath -m $(1)); test "$$(cat $(2)/source 2>/dev/null)" = "$$folder" \
+	    || { rm -rf $(2) && mkdir -p $(2) && echo "$$folder" > $(2)/source; }
 	for stage in $(CELL_TABLE_STAGES); do \
 	    test -f $(1)/$$stage.odb || { echo "cell table: no database $(1)/$$stage.odb"; exit 1; }; \
 	    test $(2)/$$stage.tsv -nt $(1)/$$stage.odb && continue; \
