@@ -165,12 +165,12 @@ include flow/handoff.mk
 SIGNOFF_FLAGS ?=
 
 # Both grades judge the same layout.
-signoff: handoff synth-ihp release-2.1
+signoff: handoff synth-ihp release-3.0
 	signoff run signoff/puffin_vld_83.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/puffin_vld_83
 	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/puffin_vld
 	$(MAKE) signoff-ihp
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) check-floorplan-2.1 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
+	$(MAKE) check-floorplan-3.0 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
 	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store mutant-checks
 	$(MAKE) cell-reference
 	$(MAKE) cell-table

@@ -1,4 +1,4 @@
-# Puffin-VLD on sky130hd, release 3.0 at 83 MHz: the base of both grades,
+# Puffin-VLD on sky130hd, release 4.0 at 83 MHz: the base of both grades,
 # judged at 12.0 ns. The clock power goal is that of 75 MHz scaled by the
 # clock rate.
 include = ["signoff/puffin_vld_83.limits.toml", "signoff/puffin_vld_common.toml"]
@@ -26,11 +26,11 @@ sdc = ["constraints/func_83.sdc"]
 name = "shift"
 sdc = ["constraints/shift_83.sdc"]
 
-# The final DEF of release 2.1, which make release-2.1 builds from its commit.
+# The final DEF of release 3.0, which make release-3.0 builds from its commit.
 [frozen]
-start = "build/release_2_1/7_final.def"
+start = "build/release_3_0/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 3.0 is a new base layout and a drop-in for release 2.1: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 2.1, while every cell may change. make check-floorplan-2.1 holds the macro places and orientations to release 2.1."
+reason = "Release 4.0 is a new base layout and a drop-in for release 3.0: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 3.0, while every cell may change. make check-floorplan-3.0 holds the macro places and orientations to release 3.0."
 
 # GOALS OF BOTH GRADES
 # The SoC's tree is the same in both bins, so the clk and pclk arrivals stay
