@@ -337,8 +337,10 @@ Target                  Run by       Checks                                     
                                                                                   (*Equivalence of the placed netlist*)
 ``xcheck``              CI, sign-off four-state, RTL and synthesis, 13.33 ns      failure trials above
 ``xcheck-83``           CI, sign-off the same at 12.0 ns                          failure trials above
-``check-floorplan-2.1`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; a
-                                     macros of the release 2.1 DEF                copy of the 2.1 DEF with ``u_pred.u_mem_top.
+``release-3.0``         sign-off     the release 3.0 DEF built from its commit    a DEF with one line added in the copy, and a
+                                     has the sha256 of the release build          wrong sum (FAIL with both sums)
+``check-floorplan-3.0`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; a
+                                     macros of the release 3.0 DEF                copy of the 3.0 DEF with ``u_pred.u_mem_top.
                                                                                   u_sram0`` 0.46 um east (FAIL on that macro)
 ``check-views``         sign-off     ten hand-off views (``func_83``,             damaged views of the one-grade form at
                                      ``func_75``, ``shift_83``, ``shift_75``)     e120d87 (*Checks on damaged inputs*); a copy
@@ -364,16 +366,29 @@ Target                  Run by       Checks                                     
 ``prove-top-store``     sign-off     top store read enable on IHP                 its control copy, which must fail every run
 ``mutant-checks``       CI, sign-off survivors of the sign-off draws on RTL       a survivor, a line not in the RTL, a failure
                                      copies, at both grades                       at another check (section "Mutant checks")
-``cell-reference``      sign-off     the release 2.0 copy differs in the two      margins applied to cee9cf3, which has them
-                                     margin lines alone                           already (*Placed cells by unit and cause
+``cell-reference``      sign-off     ``release-3.0``, the reference of the cell   as ``release-3.0``
+                                     table
+``cell-table``          sign-off     placed cells, and the buffers and inverters  a missing database, an unclassified cell, a
+                                     among them, by unit and cause against        stale dump, an unknown stage, the dumps of
+                                     release 3.0                                  another layout folder, a dump folder that
+                                                                                  names none (*Placed cells by unit and cause
                                                                                   against the release 2.0 base*)
-``cell-table``          sign-off     placed cells by unit and cause               a missing database, an unclassified cell, a
-                                                                                  stale dump, an unknown stage (same run)
 ======================= ============ ============================================ ==============================================
 
-``make release-2.1`` builds the final DEF of release 2.1 from a copy of
-commit 0027dd0 for the frozen check of both configurations and for
-``check-floorplan-2.1``. It is a build, not a check.
+Release 4.0 is a new base layout and a drop-in for release 3.0. ``make
+release-3.0`` builds the final DEF of release 3.0 from a copy of commit
+7eaa9fc by that commit's own Makefile into ``build/release_3_0/``, and stops
+unless the DEF has the sha256 of the release build (34a6bd2f...). The frozen
+check of both configurations reads it, and so does ``check-floorplan-3.0``
+for the macro places and orientations. The copy keeps every stage database
+of release 3.0, which ``cell-table`` reads as its reference. The build took
+5.2 minutes on 4 threads, and its DEF and stage databases equal those of
+the release build byte for byte.
+
+``make release-2.1`` and ``check-floorplan-2.1`` are no longer run by
+sign-off. The nine macro lines of the release 2.1 and 3.0 DEFs are the same,
+so ``check-floorplan-2.1`` gives the answer of ``check-floorplan-3.0`` at the
+cost of the 2.1 build.
 
 ``make speed-paths`` (``scripts/speed_paths.tcl``) reads a placed or clocked
 stage (``SPEED_STAGE``, by default ``4_3_cts_repair``) at one grade
@@ -382,6 +397,10 @@ endpoint of each unit, every clock gate enable and every SRAM input group. It
 is a report and passes or fails nothing, so it has no bad input. The same
 holds for ``cell-breakdown``, ``exception-report``, ``cap-spread``,
 ``gate-duty``, ``gate-flops`` and ``port-record``, which are run by hand.
+``cell-reference-2.0``, run by hand, builds the release 2.0 base at the 1.3
+margins, the cell table's reference at release 3.0. It stops on margins
+applied to cee9cf3, which has them already (*Placed cells by unit and cause
+against the release 2.0 base*).
 ``equiv-releases`` is also run by hand, and its bad inputs are in *Power
 recovery for release 1.1*. The targets under ``trial/`` belong to the spare
 flop trial and are not part of the release.
@@ -398,4 +417,5 @@ Not checked at release 3.0:
   and in the ``stalls`` lines of the other two (*Own checks on the frozen
   RTL*, section "Both grades").
 * The damaged inputs of ``check-floorplan-2.1`` and ``check-views`` were
-  run by hand on the layout of 1c9e221 and are not make targets.
+  run by hand on the layout of 1c9e221, and that of ``check-floorplan-3.0``
+  on the release 3.0 copy. None is a make target.

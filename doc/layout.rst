@@ -41,8 +41,12 @@ SoC and on which ``make signoff`` runs the whole sign-off at both grades
 routed layouts of their own commits, 9e8c519, 9817414 and 0027dd0, and are
 rebuilt from those commits (sections *pclk tree ECO*, *FLAG ECO* and
 *Read-and-clear ECO*). ``make release-2.1`` builds the release 2.1 DEF from
-its commit into ``build/release_2_1/``, the same bytes as the release, which
-sign-off's frozen check and the floorplan check read.
+its commit into ``build/release_2_1/``, the same bytes as the release.
+``make release-3.0`` builds release 3.0 from commit 7eaa9fc into
+``build/release_3_0/`` and stops unless its DEF has the sha256 of the
+release build. Sign-off's frozen check and ``check-floorplan-3.0`` hold the
+next release to that DEF, and the cell table reads the stage databases of
+the copy.
 
 Corners and wires
 -----------------
@@ -1151,7 +1155,7 @@ In short:
 The cells that the grade costs are tabled by unit and by cause in the run
 record *Placed cells by unit and cause against the release 2.0 base*,
 against the release 2.0 base built again with the 1.3 margins (``make
-cell-reference``, 48,637 placed cells with its spares).
+cell-reference-2.0``, 48,637 placed cells with its spares).
 
 Read-and-clear ECO
 ------------------

@@ -9,13 +9,16 @@ a layout folder (``CELL_TABLE_FROM``, by default ``build/puffin_vld``) and of
 the reference up to ``CELL_TABLE_STAGE`` (by default ``6_final``), dumps each
 with ``scripts/cell_table.tcl`` into ``build/cells/table/`` and writes the
 tables with ``scripts/cell_table.py``. It never builds a database. The
-reference comes from ``make cell-reference``. All figures below were made
-with ``PNR_THREADS=4 SYNTH_THREADS=4``.
+release 3.0 tables below are against the 2.0 base, which ``make
+cell-reference-2.0`` builds (``make cell-reference`` at the time). For
+release 4.0 the reference is release 3.0 itself (section "Release 3.0 as the
+reference"). All figures below were made with ``PNR_THREADS=4
+SYNTH_THREADS=4``.
 
 Reference build
 ---------------
 
-``make cell-reference`` extracts commit ae25f15 (release 2.0) into
+``make cell-reference-2.0`` extracts commit ae25f15 (release 2.0) into
 ``build/cells_ref20/source`` and builds ``6_final`` there with that commit's
 own Makefile, so the main build folder is never touched. Before the build,
 sed sets ``place_setup_margin`` from 0.1 to 0.3 ns and ``tree_setup_margin``
@@ -67,11 +70,16 @@ synthesis     logic from synthesis, flip-flops, scan flip-flops, clock gates,
 setup repair  logic rebuilt by setup repair, setup repair buffers, electrical
               repair buffers
 hold repair   hold buffers
+ports         port buffers, scan-out buffers
 clock tree    clock tree buffers, and the ``pclk_tree_*`` cells
 spares        ``spare_*``, the spare clock tree and ``clk_spare_gate``
-other         port buffers, scan-out buffers, antenna diodes, antenna loads
-              and repeaters
+other         antenna diodes, antenna loads and repeaters
 ============= ===============================================================
+
+The release 3.0 tables below were made before the ports column was split
+off, so their other column holds the port and scan-out buffers as well. A
+second table counts the buffers and inverters alone by the same rules,
+delay cells and clock tree cells included.
 
 The cell breakdown has no kind for the spares or for the ``pclk`` tree,
 which the clock tree stage builds by name, so the table script sorts those
@@ -156,6 +164,50 @@ The 12.0 ns trial of the rolled-in RTL before the speed changes
 (``build/t12`` at 9ce2a15, 49,821 placed cells) held 1,184 cells more than
 the reference, +1,502 of them in its netlist.
 
+Release 3.0 as the reference
+----------------------------
+
+Release 4.0 is a new base layout, a drop-in for release 3.0, and its cells
+are tabled against release 3.0. ``make release-3.0`` builds release 3.0 in
+``build/release_3_0/source`` by the Makefile of commit 7eaa9fc and checks
+the sha256 of its ``6_final.def``. ``make cell-reference`` now stands for
+that build, and ``make cell-table`` reads the copy's stage databases
+(``CELLS_REFERENCE_BUILD``), so the table costs no build of its own. The
+2.0 base stays at hand with ``CELLS_REFERENCE_BUILD`` set to
+``build/cells_ref20/source/build/puffin_vld``.
+
+The build took 5 min 13 s on 4 threads::
+
+    release 3.0: sha256 34a6bd2fc8814a7fde9604aeb145503ff41dfbc103d9c6dd74a508efaf1d4045 as released
+
+and its synthesized netlist and all 17 stage databases equal those of the
+release build byte for byte.
+
+A dump folder now holds a file ``source`` with the real path of the layout
+folder it was made from, and make empties the folder when another layout
+folder takes its place. Both layouts of a comparison are often named
+``puffin_vld``, and the time stamps alone would take the dumps of one for
+the other whenever the dumps are newer than the databases.
+
+Before the new layout existed, the table was run with the release 3.0
+build as the layout side::
+
+    make cell-table CELL_TABLE_FROM=/var/cache/puffin-vld/rel30-build/puffin_vld PNR_THREADS=4
+
+It dumped 34 databases and wrote both tables in 48 s. Every difference is
+zero, as it must be for one layout against itself:
+
+===================== ======= ========= ============ =========== ===== ========== ====== ===== ======
+release 3.0, 6_final  netlist synthesis setup repair hold repair ports clock tree spares other total
+===================== ======= ========= ============ =========== ===== ========== ====== ===== ======
+cells                  36,882    33,825       10,519         219   441      1,554  2,091   168 48,817
+buffers and inverters   2,584     1,823        7,071         219   441      1,554    689   106 11,903
+difference, either          0         0            0           0     0          0      0     0      0
+===================== ======= ========= ============ =========== ===== ========== ====== ===== ======
+
+The cells by unit are those of the release 3.0 section above, with the 609
+cells of other parted into 441 at the ports and 168 others.
+
 Bad inputs
 ----------
 
@@ -175,6 +227,16 @@ a dump older than its database         ``cell table: build/cells/table/bad_kind/
 ``CELL_TABLE_STAGE=4_3_tree``          ``cell table: 4_3_tree is not a stage``
 margins applied to a commit that       ``margins: the copy must differ from cee9cf3 in the two margin lines alone``
 already has 0.3 ns (cee9cf3)
+``make release-3.0`` on the copy's     ``release 3.0: build/release_3_0/source/build/puffin_vld/6_final.def has sha256 41065b6f...``
+DEF with one blank line added          ``the release has 34a6bd2f...``
+``RELEASE_30_SHA256`` set to a wrong   the same message with both sums
+sum
+reference folder without databases     ``cell table: no database build/no_release/2_1_floorplan.odb``
+(``CELLS_REFERENCE_BUILD``)
+the script on the release 3.0 dumps    ``cell table: the dumps in build/cells/table/puffin_vld are of /var/cache/puffin-vld/rel30-build/puffin_vld,``
+given as those of another layout       ``not /var/cache/puffin-vld/build/puffin_vld``
+the script on a dump folder without    ``cell table: build/cells/table/reference does not name its layout folder``
+its ``source`` file
 ====================================== ==============================================================
 
 What failed or went unchecked
@@ -189,3 +251,12 @@ What failed or went unchecked
 * The netlist column does not separate the RTL change from the effect of
   the shorter period on synthesis. A synthesis of the 3.0 RTL at 13.33 ns
   would part them and was not made.
+* The zero difference against release 3.0 compares two builds that are the
+  same byte for byte. It shows that both sides are read and counted alike,
+  not that the units and causes hold up on a layout that differs.
+* ``make release-3.0`` checks the sum of the DEF alone. The stage databases
+  that the cell table reads were seen equal to the release build's once, in
+  the run above, and are not summed by the target.
+* The copy is built on ``PNR_THREADS`` and ``SYNTH_THREADS`` as given, and
+  the release was built on 8 threads. The same bytes came out on 4 threads
+  in the one run above. A build on other counts relies on the sum check.

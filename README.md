@@ -266,20 +266,23 @@ Other targets:
 | `make place` | the placed sky130 design and its picture |
 | `make route` | clock trees, spare clusters, routing with the `clk` target met on the extracted tree, fill, the final database, DEF and merged GDS (`6_final`) |
 | `make handoff` | every hand-off view, listed below |
-| `make signoff` | every level from a clean checkout to the layout and its GDS, the release 2.1 DEF, the sign-off of both grades and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
+| `make signoff` | every level from a clean checkout to the layout and its GDS, the release 3.0 DEF, the sign-off of both grades and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
+| `make release-3.0` | the final DEF and stage databases of release 3.0, built by its own Makefile from a copy of its commit, failing unless the DEF has the sha256 of the release build |
 | `make release-2.1` | the final DEF of release 2.1, built by its own Makefile from a copy of its commit |
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
 | `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns |
 | `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades |
 | `make cycle-table` | the cycle table of the timing case, recorded from the RTL, and the timing run against it |
 | `make spare-report` | the spare rules and density on the release layout |
+| `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 3.0 |
 | `make check-floorplan-2.1` | the floorplan checks on the release layout, with the macro places and orientations of release 2.1 |
 | `make trial-checks` | the spare flop trial on the release layout and its checks (frozen with base layers, DRC, LVS, clocks, electrical, slack, equivalence, scan shift, clock power at both grades), outside the release sign-off |
 | `make prove-top-store` | the proof that the IHP top store's read during writes changes no output of the prediction unit |
 | `make check-views`, `make check-port-record` | the Liberty views of both grades against the block's timing, and the port record against the netlists |
 | `make sram-report`, `make sram-report-75` | SRAM pin and clock gate enable slack at 12.0 and 13.33 ns, and every SRAM input's slew against 0.5 ns, failing above it |
 | `make speed-paths` | worst endpoints by unit, gate enable and SRAM input group of a placed or clocked stage at a grade |
-| `make cell-reference`, `make cell-table` | the release 2.0 base at the 1.3 margins from its commit, and the placed cells by unit and cause against it |
+| `make cell-reference`, `make cell-table` | the release 3.0 copy of `make release-3.0`, and the placed cells and their buffers and inverters by unit and cause against it |
+| `make cell-reference-2.0` | the release 2.0 base at the 1.3 margins from its commit, the cell table's reference at release 3.0 |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
 | `make equiv-releases` | the RTL of release 1.0 against the present RTL, through netlists made for the proof; it held for releases 1.1 and 1.2 and was not run since, as release 1.3 changed the function |
 | `make gate-duty`, `make gate-flops` | the enable duty of every clock gate on the workload run, and the flops behind each gate |
