@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Apply each listed mutant to a copy of the RTL and show the testbench failing at its named check."""
+"""Apply each listed mutant to a copy of the RTL and show the testbench or the gate duty check failing at its named check."""
 
 import argparse
 import json
@@ -11,8 +11,10 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 from bench_runs import clk_period, missing_files, simulate
+from gate_duty import judge_run, read_binds, read_record
 
 KEYS = {"name", "draw", "file", "from", "to", "runs", "error"}
+CHECKS = ("bench", "gate duty")
 
 
 def read_table(path):
@@ -20,8 +22,12 @@ def read_table(path):
         table = json.load(handle)
     names = set()
     for entry in table:
-        if set(entry) != KEYS:
-            raise ValueError(f"{path}: entry {entry.get('name')} has keys {sorted(entry)}, not {sorted(KEYS)}")
+        if set(entry) - {"check"} != KEYS:
+            raise ValueError(f"{path}: entry {entry.get('name')} has keys {sorted(entry)}, not {sorted(KEYS)} "
+                             f"and perhaps check")
+        entry.setdefault("check", "bench")
+        if entry["check"] not in CHECKS:
+            raise ValueError(f"{path}: {entry['name']} names the check {entry['check']}, not one of {CHECKS}")
         if entry["name"] in names or not re.match(r"^[a-z0-9_]+$", entry["name"]):
             raise ValueError(f"{path}: name {entry['name']} is repeated or not a plain word")
         if not entry["runs"]:
@@ -71,6 +77,20 @@ def judge(log_path, status, error):
     return passed, named or first, bool(named)
 
 
+def judge_duty(log_path, status, duty, run, error):
+    """The same for a run of the gate duty check, where every line that fails it must match error."""
+    try:
+        _, problems, rises, _ = judge_run(log_path, status, duty["binds"], duty["scope"], duty["record"], run,
+                                          duty["tolerance"])
+    except OSError as reason:
+        return None, f"unreadable log: {reason}", False
+    lines = problems + rises
+    if not lines:
+        return True, "", False
+    other = next((line for line in lines if not error or not re.search(error, line)), "")
+    return False, other or lines[0], not other
+
+
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
@@ -81,6 +101,10 @@ def main():
     parser.add_argument("--design", nargs="+", required=True, help="design files whose clk periods the runs take")
     parser.add_argument("--sim", required=True, help="simulator command line, with {list} for the file list")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--duty-probe", help="the probe of the gate duty check, with its bind statements")
+    parser.add_argument("--duty-record", help="the duty record that the gate duty check holds a run to")
+    parser.add_argument("--duty-tolerance", type=float, help="the rise over the duty record that still passes")
+    parser.add_argument("--duty-scope", default="", help="hierarchical path of the DUT in the probe's lines")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     started = time.time()
@@ -100,6 +124,23 @@ def main():
         print(f"mutant_checks: FAIL: missing {missing[:3]}" if missing else "mutant_checks: FAIL: no {list} in --sim")
         return 1
 
+    # GATE DUTY
+    duty = None
+    if any(entry["check"] == "gate duty" for entry in table):
+        if not args.duty_probe or not args.duty_record or args.duty_tolerance is None:
+            print("mutant_checks: FAIL: a mutant names the gate duty check, which needs its probe, record and tolerance")
+            return 1
+        binds, reason = read_binds(args.duty_probe)
+        if reason:
+            print(f"mutant_checks: FAIL: gate duty: {reason}")
+            return 1
+        try:
+            record = read_record(args.duty_record)
+        except ValueError as error:
+            print(f"mutant_checks: FAIL: gate duty: {error}")
+            return 1
+        duty = dict(binds=binds, record=record, tolerance=args.duty_tolerance, scope=args.duty_scope)
+
     # COPIES
     shutil.rmtree(args.out, ignore_errors=True)
     copies = {"rtl": None}
@@ -112,25 +153,33 @@ def main():
         except (OSError, ValueError) as error:
             print(f"mutant_checks: FAIL: {name}: {error}")
             return 1
-        lists[name] = os.path.join(folder, "list.f")
-        with open(lists[name], "w") as handle:
+        lists[name, "bench"] = os.path.join(folder, "list.f")
+        with open(lists[name, "bench"], "w") as handle:
             handle.write("\n".join([args.bench] + copied + args.models) + "\n")
-        if missing_files(lists[name]):
+        if duty:
+            lists[name, "gate duty"] = os.path.join(folder, "duty.f")
+            with open(lists[name, "gate duty"], "w") as handle:
+                handle.write("\n".join([args.bench] + copied + args.models + [args.duty_probe]) + "\n")
+        if any(missing_files(path) for key, path in lists.items() if key[0] == name):
             print(f"mutant_checks: FAIL: {name}: the list names missing files")
             return 1
 
     # RUNS
-    # The unchanged RTL takes every run that a mutant names, so a run that
-    # fails for another reason is seen.
-    runs = sorted({run for entry in table for run in entry["runs"]})
-    jobs = [("rtl", run, period) for run in runs for period in periods]
-    jobs += [(entry["name"], run, period) for entry in table for run in entry["runs"] for period in periods]
+    # The unchanged RTL takes every run that a mutant names, with each check
+    # named for it, so a run that fails for another reason is seen.
+    runs = sorted({(entry["check"], run) for entry in table for run in entry["runs"]})
+    jobs = [("rtl", check, run, period) for check, run in runs for period in periods]
+    jobs += [(entry["name"], entry["check"], run, period) for entry in table for run in entry["runs"]
+             for period in periods]
 
     def one(job):
-        name, run, period = job
+        name, check, run, period = job
         label = re.sub(r"[^A-Za-z0-9]+", "_", run).strip("_") + f"_{period}ns"
+        if check == "gate duty":
+            label += "_duty"
         log_path = os.path.join(args.out, name, label + ".log")
-        status, seconds = simulate(args.sim.replace("{list}", lists[name]), f"{run} +period_ns={period}", log_path)
+        command = args.sim.replace("{list}", lists[name, check])
+        status, seconds = simulate(command, f"{run} +period_ns={period}", log_path)
         return job, log_path, status, seconds
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -139,9 +188,13 @@ def main():
     # VERDICTS
     failed = []
     rows = []
-    for (name, run, period), log_path, status, seconds in results:
+    for (name, check, run, period), log_path, status, seconds in results:
         entry = copies[name]
-        passed, first, named = judge(log_path, status, entry["error"] if entry else "")
+        error = entry["error"] if entry else ""
+        if check == "gate duty":
+            passed, first, named = judge_duty(log_path, status, duty, f"{run} +period_ns={period}", error)
+        else:
+            passed, first, named = judge(log_path, status, error)
         if entry is None:
             ok = passed is True
             outcome = "passes" if ok else f"does not pass: {first or 'no BENCH PASS'}"
@@ -155,11 +208,12 @@ def main():
                 outcome = f"fails, but not at the named check: {first}"
             else:
                 outcome = "caught at the named check"
+        label = run + (" (duty)" if check == "gate duty" else "")
         if not ok:
-            failed.append(f"{name} {run} at {period} ns")
-        rows.append(f"{name:<22} {run:<16} {period:>6} ns  {seconds:5.1f} s  {'ok  ' if ok else 'FAIL'} {outcome}")
+            failed.append(f"{name} {label} at {period} ns")
+        rows.append(f"{name:<22} {label:<23} {period:>6} ns  {seconds:5.1f} s  {'ok  ' if ok else 'FAIL'} {outcome}")
         if entry is not None and ok:
-            rows.append(f"{'':<22} {'':<16} {'':>9}  {'':>7}       {first}")
+            rows.append(f"{'':<22} {'':<23} {'':>9}  {'':>7}       {first}")
 
     report = "\n".join(rows)
     with open(os.path.join(args.out, "mutants.txt"), "w") as handle:
