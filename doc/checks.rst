@@ -263,6 +263,15 @@ unchanged copy passes the same runs. The table is in ``build/mutants/
 mutants.txt``. It fails before any run when a line to change is not found
 exactly once.
 
+A mutant that only widens a clock gate enable changes no output, so no
+bench check can catch it. Its entry names ``"check": "gate duty"``, and its
+runs then take the duty probe and are held to the duty record (section "Gate
+duty"). Such a run is caught when the bench passes and every line that fails
+the gate duty check matches the entry's pattern. A bench failure, or a rise
+at another gate, counts as a failure at another check. The unchanged copy
+must pass the gate duty check on the same runs. An entry without ``check``
+names the bench.
+
 =========================== =================== ==========================================================
 Mutant                      Runs                Named check
 =========================== =================== ==========================================================
@@ -270,7 +279,16 @@ Mutant                      Runs                Named check
 ``pred_need_b``             shortblk            cycle table
 ``vlc_blk_first``           shortblk            Counted (counter 0 reads 0 after unstalled blocks)
 ``pred_slot_writer_0`` to 3 edges               row values (one mutant for each slot word)
+``vlc_ring_count_7``        workload            gate duty, ``u_vlc.g_ring[7].u_gate`` above its record
+``vlc_ring_pointer_7``      workload            gate duty, ``u_vlc.g_ring[7].u_gate`` above its record
+``pred_column_ready_2``     workload            gate duty, ``u_pred.g_column[2].u_gate`` enable unknown
+``pred_column_intra_2``     inter               gate duty, ``u_pred.g_column[2].u_gate`` above its record
+``pred_column_kind_4``      workload            gate duty, ``u_pred.g_column[4].u_gate`` above its record
 =========================== =================== ==========================================================
+
+The five gate duty entries are not survivors of a draw. Each holds one term
+of a release 4.0 gate enable at 1 for one instance, since a draw that takes
+such a mutant leaves it alive (*Verification plan*, section "Mutants").
 
 Its bad inputs are copies of the table under ``build/mutants_bad``:
 
@@ -282,7 +300,118 @@ Bad input                                           Result
 hold (one space less)                               not once"
 ``vlc_blk_first`` named for the watchdog            fails, "fails, but not at the named check" with the
                                                     Counted line, at both periods
+``pred_column_intra_2`` named for the workload run  fails, "survives: the run passes" at both periods
+(all blocks intra)
+``vlc_ring_pointer_7`` with a line that the RTL     fails before any run, "holds the line to change 0 times,
+does not hold (one space more)                      not once"
+``vlc_ring_pointer_7`` with the pattern of          fails, "fails, but not at the named check" with the rise
+``g_ring[5]``                                       of ``g_ring[7]``, at both periods
+``ring_write == entry`` held at 0 for entry 7,      fails, "fails, but not at the named check: the bench
+named for the gate duty check                       ended with BENCH FAIL", at both periods
+an entry whose check is ``duty``                    fails before any run, "names the check duty"
+the table with ``GATE_RECORD`` on a missing file    fails before any run, "cannot read the record"
 =================================================== ==========================================================
+
+Gate duty
+---------
+
+The flops behind every clock gate of the RTL keep their own enables, so a
+gate enable that is wider than it needs to be costs power and changes no
+output. ``scripts/gate_duty.sv`` is bound into every ``puffin_clock_gate``
+and every SRAM wrapper, and counts, from the release of reset, the edges of
+the root clock (``clk`` or ``pclk``) and the edges at which the enable is
+high. The duty is their ratio. ``scripts/gate_duty.py`` runs the bench with
+the probe, fails on an enable that is unknown, on ``test_enable`` not at 0,
+on a gated clock that pulses other than when enabled, and on a bench that
+does not pass, and then holds every duty to the committed record
+``scripts/gate_duty_record.txt``.
+
+The record has one section for each of these runs, each at 12.0 and
+13.33 ns:
+
+============ ==========================================================================
+Run          Recorded because
+============ ==========================================================================
+workload     it is the run on which power is taken
+inter        its P picture mixes inter and intra blocks, so the intra term of the
+             column gates (``u_pred.g_column[n]``) moves their duty, which it cannot
+             in the workload
+============ ==========================================================================
+
+Each line gives the instance, module, enable, root clock, enabled edges,
+root clock edges and duty of one gate or SRAM port. A run passes the record
+when:
+
+* no duty is more than 0.0005 above its recorded figure,
+* every gate of the record's section is in the run, and every gate of the
+  run is in the section, on the same root clock.
+
+A run whose plusargs have no section, a record line that does not parse and
+a duty that does not follow from its counts each fail the check. A duty more
+than 0.0005 below its record is printed as a note and passes, and the record
+should then be written again.
+
+The runs are deterministic, so the recorded RTL gives every count again
+to the cycle. The tolerance of 0.0005 is 3.8 of the 7,531 ``clk`` cycles of
+the workload at 12.0 ns and 1.9 of the 3,849 of the inter run. It lets a
+change elsewhere that moves a run by a cycle or two pass without a new
+record. The smallest rise of a widened enable we have seen is 0.0029 (22
+cycles, ``vlc_ring_count_7``), six times the tolerance. On ring entry 7 at
+12.0 ns a rise of 4 cycles fails (trials below).
+
+======================= ======================================================================
+Target                  Does
+======================= ======================================================================
+``gate-duty``           one run, ``GATE_RUN`` (``+test=workload +period_ns=13.33`` unless
+                        given), into ``build/gates/``, held to the record
+``gate-duty-all``       every recorded run, each into ``build/gates/TEST-PERIOD/`` (for
+                        example ``build/gates/workload-12.0/``)
+``gate-duty-record``    writes every recorded run into a new record, copies it over
+                        ``scripts/gate_duty_record.txt`` and runs ``gate-duty-all``
+``gate-duty-bad``       the bad input below, at both grades
+======================= ======================================================================
+
+A change of the RTL that moves a gate enable on purpose must run ``make
+gate-duty-record`` and commit the record with the change. ``GATE_RECORD=``
+(empty) leaves the record out, for a report on other RTL, and ``make
+gate-candidates`` uses the same script in that way with another probe.
+
+``make gate-duty-bad`` copies the RTL to ``build/gates/bad`` and applies
+``scripts/trials/gate_duty_bad/ring_entry_wide.diff``, which drops the write
+pointer term from the enable of ring entry 5, so that gate opens whenever the
+head is full. The bench still passes. The target passes only when the
+workload fails the check at both grades, at the duty of that gate alone::
+
+    gate_duty: u_vlc.g_ring[5].u_gate enable: duty 0.9349 (7041 of 7531 clk cycles) against 0.0285 recorded (215 of 7531), above the record by more than 0.0005
+    gate_duty: u_vlc.g_ring[5].u_gate enable: duty 0.9358 (7041 of 7524 clk cycles) against 0.0286 recorded (215 of 7524), above the record by more than 0.0005
+    gate-duty-bad: PASS, make gate-duty fails on the widened copy at the duty of u_vlc.g_ring[5].u_gate alone at both grades
+
+With ``GATE_TOLERANCE=1`` the check passes on the copy, and ``make
+gate-duty-bad`` fails ("make gate-duty passes on the widened copy at 12.0
+ns"). The record's own bad inputs were copies under ``build/gates/trial/``,
+run at 12.0 ns:
+
+=================================================== ==========================================================
+Bad input                                           Result
+=================================================== ==========================================================
+the line of ``u_pred.g_column[3]`` removed          fails, "in the run, missing from the record"
+a line for ``u_vlc.g_ring[32]`` added               fails, "in the record, missing from the run"
+``GATE_RUN`` with ``+period_ns=12``                 fails, "the record holds no run"
+the duty of ``u_vlc.g_ring[7]`` edited              fails before the run, "the counts do not give the duty"
+``GATE_RECORD`` on a missing file                   fails before the run, "cannot read the record"
+``u_vlc.g_ring[7]`` recorded at 333 cycles, 4       fails, "above the record by more than 0.0005"; at 336
+below the run                                       cycles it passes
+=================================================== ==========================================================
+
+The check does not cover:
+
+* enable terms that neither recorded run moves, for example a term that
+  matters only under output stalls, in a bitplane or in test mode,
+* a duty that falls, which only prints a note, so a record left stale after
+  a fall lets a later rise up to the old figure pass,
+* the chip selects inside the SRAM wrappers, since the probe reads the
+  wrapper's enable port,
+* glitches of an enable between clock edges (the RTL runs at zero delay).
 
 Release 2.1
 -----------
@@ -381,7 +510,9 @@ stage (``SPEED_STAGE``, by default ``4_3_cts_repair``) at one grade
 endpoint of each unit, every clock gate enable and every SRAM input group. It
 is a report and passes or fails nothing, so it has no bad input. The same
 holds for ``cell-breakdown``, ``exception-report``, ``cap-spread``,
-``gate-duty``, ``gate-flops`` and ``port-record``, which are run by hand.
+``gate-flops``, ``gate-candidates`` and ``port-record``, which are run by
+hand. ``gate-duty`` became a check with the release 4.0 gates, and its bad
+input is in section "Gate duty".
 ``equiv-releases`` is also run by hand, and its bad inputs are in *Power
 recovery for release 1.1*. The targets under ``trial/`` belong to the spare
 flop trial and are not part of the release.

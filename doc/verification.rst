@@ -207,6 +207,41 @@ draw of 88d6a4f, the release 3.0 draw since the RTL is unchanged,
 caught 30 of 30 and 20 of 20 at both grades, mutants 7, 101 and 109 in the
 shortblk run (*Verification of release 3.0*).
 
+The clock gates of release 4.0 (one for each entry of the VLC output ring
+and one for each kind of prediction column) change power only. The flops
+behind them keep their own enables, so a widened gate enable changes no
+output and no bench run can catch it. A survivor of that kind is closed by
+an entry of ``make mutant-checks`` that names the gate duty check, which
+holds its runs to the committed duty record at both grades (*Four-state,
+scan and IHP checks*, sections "Mutant checks" and "Gate duty"). The
+draw's own proof closes nothing on this RTL, because the draw did not try
+its survivors for equivalence (the design has a loop or a cell that its
+prover cannot model). The draw below left no such survivor, so the table
+holds one widened term of each new enable as a standing check, namely the
+head-full and write pointer terms of ring entry 7 and the ready, intra and
+kind terms of a column gate. A narrowed enable loses writes, so the bench
+catches it. The draw's mutant 5 (``out_count[5]`` stuck at 0 in
+``u_vlc.g_ring[7].open``) failed the stalls run.
+
+The sign-off draw of the release 4.0 RTL at 02b7cc9 caught 29 of 30 and 19
+of 20 at both grades, with mutant 10 hanging the headers run as before. Its
+two survivors lie in no gate enable. Both also pass the four-state check on
+the RTL and the gate duty check, and they stay open:
+
+- Mutant 27, the read chip select of ``u_scan.u_mem_fifo.u_sram1`` held
+  active (``rd_en`` stuck at 1 in ``~rd_en``). The macro's read clock comes
+  from ``u_read_gate`` on the same ``rd_en``, so in the functional mode the
+  macro sees no clock edge without a read and nothing changes, not even the
+  number of reads. With ``scan_en`` high the gate is open, and the macro
+  then reads at every shift clock, which changes shift power and the data
+  that the next capture sees. The bench holds ``scan_en`` low, and no check
+  of ours captures with the SRAMs.
+- Mutant 96 (control), ``issuing`` stuck at 1 in ``issuing & ~last_chunk``,
+  the next value of ``u_pred.issue_active``. With four lanes ``D_LAST`` is
+  0, so whenever ``issuing`` is low the chunk is 0, no V pass is issued and
+  ``last_chunk`` is 1. The term is redundant and the mutant is equivalent.
+  This rests on reasoning, and no proof was run.
+
 Release 1.3
 -----------
 

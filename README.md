@@ -270,7 +270,7 @@ Other targets:
 | `make release-2.1` | the final DEF of release 2.1, built by its own Makefile from a copy of its commit |
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
 | `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns |
-| `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades |
+| `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades, and widened enables of the release 4.0 gates failing the gate duty check |
 | `make cycle-table` | the cycle table of the timing case, recorded from the RTL, and the timing run against it |
 | `make spare-report` | the spare rules and density on the release layout |
 | `make check-floorplan-2.1` | the floorplan checks on the release layout, with the macro places and orientations of release 2.1 |
@@ -282,7 +282,9 @@ Other targets:
 | `make cell-reference`, `make cell-table` | the release 2.0 base at the 1.3 margins from its commit, and the placed cells by unit and cause against it |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
 | `make equiv-releases` | the RTL of release 1.0 against the present RTL, through netlists made for the proof; it held for releases 1.1 and 1.2 and was not run since, as release 1.3 changed the function |
-| `make gate-duty`, `make gate-flops` | the enable duty of every clock gate on the workload run, and the flops behind each gate |
+| `make gate-duty`, `make gate-duty-all` | the enable duty of every clock gate and SRAM port on the workload run, or on every recorded run at both grades, held to the committed record |
+| `make gate-duty-record`, `make gate-duty-bad` | the duty record written again from the RTL, and a widened ring entry gate that the duty check must fail |
+| `make gate-flops` | the flops behind each gate |
 | `make exception-report` | the endpoints under each timing exception, by group and mode |
 
 Hand-off views of release 3.0, from `6_final`, in `build/puffin_vld/handoff/`:
