@@ -172,6 +172,7 @@ signoff: handoff synth-ihp release-3.0
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
 	$(MAKE) check-floorplan-3.0 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
 	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store mutant-checks
+	$(MAKE) gate-duty-all gate-duty-bad
 	$(MAKE) cell-reference
 	$(MAKE) cell-table
 
@@ -250,3 +251,4 @@ ci: test-model
 	$(MAKE) equiv
 	$(MAKE) early early-ihp
 	$(MAKE) xcheck xcheck-83 mutant-checks
+	$(MAKE) gate-duty-all gate-duty-bad
