@@ -8,8 +8,6 @@ from collections import Counter, defaultdict
 
 import numpy
 
-import spare_capacity as capacity
-
 GATE_KINDS = ["inv", "nand2", "nor2", "nand3", "nor3", "a21oi", "o21ai", "o22ai", "mux2", "buf"]
 CONTENTS = {
     "standard": {"inv": 2, "nand2": 1, "nor2": 1, "nand3": 1, "nor3": 1, "a21oi": 1, "o21ai": 1,
@@ -31,6 +29,9 @@ CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 SPARE_GATE = "clk_spare_gate"
 TIE = LIBRARY + "conb_1"
 CAPACITY_RADII = (200.0, 400.0)
+UNITS = ["u_bpl", "u_ctl", "u_vlc", "u_apb", "u_pred", "u_scan", "u_win"]
+CAPACITY_KINDS = [kind for kind in GATE_KINDS if kind != "buf"]
+PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd|diode|conb)_")
 
 
 class ReportError(Exception):
@@ -485,35 +486,67 @@ def check(layout, plan, clusters, chains, first_stage, limit, listed=()):
     return faults, members, complete, distance, spreads
 
 
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def unit_centroids(layout, units):
+    """Centroid of each unit's placed logic cells, by their origins."""
+    points = defaultdict(list)
+    for name, cell in layout.cells.items():
+        unit = name.split(".", 1)[0]
+        if "." in name and unit in units and cell["master"].startswith(LIBRARY) \
+                and not PHYSICAL.search(cell["master"]):
+            points[unit].append(layout.origin(name))
+    middles = {}
+    for unit in units:
+        if not points[unit]:
+            raise ReportError(f"{layout.path}: no placed cell of {unit}")
+        middles[unit] = (sum(x for x, _ in points[unit]) / len(points[unit]),
+                         sum(y for _, y in points[unit]) / len(points[unit]))
+    return middles
+
+
+def text_table(headings, rows):
+    widths = [max(len(str(value)) for value in column) for column in zip(headings, *rows)]
+    lines = ["  ".join(str(value).ljust(width) for value, width in zip(line, widths)).rstrip()
+             for line in [headings] + rows]
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    return "\n".join(lines)
+
+
 def capacity_left(layout, plan, clusters, used):
-    """Unused spares by kind within each radius of every unit's centroid, as
-    the capacity check counts them: from the centroid of the unit's logic
-    cells to the origin of each spare cell, Manhattan."""
+    """Unused spares by kind within each radius of every unit's centroid:
+    from the centroid of the unit's logic cells to the origin of each spare
+    cell, Manhattan. The flops of the APB cluster count for u_apb only,
+    since they run on pclk."""
     spares = []
     for name, (cluster, _) in sorted(plan.items()):
-        if name not in layout.cells or name in used:
+        kind = spare_kind(name)[1]
+        if name not in layout.cells or name in used or kind == "tie":
             continue
-        spare = {"cluster": cluster, "cluster_kind": clusters[cluster][0], "cell": name,
-                 "master": layout.master(name), "position": layout.origin(name)}
-        spare["kind"] = capacity.spare_kind(spare)
-        if spare["kind"] != "tie":
-            spares.append(spare)
+        if kind == "flop" and clusters[cluster][0] == "apb":
+            kind = "pclk flop"
+        spares.append({"cluster": cluster, "kind": kind, "position": layout.origin(name)})
     taken = [layout.origin(name) for name in used if name in plan and name in layout.cells]
     units = {name.split(".", 1)[0] for name in layout.cells if "." in name}
-    units = capacity.UNITS + sorted(units - set(capacity.UNITS))
-    cells = {name: (cell["master"], layout.origin(name)) for name, cell in layout.cells.items()}
-    middles = capacity.unit_centroids(cells, units, layout.path)
+    units = UNITS + sorted(units - set(UNITS))
+    middles = unit_centroids(layout, units)
     tables = []
     for radius in CAPACITY_RADII:
         rows = []
         for unit in units:
-            near, available = capacity.spares_within(spares, unit, middles[unit], radius)
-            gone = sum(1 for position in taken if capacity.distance(position, middles[unit]) <= radius)
+            near = [spare for spare in spares if manhattan(spare["position"], middles[unit]) <= radius]
+            available = Counter(spare["kind"] for spare in near)
+            pclk_flops = available.pop("pclk flop", 0)
+            if unit == "u_apb":
+                available["flop"] += pclk_flops
+            gone = sum(1 for position in taken if manhattan(position, middles[unit]) <= radius)
             rows.append([unit, "({:.0f}, {:.0f})".format(*middles[unit]), len({s["cluster"] for s in near})]
-                        + [available.get(kind, 0) for kind in capacity.GATE_KINDS]
+                        + [available.get(kind, 0) for kind in CAPACITY_KINDS]
                         + [available.get("flop", 0), available.get("buf", 0), gone])
-        tables.append((radius, capacity.table(
-            ["unit", "centroid", "clusters"] + capacity.GATE_KINDS + ["flops", "buf", "used"], rows)))
+        tables.append((radius, text_table(
+            ["unit", "centroid", "clusters"] + CAPACITY_KINDS + ["flops", "buf", "used"], rows)))
     return tables
 
 
@@ -537,7 +570,7 @@ def main():
         faults, members, complete, distance, spreads = check(
             layout, plan, clusters, chains, args.first_stage, args.limit, listed)
         capacity_tables = capacity_left(layout, plan, clusters, used) if used else []
-    except (OSError, ReportError, capacity.InputError) as error:
+    except (OSError, ReportError) as error:
         print(f"spare_report: FAIL, {error}")
         return 2
 
