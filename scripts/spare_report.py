@@ -48,6 +48,7 @@ class Layout:
         self.drivers = defaultdict(list)
         self.ports = {}
         self.dont_touch_nets = set()
+        self.places = {}
         ended = False
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
@@ -94,6 +95,11 @@ class Layout:
                     self.loads[net].append((None, name))
         elif kind == "dont_touch" and len(fields) == 2:
             self.dont_touch_nets.add(fields[1])
+        elif kind == "at" and len(fields) == 5:
+            inst, pin = fields[1:3]
+            if inst not in self.cells:
+                raise ValueError(f"place of a pin of unknown cell {inst}")
+            self.places[(inst, pin)] = (int(fields[3]), int(fields[4]))
         elif kind == "end" and len(fields) == 1:
             return True
         else:
@@ -168,6 +174,29 @@ class Layout:
                 return inst
             net = self.net(inst, self.one_input(inst))
         return None
+
+    def clock_trace(self, net):
+        """Port that clocks net through buffers, inverters and clock gates,
+        the gates passed on the way back and the inversions."""
+        gates = []
+        inversions = 0
+        for _ in range(50):
+            port, count = self.source(net)
+            inversions += count
+            if port is not None:
+                return port, gates, inversions
+            inst = self.last_stop(net)
+            if inst is None or inst in gates or not CLOCK_GATE.search(self.master(inst)):
+                return None, gates, inversions
+            gates.append(inst)
+            net = self.net(inst, "CLK")
+        return None, gates, inversions
+
+    def place(self, inst, pin):
+        if (inst, pin) not in self.places:
+            raise ReportError(f"{self.path}: no place of the clock tree pin {inst}/{pin}")
+        x, y = self.places[(inst, pin)]
+        return x / self.units, y / self.units
 
     def scan_next(self, net):
         """SCD pins and scan_out ports reached from net through buffers and inverters."""
@@ -253,7 +282,7 @@ def spare_kind(name):
     return int(match.group(1)), match.group(2) or match.group(3)
 
 
-def check(layout, plan, clusters, chains, first_stage, limit, listed=()):
+def check(layout, plan, clusters, chains, first_stage, limit, leaf_limit, listed=()):
     faults = defaultdict(list)
     members = defaultdict(lambda: defaultdict(list))
     used = set(listed)
@@ -345,7 +374,7 @@ def check(layout, plan, clusters, chains, first_stage, limit, listed=()):
     # FLOPS
     # The clk spares hang on a tree of their own behind one clock gate, which
     # scan_en enables and whose test enable is tied low, so that they cost no
-    # clock power until a metal change moves the enable to a tie's HI output.
+    # clock power in the functional mode.
     tie_outputs = {net for net, drivers in layout.drivers.items()
                    if len(drivers) == 1 and drivers[0][0] is not None
                    and layout.master(drivers[0][0]) == TIE and drivers[0][1] == "LO"}
@@ -483,7 +512,81 @@ def check(layout, plan, clusters, chains, first_stage, limit, listed=()):
         distance["lost"] = [(logic[number], float(worst[number]), centres[number]) for number in lost]
     distance["gated"] = len(gated)
     complete = [cluster for cluster in complete if cluster not in used_clusters]
-    return faults, members, complete, distance, spreads
+
+    # FLOP CLOCK LEAVES
+    # A fix that takes a spare flop moves its CLK pin onto a free-running
+    # leaf of its clock, since opening the spare gate would clock the whole
+    # spare tree.
+    faults["leaves"], leaves = flop_leaves(layout, members, clusters, leaf_limit)
+    return faults, members, complete, distance, spreads, leaves
+
+
+def clock_leaves(layout):
+    """Nets that clock registers and drive no further buffer or inverter,
+    each with the trace of its driver chain back to a clock port."""
+    leaves = {}
+    for net, loads in layout.loads.items():
+        if not any(inst is not None and pin == "CLK" and "Q" in layout.pins[inst] for inst, pin in loads):
+            continue
+        if any(inst is not None and (BUFFER.search(layout.master(inst)) or INVERTER.search(layout.master(inst)))
+               and layout.one_input(inst) == pin for inst, pin in loads):
+            continue
+        drivers = layout.drivers.get(net, [])
+        if len(drivers) != 1 or drivers[0][0] is None:
+            continue
+        port, gates, inversions = layout.clock_trace(net)
+        if port is None or inversions % 2:
+            continue
+        pins = [(inst, pin) for inst, pin in loads if inst is not None] + drivers
+        leaves[net] = {"port": port, "gates": gates, "driver": drivers[0][0],
+                       "pins": pins, "points": [layout.place(inst, pin) for inst, pin in pins]}
+    return leaves
+
+
+def flop_leaves(layout, members, clusters, limit):
+    """The nearest free-running leaf of each spare flop's clock, and the
+    nearest leaf behind a gate of the functional tree. Measured from the
+    flop's CLK pin to the nearest pin on the leaf, the driver's output
+    included, Manhattan."""
+    leaves = clock_leaves(layout)
+    names = sorted(leaves)
+    owner = numpy.array([index for index, net in enumerate(names) for _ in leaves[net]["pins"]], dtype=int)
+    points = numpy.array([point for net in names for point in leaves[net]["points"]]).reshape(-1, 2)
+    pins = [pin for net in names for pin in leaves[net]["pins"]]
+    port_of = numpy.array([leaves[names[index]]["port"] for index in owner])
+    behind = numpy.array([bool(leaves[names[index]]["gates"]) for index in owner], dtype=bool)
+    spare_tree = numpy.array([SPARE_GATE in leaves[names[index]]["gates"] for index in owner], dtype=bool)
+    cell_of = numpy.array([inst for inst, _ in pins])
+    faults = []
+    rows = []
+    for cluster in sorted(members):
+        clock = CLOCK[clusters[cluster][0]]
+        for name in members[cluster].get("flop", []):
+            x, y = layout.place(name, "CLK")
+            row = {"flop": name, "cluster": cluster, "clock": clock, "at": (x, y), "free": None, "gated": None}
+            if not len(points):
+                rows.append(row)
+                faults.append(f"{name} has no free-running {clock} leaf")
+                continue
+            spread = numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y)
+            others = (port_of == clock) & (cell_of != name)
+            for kind, mask in (("free", others & ~behind), ("gated", others & behind & ~spare_tree)):
+                if not mask.any():
+                    continue
+                number = int(numpy.flatnonzero(mask)[numpy.argmin(spread[mask])])
+                net = names[owner[number]]
+                row[kind] = {"net": net, "distance": float(spread[number]), "pin": pins[number],
+                             "driver": leaves[net]["driver"], "gates": leaves[net]["gates"]}
+            if row["free"] is None:
+                faults.append(f"{name} has no free-running {clock} leaf")
+            elif row["free"]["distance"] > limit:
+                faults.append(f"{name} is {row['free']['distance']:.1f} um from its nearest free-running "
+                              f"{clock} leaf {row['free']['net']}, over the {limit:g} um limit")
+            rows.append(row)
+    counts = Counter(leaves[net]["port"] for net in names if not leaves[net]["gates"])
+    gated = Counter(leaves[net]["port"] for net in names
+                    if leaves[net]["gates"] and SPARE_GATE not in leaves[net]["gates"])
+    return faults, {"rows": rows, "free": counts, "gated": gated}
 
 
 def manhattan(a, b):
@@ -557,7 +660,10 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the layout")
     parser.add_argument("--first-stage", default="*.stage1[$]*", help="synchronizer first stages")
     parser.add_argument("--limit", type=float, default=200.0, help="distance limit in um")
+    parser.add_argument("--leaf-limit", type=float, default=200.0,
+                        help="distance limit from a spare flop to a free-running leaf in um")
     parser.add_argument("--clusters", action="store_true", help="list every cluster")
+    parser.add_argument("--leaves", action="store_true", help="list the leaves of every spare flop")
     parser.add_argument("--used", help="spare cells that a metal change has taken, one a line")
     args = parser.parse_args()
 
@@ -567,8 +673,8 @@ def main():
         chains = read_chains(args.chains)
         listed = read_used(args.used) if args.used else []
         used = set(listed)
-        faults, members, complete, distance, spreads = check(
-            layout, plan, clusters, chains, args.first_stage, args.limit, listed)
+        faults, members, complete, distance, spreads, leaves = check(
+            layout, plan, clusters, chains, args.first_stage, args.limit, args.leaf_limit, listed)
         capacity_tables = capacity_left(layout, plan, clusters, used) if used else []
     except (OSError, ReportError) as error:
         print(f"spare_report: FAIL, {error}")
@@ -615,6 +721,36 @@ def main():
         if lost:
             units = Counter(name.split(".", 1)[0] if "." in name else "top level" for name, _, _ in lost)
             print("          by unit: " + ", ".join(f"{unit} {count}" for unit, count in units.most_common()))
+    rows = leaves["rows"]
+    measured = [row for row in rows if row["free"]]
+    nearer = [row for row in rows if row["gated"]
+              and (not row["free"] or row["gated"]["distance"] < row["free"]["distance"])]
+    found = ", ".join(f"{count} on {port}" for port, count in sorted(leaves["free"].items())) or "none"
+    if measured:
+        worst = max(measured, key=lambda row: row["free"]["distance"])
+        print(f"leaves:   worst {worst['free']['distance']:.1f} um, {worst['flop']}/CLK to {worst['free']['net']}, "
+              f"over {len(rows)} spare flops, limit {args.leaf_limit:g} um")
+    else:
+        print(f"leaves:   no spare flop has a free-running leaf of its clock, over {len(rows)} spare flops")
+    print(f"          free-running leaves {found}, {sum(leaves['gated'].values())} leaves behind gates; "
+          f"a gated leaf is nearer than the free-running one for {len(nearer)} spare flops")
+    if args.leaves:
+        print()
+        print("nearest free-running leaf of each spare flop, from its CLK pin to the nearest pin on the leaf "
+              "(Manhattan), and a leaf behind a gate where one is nearer:")
+        table = []
+        for row in rows:
+            free, gated = row["free"], row["gated"]
+            line = [row["flop"], row["clock"], "({:.1f}, {:.1f})".format(*row["at"])]
+            line += [free["net"], free["driver"], f"{free['distance']:.1f}", "/".join(free["pin"])] if free \
+                else ["none", "-", "-", "-"]
+            if row in nearer:
+                line += [gated["net"], f"{gated['distance']:.1f}", gated["gates"][0]]
+            else:
+                line += ["-", "-", "-"]
+            table.append(line)
+        print(text_table(["spare flop", "clock", "CLK pin", "free-running leaf", "driver", "um", "nearest pin",
+                          "nearer gated leaf", "um", "gate"], table))
     if args.clusters:
         print()
         print(f"{'cluster':>7} {'kind':8} {'x':>8} {'y':>8} {'cells':>5} {'flops':>5} {'spread':>6}"
@@ -638,7 +774,8 @@ def main():
         print(text)
     print()
     print(f"{'rule':10} {'result':6} faults")
-    for rule in ("plan", "ties") + (("used",) if used else ()) + ("gates", "flops", "chains", "clusters", "distance"):
+    for rule in ("plan", "ties") + (("used",) if used else ()) + ("gates", "flops", "chains", "clusters", "distance",
+                                                                  "leaves"):
         print(f"{rule:10} {'FAIL' if faults[rule] else 'PASS':6} {len(faults[rule])}")
     failed = [rule for rule in faults if faults[rule]]
     for rule in failed:

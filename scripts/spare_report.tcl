@@ -30,5 +30,24 @@ foreach net [$block getNets] {
         puts $dump [join [list dont_touch [$net getName]] \t]
     }
 }
+
+# CLOCK PIN PLACES
+# Every signal pin of a net that reaches a CLK pin, at the middle of its
+# shapes, so that spare flops can be measured against the clock tree's leaves.
+foreach net [$block getNets] {
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
+            set clocked 1
+            break
+        }
+    }
+    if {!$clocked} continue
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        puts $dump [join [list at [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y] \t]
+    }
+}
 puts $dump "end"
 close $dump
