@@ -10,10 +10,11 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 
+import gate_flops
 from check_scan import ScanError, read_netlist
 
-REPEATER = re.compile(r"__(clk)?(buf|inv|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"__(clk)?inv_\d+$")
+REPEATER = re.compile(r"__(clk)?(buf|bufbuf|bufinv|inv|invlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"__(clk)?(inv|invlp|bufinv)_\d+$")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 
 
@@ -76,6 +77,7 @@ def main():
     parser.add_argument("--base", required=True, help="the base netlist")
     parser.add_argument("--record", required=True, help="the edit's spare_flop.txt")
     parser.add_argument("--plan", required=True, help="spares.txt of the base")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty file of the cells and SRAMs")
     parser.add_argument("--top", default="puffin_vld")
     args = parser.parse_args()
 
@@ -85,7 +87,12 @@ def main():
         base, _ = read_netlist(args.base, args.top)
         with open(args.plan) as handle:
             plan = {words[4]: (words[0], words[1]) for words in map(str.split, handle) if len(words) == 6}
-    except (OSError, ScanError, ValueError) as error:
+        # The clock trace of make gate-flops gives every flop's owner: the
+        # clock port or the clock gate whose tree reaches its clock pin
+        # through buffers and inverters alone.
+        library = gate_flops.read_liberty(args.liberty)
+        trees, owners = gate_flops.trace(gate_flops.read_netlist(args.netlist), library, ["clk", "pclk"])[:2]
+    except (OSError, ScanError, ValueError, gate_flops.NetlistError) as error:
         print(f"check_flop: FAIL: {error}")
         return 1
 
@@ -105,9 +112,19 @@ def main():
     tree = clk_tree(cells, loads)
     clock = pins.get("CLK")
     driver = drivers.get(clock)
-    if clock not in tree or clock == "clk":
-        faults.append(f"{flop}/CLK is on {clock}, which the clk tree does not reach from the clk port "
-                      f"without a clock gate")
+    owner = owners.get(flop)
+    if owner != "clk":
+        if owner in trees and trees[owner]["cell"]:
+            faults.append(f"{flop}/CLK is on {clock}, behind the clock gate {owner} "
+                          f"({gate_flops.short(trees[owner]['cell'])}, fed from "
+                          f"{gate_flops.clock_of(trees, owner)}), not on the free-running clk tree")
+        else:
+            faults.append(f"{flop}/CLK is on {clock}, which the clock trace reaches from {owner or 'no clock port'}, "
+                          f"not from clk")
+    elif clock == "clk":
+        faults.append(f"{flop}/CLK is on the clk port net, which is no leaf")
+    elif clock not in tree:
+        faults.append(f"{flop}/CLK is on {clock}, which the buffer walk from clk does not reach")
     elif tree[clock]:
         faults.append(f"{flop}/CLK is on {clock}, which has the phase of clk inverted")
     elif any(REPEATER.search(cells[name][0]) for name, _ in loads[clock]):
@@ -146,7 +163,7 @@ def main():
         faults.append(f"{flop}/CLK was on {base[flop][1].get('CLK')} in the base, not on {record['spare_net'][0]}")
 
     print(f"check_flop: {flop} of cluster {cluster}: CLK from {base[flop][1].get('CLK')} to {clock} "
-          f"(driver {driver}, {len(loads[clock])} loads), {len(cells)} cells compared")
+          f"(driver {driver}, {len(loads[clock])} loads, clock trace {owner or 'none'}), {len(cells)} cells compared")
     for fault in faults:
         print(f"check_flop: {fault}")
     if faults:

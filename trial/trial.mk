@@ -7,11 +7,12 @@
 TRIAL        ?= build/puffin_vld_trial
 TRIAL_BASE   ?= $(SKY)
 TRIAL_JOBS   ?= 4
+TRIAL_LEAF   ?=
 TRIAL_COPY    = $(TRIAL)/base
 TRIAL_START   = $(TRIAL_COPY)/6_final.def
 TRIAL_VIEWS   = $(TRIAL_COPY)/views
 TRIAL_ENV     = TRIAL_BASE=$(TRIAL_START) TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_SPARES=$(TRIAL_COPY)/spares.txt \
-                METAL_BASE=$(TRIAL_START) METAL_VIEWS=$(TRIAL_VIEWS) METAL_RECTS=$(TRIAL_COPY)/rects.txt
+                TRIAL_LEAF=$(TRIAL_LEAF) METAL_BASE=$(TRIAL_START) METAL_VIEWS=$(TRIAL_VIEWS) METAL_RECTS=$(TRIAL_COPY)/rects.txt
 TRIAL_LEFS    = $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(TRIAL_VIEWS)/$(sram).lef)
 TRIAL_FILES   = 6_final.def 6_final.v 6_final.sdc 6_final_slow.spef 6_final_fast.spef spares.txt
 
@@ -78,12 +79,15 @@ trial-spare-flop: $(TRIAL)/spare_flop/done $(TRIAL)/spare_flop/check_flop.txt
 
 # SPARE FLOP ON THE CLK TREE
 # The edit takes the complete clk spare flop nearest to the control unit and
-# moves its CLK pin from the spare tree to the nearest leaf of the
-# free-running clk tree. The check reads the trial's netlist against the
-# base netlist.
+# moves its CLK pin from the spare tree to the nearest free-running leaf of
+# the clk tree, or to the leaf that TRIAL_LEAF names, which must be one. The
+# edit is not made again when only TRIAL_LEAF changes, so a named leaf needs
+# a TRIAL folder of its own. The check reads the trial's netlist against the
+# base netlist, with the clock trace of make gate-flops as its verdict on
+# the clock.
 TRIAL_FLOP := $(TRIAL)/spare_flop
 FLOP_CHECK  = python3 trial/check_flop.py --base $(TRIAL_COPY)/6_final.v --record $(TRIAL_FLOP)/spare_flop.txt \
-              --plan $(TRIAL_COPY)/spares.txt
+              --plan $(TRIAL_COPY)/spares.txt $(foreach lib,$(SKY_LIBS),--liberty $(lib))
 
 $(TRIAL_FLOP)/check_flop.txt: $(TRIAL_FLOP)/done trial/check_flop.py
 	$(FLOP_CHECK) --netlist $(TRIAL_FLOP)/trial.v > $@.new || { cat $@.new; exit 1; }
@@ -138,19 +142,21 @@ trial-power-spare-flop: trial/power_table.py
 
 # BAD INPUTS
 # Each must be refused: the base netlist and three moved pins by the flop
-# check, the flop on pclk by the shift simulation, and one swapped gate
-# before an output register by the equivalence checker.
+# check, the flop on pclk by the shift simulation, the edit pointed at the
+# nearest gated leaf that it recorded, and one swapped gate before an output
+# register by the equivalence checker.
 TRIAL_BAD := $(TRIAL)/bad
 
 $(TRIAL_BAD)/%.v: $(TRIAL_FLOP)/done trial/bad_netlist.py
 	@mkdir -p $(@D)
 	python3 trial/bad_netlist.py $* --netlist $(TRIAL_FLOP)/trial.v --record $(TRIAL_FLOP)/spare_flop.txt -o $@
 
-.PHONY: trial-bad-spare-flop trial-bad-equiv-spare-flop trial-bad-power-spare-flop trial-equiv-flop-against
+.PHONY: trial-bad-spare-flop trial-bad-leaf-spare-flop trial-bad-equiv-spare-flop trial-bad-power-spare-flop \
+    trial-equiv-flop-against
 trial-bad-spare-flop: $(TRIAL_FLOP)/done $(foreach case,gated pclk gate_open,$(TRIAL_BAD)/$(case).v)
-	for case in base:$(TRIAL_COPY)/6_final.v:'which the clk tree does not reach' \
-	            gated:$(TRIAL_BAD)/gated.v:'which the clk tree does not reach' \
-	            pclk:$(TRIAL_BAD)/pclk.v:'which the clk tree does not reach' \
+	for case in base:$(TRIAL_COPY)/6_final.v:'behind the clock gate clk_spare_gate' \
+	            gated:$(TRIAL_BAD)/gated.v:'behind the clock gate' \
+	            pclk:$(TRIAL_BAD)/pclk.v:'which the clock trace reaches from pclk' \
 	            gate_open:$(TRIAL_BAD)/gate_open.v:'clk_spare_gate/GATE is on'; do \
 	    name=$${case%%:*}; rest=$${case#*:}; netlist=$${rest%%:*}; line=$${rest#*:}; \
 	    if $(FLOP_CHECK) --netlist $$netlist > $(TRIAL_BAD)/$$name.txt; then \
@@ -161,6 +167,16 @@ trial-bad-spare-flop: $(TRIAL_FLOP)/done $(foreach case,gated pclk gate_open,$(T
 	if $(MAKE) --no-print-directory scan-sim CHECKS=$(TRIAL_BAD)/scan CHECK_PLACED=$(TRIAL_BAD)/pclk.v \
 	    > $(TRIAL_BAD)/scan_pclk.log 2>&1; then echo "pclk: the shift simulation passed"; exit 1; fi
 	grep -m 1 'is clocked from pclk, not clk' $(TRIAL_BAD)/scan_pclk.log
+
+# The edit runs in a subshell, so that its refusal stops only the subshell.
+trial-bad-leaf-spare-flop: $(TRIAL_FLOP)/done
+	@mkdir -p $(TRIAL_BAD)/leaf
+	leaf=$$(awk '$$1 == "gated" { print $$2 }' $(TRIAL_FLOP)/spare_flop.txt); \
+	test -n "$$leaf" || { echo "leaf: the record names no gated leaf"; exit 1; }; \
+	if ( $(TRIAL_ENV) TRIAL_LEAF=$$leaf METAL_OUT=$(TRIAL_BAD)/leaf METAL_EDIT=trial/spare_flop.tcl \
+	     $(call check_layout,eco/metal_route.tcl,$(TRIAL_BAD)/leaf/route.log) ) > /dev/null; then \
+	    echo "leaf: the edit took the gated leaf $$leaf"; exit 1; fi; \
+	grep -m 1 "metal: $$leaf is behind the clock gate" $(TRIAL_BAD)/leaf/route.log
 
 trial-bad-equiv-spare-flop: $(TRIAL_BAD)/swapped_gate.v
 	if $(MAKE) --no-print-directory trial-equiv-flop-against TRIAL_AGAINST=$< > $(TRIAL_BAD)/equiv_swapped_gate.log 2>&1; then \
@@ -185,4 +201,4 @@ trial-checks: trial-spare-flop
 	$(MAKE) trial-signoff-spare_flop
 	$(MAKE) trial-power-spare-flop
 	$(MAKE) trial-equiv-spare-flop trial-scan-spare-flop
-	$(MAKE) trial-bad-spare-flop trial-bad-equiv-spare-flop trial-bad-power-spare-flop
+	$(MAKE) trial-bad-spare-flop trial-bad-leaf-spare-flop trial-bad-equiv-spare-flop trial-bad-power-spare-flop
