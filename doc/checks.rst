@@ -284,6 +284,98 @@ hold (one space less)                               not once"
                                                     Counted line, at both periods
 =================================================== ==========================================================
 
+Spare flop leaves
+-----------------
+
+A fix that takes a spare flop moves its CLK pin in metal onto the nearest
+free-running leaf of its clock (*Puffin-VLD clock tree, routing and
+hand-off*, section "Clock tree"). The spare report checks that such a leaf
+stands near every spare flop of the layout, and the spare flop trial takes
+its leaf by the same rule.
+
+The report reads a leaf as a net that a cell drives and that reaches the
+CLK pin of at least one register and the input of no buffer or inverter.
+Its driver chain is followed back through buffers, inverters and delay
+cells, and through each clock gate from its CLK pin. The leaf is
+free-running when the chain reaches the flop's clock port (``clk``, or
+``pclk`` for the APB cluster) through an even number of inverters and
+passes no clock gate. Leaves behind ``clk_spare_gate`` belong to the spare
+tree and are not counted. The distance runs from the flop's CLK pin to the
+nearest pin on the leaf, its driver's output included, Manhattan, with
+every pin at the middle of its shapes. The dump carries these places for
+every net that reaches a CLK pin, and the report refuses a dump without
+them.
+
+For each spare flop the report tables the free-running leaf, its driver,
+the distance and the pin it is measured to, and it names a leaf behind a
+gate of the functional tree where one lies nearer. The rule ``leaves``
+fails when a spare flop has no free-running leaf of its clock, or when the
+nearest lies farther than ``SPARE_LEAF_LIMIT`` (200 um). On the release 3.0
+layout it fails:
+
+=============================================== ==============================================
+Item                                            Release 3.0 layout
+=============================================== ==============================================
+Spare flops                                     152 (149 on ``clk``, 3 on ``pclk``)
+Free-running leaves                             291 of ``clk``, 1 of ``pclk``
+Leaves behind functional clock gates            862 of ``clk``, 9 of ``pclk``
+Nearest free-running leaf, median               144.8 um
+Nearest free-running leaf, worst                1,199.4 um, ``spare_98_flop_0`` to
+                                                ``clknet_leaf_112_clk``
+Spare flops over 200 um                         67
+Spare flops with a gated leaf nearer            91
+Spare flops with no leaf at all within 200 um   53
+=============================================== ==============================================
+
+The registers on the free-running ``clk`` leaves are exactly the 2,893
+flops that ``make gate-flops`` puts on ``clk`` without a gate. Even the
+nearest leaf of either kind, as the rule of release 3.0 allowed, lies over
+200 um from 53 spare flops, so the placement of the spare clusters misses
+the limit as well as the gates do.
+
+``make spare-leaf-trials`` dumps the layout again, applies the patches of
+``scripts/trials/spare_bad/`` and runs the cases of its ``leaf_cases.txt``.
+The patches hold release 3.0 net names. Each moves the input of one
+free-running leaf's driver onto the gated clock of a functional gate, and
+the cases judge them at a limit of 1,250 um, above the base's worst, so
+that only the patch can fail a flop. A run takes about 40 s on the release
+3.0 layout, and every case behaved as listed:
+
+=================== ========================================== ======== ==== ===============================================
+Case                Dump                                       Limit um Exit Fault
+=================== ========================================== ======== ==== ===============================================
+``base``            release 3.0                                200      1    ``leaves``, 67 flops, the first
+                                                                             ``spare_0_flop_0`` at 962.0 um
+``base_wide``       release 3.0                                1,250    0    none
+``clk_leaf_gated``  ``clkbuf_leaf_112_clk`` fed from the gated 1,250    1    ``spare_98_flop_0`` 1,316.0 um from
+                    clock of ``u_pred.u_capture_gate.u_cell``                ``clknet_leaf_111_clk``
+``pclk_leaf_gated`` ``pclk_tree_leaf_free_0`` fed from the     1,250    1    ``spare_70_flop_0`` has no free-running
+                    gated clock of ``u_apb.clockgate$_4``                    ``pclk`` leaf
+=================== ========================================== ======== ==== ===============================================
+
+The dump that the release 3.0 sign-off wrote, which has no pin places, was
+refused with exit 2 ("no place of the clock tree pin").
+
+The trial's edit (``trial/spare_flop.tcl``) traces every register clock net
+in the same way and takes the free-running ``clk`` leaf nearest to the
+taken flop's CLK pin. ``TRIAL_LEAF`` names a leaf in its place, and the
+edit stops on a named net that is behind a clock gate, on the spare tree,
+on ``pclk`` or no leaf. The flop check takes its verdict on the clock from
+the trace of ``make gate-flops``, which must put the taken flop on ``clk``
+with no gate, and it names the gate otherwise.
+``make trial-bad-leaf-spare-flop`` points the edit at the nearest gated
+leaf that it recorded, which it must refuse. The run record *Metal-only
+trial taking a spare flop* holds the runs on the release 3.0 base.
+
+Not checked:
+
+* The rule counts distance alone, not the leaf's load, slew or slack
+  after the move, which only the trial's sign-off judges for one flop.
+* Pin places are the middles of the pin shapes, not the nearest point of
+  the leaf's routed wire, which can lie nearer.
+* The leaf trials hold net names of release 3.0 and do not apply to
+  another layout, where their patches fail.
+
 Release 2.1
 -----------
 
@@ -354,8 +446,10 @@ Target                  Run by       Checks                                     
 ``sram-report-75``      sign-off     the same at 13.33 ns                         none of its own, it shares the script of
                                                                                   ``sram-report``
 ``scan-sim``            sign-off     shift through every chain of ``6_final.v``   failure trials above
-``spare-report``        sign-off     spare clusters and the 200 um distance       ``scripts/trials/spare_bad/`` (*Spare cell
-                                                                                  clusters*)
+``spare-report``        sign-off     spare clusters, the 200 um distance, and     ``scripts/trials/spare_bad/`` (*Spare cell
+                                     the free-running leaf of each spare flop     clusters*), ``make spare-leaf-trials``
+                                     within 200 um                                (section "Spare flop leaves"); fails on
+                                                                                  the 3.0 layout itself
 ``xcheck-routed``       sign-off     four-state, RTL and ``6_final.v``, 13.33 ns  failure trials above
 ``xcheck-routed-83``    sign-off     the same at 12.0 ns                          failure trials above
 ``compare-ihp``         sign-off     bench runs on both synthesized netlists,     failure trials above

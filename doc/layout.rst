@@ -414,13 +414,19 @@ every cycle. In the sign-off of 8656e87, where the spares were clocked so,
 the tree's cells and wires drew 2.89 mW and the spare flops' clock pins 0.43
 mW, which would bring the clock power near 11 mW against the goal of 8.0 mW.
 Such a fix instead moves the clock pin of the flop it takes, in metal, from
-the spare tree to the nearest leaf net of the ``clk`` tree whose gate suits
-the new register (a free-running leaf for a register without an enable).
-That adds one clock pin to the leaf, about 3 uW at ss by the figures above,
-and a few um of leaf wire, and moves the leaf's arrival by picoseconds, which
-sign-off's clock and slack checks then judge. The flop keeps its place in
-its scan chain. Release 2.1 takes no spare flop, and nothing is built for
-such a fix.
+the spare tree to the nearest free-running leaf net of the ``clk`` tree. A
+leaf net drives register clock pins and no further buffer or inverter, and
+it is free-running when its driver chain reaches the ``clk`` pin through
+buffers, inverters and delay cells alone, with no clock gate on the way.
+Release 4.0 gates large register groups in the RTL, so the leaf nearest a
+spare flop may sit behind a gate whose enable the new register does not
+share, and such a leaf is never taken. The move adds one clock pin to the
+leaf, about 3 uW at ss by the figures above, and some leaf wire, and moves
+the leaf's arrival by picoseconds, which sign-off's clock and slack checks
+then judge. The flop keeps its place in its scan chain. The spare report
+measures the distance from every spare flop to its nearest free-running
+leaf (section *Report*), and the spare flop trial has made the move once
+for a flop beside ``u_ctl``.
 
 The spare tree adds one input to the pin's net and leaves the main tree and
 its target as they are. Its arrival is held near the registers' mean
@@ -531,8 +537,13 @@ Report
 and judges the dump (``scripts/spare_report.py``). It checks the plan, the
 ties, gates, flops, chains and clusters by the rules above. For every logic
 cell it measures, from cell centres, the distance within which some complete
-cluster lies whole, and it fails above 200 um. On ``6_final`` of 8656e87
-every rule passes:
+cluster lies whole, and it fails above 200 um. For every spare flop it
+measures the distance from its CLK pin to the nearest free-running leaf of
+its clock (section *Clock tree*), and it fails above 200 um or where there
+is none. The leaf rule fails on the release 3.0 layout, where 67 of the 152
+spare flops lie farther, the worst 1,199 um (*Four-state, scan and IHP
+checks*, section "Spare flop leaves"). On ``6_final`` of 8656e87, before
+that rule, every rule passed:
 
 ============================== ============================================
 Item                           Value

@@ -13,8 +13,10 @@ judged it as a real fix would be judged.
 
 The figures below come from ``make trial-checks`` on the release 3.0
 layout (``build/puffin_vld`` at 1c9e221, whose ``6_final.def`` equals that
-of the release sign-off). The script was first developed on the release 2.1
-layout, whose figures close this record.
+of the release sign-off). The edit was later made again with the
+free-running leaf rule of release 4.0 (section "Free-running leaf rule").
+The script was first developed on the release 2.1 layout, whose figures
+close this record.
 
 The edit
 --------
@@ -27,12 +29,16 @@ The edit
   spare capacity tables do. Complete means D and RESET_B on its cluster's
   tie, CLK on the spare tree and Q on exactly one scan input, behind the
   hold buffers of the flow where there are any.
-* The leaf is the net of the ``clk`` tree nearest to that flop, measured to
-  any cell on it. The tree is walked from the ``clk`` pin through buffers,
-  inverters and delay cells, so no leaf lies behind a clock gate. A leaf
-  drives register clock pins and no further tree cell, and has the phase of
-  ``clk``. The 2.1 tree is built of inverter pairs, so buffers alone would
-  not reach any leaf.
+* The leaf is the free-running ``clk`` leaf nearest to the flop's CLK pin,
+  measured to the nearest pin on the leaf, its driver included, as the
+  spare report measures. A leaf drives register clock pins and no further
+  tree cell. Its driver chain is followed back through buffers, inverters
+  and delay cells, and through each clock gate from its CLK pin, and the
+  leaf is free-running when the chain reaches the ``clk`` pin with the phase
+  of ``clk`` and passes no gate. The 2.1 tree is built of inverter pairs,
+  so buffers alone would not reach any leaf. The nearest gated leaf is
+  recorded beside it, and ``TRIAL_LEAF`` names a leaf in place of the
+  nearest, which the edit refuses unless it is free-running.
 
 D, RESET_B, SCE and Q keep their nets, so the flop loads 0 in every cycle
 and drives only the next scan input. Scan shift is unchanged.
@@ -43,9 +49,15 @@ Item                         Release 3.0 base
 flop taken                   ``spare_33_flop_0`` (cluster 33), 20.6 um from the
                              ``u_ctl`` centroid, on scan chain 2
 leaf                         ``clknet_leaf_47_clk`` (``clkbuf_leaf_47_clk``,
-                             9 registers), 4.6 um away
+                             9 registers), 4.4 um from the CLK pin to the
+                             nearest register pin
+nearest gated leaf           ``clknet_leaf_8_u_win__0001_``, behind
+                             ``u_win.u_window_gate.u_cell``, 21.4 um
 spare leaf left              ``clknet_leaf_2_clk_spare``
 ============================ =================================================
+
+The leaf and gated leaf lines are from the edit at 94ebbde. The run of
+c84203f measured the same leaf between cell origins, 4.6 um.
 
 The stage held 48,441 nets as special wiring, routed the two edited nets in
 7 s with no router marker, and every other section of the DEF came out
@@ -114,20 +126,27 @@ release sign-off at each grade (7.41 and 8.23 mW), so the trial leaves
 Bad inputs
 ----------
 
-``make trial-bad-spare-flop``, ``trial-bad-equiv-spare-flop`` and
-``trial-bad-power-spare-flop`` feed each check an input that it must
-refuse. The netlists come from ``trial/bad_netlist.py``, which moves one
-pin of the trial netlist or swaps one gate in it.
+``make trial-bad-spare-flop``, ``trial-bad-leaf-spare-flop``,
+``trial-bad-equiv-spare-flop`` and ``trial-bad-power-spare-flop`` feed each
+check an input that it must refuse. The netlists come from
+``trial/bad_netlist.py``, which moves one pin of the trial netlist or swaps
+one gate in it. The flop check rows and the edit's refusal are from the run
+of the free-running leaf rule, the others from the run of c84203f.
 
 =================================== ============ =========================================================
 Input                               Check        Seen on the release 3.0 base
 =================================== ============ =========================================================
-base netlist                        flop check   FAIL: CLK on ``clknet_leaf_2_clk_spare``, which the
-                                                 ``clk`` tree does not reach without a clock gate
-flop on a ``u_ctl`` gated leaf      flop check   FAIL: CLK on ``clknet_leaf_0_u_ctl__0001_``, the same
-flop on a ``pclk`` leaf             flop check   FAIL: CLK on ``pclk_tree_leaf_free_0_clk``, the same
+base netlist                        flop check   FAIL: CLK on ``clknet_leaf_2_clk_spare``, behind the
+                                                 clock gate ``clk_spare_gate``
+flop on a ``u_ctl`` gated leaf      flop check   FAIL: CLK on ``clknet_leaf_0_u_ctl__0001_``, behind
+                                                 the clock gate ``u_ctl.u_act_gate.u_cell``
+flop on a ``pclk`` leaf             flop check   FAIL: CLK on ``pclk_tree_leaf_free_0_clk``, which the
+                                                 clock trace reaches from ``pclk``
 spare gate enabled from a tie HI    flop check   FAIL: ``clk_spare_gate/GATE is on spare_33_tie_hi,
                                                  was on net5569``
+edit pointed at its gated leaf      edit         refused: ``clknet_leaf_8_u_win__0001_ is behind the
+                                                 clock gate u_win.u_window_gate.u_cell, not on the
+                                                 free-running clk tree``
 flop on a ``pclk`` leaf             scan shift   FAIL: ``chain 2: spare_33_flop_0 is clocked from pclk,
                                                  not clk``
 ``u_apb._186_`` swapped from        equivalence  FAIL: ``Verdict: NOT-EQUIVALENT (exit 1)``, difference
@@ -156,6 +175,51 @@ of 3,600 s spent), although on the development base the same kind of netlist
 was refused at ``u_bpl.u_mem.u_sram0.csb0``. Nothing else used that case, so
 it was removed from ``trial/bad_netlist.py``.
 
+Free-running leaf rule
+----------------------
+
+Release 4.0 gates large register groups in the RTL, so the leaf nearest a
+spare flop may sit behind a gate. From 94ebbde the edit traces each leaf
+back to the ``clk`` pin as described above and measures from the flop's
+CLK pin, and the flop check takes its verdict from the clock trace of
+``make gate-flops``. We ran ``make trial-spare-flop``,
+``trial-bad-spare-flop`` and ``trial-bad-leaf-spare-flop`` at 94ebbde, in a
+trial folder of our own with the release 3.0 build folder as
+``TRIAL_BASE``. Its ``6_final.def`` is the one of the runs above. The edit
+took the same leaf::
+
+    metal: 291 free-running clk leaves, 862 behind clock gates
+    metal: spare_33_flop_0 of cluster 33, 20.6 um from the u_ctl centroid, leaves clknet_leaf_2_clk_spare for clknet_leaf_47_clk (driver clkbuf_leaf_47_clk), 4.4 um away
+    metal: nearest gated leaf clknet_leaf_8_u_win__0001_, behind u_win.u_window_gate.u_cell, 21.4 um away
+    check_flop: spare_33_flop_0 of cluster 33: CLK from clknet_leaf_2_clk_spare to clknet_leaf_47_clk (driver clkbuf_leaf_47_clk, 9 loads, clock trace clk), 94244 cells compared
+
+=============================== ============================== ==============================
+Item                            c84203f                        94ebbde
+=============================== ============================== ==============================
+leaf                            ``clknet_leaf_47_clk``, 4.6 um ``clknet_leaf_47_clk``, 4.4 um
+                                between cell origins           from the CLK pin
+nearest gated leaf              not looked for                 ``clknet_leaf_8_u_win__0001_``,
+                                                               21.4 um
+trial DEF, netlist, route DEF   the reference                  byte for byte as before
+trial GDS                       the reference                  as before but for time stamps
+flop check                      PASS                           PASS, clock trace ``clk``
+flop check bad inputs           4 of 4 refused                 4 of 4 refused, the gate named
+edit pointed at a gated leaf    no such input                  refused
+=============================== ============================== ==============================
+
+The spare report on the same layout gives the same leaf and distances for
+``spare_33_flop_0``. By hand, the edit with ``TRIAL_LEAF`` took the named
+free-running leaf ``clknet_leaf_46_clk`` (25.4 um) and refused
+``clknet_leaf_2_clk_spare`` (spare tree), ``pclk_tree_leaf_free_0_clk``
+(``pclk``), ``clknet_10_0__f_clk`` (no register) and a net that does not
+exist. ``trial-spare-flop`` took 44 s (edit, splice, views, GDS and the
+flop check), ``trial-bad-spare-flop`` 51 s with the shift simulation of the
+``pclk`` netlist, and ``trial-bad-leaf-spare-flop`` 2 s.
+
+The DEF and netlist are unchanged, so the layout sign-off, clock power,
+equivalence and scan shift were not run again, and their figures above
+stand for the new rule.
+
 Not checked
 -----------
 
@@ -166,6 +230,14 @@ Not checked
   not list the flop as a spare in use. A release that takes one must change
   both.
 * The leaf is chosen by distance, not by its slack or its load.
+* Under the free-running leaf rule, only the edit, the flop check and its
+  bad inputs were run (section "Free-running leaf rule").
+* The taken flop has a free-running leaf 4.4 um away, but 67 of the 152
+  spare flops of the 3.0 base have none within 200 um (*Four-state, scan
+  and IHP checks*, section "Spare flop leaves"). No move of such a flop
+  was tried.
+* The edit and the spare report may break an exact tie between two leaves
+  in different ways.
 * The activity of the power check comes from a run without cell delays.
 
 Development base
@@ -189,8 +261,10 @@ How to run
 
 ``TRIAL_BASE`` holds the routed base as ``6_final.{def,v,sdc}`` and
 ``6_final_{slow,fast}.spef``, with ``views/``, ``hints/`` and
-``spares.txt``; it defaults to the main build. ``trial-checks`` runs the
-edit and the flop check, the layout sign-off, the four power runs and their
+``spares.txt``; it defaults to the main build. ``TRIAL_LEAF=NET`` names the
+leaf, and since the edit is not made again when only that changes, a named
+leaf needs a ``TRIAL`` folder of its own. ``trial-checks`` runs the edit
+and the flop check, the layout sign-off, the four power runs and their
 table, equivalence, scan shift and the bad inputs, one sign-off run at a
 time. On the 3.0 base, at c84203f with ``TRIAL_JOBS=4``, the layout
 sign-off took 34 minutes, each power run about 4.5, and the whole run 57
