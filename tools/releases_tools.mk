@@ -13,11 +13,7 @@ endef
 
 # $(1): real work folder, $(2): top, $(3): golden netlist, $(4): candidate
 # netlist, $(5): Liberty files.
-# The register gates of the newer RTL that take their reset in the enable
-# load during reset, so the two sides differ only where a clear ends at a
-# clock edge. race: hold takes the clear as settled there, which the removal
-# checks of timing have to show.
-define netlist_equivalence
+define netlist_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(3) $(1)/in/golden.v
 	cp $(4) $(1)/in/candidate.v
@@ -32,10 +28,26 @@ define netlist_equivalence
 	  echo "reset: {rst_n: 0, presetn: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  echo "clock_gates: as_enables"; \
-	  echo "race: hold"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: equiv_report.json"; \
 	  echo "log_file: equiv.log"; } > $(1)/job.yaml
+endef
+
+define netlist_equivalence
+	$(call netlist_job,$(1),$(2),$(3),$(4),$(5))
 	cd $(1) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -20 equiv.out; exit $$status
+endef
+
+# BAD INPUT
+# Passes only on NOT-EQUIVALENT (exit 1) with a difference named in the
+# report. No answer (exit 2) or a refused input fails like EQUIVALENT does.
+define netlist_difference
+	$(call netlist_job,$(1),$(2),$(3),$(4),$(5))
+	cd $(1) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -20 equiv.out; \
+	    if [ $$status -ne 1 ]; then echo "BAD INPUT NOT REFUSED: exit $$status, NOT-EQUIVALENT (1) required"; exit 1; fi
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); \
+	    ok = r['verdict'] == 'NOT-EQUIVALENT' and r['comparison']['differences_found'] > 0; \
+	    print(('BAD INPUT REFUSED: ' if ok else 'BAD INPUT NOT REFUSED: ') + r['verdict'] + ', ' + r['why'] \
+	          + ', %.0f s' % r['resources']['wall_s']); sys.exit(0 if ok else 1)" $(1)/equiv_report.json
 endef
