@@ -1,40 +1,72 @@
 # EQUIVALENCE OF RELEASES
-# The RTL of release 1.0 against the present RTL, as a chain of three proofs:
-# the 1.0 RTL against a netlist of it, that netlist against a netlist of the
-# present RTL, and the present RTL against its own netlist. The netlists are
-# made for the proof and are not those of the layout.
+# The RTL of release 3.0 against the present RTL, as a chain of three proofs:
+# the 3.0 RTL against a netlist of it, the present RTL against a netlist of
+# it, and the first netlist against the second. The netlists are made for
+# the proof and are not those of the layout.
 include tools/releases_tools.mk
 
 RELEASES     ?= build/equiv_releases
-RELEASE_BASE ?= d7ec242
+RELEASE_BASE ?= 7eaa9fc
 
-# The 1.0 wrappers clock the SRAM ports in every cycle and the present ones
-# gate each port with its request. The checker compares the macro clock pins
-# as plain inputs, where the gated pins differ, so the base takes the present
-# wrappers and the port gates stay outside the proof. The 1.0 units leave the
-# wrappers' test_enable open, which the base reference gives as x and its
-# netlist ties low.
-RELEASE_WRAPPERS := rtl/sky130/puffin_mem_top.v rtl/sky130/puffin_mem_fifo.v
-
-.PHONY: equiv-releases release-base
+.PHONY: equiv-releases equiv-releases-bad release-base release-bad-input
 
 # BASE RTL
-# Taken from git at every run, into a folder of its own.
+# Taken from git at every run, SRAM wrappers included. The checker compares
+# the macro clock pins as plain inputs, so a base whose wrappers gate the
+# ports otherwise fails there at once. The 3.0 wrappers are the present ones.
+# $(1): work folder
+define release_base
+	rm -rf $(1)/base && mkdir -p $(1)/base
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(1)/base
+	sed -n 's|^rtl/|$(1)/base/rtl/|p' $(addprefix $(1)/base/,$(SKY_LISTS)) > $(1)/base.f
+endef
+
 release-base:
-	rm -rf $(RELEASES)/base && mkdir -p $(RELEASES)/base
-	git archive $(RELEASE_BASE) rtl | tar -x -C $(RELEASES)/base
-	cp $(RELEASE_WRAPPERS) $(RELEASES)/base/rtl/sky130/
-	sed -n 's|^rtl/|$(RELEASES)/base/rtl/|p' $(addprefix $(RELEASES)/base/,$(SKY_LISTS)) > $(RELEASES)/base.f
+	$(call release_base,$(RELEASES))
 
 # PROOFS
+# The checker needs the real path of a work folder, and an empty one would
+# put its output at the root.
+real_folder = $(or $(realpath $(1)),$(error $(1) is missing))
+
+# $(1): work folder, $(2): file lists of the present side
+define release_chain
+	$(call proof_netlist,$(1)/base_net,$(TOP),$(1)/base.f,$(SKY_LIBS))
+	$(call proof_netlist,$(1)/present_net,$(TOP),$(2),$(SKY_LIBS))
+	$(call equivalence,$(call real_folder,$(1))/base_rtl,$(TOP),$(1)/base_net/net.v,$(1)/base.f,$(SKY_LIBS),$(1)/base_net/hints)
+	$(call equivalence,$(call real_folder,$(1))/present_rtl,$(TOP),$(1)/present_net/net.v,$(2),$(SKY_LIBS),$(1)/present_net/hints)
+endef
+
 equiv-releases: EQUIV_THREADS := 4
 equiv-releases: EQUIV_WALL_S := 3600
 equiv-releases: release-base
-	$(call proof_netlist,$(RELEASES)/base_net,$(TOP),$(RELEASES)/base.f,$(SKY_LIBS))
-	$(call proof_netlist,$(RELEASES)/present_net,$(TOP),$(SKY_LISTS),$(SKY_LIBS))
-	$(call equivalence,$(realpath $(RELEASES))/base_rtl,$(TOP),$(RELEASES)/base_net/net.v,$(RELEASES)/base.f,$(SKY_LIBS),$(RELEASES)/base_net/hints)
-	$(call equivalence,$(realpath $(RELEASES))/present_rtl,$(TOP),$(RELEASES)/present_net/net.v,$(SKY_LISTS),$(SKY_LIBS),$(RELEASES)/present_net/hints)
-	$(call netlist_equivalence,$(realpath $(RELEASES))/releases,$(TOP),$(RELEASES)/base_net/net.v,$(RELEASES)/present_net/net.v,$(SKY_LIBS))
+	$(call release_chain,$(RELEASES),$(SKY_LISTS))
+	$(call netlist_equivalence,$(call real_folder,$(RELEASES))/releases,$(TOP),$(RELEASES)/base_net/net.v,$(RELEASES)/present_net/net.v,$(SKY_LIBS))
+
+# BAD INPUT
+# A copy of the present RTL whose scan bank gate misses the clear at a
+# block's first symbol, so a block whose first symbol is empty keeps the
+# levels of the bank's last block. The same chain must end NOT-EQUIVALENT in
+# the netlist step.
+RELEASES_BAD ?= build/equiv_releases_bad
+BAD_FILE     := rtl/puffin_scan_bank.v
+BAD_ENABLE   := (sym_first | sym_write | edge_write)
+BAD_MISSING  := (sym_write | edge_write)
+
+release-bad-input:
+	$(call release_base,$(RELEASES_BAD))
+	test "$$(grep -cF '$(BAD_ENABLE)' $(BAD_FILE))" = 1 \
+	    || { echo "bad input: '$(BAD_ENABLE)' is not in $(BAD_FILE) exactly once"; exit 1; }
+	rm -rf $(RELEASES_BAD)/rtl && cp -r rtl $(RELEASES_BAD)/rtl
+	sed -i 's/$(BAD_ENABLE)/$(BAD_MISSING)/' $(RELEASES_BAD)/$(BAD_FILE)
+	grep -qF '$(BAD_MISSING)' $(RELEASES_BAD)/$(BAD_FILE)
+	sed -n 's|^rtl/|$(RELEASES_BAD)/rtl/|p' $(SKY_LISTS) > $(RELEASES_BAD)/present.f
+
+equiv-releases-bad: EQUIV_THREADS := 4
+equiv-releases-bad: EQUIV_WALL_S := 3600
+equiv-releases-bad: release-bad-input
+	$(call release_chain,$(RELEASES_BAD),$(RELEASES_BAD)/present.f)
+	$(call netlist_difference,$(call real_folder,$(RELEASES_BAD))/releases,$(TOP),$(RELEASES_BAD)/base_net/net.v,$(RELEASES_BAD)/present_net/net.v,$(SKY_LIBS))
 
 # RELEASE 2.1 LAYOUT
 # The start of the frozen checks of release 3.0: the final DEF of release 2.1
