@@ -284,6 +284,100 @@ hold (one space less)                               not once"
                                                     Counted line, at both periods
 =================================================== ==========================================================
 
+Equivalence of releases
+-----------------------
+
+Release 4.0 adds clock gates to the VLC output ring (one for each of the 32
+entries) and to the prediction unit's column and row registers (one for each
+of the six column kinds) and leaves the function unchanged. ``make
+equiv-releases`` proves this against the RTL of release 3.0, commit 7eaa9fc,
+which holds the RTL of its freeze fd681b2. The equivalence checker takes RTL
+only as the golden, so the two versions are compared through netlists
+synthesized for the proof alone, in three steps:
+
+1. the 3.0 RTL, taken from git at every run, against its netlist,
+2. the present RTL against its netlist,
+3. the 3.0 netlist against the present netlist, with each clock gate taken as
+   the enable of its flip-flops.
+
+Both netlists keep every register, and the values that the RTL leaves open
+(reads past an array end) are fixed by one rule, so both take the same ones.
+Each step starts from reset with ``scan_en`` and ``test_mode`` held low and
+compares the outputs and the pins of the nine SRAMs, the gated clock pins
+among them. Registers are matched by the checker's own relation, so a
+register is covered wherever an output or an SRAM pin can read it. The 3.0
+base takes its own SRAM wrappers, which are the present ones, so the port
+gates are inside the proof. Each step runs on 4 threads with a budget of
+3,600 s, in ``build/equiv_releases``.
+
+=================================== ================================= ================== ========== ======
+Step                                Compare points                    Registers, golden  Result     Time
+                                                                      and candidate
+=================================== ================================= ================== ========== ======
+3.0 RTL against its netlist         831 (207 outputs, 450 SRAM pins)  8,194 and 8,077    EQUIVALENT 19.8 s
+present RTL against its netlist     945 (207 outputs, 450 SRAM pins)  8,232 and 8,115    EQUIVALENT 20.0 s
+3.0 netlist against present netlist 22,367 (215 outputs, 450 SRAM     8,077 and 8,115    EQUIVALENT 21.6 s
+                                    pins)
+=================================== ================================= ================== ========== ======
+
+The target took 82 s with both syntheses. The 38 registers that the present
+netlist has over the base are the latches of the new gates. The netlist step
+counts ``scan_out`` among the outputs, which the RTL steps leave out.
+
+The proof does not cover:
+
+* Registers that no output or SRAM pin reads.
+* Shift and test mode, glitches on clocks and resets, and the crossings.
+* The gates as cells. Their latch timing and the glitch-free clock are left
+  to the timing checks.
+* The layout netlist. Sign-off and ``make equiv`` prove that against the
+  present RTL.
+
+The first form of the target took release 1.0 as its base (*Power recovery
+for release 1.1*) and held for releases 1.1 and 1.2. It can't hold against
+the present RTL, because release 1.3 defined the FLAG of an undecoded plane,
+and the target no longer carries the 1.0 wrappers or the settled clear at a
+clock edge that the 1.0 base needed.
+
+Bad input
+~~~~~~~~~
+
+``make equiv-releases-bad`` copies the present RTL to
+``build/equiv_releases_bad`` and takes ``sym_first`` out of the enable of the
+scan bank gate (``puffin_scan_bank``, ``u_gate``). ``sym_first`` clears the
+bank's held flags at a block's first symbol. When that symbol is empty
+nothing else opens the gate, so the bank keeps the flags of its last block.
+The target runs the same chain against the 3.0 base and passes only when the
+netlist step ends NOT-EQUIVALENT with a difference in the checker's report.
+An undecided end, a refused input and EQUIVALENT all fail it. It stops
+before any proof when the enable is not in the RTL exactly once.
+
+============================================ ========================================================= ============
+Input                                        Result                                                    Netlist step
+============================================ ========================================================= ============
+copy without ``sym_first`` in the bank gate  passes: both RTL steps EQUIVALENT, the netlist step        27 s
+                                             NOT-EQUIVALENT at the scan FIFO SRAM pin
+                                             ``u_scan.u_mem_fifo.u_sram0.din0[31]`` in frame 20, with
+                                             192 points differing, the banks' ``held`` flags first
+the same target on an unchanged copy         fails, the netlist step EQUIVALENT (exit 0)               21 s
+(``BAD_MISSING`` set to the whole enable)
+its netlist step with a 3 s budget, by hand  fails, INCONCLUSIVE (exit 2)                              3 s
+an enable that the RTL does not hold (one    fails before any proof                                    none
+space more)
+============================================ ========================================================= ============
+
+The whole bad target took 90 s. Two other gates were tried by hand and not
+taken:
+
+* Without the reset in the enable of the active-set gate
+  (``u_ctl.u_act_gate``) the netlist step stays EQUIVALENT (24 s).
+  ``act_set`` has an asynchronous clear, so that term only serves a
+  two-state simulation whose reset is low from time 0. The pending-set and
+  APB register gates take the reset the same way.
+* Without ``pic_clear`` in the bitplane gate (``u_bpl.u_gate``) the checker
+  refuses in 9 s at the clock pin of a bitplane SRAM, which the same gate
+  clocks, before any register comes into it.
+
 Release 2.1
 -----------
 
@@ -382,9 +476,9 @@ endpoint of each unit, every clock gate enable and every SRAM input group. It
 is a report and passes or fails nothing, so it has no bad input. The same
 holds for ``cell-breakdown``, ``exception-report``, ``cap-spread``,
 ``gate-duty``, ``gate-flops`` and ``port-record``, which are run by hand.
-``equiv-releases`` is also run by hand, and its bad inputs are in *Power
-recovery for release 1.1*. The targets under ``trial/`` belong to the spare
-flop trial and are not part of the release.
+``equiv-releases`` and its bad input ``equiv-releases-bad`` are also run by
+hand (section "Equivalence of releases"). The targets under ``trial/``
+belong to the spare flop trial and are not part of the release.
 
 Not checked at release 3.0:
 

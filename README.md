@@ -281,7 +281,7 @@ Other targets:
 | `make speed-paths` | worst endpoints by unit, gate enable and SRAM input group of a placed or clocked stage at a grade |
 | `make cell-reference`, `make cell-table` | the release 2.0 base at the 1.3 margins from its commit, and the placed cells by unit and cause against it |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
-| `make equiv-releases` | the RTL of release 1.0 against the present RTL, through netlists made for the proof; it held for releases 1.1 and 1.2 and was not run since, as release 1.3 changed the function |
+| `make equiv-releases`, `make equiv-releases-bad` | the RTL of release 3.0 against the present RTL, through netlists made for the proof, equivalent in 82 s; the bad input drops the block-start clear from the scan bank gate and passes only when the proof ends not equivalent, as it did in 90 s (*Four-state, scan and IHP checks*, section "Equivalence of releases") |
 | `make gate-duty`, `make gate-flops` | the enable duty of every clock gate on the workload run, and the flops behind each gate |
 | `make exception-report` | the endpoints under each timing exception, by group and mode |
 
