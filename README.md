@@ -284,7 +284,7 @@ Other targets:
 | `make cell-reference`, `make cell-table` | the release 3.0 copy of `make release-3.0`, and the placed cells and their buffers and inverters by unit and cause against it |
 | `make cell-reference-2.0` | the release 2.0 base at the 1.3 margins from its commit, the cell table's reference at release 3.0 |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
-| `make equiv-releases` | the RTL of release 1.0 against the present RTL, through netlists made for the proof; it held for releases 1.1 and 1.2 and was not run since, as release 1.3 changed the function |
+| `make equiv-releases`, `make equiv-releases-bad` | the RTL of release 3.0 against the present RTL, through netlists made for the proof, equivalent in 82 s; the bad input drops the block-start clear from the scan bank gate and passes only when the proof ends not equivalent, as it did in 90 s (*Four-state, scan and IHP checks*, section "Equivalence of releases") |
 | `make gate-duty`, `make gate-duty-all` | the enable duty of every clock gate and SRAM port on the workload run, or on every recorded run at both grades, held to the committed record |
 | `make gate-duty-record`, `make gate-duty-bad` | the duty record written again from the RTL, and a widened ring entry gate that the duty check must fail |
 | `make gate-flops` | the flops behind each gate |
