@@ -132,6 +132,21 @@ Cr        dc_reg[Cr]   corner_cr    top word
 The AC source is ``col_reg`` of the left block for a left prediction, and for a
 top prediction ``row_y0`` (Y2), ``row_y1`` (Y3) or the top word.
 
+Each kind's column register (84 flops) has a clock gate,
+``g_column[n].u_gate``, which clocks ``row_y0`` (kind 0, Y0) and ``row_y1``
+(kind 1, Y1) as well. The gate is open while ``fin_ok`` is high and the fin
+slot holds an intra block of its kind (``f_intra``, ``f_kind``), all from
+registered state. The write also needs ``edge_valid``, which comes from the
+scan unit late in the cycle. It is kept out of the six gate enables, because
+a gate's clock arrives ahead of the clock at its flops, and ``edge_fire``
+stays the registers' own enable.
+
+On the workload at 12.0 ns the columns are written in 12% of the cycles, and
+a gate is open in 4 to 11%. With ``fin_live`` in place of ``fin_ok`` a gate
+would be open in 10 to 23%, and its enable would be unknown at the first edge
+after reset, because ``f_intra`` has no reset. ``fin_ok`` is low out of reset
+and keeps the enable known.
+
 Setup
 ~~~~~
 

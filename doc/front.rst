@@ -238,6 +238,20 @@ the decoder then stopped between short blocks, and the workload run measured
 turnarounds of up to 11 cycles. With 33 entries it runs ahead of the banks and
 the same run measures 1.
 
+Each ring entry (21 flops after synthesis) has a clock gate of its own,
+``g_ring[n].u_gate``, which is open while the head holds a beat
+(``out_count`` not zero) and the write pointer rests on the entry. A beat can
+enter the ring only then, and the gate loses no write. The enable is taken
+from these registers alone, because ``to_ring`` follows ``push`` out of the
+code match and ``sym_ready`` from the back end and settles late in the cycle.
+A gate's clock arrives ahead of the clock at its flops, which leaves the
+gate's enable less of the cycle than the flops' own enable. ``to_ring``
+therefore stays the entry's own enable.
+
+On the workload at 12.0 ns the ring is written in 46% of the cycles and the
+head holds a beat in 93%. One gate on ``out_count`` alone would save little,
+while the gate of a single entry is open in 2 to 5% of the cycles.
+
 Command flow
 ------------
 

@@ -135,11 +135,6 @@ runs it at 12.0 ns.
 - Crossings between the clocks are bounded by ``set_max_delay
   -ignore_clock_latency`` of one destination period with ``set_false_path
   -hold``, never by clock groups.
-- Clock gating is by unit (window, bitplane decoder, prediction lanes and
-  their result chunks, the top-store write buffer, each block register bank,
-  APB registers) through the clock-gate wrapper
-  (sky130_fd_sc_hd__sdlclkp, IHP sg13g2_slgcp_1), plus register enables that
-  synthesis turns into gates. ``scan_en`` drives every gate's test enable.
 - Each reset has a synchronizer, asserted asynchronously and released
   synchronously, which ``test_mode`` bypasses. What a reset of one domain alone
   does, and the minimum length, are in *Puffin-VLD interface*.
@@ -148,6 +143,77 @@ runs it at 12.0 ns.
   latch. Flops are swapped for scan flops after the floorplan and stitched by
   location after global placement. The scan ports stand in the RTL with
   ``scan_out`` tied low.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register groups that are written in few cycles are clocked through the
+clock-gate wrapper ``puffin_clock_gate`` (sky130_fd_sc_hd__sdlclkp, IHP
+sg13g2_slgcp_1), one gate a group. On sky130 the SRAM ports are gated as
+well, so a macro sees a clock edge only in the cycles with an access. The
+IHP wrappers clock their macros directly. The duty is the share of root
+clock edges at which the enable is high on the workload run at 12.0 ns,
+taken from the gate duty record (*Four-state, scan and IHP checks*, section
+"Gate duty"). The root clock is ``pclk`` for the APB registers and ``clk``
+for every other gate.
+
+======================== ================================== ================================================ ================
+Group                    Gate                               Enable                                           Duty
+======================== ================================== ================================================ ================
+window register          ``u_win.u_window_gate``            ``fill_step | win_ok``                           0.9995
+window ring slots        ``u_win.u_slot0_gate``,            ``take & ~write_slot``, ``take & write_slot``    0.0129 each
+                         ``u_win.u_slot1_gate``
+VLC output ring, 32      ``u_vlc.g_ring[n].u_gate``         ``out_count != 0 & ring_write == n``             0.0232 to 0.0486
+entries
+bitplane decoder and     ``u_bpl.u_gate``                   ``active | bpl_start | flag_start | pic_clear``  0.0001
+flag planes
+control active set       ``u_ctl.u_act_gate``               ``(head_picture & res_space) | ~rst_n``          0.0004
+prediction lanes         ``u_pred.u_lanes_gate``            ``issuing``                                      0.0305
+AC lane results, 2       ``u_pred.g_v_chunk[c].u_gate``     ``stage_valid & stage_v & stage_chunk == c``     0.0046 each
+chunks
+DC lane results          ``u_pred.g_d_chunk[0].u_gate``     ``stage_valid & ~stage_v & stage_chunk == 0``    0.0212
+top-store capture        ``u_pred.u_capture_gate``          ``capture_due``                                  0.0159
+slot words, 4            ``u_pred.g_slot_word[w].u_gate``   ``load``, a copy from the capture or a row of    0.0040 each
+                                                            the edge handoff for word w
+column and row           ``u_pred.g_column[n].u_gate``      ``fin_ok & f_intra & f_kind == n``               0.0382 to 0.1115
+registers, 6 kinds
+top-store write buffer   ``u_pred.u_write_gate``            ``edge_fire``                                    0.1195
+block register banks, 3  ``u_scan.g_bank[b].u_bank.u_gate`` ``sym_first | sym_write | edge_write``           0.1856 to 0.2573
+scan descriptors, 32     ``u_scan.g_desc[d].u_gate``        ``place_fire & desc_wr_ptr == d``                0.0037 to 0.0039
+column word              ``u_scan.u_column_gate``           ``token_col_read``                               0.0450
+output skid entries      ``u_scan.u_skid0_gate``,           ``skid_load0``, ``skid_load1``                   0.0000, as the
+                         ``u_scan.u_skid1_gate``                                                             workload never
+                                                                                                             stalls the output
+APB registers            ``u_apb.u_cg``                     ``size_we | coding_we | commit_go | ~rst_apb_n`` 0.0011
+APB pending set          ``u_apb.u_pending_gate``           ``take | ~rst_core_n``                           0.0004
+top store, port 0        ``u_pred.u_mem_top.u_port0_gate``  ``en``                                           0.0956
+FIFO, write port         ``u_scan.u_mem_fifo.u_write_gate`` ``wr_en``                                        0.2624
+FIFO, read port          ``u_scan.u_mem_fifo.u_read_gate``  ``rd_en``                                        0.2624
+======================== ================================== ================================================ ================
+
+The ring and column gates of release 4.0 take their enables from registered
+state, and the late write condition (``to_ring``, ``edge_fire``) stays the
+flops' own enable. Every gate's test enable is ``scan_en``, so every gate is
+open in shift. Synthesis adds a few gates of its own in the APB unit
+(*Port record*, section "Clock gate"). Their test enable is tied low in
+synthesis and moved to ``scan_en`` when the flops are swapped for scan flops.
+
+The other large groups were surveyed on the workload at 12.0 ns (``make
+gate-candidates``) and stay on the free-running clock:
+
+============================ ============================================ ======== =====================================
+Group                        Candidate enable                             Duty     Reason
+============================ ============================================ ======== =====================================
+DC registers (``dc_reg``)    ``final_live & setup_done[x] &               0.8838   open in most cycles
+                             slot_intra[x]``
+scan output data             ``out_free``                                 1.0000   written whenever the output is free,
+(``out_data``)                                                                     and it is the ``coef_data`` output
+                                                                                   register
+job command (``job_cmd``)    ``cmd_ready``                                0.2394   43 flops, little to gain
+command queue (``entry1``)   ``queue_count != 0``                         0.7069   34 flops, open in most cycles
+command queue (``entry2``)   ``queue_count[1]``                           0.2666   34 flops, little to gain
+result queue                 ``res_count != 0 | pop``                     0.3030   32 flops a register, little to gain
+============================ ============================================ ======== =====================================
 
 Modes
 -----
