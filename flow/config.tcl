@@ -79,11 +79,13 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 # PLACEMENT
 set place_density 0.45
 set place_seed  1
-set setup_margin 0.0
 
 # Setup is repaired to 0.3 ns at placement and on the tree, which the routed
-# wires and the tree's final form take back in part. The ECO and global route
-# repair to 0.
+# wires and the tree's final form take back in part, and again to 0.3 ns at
+# global route and in the ECO on extracted wires. With the release 4.0 gates
+# and repair to 0 at those two stages, sign-off read +0.49 ns at 12.0 ns, under
+# the grade's goal of 0.6, on paths from gated registers to free-running ones.
+set setup_margin 0.3
 set place_setup_margin 0.3
 set tree_setup_margin 0.3
 
@@ -110,10 +112,10 @@ set sram_clock_buffer sky130_fd_sc_hd__buf_8
 # Insertion target: the mean clk arrival of release 1.0 at sign-off, 3.762 ns
 # at ss and 1.402 ns at ff, within 0.10 and 0.05 ns. Estimates on the placed
 # tree missed sign-off by -0.005 to +0.341 ns from one build to the next, so
-# the target is met in the ECO on extracted wires, which sign-off read 0.036
-# ns (ss) and 0.033 ns (ff) later on the first such layout. The aim is set
-# off by as much.
-set clock_arrival_aim    {slow 3.726 fast 1.369}
+# the target is met in the ECO on extracted wires, which sign-off read 0.048
+# ns (ss) and 0.044 ns (ff) later on the first release 4.0 layout. The aim is
+# set off by as much.
+set clock_arrival_aim    {slow 3.714 fast 1.358}
 set clock_arrival_window {slow 0.10 fast 0.05}
 set clock_delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
 set clock_delay_limit 3
