@@ -98,8 +98,11 @@ set cap_margin 20
 # CLOCK TREE
 # The slew aim at ss leaves the register clock pins near 110 ps at typical,
 # under the limit of 150. The skew bound keeps the port registers near the
-# mean arrival.
-set clock_slew  0.17
+# mean arrival. At an aim of 0.17 ns the release 4.0 tree, whose gated
+# branches set its depth, came out 0.07 ns above the insertion target at
+# ss with no room for delay cells; at 0.15 ns it comes out below it, and the
+# delay cells of the ECO bring it to the target.
+set clock_slew  0.15
 set clock_skew  0.15
 
 # Leaf clusters of at most 30 sinks within 80 um, which need fewer and
