@@ -665,6 +665,8 @@ def main():
     parser.add_argument("--clusters", action="store_true", help="list every cluster")
     parser.add_argument("--leaves", action="store_true", help="list the leaves of every spare flop")
     parser.add_argument("--used", help="spare cells that a metal change has taken, one a line")
+    parser.add_argument("--open", action="append", default=[],
+                        help="a rule listed as open in signoff/pending, whose faults end the report OPEN")
     args = parser.parse_args()
 
     try:
@@ -783,8 +785,22 @@ def main():
             print(f"  {rule}: {text}")
         if len(faults[rule]) > 10:
             print(f"  {rule}: ... {len(faults[rule]) - 10} more")
-    print(f"spare_report: {'FAIL' if failed else 'PASS'}")
-    return 1 if failed else 0
+    # OPEN RULES
+    # A rule with a row in signoff/pending is still run and printed. Its
+    # faults alone end the report OPEN, and a row that no fault stands under
+    # must go, as for sign-off's own rows.
+    stale = [rule for rule in args.open if rule not in faults or not faults[rule]]
+    for rule in stale:
+        print(f"  open: {rule} has a row in signoff/pending but no fault")
+    hard = [rule for rule in failed if rule not in args.open]
+    if hard or stale:
+        print("spare_report: FAIL")
+        return 1
+    if failed:
+        print(f"spare_report: OPEN, {', '.join(failed)} listed in signoff/pending")
+        return 0
+    print("spare_report: PASS")
+    return 0
 
 
 if __name__ == "__main__":

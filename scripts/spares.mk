@@ -9,7 +9,10 @@ SPARE_LEAF_LIMIT ?= 200
 # layout, and the ECO stage's spares_used.txt for a later one.
 SPARE_USED ?=
 
-.PHONY: spare-report spare-leaf-trials
+# A rule with a row spare-report-RULE in signoff/pending ends the report OPEN.
+SPARE_OPEN := $(shell sed -n 's/^spare-report-\([a-z]*\) .*/\1/p' signoff/pending 2>/dev/null)
+
+.PHONY: spare-report spare-leaf-trials spare-open-trials
 
 spare-report: $(SKY)/$(FINAL).odb $(SPARE_USED)
 	@mkdir -p $(SPARES_OUT)
@@ -17,7 +20,7 @@ spare-report: $(SKY)/$(FINAL).odb $(SPARE_USED)
 	    $(call layout,scripts/spare_report.tcl,$(SPARES_OUT)/dump.log)
 	python3 scripts/spare_report.py --dump $(SPARES_OUT)/dump.txt --plan $(SKY)/spares.txt \
 	    --chains $(SKY)/scan_chains.txt --leaf-limit $(SPARE_LEAF_LIMIT) --leaves --clusters \
-	    $(if $(SPARE_USED),--used $(SPARE_USED)) > $(SPARES_OUT)/spare_report.txt \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) $(foreach rule,$(SPARE_OPEN),--open $(rule)) > $(SPARES_OUT)/spare_report.txt \
 	    || { grep -E '^(distance|leaves): ' $(SPARES_OUT)/spare_report.txt; sed -n '/^rule /,$$p' $(SPARES_OUT)/spare_report.txt; exit 1; }
 	grep -E '^($(if $(SPARE_USED),used|lost|)distance|leaves): ' $(SPARES_OUT)/spare_report.txt
 	sed -n '/^rule /,$$p' $(SPARES_OUT)/spare_report.txt
@@ -45,4 +48,25 @@ spare-leaf-trials: $(SKY)/$(FINAL).odb
 	        echo "$$case: exit $$result, expected $$status and '$$line'"; exit 1; \
 	    fi; \
 	    echo "$$case: exit $$result, $$(grep -F -m 1 -- "$$line" $(SPARE_LEAF_OUT)/$$case.txt)"; \
+	done
+
+# OPEN RULE TRIALS
+# The report's open rules on the release layout's dump: the listed rule ends
+# it OPEN, a row with no fault under it fails, and so does a fault of a rule
+# that has no row.
+SPARE_OPEN_OUT := $(SPARES_OUT)/open_trials
+
+spare-open-trials: spare-report
+	@mkdir -p $(SPARE_OPEN_OUT)
+	for case in "leaves:--open leaves:0:spare_report: OPEN" \
+	            "no_fault:--open leaves --leaf-limit 5000:1:open: leaves has a row in signoff/pending but no fault" \
+	            "other_rule:--open distance:1:open: distance has a row in signoff/pending but no fault"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; options=$${rest%%:*}; rest=$${rest#*:}; status=$${rest%%:*}; line=$${rest#*:}; \
+	    python3 scripts/spare_report.py --dump $(SPARES_OUT)/dump.txt --plan $(SKY)/spares.txt \
+	        --chains $(SKY)/scan_chains.txt $$options > $(SPARE_OPEN_OUT)/$$name.txt; \
+	    result=$$?; \
+	    if test $$result != $$status || ! grep -qF -- "$$line" $(SPARE_OPEN_OUT)/$$name.txt; then \
+	        echo "$$name: exit $$result, expected $$status and '$$line'"; exit 1; \
+	    fi; \
+	    echo "$$name: exit $$result, $$(grep -F -m 1 -- "$$line" $(SPARE_OPEN_OUT)/$$name.txt)"; \
 	done
