@@ -208,6 +208,56 @@ difference, either          0         0            0           0     0          
 The cells by unit are those of the release 3.0 section above, with the 609
 cells of other parted into 441 at the ports and 168 others.
 
+Release 4.0 against release 3.0
+-------------------------------
+
+``make cell-table`` on the release 4.0 layout (4865e09, the build that the
+release sign-off judged) against the copy of release 3.0 that ``make
+release-3.0`` builds. The 4.0 layout holds 48,276 placed cells, 541 fewer
+than release 3.0, with 803 more buffers and inverters (12,706).
+
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+unit      netlist synthesis setup repair hold repair ports clock tree spares other total
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+u_apb          -3        -4          +18          +2    +1        -12      0    +8   +13
+u_win         -13       +10          -74          +5     0         +5      0    -6   -60
+u_ctl         +20       +38          -50          -9    +1        +16      0    +1    -3
+u_vlc       -1015      -429          -59          +4    +1       +140      0    -2  -345
+u_bpl         -36       +24          +27           0     0        +14      0    +8   +73
+u_pred       -396       -89         -247         -16     0        +73      0    +7  -272
+u_scan        +81      +200         -158         -19    +4        +23      0    -2   +48
+top level      -5        +6           -3          -1    -6         -1      0     0    -5
+spares          0         0           -7         +12     0          0     +6    -1   +10
+total       -1367      -244         -553         -22    +1       +258     +6   +13  -541
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+unit      netlist synthesis setup repair hold repair ports clock tree spares other total
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+u_apb          -2        -2          +18          +2    +1        -12      0    +5   +12
+u_win         -13         0           -8          +5     0         +5      0     0    +2
+u_ctl         +15       +15          -38          -9    +1        +16      0    +4   -11
+u_vlc         -47       +62         +385          +4    +1       +140      0    +1  +593
+u_bpl         -39       -34          +77           0     0        +14      0    +7   +64
+u_pred         -1       +30         +106         -16     0        +73      0    +2  +195
+u_scan        +14       +40          -99         -19    +4        +23      0   -18   -69
+top level      -5        +6           -3          -1    -6         -1      0     0    -5
+spares          0         0           -7         +12     0          0    +18    -1   +22
+total         -78      +117         +431         -22    +1       +258    +18     0  +803
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+
+Synthesis of the gated RTL gave 1,367 cells fewer, 1,015 of them in the VLC
+unit, whose ring entries are now written in 32 clocked blocks of their own.
+We did not trace which cells went. Setup repair added 385 buffers
+and inverters in the VLC unit, on the paths from the window register into
+the ring and the symbol registers, and 106 in the prediction unit, since
+global route and the ECO repair to +0.3 ns as well (*Clock gating and the
+12.0 ns trial of release 4.0*). The clock tree gained 258 cells, the
+buffers behind the 38 new gates (179 behind the ring entries, 169 behind
+the columns) less the buffers that the free-running tree no longer needs
+and those of the stronger tree at the slew aim of 0.15 ns. Hold repair and
+the ports are as in release 3.0.
+
 Bad inputs
 ----------
 
