@@ -673,8 +673,10 @@ Target                  Run by       Checks                                     
 ``scan-sim``            sign-off     shift through every chain of ``6_final.v``   failure trials above
 ``spare-report``        sign-off     spare clusters, the 200 um distance, and     ``scripts/trials/spare_bad/`` (*Spare cell
                                      the free-running leaf of each spare flop     clusters*), ``make spare-leaf-trials``
-                                     within 200 um                                (section "Spare flop leaves"); fails on
-                                                                                  the 3.0 layout itself
+                                     within 200 um, the last open in              (section "Spare flop leaves"); fails on
+                                     ``signoff/pending`` (OPEN)                   the 3.0 layout itself; ``make
+                                                                                  spare-open-trials`` (a row with no fault,
+                                                                                  a fault of a rule with no row)
 ``xcheck-routed``       sign-off     four-state, RTL and ``6_final.v``, 13.33 ns  failure trials above
 ``xcheck-routed-83``    sign-off     the same at 12.0 ns                          failure trials above
 ``compare-ihp``         sign-off     bench runs on both synthesized netlists,     failure trials above
@@ -683,6 +685,15 @@ Target                  Run by       Checks                                     
 ``prove-top-store``     sign-off     top store read enable on IHP                 its control copy, which must fail every run
 ``mutant-checks``       CI, sign-off survivors of the sign-off draws on RTL       a survivor, a line not in the RTL, a failure
                                      copies, at both grades                       at another check (section "Mutant checks")
+``gate-duty-all``       CI, sign-off enable duty of every gate on the workload    ``gate-duty-bad`` below (section "Gate
+                                     and inter runs at both grades, against the   duty")
+                                     record
+``gate-duty-bad``       CI, sign-off a ring entry gate open whenever the head is  itself: the check passing with a tolerance
+                                     full must fail ``gate-duty``                 of 1 makes it fail
+``equiv-releases``      sign-off     the RTL of release 3.0 against the present   ``equiv-releases-bad`` (section
+                                     RTL, through netlists made for the proof     "Equivalence of releases")
+``equiv-releases-bad``  sign-off     a scan bank gate enable without its          an unchanged copy, a 3 s budget
+                                     first-symbol clear must be refused
 ``cell-reference``      sign-off     ``release-3.0``, the reference of the cell   as ``release-3.0``
                                      table
 ``cell-table``          sign-off     placed cells, and the buffers and inverters  a missing database, an unclassified cell, a
@@ -719,9 +730,10 @@ input is in section "Gate duty". ``cell-reference-2.0``, run by hand, builds
 the release 2.0 base at the 1.3 margins, the cell table's reference at
 release 3.0. It stops on margins applied to cee9cf3, which has them already
 (*Placed cells by unit and cause against the release 2.0 base*).
-``equiv-releases`` and its bad input ``equiv-releases-bad`` are also run by
-hand (section "Equivalence of releases"). The targets under ``trial/`` belong to the spare
-flop trial and are not part of the release.
+``equiv-releases`` and its bad input ``equiv-releases-bad`` can be run by
+hand (section "Equivalence of releases"), and ``make signoff`` runs both.
+The targets under ``trial/`` belong to the spare flop trial and are not
+part of the release.
 
 Not checked at release 3.0:
 

@@ -424,3 +424,47 @@ ran at 13.33 ns only                                         testbench as +perio
                                                              compare-ihp-83 run at 12.0 ns beside the 13.33 ns runs,      grades); make signoff and CI run both grades
                                                              which keep the drifting clk and pclk phase.
 ================================================== ========= ============================================================ ==============================================
+
+Release 4.0: the 83 MHz grade in the 75 MHz power envelope
+----------------------------------------------------------
+
+The plan for release 4.0 (clock gates on the largest free-running register
+groups, a new base at both grades within 61.7 mW and 7.72 mW of clock power at
+12.0 ns, a drop-in for release 3.0) was reviewed in the same way. The power
+arithmetic at both grades, enable timing against a gate's early clock, hold at
+the gates, cycle behaviour with the enable rules and IR drop held, and one
+serious and two moderate faults were shown (Z1 to Z3). The runs are in the run
+records *Clock gating and the 12.0 ns trial of release 4.0*, *Metal-only trial
+taking a spare flop* and *Release 4.0*, and the checks in *Four-state, scan
+and IHP checks*.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+Z1. The plan set setup at 12.0 ns to +0.6 ns       serious   The base is stated (3.0 signed off +0.958 ns on the          the setup goal of signoff/puffin_vld_83.toml;
+without the figure it keeps, and with repair to              bit-pointer loop). The first gated layout, built as 3.0,     the trial table of Clock gating and the 12.0
+0.3 ns a longer path signs off near +0.3 to                  signed off +0.491 ns, its worst paths from the window        ns trial (A to E, +0.491 to +0.948 ns) and
++0.5 ns                                                      register to the VLC and the ring inputs. Repair now keeps    the release sign-off
+                                                             0.3 ns at global route and in the ECO on extracted wires
+                                                             too, which gave +0.948 ns for 8 cells fewer; the release
+                                                             layout, with the tree's slew aim at 0.15 ns for the clock
+                                                             windows, keeps +0.844 ns for 476 cells and 0.73 mW more.
+Z2. After gating, a spare flop moved to "the       moderate  The rule names the nearest free-running leaf net. The spare  make spare-report (leaf table, open row), make
+nearest leaf net" may land on a gated leaf, and              report tables that net and its distance for every spare      spare-open-trials, make spare-leaf-trials on
+the trial would still pass                                   flop, and the trial takes it, checks it on the clock trace   the 3.0 base; make trial-checks on the 4.0
+                                                             and refuses a gated leaf. The 200 um reach does not hold:    base (Metal-only trial taking a spare flop)
+                                                             74 of the 150 clk spare flops stand farther from a
+                                                             free-running leaf (worst 1,218 um), as 67 of 152 did on
+                                                             3.0, where 53 had no leaf of any kind within 200 um. The
+                                                             clusters of the 2.0 plan stand by the SRAMs and scan banks
+                                                             too, and free-running taps to the 68 clusters beyond the
+                                                             reach would take some 24 mm of clock wire, about 1 mW at
+                                                             12.0 ns. The item is open in signoff/pending.
+Z3. A flop that keeps its own enable behind a      moderate  The duty of every gate on the workload and inter runs is     make gate-duty-all and gate-duty-bad (a ring
+gate is the same with the gate enable held high,             recorded at both grades, and make gate-duty fails on a rise  entry gate open whenever the head is full:
+so such a mutant survives every bench run                    above the record by more than 0.0005. Gate enable mutants    0.9349 against 0.0285); make mutant-checks,
+                                                             are closed by that check in make mutant-checks. The          12 of 12 (Four-state, scan and IHP checks,
+                                                             sign-off draw of the gated RTL left no gate-enable survivor, sections Gate duty and Mutant checks)
+                                                             so five standing entries hold one term of a new enable
+                                                             high each.
+================================================== ========= ============================================================ ==============================================

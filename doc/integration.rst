@@ -150,6 +150,56 @@ rules, 200 um density
 power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
 ===================================== ============================================ ==============================================
 
+Release 4.0
+-----------
+
+Release 4.0 is a new base layout for both grades that brings the 83 MHz
+grade within the power of the 75 MHz part of release 2.1, and it is a
+drop-in for release 3.0. For the SoC it changes the following:
+
+* The workload at ss draws 59.7 mW at 12.0 ns and 57.4 mW at 13.33 ns, of
+  which 6.9 and 6.3 mW are clock power (release 3.0: 64.0 and 61.3 mW, 8.2
+  and 7.4 mW). The budgets are 61.7 and 7.72 mW at 12.0 ns, and 59.5 and 7.0
+  mW at 13.33 ns (section "Figures").
+* The netlist holds 38 clock gates more, one for each VLC output ring entry
+  and one for each prediction column kind (*Port record*, "Instances in the
+  netlists"). Like the others they are ``sky130_fd_sc_hd__sdlclkp`` cells
+  with ``scan_en`` on the test enable.
+* Every standard cell was placed and routed again, so the cells at the pins,
+  the timing, the scan chains' lengths and order and the spare cells'
+  places are new (sections "Scan" and "Spare cells"). One spare cluster is
+  standard where it was large, by the 2.0 rule on the new placement, so the
+  block holds 150 spare flops (147 on ``clk``) against 152.
+* The ``clk`` pin drives two ``clkbuf_1`` and a ``clkbuf_4`` in a chain
+  (``clk_delay_2`` to ``clk_delay_0``), and behind them the root of the tree
+  and the spare clock gate's branch, which set the mean arrival on the
+  extracted tree (section "Clocks").
+
+No cycle count and no function changed. The bench of the release 3.0
+verification, which the testbench lock holds, passes unchanged at both
+grades, and the present RTL is proved equal to that of release 3.0 at every
+output and SRAM pin (``make equiv-releases``). It keeps from release 3.0,
+held by the checks named (release 4.0 sign-off runs):
+
+===================================== ============================================ ==============================================
+Kept from release 3.0                 Held by                                      Result
+===================================== ============================================ ==============================================
+ports, pin shapes, pin order on each  sign-off's frozen check against the          0 changes in each of the four items, in both
+edge, die and core outline            release 3.0 DEF, which ``make release-3.0``  configurations
+                                      builds from commit 7eaa9fc
+macro places and orientations         ``make check-floorplan-3.0``                 9 macros as in release 3.0
+mean ``clk`` and ``pclk`` arrival at  the goals of both configurations (windows    all four within their windows at both grades,
+ss and ff                             of release 1.0)                              ``clk`` 12 and 2 ps under the centres
+function, ID and every cycle          the locked bench and its timing case, the    every bench run passes; EQUIVALENT
+                                      release equivalence against 3.0, sign-off's
+                                      equiv and rtl checks
+eight scan chains, their ports,       ``make scan-sim`` on the routed netlist      8 chains, 8,217 flops, shifted through
+clocks and shift protocol
+spare plan: 122 clusters, kinds, tie  ``make spare-report``                        passes, but for the reach of a free-running
+rules, 200 um density                                                              leaf, which is open (section "Spare cells")
+power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
+===================================== ============================================ ==============================================
+
 Drop-in
 -------
 
@@ -293,9 +343,9 @@ x = 2355.43 um. They are asynchronous to each other, and the block bounds its
 own crossings between them.
 
 ===== ============ ============ =================================================
-Clock func         shift        Registers (release 3.0)
+Clock func         shift        Registers (release 4.0)
 ===== ============ ============ =================================================
-clk   12.0 ns or   40 ns        7,982 flops and the nine SRAMs, and 149 spare
+clk   12.0 ns or   40 ns        7,982 flops and the nine SRAMs, and 147 spare
       13.33 ns                  flops clocked in the shift mode only
 pclk  20 ns        40 ns        85 flops (APB unit and its synchronizers) and
                                 3 spare flops
@@ -348,7 +398,11 @@ and the spare clock gate's branch. The ECO stage chose them on the extracted
 tree to meet the target, and the release 3.0 sign-off read 3.689 and 1.398
 ns for ``clk`` and 1.420 and 0.493 ns for ``pclk`` at both grades, inside
 the windows. On the 2.0 base the insertion target added no delay cell,
-where release 1.3 had three between the pin and the tree. The ``pclk`` tree is built by the clock tree stage on the structure
+where release 1.3 had three between the pin and the tree. In release 4.0
+the chain is two ``clkbuf_1`` and a ``clkbuf_4`` (``clk_delay_2`` to
+``clk_delay_0``), and sign-off read 3.750 and 1.400 ns for ``clk`` and 1.424
+and 0.493 ns for ``pclk`` at both grades, ``clk`` within 12 ps of the
+centres of its windows. The ``pclk`` tree is built by the clock tree stage on the structure
 of release 1.2 (*pclk tree in the clock tree stage*), again without a
 delay cell. The commit holding registers (``u_apb.hold_*``) come one
 buffer later than the rest, on average by 0.21 ns at ss and 0.06 ns at ff
@@ -571,24 +625,27 @@ inputs and any buffers and inverter pairs to its ``scan_out`` pin. Release
 2.1 has the chains of release 2.0 (routed base of d27a740, ``make
 scan-sim`` passed on all eight). The 3.0 lengths are those of its layout
 (``make scan-sim`` and ``make check-floorplan-2.1``), which holds 8,067
-design flops and 152 spare flops. An SoC test program written for
-release 2.1 must shift each chain for its 3.0 length and take the chain
-order of release 3.0 (``scan_chains.txt`` beside the spare stage's
-database).
+design flops and 152 spare flops, and the 4.0 lengths those of its own
+(``make scan-sim`` and ``make check-floorplan-3.0``), with 150 spare flops.
+An SoC test program written for release 3.0 must shift each chain for its
+4.0 length and take the chain order of release 4.0 (``scan_chains.txt``
+beside the spare stage's database). In release 4.0 the strip of chain 7
+held no flop with a reset, so the stitch ends that chain on
+``u_ctl.act_set[13]``, the nearest such flop of another strip.
 
-===== ======= ============= ============= ============= ==================================
-Chain Clock   Flops, 1.3    Flops, 2.1    Flops, 3.0    Last flop in 3.0
-===== ======= ============= ============= ============= ==================================
-0     pclk    85            88            88            ``u_apb.prdata[31]``
-1     clk     1,115         1,173         1,190         ``u_bpl.read_q``
-2     clk     1,112         1,140         1,171         ``u_pred.issue_active``
-3     clk     1,112         1,122         1,155         ``u_ctl.act_set[6]``
-4     clk     1,112         1,123         1,153         ``u_scan.done[1]``
-5     clk     1,114         1,120         1,148         ``u_apb.pending_set[4]``
-6     clk     1,112         1,118         1,146         ``u_scan.fetch_row[1]``
-7     clk     1,112         1,140         1,168         ``u_scan.rd_ptr[7]``
-All           7,874         8,024         8,219
-===== ======= ============= ============= ============= ==================================
+===== ===== ========== ========== ========== ========== =========================
+Chain Clock Flops, 1.3 Flops, 2.1 Flops, 3.0 Flops, 4.0 Last flop in 4.0
+===== ===== ========== ========== ========== ========== =========================
+0     pclk  85         88         88         88         ``u_apb.prdata[31]``
+1     clk   1,115      1,173      1,190      1,192      ``u_bpl.read_q``
+2     clk   1,112      1,140      1,171      1,166      ``u_pred.issue_active``
+3     clk   1,112      1,122      1,155      1,158      ``u_vlc.ring_read[2]``
+4     clk   1,112      1,123      1,153      1,152      ``u_scan.started``
+5     clk   1,114      1,120      1,148      1,147      ``u_apb.pending_set[12]``
+6     clk   1,112      1,118      1,146      1,146      ``u_scan.rd_ptr[4]``
+7     clk   1,112      1,140      1,168      1,168      ``u_ctl.act_set[13]``
+All         7,874      8,024      8,219      8,217
+===== ===== ========== ========== ========== ========== =========================
 
 Chain 0 gains the three ``pclk`` spare flops. The other chains gain the 147
 ``clk`` spares and move design flops between them. An SoC test program

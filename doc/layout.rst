@@ -34,7 +34,7 @@ Stage               Script                        Work
 =================== ============================= ========================================
 
 ``make route`` builds the stages to ``6_final``, its GDS and a picture.
-``6_final`` is the layout of release 3.0 (``FINAL`` in the Makefile), built
+``6_final`` is the layout of release 4.0 (``FINAL`` in the Makefile), built
 and repaired at 12.0 ns, from which ``make handoff`` writes the views for the
 SoC and on which ``make signoff`` runs the whole sign-off at both grades
 (section *Release 3.0*). Releases 1.2, 1.3 and 2.1 were ECO stages on the
@@ -278,8 +278,9 @@ so each SRAM is clocked only in the cycles with an access.
 
 * Leaf clusters hold at most 30 sinks within 80 um
   (``clock_cluster_size``, ``clock_cluster_diameter``).
-* The slew aim is 0.17 ns at ss. It leaves every register clock pin under
-  about 110 ps at typical, against the limit of 150 ps.
+* The slew aim is 0.15 ns at ss. It leaves every register clock pin under
+  about 111 ps at typical, against the limit of 150 ps. Up to release 3.0
+  it was 0.17 ns (section *Release 4.0 tree*).
 * The channels beside the SRAMs are blocked for cells, so a leaf buffer can
   stand 240 um from the SRAM clock pin that it drives alone. The stage gives
   each such buffer ``buf_8``, which brings that pin to about 100 ps at
@@ -302,10 +303,10 @@ the extraction, then tries every chain of up to three cells (``clkbuf_1``,
 all its loads, the root buffer of the tree and the spare clock gate alike,
 and keeps the chain whose slow and fast means come nearest the aim. Every
 register sees the same shift, so each trial is read at the output of the
-root buffer. The aim (``clock_arrival_aim``, 3.726 and 1.369 ns) is the
+root buffer. The aim (``clock_arrival_aim``, 3.714 and 1.358 ns) is the
 target less the difference between the flow's extraction and sign-off's,
-+0.036 ns at ss and +0.033 ns at ff on the first 12.0 ns layout of the speed
-RTL. On the release 3.0 layout the stage found 3.201 and 1.206 ns, chose
++0.048 ns at ss and +0.044 ns at ff on the first layout of release 4.0
+(+0.036 and +0.033 ns on the first 12.0 ns layout of release 3.0). On the release 3.0 layout the stage found 3.201 and 1.206 ns, chose
 three ``clkbuf_4`` (3.672 and 1.374 ns), and sign-off read 3.689 and 1.398
 ns. Greedy, one cell at a time, it had chosen one ``clkbuf_1``, 0.11 ns over
 the aim at ss.
@@ -439,6 +440,53 @@ and capture with registers of the main tree once a fix uses it. The three
 ``pclk`` spares stand beside the APB unit and take the free-running
 ``pclk`` leaf (``pclk_tree_leaf_free_0_clk``), 10 to 22 um from its
 nearest register, at a cost of three clock pins.
+
+Release 4.0 tree
+----------------
+
+Release 4.0 adds 38 gates in the RTL, one for each VLC ring entry and one for
+each prediction column kind (*Puffin-VLD specification*, "Clock gating"), so
+``clk`` drives 103 gates and 1,563 of the 8,217 flops stay on a free-running
+clock (2,907 in release 3.0). The clock tree stage places the new gates at
+the centres of their flops like the others, and the builder balances their
+branches against the free-running ones. The tables compare the tree of the
+release 3.0 sign-off with that of the 4.0 layout (run record *Power parts of
+release 4.0*), by branch at both grades.
+
+==================================== ========= ========= ==================== ====================
+Tree buffers                         Cells 3.0 Cells 4.0 mW 3.0, 12.0 / 13.33 mW 4.0, 12.0 / 13.33
+==================================== ========= ========= ==================== ====================
+free-running ``clk``, delay cells in 459       417       6.751 / 6.078        4.974 / 4.478
+free-running ``pclk``                5         5         0.034 / 0.034        0.032 / 0.032
+behind the gates of ``clk``          1,236     1,557     1.312 / 1.183        1.723 / 1.554
+of these, the three scan banks       460       475       1.055 / 0.951        1.227 / 1.107
+of these, the 32 ring entry gates    none      179       none                 0.037 / 0.035
+of these, the 6 column gates         none      169       none                 0.167 / 0.150
+of these, the spare tree             156       176       0.002 / 0.002        0.002 / 0.002
+behind the gates of ``pclk``         10        10        0 / 0                0 / 0
+==================================== ========= ========= ==================== ====================
+
+The free-running tree lost 42 buffers and 1.78 mW at 12.0 ns, and the gated
+branches gained 321 buffers and 0.41 mW, so the tree draws 1.37 mW less. The
+new branches are open 2 to 11% of the cycles.
+
+The gated branches set the tree's depth, since each adds a gate between two
+tree levels, and the builder delays the free-running flops to match them. At
+the slew aim of 0.17 ns the first gated layouts came out 0.03 to 0.06 ns
+above the insertion aim at ss, where delay cells cannot help, and signed off
+at 3.833 and 1.437 ns, 15 ps under the upper edge of the ff window. At 0.15
+ns the tree's stages are stronger and it came out at 3.310 and 1.231 ns on
+the extraction; the ECO stage added ``clkbuf_1``, ``clkbuf_1`` and
+``clkbuf_4`` ahead of it (3.704 and 1.367 ns), and sign-off read 3.750 and
+1.400 ns, 12 and 2 ps under the window centres. The slew aim costs 476 cells
+and 0.73 mW at 12.0 ns against the layout at 0.17 ns (*Clock gating and the
+12.0 ns trial of release 4.0*).
+
+Setup is repaired to +0.3 ns at global route and in the ECO as well as at
+placement and on the tree. The first gated layout, repaired to 0 on the
+routed wires, signed off +0.491 ns at 12.0 ns, under the grade's goal of
++0.6 ns, on the bit-pointer loop and the ring's data inputs. With the repair
+it signed off +0.948 ns, and the release layout +0.844 ns.
 
 Spare cells
 -----------
@@ -673,7 +721,10 @@ Setup margin, placement              0.3 ns  the routed wires and the final tree
                                              back in release 3.0)
 Setup margin, tree                   0.3 ns  as at placement; release 2.0 had 0.1
                                              and 0 ns to fit its cell goal
-Setup margin, global route and ECO   0       the wires are routed there
+Setup margin, global route and ECO   0.3 ns  with 0 there the first release 4.0
+                                             layout signed off +0.49 ns, under the
+                                             12.0 ns goal of +0.6 ns; with 0.3 ns
+                                             +0.95 ns for 8 cells fewer
 Hold margin, estimates               0.15 ns fast-corner hold fell by up to 0.04 ns
                                              from global route to extraction
 Hold margin, ECO                     0.10 ns wires are final there; at 0.05 ns
@@ -772,7 +823,9 @@ with its wires kept, where that pin read 0.572 ns at ss.
 Setup is repaired to +0.1 ns (``place_setup_margin``) after placement
 (``flow/repair.tcl``), and to 0 behind the clock tree (``tree_setup_margin``,
 ``flow/cts_repair.tcl``), at global route and in the ECO. Up to release 1.3
-both steps before routing repaired to +0.3 ns. A target costs cells, but
+both steps before routing repaired to +0.3 ns. From release 3.0 they do so
+again, and from release 4.0 global route and the ECO repair to +0.3 ns as
+well (section *Release 4.0 tree*). A target costs cells, but
 holding the SRAM inputs to 0.5 ns costs setup. Without a target the run with
 those inputs held ended at +0.184 ns after the tree (table below), and the
 routed wires and the final tree take part of any slack back. On the 2.0 base
