@@ -1,6 +1,5 @@
 # Puffin-VLD on sky130hd, release 4.0 at 83 MHz: the base of both grades,
-# judged at 12.0 ns. The clock power goal is that of 75 MHz scaled by the
-# clock rate.
+# judged at 12.0 ns.
 include = ["signoff/puffin_vld_83.limits.toml", "signoff/puffin_vld_common.toml"]
 design = "designs/puffin_vld_83.json"
 
