@@ -51,3 +51,8 @@ define netlist_difference
 	    print(('BAD INPUT REFUSED: ' if ok else 'BAD INPUT NOT REFUSED: ') + r['verdict'] + ', ' + r['why'] \
 	          + ', %.0f s' % r['resources']['wall_s']); sys.exit(0 if ok else 1)" $(1)/equiv_report.json
 endef
+
+# REPORT FIELDS
+# Where a step above leaves its report, and the fields that give its verdict,
+# wall time and reason, for scripts that judge several steps at once.
+proof_report_fields = --report equiv_report.json --verdict-field verdict --time-field resources.wall_s --why-field why
