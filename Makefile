@@ -173,7 +173,7 @@ signoff: handoff synth-ihp release-3.0
 	$(MAKE) check-floorplan-3.0 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
 	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store mutant-checks
 	$(MAKE) gate-duty-all gate-duty-bad
-	$(MAKE) equiv-releases equiv-releases-bad
+	$(MAKE) equiv-releases equiv-releases-bad mutant-proofs-bad
 	$(MAKE) cell-reference
 	$(MAKE) cell-table
 
@@ -251,5 +251,5 @@ ci: test-model
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp
-	$(MAKE) xcheck xcheck-83 mutant-checks
+	$(MAKE) xcheck xcheck-83 mutant-checks mutant-proofs-bad
 	$(MAKE) gate-duty-all gate-duty-bad

@@ -14,7 +14,8 @@ from bench_runs import clk_period, missing_files, simulate
 from gate_duty import judge_run, read_binds, read_record
 
 KEYS = {"name", "draw", "file", "from", "to", "runs", "error"}
-CHECKS = ("bench", "gate duty")
+PROOF_KEYS = {"name", "draw", "check", "file", "from", "to"}
+CHECKS = ("bench", "gate duty", "proof")
 
 
 def read_table(path):
@@ -22,17 +23,26 @@ def read_table(path):
         table = json.load(handle)
     names = set()
     for entry in table:
-        if set(entry) - {"check"} != KEYS:
+        keys = set(entry) - {"above"}
+        if entry.get("check") == "proof":
+            if keys != PROOF_KEYS:
+                raise ValueError(f"{path}: proof entry {entry.get('name')} has keys {sorted(entry)}, not "
+                                 f"{sorted(PROOF_KEYS)} and perhaps above")
+        elif keys - {"check"} != KEYS:
             raise ValueError(f"{path}: entry {entry.get('name')} has keys {sorted(entry)}, not {sorted(KEYS)} "
-                             f"and perhaps check")
+                             f"and perhaps check and above")
         entry.setdefault("check", "bench")
+        entry.setdefault("above", [])
         if entry["check"] not in CHECKS:
             raise ValueError(f"{path}: {entry['name']} names the check {entry['check']}, not one of {CHECKS}")
-        if entry["name"] in names or not re.match(r"^[a-z0-9_]+$", entry["name"]):
-            raise ValueError(f"{path}: name {entry['name']} is repeated or not a plain word")
-        if not entry["runs"]:
-            raise ValueError(f"{path}: {entry['name']} names no run")
-        re.compile(entry["error"])
+        if entry["name"] in names or not re.match(r"^[a-z0-9_]+$", entry["name"]) or entry["name"] == "rtl":
+            raise ValueError(f"{path}: name {entry['name']} is repeated, reserved or not a plain word")
+        if not isinstance(entry["above"], list) or not all(isinstance(line, str) for line in entry["above"]):
+            raise ValueError(f"{path}: {entry['name']} gives above as other than a list of lines")
+        if entry["check"] != "proof":
+            if not entry["runs"]:
+                raise ValueError(f"{path}: {entry['name']} names no run")
+            re.compile(entry["error"])
         names.add(entry["name"])
     if not table:
         raise ValueError(f"{path} lists no mutant")
@@ -40,7 +50,11 @@ def read_table(path):
 
 
 def copy_rtl(files, folder, entry):
-    """Copies the RTL into folder, with the mutant's one line changed if there is one."""
+    """Copies the RTL into folder, with the mutant's one line changed if there is one.
+
+    A line that the file holds more than once is told apart by the lines
+    given as above, which must stand right over it.
+    """
     copied = []
     for path in files:
         target = os.path.join(folder, path)
@@ -54,7 +68,9 @@ def copy_rtl(files, folder, entry):
         raise ValueError(f"{entry['file']} is not in the RTL lists")
     with open(target) as handle:
         lines = handle.read().split("\n")
-    places = [number for number, line in enumerate(lines) if line == entry["from"]]
+    above = entry.get("above", [])
+    places = [number for number, line in enumerate(lines)
+              if line == entry["from"] and number >= len(above) and lines[number - len(above):number] == above]
     if len(places) != 1:
         raise ValueError(f"{entry['file']} holds the line to change {len(places)} times, not once")
     lines[places[0]] = entry["to"]
@@ -109,8 +125,11 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
+    # Proof entries are left to make mutant-proofs.
     try:
         table = read_table(args.table)
+        proofs = [entry for entry in table if entry["check"] == "proof"]
+        table = [entry for entry in table if entry["check"] != "proof"]
         periods = [clk_period(path) for path in args.design]
         files = []
         for path in args.lists:
@@ -224,7 +243,9 @@ def main():
         print(f"mutant_checks: FAIL ({'; '.join(failed)}), in {elapsed:.0f} s")
         return 1
     print(f"mutant_checks: PASS, {len(table)} of {len(table)} mutants fail at their named checks at "
-          f"{' and '.join(str(period) for period in periods)} ns, and the RTL passes those runs, in {elapsed:.0f} s")
+          f"{' and '.join(str(period) for period in periods)} ns, and the RTL passes those runs, in {elapsed:.0f} s"
+          + (f", with {len(proofs)} proof {'entry' if len(proofs) == 1 else 'entries'} left to make mutant-proofs"
+             if proofs else ""))
     return 0
 
 
