@@ -261,7 +261,9 @@ unchanged, runs the named runs at the periods of ``design.json`` and
 mutant fails every named run with a line of its named check and the
 unchanged copy passes the same runs. The table is in ``build/mutants/
 mutants.txt``. It fails before any run when a line to change is not found
-exactly once.
+exactly once. Where the file holds the line more than once, the entry gives
+``above``, the lines that stand right over it, and the line must be found
+exactly once under them.
 
 A mutant that only widens a clock gate enable changes no output, so no
 bench check can catch it. Its entry names ``"check": "gate duty"``, and its
@@ -284,13 +286,74 @@ Mutant                      Runs                Named check
 ``pred_column_ready_2``     workload            gate duty, ``u_pred.g_column[2].u_gate`` enable unknown
 ``pred_column_intra_2``     inter               gate duty, ``u_pred.g_column[2].u_gate`` above its record
 ``pred_column_kind_4``      workload            gate duty, ``u_pred.g_column[4].u_gate`` above its record
+``pred_issue_active``       none                proof, EQUIVALENT to the unchanged RTL
 =========================== =================== ==========================================================
 
 The five gate duty entries are not survivors of a draw. Each holds one term
 of a release 4.0 gate enable at 1 for one instance, since a draw that takes
 such a mutant leaves it alive (*Verification plan*, section "Mutants").
 
-Its bad inputs are copies of the table under ``build/mutants_bad``:
+A mutant that is equivalent, or that changes no output in the functional
+mode, is closed by a proof. Its entry names ``"check": "proof"`` and has
+neither runs nor a pattern. ``scripts/mutant_checks.py`` leaves such entries
+out, and ``make mutant-checks`` then calls ``make mutant-proofs``.
+``scripts/mutant_proofs.py`` copies the RTL under ``build/mutant_proofs``
+once unchanged and once for each proof entry, and each copy is proved by
+the steps of the release equivalence (section "Equivalence of releases"):
+
+1. the copy against a netlist synthesized from it for the proof,
+2. for a mutant, the unchanged netlist against the mutant's netlist.
+
+Every step starts from reset with ``scan_en`` and ``test_mode`` held low,
+compares the outputs and every SRAM pin, and runs on 4 threads with a
+budget of 3,600 s. An entry passes only when its two steps and the step of
+the unchanged copy end EQUIVALENT. NOT-EQUIVALENT, no answer, a run out of
+budget and a step that leaves no report each fail it. An entry whose step fails
+does not stop the others. The table is in ``build/mutant_proofs/
+proofs.txt``.
+
+======================================================= ========== ======
+Step                                                    Result     Time
+======================================================= ========== ======
+unchanged RTL against its netlist                       EQUIVALENT 17.1 s
+``pred_issue_active`` RTL against its netlist           EQUIVALENT 16.7 s
+unchanged netlist against ``pred_issue_active`` netlist EQUIVALENT 2.3 s
+======================================================= ========== ======
+
+The netlist step compares 22,481 points (215 outputs, 450 SRAM pins and the
+registers' inputs). ``make mutant-proofs`` took 54 s with both syntheses,
+and ``make mutant-checks`` took 69 s in all on 4 threads.
+
+The proof holds the functional mode only. It says nothing of shift or test
+mode, and it compares each SRAM pin in every cycle, whether or not the
+macro's clock pulses. A mutant that changes an SRAM pin only in cycles in
+which the macro's clock is gated off is therefore refused. Mutant 27 of the
+release 4.0 draw is such a case, and it is not in the table. Its entry was:
+
+.. code-block:: json
+
+   {
+     "name": "fifo_read_select_1",
+     "draw": "release 4.0, mutant 27: rtl/sky130/puffin_mem_fifo.v:55, ...",
+     "check": "proof",
+     "file": "rtl/sky130/puffin_mem_fifo.v",
+     "above": ["        .din0   (wr_data[63:32]),",
+               "        .dout0  (),",
+               "        .clk1   (read_clk),"],
+     "from": "        .csb1   (~rd_en),",
+     "to": "        .csb1   (~1'b1),"
+   }
+
+Both RTL steps were EQUIVALENT (19.2 s for the mutant). The netlist step
+ended NOT-EQUIVALENT in 4.6 s at ``u_scan.u_mem_fifo.u_sram1.csb1`` in the
+first cycle after reset, where the read gate is closed and ``csb1`` is low
+in the mutant and high in the RTL. The macro samples ``csb1`` only at a
+rising edge of ``clk1``, which the checker does not model, so the entry
+would fail ``make mutant-checks`` although by reasoning no read changes.
+Its status is in *Verification plan*, section "Mutants".
+
+The bad inputs of the bench and gate duty entries are copies of the table
+under ``build/mutants_bad``:
 
 =================================================== ==========================================================
 Bad input                                           Result
@@ -310,6 +373,29 @@ does not hold (one space more)                      not once"
 named for the gate duty check                       ended with BENCH FAIL", at both periods
 an entry whose check is ``duty``                    fails before any run, "names the check duty"
 the table with ``GATE_RECORD`` on a missing file    fails before any run, "cannot read the record"
+=================================================== ==========================================================
+
+The proof entries have a bad input of their own. ``make mutant-proofs-bad``
+takes ``pred_slot_writer_0``, which the bench catches, as a proof entry in a
+table of its own under ``build/mutant_proofs_bad``, runs ``make
+mutant-proofs`` on it, and passes only when that fails and the table shows
+the mutant's netlist step NOT-EQUIVALENT with every RTL step EQUIVALENT. CI
+and ``make signoff`` run it. It took 118 s.
+
+=================================================== ==========================================================
+Bad input                                           Result
+=================================================== ==========================================================
+``make mutant-proofs-bad``                          ``make mutant-proofs`` fails, NOT-EQUIVALENT at
+                                                    ``u_pred.u_mem_top.u_sram0.din0[11]`` in frame 2,393
+                                                    (63.7 s), both RTL steps EQUIVALENT, so the target passes
+the target with ``pred_issue_active`` as             ``make mutant-proofs`` passes, so the target fails, "BAD
+``MUTANT_BAD_ENTRY``                                INPUT NOT REFUSED"
+the target with ``EQUIV_WALL_S=3``                  both RTL steps end without an answer and the netlist step
+                                                    leaves no report, so the target fails
+``make mutant-proofs`` with ``EQUIV_WALL_S=3``      fails, both RTL steps without an answer (3.0 s)
+mutant 27's entry without ``above``                 fails before any proof, "holds the line to change 3 times,
+                                                    not once"
+a proof entry that also names ``runs``              fails before any proof, "has keys"
 =================================================== ==========================================================
 
 Gate duty
@@ -684,7 +770,10 @@ Target                  Run by       Checks                                     
 ``compare-ihp-83``      sign-off     the same at 12.0 ns                          failure trials above
 ``prove-top-store``     sign-off     top store read enable on IHP                 its control copy, which must fail every run
 ``mutant-checks``       CI, sign-off survivors of the sign-off draws on RTL       a survivor, a line not in the RTL, a failure
-                                     copies, at both grades                       at another check (section "Mutant checks")
+                                     copies, at both grades, and the proof        at another check (section "Mutant checks")
+                                     entries through ``mutant-proofs``
+``mutant-proofs-bad``   CI, sign-off a bench-caught mutant taken as a proof       an entry that proves, a 3 s budget
+                                     entry must be refused NOT-EQUIVALENT
 ``gate-duty-all``       CI, sign-off enable duty of every gate on the workload    ``gate-duty-bad`` below (section "Gate
                                      and inter runs at both grades, against the   duty")
                                      record

@@ -226,21 +226,32 @@ catches it. The draw's mutant 5 (``out_count[5]`` stuck at 0 in
 The sign-off draw of the release 4.0 RTL at 02b7cc9 caught 29 of 30 and 19
 of 20 at both grades, with mutant 10 hanging the headers run as before. Its
 two survivors lie in no gate enable. Both also pass the four-state check on
-the RTL and the gate duty check, and they stay open:
+the RTL and the gate duty check:
 
-- Mutant 27, the read chip select of ``u_scan.u_mem_fifo.u_sram1`` held
-  active (``rd_en`` stuck at 1 in ``~rd_en``). The macro's read clock comes
-  from ``u_read_gate`` on the same ``rd_en``, so in the functional mode the
-  macro sees no clock edge without a read and nothing changes, not even the
-  number of reads. With ``scan_en`` high the gate is open, and the macro
-  then reads at every shift clock, which changes shift power and the data
-  that the next capture sees. The bench holds ``scan_en`` low, and no check
-  of ours captures with the SRAMs.
 - Mutant 96 (control), ``issuing`` stuck at 1 in ``issuing & ~last_chunk``,
-  the next value of ``u_pred.issue_active``. With four lanes ``D_LAST`` is
-  0, so whenever ``issuing`` is low the chunk is 0, no V pass is issued and
-  ``last_chunk`` is 1. The term is redundant and the mutant is equivalent.
-  This rests on reasoning, and no proof was run.
+  the next value of ``u_pred.issue_active``, is closed by proof. With four
+  lanes ``D_LAST`` is 0, so whenever ``issuing`` is low the chunk is 0, no V
+  pass is issued and ``last_chunk`` is 1. The term is redundant and the
+  mutant is equivalent. ``make mutant-checks`` proves it as the proof entry
+  ``pred_issue_active``, which ends EQUIVALENT against the unchanged RTL in
+  every step (*Four-state, scan and IHP checks*, section "Mutant checks").
+  The proof holds ``scan_en`` and ``test_mode`` low. The redundancy lies in
+  the logic ahead of one flop, so it holds in shift mode as well, but that
+  rests on reasoning.
+- Mutant 27, the read chip select of ``u_scan.u_mem_fifo.u_sram1`` held
+  active (``rd_en`` stuck at 1 in ``~rd_en``), stays open. The macro's read
+  clock comes from ``u_read_gate`` on the same ``rd_en``, so in the
+  functional mode the macro sees no clock edge without a read and nothing
+  changes, not even the number of reads. The proof entry could not show
+  this. It ended NOT-EQUIVALENT at ``u_sram1.csb1`` in the first cycle
+  after reset, because the proof compares every SRAM pin in every cycle and
+  does not model that the macro samples ``csb1`` only at an edge of
+  ``clk1``. The functional mode therefore rests on the reasoning above. With
+  ``scan_en`` high the gate is open, and the macro then reads at every shift
+  clock, which changes shift power and the data that the next capture sees.
+  That effect is outside every proof of ours, and no check covers it,
+  because the bench holds ``scan_en`` low and no check of ours captures with
+  the SRAMs.
 
 Release 1.3
 -----------

@@ -271,7 +271,8 @@ Other targets:
 | `make release-2.1` | the final DEF of release 2.1, built by its own Makefile from a copy of its commit |
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
 | `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns |
-| `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades, and widened enables of the release 4.0 gates failing the gate duty check |
+| `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades, widened enables of the release 4.0 gates failing the gate duty check, and the proof entries proved equivalent to the unchanged RTL in the functional mode by `make mutant-proofs` |
+| `make mutant-proofs-bad` | a mutant that the bench catches, taken as a proof entry, which `make mutant-proofs` must refuse as not equivalent |
 | `make cycle-table` | the cycle table of the timing case, recorded from the RTL, and the timing run against it |
 | `make spare-report` | the spare rules and density on the release layout |
 | `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 3.0 |
