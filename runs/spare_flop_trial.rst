@@ -12,7 +12,8 @@ moves its CLK pin in metal onto the nearest leaf of the free-running
 judged it as a real fix would be judged.
 
 The figures below come from ``make trial-checks`` on the release 3.0
-layout (``build/puffin_vld`` at 1c9e221, whose ``6_final.def`` equals that
+layout, and the section "Release 4.0 base" gives the same run on the
+release 4.0 layout (``build/puffin_vld`` at 1c9e221, whose ``6_final.def`` equals that
 of the release sign-off). The edit was later made again with the
 free-running leaf rule of release 4.0 (section "Free-running leaf rule").
 The script was first developed on the release 2.1 layout, whose figures
@@ -219,6 +220,53 @@ flop check), ``trial-bad-spare-flop`` 51 s with the shift simulation of the
 The DEF and netlist are unchanged, so the layout sign-off, clock power,
 equivalence and scan shift were not run again, and their figures above
 stand for the new rule.
+
+Release 4.0 base
+----------------
+
+``make trial-checks TRIAL_JOBS=4 PNR_THREADS=4`` ran end to end on the
+release 4.0 layout (``build/puffin_vld`` at 4865e09, whose ``6_final.def``
+equals that of the release sign-off at 67da664) in 59.2 minutes. Its 103
+clock gates leave 212 free-running ``clk`` leaves against 1,090 behind gates.
+
+============================ ==================================================
+Item                         Release 4.0 base
+============================ ==================================================
+flop taken                   ``spare_33_flop_1`` (cluster 33), 39.5 um from the
+                             ``u_ctl`` centroid
+leaf                         ``clknet_leaf_106_clk`` (``clkbuf_leaf_106_clk``,
+                             7 registers), 9.1 um from the CLK pin
+nearest gated leaf           ``clknet_leaf_8_u_win__0001_``, behind
+                             ``u_win.u_window_gate.u_cell``, 31.1 um
+own flop check               PASS, clock trace ``clk``, 93,703 cells compared
+frozen                       PASS, 5 of 5, 235 s, 2 nets routed again
+drc                          PASS, 3 of 3, 0 markers, 2,122 s
+lvs                          PASS, 12 of 12, 1,162 s
+clocks                       PASS, 16 of 16, 574 s: port registers within
+                             184 ps of the mean, clock slew 111.1 ps at tt
+electrical                   PASS, 19 of 19, 302 s
+slack                        PASS, 45 of 45, 304 s: setup +1.955 ns at ss
+                             (13.33 ns), hold +0.093 ns at ff
+equivalence, ``rtl/``        EQUIVALENT
+scan shift (``scan-sim``)    PASS, 8 chains, 8,217 flops
+============================ ==================================================
+
+=============== ============ ============= ======== ============ ========
+clk ns          Clock, base  Clock, trial  Clock    Sequential   Total
+                mW           mW            change   change       change
+=============== ============ ============= ======== ============ ========
+13.33           6.2481       6.2494        +1.30 uW +2.84 uW     +4.17 uW
+12.00           6.9331       6.9345        +1.45 uW +3.15 uW     +4.63 uW
+=============== ============ ============= ======== ============ ========
+
+The base figures equal those of the release sign-off at each grade. Every
+bad input was refused on this base as on release 3.0: the edit pointed at
+its recorded gated leaf (``metal: clknet_leaf_8_u_win__0001_ is behind the
+clock gate u_win.u_window_gate.u_cell, not on the free-running clk tree``),
+the flop check on the base, on a gated leaf (behind ``u_ctl.u_act_gate``),
+on the ``pclk`` leaf and with the spare gate opened, the equivalence with
+one swapped gate (NOT-EQUIVALENT), and the power table on a run without a
+power check.
 
 Not checked
 -----------
