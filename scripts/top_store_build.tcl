@@ -6,7 +6,10 @@ set case $::env(PROOF_CASE)
 # words are left to each side, since the mutant may change them.
 proc side {name mutant} {
     global case
-    yosys read_slang -f $case/pred.f --top puffin_pred
+    # Arrays are read as registers. The column registers are written on six
+    # gated clocks, which a memory cannot map to flops, and an unmapped
+    # memory would keep a state of its own on each side.
+    yosys read_slang -f $case/pred.f --top puffin_pred --no-implicit-memories
     yosys hierarchy -top puffin_pred
     yosys proc
     yosys flatten
