@@ -1,34 +1,34 @@
 name,figure,value
 puffin_vld,bench_block_gap_cycles,1
 puffin_vld,bench_cycles_per_mb,49.3
-puffin_vld,cell_area_um2,526550
+puffin_vld,cell_area_um2,538429
 puffin_vld,core_area_um2,5.4485e+06
 puffin_vld,die_area_um2,5.55416e+06
-puffin_vld,excepted_endpoints,1262
+puffin_vld,excepted_endpoints,1266
 puffin_vld,exceptions,12
-puffin_vld,hold_slack_ns,0.103926
+puffin_vld,hold_slack_ns,0.093042
 puffin_vld,max_delays_ns,73.33
 puffin_vld,period_ns,13.33
-puffin_vld,power_mw,61.2541
-puffin_vld,setup_slack_ns,1.76045
-puffin_vld,synth_cells,36882
-puffin_vld,timed_endpoints,41642
-puffin_vld,wire_length_um,3.39508e+06
+puffin_vld,power_mw,57.3824
+puffin_vld,setup_slack_ns,1.95551
+puffin_vld,synth_cells,35515
+puffin_vld,timed_endpoints,44068
+puffin_vld,wire_length_um,3.37159e+06
 puffin_vld_83,bench_block_gap_cycles,1
 puffin_vld_83,bench_cycles_per_mb,49.3
-puffin_vld_83,cell_area_um2,526550
+puffin_vld_83,cell_area_um2,538429
 puffin_vld_83,core_area_um2,5.4485e+06
 puffin_vld_83,die_area_um2,5.55416e+06
-puffin_vld_83,excepted_endpoints,1262
+puffin_vld_83,excepted_endpoints,1266
 puffin_vld_83,exceptions,12
-puffin_vld_83,hold_slack_ns,0.103926
+puffin_vld_83,hold_slack_ns,0.093042
 puffin_vld_83,max_delays_ns,72
 puffin_vld_83,period_ns,12
-puffin_vld_83,power_mw,63.9878
-puffin_vld_83,setup_slack_ns,0.957589
-puffin_vld_83,synth_cells,36882
-puffin_vld_83,timed_endpoints,41642
-puffin_vld_83,wire_length_um,3.39508e+06
+puffin_vld_83,power_mw,59.6856
+puffin_vld_83,setup_slack_ns,0.843461
+puffin_vld_83,synth_cells,35515
+puffin_vld_83,timed_endpoints,44068
+puffin_vld_83,wire_length_um,3.37159e+06
 puffin_vld_clear_eco,bench_block_gap_cycles,1
 puffin_vld_clear_eco,bench_cycles_per_mb,49.3
 puffin_vld_clear_eco,cell_area_um2,514845
