@@ -224,7 +224,8 @@ catches it. The draw's mutant 5 (``out_count[5]`` stuck at 0 in
 ``u_vlc.g_ring[7].open``) failed the stalls run.
 
 The sign-off draw of the release 4.0 RTL at 02b7cc9 caught 29 of 30 and 19
-of 20 at both grades, with mutant 10 hanging the headers run as before. Its
+of 20 at both grades, with mutant 10 hanging the headers run as before, and
+the release sign-off from a clean checkout of 67da664 drew the same. Its
 two survivors lie in no gate enable. Both also pass the four-state check on
 the RTL and the gate duty check:
 
