@@ -57,7 +57,21 @@ speed RTL, whole sign-off   fd681b2  95da777  routed 36,882 0.973  0     0.114 1
 release 3.0 sign-off, PASS  fd681b2  1c9e221  routed 36,882 0.958  0     0.104 1        0    2,618,950 (48.1%)
 release 3.0, 75 MHz, PASS   fd681b2  1c9e221  routed 36,882 1.760  0     0.104 1        0    2,618,950 (48.1%)
 release 3.0, PASS           fd681b2  7eaa9fc  routed 36,882 0.958  0     0.104 1        0    2,618,950 (48.1%)
+gated RTL, 3.0 flow         03ce6c4  02b7cc9  routed 35,515 0.491  0     0.095 n/r      --   n/r
+repair 0.3 ns, routed wires 03ce6c4  bb4c166  routed 35,515 0.948  0     0.094 n/r      --   n/r
+tree slew aim 0.15 ns       03ce6c4  4865e09  routed 35,515 0.844  0     0.093 n/r      --   n/r
+release 4.0 sign-off, PASS  03ce6c4  67da664  routed 35,515 0.843  0     0.093 2        0    2,630,828 (48.3%)
+release 4.0, 75 MHz, PASS   03ce6c4  67da664  routed 35,515 1.956  0     0.093 2        0    2,630,828 (48.3%)
+release 4.0, PASS           03ce6c4  8811f63  routed 35,515 0.843  0     0.093 2        0    2,630,828 (48.3%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
+
+The last six rows are release 4.0 (``gating_4_0.rst``, ``power_parts_4_0.rst``,
+``release_4_0.rst``). The first three are partial sign-off runs (slack,
+power and clocks) of the gated RTL: with the flow of release 3.0, with setup
+repaired to 0.3 ns at global route and in the ECO, and with the tree's slew
+aim at 0.15 ns, whose layout is the release's. The release rows are ``make
+signoff`` from a clean checkout of 67da664 at 12.0 ns and at 13.33 ns, and
+the release runs at 8811f63.
 
 The rows from "12.0 ns trial, first" on are release 3.0, the new base of
 both grades (``speed_trial.rst``, ``cell_table.rst``, ``release_3_0.rst``).
@@ -181,8 +195,13 @@ Records
 * ``verification_3_0.rst``: the verification of release 3.0 (what each
   mutant survivor changed at the ports, the timing case and its cycle table,
   the mutant checks and the sign-off draw of the final commit).
+* ``gating_4_0.rst``, ``power_parts_4_0.rst``, ``release_4_0.rst``: the
+  release 4.0 base (the candidate survey, the gates and the layout trials at
+  12.0 ns, the power by part, tree branch, unit and gate at both grades
+  against release 3.0, and the release runs); its cell table and spare flop
+  trial are sections of ``cell_table.rst`` and ``spare_flop_trial.rst``.
 * ``signoff.csv``: the sign-off figures that the record check compares,
-  written by the release 3.0 sign-off (``puffin_vld_83`` and, on the same
-  name as release 2.0, ``puffin_vld``), and by the release 2.1, 1.3 and 1.2
-  sign-offs (``puffin_vld_clear_eco``, ``puffin_vld_flag_eco``,
+  written by the release 4.0 sign-off (``puffin_vld_83`` and
+  ``puffin_vld``, the names of releases 3.0 and 2.0 before it) and by the
+  release 2.1, 1.3 and 1.2 sign-offs (``puffin_vld_clear_eco``, ``puffin_vld_flag_eco``,
   ``puffin_vld_pclk_eco``), whose configurations are in their commits.
