@@ -14,69 +14,77 @@ The IHP configuration is kept as a reference and is synthesized only.
 Targets
 -------
 
-The sky130 block is signed off at release 3.0, a new base layout that
-serves two grades: the same routed layout signs off at 12.0 ns (83 MHz,
+The sky130 block is signed off at release 4.0, a new base layout that
+serves two grades within the power of the 75 MHz part of release 2.1: the
+same routed layout signs off at 12.0 ns (83 MHz,
 `signoff/puffin_vld_83.toml` on the grade's limits) and at 13.33 ns (75 MHz,
 `signoff/puffin_vld.toml` on the original limits), and it is a drop-in for
-release 2.1 (plan section *Release 3.0*). The release 3.0 sign-off, `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 1c9e221, built
-the layout, the views, the release 2.1 DEF for the frozen checks and the IHP
-reference, and gave SIGNOFF PASS on both configurations (30 checks passed,
-14 of 14 goals each), with the IHP reference and the project's own checks
-passing, in 109.2 minutes. The figures below are from that run unless the
-last column names another; where a figure depends on the period, both
-grades are given (12.0 ns first).
+release 3.0 (plan section *Release 4.0*). The release 4.0 sign-off, `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 67da664,
+built the layout, the views, the release 3.0 DEF for the frozen checks and
+the IHP reference, and gave SIGNOFF PASS on both configurations (30 checks
+passed, 15 of 15 goals at 12.0 ns and 14 of 14 at 13.33 ns) and passed the
+IHP reference, in 109.2 minutes. The project's own checks then stopped at
+the top store proof, whose set-up the column registers on six gated clocks
+had broken (mended at 76c60ba); every own check, that proof included,
+passed on the same build at the release commit 8811f63. The figures below are from that run unless the last
+column names another; where a figure depends on the period, both grades are
+given (12.0 ns first).
 
 | Target | Specification | Measured, 12.0 ns / 13.33 ns | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at ss_100C_1v60 (func) | 12.0 ns / 13.33 ns | +0.958 / +1.760 ns slack | release 3.0 sign-off |
-| APB clock, setup at ss (func) | 20 ns | met at both grades, no path of any clock has negative slack | release 3.0 sign-off |
-| Scan shift, setup at ss | 40 ns | +11.055 / +11.055 ns slack | release 3.0 sign-off |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.104 / +0.104 ns slack | release 3.0 sign-off |
-| APB port hold at ff | at least +0.05 ns | +0.131 ns (inputs, `pwdata[5]`), +0.251 ns (outputs) at both grades | release 3.0 sign-off, `timing/func/ff_n40C_1v95` |
-| Recovery and removal, both modes | not negative | removal +0.161 ns at ff; recovery +2.243 / +3.573 ns at ss | release 3.0 sign-off |
-| Port budgets, 83 MHz (stream, command, result, coefficient, APB) | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met, port registers within 163 ps of the mean clock arrival | release 3.0 sign-off, 12.0 ns |
-| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 163 ps of the mean clock arrival | release 3.0 sign-off, 13.33 ns |
-| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.689 ns at ss, 2.066 at tt, 1.398 at ff | release 3.0 sign-off (goals of both configurations) |
-| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.420 ns at ss, 0.757 at tt, 0.493 at ff | release 3.0 sign-off |
-| Power on the workload at ss, 4 mW a macro | at most 70.0 mW at both grades | 63.99 mW / 61.25 mW | release 3.0 sign-off |
-| Clock power at ss | at most 8.9 mW at 12.0 ns, 8.0 mW at 13.33 ns | 8.23 mW / 7.41 mW | release 3.0 sign-off |
-| Placed standard cells | at most 54,000 with the spares | 48,817 | release 3.0 sign-off |
-| Drop-in for release 2.1 | ports, pin shapes, pin order, outline; macro places and orientations | frozen check against the 2.1 DEF (built by `make release-2.1` from 0027dd0): 0 changes in each item at both grades; 9 macros as in release 2.1 | release 3.0 sign-off; `make check-floorplan-2.1` |
+| Core clock, setup at ss_100C_1v60 (func) | 12.0 ns / 13.33 ns; at least +0.6 ns at 12.0 ns (release 4.0) | +0.843 / +1.956 ns slack | release 4.0 sign-off |
+| APB clock, setup at ss (func) | 20 ns | met at both grades, no path of any clock has negative slack | release 4.0 sign-off |
+| Scan shift, setup at ss | 40 ns | +11.206 / +11.206 ns slack | release 4.0 sign-off |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.093 / +0.093 ns slack | release 4.0 sign-off |
+| APB port hold at ff | at least +0.05 ns | +0.125 ns (inputs, `pwdata[9]`), +0.237 ns (outputs) at both grades | release 4.0 sign-off, `timing/func/ff_n40C_1v95` |
+| Recovery and removal, both modes | not negative | removal +0.127 ns at ff; recovery +2.428 / +3.758 ns at ss | release 4.0 sign-off |
+| Port budgets, 83 MHz (stream, command, result, coefficient, APB) | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met, port registers within 185 ps of the mean clock arrival | release 4.0 sign-off, 12.0 ns |
+| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 185 ps of the mean clock arrival | release 4.0 sign-off, 13.33 ns |
+| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0), aiming at the centres | 3.750 ns at ss, 2.082 at tt, 1.400 at ff | release 4.0 sign-off (goals of both configurations) |
+| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.424 ns at ss, 0.757 at tt, 0.493 at ff | release 4.0 sign-off |
+| Power on the workload at ss, 4 mW a macro | at most 61.7 mW at 12.0 ns and 59.5 mW at 13.33 ns (release 4.0; the specification's ceiling is 70.0 mW) | 59.69 mW / 57.38 mW | release 4.0 sign-off |
+| Clock power at ss | at most 7.72 mW at 12.0 ns and 7.0 mW at 13.33 ns (release 4.0) | 6.93 mW / 6.25 mW | release 4.0 sign-off |
+| Placed standard cells | at most 54,000 with the spares | 48,276 | release 4.0 sign-off |
+| Drop-in for release 3.0 | ports, pin shapes, pin order, outline; macro places and orientations | frozen check against the 3.0 DEF (built by `make release-3.0` from 7eaa9fc, sha256 as released): 0 changes in each item at both grades; 9 macros as in release 3.0 | release 4.0 sign-off; `make check-floorplan-3.0` |
+| Function and cycles of release 3.0 | the same outputs and every cycle of every transfer | the locked bench and its timing case pass unchanged at both grades; the RTL is proved equal to that of release 3.0 at every output and SRAM pin (EQUIVALENT), and a gate enable without its first-symbol clear is refused | release 4.0 sign-off; `make equiv-releases`, `make equiv-releases-bad` |
 | ID register | `0x50560102` | `0x50560102` on RTL, the routed netlist and the IHP netlist (revision cells with bit 1 on HI) | bench run `apb`; `make check-port-record` |
-| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns at both grades | SRAM inputs +0.796 / +2.126 ns (FIFO data input), gate enables +1.200 / +2.530 ns | `make sram-report`, `make sram-report-75` in the release 3.0 sign-off |
-| SRAM input slew, ss / tt / ff | at most 0.5 ns (the project's limit) | 0.292 / 0.174 / 0.125 ns | `make sram-report` in the release 3.0 sign-off |
-| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 3.0 sign-off |
-| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.36% (5.8 mV) at 12.0 ns, 0.35% at 13.33 ns | release 3.0 sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at both grades | release 3.0 sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear | 1 in the workload run; 3 at most over all bench runs | release 3.0 sign-off, bench |
-| Standard cells | about 38,000 (ceiling 76,000) | 36,882 from synthesis, 48,817 placed | release 3.0 sign-off |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 3.0 sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 3.0 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 100%, 100% at both grades (30 of 30 with 1 set aside, 20 of 20 with 1 proved); the release 3.0 sign-off caught 29 of 30 and 18 of 20 | verification records (`--only design,bench,coverage,mutants --record`) at 88d6a4f |
-| Survivors of earlier draws | a test that fails on each, or a proof | the three of the release 3.0 draw and the release 1.0 slot-word compare (for each of four words) each fail a named bench check at both grades, 7 of 7 | `make mutant-checks` (`runs/verification_3_0.rst`) |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,219 flops (8,067 design and 152 spare flops), longest 1,190 | `make scan-sim` in the release 3.0 sign-off |
-| Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at 12.0 and 13.33 ns | `make xcheck`, `make xcheck-routed` in the release 3.0 sign-off; `make xcheck-83`, `make xcheck-routed-83` on the 3.0 build (`runs/own_checks.rst`) |
-| Spares | 122 clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster | 122 complete clusters (107 standard, 14 large, 1 on pclk), 1,933 cells; the worst logic cell 184.2 um from a complete cluster; no spare in use | `make spare-report` in the release 3.0 sign-off |
-| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest `clk` leaf; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at both grades | `spare_33_flop_0` onto the leaf net `clknet_leaf_47_clk`, 4.6 um away: frozen with base layers 5 of 5, DRC, LVS, clocks, electrical and slack pass; equivalent to the RTL; scan shift passes; clock power +1.35 uW at 13.33 ns and +1.50 uW at 12.0 ns (+4.2 and +4.7 uW with the flop's own); the equivalence refuses its bad input (one swapped gate at the `pready` register) NOT-EQUIVALENT in 190 s | `make trial-checks` on the 3.0 base, passing end to end in 57 minutes (`runs/spare_flop_trial.rst`) |
-| Cells by unit and cause | tabled against the 2.0 base at the 1.3 margins | 48,817 placed cells against 48,637 of the reference (+180): synthesis +214, setup repair -306, hold repair +171, clock tree +119, spares 0, other -18 | `make cell-reference`, `make cell-table` in the release 3.0 sign-off (`runs/cell_table.rst`) |
-| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 3.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` in the release 3.0 sign-off |
-| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical, on the sky130 and IHP syntheses of the 3.0 RTL, at 13.33 and 12.0 ns | `make compare-ihp` in the release 3.0 sign-off; `make compare-ihp-83` on the 3.0 build |
+| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns at both grades | SRAM inputs +0.714 / +2.044 ns (FIFO data input), gate enables +1.130 / +2.460 ns; the new ring and column gates at least +4.410 / +5.740 ns | `make sram-report`, `make sram-report-75` in the release 4.0 sign-off |
+| SRAM input slew, ss / tt / ff | at most 0.5 ns (the project's limit) | 0.292 / 0.174 / 0.126 ns | `make sram-report` in the release 4.0 sign-off |
+| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 4.0 sign-off |
+| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.34% (5.5 mV) at 12.0 ns, 0.33% (5.4 mV) at 13.33 ns | release 4.0 sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at both grades | release 4.0 sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear | 1 in the workload run; 3 at most over all bench runs | release 4.0 sign-off, bench |
+| Standard cells | about 38,000 (ceiling 76,000) | 35,515 from synthesis, 48,276 placed | release 4.0 sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 4.0 sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 4.0 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at both grades | release 4.0 sign-off |
+| Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the release draw left 27 and 96 at both grades: 96 (`issuing` stuck at 1 in `issue_active`) is proved equivalent with `scan_en` and `test_mode` at 0; 27 (`rd_en` stuck at 1 in the FIFO read select) is open, refused by that proof at an SRAM chip select while the read clock is gated off, and failed by no bench check; the standing entries (3.0 survivors, the 1.0 slot-word compare, five gate enable mutants) fail their named checks, 12 of 12 at both grades | `make mutant-checks` |
+| Gate duty | no gate above its recorded duty on the workload and inter runs (release 4.0) | every gate of the 103 (and 4 SRAM ports) within 0.0005 of its record at both grades; a ring entry gate open whenever the head is full is refused (0.9349 against 0.0285) | `make gate-duty-all`, `make gate-duty-bad` in the release 4.0 sign-off |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,217 flops (8,067 design and 150 spare flops), longest 1,192 | `make scan-sim` in the release 4.0 sign-off |
+| Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at 12.0 and 13.33 ns | `make xcheck`, `xcheck-routed`, `xcheck-83`, `xcheck-routed-83` in the release 4.0 sign-off |
+| Spares | 122 clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster; every spare flop within 200 um of a free-running leaf (release 4.0) | 122 complete clusters (108 standard, 13 large, 1 on pclk), 1,918 cells; the worst logic cell 186.9 um from a complete cluster; 74 of the 150 clk spare flops farther than 200 um from a free-running leaf, worst 1,218 um (open, `signoff/pending`) | `make spare-report` in the release 4.0 sign-off |
+| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest free-running `clk` leaf, checked on the clock trace, a gated leaf refused; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at both grades | `spare_33_flop_1` onto the free-running leaf `clknet_leaf_106_clk`, 9.1 um away, the nearest gated leaf (31.1 um) refused: frozen with base layers 5 of 5, DRC, LVS, clocks, electrical and slack pass; equivalent to the RTL; scan shift passes; clock power +1.30 uW at 13.33 ns and +1.45 uW at 12.0 ns; every bad input refused; 59.2 minutes | `make trial-checks` on the 4.0 base (`runs/spare_flop_trial.rst`) |
+| Cells by unit and cause | tabled against release 3.0 | 48,276 placed cells against 48,817 (-541); buffers and inverters 12,706 against 11,903 (+803: setup repair +431, clock tree +258) | `make cell-table` in the release 4.0 sign-off (`runs/cell_table.rst`) |
+| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 4.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` in the release 4.0 sign-off |
+| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical, on the sky130 and IHP syntheses of the 4.0 RTL, at 13.33 and 12.0 ns | `make compare-ihp`, `make compare-ihp-83` in the release 4.0 sign-off |
 
 The SRAMs have typical Liberty only, so every figure that rests on their
 timing or power is an estimate with a 10% derate, setup checks included
-(section *SRAM pins and the typical view* of the layout note). The speed
-work is recorded in `runs/speed_trial.rst`, the cell table in
-`runs/cell_table.rst`, the spare flop trial in `runs/spare_flop_trial.rst`
-and the release runs in `runs/release_3_0.rst`. The layout note gives the
-12.0 ns layout, and the integration notes what the SoC sees at both
-grades. Every run is in the table of `runs/README.rst`.
+(section *SRAM pins and the typical view* of the layout note). The gating
+and the layout trials are recorded in `runs/gating_4_0.rst`, the power in
+`runs/power_parts_4_0.rst`, the cell table in `runs/cell_table.rst`, the
+spare flop trial in `runs/spare_flop_trial.rst` and the release runs in
+`runs/release_4_0.rst`. The layout note gives the release 4.0 tree, and the
+integration notes what the SoC sees at both grades. Every run is in the
+table of `runs/README.rst`.
 
 Releases
 --------
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
+| 4.0 | 8811f63 | 03ce6c4 | new base in the power of the 75 MHz part at both grades: clock gates on the 32 VLC ring entries and the 6 prediction column kinds, enables from registered state, repair to 0.3 ns on the routed wires, the tree's slew aim at 0.15 ns for centred `clk` means | 59.69 mW at 12.0 ns, 57.38 mW at 13.33 ns | 48,276 | 3.750 / 1.400 ns | 1.424 / 0.493 ns |
 | 3.0 | 7eaa9fc | fd681b2 | new base for the 83 MHz grade (12.0 ns) that also signs off at 75 MHz: release 2.1 rolled in, speed changes in five units, repair margins of 1.3, `clk` target met on the extracted tree; verification completed at 88d6a4f (bench, own checks, trial bad input; layout unchanged) | 63.99 mW at 12.0 ns, 61.25 mW at 13.33 ns | 48,817 | 3.689 / 1.398 ns | 1.420 / 0.493 ns |
 | 2.1 | 0027dd0 | 4eb85d9 with `eco/clear_rtl.patch` | read-and-clear of STATUS counter 0 and ID 0x50560102, by a metal-only ECO on the 2.0 layout (5 spare gates) | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.487 ns |
 | 2.0 | ae25f15 | 4eb85d9 | new base: release 1.3 rolled in, 122 spare clusters, revision byte of eight tie cells, `pclk` tree built by the flow, chains ending on flops with a reset | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.486 ns |
@@ -84,6 +92,20 @@ Releases
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns | 1.436 / 0.505 ns |
+
+Release 4.0 is a new base and a drop-in for release 3.0: the same function
+and ID, ports, pin shapes and order, outline, macro places and
+orientations, power grid, clock arrival windows, scan protocol, spare plan
+and every cycle of every transfer, with 38 clock gates more and every
+standard cell placed and routed again. `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of 67da664 gave SIGNOFF PASS on both configurations,
+and `signoff run ... --release` on that build at 8811f63, the commit of its
+sign-off records, gave SIGNOFF PASS with 31 checks passed on each, the
+record check among them (17 of 17), in 42.1 minutes at 12.0 ns and 44.8
+minutes at 13.33 ns (`runs/release_4_0.rst`). To rebuild
+release 4.0, check out its commit in a clean clone and run `make signoff`.
+`make release-3.0` on main builds the release 3.0 DEF from its commit for
+the frozen checks of release 4.0 and checks its sha256.
 
 Release 3.0 is a new base and a drop-in for release 2.1: the same function
 and ID, ports, pin shapes and order, outline, macro places and
@@ -119,19 +141,33 @@ are in `runs/release_2_1.rst`, `runs/release_2_0.rst`, `runs/flag_eco.rst`,
 Status
 ------
 
-The RTL of release 3.0 is frozen at commit fd681b2, which holds the roll-in
-of release 2.1 (cee9cf3) and the speed changes of the inverse scan, the
-prediction unit and the window, VLC and bitplane units, each with its reason
-in the 12.0 ns trial's reports (`runs/speed_trial.rst`). No cycle count
-changed. That of release 2.0 was frozen at 4eb85d9 (2.1 changed it through
-a patch), of releases 1.1 to 1.3 at ed0f75f and of release 1.0 at d7ec242.
-Later RTL changes need a reason from a report, a review or a failing test.
-The outline is a die of 3320.28 x 1672.80 um (5.554 mm2) around a core of
-3300.04 x 1651.04 um (5.448 mm2), 46.5% utilized at the floorplan by the
-scan netlist, its taps and the macros.
+The RTL of release 4.0 is frozen at commit 03ce6c4, which holds the clock
+gates of the VLC output ring and the prediction column and row registers.
+Its reason is the power record of release 3.0 (`runs/power_parts_3_0.rst`)
+and the candidate survey (`runs/gating_4_0.rst`). No cycle count and no
+function changed: the locked bench passes unchanged and the RTL is proved
+equal to that of release 3.0. That of release 3.0 was frozen at fd681b2, of
+release 2.0 at 4eb85d9 (2.1 changed it through a patch), of releases 1.1 to
+1.3 at ed0f75f and of release 1.0 at d7ec242. Later RTL changes need a
+reason from a report, a review or a failing test. The outline is a die of
+3320.28 x 1672.80 um (5.554 mm2) around a core of 3300.04 x 1651.04 um
+(5.448 mm2), 46.5% utilized at the floorplan by the scan netlist, its taps
+and the macros.
 
 Closed:
 
+- Release 4.0: the candidate survey on the 3.0 RTL; clock gates on the 32
+  ring entries and the 6 column kinds with enables from registered state;
+  the gate duty record of every gate at both grades with its check and bad
+  input (Z3); the release equivalence against release 3.0 with its bad
+  input; repair to +0.3 ns on the routed wires for the grade's +0.6 ns (Z1);
+  the tree's slew aim for clock means at the window centres; SIGNOFF PASS
+  at both grades on one layout with every goal, frozen against the release
+  3.0 DEF built by make, the macros held to 3.0; the spare report's
+  free-running leaf table and the spare flop trial on a free-running leaf
+  with a gated leaf refused (Z2, with the reach open below); survivor 96 of
+  the draw proved equivalent; power parts, tree by branch and cell tables
+  against 3.0.
 - Release 3.0: release 2.1 rolled into `rtl/`, `model/`, `tests/` and `tb/`
   (the bench equals the testbench lock); constraints by mode and grade; a
   12.0 ns trial through the tree and its repair, read unit by unit, at the
@@ -182,15 +218,52 @@ Closed:
 
 Open:
 
+- A spare flop is not within 200 um of a free-running `clk` leaf
+  everywhere: 74 of the 150 `clk` spare flops stand farther (worst 1,218
+  um), as 67 of 152 did on release 3.0, where 53 had no `clk` leaf of any
+  kind within 200 um. The clusters of the 2.0 plan, which release 4.0
+  keeps, stand by the SRAMs and the scan banks too, far from any
+  free-running register, and free-running taps to the 68 clusters beyond
+  the reach would take some 24 mm of clock wire, about 1 mW at 12.0 ns.
+  The spare report tables the leaf of every spare flop and ends OPEN on
+  this row of `signoff/pending`.
+- Survivor 27 of the release draw (`rd_en` stuck at 1 in the FIFO read
+  select) has neither a failing check nor a proof. The proof refuses it at
+  an SRAM chip select in cycles where the read clock is gated off, and in
+  the shift mode it makes the FIFO read on every shift clock, which no
+  check covers. Survivor 96 is proved in the functional mode only.
+- The gate duty check holds the workload and inter runs to an absolute
+  tolerance of 0.0005, so a gate near zero duty may rise by up to 3 cycles
+  unseen, a fall only prints a note, and enable terms that matter only in
+  stalls, bitplane or test runs are not covered. Five of its mutant entries
+  are standing checks, not survivors of a draw.
+- The release equivalence against 3.0 covers outputs and SRAM pins from
+  reset in the functional mode; registers that no output reads, the shift
+  mode and the gates as cells are outside it.
+- Centring the `clk` means took the tree's slew aim from 0.17 to 0.15 ns,
+  476 cells and 0.73 mW at 12.0 ns; at 0.17 ns the gated tree came out
+  above the insertion aim, where delay cells cannot help.
+- One spare cluster is standard where release 3.0 had it large, by the 2.0
+  rule on the new placement, so the layout holds 150 spare flops, not 152.
+- The strip of scan chain 7 held no flop with a reset, and the chain ends on
+  `u_ctl.act_set[13]`, taken from another strip 515 um away.
+- The clean-checkout `make signoff` of release 4.0 stopped at the top
+  store proof, whose set-up the gated column registers had broken. The own
+  checks ran again in full on that build at 8811f63, with the proof mended,
+  and not in a second clean checkout (`runs/release_4_0.rst`).
+- The prediction unit's slot arrays and corner registers (about 370 flops)
+  were not surveyed gate by gate, and the scan output data, the control
+  queues and the DC registers stay on the free-running clock with their
+  reasons (`runs/gating_4_0.rst`).
 - The plan's one-hot length select over 0 to 32 for the bit-pointer loop
   was not built: it needs a wider port from the decoder, and the window's
   own byte and bit select gave the loop enough margin (+0.80 ns after the
   tree in the joint trial). A register in front of the FIFO SRAM inputs was
   not built either, since it would add a cycle to a one-word block.
 - The `clk` insertion target is met in the ECO stage by up to three delay
-  cells chosen on the flow's extraction, which read 17 ps (ss) and 24 ps
-  (ff) under sign-off on the release layout. The means land 27 ps above the
-  lower edge of the ss window, since the cells come in steps of tens of ps.
+  cells chosen on the flow's extraction, whose distance to sign-off moved
+  between 17 and 62 ps (ss) from one layout to the next. The release means
+  sit 12 and 2 ps under the window centres.
 - At 12.0 ns five `clk` periods equal three `pclk` periods, so a bench run at
   that grade meets `pclk` at few `clk` phases. The runs at 13.33 ns, where
   the phase drifts, cover the crossing.
@@ -212,7 +285,7 @@ Open:
   the plan asks, since with them in place the builder's `clk` tree came out
   0.5 to 1.8 ns later than the target allows.
 - The release 1.3 change does not fit on the spares of the 2.0 plan, which
-  release 3.0 keeps (the layout note states the largest change each unit
+  releases 3.0 and 4.0 keep (the layout note states the largest change each unit
   takes on the 2.0 base).
 - The VLC, DC, tile and scan tables are generated stand-ins of the real
   VC-1 tables, which were not at hand. The hardware reads them through its
@@ -229,17 +302,22 @@ Open:
   `runs/`).
 - The `pclk` registers are clocked apart on purpose: the commit holding
   registers come one stage after the others.
-- The rtl check leaves some compare points to random cycles (273 of 24,862 in the release 3.0 sign-off, the FIFO SRAM addresses
-  among them).
-- The RTL of release 1.0 and that of releases 1.1 and 1.2 are proved equal
-  (`make equiv-releases`) only through netlists made for the proof.
+- The rtl check leaves some compare points to random cycles (272 of 24,862
+  in the release 4.0 sign-off, the FIFO SRAM addresses among them).
+- Releases are proved equal (1.0 to 1.1 and 1.2 earlier, 3.0 to 4.0 now,
+  `make equiv-releases`) only through netlists made for the proof.
 - Repeated code: `scripts/cell_table.tcl` repeats the cell dump of
   `flow/cell_breakdown.tcl`; `scripts/gen_vlc_rtl.py` repeats the prefix
   cover of `scripts/gen_tile_rtl.py`; `trial/check_flop.py` has the shape of
   the run loop of `scripts/check_xprop.py`; `tools/releases_tools.mk`
   repeats job lines of `tools/tools.mk`; the delay cells that
   `flow/pclk_tree.tcl` and `flow/spares.tcl` put ahead of a tree repeat the
-  insertion target of `flow/clock_target.tcl`. The generated VLC tables
+  insertion target of `flow/clock_target.tcl`. From release 4.0, the binds
+  of `scripts/gate_candidates.sv` have the shape of those of
+  `scripts/gate_duty.sv`, the run loop of `scripts/mutant_checks.py` that of
+  `scripts/compare_ihp.py`, the `spare-open-trials` loop of
+  `scripts/spares.mk` that of `spare-leaf-trials`, and the row blocks of
+  `g_column` in `rtl/puffin_pred.v` one another. The generated VLC tables
   repeat one another's shape by construction.
 - The locked limits were not found to misstate the requirements.
 
@@ -255,8 +333,9 @@ It runs the model tests, synthesis and the layout through placement at
 both grades and for both kits with coverage and mutants at 12.0 ns, the
 equivalence check of the placed netlist, the early sign-off of both sky130
 configurations and of the IHP reference, the four-state check at both
-grades and the mutant checks. It took 12.1 minutes
-on 15 cores in a fresh clone of 5602f04.
+grades, the mutant checks with their proof entry and its bad input, and the
+gate duty check with its bad input. It took 14.3 minutes on 15 cores in a
+fresh clone of a0ed2fb, beside a release sign-off run.
 
 Other targets:
 
@@ -274,7 +353,9 @@ Other targets:
 | `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades, widened enables of the release 4.0 gates failing the gate duty check, and the proof entries proved equivalent to the unchanged RTL in the functional mode by `make mutant-proofs` |
 | `make mutant-proofs-bad` | a mutant that the bench catches, taken as a proof entry, which `make mutant-proofs` must refuse as not equivalent |
 | `make cycle-table` | the cycle table of the timing case, recorded from the RTL, and the timing run against it |
-| `make spare-report` | the spare rules and density on the release layout |
+| `make spare-report` | the spare rules and density on the release layout, and the nearest free-running leaf of every spare flop, a rule with a row in `signoff/pending` ending it OPEN |
+| `make spare-leaf-trials`, `make spare-open-trials` | the leaf rule's bad inputs on the release 3.0 dump, and the open rule's three outcomes on the release dump |
+| `make gate-candidates` | the write duty of the largest free-running register groups and of the enables a gate would take for them |
 | `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 3.0 |
 | `make check-floorplan-2.1` | the floorplan checks on the release layout, with the macro places and orientations of release 2.1 |
 | `make trial-checks` | the spare flop trial on the release layout and its checks (frozen with base layers, DRC, LVS, clocks, electrical, slack, equivalence, scan shift, clock power at both grades), outside the release sign-off |
@@ -291,7 +372,7 @@ Other targets:
 | `make gate-flops` | the flops behind each gate |
 | `make exception-report` | the endpoints under each timing exception, by group and mode |
 
-Hand-off views of release 3.0, from `6_final`, in `build/puffin_vld/handoff/`:
+Hand-off views of release 4.0, from `6_final`, in `build/puffin_vld/handoff/`:
 
 | File | Target |
 | --- | --- |
