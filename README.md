@@ -315,7 +315,8 @@ Open:
   insertion target of `flow/clock_target.tcl`. From release 4.0, the binds
   of `scripts/gate_candidates.sv` have the shape of those of
   `scripts/gate_duty.sv`, the run loop of `scripts/mutant_checks.py` that of
-  `scripts/compare_ihp.py`, the `spare-open-trials` loop of
+  `scripts/compare_ihp.py`, the table and verdict lines of
+  `scripts/mutant_proofs.py` those of `scripts/mutant_checks.py`, the `spare-open-trials` loop of
   `scripts/spares.mk` that of `spare-leaf-trials`, and the row blocks of
   `g_column` in `rtl/puffin_pred.v` one another. The generated VLC tables
   repeat one another's shape by construction.
