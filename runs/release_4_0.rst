@@ -142,3 +142,9 @@ What failed or went unchecked
   FIFO SRAM addresses among them.
 * Power is the workload at ss only, without glitches, and rests on the
   typical SRAM views and the 4 mW a macro of the limits.
+* The new enables' own slack is +4.410 ns (ring) and +5.045 ns (columns) at
+  12.0 ns, and none of their start registers (``out_count``, ``ring_write``,
+  ``fin_sel``, ``dc_ok``, ``need_v``, ``v_done``, the job count, ``f_intra``,
+  ``f_kind``) starts one of the 40 worst paths of the release 3.0 tree at
+  12.0 ns. Whether any other path through them had under 1.5 ns in release
+  3.0 was not read path by path.
