@@ -335,8 +335,9 @@ both grades and for both kits with coverage and mutants at 12.0 ns, the
 equivalence check of the placed netlist, the early sign-off of both sky130
 configurations and of the IHP reference, the four-state check at both
 grades, the mutant checks with their proof entry and its bad input, and the
-gate duty check with its bad input. It took 14.3 minutes on 15 cores in a
-fresh clone of a0ed2fb, beside a release sign-off run.
+gate duty check with its bad input. It took 12.2 minutes on 15 cores in a
+fresh clone of 8a30a80 (14.3 minutes at a0ed2fb, beside a release sign-off
+run).
 
 Other targets:
 
