@@ -15,7 +15,7 @@ SKY_SRAMS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 IHP_SRAMS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
 
 SDC        := constraints/puffin_vld.sdc
-SDC_FILES  := $(SDC) $(foreach mode,func shift,$(foreach grade,75 83,constraints/$(mode)_$(grade).sdc))
+SDC_FILES  := $(SDC) $(foreach mode,func shift,$(foreach grade,75 83 90,constraints/$(mode)_$(grade).sdc))
 SKY_LISTS  := rtl/common.f rtl/sky130/kit.f
 IHP_LISTS  := rtl/common.f rtl/ihp/kit.f
 

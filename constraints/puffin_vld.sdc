@@ -1,19 +1,21 @@
 # Modes: flow (layout, scan_en and test_mode free), func and shift. Grades:
-# 83 (12.0 ns) and 75 (13.33 ns). The files of each mode and grade set
-# sdc_mode and sdc_grade before they read this one. The layout is built at
-# the 83 MHz grade.
+# 90 (11.11 ns), 83 (12.0 ns) and 75 (13.33 ns). The files of each mode and
+# grade set sdc_mode and sdc_grade before they read this one. The layout is
+# built at the 90 MHz grade.
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
 if {![info exists sdc_grade]} {
-    set sdc_grade 83
+    set sdc_grade 90
 }
 
-# The 83 MHz budgets are those of 75 MHz times 12.0 / 13.33, rounded up to
-# 10 ps, so the stream DMA and sequencer keep their share of the period.
+# The 83 and 90 MHz budgets are those of 75 MHz times 12.0 / 13.33 and
+# 11.11 / 13.33, rounded up to 10 ps, so the stream DMA and sequencer keep
+# their share of the period.
 set grades {
     75 {clk 13.33 stream 6.0  command 6.7  result 5.3  coefficients 6.7}
     83 {clk 12.0  stream 5.41 command 6.04 result 4.78 coefficients 6.04}
+    90 {clk 11.11 stream 5.01 command 5.59 result 4.42 coefficients 5.59}
 }
 set grade [dict get $grades $sdc_grade]
 

@@ -62,7 +62,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
-foreach sdc [list constraints/func_83.sdc constraints/shift_83.sdc constraints/func_75.sdc constraints/shift_75.sdc $::env(SDC)] {
+foreach sdc [list constraints/func_90.sdc constraints/shift_90.sdc constraints/func_83.sdc constraints/shift_83.sdc constraints/func_75.sdc constraints/shift_75.sdc $::env(SDC)] {
     read_sdc $sdc
 }
 result "constraints match" $unmatched

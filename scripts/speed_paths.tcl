@@ -33,7 +33,7 @@ foreach path $paths {
     if {$inst eq "NULL" || $inst eq ""} {
         continue
     }
-    set master [get_property [get_cells [get_full_name $inst]] ref_name]
+    set master [get_property $inst ref_name]
     if {[string match *dlclkp* $master]} {
         lappend gate_lines [format "%8.3f %s" $slack $name]
     }

@@ -1,0 +1,3 @@
+set sdc_mode func
+set sdc_grade 90
+source constraints/puffin_vld.sdc
