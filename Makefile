@@ -164,13 +164,29 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-# Both grades judge the same layout.
-signoff: handoff synth-ihp release-3.0
-	signoff run signoff/puffin_vld_83.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/puffin_vld_83
-	signoff run signoff/puffin_vld.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/puffin_vld
-	$(MAKE) signoff-ihp
+# The three grades judge the same layout. A whole run takes some 13 GB, so
+# two run side by side, and the third beside the lighter own checks. Each
+# run's output goes to its log, and its verdict lines are shown after.
+SIGNOFF_THREADS ?= 7
+
+define signoff_grade
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
+endef
+
+signoff: handoff synth-ihp release-4.0
+	mkdir -p build/signoff
+	$(call signoff_grade,puffin_vld_90) & first=$$!; \
+	$(call signoff_grade,puffin_vld_83); second=$$?; \
+	wait $$first; first=$$?; \
+	grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/puffin_vld_90.log build/signoff/puffin_vld_83.log; \
+	test $$first = 0 -a $$second = 0
+	$(call signoff_grade,puffin_vld) & first=$$!; \
+	$(MAKE) signoff-ihp check-floorplan-4.0 check-views check-port-record; second=$$?; \
+	wait $$first; first=$$?; \
+	grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/puffin_vld.log; \
+	test $$first = 0 -a $$second = 0
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) check-floorplan-3.0 check-views check-port-record sram-report sram-report-75 scan-sim spare-report
+	$(MAKE) sram-report sram-report-75 scan-sim spare-report
 	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store mutant-checks
 	$(MAKE) gate-duty-all gate-duty-bad
 	$(MAKE) equiv-releases equiv-releases-bad mutant-proofs-bad

@@ -1,19 +1,19 @@
 # EQUIVALENCE OF RELEASES
-# The RTL of release 3.0 against the present RTL, as a chain of three proofs:
+# The RTL of release 4.0 against the present RTL, as a chain of three proofs:
 # the 3.0 RTL against a netlist of it, the present RTL against a netlist of
 # it, and the first netlist against the second. The netlists are made for
 # the proof and are not those of the layout.
 include tools/releases_tools.mk
 
 RELEASES     ?= build/equiv_releases
-RELEASE_BASE ?= 7eaa9fc
+RELEASE_BASE ?= 8811f63
 
 .PHONY: equiv-releases equiv-releases-bad release-base release-bad-input
 
 # BASE RTL
 # Taken from git at every run, SRAM wrappers included. The checker compares
 # the macro clock pins as plain inputs, so a base whose wrappers gate the
-# ports otherwise fails there at once. The 3.0 wrappers are the present ones.
+# ports otherwise fails there at once. The 4.0 wrappers are the present ones.
 # $(1): work folder
 define release_base
 	rm -rf $(1)/base && mkdir -p $(1)/base
@@ -122,3 +122,37 @@ check-floorplan-3.0: $(SKY)/$(FINAL).odb release-3.0
 	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_30)/6_final.def \
 	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_3_0.log)
 	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_3_0.log
+
+# RELEASE 4.0 LAYOUT
+# The start of the frozen checks of release 5.0: the final DEF of release 4.0,
+# built by its own Makefile from a copy of its commit. The copy keeps its
+# stage databases, which the cell table reads as its reference.
+RELEASE_40_COMMIT := 8811f63
+RELEASE_40_SHA256 := 4e0f3449938d90a202ff7871d152bb8f8d9ab3fb53aabe14b3f6c5161c87e334
+RELEASE_40        := build/release_4_0
+RELEASE_40_BUILD  := $(RELEASE_40)/source/build/puffin_vld
+
+.PHONY: release-4.0 check-floorplan-4.0
+release-4.0: $(RELEASE_40)/6_final.def
+
+$(RELEASE_40_BUILD)/6_final.odb:
+	rm -rf $(RELEASE_40)/source && mkdir -p $(RELEASE_40)/source
+	git archive $(RELEASE_40_COMMIT) | tar -x -C $(RELEASE_40)/source
+	env -u MAKEFLAGS make -C $(RELEASE_40)/source PNR_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    build/puffin_vld/6_final.odb > $(RELEASE_40)/build.log 2>&1 \
+	    || { tail -30 $(RELEASE_40)/build.log; exit 1; }
+
+$(RELEASE_40)/6_final.def: $(RELEASE_40_BUILD)/6_final.odb
+	@sum=$$(sha256sum < $(RELEASE_40_BUILD)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_40_SHA256)" ]; then \
+	    echo "release 4.0: $(RELEASE_40_BUILD)/6_final.def has sha256 $$sum, the release has $(RELEASE_40_SHA256)"; \
+	    exit 1; \
+	fi; \
+	echo "release 4.0: sha256 $$sum as released"
+	cp $(RELEASE_40_BUILD)/6_final.def $@
+
+# The floorplan checks on the final layout, with the macros of release 4.0.
+check-floorplan-4.0: $(SKY)/$(FINAL).odb release-4.0
+	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_40)/6_final.def \
+	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_4_0.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_4_0.log

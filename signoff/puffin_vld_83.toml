@@ -1,5 +1,5 @@
-# Puffin-VLD on sky130hd, release 4.0 at 83 MHz: the base of both grades,
-# judged at 12.0 ns.
+# Puffin-VLD on sky130hd, release 5.0 at 83 MHz: the base of three grades,
+# judged at 12.0 ns, a drop-in for release 4.0.
 include = ["signoff/puffin_vld_83.limits.toml", "signoff/puffin_vld_common.toml"]
 design = "designs/puffin_vld_83.json"
 
@@ -25,14 +25,14 @@ sdc = ["constraints/func_83.sdc"]
 name = "shift"
 sdc = ["constraints/shift_83.sdc"]
 
-# The final DEF of release 3.0, which make release-3.0 builds from its commit.
+# The final DEF of release 4.0, which make release-4.0 builds from its commit.
 [frozen]
-start = "build/release_3_0/6_final.def"
+start = "build/release_4_0/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 4.0 is a new base layout and a drop-in for release 3.0: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 3.0, while every cell may change. make check-floorplan-3.0 holds the macro places and orientations to release 3.0."
+reason = "Release 5.0 is a new base layout and a drop-in for release 4.0: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 4.0, while every cell may change. make check-floorplan-4.0 holds the macro places and orientations to release 4.0."
 
-# GOALS OF BOTH GRADES
-# The SoC's tree is the same in both bins, so the clk and pclk arrivals stay
+# GOALS OF EVERY GRADE
+# The SoC's tree is the same in every bin, so the clk and pclk arrivals stay
 # in the windows around the release 1.0 means (clk 3.762 ns at ss and 1.402
 # ns at ff, pclk 1.436 and 0.505 ns). The cell goal is the release 2.0 base
 # with the release 1.3 repair margins and its spares (49,109) plus 10% for
