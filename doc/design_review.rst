@@ -468,3 +468,56 @@ so such a mutant survives every bench run                    above the record by
                                                              so five standing entries hold one term of a new enable
                                                              high each.
 ================================================== ========= ============================================================ ==============================================
+
+Release 4.0, as landed, and release 5.0: a 90 MHz grade
+--------------------------------------------------------
+
+Release 4.0 was read as it landed (A1 to A3), and the plan for release 5.0 (a
+new base that signs off at 11.11, 12.0 and 13.33 ns on one layout, a drop-in
+for release 4.0) was reviewed against the requirements and the locked limits
+of all three grades (D1 to D5). The port budget scaling, the period losses,
+SRAM read timing, SRAM clock power against the IR limit, the power goals at
+12.0 and 13.33 ns and the checks that do not depend on the period were worked
+through and held. A first plan for a derivative in a smaller outline was
+withdrawn, because the specification's starting utilization of 46% and a die
+of 4.3 mm2 cannot both hold, so the outline stays that of releases 1.0 to 4.0.
+The runs are in the run records *Worklist and 11.11 ns trial of release 5.0*,
+*Spare sites of release 5.0*, *SRAM port proof* and *Release 5.0*.
+
+================================================== ========= ============================================================ ==============================================
+Failing case                                       Severity  Fix, or reason for none                                      Test or run
+================================================== ========= ============================================================ ==============================================
+A1. Survivor 27 of the 4.0 draw (``rd_en`` stuck  moderate  @@A1
+at 1 in the FIFO read select) had neither a
+failing check nor a proof, because the release
+proof compares SRAM pins in cycles where the
+port's clock is gated off
+A2. 74 of 150 clk spare flops of 4.0 stood over    moderate  @@A2
+200 um from a free-running clk leaf, because the
+2.0 cluster sites were kept
+A3. The clean-checkout make signoff of 4.0         minor     make signoff runs every own check after the sign-off runs    the record of the release 5.0 make signoff
+stopped at the top store proof, and the own                  of the same clean checkout, and the release is only taken    (*Release 5.0*)
+checks then passed on the same build after a fix             from a run in which all of them passed.
+D1. At 11.11 ns the plan's estimate (63.05 mW)     serious   The 90 MHz goals take the 83 MHz envelope at the same        the goals of signoff/puffin_vld_90.toml and
+broke a 63.0 mW goal and left 0.11 mW of clock               energy a cycle: at most 63.8 mW and 8.34 mW of clock power.  the power parts record of release 5.0
+power, so spare flops clocked from the start                 Speed cells and spare flops clocked from the start are
+would break it                                               priced in the power parts record, and a tree saving counts
+                                                             only once measured (the slew aim of 0.17 ns saved nothing
+                                                             and moved the clk mean at ff out of its window).
+D2. Slack was projected against zero, not the      moderate  The worklist holds every endpoint of the 4.0 sign-off at     make worklist (runs/worklist_5_0.txt); the
++0.56 ns to keep, so every unit fell short                   12.0 ns to its line (353 endpoints, the FIFO data inputs     11.11 ns trials A and B
+and three units had no named change                          0.61 ns short), with a named change per unit. The trial of
+                                                             the 4.0 RTL built at 11.11 ns then kept +0.801 ns at
+                                                             sign-off with every unit at +0.80 ns or more, so no RTL
+                                                             change was made and the freeze stays at 03ce6c4.
+D3. A proof that compares SRAM inputs only in      moderate  @@D3
+open cycles cannot see a mutant that opens a
+port's clock where the unchanged RTL keeps it
+closed
+D4. 5% of 11.11 ns is 0.556 ns, so +0.55 ns was    minor     The setup goal at 11.11 ns is +0.56 ns.                      the setup goal of signoff/puffin_vld_90.toml
+under 5%
+D5. The plan gave the outline as 46.5%             minor     The outline is the die of releases 1.0 to 4.0, held by       the frozen outline item against the release
+utilization against the specification's 46%, so              coordinates: the frozen table of every configuration keeps   4.0 DEF in all three configurations
+an outline derived again would move the die                  the outline of the 4.0 DEF that make release-4.0 builds
+                                                             (sha256 as released).
+================================================== ========= ============================================================ ==============================================

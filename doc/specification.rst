@@ -3,9 +3,9 @@ Puffin-VLD specification
 
 Puffin-VLD decodes the coefficient and bitplane layers of VC-1 for the video
 decoder of the SoC. The design shipped on IHP SG13G2, and we port it to sky130hd
-as a second source. It closes at 75 MHz (13.33 ns) at ss, 1.60 V, 100 C, and
-from release 3.0 the same layout also at 83 MHz (12.0 ns), with
-about 38,000 standard cells and nine SRAM macros. One RTL serves both kits, and
+as a second source. It closes at 75 MHz (13.33 ns) at ss, 1.60 V, 100 C,
+from release 3.0 the same layout also at 83 MHz (12.0 ns), and from release
+5.0 at 90 MHz (11.11 ns), with about 38,000 standard cells and nine SRAM macros. One RTL serves both kits, and
 only the memory and clock-gate wrappers differ. The build selects them.
 
 The behaviour at the ports is specified in *Puffin-VLD interface*. This note gives
@@ -123,14 +123,17 @@ Clocks, resets and test
 ================ ========= ================ ============ =========================
 Clock            Source    func             shift        Relation
 ================ ========= ================ ============ =========================
-clk              north     12.0 ns (83 MHz  40 ns        core
-                           grade) or 13.33
-                           ns (75 MHz)
+clk              north     11.11 ns (90 MHz 40 ns        core
+                           grade), 12.0 ns
+                           (83 MHz) or
+                           13.33 ns (75
+                           MHz)
 pclk             north     20 ns            40 ns        asynchronous to clk
 ================ ========= ================ ============ =========================
 
-From release 3.0 one layout serves both grades, and the SoC's faster bin
-runs it at 12.0 ns.
+One layout serves every grade. From release 3.0 the SoC's faster bin runs it
+at 12.0 ns, and from release 5.0 its fastest bin at 11.11 ns. Each grade has
+its own power goal, given with the release targets in the README.
 
 - Crossings between the clocks are bounded by ``set_max_delay
   -ignore_clock_latency`` of one destination period with ``set_false_path
@@ -221,7 +224,7 @@ Modes
 ====== ========= ========== =====================================
 Mode   scan_en   test_mode  Clocks
 ====== ========= ========== =====================================
-func   0         0          clk 12.0 or 13.33 ns, pclk 20 ns
+func   0         0          clk 11.11, 12.0 or 13.33 ns, pclk 20 ns
 shift  1         1          clk and pclk 40 ns
 ====== ========= ========== =====================================
 
@@ -230,22 +233,23 @@ Budgets
 
 Port delays count from the mean clock arrival at the registers. The inside
 figure is what is left of the period after the outside delay and the setup
-uncertainty. At 83 MHz the stream DMA and the sequencer keep their share of
-the period, so each core budget is the 75 MHz figure times 12.0 / 13.33,
-rounded up to 10 ps. APB keeps its own clock and budget.
+uncertainty. At 83 and 90 MHz the stream DMA and the sequencer keep their
+share of the period, so each core budget is the 75 MHz figure times 12.0 /
+13.33 or 11.11 / 13.33, rounded up to 10 ps. APB keeps its own clock and
+budget.
 
-===================================== ================== ==================
-Path                                  75 MHz: outside,   83 MHz: outside,
-                                      inside             inside
-===================================== ================== ==================
-stream input to register              6.0, 6.9 ns        5.41, 6.19 ns
-command input to register             6.7, 6.2 ns        6.04, 5.56 ns
-register to result output             5.3, 7.6 ns        4.78, 6.82 ns
-register to coefficient output        6.7, 6.2 ns        6.04, 5.56 ns
-APB input or output                   9.0, 10.4 ns       9.0, 10.4 ns
-top-predictor read to capture         falling edge,      falling edge,
-                                      about 5.5 ns       about 4.8 ns
-===================================== ================== ==================
+===================================== ================== ================== ==================
+Path                                  75 MHz: outside,   83 MHz: outside,   90 MHz: outside,
+                                      inside             inside             inside
+===================================== ================== ================== ==================
+stream input to register              6.0, 6.9 ns        5.41, 6.19 ns      5.01, 5.70 ns
+command input to register             6.7, 6.2 ns        6.04, 5.56 ns      5.59, 5.12 ns
+register to result output             5.3, 7.6 ns        4.78, 6.82 ns      4.42, 6.29 ns
+register to coefficient output        6.7, 6.2 ns        6.04, 5.56 ns      5.59, 5.12 ns
+APB input or output                   9.0, 10.4 ns       9.0, 10.4 ns       9.0, 10.4 ns
+top-predictor read to capture         falling edge,      falling edge,      falling edge,
+                                      about 5.5 ns       about 4.8 ns       about 4.4 ns
+===================================== ================== ================== ==================
 
 Every output is driven from a register, and no ready depends on a valid in the
 same cycle, so the inside figures hold a single register stage.
