@@ -15,7 +15,8 @@ from gate_duty import judge_run, read_binds, read_record
 
 KEYS = {"name", "draw", "file", "from", "to", "runs", "error"}
 PROOF_KEYS = {"name", "draw", "check", "file", "from", "to"}
-CHECKS = ("bench", "gate duty", "proof")
+PROOF_CHECKS = ("proof", "port proof")
+CHECKS = ("bench", "gate duty") + PROOF_CHECKS
 
 
 def read_table(path):
@@ -24,7 +25,7 @@ def read_table(path):
     names = set()
     for entry in table:
         keys = set(entry) - {"above"}
-        if entry.get("check") == "proof":
+        if entry.get("check") in PROOF_CHECKS:
             if keys != PROOF_KEYS:
                 raise ValueError(f"{path}: proof entry {entry.get('name')} has keys {sorted(entry)}, not "
                                  f"{sorted(PROOF_KEYS)} and perhaps above")
@@ -39,7 +40,7 @@ def read_table(path):
             raise ValueError(f"{path}: name {entry['name']} is repeated, reserved or not a plain word")
         if not isinstance(entry["above"], list) or not all(isinstance(line, str) for line in entry["above"]):
             raise ValueError(f"{path}: {entry['name']} gives above as other than a list of lines")
-        if entry["check"] != "proof":
+        if entry["check"] not in PROOF_CHECKS:
             if not entry["runs"]:
                 raise ValueError(f"{path}: {entry['name']} names no run")
             re.compile(entry["error"])
@@ -128,8 +129,8 @@ def main():
     # Proof entries are left to make mutant-proofs.
     try:
         table = read_table(args.table)
-        proofs = [entry for entry in table if entry["check"] == "proof"]
-        table = [entry for entry in table if entry["check"] != "proof"]
+        proofs = [entry for entry in table if entry["check"] in PROOF_CHECKS]
+        table = [entry for entry in table if entry["check"] not in PROOF_CHECKS]
         periods = [clk_period(path) for path in args.design]
         files = []
         for path in args.lists:

@@ -8,10 +8,17 @@ import shutil
 import sys
 import time
 
-from mutant_checks import copy_rtl, read_table
+from mutant_checks import PROOF_CHECKS, copy_rtl, read_table
 
 UNCHANGED = "rtl"
-STEPS = (("rtl_net", "RTL against its netlist"), ("nets", "unchanged netlist against this one"))
+RTL_STEP = ("rtl_net", "RTL against its netlist")
+
+# The netlist step of each kind of entry: its folder, which make mutant-proofs
+# reads from the entry's compare file, and its label.
+NETLIST_STEPS = {
+    "proof": ("nets", "unchanged netlist against this one"),
+    "port proof": ("ports", "the same, SRAM ports by their clocks"),
+}
 
 
 def read_lists(paths):
@@ -30,7 +37,7 @@ def copies(args):
     except (OSError, ValueError) as error:
         print(f"mutant_proofs: FAIL: {error}")
         return 1
-    entries = [entry for entry in table if entry["check"] == "proof"]
+    entries = [entry for entry in table if entry["check"] in PROOF_CHECKS]
     if not entries:
         print(f"mutant_proofs: FAIL: {args.table} holds no proof entry")
         return 1
@@ -50,6 +57,8 @@ def copies(args):
         with open(os.path.join(folder, "rtl.f"), "w") as handle:
             handle.write("\n".join(copied) + "\n")
         if entry:
+            with open(os.path.join(folder, "compare"), "w") as handle:
+                handle.write(NETLIST_STEPS[entry["check"]][0] + "\n")
             print(f"{name}: {entry['file']}: {entry['from'].strip()}  ->  {entry['to'].strip()}")
 
     with open(os.path.join(args.out, "entries.txt"), "w") as handle:
@@ -85,6 +94,14 @@ def table(args):
             names = [line.strip() for line in handle if line.strip()]
         with open(os.path.join(args.out, "started")) as handle:
             started = float(handle.read())
+        netlist_steps = {}
+        for name in names:
+            with open(os.path.join(args.out, name, "compare")) as handle:
+                folder = handle.read().strip()
+            steps = [step for step in NETLIST_STEPS.values() if step[0] == folder]
+            if not steps:
+                raise ValueError(f"{name} names the netlist step {folder}, which no kind of entry has")
+            netlist_steps[name] = steps[0]
     except (OSError, ValueError) as error:
         print(f"mutant_proofs: FAIL: the copies are not there: {error}")
         return 1
@@ -93,11 +110,11 @@ def table(args):
         return 1
 
     # The unchanged side has no netlist step of its own.
-    steps = [(UNCHANGED, *STEPS[0])] + [(name, *step) for name in names for step in STEPS]
+    steps = [(UNCHANGED, *RTL_STEP)] + [(name, *step) for name in names for step in (RTL_STEP, netlist_steps[name])]
     rows = []
     failed = []
     for name, folder, label in steps:
-        required = "NOT-EQUIVALENT" if (name, folder) == (args.refused, "nets") else "EQUIVALENT"
+        required = "NOT-EQUIVALENT" if name == args.refused and folder != RTL_STEP[0] else "EQUIVALENT"
         result, seconds, reason = verdict(os.path.join(args.out, name, folder), args)
         ok = result == required
         if not ok:
@@ -125,7 +142,8 @@ def table(args):
 
 
 def bad_table(args):
-    """Writes a table that holds one entry of the mutant table, taken as a proof entry."""
+    """Writes a table that holds one entry of the mutant table, taken as a proof entry of the kind
+    it names, or as a plain proof entry where it names a check of the bench or the gate duty."""
     try:
         entries = [entry for entry in read_table(args.table) if entry["name"] == args.name]
     except (OSError, ValueError) as error:
@@ -135,7 +153,7 @@ def bad_table(args):
         print(f"mutant_proofs: FAIL: {args.table} has no entry {args.name}")
         return 1
     entry = {key: entries[0][key] for key in ("name", "draw", "file", "above", "from", "to")}
-    entry["check"] = "proof"
+    entry["check"] = entries[0]["check"] if entries[0]["check"] in PROOF_CHECKS else "proof"
     os.makedirs(os.path.dirname(args.write) or ".", exist_ok=True)
     with open(args.write, "w") as handle:
         json.dump([entry], handle, indent=2)

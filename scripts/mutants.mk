@@ -24,12 +24,13 @@ mutant-checks: $(CHECK_SRAM_COPIES)
 # netlists made for the proof, and the unchanged netlist against the
 # mutant's, by the steps of the release equivalence. Every step must end
 # EQUIVALENT. An entry whose step fails does not stop the others, so the
-# table shows every entry. SRAM pins are compared in every cycle, whether or
-# not the macro's clock pulses, so a mutant that changes a pin only while its
-# macro is gated off is refused all the same.
+# table shows every entry. A proof entry compares every SRAM pin in every
+# cycle, whether or not the macro's clock pulses. A port proof entry
+# compares each SRAM port's clock enable in every cycle and the port's
+# inputs only in cycles where that enable is high.
 MUTANT_PROOFS ?= build/mutant_proofs
 
-.PHONY: mutant-proofs mutant-proof-side mutant-proof-nets mutant-proofs-bad
+.PHONY: mutant-proofs mutant-proof-side mutant-proof-nets mutant-proof-ports mutant-proofs-bad
 
 mutant-proofs:
 	python3 scripts/mutant_proofs.py copies --table $(MUTANT_TABLE) --lists $(SKY_LISTS) --out $(MUTANT_PROOFS)
@@ -49,12 +50,29 @@ mutant-proof-side: EQUIV_WALL_S := 3600
 mutant-proof-side:
 	$(call proof_netlist,$(MUTANT_SIDE_FOLDER)/net,$(TOP),$(MUTANT_SIDE_FOLDER)/rtl.f,$(SKY_LIBS))
 	$(call equivalence,$(call real_folder,$(MUTANT_SIDE_FOLDER))/rtl_net,$(TOP),$(MUTANT_SIDE_FOLDER)/net/net.v,$(MUTANT_SIDE_FOLDER)/rtl.f,$(SKY_LIBS),$(MUTANT_SIDE_FOLDER)/net/hints)
-	test "$(MUTANT_SIDE)" = rtl || $(MAKE) --no-print-directory mutant-proof-nets
+	test "$(MUTANT_SIDE)" = rtl || $(MAKE) --no-print-directory mutant-proof-$$(cat $(MUTANT_SIDE_FOLDER)/compare)
 
 mutant-proof-nets: EQUIV_THREADS := 4
 mutant-proof-nets: EQUIV_WALL_S := 3600
 mutant-proof-nets:
 	$(call netlist_equivalence,$(call real_folder,$(MUTANT_SIDE_FOLDER))/nets,$(TOP),$(MUTANT_PROOFS)/rtl/net/net.v,$(MUTANT_SIDE_FOLDER)/net/net.v,$(SKY_LIBS))
+
+# SRAM PORTS
+# Both netlists with every SRAM macro cut out. Each port's clock enable
+# becomes an output, as does each port input ANDed with that enable, and
+# each macro output becomes an input that both sides share.
+MUTANT_CLOCKS   := clk pclk
+MUTANT_PORT_CUT  = python3 scripts/sram_ports.py --top $(TOP) --lib $(SKY_LIBS) --clock $(MUTANT_CLOCKS)
+
+mutant-proof-ports: EQUIV_THREADS := 4
+mutant-proof-ports: EQUIV_WALL_S := 3600
+mutant-proof-ports:
+	rm -rf $(MUTANT_SIDE_FOLDER)/port_nets && mkdir -p $(MUTANT_SIDE_FOLDER)/port_nets
+	$(MUTANT_PORT_CUT) --netlist $(MUTANT_PROOFS)/rtl/net/net.v --out $(MUTANT_SIDE_FOLDER)/port_nets/golden.v \
+	    --report $(MUTANT_SIDE_FOLDER)/port_nets/golden_ports.txt
+	$(MUTANT_PORT_CUT) --netlist $(MUTANT_SIDE_FOLDER)/net/net.v --out $(MUTANT_SIDE_FOLDER)/port_nets/candidate.v \
+	    --report $(MUTANT_SIDE_FOLDER)/port_nets/candidate_ports.txt
+	$(call netlist_equivalence,$(call real_folder,$(MUTANT_SIDE_FOLDER))/ports,$(TOP),$(MUTANT_SIDE_FOLDER)/port_nets/golden.v,$(MUTANT_SIDE_FOLDER)/port_nets/candidate.v,$(SKY_LIBS))
 
 # BAD INPUT
 # The slot-word compare of pred_slot_writer_0, which the bench catches,
