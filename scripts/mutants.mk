@@ -87,3 +87,27 @@ mutant-proofs-bad:
 	    MUTANT_PROOFS=$(MUTANT_PROOFS_BAD)/proofs; then \
 	    echo "BAD INPUT NOT REFUSED: make mutant-proofs passed on $(MUTANT_BAD_ENTRY)"; exit 1; fi
 	python3 scripts/mutant_proofs.py table --out $(MUTANT_PROOFS_BAD)/proofs $(proof_report_fields) --refused $(MUTANT_BAD_ENTRY)
+
+# BAD INPUTS OF THE PORT COMPARE
+# Two mutants of the FIFO read ports from a table of their own, each taken
+# alone as a port proof entry. make mutant-proofs must fail on each, and only
+# because its port step ends NOT-EQUIVALENT. The first drops the reads of
+# one macro, so it differs only in cycles where the read clock is open. The
+# second opens the read clock in every cycle, where the RTL opens it only to
+# read.
+MUTANT_PORT_BAD_TABLE  := scripts/mutants_port_bad.json
+MUTANT_PORT_BAD_CHECKS := mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
+
+.PHONY: $(MUTANT_PORT_BAD_CHECKS)
+
+mutant-proofs-port-bad-read:  MUTANT_PORT_BAD_ENTRY := fifo_read_deselect_1
+mutant-proofs-port-bad-clock: MUTANT_PORT_BAD_ENTRY := fifo_read_clock_wide
+
+$(MUTANT_PORT_BAD_CHECKS):
+	python3 scripts/mutant_proofs.py bad-table --table $(MUTANT_PORT_BAD_TABLE) --name $(MUTANT_PORT_BAD_ENTRY) \
+	    --write $(MUTANT_PROOFS_BAD)/$@/table.json
+	if $(MAKE) --no-print-directory mutant-proofs MUTANT_TABLE=$(MUTANT_PROOFS_BAD)/$@/table.json \
+	    MUTANT_PROOFS=$(MUTANT_PROOFS_BAD)/$@/proofs; then \
+	    echo "BAD INPUT NOT REFUSED: make mutant-proofs passed on $(MUTANT_PORT_BAD_ENTRY)"; exit 1; fi
+	python3 scripts/mutant_proofs.py table --out $(MUTANT_PROOFS_BAD)/$@/proofs $(proof_report_fields) \
+	    --refused $(MUTANT_PORT_BAD_ENTRY)
