@@ -287,6 +287,7 @@ Mutant                      Runs                Named check
 ``pred_column_intra_2``     inter               gate duty, ``u_pred.g_column[2].u_gate`` above its record
 ``pred_column_kind_4``      workload            gate duty, ``u_pred.g_column[4].u_gate`` above its record
 ``pred_issue_active``       none                proof, EQUIVALENT to the unchanged RTL
+``fifo_read_select_1``      none                port proof, EQUIVALENT to the unchanged RTL
 =========================== =================== ==========================================================
 
 The five gate duty entries are not survivors of a draw. Each holds one term
@@ -327,30 +328,74 @@ and ``make mutant-checks`` took 69 s in all on 4 threads.
 The proof holds the functional mode only. It says nothing of shift or test
 mode, and it compares each SRAM pin in every cycle, whether or not the
 macro's clock pulses. A mutant that changes an SRAM pin only in cycles in
-which the macro's clock is gated off is therefore refused. Mutant 27 of the
-release 4.0 draw is such a case, and it is not in the table. Its entry was:
+which the macro's clock is gated off is therefore refused by it. Mutant 27
+of the release 4.0 draw is such a case. As a proof entry it ended
+NOT-EQUIVALENT in 4.6 s at ``u_scan.u_mem_fifo.u_sram1.csb1`` in the first
+cycle after reset, where the read gate is closed and ``csb1`` is low in the
+mutant and high in the RTL.
 
-.. code-block:: json
+An entry that names ``"check": "port proof"`` takes the same two steps, but
+its netlist step compares the SRAM ports by their clocks. The step's
+folder is ``ports`` in place of ``nets``. ``scripts/sram_ports.py`` copies
+the unchanged netlist and the mutant's with every SRAM macro cut out. A
+port is a clock pin of the macro with the pins that the macro's Liberty
+times to it, and each port adds these ports to the top:
 
-   {
-     "name": "fifo_read_select_1",
-     "draw": "release 4.0, mutant 27: rtl/sky130/puffin_mem_fifo.v:55, ...",
-     "check": "proof",
-     "file": "rtl/sky130/puffin_mem_fifo.v",
-     "above": ["        .din0   (wr_data[63:32]),",
-               "        .dout0  (),",
-               "        .clk1   (read_clk),"],
-     "from": "        .csb1   (~rd_en),",
-     "to": "        .csb1   (~1'b1),"
-   }
+================================== ========= ===============================================
+Port of the top                    Direction Value
+================================== ========= ===============================================
+``sram_<macro>__<clock>_enable``   output    the port's clock enable
+``sram_<macro>__<clock>_<pin>``    output    an input of the port (chip select, write
+                                             enable, address, data, mask) ANDed with the
+                                             enable, bit by bit
+``sram_<macro>__<clock>_<pin>``    input     an output of the port (read data), which both
+                                             sides share
+================================== ========= ===============================================
 
-Both RTL steps were EQUIVALENT (19.2 s for the mutant). The netlist step
-ended NOT-EQUIVALENT in 4.6 s at ``u_scan.u_mem_fifo.u_sram1.csb1`` in the
-first cycle after reset, where the read gate is closed and ``csb1`` is low
-in the mutant and high in the RTL. The macro samples ``csb1`` only at a
-rising edge of ``clk1``, which the checker does not model, so the entry
-would fail ``make mutant-checks`` although by reasoning no read changes.
-Its status is in *Verification plan*, section "Mutants".
+``<macro>`` is the instance path with every run of other characters than
+letters and digits made ``_`` (``sram_u_scan_u_mem_fifo_u_sram1__clk1_csb1``).
+The enable is traced back from the port's clock pin. A root clock (``clk``
+or ``pclk``) gives 1 and a tie cell or a constant gives 0. A buffer is
+passed through, and a clock gate of the rising edge adds the AND of its
+enable ORed with its test enable. Any other cell on the way (an inverter, a
+multiplexer, a flop) fails the script, and the step with it. The two copies
+are then proved equal by the netlist step of the release equivalence, which
+compares the outputs of the design and the new outputs in every cycle. The
+port's enable is thereby compared in every cycle, and its inputs only in
+cycles where it is high.
+
+The compare rests on the macro sampling its inputs only at a rising edge of
+a port's clock, and on the gate cell's latch passing the enable of the cycle
+ahead of that edge. Both sides then write the same words and read the same
+addresses in the same cycles, so the read data that both share as free
+inputs stand for any data that the macros can give. Like the proof entries,
+a port proof entry holds the functional mode only, from reset with
+``scan_en`` and ``test_mode`` low, and glitches on clocks are not looked
+for. The RTL steps still compare every SRAM pin in every cycle, which is
+right there, since each compares a copy with its own netlist.
+
+Mutant 27 (``rd_en`` stuck at 1 in ``~rd_en``, the read chip select of
+``u_scan.u_mem_fifo.u_sram1``) is the port proof entry
+``fifo_read_select_1``. The read gate opens in exactly the cycles where
+``rd_en`` is high, and ``csb1`` is then low in both copies, so the port step
+ends EQUIVALENT. The port step compares the same 22,481 points as the
+netlist step, 450 of its 665 outputs standing for the 18 SRAM ports (18
+enables and 432 masked input bits).
+
+================================================================= ========== ======
+Step                                                              Result     Time
+================================================================= ========== ======
+unchanged RTL against its netlist                                 EQUIVALENT 22.6 s
+``pred_issue_active`` RTL against its netlist                     EQUIVALENT 20.0 s
+unchanged netlist against ``pred_issue_active`` netlist           EQUIVALENT 2.9 s
+``fifo_read_select_1`` RTL against its netlist                    EQUIVALENT 21.3 s
+unchanged netlist against ``fifo_read_select_1`` netlist, by port EQUIVALENT 2.2 s
+================================================================= ========== ======
+
+``make mutant-proofs`` took 107 s with all three syntheses, and ``make
+mutant-checks`` took 130 s in all on 4 threads. A new survivor that changes
+an SRAM pin only while the macro's clock is gated off takes an entry like
+any proof entry, with ``"check": "port proof"``, and nothing else changes.
 
 The bad inputs of the bench and gate duty entries are copies of the table
 under ``build/mutants_bad``:
@@ -393,10 +438,63 @@ the target with ``pred_issue_active`` as             ``make mutant-proofs`` pass
 the target with ``EQUIV_WALL_S=3``                  both RTL steps end without an answer and the netlist step
                                                     leaves no report, so the target fails
 ``make mutant-proofs`` with ``EQUIV_WALL_S=3``      fails, both RTL steps without an answer (3.0 s)
-mutant 27's entry without ``above``                 fails before any proof, "holds the line to change 3 times,
+``fifo_read_select_1`` without ``above``            fails before any proof, "holds the line to change 3 times,
                                                     not once"
 a proof entry that also names ``runs``              fails before any proof, "has keys"
 =================================================== ==========================================================
+
+The port compare has two bad inputs, the entries of
+``scripts/mutants_port_bad.json``. ``make mutant-proofs-port-bad-read`` and
+``make mutant-proofs-port-bad-clock`` each take one of them as the only
+port proof entry of a table under ``build/mutant_proofs_bad/<target>``, run
+``make mutant-proofs`` on it, and pass only when that fails with the port
+step NOT-EQUIVALENT and every RTL step EQUIVALENT. No answer fails them, as
+EQUIVALENT does.
+
+``fifo_read_deselect_1``
+    The read chip select of ``u_scan.u_mem_fifo.u_sram1`` held inactive
+    (``~1'b0``). Every read of that macro is lost, and the copy differs
+    from the RTL only in cycles where the read clock is open, so it is the
+    mirror of mutant 27.
+``fifo_read_clock_wide``
+    The enable of ``u_scan.u_mem_fifo.u_read_gate`` widened to ``rd_en |
+    wr_en``. The read clock then opens in write cycles too, where ``csb1``
+    stays high, so no output changes and only read power rises.
+
+=================================================== ==========================================================
+Bad input                                           Result
+=================================================== ==========================================================
+``make mutant-proofs-port-bad-read``                NOT-EQUIVALENT at
+                                                    ``sram_u_scan_u_mem_fifo_u_sram1__clk1_csb1`` in frame 26
+                                                    (8.6 s), RTL steps EQUIVALENT, so the target passes (81 s)
+``make mutant-proofs-port-bad-clock``               NOT-EQUIVALENT at
+                                                    ``sram_u_scan_u_mem_fifo_u_sram0__clk1_csb1`` in frame 24
+                                                    (8.7 s), RTL steps EQUIVALENT, so the target passes (78 s)
+the read target with the table and entry of         ``make mutant-proofs`` passes, so the target fails, "BAD
+``fifo_read_select_1``                              INPUT NOT REFUSED"
+the port step of ``fifo_read_select_1``, and of     INCONCLUSIVE, so the table fails, and the target with it
+the read target, with ``EQUIV_WALL_S=1``
+the read gate's enable held at 1                    the RTL step of that copy had no answer after 1,740 s and
+(``fifo_read_clock_on``)                            was stopped; its port step alone, by hand, NOT-EQUIVALENT
+                                                    at ``sram_u_scan_u_mem_fifo_u_sram0__clk1_csb1`` (6.0 s)
+the unchanged port netlist with only the enable     NOT-EQUIVALENT at
+output of ``u_sram1``'s read port widened by the    ``sram_u_scan_u_mem_fifo_u_sram1__clk1_enable`` in frame
+write gate's enable, by hand                        24 (6.9 s)
+``scripts/sram_ports.py`` with ``clk1`` of          fails, "driven by ... which is neither a buffer nor a
+``u_sram0`` on a logic net, or on ``rst_n``         clock gate", or "driven by neither a root clock, ..."
+the same with ``csb1`` of ``u_sram0`` open          fails, "leaves its input csb1 open"
+the same without the SRAM Liberty, or with          fails, "which no library holds", or at the clock net
+``pclk`` as the only root clock                     ``clk``
+=================================================== ==========================================================
+
+The clock bad input is refused at a masked chip select, not at the enable.
+In an added open cycle the RTL's masked inputs are 0 and the copy's
+``csb1`` is 1. Only an added open cycle with the port selected at address 0
+leaves every masked input alike, and then the enable alone tells the two
+apart, as the hand-edited netlist above shows. The read gate held at 1 was
+the first clock bad input. Synthesis then drops the gate and ties the
+FIFO's ``clk1`` to ``clk``, and the RTL step could not decide that copy, so
+the target takes the widened enable.
 
 Gate duty
 ---------

@@ -240,14 +240,20 @@ the RTL and the gate duty check:
   the logic ahead of one flop, so it holds in shift mode as well, but that
   rests on reasoning.
 - Mutant 27, the read chip select of ``u_scan.u_mem_fifo.u_sram1`` held
-  active (``rd_en`` stuck at 1 in ``~rd_en``), stays open. The macro's read
-  clock comes from ``u_read_gate`` on the same ``rd_en``, so in the
-  functional mode the macro sees no clock edge without a read and nothing
-  changes, not even the number of reads. The proof entry could not show
-  this. It ended NOT-EQUIVALENT at ``u_sram1.csb1`` in the first cycle
-  after reset, because the proof compares every SRAM pin in every cycle and
-  does not model that the macro samples ``csb1`` only at an edge of
-  ``clk1``. The functional mode therefore rests on the reasoning above. With
+  active (``rd_en`` stuck at 1 in ``~rd_en``), is closed by a port proof.
+  The macro's read clock comes from ``u_read_gate`` on the same ``rd_en``,
+  so in the functional mode the macro sees no clock edge without a read
+  and nothing changes, not even the number of reads. A plain proof entry
+  could not show this, because it compares every SRAM pin in every cycle
+  and the mutant's ``csb1`` differs in every cycle where the read gate is
+  closed. The port proof compares each SRAM port's clock enable in every
+  cycle and the port's inputs only in cycles where that enable is high, and
+  ends EQUIVALENT for the entry ``fifo_read_select_1`` (*Four-state, scan
+  and IHP checks*, section "Mutant checks"). Its two bad inputs are both
+  refused NOT-EQUIVALENT. One holds a read chip select inactive, which
+  differs only in cycles where the read clock is open, and the other widens
+  the read gate enable by the write enable, which changes only read power.
+  The proof holds ``scan_en`` and ``test_mode`` low. With
   ``scan_en`` high the gate is open, and the macro then reads at every shift
   clock, which changes shift power and the data that the next capture sees.
   That effect is outside every proof of ours, and no check covers it,

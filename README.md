@@ -59,7 +59,7 @@ given (12.0 ns first).
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 4.0 sign-off |
 | Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 4.0 sign-off |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at both grades | release 4.0 sign-off |
-| Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the release draw left 27 and 96 at both grades: 96 (`issuing` stuck at 1 in `issue_active`) is proved equivalent with `scan_en` and `test_mode` at 0; 27 (`rd_en` stuck at 1 in the FIFO read select) is open, refused by that proof at an SRAM chip select while the read clock is gated off, and failed by no bench check; the standing entries (3.0 survivors, the 1.0 slot-word compare, five gate enable mutants) fail their named checks, 12 of 12 at both grades | `make mutant-checks` |
+| Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the release draw left 27 and 96 at both grades: 96 (`issuing` stuck at 1 in `issue_active`) is proved equivalent with `scan_en` and `test_mode` at 0; 27 (`rd_en` stuck at 1 in the FIFO read select) is proved equivalent by a port proof, which compares each SRAM port's clock enable in every cycle and its inputs only while that clock is open; the standing entries (3.0 survivors, the 1.0 slot-word compare, five gate enable mutants) fail their named checks, 12 of 12 at both grades | `make mutant-checks` |
 | Gate duty | no gate above its recorded duty on the workload and inter runs (release 4.0) | every gate of the 103 (and 4 SRAM ports) within 0.0005 of its record at both grades; a ring entry gate open whenever the head is full is refused (0.9349 against 0.0285) | `make gate-duty-all`, `make gate-duty-bad` in the release 4.0 sign-off |
 | Scan shift through every chain | 8 chains | 8 of 8, 8,217 flops (8,067 design and 150 spare flops), longest 1,192 | `make scan-sim` in the release 4.0 sign-off |
 | Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at 12.0 and 13.33 ns | `make xcheck`, `xcheck-routed`, `xcheck-83`, `xcheck-routed-83` in the release 4.0 sign-off |
@@ -227,11 +227,12 @@ Open:
   the reach would take some 24 mm of clock wire, about 1 mW at 12.0 ns.
   The spare report tables the leaf of every spare flop and ends OPEN on
   this row of `signoff/pending`.
-- Survivor 27 of the release draw (`rd_en` stuck at 1 in the FIFO read
-  select) has neither a failing check nor a proof. The proof refuses it at
-  an SRAM chip select in cycles where the read clock is gated off, and in
-  the shift mode it makes the FIFO read on every shift clock, which no
-  check covers. Survivor 96 is proved in the functional mode only.
+- Survivors 27 and 96 of the release draw are proved in the functional
+  mode only. In the shift mode survivor 27 makes the FIFO read on every
+  shift clock, which no check covers. The port proof of survivor 27 rests
+  on the SRAM macros sampling their inputs only at a rising edge of a port
+  clock, and the script that cuts the macros out is itself trusted, held
+  only by its two bad inputs.
 - The gate duty check holds the workload and inter runs to an absolute
   tolerance of 0.0005, so a gate near zero duty may rise by up to 3 cycles
   unseen, a fall only prints a note, and enable terms that matter only in
@@ -354,6 +355,7 @@ Other targets:
 | `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns |
 | `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades, widened enables of the release 4.0 gates failing the gate duty check, and the proof entries proved equivalent to the unchanged RTL in the functional mode by `make mutant-proofs` |
 | `make mutant-proofs-bad` | a mutant that the bench catches, taken as a proof entry, which `make mutant-proofs` must refuse as not equivalent |
+| `make mutant-proofs-port-bad-read`, `make mutant-proofs-port-bad-clock` | a FIFO read chip select held inactive, and the FIFO read gate enable widened by the write enable, each taken as a port proof entry, which `make mutant-proofs` must refuse as not equivalent at the SRAM ports |
 | `make cycle-table` | the cycle table of the timing case, recorded from the RTL, and the timing run against it |
 | `make spare-report` | the spare rules and density on the release layout, and the nearest free-running leaf of every spare flop, a rule with a row in `signoff/pending` ending it OPEN |
 | `make spare-leaf-trials`, `make spare-open-trials` | the leaf rule's bad inputs on the release 3.0 dump, and the open rule's three outcomes on the release dump |
