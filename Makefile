@@ -189,7 +189,7 @@ signoff: handoff synth-ihp release-4.0
 	$(MAKE) sram-report sram-report-75 scan-sim spare-report
 	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store mutant-checks
 	$(MAKE) gate-duty-all gate-duty-bad
-	$(MAKE) equiv-releases equiv-releases-bad mutant-proofs-bad
+	$(MAKE) equiv-releases equiv-releases-bad mutant-proofs-bad mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
 	$(MAKE) cell-reference
 	$(MAKE) cell-table
 
@@ -267,5 +267,5 @@ ci: test-model
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp
-	$(MAKE) xcheck xcheck-83 mutant-checks mutant-proofs-bad
+	$(MAKE) xcheck xcheck-83 mutant-checks mutant-proofs-bad mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
 	$(MAKE) gate-duty-all gate-duty-bad

@@ -487,11 +487,12 @@ The runs are in the run records *Worklist and 11.11 ns trial of release 5.0*,
 ================================================== ========= ============================================================ ==============================================
 Failing case                                       Severity  Fix, or reason for none                                      Test or run
 ================================================== ========= ============================================================ ==============================================
-A1. Survivor 27 of the 4.0 draw (``rd_en`` stuck  moderate  @@A1
-at 1 in the FIFO read select) had neither a
-failing check nor a proof, because the release
-proof compares SRAM pins in cycles where the
-port's clock is gated off
+A1. Survivor 27 of the 4.0 draw (``rd_en``         moderate  A port proof entry compares each SRAM port's clock enable    make mutant-checks (entry
+stuck at 1 in the FIFO read select) had neither              in every cycle and the port's inputs only in cycles where    ``fifo_read_select_1``, EQUIVALENT); SRAM
+a failing check nor a proof, because the release             that enable is high, on netlists with the macros cut out.    port proof
+proof compares SRAM pins in cycles where the                 Survivor 27 is proved EQUIVALENT in the functional mode. In
+port's clock is gated off                                    scan shift the read gate is open and the mutant reads at
+                                                             every shift clock, which no check covers.
 A2. 74 of 150 clk spare flops of 4.0 stood over    moderate  @@A2
 200 um from a free-running clk leaf, because the
 2.0 cluster sites were kept
@@ -510,10 +511,13 @@ and three units had no named change                          0.61 ns short), wit
                                                              the 4.0 RTL built at 11.11 ns then kept +0.801 ns at
                                                              sign-off with every unit at +0.80 ns or more, so no RTL
                                                              change was made and the freeze stays at 03ce6c4.
-D3. A proof that compares SRAM inputs only in      moderate  @@D3
-open cycles cannot see a mutant that opens a
-port's clock where the unchanged RTL keeps it
-closed
+D3. A proof that compares SRAM inputs only in      moderate  The enables are compared in every cycle. Two bad inputs      make mutant-proofs-port-bad-read and
+open cycles cannot see a mutant that opens a                 must be refused NOT-EQUIVALENT: the FIFO read chip select    mutant-proofs-port-bad-clock, both refused
+port's clock where the unchanged RTL keeps it                held inactive (a changed read in an open cycle) and the      (SRAM port proof)
+closed                                                       read gate enable widened by ``wr_en`` (a port clock opened
+                                                             where the unchanged RTL keeps it closed). The enable held
+                                                             at 1 was tried first, and its netlist step did not end in
+                                                             29 minutes.
 D4. 5% of 11.11 ns is 0.556 ns, so +0.55 ns was    minor     The setup goal at 11.11 ns is +0.56 ns.                      the setup goal of signoff/puffin_vld_90.toml
 under 5%
 D5. The plan gave the outline as 46.5%             minor     The outline is the die of releases 1.0 to 4.0, held by       the frozen outline item against the release
