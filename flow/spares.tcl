@@ -14,13 +14,6 @@ source flow/open.tcl
 set spare_pitch  170.0
 set spare_reach  175.0
 set spare_sample 10.0
-
-# A point within spare_leaf_reach of a free-running clk leaf leaves the same
-# 25 um of the 200 um leaf rule for the spread. A placed clk spare flop
-# farther than spare_leaf_limit from every such leaf is clocked from the
-# start, and the last 10 um are kept for cells that repair moves later.
-set spare_leaf_reach 175.0
-set spare_leaf_limit 190.0
 set large_units  {u_bpl u_ctl u_vlc u_apb}
 set apb_registers {u_apb.prdata*}
 set standard_cells {
@@ -37,7 +30,6 @@ set spare_library sky130_fd_sc_hd__
 set spare_clock_gate sdlclkp_2
 set spare_delay_cell dlygate4sd3_1
 set spare_delay_step 0.8
-set spare_branch_cell clkbuf_4
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,112 +97,19 @@ for {set y [expr {$core_y1 + $spare_sample / 2}]} {$y < $core_y2} {set y [expr {
 }
 puts [format "spares: %d samples on rows, %d free" [expr {[llength $rows] / 2}] [expr {[llength $sites] / 2}]]
 
-# FREE-RUNNING TREES
-# Every net that a clock pin drives through buffers, inverters and delay
-# cells alone, none of them a clock gate, with the parity of its inversions.
-# A leaf net clocks registers and drives no further tree cell, and its pins
-# are where a metal change can take the clock for a spare flop.
-proc tree_cell {inst} {
-    regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp|bufinv)_\d+$} \
-        [[$inst getMaster] getName]
-}
-
-proc free_nets {port} {
-    set found {}
-    set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
-    while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item net parity
-        if {[dict exists $found $net]} continue
-        dict set found $net $parity
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![tree_cell [$iterm getInst]]} continue
-            set inst [$iterm getInst]
-            set flip [regexp {inv} [[$inst getMaster] getName]]
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [list [$output getNet] [expr {$parity ^ $flip}]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc pin_place {iterm} {
-    global dbu
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-}
-
-# Pins of the even leaves (kind leaf) or of the even nets that drive tree
-# cells (kind inner) of a port's free-running tree, as {net x y}.
-proc free_pins {port kind} {
-    set found {}
-    dict for {net parity} [free_nets $port] {
-        if {$parity} continue
-        set registers 0
-        set cells 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[tree_cell $inst]} {
-                incr cells
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
-                incr registers
-            }
-        }
-        if {$kind eq "leaf" ? ($registers == 0 || $cells > 0) : $cells == 0} continue
-        foreach iterm [$net getITerms] {
-            lappend found [list $net {*}[pin_place $iterm]]
-        }
-    }
-    return $found
-}
-
-# The nearest pin as {net distance x y}.
-proc nearest_pin {pins x y} {
-    set best {}
-    foreach pin $pins {
-        lassign $pin net pin_x pin_y
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance $pin_x $pin_y]
-        }
-    }
-    return $best
-}
-
-set clk_leaf_pins [free_pins clk leaf]
-set pclk_leaf_pins [free_pins pclk leaf]
-puts [format "spares: %d pins on free-running clk leaves, %d on pclk leaves" \
-    [llength $clk_leaf_pins] [llength $pclk_leaf_pins]]
-
 # LATTICE
-# Samples that only a point beyond spare_leaf_reach can cover take their
-# points first, the fewest that a lattice offset allows, and the rest take
-# points within spare_leaf_reach where the rows leave room. For each lattice
-# offset, points on a macro or a blockage move to the nearest free sample,
-# points that only cover what others cover are dropped, and samples left
-# farther than spare_reach get points of their own.
+# The lattice offset that needs the fewest points is searched, points on a
+# macro or a blockage move to the nearest free sample, points that only
+# cover what others cover are dropped, and samples left farther than
+# spare_reach get points of their own.
 set samples_file $build/4_2_spare_samples.txt
 set channel [open $samples_file w]
 foreach {x y} $rows {
     puts $channel [format "%.2f %.2f %d" $x $y [expr {![in_blockage $x $y]}]]
 }
 close $channel
-set leaves_file $build/4_2_spare_leaves.txt
-set channel [open $leaves_file w]
-foreach pin $clk_leaf_pins {
-    puts $channel [format "%.2f %.2f" [lindex $pin 1] [lindex $pin 2]]
-}
-close $channel
 puts [exec python3 flow/spare_points.py --samples $samples_file --box $core_x1 $core_y1 $core_x2 $core_y2 \
-          --pitch $spare_pitch --reach $spare_reach --step $spare_sample --leaves $leaves_file \
-          --leaf-reach $spare_leaf_reach --out $build/4_2_spare_points.txt 2>@ stderr]
+          --pitch $spare_pitch --reach $spare_reach --step $spare_sample --out $build/4_2_spare_points.txt 2>@ stderr]
 set points {}
 set channel [open $build/4_2_spare_points.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
@@ -600,40 +499,58 @@ check_placement -verbose
 
 # CLOCKS
 # The main tree is built without the spares, since the builder balanced
-# every register to the far ones and came out up to 1.8 ns later. A clk
-# spare within spare_leaf_limit of a free-running leaf hangs on a tree of
-# its own from the clk pin, with delay cells ahead of its root that bring
-# the spares' mean arrival to that of the registers. Free-running, with
-# every spare on it, that tree cost 2.9 mW of clock power, so its root is a
-# clock gate enabled by scan_en alone, with its test enable tied low. The
-# spares shift with the chains, and a metal change moves the clock pin of
-# the one it takes to the nearest free-running leaf. With the enable tied
-# and scan_en on the test enable, sign-off's timer found the spares clocked
-# in no mode. The pclk spares stand beside the APB unit and take the
-# nearest pin of a free-running pclk leaf.
-set gated_spares {}
-set free_spares {}
+# every register to the far ones and came out up to 1.8 ns later. Most
+# registers sit behind clock gates, so the free-running tree does not reach
+# the spares either. The clk spares get a tree of their own from the clk pin,
+# with delay cells ahead of its root that bring their mean arrival to that of
+# the registers. That tree cost 2.9 mW of clock power against a goal with
+# 0.6 mW to spare, so its root is a clock gate enabled by scan_en alone,
+# with its test enable tied low: the spares shift with the chains, and a
+# metal change that moves the enable to the HI output of the tie beside the
+# gate clocks them in the functional mode. With the enable tied and scan_en
+# on the test enable, sign-off's timer found the spares clocked in no mode. The pclk spares stand beside the APB unit and take
+# the nearest pin of its free-running leaf net.
+proc free_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[free_pins [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+            lappend found [list $net {*}[$inst getLocation]]
+        }
+    }
+    return $found
+}
+
+set pclk_pins [free_pins [[$block findBTerm pclk] getNet]]
+set clk_spares {}
 foreach item $spare_flops {
     lassign $item inst clock
-    lassign [pin_place [$inst findITerm CLK]] x y
-    if {$clock eq "pclk"} {
-        lassign [nearest_pin $pclk_leaf_pins $x $y] net distance
-        if {$net eq "" || $distance > $spare_leaf_limit} {
-            error "spares: no free-running pclk leaf within $spare_leaf_limit um of [$inst getName]"
-        }
-        [$inst findITerm CLK] connect $net
-        puts [format "spares: %s on %s, %.0f um from its nearest pin" [$inst getName] [$net getName] $distance]
+    if {$clock eq "clk"} {
+        lappend clk_spares $inst
         continue
     }
-    lassign [nearest_pin $clk_leaf_pins $x $y] net distance
-    if {$net ne "" && $distance <= $spare_leaf_limit} {
-        lappend gated_spares $inst
-    } else {
-        lappend free_spares [list $inst $x $y]
+    lassign [$inst getLocation] x y
+    set best Inf
+    foreach pin $pclk_pins {
+        lassign $pin net pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $net
+        }
     }
-}
-if {[llength $gated_spares] == 0} {
-    error "spares: no clk spare flop within $spare_leaf_limit um of a free-running leaf"
+    if {$best == Inf} {
+        error "spares: no free-running pclk register for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $nearest
+    puts [format "spares: %s on %s, %.0f um from its nearest register" [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
 set clk_port [[$block findBTerm clk] getNet]
@@ -663,105 +580,13 @@ set spare_clock [odb::dbNet_create $block clk_spare]
 $spare_clock setSigType CLOCK
 [$spare_gate findITerm CLK] connect $clk_port
 [$spare_gate findITerm GCLK] connect $spare_clock
-foreach inst $gated_spares {
+foreach inst $clk_spares {
     [$inst findITerm CLK] connect $spare_clock
 }
-
-# CLOCKED FROM THE START
-# A clk spare farther than spare_leaf_limit from every free-running leaf is
-# clocked from the start by a branch of its own. Such spares are grouped
-# where they stand within spare_branch_link of each other, and each group
-# takes its clock from the pin of the free-running tree nearest to it, on a
-# net that drives tree cells, so that no leaf of the main tree changes. A
-# buffer beside that pin drives the group's net, on which the builder grows
-# the branch.
-set spare_branch_link [expr {2 * $spare_pitch}]
-set groups {}
-foreach item $free_spares {
-    set joined {}
-    set rest {}
-    foreach group $groups {
-        set near 0
-        foreach member $group {
-            if {abs([lindex $member 1] - [lindex $item 1]) + abs([lindex $member 2] - [lindex $item 2])
-                <= $spare_branch_link} {
-                set near 1
-                break
-            }
-        }
-        if {$near} {
-            lappend joined {*}$group
-        } else {
-            lappend rest $group
-        }
-    }
-    set groups [concat $rest [list [concat $joined [list $item]]]]
-}
-
-set tap_pins [free_pins clk inner]
-set branch_nets {}
-set branch 0
-foreach group $groups {
-    set best {}
-    foreach member $group {
-        set pin [nearest_pin $tap_pins [lindex $member 1] [lindex $member 2]]
-        if {$best eq "" || [lindex $pin 1] < [lindex $best 1]} {
-            set best $pin
-        }
-    }
-    lassign $best tap_net distance tap_x tap_y
-    set tap [odb::dbInst_create $block [spare_master $spare_branch_cell] clk_spare_tap_$branch]
-    $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
-    $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_spare_free_$branch]
-    $net setSigType CLOCK
-    [$tap findITerm A] connect $tap_net
-    [$tap findITerm X] connect $net
-    foreach member $group {
-        [[lindex $member 0] findITerm CLK] connect $net
-    }
-    lappend branch_nets [$net getName]
-    puts [format "spares: branch %d of %d flops from %s, %.0f um from the nearest of them" \
-        $branch [llength $group] [$tap_net getName] $distance]
-    incr branch
-}
-
-# The branches are built apart from the spare tree. Built together, the
-# builder balanced them against it and they drew a fifth more clock power.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets clk_spare -max_slew $clock_slew -max_skew $clock_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-if {[llength $branch_nets]} {
-    clock_tree_synthesis -clk_nets $branch_nets -max_slew $clock_slew -max_skew $clock_skew \
-        -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-}
 set_propagated_clock [all_clocks]
-
-# The builder may leave a branch of a few flops without a tree, and a flop
-# in a channel beside the macros may find its leaf buffer outside the
-# channel. A flop whose clock driver stands beyond spare_leaf_limit gets a
-# leaf buffer of its own beside it.
-set leaf_buffers 0
-foreach item $free_spares {
-    lassign $item inst x y
-    set input [$inst findITerm CLK]
-    set source [$input getNet]
-    lassign [pin_place [$source getFirstOutput]] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance <= $spare_leaf_limit} continue
-    set cell [odb::dbInst_create $block [spare_master $spare_branch_cell] clk_spare_leaf_$leaf_buffers]
-    $cell setLocation {*}[$inst getLocation]
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_spare_leaf_net_$leaf_buffers]
-    $net setSigType CLOCK
-    $input disconnect
-    $input connect $net
-    [$cell findITerm X] connect $net
-    [$cell findITerm A] connect $source
-    puts [format "spares: %s takes a leaf buffer of its own, its clock driver stood %.0f um away" \
-        [$inst getName] $distance]
-    incr leaf_buffers
-}
 
 proc spare_arrival {pins corner} {
     set sum 0.0
@@ -774,7 +599,7 @@ proc spare_arrival {pins corner} {
     }
     expr {$sum / [llength $pins]}
 }
-set spare_pins [lmap inst $gated_spares {string cat [$inst getName] /CLK}]
+set spare_pins [lmap inst $clk_spares {string cat [$inst getName] /CLK}]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 set delays 0
@@ -795,12 +620,6 @@ while {1} {
     [$cell findITerm A] connect $source
     incr delays
     estimate_parasitics -placement
-}
-
-if {[llength $free_spares]} {
-    set branch_pins [lmap item $free_spares {string cat [[lindex $item 0] getName] /CLK}]
-    puts [format "spares: mean clk arrival %.3f ns at the %d spares clocked from the start, ss" \
-        [spare_arrival $branch_pins slow] [llength $free_spares]]
 }
 
 # The gate and its tie keep their connections for a metal change to move.
@@ -826,10 +645,6 @@ check_placement -verbose
 set large_count [llength [lsearch -all $kinds large]]
 puts [format "spares: %d clusters (%d standard, %d large, 1 apb), %d cells, %d flops" [llength $points] \
     [llength [lsearch -all $kinds standard]] $large_count $cell_count [llength $spare_flops]]
-set clusters_from_start [lsort -unique [lmap item $free_spares {lindex [split [[lindex $item 0] getName] _] 1}]]
-set branch_cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {clk_spare_(free|tap|leaf)}]]
-puts [format "spares: %d clk spare flops of %d clusters clocked from the start on %d branches of %d cells" \
-    [llength $free_spares] [llength $clusters_from_start] [llength $branch_nets] $branch_cells]
 
 # The spares keep their places from here on. Repair had moved a free flop
 # by 150 um towards its scan neighbours.

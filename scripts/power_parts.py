@@ -11,7 +11,7 @@ STORES = [
     ("FIFO SRAMs", re.compile(r"^u_scan\.u_mem_fifo\.u_sram\d$")),
     ("flag-store SRAMs", re.compile(r"^u_bpl\.u_mem\.u_sram\d$")),
 ]
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|clk_delay_\d+$|clk_spare_(delay|tap|leaf)_\d+$|clk_root_buffer$|clone_\d+_clk|pclk_tree_)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|clk_delay_\d+$|clk_spare_delay_\d+$|clk_root_buffer$|clone_\d+_clk|pclk_tree_)")
 FLOP = re.compile(r"__s?e?df[a-z]+_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 BUFFER = re.compile(r"__(buf|clkbuf|inv|clkinv|clkinvlp|bufinv|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+$")

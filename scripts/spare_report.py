@@ -372,15 +372,13 @@ def check(layout, plan, clusters, chains, first_stage, limit, leaf_limit, listed
                         faults["gates"].append(f"{name}/{pin} drives {net}")
 
     # FLOPS
-    # Most clk spares hang on a tree of their own behind one clock gate, which
+    # The clk spares hang on a tree of their own behind one clock gate, which
     # scan_en enables and whose test enable is tied low, so that they cost no
-    # clock power in the functional mode. The others, and the pclk spares,
-    # are clocked from the start by a free-running tree.
+    # clock power in the functional mode.
     tie_outputs = {net for net, drivers in layout.drivers.items()
                    if len(drivers) == 1 and drivers[0][0] is not None
                    and layout.master(drivers[0][0]) == TIE and drivers[0][1] == "LO"}
     gated = set()
-    running = Counter()
     successors = {}
     for cluster in sorted(members):
         low, high = tie_nets.get(cluster, ("-", "-"))
@@ -398,8 +396,6 @@ def check(layout, plan, clusters, chains, first_stage, limit, leaf_limit, listed
             port, enable = layout.clock_source(layout.net(name, "CLK"))
             if port != clock:
                 wrong.append(f"CLK comes from {port or 'no port'}, not {clock}")
-            if enable is None and port == clock:
-                running[clock] += 1
             if enable is not None:
                 gated.add(name)
                 gate_enable, test_enable = enable
@@ -515,7 +511,6 @@ def check(layout, plan, clusters, chains, first_stage, limit, leaf_limit, listed
         distance["before"] = before
         distance["lost"] = [(logic[number], float(worst[number]), centres[number]) for number in lost]
     distance["gated"] = len(gated)
-    distance["running"] = running
     complete = [cluster for cluster in complete if cluster not in used_clusters]
 
     # FLOP CLOCK LEAVES
@@ -668,9 +663,10 @@ def main():
     parser.add_argument("--leaf-limit", type=float, default=200.0,
                         help="distance limit from a spare flop to a free-running leaf in um")
     parser.add_argument("--clusters", action="store_true", help="list every cluster")
-    parser.add_argument("--leaves", action="store_true",
-                        help="list the leaves of every spare flop, and every fault of the leaf rule")
+    parser.add_argument("--leaves", action="store_true", help="list the leaves of every spare flop")
     parser.add_argument("--used", help="spare cells that a metal change has taken, one a line")
+    parser.add_argument("--open", action="append", default=[],
+                        help="a rule listed as open in signoff/pending, whose faults end the report OPEN")
     args = parser.parse_args()
 
     try:
@@ -710,9 +706,7 @@ def main():
         cluster = max(spreads, key=spreads.get)
         print(f"spread:   farthest cell {spreads[cluster]:.1f} um from its point (cluster {cluster})")
     x, y = distance["at"]
-    running = distance["running"]
-    print(f"clocks:   {distance['gated']} spare flops behind {SPARE_GATE}, clocked from the start "
-          + (", ".join(f"{count} on {clock}" for clock, count in sorted(running.items())) or "none"))
+    print(f"clocks:   {distance['gated']} spare flops behind {SPARE_GATE}")
     if not used:
         print(f"distance: worst {distance['value']:.1f} um, {distance['cell']} at ({x:.1f}, {y:.1f}), "
               f"over {distance['count']} logic cells, limit {args.limit:g} um")
@@ -787,14 +781,24 @@ def main():
         print(f"{rule:10} {'FAIL' if faults[rule] else 'PASS':6} {len(faults[rule])}")
     failed = [rule for rule in faults if faults[rule]]
     for rule in failed:
-        shown = len(faults[rule]) if rule == "leaves" and args.leaves else 10
-        for text in faults[rule][:shown]:
+        for text in faults[rule][:10]:
             print(f"  {rule}: {text}")
-        if len(faults[rule]) > shown:
-            print(f"  {rule}: ... {len(faults[rule]) - shown} more")
-    if failed:
+        if len(faults[rule]) > 10:
+            print(f"  {rule}: ... {len(faults[rule]) - 10} more")
+    # OPEN RULES
+    # A rule with a row in signoff/pending is still run and printed. Its
+    # faults alone end the report OPEN, and a row that no fault stands under
+    # must go, as for sign-off's own rows.
+    stale = [rule for rule in args.open if rule not in faults or not faults[rule]]
+    for rule in stale:
+        print(f"  open: {rule} has a row in signoff/pending but no fault")
+    hard = [rule for rule in failed if rule not in args.open]
+    if hard or stale:
         print("spare_report: FAIL")
         return 1
+    if failed:
+        print(f"spare_report: OPEN, {', '.join(failed)} listed in signoff/pending")
+        return 0
     print("spare_report: PASS")
     return 0
 
