@@ -25,7 +25,7 @@ GATE_RECORD    ?= scripts/gate_duty_record.txt
 GATE_TOLERANCE ?= 0.0005
 GATE_WRITE     ?=
 GATE_TESTS     := workload inter
-GATE_PERIODS   := 12.0 13.33
+GATE_PERIODS   := 11.11 12.0 13.33
 GATE_CHECKS    := $(foreach test,$(GATE_TESTS),$(foreach period,$(GATE_PERIODS),gate-duty-$(test)-$(period)))
 
 .PHONY: gate-duty gate-duty-all gate-duty-record gate-duty-bad gate-flops gate-candidates $(GATE_CHECKS)
@@ -72,7 +72,7 @@ gate-duty-record:
 # BAD INPUT
 # A copy of the RTL whose ring entry 5 gate drops the write pointer term,
 # so it opens whenever the head is full. The flops keep their own enable and
-# the bench passes, and the workload run must fail at both grades on that
+# the bench passes, and the workload run must fail at every grade on that
 # gate's duty alone.
 GATE_BAD       := $(GATES)/bad
 GATE_BAD_PATCH := scripts/trials/gate_duty_bad/ring_entry_wide.diff
@@ -95,7 +95,7 @@ gate-duty-bad:
 	        && ! grep '^gate_duty: ' $$log | grep -vE '^gate_duty: ($(GATE_BAD_GATE): duty |FAIL in )' \
 	        || { echo "gate-duty-bad: FAIL, make gate-duty did not fail on the duty of $(GATE_BAD_NAME) alone at $$period ns"; exit 1; }; \
 	done
-	@echo "gate-duty-bad: PASS, make gate-duty fails on the widened copy at the duty of $(GATE_BAD_NAME) alone at both grades"
+	@echo "gate-duty-bad: PASS, make gate-duty fails on the widened copy at the duty of $(GATE_BAD_NAME) alone at every grade ($(GATE_PERIODS) ns)"
 
 # CANDIDATE GROUPS
 # The write duty of the largest free-running register groups and of the
