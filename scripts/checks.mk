@@ -22,8 +22,10 @@ CHECK_DESIGN    ?= design.json
 CHECK_OUT       := $(CHECKS)$(if $(filter-out design.json,$(CHECK_DESIGN)),/$(basename $(notdir $(CHECK_DESIGN))))
 CHECK_XRUN      ?= xcheck
 CHECK_DESIGN_83 := designs/puffin_vld_83.json
+CHECK_DESIGN_90 := designs/puffin_vld_90.json
 
-.PHONY: xcheck xcheck-routed scan-sim compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83
+.PHONY: xcheck xcheck-routed scan-sim compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 \
+    xcheck-90 xcheck-routed-90 compare-ihp-90
 
 # CELL AND MEMORY MODELS
 CHECK_SKY_KIT   := $(PDK_ROOT)/sky130A/libs.ref
@@ -93,9 +95,12 @@ compare-ihp: $(CHECK_SRAM_COPIES) $(CHECK_SYNTH) $(CHECK_IHP_SYNTH) $(CHECK_DESI
 	    --sky $(CHECK_OUT)/ihp/sky130.f '$(call check_sim,puffin_vld_tb,$(CHECK_OUT)/ihp/sky130.f,1)' \
 	    --ihp $(CHECK_OUT)/ihp/ihp.f '$(call check_sim,puffin_vld_tb,$(CHECK_OUT)/ihp/ihp.f,1)'
 
-# 83 MHz GRADE
+# 83 AND 90 MHz GRADES
 xcheck-83 xcheck-routed-83 compare-ihp-83:
 	$(MAKE) $(@:-83=) CHECK_DESIGN=$(CHECK_DESIGN_83)
+
+xcheck-90 xcheck-routed-90 compare-ihp-90:
+	$(MAKE) $(@:-90=) CHECK_DESIGN=$(CHECK_DESIGN_90)
 
 # CYCLE TABLE
 # The timing case's result and row cycles, printed by the bench on the RTL
