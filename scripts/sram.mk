@@ -9,8 +9,9 @@ SRAM_CORNERS ?= slow typical fast
 SRAM_TABLE   ?= $(SRAM_BUILD)/sram_pins.txt
 SRAM_SDC     ?= constraints/func_83.sdc
 
-# sram-report reads the layout at 12.0 ns and sram-report-75 at 13.33 ns.
-.PHONY: sram-report sram-report-75
+# sram-report reads the layout at 12.0 ns, sram-report-75 at 13.33 ns and
+# sram-report-90 at 11.11 ns.
+.PHONY: sram-report sram-report-75 sram-report-90
 sram-report: PNR_THREADS := 4
 sram-report:
 	@mkdir -p $(SRAM_BUILD)
@@ -21,3 +22,6 @@ sram-report:
 
 sram-report-75:
 	$(MAKE) sram-report SRAM_SDC=constraints/func_75.sdc SRAM_BUILD=build/sram_pins_75
+
+sram-report-90:
+	$(MAKE) sram-report SRAM_SDC=constraints/func_90.sdc SRAM_BUILD=build/sram_pins_90
