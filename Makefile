@@ -241,6 +241,7 @@ test-model:
 bench:
 	signoff run signoff/puffin_vld_83.toml --only $(CI_BENCH_CHECKS) -j 8 --out build/signoff/puffin_vld_83
 	signoff run signoff/puffin_vld.toml --only lock,design,bench -j 8 --out build/signoff/puffin_vld
+	signoff run signoff/puffin_vld_90.toml --only lock,design,bench -j 8 --out build/signoff/puffin_vld_90
 
 bench-ihp: $(IHP)/1_synth.v
 	signoff run signoff/puffin_vld_ihp.toml --only lock,design,bench,size -j 8
