@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # Everything that the SoC takes, in one folder and under the block's name.
 # Timing views are written in the two modes of sign-off, func and shift, at
-# each grade (83 for 12.0 ns, 75 for 13.33 ns), from the routed database. Each Liberty view is written in a session of its own
-# with one corner loaded, since with several the fast view took the slow
+# each grade (90 for 11.11 ns, 83 for 12.0 ns, 75 for 13.33 ns), from the
+# routed database. Each Liberty view is written in a session of its own with
+# one corner loaded, since with several the fast view took the slow
 # clock-to-output.
 HANDOFF      := $(SKY)/handoff
 HANDOFF_LOGS := $(SKY)/handoff_logs
@@ -10,9 +11,11 @@ HANDOFF_LOGS := $(SKY)/handoff_logs
 CORNER_slow    := ss_100C_1v60
 CORNER_typical := tt_025C_1v80
 CORNER_fast    := ff_n40C_1v95
-VIEW_MODES     := func_83 func_75 shift_83 shift_75
+VIEW_MODES     := func_90 func_83 func_75 shift_90 shift_83 shift_75
+VIEWS_func_90  := slow typical fast
 VIEWS_func_83  := slow typical fast
 VIEWS_func_75  := slow typical fast
+VIEWS_shift_90 := slow fast
 VIEWS_shift_83 := slow fast
 VIEWS_shift_75 := slow fast
 

@@ -2,7 +2,14 @@ source flow/config.tcl
 set top $::env(TOP)
 set handoff $::env(HANDOFF)
 array set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
-set view_names {func_83 slow func_83 typical func_83 fast func_75 slow func_75 typical func_75 fast shift_83 slow shift_83 fast shift_75 slow shift_75 fast}
+set view_names {
+    func_90 slow func_90 typical func_90 fast
+    func_83 slow func_83 typical func_83 fast
+    func_75 slow func_75 typical func_75 fast
+    shift_90 slow shift_90 fast
+    shift_83 slow shift_83 fast
+    shift_75 slow shift_75 fast
+}
 
 # Largest difference, in ns, between an arc of a view and the block's own
 # timing of it. A view that asks less than the block needs would hide a miss
