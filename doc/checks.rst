@@ -33,24 +33,25 @@ Grades
 
 The benches run ``clk`` at the period of a design file, ``CHECK_DESIGN``,
 which is ``design.json`` (13.33 ns, 75 MHz) unless a target sets it.
-``pclk`` runs at 20 ns at both grades. ``xcheck-83``, ``xcheck-routed-83``
-and ``compare-ihp-83`` run the same checks with
-``designs/puffin_vld_83.json`` (12.0 ns, 83 MHz), the grade the layout was
-built for. A design file other than ``design.json`` writes to a folder named
-after it, so the results of both grades are kept:
+``pclk`` runs at 20 ns at every grade. The targets ending in ``-83`` run the
+same checks with ``designs/puffin_vld_83.json`` (12.0 ns, 83 MHz), and those
+ending in ``-90`` with ``designs/puffin_vld_90.json`` (11.11 ns, 90 MHz), the
+grade the layout is built for. A design file other than ``design.json``
+writes to a folder named after it, so the results of every grade are kept:
 
-================= ================================ ===========================================
-Target            13.33 ns                         12.0 ns (``-83``)
-================= ================================ ===========================================
-``xcheck``        ``build/checks/xcheck/``         ``build/checks/puffin_vld_83/xcheck/``
-``xcheck-routed`` ``build/checks/routed/xcheck/``  ``build/checks/puffin_vld_83/routed/xcheck/``
-``compare-ihp``   ``build/checks/ihp/``            ``build/checks/puffin_vld_83/ihp/``
-================= ================================ ===========================================
+================= ================================ ============================================= =============================================
+Target            13.33 ns                         12.0 ns (``-83``)                             11.11 ns (``-90``)
+================= ================================ ============================================= =============================================
+``xcheck``        ``build/checks/xcheck/``         ``build/checks/puffin_vld_83/xcheck/``        ``build/checks/puffin_vld_90/xcheck/``
+``xcheck-routed`` ``build/checks/routed/xcheck/``  ``build/checks/puffin_vld_83/routed/xcheck/`` ``build/checks/puffin_vld_90/routed/xcheck/``
+``compare-ihp``   ``build/checks/ihp/``            ``build/checks/puffin_vld_83/ihp/``           ``build/checks/puffin_vld_90/ihp/``
+================= ================================ ============================================= =============================================
 
-We keep the 13.33 ns runs because there the ``pclk`` edges drift through
-every ``clk`` phase in a long run. At 12.0 ns five ``clk`` periods equal
-three ``pclk`` periods, so a run meets only three phases. Neither grade's
-runs say anything about timing, which sign-off covers at both.
+At 13.33 ns and at 11.11 ns the ``pclk`` edges drift through every ``clk``
+phase in a long run, because three and nine ``clk`` periods are 10 ps
+shorter than two and five ``pclk`` periods. At 12.0 ns five ``clk`` periods
+equal three ``pclk`` periods, so a run meets only three phases. No grade's
+runs say anything about timing, which sign-off covers.
 
 Four-state check
 ----------------
@@ -59,8 +60,10 @@ The testbench drives every input to a known value from time 0. It asserts
 ``rst_n`` and ``presetn`` together at 1 ns, holds them for the minimum of
 80 ns (6 ``clk`` and 4 ``pclk`` edges) and releases them between clock edges.
 ``clk`` runs at the grade's period and ``pclk`` at 20 ns. The 80 ns reset
-is still the minimum at 12.0 ns, where ``pclk`` sets it, and the release at
-81 ns falls between edges of both clocks at both grades.
+is still the minimum at 12.0 ns and 11.11 ns, where ``pclk`` sets it, and
+the release at 81 ns falls between edges of both clocks at every grade. At
+11.11 ns it comes 2.1 ns ahead of a ``pclk`` edge and 2.3 ns ahead of a
+``clk`` edge.
 
 The testbench takes the ``clk`` period as ``+period_ns`` (13.33 ns when it
 is not given) and prints it. ``scripts/check_xprop.py`` passes the period
@@ -246,6 +249,23 @@ Target                Bad input                                                 
                       changed to 2 (``--compare-only``)
 ===================== ========================================================= ==========================================
 
+The targets of the 90 MHz grade ran on these bad inputs at 1080292, under
+``build/checks/trial/grade90/``. ``xcheck-routed-90`` names its own
+netlist, so a damaged layout netlist goes to ``xcheck-90`` as
+``CHECK_XNETLIST``, as the release 1.3 netlist did above.
+
+===================== ========================================================= ==========================================
+Target                Bad input                                                 Result
+===================== ========================================================= ==========================================
+``xcheck-90``         a testbench copy that ignores ``+period_ns``              fails both runs, "the bench ran clk at
+                                                                                [13.33] ns, not 11.11 ns"
+``xcheck-90``         ``6_final.v`` with ``u_ctl.res_valid`` as ``sdfxtp_1``,   fails, ``res_valid`` X from the first
+                      without reset (``CHECK_XNETLIST``)                        check at 88.880 ns, then every 11.11 ns,
+                                                                                20,001 errors
+``compare-ihp-90``    the 12.0 ns logs compared at 11.11 ns                     fails every run, "ran at clk 12.0 ns"
+                      (``--compare-only``)
+===================== ========================================================= ==========================================
+
 Mutant checks
 -------------
 
@@ -256,8 +276,9 @@ survivor as a standing check. ``scripts/mutants.json`` gives each one as a
 single changed line of one RTL file, the bench runs that must catch it and a
 pattern of the error line that names the check. ``scripts/mutant_checks.py``
 copies the RTL under ``build/mutants`` once for each mutant and once
-unchanged, runs the named runs at the periods of ``design.json`` and
-``designs/puffin_vld_83.json`` in the simulator, and passes only when every
+unchanged, runs the named runs at the periods of ``design.json``,
+``designs/puffin_vld_83.json`` and ``designs/puffin_vld_90.json`` in the
+simulator, and passes only when every
 mutant fails every named run with a line of its named check and the
 unchanged copy passes the same runs. The table is in ``build/mutants/
 mutants.txt``. It fails before any run when a line to change is not found
@@ -412,7 +433,7 @@ on a gated clock that pulses other than when enabled, and on a bench that
 does not pass, and then holds every duty to the committed record
 ``scripts/gate_duty_record.txt``.
 
-The record has one section for each of these runs, each at 12.0 and
+The record has one section for each of these runs, each at 11.11, 12.0 and
 13.33 ns:
 
 ============ ==========================================================================
@@ -454,11 +475,24 @@ Target                  Does
                         example ``build/gates/workload-12.0/``)
 ``gate-duty-record``    writes every recorded run into a new record, copies it over
                         ``scripts/gate_duty_record.txt`` and runs ``gate-duty-all``
-``gate-duty-bad``       the bad input below, at both grades
+``gate-duty-bad``       the bad input below, at every grade
 ======================= ======================================================================
 
 A change of the RTL that moves a gate enable on purpose must run ``make
-gate-duty-record`` and commit the record with the change. ``GATE_RECORD=``
+gate-duty-record`` and commit the record with the change. The one call
+writes all six sections from the RTL and then runs ``gate-duty-all`` on the
+new record. It took 24 s.
+
+Only the length of a run depends on the period. On the RTL of 1080292, 99
+of the 100 enables have the same enable count at all three periods. The
+window gate (``u_win.u_window_gate``), which is open in all but 4 cycles,
+follows the run, which takes 7,536, 7,531 and 7,524 ``clk`` cycles in the
+workload at 11.11, 12.0 and 13.33 ns. The duties of the ``clk`` gates differ
+by 0.0005 at most between the periods. The ``pclk`` gate of the APB unit
+(``u_apb.u_cg``) opens 14 times in the inter run, in 2,141, 2,309 and 2,561
+``pclk`` cycles, so its duty is 0.0065 at 11.11 ns against 0.0055 at
+13.33 ns, more than the tolerance apart. For this reason each period keeps a
+section of its own. ``GATE_RECORD=``
 (empty) leaves the record out, for a report on other RTL, and ``make
 gate-candidates`` uses the same script in that way with another probe.
 
@@ -466,16 +500,17 @@ gate-candidates`` uses the same script in that way with another probe.
 ``scripts/trials/gate_duty_bad/ring_entry_wide.diff``, which drops the write
 pointer term from the enable of ring entry 5, so that gate opens whenever the
 head is full. The bench still passes. The target passes only when the
-workload fails the check at both grades, at the duty of that gate alone::
+workload fails the check at every grade, at the duty of that gate alone::
 
+    gate_duty: u_vlc.g_ring[5].u_gate enable: duty 0.9343 (7041 of 7536 clk cycles) against 0.0285 recorded (215 of 7536), above the record by more than 0.0005
     gate_duty: u_vlc.g_ring[5].u_gate enable: duty 0.9349 (7041 of 7531 clk cycles) against 0.0285 recorded (215 of 7531), above the record by more than 0.0005
     gate_duty: u_vlc.g_ring[5].u_gate enable: duty 0.9358 (7041 of 7524 clk cycles) against 0.0286 recorded (215 of 7524), above the record by more than 0.0005
-    gate-duty-bad: PASS, make gate-duty fails on the widened copy at the duty of u_vlc.g_ring[5].u_gate alone at both grades
+    gate-duty-bad: PASS, make gate-duty fails on the widened copy at the duty of u_vlc.g_ring[5].u_gate alone at every grade (11.11 12.0 13.33 ns)
 
 With ``GATE_TOLERANCE=1`` the check passes on the copy, and ``make
 gate-duty-bad`` fails ("make gate-duty passes on the widened copy at 12.0
 ns"). The record's own bad inputs were copies under ``build/gates/trial/``,
-run at 12.0 ns:
+run at 12.0 ns, and the record of 1080292 at 11.11 ns:
 
 =================================================== ==========================================================
 Bad input                                           Result
@@ -483,6 +518,8 @@ Bad input                                           Result
 the line of ``u_pred.g_column[3]`` removed          fails, "in the run, missing from the record"
 a line for ``u_vlc.g_ring[32]`` added               fails, "in the record, missing from the run"
 ``GATE_RUN`` with ``+period_ns=12``                 fails, "the record holds no run"
+the record of 1080292, which has no section at      fails, "the record holds no run '+test=workload
+11.11 ns, on the workload at 11.11 ns               +period_ns=11.11'"
 the duty of ``u_vlc.g_ring[7]`` edited              fails before the run, "the counts do not give the duty"
 ``GATE_RECORD`` on a missing file                   fails before the run, "cannot read the record"
 ``u_vlc.g_ring[7]`` recorded at 333 cycles, 4       fails, "above the record by more than 0.0005"; at 336
@@ -738,16 +775,19 @@ Target                  Run by       Checks                                     
                                                                                   (*Equivalence of the placed netlist*)
 ``xcheck``              CI, sign-off four-state, RTL and synthesis, 13.33 ns      failure trials above
 ``xcheck-83``           CI, sign-off the same at 12.0 ns                          failure trials above
+``xcheck-90``           CI, sign-off the same at 11.11 ns                         failure trials above
 ``release-3.0``         sign-off     the release 3.0 DEF built from its commit    a DEF with one line added in the copy, and a
                                      has the sha256 of the release build          wrong sum (FAIL with both sums)
 ``check-floorplan-3.0`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; a
                                      macros of the release 3.0 DEF                copy of the 3.0 DEF with ``u_pred.u_mem_top.
                                                                                   u_sram0`` 0.46 um east (FAIL on that macro)
-``check-views``         sign-off     ten hand-off views (``func_83``,             damaged views of the one-grade form at
-                                     ``func_75``, ``shift_83``, ``shift_75``)     e120d87 (*Checks on damaged inputs*); a copy
-                                     against the block's timing                   of the 3.0 views with one setup table of
-                                                                                  ``func_83`` at ss 0.2 ns low (FAIL, setup
-                                                                                  -198.4 ps at ``bs_valid``)
+``check-views``         sign-off     fifteen hand-off views (``func_90``,         damaged views of the one-grade form at
+                                     ``func_83``, ``func_75``, ``shift_90``,      e120d87 (*Checks on damaged inputs*); a copy
+                                     ``shift_83``, ``shift_75``) against the      of the 3.0 views with one setup table of
+                                     block's timing                               ``func_83`` at ss 0.2 ns low (FAIL, setup
+                                                                                  -198.4 ps at ``bs_valid``); the same on
+                                                                                  ``func_90`` at 1080292 (FAIL, setup -199.0 ps
+                                                                                  at ``bs_valid``)
 ``check-port-record``   sign-off     committed port record against the netlists   an edited list, a moved clock pin, a missing
                                                                                   netlist, an unknown cell (*Checks on damaged
                                                                                   inputs*)
@@ -756,6 +796,9 @@ Target                  Run by       Checks                                     
                                                                                   layout*), a weaker driver at 0.572 ns
 ``sram-report-75``      sign-off     the same at 13.33 ns                         none of its own, it shares the script of
                                                                                   ``sram-report``
+``sram-report-90``      sign-off     the same at 11.11 ns                         a copy of the layout with ``u_pred.u_mem_top.
+                                                                                  u_sram0/addr0[6]`` cut from its net (FAIL,
+                                                                                  "8 of 9 pins have a setup path")
 ``scan-sim``            sign-off     shift through every chain of ``6_final.v``   failure trials above
 ``spare-report``        sign-off     spare clusters, the 200 um distance, and     ``scripts/trials/spare_bad/`` (*Spare cell
                                      the free-running leaf of each spare flop     clusters*), ``make spare-leaf-trials``
@@ -765,17 +808,19 @@ Target                  Run by       Checks                                     
                                                                                   a fault of a rule with no row)
 ``xcheck-routed``       sign-off     four-state, RTL and ``6_final.v``, 13.33 ns  failure trials above
 ``xcheck-routed-83``    sign-off     the same at 12.0 ns                          failure trials above
+``xcheck-routed-90``    sign-off     the same at 11.11 ns                         failure trials above
 ``compare-ihp``         sign-off     bench runs on both synthesized netlists,     failure trials above
                                      13.33 ns
 ``compare-ihp-83``      sign-off     the same at 12.0 ns                          failure trials above
+``compare-ihp-90``      sign-off     the same at 11.11 ns                         failure trials above
 ``prove-top-store``     sign-off     top store read enable on IHP                 its control copy, which must fail every run
 ``mutant-checks``       CI, sign-off survivors of the sign-off draws on RTL       a survivor, a line not in the RTL, a failure
-                                     copies, at both grades, and the proof        at another check (section "Mutant checks")
+                                     copies, at every grade, and the proof        at another check (section "Mutant checks")
                                      entries through ``mutant-proofs``
 ``mutant-proofs-bad``   CI, sign-off a bench-caught mutant taken as a proof       an entry that proves, a 3 s budget
                                      entry must be refused NOT-EQUIVALENT
 ``gate-duty-all``       CI, sign-off enable duty of every gate on the workload    ``gate-duty-bad`` below (section "Gate
-                                     and inter runs at both grades, against the   duty")
+                                     and inter runs at every grade, against the   duty")
                                      record
 ``gate-duty-bad``       CI, sign-off a ring entry gate open whenever the head is  itself: the check passing with a tolerance
                                      full must fail ``gate-duty``                 of 1 makes it fail
@@ -826,8 +871,8 @@ part of the release.
 
 Not checked at release 3.0:
 
-* The four-state check and the IHP comparison run at zero delay at both
-  grades. At 12.0 ns the four-state check meets the ``pclk`` edges at three
+* The four-state check and the IHP comparison run at zero delay at every
+  grade. At 12.0 ns the four-state check meets the ``pclk`` edges at three
   ``clk`` phases only, and the IHP comparison at three phases a seed, with
   seeds 1 and 2 alone in its runs.
 * The top-level testbench does not print its period, so no log shows it.

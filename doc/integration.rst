@@ -231,7 +231,8 @@ Views
 ``make handoff`` writes the views from the release layout (``6_final``)
 into ``build/puffin_vld/handoff/``, each file named after the block and each
 a make target of its own. From release 3.0 the constraints and timing views
-come in both grades: ``83`` for 12.0 ns and ``75`` for 13.33 ns.
+come in both grades: ``83`` for 12.0 ns and ``75`` for 13.33 ns. Release 5.0
+adds ``90`` for 11.11 ns.
 
 ========================================== ========================== =============================================
 File                                       Target                     Use

@@ -41,11 +41,13 @@ way. No input changes near a clock edge and no check relies on zero-delay RTL.
 
 ``clk`` takes its period from ``+period_ns`` (13.33 ns by default) and ``pclk``
 runs at 20 ns. Sign-off runs the bench at the ``clk`` period of each
-configuration's design description, 12.0 ns or 13.33 ns. The first ``pclk``
-edge lies at 3.1 ns plus 1.37 ns times (seed mod 11), which is never a whole
-number of ``clk`` periods. At 13.33 ns three ``clk`` periods are 10 ps
-shorter than two ``pclk`` periods, so the phase between the clocks drifts
-through every value in a long run. At 12.0 ns five ``clk`` periods equal
+configuration's design description, 11.11 ns, 12.0 ns or 13.33 ns. The first
+``pclk`` edge lies at 3.1 ns plus 1.37 ns times (seed mod 11), which is never
+a whole number of ``clk`` periods. At 13.33 ns three ``clk`` periods are
+10 ps shorter than two ``pclk`` periods, and at 11.11 ns nine are 10 ps
+shorter than five, so the phase between the clocks drifts through every
+value in a long run (in about 27 us at 13.33 ns and 22 us at 11.11 ns). At
+12.0 ns five ``clk`` periods equal
 three ``pclk`` periods, so a run meets the ``pclk`` edges at only three
 ``clk`` phases, which the seed sets.
 
@@ -330,8 +332,8 @@ release states whether a count changed. The timing case
 starts from a core reset, commits its one parameter set and opens with its
 only PICTURE, and no port stalls. From the cycle in which the segment's
 first command is taken, only the ``clk`` domain sets the cycle of each
-transfer, so the counts are the same at 12.0 ns and 13.33 ns and at every
-``pclk`` phase. The bench stops when a segment of the case breaks this form.
+transfer, so the counts are the same at 11.11 ns, 12.0 ns and 13.33 ns and
+at every ``pclk`` phase. The bench stops when a segment of the case breaks this form.
 
 ``tests/cases/timing/cycles.hex`` holds, after a comment line, two lines for
 each result and for the closing STATUS (the cycle in which it is taken,
@@ -413,6 +415,11 @@ These are the same at both periods. The bench also stopped on a missing table,
 a table one line short, a segment with a second PICTURE, and ``+record`` on
 another run.
 
+On the RTL of 1080292 the table also held at 11.11 ns, in sign-off's bench
+check and on both synthesized netlists in the IHP comparison. The first
+three copies above, which ``make mutant-checks`` keeps as standing entries,
+failed there at the same checks.
+
 The table does not tell apart:
 
 - changes that move no result or row. The cycles of command and beat
@@ -446,7 +453,8 @@ From the repository root::
         $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
     build/tb/obj/bench +test=resets +seed=1 +period_ns=13.33
 
-``+period_ns=12.0`` runs it at the 83 MHz grade. The build takes under a
+``+period_ns=12.0`` runs it at the 83 MHz grade and ``+period_ns=11.11`` at
+the 90 MHz grade. The build takes under a
 minute. With the timing case in the shortblk run, the twelve runs took
 4.3 s together at 12.0 ns and 4.6 s at 13.33 ns in the sign-off's bench
 check. ``make cycle-table`` records the cycle table (section "Cycle
@@ -498,7 +506,7 @@ changes of release 3.0 left the bench and the cases as they were, and the
 locked bench passed unchanged on each of them, with 49.3 cycles a
 macroblock and a block turnaround of 1 in the workload run (*12.0 ns trial
 and the speed changes of release 3.0*). Sign-off runs it at 12.0 ns and at
-13.33 ns.
+13.33 ns, and ``make bench`` also at 11.11 ns.
 
 After release 3.0
 -----------------

@@ -154,7 +154,8 @@ Records
 * ``layout.png``: the routed layout of the last row.
 * ``own_checks.rst``: the four-state, scan shift and IHP checks on the frozen
   RTL, the stale IHP netlist that the first comparison found, and the
-  four-state checks and the IHP comparison of release 3.0 at both grades.
+  four-state checks and the IHP comparison of release 3.0 at both grades
+  and of 1080292 at the 90 MHz grade.
 * ``signoff_pass.rst``: the fourth sign-off, SIGNOFF PASS, with its verdict
   lines.
 * ``clock_tree.rst``: the clk tree, fifteen trees on two placements and the

@@ -129,3 +129,72 @@ Not covered: both grades run at zero delay, and at 12.0 ns the ``pclk``
 edges meet only three ``clk`` phases a seed. No log of the top-level
 testbench names its period, so the table above is the only sign that the
 runs took it.
+
+90 MHz grade
+------------
+
+Release 5.0 adds a grade at 11.11 ns, and the layout is built at it.
+``xcheck-90``, ``xcheck-routed-90`` and ``compare-ihp-90`` run with
+``designs/puffin_vld_90.json``, a copy of the 83 MHz design file with
+``clk`` at 11.11 ns, and write to ``build/checks/puffin_vld_90/``. We built
+the layout and both syntheses at 1080292 (``make route synth-ihp``, 8.4
+minutes on 4 threads) and ran the targets of all three grades one after the
+other with 4 threads. Other runs shared the machine (load 8 to 24 on 15
+cores), so the times are upper bounds:
+
+==================== ======== ===================================================== ======
+Target               ``clk``  Result line                                           Time
+==================== ======== ===================================================== ======
+``xcheck-90``        11.11 ns ``check_xprop: PASS at clk 11.11 ns``                  1.3 s
+``xcheck-routed``    13.33 ns ``check_xprop: PASS at clk 13.33 ns``                  4 s
+``xcheck-routed-83`` 12.0 ns  ``check_xprop: PASS at clk 12.0 ns``                   4 s
+``xcheck-routed-90`` 11.11 ns ``check_xprop: PASS at clk 11.11 ns``                  4 s
+``compare-ihp``      13.33 ns 12 of 12 runs pass on both kits with the same bench   12 s
+                              lines at clk 13.33 ns
+``compare-ihp-83``   12.0 ns  the same at clk 12.0 ns                               13 s
+``compare-ihp-90``   11.11 ns the same at clk 11.11 ns                              14 s
+==================== ======== ===================================================== ======
+
+Every four-state run at 11.11 ns printed ``XCHECK clk period 11.110 ns`` and
+ended with the same two lines as at the other grades. The IHP comparison
+gave ``cycles_per_mb`` 49.3 and ``block_gap_cycles`` 1 in the workload run
+at every grade. The last transfer comes later as ``clk`` gets faster against
+the 20 ns APB clock:
+
+=================== ============ ============ ============
+Run                 13.33 ns     12.0 ns      11.11 ns
+=================== ============ ============ ============
+workload            7,468        7,475        7,480
+shortblk            15,455       15,674       15,855
+stalls, seed 1      18,373       18,373       18,404
+stalls, seed 2      18,274       18,274       18,274
+escapes             2,459        2,466        2,471
+tables              23,062       23,069       23,074
+headers             806          813          818
+bitplane            21,620       21,634       21,646
+inter               3,786        3,793        3,798
+edges               5,474        5,481        5,486
+apb                 6,428        6,462        6,489
+resets              15,775       16,562       17,214
+=================== ============ ============ ============
+
+The counts at 13.33 and 12.0 ns equal those of 88d6a4f. At 11.11 ns the
+first stalls run ends 31 cycles later, with ``results held 1055`` against
+1062 at 12.0 ns, and the commit handshake of the resets run reads idle after
+22 ``clk`` cycles.
+
+The bad inputs of the 90 MHz targets are in *Four-state, scan and IHP
+checks* (section "Failure trials"). A testbench copy that ignores
+``+period_ns`` failed both runs ("the bench ran clk at [13.33] ns, not
+11.11 ns"). The routed netlist with ``u_ctl.res_valid`` as an ``sdfxtp_1``
+without reset failed with ``res_valid`` unknown from the first check::
+
+    check_xprop netlist: XCHECK ERROR 88.880 ns: control unknown: bs_ready 0 cmd_ready 0 res_valid x coef_valid 0 coef_last 0 scan_out 00000000
+    check_xprop netlist: XCHECK ERROR 99.990 ns: control unknown: bs_ready 0 cmd_ready 0 res_valid x coef_valid 0 coef_last 0 scan_out 00000000
+
+The 12.0 ns logs compared at 11.11 ns failed every run (``sky130 ran at clk
+12.0 ns``).
+
+Not covered: every grade runs at zero delay, and no log of the top-level
+testbench names its period, so the column of 11.11 ns above is again the
+only sign that the runs took it.
