@@ -186,8 +186,9 @@ signoff: handoff synth-ihp release-4.0
 	grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/puffin_vld.log; \
 	test $$first = 0 -a $$second = 0
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
-	$(MAKE) sram-report sram-report-75 scan-sim spare-report
-	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83 prove-top-store mutant-checks
+	$(MAKE) sram-report sram-report-75 sram-report-90 scan-sim spare-report
+	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83
+	$(MAKE) xcheck-90 xcheck-routed-90 compare-ihp-90 prove-top-store mutant-checks
 	$(MAKE) gate-duty-all gate-duty-bad
 	$(MAKE) equiv-releases equiv-releases-bad mutant-proofs-bad mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
 	$(MAKE) cell-reference
@@ -218,8 +219,9 @@ equiv: $(SKY)/3_5_place_detail.odb
 	$(call equivalence,$(realpath build)/puffin_vld/equiv,$(TOP),$(SKY)/3_place.v,$(SKY_LISTS),$(SKY_LIBS),$(SKY)/hints)
 
 # SIGN-OFF, EARLY
-# Both grades on the placed DEF.
+# Every grade on the placed DEF.
 early: $(SKY)/3_place.def
+	signoff run signoff/puffin_vld_90.toml --early $(SKY)/3_place.def --out build/signoff/puffin_vld_90
 	signoff run signoff/puffin_vld_83.toml --early $(SKY)/3_place.def --out build/signoff/puffin_vld_83
 	signoff run signoff/puffin_vld.toml --early $(SKY)/3_place.def --out build/signoff/puffin_vld
 
@@ -268,5 +270,5 @@ ci: test-model
 	$(MAKE) bench-ihp
 	$(MAKE) equiv
 	$(MAKE) early early-ihp
-	$(MAKE) xcheck xcheck-83 mutant-checks mutant-proofs-bad mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
+	$(MAKE) xcheck xcheck-83 xcheck-90 mutant-checks mutant-proofs-bad mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
 	$(MAKE) gate-duty-all gate-duty-bad
