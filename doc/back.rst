@@ -173,7 +173,10 @@ digits, formed ahead of the lane register. The product, plus 2^17 and shifted
 right by 18, is the scaled value, at most 18 bits. Results are registered at
 the end of the second stage, in chunks that each have a clock gate, so the
 result registers carry no enable multiplexer. Release 3.0 moved the factor
-and the digits out of the lane's cycle for the 12.0 ns grade.
+and the digits out of the lane's cycle for the 12.0 ns grade. At 11.11 ns
+the lane results kept +0.807 ns and the FIFO data inputs +0.850 ns in the
+sign-off of release 5.0 with the RTL of release 4.0, so none of the back
+end's units changed for that grade.
 
 A setup pass issues the three DC values (A, B, C), and an AC pass issues the
 seven values of the predicting neighbour. A pass issues ``AC_LANES`` values a

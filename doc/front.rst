@@ -114,6 +114,11 @@ match and the bitplane decoder, and +0.622 ns after them. In the same trial
 the length reaches the window about 5 ns after the window clock, down from
 7.7 ns. These are placement estimates, not sign-off figures.
 
+Release 5.0 changed nothing here. Built and repaired at 11.11 ns, the same
+RTL kept +0.827 ns at the VLC and +0.982 ns at the window in sign-off, so the
+one-hot length select over 0 to 32 was not needed (*Worklist and 11.11 ns
+trial of release 5.0*).
+
 Table match
 -----------
 
