@@ -66,11 +66,16 @@ $(TRIAL)/$(1)/done: $(TRIAL)/$(1)/trial.gds $(TRIAL)/$(1)/trial.v $(TRIAL)/$(1)/
 
 # SIGN-OFF
 # Frozen against the base DEF, the decks, and the clock, electrical and
-# slack checks at the 75 MHz grade.
-.PHONY: trial-signoff-$(1)
+# slack checks at the 75 MHz grade. The checks that depend on the grade run
+# again at 90 MHz, where the base is built.
+.PHONY: trial-signoff-$(1) trial-signoff-$(1)-90
 trial-signoff-$(1): $(TRIAL)/$(1)/done
 	signoff run signoff/puffin_vld_trial.toml --only frozen,drc,lvs,clocks,electrical,slack -j $(TRIAL_JOBS) \
 	    -D layout=$(TRIAL_COPY) -D trial=$(TRIAL) -D edit=$(1) -D start=$(TRIAL_START) --out $(TRIAL)/$(1)/signoff
+
+trial-signoff-$(1)-90: $(TRIAL)/$(1)/done
+	signoff run signoff/puffin_vld_90_trial.toml --only clocks,electrical,slack -j $(TRIAL_JOBS) \
+	    -D layout=$(TRIAL_COPY) -D trial=$(TRIAL) -D edit=$(1) -D start=$(TRIAL_START) --out $(TRIAL)/$(1)/signoff_90
 endef
 
 $(eval $(call trial_edit,spare_flop,trial/spare_flop.tcl))
@@ -118,6 +123,7 @@ trial-scan-spare-flop: $(TRIAL_FLOP)/done
 TRIAL_POWER := $(TRIAL)/power
 trial_config_75 := signoff/puffin_vld_trial.toml
 trial_config_83 := signoff/puffin_vld_83_trial.toml
+trial_config_90 := signoff/puffin_vld_90_trial.toml
 
 # $(1): base or the edit, $(2): grade.
 define trial_power
@@ -127,7 +133,7 @@ $(TRIAL_POWER)/$(1)_$(2)/report.json: $(if $(filter base,$(1)),$(TRIAL_COPY)/don
 	    --out $(TRIAL_POWER)/$(1)_$(2) || { rm -f $$@; exit 1; }
 endef
 
-$(foreach grade,75 83,$(foreach layout,base spare_flop,$(eval $(call trial_power,$(layout),$(grade)))))
+$(foreach grade,75 83 90,$(foreach layout,base spare_flop,$(eval $(call trial_power,$(layout),$(grade)))))
 
 .PHONY: trial-power-spare-flop
 trial-power-spare-flop: trial/power_table.py
@@ -135,8 +141,10 @@ trial-power-spare-flop: trial/power_table.py
 	$(MAKE) --no-print-directory $(TRIAL_POWER)/spare_flop_75/report.json
 	$(MAKE) --no-print-directory $(TRIAL_POWER)/base_83/report.json
 	$(MAKE) --no-print-directory $(TRIAL_POWER)/spare_flop_83/report.json
+	$(MAKE) --no-print-directory $(TRIAL_POWER)/base_90/report.json
+	$(MAKE) --no-print-directory $(TRIAL_POWER)/spare_flop_90/report.json
 	python3 trial/power_table.py --record $(TRIAL_FLOP)/spare_flop.txt \
-	    $(foreach grade,75 83,--runs $(TRIAL_POWER)/base_$(grade) $(TRIAL_POWER)/spare_flop_$(grade)) \
+	    $(foreach grade,75 83 90,--runs $(TRIAL_POWER)/base_$(grade) $(TRIAL_POWER)/spare_flop_$(grade)) \
 	    > $(TRIAL_POWER)/clock_power.txt || { cat $(TRIAL_POWER)/clock_power.txt; exit 1; }
 	cat $(TRIAL_POWER)/clock_power.txt
 
@@ -199,6 +207,7 @@ trial-equiv-flop-against:
 # One sign-off run at a time, since drc takes most of the machine.
 trial-checks: trial-spare-flop
 	$(MAKE) trial-signoff-spare_flop
+	$(MAKE) trial-signoff-spare_flop-90
 	$(MAKE) trial-power-spare-flop
 	$(MAKE) trial-equiv-spare-flop trial-scan-spare-flop
 	$(MAKE) trial-bad-spare-flop trial-bad-leaf-spare-flop trial-bad-equiv-spare-flop trial-bad-power-spare-flop
