@@ -202,7 +202,7 @@ survivor got a test of its own, or a proof where no output can show it:
 
 The slot-word compare and the three survivors of the release 3.0 draw are
 each a standing check in ``make mutant-checks`` (*Four-state, scan and IHP checks*, section "Mutant
-checks"), run by CI and by ``make signoff`` at both grades. The sign-off
+checks"), run by CI and by ``make signoff`` at every grade. The sign-off
 draw of 88d6a4f, the release 3.0 draw since the RTL is unchanged,
 caught 30 of 30 and 20 of 20 at both grades, mutants 7, 101 and 109 in the
 shortblk run (*Verification of release 3.0*).
@@ -212,7 +212,7 @@ and one for each kind of prediction column) change power only. The flops
 behind them keep their own enables, so a widened gate enable changes no
 output and no bench run can catch it. A survivor of that kind is closed by
 an entry of ``make mutant-checks`` that names the gate duty check, which
-holds its runs to the committed duty record at both grades (*Four-state,
+holds its runs to the committed duty record at every grade (*Four-state,
 scan and IHP checks*, sections "Mutant checks" and "Gate duty"). The
 draw's own proof closes nothing on this RTL, because the draw did not try
 its survivors for equivalence (the design has a loop or a cell that its
@@ -443,3 +443,32 @@ Not checked in release 3.0:
   run meets the ``pclk`` edges at only three ``clk`` phases, set by its
   seed. The drift through every phase (*Top-level testbench*, section
   "Structure") holds at 13.33 ns only.
+
+90 MHz grade
+------------
+
+Release 5.0 adds a 90 MHz grade, and the layout is now built at 11.11 ns. A
+third configuration judges it beside the two above:
+
+============================== ======== ============================== =================================
+Configuration                  Period   Design description             Constraints
+============================== ======== ============================== =================================
+``signoff/puffin_vld_90.toml`` 11.11 ns ``designs/puffin_vld_90.json`` ``func_90.sdc``, ``shift_90.sdc``
+============================== ======== ============================== =================================
+
+The limits are in ``signoff/puffin_vld_90.limits.toml``. The bench and the
+workload's power activity run at 11.11 ns in this configuration, and ``make
+bench`` runs its lock, design and bench checks after those of the other
+two. Every own check that depends on the period also runs at 11.11 ns:
+
+* ``xcheck-90``, ``xcheck-routed-90`` and ``compare-ihp-90``,
+* ``sram-report-90``,
+* ``check-views``, on the ``func_90`` and ``shift_90`` views as well,
+* ``mutant-checks``, at the periods of all three design descriptions,
+* ``gate-duty-all`` and ``gate-duty-bad``, with record sections at 11.11 ns,
+* the spare flop trial, whose clock, electrical and slack checks
+  (``trial-signoff-spare_flop-90``) and clock power run at 11.11 ns too.
+
+At 11.11 ns nine ``clk`` periods are 10 ps shorter than five ``pclk``
+periods, so a long bench run meets every ``pclk`` phase, as it does at
+13.33 ns (*Top-level testbench*, section "Structure").

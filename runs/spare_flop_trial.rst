@@ -15,7 +15,9 @@ The figures below come from ``make trial-checks`` on the release 3.0
 layout, and the section "Release 4.0 base" gives the same run on the
 release 4.0 layout (``build/puffin_vld`` at 1c9e221, whose ``6_final.def`` equals that
 of the release sign-off). The edit was later made again with the
-free-running leaf rule of release 4.0 (section "Free-running leaf rule").
+free-running leaf rule of release 4.0 (section "Free-running leaf rule"),
+and the section "Base at 11.11 ns" gives the run on the layout built at the
+90 MHz grade.
 The script was first developed on the release 2.1 layout, whose figures
 close this record.
 
@@ -268,11 +270,70 @@ on the ``pclk`` leaf and with the spare gate opened, the equivalence with
 one swapped gate (NOT-EQUIVALENT), and the power table on a run without a
 power check.
 
+Base at 11.11 ns
+----------------
+
+The layout is now built at 11.11 ns, and the trial gained the 90 MHz grade:
+``signoff/puffin_vld_90_trial.toml`` (``designs/puffin_vld_90.json``,
+``func_90.sdc`` and ``shift_90.sdc``) judges the clocks, electrical and
+slack checks again (``trial-signoff-spare_flop-90``), and the power table
+takes a fifth and sixth power run at 11.11 ns. ``make trial-checks
+TRIAL_JOBS=4 PNR_THREADS=4`` ran end to end on the layout of 1080292, built
+in the same folder, in 87.7 minutes on a machine that other runs shared.
+The edit found 216 free-running ``clk`` leaves against 1,068 behind gates.
+
+============================ ==================================================
+Item                         Base at 11.11 ns (1080292)
+============================ ==================================================
+flop taken                   ``spare_33_flop_1`` (cluster 33), 15.4 um from the
+                             ``u_ctl`` centroid
+leaf                         ``clknet_leaf_136_clk`` (``clkbuf_leaf_136_clk``,
+                             7 registers), 1.9 um from the CLK pin
+nearest gated leaf           ``clknet_leaf_7_u_win__0001_``, behind
+                             ``u_win.u_window_gate.u_cell``, 14.1 um
+own flop check               PASS, clock trace ``clk``, 95,277 cells compared
+frozen                       PASS, 5 of 5, 242 s
+drc                          PASS, 3 of 3, 2,442 s
+lvs                          PASS, 12 of 12, 1,410 s
+clocks                       PASS, 16 of 16, 676 s at 13.33 ns and 635 s at
+                             11.11 ns: port registers within 207 ps of the
+                             mean
+electrical                   PASS, 19 of 19, at 13.33 and 11.11 ns
+slack                        PASS, 45 of 45: setup +1.912 ns at ss at 13.33
+                             ns and +0.802 ns at 11.11 ns, hold +0.112 ns at
+                             ff
+equivalence, ``rtl/``        EQUIVALENT
+scan shift (``scan-sim``)    PASS, 8 chains, 8,213 flops
+============================ ==================================================
+
+=============== ============ ============= ======== ============ ========
+clk ns          Clock, base  Clock, trial  Clock    Sequential   Total
+                mW           mW            change   change       change
+=============== ============ ============= ======== ============ ========
+13.33           6.0472       6.0477        +0.57 uW +2.81 uW     +3.39 uW
+12.00           6.7100       6.7106        +0.63 uW +3.13 uW     +3.77 uW
+11.11           7.2421       7.2428        +0.68 uW +3.38 uW     +4.07 uW
+=============== ============ ============= ======== ============ ========
+
+The whole block draws 57.26, 59.55 and 61.38 mW on the base at the three
+periods. The leaf is closer than on the release 4.0 base, so the clock
+change is about half as large. Every bad input was refused as before: the
+edit pointed at its recorded gated leaf, the flop check on the base, on a
+gated leaf (behind ``u_ctl.u_act_gate``), on the ``pclk`` leaf and with the
+spare gate opened, the shift simulation of the ``pclk`` netlist, the
+equivalence with one swapped gate (``u_apb._213_`` made a ``nand2_1``,
+NOT-EQUIVALENT), and the power table on a run without a power check. By
+hand, the power table also refused the 11.11 ns sign-off run, which has no
+power check, and a base run at 11.11 ns paired with a trial run at 12.0 ns
+("runs clk at 11.11 ns, ... at 12.0 ns").
+
 Not checked
 -----------
 
-* Clocks, electrical and slack were judged at 13.33 ns only, and clock
-  power at both grades.
+* On the release 4.0 base, clocks, electrical and slack were judged at
+  13.33 ns only, and clock power at both grades. On the base at 11.11 ns
+  they were judged at 13.33 and 11.11 ns, not at 12.0 ns, and clock power
+  at all three periods.
 * The spare report was not run on the trial. Its flop rules, like
   ``use_spare`` of the metal stage, refuse a taken flop, so the trial does
   not list the flop as a spare in use. A release that takes one must change
@@ -312,9 +373,9 @@ How to run
 ``spares.txt``; it defaults to the main build. ``TRIAL_LEAF=NET`` names the
 leaf, and since the edit is not made again when only that changes, a named
 leaf needs a ``TRIAL`` folder of its own. ``trial-checks`` runs the edit
-and the flop check, the layout sign-off, the four power runs and their
-table, equivalence, scan shift and the bad inputs, one sign-off run at a
-time. On the 3.0 base, at c84203f with ``TRIAL_JOBS=4``, the layout
+and the flop check, the layout sign-off, its grade checks at 11.11 ns, the
+six power runs and their table, equivalence, scan shift and the bad inputs,
+one sign-off run at a time. On the 3.0 base, at c84203f with ``TRIAL_JOBS=4``, the layout
 sign-off took 34 minutes, each power run about 4.5, and the whole run 57
 minutes. That run also built the edit again, since the checkout was newer
 than the trial folder. Its DEF and netlist came out byte for byte as before,
