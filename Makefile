@@ -164,26 +164,24 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-# The three grades judge the same layout. A whole run takes some 13 GB, so
-# two run side by side, and the third beside the lighter own checks. Each
-# run's output goes to its log, and its verdict lines are shown after.
-SIGNOFF_THREADS ?= 7
+# The three grades judge the same layout. A whole run holds some 13 GB and
+# its routing check 8 GB more, so two runs side by side ran out of memory
+# when those checks met: the runs go one after another, and the lighter own
+# checks run beside the last.
+SIGNOFF_THREADS ?= 8
 
 define signoff_grade
-signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+status=$$?; grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/$(1).log; exit $$status
 endef
 
 signoff: handoff synth-ihp release-4.0
 	mkdir -p build/signoff
-	$(call signoff_grade,puffin_vld_90) & first=$$!; \
-	$(call signoff_grade,puffin_vld_83); second=$$?; \
-	wait $$first; first=$$?; \
-	grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/puffin_vld_90.log build/signoff/puffin_vld_83.log; \
-	test $$first = 0 -a $$second = 0
-	$(call signoff_grade,puffin_vld) & first=$$!; \
+	$(call signoff_grade,puffin_vld_90)
+	$(call signoff_grade,puffin_vld_83)
+	($(call signoff_grade,puffin_vld)) & first=$$!; \
 	$(MAKE) signoff-ihp check-floorplan-4.0 check-views check-port-record; second=$$?; \
 	wait $$first; first=$$?; \
-	grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/puffin_vld.log; \
 	test $$first = 0 -a $$second = 0
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
 	$(MAKE) sram-report sram-report-75 sram-report-90 scan-sim spare-report
