@@ -493,9 +493,16 @@ a failing check nor a proof, because the release             that enable is high
 proof compares SRAM pins in cycles where the                 Survivor 27 is proved EQUIVALENT in the functional mode. In
 port's clock is gated off                                    scan shift the read gate is open and the mutant reads at
                                                              every shift clock, which no check covers.
-A2. 74 of 150 clk spare flops of 4.0 stood over    moderate  @@A2
-200 um from a free-running clk leaf, because the
-2.0 cluster sites were kept
+A2. 74 of 150 clk spare flops of 4.0 stood over    moderate  Not fixed. A third of the row area lies over 350 um from     make spare-report (open row in signoff/pending);
+200 um from a free-running clk leaf, because the             every free-running clk leaf, because its registers sit       Spare sites of release 5.0 (trial sign-off
+2.0 cluster sites were kept                                  behind clock gates. Sites chosen on the new placement for    runs at the three grades)
+                                                             both rules, with the 57 flops that still missed clocked
+                                                             from the start on 11 branches (12.5 mm of wire), met the
+                                                             reach but drew 1.35 mW more clock power at sign-off and
+                                                             broke the clock power goal at every grade (8.59, 7.96 and
+                                                             7.17 mW against 8.34, 7.72 and 7.0). The release keeps
+                                                             the sites of release 4.0, where 67 of 143 clk spare flops
+                                                             stand over 200 um (worst 1,127.8 um).
 A3. The clean-checkout make signoff of 4.0         minor     make signoff runs every own check after the sign-off runs    the record of the release 5.0 make signoff
 stopped at the top store proof, and the own                  of the same clean checkout, and the release is only taken    (*Release 5.0*)
 checks then passed on the same build after a fix             from a run in which all of them passed.

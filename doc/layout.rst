@@ -488,6 +488,36 @@ routed wires, signed off +0.491 ns at 12.0 ns, under the grade's goal of
 +0.6 ns, on the bit-pointer loop and the ring's data inputs. With the repair
 it signed off +0.948 ns, and the release layout +0.844 ns.
 
+Release 5.0 tree
+----------------
+
+Release 5.0 builds the layout at the 90 MHz grade: synthesis and every
+repair take the flow SDC at 11.11 ns with the budgets of that grade, and
+the margins, slew aim and insertion aim are those of release 4.0. The tree
+has the same gates and the same structure. Against release 4.0 at 12.0 ns
+(run record *Power parts of release 5.0*):
+
+==================================== ========= ========= ==================== ==============
+Tree buffers                         Cells 4.0 Cells 5.0 mW 12.0, 4.0 / 5.0   mW 5.0, 11.11
+==================================== ========= ========= ==================== ==============
+free-running ``clk``, delay cells in 417       352       4.974 / 4.805        5.189
+free-running ``pclk``                5         5         0.032 / 0.032        0.032
+behind the gates of ``clk``          1,557     1,511     1.723 / 1.668        1.800
+of these, the three scan banks       475       435       1.227 / 1.169        1.261
+of these, the 32 ring entry gates    179       144       0.037 / 0.034        0.034
+of these, the 6 column gates         169       191       0.167 / 0.185        0.199
+of these, the spare tree             176       171       0.002 / 0.002        0.002
+behind the gates of ``pclk``         10        10        0 / 0                0
+==================================== ========= ========= ==================== ==============
+
+Sign-off read the ``clk`` means at 3.747 and 1.425 ns and ``pclk`` at 1.390
+and 0.481 ns, all inside their windows. A slew aim of 0.17 ns was tried on
+the same placement: it drew 0.05 mW more clock power at 11.11 ns and put the
+``clk`` mean at ff at 1.456 ns, over the window's 1.452 ns, so the aim stays
+at 0.15 ns (*Worklist and 11.11 ns trial of release 5.0*). Repair at
+11.11 ns placed 1,159 buffers and inverters more than in release 4.0, and
+setup signed off +0.801 ns at 11.11 ns.
+
 Spare cells
 -----------
 

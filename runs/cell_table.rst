@@ -310,3 +310,41 @@ What failed or went unchecked
 * The copy is built on ``PNR_THREADS`` and ``SYNTH_THREADS`` as given, and
   the release was built on 8 threads. The same bytes came out on 4 threads
   in the one run above. A build on other counts relies on the sum check.
+
+Release 5.0 against release 4.0
+-------------------------------
+
+Release 5.0 is the RTL of release 4.0 laid out again at 11.11 ns, and its
+cells are tabled against release 4.0. ``make release-4.0`` builds release
+4.0 in ``build/release_4_0/source`` by the Makefile of commit 8811f63 and
+checks the sha256 of its ``6_final.def`` (4e0f3449..., as released), and
+``make cell-reference`` now stands for that build. ``make cell-table`` ran
+among the own checks of the release 5.0 sign-off, in its clean clone. The
+5.0 layout holds 49,850 placed cells, 1,574 more than release 4.0:
+
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+unit      netlist synthesis setup repair hold repair ports clock tree spares other total
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+u_apb         +13       +11          +51          +3     0        +19      0    +1   +85
+u_win         +28       +25         +130         +31     0         -5      0    +2  +183
+u_ctl          -9       -18          +14           0     0        -12      0    -5   -21
+u_vlc         +52      -842         +633          +5    -1        -44      0   -14  -263
+u_bpl          +2       -57         +122          +5     0         -6      0    -7   +57
+u_pred       +280      -546        +1288         +46     0         -4      0    -2  +782
+u_scan        -19      -201        +1075         +23   -32        -54      0   +11  +822
+top level      +2        -5           +1           0   +30         +1      0    +2   +29
+spares          0         0           +7         -72     0          0    -36    +1  -100
+total        +349     -1633        +3321         +41    -3       -105    -36   -11 +1574
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+
+Of these, buffers and inverters are 13,602 against 12,706 (+896): setup
+repair +1,159, hold repair +41, clock tree -105, synthesis -203. The same
+RTL synthesized at 11.11 ns gave 349 cells more (35,864 against 35,515),
+and repair at 11.11 ns rebuilt more of the cones that synthesis left: the
+synthesis column is 1,633 cells smaller and setup repair 3,321 larger. The speed
+of release 5.0 costs these 1,574 cells and no power at 12.0 ns
+(*Power parts of release 5.0*). The spare cells are 36 fewer, since the 2.0
+rule on the new placement made four flops fewer (146 against 150).
+
+* The unit and cause columns rest on the same name rules as before, and
+  were not read cell by cell.
