@@ -482,14 +482,15 @@ through and held. A first plan for a derivative in a smaller outline was
 withdrawn, because the specification's starting utilization of 46% and a die
 of 4.3 mm2 cannot both hold, so the outline stays that of releases 1.0 to 4.0.
 The runs are in the run records *Worklist and 11.11 ns trial of release 5.0*,
-*Spare sites of release 5.0*, *SRAM port proof* and *Release 5.0*.
+*Spare sites of release 5.0*, *SRAM port proof of survivor 27* and
+*Release 5.0 sign-off*.
 
 ================================================== ========= ============================================================ ==============================================
 Failing case                                       Severity  Fix, or reason for none                                      Test or run
 ================================================== ========= ============================================================ ==============================================
 A1. Survivor 27 of the 4.0 draw (``rd_en``         moderate  A port proof entry compares each SRAM port's clock enable    make mutant-checks (entry
 stuck at 1 in the FIFO read select) had neither              in every cycle and the port's inputs only in cycles where    ``fifo_read_select_1``, EQUIVALENT); SRAM
-a failing check nor a proof, because the release             that enable is high, on netlists with the macros cut out.    port proof
+a failing check nor a proof, because the release             that enable is high, on netlists with the macros cut out.    port proof of survivor 27
 proof compares SRAM pins in cycles where the                 Survivor 27 is proved EQUIVALENT in the functional mode. In
 port's clock is gated off                                    scan shift the read gate is open and the mutant reads at
                                                              every shift clock, which no check covers.
@@ -503,9 +504,12 @@ A2. 74 of 150 clk spare flops of 4.0 stood over    moderate  Not fixed. A third 
                                                              7.17 mW against 8.34, 7.72 and 7.0). The release keeps
                                                              the sites of release 4.0, where 67 of 143 clk spare flops
                                                              stand over 200 um (worst 1,127.8 um).
-A3. The clean-checkout make signoff of 4.0         minor     make signoff runs every own check after the sign-off runs    the record of the release 5.0 make signoff
-stopped at the top store proof, and the own                  of the same clean checkout, and the release is only taken    (*Release 5.0*)
-checks then passed on the same build after a fix             from a run in which all of them passed.
+A3. The clean-checkout make signoff of 4.0         minor     Every own check of make signoff ran and passed in the clean  the own checks of the release 5.0 sign-off
+stopped at the top store proof, and the own                  clone of the release 5.0 sign-off, on its build, with no     (*Release 5.0 sign-off*)
+checks then passed on the same build after a fix             file changed. The make call itself stopped when its 11.11
+                                                             ns run ran out of memory, so the own checks ran by hand in
+                                                             the order of its recipe, and make signoff now runs the
+                                                             grades one after another.
 D1. At 11.11 ns the plan's estimate (63.05 mW)     serious   The 90 MHz goals take the 83 MHz envelope at the same        the goals of signoff/puffin_vld_90.toml and
 broke a 63.0 mW goal and left 0.11 mW of clock               energy a cycle: at most 63.8 mW and 8.34 mW of clock power.  the power parts record of release 5.0
 power, so spare flops clocked from the start                 Speed cells and spare flops clocked from the start are
@@ -520,7 +524,7 @@ and three units had no named change                          0.61 ns short), wit
                                                              change was made and the freeze stays at 03ce6c4.
 D3. A proof that compares SRAM inputs only in      moderate  The enables are compared in every cycle. Two bad inputs      make mutant-proofs-port-bad-read and
 open cycles cannot see a mutant that opens a                 must be refused NOT-EQUIVALENT: the FIFO read chip select    mutant-proofs-port-bad-clock, both refused
-port's clock where the unchanged RTL keeps it                held inactive (a changed read in an open cycle) and the      (SRAM port proof)
+port's clock where the unchanged RTL keeps it                held inactive (a changed read in an open cycle) and the      (SRAM port proof of survivor 27)
 closed                                                       read gate enable widened by ``wr_en`` (a port clock opened
                                                              where the unchanged RTL keeps it closed). The enable held
                                                              at 1 was tried first, and its netlist step did not end in

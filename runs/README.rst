@@ -16,7 +16,8 @@ WNS, TNS and hold are in ns, the area (cells, taps and macros) in um2.
   repair, with propagated clocks on placement estimates, in the flow's own
   report (flow SDC, ``scan_en`` free).
 * From release 3.0 the routed rows give the 12.0 ns figures unless the run
-  names 75 MHz.
+  names 75 MHz, and from release 5.0 the 11.11 ns figures unless it names
+  another grade.
 
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 Run                         RTL      Flow     Stage  Cells  WNS    TNS   Hold  Overflow DRC  Area (util.)
@@ -63,9 +64,28 @@ tree slew aim 0.15 ns       03ce6c4  4865e09  routed 35,515 0.844  0     0.093 n
 release 4.0 sign-off, PASS  03ce6c4  67da664  routed 35,515 0.843  0     0.093 2        0    2,630,828 (48.3%)
 release 4.0, 75 MHz, PASS   03ce6c4  67da664  routed 35,515 1.956  0     0.093 2        0    2,630,828 (48.3%)
 release 4.0, PASS           03ce6c4  8811f63  routed 35,515 0.843  0     0.093 2        0    2,630,828 (48.3%)
+11.11 ns trial A, 4.0 RTL   03ce6c4  1080292  routed 35,864 0.801  0     0.112 13       --   n/r
+trial B, slew aim 0.17 ns   03ce6c4  1080292+ routed 35,864 0.695  0     0.088 n/r      --   n/r
+spare sites for leaf reach  03ce6c4  50dfe01  routed 35,864 0.634  0     0.112 n/r      --   n/r
+11.11 ns, whole sign-off    03ce6c4  1bcf0ec  routed 35,864 0.801  0     0.112 13       0    2,634,264 (48.3%)
+release 5.0, 83 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 1.241  0     0.112 13       0    2,634,264 (48.3%)
+release 5.0, 90 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 0.801  0     0.112 13       0    2,634,264 (48.3%)
+release 5.0, 75 MHz         03ce6c4  8d2e9f8  routed 35,864 @@75S  0     0.112 13       0    2,634,264 (48.3%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last six rows are release 4.0 (``gating_4_0.rst``, ``power_parts_4_0.rst``,
+The last seven rows are release 5.0 (``speed_trial_5_0.rst``,
+``spares_5_0.rst``, ``power_parts_5_0.rst``, ``release_5_0.rst``). The
+first three are partial sign-off runs (slack, power and clocks) at 11.11 ns:
+the 4.0 RTL built at 11.11 ns, the same with the tree's slew aim at 0.17 ns,
+and the same with the spare sites chosen for the free-running leaf reach
+(not released, over the clock power goals). The whole sign-off at 11.11 ns
+judged trial A's layout on main and failed only its record check, which had
+no rows yet. The release rows are the sign-offs of the clean checkout of
+8d2e9f8, whose layout has the same bytes as trial A; the 11.11 and 13.33 ns
+runs of its ``make signoff`` were killed for want of memory and run again
+by hand on the same build.
+
+The six rows before are release 4.0 (``gating_4_0.rst``, ``power_parts_4_0.rst``,
 ``release_4_0.rst``). The first three are partial sign-off runs (slack,
 power and clocks) of the gated RTL: with the flow of release 3.0, with setup
 repaired to 0.3 ns at global route and in the ECO, and with the tree's slew
@@ -201,8 +221,15 @@ Records
   12.0 ns, the power by part, tree branch, unit and gate at both grades
   against release 3.0, and the release runs); its cell table and spare flop
   trial are sections of ``cell_table.rst`` and ``spare_flop_trial.rst``.
+* ``worklist_5_0.txt``, ``speed_trial_5_0.rst``, ``spares_5_0.rst``,
+  ``port_proof_5_0.rst``, ``power_parts_5_0.rst``, ``release_5_0.rst``: the
+  release 5.0 base (the worklist and the 11.11 ns trials, the spare sites
+  tried for the leaf reach, the SRAM port proof of survivor 27, the power by
+  part at three grades against release 4.0, and the sign-off runs); its cell
+  table and spare flop trial are sections of ``cell_table.rst`` and
+  ``spare_flop_trial.rst``.
 * ``signoff.csv``: the sign-off figures that the record check compares,
-  written by the release 4.0 sign-off (``puffin_vld_83`` and
-  ``puffin_vld``, the names of releases 3.0 and 2.0 before it) and by the
+  written by the release 5.0 sign-off (``puffin_vld_90``, ``puffin_vld_83``
+  and ``puffin_vld``, the names of releases 4.0, 3.0 and 2.0 before it) and by the
   release 2.1, 1.3 and 1.2 sign-offs (``puffin_vld_clear_eco``, ``puffin_vld_flag_eco``,
   ``puffin_vld_pclk_eco``), whose configurations are in their commits.
