@@ -8,6 +8,12 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
+Release 5.0 is a new base layout, a drop-in for release 4.0, that serves
+the SoC's 90 MHz bin (11.11 ns), its 83 MHz bin (12.0 ns) and its 75 MHz bin
+(13.33 ns) with the same masks. Its RTL is that of release 4.0, and its
+function, ID, ports, pins, outline, macros, power grid, clock windows, scan
+protocol and spare plan are those of release 4.0 (section "Release 5.0").
+
 Release 3.0 is a new base layout, a drop-in for release 2.1, that serves
 the SoC's 83 MHz bin (12.0 ns) and its 75 MHz bin (13.33 ns) with the same
 masks. The function, the ID, the ports, pins, outline, macros, power grid,
@@ -196,6 +202,51 @@ function, ID and every cycle          the locked bench and its timing case, the 
 eight scan chains, their ports,       ``make scan-sim`` on the routed netlist      8 chains, 8,217 flops, shifted through
 clocks and shift protocol
 spare plan: 122 clusters, kinds, tie  ``make spare-report``                        passes, but for the reach of a free-running
+rules, 200 um density                                                              leaf, which is open (section "Spare cells")
+power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
+===================================== ============================================ ==============================================
+
+Release 5.0
+-----------
+
+Release 5.0 is a new base layout for three grades, built and repaired at
+11.11 ns, and a drop-in for release 4.0. For the SoC it changes the
+following:
+
+* The block serves a 90 MHz bin. Its port budgets at 11.11 ns are those of
+  75 MHz times 11.11 / 13.33, rounded up to 10 ps (section "Port budgets").
+* The workload at ss draws 61.38 mW at 11.11 ns, 59.55 mW at 12.0 ns and
+  57.26 mW at 13.33 ns, of which 7.24, 6.71 and 6.05 mW are clock power
+  (release 4.0: 59.69 and 57.38 mW, 6.93 and 6.25 mW at 12.0 and 13.33 ns).
+  The budgets are 63.8 and 8.34 mW at 11.11 ns, 61.7 and 7.72 mW at 12.0
+  ns, and 59.5 and 7.0 mW at 13.33 ns.
+* The netlist is that of the 4.0 RTL placed and routed again at 11.11 ns,
+  so the cells at the pins, the timing, the scan chains' lengths and order
+  and the spare cells' places are new (sections "Scan" and "Spare cells").
+  The layout holds 146 spare flops (143 on ``clk``) against 150.
+* Hand-off views come at 11.11 ns too (``func_90`` and ``shift_90``,
+  section "Views").
+
+No cycle count and no function changed. The locked bench passes unchanged
+at the three grades, and the RTL is proved equal to that of release 4.0 at
+every output and SRAM pin (``make equiv-releases``). It keeps from release
+4.0, held by the checks named (release 5.0 sign-off runs):
+
+===================================== ============================================ ==============================================
+Kept from release 4.0                 Held by                                      Result
+===================================== ============================================ ==============================================
+ports, pin shapes, pin order on each  sign-off's frozen check against the          0 changes in each of the four items, in all
+edge, die and core outline            release 4.0 DEF, which ``make release-4.0``  three configurations
+                                      builds from commit 8811f63
+macro places and orientations         ``make check-floorplan-4.0``                 9 macros as in release 4.0
+mean ``clk`` and ``pclk`` arrival at  the goals of the three configurations        ``clk`` 3.747 / 1.425 ns, ``pclk`` 1.390 /
+ss and ff                             (windows of release 1.0)                     0.481 ns, all four inside their windows
+function, ID and every cycle          the locked bench and its timing case, the    every bench run passes at the three grades;
+                                      release equivalence against 4.0, sign-off's  EQUIVALENT
+                                      equiv and rtl checks
+eight scan chains, their ports,       ``make scan-sim`` on the routed netlist      8 chains, 8,213 flops, shifted through
+clocks and shift protocol
+spare plan: clusters, kinds, tie      ``make spare-report``                        passes, but for the reach of a free-running
 rules, 200 um density                                                              leaf, which is open (section "Spare cells")
 power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
 ===================================== ============================================ ==============================================
@@ -437,10 +488,11 @@ is chosen again in each timing session, so the SoC should count from the mean
 of the first table of "Figures" rather than from a register name. The second
 table gives how far the chosen registers were from the mean.
 
-From release 3.0 the block runs at either grade. At 83 MHz (12.0 ns) the
-stream DMA and the sequencer keep their share of the period, so each core
-budget is the 75 MHz one times 12.0 / 13.33, rounded up to 10 ps. APB keeps
-its own clock and budget at both grades.
+From release 3.0 the block runs at 83 MHz (12.0 ns) too, and from release
+5.0 at 90 MHz (11.11 ns). At those grades the stream DMA and the sequencer
+keep their share of the period, so each core budget is the 75 MHz one times
+12.0 / 13.33 or 11.11 / 13.33, rounded up to 10 ps. APB keeps its own clock
+and budget at every grade.
 
 For an input, the outside figure is the latest time after that edge at which
 the data may reach the pin. For an output, it is the time that the SoC may
@@ -449,25 +501,25 @@ delay is 0, so an input must hold until the edge and an output changes no
 sooner than the edge. The inside figure is what the block keeps, after the
 setup uncertainty (0.4 ns on ``clk``, 0.6 ns on ``pclk``).
 
-================================================= ===== ===== ================ ================
-Ports                                             Dir   Clock 75 MHz: outside, 83 MHz: outside,
-                                                              inside           inside
-================================================= ===== ===== ================ ================
-``bs_valid``, ``bs_data``                         in    clk   6.0, 6.9 ns      5.41, 6.19 ns
-``bs_ready``                                      out   clk   6.0, 6.9 ns      5.41, 6.19 ns
-``cmd_valid``, ``cmd_data``                       in    clk   6.7, 6.2 ns      6.04, 5.56 ns
-``cmd_ready``                                     out   clk   6.7, 6.2 ns      6.04, 5.56 ns
-``res_valid``, ``res_data``                       out   clk   5.3, 7.6 ns      4.78, 6.82 ns
-``res_ready``                                     in    clk   5.3, 7.6 ns      4.78, 6.82 ns
-``coef_valid``, ``coef_data``, ``coef_last``,     out   clk   6.7, 6.2 ns      6.04, 5.56 ns
+================================================= ===== ===== ================ ================ ================
+Ports                                             Dir   Clock 75 MHz: outside, 83 MHz: outside, 90 MHz: outside,
+                                                              inside           inside           inside
+================================================= ===== ===== ================ ================ ================
+``bs_valid``, ``bs_data``                         in    clk   6.0, 6.9 ns      5.41, 6.19 ns    5.01, 5.70 ns
+``bs_ready``                                      out   clk   6.0, 6.9 ns      5.41, 6.19 ns    5.01, 5.70 ns
+``cmd_valid``, ``cmd_data``                       in    clk   6.7, 6.2 ns      6.04, 5.56 ns    5.59, 5.12 ns
+``cmd_ready``                                     out   clk   6.7, 6.2 ns      6.04, 5.56 ns    5.59, 5.12 ns
+``res_valid``, ``res_data``                       out   clk   5.3, 7.6 ns      4.78, 6.82 ns    4.42, 6.29 ns
+``res_ready``                                     in    clk   5.3, 7.6 ns      4.78, 6.82 ns    4.42, 6.29 ns
+``coef_valid``, ``coef_data``, ``coef_last``,     out   clk   6.7, 6.2 ns      6.04, 5.56 ns    5.59, 5.12 ns
 ``coef_tag``
-``coef_ready``                                    in    clk   6.7, 6.2 ns      6.04, 5.56 ns
-``paddr``, ``psel``, ``penable``, ``pwrite``,     in    pclk  9.0, 10.4 ns     9.0, 10.4 ns
+``coef_ready``                                    in    clk   6.7, 6.2 ns      6.04, 5.56 ns    5.59, 5.12 ns
+``paddr``, ``psel``, ``penable``, ``pwrite``,     in    pclk  9.0, 10.4 ns     9.0, 10.4 ns     9.0, 10.4 ns
 ``pwdata``
-``prdata``, ``pready``, ``pslverr``               out   pclk  9.0, 10.4 ns     9.0, 10.4 ns
-``scan_in[7:1]``, ``scan_out[7:1]``, ``scan_en``  both  clk   5.33, 7.6 ns     4.8, 6.8 ns
-``scan_in[0]``, ``scan_out[0]``, ``scan_en``      both  pclk  8.0, 11.4 ns     8.0, 11.4 ns
-================================================= ===== ===== ================ ================
+``prdata``, ``pready``, ``pslverr``               out   pclk  9.0, 10.4 ns     9.0, 10.4 ns     9.0, 10.4 ns
+``scan_in[7:1]``, ``scan_out[7:1]``, ``scan_en``  both  clk   5.33, 7.6 ns     4.8, 6.8 ns      4.44, 6.27 ns
+``scan_in[0]``, ``scan_out[0]``, ``scan_en``      both  pclk  8.0, 11.4 ns     8.0, 11.4 ns     8.0, 11.4 ns
+================================================= ===== ===== ================ ================ ================
 
 These are the specification's budgets (*Puffin-VLD specification*,
 "Budgets"), with 40% of the period outside on the scan ports. ``scan_en`` is
@@ -579,11 +631,12 @@ netlists, and not in the synthesized netlists (*Port record*, "Spare
 cells"). For the SoC they are extra cells that change nothing at the
 ports. Release 2.1 uses five gates of cluster 33 (``spare_33_nand3_0``,
 ``spare_33_o21ai_0``, ``spare_33_inv_0``, ``spare_33_buf_0`` and
-``spare_33_mux2_0``) for the read-and-clear. Every other spare is as in
-release 2.0:
+``spare_33_mux2_0``) for the read-and-clear. Every other spare follows
+the plan of release 2.0, placed again on each new base. In release 5.0:
 
-* 122 clusters (108 standard, 13 large and one beside the APB unit) hold
-  1,918 cells, 122 of them tie cells and 150 of them flops. The cells are
+* 122 clusters (110 standard, 11 large and one beside the APB unit) hold
+  1,888 cells, 122 of them tie cells and 146 of them flops (4.0: 108, 13
+  and one, 1,918 cells, 150 flops). The cells are
   named ``spare_<cluster>_<kind>_<n>``, with the tie cell
   ``spare_<cluster>_tie``.
 * Every input of a spare gate is on the LO output of its cluster's tie
@@ -591,22 +644,27 @@ release 2.0:
   never.
 * The spare flops hold D on LO and RESET_B on HI. They are scan flops, and
   each one is stitched into the scan chain of its clock, so the chains are
-  150 flops longer than their design registers (section "Scan"). A spare
+  146 flops longer than their design registers (section "Scan"). A spare
   flop is never the last flop of a chain.
-* The 147 ``clk`` spares are clocked through ``clk_spare_gate``, which
+* The 143 ``clk`` spares are clocked through ``clk_spare_gate``, which
   ``scan_en`` enables, so they shift with the chains and hold their value
   in the functional mode. The three ``pclk`` spares beside the APB unit hang
   on its free-running leaf and load their D (0) in every ``pclk`` cycle
   outside shift.
 * The gate, its tie cell ``clk_spare_enable`` and the enable net are
   ``dont_touch``. A fix must not take a ``clk`` spare flop by moving the
-  gate's enable or test enable to the tie's HI output: that clocks all 147
-  spares through the 169 buffers of the spare tree, which drew 2.89 mW in
+  gate's enable or test enable to the tie's HI output: that clocks every
+  ``clk`` spare, and at 8656e87 the 147 of them through the 169 buffers of
+  the spare tree drew 2.89 mW in
   its cells and wires and 0.43 mW at the flop pins in the run at 8656e87,
   and brings the clock power near 11 mW against the goal of 8.0 mW. Such a
   fix instead moves the taken flop's clock pin in metal to the nearest
-  suitable leaf of the ``clk`` tree, about 3 uW at ss. No release so far
-  takes a spare flop.
+  free-running leaf of the ``clk`` tree, about 3 uW at ss. No release so far
+  takes a spare flop. On the release 5.0 layout 67 of the 143 ``clk`` spare
+  flops stand over 200 um from a free-running leaf (worst 1,127.8 um),
+  because a third of the row area has only gated registers, so such a fix
+  there needs a longer clock route, which ``make spare-report`` tables
+  flop by flop.
 
 The spare clock gate and its tree draw no clock power in the functional
 mode. The clock power of 7.72 mW in the d27a740 partial run is within the
@@ -627,26 +685,29 @@ inputs and any buffers and inverter pairs to its ``scan_out`` pin. Release
 scan-sim`` passed on all eight). The 3.0 lengths are those of its layout
 (``make scan-sim`` and ``make check-floorplan-2.1``), which holds 8,067
 design flops and 152 spare flops, and the 4.0 lengths those of its own
-(``make scan-sim`` and ``make check-floorplan-3.0``), with 150 spare flops.
-An SoC test program written for release 3.0 must shift each chain for its
-4.0 length and take the chain order of release 4.0 (``scan_chains.txt``
-beside the spare stage's database). In release 4.0 the strip of chain 7
-held no flop with a reset, so the stitch ends that chain on
-``u_ctl.act_set[13]``, the nearest such flop of another strip.
+(``make scan-sim`` and ``make check-floorplan-3.0``), with 150 spare flops,
+and the 5.0 lengths those of its own (``make scan-sim``), with 146 spare
+flops. An SoC test program written for release 4.0 must shift each chain
+for its 5.0 length and take the chain order of release 5.0
+(``scan_chains.txt`` beside the spare stage's database). In release 4.0 the
+strip of chain 7 held no flop with a reset, so the stitch ended that chain
+on ``u_ctl.act_set[13]``, the nearest such flop of another strip. In release
+5.0 every strip holds such a flop, and no chain end is taken from another
+strip (the stitch's log names none).
 
-===== ===== ========== ========== ========== ========== =========================
-Chain Clock Flops, 1.3 Flops, 2.1 Flops, 3.0 Flops, 4.0 Last flop in 4.0
-===== ===== ========== ========== ========== ========== =========================
-0     pclk  85         88         88         88         ``u_apb.prdata[31]``
-1     clk   1,115      1,173      1,190      1,192      ``u_bpl.read_q``
-2     clk   1,112      1,140      1,171      1,166      ``u_pred.issue_active``
-3     clk   1,112      1,122      1,155      1,158      ``u_vlc.ring_read[2]``
-4     clk   1,112      1,123      1,153      1,152      ``u_scan.started``
-5     clk   1,114      1,120      1,148      1,147      ``u_apb.pending_set[12]``
-6     clk   1,112      1,118      1,146      1,146      ``u_scan.rd_ptr[4]``
-7     clk   1,112      1,140      1,168      1,168      ``u_ctl.act_set[13]``
-All         7,874      8,024      8,219      8,217
-===== ===== ========== ========== ========== ========== =========================
+===== ===== ========== ========== ========== ========== ========== ==================================
+Chain Clock Flops, 1.3 Flops, 2.1 Flops, 3.0 Flops, 4.0 Flops, 5.0 Last flop in 5.0
+===== ===== ========== ========== ========== ========== ========== ==================================
+0     pclk  85         88         88         88         88         ``u_apb.prdata[31]``
+1     clk   1,115      1,173      1,190      1,192      1,186      ``u_bpl.read_q``
+2     clk   1,112      1,140      1,171      1,166      1,164      ``u_pred.word_from_capture[2]``
+3     clk   1,112      1,122      1,155      1,158      1,159      ``u_ctl.act_set[13]``
+4     clk   1,112      1,123      1,153      1,152      1,153      ``u_apb.pending_set[12]``
+5     clk   1,114      1,120      1,148      1,147      1,150      ``u_apb.pending_set[9]``
+6     clk   1,112      1,118      1,146      1,146      1,147      ``u_scan.out_valid``
+7     clk   1,112      1,140      1,168      1,168      1,166      ``u_scan.rd_ptr[4]``
+All         7,874      8,024      8,219      8,217      8,213
+===== ===== ========== ========== ========== ========== ========== ==================================
 
 Chain 0 gains the three ``pclk`` spare flops. The other chains gain the 147
 ``clk`` spares and move design flops between them. An SoC test program
@@ -796,6 +857,35 @@ Clock power, same run          8.23 mW            7.41 mW            ``clock_pow
 Static IR drop, worst, at      5.8 mV (0.36%)     5.6 mV (0.35%)     ``ir_drop_mv``, ``ir_drop_pct``
 1.60 V
 ============================== ================== ================== =====================================
+
+Release 5.0, from its sign-off at the three grades (``make signoff`` from a
+clean checkout of 8d2e9f8), on the figures of the same reports:
+
+============================== ================== ================== ================== =====================================
+Figure                         11.11 ns           12.0 ns            13.33 ns           From
+============================== ================== ================== ================== =====================================
+Mean ``clk`` arrival, ss / tt  3.747 / 2.105 /    the same           the same           ``clock_arrival_clk_func_*``
+/ ff                           1.425 ns
+Mean ``pclk`` arrival, ss / tt 1.390 / 0.737 /    the same           the same           ``clock_arrival_pclk_func_*``
+/ ff                           0.481 ns
+Clock skew, worst clock, ss    0.371 ns           0.371 ns           0.371 ns           ``clock_skew_ns``
+Port registers, farthest from  208 ps             208 ps             208 ps             ``port_skew_ns``
+the mean, ss
+Register clock-pin slew,       119.1 ps           119.1 ps           119.1 ps           ``clock_slew_ps``
+typical
+Setup slack, func, ss          +0.801 ns          +1.241 ns          +1.911 ns          ``setup_slack_func_ss_100C_1v60_ns``
+Setup slack, shift, ss         +11.569 ns         +11.569 ns         +11.569 ns         ``setup_slack_shift_ss_100C_1v60_ns``
+Hold slack, worst mode and     +0.112 ns          +0.112 ns          +0.112 ns          ``hold_slack_ns``
+corner (ff)
+APB input hold, ff             +0.139 ns          +0.139 ns          +0.139 ns          ``hold`` lines of ``sta.tsv`` from
+                                                                                        the APB inputs
+APB output hold, ff            +0.246 ns          +0.246 ns          +0.246 ns          ``output hold`` lines of ``sta.tsv``
+Power, func workload,          61.38 mW           59.55 mW           57.26 mW           ``power_mw``
+ss_100C_1v60
+Clock power, same run          7.24 mW            6.71 mW            6.05 mW            ``clock_power_mw``
+Static IR drop, worst, at      5.6 mV (0.35%)     5.5 mV (0.34%)     5.3 mV (0.33%)     ``ir_drop_mv``, ``ir_drop_pct``
+1.60 V
+============================== ================== ================== ================== =====================================
 
 The clock windows hold at both grades, since the SoC's tree is the same in
 both bins. The port registers lie within 163 ps of the mean, so the port

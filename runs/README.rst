@@ -70,7 +70,7 @@ spare sites for leaf reach  03ce6c4  50dfe01  routed 35,864 0.634  0     0.112 n
 11.11 ns, whole sign-off    03ce6c4  1bcf0ec  routed 35,864 0.801  0     0.112 13       0    2,634,264 (48.3%)
 release 5.0, 83 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 1.241  0     0.112 13       0    2,634,264 (48.3%)
 release 5.0, 90 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 0.801  0     0.112 13       0    2,634,264 (48.3%)
-release 5.0, 75 MHz         03ce6c4  8d2e9f8  routed 35,864 @@75S  0     0.112 13       0    2,634,264 (48.3%)
+release 5.0, 75 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 1.911  0     0.112 13       0    2,634,264 (48.3%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last seven rows are release 5.0 (``speed_trial_5_0.rst``,

@@ -54,7 +54,14 @@ It took 40.0 minutes, with the own checks beside it for 33 of them.
 
 At 13.33 ns::
 
-@@75LINES
+    PASS  frozen       4 of 4 items passed, 434 s
+    PASS  rtl          7 of 7 items passed, 1004 s
+    PASS  lvs          12 of 12 items passed, 1330 s
+    PASS  drc          3 of 3 items passed, 2178 s
+    PASS  goals        14 of 14 items passed, 0 s
+    SIGNOFF PASS puffin_vld: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It took 36.9 minutes, beside a landing-check run on another clone.
 
 The frozen check found 0 changes in ports, pins, pin order and outline at
 every grade.
@@ -62,23 +69,23 @@ every grade.
 =================================== ===================== ===================== ===================== ===================== =====================
 Figure                              Release 5.0, 11.11 ns Release 4.0, 12.0 ns  Release 5.0, 12.0 ns  Release 4.0, 13.33 ns Release 5.0, 13.33 ns
 =================================== ===================== ===================== ===================== ===================== =====================
-Setup at ss, func                   +0.801 ns              +0.843 ns             +1.241 ns             +1.956 ns             @@75S
+Setup at ss, func                   +0.801 ns             +0.843 ns             +1.241 ns             +1.956 ns             +1.911 ns
 Scan shift setup at ss              +11.569 ns            +11.206 ns            +11.569 ns            +11.206 ns            +11.569 ns
 Hold at ff                          +0.112 ns             +0.093 ns             +0.112 ns             +0.093 ns             +0.112 ns
 APB input / output hold at ff       +0.139 / +0.246 ns    +0.125 / +0.237 ns    +0.139 / +0.246 ns    +0.125 / +0.237 ns    +0.139 / +0.246 ns
-Removal at ff / recovery at ss      +0.209 / +1.711 ns    +0.127 / +2.428 ns    +0.209 / +2.601 ns    +0.127 / +3.758 ns    +0.209 / @@75REC
+Removal at ff / recovery at ss      +0.209 / +1.711 ns    +0.127 / +2.428 ns    +0.209 / +2.601 ns    +0.127 / +3.758 ns    +0.209 / +3.931 ns
 Mean ``clk`` arrival ss / ff        3.747 / 1.425 ns      3.750 / 1.400 ns      3.747 / 1.425 ns      3.750 / 1.400 ns      3.747 / 1.425 ns
 Mean ``pclk`` arrival ss / ff       1.390 / 0.481 ns      1.424 / 0.493 ns      1.390 / 0.481 ns      1.424 / 0.493 ns      1.390 / 0.481 ns
 Clock pin slew at tt                119.1 ps              111.1 ps              119.1 ps              111.1 ps              119.1 ps
 Port registers from the mean        208 ps                184 ps                208 ps                184 ps                208 ps
-Power / clock power at ss           61.38 / 7.24 mW        59.69 / 6.93 mW       59.55 / 6.71 mW       57.38 / 6.25 mW       @@75P
+Power / clock power at ss           61.38 / 7.24 mW       59.69 / 6.93 mW       59.55 / 6.71 mW       57.38 / 6.25 mW       57.26 / 6.05 mW
 Placed cells                        49,850                48,276                49,850                48,276                49,850
 Synthesized cells                   35,864                35,515                35,864                35,515                35,864
 Wire length                         3,549,399 um          3,371,592 um          3,549,399 um          3,371,592 um          3,549,399 um
-IR drop at ss                       0.35% (5.6 mV)         0.34% (5.5 mV)        0.34% (5.5 mV)        0.33% (5.4 mV)        @@75IR
-Coverage, lines / branches          99.8 / 99.2%          99.8 / 99.2%          99.8 / 99.2%          99.8 / 99.2%          @@75COV
-Mutants, all / control              96.7 / 95.0%          96.7 / 95.0%          96.7 / 95.0%          96.7 / 95.0%          @@75MUT
-rtl compare points on random        269 of 24,862          272 of 24,862         269 of 24,862         272 of 24,862         @@75RTL
+IR drop at ss                       0.35% (5.6 mV)        0.34% (5.5 mV)        0.34% (5.5 mV)        0.33% (5.4 mV)        0.33% (5.3 mV)
+Coverage, lines / branches          99.8 / 99.2%          99.8 / 99.2%          99.8 / 99.2%          99.8 / 99.2%          99.8 / 99.2%
+Mutants, all / control              96.7 / 95.0%          96.7 / 95.0%          96.7 / 95.0%          96.7 / 95.0%          96.7 / 95.0%
+rtl compare points on random        269 of 24,862         272 of 24,862         269 of 24,862         272 of 24,862         269 of 24,862
 =================================== ===================== ===================== ===================== ===================== =====================
 
 The draw left survivors 27 and 96 at every grade. Both have proof entries

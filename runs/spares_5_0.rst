@@ -262,10 +262,10 @@ sites of release 4.0 and the same placement:
 ============================= ============= ============= =============
 Figure                        11.11 ns      12.0 ns       13.33 ns
 ============================= ============= ============= =============
-Clock power, release / trial  7.24 / 8.59   6.71 / 7.96   @@75C / 7.17
+Clock power, release / trial  7.24 / 8.59   6.71 / 7.96   6.05 / 7.17
 Clock power goal              8.34          7.72          7.0
-Power, release / trial        61.38 / 62.92 59.55 / 60.97 @@75P / 58.54
-Setup, release / trial        +0.801 /      +1.241 /      @@75S /
+Power, release / trial        61.38 / 62.92 59.55 / 60.97 57.26 / 58.54
+Setup, release / trial        +0.801 /      +1.241 /      +1.911 ns /
                               +0.634 ns     +1.273 ns     +1.943 ns
 ============================= ============= ============= =============
 
