@@ -6,7 +6,8 @@ It takes the elementary stream from the stream DMA, decodes the fields that
 the macroblock-layer sequencer asks for, and sends the quantized coefficients
 of each block to the inverse transform. The design shipped on IHP SG13G2 and
 is ported here to sky130hd at 75 MHz, with about 38,000 standard cells and
-nine SRAM macros, and from release 3.0 the same layout also runs at 83 MHz.
+nine SRAM macros. From release 3.0 the same layout also runs at 83 MHz, and
+from release 5.0 at 90 MHz.
 The IHP configuration is kept as a reference and is synthesized only.
 
 ![Routed layout](runs/layout.png)
@@ -14,76 +15,81 @@ The IHP configuration is kept as a reference and is synthesized only.
 Targets
 -------
 
-The sky130 block is signed off at release 4.0, a new base layout that
-serves two grades within the power of the 75 MHz part of release 2.1: the
-same routed layout signs off at 12.0 ns (83 MHz,
-`signoff/puffin_vld_83.toml` on the grade's limits) and at 13.33 ns (75 MHz,
+The sky130 block is signed off at release 5.0, a new base layout that
+serves three grades: the same routed layout signs off at 11.11 ns (90 MHz,
+`signoff/puffin_vld_90.toml` on the grade's limits), at 12.0 ns (83 MHz,
+`signoff/puffin_vld_83.toml`) and at 13.33 ns (75 MHz,
 `signoff/puffin_vld.toml` on the original limits), and it is a drop-in for
-release 3.0 (plan section *Release 4.0*). The release 4.0 sign-off, `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 67da664,
-built the layout, the views, the release 3.0 DEF for the frozen checks and
-the IHP reference, and gave SIGNOFF PASS on both configurations (30 checks
-passed, 15 of 15 goals at 12.0 ns and 14 of 14 at 13.33 ns) and passed the
-IHP reference, in 109.2 minutes. The project's own checks then stopped at
-the top store proof, whose set-up the column registers on six gated clocks
-had broken (mended at 76c60ba); every own check, that proof included,
-passed on the same build at the release commit 8811f63. The figures below are from that run unless the last
-column names another; where a figure depends on the period, both grades are
-given (12.0 ns first).
+release 4.0 (*Puffin-VLD integration notes*, section "Release 5.0"). Its RTL is that of release 4.0,
+because the 11.11 ns trial of that RTL, built and repaired at the new
+period, kept +0.801 ns of setup at sign-off (`runs/speed_trial_5_0.rst`).
+The release 5.0 sign-off ran from a clean checkout of commit 8d2e9f8:
+`make signoff SIGNOFF_FLAGS=--record` built the layout, the views, the
+release 4.0 DEF for the frozen checks and the IHP reference, and gave
+SIGNOFF PASS at 12.0 ns (30 checks, 15 of 15 goals). Its 11.11 ns run,
+beside the 12.0 ns run, was killed for want of memory, so the 11.11 and
+13.33 ns sign-offs (with `--record`) and every own check of `make signoff`
+were run by hand in the same clone on the same build, in the order of its
+recipe, and passed (`runs/release_5_0.rst`). The release runs (`--release`)
+were not made, so release 5.0 is signed off by these record runs. The
+figures below are from those runs unless the last column names another;
+where a figure depends on the period, the three grades are given (11.11 ns
+first).
 
-| Target | Specification | Measured, 12.0 ns / 13.33 ns | Run |
+| Target | Specification | Measured, 11.11 / 12.0 / 13.33 ns | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at ss_100C_1v60 (func) | 12.0 ns / 13.33 ns; at least +0.6 ns at 12.0 ns (release 4.0) | +0.843 / +1.956 ns slack | release 4.0 sign-off |
-| APB clock, setup at ss (func) | 20 ns | met at both grades, no path of any clock has negative slack | release 4.0 sign-off |
-| Scan shift, setup at ss | 40 ns | +11.206 / +11.206 ns slack | release 4.0 sign-off |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.093 / +0.093 ns slack | release 4.0 sign-off |
-| APB port hold at ff | at least +0.05 ns | +0.125 ns (inputs, `pwdata[9]`), +0.237 ns (outputs) at both grades | release 4.0 sign-off, `timing/func/ff_n40C_1v95` |
-| Recovery and removal, both modes | not negative | removal +0.127 ns at ff; recovery +2.428 / +3.758 ns at ss | release 4.0 sign-off |
-| Port budgets, 83 MHz (stream, command, result, coefficient, APB) | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met, port registers within 185 ps of the mean clock arrival | release 4.0 sign-off, 12.0 ns |
-| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met, port registers within 185 ps of the mean clock arrival | release 4.0 sign-off, 13.33 ns |
-| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0), aiming at the centres | 3.750 ns at ss, 2.082 at tt, 1.400 at ff | release 4.0 sign-off (goals of both configurations) |
-| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.424 ns at ss, 0.757 at tt, 0.493 at ff | release 4.0 sign-off |
-| Power on the workload at ss, 4 mW a macro | at most 61.7 mW at 12.0 ns and 59.5 mW at 13.33 ns (release 4.0; the specification's ceiling is 70.0 mW) | 59.69 mW / 57.38 mW | release 4.0 sign-off |
-| Clock power at ss | at most 7.72 mW at 12.0 ns and 7.0 mW at 13.33 ns (release 4.0) | 6.93 mW / 6.25 mW | release 4.0 sign-off |
-| Placed standard cells | at most 54,000 with the spares | 48,276 | release 4.0 sign-off |
-| Drop-in for release 3.0 | ports, pin shapes, pin order, outline; macro places and orientations | frozen check against the 3.0 DEF (built by `make release-3.0` from 7eaa9fc, sha256 as released): 0 changes in each item at both grades; 9 macros as in release 3.0 | release 4.0 sign-off; `make check-floorplan-3.0` |
-| Function and cycles of release 3.0 | the same outputs and every cycle of every transfer | the locked bench and its timing case pass unchanged at both grades; the RTL is proved equal to that of release 3.0 at every output and SRAM pin (EQUIVALENT), and a gate enable without its first-symbol clear is refused | release 4.0 sign-off; `make equiv-releases`, `make equiv-releases-bad` |
-| ID register | `0x50560102` | `0x50560102` on RTL, the routed netlist and the IHP netlist (revision cells with bit 1 on HI) | bench run `apb`; `make check-port-record` |
-| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns at both grades | SRAM inputs +0.714 / +2.044 ns (FIFO data input), gate enables +1.130 / +2.460 ns; the new ring and column gates at least +4.410 / +5.740 ns | `make sram-report`, `make sram-report-75` in the release 4.0 sign-off |
-| SRAM input slew, ss / tt / ff | at most 0.5 ns (the project's limit) | 0.292 / 0.174 / 0.126 ns | `make sram-report` in the release 4.0 sign-off |
-| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 4.0 sign-off |
-| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.34% (5.5 mV) at 12.0 ns, 0.33% (5.4 mV) at 13.33 ns | release 4.0 sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at both grades | release 4.0 sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear | 1 in the workload run; 3 at most over all bench runs | release 4.0 sign-off, bench |
-| Standard cells | about 38,000 (ceiling 76,000) | 35,515 from synthesis, 48,276 placed | release 4.0 sign-off |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 4.0 sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 4.0 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at both grades | release 4.0 sign-off |
-| Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the release draw left 27 and 96 at both grades: 96 (`issuing` stuck at 1 in `issue_active`) is proved equivalent with `scan_en` and `test_mode` at 0; 27 (`rd_en` stuck at 1 in the FIFO read select) is proved equivalent by a port proof, which compares each SRAM port's clock enable in every cycle and its inputs only while that clock is open; the standing entries (3.0 survivors, the 1.0 slot-word compare, five gate enable mutants) fail their named checks, 12 of 12 at both grades | `make mutant-checks` |
-| Gate duty | no gate above its recorded duty on the workload and inter runs (release 4.0) | every gate of the 103 (and 4 SRAM ports) within 0.0005 of its record at both grades; a ring entry gate open whenever the head is full is refused (0.9349 against 0.0285) | `make gate-duty-all`, `make gate-duty-bad` in the release 4.0 sign-off |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,217 flops (8,067 design and 150 spare flops), longest 1,192 | `make scan-sim` in the release 4.0 sign-off |
-| Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at 12.0 and 13.33 ns | `make xcheck`, `xcheck-routed`, `xcheck-83`, `xcheck-routed-83` in the release 4.0 sign-off |
-| Spares | 122 clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster; every spare flop within 200 um of a free-running leaf (release 4.0) | 122 complete clusters (108 standard, 13 large, 1 on pclk), 1,918 cells; the worst logic cell 186.9 um from a complete cluster; 74 of the 150 clk spare flops farther than 200 um from a free-running leaf, worst 1,218 um (open, `signoff/pending`) | `make spare-report` in the release 4.0 sign-off |
-| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest free-running `clk` leaf, checked on the clock trace, a gated leaf refused; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at both grades | `spare_33_flop_1` onto the free-running leaf `clknet_leaf_106_clk`, 9.1 um away, the nearest gated leaf (31.1 um) refused: frozen with base layers 5 of 5, DRC, LVS, clocks, electrical and slack pass; equivalent to the RTL; scan shift passes; clock power +1.30 uW at 13.33 ns and +1.45 uW at 12.0 ns; every bad input refused; 59.2 minutes | `make trial-checks` on the 4.0 base (`runs/spare_flop_trial.rst`) |
-| Cells by unit and cause | tabled against release 3.0 | 48,276 placed cells against 48,817 (-541); buffers and inverters 12,706 against 11,903 (+803: setup repair +431, clock tree +258) | `make cell-table` in the release 4.0 sign-off (`runs/cell_table.rst`) |
-| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 4.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` in the release 4.0 sign-off |
-| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical, on the sky130 and IHP syntheses of the 4.0 RTL, at 13.33 and 12.0 ns | `make compare-ihp`, `make compare-ihp-83` in the release 4.0 sign-off |
+| Core clock, setup at ss_100C_1v60 (func) | 11.11 / 12.0 / 13.33 ns; at least +0.56 ns at 11.11 ns and +0.6 ns at 12.0 ns | +0.801 / +1.241 / +1.911 ns slack | release 5.0 sign-off |
+| APB clock, setup at ss (func) | 20 ns | met at every grade, no path of any clock has negative slack | release 5.0 sign-off |
+| Scan shift, setup at ss | 40 ns | +11.569 ns slack | release 5.0 sign-off |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.112 ns slack at every grade | release 5.0 sign-off |
+| APB port hold at ff | at least +0.05 ns | +0.139 ns (inputs), +0.246 ns (outputs) | release 5.0 sign-off, `timing/func/ff_n40C_1v95` |
+| Recovery and removal, both modes | not negative | removal +0.209 ns at ff; recovery +1.711 / +2.601 / +3.931 ns at ss | release 5.0 sign-off |
+| Port budgets, 90 MHz (stream, command, result, coefficient, APB) | 5.01 / 5.59 / 4.42 / 5.59 / 9.0 ns | met, port registers within 208 ps of the mean clock arrival | release 5.0 sign-off, 11.11 ns |
+| Port budgets, 83 MHz | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met | release 5.0 sign-off, 12.0 ns |
+| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met | release 5.0 sign-off, 13.33 ns |
+| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.747 ns at ss, 2.105 at tt, 1.425 at ff | release 5.0 sign-off (goals of the three configurations) |
+| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.390 ns at ss, 0.737 at tt, 0.481 at ff | release 5.0 sign-off |
+| Power on the workload at ss, 4 mW a macro | at most 63.8 / 61.7 / 59.5 mW (release 5.0; the specification's ceiling is 70.0 mW) | 61.38 / 59.55 / 57.26 mW | release 5.0 sign-off |
+| Clock power at ss | at most 8.34 / 7.72 / 7.0 mW (release 5.0) | 7.24 / 6.71 / 6.05 mW | release 5.0 sign-off |
+| Placed standard cells | at most 54,000 with the spares | 49,850 | release 5.0 sign-off |
+| Drop-in for release 4.0 | ports, pin shapes, pin order, outline; macro places and orientations | frozen check against the 4.0 DEF (built by `make release-4.0` from 8811f63, sha256 as released): 0 changes in each item at every grade; 9 macros as in release 4.0 | release 5.0 sign-off; `make check-floorplan-4.0` |
+| Function and cycles of release 4.0 | the same outputs and every cycle of every transfer | the RTL is that of release 4.0; the locked bench and its timing case pass unchanged at every grade; the RTL is proved equal to that of release 4.0 at every output and SRAM pin (EQUIVALENT), and a gate enable without its first-symbol clear is refused | release 5.0 sign-off; `make equiv-releases`, `make equiv-releases-bad` |
+| ID register | `0x50560102` | `0x50560102` on RTL, the routed netlist and the IHP netlist | bench run `apb`; `make check-port-record` |
+| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns at every grade | SRAM inputs +0.700 / +1.590 / +2.920 ns (FIFO data input), gate enables +0.746 / +1.636 / +2.335 ns | `make sram-report-90`, `make sram-report`, `make sram-report-75` |
+| SRAM input slew, ss | at most 0.5 ns (the project's limit) | 0.435 ns at ss, 0.262 at tt, 0.188 at ff | `make sram-report` |
+| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 5.0 sign-off |
+| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% / 0.34% / 0.33% | release 5.0 sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at every grade | release 5.0 sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear | 1 in the workload run; 3 at most over all bench runs | release 5.0 sign-off, bench |
+| Standard cells | about 38,000 (ceiling 76,000) | 35,864 from synthesis, 49,850 placed | release 5.0 sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 5.0 sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 5.0 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at every grade | release 5.0 sign-off |
+| Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the draw left 27 and 96 at every grade, both proved in the functional mode: 96 (`issuing` stuck at 1 in `issue_active`) equivalent with `scan_en` and `test_mode` at 0, and 27 (`rd_en` stuck at 1 in the FIFO read select) by the port proof, which compares each SRAM port's clock enable in every cycle and its inputs only while that clock is open, and refuses a changed read in an open cycle and a port clock opened where the RTL keeps it closed; the standing entries fail their named checks, 12 of 12 at every grade | `make mutant-checks`, `make mutant-proofs-port-bad-read`, `make mutant-proofs-port-bad-clock` |
+| Gate duty | no gate above its recorded duty on the workload and inter runs | every gate within 0.0005 of its record at the three grades; a ring entry gate open whenever the head is full is refused | `make gate-duty-all`, `make gate-duty-bad` |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,213 flops (8,067 design and 146 spare flops), longest 1,186 | `make scan-sim` |
+| Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at every grade | `make xcheck`, `xcheck-routed` and their `-83` and `-90` targets |
+| Spares | the clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster; every spare flop within 200 um of a free-running leaf of its clock (release 5.0) | 122 complete clusters (110 standard, 11 large, 1 on pclk), 1,888 cells; the worst logic cell 185.8 um from a complete cluster; 67 of the 143 `clk` spare flops farther than 200 um from a free-running leaf, worst 1,127.8 um (open, `signoff/pending`) | `make spare-report` |
+| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest free-running `clk` leaf, a gated leaf refused; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at every grade | `spare_33_flop_1` onto `clknet_leaf_136_clk`: every check and bad input passed, end to end in 87.7 minutes, on a layout with the same `6_final.def` bytes as the release | `make trial-checks` (`runs/spare_flop_trial.rst`) |
+| Cells by unit and cause | tabled against release 4.0 | 49,850 placed cells against 48,276 (+1,574); buffers and inverters 13,602 against 12,706 (+896: setup repair +1,159, clock tree -105) | `make cell-table` (`runs/cell_table.rst`) |
+| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 5.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` |
+| IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical at 13.33, 12.0 and 11.11 ns | `make compare-ihp`, `compare-ihp-83`, `compare-ihp-90` |
 
 The SRAMs have typical Liberty only, so every figure that rests on their
 timing or power is an estimate with a 10% derate, setup checks included
-(section *SRAM pins and the typical view* of the layout note). The gating
-and the layout trials are recorded in `runs/gating_4_0.rst`, the power in
-`runs/power_parts_4_0.rst`, the cell table in `runs/cell_table.rst`, the
-spare flop trial in `runs/spare_flop_trial.rst` and the release runs in
-`runs/release_4_0.rst`. The layout note gives the release 4.0 tree, and the
-integration notes what the SoC sees at both grades. Every run is in the
-table of `runs/README.rst`.
+(section *SRAM pins and the typical view* of the layout note). The worklist
+and the trials are recorded in `runs/speed_trial_5_0.rst`, the power in
+`runs/power_parts_5_0.rst`, the spare sites in `runs/spares_5_0.rst`, the
+port proof in `runs/port_proof_5_0.rst` and the release runs in
+`runs/release_5_0.rst`. The integration notes give what the SoC sees at the
+three grades. Every run is in the table of `runs/README.rst`.
 
 Releases
 --------
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
+| 5.0 | 1ced96e | 03ce6c4 | new base for the 90 MHz grade (11.11 ns) that also signs off at 83 and 75 MHz: the RTL of 4.0 built and repaired at 11.11 ns, constraints and views of the grade, the SRAM port proof | 61.38 mW at 11.11 ns, 59.55 mW at 12.0 ns, 57.26 mW at 13.33 ns | 49,850 | 3.747 / 1.425 ns | 1.390 / 0.481 ns |
 | 4.0 | 8811f63 | 03ce6c4 | new base in the power of the 75 MHz part at both grades: clock gates on the 32 VLC ring entries and the 6 prediction column kinds, enables from registered state, repair to 0.3 ns on the routed wires, the tree's slew aim at 0.15 ns for centred `clk` means | 59.69 mW at 12.0 ns, 57.38 mW at 13.33 ns | 48,276 | 3.750 / 1.400 ns | 1.424 / 0.493 ns |
 | 3.0 | 7eaa9fc | fd681b2 | new base for the 83 MHz grade (12.0 ns) that also signs off at 75 MHz: release 2.1 rolled in, speed changes in five units, repair margins of 1.3, `clk` target met on the extracted tree; verification completed at 88d6a4f (bench, own checks, trial bad input; layout unchanged) | 63.99 mW at 12.0 ns, 61.25 mW at 13.33 ns | 48,817 | 3.689 / 1.398 ns | 1.420 / 0.493 ns |
 | 2.1 | 0027dd0 | 4eb85d9 with `eco/clear_rtl.patch` | read-and-clear of STATUS counter 0 and ID 0x50560102, by a metal-only ECO on the 2.0 layout (5 spare gates) | 61.7 mW | 47,677 | 3.822 / 1.442 ns | 1.405 / 0.487 ns |
@@ -92,6 +98,20 @@ Releases
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns | 1.436 / 0.505 ns |
+
+Release 5.0 is a new base and a drop-in for release 4.0: the same RTL,
+function and ID, ports, pin shapes and order, outline, macro places and
+orientations, power grid, clock arrival windows, scan protocol, spare plan
+and every cycle of every transfer, with every standard cell placed and
+routed again at 11.11 ns. `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of 8d2e9f8 gave SIGNOFF PASS at 12.0 ns, and the 11.11 and
+13.33 ns sign-offs and the own checks, run by hand on that build after an
+out-of-memory stop, passed too; their records are in `runs/signoff.csv` at
+the release commit (`runs/release_5_0.rst`). The `--release` runs were not
+made. To rebuild release 5.0, check out its
+commit in a clean clone and run `make signoff`. `make release-4.0` on main
+builds the release 4.0 DEF from its commit for the frozen checks of release
+5.0 and checks its sha256.
 
 Release 4.0 is a new base and a drop-in for release 3.0: the same function
 and ID, ports, pin shapes and order, outline, macro places and
@@ -141,12 +161,15 @@ are in `runs/release_2_1.rst`, `runs/release_2_0.rst`, `runs/flag_eco.rst`,
 Status
 ------
 
-The RTL of release 4.0 is frozen at commit 03ce6c4, which holds the clock
-gates of the VLC output ring and the prediction column and row registers.
-Its reason is the power record of release 3.0 (`runs/power_parts_3_0.rst`)
-and the candidate survey (`runs/gating_4_0.rst`). No cycle count and no
-function changed: the locked bench passes unchanged and the RTL is proved
-equal to that of release 3.0. That of release 3.0 was frozen at fd681b2, of
+The RTL of releases 4.0 and 5.0 is frozen at commit 03ce6c4, which holds
+the clock gates of the VLC output ring and the prediction column and row
+registers. Its reason is the power record of release 3.0
+(`runs/power_parts_3_0.rst`) and the candidate survey
+(`runs/gating_4_0.rst`). No cycle count and no function changed: the locked
+bench passes unchanged and the RTL is proved equal to that of release 3.0.
+Release 5.0 moved no freeze, because its 11.11 ns trial found no unit short
+of the setup it must keep, so no speed change was made
+(`runs/speed_trial_5_0.rst`). That of release 3.0 was frozen at fd681b2, of
 release 2.0 at 4eb85d9 (2.1 changed it through a patch), of releases 1.1 to
 1.3 at ed0f75f and of release 1.0 at d7ec242. Later RTL changes need a
 reason from a report, a review or a failing test. The outline is a die of
@@ -156,6 +179,20 @@ and the macros.
 
 Closed:
 
+- Release 5.0: the 90 MHz limits, constraints, configuration, views and
+  own checks at 11.11 ns beside 12.0 and 13.33 ns; the worklist of the 4.0
+  sign-off against the lines for 11.11 ns and the trials of the 4.0 RTL at
+  11.11 ns, which left no RTL change to make (D2); the tree's slew aim
+  measured again (0.17 ns saved no power and moved the `clk` mean at ff
+  out of its window, D1); SIGNOFF PASS at the three grades on one layout
+  with every goal, frozen against the release 4.0 DEF built by make, the
+  macros held to 4.0 (D4, D5); the release equivalence against 4.0;
+  survivor 27 proved by the SRAM port proof with its two bad inputs (A1,
+  D3); the gate duty record and mutant checks at 11.11 ns; the spare flop
+  trial at 11.11 ns too, passing `make trial-checks` on a layout with the
+  release's bytes; the own checks in the
+  clean clone of the sign-off (A3); power parts, tree by branch and cell
+  tables against 4.0.
 - Release 4.0: the candidate survey on the 3.0 RTL; clock gates on the 32
   ring entries and the 6 column kinds with enables from registered state;
   the gate duty record of every gate at both grades with its check and bad
@@ -218,15 +255,25 @@ Closed:
 
 Open:
 
+- The release runs (`signoff run ... --release`) of release 5.0 were not
+  made: two out-of-memory stops took the time they needed, so the release
+  rests on the three `--record` sign-offs of the clean clone, whose
+  figures `runs/signoff.csv` holds at 1ced96e.
 - A spare flop is not within 200 um of a free-running `clk` leaf
-  everywhere: 74 of the 150 `clk` spare flops stand farther (worst 1,218
-  um), as 67 of 152 did on release 3.0, where 53 had no `clk` leaf of any
-  kind within 200 um. The clusters of the 2.0 plan, which release 4.0
-  keeps, stand by the SRAMs and the scan banks too, far from any
-  free-running register, and free-running taps to the 68 clusters beyond
-  the reach would take some 24 mm of clock wire, about 1 mW at 12.0 ns.
-  The spare report tables the leaf of every spare flop and ends OPEN on
-  this row of `signoff/pending`.
+  everywhere: 67 of the 143 `clk` spare flops of the release layout stand
+  farther (worst 1,127.8 um), on the cluster sites of release 4.0. A third
+  of the row area lies over 350 um from every free-running `clk` leaf,
+  since its registers sit behind clock gates. Sites chosen for both rules,
+  with the 57 flops that still missed clocked from the start on 11 branches
+  (12.5 mm of clock wire), met the reach but drew 1.35 mW more clock power
+  at sign-off, over the clock power goal at every grade (8.59, 7.96 and
+  7.17 mW against 8.34, 7.72 and 7.0), so that trial was not released
+  (`runs/spares_5_0.rst`). The spare report ends OPEN on this row of
+  `signoff/pending`. Attempts so far: the 2.0 sites (release 4.0), sites
+  for both rules with branches from the start (trial). A third, cheaper
+  branch (fewer buffers at a slower slew, no balancing) was not tried;
+  the wire alone, which a branch of any shape needs (a spanning tree of the
+  far clusters is some 12.7 mm), takes most of the room under the goals.
 - Survivors 27 and 96 of the release draw are proved in the functional
   mode only. In the shift mode survivor 27 makes the FIFO read on every
   shift clock, which no check covers. The port proof of survivor 27 rests
@@ -238,36 +285,42 @@ Open:
   unseen, a fall only prints a note, and enable terms that matter only in
   stalls, bitplane or test runs are not covered. Five of its mutant entries
   are standing checks, not survivors of a draw.
-- The release equivalence against 3.0 covers outputs and SRAM pins from
+- The release equivalence against 4.0 covers outputs and SRAM pins from
   reset in the functional mode; registers that no output reads, the shift
   mode and the gates as cells are outside it.
-- Centring the `clk` means took the tree's slew aim from 0.17 to 0.15 ns,
-  476 cells and 0.73 mW at 12.0 ns; at 0.17 ns the gated tree came out
-  above the insertion aim, where delay cells cannot help.
-- One spare cluster is standard where release 3.0 had it large, by the 2.0
-  rule on the new placement, so the layout holds 150 spare flops, not 152.
-- The strip of scan chain 7 held no flop with a reset, and the chain ends on
-  `u_ctl.act_set[13]`, taken from another strip 515 um away.
-- The clean-checkout `make signoff` of release 4.0 stopped at the top
-  store proof, whose set-up the gated column registers had broken. The own
-  checks ran again in full on that build at 8811f63, with the proof mended,
-  and not in a second clean checkout (`runs/release_4_0.rst`).
+- Centring the `clk` means took the tree's slew aim from 0.17 to 0.15 ns in
+  release 4.0. At 11.11 ns an aim of 0.17 ns was tried again and drew no
+  less power (61.48 against 61.38 mW) and put the `clk` mean at ff 4 ps out
+  of its window, so the aim stays. Only this one other aim was tried.
+- By the 2.0 rule on the new placement the release 5.0 layout holds 122
+  clusters with 146 spare flops (143 on `clk`), against 150 in release 4.0.
+- The clean-checkout `make signoff` of release 5.0 lost its 11.11 ns run to
+  the kernel's out-of-memory killer, which took it beside the 12.0 ns run,
+  a landing-check run and a trial. The make stopped there, and the 11.11
+  and 13.33 ns sign-offs and every own check were run by hand in the same
+  clone on the same build, in the order of `make signoff`, with no file
+  changed (`runs/release_5_0.rst`). Two whole sign-offs side by side fit in
+  memory only with nothing else heavy beside them.
 - The prediction unit's slot arrays and corner registers (about 370 flops)
   were not surveyed gate by gate, and the scan output data, the control
   queues and the DC registers stay on the free-running clock with their
   reasons (`runs/gating_4_0.rst`).
-- The plan's one-hot length select over 0 to 32 for the bit-pointer loop
-  was not built: it needs a wider port from the decoder, and the window's
-  own byte and bit select gave the loop enough margin (+0.80 ns after the
-  tree in the joint trial). A register in front of the FIFO SRAM inputs was
-  not built either, since it would add a cycle to a one-word block.
+- The plan's speed changes were not built: the one-hot length select over
+  0 to 32 for the bit-pointer loop, the FIFO word select, the prediction
+  scaler and pointers, the bank write side, the bitplane arithmetic and the
+  active-set enable formed a cycle early. The 4.0 RTL, repaired at 11.11
+  ns, kept +0.801 ns at that period, so they would have added cells and
+  power to paths that meet. The margin over the goal is 0.24 ns, held by
+  repair rather than by the RTL. A register in front of the FIFO SRAM
+  inputs was not built either, since it would add a cycle to a one-word
+  block.
 - The `clk` insertion target is met in the ECO stage by up to three delay
   cells chosen on the flow's extraction, whose distance to sign-off moved
-  between 17 and 62 ps (ss) from one layout to the next. The release means
-  sit 12 and 2 ps under the window centres.
+  between 17 and 62 ps (ss) from one layout to the next. The release 5.0 means
+  sit 15 ps under the window centre at ss and 23 ps over it at ff.
 - At 12.0 ns five `clk` periods equal three `pclk` periods, so a bench run at
-  that grade meets `pclk` at few `clk` phases. The runs at 13.33 ns, where
-  the phase drifts, cover the crossing.
+  that grade meets `pclk` at few `clk` phases. The runs at 13.33 and 11.11
+  ns, where the phase drifts, cover the crossing.
 - The four-state check and the IHP comparison run without delays.
 - The cycle table of the timing case is recorded from the RTL, not derived
   by hand, and holds choices that the back-end notes leave open (the lowest
@@ -276,8 +329,8 @@ Open:
   beat cycles alone, or cycles of another run, is not seen. Its bank races
   have 1 word left against 2 or 3, not 4 against 5 or 6
   (`runs/verification_3_0.rst`).
-- The spare flop trial judged clocks, electrical and slack at 13.33 ns and
-  clock power at both grades; the spare report and the port record still
+- The spare flop trial judged clocks, electrical and slack at 13.33 and
+  11.11 ns, not at 12.0 ns, and clock power at the three grades; the spare report and the port record still
   refuse a taken flop, so a release that takes one must change both. Its
   equivalence check is seen refusing a swapped gate in the APB domain; a
   moved clock pin, the earlier bad input, gave no answer in 3,600 s on the
@@ -286,7 +339,7 @@ Open:
   the plan asks, since with them in place the builder's `clk` tree came out
   0.5 to 1.8 ns later than the target allows.
 - The release 1.3 change does not fit on the spares of the 2.0 plan, which
-  releases 3.0 and 4.0 keep (the layout note states the largest change each unit
+  releases 3.0 to 5.0 keep (the layout note states the largest change each unit
   takes on the 2.0 base).
 - The VLC, DC, tile and scan tables are generated stand-ins of the real
   VC-1 tables, which were not at hand. The hardware reads them through its
@@ -303,10 +356,10 @@ Open:
   `runs/`).
 - The `pclk` registers are clocked apart on purpose: the commit holding
   registers come one stage after the others.
-- The rtl check leaves some compare points to random cycles (272 of 24,862
-  in the release 4.0 sign-off, the FIFO SRAM addresses among them).
-- Releases are proved equal (1.0 to 1.1 and 1.2 earlier, 3.0 to 4.0 now,
-  `make equiv-releases`) only through netlists made for the proof.
+- The rtl check leaves some compare points to random cycles (269 of 24,862
+  in the release 5.0 sign-off, the FIFO SRAM addresses among them).
+- Releases are proved equal (1.0 to 1.1 and 1.2 earlier, 3.0 to 4.0, and
+  4.0 to 5.0 now, `make equiv-releases`) only through netlists made for the proof.
 - Repeated code: `scripts/cell_table.tcl` repeats the cell dump of
   `flow/cell_breakdown.tcl`; `scripts/gen_vlc_rtl.py` repeats the prefix
   cover of `scripts/gen_tile_rtl.py`; `trial/check_flop.py` has the shape of
@@ -319,8 +372,10 @@ Open:
   `scripts/compare_ihp.py`, the table and verdict lines of
   `scripts/mutant_proofs.py` those of `scripts/mutant_checks.py`, the `spare-open-trials` loop of
   `scripts/spares.mk` that of `spare-leaf-trials`, and the row blocks of
-  `g_column` in `rtl/puffin_pred.v` one another. The generated VLC tables
-  repeat one another's shape by construction.
+  `g_column` in `rtl/puffin_pred.v` one another. From release 5.0, the
+  `release-4.0` rules of `scripts/releases.mk` have the shape of the
+  `release-3.0` rules. The generated VLC tables repeat one another's shape
+  by construction.
 - The locked limits were not found to misstate the requirements.
 
 Building and testing
@@ -331,52 +386,53 @@ The test command, which the landing checks run, is:
     make ci
 
 It runs the model tests, synthesis and the layout through placement at
-12.0 ns with its floorplan, scan and constraint checks, the bench on RTL at
-both grades and for both kits with coverage and mutants at 12.0 ns, the
-equivalence check of the placed netlist, the early sign-off of both sky130
-configurations and of the IHP reference, the four-state check at both
-grades, the mutant checks with their proof entry and its bad input, and the
-gate duty check with its bad input. It took 12.2 minutes on 15 cores in a
-fresh clone of 8a30a80 (14.3 minutes at a0ed2fb, beside a release sign-off
-run).
+11.11 ns with its floorplan, scan and constraint checks, the bench on RTL at
+the three grades and for both kits with coverage and mutants at 12.0 ns,
+the equivalence check of the placed netlist, the early sign-off of the three
+sky130 configurations and of the IHP reference, the four-state check at the
+three grades, the mutant checks with their proof entries and the bad inputs
+of both proof kinds, and the gate duty check with its bad input. It took 18.1 minutes on 15 cores in a fresh clone of
+aefb9bb, beside a 13.33 ns sign-off run (12.2 minutes at 8a30a80 on a quiet
+machine).
 
 Other targets:
 
 | Target | What it builds |
 | --- | --- |
-| `make synth`, `make synth-ihp` | the sky130 netlist at 12.0 ns and the IHP netlist on its own limits |
+| `make synth`, `make synth-ihp` | the sky130 netlist at 11.11 ns and the IHP netlist on its own limits |
 | `make place` | the placed sky130 design and its picture |
 | `make route` | clock trees, spare clusters, routing with the `clk` target met on the extracted tree, fill, the final database, DEF and merged GDS (`6_final`) |
 | `make handoff` | every hand-off view, listed below |
-| `make signoff` | every level from a clean checkout to the layout and its GDS, the release 3.0 DEF, the sign-off of both grades and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
-| `make release-3.0` | the final DEF and stage databases of release 3.0, built by its own Makefile from a copy of its commit, failing unless the DEF has the sha256 of the release build |
+| `make signoff` | every level from a clean checkout to the layout and its GDS, the release 4.0 DEF, the sign-off of the three grades (two side by side) and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
+| `make release-4.0`, `make release-3.0` | the final DEF and stage databases of release 4.0 or 3.0, built by its own Makefile from a copy of its commit, failing unless the DEF has the sha256 of the release build |
 | `make release-2.1` | the final DEF of release 2.1, built by its own Makefile from a copy of its commit |
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
-| `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns |
-| `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at both grades, widened enables of the release 4.0 gates failing the gate duty check, and the proof entries proved equivalent to the unchanged RTL in the functional mode by `make mutant-proofs` |
+| `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns, and the `-90` targets at 11.11 ns |
+| `make mutant-checks` | each survivor of the sign-off draws applied to a copy of the RTL, failing its named bench check at all three grades, widened enables of the release 4.0 gates failing the gate duty check, and the proof entries proved equivalent to the unchanged RTL in the functional mode by `make mutant-proofs` |
 | `make mutant-proofs-bad` | a mutant that the bench catches, taken as a proof entry, which `make mutant-proofs` must refuse as not equivalent |
 | `make mutant-proofs-port-bad-read`, `make mutant-proofs-port-bad-clock` | a FIFO read chip select held inactive, and the FIFO read gate enable widened by the write enable, each taken as a port proof entry, which `make mutant-proofs` must refuse as not equivalent at the SRAM ports |
 | `make cycle-table` | the cycle table of the timing case, recorded from the RTL, and the timing run against it |
 | `make spare-report` | the spare rules and density on the release layout, and the nearest free-running leaf of every spare flop, a rule with a row in `signoff/pending` ending it OPEN |
 | `make spare-leaf-trials`, `make spare-open-trials` | the leaf rule's bad inputs on the release 3.0 dump, and the open rule's three outcomes on the release dump |
 | `make gate-candidates` | the write duty of the largest free-running register groups and of the enables a gate would take for them |
-| `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 3.0 |
+| `make check-floorplan-4.0`, `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 4.0 or 3.0 |
 | `make check-floorplan-2.1` | the floorplan checks on the release layout, with the macro places and orientations of release 2.1 |
-| `make trial-checks` | the spare flop trial on the release layout and its checks (frozen with base layers, DRC, LVS, clocks, electrical, slack, equivalence, scan shift, clock power at both grades), outside the release sign-off |
+| `make trial-checks` | the spare flop trial on the release layout and its checks (frozen with base layers, DRC, LVS, clocks, electrical, slack, equivalence, scan shift, clock power at the three grades), outside the release sign-off |
 | `make prove-top-store` | the proof that the IHP top store's read during writes changes no output of the prediction unit |
-| `make check-views`, `make check-port-record` | the Liberty views of both grades against the block's timing, and the port record against the netlists |
-| `make sram-report`, `make sram-report-75` | SRAM pin and clock gate enable slack at 12.0 and 13.33 ns, and every SRAM input's slew against 0.5 ns, failing above it |
+| `make check-views`, `make check-port-record` | the Liberty views of the three grades against the block's timing, and the port record against the netlists |
+| `make sram-report`, `make sram-report-75`, `make sram-report-90` | SRAM pin and clock gate enable slack at 12.0, 13.33 and 11.11 ns, and every SRAM input's slew against 0.5 ns, failing above it |
 | `make speed-paths` | worst endpoints by unit, gate enable and SRAM input group of a placed or clocked stage at a grade |
-| `make cell-reference`, `make cell-table` | the release 3.0 copy of `make release-3.0`, and the placed cells and their buffers and inverters by unit and cause against it |
+| `make worklist` | the endpoints of the release 4.0 sign-off at 12.0 ns under their pass lines for 11.11 ns, by unit (`runs/worklist_5_0.txt`) |
+| `make cell-reference`, `make cell-table` | the release 4.0 copy of `make release-4.0`, and the placed cells and their buffers and inverters by unit and cause against it |
 | `make cell-reference-2.0` | the release 2.0 base at the 1.3 margins from its commit, the cell table's reference at release 3.0 |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
-| `make equiv-releases`, `make equiv-releases-bad` | the RTL of release 3.0 against the present RTL, through netlists made for the proof, equivalent in 82 s; the bad input drops the block-start clear from the scan bank gate and passes only when the proof ends not equivalent, as it did in 90 s (*Four-state, scan and IHP checks*, section "Equivalence of releases") |
-| `make gate-duty`, `make gate-duty-all` | the enable duty of every clock gate and SRAM port on the workload run, or on every recorded run at both grades, held to the committed record |
+| `make equiv-releases`, `make equiv-releases-bad` | the RTL of release 4.0 against the present RTL, through netlists made for the proof, equivalent in 82 s; the bad input drops the block-start clear from the scan bank gate and passes only when the proof ends not equivalent, as it did in 90 s (*Four-state, scan and IHP checks*, section "Equivalence of releases") |
+| `make gate-duty`, `make gate-duty-all` | the enable duty of every clock gate and SRAM port on the workload run, or on every recorded run at the three grades, held to the committed record |
 | `make gate-duty-record`, `make gate-duty-bad` | the duty record written again from the RTL, and a widened ring entry gate that the duty check must fail |
 | `make gate-flops` | the flops behind each gate |
 | `make exception-report` | the endpoints under each timing exception, by group and mode |
 
-Hand-off views of release 4.0, from `6_final`, in `build/puffin_vld/handoff/`:
+Hand-off views of release 5.0, from `6_final`, in `build/puffin_vld/handoff/`:
 
 | File | Target |
 | --- | --- |
@@ -385,8 +441,8 @@ Hand-off views of release 4.0, from `6_final`, in `build/puffin_vld/handoff/`:
 | `puffin_vld.v` | `make handoff-netlist` |
 | `puffin_vld_pg.v` (supply pins, no fill cells) | `make handoff-pg-netlist` |
 | `puffin_vld_ss_100C_1v60.spef`, `puffin_vld_tt_025C_1v80.spef`, `puffin_vld_ff_n40C_1v95.spef` | `make handoff-spef` |
-| `puffin_vld_func_83.sdc`, `puffin_vld_func_75.sdc`, `puffin_vld_shift_83.sdc`, `puffin_vld_shift_75.sdc` | `make handoff-sdc` |
-| `puffin_vld_func_83_<corner>.lib`, `puffin_vld_func_75_<corner>.lib` at ss, tt and ff; `puffin_vld_shift_83_<corner>.lib`, `puffin_vld_shift_75_<corner>.lib` at ss and ff | `make handoff-lib` |
+| `puffin_vld_func_<grade>.sdc`, `puffin_vld_shift_<grade>.sdc` for the grades 90, 83 and 75 | `make handoff-sdc` |
+| `puffin_vld_func_<grade>_<corner>.lib` at ss, tt and ff and `puffin_vld_shift_<grade>_<corner>.lib` at ss and ff, for the grades 90, 83 and 75 | `make handoff-lib` |
 | `puffin_vld_ihp.v` (IHP reference synthesis) | `make handoff-ihp` |
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -405,7 +461,7 @@ Contents
 | `model/`, `tests/` | the reference model, its tests and the case generator with its cases |
 | `eco/` | the metal-edit scripts for a later metal-only change: route, splice and DEF difference |
 | `trial/` | the spare flop trial and its checks |
-| `designs/` | the design descriptions of the 83 MHz grade and of the IHP reference |
+| `designs/` | the design descriptions of the 90 and 83 MHz grades and of the IHP reference |
 | `tables/` | the VLC, tile and scan tables with their generator |
 | `constraints/` | SDC by mode and grade |
 | `flow/` | the layout scripts by stage |
