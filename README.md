@@ -391,9 +391,9 @@ the three grades and for both kits with coverage and mutants at 12.0 ns,
 the equivalence check of the placed netlist, the early sign-off of the three
 sky130 configurations and of the IHP reference, the four-state check at the
 three grades, the mutant checks with their proof entries and the bad inputs
-of both proof kinds, and the gate duty check with its bad input. It took 18.1 minutes on 15 cores in a fresh clone of
-aefb9bb, beside a 13.33 ns sign-off run (12.2 minutes at 8a30a80 on a quiet
-machine).
+of both proof kinds, and the gate duty check with its bad input. It took 14.7 minutes on 15 cores in a fresh clone of
+8bf3639, beside a trial's DRC run (18.1 minutes at aefb9bb beside a
+13.33 ns sign-off run).
 
 Other targets:
 
