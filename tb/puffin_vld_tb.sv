@@ -31,7 +31,7 @@ module puffin_vld_tb;
   localparam logic [31:0] SIZE_RESET = 32'h0044_0078;
   localparam logic [31:0] SIZE_BITS = 32'h007f_007f;
   localparam logic [31:0] CODING_RESET = 32'h0000_0000;
-  localparam logic [31:0] CODING_BITS = 32'h0000_1333;
+  localparam logic [31:0] CODING_BITS = 32'h0001_1333;
 
   localparam logic [3:0] OP_PICTURE = 4'h5;
   localparam logic [3:0] OP_BLOCK = 4'h6;
