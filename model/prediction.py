@@ -48,11 +48,11 @@ def choose_direction(left_dc, corner_dc, top_dc):
     """Direction and predicted DC from scaled neighbour DCs, None where unavailable."""
     if left_dc is not None and top_dc is not None:
         corner = corner_dc if corner_dc is not None else 0
-        if abs(corner - left_dc) <= abs(corner - top_dc):
+        if abs(corner - left_dc) < abs(corner - top_dc):
             return TOP, top_dc
-        return LEFT, left_dc
-    if left_dc is not None:
         return LEFT, left_dc
     if top_dc is not None:
         return TOP, top_dc
-    return TOP, 0
+    if left_dc is not None:
+        return LEFT, left_dc
+    return LEFT, 0

@@ -47,6 +47,7 @@ class BlockOutcome:
     coefficients: list
     direction: str = None
     predicted_dc: int = 0
+    neighbour_dcs: tuple = None         # scaled left, corner and top DC, None where unavailable
     ac_table: str = None
     dc_table: str = None
 
@@ -318,6 +319,7 @@ class PuffinModel:
         predicted = 0
         neighbour = None
         dc_code = None
+        scaled = None
         if command.intra:
             table = self.tables.ac[("intra", self.active.ac_chroma if chroma else self.active.ac_luma)]
             dc_code = self.tables.dc[(self.active.dc_set, int(chroma))]
@@ -326,7 +328,7 @@ class PuffinModel:
             left = self._neighbour(command, "left", command.qleft, -1, 0)
             corner = self._neighbour(command, "corner", command.qcorner, -1, -1)
             top = self._neighbour(command, "top", command.qtop, 0, -1)
-            scaled = [scale_dc(item[0].dc, item[1], quant) if item else None for item in (left, corner, top)]
+            scaled = tuple(scale_dc(item[0].dc, item[1], quant) if item else None for item in (left, corner, top))
             direction, predicted = choose_direction(*scaled)
             neighbour = left if direction == LEFT else top
 
@@ -370,7 +372,7 @@ class PuffinModel:
             self.counters[2] = (self.counters[2] + 1) & 0xFFFFFFFF
         for row in range(8):
             output.rows.append(Row(pack_row(coefficients[8 * row:8 * row + 8]), command.tag, int(row == 7)))
-        output.blocks.append(BlockOutcome(command, syntax, coefficients, direction, predicted, table.name,
+        output.blocks.append(BlockOutcome(command, syntax, coefficients, direction, predicted, scaled, table.name,
                                           dc_code.name if dc_code else None))
         return (int(error) << 31) | (command.tag << 16) | len(syntax.symbols), FULL_MASK
 

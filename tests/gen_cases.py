@@ -9,7 +9,7 @@ sys.path.insert(0, ROOT)
 
 from model import commands as op  # noqa: E402
 from model.casefile import case_counts, finish, write_case  # noqa: E402
-from model.commands import ParameterSet  # noqa: E402
+from model.commands import BlockCommand, ParameterSet  # noqa: E402
 from model.encoder import AcSymbol, BlockSpec, Encoder  # noqa: E402
 from model.prediction import choose_direction, scale_dc  # noqa: E402
 from model.tables import ESCAPE, tables  # noqa: E402
@@ -143,6 +143,13 @@ def escape_symbol(rng, table, mode, position, last, limit=63):
         return None
     run, level = rng.choice(choices)
     return AcSymbol(run, signed(rng, level), last, mode)
+
+
+def sent(encoder, command, spec):
+    """A block with the command fields as given, recorded for the sequencer."""
+    encoder.block(command, spec)
+    encoder.sequencer.record(command.mb_x, command.mb_y, command.kind, bool(command.intra), False, command.left,
+                             command.top, command.quant or 1)
 
 
 # SIZING
@@ -991,6 +998,78 @@ def edges(builder):
     narrow_picture(encoder, rng, 2, [(4,), (0, 2), (5,), (1, 3), (0, 4), (4, 5)], 3)
     for counter in (1, 2, 3):
         encoder.status(counter)
+
+    tied_gradients(builder.segment(), rng)
+    no_neighbours(builder.segment(), rng)
+
+
+def scaled_tie_case(rng):
+    """Neighbour DCs and quantizers whose gradients tie only once scaled."""
+    while True:
+        quants = [rng.choice((1, 2, 3, 5, 9, 14, 20, 27, 31)) for _ in range(4)]
+        dcs = [rng.randint(-200, 200) for _ in range(3)]
+        scaled = [scale_dc(value, q, quants[3]) for value, q in zip(dcs, quants)]
+        limits = [{1: 1023, 2: 511}.get(q, 255) for q in quants]
+        if (abs(scaled[1] - scaled[0]) == abs(scaled[1] - scaled[2]) and scaled[0] != scaled[2]
+                and abs(dcs[1] - dcs[0]) != abs(dcs[1] - dcs[2])
+                and all(abs(value) <= limit for value, limit in zip(dcs, limits))):
+            return quants, dcs
+
+
+def tie_neighbours(rng, left, corner, top, quants=(6, 6, 6)):
+    """Y0 to Y2 as corner, top and left of Y3, with a first row and column that show the direction."""
+    row_values = [signed(rng, rng.randint(1, 9)) for _ in range(7)]
+    column_values = [signed(rng, rng.randint(1, 9)) for _ in range(7)]
+    return [plain_dc_block(0, corner, quants[1]),
+            plain_dc_block(1, top, quants[2], first_row_symbols(row_values)),
+            plain_dc_block(2, left, quants[0], first_column_symbols(column_values))]
+
+
+def tied_gradients(encoder, rng):
+    def under_test(quant=6):
+        return BlockSpec(3, dc=small_dc(rng, 3), symbols=sparse_symbols(rng, 1, 4), acpred=True, quant=quant)
+
+    # Y3 sees A = 3 and C = -3 without a corner
+    encoder.picture(ParameterSet(4, 4))
+    sent(encoder, BlockCommand(tag=0, block=0, quant=4), BlockSpec(0, dc=10))
+    sent(encoder, BlockCommand(tag=1, block=1, coded=1, quant=4),
+         BlockSpec(1, dc=-3, symbols=[AcSymbol(0, 1, 0, "plain"), AcSymbol(0, -2, 1, "plain")]))
+    sent(encoder, BlockCommand(tag=2, block=2, coded=1, quant=4),
+         BlockSpec(2, dc=3, symbols=[AcSymbol(1, -1, 0, "plain"), AcSymbol(0, 3, 1, "plain")]))
+    sent(encoder, BlockCommand(tag=3, block=3, coded=1, acpred=1, quant=4, left=1, top=1, qleft=4, qtop=4, qcorner=4),
+         BlockSpec(3, dc=1, symbols=[AcSymbol(0, 1, 0, "plain"), AcSymbol(0, -1, 1, "plain")]))
+
+    # a corner between the two, equal DCs, and a tie made by scaling
+    encoder.macroblock(1, 0, 6, tie_neighbours(rng, 2, 5, 8) + [under_test(),
+                                                                plain_dc_block(4, -7, 6, first_row_symbols([3] * 7)),
+                                                                plain_dc_block(5, 4, 6)])
+    encoder.macroblock(2, 0, 6, tie_neighbours(rng, 6, 6, 6) + [under_test()])
+    quants, dcs = scaled_tie_case(rng)
+    encoder.macroblock(3, 0, quants[3], tie_neighbours(rng, dcs[0], dcs[1], dcs[2], quants) + [under_test(quants[3])])
+
+    # Cb of (1, 1) between the Cb of (0, 1) and (1, 0), without a corner
+    encoder.macroblock(0, 1, 6, [plain_dc_block(block, small_dc(rng), 6) for block in range(4)]
+                       + [plain_dc_block(4, 7, 6, first_column_symbols([-2] * 7)), plain_dc_block(5, 1, 6)])
+    encoder.macroblock(1, 1, 6, [BlockSpec(4, dc=-1, symbols=[AcSymbol(0, 1), AcSymbol(1, -1, 1)], acpred=True)])
+
+
+def no_neighbours(encoder, rng):
+    def predicted(block):
+        return BlockSpec(block, dc=small_dc(rng), symbols=sparse_symbols(rng, 1, 8), acpred=True)
+
+    # the first block after the core reset
+    sent(encoder, BlockCommand(tag=0, block=0, coded=1, acpred=1, quant=3),
+         BlockSpec(0, dc=5, symbols=[AcSymbol(0, 1, 0, "plain"), AcSymbol(0, -2, 0, "plain"),
+                                     AcSymbol(0, 3, 1, "plain")]))
+
+    # beside inter blocks and at the picture's edges
+    encoder.picture(ParameterSet(3, 2, ac_luma=1, ac_chroma=2, ac_inter=3, dc_set=1))
+    encoder.macroblock(0, 0, 5, [BlockSpec(0, intra=False, symbols=sparse_symbols(rng, 0, 3))]
+                       + [predicted(block) for block in range(1, 6)])
+    encoder.macroblock(1, 0, 5, inter_mb(rng, 3.0, 0.8))
+    encoder.macroblock(2, 0, 9, [predicted(block) for block in range(6)])
+    encoder.macroblock(0, 1, 9, [predicted(block) for block in range(6)])
+    encoder.macroblock(1, 1, 9, [BlockSpec(0, acpred=True, left=0, top=0, corner=0)])
 
 
 # APB AND PARAMETER SETS

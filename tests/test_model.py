@@ -211,13 +211,16 @@ def test_scaling_examples():
 
 
 def test_direction_rule():
-    assert choose_direction(10, 10, 30) == (TOP, 30)        # |B-A| 0 <= |B-C| 20
+    assert choose_direction(10, 10, 30) == (TOP, 30)        # |B-A| 0 < |B-C| 20
     assert choose_direction(10, 30, 30) == (LEFT, 10)
-    assert choose_direction(10, 20, 30) == (TOP, 30)        # equal gradients go to the top
+    assert choose_direction(10, 20, 30) == (LEFT, 10)       # equal gradients go to the left
+    assert choose_direction(3, None, -3) == (LEFT, 3)       # B is 0
     assert choose_direction(10, None, -5) == (LEFT, 10)     # B is 0: 10 > 5
+    assert choose_direction(4, None, -5) == (TOP, -5)
     assert choose_direction(None, None, 7) == (TOP, 7)
     assert choose_direction(-4, None, None) == (LEFT, -4)
-    assert choose_direction(None, 9, None) == (TOP, 0)
+    assert choose_direction(None, 9, None) == (LEFT, 0)
+    assert choose_direction(None, None, None) == (LEFT, 0)
 
 
 def test_dc_and_ac_prediction_with_scaling():
@@ -263,12 +266,48 @@ def test_scan_by_direction():
     assert T.scans["intra_vertical"][4] == 1 and T.scans["intra_horizontal"][4] == 8
 
 
-def test_no_neighbour_counts_as_top_without_addition():
+def test_no_neighbour_counts_as_left_without_addition():
     bits = code(LM_LUMA, 2) + "1" + code(HM_INTRA, (0, 1, 1)) + "0"
     output = run(bits, [block_word(coded=1, acpred=1, quant=7)])
-    assert output.blocks[0].direction == TOP
+    assert output.blocks[0].direction == LEFT
     assert coefficients(output, 0)[0] == -2
-    assert coefficients(output, 0)[1] == 1                   # horizontal scan position 1
+    assert coefficients(output, 0)[8] == 1                   # vertical scan position 1
+    assert sum(value != 0 for value in coefficients(output, 0)) == 2
+
+
+TIE_WORDS = [block_word(tag=0, block=0, quant=4), block_word(tag=1, block=1, coded=1, quant=4),
+             block_word(tag=2, block=2, coded=1, quant=4), 0x6037c00009884200]
+NO_NEIGHBOUR_WORD = 0x6001c00006000000
+
+
+def test_tie_of_the_gradients_goes_to_the_left():
+    assert TIE_WORDS[3] == block_word(tag=3, block=3, coded=1, acpred=1, quant=4, left=1, top=1, qleft=4, qtop=4,
+                                      qcorner=4)
+    bits = (code(LM_LUMA, 10) + "0"
+            + code(LM_LUMA, 3) + "1" + code(HM_INTRA, (0, 1, 0)) + "0" + code(HM_INTRA, (0, 2, 1)) + "1"
+            + code(LM_LUMA, 3) + "0" + code(HM_INTRA, (1, 1, 0)) + "1" + code(HM_INTRA, (0, 3, 1)) + "0"
+            + code(LM_LUMA, 1) + "0" + code(HM_INTRA, (0, 1, 0)) + "0" + code(HM_INTRA, (0, 1, 1)) + "1")
+    output = run(bits, [op.PICTURE << 60] + TIE_WORDS, [ParameterSet(4, 4)])
+    y3 = output.blocks[3]
+    assert (y3.neighbour_dcs, y3.direction) == ((3, None, -3), LEFT)
+    assert [coefficients(output, 2)[8 * row] for row in range(8)] == [3, -1, 3, 0, 0, 0, 0, 0]
+    # +1 and -1 at vertical positions 1 and 2 (raster 8 and 16), plus Y2's -1 and 3
+    expected = [0] * 64
+    expected[0] = 4
+    expected[16] = 2
+    assert y3.coefficients == expected
+
+
+def test_first_block_after_reset_takes_the_vertical_scan():
+    assert NO_NEIGHBOUR_WORD == block_word(coded=1, acpred=1, quant=3)
+    bits = (code(LM_LUMA, 5) + "0" + code(HM_INTRA, (0, 1, 0)) + "0" + code(HM_INTRA, (0, 2, 0)) + "1"
+            + code(HM_INTRA, (0, 3, 1)) + "0")
+    output = run(bits, [NO_NEIGHBOUR_WORD])
+    assert T.scans["intra_vertical"][1:4] == [8, 16, 24]
+    expected = [0] * 64
+    expected[0], expected[8], expected[16], expected[24] = 5, 1, -2, 3
+    assert coefficients(output, 0) == expected
+    assert output.results == [(0x00000003, 0xFFFFFFFF)]
 
 
 def test_inter_block_leaves_no_predictor():
@@ -855,6 +894,39 @@ def test_edges_case_sends_top_neighbours_close_behind():
     for width in (1, 2):
         assert {kind for w, kind, _ in close if w == width} == {0, 1, 4, 5}, width
     assert (1, 4, True) in close and (2, 4, True) in close
+
+
+def test_edges_case_opens_segments_with_the_tie_and_the_lone_block():
+    segments = replay("edges")
+    output, words, sets = segments[1]
+    assert words[:5] == [op.PICTURE << 60] + TIE_WORDS and sets[0] == ParameterSet(4, 4)
+    assert output.blocks[3].coefficients[0:17:8] == [4, 0, 2] and output.blocks[3].direction == LEFT
+    output, words, sets = segments[2]
+    assert words[0] == NO_NEIGHBOUR_WORD
+    assert output.blocks[0].coefficients[0:25:8] == [5, 1, -2, 3]
+
+
+def test_edges_case_ties_and_blocks_without_neighbours():
+    # ties as (corner, equal DCs, a neighbour quantizer differs, chroma), lone blocks as (chroma, first after a core
+    # reset, behind an inter block of the macroblock)
+    ties, lone = set(), set()
+    for number, (output, _, _) in enumerate(replay("edges")):
+        for index, block in enumerate(output.blocks):
+            command = block.command
+            if not (command.intra and command.acpred):
+                continue
+            left, corner, top = block.neighbour_dcs
+            base = corner or 0
+            if left is not None and top is not None and abs(base - left) == abs(base - top):
+                quants = [command.qleft, command.qtop] + ([command.qcorner] if command.corner else [])
+                ties.add((command.corner, left == top, any(q != command.quant for q in quants), command.kind >= 4))
+            if block.neighbour_dcs == (None, None, None) and block.syntax.symbols:
+                before = output.blocks[index - 1].command if index else None
+                behind_inter = before is not None and not before.intra and before.position == command.position
+                lone.add((command.kind >= 4, index == 0 and number > 0, behind_inter))
+    assert {(0, False, False, False), (1, False, False, False), (1, True, False, False), (1, False, True, False),
+            (0, False, False, True)} <= ties
+    assert {(False, True, False), (False, False, True), (True, False, False)} <= lone
 
 
 def test_inter_case_covers_every_set():
