@@ -112,16 +112,19 @@ class ParameterSet:
     ac_chroma: int = 0
     ac_inter: int = 0
     dc_set: int = 0
+    level_code: int = 0                 # ESCLVLSZ code, 1 three-bit, 0 unary
 
     def size_word(self):
         return (self.height << 16) | self.width
 
     def coding_word(self):
-        return self.ac_luma | (self.ac_chroma << 4) | (self.ac_inter << 8) | (self.dc_set << 12)
+        return (self.ac_luma | (self.ac_chroma << 4) | (self.ac_inter << 8) | (self.dc_set << 12)
+                | (self.level_code << 16))
 
     @classmethod
     def from_words(cls, size, coding):
-        return cls(size & 0x7F, (size >> 16) & 0x7F, coding & 3, (coding >> 4) & 3, (coding >> 8) & 3, (coding >> 12) & 1)
+        return cls(size & 0x7F, (size >> 16) & 0x7F, coding & 3, (coding >> 4) & 3, (coding >> 8) & 3,
+                   (coding >> 12) & 1, (coding >> 16) & 1)
 
 
 RESET_SET = ParameterSet()

@@ -3,12 +3,12 @@ from dataclasses import dataclass, field
 
 from . import commands as op
 from .bits import BitWriter
+from .blocks import LEVEL_SIZES, RUN_SIZES, THREE_BIT
 from .commands import BlockCommand, RESET_SET
 from .tables import ESCAPE, tables as load_tables
 
 IMODE_BITS = ("0000", "10", "001", "11", "0001", "010", "011")
 PAIR_BITS = {(0, 0): "0", (1, 0): "100", (0, 1): "101", (1, 1): "11"}
-DEFAULT_ESCAPE_FIELDS = (7, 3)
 
 
 @dataclass
@@ -184,6 +184,19 @@ def bitplane_bits(flags, width, height, imode, invert, tile_code):
     return "".join(bits)
 
 
+# MODE-3 SIZES
+def largest_sizes(level_code):
+    return LEVEL_SIZES[level_code][-1], RUN_SIZES[-1]
+
+
+def level_size_bits(size, level_code):
+    if size not in LEVEL_SIZES[level_code]:
+        raise ValueError("level size %d has no code %d" % (size, level_code))
+    if level_code == THREE_BIT:
+        return format(size, "03b") if size < 8 else "000" + format(size - 8, "02b")
+    return "0" * (size - 2) + "1" if size < 8 else "000000"
+
+
 # STREAM AND COMMANDS
 class Encoder:
     def __init__(self, table_set=None, rng=None):
@@ -194,8 +207,8 @@ class Encoder:
         self.expected = []
         self.params = []
         self.active = RESET_SET
-        self.escape_fields = None
-        self.next_escape_fields = DEFAULT_ESCAPE_FIELDS
+        self.escape_sizes = None
+        self.next_escape_sizes = largest_sizes(RESET_SET.level_code)
         self.sequencer = Sequencer()
         self.next_tag = 0
 
@@ -211,11 +224,15 @@ class Encoder:
         return self.rng.getrandbits(count) if count else 0
 
     # header reads
-    def picture(self, parameter_set, escape_fields=DEFAULT_ESCAPE_FIELDS, junk=0):
+    def picture(self, parameter_set, escape_sizes=None, junk=0):
+        """The first mode-3 escape of the picture writes escape_sizes, by default the largest that its code has."""
         self.params.append(parameter_set)
         self.active = parameter_set
-        self.escape_fields = None
-        self.next_escape_fields = escape_fields
+        self.escape_sizes = None
+        self.next_escape_sizes = escape_sizes or largest_sizes(parameter_set.level_code)
+        level_size_bits(self.next_escape_sizes[0], parameter_set.level_code)
+        if self.next_escape_sizes[1] not in RUN_SIZES:
+            raise ValueError("run size %d has no code" % self.next_escape_sizes[1])
         self.sequencer.new_picture()
         self._command((op.PICTURE << 60) | junk, Expected("value", 0))
 
@@ -316,12 +333,12 @@ class Encoder:
             write(table.code((run - table.max_run[(level, last)] - 1, level, last)))
         elif mode == "esc3":
             write(table.code(ESCAPE) + "00")
-            if self.escape_fields is None:
-                self.escape_fields = self.next_escape_fields
-                self.writer.write(self.escape_fields[0], 3)
-                self.writer.write(self.escape_fields[1], 2)
-            level_size, run_size = self.escape_fields[0] + 4, self.escape_fields[1] + 3
             self.writer.write(last, 1)
+            if self.escape_sizes is None:
+                self.escape_sizes = self.next_escape_sizes
+                write(level_size_bits(self.escape_sizes[0], self.active.level_code))
+                self.writer.write(self.escape_sizes[1] - 3, 2)
+            level_size, run_size = self.escape_sizes
             self.writer.write(run, run_size)
             self.writer.write(int(symbol.level < 0), 1)
             self.writer.write(level, level_size)

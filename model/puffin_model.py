@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 from . import commands as op
 from .bitplane import RAW, decode_bitplane
 from .bits import BitReader
-from .blocks import BlockSyntax, read_ac, read_dc
+from .blocks import BlockSyntax, EscapeState, read_ac, read_dc
 from .commands import BlockCommand, RESET_SET
 from .prediction import LEFT, TOP, choose_direction, effective_quant, saturate, scale_ac, scale_dc
 from .tables import tables as load_tables
@@ -188,7 +188,7 @@ class PuffinModel:
     # its sets and flag planes, so the model has nothing for it.
     def reset(self):
         self.active = RESET_SET
-        self.escape = EscapeState()
+        self.escape = EscapeState(RESET_SET.level_code)
         self.counters = [0, 0, 0, 0]
         self.turnaround_known = True
         self.planes = [None, None, None]
@@ -224,7 +224,7 @@ class PuffinModel:
 
     def _picture(self, parameter_set):
         self.active = parameter_set
-        self.escape.sizes = None
+        self.escape = EscapeState(parameter_set.level_code)
         self.planes = [None, None, None]
         self.predictors = {}
         self.checker.new_picture()
@@ -376,7 +376,3 @@ class PuffinModel:
                                           dc_code.name if dc_code else None))
         return (int(error) << 31) | (command.tag << 16) | len(syntax.symbols), FULL_MASK
 
-
-class EscapeState:
-    def __init__(self):
-        self.sizes = None

@@ -9,6 +9,7 @@ sys.path.insert(0, ROOT)
 
 from model import commands as op  # noqa: E402
 from model.casefile import case_counts, finish, write_case  # noqa: E402
+from model.blocks import LEVEL_SIZES, RUN_SIZES, THREE_BIT, UNARY  # noqa: E402
 from model.commands import BlockCommand, ParameterSet  # noqa: E402
 from model.encoder import AcSymbol, BlockSpec, Encoder  # noqa: E402
 from model.prediction import choose_direction, scale_dc  # noqa: E402
@@ -189,7 +190,7 @@ def workload_picture(density, seed):
     rng = random.Random(seed)
     encoder = Encoder(TABLES, rng)
     quant = 6
-    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=0, dc_set=1))
+    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=0, dc_set=1, level_code=THREE_BIT))
     picture_header(encoder, rng, quant)
     start = encoder.position
     for number in range(150):
@@ -445,7 +446,7 @@ def dc_sweep_picture(encoder, rng, parameter_set):
 def tables_case(builder):
     rng = builder.rng
     encoder = builder.segment()
-    first = ParameterSet(48, 8, ac_luma=0, ac_chroma=1, ac_inter=0, dc_set=0)
+    first = ParameterSet(48, 8, ac_luma=0, ac_chroma=1, ac_inter=0, dc_set=0, level_code=THREE_BIT)
     coverage_picture(encoder, rng, first, 60)
     values = list(range(64))
     rng.shuffle(values)
@@ -455,9 +456,12 @@ def tables_case(builder):
     for index in (0, 1, 2, 47, 48, 100, 200, 383):
         encoder.flag(0, index)
         encoder.flag(1, index)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1), 60)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0), 0)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1), 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1,
+                                                  level_code=THREE_BIT), 60)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0,
+                                                  level_code=THREE_BIT), 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1,
+                                                  level_code=THREE_BIT), 0)
     dc_sweep_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=0))
     dc_sweep_picture(encoder, rng, ParameterSet(48, 8, ac_luma=0, ac_chroma=3, ac_inter=1, dc_set=1))
     for counter in (1, 2, 3):
@@ -465,10 +469,10 @@ def tables_case(builder):
 
 
 # ESCAPES
-def escape_block(rng, table, start, fields, modes):
+def escape_block(rng, table, start, sizes, modes):
     """Symbols with the given escape modes, closed by a plain or escaped last symbol."""
-    level_limit = 1 << (fields[0] + 4)
-    run_limit = 1 << (fields[1] + 3)
+    level_limit = 1 << sizes[0]
+    run_limit = 1 << sizes[1]
     symbols = []
     position = start
     for mode in modes:
@@ -508,15 +512,56 @@ def extreme_escapes(rng, table, start):
     return symbols
 
 
+# Every ESCLVLSZ value of both codes, with the ESCRUNSZ values in turn. The
+# first mode-3 escape of each picture, which reads the sizes, is not in its
+# first block, and the later ones in other blocks go without them.
+SIZE_SWEEP = [(code, size) for code in (THREE_BIT, UNARY) for size in LEVEL_SIZES[code]]
+
+
+def size_sweep_picture(encoder, rng, number, code, level_size):
+    run_size = RUN_SIZES[number % len(RUN_SIZES)]
+    encoder.picture(ParameterSet(120, 68, ac_luma=number % 4, ac_chroma=(number + 1) % 4, ac_inter=(number + 2) % 4,
+                                 dc_set=number % 2, level_code=code), escape_sizes=(level_size, run_size))
+    largest_level = (1 << level_size) - 1
+    largest_run = (1 << run_size) - 1
+
+    def level():
+        return signed(rng, rng.choice((1, largest_level, rng.randint(1, largest_level))))
+
+    def run(position):
+        return min(63 - position, rng.choice((0, 1, largest_run, rng.randint(0, largest_run))))
+
+    quant = (1, 3, 5, 9, 17, 31)[number % 6]
+    table = TABLES.ac[("intra", number % 4)]
+    intra = [BlockSpec(0, dc=small_dc(rng)),
+             BlockSpec(1, dc=small_dc(rng), symbols=[AcSymbol(0, 1, 0, "plain"),
+                                                     AcSymbol(min(60, largest_run), -largest_level, 0, "esc3"),
+                                                     AcSymbol(0, level(), 1, "esc3")]),
+             BlockSpec(2, dc=small_dc(rng), symbols=[AcSymbol(run(1), level(), 1, "esc3")]),
+             BlockSpec(3, dc=small_dc(rng), symbols=escape_block(rng, table, 1, (level_size, run_size),
+                                                                  ["esc3", "esc1", "esc3", "esc2"])),
+             BlockSpec(4, dc=small_dc(rng), symbols=[AcSymbol(0, largest_level, 1, "esc3")]),
+             BlockSpec(5, dc=small_dc(rng))]
+    encoder.get(5, quant)
+    encoder.macroblock(2 * number % 120, 1, quant, intra)
+    inter = [BlockSpec(0, intra=False, symbols=[AcSymbol(min(63, largest_run), largest_level, 1, "esc3")]),
+             BlockSpec(1, intra=False, symbols=[AcSymbol(0, -1, 0, "esc3"), AcSymbol(0, 1, 1, "plain")]),
+             BlockSpec(2, intra=False, symbols=[AcSymbol(run(2), level(), 0, "esc3"),
+                                                AcSymbol(1, level(), 1, "esc3")]),
+             BlockSpec(3, intra=False), BlockSpec(4, intra=False), BlockSpec(5, intra=False)]
+    encoder.get(6)
+    encoder.macroblock(2 * number % 120 + 1, 1, quant, inter)
+
+
 @case("escapes")
 def escapes(builder):
     rng = builder.rng
     encoder = builder.segment()
     pictures = [
-        (ParameterSet(120, 68, ac_luma=0, ac_chroma=1, ac_inter=2, dc_set=0), (7, 3)),
-        (ParameterSet(120, 68, ac_luma=2, ac_chroma=3, ac_inter=3, dc_set=1), (0, 0)),
-        (ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=0, dc_set=0), (3, 1)),
-        (ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=1, dc_set=1), (5, 2)),
+        (ParameterSet(120, 68, ac_luma=0, ac_chroma=1, ac_inter=2, dc_set=0, level_code=THREE_BIT), (11, 6)),
+        (ParameterSet(120, 68, ac_luma=2, ac_chroma=3, ac_inter=3, dc_set=1, level_code=UNARY), (4, 3)),
+        (ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=0, dc_set=0, level_code=UNARY), (7, 4)),
+        (ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=1, dc_set=1, level_code=THREE_BIT), (9, 5)),
     ]
     mode_lists = [
         ["esc3", "esc1", "esc2", "plain", "esc3"],
@@ -524,8 +569,8 @@ def escapes(builder):
         ["esc2", "plain", "esc3", "esc1"],
         ["esc3", "esc3", "esc3"],
     ]
-    for picture, (parameter_set, fields) in enumerate(pictures):
-        encoder.picture(parameter_set, escape_fields=fields)
+    for picture, (parameter_set, sizes) in enumerate(pictures):
+        encoder.picture(parameter_set, escape_sizes=sizes)
         encoder.get(8)
         luma = TABLES.ac[("intra", parameter_set.ac_luma)]
         chroma = TABLES.ac[("intra", parameter_set.ac_chroma)]
@@ -540,7 +585,7 @@ def escapes(builder):
                 if number == 7 and block == 0:
                     symbols = extreme_escapes(rng, table, 1)
                 else:
-                    symbols = escape_block(rng, table, 1, fields, modes)
+                    symbols = escape_block(rng, table, 1, sizes, modes)
                 bits = {1: 10, 2: 9}.get(quant, 8)
                 magnitude = rng.choice(((1 << bits) - 1, rng.randint(0, (1 << bits) - 1), rng.randint(1, 30)))
                 specs.append(BlockSpec(block, dc=signed(rng, magnitude), dc_escape=True,
@@ -555,13 +600,35 @@ def escapes(builder):
             for block in range(6):
                 modes = mode_lists[(number + block) % len(mode_lists)]
                 symbols = extreme_escapes(rng, inter, 0) if block == 5 and number == 0 else \
-                    escape_block(rng, inter, 0, fields, modes)
+                    escape_block(rng, inter, 0, sizes, modes)
                 specs.append(BlockSpec(block, intra=False, symbols=symbols))
             encoder.get(6)
             encoder.macroblock(8 + number, 0, rng.randint(1, 31), specs)
         encoder.status(3)
+
+    for number, (code, level_size) in enumerate(SIZE_SWEEP):
+        size_sweep_picture(encoder, rng, number, code, level_size)
     for counter in (1, 2, 3):
         encoder.status(counter)
+
+    # level size 5 by the three-bit code, then a block that keeps the sizes
+    encoder = builder.segment()
+    encoder.picture(ParameterSet(level_code=THREE_BIT), escape_sizes=(5, 4))
+    sent(encoder, BlockCommand(tag=7, block=0, intra=0, coded=1, quant=5), BlockSpec(0, intra=False, symbols=[
+        AcSymbol(2, 19, 1, "esc3")]))
+    sent(encoder, BlockCommand(tag=8, block=1, intra=0, coded=1, quant=5), BlockSpec(1, intra=False, symbols=[
+        AcSymbol(0, -1, 0, "esc3"), AcSymbol(15, 31, 1, "esc3")]))
+
+    # From the core reset the reset set gives the unary code, and the sizes
+    # are read again.
+    encoder = builder.segment()
+    sent(encoder, BlockCommand(tag=7, block=0, intra=0, coded=1, quant=5), BlockSpec(0, intra=False, symbols=[
+        AcSymbol(2, 19, 1, "esc3")]))
+    encoder.picture(ParameterSet(ac_inter=1, level_code=THREE_BIT), escape_sizes=(3, 6))
+    sent(encoder, BlockCommand(tag=9, block=2, intra=0, coded=1, quant=9), BlockSpec(2, intra=False, symbols=[
+        AcSymbol(40, -7, 0, "esc3"), AcSymbol(22, 5, 1, "esc3")]))
+    builder.notes.append("mode-3 sizes: " + ", ".join(
+        "%s %d" % ("three-bit" if code == THREE_BIT else "unary", size) for code, size in SIZE_SWEEP))
 
 
 # BITPLANES
@@ -794,7 +861,7 @@ def inter(builder):
     for ac_inter in range(4):
         width = 12
         parameter_set = ParameterSet(width, 2, ac_luma=rng.randint(0, 3), ac_chroma=rng.randint(0, 3),
-                                     ac_inter=ac_inter, dc_set=ac_inter & 1)
+                                     ac_inter=ac_inter, dc_set=ac_inter & 1, level_code=THREE_BIT)
         encoder.picture(parameter_set)
         picture_header(encoder, rng, 5)
         skipped = [int(rng.random() < 0.15) for _ in range(2 * width)]
@@ -935,7 +1002,7 @@ def edges(builder):
         encoder.macroblock(20 + number, 5, block_quants[3], specs)
 
     # saturation at both ends, by scaling and by sums
-    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=3, ac_inter=0, dc_set=0), escape_fields=(7, 3))
+    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=3, ac_inter=0, dc_set=0, level_code=THREE_BIT))
     for sign in (-1, 1):
         first = 30 if sign < 0 else 34
         big = [sign * 2047] * 7
@@ -1074,17 +1141,17 @@ def no_neighbours(encoder, rng):
 
 # APB AND PARAMETER SETS
 APB_SETS = [
-    ParameterSet(45, 30, ac_luma=1, ac_chroma=2, ac_inter=3, dc_set=1),
-    ParameterSet(1, 1, ac_luma=3, ac_chroma=0, ac_inter=1, dc_set=0),
-    ParameterSet(120, 1, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=1),
-    ParameterSet(7, 9, ac_luma=0, ac_chroma=3, ac_inter=2, dc_set=0),
-    ParameterSet(1, 68, ac_luma=3, ac_chroma=3, ac_inter=3, dc_set=1),
-    ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0),
+    (ParameterSet(45, 30, ac_luma=1, ac_chroma=2, ac_inter=3, dc_set=1, level_code=THREE_BIT), (4, 3)),
+    (ParameterSet(1, 1, ac_luma=3, ac_chroma=0, ac_inter=1, dc_set=0, level_code=UNARY), (7, 4)),
+    (ParameterSet(120, 1, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=1, level_code=THREE_BIT), (10, 5)),
+    (ParameterSet(7, 9, ac_luma=0, ac_chroma=3, ac_inter=2, dc_set=0, level_code=UNARY), (5, 6)),
+    (ParameterSet(1, 68, ac_luma=3, ac_chroma=3, ac_inter=3, dc_set=1, level_code=UNARY), (8, 3)),
+    (ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0, level_code=THREE_BIT), (11, 4)),
 ]
 
 
-def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks, clears=False):
-    encoder.picture(parameter_set, escape_fields=fields)
+def set_dependent_picture(encoder, rng, parameter_set, sizes, macroblocks, clears=False):
+    encoder.picture(parameter_set, escape_sizes=sizes)
     count = parameter_set.width * parameter_set.height
     picture_header(encoder, rng, 5)
     plane = rng.randint(0, 2)
@@ -1095,7 +1162,7 @@ def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks, clea
         encoder.flag(plane, index)
     if clears:
         encoder.status(0, clear=True)
-    level_limit = 1 << (fields[0] + 4)
+    level_limit = 1 << sizes[0]
     for number in range(macroblocks):
         quant = rng.randint(1, 12)
         specs = intra_mb(rng, 5.0, 2.0, rng.random() < 0.5)
@@ -1114,13 +1181,12 @@ def apb(builder):
     encoder = builder.segment()
     # The testbench holds the FLAGs behind the last BITPLANE until an APB reset
     # alone has passed, so that reset falls between two read-and-clears.
-    for number, parameter_set in enumerate(APB_SETS):
-        set_dependent_picture(encoder, rng, parameter_set, ((number * 3) % 8, number % 4), 6,
-                              number == len(APB_SETS) - 1)
+    for number, (parameter_set, sizes) in enumerate(APB_SETS):
+        set_dependent_picture(encoder, rng, parameter_set, sizes, 6, number == len(APB_SETS) - 1)
     for counter in (1, 2, 3):
         encoder.status(counter)
     builder.notes.append("parameter sets, SIZE and CODING: " + ", ".join(
-        "%08x %08x" % (item.size_word(), item.coding_word()) for item in APB_SETS))
+        "%08x %08x" % (item.size_word(), item.coding_word()) for item, _ in APB_SETS))
 
 
 # RESETS
@@ -1137,8 +1203,9 @@ def resets(builder):
         pictures = 2 if number % 3 == 2 else 1
         for _ in range(pictures):
             parameter_set = ParameterSet(rng.randint(1, 20), rng.randint(1, 12), rng.randint(0, 3),
-                                         rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1))
-            plane = set_dependent_picture(encoder, rng, parameter_set, (rng.randint(0, 7), rng.randint(0, 3)), 1)
+                                         rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1), rng.randint(0, 1))
+            sizes = (rng.choice(LEVEL_SIZES[parameter_set.level_code]), rng.choice(RUN_SIZES))
+            plane = set_dependent_picture(encoder, rng, parameter_set, sizes, 1)
         # the core reset alone or both resets follow segments 0, 1, 8, 9 and so on
         if number % 8 < 2:
             encoder.status(0, clear=True)
@@ -1151,7 +1218,8 @@ def resets(builder):
 def stalls(builder):
     rng = builder.rng
     encoder = builder.segment()
-    encoder.picture(ParameterSet(20, 4, ac_luma=2, ac_chroma=1, ac_inter=3, dc_set=1), escape_fields=(6, 3))
+    encoder.picture(ParameterSet(20, 4, ac_luma=2, ac_chroma=1, ac_inter=3, dc_set=1, level_code=THREE_BIT),
+                    escape_sizes=(10, 6))
     picture_header(encoder, rng, 4)
     encoder.bitplane(0, random_flags(rng, 80, 0.4), 3, 0)
     for number in range(40):

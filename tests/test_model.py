@@ -13,10 +13,11 @@ sys.path.insert(0, ROOT)
 from model import commands as op  # noqa: E402
 from model.bitplane import decode_bitplane  # noqa: E402
 from model.bits import BitReader  # noqa: E402
-from model.blocks import read_ac, read_dc, BlockSyntax  # noqa: E402
+from model.blocks import BlockSyntax, EscapeState, LEVEL_SIZES, RUN_SIZES, THREE_BIT, UNARY  # noqa: E402
+from model.blocks import read_ac, read_dc  # noqa: E402
 from model.casefile import finish  # noqa: E402
 from model.commands import BlockCommand, ParameterSet  # noqa: E402
-from model.encoder import AcSymbol, BlockSpec, Encoder, bitplane_bits  # noqa: E402
+from model.encoder import AcSymbol, BlockSpec, Encoder, bitplane_bits, level_size_bits  # noqa: E402
 from model.prediction import dc_step, inverse, scale_ac, scale_dc, choose_direction, LEFT, TOP  # noqa: E402
 from model.puffin_model import AvailabilityError, PuffinModel  # noqa: E402
 from model.tables import ESCAPE, tables  # noqa: E402
@@ -41,10 +42,6 @@ def block_word(**fields):
 
 def coefficients(output, number):
     return output.blocks[number].coefficients
-
-
-class Escapes:
-    sizes = None
 
 
 # TABLES
@@ -104,25 +101,26 @@ def test_ac_plain_and_escape_modes():
     bits = (code(HM_INTRA, (0, 1, 0)) + "0"            # level 1 at position 1
             + escape + "1" + code(HM_INTRA, (1, 1, 0)) + "1"     # mode 1: level 1 + 10, run 1
             + escape + "01" + code(HM_INTRA, (0, 2, 0)) + "0"    # mode 2: run 0 + 11 + 1
-            + escape + "00" + "010" + "01" + "1" + "0101" + "0" + "101101")  # mode 3: L 2, R 1, run 5, level 45
+            + escape + "00" + "1" + "00001" + "01" + "0101" + "0" + "101101")  # mode 3: sizes 6 and 4, run 5, level 45
     syntax = BlockSyntax()
-    read_ac(BitReader(bits), HM_INTRA, 1, Escapes(), syntax)
+    read_ac(BitReader(bits), HM_INTRA, 1, EscapeState(UNARY), syntax)
     got = [(s.run, s.level, s.last, s.mode, s.position) for s in syntax.symbols]
     assert got == [(0, 1, 0, 0, 1), (1, -11, 0, 1, 3), (12, 2, 0, 2, 16), (5, 45, 1, 3, 22)]
 
 
 def test_mode3_sizes_hold_until_picture():
     escape = code(HM_INTRA, ESCAPE)
-    first = escape + "00" + "000" + "00" + "1" + "001" + "1" + "0111"    # sizes 4 and 3: run 1, level -7
-    again = escape + "00" + "1" + "010" + "0" + "1111"                   # no size fields: run 2, level 15
-    fresh = escape + "00" + "111" + "11" + "1" + "000000" + "0" + "00000000011"
+    first = escape + "00" + "1" + "001" + "00" + "001" + "1" + "0111"    # unary 4, run size 3: run 1, level -7
+    again = escape + "00" + "1" + "010" + "0" + "1111"                   # no sizes: run 2, level 15
+    fresh = escape + "00" + "1" + "00011" + "11" + "000000" + "0" + "00000000011"   # three-bit 11, run size 6
     dc = code(LM_LUMA, 0)
     word = block_word(block=0, coded=1, quant=5)
     output = run(dc + first + dc + again + dc + fresh, [word, word, op.PICTURE << 60, word],
-                 [ParameterSet()])
+                 [ParameterSet(level_code=THREE_BIT)])
     assert coefficients(output, 0)[T.scans["intra_zigzag"][2]] == -7
     assert coefficients(output, 1)[T.scans["intra_zigzag"][3]] == 15
     assert coefficients(output, 2)[1] == 3
+    assert [block.syntax.symbols[0].header for block in output.blocks] == [True, False, True]
 
 
 def test_escape_after_escape_is_an_error():
@@ -141,13 +139,90 @@ def test_escape_after_escape_is_an_error():
 def test_run_past_63_is_dropped():
     dc = code(LM_LUMA, 0)
     escape = code(HM_INTRA, ESCAPE)
-    bits = dc + escape + "00" + "111" + "11" + "0" + "111110" + "0" + "00000000101"  # run 62 to position 63
-    bits += escape + "00" + "0" + "000000" + "1" + "00000000001"                      # position 64
+    bits = dc + escape + "00" + "0" + "000000" + "11" + "111110" + "0" + "00000101"   # sizes 8 and 6: run 62 to 63
+    bits += escape + "00" + "0" + "000000" + "1" + "00000001"                          # position 64
     bits += "1" * 8
     output = run(bits, [block_word(tag=3, coded=1, quant=9), op.header_word(op.GET, 8)])
     assert output.results[0][0] == 0x80030001
     assert output.results[1][0] == 0xFF
     assert coefficients(output, 0)[63] == 5
+
+
+# ESCLVLSZ codes of the VC-1 syntax
+THREE_BIT_CODES = {1: "001", 2: "010", 3: "011", 4: "100", 5: "101", 6: "110", 7: "111",
+                   8: "00000", 9: "00001", 10: "00010", 11: "00011"}
+UNARY_CODES = {2: "1", 3: "01", 4: "001", 5: "0001", 6: "00001", 7: "000001", 8: "000000"}
+LEVEL_CODES = {THREE_BIT: THREE_BIT_CODES, UNARY: UNARY_CODES}
+HM_INTER = T.ac[("inter", 0)]
+
+
+@pytest.mark.parametrize("level_code, level_size, run_size", [
+    (level_code, level_size, run_size) for level_code, codes in LEVEL_CODES.items() for level_size in codes
+    for run_size in (3, 4, 5, 6)])
+def test_mode3_level_and_run_sizes(level_code, level_size, run_size):
+    # the largest level after a run of 10...01, then a level of 10...01 that reads no sizes
+    run_value = (1 << (run_size - 1)) + 1
+    level_value = (1 << (level_size - 1)) | 1
+    escape = code(HM_INTER, ESCAPE)
+    bits = (escape + "00" + "0" + LEVEL_CODES[level_code][level_size] + format(run_size - 3, "02b")
+            + format(run_value, "0%db" % run_size) + "1" + "1" * level_size
+            + escape + "00" + "1" + "0" * run_size + "0" + format(level_value, "0%db" % level_size))
+    reader = BitReader(bits + "1" * 16)
+    syntax = BlockSyntax()
+    read_ac(reader, HM_INTER, 0, EscapeState(level_code), syntax)
+    got = [(s.run, s.level, s.last, s.mode, s.position, s.sizes, s.header) for s in syntax.symbols]
+    largest = (1 << level_size) - 1
+    assert got == [(run_value, -largest, 0, 3, run_value, (level_size, run_size), True),
+                   (0, level_value, 1, 3, run_value + 1, (level_size, run_size), False)]
+    assert reader.position == len(bits)
+
+
+def test_level_size_bits_match_the_syntax():
+    for level_code, codes in LEVEL_CODES.items():
+        assert {size: level_size_bits(size, level_code) for size in LEVEL_SIZES[level_code]} == codes
+    for level_code, size in ((THREE_BIT, 0), (THREE_BIT, 12), (UNARY, 1), (UNARY, 9)):
+        with pytest.raises(ValueError):
+            level_size_bits(size, level_code)
+    with pytest.raises(ValueError):
+        Encoder(T).picture(ParameterSet(), escape_sizes=(8, 7))
+
+
+def test_coding_bit_16_selects_the_level_code():
+    assert ParameterSet.from_words(0x00440078, 0x00011333) == ParameterSet(120, 68, 3, 3, 3, 1, THREE_BIT)
+    assert ParameterSet(level_code=THREE_BIT).coding_word() == 0x00010000
+    assert ParameterSet.from_words(0x00440078, 0) == ParameterSet()
+    assert ParameterSet().level_code == UNARY
+
+
+def test_mode3_escape_of_vc1():
+    # after reset, CODING 0x00010000 and PICTURE, then the inter block of tag 7 at quantizer 5
+    word = 0x607080000a000000
+    assert word == block_word(tag=7, intra=0, coded=1, quant=5)
+    escape = code(HM_INTER, ESCAPE)
+    bits = escape + "00" + "1" + "101" + "01" + "0010" + "0" + "10011"
+    output = run(bits, [op.PICTURE << 60, word, op.status_word(3)], [ParameterSet.from_words(0x00440078, 0x00010000)])
+    expected = [0] * 64
+    expected[1] = 19                                          # inter scan position 2, row 0, column 1
+    assert T.scans["inter_8x8"][2] == 1
+    assert coefficients(output, 0) == expected
+    assert [value for value, _ in output.results] == [0, 0x00070001, len(escape) + 18]
+    # with the unary code of the reset set, size 5 is 0001
+    bits = escape + "00" + "1" + "0001" + "01" + "0010" + "0" + "10011"
+    output = run(bits, [word, op.status_word(3)])
+    assert coefficients(output, 0) == expected
+    assert [value for value, _ in output.results] == [0x00070001, len(escape) + 19]
+
+
+def test_core_reset_forgets_mode3_sizes():
+    model = PuffinModel(T)
+    escape = code(HM_INTER, ESCAPE)
+    word = block_word(intra=0, coded=1, quant=5)
+    first = model.run_segment(escape + "00" + "1" + "00011" + "11" + "000001" + "0" + "00000000111" + "0" * 256,
+                              [op.PICTURE << 60, word], [ParameterSet(level_code=THREE_BIT)])
+    second = model.run_segment(escape + "00" + "1" + "1" + "00" + "001" + "1" + "11" + "0" * 256, [word], [])
+    assert first.blocks[0].syntax.symbols[0].sizes == (11, 6)
+    symbol = second.blocks[0].syntax.symbols[0]
+    assert (symbol.header, symbol.sizes, symbol.run, symbol.level) == (True, (2, 3), 1, -3)
 
 
 def test_inter_block_reads_from_position_zero_and_nothing_when_uncoded():
@@ -163,18 +238,19 @@ def test_inter_block_reads_from_position_zero_and_nothing_when_uncoded():
 
 
 def mode3(run, level, last, sizes=""):
+    """A mode-3 escape with level size 11 and run size 6, whose sizes the three-bit code gives as 00011 11."""
     sign = "1" if level < 0 else "0"
-    return code(HM_INTRA, ESCAPE) + "00" + sizes + str(last) + format(run, "06b") + sign + format(abs(level), "011b")
+    return code(HM_INTRA, ESCAPE) + "00" + str(last) + sizes + format(run, "06b") + sign + format(abs(level), "011b")
 
 
 @pytest.mark.parametrize("sign, expected", [(1, 2047), (-1, -2048)])
 def test_ac_sum_saturates(sign, expected):
     # Y0 puts 2047 at raster 8 (zigzag position 2), Y1 adds its own at vertical position 1 (raster 8)
     dc = code(LM_LUMA, 0)
-    bits = dc + mode3(1, sign * 2047, 1, "111" + "11") + dc + mode3(0, sign * 2047, 1)
-    words = [block_word(tag=0, block=0, coded=1, quant=9),
+    bits = dc + mode3(1, sign * 2047, 1, "00011" + "11") + dc + mode3(0, sign * 2047, 1)
+    words = [op.PICTURE << 60, block_word(tag=0, block=0, coded=1, quant=9),
              block_word(tag=1, block=1, coded=1, quant=9, acpred=1, left=1, qleft=9)]
-    output = run(bits, words)
+    output = run(bits, words, [ParameterSet(level_code=THREE_BIT)])
     assert coefficients(output, 0)[8] == sign * 2047
     assert coefficients(output, 1)[8] == expected
 
@@ -573,10 +649,10 @@ def test_id_matches_the_rtl_and_the_benches():
 
 
 # ROUND TRIPS
-def random_symbols(rng, start, level_limit):
+def random_symbols(rng, start, level_limit, run_limit):
     symbols, position = [], start
     while True:
-        run = rng.choice((0, 0, 1, 2, 5, 12, 30))
+        run = min(run_limit, rng.choice((0, 0, 1, 2, 5, 12, 30)))
         level = min(level_limit, rng.choice((1, 1, 2, 3, 8, 20, 60, 300, 2000)))
         if position + run > 63:
             break
@@ -596,16 +672,17 @@ def test_block_round_trip(seed):
     encoder = Encoder(T, rng)
     written = []
     for picture in range(4):
-        fields = (rng.randint(0, 7), 3)
-        encoder.picture(ParameterSet(ac_luma=rng.randint(0, 3), ac_chroma=rng.randint(0, 3),
-                                     ac_inter=rng.randint(0, 3), dc_set=rng.randint(0, 1)), escape_fields=fields)
+        level_code = rng.randint(0, 1)
+        sizes = (rng.choice(LEVEL_SIZES[level_code]), rng.choice(RUN_SIZES))
+        encoder.picture(ParameterSet(ac_luma=rng.randint(0, 3), ac_chroma=rng.randint(0, 3), ac_inter=rng.randint(0, 3),
+                                     dc_set=rng.randint(0, 1), level_code=level_code), escape_sizes=sizes)
         for number in range(6):
             quant = rng.randint(1, 31)
             specs = []
             for block in range(6):
                 intra = rng.random() < 0.7
                 limit = {1: 1023, 2: 511}.get(quant, 255)
-                symbols = random_symbols(rng, 1 if intra else 0, (1 << (fields[0] + 4)) - 1)
+                symbols = random_symbols(rng, 1 if intra else 0, (1 << sizes[0]) - 1, (1 << sizes[1]) - 1)
                 specs.append(BlockSpec(block, intra=intra, dc=rng.randint(-limit, limit),
                                        dc_escape=rng.random() < 0.2, symbols=symbols if rng.random() < 0.8 else [],
                                        acpred=rng.random() < 0.5))
@@ -749,6 +826,66 @@ def test_escapes_case_covers_modes_and_dc_escapes():
     for table in T.dc.values():
         assert {(table.name, quant, negative) for quant in (1, 2, 3) for negative in (False, True)} <= seen
     assert "longest" in seen
+
+
+def mode3_pictures(name):
+    """The level code and the mode-3 symbols, with their block numbers, of each picture and of each stretch
+    from a core reset to the first PICTURE."""
+    pictures = []
+    for output, words, sets in replay(name):
+        codes = iter(parameter_set.level_code for parameter_set in sets)
+        symbols = []
+        pictures.append((UNARY, symbols))
+        number = 0
+        for word in words:
+            if op.opcode(word) == op.PICTURE:
+                symbols = []
+                pictures.append((next(codes), symbols))
+            elif op.opcode(word) == op.BLOCK:
+                symbols.extend((number, symbol) for symbol in output.blocks[number].syntax.symbols if symbol.mode == 3)
+                number += 1
+    return pictures
+
+
+def test_escapes_case_sweeps_mode3_sizes():
+    seen, largest = set(), set()
+    held = 0
+    for level_code, symbols in mode3_pictures("escapes"):
+        if not symbols:
+            continue
+        first = symbols[0][1]
+        assert first.header and not any(symbol.header for _, symbol in symbols[1:])
+        level_size, run_size = first.sizes
+        seen.add((level_code, level_size, run_size))
+        held += len({number for number, _ in symbols}) > 2
+        for _, symbol in symbols:
+            if abs(symbol.level) == (1 << level_size) - 1:
+                largest.add((level_code, level_size, "level"))
+            if symbol.run == (1 << run_size) - 1:
+                largest.add((level_code, run_size, "run"))
+    assert {(code, size) for code, size, _ in seen} == {(code, size) for code in LEVEL_CODES
+                                                        for size in LEVEL_SIZES[code]}
+    assert {(code, size) for code, _, size in seen} == {(code, size) for code in LEVEL_CODES for size in RUN_SIZES}
+    assert {(code, size, "level") for code in LEVEL_CODES for size in LEVEL_SIZES[code]} <= largest
+    assert {(code, size, "run") for code in LEVEL_CODES for size in RUN_SIZES} <= largest
+    assert held >= 18
+
+
+def test_escapes_case_reads_sizes_after_picture_and_reset():
+    segments = replay("escapes")
+    output, words, sets = segments[1]
+    assert words[:2] == [op.PICTURE << 60, 0x607080000a000000]
+    assert (sets[0].size_word(), sets[0].coding_word()) == (0x00440078, 0x00010000)
+    assert output.results[1] == (0x00070001, 0xFFFFFFFF)
+    start, end = output.spans[1]
+    assert end - start == len(code(HM_INTER, ESCAPE)) + 18
+    assert output.blocks[0].coefficients == [0, 19] + [0] * 62
+    held = output.blocks[-1].syntax.symbols[0].sizes
+    # the next segment, from a core reset, reads other sizes with the unary code before its PICTURE
+    output, words, _ = segments[2]
+    assert op.opcode(words[0]) == op.BLOCK
+    symbol = output.blocks[0].syntax.symbols[0]
+    assert symbol.header and symbol.sizes != held and symbol.sizes[0] == 8
 
 
 def test_headers_case_covers_counts_and_offsets():
