@@ -29,8 +29,10 @@ Module                  Content
 ======================= ========================================================
 
 The model covers every command of the specification. Blocks decode with all
-three escape modes (mode-3 sizes are read at the first mode-3 escape after reset
-or PICTURE), DC escapes, both errors and 12-bit saturation. Prediction keeps the
+three escape modes, DC escapes, both errors and 12-bit saturation. The mode-3
+sizes are read at the first mode-3 escape after reset or PICTURE, with the
+level size code that ``level_code`` (CODING bit 16) of the active set selects,
+and the reset set gives the unary code. Prediction keeps the
 final DC, first row and first column of each intra block in a map keyed by block
 position in the picture, so it does not copy the design's registers. STATUS
 counters 1 to 3 are modelled. Counter 0 is a measured figure, so its result has a
@@ -64,6 +66,10 @@ The encoder is written separately from the decoder. It picks codes from the
 table files in the forward direction, chooses escape modes as a VC-1 encoder
 would (plain, then mode 1, mode 2 and mode 3) unless a mode is forced, and
 derives the availability flags from picture position as a sequencer would.
+Each picture gets its mode-3 level and run sizes from the case, by default the
+largest that its level size code has (11 and 6 for the three-bit code, 8 and 6
+for the unary code). A level too large for them stops the generator, so the
+pictures with levels above 255 use the three-bit code.
 The generator decodes every case again with the model and compares each GET,
 ALIGN, BITPLANE and BLOCK result with what the encoder wrote, so a round trip
 checks both sides.
@@ -87,7 +93,7 @@ the writer:
   block.
 - ``notes.txt`` names the generator and holds the summary line of the case.
 
-Three cases end with parts that the plan does not name:
+Four cases end with parts that the plan does not name:
 
 - tables: two pictures that sweep the DC tables of both DC sets. Every code
   is sent at quant 1 and at quant 2, once with its extra bits and sign all 0
@@ -95,6 +101,22 @@ Three cases end with parts that the plan does not name:
 - edges: pictures one and two macroblocks wide whose macroblocks send only
   some of their blocks. A block's top neighbour is then at most three blocks
   back, and the design still holds it when the block arrives.
+- edges: two segments for the prediction direction, each from a core reset.
+  The first commits SIZE 4 x 4 and CODING 0, and Y3 of macroblock (0, 0) sees
+  A = 3, C = -3 and no corner (command ``0x6037c00009884200``). Its DC must be
+  4, with its ACs in the vertical scan and Y2's first column added. Ties with a
+  corner, with equal DCs, made by scaling and between Cb blocks follow. The
+  second opens with the AC-predicted Y0 ``0x6001c00006000000``, whose levels
+  must land at column 0, rows 1 to 3. AC-predicted blocks beside inter blocks
+  and at the edges of a 3 x 2 picture follow.
+- escapes: a picture for every level size of both codes (1 to 11 three-bit,
+  2 to 8 unary), with the four run sizes in turn. Each picture's first mode-3
+  escape, which reads the sizes, is in its second block, and the blocks after
+  it use the same sizes. Two segments from a core reset follow. The first commits
+  CODING ``0x00010000`` and sends the inter block ``0x607080000a000000``, whose
+  escape must give +19 at inter scan position 2 (result ``0x00070001``) and
+  take 18 bits after the escape code. The second reads new sizes with the
+  unary code of the reset set before its first PICTURE.
 - stalls: a picture of 24 macroblocks with 8 to 40 AC symbols in every block,
   for the stretch in which the bench stalls ``coef_ready`` alone.
 
@@ -148,24 +170,23 @@ second, a 1920 x 1088 picture of 8,160 macroblocks gets 163.4 bits a
 macroblock. The generator scales the mean symbol count of the coded blocks and
 bisects until the 150 macroblocks average within half a bit of 163.
 
-The table gives the committed cases of release 3.0, which are those of
-release 2.1 (cee9cf3), and the timing case that came after it. The timing
-case runs inside the shortblk run, and its seed follows those of the other
-cases, so adding it changed none of them.
+The table gives the committed cases. The timing case runs inside the
+shortblk run, and its seed follows those of the other cases, so adding it
+changed none of them.
 
 ======== ====== ======== ====== ==== ======== ==========================
 Run      Beats  Commands Rows   Sets Segments Estimated cycles
 ======== ====== ======== ====== ==== ======== ==========================
 workload 194    1359     7200   1    1        10,900 (163.4 bits a MB)
 headers  70     686      48     1    1        2,100
-tables   461    3060     22976  6    1        24,500
-escapes  233    324      2112   4    1        4,100
+tables   462    3060     22976  6    1        24,500
+escapes  291    602      3872   24   3        6,400
 bitplane 376    833      96     17   2        23,100
 shortblk 273    1715     11568  3    3        15,900
-inter    68     735      3648   4    1        5,200
-edges    204    599      3920   7    1        6,600
-apb      145    360      2016   6    1        8,600
-resets   359    1800     6144   64   48       14,900
+inter    69     735      3648   4    1        5,200
+edges    224    654      4328   9    3        7,300
+apb      146    360      2016   6    1        8,600
+resets   343    1800     6144   64   48       14,000
 stalls   246    949      4992   3    1        10,800
 timing   108    718      984    29   29       2,900
 ======== ====== ======== ====== ==== ======== ==========================

@@ -192,7 +192,7 @@ stalls for unstalled time would read far above 6 there.
 The register checks of the apb run read the reset values (ID 0x50560102,
 which was 0x50560101 in releases 1.3 and 2.0 and 0x50560100 up to release
 1.2, SIZE 0x00440078, CODING and COMMIT 0), write
-all ones to SIZE and CODING and read 0x007F007F and 0x00001333, write ID and
+all ones to SIZE and CODING and read 0x007F007F and 0x00011333, write ID and
 read it unchanged, and write COMMIT with bit 0 clear, which must leave it
 idle. They then read and write the unmapped addresses 0x00C, 0x014, 0x018,
 0x01C, 0x020, 0x104, 0x108, 0x110, 0x400 and 0xFFC, and read SIZE, CODING and
