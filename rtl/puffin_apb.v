@@ -61,12 +61,14 @@ module puffin_apb (
     reg  [1:0] ac_chroma;
     reg  [1:0] ac_inter;
     reg        dc_set;
+    reg        level_code;
     reg  [6:0] hold_width;
     reg  [6:0] hold_height;
     reg  [1:0] hold_ac_luma;
     reg  [1:0] hold_ac_chroma;
     reg  [1:0] hold_ac_inter;
     reg        hold_dc_set;
+    reg        hold_level_code;
     wire       gclk;
 
     // The gate is held open during reset. A two-state simulator that starts
@@ -87,6 +89,7 @@ module puffin_apb (
             ac_chroma <= 2'd0;
             ac_inter  <= 2'd0;
             dc_set    <= 1'b0;
+            level_code <= 1'b0;
         end else begin
             if (size_we) begin
                 width  <= pwdata[6:0];
@@ -97,6 +100,7 @@ module puffin_apb (
                 ac_chroma <= pwdata[5:4];
                 ac_inter  <= pwdata[9:8];
                 dc_set    <= pwdata[12];
+                level_code <= pwdata[16];
             end
         end
     end
@@ -111,6 +115,7 @@ module puffin_apb (
             hold_ac_chroma <= ac_chroma;
             hold_ac_inter  <= ac_inter;
             hold_dc_set    <= dc_set;
+            hold_level_code <= level_code;
         end
     end
 
@@ -124,7 +129,7 @@ module puffin_apb (
         if (sel_size)
             read_value = {9'd0, height, 9'd0, width};
         if (sel_coding)
-            read_value = {19'd0, dc_set, 2'd0, ac_inter, 2'd0, ac_chroma, 2'd0, ac_luma};
+            read_value = {15'd0, level_code, 3'd0, dc_set, 2'd0, ac_inter, 2'd0, ac_chroma, 2'd0, ac_luma};
         if (sel_commit)
             read_value = {31'd0, busy};
     end
@@ -220,7 +225,7 @@ module puffin_apb (
         if (!rst_core_n)
             pending_set <= PENDING_RESET;
         else
-            pending_set <= {hold_dc_set, 2'd0, hold_ac_inter, hold_ac_chroma, hold_ac_luma,
+            pending_set <= {hold_dc_set, hold_level_code, 1'b0, hold_ac_inter, hold_ac_chroma, hold_ac_luma,
                             1'b0, hold_height, 1'b0, hold_width};
     end
 

@@ -669,9 +669,10 @@ module puffin_pred #(
     wire signed [18:0] grad_c   = b_used - c_scaled;
     wire        [18:0] abs_a    = grad_a[18] ? -grad_a : grad_a;
     wire        [18:0] abs_c    = grad_c[18] ? -grad_c : grad_c;
-    wire        [17:0] pred_dc  = dir_top ? (s_top ? c_scaled : 18'd0) : a_scaled;
+    wire        [17:0] pred_dc  = dir_top ? c_scaled : (s_left ? a_scaled : 18'd0);
 
-    assign dir_top = (s_left & s_top) ? (abs_a <= abs_c) : ~s_left;
+    // A tie and a block with no neighbour predict from the left.
+    assign dir_top = s_top & (~s_left | (abs_a < abs_c));
     assign decide  = d_decide | (~setup_busy & d_go & ~d_scale);
 
     always @(posedge clk or negedge rst_n) begin

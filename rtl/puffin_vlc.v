@@ -79,8 +79,9 @@ module puffin_vlc (
     reg        esc_dc;
     reg [5:0]  fixed_len;       // length of a second escape cycle
     reg        sizes_known;
-    reg [3:0]  level_size;      // L + 4
-    reg [2:0]  run_size;        // R + 3
+    reg [3:0]  level_size;      // 1 to 11
+    reg [2:0]  run_size;        // 3 to 6
+    reg        m3_last;
 
     // SYMBOL FIFO
     localparam RING_BITS = 5;
@@ -132,16 +133,49 @@ module puffin_vlc (
 
     // ESCAPE HEADER
     // The mode bits sit right after the escape code of the selected table, so
-    // their position is known from the select alone, ahead of the match.
+    // their position is known from the select alone, ahead of the match. A
+    // mode-3 header takes LAST, and at the picture's first mode-3 escape the
+    // level size code (three-bit or unary, by the active set) and run size.
     wire [31:0] after_esc = bits << esc_len;
     wire        second_code = esc_mode1 | esc_mode2;
     wire        mode1 = after_esc[31];
     wire        mode2 = ~after_esc[31] & after_esc[30];
     wire        mode3 = ~after_esc[31] & ~after_esc[30];
-    wire [5:0]  esc_tail = mode1 ? 6'd1 : (mode2 | sizes_known) ? 6'd2 : 6'd7;
+    wire        level_code = act_set[23];
+    wire [5:0]  size_bits = after_esc[28:23];
+
+    reg  [3:0]  new_level_size;
+    reg  [2:0]  size_len;           // level size code
+    reg  [1:0]  run_code;
+
+    always @(*) begin
+        if (level_code) begin
+            if (size_bits[5:3] != 3'd0) begin
+                new_level_size = {1'b0, size_bits[5:3]};
+                size_len = 3'd3;
+                run_code = size_bits[2:1];
+            end else begin
+                new_level_size = {2'b10, size_bits[2:1]};
+                size_len = 3'd5;
+                run_code = {size_bits[0], after_esc[22]};
+            end
+        end else begin
+            casez (size_bits)
+                6'b1?????: begin new_level_size = 4'd2; size_len = 3'd1; run_code = size_bits[4:3]; end
+                6'b01????: begin new_level_size = 4'd3; size_len = 3'd2; run_code = size_bits[3:2]; end
+                6'b001???: begin new_level_size = 4'd4; size_len = 3'd3; run_code = size_bits[2:1]; end
+                6'b0001??: begin new_level_size = 4'd5; size_len = 3'd4; run_code = size_bits[1:0]; end
+                6'b00001?: begin new_level_size = 4'd6; size_len = 3'd5; run_code = {size_bits[0], after_esc[22]}; end
+                6'b000001: begin new_level_size = 4'd7; size_len = 3'd6; run_code = after_esc[22:21]; end
+                default:   begin new_level_size = 4'd8; size_len = 3'd6; run_code = after_esc[22:21]; end
+            endcase
+        end
+    end
+
+    wire [2:0]  new_run_size = {1'b0, run_code} + 3'd3;
+    wire [5:0]  m3_tail = sizes_known ? 6'd3 : {3'd0, size_len} + 6'd5;
+    wire [5:0]  esc_tail = mode1 ? 6'd1 : mode2 ? 6'd2 : m3_tail;
     wire [5:0]  esc_total = second_code ? {1'b0, esc_len} : {1'b0, esc_len} + esc_tail;
-    wire [3:0]  new_level_size = {1'b0, after_esc[29:27]} + 4'd4;
-    wire [2:0]  new_run_size = {1'b0, after_esc[26:25]} + 3'd3;
 
     // LENGTH
     wire        fixed_cycle = esc_mode3 | esc_dc;
@@ -154,11 +188,10 @@ module puffin_vlc (
     wire step = active & out_room & res_room & vlc_own & (empty_block | win_ok);
 
     // MODE-3 FIELDS
-    wire        m3_last = bits[31];
-    wire [5:0]  m3_run = bits[30:25] >> (3'd6 - run_size);
-    wire [30:0] m3_rest = bits[30:0] << run_size;
-    wire        m3_sign = m3_rest[30];
-    wire [10:0] m3_level = m3_rest[29:19] >> (4'd11 - level_size);
+    wire [5:0]  m3_run = bits[31:26] >> (3'd6 - run_size);
+    wire [31:0] m3_rest = bits << run_size;
+    wire        m3_sign = m3_rest[31];
+    wire [10:0] m3_level = m3_rest[30:20] >> (4'd11 - level_size);
 
     // AC SYMBOL
     wire        plain_ac = ~dc_phase & ~esc_mode3;
@@ -312,8 +345,14 @@ module puffin_vlc (
         if (step & dc_phase & ~esc_dc & dc_esc) begin
             fixed_len <= dc_tail_len;
         end else if (esc_header & mode3) begin
-            fixed_len <= sizes_known ? {2'b00, level_size} + {3'b000, run_size} + 6'd2 :
-                                       {2'b00, new_level_size} + {3'b000, new_run_size} + 6'd2;
+            fixed_len <= sizes_known ? {2'b00, level_size} + {3'b000, run_size} + 6'd1 :
+                                       {2'b00, new_level_size} + {3'b000, new_run_size} + 6'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (esc_header & mode3) begin
+            m3_last <= after_esc[29];
         end
     end
 

@@ -15,9 +15,10 @@ DC_TABLES = [(dc_set, kind) for dc_set in ("lm", "hm") for kind in ("luma", "chr
 DC_EXTRA = (2, 1, 0)
 DC_ESCAPE_BITS = (10, 9, 8)
 
-# Mode-3 escape fields at their widest: last, run of R + 3, sign, level of L + 4
-MODE3_SIZE_BITS = 5
-MODE3_FIELD_BITS = 1 + 6 + 1 + 11
+# Mode-3 escape at its widest: last, the unary level size code and the run
+# size in the header, then a run of 6, sign and a level of 11
+MODE3_HEADER_BITS = 1 + 6 + 2
+MODE3_FIELD_BITS = 6 + 1 + 11
 
 WINDOW_USED = 32
 RUN_BITS = 6
@@ -98,7 +99,7 @@ def check_ac(path, entries):
     for entry in entries:
         code = len(entry["code"])
         if entry["esc"]:
-            fit(path, "escape code, mode and mode-3 sizes", code + 2 + MODE3_SIZE_BITS)
+            fit(path, "escape code, mode and mode-3 header", code + 2 + MODE3_HEADER_BITS)
             continue
         fit(path, "code %s and sign" % entry["code"], code + 1)
         for field, width in (("run", RUN_BITS), ("level", LEVEL_BITS), ("run2", RUN2_BITS), ("level1", LEVEL1_BITS)):

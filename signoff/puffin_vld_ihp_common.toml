@@ -39,7 +39,7 @@ reason = "Commit handshake: the request level enters clk and the acknowledge ret
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.hold_width", "u_apb.hold_height", "u_apb.hold_ac_luma", "u_apb.hold_ac_chroma", "u_apb.hold_ac_inter", "u_apb.hold_dc_set"]
+from = ["u_apb.hold_width", "u_apb.hold_height", "u_apb.hold_ac_luma", "u_apb.hold_ac_chroma", "u_apb.hold_ac_inter", "u_apb.hold_dc_set", "u_apb.hold_level_code"]
 to = ["u_apb.pending_set"]
 reason = "Commit holding registers: stable while the request is high, and copied into pending_set only when the synchronized request is seen with the acknowledge low."
 
