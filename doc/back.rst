@@ -155,7 +155,9 @@ no older block that is still without its final DC is the latest block of a kind
 that this job takes a DC from. A neighbour with another quantizer is scaled in
 the lanes, one with the same quantizer is used as it stands. The direction
 compare runs on the scaled values at full width, and the predicted DC is kept
-at full width until the differential is added.
+at full width until the differential is added. The compare is strict, so a tie
+of the gradients predicts from the left, as does a block with neither
+neighbour.
 
 The differential is added in the cycle of the DC beat when setup is done, and
 otherwise in the cycle after setup. A block that ends without a DC beat (an

@@ -133,7 +133,8 @@ less than one escape code, on a field value too wide for its output, and on
 any entry that does not fit in 32 bits:
 
 - an AC code and its sign,
-- an AC escape code with two mode bits and the five mode-3 size bits,
+- an AC escape code with two mode bits and the mode-3 header at its
+  longest (last, the six-bit unary level size code and the run size),
 - a DC code with the extra bits of quantizer class 1 and its sign,
 - a DC code and the three bits after it,
 - a DC escape code alone, and 10 magnitude bits with the sign.
@@ -202,14 +203,18 @@ AC mode 1    code and ``1``                 table code with sign, level from
                                             ``level1``
 AC mode 2    code and ``01``                table code with sign, run from
                                             ``run2``
-AC mode 3    code and ``00``, plus L and R  last, R + 3 run bits, sign,
-             when no sizes are held         L + 4 level bits
+AC mode 3    code, ``00`` and last, plus    run, sign and level bits of the
+             the level size code and R      held sizes
+             when no sizes are held
 DC           code                           10, 9 or 8 magnitude bits and sign
 ============ ============================== =================================
 
 The mode-3 sizes are latched at the first mode-3 escape after reset and held
-until ``pic_clear``. The length of each fixed second cycle is registered in the
-first. An escape code in the second cycle of mode 1 or 2 ends the block with
+until ``pic_clear``. The level size code is three-bit or unary by bit 23 of the
+active set (``level_code``), and its length, 1 to 6 bits, is decoded from the
+window bits after last, which sit at a position known before the match. Last
+is registered in the first cycle, and so is the length of each fixed second
+cycle. An escape code in the second cycle of mode 1 or 2 ends the block with
 an error after consuming that escape code alone, and a symbol whose position
 passes 63 ends it after consuming its code and sign. Both end on an empty beat
 with ``sym_error`` and are not counted in ``blk_count``. The position and value

@@ -208,10 +208,15 @@ escape.
   largest level that the table has for the same run and last.
 - Mode 2: a plain code with its sign follows. Its run is increased by the
   largest run that the table has for the same level and last, plus 1.
-- Mode 3: at the first mode-3 escape after reset or PICTURE, a 3-bit level
-  size field L and a 2-bit run size field R come first, and the sizes
-  ``L + 4`` and ``R + 3`` hold until the next PICTURE. Then last (1 bit), run
-  (``R + 3`` bits), sign (1 bit) and level (``L + 4`` bits) follow.
+- Mode 3: last (1 bit) comes first. At the first mode-3 escape after reset or
+  PICTURE the level size code and a 2-bit run size field R follow, and the
+  level size and the run size ``R + 3`` hold until the next PICTURE. Then run
+  (run size bits), sign (1 bit) and level (level size bits) follow.
+- The level size code is chosen by ``level_code`` of the active set. With
+  ``level_code`` 1 (the picture's PQUANT is 1 to 7, or DQUANTFRM is 1), three
+  bits give a size of 1 to 7, and ``000`` followed by two bits v gives
+  ``8 + v``. With ``level_code`` 0 it is unary: ``1`` gives 2, ``01`` gives 3,
+  and so on to ``000001`` for 7, and ``000000`` gives 8.
 - The escape code after an escape mode 1 or 2 is an error. It consumes the
   first escape, its mode bits and the second escape code, and nothing more.
 
@@ -245,9 +250,10 @@ in the neighbouring macroblocks.
   ``(v * step(qn) * S(step(q)) + 0x20000) >> 18``, with an arithmetic shift and
   ``S(i) = (2^18 + i/2) / i`` in integer division.
 - With A and C available, B is its scaled DC if available, else 0. The block
-  predicts from the top when ``|B - A| <= |B - C|``, else from the left.
+  predicts from the top when ``|B - A| < |B - C|``, else from the left, so a
+  tie predicts from the left.
 - With only A available it predicts from the left, with only C from the top.
-  With neither, the predicted DC is 0 and the direction counts as top, with
+  With neither, the predicted DC is 0 and the direction counts as left, with
   nothing to add.
 - The DC is the predicted DC plus the differential, saturated to 12 bits.
 
@@ -353,7 +359,8 @@ Address Name       Type Fields                                     Reset
 0x004   SIZE       RW   ``[6:0]`` width in macroblocks (1 to 120),  ``0x00440078``
                         ``[22:16]`` height (1 to 68)
 0x008   CODING     RW   ``[1:0]`` ac_luma, ``[5:4]`` ac_chroma,     0
-                        ``[9:8]`` ac_inter, ``[12]`` dc_set
+                        ``[9:8]`` ac_inter, ``[12]`` dc_set,
+                        ``[16]`` level_code
 0x010   COMMIT     RW   write: ``[0]`` 1 commits; read: ``[0]``     0
                         busy
 ======= ========== ==== ========================================== ===========
