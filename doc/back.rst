@@ -417,10 +417,9 @@ end's port within 6 cycles then, because the backlog grows for as long as the
 stretch lasts. The
 top-level runs ``workload``, ``shortblk``, ``tables`` and ``inter`` decode at
 about that rate and spend most of their time in this state (the workload takes
-49.3 cycles a macroblock). The front end's symbol queue absorbs the stall, and
-the turnaround that ``puffin_ctl`` counts is measured at the decoder, which
-these runs report as at most 3 cycles. Note that ``coef_ready`` is high in
-these runs, so *Puffin-VLD interface* counts such stretches as unstalled.
+49.3 cycles a macroblock). The decoder then follows the output, at eight
+cycles a block, and the next BLOCK waits with ``cmd_ready`` low, so
+*Puffin-VLD interface* does not count these turnarounds.
 
 Size
 ----

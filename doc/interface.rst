@@ -113,7 +113,8 @@ for counters 1 to 3.
 Counter Meaning
 ======= =============================================================
 0       largest unstalled block turnaround seen, in cycles (at most 6
-        between adjacent blocks)
+        between adjacent blocks while fewer than 32 blocks wait for
+        the output)
 1       BLOCK commands completed (errors and blocks without symbols
         included), modulo 2^32
 2       blocks that ended with an error, modulo 2^32

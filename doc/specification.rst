@@ -264,6 +264,9 @@ and a few header reads of 3 cycles, about 90 cycles against the limit of 300.
 The output sends 48 rows a macroblock and is not the limit. The block
 turnaround, from the cycle that decodes a block's last symbol to the cycle that
 decodes the next block's first symbol, is at most 6 cycles when nothing stalls.
+The output sends one row a cycle, eight a block. Once 32 blocks wait for it in
+the coefficient FIFO, later blocks decode at that rate, and the next BLOCK
+waits with ``cmd_ready`` low, so such a turnaround is stalled.
 
 Size
 ----

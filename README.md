@@ -60,7 +60,7 @@ first).
 | Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 5.0 sign-off |
 | Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% / 0.34% / 0.33% | release 5.0 sign-off |
 | Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at every grade | release 5.0 sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear | 1 in the workload run; 3 at most over all bench runs | release 5.0 sign-off, bench |
+| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear, while the output keeps up | 1 in the workload run; 3 at most over all bench runs | release 5.0 sign-off, bench |
 | Standard cells | about 38,000 (ceiling 76,000) | 35,864 from synthesis, 49,850 placed | release 5.0 sign-off |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 5.0 sign-off |
 | Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 5.0 sign-off |
