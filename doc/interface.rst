@@ -16,7 +16,7 @@ All ports except the APB port and ``pclk``/``presetn`` are synchronous to
 ============== ===== ===== ======================================================
 Port           Dir   Bits  Meaning
 ============== ===== ===== ======================================================
-clk            in    1     core clock, 83 MHz or 75 MHz by grade
+clk            in    1     core clock, 90, 83 or 75 MHz by grade
 rst_n          in    1     core reset, active low, asynchronous assertion
 pclk           in    1     APB clock, 50 MHz, asynchronous to ``clk``
 presetn        in    1     APB reset, active low, asynchronous assertion
@@ -115,8 +115,9 @@ Counter Meaning
 0       largest unstalled block turnaround seen, in cycles (at most 6
         between adjacent blocks while fewer than 32 blocks wait for
         the output)
-1       BLOCK commands completed (errors and blocks without symbols
-        included), modulo 2^32
+1       BLOCK commands whose result is formed (errors and blocks
+        without symbols included), so a STATUS counts every BLOCK
+        ahead of it, modulo 2^32
 2       blocks that ended with an error, modulo 2^32
 3       bit position, the low 32 bits
 ======= =============================================================
@@ -168,7 +169,8 @@ The result of a BLOCK is sent when its last symbol has been decoded, before the
 block's rows leave. ``[31]`` is the error flag, ``[23:16]`` the tag and
 ``[6:0]`` the number of AC symbols decoded, not counting a symbol dropped by an
 error. Other bits are 0. Inter blocks set none of the availability flags, and
-a neighbour quantizer of 0 is taken as 1.
+a neighbour quantizer of 0 is taken as 1. ``qleft``, ``qtop`` and ``qcorner``
+are ignored where their flag is 0.
 
 The block always sends exactly eight rows for every BLOCK command, in command
 order, rows 0 to 7, with ``coef_last`` on row 7.
@@ -272,7 +274,8 @@ rules:
 - ``left`` of Y1 and Y3: Y0 and Y2 of the same macroblock were sent as intra.
 - ``top`` of Y2 and Y3: Y0 and Y1 of the same macroblock were sent as intra.
 - ``top`` of Y0, Y1, Cb and Cr: the macroblock above was intra and sent the
-  matching block (Y2, Y3, Cb, Cr).
+  matching block (Y2, Y3, Cb, Cr), and no other macroblock of the same column
+  was sent since.
 - ``corner`` of Y0, Cb and Cr: the ``top`` of the previous macroblock's Y1
   (for Y0), Cb or Cr was set, and that macroblock was the left neighbour.
 - ``corner`` of Y1: ``top`` of Y0 of the same macroblock was set.
@@ -323,8 +326,8 @@ IMODE     Code   Coding
   first flag, the flag to the left in row 0, the flag above in column 0, and
   elsewhere the flag to the left where it equals the flag above, else INVERT.
 
-The result is ``[31]`` error, ``[6:4]`` IMODE, ``[1]`` raw and ``[0]``
-INVERT. In raw mode the sequencer reads the flags from the stream itself.
+The result is ``[31]`` error (plane 3 only), ``[6:4]`` IMODE, ``[1]`` raw
+and ``[0]`` INVERT. In raw mode the sequencer reads the flags from the stream itself.
 
 FLAG returns flag ``index`` of a plane as ``[0]``, and ``[1]`` set where the
 plane was last decoded as raw (``[0]`` is then 0). An index past the plane, or
@@ -358,6 +361,8 @@ Address Name       Type Fields                                     Reset
 0x010   COMMIT     RW   write: ``[0]`` 1 commits; read: ``[0]``     0
                         busy
 ======= ========== ==== ========================================== ===========
+
+A write to ID completes without ``pslverr`` and changes nothing.
 
 The low byte of ID counts the block's functional revisions.
 
@@ -396,8 +401,11 @@ and 6 of ``clk``.
   coefficient FIFO empty, and the counters clear. The active and pending sets
   return to the reset values of SIZE and CODING, and the escape sizes are
   forgotten. ``bs_ready``, ``cmd_ready``, ``res_valid`` and ``coef_valid`` are
-  low from the reset's start until 2 cycles after its end. The stream restarts
-  with the next beat accepted. The APB registers keep their values. A commit
+  low from the reset's start until 2 cycles after its end. ``bs_ready`` and
+  ``cmd_ready`` rise at the third rising edge of ``clk`` after ``rst_n``
+  rises. The stream restarts with the next beat accepted. A core reset ends
+  the picture. No availability flag after it may refer to a block decoded
+  before it. The APB registers keep their values. A commit
   whose handshake was open is served after the reset, and the core then holds
   that set as pending.
 - APB reset alone: SIZE and CODING return to their reset values, and an access
