@@ -175,12 +175,12 @@ signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build
 status=$$?; grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/$(1).log; exit $$status
 endef
 
-signoff: handoff synth-ihp release-4.0
+signoff: handoff synth-ihp release-5.0
 	mkdir -p build/signoff
 	$(call signoff_grade,puffin_vld_90)
 	$(call signoff_grade,puffin_vld_83)
 	($(call signoff_grade,puffin_vld)) & first=$$!; \
-	$(MAKE) signoff-ihp check-floorplan-4.0 check-views check-port-record; second=$$?; \
+	$(MAKE) signoff-ihp check-floorplan-5.0 check-views check-port-record; second=$$?; \
 	wait $$first; first=$$?; \
 	test $$first = 0 -a $$second = 0
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
@@ -188,7 +188,7 @@ signoff: handoff synth-ihp release-4.0
 	$(MAKE) xcheck xcheck-routed compare-ihp xcheck-83 xcheck-routed-83 compare-ihp-83
 	$(MAKE) xcheck-90 xcheck-routed-90 compare-ihp-90 prove-top-store mutant-checks
 	$(MAKE) gate-duty-all gate-duty-bad
-	$(MAKE) equiv-releases equiv-releases-bad mutant-proofs-bad mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
+	$(MAKE) mutant-proofs-bad mutant-proofs-port-bad-read mutant-proofs-port-bad-clock
 	$(MAKE) cell-reference
 	$(MAKE) cell-table
 

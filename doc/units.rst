@@ -64,6 +64,7 @@ Bits     Field
 [17:16]  ac_luma
 [19:18]  ac_chroma
 [21:20]  ac_inter
+[23]     level_code
 [24]     dc_set
 ======== =========================
 

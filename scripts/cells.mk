@@ -23,15 +23,16 @@ cell-breakdown:
 	cat $(CELLS_OUT)/cell_breakdown.txt
 
 # CELL TABLE
-# Placed cells by unit and by cause, for a layout against release 4.0. The
-# reference is the copy of release 4.0 that make release-4.0 builds by its
+# Placed cells by unit and by cause, for a layout against release 5.0. The
+# reference is the copy of release 5.0 that make release-5.0 builds by its
 # own Makefile, whose stage databases the table reads, so it needs no build
-# of its own. A table against release 3.0 takes
-# CELLS_REFERENCE_BUILD=$(RELEASE_30_BUILD) after make release-3.0.
-CELLS_REFERENCE_BUILD ?= $(RELEASE_40_BUILD)
+# of its own. A table against release 4.0 or 3.0 takes
+# CELLS_REFERENCE_BUILD=$(RELEASE_40_BUILD) after make release-4.0, or
+# $(RELEASE_30_BUILD) after make release-3.0.
+CELLS_REFERENCE_BUILD ?= $(RELEASE_50_BUILD)
 
 .PHONY: cell-reference cell-reference-2.0 cell-table
-cell-reference: release-4.0
+cell-reference: release-5.0
 
 # The release 2.0 base built again at the repair margins of release 1.3, the
 # reference of release 3.0. A table against it takes

@@ -156,3 +156,37 @@ check-floorplan-4.0: $(SKY)/$(FINAL).odb release-4.0
 	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_40)/6_final.def \
 	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_4_0.log)
 	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_4_0.log
+
+# RELEASE 5.0 LAYOUT
+# The start of the frozen checks of release 6.0: the final DEF of release 5.0,
+# built by its own Makefile from a copy of its commit. The copy keeps its
+# stage databases, which the cell table reads as its reference.
+RELEASE_50_COMMIT := 1ced96e
+RELEASE_50_SHA256 := b3c8bea97317a3ff76726d5f29051052a13ca7f3fc4afb483a544a8fc6d23f24
+RELEASE_50        := build/release_5_0
+RELEASE_50_BUILD  := $(RELEASE_50)/source/build/puffin_vld
+
+.PHONY: release-5.0 check-floorplan-5.0
+release-5.0: $(RELEASE_50)/6_final.def
+
+$(RELEASE_50_BUILD)/6_final.odb:
+	rm -rf $(RELEASE_50)/source && mkdir -p $(RELEASE_50)/source
+	git archive $(RELEASE_50_COMMIT) | tar -x -C $(RELEASE_50)/source
+	env -u MAKEFLAGS make -C $(RELEASE_50)/source PNR_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    build/puffin_vld/6_final.odb > $(RELEASE_50)/build.log 2>&1 \
+	    || { tail -30 $(RELEASE_50)/build.log; exit 1; }
+
+$(RELEASE_50)/6_final.def: $(RELEASE_50_BUILD)/6_final.odb
+	@sum=$$(sha256sum < $(RELEASE_50_BUILD)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_50_SHA256)" ]; then \
+	    echo "release 5.0: $(RELEASE_50_BUILD)/6_final.def has sha256 $$sum, the release has $(RELEASE_50_SHA256)"; \
+	    exit 1; \
+	fi; \
+	echo "release 5.0: sha256 $$sum as released"
+	cp $(RELEASE_50_BUILD)/6_final.def $@
+
+# The floorplan checks on the final layout, with the macros of release 5.0.
+check-floorplan-5.0: $(SKY)/$(FINAL).odb release-5.0
+	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_50)/6_final.def \
+	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_5_0.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_5_0.log

@@ -25,11 +25,11 @@ sdc = ["constraints/func_90.sdc"]
 name = "shift"
 sdc = ["constraints/shift_90.sdc"]
 
-# The final DEF of release 4.0, which make release-4.0 builds from its commit.
+# The final DEF of release 5.0, which make release-5.0 builds from its commit.
 [frozen]
-start = "build/release_4_0/6_final.def"
+start = "build/release_5_0/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 5.0 is a new base layout and a drop-in for release 4.0: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 4.0, while every cell may change. make check-floorplan-4.0 holds the macro places and orientations to release 4.0."
+reason = "Release 6.0 is a new base layout and a drop-in for release 5.0: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 5.0, while every cell may change. make check-floorplan-5.0 holds the macro places and orientations to release 5.0."
 
 # GOALS OF EVERY GRADE
 # The SoC's tree is the same in every bin, so the clk and pclk arrivals stay
