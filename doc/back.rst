@@ -155,7 +155,9 @@ no older block that is still without its final DC is the latest block of a kind
 that this job takes a DC from. A neighbour with another quantizer is scaled in
 the lanes, one with the same quantizer is used as it stands. The direction
 compare runs on the scaled values at full width, and the predicted DC is kept
-at full width until the differential is added.
+at full width until the differential is added. The compare is strict, so a tie
+of the gradients predicts from the left, as does a block with neither
+neighbour.
 
 The differential is added in the cycle of the DC beat when setup is done, and
 otherwise in the cycle after setup. A block that ends without a DC beat (an
@@ -417,10 +419,9 @@ end's port within 6 cycles then, because the backlog grows for as long as the
 stretch lasts. The
 top-level runs ``workload``, ``shortblk``, ``tables`` and ``inter`` decode at
 about that rate and spend most of their time in this state (the workload takes
-49.3 cycles a macroblock). The front end's symbol queue absorbs the stall, and
-the turnaround that ``puffin_ctl`` counts is measured at the decoder, which
-these runs report as at most 3 cycles. Note that ``coef_ready`` is high in
-these runs, so *Puffin-VLD interface* counts such stretches as unstalled.
+49.3 cycles a macroblock). The decoder then follows the output, at eight
+cycles a block, and the next BLOCK waits with ``cmd_ready`` low, so
+*Puffin-VLD interface* does not count these turnarounds.
 
 Size
 ----

@@ -16,7 +16,7 @@ All ports except the APB port and ``pclk``/``presetn`` are synchronous to
 ============== ===== ===== ======================================================
 Port           Dir   Bits  Meaning
 ============== ===== ===== ======================================================
-clk            in    1     core clock, 83 MHz or 75 MHz by grade
+clk            in    1     core clock, 90, 83 or 75 MHz by grade
 rst_n          in    1     core reset, active low, asynchronous assertion
 pclk           in    1     APB clock, 50 MHz, asynchronous to ``clk``
 presetn        in    1     APB reset, active low, asynchronous assertion
@@ -113,9 +113,11 @@ for counters 1 to 3.
 Counter Meaning
 ======= =============================================================
 0       largest unstalled block turnaround seen, in cycles (at most 6
-        between adjacent blocks)
-1       BLOCK commands completed (errors and blocks without symbols
-        included), modulo 2^32
+        between adjacent blocks while fewer than 32 blocks wait for
+        the output)
+1       BLOCK commands whose result is formed (errors and blocks
+        without symbols included), so a STATUS counts every BLOCK
+        ahead of it, modulo 2^32
 2       blocks that ended with an error, modulo 2^32
 3       bit position, the low 32 bits
 ======= =============================================================
@@ -167,7 +169,8 @@ The result of a BLOCK is sent when its last symbol has been decoded, before the
 block's rows leave. ``[31]`` is the error flag, ``[23:16]`` the tag and
 ``[6:0]`` the number of AC symbols decoded, not counting a symbol dropped by an
 error. Other bits are 0. Inter blocks set none of the availability flags, and
-a neighbour quantizer of 0 is taken as 1.
+a neighbour quantizer of 0 is taken as 1. ``qleft``, ``qtop`` and ``qcorner``
+are ignored where their flag is 0.
 
 The block always sends exactly eight rows for every BLOCK command, in command
 order, rows 0 to 7, with ``coef_last`` on row 7.
@@ -208,10 +211,15 @@ escape.
   largest level that the table has for the same run and last.
 - Mode 2: a plain code with its sign follows. Its run is increased by the
   largest run that the table has for the same level and last, plus 1.
-- Mode 3: at the first mode-3 escape after reset or PICTURE, a 3-bit level
-  size field L and a 2-bit run size field R come first, and the sizes
-  ``L + 4`` and ``R + 3`` hold until the next PICTURE. Then last (1 bit), run
-  (``R + 3`` bits), sign (1 bit) and level (``L + 4`` bits) follow.
+- Mode 3: last (1 bit) comes first. At the first mode-3 escape after reset or
+  PICTURE the level size code and a 2-bit run size field R follow, and the
+  level size and the run size ``R + 3`` hold until the next PICTURE. Then run
+  (run size bits), sign (1 bit) and level (level size bits) follow.
+- The level size code is chosen by ``level_code`` of the active set. With
+  ``level_code`` 1 (the picture's PQUANT is 1 to 7, or DQUANTFRM is 1), three
+  bits give a size of 1 to 7, and ``000`` followed by two bits v gives
+  ``8 + v``. With ``level_code`` 0 it is unary: ``1`` gives 2, ``01`` gives 3,
+  and so on to ``000001`` for 7, and ``000000`` gives 8.
 - The escape code after an escape mode 1 or 2 is an error. It consumes the
   first escape, its mode bits and the second escape code, and nothing more.
 
@@ -245,9 +253,10 @@ in the neighbouring macroblocks.
   ``(v * step(qn) * S(step(q)) + 0x20000) >> 18``, with an arithmetic shift and
   ``S(i) = (2^18 + i/2) / i`` in integer division.
 - With A and C available, B is its scaled DC if available, else 0. The block
-  predicts from the top when ``|B - A| <= |B - C|``, else from the left.
+  predicts from the top when ``|B - A| < |B - C|``, else from the left, so a
+  tie predicts from the left.
 - With only A available it predicts from the left, with only C from the top.
-  With neither, the predicted DC is 0 and the direction counts as top, with
+  With neither, the predicted DC is 0 and the direction counts as left, with
   nothing to add.
 - The DC is the predicted DC plus the differential, saturated to 12 bits.
 
@@ -271,7 +280,8 @@ rules:
 - ``left`` of Y1 and Y3: Y0 and Y2 of the same macroblock were sent as intra.
 - ``top`` of Y2 and Y3: Y0 and Y1 of the same macroblock were sent as intra.
 - ``top`` of Y0, Y1, Cb and Cr: the macroblock above was intra and sent the
-  matching block (Y2, Y3, Cb, Cr).
+  matching block (Y2, Y3, Cb, Cr), and no other macroblock of the same column
+  was sent since.
 - ``corner`` of Y0, Cb and Cr: the ``top`` of the previous macroblock's Y1
   (for Y0), Cb or Cr was set, and that macroblock was the left neighbour.
 - ``corner`` of Y1: ``top`` of Y0 of the same macroblock was set.
@@ -322,8 +332,8 @@ IMODE     Code   Coding
   first flag, the flag to the left in row 0, the flag above in column 0, and
   elsewhere the flag to the left where it equals the flag above, else INVERT.
 
-The result is ``[31]`` error, ``[6:4]`` IMODE, ``[1]`` raw and ``[0]``
-INVERT. In raw mode the sequencer reads the flags from the stream itself.
+The result is ``[31]`` error (plane 3 only), ``[6:4]`` IMODE, ``[1]`` raw
+and ``[0]`` INVERT. In raw mode the sequencer reads the flags from the stream itself.
 
 FLAG returns flag ``index`` of a plane as ``[0]``, and ``[1]`` set where the
 plane was last decoded as raw (``[0]`` is then 0). An index past the plane, or
@@ -353,10 +363,13 @@ Address Name       Type Fields                                     Reset
 0x004   SIZE       RW   ``[6:0]`` width in macroblocks (1 to 120),  ``0x00440078``
                         ``[22:16]`` height (1 to 68)
 0x008   CODING     RW   ``[1:0]`` ac_luma, ``[5:4]`` ac_chroma,     0
-                        ``[9:8]`` ac_inter, ``[12]`` dc_set
+                        ``[9:8]`` ac_inter, ``[12]`` dc_set,
+                        ``[16]`` level_code
 0x010   COMMIT     RW   write: ``[0]`` 1 commits; read: ``[0]``     0
                         busy
 ======= ========== ==== ========================================== ===========
+
+A write to ID completes without ``pslverr`` and changes nothing.
 
 The low byte of ID counts the block's functional revisions.
 
@@ -395,8 +408,11 @@ and 6 of ``clk``.
   coefficient FIFO empty, and the counters clear. The active and pending sets
   return to the reset values of SIZE and CODING, and the escape sizes are
   forgotten. ``bs_ready``, ``cmd_ready``, ``res_valid`` and ``coef_valid`` are
-  low from the reset's start until 2 cycles after its end. The stream restarts
-  with the next beat accepted. The APB registers keep their values. A commit
+  low from the reset's start until 2 cycles after its end. ``bs_ready`` and
+  ``cmd_ready`` rise at the third rising edge of ``clk`` after ``rst_n``
+  rises. The stream restarts with the next beat accepted. A core reset ends
+  the picture. No availability flag after it may refer to a block decoded
+  before it. The APB registers keep their values. A commit
   whose handshake was open is served after the reset, and the core then holds
   that set as pending.
 - APB reset alone: SIZE and CODING return to their reset values, and an access
