@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 from . import commands as op
 from .bitplane import RAW, decode_bitplane
 from .bits import BitReader
-from .blocks import BlockSyntax, read_ac, read_dc
+from .blocks import BlockSyntax, EscapeState, read_ac, read_dc
 from .commands import BlockCommand, RESET_SET
 from .prediction import LEFT, TOP, choose_direction, effective_quant, saturate, scale_ac, scale_dc
 from .tables import tables as load_tables
@@ -47,6 +47,7 @@ class BlockOutcome:
     coefficients: list
     direction: str = None
     predicted_dc: int = 0
+    neighbour_dcs: tuple = None         # scaled left, corner and top DC, None where unavailable
     ac_table: str = None
     dc_table: str = None
 
@@ -187,7 +188,7 @@ class PuffinModel:
     # its sets and flag planes, so the model has nothing for it.
     def reset(self):
         self.active = RESET_SET
-        self.escape = EscapeState()
+        self.escape = EscapeState(RESET_SET.level_code)
         self.counters = [0, 0, 0, 0]
         self.turnaround_known = True
         self.planes = [None, None, None]
@@ -223,7 +224,7 @@ class PuffinModel:
 
     def _picture(self, parameter_set):
         self.active = parameter_set
-        self.escape.sizes = None
+        self.escape = EscapeState(parameter_set.level_code)
         self.planes = [None, None, None]
         self.predictors = {}
         self.checker.new_picture()
@@ -318,6 +319,7 @@ class PuffinModel:
         predicted = 0
         neighbour = None
         dc_code = None
+        scaled = None
         if command.intra:
             table = self.tables.ac[("intra", self.active.ac_chroma if chroma else self.active.ac_luma)]
             dc_code = self.tables.dc[(self.active.dc_set, int(chroma))]
@@ -326,7 +328,7 @@ class PuffinModel:
             left = self._neighbour(command, "left", command.qleft, -1, 0)
             corner = self._neighbour(command, "corner", command.qcorner, -1, -1)
             top = self._neighbour(command, "top", command.qtop, 0, -1)
-            scaled = [scale_dc(item[0].dc, item[1], quant) if item else None for item in (left, corner, top)]
+            scaled = tuple(scale_dc(item[0].dc, item[1], quant) if item else None for item in (left, corner, top))
             direction, predicted = choose_direction(*scaled)
             neighbour = left if direction == LEFT else top
 
@@ -370,11 +372,7 @@ class PuffinModel:
             self.counters[2] = (self.counters[2] + 1) & 0xFFFFFFFF
         for row in range(8):
             output.rows.append(Row(pack_row(coefficients[8 * row:8 * row + 8]), command.tag, int(row == 7)))
-        output.blocks.append(BlockOutcome(command, syntax, coefficients, direction, predicted, table.name,
+        output.blocks.append(BlockOutcome(command, syntax, coefficients, direction, predicted, scaled, table.name,
                                           dc_code.name if dc_code else None))
         return (int(error) << 31) | (command.tag << 16) | len(syntax.symbols), FULL_MASK
 
-
-class EscapeState:
-    def __init__(self):
-        self.sizes = None

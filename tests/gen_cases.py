@@ -9,7 +9,8 @@ sys.path.insert(0, ROOT)
 
 from model import commands as op  # noqa: E402
 from model.casefile import case_counts, finish, write_case  # noqa: E402
-from model.commands import ParameterSet  # noqa: E402
+from model.blocks import LEVEL_SIZES, RUN_SIZES, THREE_BIT, UNARY  # noqa: E402
+from model.commands import BlockCommand, ParameterSet  # noqa: E402
 from model.encoder import AcSymbol, BlockSpec, Encoder  # noqa: E402
 from model.prediction import choose_direction, scale_dc  # noqa: E402
 from model.tables import ESCAPE, tables  # noqa: E402
@@ -145,6 +146,13 @@ def escape_symbol(rng, table, mode, position, last, limit=63):
     return AcSymbol(run, signed(rng, level), last, mode)
 
 
+def sent(encoder, command, spec):
+    """A block with the command fields as given, recorded for the sequencer."""
+    encoder.block(command, spec)
+    encoder.sequencer.record(command.mb_x, command.mb_y, command.kind, bool(command.intra), False, command.left,
+                             command.top, command.quant or 1)
+
+
 # SIZING
 def estimate_cycles(segment):
     """Decode cycles at one symbol or bitplane code a cycle, plus 6 a block change and at least 8 a block."""
@@ -182,7 +190,7 @@ def workload_picture(density, seed):
     rng = random.Random(seed)
     encoder = Encoder(TABLES, rng)
     quant = 6
-    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=0, dc_set=1))
+    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=0, dc_set=1, level_code=THREE_BIT))
     picture_header(encoder, rng, quant)
     start = encoder.position
     for number in range(150):
@@ -438,7 +446,7 @@ def dc_sweep_picture(encoder, rng, parameter_set):
 def tables_case(builder):
     rng = builder.rng
     encoder = builder.segment()
-    first = ParameterSet(48, 8, ac_luma=0, ac_chroma=1, ac_inter=0, dc_set=0)
+    first = ParameterSet(48, 8, ac_luma=0, ac_chroma=1, ac_inter=0, dc_set=0, level_code=THREE_BIT)
     coverage_picture(encoder, rng, first, 60)
     values = list(range(64))
     rng.shuffle(values)
@@ -448,9 +456,12 @@ def tables_case(builder):
     for index in (0, 1, 2, 47, 48, 100, 200, 383):
         encoder.flag(0, index)
         encoder.flag(1, index)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1), 60)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0), 0)
-    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1), 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=3, ac_inter=1, dc_set=1,
+                                                  level_code=THREE_BIT), 60)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0,
+                                                  level_code=THREE_BIT), 0)
+    coverage_picture(encoder, rng, ParameterSet(48, 8, ac_luma=3, ac_chroma=2, ac_inter=3, dc_set=1,
+                                                  level_code=THREE_BIT), 0)
     dc_sweep_picture(encoder, rng, ParameterSet(48, 8, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=0))
     dc_sweep_picture(encoder, rng, ParameterSet(48, 8, ac_luma=0, ac_chroma=3, ac_inter=1, dc_set=1))
     for counter in (1, 2, 3):
@@ -458,10 +469,10 @@ def tables_case(builder):
 
 
 # ESCAPES
-def escape_block(rng, table, start, fields, modes):
+def escape_block(rng, table, start, sizes, modes):
     """Symbols with the given escape modes, closed by a plain or escaped last symbol."""
-    level_limit = 1 << (fields[0] + 4)
-    run_limit = 1 << (fields[1] + 3)
+    level_limit = 1 << sizes[0]
+    run_limit = 1 << sizes[1]
     symbols = []
     position = start
     for mode in modes:
@@ -501,15 +512,56 @@ def extreme_escapes(rng, table, start):
     return symbols
 
 
+# Every ESCLVLSZ value of both codes, with the ESCRUNSZ values in turn. The
+# first mode-3 escape of each picture, which reads the sizes, is not in its
+# first block, and the later ones in other blocks go without them.
+SIZE_SWEEP = [(code, size) for code in (THREE_BIT, UNARY) for size in LEVEL_SIZES[code]]
+
+
+def size_sweep_picture(encoder, rng, number, code, level_size):
+    run_size = RUN_SIZES[number % len(RUN_SIZES)]
+    encoder.picture(ParameterSet(120, 68, ac_luma=number % 4, ac_chroma=(number + 1) % 4, ac_inter=(number + 2) % 4,
+                                 dc_set=number % 2, level_code=code), escape_sizes=(level_size, run_size))
+    largest_level = (1 << level_size) - 1
+    largest_run = (1 << run_size) - 1
+
+    def level():
+        return signed(rng, rng.choice((1, largest_level, rng.randint(1, largest_level))))
+
+    def run(position):
+        return min(63 - position, rng.choice((0, 1, largest_run, rng.randint(0, largest_run))))
+
+    quant = (1, 3, 5, 9, 17, 31)[number % 6]
+    table = TABLES.ac[("intra", number % 4)]
+    intra = [BlockSpec(0, dc=small_dc(rng)),
+             BlockSpec(1, dc=small_dc(rng), symbols=[AcSymbol(0, 1, 0, "plain"),
+                                                     AcSymbol(min(60, largest_run), -largest_level, 0, "esc3"),
+                                                     AcSymbol(0, level(), 1, "esc3")]),
+             BlockSpec(2, dc=small_dc(rng), symbols=[AcSymbol(run(1), level(), 1, "esc3")]),
+             BlockSpec(3, dc=small_dc(rng), symbols=escape_block(rng, table, 1, (level_size, run_size),
+                                                                  ["esc3", "esc1", "esc3", "esc2"])),
+             BlockSpec(4, dc=small_dc(rng), symbols=[AcSymbol(0, largest_level, 1, "esc3")]),
+             BlockSpec(5, dc=small_dc(rng))]
+    encoder.get(5, quant)
+    encoder.macroblock(2 * number % 120, 1, quant, intra)
+    inter = [BlockSpec(0, intra=False, symbols=[AcSymbol(min(63, largest_run), largest_level, 1, "esc3")]),
+             BlockSpec(1, intra=False, symbols=[AcSymbol(0, -1, 0, "esc3"), AcSymbol(0, 1, 1, "plain")]),
+             BlockSpec(2, intra=False, symbols=[AcSymbol(run(2), level(), 0, "esc3"),
+                                                AcSymbol(1, level(), 1, "esc3")]),
+             BlockSpec(3, intra=False), BlockSpec(4, intra=False), BlockSpec(5, intra=False)]
+    encoder.get(6)
+    encoder.macroblock(2 * number % 120 + 1, 1, quant, inter)
+
+
 @case("escapes")
 def escapes(builder):
     rng = builder.rng
     encoder = builder.segment()
     pictures = [
-        (ParameterSet(120, 68, ac_luma=0, ac_chroma=1, ac_inter=2, dc_set=0), (7, 3)),
-        (ParameterSet(120, 68, ac_luma=2, ac_chroma=3, ac_inter=3, dc_set=1), (0, 0)),
-        (ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=0, dc_set=0), (3, 1)),
-        (ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=1, dc_set=1), (5, 2)),
+        (ParameterSet(120, 68, ac_luma=0, ac_chroma=1, ac_inter=2, dc_set=0, level_code=THREE_BIT), (11, 6)),
+        (ParameterSet(120, 68, ac_luma=2, ac_chroma=3, ac_inter=3, dc_set=1, level_code=UNARY), (4, 3)),
+        (ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=0, dc_set=0, level_code=UNARY), (7, 4)),
+        (ParameterSet(120, 68, ac_luma=3, ac_chroma=2, ac_inter=1, dc_set=1, level_code=THREE_BIT), (9, 5)),
     ]
     mode_lists = [
         ["esc3", "esc1", "esc2", "plain", "esc3"],
@@ -517,8 +569,8 @@ def escapes(builder):
         ["esc2", "plain", "esc3", "esc1"],
         ["esc3", "esc3", "esc3"],
     ]
-    for picture, (parameter_set, fields) in enumerate(pictures):
-        encoder.picture(parameter_set, escape_fields=fields)
+    for picture, (parameter_set, sizes) in enumerate(pictures):
+        encoder.picture(parameter_set, escape_sizes=sizes)
         encoder.get(8)
         luma = TABLES.ac[("intra", parameter_set.ac_luma)]
         chroma = TABLES.ac[("intra", parameter_set.ac_chroma)]
@@ -533,7 +585,7 @@ def escapes(builder):
                 if number == 7 and block == 0:
                     symbols = extreme_escapes(rng, table, 1)
                 else:
-                    symbols = escape_block(rng, table, 1, fields, modes)
+                    symbols = escape_block(rng, table, 1, sizes, modes)
                 bits = {1: 10, 2: 9}.get(quant, 8)
                 magnitude = rng.choice(((1 << bits) - 1, rng.randint(0, (1 << bits) - 1), rng.randint(1, 30)))
                 specs.append(BlockSpec(block, dc=signed(rng, magnitude), dc_escape=True,
@@ -548,13 +600,35 @@ def escapes(builder):
             for block in range(6):
                 modes = mode_lists[(number + block) % len(mode_lists)]
                 symbols = extreme_escapes(rng, inter, 0) if block == 5 and number == 0 else \
-                    escape_block(rng, inter, 0, fields, modes)
+                    escape_block(rng, inter, 0, sizes, modes)
                 specs.append(BlockSpec(block, intra=False, symbols=symbols))
             encoder.get(6)
             encoder.macroblock(8 + number, 0, rng.randint(1, 31), specs)
         encoder.status(3)
+
+    for number, (code, level_size) in enumerate(SIZE_SWEEP):
+        size_sweep_picture(encoder, rng, number, code, level_size)
     for counter in (1, 2, 3):
         encoder.status(counter)
+
+    # level size 5 by the three-bit code, then a block that keeps the sizes
+    encoder = builder.segment()
+    encoder.picture(ParameterSet(level_code=THREE_BIT), escape_sizes=(5, 4))
+    sent(encoder, BlockCommand(tag=7, block=0, intra=0, coded=1, quant=5), BlockSpec(0, intra=False, symbols=[
+        AcSymbol(2, 19, 1, "esc3")]))
+    sent(encoder, BlockCommand(tag=8, block=1, intra=0, coded=1, quant=5), BlockSpec(1, intra=False, symbols=[
+        AcSymbol(0, -1, 0, "esc3"), AcSymbol(15, 31, 1, "esc3")]))
+
+    # From the core reset the reset set gives the unary code, and the sizes
+    # are read again.
+    encoder = builder.segment()
+    sent(encoder, BlockCommand(tag=7, block=0, intra=0, coded=1, quant=5), BlockSpec(0, intra=False, symbols=[
+        AcSymbol(2, 19, 1, "esc3")]))
+    encoder.picture(ParameterSet(ac_inter=1, level_code=THREE_BIT), escape_sizes=(3, 6))
+    sent(encoder, BlockCommand(tag=9, block=2, intra=0, coded=1, quant=9), BlockSpec(2, intra=False, symbols=[
+        AcSymbol(40, -7, 0, "esc3"), AcSymbol(22, 5, 1, "esc3")]))
+    builder.notes.append("mode-3 sizes: " + ", ".join(
+        "%s %d" % ("three-bit" if code == THREE_BIT else "unary", size) for code, size in SIZE_SWEEP))
 
 
 # BITPLANES
@@ -787,7 +861,7 @@ def inter(builder):
     for ac_inter in range(4):
         width = 12
         parameter_set = ParameterSet(width, 2, ac_luma=rng.randint(0, 3), ac_chroma=rng.randint(0, 3),
-                                     ac_inter=ac_inter, dc_set=ac_inter & 1)
+                                     ac_inter=ac_inter, dc_set=ac_inter & 1, level_code=THREE_BIT)
         encoder.picture(parameter_set)
         picture_header(encoder, rng, 5)
         skipped = [int(rng.random() < 0.15) for _ in range(2 * width)]
@@ -928,7 +1002,7 @@ def edges(builder):
         encoder.macroblock(20 + number, 5, block_quants[3], specs)
 
     # saturation at both ends, by scaling and by sums
-    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=3, ac_inter=0, dc_set=0), escape_fields=(7, 3))
+    encoder.picture(ParameterSet(120, 68, ac_luma=3, ac_chroma=3, ac_inter=0, dc_set=0, level_code=THREE_BIT))
     for sign in (-1, 1):
         first = 30 if sign < 0 else 34
         big = [sign * 2047] * 7
@@ -992,20 +1066,92 @@ def edges(builder):
     for counter in (1, 2, 3):
         encoder.status(counter)
 
+    tied_gradients(builder.segment(), rng)
+    no_neighbours(builder.segment(), rng)
+
+
+def scaled_tie_case(rng):
+    """Neighbour DCs and quantizers whose gradients tie only once scaled."""
+    while True:
+        quants = [rng.choice((1, 2, 3, 5, 9, 14, 20, 27, 31)) for _ in range(4)]
+        dcs = [rng.randint(-200, 200) for _ in range(3)]
+        scaled = [scale_dc(value, q, quants[3]) for value, q in zip(dcs, quants)]
+        limits = [{1: 1023, 2: 511}.get(q, 255) for q in quants]
+        if (abs(scaled[1] - scaled[0]) == abs(scaled[1] - scaled[2]) and scaled[0] != scaled[2]
+                and abs(dcs[1] - dcs[0]) != abs(dcs[1] - dcs[2])
+                and all(abs(value) <= limit for value, limit in zip(dcs, limits))):
+            return quants, dcs
+
+
+def tie_neighbours(rng, left, corner, top, quants=(6, 6, 6)):
+    """Y0 to Y2 as corner, top and left of Y3, with a first row and column that show the direction."""
+    row_values = [signed(rng, rng.randint(1, 9)) for _ in range(7)]
+    column_values = [signed(rng, rng.randint(1, 9)) for _ in range(7)]
+    return [plain_dc_block(0, corner, quants[1]),
+            plain_dc_block(1, top, quants[2], first_row_symbols(row_values)),
+            plain_dc_block(2, left, quants[0], first_column_symbols(column_values))]
+
+
+def tied_gradients(encoder, rng):
+    def under_test(quant=6):
+        return BlockSpec(3, dc=small_dc(rng, 3), symbols=sparse_symbols(rng, 1, 4), acpred=True, quant=quant)
+
+    # Y3 sees A = 3 and C = -3 without a corner
+    encoder.picture(ParameterSet(4, 4))
+    sent(encoder, BlockCommand(tag=0, block=0, quant=4), BlockSpec(0, dc=10))
+    sent(encoder, BlockCommand(tag=1, block=1, coded=1, quant=4),
+         BlockSpec(1, dc=-3, symbols=[AcSymbol(0, 1, 0, "plain"), AcSymbol(0, -2, 1, "plain")]))
+    sent(encoder, BlockCommand(tag=2, block=2, coded=1, quant=4),
+         BlockSpec(2, dc=3, symbols=[AcSymbol(1, -1, 0, "plain"), AcSymbol(0, 3, 1, "plain")]))
+    sent(encoder, BlockCommand(tag=3, block=3, coded=1, acpred=1, quant=4, left=1, top=1, qleft=4, qtop=4, qcorner=4),
+         BlockSpec(3, dc=1, symbols=[AcSymbol(0, 1, 0, "plain"), AcSymbol(0, -1, 1, "plain")]))
+
+    # a corner between the two, equal DCs, and a tie made by scaling
+    encoder.macroblock(1, 0, 6, tie_neighbours(rng, 2, 5, 8) + [under_test(),
+                                                                plain_dc_block(4, -7, 6, first_row_symbols([3] * 7)),
+                                                                plain_dc_block(5, 4, 6)])
+    encoder.macroblock(2, 0, 6, tie_neighbours(rng, 6, 6, 6) + [under_test()])
+    quants, dcs = scaled_tie_case(rng)
+    encoder.macroblock(3, 0, quants[3], tie_neighbours(rng, dcs[0], dcs[1], dcs[2], quants) + [under_test(quants[3])])
+
+    # Cb of (1, 1) between the Cb of (0, 1) and (1, 0), without a corner
+    encoder.macroblock(0, 1, 6, [plain_dc_block(block, small_dc(rng), 6) for block in range(4)]
+                       + [plain_dc_block(4, 7, 6, first_column_symbols([-2] * 7)), plain_dc_block(5, 1, 6)])
+    encoder.macroblock(1, 1, 6, [BlockSpec(4, dc=-1, symbols=[AcSymbol(0, 1), AcSymbol(1, -1, 1)], acpred=True)])
+
+
+def no_neighbours(encoder, rng):
+    def predicted(block):
+        return BlockSpec(block, dc=small_dc(rng), symbols=sparse_symbols(rng, 1, 8), acpred=True)
+
+    # the first block after the core reset
+    sent(encoder, BlockCommand(tag=0, block=0, coded=1, acpred=1, quant=3),
+         BlockSpec(0, dc=5, symbols=[AcSymbol(0, 1, 0, "plain"), AcSymbol(0, -2, 0, "plain"),
+                                     AcSymbol(0, 3, 1, "plain")]))
+
+    # beside inter blocks and at the picture's edges
+    encoder.picture(ParameterSet(3, 2, ac_luma=1, ac_chroma=2, ac_inter=3, dc_set=1))
+    encoder.macroblock(0, 0, 5, [BlockSpec(0, intra=False, symbols=sparse_symbols(rng, 0, 3))]
+                       + [predicted(block) for block in range(1, 6)])
+    encoder.macroblock(1, 0, 5, inter_mb(rng, 3.0, 0.8))
+    encoder.macroblock(2, 0, 9, [predicted(block) for block in range(6)])
+    encoder.macroblock(0, 1, 9, [predicted(block) for block in range(6)])
+    encoder.macroblock(1, 1, 9, [BlockSpec(0, acpred=True, left=0, top=0, corner=0)])
+
 
 # APB AND PARAMETER SETS
 APB_SETS = [
-    ParameterSet(45, 30, ac_luma=1, ac_chroma=2, ac_inter=3, dc_set=1),
-    ParameterSet(1, 1, ac_luma=3, ac_chroma=0, ac_inter=1, dc_set=0),
-    ParameterSet(120, 1, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=1),
-    ParameterSet(7, 9, ac_luma=0, ac_chroma=3, ac_inter=2, dc_set=0),
-    ParameterSet(1, 68, ac_luma=3, ac_chroma=3, ac_inter=3, dc_set=1),
-    ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0),
+    (ParameterSet(45, 30, ac_luma=1, ac_chroma=2, ac_inter=3, dc_set=1, level_code=THREE_BIT), (4, 3)),
+    (ParameterSet(1, 1, ac_luma=3, ac_chroma=0, ac_inter=1, dc_set=0, level_code=UNARY), (7, 4)),
+    (ParameterSet(120, 1, ac_luma=2, ac_chroma=1, ac_inter=0, dc_set=1, level_code=THREE_BIT), (10, 5)),
+    (ParameterSet(7, 9, ac_luma=0, ac_chroma=3, ac_inter=2, dc_set=0, level_code=UNARY), (5, 6)),
+    (ParameterSet(1, 68, ac_luma=3, ac_chroma=3, ac_inter=3, dc_set=1, level_code=UNARY), (8, 3)),
+    (ParameterSet(120, 68, ac_luma=1, ac_chroma=0, ac_inter=2, dc_set=0, level_code=THREE_BIT), (11, 4)),
 ]
 
 
-def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks, clears=False):
-    encoder.picture(parameter_set, escape_fields=fields)
+def set_dependent_picture(encoder, rng, parameter_set, sizes, macroblocks, clears=False):
+    encoder.picture(parameter_set, escape_sizes=sizes)
     count = parameter_set.width * parameter_set.height
     picture_header(encoder, rng, 5)
     plane = rng.randint(0, 2)
@@ -1016,7 +1162,7 @@ def set_dependent_picture(encoder, rng, parameter_set, fields, macroblocks, clea
         encoder.flag(plane, index)
     if clears:
         encoder.status(0, clear=True)
-    level_limit = 1 << (fields[0] + 4)
+    level_limit = 1 << sizes[0]
     for number in range(macroblocks):
         quant = rng.randint(1, 12)
         specs = intra_mb(rng, 5.0, 2.0, rng.random() < 0.5)
@@ -1035,13 +1181,12 @@ def apb(builder):
     encoder = builder.segment()
     # The testbench holds the FLAGs behind the last BITPLANE until an APB reset
     # alone has passed, so that reset falls between two read-and-clears.
-    for number, parameter_set in enumerate(APB_SETS):
-        set_dependent_picture(encoder, rng, parameter_set, ((number * 3) % 8, number % 4), 6,
-                              number == len(APB_SETS) - 1)
+    for number, (parameter_set, sizes) in enumerate(APB_SETS):
+        set_dependent_picture(encoder, rng, parameter_set, sizes, 6, number == len(APB_SETS) - 1)
     for counter in (1, 2, 3):
         encoder.status(counter)
     builder.notes.append("parameter sets, SIZE and CODING: " + ", ".join(
-        "%08x %08x" % (item.size_word(), item.coding_word()) for item in APB_SETS))
+        "%08x %08x" % (item.size_word(), item.coding_word()) for item, _ in APB_SETS))
 
 
 # RESETS
@@ -1058,8 +1203,9 @@ def resets(builder):
         pictures = 2 if number % 3 == 2 else 1
         for _ in range(pictures):
             parameter_set = ParameterSet(rng.randint(1, 20), rng.randint(1, 12), rng.randint(0, 3),
-                                         rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1))
-            plane = set_dependent_picture(encoder, rng, parameter_set, (rng.randint(0, 7), rng.randint(0, 3)), 1)
+                                         rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 1), rng.randint(0, 1))
+            sizes = (rng.choice(LEVEL_SIZES[parameter_set.level_code]), rng.choice(RUN_SIZES))
+            plane = set_dependent_picture(encoder, rng, parameter_set, sizes, 1)
         # the core reset alone or both resets follow segments 0, 1, 8, 9 and so on
         if number % 8 < 2:
             encoder.status(0, clear=True)
@@ -1072,7 +1218,8 @@ def resets(builder):
 def stalls(builder):
     rng = builder.rng
     encoder = builder.segment()
-    encoder.picture(ParameterSet(20, 4, ac_luma=2, ac_chroma=1, ac_inter=3, dc_set=1), escape_fields=(6, 3))
+    encoder.picture(ParameterSet(20, 4, ac_luma=2, ac_chroma=1, ac_inter=3, dc_set=1, level_code=THREE_BIT),
+                    escape_sizes=(10, 6))
     picture_header(encoder, rng, 4)
     encoder.bitplane(0, random_flags(rng, 80, 0.4), 3, 0)
     for number in range(40):
