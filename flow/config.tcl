@@ -105,6 +105,16 @@ set cap_margin 20
 set clock_slew  0.15
 set clock_skew  0.15
 
+# The tree is built of single-stage buffers and inverters. On the first
+# release 6.0 placement the builder took a bufinv_16 (0.69 ns at ss) for the
+# trunk, and the tree came out 0.48 ns later at ss than the insertion target,
+# which the ECO's delay cells can only raise.
+set clock_tree_cells {}
+foreach cell {buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16
+              inv_1 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16} {
+    lappend clock_tree_cells sky130_fd_sc_hd__$cell
+}
+
 # Leaf clusters of at most 30 sinks within 80 um, which need fewer and
 # smaller clock buffers than clusters bounded by count alone.
 set clock_cluster_size 30

@@ -50,7 +50,7 @@ detailed_placement
 # The SRAM clock pins are sinks of the register trees like any flop, so the
 # macros are clocked close to the logic around them.
 estimate_parasitics -placement
-clock_tree_synthesis -max_slew $clock_slew -max_skew $clock_skew \
+clock_tree_synthesis -max_slew $clock_slew -max_skew $clock_skew -buf_list $clock_tree_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
