@@ -48,13 +48,15 @@ set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # TEST PINS
-# Functional mode holds both test pins low, and shift holds both high.
+# Functional mode holds both test pins low.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
+# The shift mode holds test_mode high and leaves scan_en free, so that its
+# port budgets time the enable tree at the last shift edge and at the capture
+# edge. Capture at the shift clock is timed in this mode too.
 if {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -90,7 +92,8 @@ set core_edge [at_mean_arrival clk]
 set apb_edge  [at_mean_arrival pclk]
 
 if {$sdc_mode eq "shift"} {
-    # Every port has 40% of the shift period outside.
+    # Every port has 40% of the shift period outside. scan_en counts from
+    # both clocks, since chain 0 shifts on pclk.
     set core_inputs  [get_ports {bs_valid bs_data* cmd_valid cmd_data* res_ready coef_ready rst_n scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set core_outputs [get_ports {bs_ready cmd_ready res_valid res_data* coef_valid coef_data* coef_last coef_tag* scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
     set apb_inputs   [get_ports {paddr* psel penable pwrite pwdata* presetn scan_in[0]}]
@@ -136,7 +139,9 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$apb_edge -max 9.0 [get_ports {prdata* pready pslverr}]
     set_output_delay {*}$apb_edge -min 0.0 [get_ports {prdata* pready pslverr}]
 
-    # Scan, 40% of the period outside. Chain 0 runs on pclk and chains 1 to 7 on clk.
+    # Scan, 40% of the period outside. Chain 0 runs on pclk and chains 1 to 7
+    # on clk. The functional mode holds scan_en low, so there its budget times
+    # nothing. The layout bounds it below, and the shift mode times it.
     set clk_scan  [expr {0.4 * $clk_period}]
     set pclk_scan [expr {0.4 * $pclk_period}]
     set_input_delay {*}$core_edge -max $clk_scan [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en}]
@@ -171,7 +176,7 @@ set_false_path -hold -from [get_ports presetn]
 
 # The layout leaves test_mode free, and it then reaches every reset pin
 # through the synchronizer bypass. It is a static pin, bounded like a reset.
-# scan_en is held low in the functional mode and changes only in scan shift,
+# scan_en is held low in the functional mode and changes only in test mode,
 # so here it gets the room that the shift mode leaves it: 60% of the 40 ns
 # period. At 12.0 ns a budget of 40% of the period left the enable tree of
 # 8,000 scan inputs and the spare flops as the worst path of the layout, and
