@@ -16,7 +16,8 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Modes: the flow SDC at this grade, with the test pins held by case analysis.
+# Modes: the flow SDC at this grade. The functional mode holds both test pins
+# by case analysis, and shift holds test_mode and leaves scan_en free.
 [[mode]]
 name = "func"
 sdc = ["constraints/func_83.sdc"]

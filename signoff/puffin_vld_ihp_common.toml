@@ -1,5 +1,6 @@
-# Modes: the flow SDC at 75 MHz, the grade of the reference, with the test
-# pins held by case analysis.
+# Modes: the flow SDC at 75 MHz, the grade of the reference. The functional
+# mode holds both test pins by case analysis, and shift holds test_mode and
+# leaves scan_en free.
 [[mode]]
 name = "func"
 sdc = ["constraints/func_75.sdc"]
