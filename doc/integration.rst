@@ -314,9 +314,11 @@ bench results on the sky130 and IHP synthesized netlists of the RTL freeze
 in 12 of 12 runs.
 
 Each timing view is written with one corner loaded, from the mode's SDC
-without its driving cells. ``make check-views``, part of ``make signoff``,
-times the block in OpenSTA at each view's corner and mode and compares every
-port's setup, hold and clock-to-output with the view. A view may ask at most
+without its driving cells. The shift views give ``scan_en`` setup and hold
+arcs against both clocks, and the func views none, since that mode holds it
+low. ``make check-views``, part of ``make signoff``, times the block in
+OpenSTA at each view's corner and mode and compares every port's setup, hold
+and clock-to-output with the view. A view may ask at most
 20 ps less than the block needs (which would hide a miss at the SoC) and at
 most 50 ps more (which costs margin only). The views come from the router's
 timer, which on an earlier layout read one gate of the ``pwrite`` hold path
@@ -517,15 +519,20 @@ Ports                                             Dir   Clock 75 MHz: outside, 8
 ``paddr``, ``psel``, ``penable``, ``pwrite``,     in    pclk  9.0, 10.4 ns     9.0, 10.4 ns     9.0, 10.4 ns
 ``pwdata``
 ``prdata``, ``pready``, ``pslverr``               out   pclk  9.0, 10.4 ns     9.0, 10.4 ns     9.0, 10.4 ns
-``scan_in[7:1]``, ``scan_out[7:1]``, ``scan_en``  both  clk   5.33, 7.6 ns     4.8, 6.8 ns      4.44, 6.27 ns
-``scan_in[0]``, ``scan_out[0]``, ``scan_en``      both  pclk  8.0, 11.4 ns     8.0, 11.4 ns     8.0, 11.4 ns
+``scan_in[7:1]``, ``scan_out[7:1]``               both  clk   5.33, 7.6 ns     4.8, 6.8 ns      4.44, 6.27 ns
+``scan_in[0]``, ``scan_out[0]``                   both  pclk  8.0, 11.4 ns     8.0, 11.4 ns     8.0, 11.4 ns
 ================================================= ===== ===== ================ ================ ================
 
 These are the specification's budgets (*Puffin-VLD specification*,
-"Budgets"), with 40% of the period outside on the scan ports. ``scan_en`` is
-constrained against both clocks. In shift every port has 16 ns outside, 40%
-of the 40 ns period. The port registers are all near the mean, within the
-spread that the second table of "Figures" gives.
+"Budgets"), with 40% of the period outside on the scan ports. In shift every
+port has 16 ns outside, 40% of the 40 ns period. The port registers are all
+near the mean, within the spread that the second table of "Figures" gives.
+
+``scan_en`` is held low in functional operation and changes only in test
+mode, so it is timed in the shift mode alone. There it has 16 ns outside
+against ``clk`` and against ``pclk``, with a minimum of 0. Setup and hold are
+checked at every edge, the last shift edge before capture and the capture
+edge included.
 
 Resets
 ------
@@ -724,7 +731,12 @@ has no reset, and a four-state simulation of its layout netlist saw
 routed netlist of release 2.0 and fails on that of release 1.3.
 
 * Shift runs with ``scan_en`` and ``test_mode`` both high and both clocks at
-  40 ns (25 MHz). Functional operation holds both low.
+  40 ns (25 MHz), and capture with ``scan_en`` low and the same clocks.
+  Functional operation holds both low.
+* Sign-off's shift mode holds ``test_mode`` high and leaves ``scan_en`` free,
+  so it times shift, capture at 40 ns and the ``scan_en`` tree, setup at ss
+  and hold at ff. On the layout of ddbcfec the tree met by +11.870 ns of
+  setup and +0.207 ns of hold (*Timing scan_en at sign-off*).
 * ``scan_en`` holds every clock gate open through its test enable, the SRAM
   port gates included, opens the spare clock gate through its enable, and
   reaches the flops through a buffer tree inside the block.
@@ -920,9 +932,10 @@ Not checked
   OpenSTA by ``make check-views``, with 20 ps of optimism and 50 ps of
   pessimism allowed ("Views"). They were not compared with flat timing of the
   block in an SoC, and no SoC clock tree was balanced against them.
-* The scan capture (``test_mode`` high, ``scan_en`` low) is not a timed mode,
-  and no test patterns or fault coverage were made. In capture the ``clk``
-  spare flops are not clocked and the ``pclk`` spares load 0.
+* Capture is timed at the 40 ns shift clock only, in the shift mode. Capture
+  at a functional clock was not timed, and no test patterns or fault coverage
+  were made. In capture the ``clk`` spare flops are not clocked and the
+  ``pclk`` spares load 0.
 * SRAM timing and power are from the typical view at every corner.
 * The power figure rests on the activity of a bench workload simulated
   without cell delays.

@@ -4,8 +4,12 @@ Hand-off views
 The SoC takes the routed sky130 block as a set of files that ``make handoff``
 writes into ``build/puffin_vld/handoff/``, each file a target of its own and
 each named after the block. The timing views are written in the two modes of
-sign-off, func and shift, with the test pins held by case analysis, rather
-than in the layout's own mode, where ``scan_en`` and ``test_mode`` are free.
+sign-off, func and shift, rather than in the layout's own mode, where
+``scan_en`` and ``test_mode`` are free. The func views hold both test pins low
+by case analysis. From 4e5c332 the shift views hold ``test_mode`` high and
+leave ``scan_en`` free, so they give it setup and hold arcs against ``clk``
+and ``pclk`` (*Timing scan_en at sign-off*). The views below were written
+before that, with ``scan_en`` held high, and have no arc on it.
 
 We built them on a copy of the routed database of the fourth sign-off (RTL
 d7ec242, flow ee8e4ae) in a build folder of our own, with the view scripts of
