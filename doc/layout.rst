@@ -216,8 +216,6 @@ C1   ``set_case_analysis 0 scan_en``  func       yes, case analysis           ye
      (37)
 C2   ``set_case_analysis 0            func       yes, case analysis           yes, as C1                   0          0
      test_mode`` (38)
-C3   ``set_case_analysis 1 scan_en``  shift      yes, case analysis           yes, as C1                   0          0
-     (41)
 C4   ``set_case_analysis 1            shift      yes, case analysis           yes, as C1                   0          0
      test_mode`` (42)
 \-   ``create_clock`` clk and pclk    all        no, on ports                 no, a setting                none       none
@@ -272,9 +270,11 @@ gate to the centre of the clock pins that it drives and legalizes it, so
 that a gate's branch is short and a closed gate stops its buffers as well as
 its flops. The builder
 then grows one tree for each clock from its pin and balances the branches
-behind the gates against the free-running ones. It takes buffers and
-inverters of its own choice. The SRAM clock pins hang on their port gates,
-so each SRAM is clocked only in the cycles with an access.
+behind the gates against the free-running ones. From release 6.0 it takes
+single-stage buffers and inverters alone (``clock_tree_cells``), since a
+two-stage ``bufinv_16`` on the trunk once made the tree 0.48 ns late (section
+*Release 6.0 tree*). The SRAM clock pins hang on their port gates, so each
+SRAM is clocked only in the cycles with an access.
 
 * Leaf clusters hold at most 30 sinks within 80 um
   (``clock_cluster_size``, ``clock_cluster_diameter``).
@@ -517,6 +517,19 @@ the same placement: it drew 0.05 mW more clock power at 11.11 ns and put the
 at 0.15 ns (*Worklist and 11.11 ns trial of release 5.0*). Repair at
 11.11 ns placed 1,159 buffers and inverters more than in release 4.0, and
 setup signed off +0.801 ns at 11.11 ns.
+
+Release 6.0 tree
+----------------
+
+Release 6.0 keeps the gates, margins, slew aim and insertion aim of release
+5.0. On the first placement of its RTL the builder put a ``bufinv_16`` on the
+``clk`` trunk (0.69 ns at ss) and the tree came out 0.48 ns after the
+insertion target, which delay cells can only raise. Sign-off read the
+``clk`` means at 4.229 and 1.574 ns, outside both windows, and every unit
+lost about 0.25 ns of setup to the derated clock paths. With the cell list
+the tree came out at 3.576 ns before its delay cells, and one ``clkbuf_4``
+behind the pin brings the means inside the windows (run record *Release 6.0
+sign-off*).
 
 Spare cells
 -----------

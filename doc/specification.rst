@@ -225,8 +225,11 @@ Modes
 Mode   scan_en   test_mode  Clocks
 ====== ========= ========== =====================================
 func   0         0          clk 11.11, 12.0 or 13.33 ns, pclk 20 ns
-shift  1         1          clk and pclk 40 ns
+shift  free      1          clk and pclk 40 ns
 ====== ========= ========== =====================================
+
+The shift mode leaves ``scan_en`` free, so that its budget times the scan
+enable tree at the last shift edge and at the capture edge.
 
 Budgets
 -------
