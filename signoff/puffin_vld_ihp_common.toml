@@ -19,6 +19,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
 # CROSSINGS
+# In test mode the reset synchronizers pass rst_n and presetn straight to
+# the reset pins and to the gates that open during a reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "With test_mode high the reset synchronizers are bypassed, so both resets reach every reset pin and the enables of the gates held open during a reset without a synchronizer. The tester holds rst_n and presetn steady through shift and capture and changes them only between patterns, with both clocks stopped."
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
