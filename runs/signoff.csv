@@ -1,49 +1,49 @@
 name,figure,value
 puffin_vld,bench_block_gap_cycles,1
 puffin_vld,bench_cycles_per_mb,49.3
-puffin_vld,cell_area_um2,541865
+puffin_vld,cell_area_um2,543848
 puffin_vld,core_area_um2,5.4485e+06
 puffin_vld,die_area_um2,5.55416e+06
-puffin_vld,excepted_endpoints,1264
-puffin_vld,exceptions,12
-puffin_vld,hold_slack_ns,0.11238
+puffin_vld,excepted_endpoints,17918
+puffin_vld,exceptions,11
+puffin_vld,hold_slack_ns,0.111781
 puffin_vld,max_delays_ns,73.33
 puffin_vld,period_ns,13.33
-puffin_vld,power_mw,57.2564
-puffin_vld,setup_slack_ns,1.91145
-puffin_vld,synth_cells,35864
-puffin_vld,timed_endpoints,44056
-puffin_vld,wire_length_um,3.5494e+06
+puffin_vld,power_mw,57.3401
+puffin_vld,setup_slack_ns,2.2455
+puffin_vld,synth_cells,35712
+puffin_vld,timed_endpoints,52415
+puffin_vld,wire_length_um,3.43874e+06
 puffin_vld_83,bench_block_gap_cycles,1
 puffin_vld_83,bench_cycles_per_mb,49.3
-puffin_vld_83,cell_area_um2,541865
+puffin_vld_83,cell_area_um2,543848
 puffin_vld_83,core_area_um2,5.4485e+06
 puffin_vld_83,die_area_um2,5.55416e+06
-puffin_vld_83,excepted_endpoints,1264
-puffin_vld_83,exceptions,12
-puffin_vld_83,hold_slack_ns,0.11238
+puffin_vld_83,excepted_endpoints,17918
+puffin_vld_83,exceptions,11
+puffin_vld_83,hold_slack_ns,0.111781
 puffin_vld_83,max_delays_ns,72
 puffin_vld_83,period_ns,12
-puffin_vld_83,power_mw,59.5451
-puffin_vld_83,setup_slack_ns,1.24145
-puffin_vld_83,synth_cells,35864
-puffin_vld_83,timed_endpoints,44056
-puffin_vld_83,wire_length_um,3.5494e+06
+puffin_vld_83,power_mw,59.6382
+puffin_vld_83,setup_slack_ns,1.46316
+puffin_vld_83,synth_cells,35712
+puffin_vld_83,timed_endpoints,52415
+puffin_vld_83,wire_length_um,3.43874e+06
 puffin_vld_90,bench_block_gap_cycles,1
 puffin_vld_90,bench_cycles_per_mb,49.3
-puffin_vld_90,cell_area_um2,541865
+puffin_vld_90,cell_area_um2,543848
 puffin_vld_90,core_area_um2,5.4485e+06
 puffin_vld_90,die_area_um2,5.55416e+06
-puffin_vld_90,excepted_endpoints,1264
-puffin_vld_90,exceptions,12
-puffin_vld_90,hold_slack_ns,0.11238
+puffin_vld_90,excepted_endpoints,17918
+puffin_vld_90,exceptions,11
+puffin_vld_90,hold_slack_ns,0.111781
 puffin_vld_90,max_delays_ns,71.11
 puffin_vld_90,period_ns,11.11
-puffin_vld_90,power_mw,61.3821
-puffin_vld_90,setup_slack_ns,0.80145
-puffin_vld_90,synth_cells,35864
-puffin_vld_90,timed_endpoints,44056
-puffin_vld_90,wire_length_um,3.5494e+06
+puffin_vld_90,power_mw,61.4826
+puffin_vld_90,setup_slack_ns,0.573164
+puffin_vld_90,synth_cells,35712
+puffin_vld_90,timed_endpoints,52415
+puffin_vld_90,wire_length_um,3.43874e+06
 puffin_vld_clear_eco,bench_block_gap_cycles,1
 puffin_vld_clear_eco,bench_cycles_per_mb,49.3
 puffin_vld_clear_eco,cell_area_um2,514845
