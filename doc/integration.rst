@@ -8,6 +8,13 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
+Release 6.0 is a new base layout, a drop-in for release 5.0, for the same
+three bins. Its RTL decodes the DC prediction direction and AC escape mode 3
+as VC-1 does, and CODING gains ``level_code`` (bit 16), which the sequencer
+sets for each picture. The ports, pins, outline, macros, power grid, clock
+windows, scan protocol and spare plan are those of release 5.0, and
+sign-off now times ``scan_en`` (section "Release 6.0").
+
 Release 5.0 is a new base layout, a drop-in for release 4.0, that serves
 the SoC's 90 MHz bin (11.11 ns), its 83 MHz bin (12.0 ns) and its 75 MHz bin
 (13.33 ns) with the same masks. Its RTL is that of release 4.0, and its
@@ -202,6 +209,55 @@ function, ID and every cycle          the locked bench and its timing case, the 
 eight scan chains, their ports,       ``make scan-sim`` on the routed netlist      8 chains, 8,217 flops, shifted through
 clocks and shift protocol
 spare plan: 122 clusters, kinds, tie  ``make spare-report``                        passes, but for the reach of a free-running
+rules, 200 um density                                                              leaf, which is open (section "Spare cells")
+power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
+===================================== ============================================ ==============================================
+
+Release 6.0
+-----------
+
+Release 6.0 is a new base layout for the three grades and a drop-in for
+release 5.0. For the SoC it changes the following:
+
+* A tie of the DC gradients, and an intra block with neither neighbour
+  available, now predict from the left, so an AC-predicted block of either
+  kind takes the vertical scan (*Puffin-VLD interface*, "Scans and
+  prediction").
+* An AC escape in mode 3 reads last first, then at the picture's first
+  mode-3 escape the level size code and the run size, then run, sign and
+  level (*Puffin-VLD interface*, "Block syntax").
+* CODING bit 16, ``level_code``, chooses the level size code: 1 for the
+  three-bit code, which VC-1 uses where PQUANT is 1 to 7 or DQUANTFRM is 1,
+  and 0 for the unary code. It is committed with the other CODING fields and
+  becomes active at PICTURE. Its reset value is 0.
+* Sign-off's shift mode leaves ``scan_en`` free, so the shift views give it
+  setup and hold against both clocks (section "Views").
+* The power on the workload at ss is 61.48, 59.64 and 57.34 mW at 11.11,
+  12.0 and 13.33 ns (release 5.0: 61.38, 59.55 and 57.26 mW), and the clock
+  power 7.32, 6.78 and 6.11 mW (7.24, 6.71 and 6.05 mW), within the goals of
+  release 5.0 at every grade (section "Figures").
+* The netlist is placed and routed again, so the cells at the pins, the
+  timing, the scan chains' lengths and order and the spare cells' places
+  are new (sections "Scan" and "Spare cells"). The layout holds 148 spare flops (145 on ``clk``) against 146.
+
+ID stays ``0x50560102``: the testbench lock holds that value, so the
+revision byte does not count this change of function. It keeps from
+release 5.0, held by the checks named (release 6.0 sign-off runs):
+
+===================================== ============================================ ==============================================
+Kept from release 5.0                 Held by                                      Result
+===================================== ============================================ ==============================================
+ports, pin shapes, pin order on each  sign-off's frozen check against the          0 changes in each of the four items, in all
+edge, die and core outline            release 5.0 DEF, which ``make release-5.0``  three configurations
+                                      builds from commit 1ced96e
+macro places and orientations         ``make check-floorplan-5.0``                 9 macros as in release 5.0
+mean ``clk`` and ``pclk`` arrival at  the goals of the three configurations        ``clk`` 3.700 / 1.394 ns, ``pclk`` 1.403 /
+ss and ff                             (windows of release 1.0)                     0.486 ns, all four inside their windows
+cycles of every transfer              the timing case's cycle table, the bench     1,703 results and rows as recorded, at the
+                                                                                   three grades
+eight scan chains, their ports,       ``make scan-sim`` on the routed netlist      8 chains, 8,220 flops, shifted through
+clocks and shift protocol
+spare plan: clusters, kinds, tie      ``make spare-report``                        passes, but for the reach of a free-running
 rules, 200 um density                                                              leaf, which is open (section "Spare cells")
 power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
 ===================================== ============================================ ==============================================
@@ -639,11 +695,11 @@ cells"). For the SoC they are extra cells that change nothing at the
 ports. Release 2.1 uses five gates of cluster 33 (``spare_33_nand3_0``,
 ``spare_33_o21ai_0``, ``spare_33_inv_0``, ``spare_33_buf_0`` and
 ``spare_33_mux2_0``) for the read-and-clear. Every other spare follows
-the plan of release 2.0, placed again on each new base. In release 5.0:
+the plan of release 2.0, placed again on each new base. In release 6.0:
 
-* 122 clusters (110 standard, 11 large and one beside the APB unit) hold
-  1,888 cells, 122 of them tie cells and 146 of them flops (4.0: 108, 13
-  and one, 1,918 cells, 150 flops). The cells are
+* 122 clusters (109 standard, 12 large and one beside the APB unit) hold
+  1,903 cells, 122 of them tie cells and 148 of them flops (5.0: 110, 11
+  and one, 1,888 cells, 146 flops). The cells are
   named ``spare_<cluster>_<kind>_<n>``, with the tie cell
   ``spare_<cluster>_tie``.
 * Every input of a spare gate is on the LO output of its cluster's tie
@@ -651,9 +707,9 @@ the plan of release 2.0, placed again on each new base. In release 5.0:
   never.
 * The spare flops hold D on LO and RESET_B on HI. They are scan flops, and
   each one is stitched into the scan chain of its clock, so the chains are
-  146 flops longer than their design registers (section "Scan"). A spare
+  148 flops longer than their design registers (section "Scan"). A spare
   flop is never the last flop of a chain.
-* The 143 ``clk`` spares are clocked through ``clk_spare_gate``, which
+* The 145 ``clk`` spares are clocked through ``clk_spare_gate``, which
   ``scan_en`` enables, so they shift with the chains and hold their value
   in the functional mode. The three ``pclk`` spares beside the APB unit hang
   on its free-running leaf and load their D (0) in every ``pclk`` cycle
@@ -667,8 +723,8 @@ the plan of release 2.0, placed again on each new base. In release 5.0:
   and brings the clock power near 11 mW against the goal of 8.0 mW. Such a
   fix instead moves the taken flop's clock pin in metal to the nearest
   free-running leaf of the ``clk`` tree, about 3 uW at ss. No release so far
-  takes a spare flop. On the release 5.0 layout 67 of the 143 ``clk`` spare
-  flops stand over 200 um from a free-running leaf (worst 1,127.8 um),
+  takes a spare flop. On the release 6.0 layout 75 of the 145 ``clk`` spare
+  flops stand over 200 um from a free-running leaf (worst 1,201.2 um),
   because a third of the row area has only gated registers, so such a fix
   there needs a longer clock route, which ``make spare-report`` tables
   flop by flop.
@@ -693,28 +749,30 @@ scan-sim`` passed on all eight). The 3.0 lengths are those of its layout
 (``make scan-sim`` and ``make check-floorplan-2.1``), which holds 8,067
 design flops and 152 spare flops, and the 4.0 lengths those of its own
 (``make scan-sim`` and ``make check-floorplan-3.0``), with 150 spare flops,
-and the 5.0 lengths those of its own (``make scan-sim``), with 146 spare
-flops. An SoC test program written for release 4.0 must shift each chain
-for its 5.0 length and take the chain order of release 5.0
-(``scan_chains.txt`` beside the spare stage's database). In release 4.0 the
+the 5.0 lengths those of its own (``make scan-sim``), with 146 spare
+flops, and the 6.0 lengths those of its own, with 8,072 design flops (the
+two ``level_code`` registers on ``pclk`` among them) and 148 spare flops. An
+SoC test program written for release 5.0 must shift each chain for its 6.0
+length and take the chain order of release 6.0 (``scan_chains.txt`` beside
+the spare stage's database). In release 4.0 the
 strip of chain 7 held no flop with a reset, so the stitch ended that chain
 on ``u_ctl.act_set[13]``, the nearest such flop of another strip. In release
 5.0 every strip holds such a flop, and no chain end is taken from another
 strip (the stitch's log names none).
 
-===== ===== ========== ========== ========== ========== ========== ==================================
-Chain Clock Flops, 1.3 Flops, 2.1 Flops, 3.0 Flops, 4.0 Flops, 5.0 Last flop in 5.0
-===== ===== ========== ========== ========== ========== ========== ==================================
-0     pclk  85         88         88         88         88         ``u_apb.prdata[31]``
-1     clk   1,115      1,173      1,190      1,192      1,186      ``u_bpl.read_q``
-2     clk   1,112      1,140      1,171      1,166      1,164      ``u_pred.word_from_capture[2]``
-3     clk   1,112      1,122      1,155      1,158      1,159      ``u_ctl.act_set[13]``
-4     clk   1,112      1,123      1,153      1,152      1,153      ``u_apb.pending_set[12]``
-5     clk   1,114      1,120      1,148      1,147      1,150      ``u_apb.pending_set[9]``
-6     clk   1,112      1,118      1,146      1,146      1,147      ``u_scan.out_valid``
-7     clk   1,112      1,140      1,168      1,168      1,166      ``u_scan.rd_ptr[4]``
-All         7,874      8,024      8,219      8,217      8,213
-===== ===== ========== ========== ========== ========== ========== ==================================
+===== ===== ========== ========== ========== ========== ========== ========== ========================================
+Chain Clock Flops, 1.3 Flops, 2.1 Flops, 3.0 Flops, 4.0 Flops, 5.0 Flops, 6.0 Last flop in 6.0
+===== ===== ========== ========== ========== ========== ========== ========== ========================================
+0     pclk  85         88         88         88         88         90         ``u_apb.prdata[31]``
+1     clk   1,115      1,173      1,190      1,192      1,186      1,196      ``u_bpl.read_q``
+2     clk   1,112      1,140      1,171      1,166      1,164      1,162      ``u_pred.word_from_capture[3]``
+3     clk   1,112      1,122      1,155      1,158      1,159      1,154      ``u_vlc.ring_write[1]``
+4     clk   1,112      1,123      1,153      1,152      1,153      1,155      ``u_ctl.act_set[5]``
+5     clk   1,114      1,120      1,148      1,147      1,150      1,148      ``u_apb.pending_set[17]``
+6     clk   1,112      1,118      1,146      1,146      1,147      1,148      ``u_scan.fetch_row[0]``
+7     clk   1,112      1,140      1,168      1,168      1,166      1,167      ``u_ctl.act_set[14]``
+All         7,874      8,024      8,219      8,217      8,213      8,220
+===== ===== ========== ========== ========== ========== ========== ========== ========================================
 
 Chain 0 gains the three ``pclk`` spare flops. The other chains gain the 147
 ``clk`` spares and move design flops between them. An SoC test program
@@ -735,8 +793,10 @@ routed netlist of release 2.0 and fails on that of release 1.3.
   Functional operation holds both low.
 * Sign-off's shift mode holds ``test_mode`` high and leaves ``scan_en`` free,
   so it times shift, capture at 40 ns and the ``scan_en`` tree, setup at ss
-  and hold at ff. On the layout of ddbcfec the tree met by +11.870 ns of
-  setup and +0.207 ns of hold (*Timing scan_en at sign-off*).
+  and hold at ff. On the release 6.0 layout the tree meets by +12.147 ns of
+  setup and +0.250 ns of hold at the worst scan flop (section "Figures"),
+  and on the first layout of its RTL it met by +11.870 and +0.207 ns
+  (*Timing scan_en at sign-off*).
 * ``scan_en`` holds every clock gate open through its test enable, the SRAM
   port gates included, opens the spare clock gate through its enable, and
   reaches the flops through a buffer tree inside the block.
@@ -898,6 +958,43 @@ Clock power, same run          7.24 mW            6.71 mW            6.05 mW    
 Static IR drop, worst, at      5.6 mV (0.35%)     5.5 mV (0.34%)     5.3 mV (0.33%)     ``ir_drop_mv``, ``ir_drop_pct``
 1.60 V
 ============================== ================== ================== ================== =====================================
+
+Release 6.0, from its sign-off at the three grades (``make signoff`` from a
+clean checkout of bbff4d4), on the figures of the same reports:
+
+============================== ================== ================== ================== =====================================
+Figure                         11.11 ns           12.0 ns            13.33 ns           From
+============================== ================== ================== ================== =====================================
+Mean ``clk`` arrival, ss / tt  3.700 / 2.075 /    the same           the same           ``clock_arrival_clk_func_*``
+/ ff                           1.394 ns
+Mean ``pclk`` arrival, ss / tt 1.403 / 0.744 /    the same           the same           ``clock_arrival_pclk_func_*``
+/ ff                           0.486 ns
+Clock skew, worst clock, ss    0.732 ns           0.732 ns           0.732 ns           ``clock_skew_ns``
+Register clock-pin slew,       117.2 ps           117.2 ps           117.2 ps           ``clock_slew_ps``
+typical
+Setup slack, func, ss          +0.573 ns          +1.463 ns          +2.246 ns          ``setup_slack_func_ss_100C_1v60_ns``
+Setup slack, shift, ss         +11.563 ns         +11.563 ns         +11.563 ns         ``setup_slack_shift_ss_100C_1v60_ns``
+``scan_en`` setup, shift, ss   +12.147 ns         +12.147 ns         +12.147 ns         ``setup`` lines of ``sta.tsv`` from
+                                                                                        ``scan_en``
+``scan_en`` hold, shift, ff    +0.250 ns          +0.250 ns          +0.250 ns          ``hold`` lines of ``sta.tsv`` from
+                                                                                        ``scan_en``
+Hold slack, worst mode and     +0.112 ns          +0.112 ns          +0.112 ns          ``hold_slack_ns``
+corner (ff)
+APB input hold, ff             +0.122 ns          +0.122 ns          +0.122 ns          ``hold`` lines of ``sta.tsv`` from
+                                                                                        the APB inputs
+APB output hold, ff            +0.247 ns          +0.247 ns          +0.247 ns          ``output hold`` lines of ``sta.tsv``
+Power, func workload,          61.48 mW           59.64 mW           57.34 mW           ``power_mw``
+ss_100C_1v60
+Clock power, same run          7.32 mW            6.78 mW            6.11 mW            ``clock_power_mw``
+Static IR drop, worst, at      5.7 mV (0.35%)     5.5 mV (0.34%)     5.3 mV (0.33%)     ``ir_drop_mv``, ``ir_drop_pct``
+1.60 V
+============================== ================== ================== ================== =====================================
+
+The port skew figure of release 6.0 (``port_skew_ns``, 637 ps at ss) counts
+the registers that ``scan_en`` reaches in the shift mode, every scan flop
+among them. In the functional mode the port registers lie within 226 ps of
+the mean ``clk`` arrival at ss (739 registers) and within 162 ps of the mean
+``pclk`` arrival (80 registers, the latest a commit holding register).
 
 The clock windows hold at both grades, since the SoC's tree is the same in
 both bins. The port registers lie within 163 ps of the mean, so the port

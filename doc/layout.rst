@@ -79,11 +79,13 @@ Constraints
 
 The block is timed in two modes, each with its own file that sets the mode
 and reads the common SDC. The functional mode holds ``scan_en`` and
-``test_mode`` low, and the shift mode holds both high with every period at
-40 ns. The layout itself is built in a third mode with both test pins free.
-Ten lines of the SDC are path exceptions. Eight run in the functional and
-shift modes, and the two on ``test_mode`` run in the layout's mode only. Four
-more lines set case analysis on the test pins, two in each mode.
+``test_mode`` low, and the shift mode holds ``test_mode`` high and leaves
+``scan_en`` free, with every period at 40 ns, so that it times the scan
+enable tree too (from release 6.0). The layout itself is built in a third
+mode with both test pins free. Ten lines of the SDC are path exceptions.
+Eight run in the functional and shift modes, and the two on ``test_mode``
+run in the layout's mode only. Three more lines set case analysis on the
+test pins, two in the functional mode and one in shift.
 
 Every crossing between ``clk`` and ``pclk`` goes through the commit handshake.
 The request and the acknowledge pass two-stage synchronizers. The pending

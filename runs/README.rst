@@ -71,7 +71,24 @@ spare sites for leaf reach  03ce6c4  50dfe01  routed 35,864 0.634  0     0.112 n
 release 5.0, 83 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 1.241  0     0.112 13       0    2,634,264 (48.3%)
 release 5.0, 90 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 0.801  0     0.112 13       0    2,634,264 (48.3%)
 release 5.0, 75 MHz, PASS   03ce6c4  8d2e9f8  routed 35,864 1.911  0     0.112 13       0    2,634,264 (48.3%)
+VC-1 rules, 5.0 flow        54872c7  acca3cb  routed 35,712 0.546  0     0.100 n/r      --   n/r
+ECO setup margin 0.5 ns     54872c7  acca3cb+ routed 35,712 0.560  0     0.100 n/r      --   n/r
+single-stage tree cells     54872c7  656ad54  routed 35,712 0.573  0     0.112 n/r      --   n/r
+release 6.0, 90 MHz, PASS   54872c7  bbff4d4  routed 35,712 0.573  0     0.112 4        0    2,636,248 (48.4%)
+release 6.0, 83 MHz, PASS   54872c7  bbff4d4  routed 35,712 1.463  0     0.112 4        0    2,636,248 (48.4%)
+release 6.0, 75 MHz, PASS   54872c7  bbff4d4  routed 35,712 2.246  0     0.112 4        0    2,636,248 (48.4%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
+
+The last rows are release 6.0 (``scan_en_timing.rst``, ``release_6_0.rst``).
+The first three are partial sign-off runs (slack, with clocks in the first
+and the third) at 11.11 ns: the mended RTL on the release 5.0 flow, whose
+tree came out late, the same with the ECO's setup margin at 0.5 ns (0.5597
+ns, under the goal of 0.56, and taken back), and the tree built of
+single-stage cells, whose layout is the release's. The release rows are
+the three sign-offs of ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of bbff4d4, whose layout has the same bytes as the third row; the
+own checks after them ran by hand in the same clone, after the port record
+was written again (``release_6_0.rst``).
 
 The last seven rows are release 5.0 (``speed_trial_5_0.rst``,
 ``spares_5_0.rst``, ``power_parts_5_0.rst``, ``release_5_0.rst``). The
@@ -171,7 +188,8 @@ Records
   sign-off's, and the sign-off runs with what failed and how it was fixed.
 * ``route_wires.rst``: wire estimates by the kit's RC rules, global-route
   capacity over the VLC tables, and clock-pin slew at the SRAMs.
-* ``layout.png``: the routed layout of the last row.
+* ``layout.png``: the routed layout of the last row, drawn from its
+  ``6_final.def`` by ``flow/image.tcl`` (``make route``).
 * ``own_checks.rst``: the four-state, scan shift and IHP checks on the frozen
   RTL, the stale IHP netlist that the first comparison found, and the
   four-state checks and the IHP comparison of release 3.0 at both grades
@@ -228,8 +246,12 @@ Records
   part at three grades against release 4.0, and the sign-off runs); its cell
   table and spare flop trial are sections of ``cell_table.rst`` and
   ``spare_flop_trial.rst``.
+* ``scan_en_timing.rst``, ``release_6_0.rst``: the release 6.0 base (the
+  scan enable tree timed in the shift mode, the VC-1 rules in the RTL, the
+  late tree and its cure, and the sign-off runs).
 * ``signoff.csv``: the sign-off figures that the record check compares,
-  written by the release 5.0 sign-off (``puffin_vld_90``, ``puffin_vld_83``
-  and ``puffin_vld``, the names of releases 4.0, 3.0 and 2.0 before it) and by the
+  written by the release 6.0 sign-off, committed at 90afccb (``puffin_vld_90``,
+  ``puffin_vld_83`` and ``puffin_vld``, the names of releases 5.0, 4.0, 3.0
+  and 2.0 before it) and by the
   release 2.1, 1.3 and 1.2 sign-offs (``puffin_vld_clear_eco``, ``puffin_vld_flag_eco``,
   ``puffin_vld_pclk_eco``), whose configurations are in their commits.

@@ -348,3 +348,46 @@ rule on the new placement made four flops fewer (146 against 150).
 
 * The unit and cause columns rest on the same name rules as before, and
   were not read cell by cell.
+
+
+Release 6.0 against release 5.0
+-------------------------------
+
+Release 6.0 is the RTL of 54872c7 laid out again at 11.11 ns with the
+clock tree of single-stage cells, and its cells are tabled against release
+5.0. ``make release-5.0`` builds release 5.0 in ``build/release_5_0/source``
+by the Makefile of commit 1ced96e and checks the sha256 of its
+``6_final.def`` (b3c8bea9..., as released), and ``make cell-reference`` now
+stands for that build. ``make cell-table`` ran among the own checks of the
+release 6.0 sign-off, in its clean clone. The 6.0 layout holds 49,247
+placed cells, 603 fewer than release 5.0:
+
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+unit      netlist synthesis setup repair hold repair ports clock tree spares other total
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+u_apb         -13       -21           +1          -8     0        -15      0    -3   -46
+u_win          +4       +11          -98         -56     0         +6      0    -2  -139
+u_ctl         -37       -40          +17          -4    +1         -1      0    +3   -24
+u_vlc         +11      +425         -323          +2    +1        +78      0   +16  +199
+u_bpl         +83       +76          -65          -1     0         +6      0    +3   +19
+u_pred         +1      +417         -691         -12    +1        -32      0   +11  -306
+u_scan       -189      -150         -207         -31   +28        +11      0    +3  -346
+top level     -12        -5           +1           0   -27         -1      0    -2   -34
+spares          0         0           +5         +68     0          0     +2    -1   +74
+total        -152      +713        -1360         -42    +4        +52     +2   +28  -603
+========= ======= ========= ============ =========== ===== ========== ====== ===== =====
+
+Of these, buffers and inverters are 13,458 against 13,602 (-144): setup
+repair -311, hold repair -42, clock tree +52, synthesis +160. Synthesis of
+the mended RTL gave 152 cells fewer in the netlist (35,712 against 35,864)
+and kept more of its cones (+713 in the synthesis column), and setup repair
+added 1,360 fewer cells. The VLC unit, whose escape header grew, gained 199
+cells, and the prediction and scan units lost 306 and 346. The spares row
+is 74 cells larger: the 2.0 rule on the new placement made two spare
+flops more (148 against 146), and the hold repair cells counted to the spares
+rose from 0 to 68. Which nets those 68 cells serve was not read.
+
+* The unit and cause columns rest on the same name rules as before, and
+  were not read cell by cell.
+* The table does not part the RTL change from the new tree and the new
+  placement; no build of the 5.0 RTL with the single-stage tree was made.

@@ -81,3 +81,161 @@ single-stage tree cells        +0.573 ns    +0.112 ns    3.700 / 1.394   ``u_sca
 
 The layout built again after the shift mode's change to the common SDC has
 the same ``6_final.def`` bytes, since the layout's own mode did not change.
+
+Sign-off from a clean checkout
+------------------------------
+
+A first clean clone of 1763504 ran ``make signoff SIGNOFF_FLAGS=--record``.
+Its 11.11 ns run passed 29 checks and every goal and failed crossings::
+
+    FAIL  crossings    8 of 9 items passed, 300 s
+            fail unlisted/shift: 570 crossings with no [[crossing]] entry: presetn (asynchronous) to u_rst_apb.u_sync.stage2 (pclk), rst_n (asynchronous) to u_apb.u_core_seen.stage2 (pclk), rst_n (asynchronous) to u_win.write_slot (clk).
+
+With ``scan_en`` held at 1 the check had searched no functional path in the
+shift mode. With it free, it searches them with ``test_mode`` high, where
+the reset synchronizers pass both resets straight to the reset pins and to
+the enables of the gates held open during a reset. The runs of the
+constraint change (slack, sdc, constrained, exceptions and clocks) had not
+taken the crossings check. An entry of scheme other for the shift mode now
+lists both resets with the tester's rule, and crossings passed alone on the
+release layout (10 of 10) and on the IHP netlist before the sign-off ran
+again.
+
+Main at bbff4d4 was then cloned into a fresh folder with an empty
+``build/``, and ``make signoff SIGNOFF_FLAGS=--record`` ran again. It passed
+at 11.11 ns (41 minutes) and at 12.0 ns (51 minutes), and its 13.33 ns run
+was cut off by a stop of the machine. The build, which lay outside the
+clone, was lost with it, so these two passes stand in no report.
+
+In the same clone, with its working tree reset to bbff4d4 and a new empty
+build folder, ``make signoff SIGNOFF_FLAGS=--record`` then ran to its end.
+It built the layout, the views of the three grades, the IHP synthesis and
+the release 5.0 DEF from commit 1ced96e (sha256 b3c8bea9..., the bytes of
+the release 5.0 build). Its ``6_final.def`` (sha256 c0403549...) equals
+that of the main build and of both earlier clones, byte for byte.
+
+At 11.11 ns, from 00:53 to 01:42 (49 minutes, with a landing-check run
+beside it for the first 25)::
+
+    PASS  frozen       4 of 4 items passed, 576 s
+    PASS  rtl          7 of 7 items passed, 1444 s
+    PASS  lvs          12 of 12 items passed, 1735 s
+    PASS  drc          3 of 3 items passed, 2955 s
+    PASS  goals        15 of 15 items passed, 0 s
+    SIGNOFF PASS puffin_vld_90: 30 passed; not applicable: rebuilt, levels, faults, record
+
+At 12.0 ns, from 01:42 to 02:42 (60 minutes)::
+
+    PASS  frozen       4 of 4 items passed, 756 s
+    PASS  rtl          7 of 7 items passed, 1717 s
+    PASS  lvs          12 of 12 items passed, 2095 s
+    PASS  drc          3 of 3 items passed, 3544 s
+    PASS  goals        15 of 15 items passed, 0 s
+    SIGNOFF PASS puffin_vld_83: 30 passed; not applicable: rebuilt, levels, faults, record
+
+At 13.33 ns, from 02:42 to 03:30 (48 minutes), with the IHP reference,
+``check-floorplan-5.0``, ``check-views`` and ``check-port-record`` beside
+it::
+
+    PASS  frozen       4 of 4 items passed, 563 s
+    PASS  rtl          7 of 7 items passed, 1308 s
+    PASS  lvs          12 of 12 items passed, 1649 s
+    PASS  drc          3 of 3 items passed, 2861 s
+    PASS  goals        14 of 14 items passed, 0 s
+    SIGNOFF PASS puffin_vld: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Beside the 13.33 ns run the IHP reference passed 11 of its checks (SIGNOFF
+PARTIAL, the function and logic checks that its configuration runs), the
+floorplan checks passed with the macros of release 5.0 and the scan chains
+at 90/1196/1162/1154/1155/1148/1148/1167 of 8,220 flops, and all 15 views
+passed the view check. ``check-port-record`` failed::
+
+    check-port-record: FAIL, doc/port_record_instances.rst differs from the netlists (diff in build/port_record/check.diff); run make port-record
+
+The port record had not been written again from the netlists of release
+6.0. Its netlists now hold 8,072 registers (8,067 before), 8,220 routed
+flops with 145 ``clk`` spare flops, 108 clock gates on IHP (106) and other
+drive strengths that repair chose at many gates. ``make signoff`` stopped
+there after the 13.33 ns run had passed. ``make port-record`` wrote the
+record from the clone's netlists (d1451e9), the sign-off records were
+committed (90afccb), and the clone was brought to 90afccb, which changes
+no build input. ``make check-port-record`` then passed, and the own checks
+that follow it in the recipe of ``make signoff`` were run by hand in its
+order, in the same clone on the same build:
+
+============================================ ==================================================
+Own check                                    Result
+============================================ ==================================================
+``check-port-record``                        PASS, the record matches the netlists
+IHP reference, early run                     4 constraint checks passed (SIGNOFF PARTIAL, as
+                                             an early run is)
+``sram-report``, ``-75``, ``-90``            SRAM inputs +1.308 / +2.638 / +0.418 ns at 12.0 /
+                                             13.33 / 11.11 ns (FIFO data input), gate enables
+                                             +1.458 / +2.128 / +0.760 ns, SRAM input slew
+                                             0.277 ns at ss, PASS
+``scan-sim``                                 PASS, 8 chains, 8,220 flops
+``spare-report``                             OPEN on its pending row (leaves: 75 flops), every
+                                             other rule PASS, worst distance 188.9 um
+``xcheck``, ``xcheck-routed`` at 13.33,      PASS on the RTL and the netlist of each
+12.0 and 11.11 ns
+``compare-ihp`` at 13.33, 12.0, 11.11 ns     PASS, 12 of 12 runs with the same bench lines
+``prove-top-store``                          PASS, design proved, control failed as it must
+``mutant-checks``                            PASS, 12 of 12 mutants fail at their named checks
+                                             at the three grades; 2 of 2 proof entries
+                                             EQUIVALENT
+``gate-duty-all``, ``gate-duty-bad``         PASS at the three grades on the workload and
+                                             inter runs; the widened ring entry 5 refused
+``mutant-proofs-bad``, ``-port-bad-read``,   PASS, each bad input refused NOT-EQUIVALENT
+``-port-bad-clock``
+``cell-reference``, ``cell-table``           the release 5.0 build and the table against it
+                                             (``cell_table.rst``)
+============================================ ==================================================
+
+They ran from 03:40 to 03:58, beside the first release run below.
+
+Release runs
+------------
+
+The release runs (``signoff run signoff/NAME.toml -j 8 --release`` with an
+``--out`` of their own) ran at 90afccb, the commit of the records, in the
+same clone on the same build. At 11.11 ns, from 03:40 to 04:33 (53 minutes,
+beside the own checks and, from 04:04, the 12.0 ns release run)::
+
+    PASS  frozen       4 of 4 items passed, 657 s
+    PASS  rtl          7 of 7 items passed, 1453 s
+    PASS  lvs          12 of 12 items passed, 1849 s
+    PASS  drc          3 of 3 items passed, 3149 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld_90: 31 passed; not applicable: rebuilt, levels, faults
+
+At 12.0 ns, from 04:04 to 04:57 (53 minutes, beside the 11.11 ns release run
+and, from 04:40, the 13.33 ns one)::
+
+    PASS  frozen       4 of 4 items passed, 558 s
+    PASS  rtl          7 of 7 items passed, 1435 s
+    PASS  lvs          12 of 12 items passed, 1865 s
+    PASS  drc          3 of 3 items passed, 3158 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld_83: 31 passed; not applicable: rebuilt, levels, faults
+
+The release run at 13.33 ns was not made.
+
+What was not run or not checked
+-------------------------------
+
+* ``make signoff`` did not run to its end in one call. Its three sign-offs
+  and the own checks up to ``check-port-record`` ran in it, and the rest of
+  the own checks by hand after the port record was written again, on the
+  same build. No second clean clone was made to run it all in one call.
+* The two earlier passes of the clone of bbff4d4 at 11.11 and 12.0 ns, cut
+  off at 13.33 ns by the machine's stop, left no report; the figures here
+  are from the run that went to the end.
+* No proof ties the RTL to that of release 5.0, since the function
+  changed. The rest of the function is held by the bench's cases, which the
+  mended model made again, and the cycles by the timing case's table.
+* The spare flop trial (``make trial-checks``) was not run on this layout,
+  and no power parts of release 6.0 were made.
+* The shift mode's crossings of the bypassed resets stand on their listed
+  reason, which the check does not verify.

@@ -36,17 +36,17 @@ The layout's mode keeps its bound of 24 ns without clock latency. It is
 looser than sign-off at the clock gates, whose clock pins sit ahead of the
 mean arrival. The worst gate, ``u_scan.g_bank[0].u_bank.u_gate``, has
 21.46 ns from the port at ss where the layout allows 24 ns, and its tree
-takes 9.20 ns of that. With 12.25 ns of slack left we kept the layout's
-mode as it is and made its comment say that ``scan_en`` changes in test mode
+takes 9.20 ns of that. With 12.25 ns of slack left the layout's mode
+stays as it is, and its comment now says that ``scan_en`` changes in test mode
 rather than in shift alone.
 
 Runs
 ----
 
 The layout is the routed build of ddbcfec, which carries the new prediction
-direction and escape syntax in its RTL. We copied its final database, DEF,
-GDS, netlists, SPEF, synthesized netlist and SRAM views into our own build
-folder and judged them with the constraints of 2412488 (before) and
+direction and escape syntax in its RTL. Its final database, DEF, GDS,
+netlists, SPEF, synthesized netlist and SRAM views were copied into a build
+folder of this run and judged with the constraints of 2412488 (before) and
 4e5c332 (after). The IHP reference netlist was synthesized there from the
 RTL of 2412488 (19 s). Every run had 8 threads and ran alone.
 
@@ -73,10 +73,10 @@ matched those of the 11.11 ns run one for one at ss and ff, slack for slack,
 so the figures below hold at every grade.
 
 Sign-off's ``sta.tsv`` gives the worst path of each end, but not the clock
-that launched it. To split the ``scan_en`` paths by clock we timed sign-off's
-own database and SPEF of each corner in an OpenROAD session with the same
-SDC and settings (propagated clocks, OCV, gated clock checks), about 50 s a
-corner. Its worst figures are those of sign-off to the picosecond.
+that launched it. To split the ``scan_en`` paths by clock, sign-off's own
+database and SPEF of each corner were timed in an OpenROAD session with
+the same SDC and settings (propagated clocks, OCV, gated clock checks),
+about 50 s a corner. Its worst figures are those of sign-off to the picosecond.
 
 Results
 -------
@@ -146,8 +146,8 @@ worst setup, func, ss, 11.11 ns          +0.801 ns    +0.801 ns
 ``exceptions``                           12           11
 ======================================== ============ ============
 
-Nothing else moved. We compared the path ends of both modes at ss and ff
-one by one: every end of the old shift mode kept its startpoint and slack,
+Nothing else moved. The path ends of both modes at ss and ff
+were compared one by one: every end of the old shift mode kept its startpoint and slack,
 the func mode is the same, and the only new ends are the 8,315 SE and test
 enable pins and the enable of ``clk_spare_gate``, all from ``scan_en``. The
 flop D and DE pins, the clock gate enables and the SRAM inputs were timed in
@@ -163,8 +163,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each view from the mode's SDC, so the view scripts
-needed no change. We wrote the shift views of the 11.11 ns grade in our
-build folder with the constraints of both commits, and then every view with
+needed no change. The shift views of the 11.11 ns grade were written in
+the run's build folder with the constraints of both commits, and then every view with
 the new ones (``make check-views`` with ``-o`` on the final database and the
 SRAM views, so that nothing was rebuilt). ``scan_en`` now has
 ``setup_rising`` and ``hold_rising`` arcs against ``clk`` and ``pclk`` in both
@@ -183,9 +183,9 @@ should::
 Not checked
 -----------
 
-* No whole sign-off was run. Of the timing group we ran slack, sdc,
-  constrained and exceptions at every grade and clocks at 11.11 ns, with
-  the early runs above. Electrical, corners and parasitics were not run
+* No whole sign-off was run. Of the timing group slack, sdc,
+  constrained and exceptions ran at every grade and clocks at 11.11 ns,
+  with the early runs above. Electrical, corners and parasitics were not run
   again, nor any check outside timing.
 * The layout is the build of ddbcfec, not the release 5.0 layout. The new
   layout or ECO that carries the RTL changes must be signed off again at

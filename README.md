@@ -7,88 +7,94 @@ the macroblock-layer sequencer asks for, and sends the quantized coefficients
 of each block to the inverse transform. The design shipped on IHP SG13G2 and
 is ported here to sky130hd at 75 MHz, with about 38,000 standard cells and
 nine SRAM macros. From release 3.0 the same layout also runs at 83 MHz, and
-from release 5.0 at 90 MHz.
+from release 5.0 at 90 MHz. From release 6.0 its DC prediction direction
+and AC escape mode 3 follow VC-1.
 The IHP configuration is kept as a reference and is synthesized only.
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 6.0, drawn by `make route` (flow/image.tcl) from the release sign-off's 6_final.def](runs/layout.png)
 
 Targets
 -------
 
-The sky130 block is signed off at release 5.0, a new base layout that
+The sky130 block is signed off at release 6.0, a new base layout that
 serves three grades: the same routed layout signs off at 11.11 ns (90 MHz,
 `signoff/puffin_vld_90.toml` on the grade's limits), at 12.0 ns (83 MHz,
 `signoff/puffin_vld_83.toml`) and at 13.33 ns (75 MHz,
 `signoff/puffin_vld.toml` on the original limits), and it is a drop-in for
-release 4.0 (*Puffin-VLD integration notes*, section "Release 5.0"). Its RTL is that of release 4.0,
-because the 11.11 ns trial of that RTL, built and repaired at the new
-period, kept +0.801 ns of setup at sign-off (`runs/speed_trial_5_0.rst`).
-The release 5.0 sign-off ran from a clean checkout of commit 8d2e9f8:
-`make signoff SIGNOFF_FLAGS=--record` built the layout, the views, the
-release 4.0 DEF for the frozen checks and the IHP reference, and gave
-SIGNOFF PASS at 12.0 ns (30 checks, 15 of 15 goals). Its 11.11 ns run,
-beside the 12.0 ns run, was killed for want of memory, so the 11.11 and
-13.33 ns sign-offs (with `--record`) and every own check of `make signoff`
-were run by hand in the same clone on the same build, in the order of its
-recipe, and passed (`runs/release_5_0.rst`). The release runs (`--release`)
-were not made, so release 5.0 is signed off by these record runs. The
-figures below are from those runs unless the last column names another;
-where a figure depends on the period, the three grades are given (11.11 ns
-first).
+release 5.0 (*Puffin-VLD integration notes*, section "Release 6.0"). Its RTL
+decodes the DC prediction direction and AC escape mode 3 as VC-1 does
+(SMPTE 421M), with the level size code of mode 3 chosen by a new CODING
+bit, and sign-off's shift mode leaves `scan_en` free, so the scan enable
+tree is timed at every corner (`runs/scan_en_timing.rst`). The release 6.0
+sign-off ran from a clean checkout of commit bbff4d4: `make signoff
+SIGNOFF_FLAGS=--record` built the layout, the views, the release 5.0 DEF
+for the frozen checks and the IHP reference, and gave SIGNOFF PASS at
+11.11 ns (30 checks, 15 of 15 goals), 12.0 ns (30 checks, 15 of 15) and
+13.33 ns (30 checks, 14 of 14). It then stopped at `check-port-record`,
+whose committed port record was still that of release 5.0. The record was
+written again by `make port-record` (d1451e9), and every own check of
+`make signoff` from `check-port-record` on was run by hand in the same
+clone on the same build, in the order of its recipe, and passed in 18 minutes, the spare report
+ending OPEN on its row of `signoff/pending` as in release 5.0
+(`runs/release_6_0.rst`). The figures below are from those runs unless the
+last column names another; where a figure depends on the period, the three
+grades are given (11.11 ns first).
 
 | Target | Specification | Measured, 11.11 / 12.0 / 13.33 ns | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at ss_100C_1v60 (func) | 11.11 / 12.0 / 13.33 ns; at least +0.56 ns at 11.11 ns and +0.6 ns at 12.0 ns | +0.801 / +1.241 / +1.911 ns slack | release 5.0 sign-off |
-| APB clock, setup at ss (func) | 20 ns | met at every grade, no path of any clock has negative slack | release 5.0 sign-off |
-| Scan shift, setup at ss | 40 ns | +11.569 ns slack | release 5.0 sign-off |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.112 ns slack at every grade | release 5.0 sign-off |
-| APB port hold at ff | at least +0.05 ns | +0.139 ns (inputs), +0.246 ns (outputs) | release 5.0 sign-off, `timing/func/ff_n40C_1v95` |
-| Recovery and removal, both modes | not negative | removal +0.209 ns at ff; recovery +1.711 / +2.601 / +3.931 ns at ss | release 5.0 sign-off |
-| Port budgets, 90 MHz (stream, command, result, coefficient, APB) | 5.01 / 5.59 / 4.42 / 5.59 / 9.0 ns | met, port registers within 208 ps of the mean clock arrival | release 5.0 sign-off, 11.11 ns |
-| Port budgets, 83 MHz | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met | release 5.0 sign-off, 12.0 ns |
-| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met | release 5.0 sign-off, 13.33 ns |
-| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.747 ns at ss, 2.105 at tt, 1.425 at ff | release 5.0 sign-off (goals of the three configurations) |
-| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.390 ns at ss, 0.737 at tt, 0.481 at ff | release 5.0 sign-off |
-| Power on the workload at ss, 4 mW a macro | at most 63.8 / 61.7 / 59.5 mW (release 5.0; the specification's ceiling is 70.0 mW) | 61.38 / 59.55 / 57.26 mW | release 5.0 sign-off |
-| Clock power at ss | at most 8.34 / 7.72 / 7.0 mW (release 5.0) | 7.24 / 6.71 / 6.05 mW | release 5.0 sign-off |
-| Placed standard cells | at most 54,000 with the spares | 49,850 | release 5.0 sign-off |
-| Drop-in for release 4.0 | ports, pin shapes, pin order, outline; macro places and orientations | frozen check against the 4.0 DEF (built by `make release-4.0` from 8811f63, sha256 as released): 0 changes in each item at every grade; 9 macros as in release 4.0 | release 5.0 sign-off; `make check-floorplan-4.0` |
-| Function and cycles of release 4.0 | the same outputs and every cycle of every transfer | the RTL is that of release 4.0; the locked bench and its timing case pass unchanged at every grade; the RTL is proved equal to that of release 4.0 at every output and SRAM pin (EQUIVALENT), and a gate enable without its first-symbol clear is refused | release 5.0 sign-off; `make equiv-releases`, `make equiv-releases-bad` |
-| ID register | `0x50560102` | `0x50560102` on RTL, the routed netlist and the IHP netlist | bench run `apb`; `make check-port-record` |
-| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns at every grade | SRAM inputs +0.700 / +1.590 / +2.920 ns (FIFO data input), gate enables +0.746 / +1.636 / +2.335 ns | `make sram-report-90`, `make sram-report`, `make sram-report-75` |
-| SRAM input slew, ss | at most 0.5 ns (the project's limit) | 0.435 ns at ss, 0.262 at tt, 0.188 at ff | `make sram-report` |
-| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 5.0 sign-off |
-| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% / 0.34% / 0.33% | release 5.0 sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at every grade | release 5.0 sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear, while the output keeps up | 1 in the workload run; 3 at most over all bench runs | release 5.0 sign-off, bench |
-| Standard cells | about 38,000 (ceiling 76,000) | 35,864 from synthesis, 49,850 placed | release 5.0 sign-off |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 5.0 sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 5.0 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at every grade | release 5.0 sign-off |
-| Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the draw left 27 and 96 at every grade, both proved in the functional mode: 96 (`issuing` stuck at 1 in `issue_active`) equivalent with `scan_en` and `test_mode` at 0, and 27 (`rd_en` stuck at 1 in the FIFO read select) by the port proof, which compares each SRAM port's clock enable in every cycle and its inputs only while that clock is open, and refuses a changed read in an open cycle and a port clock opened where the RTL keeps it closed; the standing entries fail their named checks, 12 of 12 at every grade | `make mutant-checks`, `make mutant-proofs-port-bad-read`, `make mutant-proofs-port-bad-clock` |
-| Gate duty | no gate above its recorded duty on the workload and inter runs | every gate within 0.0005 of its record at the three grades; a ring entry gate open whenever the head is full is refused | `make gate-duty-all`, `make gate-duty-bad` |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,213 flops (8,067 design and 146 spare flops), longest 1,186 | `make scan-sim` |
+| Core clock, setup at ss (func) | 11.11 / 12.0 / 13.33 ns; at least +0.56 ns at 11.11 ns and +0.6 ns at 12.0 ns | +0.573 / +1.463 / +2.246 ns slack | release 6.0 sign-off |
+| APB clock, setup at ss (func) | 20 ns | met at every grade, no path of any clock has negative slack | release 6.0 sign-off |
+| Scan shift, setup at ss | 40 ns | +11.563 ns slack | release 6.0 sign-off |
+| `scan_en` at the scan flops and gate test enables, shift mode | 40% of the 40 ns period outside against `clk` and `pclk`, setup at ss, hold at ff | timed at sign-off from release 6.0 (before, held at 1 in shift): setup +12.147 ns at ss, hold +0.250 ns at ff (worst scan flop SE pin), the same at every grade | release 6.0 sign-off, shift mode |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.112 ns slack at every grade | release 6.0 sign-off |
+| APB port hold at ff | at least +0.05 ns | +0.122 ns (inputs), +0.247 ns (outputs) | release 6.0 sign-off, `timing/func/ff_n40C_1v95` |
+| Recovery and removal, both modes | not negative | removal +0.201 ns at ff, in func (in shift the reset ports reach the reset pins, and the reset exceptions cut their hold, so that mode has no removal ends); recovery +2.353 / +3.243 / +4.573 ns at ss in func, +12.302 ns in shift | release 6.0 sign-off |
+| Port budgets, 90 MHz (stream, command, result, coefficient, APB) | 5.01 / 5.59 / 4.42 / 5.59 / 9.0 ns | met | release 6.0 sign-off, 11.11 ns |
+| Port budgets, 83 MHz | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met | release 6.0 sign-off, 12.0 ns |
+| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met | release 6.0 sign-off, 13.33 ns |
+| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.700 ns at ss, 2.075 at tt, 1.394 at ff | release 6.0 sign-off (goals of the three configurations) |
+| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.403 ns at ss, 0.744 at tt, 0.486 at ff | release 6.0 sign-off |
+| Power on the workload at ss, 4 mW a macro | at most 63.8 / 61.7 / 59.5 mW (release 5.0; the specification's ceiling is 70.0 mW) | 61.48 / 59.64 / 57.34 mW | release 6.0 sign-off |
+| Clock power at ss | at most 8.34 / 7.72 / 7.0 mW (release 5.0) | 7.32 / 6.78 / 6.11 mW | release 6.0 sign-off |
+| Placed standard cells | at most 54,000 with the spares | 49,247 | release 6.0 sign-off |
+| Drop-in for release 5.0 | ports, pin shapes, pin order, outline; macro places and orientations | frozen check against the 5.0 DEF (built by `make release-5.0` from 1ced96e, sha256 as released): 0 changes in each item at every grade; 9 macros as in release 5.0 | release 6.0 sign-off; `make check-floorplan-5.0` |
+| Function | the interface, with the VC-1 rules for the prediction direction and mode-3 escapes | the bench on cases of the mended model passes at every grade, with directed cases of a gradient tie, an AC-predicted block with no neighbour and mode-3 escapes of every level size under both codes, each seen failing on the release 5.0 RTL; the function differs from release 5.0 in these rules, so no proof against it is made | release 6.0 sign-off, bench |
+| Cycles of every transfer | one symbol a cycle, two for an escape; the cycles of release 5.0 | the timing case's cycle table holds unchanged (1,703 results and rows) at the three grades | release 6.0 sign-off, bench; `make cycle-table` |
+| ID register | `0x50560102` | `0x50560102` on RTL, the routed netlist and the IHP netlist (the testbench lock holds this value, so the revision byte does not count release 6.0's change of function) | bench run `apb`; `make check-port-record` |
+| Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns at every grade | SRAM inputs +0.418 / +1.308 / +2.638 ns (FIFO data input), gate enables +0.760 / +1.458 / +2.128 ns, on the flow's extraction | `make sram-report-90`, `make sram-report`, `make sram-report-75` |
+| SRAM input slew, ss | at most 0.5 ns (the project's limit) | 0.277 ns at ss, 0.164 at tt, 0.118 at ff | `make sram-report` |
+| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 6.0 sign-off |
+| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% / 0.34% / 0.33% | release 6.0 sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at every grade | release 6.0 sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear, while the output keeps up | 1 in the workload run; 3 at most over all bench runs | release 6.0 sign-off, bench |
+| Standard cells | about 38,000 (ceiling 76,000) | 35,712 from synthesis, 49,247 placed | release 6.0 sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 6.0 sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 6.0 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at every grade | release 6.0 sign-off |
+| Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the draw left 27 and 96 at every grade, as in release 5.0, both proved in the functional mode: 96 (`issuing` stuck at 1 in `issue_active`) equivalent with `scan_en` and `test_mode` at 0, and 27 (`rd_en` stuck at 1 in the FIFO read select) by the port proof, which compares each SRAM port's clock enable in every cycle and its inputs only while that clock is open, and refuses a changed read in an open cycle and a port clock opened where the RTL keeps it closed; the standing entries fail their named checks, 12 of 12 at every grade | `make mutant-checks`, `make mutant-proofs-port-bad-read`, `make mutant-proofs-port-bad-clock` |
+| Gate duty | no gate above its recorded duty on the workload and inter runs | every gate within 0.0005 of its record at the three grades (the record taken again on the mended cases); a ring entry gate open whenever the head is full is refused | `make gate-duty-all`, `make gate-duty-bad` |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,220 flops (8,072 design and 148 spare flops), longest 1,196 | `make scan-sim` |
 | Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at every grade | `make xcheck`, `xcheck-routed` and their `-83` and `-90` targets |
-| Spares | the clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster; every spare flop within 200 um of a free-running leaf of its clock (release 5.0) | 122 complete clusters (110 standard, 11 large, 1 on pclk), 1,888 cells; the worst logic cell 185.8 um from a complete cluster; 67 of the 143 `clk` spare flops farther than 200 um from a free-running leaf, worst 1,127.8 um (open, `signoff/pending`) | `make spare-report` |
-| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest free-running `clk` leaf, a gated leaf refused; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at every grade | `spare_33_flop_1` onto `clknet_leaf_136_clk`: every check and bad input passed, end to end in 87.7 minutes, on a layout with the same `6_final.def` bytes as the release | `make trial-checks` (`runs/spare_flop_trial.rst`) |
-| Cells by unit and cause | tabled against release 4.0 | 49,850 placed cells against 48,276 (+1,574); buffers and inverters 13,602 against 12,706 (+896: setup repair +1,159, clock tree -105) | `make cell-table` (`runs/cell_table.rst`) |
-| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 5.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` |
+| Spares | the clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster; every spare flop within 200 um of a free-running leaf of its clock (release 5.0) | 122 complete clusters (109 standard, 12 large, 1 on pclk), 1,903 cells; the worst logic cell 188.9 um from a complete cluster; 75 of the 145 `clk` spare flops farther than 200 um from a free-running leaf, worst 1,201.2 um (open, `signoff/pending`) | `make spare-report` |
+| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest free-running `clk` leaf, a gated leaf refused; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at every grade | passed on the release 5.0 layout at 1ced96e (`spare_33_flop_1` onto `clknet_leaf_136_clk`, 87.7 minutes); not run on the release 6.0 layout | `make trial-checks` (`runs/spare_flop_trial.rst`) |
+| Cells by unit and cause | tabled against release 5.0 | 49,247 placed cells against 49,850 (-603: synthesis +713, setup repair -1,360, clock tree +52, spares +74); buffers and inverters 13,458 against 13,602 (-144) | `make cell-table` |
+| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 6.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` |
 | IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical at 13.33, 12.0 and 11.11 ns | `make compare-ihp`, `compare-ihp-83`, `compare-ihp-90` |
 
 The SRAMs have typical Liberty only, so every figure that rests on their
 timing or power is an estimate with a 10% derate, setup checks included
-(section *SRAM pins and the typical view* of the layout note). The worklist
-and the trials are recorded in `runs/speed_trial_5_0.rst`, the power in
-`runs/power_parts_5_0.rst`, the spare sites in `runs/spares_5_0.rst`, the
-port proof in `runs/port_proof_5_0.rst` and the release runs in
-`runs/release_5_0.rst`. The integration notes give what the SoC sees at the
-three grades. Every run is in the table of `runs/README.rst`.
+(section *SRAM pins and the typical view* of the layout note). The RTL
+mends, the tree and the release runs are recorded in
+`runs/release_6_0.rst`, and the scan enable timing in
+`runs/scan_en_timing.rst`. The integration notes give what the SoC sees at
+the three grades. Every run is in the table of `runs/README.rst`.
 
 Releases
 --------
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
+| 6.0 | 90afccb | 54872c7 | new base for the three grades with the VC-1 rules: the DC prediction direction on a tie and with no neighbour, the mode-3 escape syntax with CODING bit 16 for its level size code; `scan_en` timed in the shift mode; the clock tree of single-stage cells | 61.48 mW at 11.11 ns, 59.64 mW at 12.0 ns, 57.34 mW at 13.33 ns | 49,247 | 3.700 / 1.394 ns | 1.403 / 0.486 ns |
 | 5.0 | 1ced96e | 03ce6c4 | new base for the 90 MHz grade (11.11 ns) that also signs off at 83 and 75 MHz: the RTL of 4.0 built and repaired at 11.11 ns, constraints and views of the grade, the SRAM port proof | 61.38 mW at 11.11 ns, 59.55 mW at 12.0 ns, 57.26 mW at 13.33 ns | 49,850 | 3.747 / 1.425 ns | 1.390 / 0.481 ns |
 | 4.0 | 8811f63 | 03ce6c4 | new base in the power of the 75 MHz part at both grades: clock gates on the 32 VLC ring entries and the 6 prediction column kinds, enables from registered state, repair to 0.3 ns on the routed wires, the tree's slew aim at 0.15 ns for centred `clk` means | 59.69 mW at 12.0 ns, 57.38 mW at 13.33 ns | 48,276 | 3.750 / 1.400 ns | 1.424 / 0.493 ns |
 | 3.0 | 7eaa9fc | fd681b2 | new base for the 83 MHz grade (12.0 ns) that also signs off at 75 MHz: release 2.1 rolled in, speed changes in five units, repair margins of 1.3, `clk` target met on the extracted tree; verification completed at 88d6a4f (bench, own checks, trial bad input; layout unchanged) | 63.99 mW at 12.0 ns, 61.25 mW at 13.33 ns | 48,817 | 3.689 / 1.398 ns | 1.420 / 0.493 ns |
@@ -98,6 +104,24 @@ Releases
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns | 1.436 / 0.505 ns |
+
+Release 6.0 is a new base and a drop-in for release 5.0: the same ports,
+pin shapes and order, outline, macro places and orientations, power grid,
+clock arrival windows, scan protocol and spare plan, with every standard
+cell placed and routed again. Its function differs from that of release 5.0
+in the two VC-1 rules and the CODING bit. The decoder keeps one symbol a
+cycle and two for an escape, and the timing case's cycle table of release
+5.0 holds unchanged. The sign-off records are at 90afccb, and the port
+record of release 6.0 at d1451e9; neither changes a build input of bbff4d4.
+The release runs (`signoff run ... --release`) at 90afccb, in the
+clone of the sign-off on its build, gave SIGNOFF PASS at 11.11 and 12.0 ns
+(31 checks each, the record check 17 of 17). To rebuild release 6.0, check out its
+commit in a clean clone and run `make signoff`. `make release-5.0` on main
+builds the release 5.0 DEF from its commit for the frozen checks of release
+6.0 and checks its sha256. The release equivalence against release 4.0
+(`make equiv-releases`, `make equiv-releases-bad`) holds for the release
+5.0 RTL and is left out of `make signoff` from release 6.0, since the
+function changed; it runs at 1ced96e.
 
 Release 5.0 is a new base and a drop-in for release 4.0: the same RTL,
 function and ID, ports, pin shapes and order, outline, macro places and
@@ -110,8 +134,8 @@ out-of-memory stop, passed too; their records are in `runs/signoff.csv` at
 the release commit (`runs/release_5_0.rst`). The `--release` runs were not
 made. To rebuild release 5.0, check out its
 commit in a clean clone and run `make signoff`. `make release-4.0` on main
-builds the release 4.0 DEF from its commit for the frozen checks of release
-5.0 and checks its sha256.
+builds the release 4.0 DEF from its commit, which the frozen checks of
+release 5.0 took, and checks its sha256.
 
 Release 4.0 is a new base and a drop-in for release 3.0: the same function
 and ID, ports, pin shapes and order, outline, macro places and
@@ -161,24 +185,40 @@ are in `runs/release_2_1.rst`, `runs/release_2_0.rst`, `runs/flag_eco.rst`,
 Status
 ------
 
-The RTL of releases 4.0 and 5.0 is frozen at commit 03ce6c4, which holds
-the clock gates of the VLC output ring and the prediction column and row
-registers. Its reason is the power record of release 3.0
-(`runs/power_parts_3_0.rst`) and the candidate survey
-(`runs/gating_4_0.rst`). No cycle count and no function changed: the locked
-bench passes unchanged and the RTL is proved equal to that of release 3.0.
-Release 5.0 moved no freeze, because its 11.11 ns trial found no unit short
-of the setup it must keep, so no speed change was made
-(`runs/speed_trial_5_0.rst`). That of release 3.0 was frozen at fd681b2, of
-release 2.0 at 4eb85d9 (2.1 changed it through a patch), of releases 1.1 to
-1.3 at ed0f75f and of release 1.0 at d7ec242. Later RTL changes need a
-reason from a report, a review or a failing test. The outline is a die of
-3320.28 x 1672.80 um (5.554 mm2) around a core of 3300.04 x 1651.04 um
-(5.448 mm2), 46.5% utilized at the floorplan by the scan netlist, its taps
-and the macros.
+The RTL of release 6.0 is frozen at commit 54872c7, which holds the VC-1
+rules for the prediction direction and the mode-3 escape syntax with CODING
+bit 16. Its reason is the standard, SMPTE 421M, which the block's own rules
+did not follow, and the cases that fail on the release 5.0 RTL. That of
+releases 4.0 and 5.0 was frozen at 03ce6c4, which holds the clock gates of
+the VLC output ring and the prediction column and row registers, with the
+power record of release 3.0 (`runs/power_parts_3_0.rst`) and the candidate
+survey (`runs/gating_4_0.rst`) as its reason. That of release 3.0 was
+frozen at fd681b2, of release 2.0 at 4eb85d9 (2.1 changed it through a
+patch), of releases 1.1 to 1.3 at ed0f75f and of release 1.0 at d7ec242.
+Later RTL changes need a reason from a report, a review or a failing test.
+The outline is a die of 3320.28 x 1672.80 um (5.554 mm2) around a core of
+3300.04 x 1651.04 um (5.448 mm2), 46.6% utilized at the floorplan by the
+scan netlist, its taps and the macros.
 
 Closed:
 
+- Release 6.0: the DC prediction direction on a tie of the gradients and
+  with no neighbour, and the mode-3 escape syntax of VC-1 with its level
+  size code chosen by CODING bit 16 (`level_code`), in the RTL, the
+  reference model, the cases and the interface, front-end, back-end and
+  integration notes; directed cases of each that fail on the release 5.0
+  RTL; the gate duty record taken again on the mended cases; `scan_en`
+  timed in the shift mode at every corner and in the shift views, with the
+  shift mode's crossings of the bypassed resets listed; the clock tree of
+  single-stage cells, which brought the `clk` means back into their
+  windows; SIGNOFF PASS at the three grades on one layout with every goal,
+  frozen against the release 5.0 DEF built by make, the macros held to 5.0;
+  the own checks in the clean clone of the sign-off.
+- Documents: the turnaround while the output is the limit, the release edge
+  of the core ports, a write to ID, counter 1 at a STATUS, a core reset and
+  the availability flags, neighbour quantizers whose flag is 0, the top rule
+  within a column, the BITPLANE error bit, the COMMIT busy time and the
+  core clock grades in the port table.
 - Release 5.0: the 90 MHz limits, constraints, configuration, views and
   own checks at 11.11 ns beside 12.0 and 13.33 ns; the worklist of the 4.0
   sign-off against the lines for 11.11 ns and the trials of the 4.0 RTL at
@@ -255,20 +295,17 @@ Closed:
 
 Open:
 
-- The release runs (`signoff run ... --release`) of release 5.0 were not
-  made: two out-of-memory stops took the time they needed, so the release
-  rests on the three `--record` sign-offs of the clean clone, whose
-  figures `runs/signoff.csv` holds at 1ced96e.
+- The release run of release 6.0 at 13.33 ns was not made.
 - A spare flop is not within 200 um of a free-running `clk` leaf
-  everywhere: 67 of the 143 `clk` spare flops of the release layout stand
-  farther (worst 1,127.8 um), on the cluster sites of release 4.0. A third
-  of the row area lies over 350 um from every free-running `clk` leaf,
-  since its registers sit behind clock gates. Sites chosen for both rules,
-  with the 57 flops that still missed clocked from the start on 11 branches
-  (12.5 mm of clock wire), met the reach but drew 1.35 mW more clock power
-  at sign-off, over the clock power goal at every grade (8.59, 7.96 and
-  7.17 mW against 8.34, 7.72 and 7.0), so that trial was not released
-  (`runs/spares_5_0.rst`). The spare report ends OPEN on this row of
+  everywhere: 75 of the 145 `clk` spare flops of the release 6.0 layout
+  stand farther (worst 1,201.2 um), on the cluster sites of the 2.0 plan. A
+  third of the row area lies over 350 um from every free-running `clk`
+  leaf, since its registers sit behind clock gates. On the release 5.0
+  layout, sites chosen for both rules, with the 57 flops that still missed
+  clocked from the start on 11 branches (12.5 mm of clock wire), met the
+  reach but drew 1.35 mW more clock power at sign-off, over the clock power
+  goal at every grade (8.59, 7.96 and 7.17 mW against 8.34, 7.72 and 7.0),
+  so that trial was not released (`runs/spares_5_0.rst`). The spare report ends OPEN on this row of
   `signoff/pending`. Attempts so far: the 2.0 sites (release 4.0), sites
   for both rules with branches from the start (trial). A third, cheaper
   branch (fewer buffers at a slower slew, no balancing) was not tried;
@@ -285,22 +322,37 @@ Open:
   unseen, a fall only prints a note, and enable terms that matter only in
   stalls, bitplane or test runs are not covered. Five of its mutant entries
   are standing checks, not survivors of a draw.
-- The release equivalence against 4.0 covers outputs and SRAM pins from
-  reset in the functional mode; registers that no output reads, the shift
-  mode and the gates as cells are outside it.
+- No proof ties the release 6.0 RTL to that of release 5.0, since the
+  function differs in the two VC-1 rules. The rest of the function is held
+  by the bench's cases, which the mended model regenerated, and the cycles
+  by the timing case's cycle table, which covers that one case's results
+  and rows.
+- ID stays `0x50560102`, which the testbench lock holds, so the revision
+  byte does not count the change of function of release 6.0.
+- `scan_en` is timed in the shift mode, at the 40 ns shift clock. Capture at
+  a functional clock is not timed, and by the crossing exceptions a
+  `scan_en` edge counted from one clock has no hold check at the registers
+  of the other. The shift mode's crossings of the bypassed resets are taken
+  on their reason (scheme other), not verified.
 - Centring the `clk` means took the tree's slew aim from 0.17 to 0.15 ns in
   release 4.0. At 11.11 ns an aim of 0.17 ns was tried again and drew no
   less power (61.48 against 61.38 mW) and put the `clk` mean at ff 4 ps out
   of its window, so the aim stays. Only this one other aim was tried.
-- By the 2.0 rule on the new placement the release 5.0 layout holds 122
-  clusters with 146 spare flops (143 on `clk`), against 150 in release 4.0.
-- The clean-checkout `make signoff` of release 5.0 lost its 11.11 ns run to
-  the kernel's out-of-memory killer, which took it beside the 12.0 ns run,
-  a landing-check run and a trial. The make stopped there, and the 11.11
-  and 13.33 ns sign-offs and every own check were run by hand in the same
-  clone on the same build, in the order of `make signoff`, with no file
-  changed (`runs/release_5_0.rst`). Two whole sign-offs side by side fit in
-  memory only with nothing else heavy beside them.
+- By the 2.0 rule on the new placement the release 6.0 layout holds 122
+  clusters with 148 spare flops (145 on `clk`), against 146 in release 5.0
+  and 150 in release 4.0.
+- `make signoff` of release 6.0 did not run in one call. The first clean
+  checkout, at 1763504, failed the crossings check at 11.11 ns on the shift
+  mode's bypassed resets, which no run before the whole sign-off had
+  checked; the entry was added at bbff4d4. The second, from a new clean
+  clone of bbff4d4, passed at 11.11 and 12.0 ns and was cut off at 13.33 ns
+  by a stop of the machine, which also lost its build. The third, in the
+  same clone from an empty build, passed at the three grades and stopped
+  at `check-port-record`, whose record no run had written for the release
+  6.0 netlists; the own checks from there on ran by hand on that build
+  after `make port-record` (d1451e9). Two whole sign-offs side by side fit
+  in memory only with nothing else heavy beside them, so `make signoff`
+  runs the grades one after another.
 - The prediction unit's slot arrays and corner registers (about 370 flops)
   were not surveyed gate by gate, and the scan output data, the control
   queues and the DC registers stay on the free-running clock with their
@@ -310,14 +362,19 @@ Open:
   scaler and pointers, the bank write side, the bitplane arithmetic and the
   active-set enable formed a cycle early. The 4.0 RTL, repaired at 11.11
   ns, kept +0.801 ns at that period, so they would have added cells and
-  power to paths that meet. The margin over the goal is 0.24 ns, held by
-  repair rather than by the RTL. A register in front of the FIFO SRAM
+  power to paths that meet. The release 6.0 layout keeps +0.573 ns at
+  11.11 ns, 13 ps over the goal, at a FIFO SRAM data input, held by repair
+  and the tree rather than by the RTL. A register in front of the FIFO SRAM
   inputs was not built either, since it would add a cycle to a one-word
   block.
 - The `clk` insertion target is met in the ECO stage by up to three delay
   cells chosen on the flow's extraction, whose distance to sign-off moved
-  between 17 and 62 ps (ss) from one layout to the next. The release 5.0 means
-  sit 15 ps under the window centre at ss and 23 ps over it at ff.
+  between 17 and 62 ps (ss) from one layout to the next. The release 6.0
+  means sit 62 ps under the window centre at ss and 8 ps under it at ff.
+  The tree builder's latency moves with the placement, and a two-stage cell
+  on the trunk made it 0.48 ns late once, so the tree takes single-stage
+  cells only; a tree that comes out late still has no remedy but a new
+  layout.
 - At 12.0 ns five `clk` periods equal three `pclk` periods, so a bench run at
   that grade meets `pclk` at few `clk` phases. The runs at 13.33 and 11.11
   ns, where the phase drifts, cover the crossing.
@@ -329,8 +386,10 @@ Open:
   beat cycles alone, or cycles of another run, is not seen. Its bank races
   have 1 word left against 2 or 3, not 4 against 5 or 6
   (`runs/verification_3_0.rst`).
-- The spare flop trial judged clocks, electrical and slack at 13.33 and
-  11.11 ns, not at 12.0 ns, and clock power at the three grades; the spare report and the port record still
+- The spare flop trial passed `make trial-checks` on the release 5.0
+  layout (at 1ced96e) and was not run on the release 6.0 layout. It judged clocks,
+  electrical and slack at 13.33 and 11.11 ns, not at 12.0 ns, and clock
+  power at the three grades; the spare report and the port record still
   refuse a taken flop, so a release that takes one must change both. Its
   equivalence check is seen refusing a swapped gate in the APB domain; a
   moved clock pin, the earlier bad input, gave no answer in 3,600 s on the
@@ -344,7 +403,9 @@ Open:
 - The VLC, DC, tile and scan tables are generated stand-ins of the real
   VC-1 tables, which were not at hand. The hardware reads them through its
   generators, so the real tables drop in, but until then the block does not
-  decode a real VC-1 stream.
+  decode a real VC-1 stream. Release 6.0 brought the prediction direction
+  and the mode-3 escape syntax to VC-1's, and the rest of the syntax was not
+  checked against the standard in this release.
 - Inter blocks use the 8x8 transform only.
 - At 2 lanes with a quantizer change at every block, the block turnaround
   reaches 7 cycles. The built configuration has 4 lanes and reaches 5 in that
@@ -356,10 +417,12 @@ Open:
   `runs/`).
 - The `pclk` registers are clocked apart on purpose: the commit holding
   registers come one stage after the others.
-- The rtl check leaves some compare points to random cycles (269 of 24,862
-  in the release 5.0 sign-off, the FIFO SRAM addresses among them).
+- The rtl check leaves some compare points to random cycles (280 of 24,877
+  in the release 6.0 sign-off at 11.11 ns, the FIFO SRAM addresses among
+  them).
 - Releases are proved equal (1.0 to 1.1 and 1.2 earlier, 3.0 to 4.0, and
-  4.0 to 5.0 now, `make equiv-releases`) only through netlists made for the proof.
+  4.0 to 5.0, `make equiv-releases` at 1ced96e) only through netlists made
+  for the proof.
 - Repeated code: `scripts/cell_table.tcl` repeats the cell dump of
   `flow/cell_breakdown.tcl`; `scripts/gen_vlc_rtl.py` repeats the prefix
   cover of `scripts/gen_tile_rtl.py`; `trial/check_flop.py` has the shape of
@@ -374,7 +437,8 @@ Open:
   `scripts/spares.mk` that of `spare-leaf-trials`, and the row blocks of
   `g_column` in `rtl/puffin_pred.v` one another. From release 5.0, the
   `release-4.0` rules of `scripts/releases.mk` have the shape of the
-  `release-3.0` rules. The generated VLC tables repeat one another's shape
+  `release-3.0` rules, and from release 6.0 the `release-5.0` rules too.
+  The generated VLC tables repeat one another's shape
   by construction.
 - The locked limits were not found to misstate the requirements.
 
@@ -391,9 +455,10 @@ the three grades and for both kits with coverage and mutants at 12.0 ns,
 the equivalence check of the placed netlist, the early sign-off of the three
 sky130 configurations and of the IHP reference, the four-state check at the
 three grades, the mutant checks with their proof entries and the bad inputs
-of both proof kinds, and the gate duty check with its bad input. It took 14.7 minutes on 15 cores in a fresh clone of
-8bf3639, beside a trial's DRC run (18.1 minutes at aefb9bb beside a
-13.33 ns sign-off run).
+of both proof kinds, and the gate duty check with its bad input. It took
+25.8 minutes on 15 cores in a fresh clone of bbff4d4, beside the release
+6.0 sign-off's layout and its 11.11 ns run (14.7 minutes at 8bf3639, the
+release 5.0 tree, beside a trial's DRC run).
 
 Other targets:
 
@@ -403,8 +468,8 @@ Other targets:
 | `make place` | the placed sky130 design and its picture |
 | `make route` | clock trees, spare clusters, routing with the `clk` target met on the extracted tree, fill, the final database, DEF and merged GDS (`6_final`) |
 | `make handoff` | every hand-off view, listed below |
-| `make signoff` | every level from a clean checkout to the layout and its GDS, the release 4.0 DEF, the sign-off of the three grades (two side by side) and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
-| `make release-4.0`, `make release-3.0` | the final DEF and stage databases of release 4.0 or 3.0, built by its own Makefile from a copy of its commit, failing unless the DEF has the sha256 of the release build |
+| `make signoff` | every level from a clean checkout to the layout and its GDS, the release 5.0 DEF, the sign-off of the three grades (one after another) and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
+| `make release-5.0`, `make release-4.0`, `make release-3.0` | the final DEF and stage databases of release 5.0, 4.0 or 3.0, built by its own Makefile from a copy of its commit, failing unless the DEF has the sha256 of the release build |
 | `make release-2.1` | the final DEF of release 2.1, built by its own Makefile from a copy of its commit |
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
 | `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns, and the `-90` targets at 11.11 ns |
@@ -415,7 +480,7 @@ Other targets:
 | `make spare-report` | the spare rules and density on the release layout, and the nearest free-running leaf of every spare flop, a rule with a row in `signoff/pending` ending it OPEN |
 | `make spare-leaf-trials`, `make spare-open-trials` | the leaf rule's bad inputs on the release 3.0 dump, and the open rule's three outcomes on the release dump |
 | `make gate-candidates` | the write duty of the largest free-running register groups and of the enables a gate would take for them |
-| `make check-floorplan-4.0`, `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 4.0 or 3.0 |
+| `make check-floorplan-5.0`, `make check-floorplan-4.0`, `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 5.0, 4.0 or 3.0 |
 | `make check-floorplan-2.1` | the floorplan checks on the release layout, with the macro places and orientations of release 2.1 |
 | `make trial-checks` | the spare flop trial on the release layout and its checks (frozen with base layers, DRC, LVS, clocks, electrical, slack, equivalence, scan shift, clock power at the three grades), outside the release sign-off |
 | `make prove-top-store` | the proof that the IHP top store's read during writes changes no output of the prediction unit |
@@ -423,10 +488,10 @@ Other targets:
 | `make sram-report`, `make sram-report-75`, `make sram-report-90` | SRAM pin and clock gate enable slack at 12.0, 13.33 and 11.11 ns, and every SRAM input's slew against 0.5 ns, failing above it |
 | `make speed-paths` | worst endpoints by unit, gate enable and SRAM input group of a placed or clocked stage at a grade |
 | `make worklist` | the endpoints of the release 4.0 sign-off at 12.0 ns under their pass lines for 11.11 ns, by unit (`runs/worklist_5_0.txt`) |
-| `make cell-reference`, `make cell-table` | the release 4.0 copy of `make release-4.0`, and the placed cells and their buffers and inverters by unit and cause against it |
+| `make cell-reference`, `make cell-table` | the release 5.0 copy of `make release-5.0`, and the placed cells and their buffers and inverters by unit and cause against it |
 | `make cell-reference-2.0` | the release 2.0 base at the 1.3 margins from its commit, the cell table's reference at release 3.0 |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
-| `make equiv-releases`, `make equiv-releases-bad` | the RTL of release 4.0 against the present RTL, through netlists made for the proof, equivalent in 82 s; the bad input drops the block-start clear from the scan bank gate and passes only when the proof ends not equivalent, as it did in 90 s (*Four-state, scan and IHP checks*, section "Equivalence of releases") |
+| `make equiv-releases`, `make equiv-releases-bad` | outside `make signoff` and the landing checks from release 6.0, whose function differs: at 1ced96e, the RTL of release 4.0 against that of release 5.0, through netlists made for the proof, equivalent in 82 s; the bad input drops the block-start clear from the scan bank gate and passes only when the proof ends not equivalent, as it did in 90 s (*Four-state, scan and IHP checks*, section "Equivalence of releases") |
 | `make gate-duty`, `make gate-duty-all` | the enable duty of every clock gate and SRAM port on the workload run, or on every recorded run at the three grades, held to the committed record |
 | `make gate-duty-record`, `make gate-duty-bad` | the duty record written again from the RTL, and a widened ring entry gate that the duty check must fail |
 | `make gate-flops` | the flops behind each gate |
