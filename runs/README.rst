@@ -77,6 +77,9 @@ single-stage tree cells     54872c7  656ad54  routed 35,712 0.573  0     0.112 n
 release 6.0, 90 MHz, PASS   54872c7  bbff4d4  routed 35,712 0.573  0     0.112 4        0    2,636,248 (48.4%)
 release 6.0, 83 MHz, PASS   54872c7  bbff4d4  routed 35,712 1.463  0     0.112 4        0    2,636,248 (48.4%)
 release 6.0, 75 MHz, PASS   54872c7  bbff4d4  routed 35,712 2.246  0     0.112 4        0    2,636,248 (48.4%)
+6.0 release run, 90 MHz     54872c7  90afccb  routed 35,712 0.573  0     0.112 4        0    2,636,248 (48.4%)
+6.0 release run, 83 MHz     54872c7  90afccb  routed 35,712 1.463  0     0.112 4        0    2,636,248 (48.4%)
+6.0 release run, 75 MHz     54872c7  90afccb  routed 35,712 2.246  0     0.112 4        0    2,636,248 (48.4%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
 The last rows are release 6.0 (``scan_en_timing.rst``, ``release_6_0.rst``).
@@ -88,7 +91,8 @@ single-stage cells, whose layout is the release's. The release rows are
 the three sign-offs of ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone of bbff4d4, whose layout has the same bytes as the third row; the
 own checks after them ran by hand in the same clone, after the port record
-was written again (``release_6_0.rst``).
+was written again, and the three release runs (``--release``) at 90afccb
+on the same build (``release_6_0.rst``).
 
 The last seven rows are release 5.0 (``speed_trial_5_0.rst``,
 ``spares_5_0.rst``, ``power_parts_5_0.rst``, ``release_5_0.rst``). The

@@ -220,7 +220,19 @@ and, from 04:40, the 13.33 ns one)::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS puffin_vld_83: 31 passed; not applicable: rebuilt, levels, faults
 
-The release run at 13.33 ns was not made.
+At 13.33 ns, from 04:40 to 05:33 (53 minutes, beside the 12.0 ns release run
+and a landing-check run)::
+
+    PASS  frozen       4 of 4 items passed, 680 s
+    PASS  rtl          7 of 7 items passed, 1474 s
+    PASS  lvs          12 of 12 items passed, 1861 s
+    PASS  drc          3 of 3 items passed, 3159 s
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS puffin_vld: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure of the record check lay within its bound of the records, at
+each grade. No fresh clone of 90afccb built the layout again for these runs.
 
 What was not run or not checked
 -------------------------------

@@ -114,8 +114,8 @@ cycle and two for an escape, and the timing case's cycle table of release
 5.0 holds unchanged. The sign-off records are at 90afccb, and the port
 record of release 6.0 at d1451e9; neither changes a build input of bbff4d4.
 The release runs (`signoff run ... --release`) at 90afccb, in the
-clone of the sign-off on its build, gave SIGNOFF PASS at 11.11 and 12.0 ns
-(31 checks each, the record check 17 of 17). To rebuild release 6.0, check out its
+clone of the sign-off on its build, gave SIGNOFF PASS at 11.11, 12.0 and
+13.33 ns (31 checks each, the record check 17 of 17). To rebuild release 6.0, check out its
 commit in a clean clone and run `make signoff`. `make release-5.0` on main
 builds the release 5.0 DEF from its commit for the frozen checks of release
 6.0 and checks its sha256. The release equivalence against release 4.0
@@ -213,7 +213,9 @@ Closed:
   single-stage cells, which brought the `clk` means back into their
   windows; SIGNOFF PASS at the three grades on one layout with every goal,
   frozen against the release 5.0 DEF built by make, the macros held to 5.0;
-  the own checks in the clean clone of the sign-off.
+  the own checks in the clean clone of the sign-off; the release runs at
+  the three grades with the record check; the port record and the layout
+  picture of release 6.0.
 - Documents: the turnaround while the output is the limit, the release edge
   of the core ports, a write to ID, counter 1 at a STATUS, a core reset and
   the availability flags, neighbour quantizers whose flag is 0, the top rule
@@ -295,7 +297,9 @@ Closed:
 
 Open:
 
-- The release run of release 6.0 at 13.33 ns was not made.
+- The release runs of release 6.0 ran at 90afccb in the clone of its
+  sign-off, on that build, two at a time; no fresh clone of 90afccb built
+  the layout again for them.
 - A spare flop is not within 200 um of a free-running `clk` leaf
   everywhere: 75 of the 145 `clk` spare flops of the release 6.0 layout
   stand farther (worst 1,201.2 um), on the cluster sites of the 2.0 plan. A
@@ -456,9 +460,9 @@ the equivalence check of the placed netlist, the early sign-off of the three
 sky130 configurations and of the IHP reference, the four-state check at the
 three grades, the mutant checks with their proof entries and the bad inputs
 of both proof kinds, and the gate duty check with its bad input. It took
-25.8 minutes on 15 cores in a fresh clone of bbff4d4, beside the release
-6.0 sign-off's layout and its 11.11 ns run (14.7 minutes at 8bf3639, the
-release 5.0 tree, beside a trial's DRC run).
+26.9 minutes on 15 cores in a fresh clone of f93ddcb, beside a release
+run of release 6.0 (25.8 minutes at bbff4d4, beside the sign-off's layout
+and its 11.11 ns run).
 
 Other targets:
 
