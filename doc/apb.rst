@@ -24,8 +24,9 @@ stable before the request can be seen. Then:
 
 COMMIT reads busy from the load of the holding registers until the handshake
 has closed. At 75 MHz and 50 MHz the copy lands 29 to 40 ns after the write
-completes. COMMIT reads idle 7 ``pclk`` cycles after the write completes, at
-every grade.
+completes. A COMMIT read that completes 9 or more ``pclk`` cycles after the
+COMMIT write completes reads idle, and an earlier one reads busy, at every
+grade.
 
 The holding registers change only at a commit, and a COMMIT write is held
 with ``pready`` low while busy, so the registers are stable whenever the core
