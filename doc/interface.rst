@@ -359,7 +359,7 @@ completes with ``pslverr`` high, writes nothing and reads 0.
 ======= ========== ==== ========================================== ===========
 Address Name       Type Fields                                     Reset
 ======= ========== ==== ========================================== ===========
-0x000   ID         RO   ``0x50560102``                             
+0x000   ID         RO   ``0x50560103``                             
 0x004   SIZE       RW   ``[6:0]`` width in macroblocks (1 to 120),  ``0x00440078``
                         ``[22:16]`` height (1 to 68)
 0x008   CODING     RW   ``[1:0]`` ac_luma, ``[5:4]`` ac_chroma,     0
@@ -380,6 +380,11 @@ ID       Release Change
 50560101 1.3     FLAG of a plane not decoded since the last PICTURE or core
                  reset returns 0x80000000
 50560102 2.1     read-and-clear of STATUS counter 0
+50560103 6.1     the changes of release 6.0, whose ID still read 50560102:
+                 the VC-1 DC prediction direction (a tie of the gradients
+                 and an intra block with neither neighbour predict from the
+                 left) and escape mode 3 syntax, with CODING bit 16 for its
+                 level size code
 ======== ======= ==========================================================
 
 AC coding sets are 0 high motion, 1 low motion, 2 mid rate, 3 high rate. DC set

@@ -11,7 +11,7 @@ FLAG = 0x8
 STATUS = 0x9
 UNKNOWN_RESULT = 0xFFFFFFFF
 FLAG_RANGE_RESULT = 0x80000000
-ID_VALUE = 0x50560102                   # APB register ID
+ID_VALUE = 0x50560103                   # APB register ID
 
 
 def opcode(word):

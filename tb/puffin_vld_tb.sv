@@ -27,7 +27,7 @@ module puffin_vld_tb;
   localparam logic [11:0] ADDR_SIZE = 12'h004;
   localparam logic [11:0] ADDR_CODING = 12'h008;
   localparam logic [11:0] ADDR_COMMIT = 12'h010;
-  localparam logic [31:0] ID_VALUE = 32'h5056_0102;
+  localparam logic [31:0] ID_VALUE = 32'h5056_0103;
   localparam logic [31:0] SIZE_RESET = 32'h0044_0078;
   localparam logic [31:0] SIZE_BITS = 32'h007f_007f;
   localparam logic [31:0] CODING_RESET = 32'h0000_0000;

@@ -18,7 +18,7 @@ module puffin_vld_xcheck_tb;
   localparam logic [11:0] ADDR_CODING = 12'h008;
   localparam logic [11:0] ADDR_COMMIT = 12'h010;
   localparam logic [11:0] ADDR_UNMAPPED = 12'h0fc;
-  localparam logic [31:0] ID_VALUE = 32'h5056_0102;
+  localparam logic [31:0] ID_VALUE = 32'h5056_0103;
 
   localparam logic [3:0] OP_BLOCK = 4'h6;
   localparam logic [63:0] OP_STATUS = 64'h9000_0000_0000_0000;

@@ -3,6 +3,6 @@ module puffin_revision (
     output wire [7:0] revision
 );
 
-    assign revision = 8'h02;
+    assign revision = 8'h03;
 
 endmodule

@@ -4,8 +4,8 @@ module puffin_revision (
 );
 
     // Each bit takes the HI or the LO output of its own cell, so a change of
-    // the metal layers alone can set the byte. The byte reads 0x02.
-    sky130_fd_sc_hd__conb_1 u_bit0 (.HI (), .LO (revision[0]));
+    // the metal layers alone can set the byte. The byte reads 0x03.
+    sky130_fd_sc_hd__conb_1 u_bit0 (.HI (revision[0]), .LO ());
     sky130_fd_sc_hd__conb_1 u_bit1 (.HI (revision[1]), .LO ());
     sky130_fd_sc_hd__conb_1 u_bit2 (.HI (), .LO (revision[2]));
     sky130_fd_sc_hd__conb_1 u_bit3 (.HI (), .LO (revision[3]));
