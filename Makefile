@@ -93,8 +93,20 @@ export BUILD := $(SKY)
 export TOP
 export SDC
 
-# The release layout, which the views, the own checks and sign-off read.
-export FINAL := 6_final
+# The release layout, which the views, the own checks and sign-off read:
+# 7_final, the metal-only ECO of release 6.1 on the release 6.0 layout
+# (eco/layout.mk). The stages below lay out the RTL afresh as a new base,
+# whose final stage is 6_final.
+export FINAL := 7_final
+ECO          := $(SKY)/7_1_revision_eco
+
+# The spare report and the port record read the spares that the ECO took.
+SPARE_USED         := $(ECO)/spares_used.txt
+RECORD_SPARES_USED := $(ECO)/spares_used.txt
+
+# The ECO places no cell, so the cell table reads the stage databases of the
+# release 6.0 build that the ECO starts from (make release-6.0).
+CELL_TABLE_FROM := build/release_6_0/source/build/puffin_vld
 LAYOUT_INPUTS := flow/config.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk $(SKY)/views/done
 
 define stage
@@ -142,7 +154,7 @@ route: $(SKY)/6_final.gds $(SKY)/6_final.png
 # the database, whose time stamp make checks, and read them.
 $(SKY)/6_final.def $(SKY)/6_final.v $(SKY)/6_final.sdc: $(SKY)/6_final.odb
 
-$(SKY)/6_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
+$(SKY)/6_final.png $(SKY)/7_final.png: $(SKY)/%.png: $(SKY)/%.odb flow/image.tcl
 	IMAGE_DEF=$(SKY)/$*.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(call picture,flow/image.tcl,$(SKY)/$*_image.log)
 
 # GDS
@@ -151,7 +163,7 @@ GDS_LEFS  := $(SKY_LEFS) $(foreach sram,$(SKY_SRAMS),$(SKY)/views/$(sram).lef)
 GDS_CELLS := $(SKY_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
              $(foreach sram,$(SKY_SRAMS),$(SKY_KIT)/sky130_sram_macros/gds/$(sram).gds)
 
-$(SKY)/6_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
+$(SKY)/6_final.gds $(SKY)/7_final.gds: $(SKY)/%.gds: $(SKY)/%.odb flow/gds.py
 	python3 flow/gds.py --def $(SKY)/$*.def --top $(TOP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) -o $@ > $(SKY)/$*_gds.log 2>&1 \
 	    || { tail -30 $(SKY)/$*_gds.log; exit 1; }
@@ -175,12 +187,12 @@ signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build
 status=$$?; grep -hE '^(FAIL|figures|SIGNOFF)' build/signoff/$(1).log; exit $$status
 endef
 
-signoff: handoff synth-ihp release-5.0
+signoff: synth synth-ihp handoff release-5.0 release-6.0 eco
 	mkdir -p build/signoff
 	$(call signoff_grade,puffin_vld_90)
 	$(call signoff_grade,puffin_vld_83)
 	($(call signoff_grade,puffin_vld)) & first=$$!; \
-	$(MAKE) signoff-ihp check-floorplan-5.0 check-views check-port-record; second=$$?; \
+	$(MAKE) signoff-ihp eco-base-moved check-floorplan-6.0 check-views check-port-record; second=$$?; \
 	wait $$first; first=$$?; \
 	test $$first = 0 -a $$second = 0
 	signoff run signoff/puffin_vld_ihp.toml --early $(IHP)/1_synth.v
@@ -239,6 +251,7 @@ include scripts/gates.mk
 include scripts/margins.mk
 include scripts/speed.mk
 include scripts/releases.mk
+include eco/layout.mk
 include scripts/proofs.mk
 include scripts/mutants.mk
 include scripts/spares.mk

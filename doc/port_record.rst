@@ -169,24 +169,28 @@ unit. On sky130 the wrapper holds one ``sky130_fd_sc_hd__conb_1`` tie cell for
 each bit, ``u_apb.u_revision.u_bit0`` to ``u_bit7``. A bit takes the HI output
 of its cell for a 1 and the LO output for a 0.
 
-====== =========================================== =========== ===========
-Bit    Instance                                    Release 2.0 Release 2.1
-====== =========================================== =========== ===========
-0      ``u_apb.u_revision.u_bit0``                 HI, 1       LO, 0
-1      ``u_apb.u_revision.u_bit1``                 LO, 0       HI, 1
-2 to 7 ``u_apb.u_revision.u_bit2`` to ``u_bit7``   LO, 0       LO, 0
-====== =========================================== =========== ===========
+====== =========================================== =========== ============= ===========
+Bit    Instance                                    Release 2.0 Releases 2.1  Release 6.1
+                                                               to 6.0
+====== =========================================== =========== ============= ===========
+0      ``u_apb.u_revision.u_bit0``                 HI, 1       LO, 0         HI, 1
+1      ``u_apb.u_revision.u_bit1``                 LO, 0       HI, 1         HI, 1
+2 to 7 ``u_apb.u_revision.u_bit2`` to ``u_bit7``   LO, 0       LO, 0         LO, 0
+====== =========================================== =========== ============= ===========
 
 Release 2.0 reads 0x01 (ID ``0x50560101``). Release 2.1 moved bits 0 and 1
 in the metal layers of the 2.0 layout, so its byte is 0x02 and ID reads
-``0x50560102``. The cells and their nets are dont_touch, and in the
-synthesized netlists both outputs of every cell have a net, so a change of
-the metal layers alone can move a bit's net to the other output of its cell.
-In the routed netlist of release 2.1 the outputs that bits 0 and 1 left (HI
-of ``u_bit0``, LO of ``u_bit1``) have no net, and a later change must route a
-new one to the pin. The cells are placed beside the read data registers of
-their bits. On IHP the wrapper assigns the constant (``8'h02`` in release
-2.1), and the synthesized netlist has no revision cell.
+``0x50560102``, as in releases 3.0 to 6.0, whose RTL holds that byte.
+Release 6.1 moved bit 0 from LO to HI in the metal layers of the 6.0
+layout, so its byte is 0x03 and ID reads ``0x50560103``. The cells and
+their nets are dont_touch, and in the synthesized netlists both outputs of
+every cell have a net, so a change of the metal layers alone can move a
+bit's net to the other output of its cell. In the routed netlist of release
+6.1 the output that bit 0 left (LO of ``u_bit0``) has no net, and a later
+change must route a new one to the pin. The cells are placed beside the
+read data registers of their bits. On IHP the wrapper assigns the constant
+(``8'h03`` from release 6.1), and the synthesized netlist has no revision
+cell.
 
 The generated tables under *Revision cells* give, for each bit, the output
 that it takes in the routed and in the synthesized netlist and the loads of
@@ -202,8 +206,8 @@ released, scan off, every register with a reset at its reset value and
 every other input unknown. The script stops when a bit of the result is
 unknown, or when the low byte of a sky130 netlist is not the byte of its tie
 cells. Because the IHP netlist has no cell to read, this evaluation is the
-only record of its byte. In release 2.1 all three netlists read
-``0x50560102``.
+only record of its byte. In release 6.1 all three netlists read
+``0x50560103``.
 
 Spare cells
 -----------
@@ -230,10 +234,12 @@ spare flops by clock, and how many cells keep the rules above.
 Release 2.1 took five gates of cluster 33, beside ``u_ctl``, for the
 read-and-clear of STATUS counter 0: ``spare_33_nand3_0``,
 ``spare_33_o21ai_0``, ``spare_33_inv_0``, ``spare_33_buf_0`` and
-``spare_33_mux2_0``. The mux keeps A0 on the tie LO net of the cluster. The
-ECO stage lists them in ``build/puffin_vld/7_1_clear_eco/spares_used.txt``,
-which the record takes as its used list (``RECORD_SPARES_USED``, or
-``--spares-used`` of the script). With the list, the table *Used spares*
+``spare_33_mux2_0``. The mux keeps A0 on the tie LO net of the cluster.
+Releases 3.0 to 6.0 were new bases with every spare idle, and the ECO of
+release 6.1 takes none. An ECO stage lists the spares that it took in its
+``spares_used.txt`` (``build/puffin_vld/7_1_revision_eco/spares_used.txt``
+in release 6.1, empty), which the record takes as its used list
+(``RECORD_SPARES_USED``, or ``--spares-used`` of the script). With the list, the table *Used spares*
 gives each listed gate with the nets that it reads and drives, and the
 script stops on any of these:
 
@@ -250,7 +256,7 @@ Every spare that is not listed is held to the rules above, as in release
 2.0. Without a list the record is written as for release 2.0, so the gates
 that a metal change took show up only as cells off the idle rules.
 
-We keep bad inputs of the record in ``scripts/trials/port_record_bad/``, as
+The bad inputs of the record are kept in ``scripts/trials/port_record_bad/``, as
 patches of the netlists and as used lists. Each line of its ``cases.txt``
 gives the release, the patches and the list of a case, with the exit status
 and a line of the record or message that the case must give. ``make
@@ -274,20 +280,16 @@ sky130 counts are given from the routed netlist, with its clock trees, and
 from the synthesized one, and the IHP counts from its synthesized netlist,
 since IHP is not laid out.
 
-The netlists are those of release 2.1 in the build folder: the routed
-netlist of the ECO, with the spare clusters, and the synthesis of the
-patched RTL for both kits. The first table gives their sha256. The list
-below is written with::
-
-   make port-record FINAL=7_final \
-       RECORD_SKY_SYNTH=build/puffin_vld_clear_eco/1_synth.v \
-       RECORD_IHP_SYNTH=build/puffin_vld_ihp_clear_eco/1_synth.v \
-       RECORD_SPARES_USED=build/puffin_vld/7_1_clear_eco/spares_used.txt
-
-and ``make check-port-record`` with the same variables writes it again into
-``build/port_record/`` and fails when it differs from the committed one, so
-the list must be written again and committed whenever a netlist changes. The
-record of release 2.0 came from ``6_final.v`` and the synthesis of the
-released RTL, without a list.
+The netlists are those of release 6.1 in the build folder: the routed
+netlist of the ECO (``7_final.v``), with the spare clusters, and the
+synthesis of the RTL for both kits. The first table gives their sha256. The
+list below is written with ``make port-record``, which takes the ECO's
+used list (``RECORD_SPARES_USED`` in the Makefile), and ``make
+check-port-record`` writes it again into ``build/port_record/`` and fails
+when it differs from the committed one, so the list must be written again
+and committed whenever a netlist changes. The record of a new base came from
+its ``6_final.v`` and the synthesis of its RTL, without a list; that of
+release 2.1 from its ECO's netlist and the synthesis of its patched RTL,
+with the five spares it took.
 
 .. include:: port_record_instances.rst

@@ -190,3 +190,37 @@ check-floorplan-5.0: $(SKY)/$(FINAL).odb release-5.0
 	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_50)/6_final.def \
 	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_5_0.log)
 	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_5_0.log
+
+# RELEASE 6.0 LAYOUT
+# The base of release 6.1, whose metal-only ECO (eco/layout.mk) starts from
+# its final DEF and database, built by its own Makefile from a copy of its
+# commit. The copy keeps its stage databases, which the cell table reads.
+RELEASE_60_COMMIT := 90afccb
+RELEASE_60_SHA256 := c0403549fa7e7c782e195670010984b2a9121eb52ed35d260bcdf06ca99f87d8
+RELEASE_60        := build/release_6_0
+RELEASE_60_BUILD  := $(RELEASE_60)/source/build/puffin_vld
+
+.PHONY: release-6.0 check-floorplan-6.0
+release-6.0: $(RELEASE_60)/6_final.def
+
+$(RELEASE_60_BUILD)/6_final.odb:
+	rm -rf $(RELEASE_60)/source && mkdir -p $(RELEASE_60)/source
+	git archive $(RELEASE_60_COMMIT) | tar -x -C $(RELEASE_60)/source
+	env -u MAKEFLAGS make -C $(RELEASE_60)/source PNR_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    build/puffin_vld/6_final.odb > $(RELEASE_60)/build.log 2>&1 \
+	    || { tail -30 $(RELEASE_60)/build.log; exit 1; }
+
+$(RELEASE_60)/6_final.def: $(RELEASE_60_BUILD)/6_final.odb
+	@sum=$$(sha256sum < $(RELEASE_60_BUILD)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_60_SHA256)" ]; then \
+	    echo "release 6.0: $(RELEASE_60_BUILD)/6_final.def has sha256 $$sum, the release has $(RELEASE_60_SHA256)"; \
+	    exit 1; \
+	fi; \
+	echo "release 6.0: sha256 $$sum as released"
+	cp $(RELEASE_60_BUILD)/6_final.def $@
+
+# The floorplan checks on the final layout, with the macros of release 6.0.
+check-floorplan-6.0: $(SKY)/$(FINAL).odb release-6.0
+	FLOORPLAN_DATABASE=$(SKY)/$(FINAL).odb FLOORPLAN_REFERENCE=$(RELEASE_60)/6_final.def \
+	    $(call layout,scripts/check_floorplan.tcl,$(SKY)/check_floorplan_6_0.log)
+	grep -E '^(check|FAIL|PASS)' $(SKY)/check_floorplan_6_0.log

@@ -1,5 +1,5 @@
-# Puffin-VLD on sky130hd, release 5.0 at 83 MHz: the base of three grades,
-# judged at 12.0 ns, a drop-in for release 4.0.
+# Puffin-VLD on sky130hd, release 6.1 at 83 MHz, judged at 12.0 ns: the
+# metal-only ECO on the release 6.0 layout, the base of three grades.
 include = ["signoff/puffin_vld_83.limits.toml", "signoff/puffin_vld_common.toml"]
 design = "designs/puffin_vld_83.json"
 
@@ -7,14 +7,16 @@ design = "designs/puffin_vld_83.json"
 # 2,393 compare points to random cycles. With twice the time it left 195.
 patience = 2
 
-# The layout folder of make. Another can be judged with -D layout=FOLDER.
+# The layout folder of make and its final stage, the ECO of release 6.1.
+# Another can be judged with -D layout=FOLDER or -D final=STAGE.
 [vars]
 layout = "build/puffin_vld"
+final = "7_final"
 
 [files]
 synth = "$layout/1_synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/$final.def"
+gds = "$layout/$final.gds"
 
 # Modes: the flow SDC at this grade. The functional mode holds both test pins
 # by case analysis, and shift holds test_mode and leaves scan_en free.
@@ -26,11 +28,11 @@ sdc = ["constraints/func_83.sdc"]
 name = "shift"
 sdc = ["constraints/shift_83.sdc"]
 
-# The final DEF of release 5.0, which make release-5.0 builds from its commit.
+# The final DEF of release 6.0, which make release-6.0 builds from its commit.
 [frozen]
-start = "build/release_5_0/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 6.0 is a new base layout and a drop-in for release 5.0: the ports, their pin shapes and order on each edge, and the die and core outline stay those of release 5.0, while every cell may change. make check-floorplan-5.0 holds the macro places and orientations to release 5.0."
+start = "build/release_6_0/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "Release 6.1 changes metal and vias alone on the release 6.0 DEF, whose sha256 the ECO stage checks before it starts. Every cell, fill cell and tap stays where release 6.0 placed it, and only the net of the revision bit is routed again. Logic is not kept, since the ID read changes: the equiv and rtl checks prove the layout and the synthesis against the RTL."
 
 # GOALS OF EVERY GRADE
 # The SoC's tree is the same in every bin, so the clk and pclk arrivals stay
