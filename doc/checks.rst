@@ -14,8 +14,8 @@ check of the project's own that CI and sign-off run, with its bad inputs.
 Target            Testbench                      Design                                       Passes when
 ================= ============================== ============================================ =====================================================
 ``xcheck``        ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/1_synth.v``       both runs end with ``XCHECK PASS``
-``xcheck-routed`` ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/6_final.v``       both runs end with ``XCHECK PASS``
-``scan-sim``      ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/6_final.v``, else         every chain traces from ``scan_in[i]`` to
+``xcheck-routed`` ``tb/puffin_vld_xcheck_tb.sv`` RTL and ``build/puffin_vld/7_final.v``       both runs end with ``XCHECK PASS``
+``scan-sim``      ``tb/puffin_vld_scan_tb.sv``   ``build/puffin_vld/7_final.v``, else         every chain traces from ``scan_in[i]`` to
                                                  ``build/puffin_vld/3_place.v``               ``scan_out[i]`` and shifts 256 bits without error
 ``compare-ihp``   ``tb/puffin_vld_tb.sv``        ``build/puffin_vld/1_synth.v`` and           every bench run passes on both netlists and prints
                                                  ``build/puffin_vld_ihp/1_synth.v``           the same lines
@@ -118,8 +118,9 @@ Routed netlist
 --------------
 
 ``make xcheck-routed`` runs the four-state check on the routed netlist
-(``build/puffin_vld/6_final.v``) in place of the synthesized one, with the
-RTL run beside it, and writes to ``build/checks/routed/``. In the functional
+(``build/puffin_vld/7_final.v``, the release layout ``FINAL``) in place of
+the synthesized one, with the RTL run beside it, and writes to
+``build/checks/routed/``. In the functional
 mode ``scan_out[i]`` follows the last flop of chain i, so the port is known
 after reset only when that flop has a reset. The scan stitch stage therefore
 moves the flop with a reset that lies nearest the end of each chain to its
@@ -853,8 +854,9 @@ Target                   Checked                                           Bad i
 Release 3.0
 -----------
 
-Release 3.0 is one layout (``build/puffin_vld/6_final``) judged at both
-grades. The four checks above run as described, on ``6_final.v`` where they
+From release 3.0 one layout is judged at every grade. In release 6.1 it is
+``build/puffin_vld/7_final``, the metal-only ECO on the release 6.0 layout,
+and the four checks above run as described, on ``7_final.v`` where they
 read a layout netlist. The table holds every check of the project's own that
 ``make ci`` and ``make signoff`` run, as the Makefile and ``scripts/*.mk``
 give them today. The runs named in the last column hold the failing output.
@@ -874,11 +876,16 @@ Target                  Run by       Checks                                     
 ``xcheck``              CI, sign-off four-state, RTL and synthesis, 13.33 ns      failure trials above
 ``xcheck-83``           CI, sign-off the same at 12.0 ns                          failure trials above
 ``xcheck-90``           CI, sign-off the same at 11.11 ns                         failure trials above
-``release-3.0``         sign-off     the release 3.0 DEF built from its commit    a DEF with one line added in the copy, and a
-                                     has the sha256 of the release build          wrong sum (FAIL with both sums)
-``check-floorplan-3.0`` sign-off     floorplan check on ``6_final`` with the      the placement items as for ``ci-place``; a
-                                     macros of the release 3.0 DEF                copy of the 3.0 DEF with ``u_pred.u_mem_top.
-                                                                                  u_sram0`` 0.46 um east (FAIL on that macro)
+``release-6.0``         sign-off     the release 6.0 DEF built from its commit    the release 4.0 sum given as
+                                     has the sha256 of the release build, the     ``RELEASE_60_SHA256`` (FAIL with both sums,
+                                     ECO's base                                   no DEF copied)
+``release-5.0``         sign-off     the same for release 5.0, the cell table's   as ``release-6.0``
+                                     reference
+``eco-base-moved``      sign-off     the ECO stage stops unless its base DEF has  itself: a copy of the base with the tie cell
+                                     the sha256 of the release 6.0 build          of bit 0 one site east must stop the stage
+``check-floorplan-6.0`` sign-off     floorplan check on ``7_final`` with the      as ``check-floorplan-3.0``: a copy of the
+                                     macros of the release 6.0 DEF                3.0 DEF with ``u_pred.u_mem_top.u_sram0``
+                                                                                  0.46 um east (FAIL on that macro)
 ``check-views``         sign-off     fifteen hand-off views (``func_90``,         damaged views of the one-grade form at
                                      ``func_83``, ``func_75``, ``shift_90``,      e120d87 (*Checks on damaged inputs*); a copy
                                      ``shift_83``, ``shift_75``) against the      of the 3.0 views with one setup table of
@@ -897,14 +904,14 @@ Target                  Run by       Checks                                     
 ``sram-report-90``      sign-off     the same at 11.11 ns                         a copy of the layout with ``u_pred.u_mem_top.
                                                                                   u_sram0/addr0[6]`` cut from its net (FAIL,
                                                                                   "8 of 9 pins have a setup path")
-``scan-sim``            sign-off     shift through every chain of ``6_final.v``   failure trials above
+``scan-sim``            sign-off     shift through every chain of ``7_final.v``   failure trials above
 ``spare-report``        sign-off     spare clusters, the 200 um distance, and     ``scripts/trials/spare_bad/`` (*Spare cell
                                      the free-running leaf of each spare flop     clusters*), ``make spare-leaf-trials``
                                      within 200 um, the last open in              (section "Spare flop leaves"); fails on
                                      ``signoff/pending`` (OPEN)                   the 3.0 layout itself; ``make
                                                                                   spare-open-trials`` (a row with no fault,
                                                                                   a fault of a rule with no row)
-``xcheck-routed``       sign-off     four-state, RTL and ``6_final.v``, 13.33 ns  failure trials above
+``xcheck-routed``       sign-off     four-state, RTL and ``7_final.v``, 13.33 ns  failure trials above
 ``xcheck-routed-83``    sign-off     the same at 12.0 ns                          failure trials above
 ``xcheck-routed-90``    sign-off     the same at 11.11 ns                         failure trials above
 ``compare-ihp``         sign-off     bench runs on both synthesized netlists,     failure trials above
@@ -922,18 +929,21 @@ Target                  Run by       Checks                                     
                                      record
 ``gate-duty-bad``       CI, sign-off a ring entry gate open whenever the head is  itself: the check passing with a tolerance
                                      full must fail ``gate-duty``                 of 1 makes it fail
-``equiv-releases``      sign-off     the RTL of release 3.0 against the present   ``equiv-releases-bad`` (section
-                                     RTL, through netlists made for the proof     "Equivalence of releases")
-``equiv-releases-bad``  sign-off     a scan bank gate enable without its          an unchanged copy, a 3 s budget
-                                     first-symbol clear must be refused
-``cell-reference``      sign-off     ``release-3.0``, the reference of the cell   as ``release-3.0``
+``cell-reference``      sign-off     ``release-5.0``, the reference of the cell   as ``release-5.0``
                                      table
 ``cell-table``          sign-off     placed cells, and the buffers and inverters  a missing database, an unclassified cell, a
-                                     among them, by unit and cause against        stale dump, an unknown stage, the dumps of
-                                     release 3.0                                  another layout folder, a dump folder that
-                                                                                  names none (*Placed cells by unit and cause
+                                     among them, by unit and cause, of the        stale dump, an unknown stage, the dumps of
+                                     release 6.0 stages that the ECO starts from, another layout folder, a dump folder that
+                                     against release 5.0                          names none (*Placed cells by unit and cause
                                                                                   against the release 2.0 base*)
 ======================= ============ ============================================ ==============================================
+
+``make release-6.0`` and ``make release-5.0`` build the final DEFs of
+those releases in the same way as ``make release-3.0`` below, each from its
+commit by that commit's own Makefile, and stop unless the DEF has the sha256
+of the release build. Release 6.1's ECO stage starts from the 6.0 DEF and
+checks the sum again, and its frozen check and ``check-floorplan-6.0`` read
+that DEF; the cell table reads the stage databases of both copies.
 
 Release 4.0 is a new base layout and a drop-in for release 3.0. ``make
 release-3.0`` builds the final DEF of release 3.0 from a copy of commit
@@ -962,8 +972,10 @@ input is in section "Gate duty". ``cell-reference-2.0``, run by hand, builds
 the release 2.0 base at the 1.3 margins, the cell table's reference at
 release 3.0. It stops on margins applied to cee9cf3, which has them already
 (*Placed cells by unit and cause against the release 2.0 base*).
-``equiv-releases`` and its bad input ``equiv-releases-bad`` can be run by
-hand (section "Equivalence of releases"), and ``make signoff`` runs both.
+``equiv-releases`` and its bad input ``equiv-releases-bad`` (section
+"Equivalence of releases") hold the release 5.0 RTL to that of release 4.0
+and run at 1ced96e. ``make signoff`` no longer runs them, since release 6.0
+changed the function.
 The targets under ``trial/`` belong to the spare flop trial and are not
 part of the release.
 

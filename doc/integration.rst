@@ -8,6 +8,13 @@ The behaviour at the ports is in *Puffin-VLD interface*, and the layout in
 *Puffin-VLD floorplan and clocking* and *Puffin-VLD clock tree, routing and
 hand-off*.
 
+Release 6.1 is a metal-only ECO on the routed layout of release 6.0 and a
+drop-in for it: ID reads ``0x50560103``, so the SoC's software can tell the
+function of release 6.0 from that of release 5.0. Every cell, fill cell and
+tap, the ports, pins, outline, macros, power grid, clock trees, scan chains
+and timing are those of release 6.0, and only the metal and vias of one net
+changed (section "Release 6.1").
+
 Release 6.0 is a new base layout, a drop-in for release 5.0, for the same
 three bins. Its RTL decodes the DC prediction direction and AC escape mode 3
 as VC-1 does, and CODING gains ``level_code`` (bit 16), which the sequencer
@@ -213,6 +220,36 @@ rules, 200 um density                                                           
 power grid                            the floorplan script of release 2.0          the same 30 met5 straps a net
 ===================================== ============================================ ==============================================
 
+Release 6.1
+-----------
+
+Release 6.1 changes the following for the SoC:
+
+* ID reads ``0x50560103`` (section "ID register"). Software that sees
+  ``0x50560103`` knows the prediction direction, the mode-3 escape syntax and
+  CODING bit 16 of release 6.0 (*Puffin-VLD interface*, "APB registers");
+  a part that reads ``0x50560102`` may be of release 2.1 to 6.0.
+* The revision cell of bit 0 drives the ID read from its HI output, and its
+  LO output has no net (section "ID register"). No spare cell is taken.
+
+It keeps from release 6.0, held by the checks named (release 6.1 sign-off
+runs):
+
+===================================== ============================================ ==============================================
+Kept from release 6.0                 Held by                                      Result
+===================================== ============================================ ==============================================
+every cell, fill cell and tap, ports, sign-off's frozen check against the          passed with ports, pins, pin order, outline
+pin shapes, pin order, outline and    release 6.0 DEF, which ``make release-6.0``  and base layers kept, in all three
+every layer below the metal           builds from commit 90afccb (its sha256       configurations
+                                      checked again by the ECO stage)
+clock trees, scan chains, power grid  the ECO stage's DEF comparison, since only   one net rerouted, 48,903 nets and every other
+                                      the net of bit 0 was routed again            section of the DEF as in release 6.0;
+                                                                                   ``make scan-sim`` shifts the same 8 chains of
+                                                                                   8,220 flops
+timing at the ports and every figure  sign-off at the three grades and the views   the figures of release 6.0 (section
+of section "Figures"                                                               "Figures")
+===================================== ============================================ ==============================================
+
 Release 6.0
 -----------
 
@@ -240,9 +277,9 @@ release 5.0. For the SoC it changes the following:
   timing, the scan chains' lengths and order and the spare cells' places
   are new (sections "Scan" and "Spare cells"). The layout holds 148 spare flops (145 on ``clk``) against 146.
 
-ID stays ``0x50560102``: the testbench lock holds that value, so the
-revision byte does not count this change of function. It keeps from
-release 5.0, held by the checks named (release 6.0 sign-off runs):
+ID reads ``0x50560102``, as in release 5.0; release 6.1 sets its revision
+byte to 0x03 for this change of function (section "Release 6.1"). It keeps
+from release 5.0, held by the checks named (release 6.0 sign-off runs):
 
 ===================================== ============================================ ==============================================
 Kept from release 5.0                 Held by                                      Result
@@ -335,7 +372,7 @@ feed").
 Views
 -----
 
-``make handoff`` writes the views from the release layout (``6_final``)
+``make handoff`` writes the views from the release layout (``7_final``)
 into ``build/puffin_vld/handoff/``, each file named after the block and each
 a make target of its own. From release 3.0 the constraints and timing views
 come in both grades: ``83`` for 12.0 ns and ``75`` for 13.33 ns. Release 5.0
@@ -652,25 +689,29 @@ stop at the west and east edges, where they meet the block's strap pins.
 ID register
 -----------
 
-ID (``0x000``) reads ``0x50560102`` in release 2.1 and ``0x50560101`` in
-release 2.0, as in release 1.3. The upper three bytes are fixed in the RTL.
+ID (``0x000``) reads ``0x50560103`` in release 6.1, ``0x50560102`` in
+releases 2.1 to 6.0 and ``0x50560101`` in release 2.0, as in release 1.3.
+The upper three bytes are fixed in the RTL.
 The low byte counts the functional revisions (*Puffin-VLD interface*, "APB
 registers") and comes from eight ``sky130_fd_sc_hd__conb_1`` tie cells in
 the APB unit, one for each bit (*Port record*, "Revision byte"):
 
-====== =========================================== ============= =============
-Bit    Cell                                        Release 2.0   Release 2.1
-====== =========================================== ============= =============
-0      ``u_apb.u_revision.u_bit0``                 HI, 1         LO, 0
-1      ``u_apb.u_revision.u_bit1``                 LO, 0         HI, 1
-2 to 7 ``u_apb.u_revision.u_bit2`` to ``u_bit7``   LO, 0         LO, 0
-====== =========================================== ============= =============
+====== =========================================== ============= ============= =============
+Bit    Cell                                        Release 2.0   Releases 2.1  Release 6.1
+                                                                 to 6.0
+====== =========================================== ============= ============= =============
+0      ``u_apb.u_revision.u_bit0``                 HI, 1         LO, 0         HI, 1
+1      ``u_apb.u_revision.u_bit1``                 LO, 0         HI, 1         HI, 1
+2 to 7 ``u_apb.u_revision.u_bit2`` to ``u_bit7``   LO, 0         LO, 0         LO, 0
+====== =========================================== ============= ============= =============
 
 Each cell stands one site west of the read data register of its bit
 (``u_apb.prdata[k]``). In release 2.0 both outputs of every cell have a net,
 the unused one alone on a net of its own, and the cells and their nets are
 ``dont_touch``. The ECO of release 2.1 left the freed outputs of bits 0 and
-1 open. A later release that changes only the metal and via layers
+1 open. Releases 3.0 to 6.0, new bases, gave every output a net again, and
+the ECO of release 6.1 moved bit 0 from LO to HI and left its LO output
+open. A later release that changes only the metal and via layers
 sets a bit by moving the bit's net from one output of its cell to the
 other. Every other property in these notes then stays as it is, unless the
 fix itself uses spare cells on a port path. The SoC's software can read ID

@@ -33,20 +33,22 @@ Stage               Script                        Work
                                                   checks and reports
 =================== ============================= ========================================
 
-``make route`` builds the stages to ``6_final``, its GDS and a picture.
-``6_final`` is the layout of release 4.0 (``FINAL`` in the Makefile), built
-and repaired at 12.0 ns, from which ``make handoff`` writes the views for the
-SoC and on which ``make signoff`` runs the whole sign-off at both grades
-(section *Release 3.0*). Releases 1.2, 1.3 and 2.1 were ECO stages on the
-routed layouts of their own commits, 9e8c519, 9817414 and 0027dd0, and are
-rebuilt from those commits (sections *pclk tree ECO*, *FLAG ECO* and
-*Read-and-clear ECO*). ``make release-2.1`` builds the release 2.1 DEF from
-its commit into ``build/release_2_1/``, the same bytes as the release.
-``make release-3.0`` builds release 3.0 from commit 7eaa9fc into
-``build/release_3_0/`` and stops unless its DEF has the sha256 of the
-release build. Sign-off's frozen check and ``check-floorplan-3.0`` hold the
-next release to that DEF, and the cell table reads the stage databases of
-the copy.
+``make route`` builds the stages to ``6_final``, its GDS and a picture, a
+new base laid out from the RTL. The release layout (``FINAL`` in the
+Makefile) is ``7_final``, the metal-only ECO of release 6.1 on the routed
+layout of release 6.0 (section *Revision ECO*), from which ``make handoff``
+writes the views for the SoC and on which ``make signoff`` runs the whole
+sign-off at the three grades. ``make release-6.0`` builds release 6.0 from
+commit 90afccb by that commit's own Makefile into ``build/release_6_0/`` and
+stops unless its DEF has the sha256 of the release build; the ECO starts
+from that DEF, and the cell table reads the stage databases of the copy.
+``make release-5.0``, ``release-4.0`` and ``release-3.0`` build the earlier
+bases in the same way, the 5.0 copy being the cell table's reference.
+Releases 1.2, 1.3 and 2.1 were ECO stages on the routed layouts of their own
+commits, 9e8c519, 9817414 and 0027dd0, and are rebuilt from those commits
+(sections *pclk tree ECO*, *FLAG ECO* and *Read-and-clear ECO*). ``make
+release-2.1`` builds the release 2.1 DEF from its commit into
+``build/release_2_1/``, the same bytes as the release.
 
 Corners and wires
 -----------------
@@ -736,7 +738,10 @@ its bit (``u_apb.prdata[k]``) and sets the cell and its nets
 net from one output of its cell to the other. A trial edit on the 2.0 base
 set the byte to 0x03 by moving bit 1 from LO to HI (*Metal-only trial edits
 on the release 2.0 base*). The ECO of release 2.1 sets it to 0x02 by moving
-bit 0 from HI to LO and bit 1 from LO to HI.
+bit 0 from HI to LO and bit 1 from LO to HI, and the RTL of releases 3.0 to
+6.0 holds that byte. The ECO of release 6.1 sets it to 0x03 by moving bit 0
+from LO to HI (section *Revision ECO*), and the RTL from release 6.1 holds
+0x03.
 
 Repair and margins
 ------------------
@@ -1011,7 +1016,9 @@ Outputs
 -------
 
 The final stage and the GDS merge write the layout into
-``build/puffin_vld/``:
+``build/puffin_vld/``. The ECO of release 6.1 writes the same files under
+``7_final`` (``7_antennas.rpt`` for the antenna report), from its spliced
+DEF, and its stage folder ``7_1_revision_eco/``:
 
 =============================== =============================================
 File                            Contents
@@ -1265,6 +1272,38 @@ The cells that the grade costs are tabled by unit and by cause in the run
 record *Placed cells by unit and cause against the release 2.0 base*,
 against the release 2.0 base built again with the 1.3 margins (``make
 cell-reference-2.0``, 48,637 placed cells with its spares).
+
+Revision ECO
+------------
+
+Release 6.1 sets the revision byte to 0x03 in metal and vias alone, on the
+routed layout of release 6.0, so that ID counts the change of function of
+release 6.0. ``eco/layout.mk`` runs it in the way of the read-and-clear ECO
+below:
+
+* ``make release-6.0`` builds the 6.0 layout from its commit, and the stage
+  stops unless the DEF has the sha256 of the release build
+  (``RELEASE_60_SHA256``). ``make eco-base-moved`` sees it stop on a copy
+  with the tie cell of bit 0 moved by a site.
+* The scratch router session makes the edit of ``eco/revision_edit.tcl``:
+  it expects bit 0 on the LO output of ``u_apb.u_revision.u_bit0`` and bit
+  1 on HI, as in release 6.0, and moves the net of bit 0 (``u_apb._070_``,
+  to the C input of the read logic's ``nand3b``) to the HI output. The
+  lone net of the unused HI output is left empty, and LO has no net.
+* ``eco/splice_def.py`` puts the edited nets into the base DEF as
+  ``7_final.def``, and ``eco/def_diff.py`` finds every other section the
+  same and 48,903 of the 48,905 nets held: the rerouted net runs 13.72 um
+  on li1 to met4 (11.78 um on li1 to met2 before), and the emptied one has
+  no wire.
+* ``eco/final.tcl`` reads the DEF, sets the base's ``dont_touch`` marks and
+  LOCKED cells again, and writes the database, netlist, SDC and SPEF of
+  ``7_final`` by the same procedure as the final stage.
+
+No cell is added, moved, resized or replaced, and no spare is taken. The
+net is a constant, so no timing path and no switching changes; the flow's
+summary of ``7_final`` reads the slack of ``6_final`` (+0.418 ns of setup at
+ss, +0.126 ns of hold at ff, at 11.11 ns on the flow's extraction). The
+stage takes about a minute. The run record is *Release 6.1 sign-off*.
 
 Read-and-clear ECO
 ------------------

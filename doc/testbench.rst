@@ -189,9 +189,10 @@ the decoder. The decoder backs up and waits at block changes while beats,
 commands and results flow freely. A turnaround measure that took coefficient
 stalls for unstalled time would read far above 6 there.
 
-The register checks of the apb run read the reset values (ID 0x50560102,
-which was 0x50560101 in releases 1.3 and 2.0 and 0x50560100 up to release
-1.2, SIZE 0x00440078, CODING and COMMIT 0), write
+The register checks of the apb run read the reset values (ID 0x50560103,
+which was 0x50560102 in releases 2.1 to 6.0, 0x50560101 in releases 1.3 and
+2.0 and 0x50560100 up to release 1.2, SIZE 0x00440078, CODING and COMMIT 0),
+write
 all ones to SIZE and CODING and read 0x007F007F and 0x00011333, write ID and
 read it unchanged, and write COMMIT with bit 0 clear, which must leave it
 idle. They then read and write the unmapped addresses 0x00C, 0x014, 0x018,
@@ -517,6 +518,15 @@ timing case, to catch three mutants that the release 3.0 draws left (section
 "Cycle table"). It no longer equals the testbench lock of release 3.0. Every
 expectation of the twelve runs stayed as it was, and the shortblk case's own
 results and rows are taken in the same cycles as before.
+
+Release 6.1
+-----------
+
+Release 6.1 took ``ID_VALUE`` 0x50560103 into both testbenches from the
+testbench lock. On the RTL of release 6.0 the bench at 12.0 ns failed the
+apb run alone, at its three ID reads (after reset, after a write to ID and
+after an APB reset alone: 0x50560102 read, 0x50560103 expected), and
+passed its other 15 items. On the RTL of release 6.1 it passes 16 of 16.
 
 Not checked
 -----------
