@@ -9,9 +9,9 @@ puffin_vld,exceptions,11
 puffin_vld,hold_slack_ns,0.111781
 puffin_vld,max_delays_ns,73.33
 puffin_vld,period_ns,13.33
-puffin_vld,power_mw,57.3401
+puffin_vld,power_mw,57.3402
 puffin_vld,setup_slack_ns,2.2455
-puffin_vld,synth_cells,35712
+puffin_vld,synth_cells,35462
 puffin_vld,timed_endpoints,52415
 puffin_vld,wire_length_um,3.43874e+06
 puffin_vld_83,bench_block_gap_cycles,1
@@ -26,7 +26,7 @@ puffin_vld_83,max_delays_ns,72
 puffin_vld_83,period_ns,12
 puffin_vld_83,power_mw,59.6382
 puffin_vld_83,setup_slack_ns,1.46316
-puffin_vld_83,synth_cells,35712
+puffin_vld_83,synth_cells,35462
 puffin_vld_83,timed_endpoints,52415
 puffin_vld_83,wire_length_um,3.43874e+06
 puffin_vld_90,bench_block_gap_cycles,1
@@ -39,9 +39,9 @@ puffin_vld_90,exceptions,11
 puffin_vld_90,hold_slack_ns,0.111781
 puffin_vld_90,max_delays_ns,71.11
 puffin_vld_90,period_ns,11.11
-puffin_vld_90,power_mw,61.4826
+puffin_vld_90,power_mw,61.4827
 puffin_vld_90,setup_slack_ns,0.573164
-puffin_vld_90,synth_cells,35712
+puffin_vld_90,synth_cells,35462
 puffin_vld_90,timed_endpoints,52415
 puffin_vld_90,wire_length_um,3.43874e+06
 puffin_vld_clear_eco,bench_block_gap_cycles,1
