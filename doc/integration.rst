@@ -1037,6 +1037,11 @@ among them. In the functional mode the port registers lie within 226 ps of
 the mean ``clk`` arrival at ss (739 registers) and within 162 ps of the mean
 ``pclk`` arrival (80 registers, the latest a commit holding register).
 
+Release 6.1, from its sign-off at the three grades (``make signoff`` from a
+clean checkout of d1c4e60), gave every figure of the release 6.0 table
+above at each grade, to the digits shown, since its ECO changed the metal
+of one constant net.
+
 The clock windows hold at both grades, since the SoC's tree is the same in
 both bins. The port registers lie within 163 ps of the mean, so the port
 budgets of each grade count from the mean as before. The grid and its feed

@@ -80,9 +80,18 @@ release 6.0, 75 MHz, PASS   54872c7  bbff4d4  routed 35,712 2.246  0     0.112 4
 6.0 release run, 90 MHz     54872c7  90afccb  routed 35,712 0.573  0     0.112 4        0    2,636,248 (48.4%)
 6.0 release run, 83 MHz     54872c7  90afccb  routed 35,712 1.463  0     0.112 4        0    2,636,248 (48.4%)
 6.0 release run, 75 MHz     54872c7  90afccb  routed 35,712 2.246  0     0.112 4        0    2,636,248 (48.4%)
+release 6.1, 90 MHz, PASS   9a0cf05  d1c4e60  routed 35,462 0.573  0     0.112 4        0    2,636,248 (48.4%)
+release 6.1, 83 MHz, PASS   9a0cf05  d1c4e60  routed 35,462 1.463  0     0.112 4        0    2,636,248 (48.4%)
+release 6.1, 75 MHz, PASS   9a0cf05  d1c4e60  routed 35,462 2.246  0     0.112 4        0    2,636,248 (48.4%)
 =========================== ======== ======== ====== ====== ====== ===== ===== ======== ==== ===================
 
-The last rows are release 6.0 (``scan_en_timing.rst``, ``release_6_0.rst``).
+The last three rows are release 6.1 (``release_6_1.rst``): the three
+sign-offs of ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+d1c4e60, on the metal-only ECO of the release 6.0 layout. The cells are
+those of the 6.1 RTL's own synthesis; the layout keeps the cells and the
+global route of release 6.0, whose overflow the row repeats.
+
+The nine rows before them are release 6.0 (``scan_en_timing.rst``, ``release_6_0.rst``).
 The first three are partial sign-off runs (slack, with clocks in the first
 and the third) at 11.11 ns: the mended RTL on the release 5.0 flow, whose
 tree came out late, the same with the ECO's setup margin at 0.5 ns (0.5597

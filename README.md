@@ -8,83 +8,86 @@ of each block to the inverse transform. The design shipped on IHP SG13G2 and
 is ported here to sky130hd at 75 MHz, with about 38,000 standard cells and
 nine SRAM macros. From release 3.0 the same layout also runs at 83 MHz, and
 from release 5.0 at 90 MHz. From release 6.0 its DC prediction direction
-and AC escape mode 3 follow VC-1.
+and AC escape mode 3 follow VC-1, and from release 6.1 its ID register
+(`0x50560103`) tells that function from the one before.
 The IHP configuration is kept as a reference and is synthesized only.
 
-![Routed layout of release 6.0, drawn by `make route` (flow/image.tcl) from the release sign-off's 6_final.def](runs/layout.png)
+![Routed layout of release 6.1, drawn by `make eco` (flow/image.tcl) from the release sign-off's 7_final.def](runs/layout.png)
 
 Targets
 -------
 
-The sky130 block is signed off at release 6.0, a new base layout that
-serves three grades: the same routed layout signs off at 11.11 ns (90 MHz,
+The sky130 block is signed off at release 6.1, a metal-only ECO on the
+routed layout of release 6.0 that sets the revision byte to 0x03, so ID
+reads `0x50560103`. The same layout signs off at 11.11 ns (90 MHz,
 `signoff/puffin_vld_90.toml` on the grade's limits), at 12.0 ns (83 MHz,
 `signoff/puffin_vld_83.toml`) and at 13.33 ns (75 MHz,
 `signoff/puffin_vld.toml` on the original limits), and it is a drop-in for
-release 5.0 (*Puffin-VLD integration notes*, section "Release 6.0"). Its RTL
-decodes the DC prediction direction and AC escape mode 3 as VC-1 does
-(SMPTE 421M), with the level size code of mode 3 chosen by a new CODING
-bit, and sign-off's shift mode leaves `scan_en` free, so the scan enable
-tree is timed at every corner (`runs/scan_en_timing.rst`). The release 6.0
-sign-off ran from a clean checkout of commit bbff4d4: `make signoff
-SIGNOFF_FLAGS=--record` built the layout, the views, the release 5.0 DEF
-for the frozen checks and the IHP reference, and gave SIGNOFF PASS at
-11.11 ns (30 checks, 15 of 15 goals), 12.0 ns (30 checks, 15 of 15) and
-13.33 ns (30 checks, 14 of 14). It then stopped at `check-port-record`,
-whose committed port record was still that of release 5.0. The record was
-written again by `make port-record` (d1451e9), and every own check of
-`make signoff` from `check-port-record` on was run by hand in the same
-clone on the same build, in the order of its recipe, and passed in 18 minutes, the spare report
-ending OPEN on its row of `signoff/pending` as in release 5.0
-(`runs/release_6_0.rst`). The figures below are from those runs unless the
-last column names another; where a figure depends on the period, the three
-grades are given (11.11 ns first).
+release 6.0 (*Puffin-VLD integration notes*, section "Release 6.1"): every
+cell, fill cell and tap and every layer below the metal stay those of 6.0,
+and only the net of bit 0 was routed again. Its function is that of release
+6.0, which decodes the DC prediction direction and AC escape mode 3 as VC-1
+does (SMPTE 421M), with the level size code of mode 3 chosen by CODING bit
+16, and sign-off's shift mode leaves `scan_en` free, so the scan enable
+tree is timed at every corner (`runs/scan_en_timing.rst`). The release 6.1
+sign-off ran from a clean checkout of commit d1c4e60: `make signoff
+SIGNOFF_FLAGS=--record` built the synthesis of both kits, the release 6.0
+layout from its commit (its DEF's sha256 as released), the ECO, the views
+and the release 5.0 DEF for the cell table, gave SIGNOFF PASS at 11.11 ns
+(30 checks, 15 of 15 goals), 12.0 ns (30 checks, 15 of 15) and 13.33 ns
+(30 checks, 14 of 14), and ran every own check of its recipe to the end
+(3 hours 16 minutes in all, the spare report ending OPEN on its row of
+`signoff/pending` as in release 6.0; `runs/release_6_1.rst`). The figures below are from those
+runs unless the last column names another; where a figure depends on the
+period, the three grades are given (11.11 ns first). Every figure of the
+layout equals that of release 6.0.
 
 | Target | Specification | Measured, 11.11 / 12.0 / 13.33 ns | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at ss (func) | 11.11 / 12.0 / 13.33 ns; at least +0.56 ns at 11.11 ns and +0.6 ns at 12.0 ns | +0.573 / +1.463 / +2.246 ns slack | release 6.0 sign-off |
-| APB clock, setup at ss (func) | 20 ns | met at every grade, no path of any clock has negative slack | release 6.0 sign-off |
-| Scan shift, setup at ss | 40 ns | +11.563 ns slack | release 6.0 sign-off |
-| `scan_en` at the scan flops and gate test enables, shift mode | 40% of the 40 ns period outside against `clk` and `pclk`, setup at ss, hold at ff | timed at sign-off from release 6.0 (before, held at 1 in shift): setup +12.147 ns at ss, hold +0.250 ns at ff (worst scan flop SE pin), the same at every grade | release 6.0 sign-off, shift mode |
-| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.112 ns slack at every grade | release 6.0 sign-off |
-| APB port hold at ff | at least +0.05 ns | +0.122 ns (inputs), +0.247 ns (outputs) | release 6.0 sign-off, `timing/func/ff_n40C_1v95` |
-| Recovery and removal, both modes | not negative | removal +0.201 ns at ff, in func (in shift the reset ports reach the reset pins, and the reset exceptions cut their hold, so that mode has no removal ends); recovery +2.353 / +3.243 / +4.573 ns at ss in func, +12.302 ns in shift | release 6.0 sign-off |
-| Port budgets, 90 MHz (stream, command, result, coefficient, APB) | 5.01 / 5.59 / 4.42 / 5.59 / 9.0 ns | met | release 6.0 sign-off, 11.11 ns |
-| Port budgets, 83 MHz | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met | release 6.0 sign-off, 12.0 ns |
-| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met | release 6.0 sign-off, 13.33 ns |
-| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.700 ns at ss, 2.075 at tt, 1.394 at ff | release 6.0 sign-off (goals of the three configurations) |
-| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.403 ns at ss, 0.744 at tt, 0.486 at ff | release 6.0 sign-off |
-| Power on the workload at ss, 4 mW a macro | at most 63.8 / 61.7 / 59.5 mW (release 5.0; the specification's ceiling is 70.0 mW) | 61.48 / 59.64 / 57.34 mW | release 6.0 sign-off |
-| Clock power at ss | at most 8.34 / 7.72 / 7.0 mW (release 5.0) | 7.32 / 6.78 / 6.11 mW | release 6.0 sign-off |
-| Placed standard cells | at most 54,000 with the spares | 49,247 | release 6.0 sign-off |
-| Drop-in for release 5.0 | ports, pin shapes, pin order, outline; macro places and orientations | frozen check against the 5.0 DEF (built by `make release-5.0` from 1ced96e, sha256 as released): 0 changes in each item at every grade; 9 macros as in release 5.0 | release 6.0 sign-off; `make check-floorplan-5.0` |
-| Function | the interface, with the VC-1 rules for the prediction direction and mode-3 escapes | the bench on cases of the mended model passes at every grade, with directed cases of a gradient tie, an AC-predicted block with no neighbour and mode-3 escapes of every level size under both codes, each seen failing on the release 5.0 RTL; the function differs from release 5.0 in these rules, so no proof against it is made | release 6.0 sign-off, bench |
-| Cycles of every transfer | one symbol a cycle, two for an escape; the cycles of release 5.0 | the timing case's cycle table holds unchanged (1,703 results and rows) at the three grades | release 6.0 sign-off, bench; `make cycle-table` |
-| ID register | `0x50560102` | `0x50560102` on RTL, the routed netlist and the IHP netlist (the testbench lock holds this value, so the revision byte does not count release 6.0's change of function) | bench run `apb`; `make check-port-record` |
+| Core clock, setup at ss (func) | 11.11 / 12.0 / 13.33 ns; at least +0.56 ns at 11.11 ns and +0.6 ns at 12.0 ns | +0.573 / +1.463 / +2.246 ns slack | release 6.1 sign-off |
+| APB clock, setup at ss (func) | 20 ns | met at every grade, no path of any clock has negative slack | release 6.1 sign-off |
+| Scan shift, setup at ss | 40 ns | +11.563 ns slack | release 6.1 sign-off |
+| `scan_en` at the scan flops and gate test enables, shift mode | 40% of the 40 ns period outside against `clk` and `pclk`, setup at ss, hold at ff | timed at sign-off from release 6.0 (before, held at 1 in shift): setup +12.147 ns at ss, hold +0.250 ns at ff (worst scan flop SE pin), the same at every grade | release 6.1 sign-off, shift mode |
+| Hold, every mode, at ff_n40C_1v95 | 0 ns with 50 ps uncertainty; +0.05 ns goal | +0.112 ns slack at every grade | release 6.1 sign-off |
+| APB port hold at ff | at least +0.05 ns | +0.122 ns (inputs), +0.247 ns (outputs) | release 6.1 sign-off, `timing/func/ff_n40C_1v95` |
+| Recovery and removal, both modes | not negative | removal +0.201 ns at ff, in func (in shift the reset ports reach the reset pins, and the reset exceptions cut their hold, so that mode has no removal ends); recovery +2.353 / +3.243 / +4.573 ns at ss in func, +12.302 ns in shift | release 6.1 sign-off |
+| Port budgets, 90 MHz (stream, command, result, coefficient, APB) | 5.01 / 5.59 / 4.42 / 5.59 / 9.0 ns | met | release 6.1 sign-off, 11.11 ns |
+| Port budgets, 83 MHz | 5.41 / 6.04 / 4.78 / 6.04 / 9.0 ns | met | release 6.1 sign-off, 12.0 ns |
+| Port budgets, 75 MHz | 6.0 / 6.7 / 5.3 / 6.7 / 9.0 ns | met | release 6.1 sign-off, 13.33 ns |
+| Mean `clk` arrival (insertion delay) | within 0.10 ns of 3.762 at ss and 0.05 ns of 1.402 at ff (release 1.0) | 3.700 ns at ss, 2.075 at tt, 1.394 at ff | release 6.1 sign-off (goals of the three configurations) |
+| Mean `pclk` arrival (insertion delay) | within 0.10 ns of 1.436 at ss and 0.05 ns of 0.505 at ff (release 1.0) | 1.403 ns at ss, 0.744 at tt, 0.486 at ff | release 6.1 sign-off |
+| Power on the workload at ss, 4 mW a macro | at most 63.8 / 61.7 / 59.5 mW (release 5.0; the specification's ceiling is 70.0 mW) | 61.48 / 59.64 / 57.34 mW | release 6.1 sign-off |
+| Clock power at ss | at most 8.34 / 7.72 / 7.0 mW (release 5.0) | 7.32 / 6.78 / 6.11 mW | release 6.1 sign-off |
+| Placed standard cells | at most 54,000 with the spares | 49,247 | release 6.1 sign-off |
+| Drop-in for release 6.0 | every cell, fill cell and tap and every layer below the metal; ports, pin shapes, pin order, outline; macro places and orientations | frozen check with base layers against the 6.0 DEF (built by `make release-6.0` from 90afccb, sha256 as released): 0 changes in each of the five items, 0 cells added, removed, resized or moved and 1 net rerouted, at every grade; 9 macros as in release 6.0 (6.0 is itself a drop-in for 5.0) | release 6.1 sign-off; `make check-floorplan-6.0` |
+| Function | the interface, with the VC-1 rules for the prediction direction and mode-3 escapes | the bench on cases of the mended model passes at every grade, with directed cases of a gradient tie, an AC-predicted block with no neighbour and mode-3 escapes of every level size under both codes, each seen failing on the release 5.0 RTL; the function differs from release 5.0 in these rules, so no proof against it is made; release 6.1 changes the ID read alone, and sign-off's equiv and rtl checks prove the layout and the synthesis against the 6.1 RTL | release 6.1 sign-off, bench |
+| Cycles of every transfer | one symbol a cycle, two for an escape; the cycles of release 5.0 | the timing case's cycle table holds unchanged (1,703 results and rows) at the three grades | release 6.1 sign-off, bench; `make cycle-table` |
+| ID register | `0x50560103` from release 6.1, counting the change of function of release 6.0 | `0x50560103` on RTL (the locked bench's three ID reads, each seen failing on the 6.0 RTL), and by the port record's evaluation on the synthesized and routed sky130 netlists and the IHP netlist | release 6.1 sign-off, bench run `apb`; `make check-port-record` |
 | Setup at every SRAM input pin group and clock gate enable, ss | at least +0.3 ns at every grade | SRAM inputs +0.418 / +1.308 / +2.638 ns (FIFO data input), gate enables +0.760 / +1.458 / +2.128 ns, on the flow's extraction | `make sram-report-90`, `make sram-report`, `make sram-report-75` |
 | SRAM input slew, ss | at most 0.5 ns (the project's limit) | 0.277 ns at ss, 0.164 at tt, 0.118 at ff | `make sram-report` |
-| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 6.0 sign-off |
-| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% / 0.34% / 0.33% | release 6.0 sign-off |
-| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at every grade | release 6.0 sign-off, bench workload run |
-| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear, while the output keeps up | 1 in the workload run; 3 at most over all bench runs | release 6.0 sign-off, bench |
-| Standard cells | about 38,000 (ceiling 76,000) | 35,712 from synthesis, 49,247 placed | release 6.0 sign-off |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 6.0 sign-off |
-| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 6.0 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at every grade | release 6.0 sign-off |
+| Die area at RTL freeze | at most 5,554,200 um2 | 5,554,164 um2 (3320.28 x 1672.80 um) | release 6.1 sign-off |
+| Static IR drop per rail at ss, 4 mW a macro | 3% | 0.35% / 0.34% / 0.33% | release 6.1 sign-off |
+| Cycles per macroblock, 1080p workload at 40 Mbit/s | at most 300 | 49.3 at every grade | release 6.1 sign-off, bench workload run |
+| Block turnaround, unstalled | at most 6 cycles between adjacent blocks, 8 across a read-and-clear, while the output keeps up | 1 in the workload run; 3 at most over all bench runs | release 6.1 sign-off, bench |
+| Standard cells | about 38,000 (ceiling 76,000) | 35,462 from the synthesis of the 6.1 RTL, 49,247 placed (the layout keeps the cells of the 6.0 synthesis, 35,712, and its repair) | release 6.1 sign-off |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna violations, 0 router violations | release 6.1 sign-off |
+| Coverage (lines, branches) | 90% | 99.8%, 99.2% | release 6.1 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% at every grade | release 6.1 sign-off |
 | Survivors of the sign-off draws | a test that fails on each, or a proof; a gate enable mutant by the gate duty check | the draw left 27 and 96 at every grade, as in release 5.0, both proved in the functional mode: 96 (`issuing` stuck at 1 in `issue_active`) equivalent with `scan_en` and `test_mode` at 0, and 27 (`rd_en` stuck at 1 in the FIFO read select) by the port proof, which compares each SRAM port's clock enable in every cycle and its inputs only while that clock is open, and refuses a changed read in an open cycle and a port clock opened where the RTL keeps it closed; the standing entries fail their named checks, 12 of 12 at every grade | `make mutant-checks`, `make mutant-proofs-port-bad-read`, `make mutant-proofs-port-bad-clock` |
 | Gate duty | no gate above its recorded duty on the workload and inter runs | every gate within 0.0005 of its record at the three grades (the record taken again on the mended cases); a ring entry gate open whenever the head is full is refused | `make gate-duty-all`, `make gate-duty-bad` |
 | Scan shift through every chain | 8 chains | 8 of 8, 8,220 flops (8,072 design and 148 spare flops), longest 1,196 | `make scan-sim` |
 | Outputs known after reset | none unknown on the synthesized and routed netlists | four-state check passes on both, at every grade | `make xcheck`, `xcheck-routed` and their `-83` and `-90` targets |
 | Spares | the clusters of the 2.0 plan, tie rules, every logic cell within 200 um of a complete cluster; every spare flop within 200 um of a free-running leaf of its clock (release 5.0) | 122 complete clusters (109 standard, 12 large, 1 on pclk), 1,903 cells; the worst logic cell 188.9 um from a complete cluster; 75 of the 145 `clk` spare flops farther than 200 um from a free-running leaf, worst 1,201.2 um (open, `signoff/pending`) | `make spare-report` |
-| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest free-running `clk` leaf, a gated leaf refused; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at every grade | passed on the release 5.0 layout at 1ced96e (`spare_33_flop_1` onto `clknet_leaf_136_clk`, 87.7 minutes); not run on the release 6.0 layout | `make trial-checks` (`runs/spare_flop_trial.rst`) |
-| Cells by unit and cause | tabled against release 5.0 | 49,247 placed cells against 49,850 (-603: synthesis +713, setup repair -1,360, clock tree +52, spares +74); buffers and inverters 13,458 against 13,602 (-144) | `make cell-table` |
-| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 6.0 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` |
+| Spare flop taken in metal alone (trial, not released) | clock pin moved to the nearest free-running `clk` leaf, a gated leaf refused; frozen with base layers, DRC, LVS, equivalence, clocks, electrical, scan shift, clock power at every grade | passed on the release 5.0 layout at 1ced96e (`spare_33_flop_1` onto `clknet_leaf_136_clk`, 87.7 minutes); not run on the release 6.0 or 6.1 layout | `make trial-checks` (`runs/spare_flop_trial.rst`) |
+| Cells by unit and cause | tabled against release 5.0 | the release 6.0 stages, whose cells release 6.1 keeps: 49,247 placed cells against 49,850 (-603: synthesis +713, setup repair -1,360, clock tree +52, spares +74); buffers and inverters 13,458 against 13,602 (-144) | `make cell-table` |
+| IHP reference, function and logic checks | pass on its own limits (13.33 ns) | 11 of 11 passed on the 6.1 RTL; constraints 4 of 4 on the early run | `make signoff-ihp` |
 | IHP netlist against sky130 netlist | identical outputs and cycle counts | 12 of 12 bench runs identical at 13.33, 12.0 and 11.11 ns | `make compare-ihp`, `compare-ihp-83`, `compare-ihp-90` |
 
 The SRAMs have typical Liberty only, so every figure that rests on their
 timing or power is an estimate with a 10% derate, setup checks included
-(section *SRAM pins and the typical view* of the layout note). The RTL
-mends, the tree and the release runs are recorded in
+(section *SRAM pins and the typical view* of the layout note). The ECO and
+the sign-off of release 6.1 are recorded in `runs/release_6_1.rst`, the
+RTL mends, the tree and the release runs of release 6.0 in
 `runs/release_6_0.rst`, and the scan enable timing in
 `runs/scan_en_timing.rst`. The integration notes give what the SoC sees at
 the three grades. Every run is in the table of `runs/README.rst`.
@@ -94,6 +97,7 @@ Releases
 
 | Release | Commit | RTL | What changed | Power at ss | Placed cells | Mean `clk` arrival, ss / ff | Mean `pclk` arrival, ss / ff |
 | --- | --- | --- | --- | --- | --- | --- | --- |
+| 6.1 | f2b2b9f | 9a0cf05 | ID 0x50560103 by a metal-only ECO on the 6.0 layout (bit 0 of the revision byte moved from LO to HI, one net rerouted, no spare taken) | 61.48 mW at 11.11 ns, 59.64 mW at 12.0 ns, 57.34 mW at 13.33 ns | 49,247 | 3.700 / 1.394 ns | 1.403 / 0.486 ns |
 | 6.0 | 90afccb | 54872c7 | new base for the three grades with the VC-1 rules: the DC prediction direction on a tie and with no neighbour, the mode-3 escape syntax with CODING bit 16 for its level size code; `scan_en` timed in the shift mode; the clock tree of single-stage cells | 61.48 mW at 11.11 ns, 59.64 mW at 12.0 ns, 57.34 mW at 13.33 ns | 49,247 | 3.700 / 1.394 ns | 1.403 / 0.486 ns |
 | 5.0 | 1ced96e | 03ce6c4 | new base for the 90 MHz grade (11.11 ns) that also signs off at 83 and 75 MHz: the RTL of 4.0 built and repaired at 11.11 ns, constraints and views of the grade, the SRAM port proof | 61.38 mW at 11.11 ns, 59.55 mW at 12.0 ns, 57.26 mW at 13.33 ns | 49,850 | 3.747 / 1.425 ns | 1.390 / 0.481 ns |
 | 4.0 | 8811f63 | 03ce6c4 | new base in the power of the 75 MHz part at both grades: clock gates on the 32 VLC ring entries and the 6 prediction column kinds, enables from registered state, repair to 0.3 ns on the routed wires, the tree's slew aim at 0.15 ns for centred `clk` means | 59.69 mW at 12.0 ns, 57.38 mW at 13.33 ns | 48,276 | 3.750 / 1.400 ns | 1.424 / 0.493 ns |
@@ -104,6 +108,19 @@ Releases
 | 1.2 | 9e8c519 | ed0f75f | `pclk` tree rebuilt by an ECO on the 1.1 layout to the arrival of 1.0 | 61.3 mW | 45,378 | 3.782 / 1.424 ns | 1.425 / 0.491 ns |
 | 1.1 | 54ddd0d | ed0f75f | clock gates on the SRAM ports and the enable-loaded register groups, tree built to an insertion target, derived slew limit | 61.3 mW | 45,395 | 3.782 / 1.424 ns | 1.684 / 0.587 ns |
 | 1.0 | dc39ffd | d7ec242 | first release | 78.5 mW | 52,932 | 3.762 / 1.402 ns | 1.436 / 0.505 ns |
+
+Release 6.1 is a metal-only ECO on the routed layout of release 6.0 and a
+drop-in for it. Its RTL (9a0cf05) differs from that of release 6.0 in the
+revision wrappers alone, and ID reads `0x50560103`. `make release-6.0`
+builds the 6.0 layout from its commit and checks its DEF's sha256, the ECO
+stage of `eco/layout.mk` checks the sum again, moves the net of bit 0 to the
+HI output of its tie cell in a router session that holds every other net,
+and splices that net into `7_final.def`, the release layout. Sign-off
+judges it frozen with base layers against the 6.0 DEF. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of d1c4e60 ran to its end
+with SIGNOFF PASS at the three grades, and the sign-off records are at
+f2b2b9f, which changes no build input of d1c4e60. The release runs (`--release`) were not made for release 6.1. To rebuild
+release 6.1, check out its commit in a clean clone and run `make signoff`.
 
 Release 6.0 is a new base and a drop-in for release 5.0: the same ports,
 pin shapes and order, outline, macro places and orientations, power grid,
@@ -116,7 +133,8 @@ record of release 6.0 at d1451e9; neither changes a build input of bbff4d4.
 The release runs (`signoff run ... --release`) at 90afccb, in the
 clone of the sign-off on its build, gave SIGNOFF PASS at 11.11, 12.0 and
 13.33 ns (31 checks each, the record check 17 of 17). To rebuild release 6.0, check out its
-commit in a clean clone and run `make signoff`. `make release-5.0` on main
+commit in a clean clone and run `make signoff`; `make release-6.0` on main
+builds its layout that way as the base of the ECO of release 6.1. `make release-5.0` on main
 builds the release 5.0 DEF from its commit for the frozen checks of release
 6.0 and checks its sha256. The release equivalence against release 4.0
 (`make equiv-releases`, `make equiv-releases-bad`) holds for the release
@@ -185,7 +203,10 @@ are in `runs/release_2_1.rst`, `runs/release_2_0.rst`, `runs/flag_eco.rst`,
 Status
 ------
 
-The RTL of release 6.0 is frozen at commit 54872c7, which holds the VC-1
+The RTL of release 6.1 is frozen at commit 9a0cf05, that of release 6.0
+with the revision byte at 0x03 in both kits' wrappers, its reason the
+interface's rule that the byte counts functional revisions. The RTL of
+release 6.0 is frozen at commit 54872c7, which holds the VC-1
 rules for the prediction direction and the mode-3 escape syntax with CODING
 bit 16. Its reason is the standard, SMPTE 421M, which the block's own rules
 did not follow, and the cases that fail on the release 5.0 RTL. That of
@@ -202,6 +223,17 @@ scan netlist, its taps and the macros.
 
 Closed:
 
+- Release 6.1: ID `0x50560103`, the revision byte counting release 6.0's
+  change of function, in the RTL of both kits, the model, the testbench
+  lock's copies, the interface's register and revision tables and the
+  integration notes; the locked bench seen failing its three ID reads on
+  the 6.0 RTL; a metal-only ECO on the release 6.0 layout built from its
+  commit and checked by its sha256, with one net rerouted and every other
+  net and section held; SIGNOFF PASS at the three grades with every goal,
+  frozen with base layers against the 6.0 DEF; `make signoff` run to its
+  end in a clean clone; the port record and the layout picture of 6.1.
+- Documents: the COMMIT busy time as a read sees it (a read completing 9 or
+  more `pclk` cycles after the COMMIT write reads idle).
 - Release 6.0: the DC prediction direction on a tie of the gradients and
   with no neighbour, and the mode-3 escape syntax of VC-1 with its level
   size code chosen by CODING bit 16 (`level_code`), in the RTL, the
@@ -297,9 +329,20 @@ Closed:
 
 Open:
 
+- The release runs (`signoff run ... --release`, with the record check) of
+  release 6.1 were not made; its records stand on the `--record` runs of
+  the clean-clone sign-off alone.
 - The release runs of release 6.0 ran at 90afccb in the clone of its
   sign-off, on that build, two at a time; no fresh clone of 90afccb built
   the layout again for them.
+- Release 6.1 is laid out from the release 6.0 layout, which `make
+  release-6.0` builds from its commit, not from the tree's RTL: `make
+  route` lays the 6.1 RTL out afresh as a new base (`6_final`), which is
+  not the release and was not signed off. Its synthesis differs from that
+  of 6.0 (35,462 cells against 35,712 in sign-off's count), so sign-off's
+  synthesis figure and its rtl check are of a netlist that the layout was
+  not made from; the equiv check proves the layout itself against that
+  synthesis.
 - A spare flop is not within 200 um of a free-running `clk` leaf
   everywhere: 75 of the 145 `clk` spare flops of the release 6.0 layout
   stand farther (worst 1,201.2 um), on the cluster sites of the 2.0 plan. A
@@ -331,8 +374,6 @@ Open:
   by the bench's cases, which the mended model regenerated, and the cycles
   by the timing case's cycle table, which covers that one case's results
   and rows.
-- ID stays `0x50560102`, which the testbench lock holds, so the revision
-  byte does not count the change of function of release 6.0.
 - `scan_en` is timed in the shift mode, at the 40 ns shift clock. Capture at
   a functional clock is not timed, and by the crossing exceptions a
   `scan_en` edge counted from one clock has no hold check at the registers
@@ -345,7 +386,8 @@ Open:
 - By the 2.0 rule on the new placement the release 6.0 layout holds 122
   clusters with 148 spare flops (145 on `clk`), against 146 in release 5.0
   and 150 in release 4.0.
-- `make signoff` of release 6.0 did not run in one call. The first clean
+- `make signoff` of release 6.1 ran to its end in one call. That of
+  release 6.0 did not run in one call. The first clean
   checkout, at 1763504, failed the crossings check at 11.11 ns on the shift
   mode's bypassed resets, which no run before the whole sign-off had
   checked; the entry was added at bbff4d4. The second, from a new clean
@@ -421,9 +463,10 @@ Open:
   `runs/`).
 - The `pclk` registers are clocked apart on purpose: the commit holding
   registers come one stage after the others.
-- The rtl check leaves some compare points to random cycles (280 of 24,877
-  in the release 6.0 sign-off at 11.11 ns, the FIFO SRAM addresses among
-  them).
+- The rtl check leaves some compare points to random cycles: in the
+  release 6.1 sign-off 2,346 of 24,877 at 11.11 ns, with a landing-check run
+  and own checks beside it, and 281 at 12.0 and at 13.33 ns, the FIFO SRAM
+  addresses among them (280 in the release 6.0 sign-off at 11.11 ns).
 - Releases are proved equal (1.0 to 1.1 and 1.2 earlier, 3.0 to 4.0, and
   4.0 to 5.0, `make equiv-releases` at 1ced96e) only through netlists made
   for the proof.
@@ -441,7 +484,8 @@ Open:
   `scripts/spares.mk` that of `spare-leaf-trials`, and the row blocks of
   `g_column` in `rtl/puffin_pred.v` one another. From release 5.0, the
   `release-4.0` rules of `scripts/releases.mk` have the shape of the
-  `release-3.0` rules, and from release 6.0 the `release-5.0` rules too.
+  `release-3.0` rules, from release 6.0 the `release-5.0` rules too, and
+  from release 6.1 the `release-6.0` rules.
   The generated VLC tables repeat one another's shape
   by construction.
 - The locked limits were not found to misstate the requirements.
@@ -460,9 +504,9 @@ the equivalence check of the placed netlist, the early sign-off of the three
 sky130 configurations and of the IHP reference, the four-state check at the
 three grades, the mutant checks with their proof entries and the bad inputs
 of both proof kinds, and the gate duty check with its bad input. It took
-26.9 minutes on 15 cores in a fresh clone of f93ddcb, beside a release
-run of release 6.0 (25.8 minutes at bbff4d4, beside the sign-off's layout
-and its 11.11 ns run).
+32.8 minutes on 15 cores in a fresh clone of 21dbf1b with an empty `HOME`,
+beside the 11.11 ns run of the release 6.1 sign-off (26.9 minutes at
+f93ddcb beside a release run of release 6.0).
 
 Other targets:
 
@@ -470,10 +514,12 @@ Other targets:
 | --- | --- |
 | `make synth`, `make synth-ihp` | the sky130 netlist at 11.11 ns and the IHP netlist on its own limits |
 | `make place` | the placed sky130 design and its picture |
-| `make route` | clock trees, spare clusters, routing with the `clk` target met on the extracted tree, fill, the final database, DEF and merged GDS (`6_final`) |
+| `make route` | clock trees, spare clusters, routing with the `clk` target met on the extracted tree, fill, the final database, DEF and merged GDS (`6_final`): a new base laid out from the RTL, not the release layout |
+| `make eco` | the release layout `7_final`: the metal-only ECO of release 6.1 on the release 6.0 DEF of `make release-6.0`, its database, netlist, SPEF, GDS and picture (`eco/layout.mk`) |
+| `make eco-base-moved` | the ECO stage on a copy of the 6.0 DEF with one cell moved by a site, which it must refuse |
 | `make handoff` | every hand-off view, listed below |
-| `make signoff` | every level from a clean checkout to the layout and its GDS, the release 5.0 DEF, the sign-off of the three grades (one after another) and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
-| `make release-5.0`, `make release-4.0`, `make release-3.0` | the final DEF and stage databases of release 5.0, 4.0 or 3.0, built by its own Makefile from a copy of its commit, failing unless the DEF has the sha256 of the release build |
+| `make signoff` | every level from a clean checkout to the layout and its GDS (the release 6.0 layout from its commit and the ECO of release 6.1), the release 5.0 DEF, the sign-off of the three grades (one after another) and of the IHP reference, the project's own checks and the cell table; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sky130 runs |
+| `make release-6.0`, `make release-5.0`, `make release-4.0`, `make release-3.0` | the final DEF and stage databases of release 6.0, 5.0, 4.0 or 3.0, built by its own Makefile from a copy of its commit, failing unless the DEF has the sha256 of the release build |
 | `make release-2.1` | the final DEF of release 2.1, built by its own Makefile from a copy of its commit |
 | `make signoff-ihp` | the IHP reference on the function and logic checks |
 | `make xcheck`, `make xcheck-routed`, `make scan-sim`, `make compare-ihp` | the project's own checks (four-state on the synthesized and routed netlists, scan shift, IHP against sky130) at 13.33 ns; `xcheck-83`, `xcheck-routed-83` and `compare-ihp-83` run the same at 12.0 ns, and the `-90` targets at 11.11 ns |
@@ -484,7 +530,7 @@ Other targets:
 | `make spare-report` | the spare rules and density on the release layout, and the nearest free-running leaf of every spare flop, a rule with a row in `signoff/pending` ending it OPEN |
 | `make spare-leaf-trials`, `make spare-open-trials` | the leaf rule's bad inputs on the release 3.0 dump, and the open rule's three outcomes on the release dump |
 | `make gate-candidates` | the write duty of the largest free-running register groups and of the enables a gate would take for them |
-| `make check-floorplan-5.0`, `make check-floorplan-4.0`, `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 5.0, 4.0 or 3.0 |
+| `make check-floorplan-6.0`, `make check-floorplan-5.0`, `make check-floorplan-4.0`, `make check-floorplan-3.0` | the floorplan checks on the release layout, with the macro places and orientations of release 6.0, 5.0, 4.0 or 3.0 |
 | `make check-floorplan-2.1` | the floorplan checks on the release layout, with the macro places and orientations of release 2.1 |
 | `make trial-checks` | the spare flop trial on the release layout and its checks (frozen with base layers, DRC, LVS, clocks, electrical, slack, equivalence, scan shift, clock power at the three grades), outside the release sign-off |
 | `make prove-top-store` | the proof that the IHP top store's read during writes changes no output of the prediction unit |
@@ -492,7 +538,7 @@ Other targets:
 | `make sram-report`, `make sram-report-75`, `make sram-report-90` | SRAM pin and clock gate enable slack at 12.0, 13.33 and 11.11 ns, and every SRAM input's slew against 0.5 ns, failing above it |
 | `make speed-paths` | worst endpoints by unit, gate enable and SRAM input group of a placed or clocked stage at a grade |
 | `make worklist` | the endpoints of the release 4.0 sign-off at 12.0 ns under their pass lines for 11.11 ns, by unit (`runs/worklist_5_0.txt`) |
-| `make cell-reference`, `make cell-table` | the release 5.0 copy of `make release-5.0`, and the placed cells and their buffers and inverters by unit and cause against it |
+| `make cell-reference`, `make cell-table` | the release 5.0 copy of `make release-5.0`, and the placed cells and their buffers and inverters by unit and cause of the release 6.0 copy, whose cells the ECO keeps, against it |
 | `make cell-reference-2.0` | the release 2.0 base at the 1.3 margins from its commit, the cell table's reference at release 3.0 |
 | `make cell-breakdown`, `make cap-spread` | the cells by kind and stage, and estimated against extracted load, for the run records |
 | `make equiv-releases`, `make equiv-releases-bad` | outside `make signoff` and the landing checks from release 6.0, whose function differs: at 1ced96e, the RTL of release 4.0 against that of release 5.0, through netlists made for the proof, equivalent in 82 s; the bad input drops the block-start clear from the scan bank gate and passes only when the proof ends not equivalent, as it did in 90 s (*Four-state, scan and IHP checks*, section "Equivalence of releases") |
@@ -501,7 +547,7 @@ Other targets:
 | `make gate-flops` | the flops behind each gate |
 | `make exception-report` | the endpoints under each timing exception, by group and mode |
 
-Hand-off views of release 5.0, from `6_final`, in `build/puffin_vld/handoff/`:
+Hand-off views of release 6.1, from `7_final`, in `build/puffin_vld/handoff/`:
 
 | File | Target |
 | --- | --- |
@@ -528,7 +574,7 @@ Contents
 | `rtl/` | the RTL, one module a file; `rtl/sky130/` and `rtl/ihp/` hold the memory, clock-gate and revision wrappers of each kit |
 | `tb/` | the top-level testbench and the benches of the own checks |
 | `model/`, `tests/` | the reference model, its tests and the case generator with its cases |
-| `eco/` | the metal-edit scripts for a later metal-only change: route, splice and DEF difference |
+| `eco/` | the metal-only ECO of release 6.1 (`eco/layout.mk`, its edit and final script) and the metal-edit scripts it runs: route, splice and DEF difference |
 | `trial/` | the spare flop trial and its checks |
 | `designs/` | the design descriptions of the 90 and 83 MHz grades and of the IHP reference |
 | `tables/` | the VLC, tile and scan tables with their generator |
